@@ -1,0 +1,206 @@
+Squaring engine interface
+=========================
+
+You load the engine over APB with the discriminant D, its bound L, the limb
+count LIMBS and the iteration count, commit the configuration, and then
+stream forms in on the west side and results out on the east side. Each form
+is squared ITERATIONS times and the reduced result leaves with the tag of its
+form. Results leave in the order in which their forms arrived.
+
+Ports
+-----
+
+=================  ===  =====  =========  ==========================================
+port               dir  width  clock      function
+=================  ===  =====  =========  ==========================================
+core_clk           in   1                 core clock, 850 MHz
+core_rst_n         in   1      async      core reset, active low
+apb_clk            in   1                 APB clock, 100 MHz
+apb_rst_n          in   1      async      APB reset, active low
+form_in_valid      in   1      core_clk   input limb valid
+form_in_ready      out  1      core_clk   input limb accepted
+form_in_data       in   64     core_clk   input limb
+form_in_tag        in   8      core_clk   chain tag, taken from the first limb
+form_in_last       in   1      core_clk   last limb of the form
+form_out_valid     out  1      core_clk   result limb valid
+form_out_ready     in   1      core_clk   result limb accepted
+form_out_data      out  64     core_clk   result limb
+form_out_tag       out  8      core_clk   chain tag of the form
+form_out_last      out  1      core_clk   last limb of the result
+form_out_error     out  1      core_clk   the result is an error result
+apb_psel           in   1      apb_clk    APB select
+apb_penable        in   1      apb_clk    APB enable
+apb_pwrite         in   1      apb_clk    APB write
+apb_paddr          in   12     apb_clk    APB byte address
+apb_pwdata         in   32     apb_clk    APB write data
+apb_prdata         out  32     apb_clk    APB read data
+apb_pready         out  1      apb_clk    APB ready
+apb_pslverr        out  1      apb_clk    APB error
+scan_en            in   1                 scan shift enable, 0 in func mode
+scan_in            in   9                 scan chain inputs
+scan_out           out  9                 scan chain outputs
+=================  ===  =====  =========  ==========================================
+
+Every output is driven from a flop, except ``apb_prdata``, ``apb_pready`` and
+``apb_pslverr``, which are flops too but change only during an APB access
+phase. ``scan_out`` is low in the RTL and carries the chains after scan
+insertion. The scan chain description lists the chains.
+
+Forms
+-----
+
+A form is 3·LIMBS limbs of 64 bits: the LIMBS limbs of a, then those of b,
+then those of c, each field least significant limb first, in two's
+complement, sign-extended to LIMBS limbs. A limb transfers on a rising edge of
+``core_clk`` where valid and ready are both high. While valid is high and
+ready is low, the sender must hold the data, tag and last. Ready may fall
+between any two limbs. ``form_in_last`` marks the last limb of a form, and
+``form_in_tag`` is taken from the first limb.
+
+A result has the same layout, with (A, B, C) in place of (a, b, c), and the
+tag of its form on every limb. The engine holds the data, tag, last and error
+of a result limb while ``form_out_valid`` is high and ``form_out_ready`` is
+low.
+
+``form_in_ready`` is low while the core is in reset, while the configuration
+is not committed, and while the engine has no room for another limb. The
+engine holds the form being squared in its banks and up to two forms of 51
+limbs in its input queue, and up to two results in its output queue.
+
+Error results
+~~~~~~~~~~~~~
+
+The engine returns an error result for a form whose limb count at
+``form_in_last`` is not 3·LIMBS, for a form whose a is not positive, and for
+a form whose squaring reaches an iteration bound, divides by zero or gives a
+result that does not fit LIMBS limbs. An error result is 3·LIMBS limbs of zero
+with the form's tag, and ``form_out_error`` is high on every limb of it. Limbs
+after the 3·LIMBS-th of a long form are accepted and discarded. The squarings
+of a form stop at its first error.
+
+The engine does not check that b² - 4ac = D, or that the input is reduced.
+For such a form the result is the one that the reference model gives.
+
+Ordering
+~~~~~~~~
+
+Forms are squared one at a time in arrival order, and results leave in the
+same order. A result leaves straight from the banks when the output queue is
+empty and ``form_out_ready`` is high as the result becomes ready. Otherwise
+it is copied into the output queue, and the engine goes on with the next
+form. When the input and output queues change in the same cycle, both changes
+take effect. When both queues are full, the engine waits with its result in
+the banks and ``form_in_ready`` is low.
+
+APB registers
+-------------
+
+The APB slave follows the AMBA APB protocol with wait states and error
+responses. Registers are 32 bits wide at word-aligned byte addresses. An
+access to an address that is not in the table, or that is not word-aligned,
+completes with ``apb_pslverr`` high and no effect, and a read returns zero.
+Registers of the core domain are reached through a handshake between the
+clocks, so an access to them completes within 16 ``apb_clk`` cycles with
+``apb_pready`` low until then.
+
+=======  ================  ======  ======  ===========================================
+offset   name              access  domain  contents
+=======  ================  ======  ======  ===========================================
+0x000    ID                R       apb     0x5345_0001
+0x004    CONTROL           W       core    bit 0 COMMIT: write 1 to commit
+0x008    LIMBS             RW      core    bits 4:0, LIMBS, 1 to 17, 17 after reset
+0x00c    ITERATIONS        RW      core    bits 15:0, 1 to 65,535, 1 after reset
+0x010    STATUS            R       core    status bits below
+0x014    LIMB_SELECT       RW      apb     bits 4:0 limb index, bit 8 selects L
+0x018    LIMB_DATA_LO      RW      apb     bits 31:0 of the limb to write
+0x01c    LIMB_DATA_HI      W       core    bits 63:32; the write stores the limb
+0x020    SQUARINGS_LO      R       core    squarings done, bits 31:0
+0x024    SQUARINGS_HI      R       apb     squarings done, bits 63:32, as latched
+0x028    BUSY_CYCLES_LO    R       core    core cycles not waiting for a form, 31:0
+0x02c    BUSY_CYCLES_HI    R       apb     the same, bits 63:32, as latched
+0x030    FORMS_IN          R       core    forms received
+0x034    FORMS_OUT         R       core    results sent
+0x038    ERRORS            R       core    error results sent
+0x03c    SCRATCH           RW      apb     free for software, zero after reset
+=======  ================  ======  ======  ===========================================
+
+STATUS bits:
+
+====  ==============  ========================================================
+bit   name            meaning
+====  ==============  ========================================================
+0     configured      the configuration is committed and forms are accepted
+1     busy            a form is in flight (received, queued, squared or sent)
+2     input_full      the input queue has no room for a form
+3     output_full     the output queue holds two results
+7:4   input_forms     forms waiting in the input queue
+11:8  output_forms    results waiting in the output queue
+====  ==============  ========================================================
+
+A read of STATUS while the core is in reset completes with ``apb_pslverr``
+high and returns zero.
+
+Configuration
+~~~~~~~~~~~~~
+
+To configure the engine, write LIMBS and ITERATIONS, write every limb of D and
+of L (LIMB_SELECT, then LIMB_DATA_LO, then LIMB_DATA_HI, which stores the limb
+into slot D or L of the banks), and write 1 to CONTROL. D and L are written as
+LIMBS limbs each, sign-extended. The first accepted configuration write after
+a commit clears ``configured``, which holds ``form_in_ready`` low until the
+next commit.
+
+A write to CONTROL, LIMBS, ITERATIONS or LIMB_DATA_HI completes with
+``apb_pslverr`` high and has no effect when:
+
+- a form is in flight (STATUS.busy),
+- the core is in reset,
+- the value is out of range (LIMBS of 0 or over 17, ITERATIONS of 0, a limb
+  index over 16).
+
+A commit clears the squaring, cycle, form and error counters. Software loads
+the next challenge only when STATUS.busy is low, so a configuration never
+changes under a form.
+
+Counters
+~~~~~~~~
+
+The counters are 64 bits wide for SQUARINGS and BUSY_CYCLES and 32 bits for
+the others, and wrap. A read of a ``_LO`` register takes one sample of the
+whole counter in the core, returns its low half, and latches its high half in
+the APB domain. A later read of the ``_HI`` register returns the latched half,
+so two reads of a moving counter, low first, always give one consistent
+value. A ``_HI`` read without a ``_LO`` read before it returns the last
+latched half, or zero after an APB reset.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` are independent. Each must be held low for at
+least 80 ns, eight cycles of ``apb_clk``, and with its own clock running.
+Both may be asserted together, in any order.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset drops every form in flight: the forms in the input queue, the
+form being squared, the results in the output queue, and any result or form
+partly transferred. ``form_out_valid`` and ``form_in_ready`` are low from the
+first core clock edge of the reset until the configuration is committed again.
+The sender and the receiver of the form streams discard any partly
+transferred form and restart at the first limb of a form. The core reset
+clears LIMBS to 17, ITERATIONS to 1, ``configured`` and the counters, while D
+and L stay in the banks. An APB access to a core register during the core
+reset completes with ``apb_pslverr`` high and no effect. The first access
+after the reset ends is served normally.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+An APB reset returns LIMB_SELECT, LIMB_DATA_LO, SCRATCH and the latched
+counter halves to zero, and ends any APB access in progress without a
+response. The core keeps its configuration and goes on squaring. A
+configuration write whose request had reached the core before the APB reset
+takes effect, and one whose request had not does not, so after an APB reset
+software reads STATUS and repeats the configuration if it was changing it.
+The first APB access after the reset ends is served normally.

@@ -1,0 +1,346 @@
+Squaring engine specification
+=============================
+
+The squaring engine squares a binary quadratic form (a, b, c) of negative
+discriminant D, of up to 1,024 bits, and returns the canonical reduced form.
+It is one of eight identical slices of the VDF evaluator chip and is hardened
+as one flat ASAP7 block, ``squaring_engine``, with six ``fakeram_256x64``
+macros. The core runs at 850 MHz (1.176 ns) and the APB slave at 100 MHz on
+its own clock. The ports, registers and stream rules that a user of the block
+sees are in the interface description (``doc/interface.rst``). The floorplan,
+pins, power grid and clock tree are in the physical design description
+(``doc/physical.rst``).
+
+Function
+--------
+
+The engine runs NUDUPL with the reduction bound L = floor(\|D/4\|^(1/4)),
+which software computes and loads together with D.
+
+1. The extended GCD of \|b\| and a gives G and y with y·b ≡ G (mod a).
+   By = a/G and Dy = b/G.
+2. Bx = y·c mod By.
+3. The partial extended GCD of (By, Bx) runs while \|by\| > L and bx ≠ 0,
+   and tracks the cofactors x and y and the step count z.
+4. The composition products and the exact divisions give (A, B, C).
+5. The final reduction gives the canonical representative, with
+   \|B\| ≤ A ≤ C, and B ≥ 0 when \|B\| = A or A = C.
+
+A form is squared ITERATIONS times (an APB setting, 1 after reset) before the
+result is sent. Steps 1 and 3 are Lehmer GCDs. Each Lehmer round reads the
+leading words of both remainders, runs the Lehmer unit on them to a 2x2
+matrix of signed 32-bit cofactors, and applies the matrix to the full
+remainders and cofactors on the multiply array. When a round accepts no
+quotient (a quotient of 2^31 or more), the microcode takes one full
+multi-limb division step instead and then resumes Lehmer rounds, so a legal
+form never ends in an error because of a large quotient.
+
+Every loop of the microcode has an iteration bound. Reaching a bound, a zero
+divisor, a result that does not fit LIMBS limbs or a malformed input gives an
+error result, never a hang. The reference model in ``model/`` defines the
+result of every input bit-exactly, error results included.
+
+Numbers and operand storage
+---------------------------
+
+Integers are two's complement in 64-bit limbs, least significant limb first.
+Each of a, b and c is carried as LIMBS limbs, sign-extended, with
+LIMBS = ceil((bits of \|D\| + 1) / 64). At 1,024 bits that is 17 limbs a field
+and 51 a form.
+
+Slots
+~~~~~
+
+The four operand banks hold 32 slots of 32 limbs (2,048 bits) each. Banks 0
+and 1 form pair 0 and banks 2 and 3 form pair 1. Slot s lies in pair
+p = s[4] with index j = s[3:0]. Limb i of slot s is stored in bank
+2p + (i mod 2) at word address 16j + floor(i/2).
+
+A two-source operation reads one limb from each pair in every cycle, so two
+reads never meet in one bank. Each result limb goes through a two-entry write
+buffer into a bank that no read uses in that cycle.
+
+Five slots have fixed uses.
+
+=========  ==========  =====================================================
+slot       name        use
+=========  ==========  =====================================================
+0          SLOT_A      a on input, A of the result
+16         SLOT_B      b on input, B of the result
+1          SLOT_C      c on input, C of the result
+31         SLOT_D      the discriminant D, written over APB
+15         SLOT_L      the bound L, written over APB
+=========  ==========  =====================================================
+
+The other 27 slots are free for the microcode.
+
+Slot state
+~~~~~~~~~~
+
+The sequencer keeps the state of every slot in registers. Every operation
+that writes a slot updates it.
+
+=======  ======  ===========================================================
+field    width   meaning
+=======  ======  ===========================================================
+len      6       limbs held, 1 to 32, the shortest two's complement length
+sign     1       the value is negative
+zero     1       the value is zero
+bits     12      the smallest k with -2^k ≤ v < 2^k (the bit length for v ≥ 0)
+=======  ======  ===========================================================
+
+A read of limb i ≥ len returns the sign extension. A result that needs more
+than 32 limbs is truncated to 32 and sets the sticky overflow flag, which the
+microcode tests before it sends a result. After a form is loaded, the state of
+slots 0, 16 and 1 is len = LIMBS, with sign, zero and bits undefined until an
+operation rewrites the slot (``COPY s, s``). After a configuration commit the
+same holds for slots 31 and 15.
+
+Cofactor store and queue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cofactor SRAM holds six spill regions of 32 limbs (words 32r to 32r + 31
+for region r = 0 to 5) and a matrix queue of 32 entries in words 192 to 255.
+Entry k takes words 192 + 2k ({v0, u0}) and 193 + 2k ({v1, u1}), each
+cofactor in 32 bits. The sequencer keeps the slot state of each region.
+
+The queue SRAM holds the input queue in words 0 to 127 and the output queue
+in words 128 to 255. Each is a circular buffer of limbs and holds two forms
+of 51 limbs. The tag, limb count and error flag of every queued form are kept
+in registers beside it.
+
+Microcode
+---------
+
+The sequencer runs a program of up to 1,024 microinstructions of 64 bits
+from a ROM. The program is assembled from ``microcode/nudupl.ucode`` by
+``model/assemble.py``, which writes ``rtl/sequencer_rom.sv`` and rejects any
+operation that reads two sources from one pair. The program starts at address
+0 after a core reset.
+
+Instruction format
+~~~~~~~~~~~~~~~~~~
+
+=========  ========  ======================================================
+bits       field     use
+=========  ========  ======================================================
+63:58      opcode    operation
+57:52      d         destination slot, scalar register or region
+51:46      a         first source slot or scalar register
+45:40      b         second source slot or scalar register
+39:34      c         second destination slot, condition, selector, mode or row
+33         use_reg   the shift or digit offset is scalar register b, not imm
+32         (zero)
+31:16      imm       immediate, sign-extended where it is a value
+15:10      (zero)
+9:0        target    branch or call target
+=========  ========  ======================================================
+
+Scalar and control operations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer has eight 32-bit scalar registers R0 to R7, a matrix register
+M = [[u0, v0], [u1, v1]] of signed 32-bit cofactors, a four-entry return
+stack and the flags LT, EQ and GT. Each of these operations takes one cycle.
+
+=========  ======  ==========================================================
+mnemonic   code    operation
+=========  ======  ==========================================================
+NOP        0x00    nothing
+JMP        0x01    jump to target
+BR         0x02    jump to target if condition c holds (operand a)
+CALL       0x03    push the next address and jump to target
+RET        0x04    return to the popped address
+LOOP       0x05    R[a] = R[a] - 1, jump to target if R[a] ≠ 0
+SETERR     0x07    mark the current form as an error, code imm
+MOVI       0x08    R[d] = imm
+ADDI       0x09    R[d] = R[a] + imm
+ADDR       0x0a    R[d] = R[a] + R[b]
+SUBR       0x0b    R[d] = R[a] - R[b]
+CMPR       0x0c    flags from R[a] against R[b], signed
+CMPI       0x0d    flags from R[a] against imm, signed
+GET        0x0e    R[d] = the value that selector c names (below)
+SETM       0x0f    row c[0] of M = (R[a], R[b])
+=========  ======  ==========================================================
+
+GET selectors: 0 len of slot a, 1 bits of slot a, 2 the last Lehmer round's
+quotient count, 3 to 6 u0, v0, u1 and v1 of M, 7 LIMBS, 8 ITERATIONS, 9 the
+sign of slot a.
+
+Branch conditions (field c): 0 EQ, 1 NE, 2 LT, 3 GE, 4 GT, 5 LE from the
+flags; 6 NOQ and 7 QOK (the last Lehmer round accepted no quotient, or some);
+8 CERT and 9 NCERT (the single quotient was proved); 10 LZERO and 11 NLZERO
+(the round ended with B' = 0); 12 SZ, 13 SNZ, 14 SNEG and 15 SNNEG on the
+state of slot a; 16 RZ, 17 RNZ, 18 RODD and 19 REVEN on R[a]; 20 OVF, the
+sticky overflow flag; 21 ERRF, the current form is marked as an error.
+
+Multi-limb operations
+~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer hands each of these to the stream control and waits for its
+completion. In the table, la and lb are the source lengths,
+n = max(la, lb) + 1, and P = LANES. The cycle counts are the figures that the
+model uses.
+
+=========  ======  =======================================  =====================
+mnemonic   code    operation                                cycles
+=========  ======  =======================================  =====================
+COPY       0x20    d = a (d = a rewrites the state)         la + 5
+NEG        0x21    d = -a                                   la + 6
+ABS        0x22    d = \|a\|                                la + 6
+ADD        0x23    d = a + b                                n + 5
+SUB        0x24    d = a - b                                n + 5
+CMP        0x25    flags from a against b, no write          n + 4
+SHL        0x26    d = a · 2^k, k = imm or R[b]             la + k/64 + 6
+SHR        0x27    d = floor(a / 2^k), k = imm or R[b]      la + 6
+SETI       0x28    d = imm                                  2
+MUL        0x29    d = a · b                                la·lb·4/P + la + lb + 6
+MAT        0x2a    d = u0·a + v0·b, c = u1·a + v1·b         2n·4/P + 6
+MATROW     0x2b    d = u·a + v·b·2^(32k), (u, v) = row c[0] n·4/P + k/2 + 6
+LEHMER     0x2c    Lehmer round on a, b, bound d, mode c    5 + the unit's cycles
+SPILL      0x2d    region d = slot a                        la + 5
+FILL       0x2e    slot d = region a                        len + 5
+PUSHM      0x2f    append M to the matrix queue              3
+POPM       0x30    M = the oldest queued matrix              4
+RECV       0x31    wait for the next form in slots 0, 16, 1  wait + 3·LIMBS
+SEND       0x32    send slots 0, 16, 1 as the result         wait + 3·LIMBS
+=========  ======  =======================================  =====================
+
+Operand rules, which the assembler checks:
+
+- ADD, SUB, CMP, MUL, MAT and MATROW read a and b from different pairs.
+- MUL writes a slot other than a and b. A square first copies its operand
+  into the other pair.
+- MAT writes d and c in different pairs. It may work in place only as d = a
+  and c = b.
+- MATROW may write d = a, never d = b.
+- LEHMER needs a ≥ b ≥ 0 and a > 0. Its operands are limb t = floor((bits of a
+  - 1) / 64) and limb t - 1 of a, b and the bound slot d, and low_present is
+  1 when t ≥ 2. Mode 0 is a GCD round, mode 1 a GCD round that takes a
+  quotient only while its dividend is provably above the bound, and mode 2 a
+  single quotient. The unit's rules are in the Lehmer unit description
+  (``doc/lehmer_unit.rst``). At completion M, the quotient count and the flags
+  NOQ, CERT and LZERO are loaded.
+
+Units
+-----
+
+============================  ============================================
+unit (instance)               function
+============================  ============================================
+form_input (u_input)          input stream, limb count and a > 0 checks,
+                              forms into the queue or the banks
+form_output (u_output)        result stream with skid buffer, from the
+                              queue or the banks
+form_queue (u_queue)          queue SRAM, input and output circular buffers
+sequencer (u_sequencer)       microcode, scalar registers, slot state,
+                              configuration, counters
+stream_control (u_stream)     address generation and limb streams of the
+                              multi-limb operations
+lehmer_unit (u_lehmer)        leading words, one-quotient-bit loop, matrix
+multiply_array (u_multiply)   LANES lanes of 33x33 signed multipliers and
+                              the column accumulators
+limb_alu (u_alu)              add, subtract, negate, shift, compare, the
+                              normalized length of every result
+operand_banks (u_banks)       four operand SRAMs, read crossbar, write
+                              buffer, transfer port
+cofactor_store (u_cofactor)   cofactor SRAM, spill regions, matrix queue
+apb_slave (u_apb)             APB registers, limb staging, counter halves
+domain_bridge (u_bridge)      request and acknowledge handshakes and status
+                              synchronizers between the domains
+============================  ============================================
+
+The wrappers ``sram_256x64``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``
+hold every macro, clock gate and synchronizer. The multiply array, the Lehmer
+unit and the limb ALU each sit behind a ``clock_gate`` that the sequencer
+enables. Each gate's enable is ORed with the synchronized core reset, so the
+flops behind it see the clock edges of a reset (design review finding DR10).
+
+Stream operations
+~~~~~~~~~~~~~~~~~
+
+The sequencer issues a multi-limb operation as one ``stream_op_t`` (in
+``rtl/engine_pkg.sv``) with a valid and ready handshake. It carries the
+opcode, the slots, the state of the sources, the shift or digit offset, the
+immediate, the row, the region, the Lehmer mode and the matrix. The stream
+control answers with a one-cycle done and a ``stream_result_t`` that holds the
+new state of one or two written slots, the compare flags, the overflow flag
+and, for POPM, the matrix. For LEHMER the stream control reads the six limbs,
+drives the Lehmer unit's inputs and start, and reports done when the unit
+does. The sequencer then loads M and the flags from the unit.
+
+Form transfers
+~~~~~~~~~~~~~~
+
+The operand banks have a transfer port of one limb read or write a cycle,
+addressed by slot and limb, which the stream control never uses. The
+sequencer grants it to one client at a time and only while no stream
+operation runs:
+
+- During RECV, ``form_input`` writes the next form into slots 0, 16 and 1,
+  from the input queue if a form waits there, or else straight from the
+  stream. It then reports done with the tag and the error flag.
+- During SEND, ``form_output`` reads slots 0, 16 and 1. If the output queue
+  is empty and ``form_out_ready`` is high when SEND starts, it streams the
+  result straight from the banks, and SEND ends with the last limb. Otherwise
+  it copies the result into the output queue (waiting for room) and SEND
+  ends when the copy does. The sequencer passes the length and sign of each
+  of the three slots, so that limbs above len are sent as sign extension, and
+  the error flag, which turns the data into zeros.
+- While the engine waits in RECV with no form in flight, configuration
+  writes of D and L limbs reach the banks through the port.
+
+Forms leave in the order in which they arrived.
+
+Clocks, resets and modes
+------------------------
+
+============  ===========  =========================  =========================
+clock         port         period                     units
+============  ===========  =========================  =========================
+core_clk      core_clk     1.176 ns (func), 10 ns     every unit but the APB
+                           (shift)                    slave
+apb_clk       apb_clk      10 ns                      apb_slave, the APB half
+                                                      of domain_bridge
+============  ===========  =========================  =========================
+
+The two clocks are asynchronous. ``core_rst_n`` and ``apb_rst_n`` are active
+low. Each passes through a ``reset_sync`` of plain flops in its own domain, so
+that both the assertion and the release of the internal reset are
+synchronous to that domain's clock. Every other flop has a synchronous reset,
+so that every one can become an ASAP7 scan flop. A reset must stay asserted
+for at least 80 ns, eight cycles of the slower clock, which covers the
+synchronizer and clears every pipeline and handshake.
+
+A reset of the APB domain alone leaves the engine running with its
+configuration. A reset of the core alone drops every form in flight, in the
+queue and in the banks, and clears the core's ``configured`` bit, while D and
+L stay in the banks. Until software commits the configuration again,
+``form_in_ready`` stays low. The details are in the interface description.
+
+=======  =========  ===================================================
+mode     scan_en    clocks
+=======  =========  ===================================================
+func     0          as above
+shift    1          both clocks 10 ns from the tester
+=======  =========  ===================================================
+
+Pipelining
+----------
+
+Every port is registered. Bank reads are registered at the macro outputs
+before any logic. The multiply array has three stages: operand registers,
+Booth partial products compressed to carry-save, and the column accumulator
+with the carry-propagate add on the retired limb. The Lehmer loop keeps its
+whole state in one register stage and closes in one cycle, as the Lehmer unit
+description shows.
+
+Verification
+------------
+
+The model in ``model/`` is the reference: ``model/nudupl.py`` computes the
+squaring from the algorithm, and ``model/engine.py`` runs the assembled
+microcode on a model of the datapath, counts cycles by phase and must give
+the same results. ``model/make_vectors.py`` writes the test vectors into
+``tests/cases/``. The testbench in ``tb/`` is written from this description
+and the interface description, and checks every result against the vectors.
