@@ -11,7 +11,7 @@ module fakeram_256x64 (
 
   logic [63:0] memory [0:255];
 
-  // write first, read returns the old word
+  // read returns the old word during a write
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= memory[addr_in];
