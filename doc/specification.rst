@@ -152,6 +152,7 @@ BR         0x02    jump to target if condition c holds (operand a)
 CALL       0x03    push the next address and jump to target
 RET        0x04    return to the popped address
 LOOP       0x05    R[a] = R[a] - 1, jump to target if R[a] ≠ 0
+TICK       0x06    count one squaring done (the SQUARINGS counter)
 SETERR     0x07    mark the current form as an error, code imm
 MOVI       0x08    R[d] = imm
 ADDI       0x09    R[d] = R[a] + imm

@@ -29,6 +29,7 @@ package engine_pkg;
     OP_CALL   = 6'h03,
     OP_RET    = 6'h04,
     OP_LOOP   = 6'h05,
+    OP_TICK   = 6'h06,
     OP_SETERR = 6'h07,
     OP_MOVI   = 6'h08,
     OP_ADDI   = 6'h09,
