@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Each finding below gives its failing case,
+its severity, the fix now in the design (or the reason for none), and the test
+or run that covers it. Findings DR1 to DR11 come from the review of the plan,
+and R1 to R4 from a second review of the plan and the requirements. The status
+column says whether the covering test or run has been seen to pass on the
+current design; the runs and their figures are in ``runs/``.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 6 30 22 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR1
+     - A bit-level count of the extended GCD on random 1,024-bit discriminants
+       gave about 2,085 cycles for the two GCD phases, so a squaring came to
+       about 3,035 cycles against the goal of 3,000.
+     - high
+     - Each Lehmer round costs its trials, two cycles a limb index at four
+       lanes and a fixed overhead, with exact alignment. The model counts
+       cycles by phase from the microcode before the RTL is judged.
+     - Model cycle count by phase (``runs/model_cycles.rst``) and the bench's
+       workload run (``FIGURE cycles_per_squaring``).
+     - open
+   * - DR2
+     - A round on 367-bit operands takes q = 2 from the leading words, and
+       Jebelean's test then rejects a quotient whose true value is 1.
+       Dropping only the last step leaves the 2d subtraction in the matrix,
+       and the full remainder goes negative. A late overflow test keeps an
+       overflowed 32-bit cofactor.
+     - high
+     - The Lehmer unit copies its loop state into a shadow register at the
+       start of each quotient and restores it when a test fires, so a round
+       ends on the last accepted quotient. The model does the same.
+     - Lehmer unit property test and unit testbench (rejected quotient,
+       cofactor overflow), and the bench's squaring runs.
+     - open
+   * - DR3
+     - With both remainders in the single-port cofactor SRAM, a matrix
+       application needs four accesses a limb index, about 290 extra cycles a
+       squaring.
+     - medium
+     - The live remainders stay in the operand banks, one in each pair. The
+       cofactor store keeps queued matrices and spilled values.
+     - The assembler's pair check and the workload's cycle count.
+     - open
+   * - DR4
+     - On a dependent chain every limb passes through the single-port queue
+       twice in and twice out, at least 170 exposed cycles against 100.
+     - medium
+     - Each form is squared ITERATIONS times in the engine. A form goes
+       straight into the banks when the engine waits for it, and a result
+       goes straight out when the output queue is empty and the receiver is
+       ready.
+     - The workload run, and the backpressure and stalls runs, in which the
+       queues fill and drain.
+     - open
+   * - DR5
+     - ceil(1,025 / 64) + 1 = 18 limbs, where the plan stated 17, so a model
+       and RTL that read it differently reject each other's forms.
+     - low
+     - LIMBS = ceil((bits + 1) / 64), 17 limbs a field at 1,024 bits.
+     - The single, small and malformed runs (largest and smallest
+       discriminants, a form one limb short and one long).
+     - open
+   * - DR6
+     - With the reserved M7 tracks written into the LEF as obstructions, the
+       chip router can use none of them and the block's wires block the
+       rest.
+     - high
+     - Routing blockages cover the reserved stripes in the block's own flow
+       only. The LEF obstructs M7 everywhere except the stripes.
+     - The floorplan check in CI (``scripts/check_floorplan.py``).
+     - open
+   * - DR7
+     - r0 = 2^63 + 3 and d = 2^63 + 2 give q = 1 and remainder 1, and the
+       next quotient needs the divisor shifted by 63 in the same cycle, about
+       1,190 ps in the first budget.
+     - medium
+     - A leading-zero anticipator beside the subtractor gives the alignment
+       with the sign, and the shifter is in the budget.
+     - Placed timing of the Lehmer unit (``runs/lehmer_trial.rst``) and the
+       Lehmer unit tests with shifts of 0 and 63.
+     - open
+   * - DR8
+     - Textbook Barrett reduction for Bx needs y·c < 4^k, which fails when a
+       is small. For (3, 1, (1 - D)/12) the error is about 2^1014.
+     - medium
+     - The reduction of y·c modulo By is sized to the quotient (see
+       ``doc/microcode.rst``), with at most two corrections.
+     - Vectors (3, 1, (1 - D)/12) and a sweep of a at 1,024 bits in the
+       review run.
+     - open
+   * - DR9
+     - (101, 1, 101) with D = -40,803 and L = 10 gives Bx = 0, and a loop
+       that tests only \|by\| > L divides by zero.
+     - medium
+     - The partial GCD runs while \|by\| > L and bx ≠ 0.
+     - Vectors (101, 1, 101), D = -3 with (1, 1, 1) and a 1,023-bit case
+       with a = p near 2^340, in the small and review runs.
+     - open
+   * - DR10
+     - The clock-gated units reset synchronously, so with their enables off
+       an 80 ns reset gives them no clock edge, and their state survives.
+     - medium
+     - Each clock gate's enable is ORed with the synchronized core reset.
+     - The four-state reset simulation and the core_reset run.
+     - open
+   * - DR11
+     - A core reset alone returns LIMBS to its reset value while D and L stay
+       in the banks, and every later form fails the limb check with nothing
+       to tell software.
+     - medium
+     - A ``configured`` bit, cleared by the core reset and set by a commit,
+       holds ``form_in_ready`` low until software configures again. STATUS
+       shows it.
+     - The core_reset run.
+     - open
+   * - R1
+     - A legal form (a, 1, c) with a 500-bit a < c has a first quotient near
+       2^500. No Lehmer round accepts it, so the GCD repeats until its bound
+       and returns an error, and random chains meet such a quotient about
+       once in 3.3 million squarings.
+     - high
+     - When a round accepts no quotient, the microcode takes one full
+       multi-limb division step and updates the cofactors, then resumes
+       Lehmer rounds, in both GCDs.
+     - The (a, 1, c) vector in the review run, and the model's random
+       tests.
+     - open
+   * - R2
+     - An asynchronous reset assertion reaches some synchronous-reset flops
+       before a clock edge and others after it, so a bank write can clear
+       its address and keep its enable, and a gated clock can glitch.
+     - high
+     - ``reset_sync`` is built from plain flops, so the internal reset is
+       asserted and released on the domain's clock edge.
+     - The clock-domain crossing check and the both_resets run.
+     - open
+   * - R3
+     - Configuration writes while forms are in flight have no defined
+       outcome, and a new LIMBS can split a queued form wrongly.
+     - medium
+     - Every configuration write and commit completes with ``apb_pslverr``
+       and no effect while a form is in flight, and the first accepted write
+       clears ``configured`` until the next commit.
+     - The apb run.
+     - open
+   * - R4
+     - A core reset in mid-form leaves both streams out of frame with their
+       running neighbours.
+     - medium
+     - On a core reset both stream neighbours discard a partly transferred
+       form and restart at the first limb of a form, as the interface
+       description states.
+     - The core_reset run.
+     - open
