@@ -1,0 +1,74 @@
+# Flow settings by stage
+
+# Views
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_master fakeram_256x64
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+
+# Floorplan
+set core_utilization 0.53
+set core_aspect 1.6
+set core_margin 2.16
+set core_height_step 2.16
+set bank_gap_share 0.40
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+set channel_blockage_density 50
+set tap_distance 25
+
+# M7 reservation: one stripe of reserved tracks in every group of three
+set m7_stripe_tracks 16
+set m7_stripe_period 48
+set m7_first_stripe 16
+
+# Routing layers
+set signal_layers M2-M7
+set max_routing_layer M7
+
+# Pins
+set pins_west {core_clk core_rst_n apb_clk apb_rst_n form_in_* apb_p*}
+set pins_east {form_out_*}
+set pins_south {scan_en scan_in* scan_out*}
+set pin_layer_west M4
+set pin_layer_east M4
+set pin_layer_south M5
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap_width 0.12
+set m5_strap_pitch 10.8
+set m6_strap_width 0.288
+set m6_strap_pitch 10.8
+set m7_strap_width 0.544
+set m7_strap_period 4
+set m8_strap_width 1.6
+set m8_strap_pitch 21.6
+set m9_strap_width 1.6
+set m9_strap_pitch 21.6
+
+# Scan
+set core_chains 8
+set apb_chains 1
+set scan_flop_pattern {DFFHQNx([123])_ASAP7_75t_(L|R|SL)}
+
+# Placement
+set place_density 0.62
+set place_seed 1
+
+# Macro plan: instance, place across the core, row, side that its pins face
+set macro_plan {
+  u_banks/u_bank0/u_macro   {west_column north east}
+  u_banks/u_bank1/u_macro   {west_column south east}
+  u_banks/u_bank2/u_macro   {east_column north west}
+  u_banks/u_bank3/u_macro   {east_column south west}
+  u_queue/u_ram/u_macro     {west_edge north east}
+  u_cofactor/u_ram/u_macro  {east_edge south west}
+}
+set macro_strap_width 0.12
+set macro_strap_pitch 2.4
+
+# Cells that synthesis and repair must not use
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ*}
