@@ -72,14 +72,14 @@ set_max_delay -ignore_clock_latency 1176 -from [get_clocks apb_clk] -to [get_clo
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
 # Scan ports
-# The timer checks SI even with scan_en held low, so the chain ends get the stream budgets of their domain.
+# The timer checks SI even with scan_en held low, so the chain ends get the stream budgets in their domain.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core_edge -max 470 $core_scan_inputs
 set_input_delay {*}$core_edge -min 0 $core_scan_inputs
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core_edge -max 530 $core_scan_outputs
 set_output_delay {*}$core_edge -min 0 $core_scan_outputs
-set_input_delay {*}$apb_edge -max 4000 [get_ports {scan_in[8]}]
+set_input_delay {*}$apb_edge -max 470 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$apb_edge -max 4000 [get_ports {scan_out[8]}]
+set_output_delay {*}$apb_edge -max 530 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[8]}]
