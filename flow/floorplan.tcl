@@ -81,7 +81,7 @@ foreach inst [find_macros] {
   odb::dbBox_create $inst $halo_x $halo_y $halo_x $halo_y
 }
 
-# Thin out placement in the column channels
+# Keep the column channels for wires with soft blockages
 # M1 to M4 wires between the bands and the centre can only pass between the two banks of a column.
 foreach {north south} {u_banks/u_bank0/u_macro u_banks/u_bank1/u_macro u_banks/u_bank2/u_macro u_banks/u_bank3/u_macro} {
   set upper [[find_macro $north] getBBox]
@@ -90,7 +90,6 @@ foreach {north south} {u_banks/u_bank0/u_macro u_banks/u_bank1/u_macro u_banks/u
     [expr {[$lower xMin] - $halo_x}] [expr {[$lower yMax] + $halo_y}] \
     [expr {[$lower xMax] + $halo_x}] [expr {[$upper yMin] - $halo_y}]]
   $blockage setSoft
-  $blockage setMaxDensity $channel_blockage_density
 }
 
 # Insert taps and end caps, cutting rows under the macros and halos

@@ -15,7 +15,6 @@ set core_height_step 2.16
 set bank_gap_share 0.40
 set macro_halo_x 2.16
 set macro_halo_y 1.08
-set channel_blockage_density 50
 set tap_distance 25
 
 # M7 reservation: one stripe of reserved tracks in every group of three
