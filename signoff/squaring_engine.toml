@@ -1,0 +1,30 @@
+# Squaring engine sign-off configuration
+include = "signoff/squaring_engine.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/squaring_engine.v"
+def = "build/flow/final/squaring_engine.def"
+gds = "build/flow/final/squaring_engine.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[power]
+workload = "test=workload"
