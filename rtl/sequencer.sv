@@ -69,6 +69,7 @@ module sequencer
 
   // status
   output logic               configured,
+  output logic [4:0]         limbs,
   input  logic [3:0]         input_forms,
   input  logic [3:0]         output_forms,
   input  logic               input_full,
@@ -121,7 +122,6 @@ module sequencer
   slot_meta_t     slot_write0_meta;
   logic           form_load;
   logic           commit;
-  logic [4:0]     limbs;
   logic [15:0]    iterations;
   slot_meta_t     slot_meta_a;
   slot_meta_t     slot_meta_b;

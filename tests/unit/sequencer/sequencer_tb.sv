@@ -117,6 +117,7 @@ module sequencer_tb;
   logic [63:0]        config_read_data;
   logic               config_error;
   logic               configured;
+  logic [4:0]         limbs;
   logic [3:0]         input_forms;
   logic [3:0]         output_forms;
   logic               input_full;
@@ -552,6 +553,7 @@ module sequencer_tb;
 
     $display("phase 1: configuration while waiting for the first form");
     read_expect(LIMBS, 64'd17, "LIMBS after reset");
+    check(limbs == 5'd17, "limbs output after reset");
     read_expect(ITERATIONS, 64'd1, "ITERATIONS after reset");
     read_expect(STATUS, 64'd0, "STATUS before the commit");
     read_expect(SQUARINGS, 64'd3, "SQUARINGS after three TICKs");
@@ -570,6 +572,7 @@ module sequencer_tb;
     write_expect(ITERATIONS, 64'h1_0000, '0, 1'b0, 1'b1, 1'b0, "ITERATIONS 65536");
     write_expect(LIMB_DATA_HI, 64'd1, 5'd17, 1'b0, 1'b1, 1'b0, "limb 17");
     read_expect(LIMBS, 64'd9, "LIMBS after the range checks");
+    check(limbs == 5'd9, "limbs output after a write");
 
     // address checks
     write_expect(STATUS, 64'd1, '0, 1'b0, 1'b1, 1'b0, "STATUS");
