@@ -69,7 +69,7 @@ $(FLOW)/placed.def: $(FLOW)/hash/repair.sha | $(FLOW)/6_place.odb
 # Checks of the placed design
 check-floorplan: $(FLOW)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/placed.def --settings flow/settings.tcl \
-	  --floorplan $(FLOW)/floorplan.txt --chains $(FLOW)/scan_chains.json
+	  --netlist $(FLOW)/synth/squaring_engine.v --chains $(FLOW)/scan_chains.json
 
 early: $(FLOW)/placed.def
 	signoff run signoff/squaring_engine.toml --early $(FLOW)/placed.def
