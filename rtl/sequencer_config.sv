@@ -55,11 +55,12 @@ module sequencer_config
   localparam logic [4:0] LIMBS_RESET = 5'(MAX_LIMBS);
   localparam logic [4:0] LAST_LIMB = 5'(MAX_LIMBS - 1);
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     HOLD,
     PORT,
-    WRITE
+    WRITE,
+    CLEAR
   } state_t;
 
   state_t      state;
@@ -69,6 +70,7 @@ module sequencer_config
   logic        writable;
   logic        in_range;
   logic        is_limb_write;
+  logic        is_commit;
   logic        perform;
   logic [63:0] read_value;
   logic [63:0] squarings;
@@ -77,10 +79,16 @@ module sequencer_config
   logic [31:0] forms_out;
   logic [31:0] errors;
   logic [11:0] status;
+  logic        tick_event;
+  logic        busy_event;
+  logic        received_event;
+  logic        sent_event;
+  logic        error_event;
 
   assign busy = input_busy | output_busy | form_active;
   assign value = config_write_data[31:0];
   assign is_limb_write = config_address == ADDRESS_LIMB_DATA_HI;
+  assign is_commit = (config_address == ADDRESS_CONTROL) & value[0];
 
   // Decode the address
   always_comb begin
@@ -135,8 +143,9 @@ module sequencer_config
   end
 
   // Register writes take effect once the input is held and nothing is in flight
+  // A commit takes one more cycle, so the counters and slot states clear from a registered state.
   assign perform = (state == HOLD) & input_held & !busy & !is_limb_write;
-  assign commit = perform & (config_address == ADDRESS_CONTROL) & value[0];
+  assign commit = state == CLEAR;
 
   // Serve the request
   always_ff @(posedge clk) begin
@@ -179,6 +188,8 @@ module sequencer_config
           end else if (input_held & is_limb_write) begin
             state <= PORT;
             port_request <= 1'b1;
+          end else if (perform & is_commit) begin
+            state <= CLEAR;
           end else if (perform) begin
             state <= IDLE;
             input_hold <= 1'b0;
@@ -194,12 +205,15 @@ module sequencer_config
                 configured <= 1'b0;
               end
               default: begin
-                if (value[0]) begin
-                  configured <= 1'b1;
-                end
               end
             endcase
           end
+        end
+        CLEAR: begin
+          state <= IDLE;
+          input_hold <= 1'b0;
+          config_done <= 1'b1;
+          configured <= 1'b1;
         end
         PORT: begin
           if (port_free) begin
@@ -237,6 +251,24 @@ module sequencer_config
   end
 
   // Count squarings, cycles and forms
+  // The events are registered first so each incrementer starts from a flop, and a count shows one
+  // cycle after its event. A commit clears every counter and wins over an event in flight.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tick_event <= 1'b0;
+      busy_event <= 1'b0;
+      received_event <= 1'b0;
+      sent_event <= 1'b0;
+      error_event <= 1'b0;
+    end else begin
+      tick_event <= tick;
+      busy_event <= !recv_waiting;
+      received_event <= form_received;
+      sent_event <= form_sent;
+      error_event <= error_sent;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst | commit) begin
       squarings <= '0;
@@ -245,19 +277,19 @@ module sequencer_config
       forms_out <= '0;
       errors <= '0;
     end else begin
-      if (tick) begin
+      if (tick_event) begin
         squarings <= squarings + 64'd1;
       end
-      if (!recv_waiting) begin
+      if (busy_event) begin
         busy_cycles <= busy_cycles + 64'd1;
       end
-      if (form_received) begin
+      if (received_event) begin
         forms_in <= forms_in + 32'd1;
       end
-      if (form_sent) begin
+      if (sent_event) begin
         forms_out <= forms_out + 32'd1;
       end
-      if (error_sent) begin
+      if (error_event) begin
         errors <= errors + 32'd1;
       end
     end
