@@ -1,0 +1,344 @@
+Sequencer
+=========
+
+The sequencer runs the microcode that squares a form. It fetches one 64-bit
+instruction at a time from ``sequencer_rom``, executes scalar and control
+instructions itself, hands every multi-limb operation to the stream control
+and waits for it, and receives and sends forms through ``form_input`` and
+``form_output``. It also serves the core side of the configuration port, so
+it holds LIMBS, ITERATIONS, ``configured``, the status bits and the
+counters. The instruction set and the slot state are defined in the
+specification (``doc/specification.rst``, sections "Microcode" and "Slot
+state"). This description covers how the sequencer implements them and what
+each instruction costs.
+
+The RTL is ``rtl/sequencer.sv`` with three submodules:
+``sequencer_fetch`` (fetch, hold register, decode-stage jumps and the
+return stack), ``sequencer_slots`` (slot and region state) and
+``sequencer_config`` (configuration, status and counters).
+
+Pipeline
+--------
+
+The sequencer has three stages.
+
+=========  ==================================================================
+stage      work
+=========  ==================================================================
+fetch      ``rom_address`` comes from a register, and the ROM registers the
+           word, so the word of an address is available one cycle later.
+decode     The word is decoded into the execute registers. The slot state of
+           fields a, b and d, R[b] for a shift held in a register, and M are
+           read here, as the executing instruction leaves them. Jumps,
+           calls, returns and backward branches change the fetch address
+           here.
+execute    Scalar results, flags and branch decisions are made here.
+           Conditional branches that went against the prediction change the
+           fetch address here. A multi-limb operation, RECV or SEND stays
+           in execute until its completion.
+=========  ==================================================================
+
+Because decode reads every piece of state through the writes of the
+instruction in execute, no instruction waits for the one ahead of it. A
+GET or a branch on a slot that the previous operation wrote sees the new
+state, and a SETM or MOVI just ahead of a multi-limb operation reaches its
+matrix or shift field.
+
+While an instruction waits in execute, the word in decode is kept in a hold
+register and the ROM reads the next address again, so no cycle is lost when
+the operation completes.
+
+Instruction cost
+----------------
+
+The cost of an instruction is the number of cycles it adds to the program.
+A multi-limb operation occupies execute from the cycle ``op_valid`` rises to
+the cycle ``op_done`` is high, and the next instruction executes in the
+following cycle, so the sequencer adds nothing to the stream control's own
+count.
+
+=====================================================  ======
+instruction                                            cycles
+=====================================================  ======
+NOP, TICK, SETERR, MOVI, ADDI, ADDR, SUBR, CMPR,       1
+CMPI, GET, SETM
+BR or LOOP not taken, target ahead                     1
+BR or LOOP taken, target at or behind the instruction  2
+JMP, CALL, RET (also when the return stack faults)     2
+BR or LOOP taken, target ahead                         3
+BR or LOOP not taken, target at or behind              3
+multi-limb operation                                   ``op_valid`` to ``op_done``
+RECV, SEND                                             request to done
+=====================================================  ======
+
+A branch is predicted taken when its target is at or behind its own
+address, which suits loops. To keep a rarely taken branch cheap, point it
+forward. A loop closed by a LOOP or a backward BR costs 2 cycles an
+iteration and 3 on the way out.
+
+Control flow
+------------
+
+LOOP tests R[a] before it writes R[a] - 1, so it branches unless R[a] is 1,
+and a loop started with R[a] = n runs its body n times. A LOOP on R[a] = 0
+runs about 2^32 times, so the microcode must not start one at zero.
+
+The return stack holds four addresses. A CALL with four entries on the
+stack, or a RET with none, is a return stack fault. The sequencer then sets
+the form's error flag, empties the stack and jumps to address 1023
+(``FAULT_ADDRESS``). The program must keep its error exit at that address,
+which normally jumps to the code that sends the error result. A fault never
+returns into the failed call chain.
+
+Opcodes that are not in the instruction table execute as NOP, condition
+codes above 21 never branch, and GET selectors above 9 give 0.
+
+Flags and results
+-----------------
+
+========================  ====================================================
+state                     written by
+========================  ====================================================
+LT, EQ, GT                CMPR and CMPI (signed), and CMP from ``cmp_lt`` and
+                          ``cmp_eq`` at completion
+M                         SETM, LEHMER (from the Lehmer unit) and POPM (from
+                          ``result``) at completion
+quotient count, NOQ,      LEHMER at completion
+CERT, LZERO
+overflow                  set by ``result.overflow`` at any completion, cleared
+                          when RECV completes
+form error (ERRF)         set by SETERR and by a return stack fault, loaded
+                          from ``recv_error`` when RECV completes
+========================  ====================================================
+
+SETERR sets the flag only. Its code is for the microcode listing and is not
+kept. The flags are sampled from the Lehmer unit and from ``result`` only
+in the cycle ``op_done`` is high.
+
+Slot state
+----------
+
+The state of the 32 slots and of the six spill regions is kept in
+registers. At the completion of an operation it is written as follows.
+
+============================================  ===================================
+operation                                     state written
+============================================  ===================================
+COPY, NEG, ABS, ADD, SUB, SHL, SHR, SETI,     slot d from ``result.meta0``
+MUL, MATROW
+MAT                                           slot d from ``meta0`` and slot c
+                                              from ``meta1``
+SPILL                                         region d from the state of slot a
+FILL                                          slot d from the state of region a
+CMP, LEHMER, PUSHM, POPM                      none
+============================================  ===================================
+
+SPILL and FILL keep the state that the sequencer recorded, because a copy
+through the cofactor store does not change it. When RECV completes, slots
+0, 16 and 1 get len = LIMBS. When a commit completes, slots 31 and 15 get
+the same. In both cases sign and zero are 0 and bits is 64·LIMBS - 1, the
+largest a value of LIMBS limbs can need, until an operation rewrites the
+slot. After a core reset every slot and region reads as zero.
+
+Stream operations
+-----------------
+
+Opcodes 0x20 to 0x30 are issued to the stream control as one
+``stream_op_t``, held from the cycle ``op_valid`` rises until
+``op_valid`` and ``op_ready`` are both high.
+
+===============  ==============================================================
+field            value
+===============  ==============================================================
+opcode           the instruction's opcode
+dst0, src_l      field d
+dst1             field c
+src_a, src_b     fields a and b
+meta_a           the state of slot a, or of region a for FILL
+meta_b           the state of slot b
+meta_l           the state of slot d (the bound slot of LEHMER)
+shift            imm[11:0], or R[b][11:0] when use_reg is set
+imm              the immediate
+row              c[0]
+region           a for FILL, d otherwise
+lehmer_mode      c[1:0]
+u0, v0, u1, v1   M
+===============  ==============================================================
+
+For MATROW with use_reg, the digit offset comes from R[b mod 8], where b is
+also the second source slot.
+
+Form transfers
+--------------
+
+RECV raises ``recv_request`` and holds it until ``recv_done``. At that
+point the tag and the error flag of the form are taken, the overflow flag is
+cleared, and the form counts as in flight until SEND completes. SEND raises
+``send_request`` until ``send_done``, and drives ``send_tag``,
+``send_error`` and the length and sign of slots 0, 16 and 1 from registers
+that do not change while it waits.
+
+The transfer port belongs to ``form_input`` while ``recv_request`` is high,
+to ``form_output`` while ``send_request`` is high, and to the
+configuration port while ``config_xfer_valid`` is high. ``xfer_enable`` is
+the OR of the three, and it is never high while a multi-limb operation is
+issued or running.
+
+Configuration port
+------------------
+
+Each request from the domain bridge is answered by a one-cycle
+``config_done``. A read, and a write that is refused at once, are answered
+in the cycle after the request. ``config_read_data`` carries the whole
+64-bit counter for SQUARINGS_LO and BUSY_CYCLES_LO.
+
+=====  ==============  ====================  ======================================
+word   register        read                  write
+=====  ==============  ====================  ======================================
+1      CONTROL         refused               bit 0 set commits, bit 0 clear is
+                                             accepted and changes nothing
+2      LIMBS           LIMBS                 1 to 17
+3      ITERATIONS      ITERATIONS            1 to 65,535
+4      STATUS          status bits           refused
+7      LIMB_DATA_HI    refused               limb index 0 to 16, stored in slot
+                                             31 (D) or 15 (L)
+8      SQUARINGS_LO    64-bit count          refused
+10     BUSY_CYCLES_LO  64-bit count          refused
+12     FORMS_IN        32-bit count          refused
+13     FORMS_OUT       32-bit count          refused
+14     ERRORS          32-bit count          refused
+other                  refused               refused
+=====  ==============  ====================  ======================================
+
+The range checks apply to bits 31:0 of the write data. A refused access
+returns ``config_error`` high, zero data and no effect.
+
+A write is refused at once while a form is in flight (``input_busy``,
+``output_busy``, or the sequencer between RECV and SEND completion) or when
+the value is out of range. Otherwise the sequencer raises ``input_hold``,
+waits for ``input_held``, and checks for a form in flight again. If one is
+there, the write is refused. If not, it takes effect as follows.
+
+* LIMBS and ITERATIONS are written and ``configured`` is cleared. Done
+  follows in the next cycle.
+* A commit spends one more cycle, in which the counters are cleared and the
+  state of slots 31 and 15 is loaded. ``configured`` is then set and done
+  follows.
+* A limb write requests the transfer port and stops decode from issuing
+  further instructions. Once no multi-limb operation or SEND is in execute,
+  ``config_xfer_valid`` is high for one cycle with the slot, limb and data.
+  ``configured`` is cleared and done follows in the next cycle.
+
+``input_hold`` falls with done. While it is high, ``form_input`` keeps its
+ready low and delivers no form.
+
+Counters
+--------
+
+==============  =====  =============================================
+counter         bits   counts
+==============  =====  =============================================
+SQUARINGS       64     TICK instructions
+BUSY_CYCLES     64     cycles in which ``recv_request`` is low
+FORMS_IN        32     RECV completions
+FORMS_OUT       32     SEND completions
+ERRORS          32     SEND completions with ``send_error`` high
+==============  =====  =============================================
+
+Each event is registered before it is counted, so a count appears one cycle
+after its event. A core reset or a commit clears every counter, and a clear
+wins over an event in the same cycle. The counters wrap.
+
+Reset
+-----
+
+``rst`` is the synchronized core reset and acts synchronously. It sets the
+program address to 0, empties the pipeline, the return stack and every
+request, and clears the flags, M, R0 to R7, the slot states, the counters
+and ``configured``. LIMBS returns to 17 and ITERATIONS to 1. A configuration
+access pending at the reset is dropped. The first access after the reset is
+served normally.
+
+Ports
+-----
+
+=====================  ===  =====  ==================================================
+port                   dir  width  function
+=====================  ===  =====  ==================================================
+clk                    in   1      core clock
+rst                    in   1      synchronized core reset, active high
+rom_address            out  10     microcode address, registered
+rom_word               in   64     microcode word, one cycle after its address
+op_valid               out  1      multi-limb operation issued
+op_ready               in   1      stream control takes the operation
+op                     out  253    the operation (``stream_op_t``)
+op_done                in   1      operation complete, one cycle
+result                 in   171    completion state (``stream_result_t``)
+lehmer_u0 to v1        in   4x32   Lehmer matrix, valid with ``op_done``
+lehmer_qcount          in   7      quotients of the Lehmer round
+lehmer_noq             in   1      the round accepted no quotient
+lehmer_certain         in   1      the single quotient was proved
+lehmer_zero            in   1      the round ended with B' = 0
+recv_request           out  1      RECV waits for a form
+recv_done              in   1      form written into slots 0, 16 and 1
+recv_tag               in   8      tag of that form
+recv_error             in   1      that form is malformed
+input_hold             out  1      stop the input for a configuration write
+input_held             in   1      the input is stopped with no form partly received
+input_busy             in   1      a form is received or queued and not yet taken
+send_request           out  1      SEND waits for the result to leave
+send_done              in   1      result sent or copied into the output queue
+send_tag               out  8      tag of the form
+send_error             out  1      the result is an error result
+send_length0 to 2      out  3x6    len of slots 0, 16 and 1
+send_sign0 to 2        out  3x1    sign of slots 0, 16 and 1
+output_busy            in   1      a result is being sent or is queued
+xfer_enable            out  1      the transfer port belongs to a transfer client
+config_xfer_valid      out  1      write one limb of D or L
+config_xfer_slot       out  5      31 for D, 15 for L
+config_xfer_limb       out  5      limb index
+config_xfer_data       out  64     limb
+config_request         in   1      configuration access, one cycle
+config_write           in   1      the access is a write
+config_address         in   6      register word (APB byte offset / 4)
+config_write_data      in   64     write data, the whole limb for LIMB_DATA_HI
+config_limb            in   5      limb index from LIMB_SELECT
+config_select_l        in   1      the limb belongs to L
+config_done            out  1      access complete, one cycle
+config_read_data       out  64     read data
+config_error           out  1      the access was refused
+configured             out  1      the configuration is committed
+limbs                  out  5      LIMBS, for the form ports
+input_forms            in   4      forms in the input queue
+output_forms           in   4      results in the output queue
+input_full             in   1      the input queue is full
+output_full            in   1      the output queue is full
+=====================  ===  =====  ==================================================
+
+The request fields of the configuration port must be held from
+``config_request`` until ``config_done``.
+
+Unit test
+---------
+
+The unit test in ``tests/unit/sequencer/`` runs the sequencer on a test
+program of its own. ``test_program.py`` assembles the program into a test
+``sequencer_rom`` and writes the list of events that the program must
+produce, in order. Each event is a multi-limb operation with its expected
+fields, the completion it gets and its latency, or a RECV or SEND with the
+fields to check. Marker operations on the taken and untaken paths show which
+way every branch went, and the gap from the previous completion to each
+event checks the instruction costs above. Stand-ins for the stream control,
+the Lehmer unit and the form ports answer from the event list, and tasks
+exercise the configuration port while the program waits.
+
+You run it with ``tests/unit/sequencer/run.sh``. Set ``SIMULATOR`` to the
+four-state simulator's command, which must take ``-f``, ``--top`` and
+plusargs. The script runs the test in that simulator and in Verilator, and
+once more with one expected value corrupted, which must fail. Each run
+prints its progress and ends with ``N passed, N failed``. The test covers
+every instruction class and branch condition, CALL and RET four deep,
+return stack overflow and underflow, LOOP forward and backward, TICK, GET
+and SETM, slot and region state updates, RECV and SEND, the configuration
+rules and counters, and a reset in the middle of an operation followed by a
+full run and an access in the first cycle after the reset.
