@@ -64,13 +64,32 @@ proc read_constraints {file} {
 }
 
 # Fail on timing endpoints that no constraint reaches
+# The timer lists an endpoint whose only path starts at an unclocked input as unconstrained, even when a
+# set_max_delay bounds it, as at the reset synchronizers; such an endpoint passes if the bound gives it a slack.
 proc check_constrained {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock > $report
   set file [open $report]
-  set text [string trim [read $file]]
+  set lines [split [read $file] "\n"]
   close $file
-  if {$text ne ""} {
-    error "unconstrained endpoints or unclocked registers, see $report"
+  set open {}
+  set section ""
+  foreach line $lines {
+    if {[string match "Warning:*" $line]} {
+      set section $line
+    } elseif {[string trim $line] ne ""} {
+      set name [string trim $line]
+      set object [get_pins -quiet $name]
+      if {$object eq ""} {
+        set object [get_ports -quiet $name]
+      }
+      set slack [expr {$object eq "" ? "INF" : [get_property $object slack_max]}]
+      if {![string match "*unconstrained endpoints*" $section] || $slack eq "INF" || $slack > 1e20} {
+        lappend open $name
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] endpoints or clock pins are not timed, such as [lrange $open 0 4]; see $report"
   }
   puts "constraints: every endpoint is timed"
 }
