@@ -165,8 +165,8 @@ lehmer_mode      c[1:0]
 u0, v0, u1, v1   M
 ===============  ==============================================================
 
-For MATROW with use_reg, the digit offset comes from R[b mod 8], where b is
-also the second source slot.
+For MATROW with use_reg, the digit offset comes from R[c[5:3]], because
+field b names the second source slot.
 
 Form transfers
 --------------

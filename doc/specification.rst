@@ -72,7 +72,8 @@ slot       name        use
 15         SLOT_L      the bound L, written over APB
 =========  ==========  =====================================================
 
-The other 27 slots are free for the microcode.
+The other 27 slots are free for the microcode. RECV clears the sticky
+overflow flag.
 
 Slot state
 ~~~~~~~~~~
@@ -129,7 +130,8 @@ bits       field     use
 51:46      a         first source slot or scalar register
 45:40      b         second source slot or scalar register
 39:34      c         second destination slot, condition, selector, mode or row
-33         use_reg   the shift or digit offset is scalar register b, not imm
+33         use_reg   the shift is R[b] (SHL, SHR) or the digit offset is R[c[5:3]]
+                     (MATROW), not imm
 32         (zero)
 31:16      imm       immediate, sign-extended where it is a value
 15:10      (zero)
@@ -141,7 +143,11 @@ Scalar and control operations
 
 The sequencer has eight 32-bit scalar registers R0 to R7, a matrix register
 M = [[u0, v0], [u1, v1]] of signed 32-bit cofactors, a four-entry return
-stack and the flags LT, EQ and GT. Each of these operations takes one cycle.
+stack and the flags LT, EQ and GT. A CALL into a full stack or a RET from an
+empty one marks the form as an error, empties the stack and jumps to address
+1023, where the program keeps its error exit. An unknown opcode does nothing.
+The sequencer's own description (``doc/sequencer.rst``) gives the cycle cost
+of each class, which is one cycle for most of the operations below.
 
 =========  ======  ==========================================================
 mnemonic   code    operation

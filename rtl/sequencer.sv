@@ -108,6 +108,7 @@ module sequencer
   logic        decode_fill;
   logic [31:0] decode_immediate;
   logic [31:0] shift_register;
+  logic [2:0]  shift_index;
   logic        bypass_b;
 
   assign instruction = decode_word;
@@ -389,8 +390,10 @@ module sequencer
   // Issue the stream operation
   // The decode stage reads R[b] and M as the executing instruction leaves them, so a SETM or MOVI
   // just ahead of the operation needs no stall.
-  assign bypass_b = write_enable & (execute_write_index == instruction.b[2:0]);
-  assign shift_register = bypass_b ? write_value : registers[instruction.b[2:0]];
+  // MATROW reads slot b, so its digit offset register sits in c[5:3]
+  assign shift_index = (instruction.opcode == OP_MATROW) ? instruction.c[5:3] : instruction.b[2:0];
+  assign bypass_b = write_enable & (execute_write_index == shift_index);
+  assign shift_register = bypass_b ? write_value : registers[shift_index];
 
   always_ff @(posedge clk) begin
     if (rst) begin

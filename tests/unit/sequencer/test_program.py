@@ -258,9 +258,9 @@ def build():
     p.stream("COPY", d=7, a=3, expect={"meta_a": meta(10, 0, 0, 600)},
              result={"meta0": meta(10, 0, 0, 600)}, gap=1)
 
-    # MATROW takes the digit offset from R[b mod 8] and the row from c
+    # MATROW takes the row from c[0] and the digit offset from R[c[5:3]]
     p.movi(3, 5)
-    p.stream("MATROW", d=10, a=3, b=19, c=1, use_reg=1, expect={"shift": 5},
+    p.stream("MATROW", d=10, a=3, b=19, c=1 | (3 << 3), use_reg=1, expect={"shift": 5},
              result={"meta0": meta(12, 0, 0, 760)}, gap=2)
 
     # SPILL records the state, FILL restores it
