@@ -1,0 +1,28 @@
+# Test targets
+
+include tools/simulation.mk
+
+SIGNOFF ?= signoff
+CONFIG := signoff/squaring_engine.toml
+UNIT_TESTS := lehmer sequencer datapath io
+
+.PHONY: test test-units test-model bench mutants ci $(addprefix test-,$(UNIT_TESTS))
+
+# Run each unit testbench
+$(addprefix test-,$(UNIT_TESTS)): test-%:
+	SIMULATOR="$(SIMULATE)" sh tests/unit/$*/run.sh
+
+test-units: $(addprefix test-,$(UNIT_TESTS))
+
+# Check the engine model against the mathematical model
+test-model:
+	$(PYTHON) tests/model/run.py
+
+# Run the top-level testbench through the sign-off command
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+test: test-units test-model bench
