@@ -21,3 +21,4 @@ foreach net {VDD VSS} {
   }
 }
 save_image -resolution 0.1 $flow_dir/placement.png
+save_image -resolution 0.3 $flow_dir/placement_small.png

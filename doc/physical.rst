@@ -1,0 +1,202 @@
+Squaring engine physical design
+===============================
+
+The squaring engine is hardened as one flat ASAP7 block. Data flows from west
+to east: forms and APB accesses enter on the west edge, the operand banks
+stand in two columns around the multiply array in the centre, and results
+leave on the east edge. Scan ports are on the south edge. Every position in
+the floorplan is derived by the floorplan script from the core size, and the
+core size is derived from the synthesized area, so the same scripts serve any
+lane count. The settings that these derivations use are in
+``flow/settings.tcl``, grouped by stage.
+
+.. image:: placement.png
+
+Core outline
+------------
+
+The core is a 1.6:1 rectangle at 53% starting utilization. You get its area
+from the synthesized netlist, standard cells plus the six macros, each cell
+counted at its LEF size:
+
+   core area = (cell area + macro area) / 0.53
+
+   core height = sqrt(core area / 1.6), rounded to whole rows of 0.27 um
+
+   core width = core area / core height, rounded to whole sites of 0.054 um
+
+The width follows from the area rather than from the aspect, so the starting
+utilization is exact and the aspect is within 0.5% of 1.6. The die adds a
+margin of 2.16 um on every side for the pins. That is a multiple of both the
+row height and the M4 pitch, so the core edges sit on both grids.
+
+The macros are 16.72 x 42.0 um, 702.2 um2 each and 4,213 um2 together. The
+outline is fixed at RTL freeze. The figures of the latest synthesis, which
+was a trial on the RTL before freeze (see the run record "Trial synthesis and
+placement"), are:
+
+==========================  ==================  =================
+figure                      plan (40,000 cells)  latest trial
+==========================  ==================  =================
+cell area                   4,900 um2           7,461 um2
+core area                   17,195 um2          22,027 um2
+core (width x height)       165.9 x 103.7 um    187.542 x 117.450 um
+die (width x height)        170.2 x 108.0 um    191.862 x 121.770 um
+channel between banks       19.7 um             33.4 um
+==========================  ==================  =================
+
+Macro placement
+---------------
+
+The four operand banks stand in two columns placed symmetrically about the
+centre of the core, with 40% of the core width between their pin edges for
+the multiply array, the column accumulator and the limb ALU. Each column has
+one bank flush with the north edge of the core and one flush with the south
+edge. The west column (pair 0) is mirrored so its pins face east, and the
+east column (pair 1) faces west, so the read and write buses run straight
+into the centre on M4 and M6. The queue SRAM is flush with the north-west
+corner, next to ``form_input`` and the west pins, and the cofactor SRAM is
+flush with the south-east corner, beside the Lehmer unit and the east bank
+column.
+
+With c the centre of the core, g = 0.40 x core width and w = 16.72 um:
+
+========================  =====  ===========  ===================  ===============
+instance                  edge   orientation  x (left edge)        y (bottom edge)
+========================  =====  ===========  ===================  ===============
+u_banks/u_bank0/u_macro   east   MY           c - g/2 - w          top - 42
+u_banks/u_bank1/u_macro   east   MY           c - g/2 - w          bottom
+u_banks/u_bank2/u_macro   west   R0           c + g/2              top - 42
+u_banks/u_bank3/u_macro   west   R0           c + g/2              bottom
+u_queue/u_ram/u_macro     east   MY           left                 top - 42
+u_cofactor/u_ram/u_macro  west   R0           right - w            bottom
+========================  =====  ===========  ===================  ===============
+
+The edge column names the side that the macro's pins face. Every position is
+rounded down to the 0.048 um M4 pitch, so the macro pins land on M4 tracks and
+a flush macro stands at most 0.048 um inside the core edge. In the latest
+trial the columns start at x = 41.664 um and 133.392 um, and the north macros
+at y = 77.568 um.
+
+The channel between the two banks of a column is whatever the core height
+leaves, core height - 84 um. Because the macros block M1 to M4, every M2 and
+M4 wire between a band and the centre must pass through these channels. Each
+channel therefore has a soft placement blockage, which keeps global placement
+out and still lets repair put buffers there.
+
+Every macro has a halo of 2.16 um east and west and 1.08 um north and south,
+which is kept free of rows. It leaves room for the M4 pin escapes, and hold
+buffers for the macro pins are placed just outside it. Taps are placed every
+25 um in every row, so every cell is within the 30 um that sign-off allows.
+
+Pins
+----
+
+Signal pins are on M4 on the west and east edges and on M5 on the south edge.
+Each group is spread evenly along its span, in the order given.
+
+======  ============================================  ======================
+edge    ports, in order                               span
+======  ============================================  ======================
+west    ``form_in_*`` (north), ``core_clk``,          core bottom to 1.08 um
+        ``core_rst_n``, ``apb_clk``, ``apb_rst_n``,   below the queue SRAM
+        ``apb_*`` (south)
+east    ``form_out_*``                                1.08 um above the
+                                                      cofactor SRAM to the
+                                                      core top
+south   ``scan_in[8]``, ``scan_out[8]``,              the core width
+        ``scan_en``, then ``scan_in[i]``,
+        ``scan_out[i]`` for i = 0 to 7
+======  ============================================  ======================
+
+The supply pins ``VDD`` and ``VSS`` are the M8 and M9 straps of the power grid.
+
+Clocks
+------
+
+``core_clk`` and ``apb_clk`` enter in the middle of the west span, between
+the form input and APB groups. The multiply array, the Lehmer unit and the
+limb ALU each have their own ``clock_gate``, whose SE pin is ``scan_en``. The
+synchronizers of ``sync_2ff`` and ``reset_sync`` keep plain flops. The clock
+tree is built after placement; until then both clocks are ideal.
+
+Power grid
+----------
+
+=======  ============  =================  ===========  ========================
+layer    direction     width              pitch        purpose
+=======  ============  =================  ===========  ========================
+M1, M2   horizontal    0.018 um           0.54 um      rails on every row
+M5       vertical      0.12 um            10.8 um      sparse straps
+M6       horizontal    0.288 um           10.8 um      sparse straps
+M7       vertical      0.544 um           12.288 um    in every fourth free gap
+M8       horizontal    1.6 um             21.6 um      straps, block pins
+M9       vertical      1.6 um             21.6 um      straps, block pins
+=======  ============  =================  ===========  ========================
+
+Each strap is a VDD and VSS pair. The pairs take 2.9% of the M5 tracks and
+6.2% of the M6 tracks, which leaves the bank buses room on both layers. The
+V6 and V7 arrays use a cut pitch of 0.078 um and the V8 arrays 0.114 um, as
+the default arrays break the cut spacing rules of those layers. Each macro
+gets its own grid of M5 straps every 2.4 um across its M4 supply bars,
+joined to the M6 straps above.
+
+M7 reservation
+--------------
+
+A third of the M7 tracks are kept for chip-level routes over the block, as
+vertical stripes of 16 tracks, one in every 48 tracks, starting at track 16.
+At the 0.064 um M7 pitch, a stripe is 1.024 um wide and the stripes repeat
+every 3.072 um, which leaves gaps of 2.048 um for the block. The flow puts a
+routing blockage over each stripe for the whole die height, so no block wire
+lands there. The LEF abstract must obstruct M7 everywhere except on these
+stripes. In the latest trial the die is 2,997 M7 tracks wide, and 62 stripes
+reserve 992 of them (33.1%).
+
+The M7 power straps stand in the middle of every fourth gap. They take
+10.5% of the M7 width, so the block keeps about 56% of M7 for its own
+signals.
+
+Scan
+----
+
+Every flop except the synchronizer stages is replaced by the ``SDFHx*`` cell
+of the same drive and threshold voltage after the floorplan. After global
+placement, the flops of each domain are stitched by location. The core flops
+are sorted from west to east and cut into eight chains whose lengths differ
+by one flop at most, and the APB flops form one chain. Each chain runs north
+along the west half of its slice and returns south along the east half, so
+both of its ends are near the south edge. ``SDFHx*`` has only QN, so every
+flop inverts the shifted data. The chain description is written to
+``build/flow/scan_chains.json``, with each chain's clock, ports, length,
+order of cells and whether ``scan_out`` sees the data inverted.
+
+Flow and checks
+---------------
+
+You run the flow with make. Each stage reads the checkpoint of the previous
+one and writes its own, and a stage reruns only when the content of one of
+its inputs changes.
+
+==================  =====================================================
+target              result
+==================  =====================================================
+``synth``           ``build/flow/synth/squaring_engine.v``, with cell,
+                    area and threshold voltage counts in ``report.txt``
+``floorplan``       floorplan, pins, power grid and scan flops
+``place``           global placement, scan chains, repair and
+                    ``build/flow/placed.def``
+``check-floorplan`` the floorplan and scan check of the placed design
+``early``           sign-off's early check on the placed DEF
+``picture``         ``build/flow/placement.png``
+==================  =====================================================
+
+The flow stops with an error on a constraint query that matches nothing, an
+endpoint that no constraint times, a macro that is unplaced, outside the
+core, overlapping another or with pins off the M4 tracks, and a supply pin
+that no net reaches. The floorplan check fails unless the core has the set
+aspect and starting utilization, the macros stand where this description
+places them with their orientations and halos, every pin is on its edge and
+layer, the stripes carry no wire, via, pin or abstract obstruction, signals
+stay on M1 to M7, and the nine chains trace from ``scan_in`` to ``scan_out``
+and are balanced.
