@@ -26,3 +26,7 @@ mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
 test: test-units test-model bench
+
+# Continuous integration: tests, the flow through placement and its checks
+ci: test-units test-model bench place check-floorplan equiv early
+	@echo "ci: every step passed"
