@@ -10,7 +10,3 @@ synthesize = $(SYNTHESIS) $(SYNTH_SCRIPT) $(1) $(2) $(THREADS) $(3)
 # Layout: laypnr, which takes OpenROAD's Tcl; one script a stage
 LAYOUT = laypnr -threads $(THREADS) -no_init -no_splash -exit
 layout = FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/logs/$(1).log flow/$(1).tcl
-
-# Simulation and equivalence, for the test targets
-SIMULATOR = poppy
-EQUIVALENCE = eqcheck
