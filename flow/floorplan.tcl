@@ -111,7 +111,7 @@ for {set first $m7_first_stripe} {$first + $m7_stripe_tracks <= [llength $m7_tra
 }
 puts "floorplan: $stripes M7 stripes of $m7_stripe_tracks tracks reserved"
 
-# Record the derived sizes for the floorplan check
+# Report the derived sizes
 set file [open $flow_dir/floorplan.txt w]
 puts $file "cell_area_um2 $cell_area"
 puts $file "macro_area_um2 $macro_area"

@@ -59,8 +59,7 @@ proc remove_dangling {net} {
 proc net_of {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set block [ord::get_db_block]
-    set net [odb::dbNet_create $block "scan_[$block getInsts | llength]_[[$iterm getInst] getId]"]
+    set net [odb::dbNet_create [ord::get_db_block] "scan_net_[[$iterm getInst] getId]"]
     $iterm connect $net
   }
   return $net

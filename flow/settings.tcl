@@ -11,7 +11,6 @@ set tap_master TAPCELL_ASAP7_75t_L
 set core_utilization 0.53
 set core_aspect 1.6
 set core_margin 2.16
-set core_height_step 2.16
 set bank_gap_share 0.40
 set macro_halo_x 2.16
 set macro_halo_y 1.08
