@@ -13,8 +13,9 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $lib_dir/fakeram_256x64.lib
 
-# Bar cells the scan swap and the router cannot take
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ*}
+# Bar the cells that the layout flow bars, flops without a scan twin among them
+source flow/settings.tcl
+set_dont_use $dont_use_cells
 
 # Keep every register of the RTL, stored as written
 set_register_policy keep
