@@ -78,6 +78,19 @@ macros' halos have no via to M5 over two strap pitches (PDN-0257, 3
 rails). The rails are joined at their other ends, and the grid check finds
 every shape connected, but the static drop there is not checked yet.
 
+Early sign-off check
+--------------------
+
+The early check ran on the placed DEF in both modes. Its only failure was the
+scan ports in func, whose budgets no port entry of the configuration covers::
+
+   fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 6 more: no [[timing.port]] gives input_ns
+
+With a port entry for ``scan_*`` in func (input 0 to 0.470 ns, output 0 to
+0.530 ns) added to a copy of the configuration, every check passed
+(SIGNOFF PARTIAL, the best verdict of an early run). The sign-off
+configuration needs that entry.
+
 Not run
 -------
 
