@@ -6,14 +6,23 @@
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/lehmer_lzc.sv",
+    "rtl/lehmer_lza.sv",
     "rtl/lehmer_unit.sv",
+    "rtl/multiply_csa_tree.sv",
     "rtl/multiply_lane.sv",
     "rtl/multiply_array.sv",
+    "rtl/limb_prefix_adder.sv",
+    "rtl/limb_bit_length.sv",
+    "rtl/limb_length_tracker.sv",
     "rtl/limb_alu.sv",
     "rtl/operand_banks.sv",
     "rtl/cofactor_store.sv",
     "rtl/stream_control.sv",
     "rtl/sequencer_rom.sv",
+    "rtl/sequencer_fetch.sv",
+    "rtl/sequencer_slots.sv",
+    "rtl/sequencer_config.sv",
     "rtl/sequencer.sv",
     "rtl/form_queue.sv",
     "rtl/form_input.sv",
@@ -24,24 +33,61 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "squaring_engine_tb",
-    "files": ["tb/squaring_engine_tb.sv"],
+    "files": [
+      "tb/squaring_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=single"]
+    "plusargs": [
+      "+test=single"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/nudupl.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_squaring", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_squaring",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -28,3 +28,10 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=workload"
+
+# Scan ports carry the stream budgets in func, where scan_en holds them idle
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.530]
