@@ -99,8 +99,9 @@ The APB slave follows the AMBA APB protocol with wait states and error
 responses. Registers are 32 bits wide at word-aligned byte addresses. An
 access to an address that is not in the table, or that is not word-aligned,
 completes with ``apb_pslverr`` high and no effect, and a read returns zero.
-Registers of the core domain are reached through a handshake between the
-clocks, so an access to them completes within 16 ``apb_clk`` cycles with
+A read of a write-only register or a write to a read-only one completes
+with ``apb_pslverr`` high and no effect, and a read returns zero. Registers
+of the core domain are reached through a handshake between the clocks, so an access to them completes within 16 ``apb_clk`` cycles with
 ``apb_pready`` low until then.
 
 =======  ================  ======  ======  ===========================================
@@ -186,7 +187,9 @@ Core reset alone
 A core reset drops every form in flight: the forms in the input queue, the
 form being squared, the results in the output queue, and any result or form
 partly transferred. ``form_out_valid`` and ``form_in_ready`` are low from the
-first core clock edge of the reset until the configuration is committed again.
+third rising edge of ``core_clk`` after ``core_rst_n`` falls (two edges of the
+reset synchronizer and one of the port register) until the configuration is
+committed again.
 The sender and the receiver of the form streams discard any partly
 transferred form and restart at the first limb of a form. The core reset
 clears LIMBS to 17, ITERATIONS to 1, ``configured`` and the counters, while D

@@ -180,7 +180,8 @@ module sequencer_config
           end
         end
         HOLD: begin
-          if (input_held & busy) begin
+          // refuse at once when a form starts during the hold, so the access never waits for it
+          if (busy) begin
             state <= IDLE;
             input_hold <= 1'b0;
             config_done <= 1'b1;
