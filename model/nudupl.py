@@ -72,20 +72,19 @@ def partial_gcd(by, bx, bound):
 
 
 def normalize(a, b, c):
-    # Bring b into (-a, a], with the microcode's intermediate values.
+    # Bring b into (-a, a], checking each value that the microcode writes.
     if b > a:
-        numerator = check((b - 1) + a, "b + a - 1")
+        numerator = check(b + a, "b + a") - 1
         q, r = divmod(numerator, check(2 * a, "2a"))
-        k = -q
-        b_new = r - a + 1
+        b_new = r + 1 - a
+        product = check(q * (check(b + b_new, "b + b'") // 2), "q (b + b')/2")
+        c_new = check(c - product, "c'")
     else:
         numerator = check(a - b, "a - b")
         q, r = divmod(numerator, check(2 * a, "2a"))
-        k = q
         b_new = a - r
-    half = (b + b_new) // 2
-    product = check(k * half, "k(b + b')/2")
-    c_new = check(c + product, "c'")
+        product = check(q * (check(b + b_new, "b + b'") // 2), "q (b + b')/2")
+        c_new = check(c + product, "c'")
     return b_new, c_new
 
 
