@@ -91,6 +91,7 @@ class Engine:
         self.phase = "idle"
         self.phase_cycles = collections.Counter()
         self.operation_cycles = collections.Counter()
+        self.label_cycles = collections.Counter()
         self.squarings = 0
         self.lehmer_rounds = collections.Counter()
 
@@ -363,6 +364,7 @@ class Engine:
             else:
                 cycles = self.stream(name, w)
                 self.operation_cycles[name] += cycles
+            self.label_cycles[(self.phase, name)] += cycles
             if self.trace:
                 print(f"{self.cycles:8d} {pc:4d} {name:7s} +{cycles}")
             self.cost(cycles)
