@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+"""Assembler operand rules and ROM freshness"""
+
+import pathlib
+import sys
+import tempfile
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+import assemble
+
+# each of these breaks one operand rule and must be rejected
+REJECTED = {
+    "ADD from one pair": "ADD S2, S3, S4",
+    "SUB from one pair": "SUB S20, S17, S18",
+    "CMP from one pair": "CMP S0, S1",
+    "MUL from one pair": "MUL S20, S2, S3",
+    "MUL onto a source": "MUL S2, S2, S17",
+    "MAT writes one pair": "MAT S2, S3, S4, S17",
+    "MAT partly in place": "MAT S17, S2, S2, S17",
+    "MATROW onto b": "MATROW 0, S17, S2, S17, 0",
+    "MATROW offset in a register": "MATROW 0, S3, S2, S17, R1",
+    "MAT from one pair": "MAT S2, S17, S3, S4",
+    "write to D": "COPY S31, S2",
+    "write to L": "SETI S15, 1",
+    "unknown label": "JMP nowhere",
+    "slot out of range": "COPY S32, S2",
+    "immediate out of range": "MOVI R0, 40000",
+    "LEHMER mode 3": "LEHMER 3, S15, S2, S17",
+}
+
+ACCEPTED = {
+    "MAT in place": "MAT S2, S17, S2, S17",
+    "MATROW onto a": "MATROW 1, S2, S2, S17, 3",
+    "rewrite of L": "COPY S15, S15",
+    "shift by a register": "SHL S2, S17, R3",
+}
+
+
+def assembles(text):
+    try:
+        assemble.Assembler().assemble(text + "\n")
+        return True
+    except assemble.AssemblyError:
+        return False
+
+
+def main():
+    passed = failed = 0
+    for name, text in REJECTED.items():
+        good = not assembles(text)
+        print(f"{'ok  ' if good else 'FAIL'} rejects {name}: {text}")
+        passed += good
+        failed += not good
+    for name, text in ACCEPTED.items():
+        good = assembles(text)
+        print(f"{'ok  ' if good else 'FAIL'} accepts {name}: {text}")
+        passed += good
+        failed += not good
+
+    # the committed ROM must be the assembled program
+    program = assemble.assemble_file(ROOT / "microcode" / "nudupl.ucode")
+    with tempfile.TemporaryDirectory() as folder:
+        rom = pathlib.Path(folder) / "sequencer_rom.sv"
+        assemble.write_rom(program, rom, "microcode/nudupl.ucode")
+        current = (ROOT / "rtl" / "sequencer_rom.sv").read_text()
+        good = rom.read_text() == current
+    print(f"{'ok  ' if good else 'FAIL'} rtl/sequencer_rom.sv matches microcode/nudupl.ucode")
+    passed += good
+    failed += not good
+
+    # every word must decode to the fields it was assembled from
+    good = all(assemble.decode(word)["opcode"] == instruction.opcode
+               and assemble.decode(word)["target"] == instruction.target
+               for word, instruction in zip(program.words(), program.instructions))
+    print(f"{'ok  ' if good else 'FAIL'} {len(program.instructions)} words decode to their fields")
+    passed += good
+    failed += not good
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
