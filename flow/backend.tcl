@@ -1,0 +1,127 @@
+# Back-end settings by stage
+
+# Corners
+# Setup is repaired and judged at SS and hold at FF, both with every threshold voltage that synthesis
+# may pick. The SRAM has a typical view only, which serves all three corners.
+set corners {ss ff}
+set view_corners {ss tt ff}
+set corner_files {ss SS tt TT ff FF}
+set threshold_flavours {LVT RVT SLVT}
+# The platform's library releases; FF's SIMPLE_RVT has a second name, a link to the same file,
+# which a plain glob would read twice.
+set library_releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Clock tree
+# M5 has about 19 ohm/um against the 51 ohm/um of the platform's clock estimate.
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 55
+set clock_sink_cluster 24
+set clock_sink_diameter 30
+
+# Timing repair after the tree
+# The hold margin covers the 4 to 6 ps that flat timing at the chip finds over the block's own.
+set setup_margin 20
+set hold_margin 10
+set hold_buffer_percent 15
+
+# Global route
+# Capacity cuts per layer; M2 and M3 lose most to pin access, M7 has its reserved stripes as obstructions.
+set layer_adjustments {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.20 M7 0.15}
+set clock_layers M4-M6
+set congestion_iterations 80
+
+# Detailed route
+# The router runs on a fixed thread count so that a rerun gives the same wires.
+set route_threads 4
+set route_end_iteration 64
+
+# Fill
+# Each threshold voltage has its own implant, so every gap is filled with cells of its neighbours' flavour.
+set filler_cells {}
+foreach flavour {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${name}_ASAP7_75t_$flavour
+  }
+}
+
+# GDS merge
+set layer_technology $platform_dir/KLayout/asap7.lyt
+set cell_layouts [list \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+
+# Views
+set abstract_obstructed_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# Shared back-end steps
+
+# Read the technology, the cells at each corner and the SRAM, then a checkpoint
+proc read_corner_stage {name {which ""}} {
+  global platform_dir tech_lef macro_master corners corner_files threshold_flavours library_releases flow_dir
+  if {$which eq ""} {
+    set which $corners
+  }
+  define_corners {*}$which
+  read_lef $tech_lef
+  foreach flavour {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  read_lef $platform_dir/lef/$macro_master.lef
+  foreach corner $which {
+    set tag [dict get $corner_files $corner]
+    foreach flavour $threshold_flavours {
+      dict for {group release} $library_releases {
+        read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_${release}.lib*]
+      }
+    }
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro_master.lib
+  }
+  read_db $flow_dir/$name.odb
+}
+
+# Write the stage's figures as name and value lines
+proc write_summary {file figures} {
+  set channel [open $file w]
+  foreach {name value} $figures {
+    puts $channel [format "%-22s %s" $name $value]
+  }
+  close $channel
+  foreach {name value} $figures {
+    puts [format "summary: %-22s %s" $name $value]
+  }
+}
+
+# Slack and cell figures of the session, in ns and um2
+proc timing_figures {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP CORE_SPACER}} continue
+    if {[string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} continue
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return [list \
+    wns_ns [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] \
+    tns_ns [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] \
+    hold_ns [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] \
+    cells $cells \
+    cell_area_um2 [format %.1f $area]]
+}
+
+# Write the usual timing reports of a stage
+proc write_timing_reports {stem} {
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -format full_clock_expanded > $stem.setup.txt
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $stem.hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $stem.electrical.txt
+  report_clock_skew > $stem.skew.txt
+  report_clock_skew -hold >> $stem.skew.txt
+}

@@ -1,0 +1,122 @@
+# Clock tree
+
+source flow/common.tcl
+source flow/backend.tcl
+read_corner_stage 7_repair
+read_constraints constraints/func.sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# Take the SRAM clock pins off the clock
+# The tree builder would put the six macros on a tree of their own, clocked well ahead of the
+# registers that talk to them, and hold repair would then pay for the gap with buffers.
+set macro_clocks {}
+foreach inst [find_macros] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+    if {![sta::is_clock [sta::find_pin [$iterm getName]]]} continue
+    lappend macro_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree"
+
+# Build the trees
+clock_tree_synthesis \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew \
+  -sink_clustering_size $clock_sink_cluster \
+  -sink_clustering_max_diameter $clock_sink_diameter
+report_cts -out_file $flow_dir/8_cts.tree.txt
+
+# Find the leaf nets of a clock: nets that the tree drives and that reach register clock pins
+proc leaf_nets {root} {
+  set leaves {}
+  set front [list $root]
+  set seen {}
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr registers
+        continue
+      }
+      if {[regexp {^(BUF|INV)} [$master getName]]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend front [$out getNet]
+          }
+        }
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Hang each SRAM clock pin on the nearest leaf net of the register tree
+# The pin then sees the latency of the registers around it, within the tree's own skew.
+foreach pair $macro_clocks {
+  lassign $pair iterm root
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e30
+  foreach net [leaf_nets $root] {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf net of [$root getName] for [$iterm getName]"
+  }
+  $iterm connect $best
+  puts [format "cts: %-32s on %-28s %.1f um from its driver" [$iterm getName] [$best getName] \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+estimate_parasitics -placement
+
+# Time ports against the built tree
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_timing_reports $flow_dir/8_cts.before
+
+# Repair setup at SS, then hold at FF with the SS setup checks still in view
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_connect
+
+# Legalize
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Report
+write_timing_reports $flow_dir/8_cts
+write_summary $flow_dir/8_cts.summary.txt [timing_figures]
+check_macros
+check_supplies
+write_stage 8_cts
