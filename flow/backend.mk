@@ -1,0 +1,89 @@
+# Back end: clock tree, routing, final database, GDS, hand-off views and ECO
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+BLOCK = squaring_engine
+FINAL = $(FLOW)/final/$(BLOCK)
+VIEWS = $(FLOW)/views/$(BLOCK)
+ECO = $(FLOW)/eco/$(BLOCK)
+BACKEND_FILES = flow/backend.tcl $(STAGE_FILES)
+SIGNOFF_PARASITICS = $(wildcard build/signoff/$(BLOCK)/parasitics/*.spef)
+
+.PHONY: cts route final gds views eco layout-picture
+
+# Content hashes
+$(FLOW)/hash/cts.sha: $(FLOW)/hash/repair.sha flow/cts.tcl constraints/func.sdc $(BACKEND_FILES)
+$(FLOW)/hash/global_route.sha: $(FLOW)/hash/cts.sha flow/global_route.tcl constraints/func.sdc $(BACKEND_FILES)
+$(FLOW)/hash/detail_route.sha: $(FLOW)/hash/global_route.sha flow/detail_route.tcl constraints/func.sdc $(BACKEND_FILES)
+$(FLOW)/hash/finish.sha: $(FLOW)/hash/detail_route.sha flow/finish.tcl constraints/func.sdc $(BACKEND_FILES)
+$(FLOW)/hash/gds.sha: $(FLOW)/hash/finish.sha flow/gds.py
+$(FLOW)/hash/views.sha: $(FLOW)/hash/finish.sha flow/views.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_FILES)
+$(FLOW)/hash/eco.sha: $(FLOW)/hash/finish.sha flow/eco.tcl constraints/func.sdc $(BACKEND_FILES) $(SIGNOFF_PARASITICS)
+$(FLOW)/hash/eco_gds.sha: $(FLOW)/hash/eco.sha flow/gds.py
+
+# Clock tree, with timing repair after it
+cts: $(FLOW)/8_cts.odb
+
+$(FLOW)/8_cts.odb: $(FLOW)/hash/cts.sha | $(FLOW)/placed.def
+	$(call layout,cts)
+	@cat $(FLOW)/8_cts.summary.txt
+
+# Global and detailed route
+route: $(FLOW)/10_detail_route.odb
+
+$(FLOW)/9_global_route.odb: $(FLOW)/hash/global_route.sha | $(FLOW)/8_cts.odb
+	$(call layout,global_route)
+	@cat $(FLOW)/9_global_route.summary.txt
+
+$(FLOW)/10_detail_route.odb: $(FLOW)/hash/detail_route.sha | $(FLOW)/9_global_route.odb
+	$(call layout,detail_route)
+	@cat $(FLOW)/10_detail_route.summary.txt
+
+# Fill, checks, and the final database, DEF and netlist
+final: $(FINAL).def
+
+$(FINAL).def: $(FLOW)/hash/finish.sha | $(FLOW)/10_detail_route.odb
+	$(call layout,finish)
+	@cat $(FLOW)/11_finish.summary.txt
+
+# GDS, streamed from a DEF with the cells' own layouts
+GDS_INPUTS = --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  --cells $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+  --black-box fakeram_256x64
+
+gds: $(FINAL).gds
+
+$(FINAL).gds: $(FLOW)/hash/gds.sha | $(FINAL).def
+	$(PYTHON) flow/gds.py --def $(FINAL).def $(GDS_INPUTS) --out $@
+
+# Hand-off views, one session each
+view = VIEW=$(1) FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/logs/views_$(1).log flow/views.tcl
+
+views: $(VIEWS).lef $(VIEWS).func.sdc $(VIEWS).shift.sdc $(VIEWS).ss.lib $(VIEWS).tt.lib $(VIEWS).ff.lib $(FINAL).gds
+
+$(VIEWS).lef: $(FLOW)/hash/views.sha | $(FINAL).def
+	$(call view,abstract)
+
+$(VIEWS).%.sdc: $(FLOW)/hash/views.sha | $(FINAL).def
+	$(call view,$*)
+
+$(VIEWS).%.lib: $(FLOW)/hash/views.sha | $(FINAL).def
+	$(call view,$*)
+
+# Timing ECO on the final database, on sign-off's parasitics when they are there
+eco: $(ECO).gds
+
+$(ECO).def: $(FLOW)/hash/eco.sha | $(FINAL).def
+	$(call layout,eco)
+	@cat $(FLOW)/eco/summary.txt
+
+$(ECO).gds: $(FLOW)/hash/eco_gds.sha | $(ECO).def
+	$(PYTHON) flow/gds.py --def $(ECO).def $(GDS_INPUTS) --out $@
+
+# Routed layout picture
+layout-picture: $(FLOW)/layout.png
+
+$(FLOW)/layout.png: $(FINAL).def flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW) PICTURE_DEF=$(FINAL).def PICTURE=$@ \
+	  openroad -no_init -no_splash -exit flow/route_picture.tcl > $(FLOW)/logs/layout_picture.log 2>&1
