@@ -13,12 +13,12 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 PHASES = ["egcd", "bx", "pgcd", "compose", "reduce", "check", "transfer"]
 
 
-def measure(path, lanes, program):
+def measure(path, lanes, program, branch_costs="specification"):
     # Run the whole file as one stream and return cycles a squaring by phase.
     records = vector_file.read(path)
     config = next(record for record in records if record["kind"] == "config")
     forms = [record for record in records if record["kind"] == "form"]
-    machine = engine.Engine(program, lanes)
+    machine = engine.Engine(program, lanes, branch_costs=branch_costs)
     machine.configure(config["limbs"], config["iterations"], config["discriminant"], config["bound"])
     results = machine.run([(form["tag"], form["input"]) for form in forms])
     mismatches = sum(result["limbs"] != form["expected"] for result, form in zip(results, forms))
@@ -32,13 +32,15 @@ def main():
     parser.add_argument("--vectors", default=str(ROOT / "tests" / "cases" / "workload.mem"))
     parser.add_argument("--lanes", type=int, nargs="+", default=[2, 4, 6])
     parser.add_argument("--operations", action="store_true", help="also list cycles by operation")
+    parser.add_argument("--branch-costs", choices=["specification", "sequencer"], default="specification",
+                        help="one cycle for every scalar operation, or the fetch costs of the sequencer description")
     args = parser.parse_args()
 
     program = engine.load_program()
     columns = {}
     failed = 0
     for lanes in args.lanes:
-        total, table, mismatches, squarings, machine = measure(args.vectors, lanes, program)
+        total, table, mismatches, squarings, machine = measure(args.vectors, lanes, program, args.branch_costs)
         print(f"LANES {lanes}: {squarings} squarings, {total:.0f} cycles a squaring, {mismatches} results differ")
         failed += mismatches
         columns[lanes] = (total, table)

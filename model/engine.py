@@ -69,8 +69,9 @@ class Slot:
 
 
 class Engine:
-    def __init__(self, program, lanes=4, trace=False):
+    def __init__(self, program, lanes=4, trace=False, branch_costs="specification"):
         self.program = program
+        self.branch_costs = branch_costs
         self.words = [assemble.decode(word) for word in program.words()]
         self.lanes = lanes
         self.trace = trace
@@ -262,6 +263,15 @@ class Engine:
             return 4
         raise ModelError(f"unknown stream operation {name}")
 
+    def branch_cycles(self, name, pc, target, taken):
+        # Costs of the sequencer's fetch, which predicts backward branches taken.
+        if name in ("JMP", "CALL", "RET"):
+            return 2
+        backward = target <= pc
+        if taken:
+            return 2 if backward else 3
+        return 3 if backward else 1
+
     def receive(self, form):
         tag, limbs = form
         count = 3 * self.limbs
@@ -364,6 +374,8 @@ class Engine:
             else:
                 cycles = self.stream(name, w)
                 self.operation_cycles[name] += cycles
+            if self.branch_costs == "sequencer" and name in ("JMP", "CALL", "RET", "BR", "LOOP"):
+                cycles = self.branch_cycles(name, pc, w["target"], next_pc != pc + 1)
             self.label_cycles[(self.phase, name)] += cycles
             if self.trace:
                 print(f"{self.cycles:8d} {pc:4d} {name:7s} +{cycles}")
