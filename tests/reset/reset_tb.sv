@@ -1,0 +1,144 @@
+// Four-state reset check
+
+`timescale 1ns/1ps
+
+module reset_tb;
+
+  localparam real CORE_HALF = 0.588;
+  localparam real APB_HALF = 5.0;
+  localparam real RESET_LENGTH = 80.0;
+  localparam real WATCH = 1000.0;
+
+  logic        core_clk = 1'b0;
+  logic        apb_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        apb_rst_n = 1'b0;
+  logic        form_in_valid = 1'b0;
+  logic        form_in_ready;
+  logic [63:0] form_in_data = 'x;
+  logic [7:0]  form_in_tag = 'x;
+  logic        form_in_last = 'x;
+  logic        form_out_valid;
+  logic        form_out_ready = 1'b1;
+  logic [63:0] form_out_data;
+  logic [7:0]  form_out_tag;
+  logic        form_out_last;
+  logic        form_out_error;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 'x;
+  logic [11:0] apb_paddr = 'x;
+  logic [31:0] apb_pwdata = 'x;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        scan_en = 1'b0;
+  logic [8:0]  scan_in = 'x;
+  logic [8:0]  scan_out;
+
+  squaring_engine dut (.*);
+
+  always #(CORE_HALF) core_clk = ~core_clk;
+  always #(APB_HALF) apb_clk = ~apb_clk;
+
+  int unsigned output_checks;
+  int unsigned output_faults;
+  int unsigned flops;
+  int unsigned unknown_reset;
+  int unsigned unknown_unreset;
+  bit          watching;
+
+  int unsigned register_bits [string];
+  int unsigned unknown_bits [string];
+  string       register_gate [string];
+  bit          register_reset [string];
+
+  // Count a flop behind a clock gate by its register
+  `define GATED_FLOP(GATE, REGISTER, HAS_RESET, VALUE) \
+    begin \
+      flops++; \
+      register_gate[REGISTER] = GATE; \
+      register_reset[REGISTER] = HAS_RESET; \
+      register_bits[REGISTER] = register_bits.exists(REGISTER) ? register_bits[REGISTER] + 1 : 1; \
+      if (!unknown_bits.exists(REGISTER)) unknown_bits[REGISTER] = 0; \
+      if ($isunknown(VALUE)) begin \
+        unknown_bits[REGISTER]++; \
+        if (HAS_RESET) unknown_reset++; else unknown_unreset++; \
+      end \
+    end
+
+  function automatic void check_gated_flops(string when);
+    flops = 0;
+    unknown_reset = 0;
+    unknown_unreset = 0;
+    register_bits.delete();
+    unknown_bits.delete();
+    `include "gated_flops.svh"
+    foreach (unknown_bits[name]) begin
+      if (unknown_bits[name] != 0) begin
+        $display("reset: %s, %s behind %s: %0d of %0d bits unknown%s", when, name, register_gate[name],
+                 unknown_bits[name], register_bits[name], register_reset[name] ? "" : " (no reset)");
+      end
+    end
+    $display("reset: %s, %0d flops behind the clock gates, unknown: %0d with a reset, %0d without",
+             when, flops, unknown_reset, unknown_unreset);
+  endfunction
+
+  // Check the control outputs on every edge of either clock
+  function automatic void check_outputs(string clock);
+    logic [5:0] control;
+    control = {form_in_ready, form_out_valid, form_out_last, form_out_error, apb_pready, apb_pslverr};
+    output_checks++;
+    if ($isunknown(control)) begin
+      output_faults++;
+      if (output_faults <= 10) begin
+        $display("reset: at %0t ns on %s, form_in_ready %b form_out_valid %b form_out_last %b form_out_error %b apb_pready %b apb_pslverr %b",
+                 $time, clock, form_in_ready, form_out_valid, form_out_last, form_out_error, apb_pready, apb_pslverr);
+      end
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (watching) begin
+      check_outputs("core_clk");
+    end
+  end
+
+  always @(negedge apb_clk) begin
+    if (watching) begin
+      check_outputs("apb_clk");
+    end
+  end
+
+  initial begin
+    int unsigned failures;
+    output_checks = 0;
+    output_faults = 0;
+    watching = 1'b0;
+
+    // hold both resets from an unknown start with the clocks running
+    $display("reset: both resets asserted for %0.0f ns", RESET_LENGTH);
+    #(RESET_LENGTH);
+    watching = 1'b1;
+    check_outputs("release");
+    check_gated_flops("at release");
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+
+    // watch the idle engine after the release
+    $display("reset: both resets released, watching for %0.0f ns", WATCH);
+    #(WATCH);
+    watching = 1'b0;
+    check_gated_flops("after the release");
+    failures = output_faults + unknown_reset + unknown_unreset;
+    $display("reset: control outputs known in %0d of %0d samples", output_checks - output_faults, output_checks);
+    if (failures != 0) begin
+      $error("reset: %0d unknown control output samples, %0d unknown gated flops of %0d", output_faults,
+             unknown_reset + unknown_unreset, flops);
+    end else begin
+      $display("reset: every control output and all %0d gated flops known", flops);
+    end
+    $finish;
+  end
+
+endmodule
