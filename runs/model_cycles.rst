@@ -45,7 +45,7 @@ egcd       1,687      1,250     The cofactor MAT runs after the remainder MAT
                                 instead of under the next inner loop (302), and
                                 a LEHMER costs 54 cycles a round with its fixed 8,
                                 against about 51 in the plan.
-bx         1,926      450       The reciprocal takes 4 Newton steps of 8 stream
+bx         1,926      450       The reciprocal takes 4 Newton steps of 9 stream
                                 operations each (about 580), and five Barrett
                                 chunks of about 200 cycles give c mod By, Bx and
                                 the exact quotient e.
