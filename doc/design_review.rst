@@ -32,7 +32,9 @@ Findings
        cycles by phase from the microcode before the RTL is judged.
      - Model cycle count by phase (``runs/model_cycles.rst``) and the bench's
        workload run (``FIGURE cycles_per_squaring``).
-     - open
+     - fails: the model gives 5,267 cycles at four lanes, so the instruction
+       set must overlap the cofactor updates and speed up Bx
+       (``runs/model_cycles.rst``)
    * - DR2
      - A round on 367-bit operands takes q = 2 from the leading words, and
        Jebelean's test then rejects a quotient whose true value is 1.
