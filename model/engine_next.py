@@ -1,0 +1,316 @@
+#!/usr/bin/env python3
+"""Engine model with background operations and the division step"""
+
+import argparse
+import collections
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import assemble_next
+import engine
+import lehmer
+import vector_file
+from engine import LIMB, MASK64, ModelError, bit_length, ceil_div
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+PHASES = ["egcd", "bx", "pgcd", "compose", "reduce", "check", "transfer"]
+SCALAR = {"NOP", "JMP", "BR", "CALL", "RET", "LOOP", "TICK", "SETERR", "MOVI", "ADDI",
+          "ADDR", "SUBR", "CMPR", "CMPI", "GET", "SETM", "BRBITS"}
+SLOT_STATE_READERS = {"GET", "BR", "BRBITS"}
+
+# reciprocal unit: operand fetch on the stream control, then one quotient bit a cycle
+RCP_FETCH = 3
+RCP_BITS = 64
+# a forwarded LEHMER reads only the two bound limbs, then starts the unit
+CAPTURE_FIXED = 2
+CAPTURE_LIMBS = 4
+# division step: top limbs, product through the array, shift, then the multiply-subtract
+DIVSTEP_ESTIMATE = 7
+DIVSTEP_DRAIN = 3
+DIVSTEP_PRECISION = 63
+DIVSTEP_DIGIT = 62
+# operations that the stream control holds, the running one included
+BACKGROUND_QUEUE = 2
+
+
+class NextEngine(engine.Engine):
+    def __init__(self, program, lanes=4, trace=False):
+        super().__init__(program, lanes, trace)
+        self.words = [assemble_next.decode(word) for word in program.words()]
+        self.array_free = 0
+        self.array_op = None
+        self.queue_ends = []
+        self.queue_depth = BACKGROUND_QUEUE
+        self.lehmer_fixed = collections.Counter()
+        self.ready = collections.defaultdict(int)
+        self.capture = None
+        self.reciprocal = None
+        self.reciprocal_ready = 0
+        self.divsteps = 0
+        self.background_cycles = collections.Counter()
+
+    def write(self, index, value):
+        super().write(index, value)
+        if self.capture and index in self.capture[:2]:
+            self.capture = None
+
+    # the two-source reads of the new operations go through the pairs, as in MAT
+    def lanes_ratio(self, products):
+        return ceil_div(products * 4, self.lanes)
+
+    def reciprocal_of(self, slot):
+        value = self.known(slot, "bits").value
+        if value <= 0:
+            raise ModelError(f"RCP of slot {slot}, which is not positive")
+        bits = bit_length(value)
+        top = value >> (bits - 64) if bits >= 64 else value << (64 - bits)
+        return {"slot": slot, "value": value, "bits": bits, "mu": (1 << 127) // (top + 1)}
+
+    def divstep(self, w):
+        # One quotient digit of at most 62 bits, never above the true digit.
+        num_slot, den_slot, quo_slot = w["a"], w["b"], w["c"]
+        numerator = self.known(num_slot, "bits").value
+        denominator = self.slots[den_slot].value
+        recip = self.reciprocal
+        if recip is None or recip["slot"] != den_slot or recip["value"] != denominator:
+            raise ModelError("DIVSTEP without the reciprocal of its divisor")
+        if numerator < 0:
+            raise ModelError("DIVSTEP on a negative remainder")
+        kd = recip["bits"]
+        kn = bit_length(numerator)
+        if kn < kd:
+            return DIVSTEP_ESTIMATE
+        shift = max(0, kn - kd - (DIVSTEP_DIGIT - 1))
+        if kn >= DIVSTEP_PRECISION:
+            top = numerator >> (kn - DIVSTEP_PRECISION)
+        else:
+            top = numerator << (DIVSTEP_PRECISION - kn)
+        digit = (top * recip["mu"]) >> (126 + kd + shift - kn)
+        if digit * denominator << shift > numerator:
+            raise ModelError("DIVSTEP digit above the true quotient")
+        quotient = self.slots[quo_slot].value
+        self.write(num_slot, numerator - (digit * denominator << shift))
+        self.write(quo_slot, quotient + (digit << shift))
+        self.divsteps += 1
+
+        # limbs rewritten: the remainder from the digit's lowest limb, the quotient with its carry
+        low = shift // LIMB
+        num_limbs = ceil_div(kn, LIMB) - low
+        carry_limbs = 2
+        updated = quotient + (digit << shift)
+        while (quotient >> (LIMB * (low + carry_limbs))) != (updated >> (LIMB * (low + carry_limbs))):
+            carry_limbs += 1
+        return DIVSTEP_ESTIMATE + self.lanes_ratio(num_limbs) + DIVSTEP_DRAIN + carry_limbs
+
+    def lehmer_fetch(self, w):
+        # Return the fixed cycles of a LEHMER: 2 from the capture registers, 5 from the banks.
+        a, b = w["a"], w["b"]
+        if not self.capture or self.capture[:2] != (a, b):
+            return 5
+        top = (bit_length(self.slots[a].value) - 1) // LIMB
+        if top == 0 or top - 1 >= self.capture[2] - CAPTURE_LIMBS:
+            return CAPTURE_FIXED
+        return 5
+
+    def run(self, forms, step_limit=200_000_000):
+        pending = collections.deque(forms)
+        results = []
+        pc = 0
+        steps = 0
+        time = self.cycles
+        while True:
+            steps += 1
+            if steps > step_limit:
+                raise ModelError("step limit reached")
+            if pc in self.program.phases:
+                self.phase = self.program.phases[pc]
+            if pc >= len(self.words):
+                raise ModelError(f"program counter {pc} left the program")
+            w = self.words[pc]
+            name = assemble_next.MNEMONICS.get(w["opcode"])
+            if name is None:
+                raise ModelError(f"unknown opcode at {pc}")
+            next_pc = pc + 1
+            start = time
+
+            if name in ("RECV", "SEND"):
+                start = max(time, self.array_free)
+                if name == "RECV":
+                    if not pending:
+                        break
+                    cycles = self.receive(pending.popleft())
+                else:
+                    results.append(self.send())
+                    cycles = 3 * self.limbs
+                self.capture = None
+                time = start + cycles
+            elif name in SCALAR:
+                if name in SLOT_STATE_READERS:
+                    for slot in self.state_reads(name, w):
+                        start = max(start, self.ready[slot])
+                next_pc = self.scalar(name, w, pc, next_pc)
+                time = start + 1
+            elif name == "LEHMER" and (self.lehmer_fetch(w) == CAPTURE_FIXED or self.array_op == "MAT"):
+                # a background MAT leaves every other read cycle free for the operand fetch
+                for slot in (w["a"], w["b"], w["d"]):
+                    start = max(start, self.ready[slot])
+                fixed = self.lehmer_fetch(w)
+                cycles = self.stream(name, w) - 5 + fixed
+                self.lehmer_fixed[fixed] += 1
+                self.operation_cycles[name] += cycles
+                time = start + cycles
+            else:
+                if w["overlap"]:
+                    # wait only for room in the issue queue of the stream control
+                    while sum(end > time for end in self.queue_ends) >= self.queue_depth:
+                        time = min(end for end in self.queue_ends if end > time)
+                    self.queue_ends = [end for end in self.queue_ends if end > time]
+                start = max(time, self.array_free)
+                if name == "DIVSTEP":
+                    start = max(start, self.reciprocal_ready)
+                if name == "RCP":
+                    self.reciprocal = self.reciprocal_of(w["a"])
+                    cycles = RCP_FETCH
+                    self.reciprocal_ready = start + RCP_FETCH + RCP_BITS
+                elif name == "DIVSTEP":
+                    cycles = self.divstep(w)
+                else:
+                    written = max(self.slots[w["a"]].length, self.slots[w["b"]].length) + 1
+                    cycles = self.stream(name, w)
+                    if name == "MAT" and not w["overlap"]:
+                        self.capture = (w["d"], w["c"], written)
+                self.operation_cycles[name] += cycles
+                self.array_free = start + cycles
+                self.array_op = name if w["overlap"] else None
+                if w["overlap"]:
+                    self.queue_ends.append(start + cycles)
+                    for slot in self.written(name, w):
+                        self.ready[slot] = start + cycles
+                    self.background_cycles[(self.phase, name)] += cycles
+                    time += 1
+                else:
+                    time = start + cycles
+
+            self.label_cycles[(self.phase, name)] += time - self.cycles
+            if self.trace:
+                print(f"{self.cycles:8d} {pc:4d} {name:7s} +{time - self.cycles}")
+            self.cost(time - self.cycles)
+            pc = next_pc
+        return results
+
+    def state_reads(self, name, w):
+        if name == "BRBITS":
+            return (w["a"], w["b"])
+        if name == "GET" and w["c"] in (0, 1, 9):
+            return (w["a"],)
+        if name == "BR" and 12 <= w["c"] <= 15:
+            return (w["a"],)
+        return ()
+
+    def written(self, name, w):
+        if name == "MAT":
+            return (w["d"], w["c"])
+        if name == "RCP":
+            return ()
+        return (w["d"],)
+
+    def scalar(self, name, w, pc, next_pc):
+        r = self.registers
+        if name == "JMP":
+            return w["target"]
+        if name == "BR":
+            return w["target"] if self.condition(w["c"], w["a"]) else next_pc
+        if name == "BRBITS":
+            below = bit_length(self.known(w["a"], "bits").value) < bit_length(self.known(w["b"], "bits").value)
+            return w["target"] if below == (w["c"] == 2) else next_pc
+        if name == "CALL":
+            if len(self.stack) >= engine.STACK_DEPTH:
+                raise ModelError(f"return stack overflow at {pc}")
+            self.stack.append(pc + 1)
+            return w["target"]
+        if name == "RET":
+            if not self.stack:
+                raise ModelError(f"return stack underflow at {pc}")
+            return self.stack.pop()
+        if name == "LOOP":
+            r[w["a"]] = engine.signed32(r[w["a"]] - 1)
+            return w["target"] if r[w["a"]] != 0 else next_pc
+        if name == "TICK":
+            self.squarings += 1
+        elif name == "SETERR":
+            self.form_error = True
+            self.error_code = w["simm"]
+        elif name == "MOVI":
+            r[w["d"] & 7] = engine.signed32(w["simm"])
+        elif name == "ADDI":
+            r[w["d"] & 7] = engine.signed32(r[w["a"] & 7] + w["simm"])
+        elif name == "ADDR":
+            r[w["d"] & 7] = engine.signed32(r[w["a"] & 7] + r[w["b"] & 7])
+        elif name == "SUBR":
+            r[w["d"] & 7] = engine.signed32(r[w["a"] & 7] - r[w["b"] & 7])
+        elif name in ("CMPR", "CMPI"):
+            x = r[w["a"] & 7]
+            y = r[w["b"] & 7] if name == "CMPR" else w["simm"]
+            self.flags["lt"], self.flags["eq"], self.flags["gt"] = x < y, x == y, x > y
+        elif name == "GET":
+            r[w["d"] & 7] = engine.signed32(self.get(w["c"], w["a"]))
+        elif name == "SETM":
+            row = w["c"] & 1
+            self.matrix[2 * row] = r[w["a"] & 7]
+            self.matrix[2 * row + 1] = r[w["b"] & 7]
+        return next_pc
+
+
+def load_program(path=None):
+    return assemble_next.assemble_file(path or ROOT / "microcode" / "nudupl_next.ucode")
+
+
+def measure(path, lanes, program):
+    # Run the whole file as one stream and return cycles a squaring by phase.
+    records = vector_file.read(path)
+    config = next(record for record in records if record["kind"] == "config")
+    forms = [record for record in records if record["kind"] == "form"]
+    machine = NextEngine(program, lanes)
+    machine.configure(config["limbs"], config["iterations"], config["discriminant"], config["bound"])
+    results = machine.run([(form["tag"], form["input"]) for form in forms])
+    mismatches = sum(result["limbs"] != form["expected"] for result, form in zip(results, forms))
+    squarings = machine.squarings
+    table = {phase: machine.phase_cycles.get(phase, 0) / squarings for phase in PHASES}
+    return machine.cycles / squarings, table, mismatches, squarings, machine
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Cycles a squaring by phase for the extended program.")
+    parser.add_argument("--program", default=str(ROOT / "microcode" / "nudupl_next.ucode"))
+    parser.add_argument("--vectors", default=str(ROOT / "tests" / "cases" / "workload.mem"))
+    parser.add_argument("--lanes", type=int, nargs="+", default=[2, 4, 6])
+    parser.add_argument("--operations", action="store_true", help="also list cycles by operation")
+    args = parser.parse_args()
+
+    program = load_program(args.program)
+    columns = {}
+    failed = 0
+    for lanes in args.lanes:
+        total, table, mismatches, squarings, machine = measure(args.vectors, lanes, program)
+        print(f"LANES {lanes}: {squarings} squarings, {total:.0f} cycles a squaring, {mismatches} results differ")
+        failed += mismatches
+        columns[lanes] = (total, table)
+        if args.operations:
+            ranked = sorted(machine.label_cycles.items(), key=lambda item: -item[1])[:24]
+            for (phase, name), cycles in ranked:
+                hidden = machine.background_cycles.get((phase, name), 0)
+                note = f"  ({hidden / squarings:.1f} in the background)" if hidden else ""
+                print(f"    {phase:9s} {name:8s} {cycles / squarings:8.1f}{note}")
+
+    # print the table by phase
+    print()
+    print("phase      " + "".join(f"  LANES {lanes:<2d}" for lanes in args.lanes))
+    for phase in PHASES:
+        print(f"{phase:10s} " + "".join(f"{columns[lanes][1][phase]:10.0f}" for lanes in args.lanes))
+    print(f"{'total':10s} " + "".join(f"{columns[lanes][0]:10.0f}" for lanes in args.lanes))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
