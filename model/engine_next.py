@@ -73,13 +73,14 @@ class NextEngine(engine.Engine):
         numerator = self.known(num_slot, "bits").value
         denominator = self.slots[den_slot].value
         recip = self.reciprocal
-        if recip is None or recip["slot"] != den_slot or recip["value"] != denominator:
+        if recip is None or recip["value"] != denominator:
             raise ModelError("DIVSTEP without the reciprocal of its divisor")
         if numerator < 0:
             raise ModelError("DIVSTEP on a negative remainder")
         kd = recip["bits"]
         kn = bit_length(numerator)
         if kn < kd:
+            self.step_flags(kn - kd)
             return DIVSTEP_ESTIMATE
         shift = max(0, kn - kd - (DIVSTEP_DIGIT - 1))
         if kn >= DIVSTEP_PRECISION:
@@ -93,6 +94,7 @@ class NextEngine(engine.Engine):
         self.write(num_slot, numerator - (digit * denominator << shift))
         self.write(quo_slot, quotient + (digit << shift))
         self.divsteps += 1
+        self.step_flags(bit_length(self.slots[num_slot].value) - kd)
 
         # limbs rewritten: the remainder from the digit's lowest limb, the quotient with its carry
         low = shift // LIMB
@@ -102,6 +104,10 @@ class NextEngine(engine.Engine):
         while (quotient >> (LIMB * (low + carry_limbs))) != (updated >> (LIMB * (low + carry_limbs))):
             carry_limbs += 1
         return DIVSTEP_ESTIMATE + self.lanes_ratio(num_limbs) + DIVSTEP_DRAIN + carry_limbs
+
+    def step_flags(self, excess):
+        # flags as CMPI of bits(NUM) - bits(DEN) against 1, so GT asks for another step
+        self.flags["lt"], self.flags["eq"], self.flags["gt"] = excess < 1, excess == 1, excess > 1
 
     def lehmer_fetch(self, w):
         # Return the fixed cycles of a LEHMER: 2 from the capture registers, 5 from the banks.
