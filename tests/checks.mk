@@ -1,0 +1,159 @@
+# Own checks of the netlists and layouts
+
+ifndef CHECKS_INCLUDED
+CHECKS_INCLUDED := 1
+
+include tools/equivalence.mk
+
+CHECKS := build/checks
+SYNTH_NETLIST ?= $(FLOW)/synth/squaring_engine.v
+PLACED_DEF ?= $(FLOW)/placed.def
+FINAL_DEF ?= $(FLOW)/final/squaring_engine.def
+FINAL_NETLIST ?= $(FLOW)/final/squaring_engine.v
+FINAL_SPEF ?= $(wildcard $(FLOW)/final/squaring_engine*.spef)
+ABSTRACT_LEF ?= $(wildcard $(FLOW)/final/squaring_engine.lef)
+SCAN_CHAINS ?= $(FLOW)/scan_chains.json
+FLOORPLAN_RECORD ?= $(FLOW)/floorplan.txt
+CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
+SRAM_MODEL := tb/models/fakeram_256x64.sv
+
+# The specification caps SLVT at 28% of the cells.
+SLVT_LIMIT_PCT := 28
+
+# The furthest stage that the flow has reached, and its DEF and netlist
+STAGE ?= $(if $(wildcard $(FINAL_DEF)),final,$(if $(wildcard $(PLACED_DEF)),placed,synth))
+CHECK_DEF ?= $(if $(filter final,$(STAGE)),$(FINAL_DEF),$(PLACED_DEF))
+CHECK_NETLIST ?= $(if $(filter final,$(STAGE)),$(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(CHECKS)/final/squaring_engine.v),$(if $(filter placed,$(STAGE)),$(CHECKS)/placed/squaring_engine.v,$(SYNTH_NETLIST)))
+EQUIV_NETLIST ?= $(CHECK_NETLIST)
+RESET_NETLIST ?= $(CHECK_NETLIST)
+
+STAGE_CHECKS_synth := equiv check-reset check-slvt
+STAGE_CHECKS_placed := equiv check-scan check-reset check-slvt check-utilization
+STAGE_CHECKS_final := $(STAGE_CHECKS_placed) check-clocks check-m7
+
+.PHONY: checks equiv check-scan check-reset check-slvt check-utilization check-clocks check-m7
+
+# Require an input, so a check that cannot run fails
+need = @for file in $(1); do [ -s "$$file" ] || { echo "$@: FAIL, cannot run: $$file is missing"; exit 1; }; done
+
+# Write the netlist of a DEF unless it was written from that DEF since its last change
+$(CHECKS)/placed/squaring_engine.v $(CHECKS)/final/squaring_engine.v: FORCE
+	@def=$(if $(findstring /final/,$@),$(FINAL_DEF),$(PLACED_DEF)); \
+	  [ -s "$$def" ] || { echo "netlist: cannot run: $$def is missing"; exit 1; }; \
+	  if [ ! "$@" -nt "$$def" ] || [ "$$(cat $@.source 2>/dev/null)" != "$$def" ]; then \
+	    mkdir -p $(@D) && echo "netlist: writing $@ from $$def" && \
+	    $(call write_def_netlist,$$def,$@) || { echo "netlist: FAIL, see $@.log"; rm -f $@; exit 1; }; \
+	    echo "$$def" > $@.source; \
+	  fi
+
+# Cell models of every threshold voltage, from the platform's RVT models
+$(CELL_MODELS): scripts/cell_models.py
+	@$(PYTHON) scripts/cell_models.py $@
+
+# Equivalence of the stage's netlist with the RTL
+EQUIV_DIR = $(CHECKS)/equiv/$(STAGE)
+equiv: $(filter $(CHECKS)/%,$(EQUIV_NETLIST))
+	$(call need,$(EQUIV_NETLIST) $(DESIGN_JSON))
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	@echo "equiv: writing the reference from $(DESIGN_JSON)"
+	@$(call write_reference,$(EQUIV_DIR)/in,$(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1 \
+	  || { tail -5 $(EQUIV_DIR)/reference.log; echo "equiv: FAIL, the reference was not written"; exit 1; }
+	@$(PYTHON) scripts/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v --port scan_out
+	@$(call write_equivalence_job,$(EQUIV_DIR))
+	@echo "equiv: proving $(EQUIV_NETLIST) against the RTL"
+	@work=$$(realpath $(EQUIV_DIR)); start=$$(date +%s); \
+	  $(call run_equivalence,$$work) > $$work/run.log 2>&1; status=$$?; \
+	  verdict=$$(grep -o 'Verdict: .*' $$work/run.log | tail -1 | cut -c1-400); \
+	  echo "equiv: $$verdict"; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "equiv: PASS, $(EQUIV_NETLIST) equals the RTL ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    tail -5 $$work/run.log; \
+	    echo "equiv: FAIL, exit $$status on $(EQUIV_NETLIST); see $$work/run.log"; exit 1; \
+	  fi
+
+# Scan shift through every chain of the stage's netlist
+SCAN_DIR = $(CHECKS)/scan/$(STAGE)
+check-scan: $(filter $(CHECKS)/%,$(CHECK_NETLIST)) $(CELL_MODELS)
+	$(call need,$(CHECK_NETLIST) $(SCAN_CHAINS))
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@printf '%s\n' tests/scan/scan_shift_tb.sv $(CHECK_NETLIST) $(CELL_MODELS) $(SRAM_MODEL) > $(SCAN_DIR)/files.f
+	@plusargs=$$($(PYTHON) scripts/scan_plusargs.py $(SCAN_CHAINS)) || exit 1; \
+	  echo "check-scan: shifting through the chains of $(CHECK_NETLIST)"; \
+	  $(SIMULATE) -nospecify -f $(SCAN_DIR)/files.f --top scan_shift_tb $$plusargs > $(SCAN_DIR)/simulation.log 2>&1; \
+	  status=$$?; grep -E "^scan: chain|^scan: .*(of|ERROR)|^ERROR" $(SCAN_DIR)/simulation.log; \
+	  if [ $$status -eq 0 ] && grep -q "^scan: 9 of 9 chains shift" $(SCAN_DIR)/simulation.log; then \
+	    echo "check-scan: PASS, 9 of 9 chains shift with the described lengths and inversions"; \
+	  else \
+	    tail -3 $(SCAN_DIR)/simulation.log; echo "check-scan: FAIL, see $(SCAN_DIR)/simulation.log"; exit 1; \
+	  fi
+
+# Four-state reset of the RTL and of the stage's netlist
+RESET_DIR = $(CHECKS)/reset
+define reset_run
+	@rm -rf $(RESET_DIR)/$(1) && mkdir -p $(RESET_DIR)/$(1)
+	@$(PYTHON) scripts/gated_flops.py $(2) $(RESET_DIR)/$(1)/gated_flops.svh $(3) | tail -1
+	@printf '%s\n' tests/reset/reset_tb.sv $(4) $(CELL_MODELS) $(SRAM_MODEL) > $(RESET_DIR)/$(1)/files.f
+	@echo "check-reset: simulating $(1) from an unknown state"
+	@$(SIMULATE) -nospecify +incdir+$(RESET_DIR)/$(1) -f $(RESET_DIR)/$(1)/files.f --top reset_tb \
+	  > $(RESET_DIR)/$(1)/simulation.log 2>&1; echo $$? > $(RESET_DIR)/$(1)/status
+	@grep -E "^reset: .*(unknown:|bits unknown$$|known in|every)|^ERROR" $(RESET_DIR)/$(1)/simulation.log || true
+endef
+
+check-reset: $(CELL_MODELS) $(filter $(CHECKS)/%,$(RESET_NETLIST))
+	$(call need,$(SYNTH_NETLIST) $(RESET_NETLIST))
+	$(call reset_run,rtl,$(SYNTH_NETLIST),--rtl,$(filter-out +incdir+%,$(RTL_FILES)) $(filter +incdir+%,$(RTL_FILES)))
+	$(if $(RESET_NETLIST),$(call reset_run,netlist,$(RESET_NETLIST),,$(RESET_NETLIST)))
+	@failed=""; for run in rtl $(if $(RESET_NETLIST),netlist); do \
+	  grep -q "^reset: every control output" $(RESET_DIR)/$$run/simulation.log && [ "$$(cat $(RESET_DIR)/$$run/status)" = 0 ] \
+	    || failed="$$failed $$run"; \
+	  echo "check-reset: $$run: $$(grep -E '^reset: after the release, [0-9]+ flops' $(RESET_DIR)/$$run/simulation.log | cut -d, -f2-)"; \
+	done; \
+	if [ -z "$$failed" ]; then echo "check-reset: PASS, control outputs and gated flops known after reset"; \
+	else echo "check-reset: FAIL in$$failed; see $(RESET_DIR)/*/simulation.log"; exit 1; fi
+
+# Threshold voltage mix
+SLVT_DESIGN ?= $(if $(filter synth,$(STAGE)),$(SYNTH_NETLIST),$(CHECK_DEF))
+check-slvt:
+	$(call need,$(SLVT_DESIGN))
+	@$(PYTHON) scripts/vt_mix.py $(SLVT_DESIGN) --limit $(SLVT_LIMIT_PCT)
+
+# Placed utilization and outline
+check-utilization:
+	$(call need,$(CHECK_DEF) $(FLOORPLAN_RECORD))
+	@$(PYTHON) scripts/check_utilization.py --def $(CHECK_DEF) --settings flow/settings.tcl --record $(FLOORPLAN_RECORD)
+
+# Clock latency, skew and tree slew of the routed layout, each mode at SS and FF
+CLOCK_MODES := func shift
+CLOCK_CORNERS := ss ff
+CLOCK_DIR = $(CHECKS)/clocks
+check-clocks:
+	$(call need,$(CHECK_DEF) $(addprefix constraints/,$(addsuffix .sdc,$(CLOCK_MODES))))
+	@rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
+	@echo "check-clocks: timing the trees of $(CHECK_DEF) in $(CLOCK_MODES) at $(CLOCK_CORNERS)"
+	@for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do echo "$$mode $$corner"; done; done | \
+	  xargs -P 3 -L 1 sh -c 'spef=$$(ls $(FINAL_SPEF) 2>/dev/null | grep -i "[._]$$1[._]" | head -1); \
+	    spef=$${spef:-$(firstword $(FINAL_SPEF))}; \
+	    CHECK_DEF=$(CHECK_DEF) CHECK_MODE=$$0 CHECK_CORNER=$$1 CHECK_SPEF=$$spef CHECK_REPORT=$(CLOCK_DIR)/$$0.$$1.txt \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl > $(CLOCK_DIR)/$$0.$$1.log 2>&1 \
+	    || echo "check-clocks: $$0 at $$1 did not finish, see $(CLOCK_DIR)/$$0.$$1.log"'
+	@$(PYTHON) scripts/clock_summary.py $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(mode).$(corner).txt))
+
+# M7 stripes of the routed layout and of the abstract
+check-m7:
+	$(call need,$(FINAL_DEF))
+	@$(PYTHON) scripts/check_m7.py --def $(FINAL_DEF) --settings flow/settings.tcl $(if $(ABSTRACT_LEF),--abstract $(ABSTRACT_LEF))
+
+# Every check that applies to the stage reached
+checks:
+	@passed=0; failed=0; failures=""; \
+	for check in $(STAGE_CHECKS_$(STAGE)); do \
+	  echo "== $$check ($(STAGE))"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f tests/checks.mk $$check STAGE=$(STAGE); then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	done; \
+	echo "checks: $(STAGE) stage$${failures:+, failed:$$failures}"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+endif
