@@ -22,6 +22,8 @@ SLOT_STATE_READERS = {"GET", "BR", "BRBITS"}
 # reciprocal unit: operand fetch on the stream control, then one quotient bit a cycle
 RCP_FETCH = 3
 RCP_BITS = 64
+# background operations that read at most one limb a cycle
+SHARED_READS = {"MAT", "COPY"}
 # a forwarded LEHMER reads only the two bound limbs, then starts the unit
 CAPTURE_FIXED = 2
 CAPTURE_LIMBS = 4
@@ -157,8 +159,8 @@ class NextEngine(engine.Engine):
                         start = max(start, self.ready[slot])
                 next_pc = self.scalar(name, w, pc, next_pc)
                 time = start + 1
-            elif name == "LEHMER" and (self.lehmer_fetch(w) == CAPTURE_FIXED or self.array_op == "MAT"):
-                # a background MAT leaves every other read cycle free for the operand fetch
+            elif name == "LEHMER" and (self.lehmer_fetch(w) == CAPTURE_FIXED or self.array_op in SHARED_READS):
+                # a background MAT or COPY leaves a read port free for the operand fetch
                 for slot in (w["a"], w["b"], w["d"]):
                     start = max(start, self.ready[slot])
                 fixed = self.lehmer_fetch(w)
