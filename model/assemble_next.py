@@ -11,14 +11,14 @@ import assemble
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 AssemblyError = assemble.AssemblyError
 
-NEW_OPCODES = {"RCP": 0x33, "DIVSTEP": 0x34, "BRBITS": 0x35}
+NEW_OPCODES = {"RCP": 0x33, "DIVSTEP": 0x34, "BRBITS": 0x35, "MATL": 0x36}
 OPCODES = dict(assemble.OPCODES, **NEW_OPCODES)
 MNEMONICS = {code: name for name, code in OPCODES.items()}
 
 # bit 32 of the word: run in the background
 OVERLAP_BIT = 32
 BACKGROUND = {"MAT", "MATROW", "MUL", "ADD", "SUB", "COPY", "NEG", "RCP"}
-SUFFIXES = {".BG": BACKGROUND}
+SUFFIXES = {".BG": BACKGROUND, ".W": {"LEHMER"}}
 BRBITS_CONDITIONS = {"BLT": 2, "BGE": 3}
 
 
@@ -59,7 +59,7 @@ class Assembler(assemble.Assembler):
         else:
             assemble.Assembler.instruction(self, mnemonic, operands, line)
             new = Instruction.adopt(self.program.instructions.pop())
-        new.overlap = overlap
+        new.overlap = new.overlap or overlap
         self.program.instructions.append(new)
 
     def extended(self, mnemonic, operands, line):
@@ -82,6 +82,19 @@ class Assembler(assemble.Assembler):
                 self.fail(line, "DIVSTEP accumulates the quotient in a third slot")
             if {new.d, new.c} & {assemble.SLOT_D, assemble.SLOT_L}:
                 self.fail(line, "DIVSTEP writes a slot that holds D or L")
+        elif mnemonic == "MATL":
+            if count != 5:
+                self.fail(line, "MATL takes a mode and the four slots of MAT")
+            mode = self.number(operands[0], line)
+            if mode not in (0, 1):
+                self.fail(line, "MATL mode must be 0 or 1")
+            new.imm = mode
+            new.d = self.slot(operands[1], line)
+            new.c = self.slot(operands[2], line)
+            new.a = self.slot(operands[3], line)
+            new.b = self.slot(operands[4], line)
+            self.rules(new, "MAT", line)
+            new.overlap = 1
         elif mnemonic == "BRBITS":
             if count != 4 or operands[0].strip() not in BRBITS_CONDITIONS:
                 self.fail(line, "BRBITS takes BLT or BGE, two slots and a label")

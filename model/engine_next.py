@@ -22,6 +22,11 @@ SLOT_STATE_READERS = {"GET", "BR", "BRBITS"}
 # reciprocal unit: operand fetch on the stream control, then one quotient bit a cycle
 RCP_FETCH = 3
 RCP_BITS = 64
+# windowed round: top limbs of the sources combined with M on the array
+WINDOW_LIMBS = 4
+WINDOW_FIXED = 6
+WINDOW_BIAS = 1 << 31
+WINDOW_MIN_BITS = 64 * (WINDOW_LIMBS - 1) - 31
 # background operations that read at most one limb a cycle
 SHARED_READS = {"MAT", "COPY"}
 # a forwarded LEHMER reads only the two bound limbs, then starts the unit
@@ -36,6 +41,98 @@ DIVSTEP_DIGIT = 62
 BACKGROUND_QUEUE = 2
 
 
+def lehmer_round(mode, a_hi, a_lo, b_hi, b_lo, l_hi, l_lo, low_present, margin=0):
+    # The unit's round, with every acceptance test made stricter by margin units.
+    shift = lehmer.leading_zeros(a_hi)
+    a_wide = ((a_hi << 64) | a_lo) << shift
+    b_wide = ((b_hi << 64) | b_lo) << shift
+    l_wide = ((l_hi << 64) | l_lo) << shift
+    r0 = (a_wide >> 64) & MASK64
+    r1 = (b_wide >> 64) & MASK64
+    bound = (l_wide >> 64) & MASK64
+    exact = not low_present and (a_wide & MASK64) == 0 and (b_wide & MASK64) == 0
+
+    # align the divisor under the dividend
+    z1 = lehmer.leading_zeros(r1) if r1 else 0
+    j = z1
+    d = (r1 << j) & MASK64
+    u0, v0, u1, v1 = 1, 0, 0, 1
+    tu, tv = 0, (1 << j) & lehmer.MASK32
+    count = 0
+    first = True
+    trials = 0
+    shadow = (u0, v0, u1, v1, count)
+    zero = False
+
+    # one trial a cycle from cycle 2
+    cycle = 2
+    while True:
+        overflow = max(u0, v0, u1, v1) >= lehmer.COFACTOR_LIMIT
+        if first:
+            if count & 1:
+                neg1, pos0, pos1 = v1, u0, u1
+            else:
+                neg1, pos0, pos1 = u1, v0, v1
+            jebelean_fail = (not exact and count > 0
+                             and not (r1 >= neg1 + margin and r0 - r1 >= pos0 + pos1 + margin))
+            reject = overflow or jebelean_fail
+            wide = (u1 << j) > lehmer.MASK32 or (v1 << j) > lehmer.MASK32
+            below = mode == lehmer.MODE_BOUND and not r0 > bound + margin + (0 if exact else pos0)
+            stop = (r1 == 0 or wide or below
+                    or (mode == lehmer.MODE_SINGLE and count == 1)
+                    or trials == lehmer.TRIAL_LIMIT)
+            if not reject:
+                shadow = (u0, v0, u1, v1, count)
+                zero = exact and r1 == 0
+        else:
+            reject = overflow or trials == lehmer.TRIAL_LIMIT
+            stop = False
+        if reject or stop:
+            break
+
+        # trial subtraction
+        ok = r0 >= d
+        rem = r0 - d if ok else r0
+        su = u0 + tu if ok else u0
+        sv = v0 + tv if ok else v0
+        if j > 0:
+            r0, u0, v0 = rem, su, sv
+            d >>= 1
+            tu >>= 1
+            tv >>= 1
+            j -= 1
+            first = False
+        else:
+            r0, u0, v0 = r1, u1, v1
+            r1, u1, v1 = rem, su, sv
+            znew = lehmer.leading_zeros(rem) if rem else z1
+            j = znew - z1
+            z1 = znew
+            d = (rem << j) & MASK64
+            tu = (su << j) & lehmer.MASK32
+            tv = (sv << j) & lehmer.MASK32
+            count += 1
+            first = True
+        trials += 1
+        cycle += 1
+
+    su0, sv0, su1, sv1, qcount = shadow
+    out_u0, out_v0 = lehmer.signed_row(su0, sv0, qcount)
+    out_u1, out_v1 = lehmer.signed_row(su1, sv1, qcount + 1)
+    return {"u0": out_u0, "v0": out_v0, "u1": out_u1, "v1": out_v1, "qcount": qcount,
+            "noq": qcount == 0, "certain": mode == lehmer.MODE_SINGLE and qcount == 1,
+            "zero": zero, "cycles": cycle + 1}
+
+
+def euclid_state(a, b, steps):
+    # Remainders after the given number of Euclidean steps on a >= b >= 0.
+    for _ in range(steps):
+        if b == 0:
+            return None
+        a, b = b, a - (a // b) * b
+    return a, b
+
+
 class NextEngine(engine.Engine):
     def __init__(self, program, lanes=4, trace=False):
         super().__init__(program, lanes, trace)
@@ -45,6 +142,8 @@ class NextEngine(engine.Engine):
         self.queue_ends = []
         self.queue_depth = BACKGROUND_QUEUE
         self.lehmer_fixed = collections.Counter()
+        self.chained = None
+        self.window_results = collections.Counter()
         self.ready = collections.defaultdict(int)
         self.capture = None
         self.reciprocal = None
@@ -107,6 +206,45 @@ class NextEngine(engine.Engine):
             carry_limbs += 1
         return DIVSTEP_ESTIMATE + self.lanes_ratio(num_limbs) + DIVSTEP_DRAIN + carry_limbs
 
+    def window_round(self, w):
+        # Start the next round on M times the top limbs of the sources, before the MAT writes.
+        mode, d, c, a_slot, b_slot = w["imm"] & 3, w["d"], w["c"], w["a"], w["b"]
+        a, b = self.slots[a_slot].value, self.slots[b_slot].value
+        u0, v0, u1, v1 = self.matrix
+        top = (max(bit_length(a), bit_length(b)) - 1) // LIMB
+        approximate = top >= WINDOW_LIMBS
+        shift = LIMB * (top - WINDOW_LIMBS + 1) if approximate else 0
+        a_top, b_top = a >> shift, b >> shift
+        bias = WINDOW_BIAS if approximate else 0
+        window0 = max(0, u0 * a_top + v0 * b_top - bias)
+        window1 = max(0, min(u1 * a_top + v1 * b_top - bias, window0))
+        bound = self.known(engine.SLOT_L, "bits").value
+        refused = (window0 == 0
+                   or (approximate and bit_length(window0) < WINDOW_MIN_BITS)
+                   or (mode == lehmer.MODE_BOUND and bit_length(window0) + shift < bit_length(bound)))
+        if refused:
+            result = {"u0": 1, "v0": 0, "u1": 0, "v1": 1, "qcount": 0, "noq": True,
+                      "certain": False, "zero": False, "cycles": 3}
+        else:
+            index = (bit_length(window0) - 1) // LIMB
+            inputs = []
+            for value in (window0, window1, max(0, bound) >> shift):
+                inputs.append((value >> (LIMB * index)) & MASK64)
+                inputs.append((value >> (LIMB * (index - 1))) & MASK64 if index > 0 else 0)
+            result = lehmer_round(mode, *inputs, approximate or index >= 2, 1 if approximate else 0)
+        self.lehmer_rounds[("window", mode)] += 1
+        self.window_results[result["noq"]] += 1
+        return result
+
+    def check_round(self, result, first, second):
+        # The matrix must be exactly the Euclidean steps on the full remainders.
+        if result["noq"]:
+            return
+        state = euclid_state(first, second, result["qcount"])
+        got = (result["u0"] * first + result["v0"] * second, result["u1"] * first + result["v1"] * second)
+        if state != got:
+            raise ModelError("a windowed round accepted a quotient that the full remainders refute")
+
     def step_flags(self, excess):
         # flags as CMPI of bits(NUM) - bits(DEN) against 1, so GT asks for another step
         self.flags["lt"], self.flags["eq"], self.flags["gt"] = excess < 1, excess == 1, excess > 1
@@ -159,6 +297,17 @@ class NextEngine(engine.Engine):
                         start = max(start, self.ready[slot])
                 next_pc = self.scalar(name, w, pc, next_pc)
                 time = start + 1
+            elif name == "LEHMER" and w["overlap"] and self.chained and self.chained["slots"] == (w["a"], w["b"]):
+                # collect the round that the last MATL started
+                result = self.chained["result"]
+                self.matrix = [result["u0"], result["v0"], result["u1"], result["v1"]]
+                self.qcount = result["qcount"]
+                self.flags["noq"] = result["noq"]
+                self.flags["certain"] = result["certain"]
+                self.flags["zero"] = result["zero"]
+                time = max(time + 1, self.chained["done"] + 1)
+                self.chained = None
+                self.operation_cycles[name] += time - start
             elif name == "LEHMER" and (self.lehmer_fetch(w) == CAPTURE_FIXED or self.array_op in SHARED_READS):
                 # a background MAT or COPY leaves a read port free for the operand fetch
                 for slot in (w["a"], w["b"], w["d"]):
@@ -177,7 +326,14 @@ class NextEngine(engine.Engine):
                 start = max(time, self.array_free)
                 if name == "DIVSTEP":
                     start = max(start, self.reciprocal_ready)
-                if name == "RCP":
+                if name == "MATL":
+                    result = self.window_round(w)
+                    window = ceil_div(WINDOW_LIMBS * 8, self.lanes)
+                    self.chained = {"slots": (w["d"], w["c"]), "result": result,
+                                    "done": start + WINDOW_FIXED + window + result["cycles"]}
+                    cycles = window + self.stream("MAT", w)
+                    self.check_round(result, self.slots[w["d"]].value, self.slots[w["c"]].value)
+                elif name == "RCP":
                     self.reciprocal = self.reciprocal_of(w["a"])
                     cycles = RCP_FETCH
                     self.reciprocal_ready = start + RCP_FETCH + RCP_BITS
@@ -217,7 +373,7 @@ class NextEngine(engine.Engine):
         return ()
 
     def written(self, name, w):
-        if name == "MAT":
+        if name in ("MAT", "MATL"):
             return (w["d"], w["c"])
         if name == "RCP":
             return ()
