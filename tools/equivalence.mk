@@ -6,8 +6,8 @@ ASAP7_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(ASAP7_LIBERTY)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) $(ASAP7_LIBERTY)/fakeram_256x64.lib
 
-# Netlist of a DEF, written by the layout tool: $(1) DEF, $(2) netlist
-write_def_netlist = CHECK_DEF=$(1) CHECK_NETLIST=$(2) laypnr -threads 3 -no_init -no_splash -exit \
+# Flat netlist of a DEF or netlist, written by the layout tool: $(1) source, $(2) netlist
+write_flat_netlist = CHECK_SOURCE=$(1) CHECK_NETLIST=$(2) laypnr -threads 3 -no_init -no_splash -exit \
   -log $(2).log scripts/write_netlist.tcl > /dev/null
 
 # Reference of the RTL without the scan outputs: $(1) folder, $(2) sources
