@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The flops behind each clock gate of a gate-level netlist, as checks for the reset testbench."""
+"""The clock gates of a gate-level netlist and the flops behind each, as checks for the reset testbench."""
 
 import argparse
 import collections
@@ -73,6 +73,11 @@ def main():
                 value = "dut.%s .%s" % (name, output)
             register = re.sub(r"(\[\d+\])+$", "", re.sub(r"\$.*$", "", plain))
             lines.append('`GATED_FLOP("%s", "%s", %d, %s)' % (gate.lstrip("\\"), register, has_reset, value))
+        if arguments.rtl:
+            output = "dut." + ".".join(gate.lstrip("\\").split("/")) + ".GCLK"
+        else:
+            output = "dut.%s .GCLK" % gate
+        lines.append('`GATED_CLOCK("%s", %s)' % (gate.lstrip("\\"), output))
         print("gated_flops: %d flops behind %s" % (len(flops), gate.lstrip("\\")))
         total += len(flops)
     open(arguments.output, "w").write("\n".join(lines) + "\n")

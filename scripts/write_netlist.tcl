@@ -1,7 +1,7 @@
-# Netlist of a placed or routed DEF
+# Flat netlist of a layout or a netlist
 
 source flow/settings.tcl
-set def_file $::env(CHECK_DEF)
+set source_file $::env(CHECK_SOURCE)
 set netlist $::env(CHECK_NETLIST)
 
 # Read the technology, the cells and the SRAM
@@ -11,9 +11,16 @@ foreach flavour {L R SL} {
 }
 read_lef $platform_dir/lef/$macro_master.lef
 
+# Read a DEF, or link a netlist flat
+if {[string match *.def $source_file]} {
+  read_def $source_file
+} else {
+  read_verilog $source_file
+  link_design squaring_engine
+}
+puts "write_netlist: [llength [[ord::get_db_block] getInsts]] instances in $source_file"
+
 # Write the logic cells, leaving taps and fill out
-read_def $def_file
-puts "write_netlist: [llength [[ord::get_db_block] getInsts]] instances in $def_file"
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

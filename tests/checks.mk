@@ -23,7 +23,7 @@ SLVT_LIMIT_PCT := 28
 # The furthest stage that the flow has reached, and its DEF and netlist
 STAGE ?= $(if $(wildcard $(FINAL_DEF)),final,$(if $(wildcard $(PLACED_DEF)),placed,synth))
 CHECK_DEF ?= $(if $(filter final,$(STAGE)),$(FINAL_DEF),$(PLACED_DEF))
-CHECK_NETLIST ?= $(if $(filter final,$(STAGE)),$(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(CHECKS)/final/squaring_engine.v),$(if $(filter placed,$(STAGE)),$(CHECKS)/placed/squaring_engine.v,$(SYNTH_NETLIST)))
+CHECK_NETLIST ?= $(CHECKS)/$(STAGE)/squaring_engine.v
 EQUIV_NETLIST ?= $(CHECK_NETLIST)
 RESET_NETLIST ?= $(CHECK_NETLIST)
 
@@ -36,14 +36,17 @@ STAGE_CHECKS_final := $(STAGE_CHECKS_placed) check-clocks check-m7
 # Require an input, so a check that cannot run fails
 need = @for file in $(1); do [ -s "$$file" ] || { echo "$@: FAIL, cannot run: $$file is missing"; exit 1; }; done
 
-# Write the netlist of a DEF unless it was written from that DEF since its last change
-$(CHECKS)/placed/squaring_engine.v $(CHECKS)/final/squaring_engine.v: FORCE
-	@def=$(if $(findstring /final/,$@),$(FINAL_DEF),$(PLACED_DEF)); \
-	  [ -s "$$def" ] || { echo "netlist: cannot run: $$def is missing"; exit 1; }; \
-	  if [ ! "$@" -nt "$$def" ] || [ "$$(cat $@.source 2>/dev/null)" != "$$def" ]; then \
-	    mkdir -p $(@D) && echo "netlist: writing $@ from $$def" && \
-	    $(call write_def_netlist,$$def,$@) || { echo "netlist: FAIL, see $@.log"; rm -f $@; exit 1; }; \
-	    echo "$$def" > $@.source; \
+# Write a flat netlist of each stage unless it was written from that source since its last change
+NETLIST_SOURCE_synth = $(SYNTH_NETLIST)
+NETLIST_SOURCE_placed = $(PLACED_DEF)
+NETLIST_SOURCE_final = $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(FINAL_DEF))
+$(CHECKS)/synth/squaring_engine.v $(CHECKS)/placed/squaring_engine.v $(CHECKS)/final/squaring_engine.v: FORCE
+	@source=$(NETLIST_SOURCE_$(notdir $(@D))); \
+	  [ -s "$$source" ] || { echo "netlist: cannot run: $$source is missing"; exit 1; }; \
+	  if [ ! "$@" -nt "$$source" ] || [ "$$(cat $@.source 2>/dev/null)" != "$$source" ]; then \
+	    mkdir -p $(@D) && echo "netlist: writing $@ from $$source" && \
+	    $(call write_flat_netlist,$$source,$@) || { echo "netlist: FAIL, see $@.log"; rm -f $@; exit 1; }; \
+	    echo "$$source" > $@.source; \
 	  fi
 
 # Cell models of every threshold voltage, from the platform's RVT models
@@ -97,7 +100,7 @@ define reset_run
 	@echo "check-reset: simulating $(1) from an unknown state"
 	@$(SIMULATE) -nospecify +incdir+$(RESET_DIR)/$(1) -f $(RESET_DIR)/$(1)/files.f --top reset_tb \
 	  > $(RESET_DIR)/$(1)/simulation.log 2>&1; echo $$? > $(RESET_DIR)/$(1)/status
-	@grep -E "^reset: .*(unknown:|bits unknown$$|known in|every)|^ERROR" $(RESET_DIR)/$(1)/simulation.log || true
+	@grep -E "^reset: .*(unknown:|bits unknown$$|known in|every|passes)|^ERROR" $(RESET_DIR)/$(1)/simulation.log || true
 endef
 
 check-reset: $(CELL_MODELS) $(filter $(CHECKS)/%,$(RESET_NETLIST))

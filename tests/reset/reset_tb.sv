@@ -47,6 +47,7 @@ module reset_tb;
   int unsigned unknown_reset;
   int unsigned unknown_unreset;
   bit          watching;
+  int unsigned gate_faults;
 
   int unsigned register_bits [string];
   int unsigned unknown_bits [string];
@@ -68,12 +69,14 @@ module reset_tb;
     end
 
   function automatic void check_gated_flops(string when);
+    `define GATED_CLOCK(GATE, VALUE)
     flops = 0;
     unknown_reset = 0;
     unknown_unreset = 0;
     register_bits.delete();
     unknown_bits.delete();
     `include "gated_flops.svh"
+    `undef GATED_CLOCK
     foreach (unknown_bits[name]) begin
       if (unknown_bits[name] != 0) begin
         $display("reset: %s, %s behind %s: %0d of %0d bits unknown%s", when, name, register_gate[name],
@@ -83,6 +86,33 @@ module reset_tb;
     $display("reset: %s, %0d flops behind the clock gates, unknown: %0d with a reset, %0d without",
              when, flops, unknown_reset, unknown_unreset);
   endfunction
+
+  // Count the core clock edges that each gate passes while the core is in reset
+  int unsigned gate_edges [string];
+  int unsigned reset_edges;
+
+  `define GATED_CLOCK(GATE, VALUE) \
+    begin \
+      if (!gate_edges.exists(GATE)) gate_edges[GATE] = 0; \
+      if (VALUE === 1'b1) gate_edges[GATE]++; \
+    end
+
+  function automatic void check_gate_clocks();
+    `define GATED_FLOP(GATE, REGISTER, HAS_RESET, VALUE)
+    `include "gated_flops.svh"
+    `undef GATED_FLOP
+  endfunction
+
+  `undef GATED_CLOCK
+
+  // The synchronizer asserts the core reset within two edges, so sample from 20 ns on.
+  always @(posedge core_clk) begin
+    if ($time >= 20 && core_rst_n === 1'b0) begin
+      #0.1;
+      reset_edges++;
+      check_gate_clocks();
+    end
+  end
 
   // Check the control outputs on every edge of either clock
   function automatic void check_outputs(string clock);
@@ -114,12 +144,20 @@ module reset_tb;
     int unsigned failures;
     output_checks = 0;
     output_faults = 0;
+    gate_faults = 0;
+    reset_edges = 0;
     watching = 1'b0;
 
     // hold both resets from an unknown start with the clocks running
     $display("reset: both resets asserted for %0.0f ns", RESET_LENGTH);
     #(RESET_LENGTH);
     watching = 1'b1;
+    foreach (gate_edges[name]) begin
+      $display("reset: %s passes %0d of %0d core clock edges during reset", name, gate_edges[name], reset_edges);
+      if (gate_edges[name] != reset_edges) begin
+        gate_faults++;
+      end
+    end
     check_outputs("release");
     check_gated_flops("at release");
     core_rst_n = 1'b1;
@@ -130,13 +168,13 @@ module reset_tb;
     #(WATCH);
     watching = 1'b0;
     check_gated_flops("after the release");
-    failures = output_faults + unknown_reset + unknown_unreset;
+    failures = output_faults + gate_faults + unknown_reset + unknown_unreset;
     $display("reset: control outputs known in %0d of %0d samples", output_checks - output_faults, output_checks);
     if (failures != 0) begin
-      $error("reset: %0d unknown control output samples, %0d unknown gated flops of %0d", output_faults,
-             unknown_reset + unknown_unreset, flops);
+      $error("reset: %0d unknown control output samples, %0d gates closed during reset, %0d unknown gated flops of %0d",
+             output_faults, gate_faults, unknown_reset + unknown_unreset, flops);
     end else begin
-      $display("reset: every control output and all %0d gated flops known", flops);
+      $display("reset: every control output and all %0d gated flops known, every gate open during reset", flops);
     end
     $finish;
   end
