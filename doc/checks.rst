@@ -1,0 +1,193 @@
+Implementation checks
+=====================
+
+The sign-off command judges timing, layout, equivalence with the synthesized
+netlist and the bench. The targets that it does not measure are held by the
+project's own checks, each a make target in ``tests/checks.mk`` with its
+scripts in ``scripts/`` and its testbenches in ``tests/scan/`` and
+``tests/reset/``. Every check prints its progress, ends with one line that
+gives its verdict and its main figure, and exits non-zero on a miss. A check
+whose input is missing, whose tool stops or whose report cannot be read fails
+in the same way.
+
+Running the checks
+------------------
+
+You run all checks that apply to the furthest stage the flow has reached with
+``make checks``. It ends with a line such as ``4 passed, 1 failed``. Each
+check also runs alone by its own target.
+
+=========  ==============================  =========================================
+stage      reached when this exists        checks that apply
+=========  ==============================  =========================================
+synth      the synthesized netlist         ``equiv``, ``check-reset``, ``check-slvt``
+placed     ``build/flow/placed.def``       the above, ``check-scan`` and
+                                           ``check-utilization``
+final      ``build/flow/final/``           the above, ``check-clocks`` and
+           ``squaring_engine.def``         ``check-m7``
+=========  ==============================  =========================================
+
+The checks read a flat netlist of the stage, written into
+``build/checks/STAGE/``: at the synth stage from the synthesized netlist, at
+the placed stage from the placed DEF, so that the checks see the
+scan-stitched and repaired design, and at the final stage from the final
+netlist, or from the final DEF when there is none. The netlist is written
+flat because the equivalence checker refuses instance names that hold the
+hierarchy separator. You can point any check elsewhere with these
+variables:
+
+==================  ======================================================
+variable            default
+==================  ======================================================
+``STAGE``           ``synth``, ``placed`` or ``final``, as found
+``CHECK_NETLIST``   the stage's netlist
+``CHECK_DEF``       the stage's DEF
+``EQUIV_NETLIST``   ``CHECK_NETLIST``
+``RESET_NETLIST``   ``CHECK_NETLIST``; empty runs the RTL alone
+``SCAN_CHAINS``     ``build/flow/scan_chains.json``
+``FINAL_SPEF``      SPEF files in ``build/flow/final/``, if any
+``ABSTRACT_LEF``    ``build/flow/final/squaring_engine.lef``, if it exists
+==================  ======================================================
+
+Results go to ``build/checks/``.
+
+The checks
+----------
+
+``equiv``
+   Proves the stage's netlist equal to the RTL that ``design.json`` lists.
+   The reference is written from the RTL without the scan outputs, and a copy
+   of the netlist has ``scan_out`` turned into an inner wire. Both clocks are
+   listed, ``scan_en`` is held at 0 and the six SRAMs are compared at their
+   pins. With two clocks, glitches on clocks and resets are not looked for.
+   Where the reference holds an unknown value (the five-entry output buffers
+   of ``form_output`` read past their end), the netlist may take any value
+   there. The proof runs in the real folder behind the ``build`` link with its
+   inputs one folder below, within a wall-clock budget of one hour. Only a
+   proof passes. A counterexample, an undecided proof or a run out of time
+   fails.
+
+``check-scan``
+   Simulates shift mode on the netlist: ``scan_en`` at 1, both clocks at
+   10 ns and both resets inactive. A pseudo-random pattern enters each of the
+   nine ``scan_in`` pins, and each ``scan_out`` must give it back after
+   exactly the chain's length in the chain description, inverted when the
+   description says so, for at least 64 cycles. The ASAP7 cells are the
+   platform's RVT models, copied at run time under the LVT and SLVT names,
+   and the SRAM is the project's behavioural model. The clock gates are held
+   open by ``scan_en``.
+
+``check-reset``
+   Runs the RTL and the netlist in the four-state simulator from an unknown
+   state. Both resets are held for 80 ns with the clocks running, data inputs
+   are unknown and control inputs are idle. From the release on, and for
+   1 us after it, ``form_in_ready``, ``form_out_valid``, ``form_out_last``,
+   ``form_out_error``, ``apb_pready`` and ``apb_pslverr`` are sampled on
+   every edge of both clocks and must be known. Every flop behind the three
+   clock gates, found by tracing each gate's output in the netlist, must be
+   known at the release and at the end (design review finding DR10). The RTL
+   run takes the register names from the synthesized netlist.
+
+``check-slvt``
+   Counts the logic cells of the DEF, or of the netlist before placement, by
+   threshold voltage, leaving out taps, fill and the SRAMs, and prints the mix
+   by count and by area. The SLVT share of cells must be at most 28%, as the
+   specification requires.
+
+``check-utilization``
+   Reads the core from the rows of the DEF and checks that it is the core
+   that the floorplan stage derived (``floorplan.txt``), with the die margin
+   of the settings on all four sides. It prints the utilization of the core
+   and the growth of the cell area over synthesis, and fails when the cell
+   density outside the macro halos exceeds the placement density target of
+   the settings. The aspect ratio and the starting utilization are held by
+   the floorplan check.
+
+``check-clocks``
+   Times the final layout in each mode at SS and FF in OpenROAD, one session
+   for each, with extracted parasitics when a SPEF is given and placement
+   estimates otherwise. For each clock it walks the tree from the port
+   through buffers, inverters and clock gates, and reports the insertion delay
+   (least, mean and greatest late arrival at the flops), the skew between them,
+   the SRAMs' arrival and the largest slew on the tree. Where the mode's SDC
+   sets ``set_max_transition -clock_path``, every pin of the tree is held to
+   it and any pin over it fails. Note that the timer passes no clock through a
+   gate whose SE pin is held at 1, so in shift mode the gated flops show no
+   arrival, and their slew is judged in the functional mode.
+
+``check-m7``
+   Derives the reserved stripes from the DEF's M7 tracks and the settings, as
+   the floorplan does, and fails on any wire, patch, via landing or pin of the
+   block on M7 over a stripe, signal and supply nets alike. When the LEF
+   abstract exists, no M7 obstruction may lie on a stripe and every gap
+   between stripes must be obstructed over the full height of the block
+   (design review finding DR6). A DEF without routed nets fails.
+
+Seen to fail
+------------
+
+Each check was run once on a broken input and failed as shown.
+
+=====================  ==========================================  ==========================================
+check                  broken input                                result
+=====================  ==========================================  ==========================================
+``equiv``              placed netlist with the output buffer of    counterexample in 26 s (exit 1), FAIL
+                       ``form_out_valid`` changed to an inverter
+``equiv``              placed netlist with one AND2 cell changed   no proof after 14 minutes (exit 2), FAIL
+                       to OR2
+``equiv``              the synthesized netlist as written, with    refused (exit 3), FAIL; the netlist is
+                       hierarchical instance names                 now flattened first
+``check-scan``         placed netlist with the SI pin of flop 500  chain 3 mismatches, 1 of 9 chains failed
+                       of chain 3 tied low
+``check-scan``         chain 0 given one flop short and chain 8    chains 0 and 8 failed
+                       given as not inverted
+``check-reset``        RTL with the core reset taken out of the    ``u_multiply_gate`` passes 0 of 51 edges,
+                       multiply gate's enable                      FAIL
+``check-slvt``         the synthesized netlist against a 5% limit  7.8% SLVT, FAIL
+``check-utilization``  settings with a placement density target    50.8% over 45%, FAIL
+                       of 45%
+``check-utilization``  floorplan record one site wider than the    core differs from the floorplan, FAIL
+                       DEF's core
+``check-clocks``       functional SDC with a 55 ps clock-path      405 tree pins over the limit, FAIL
+                       limit, on the clock tree database
+``check-m7``           placed DEF with one M7 wire and its via on  2 shapes on the stripes, FAIL
+                       the first stripe
+``check-m7``           abstract with one gap left unobstructed,    FAIL on the open gap, and on the
+                       and the stock abstract of the placed block  whole-block obstruction
+``check-m7``           the placed DEF                              no routed net, FAIL
+=====================  ==========================================  ==========================================
+
+Current figures
+---------------
+
+These come from ``make checks`` at the placed stage, on the placed DEF of
+the current flow (57,695 logic cells, synthesis of 54,057 cells).
+
+=====================  ========  ====================================================
+check                  verdict   figure
+=====================  ========  ====================================================
+``equiv``              pass      placed netlist equal to the RTL, 54 s
+``check-scan``         pass      9 of 9 chains, core chains of 1,050 and 1,051 flops
+``check-reset``        fail      control outputs known in 951 of 951 samples; each
+                                 gate passes 51 of 51 edges in reset; every gated flop
+                                 with a reset known; 2,636 of 2,673 gated flops
+                                 without a reset unknown
+``check-slvt``         pass      SLVT 6.7% of cells (LVT 13.8%, RVT 79.5%)
+``check-utilization``  pass      utilization 57.0%, cell density 50.8% against 62%
+``check-clocks``       not run   no final layout yet
+``check-m7``           not run   no final layout yet
+=====================  ========  ====================================================
+
+The reset check fails because the datapath registers behind the clock gates
+have no reset: 1,474 bits in ``u_multiply``, 995 in ``u_lehmer`` and 167 in
+``u_alu``. The specification (section Clocks, resets and modes) states that
+every flop outside the synchronizers has a synchronous reset, while the Lehmer
+unit description leaves the cofactor outputs unreset. Until the two agree, the
+check stands as a miss.
+
+On the back end's clock tree database, written to DEF and timed with
+placement estimates, ``check-clocks`` gave a ``core_clk`` skew of 64 ps at SS
+and 45 ps at FF, insertion delays of 286 to 350 ps at SS, and a largest tree
+slew of 150 ps. The SDC sets no clock-path slew limit yet, so no pin was
+judged. These figures are estimates and will be replaced by those of the
+routed layout.
