@@ -54,11 +54,18 @@ class Assembler(assemble.Assembler):
                 if mnemonic not in allowed:
                     self.fail(line, f"{mnemonic} takes no {suffix} suffix")
                 overlap = 1
+        truncate = None
+        if mnemonic in ("MUL", "SUB") and len(operands) == 4:
+            truncate = self.register(operands[3], line)
+            operands = operands[:3]
         if mnemonic in NEW_OPCODES:
             new = self.extended(mnemonic, operands, line)
         else:
             assemble.Assembler.instruction(self, mnemonic, operands, line)
             new = Instruction.adopt(self.program.instructions.pop())
+            if truncate is not None:
+                new.use_reg = 1
+                new.c = truncate
         new.overlap = new.overlap or overlap
         self.program.instructions.append(new)
 

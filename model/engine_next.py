@@ -37,6 +37,8 @@ DIVSTEP_ESTIMATE = 7
 DIVSTEP_DRAIN = 3
 DIVSTEP_PRECISION = 63
 DIVSTEP_DIGIT = 62
+# MUL retires each column in the cycle that the next column starts, and one carry limb at the end
+MUL_FIXED = 7
 # operations that the stream control holds, the running one included
 BACKGROUND_QUEUE = 2
 
@@ -245,6 +247,37 @@ class NextEngine(engine.Engine):
         if state != got:
             raise ModelError("a windowed round accepted a quotient that the full remainders refute")
 
+    def stream(self, name, w):
+        # MUL without per-column flush cycles, and MUL or SUB truncated to R[c] limbs
+        if name not in ("MUL", "SUB"):
+            return super().stream(name, w)
+        a, b = self.slots[w["a"]], self.slots[w["b"]]
+        limit = self.registers[w["c"] & 7] if w["use_reg"] else None
+        if limit is not None and not 1 <= limit <= engine.SLOT_LIMBS:
+            raise ModelError(f"truncation to {limit} limbs")
+        if name == "SUB":
+            if limit is None:
+                return super().stream(name, w)
+            self.write(w["d"], engine.to_signed(a.value - b.value, limit))
+            return min(max(a.length, b.length) + 1, limit) + 5
+        if w["d"] in (w["a"], w["b"]):
+            raise ModelError("MUL onto a source")
+        product = a.value * b.value
+        columns = a.length + b.length
+        if limit is not None:
+            product = engine.to_signed(product, limit)
+            columns = min(columns, limit)
+        self.write(w["d"], product)
+        count = sum(max(0, min(b.length, columns - i)) for i in range(a.length))
+        return ceil_div(count * 4, self.lanes) + MUL_FIXED
+
+    def delay_background(self, now, cycles):
+        self.array_free += cycles
+        self.queue_ends = [end + cycles if end > now else end for end in self.queue_ends]
+        for slot, ready in self.ready.items():
+            if ready > now:
+                self.ready[slot] = ready + cycles
+
     def step_flags(self, excess):
         # flags as CMPI of bits(NUM) - bits(DEN) against 1, so GT asks for another step
         self.flags["lt"], self.flags["eq"], self.flags["gt"] = excess < 1, excess == 1, excess > 1
@@ -308,11 +341,13 @@ class NextEngine(engine.Engine):
                 time = max(time + 1, self.chained["done"] + 1)
                 self.chained = None
                 self.operation_cycles[name] += time - start
-            elif name == "LEHMER" and (self.lehmer_fetch(w) == CAPTURE_FIXED or self.array_op in SHARED_READS):
-                # a background MAT or COPY leaves a read port free for the operand fetch
+            elif name == "LEHMER":
+                # the operand fetch shares the ports of a background MAT or COPY, and stalls any other
                 for slot in (w["a"], w["b"], w["d"]):
                     start = max(start, self.ready[slot])
                 fixed = self.lehmer_fetch(w)
+                if fixed != CAPTURE_FIXED and self.array_free > start and self.array_op not in SHARED_READS:
+                    self.delay_background(start, 3)
                 cycles = self.stream(name, w) - 5 + fixed
                 self.lehmer_fixed[fixed] += 1
                 self.operation_cycles[name] += cycles
