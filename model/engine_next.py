@@ -27,11 +27,8 @@ WINDOW_LIMBS = 4
 WINDOW_FIXED = 6
 WINDOW_BIAS = 1 << 31
 WINDOW_MIN_BITS = 64 * (WINDOW_LIMBS - 1) - 31
-# background operations that read at most one limb a cycle
-SHARED_READS = {"MAT", "COPY"}
-# a forwarded LEHMER reads only the two bound limbs, then starts the unit
-CAPTURE_FIXED = 2
-CAPTURE_LIMBS = 4
+# a plain LEHMER reads its six limbs in three cycles
+LEHMER_FETCH = 3
 # division step: top limbs, product through the array, shift, then the multiply-subtract
 DIVSTEP_ESTIMATE = 7
 DIVSTEP_DRAIN = 3
@@ -39,6 +36,8 @@ DIVSTEP_PRECISION = 63
 DIVSTEP_DIGIT = 62
 # MUL retires each column in the cycle that the next column starts, and one carry limb at the end
 MUL_FIXED = 7
+# cycles of drain that the next independent operation overlaps with its reads
+STREAM_OVERLAP = 3
 # operations that the stream control holds, the running one included
 BACKGROUND_QUEUE = 2
 
@@ -140,23 +139,16 @@ class NextEngine(engine.Engine):
         super().__init__(program, lanes, trace)
         self.words = [assemble_next.decode(word) for word in program.words()]
         self.array_free = 0
-        self.array_op = None
         self.queue_ends = []
         self.queue_depth = BACKGROUND_QUEUE
-        self.lehmer_fixed = collections.Counter()
+        self.array_writes = set()
         self.chained = None
         self.window_results = collections.Counter()
         self.ready = collections.defaultdict(int)
-        self.capture = None
         self.reciprocal = None
         self.reciprocal_ready = 0
         self.divsteps = 0
         self.background_cycles = collections.Counter()
-
-    def write(self, index, value):
-        super().write(index, value)
-        if self.capture and index in self.capture[:2]:
-            self.capture = None
 
     # the two-source reads of the new operations go through the pairs, as in MAT
     def lanes_ratio(self, products):
@@ -282,16 +274,6 @@ class NextEngine(engine.Engine):
         # flags as CMPI of bits(NUM) - bits(DEN) against 1, so GT asks for another step
         self.flags["lt"], self.flags["eq"], self.flags["gt"] = excess < 1, excess == 1, excess > 1
 
-    def lehmer_fetch(self, w):
-        # Return the fixed cycles of a LEHMER: 2 from the capture registers, 5 from the banks.
-        a, b = w["a"], w["b"]
-        if not self.capture or self.capture[:2] != (a, b):
-            return 5
-        top = (bit_length(self.slots[a].value) - 1) // LIMB
-        if top == 0 or top - 1 >= self.capture[2] - CAPTURE_LIMBS:
-            return CAPTURE_FIXED
-        return 5
-
     def run(self, forms, step_limit=200_000_000):
         pending = collections.deque(forms)
         results = []
@@ -322,7 +304,6 @@ class NextEngine(engine.Engine):
                 else:
                     results.append(self.send())
                     cycles = 3 * self.limbs
-                self.capture = None
                 time = start + cycles
             elif name in SCALAR:
                 if name in SLOT_STATE_READERS:
@@ -342,14 +323,12 @@ class NextEngine(engine.Engine):
                 self.chained = None
                 self.operation_cycles[name] += time - start
             elif name == "LEHMER":
-                # the operand fetch shares the ports of a background MAT or COPY, and stalls any other
+                # the operand fetch takes three cycles from a background operation in flight
                 for slot in (w["a"], w["b"], w["d"]):
                     start = max(start, self.ready[slot])
-                fixed = self.lehmer_fetch(w)
-                if fixed != CAPTURE_FIXED and self.array_free > start and self.array_op not in SHARED_READS:
-                    self.delay_background(start, 3)
-                cycles = self.stream(name, w) - 5 + fixed
-                self.lehmer_fixed[fixed] += 1
+                if self.array_free > start:
+                    self.delay_background(start, LEHMER_FETCH)
+                cycles = self.stream(name, w)
                 self.operation_cycles[name] += cycles
                 time = start + cycles
             else:
@@ -359,6 +338,10 @@ class NextEngine(engine.Engine):
                         time = min(end for end in self.queue_ends if end > time)
                     self.queue_ends = [end for end in self.queue_ends if end > time]
                 start = max(time, self.array_free)
+                # a queued operation that reads nothing of the one ahead starts during its drain
+                if start == self.array_free > time and not (self.sources(name, w) & self.array_writes):
+                    start = max(time, start - STREAM_OVERLAP)
+                self.array_writes = set(self.written(name, w))
                 if name == "DIVSTEP":
                     start = max(start, self.reciprocal_ready)
                 if name == "MATL":
@@ -375,13 +358,9 @@ class NextEngine(engine.Engine):
                 elif name == "DIVSTEP":
                     cycles = self.divstep(w)
                 else:
-                    written = max(self.slots[w["a"]].length, self.slots[w["b"]].length) + 1
                     cycles = self.stream(name, w)
-                    if name == "MAT" and not w["overlap"]:
-                        self.capture = (w["d"], w["c"], written)
                 self.operation_cycles[name] += cycles
                 self.array_free = start + cycles
-                self.array_op = name if w["overlap"] else None
                 if w["overlap"]:
                     self.queue_ends.append(start + cycles)
                     for slot in self.written(name, w):
@@ -407,11 +386,20 @@ class NextEngine(engine.Engine):
             return (w["a"],)
         return ()
 
+    def sources(self, name, w):
+        if name in ("SETI", "RECV", "SEND", "PUSHM", "POPM", "FILL"):
+            return set()
+        if name in ("COPY", "NEG", "ABS", "SHL", "SHR", "RCP", "SPILL"):
+            return {w["a"]}
+        return {w["a"], w["b"]}
+
     def written(self, name, w):
         if name in ("MAT", "MATL"):
             return (w["d"], w["c"])
-        if name == "RCP":
+        if name in ("RCP", "CMP", "LEHMER", "SPILL", "PUSHM", "POPM"):
             return ()
+        if name == "DIVSTEP":
+            return (w["d"], w["c"])
         return (w["d"],)
 
     def scalar(self, name, w, pc, next_pc):
