@@ -142,6 +142,8 @@ class NextEngine(engine.Engine):
         self.queue_ends = []
         self.queue_depth = BACKGROUND_QUEUE
         self.array_writes = set()
+        self.window_bias = WINDOW_BIAS
+        self.window_margin = 1
         self.chained = None
         self.window_results = collections.Counter()
         self.ready = collections.defaultdict(int)
@@ -150,9 +152,9 @@ class NextEngine(engine.Engine):
         self.divsteps = 0
         self.background_cycles = collections.Counter()
 
-    # the two-source reads of the new operations go through the pairs, as in MAT
+    # one limb product a cycle at four lanes, and never more than the banks' one limb pair a cycle
     def lanes_ratio(self, products):
-        return ceil_div(products * 4, self.lanes)
+        return max(products, ceil_div(products * 4, self.lanes))
 
     def reciprocal_of(self, slot):
         value = self.known(slot, "bits").value
@@ -209,7 +211,7 @@ class NextEngine(engine.Engine):
         approximate = top >= WINDOW_LIMBS
         shift = LIMB * (top - WINDOW_LIMBS + 1) if approximate else 0
         a_top, b_top = a >> shift, b >> shift
-        bias = WINDOW_BIAS if approximate else 0
+        bias = self.window_bias if approximate else 0
         window0 = max(0, u0 * a_top + v0 * b_top - bias)
         window1 = max(0, min(u1 * a_top + v1 * b_top - bias, window0))
         bound = self.known(engine.SLOT_L, "bits").value
@@ -225,7 +227,7 @@ class NextEngine(engine.Engine):
             for value in (window0, window1, max(0, bound) >> shift):
                 inputs.append((value >> (LIMB * index)) & MASK64)
                 inputs.append((value >> (LIMB * (index - 1))) & MASK64 if index > 0 else 0)
-            result = lehmer_round(mode, *inputs, approximate or index >= 2, 1 if approximate else 0)
+            result = lehmer_round(mode, *inputs, approximate or index >= 2, self.window_margin if approximate else 0)
         self.lehmer_rounds[("window", mode)] += 1
         self.window_results[result["noq"]] += 1
         return result

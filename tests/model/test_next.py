@@ -85,6 +85,26 @@ def run_random(program, lanes, seed, count):
     return passed, failed
 
 
+def run_unsafe_windows(program):
+    # Windows above the true remainders, without the margin, must trip the round check.
+    rng = seeded(101)
+    discriminant = prime_discriminant(1024, rng)
+    bound = nudupl.reduction_bound(discriminant)
+    limbs = nudupl.limbs_for(discriminant)
+    form = generator_form(discriminant)
+    for _ in range(12):
+        form = nudupl.square(*form, bound, limbs)
+    machine = engine_next.NextEngine(program, 4)
+    machine.window_bias = -(1 << 100)
+    machine.window_margin = 0
+    machine.configure(limbs, 40, discriminant, bound)
+    try:
+        machine.run([(0, engine.form_limbs(form, limbs))])
+    except engine.ModelError as error:
+        return str(error)
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", default=str(ROOT / "tests" / "cases"))
@@ -104,6 +124,12 @@ def main():
     print(f"corrupted {files[0].name}: {bad} of {good + bad} forms caught")
     if bad == 0:
         print("FAIL the comparison missed a corrupted vector")
+        return 1
+
+    caught = run_unsafe_windows(program)
+    print(f"unsafe windows: {caught or 'not caught'}")
+    if caught is None:
+        print("FAIL the windowed round check missed windows above the remainders")
         return 1
 
     passed = failed = 0
