@@ -80,5 +80,8 @@ picture: $(FLOW)/placement.png
 $(FLOW)/placement.png: $(FLOW)/placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW) openroad -no_init -no_splash -exit flow/picture.tcl
 
+# Back end
+include flow/backend.mk
+
 # Tests
 -include tests/tests.mk

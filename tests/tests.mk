@@ -1,6 +1,7 @@
 # Test targets
 
 include tools/simulation.mk
+-include tests/checks.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/squaring_engine.toml
