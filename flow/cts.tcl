@@ -69,8 +69,11 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-# Hang each SRAM clock pin on the nearest leaf net of the register tree
-# The pin then sees the latency of the registers around it, within the tree's own skew.
+# Hang each SRAM clock pin on the register tree, one level above the leaves
+# Each SRAM gets a leaf buffer of its own beside its clock pin, driven by the net that drives the
+# nearest register leaf, so it sees the latency of the registers around it. A register leaf could
+# not take the 25 fF pin and its wire within the clock slew limit.
+set index 0
 foreach pair $macro_clocks {
   lassign $pair iterm root
   lassign [$iterm getAvgXY] found x y
@@ -78,22 +81,32 @@ foreach pair $macro_clocks {
   set best_distance 1e30
   foreach net [leaf_nets $root] {
     foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} continue
+      if {![$driver isOutputSignal] || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
       lassign [$driver getAvgXY] found driver_x driver_y
       set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
       if {$distance < $best_distance} {
-        set best $net
+        set best [$driver getInst]
         set best_distance $distance
       }
     }
   }
   if {$best eq ""} {
-    error "cts: no leaf net of [$root getName] for [$iterm getName]"
+    error "cts: no leaf of [$root getName] for [$iterm getName]"
   }
-  $iterm connect $best
-  puts [format "cts: %-32s on %-28s %.1f um from its driver" [$iterm getName] [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  set parent [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %-32s on %-24s beside %s" [$iterm getName] [$parent getName] [$best getName]]
+  incr index
 }
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # Time ports against the built tree

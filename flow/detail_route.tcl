@@ -32,6 +32,7 @@ extract_parasitics -ext_model_file $extraction_rules -for_timing
 write_timing_reports $flow_dir/10_detail_route
 write_summary $flow_dir/10_detail_route.summary.txt [concat [timing_figures] \
   [list router_violations $violations wiring_faults $opens]]
+check_clock_slew $clock_pin_slew_limit $flow_dir/10_detail_route.clock_slew.txt
 
 if {$violations > 0 || $opens > 0} {
   write_db $flow_dir/10_detail_route.failed.odb

@@ -57,3 +57,4 @@ extract_parasitics -ext_model_file $extraction_rules -for_timing
 write_timing_reports $flow_dir/11_finish
 write_summary $flow_dir/11_finish.summary.txt [concat [timing_figures] \
   [list router_violations $violations wiring_faults $opens]]
+check_clock_slew $clock_pin_slew_limit $flow_dir/11_finish.clock_slew.txt
