@@ -1,0 +1,228 @@
+Instruction set extensions
+==========================
+
+The extended program ``microcode/nudupl_next.ucode`` squares a form in
+2,759 cycles on the sustained workload at four lanes, against 5,267 for the
+current program. It keeps the algorithm of the microcode description and the
+fixed parts of the datapath: one quotient bit a cycle in the Lehmer loop,
+two limb reads and one write a cycle on the operand banks, one 64x64 limb
+product a cycle at four lanes and 64-bit single-cycle arithmetic. The gain
+comes from running the multiply array and the Lehmer unit at the same time,
+from a division step that replaces the Newton reciprocal of By, and from
+fewer fixed cycles around the stream operations.
+
+You assemble the program with ``model/assemble_next.py`` and run it on
+``model/engine_next.py``, which prints cycles a squaring by phase. The
+figures and their history are in the run record (``runs/model_cycles_next.rst``).
+Everything below is a proposal for the RTL. The specification, the
+sequencer description and the Lehmer unit description still describe the
+current instruction set.
+
+Background operations
+---------------------
+
+Bit 32 of the instruction word, zero in the current set, marks a stream
+operation as background (``.BG`` in the source). The sequencer hands it to
+the stream control and goes on with the next instruction in the following
+cycle. The stream control holds two operations, the running one and one
+waiting, so a third background issue stalls the sequencer until the
+running one completes. The array executes operations in issue order.
+
+The sequencer keeps a pending bit for every slot that a background
+operation will write, set at issue and cleared at its completion. An
+instruction that reads the state of a pending slot (GET, BR on a slot
+condition, BRBITS) waits until the bit clears. Every other stream operation
+waits for the array anyway, so it needs no further interlock.
+
+A LEHMER may start while a background operation runs. Its six-limb fetch
+takes three cycles of the read ports, and the background operation stalls
+for those three cycles.
+
+When an operation waits for the array and reads no slot that the running
+operation writes, its reads start three cycles before the running operation
+completes, so the fill of one overlaps the drain of the other. The stream
+control compares the source slots of the waiting operation with the
+destinations of the running one. The remaining writes of the running
+operation pass through the write buffer into banks that the new reads leave
+free.
+
+Windowed Lehmer rounds
+----------------------
+
+MATL applies M to the remainders like MAT and, before that, starts the next
+Lehmer round from windows that it computes on the array. The LEHMER that
+follows with bit 32 set (``LEHMER.W``) fetches nothing and waits for that
+round. A GCD round then costs the window and the Lehmer loop, while the
+remainder MAT and the cofactor MATs of the previous round run under the
+loop.
+
+With t the index of the top limb of the larger source and s = 64(t - 3),
+the array first forms, for both rows of M,
+
+   W = u·floor(A / 2^s) + v·floor(B / 2^s)
+
+over the four limb indices t - 3 to t. Because u and v have opposite signs
+and magnitudes below 2^31, the true new remainder R = u·A + v·B satisfies
+2^s·(W - 2^31) < R < 2^s·(W + 2^31). The stream control therefore hands the
+Lehmer unit W0' = max(0, W0 - 2^31) and W1' = min(max(0, W1 - 2^31), W0'),
+which are lower bounds of the new remainders within 2^32 units of 2^s.
+When t ≤ 3 the four limbs hold the whole values, s = 0, no bias is applied
+and the round is exact.
+
+On approximate windows the Lehmer unit takes its two leading limbs from W0'
+and W1' with ``low_present`` set and makes each acceptance test one unit
+stricter, because the part below the window can now reach 2^e + 2^(s+32)
+instead of 2^e.
+
+==================  ===========================  ==============================
+test                current                      approximate window
+==================  ===========================  ==============================
+Jebelean (J1)       r1 ≥ N1                      r1 ≥ N1 + 1
+Jebelean (J2)       r0 - r1 ≥ P0 + P1            r0 - r1 ≥ P0 + P1 + 1
+bound (B)           r0 ≥ L̂ + P0 + 1              r0 ≥ L̂ + P0 + 2
+==================  ===========================  ==============================
+
+The extra unit is a carry-in of the existing comparators. The round is
+refused (no trial, NOQ) when the leading bit of W0' lies below bit 160 of
+the four-limb frame, where the window would reach down into the error, and
+in mode 1 when bits(W0') + s < bits(L), where the remainder may already be
+below the bound. A refused or empty round sends the program to its exact
+path, which decides the end of the GCD as before. The window ends at
+bit 97 or higher, so an error below 2^(s+32) times a cofactor below 2^31
+stays under one window unit and the strict tests keep every accepted
+quotient correct for the full remainders. The engine model checks this on
+every windowed round: the matrix applied to the full remainders must equal
+the plain Euclidean algorithm after the accepted number of steps.
+
+Division step
+-------------
+
+RCP computes μ = floor(2^127 / (dtop + 1)), where dtop holds the 64 leading
+bits of slot a (shifted up when the value is shorter), and keeps μ and
+kd = bits(a) in the reciprocal register. μ then never exceeds
+2^(63+kd) / a. The stream control fetches two limbs in three cycles, and a
+small divider beside it produces one quotient bit a cycle for 64 cycles
+while other operations run.
+
+DIVSTEP NUM, DEN, QUO retires one quotient digit of at most 62 bits. With
+kn = bits(NUM), kd = bits(DEN) and NUM ≥ 0:
+
+- If kn < kd nothing changes.
+- Otherwise s = max(0, kn - kd - 61), N1 holds the 63 leading bits of NUM,
+  q = floor(N1·μ / 2^(126 + kd + s - kn)), NUM = NUM - q·DEN·2^s and
+  QUO = QUO + q·2^s.
+- The flags are set as CMPI of bits(NUM) - kd against 1, so GT asks for
+  another step.
+
+Both truncations round down, so q never exceeds the true digit and NUM
+stays nonnegative. The relative error of N1·μ is below 2^-61, so q is at
+most 2 below the true digit, and at most 1 below it when s = 0 and
+kn - kd ≤ 60. Each step with s > 0 therefore retires at least 59 bits. The
+program repeats DIVSTEP while the flags give GT, runs one more step, and
+then needs at most one compare and subtract. The model checks every digit
+against the true quotient.
+
+The step reads the two top limbs of NUM, forms N1·μ on the array and
+shifts the 128-bit product, then streams DEN through the array against the
+digit, shifts the products by s mod 64 in the limb ALU's funnel shifter and
+subtracts them from NUM in place. QUO is read and rewritten from limb
+floor(s / 64) for as long as the carry propagates.
+
+Instruction table
+-----------------
+
+The new operations take free opcodes. In the cycle column, P = LANES and
+the costs are the ones the model uses.
+
+===========  ======  ===============================================  =================================
+mnemonic     code    operation                                        cycles
+===========  ======  ===============================================  =================================
+RCP          0x33    μ and kd of slot a into the reciprocal register  3, result ready 64 cycles later
+DIVSTEP      0x34    one quotient digit, d = a (NUM), b = DEN,        7 + L + 3 + Q
+                     c = QUO
+BRBITS       0x35    jump to target if bits(a) < bits(b) (c = 2,      1, as BR
+                     BLT) or ≥ (c = 3, BGE)
+MATL         0x36    MAT in the background, starting a Lehmer round   ceil(32/P) + MAT, round starts
+                     of mode imm[1:0] on its windows, bound slot 15   ceil(32/P) + 6 after the start
+LEHMER.W     0x2c    LEHMER with bit 32, waits for the MATL round     1 after the round is done
+MUL, SUB     0x29,   with bit 33, the result is truncated to R[c]     MUL counts only the products
+             0x24    limbs and sign-extended from there               below limb R[c]
+(bit 32)             background issue of MAT, MATROW, MUL, ADD,       1 at issue
+                     SUB, COPY, NEG, RCP
+===========  ======  ===============================================  =================================
+
+In DIVSTEP, L counts the limbs of NUM from limb floor(s / 64) to its top
+limb, times 4/P when P < 4, and Q the limbs of QUO rewritten (two and the
+carry). A MUL now costs ceil(la·lb·4/P) + 7, because the column accumulator
+retires each column in the cycle in which the next one starts instead of in
+a flush cycle of its own.
+
+Hardware
+--------
+
+The estimates below count registers from the widths. Cell counts are
+estimates until synthesis.
+
+================  ==============================================================
+unit              addition
+================  ==============================================================
+sequencer         bit 32 decode, a 32-bit pending mask with the interlock on
+                  fields a, b and d, the BRBITS compare of two 12-bit bits
+                  fields, LEHMER.W waiting on the Lehmer unit's done
+stream control    a second ``stream_op_t`` register (253 flops) as the waiting
+                  operation, the source and destination compare for the
+                  drain overlap, the MATL window pass and its routing to the
+                  Lehmer unit, the DIVSTEP sequence (62-bit digit, 12-bit
+                  shift, about 150 flops), truncation of MUL and SUB
+reciprocal unit   64-bit divisor, 65-bit partial remainder, 64-bit quotient
+                  and a 7-bit count (about 200 flops) around a 64-bit
+                  subtractor, about 1,200 cells
+multiply array    the column accumulator shifts by 64 on the retiring cycle
+                  (a multiplexer on its feedback), no new lane
+Lehmer unit       window inputs for the last three limbs of each row as they
+                  leave the array (about 400 flops), the bias, the two clamps,
+                  the approximate flag on the acceptance tests and the
+                  refusal test
+================  ==============================================================
+
+No new bank port is needed. DIVSTEP and MATL read one limb from each pair a
+cycle and write one limb a cycle, as MAT does. The loop path of the Lehmer
+unit is unchanged, because the acceptance tests work on registered state.
+
+Program changes
+---------------
+
+=========  ==================================================================
+phase      change
+=========  ==================================================================
+egcd       The negated cofactor of a is carried beside the cofactor of
+           \|b\|, both in background MATs. Every round after the first is a
+           MATL and a LEHMER.W. The copies of By and Dy for G = 1 run under
+           the first round, and the zero test of the remainder moves into
+           the NOQ path.
+bx         RCP runs under the product y·c. Bx and q = floor(y·c / By) come
+           from DIVSTEP and one correction. e = -(c·t + q·Dy) uses two MULs
+           truncated to max(len Dy, len c - len By + 1) + 1 limbs, which run
+           in the background under the first partial GCD round.
+pgcd       MATL rounds as in the egcd. By shares the divisor slot. The three
+           negations after an odd step count are dropped, because they only
+           change the sign of B - b, which compose applies.
+compose    B = b ± 2(G·y·dx - bx·by) with the sign of x.
+reduce     The normalization takes k from a single-quotient LEHMER and
+           applies it with three MATROWs (h = b - k·a, c' = c - k·h,
+           b' = h - k·a). A bits compare skips the swap test when a is
+           shorter than c, and b ≥ 0 skips the test against -a.
+check      Repeated squarings skip the entry checks when D has at most
+           1,024 bits, because a reduced result then always passes them.
+=========  ==================================================================
+
+The program takes 289 of the 1,024 words.
+
+Verification
+------------
+
+``tests/model/test_next.py`` runs the extended program on every vector file
+in ``tests/cases/`` and on random chains of 24 to 1,024 bits at two, four and
+six lanes, and compares every result with the reference model. Before that
+it checks that a corrupted expected limb is caught and that windows placed
+above the true remainders, without the margin, trip the round check.
