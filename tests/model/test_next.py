@@ -8,6 +8,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import assemble_next
 import engine
 import engine_next
 import nudupl
@@ -85,6 +86,47 @@ def run_random(program, lanes, seed, count):
     return passed, failed
 
 
+# each of these breaks a rule of the new operations and must be rejected
+REJECTED = {
+    "DIVSTEP from one pair": "DIVSTEP S2, S3, S22",
+    "DIVSTEP quotient onto the divisor": "DIVSTEP S2, S17, S17",
+    "MATL mode 2": "MATL 2, S2, S17, S2, S17",
+    "MATL writes one pair": "MATL 0, S2, S3, S2, S17",
+    "background LEHMER": "LEHMER.BG 0, S15, S2, S17",
+    "windowed MAT": "MAT.W S2, S17, S2, S17",
+    "truncation by an immediate": "MUL S2, S17, S3, 4",
+    "BRBITS without a condition": "BRBITS S2, S17, there",
+}
+ACCEPTED = {
+    "division step": "DIVSTEP S2, S17, S22",
+    "windowed round": "MATL 1, S17, S12, S17, S12",
+    "truncated product": "MUL S2, S17, S3, R4",
+    "background copy": "COPY.BG S17, S0",
+}
+
+
+def check_assembler():
+    failed = 0
+    for name, text in REJECTED.items():
+        try:
+            assemble_next.Assembler().assemble(text + "\nthere: NOP\n")
+            good = False
+        except assemble_next.AssemblyError:
+            good = True
+        print(f"{'ok  ' if good else 'FAIL'} rejects {name}: {text}")
+        failed += not good
+    for name, text in ACCEPTED.items():
+        try:
+            assemble_next.Assembler().assemble(text + "\n")
+            good = True
+        except assemble_next.AssemblyError as error:
+            good = False
+            print(error)
+        print(f"{'ok  ' if good else 'FAIL'} accepts {name}: {text}")
+        failed += not good
+    return failed
+
+
 def run_unsafe_windows(program):
     # Windows above the true remainders, without the margin, must trip the round check.
     rng = seeded(101)
@@ -113,6 +155,9 @@ def main():
     parser.add_argument("--seed", type=int, default=11)
     args = parser.parse_args()
 
+    if check_assembler():
+        print("FAIL the assembler broke an operand rule")
+        return 1
     program = engine_next.load_program()
     files = sorted(path for path in pathlib.Path(args.cases).glob("*.mem") if path.name != "lehmer_unit.mem")
     if not files:
