@@ -135,8 +135,8 @@ def euclid_state(a, b, steps):
 
 
 class NextEngine(engine.Engine):
-    def __init__(self, program, lanes=4, trace=False):
-        super().__init__(program, lanes, trace)
+    def __init__(self, program, lanes=4, trace=False, branch_costs="specification"):
+        super().__init__(program, lanes, trace, branch_costs)
         self.words = [assemble_next.decode(word) for word in program.words()]
         self.array_free = 0
         self.queue_ends = []
@@ -312,7 +312,10 @@ class NextEngine(engine.Engine):
                     for slot in self.state_reads(name, w):
                         start = max(start, self.ready[slot])
                 next_pc = self.scalar(name, w, pc, next_pc)
-                time = start + 1
+                cycles = 1
+                if self.branch_costs == "sequencer" and name in ("JMP", "CALL", "RET", "BR", "LOOP", "BRBITS"):
+                    cycles = self.branch_cycles(name, pc, w["target"], next_pc != pc + 1)
+                time = start + cycles
             elif name == "LEHMER" and w["overlap"] and self.chained and self.chained["slots"] == (w["a"], w["b"]):
                 # collect the round that the last MATL started
                 result = self.chained["result"]
@@ -455,12 +458,12 @@ def load_program(path=None):
     return assemble_next.assemble_file(path or ROOT / "microcode" / "nudupl_next.ucode")
 
 
-def measure(path, lanes, program):
+def measure(path, lanes, program, branch_costs="specification"):
     # Run the whole file as one stream and return cycles a squaring by phase.
     records = vector_file.read(path)
     config = next(record for record in records if record["kind"] == "config")
     forms = [record for record in records if record["kind"] == "form"]
-    machine = NextEngine(program, lanes)
+    machine = NextEngine(program, lanes, branch_costs=branch_costs)
     machine.configure(config["limbs"], config["iterations"], config["discriminant"], config["bound"])
     results = machine.run([(form["tag"], form["input"]) for form in forms])
     mismatches = sum(result["limbs"] != form["expected"] for result, form in zip(results, forms))
@@ -475,13 +478,15 @@ def main():
     parser.add_argument("--vectors", default=str(ROOT / "tests" / "cases" / "workload.mem"))
     parser.add_argument("--lanes", type=int, nargs="+", default=[2, 4, 6])
     parser.add_argument("--operations", action="store_true", help="also list cycles by operation")
+    parser.add_argument("--branch-costs", choices=["specification", "sequencer"], default="specification",
+                        help="one cycle for every scalar operation, or the fetch costs of the sequencer description")
     args = parser.parse_args()
 
     program = load_program(args.program)
     columns = {}
     failed = 0
     for lanes in args.lanes:
-        total, table, mismatches, squarings, machine = measure(args.vectors, lanes, program)
+        total, table, mismatches, squarings, machine = measure(args.vectors, lanes, program, args.branch_costs)
         print(f"LANES {lanes}: {squarings} squarings, {total:.0f} cycles a squaring, {mismatches} results differ")
         failed += mismatches
         columns[lanes] = (total, table)

@@ -149,8 +149,10 @@ Not checked
 The figures come from the engine model. No RTL implements the additions,
 so the fixed costs of MATL, DIVSTEP, RCP and the drain overlap are
 estimates, and the bank schedule of the drain overlap through the
-two-entry write buffer has not been worked out. The model charges scalar
-operations one cycle, as the specification does, and does not apply the
-sequencer's branch costs. The hardware sizes are counted from register
+two-entry write buffer has not been worked out. The figures above charge
+scalar operations one cycle, as the specification does. With the fetch
+costs of the sequencer description (``--branch-costs sequencer``) the
+program needs 3,926, 2,810 and 2,630 cycles at two, four and six lanes,
+still under 2,850 at four lanes. The hardware sizes are counted from register
 widths, not synthesized. The timing of the Lehmer unit's acceptance tests
 with the extra unit was not rerun.
