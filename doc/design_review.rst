@@ -32,9 +32,10 @@ Findings
        cycles by phase from the microcode before the RTL is judged.
      - Model cycle count by phase (``runs/model_cycles.rst``) and the bench's
        workload run (``FIGURE cycles_per_squaring``).
-     - fails: the model gives 5,267 cycles at four lanes, so the instruction
-       set must overlap the cofactor updates and speed up Bx
-       (``runs/model_cycles.rst``)
+     - fails on the current instruction set: 5,267 cycles at four lanes in
+       the model (``runs/model_cycles.rst``). The extension of
+       ``doc/microcode_next.rst`` gives 2,759 in the model
+       (``runs/model_cycles_next.rst``) and is not in the RTL yet.
    * - DR2
      - A round on 367-bit operands takes q = 2 from the leading words, and
        Jebelean's test then rejects a quotient whose true value is 1.
