@@ -432,19 +432,21 @@ module squaring_engine
   );
 
   // transfer port, one client at a time
+  // A limb of D or L is written while RECV waits with the input held, so the
+  // configuration port goes ahead of form_input.
   always_comb begin
     xfer_valid      = config_xfer_valid;
     xfer_write      = 1'b1;
     xfer_slot       = config_xfer_slot;
     xfer_limb       = config_xfer_limb;
     xfer_write_data = config_xfer_data;
-    if (recv_request) begin
+    if (recv_request && !config_xfer_valid) begin
       xfer_valid      = input_xfer_valid;
       xfer_write      = input_xfer_write;
       xfer_slot       = input_xfer_slot;
       xfer_limb       = input_xfer_limb;
       xfer_write_data = input_xfer_write_data;
-    end else if (send_request) begin
+    end else if (send_request && !config_xfer_valid) begin
       xfer_valid      = output_xfer_valid;
       xfer_write      = output_xfer_write;
       xfer_slot       = output_xfer_slot;
