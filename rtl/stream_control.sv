@@ -1,0 +1,796 @@
+// Stream control
+
+module stream_control
+  import engine_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               op_valid,
+  output logic               op_ready,
+  input  stream_op_t         op,
+  output logic               op_done,
+  output stream_result_t     result,
+  output logic               multiply_clock_enable,
+  output logic               alu_clock_enable,
+  output logic               lehmer_clock_enable,
+  output logic               bank_read_a_valid,
+  output logic [1:0]         bank_read_a_kind,
+  output logic [4:0]         bank_read_a_slot,
+  output logic [4:0]         bank_read_a_limb,
+  output logic               bank_read_b_valid,
+  output logic [1:0]         bank_read_b_kind,
+  output logic [4:0]         bank_read_b_slot,
+  output logic [4:0]         bank_read_b_limb,
+  input  logic               bank_read_stall,
+  input  logic [63:0]        bank_read_a_data,
+  input  logic [63:0]        bank_read_b_data,
+  output logic               bank_write_valid,
+  output logic [4:0]         bank_write_slot,
+  output logic [4:0]         bank_write_limb,
+  output logic [63:0]        bank_write_data,
+  input  logic               bank_write_idle,
+  output logic               cofactor_valid,
+  output logic               cofactor_write,
+  output logic               cofactor_queue,
+  output logic [2:0]         cofactor_region,
+  output logic [4:0]         cofactor_limb,
+  output logic               cofactor_half,
+  output logic               cofactor_advance,
+  output logic [63:0]        cofactor_write_data,
+  input  logic [63:0]        cofactor_read_data,
+  output logic               alu_clear,
+  output logic               alu_invert_a,
+  output logic               alu_invert_b,
+  output logic               alu_use_b,
+  output logic               alu_carry_init,
+  output logic               alu_absolute,
+  output logic               alu_shift_select,
+  output logic [6:0]         alu_shift_amount,
+  output logic               alu_set_immediate,
+  output logic [15:0]        alu_immediate,
+  output logic               alu_operand_valid,
+  output logic               alu_operand_sign,
+  output logic               alu_operand_first,
+  output logic               alu_operand_produce,
+  output logic               alu_operand_last,
+  output logic [63:0]        alu_operand_a,
+  output logic [63:0]        alu_operand_b,
+  output logic               alu_array_valid,
+  output logic               alu_array_row,
+  output logic               alu_array_last,
+  output logic [63:0]        alu_array_data,
+  input  logic               alu_write_valid,
+  input  logic               alu_write_dest,
+  input  logic [4:0]         alu_write_limb,
+  input  logic [63:0]        alu_write_data,
+  input  logic               alu_finished,
+  input  slot_meta_t         alu_meta0,
+  input  slot_meta_t         alu_meta1,
+  input  logic               alu_overflow,
+  input  logic               alu_result_sign,
+  input  logic               alu_result_zero,
+  output logic [1:0]         multiply_mode,
+  output logic               multiply_realign,
+  output logic signed [31:0] multiply_u0,
+  output logic signed [31:0] multiply_v0,
+  output logic signed [31:0] multiply_u1,
+  output logic signed [31:0] multiply_v1,
+  output logic               multiply_item_valid,
+  output logic [63:0]        multiply_item_a,
+  output logic [63:0]        multiply_item_b,
+  output logic               multiply_item_first,
+  output logic               multiply_item_last,
+  output logic               multiply_item_top,
+  output logic               multiply_item_b_top,
+  output logic               multiply_item_column_first,
+  output logic               multiply_item_column_last,
+  input  logic               multiply_result_valid,
+  input  logic               multiply_result_row,
+  input  logic               multiply_result_last,
+  input  logic [63:0]        multiply_result_data,
+  output logic               lehmer_start,
+  output logic [1:0]         lehmer_mode,
+  output logic [63:0]        lehmer_a_hi,
+  output logic [63:0]        lehmer_a_lo,
+  output logic [63:0]        lehmer_b_hi,
+  output logic [63:0]        lehmer_b_lo,
+  output logic [63:0]        lehmer_l_hi,
+  output logic [63:0]        lehmer_l_lo,
+  output logic               lehmer_low_present,
+  input  logic               lehmer_done
+);
+
+  localparam int GROUPS = LANES / 2;
+  localparam logic [1:0] KIND_READ = 2'd0;
+  localparam logic [1:0] KIND_READ_SIGN = 2'd1;
+  localparam logic [1:0] KIND_ZERO = 2'd2;
+  localparam logic [1:0] KIND_SIGN = 2'd3;
+  localparam logic [1:0] MODE_MUL = 2'd0;
+  localparam logic [1:0] MODE_MAT = 2'd1;
+  localparam logic [1:0] MODE_MATROW = 2'd2;
+
+  // cycles between array items, less one
+  localparam logic [1:0] GAP_SINGLE = (GROUPS == 1) ? 2'd1 : 2'd0;
+  localparam logic [1:0] GAP_MAT = (GROUPS == 1) ? 2'd3 : 2'd1;
+
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_PREFETCH,
+    STATE_ISSUE,
+    STATE_WAIT,
+    STATE_LEHMER
+  } state_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic       first;
+    logic       last;
+    logic       produce;
+    logic       sign;
+    logic       top;
+    logic       b_top;
+    logic       column_first;
+    logic       column_last;
+    logic [1:0] word;
+  } tag_t;
+
+  state_t state;
+
+  // operation registers
+  opcode_t            opcode;
+  slot_t              dst0;
+  slot_t              dst1;
+  slot_t              src_a;
+  slot_t              src_b;
+  slot_t              src_l;
+  logic [5:0]         length_a;
+  logic [5:0]         length_b;
+  logic [5:0]         length_l;
+  logic [11:0]        steps;
+  logic signed [12:0] offset_a;
+  logic signed [12:0] offset_b;
+  logic               reads_a;
+  logic               reads_b;
+  logic               from_cofactor;
+  logic               to_cofactor;
+  logic               uses_alu;
+  logic               uses_array;
+  logic               writes_banks;
+  logic [1:0]         gap;
+  logic [2:0]         region;
+  logic [4:0]         lehmer_limb;
+  logic signed [31:0] u0_q;
+  logic signed [31:0] v0_q;
+  logic signed [31:0] u1_q;
+  logic signed [31:0] v1_q;
+
+  logic accept;
+  assign op_ready = (state == STATE_IDLE);
+  assign accept = op_valid && op_ready;
+
+  // decode the operation
+  logic [5:0]         decode_steps_n;
+  logic [5:0]         shift_limbs;
+  logic [5:0]         shift_bits;
+  logic [10:0]        digit_limbs;
+  logic [11:0]        row_span;
+  logic [11:0]        decode_steps;
+  logic signed [12:0] decode_offset_a;
+  logic signed [12:0] decode_offset_b;
+  logic               decode_prefetch;
+  logic               decode_reads_a;
+  logic               decode_reads_b;
+  logic               decode_alu;
+  logic               decode_array;
+  logic [11:0]        bits_less_one;
+
+  assign decode_steps_n = ((op.meta_a.len > op.meta_b.len) ? op.meta_a.len : op.meta_b.len) + 6'd1;
+  assign shift_limbs = op.shift[11:6];
+  assign shift_bits = op.shift[5:0];
+  assign digit_limbs = op.shift[11:1];
+  assign row_span = 12'(op.meta_b.len) + 12'(digit_limbs) + 12'(op.shift[0]);
+  assign bits_less_one = op.meta_a.bits - 12'd1;
+
+  always_comb begin
+    decode_steps = 12'(op.meta_a.len);
+    decode_offset_a = '0;
+    decode_offset_b = '0;
+    decode_prefetch = 1'b0;
+    decode_reads_a = 1'b1;
+    decode_reads_b = 1'b0;
+    decode_alu = 1'b1;
+    decode_array = 1'b0;
+    case (op.opcode)
+      OP_NEG: begin
+        decode_steps = 12'(op.meta_a.len) + 12'd1;
+      end
+      OP_ABS: begin
+        decode_steps = 12'(op.meta_a.len) + 12'd1;
+        decode_prefetch = 1'b1;
+      end
+      OP_ADD, OP_SUB, OP_CMP: begin
+        decode_steps = 12'(decode_steps_n);
+        decode_reads_b = 1'b1;
+      end
+      OP_SHL: begin
+        decode_steps = 12'(op.meta_a.len) + 12'(shift_limbs) + 12'd1;
+        decode_offset_a = -13'(shift_limbs);
+      end
+      OP_SHR: begin
+        decode_offset_a = 13'(shift_limbs);
+        if (shift_limbs < op.meta_a.len) begin
+          decode_steps = 12'(op.meta_a.len - shift_limbs) + 12'd1;
+        end else begin
+          decode_steps = 12'd2;
+          decode_prefetch = 1'b1;
+        end
+      end
+      OP_SETI: begin
+        decode_steps = 12'd1;
+        decode_reads_a = 1'b0;
+      end
+      OP_MUL: begin
+        decode_reads_b = 1'b1;
+        decode_alu = 1'b0;
+        decode_array = 1'b1;
+      end
+      OP_MAT: begin
+        decode_steps = 12'(decode_steps_n);
+        decode_reads_b = 1'b1;
+        decode_alu = 1'b0;
+        decode_array = 1'b1;
+      end
+      OP_MATROW: begin
+        decode_steps = ((row_span > 12'(op.meta_a.len)) ? row_span : 12'(op.meta_a.len)) + 12'd1;
+        decode_offset_b = -13'(digit_limbs);
+        decode_reads_b = 1'b1;
+        decode_alu = 1'b0;
+        decode_array = 1'b1;
+      end
+      OP_FILL: begin
+        decode_reads_a = 1'b0;
+      end
+      OP_LEHMER: begin
+        decode_steps = 12'd3;
+        decode_alu = 1'b0;
+      end
+      OP_PUSHM, OP_POPM: begin
+        decode_steps = 12'd2;
+        decode_reads_a = 1'b0;
+        decode_alu = 1'b0;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      opcode <= op.opcode;
+      dst0 <= op.dst0;
+      dst1 <= op.dst1;
+      src_a <= op.src_a;
+      src_b <= op.src_b;
+      src_l <= op.src_l;
+      length_a <= op.meta_a.len;
+      length_b <= op.meta_b.len;
+      length_l <= op.meta_l.len;
+      steps <= decode_steps;
+      offset_a <= decode_offset_a;
+      offset_b <= decode_offset_b;
+      reads_a <= decode_reads_a;
+      reads_b <= decode_reads_b;
+      from_cofactor <= (op.opcode == OP_FILL);
+      to_cofactor <= (op.opcode == OP_SPILL);
+      uses_alu <= decode_alu;
+      uses_array <= decode_array;
+      writes_banks <= decode_alu && op.opcode != OP_CMP && op.opcode != OP_SPILL
+        || decode_array;
+      gap <= (op.opcode == OP_MAT) ? GAP_MAT : GAP_SINGLE;
+      region <= op.region;
+      lehmer_limb <= bits_less_one[10:6];
+      u0_q <= op.u0;
+      v0_q <= op.v0;
+      u1_q <= op.u1;
+      v1_q <= op.v1;
+    end
+  end
+
+  // ALU controls
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      alu_invert_a <= (op.opcode == OP_NEG);
+      alu_invert_b <= (op.opcode == OP_SUB) || (op.opcode == OP_CMP);
+      alu_use_b <= (op.opcode == OP_ADD) || (op.opcode == OP_SUB) || (op.opcode == OP_CMP);
+      alu_carry_init <= (op.opcode == OP_NEG) || (op.opcode == OP_SUB) || (op.opcode == OP_CMP);
+      alu_absolute <= (op.opcode == OP_ABS);
+      alu_shift_select <= (op.opcode == OP_SHL) || (op.opcode == OP_SHR);
+      if (op.opcode == OP_SHL) begin
+        alu_shift_amount <= 7'd64 - 7'(shift_bits);
+      end else begin
+        alu_shift_amount <= 7'(shift_bits);
+      end
+      alu_set_immediate <= (op.opcode == OP_SETI);
+      alu_immediate <= op.imm;
+    end
+  end
+
+  // array controls
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      if (op.opcode == OP_MAT) begin
+        multiply_mode <= MODE_MAT;
+      end else if (op.opcode == OP_MATROW) begin
+        multiply_mode <= MODE_MATROW;
+      end else begin
+        multiply_mode <= MODE_MUL;
+      end
+      multiply_realign <= (op.opcode == OP_MATROW) && op.shift[0];
+      if (op.opcode == OP_MATROW && op.row) begin
+        multiply_u0 <= op.u1;
+        multiply_v0 <= op.v1;
+      end else begin
+        multiply_u0 <= op.u0;
+        multiply_v0 <= op.v0;
+      end
+      multiply_u1 <= op.u1;
+      multiply_v1 <= op.v1;
+    end
+  end
+
+  // Lehmer controls
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      lehmer_mode <= op.lehmer_mode;
+      lehmer_low_present <= (bits_less_one[10:6] >= 5'd2);
+    end
+  end
+
+  // kind of a limb read
+  function automatic logic [1:0] limb_kind(
+    input logic signed [12:0] index,
+    input logic [5:0]         length,
+    input logic               zero_above
+  );
+    if (index < 0) begin
+      return KIND_ZERO;
+    end else if (index >= 13'(length)) begin
+      return zero_above ? KIND_ZERO : KIND_SIGN;
+    end else if (index == 13'(length) - 13'd1) begin
+      return KIND_READ_SIGN;
+    end else begin
+      return KIND_READ;
+    end
+  endfunction
+
+  // beat counters
+  logic [11:0] step;
+  logic [6:0]  column;
+  logic [5:0]  row_index;
+  logic        flush;
+  logic [1:0]  cooldown;
+
+  // multiply column bounds
+  logic [6:0] column_low;
+  logic [6:0] column_high;
+  logic [6:0] next_column;
+  logic [6:0] next_low;
+  logic [6:0] final_column;
+  logic [5:0] column_index_b;
+  logic       column_end;
+
+  assign column_low = (column >= 7'(length_b)) ? column - 7'(length_b) + 7'd1 : 7'd0;
+  assign column_high = (column < 7'(length_a)) ? column : 7'(length_a) - 7'd1;
+  assign next_column = column + 7'd1;
+  assign next_low = (next_column >= 7'(length_b)) ? next_column - 7'(length_b) + 7'd1 : 7'd0;
+  assign final_column = 7'(length_a) + 7'(length_b) - 7'd2;
+  assign column_index_b = 6'(column - 7'(row_index));
+  assign column_end = (7'(row_index) == column_high);
+
+  // next beat
+  logic               beat_valid;
+  logic               next_a_valid;
+  logic [1:0]         next_a_kind;
+  logic [4:0]         next_a_slot;
+  logic [4:0]         next_a_limb;
+  logic               next_b_valid;
+  logic [1:0]         next_b_kind;
+  logic [4:0]         next_b_slot;
+  logic [4:0]         next_b_limb;
+  logic               next_cofactor;
+  logic [4:0]         next_cofactor_limb;
+  logic               next_cofactor_half;
+  tag_t               next_tag;
+  logic               next_final;
+  logic signed [12:0] index_a;
+  logic signed [12:0] index_b;
+  logic [4:0]         lehmer_slot;
+  logic [5:0]         lehmer_length;
+
+  assign index_a = 13'(step) + offset_a;
+  assign index_b = 13'(step) + offset_b;
+
+  always_comb begin
+    case (step[1:0])
+      2'd0: begin
+        lehmer_slot = src_a;
+        lehmer_length = length_a;
+      end
+      2'd1: begin
+        lehmer_slot = src_b;
+        lehmer_length = length_b;
+      end
+      default: begin
+        lehmer_slot = src_l;
+        lehmer_length = length_l;
+      end
+    endcase
+  end
+
+  always_comb begin
+    next_a_valid = 1'b0;
+    next_a_kind = limb_kind(index_a, length_a, 1'b0);
+    next_a_slot = src_a;
+    next_a_limb = index_a[4:0];
+    next_b_valid = 1'b0;
+    next_b_kind = limb_kind(index_b, length_b, 1'b0);
+    next_b_slot = src_b;
+    next_b_limb = index_b[4:0];
+    next_cofactor = 1'b0;
+    next_cofactor_limb = step[4:0];
+    next_cofactor_half = step[0];
+    next_tag = '0;
+    next_tag.valid = 1'b1;
+    next_tag.first = (step == 12'd0);
+    next_tag.last = (step == steps - 12'd1);
+    next_tag.produce = !(opcode == OP_SHR && step == 12'd0);
+    next_tag.top = next_tag.last;
+    next_tag.word = step[1:0];
+    next_final = next_tag.last;
+    if (state == STATE_PREFETCH) begin
+      next_a_valid = 1'b1;
+      next_a_kind = KIND_READ_SIGN;
+      next_a_limb = 5'(length_a - 6'd1);
+      next_tag.sign = 1'b1;
+      next_tag.first = 1'b0;
+      next_tag.last = 1'b0;
+      next_final = 1'b0;
+    end else if (opcode == OP_MUL) begin
+      next_a_valid = !flush;
+      next_a_kind = flush ? KIND_ZERO : KIND_READ;
+      next_a_limb = row_index[4:0];
+      next_b_valid = !flush;
+      next_b_kind = flush ? KIND_ZERO : KIND_READ;
+      next_b_limb = column_index_b[4:0];
+      next_tag.first = (column == 7'd0);
+      next_tag.last = flush;
+      next_tag.top = !flush && (row_index == length_a - 6'd1);
+      next_tag.b_top = !flush && (column_index_b == length_b - 6'd1);
+      next_tag.column_first = flush || (7'(row_index) == column_low);
+      next_tag.column_last = flush || column_end;
+      next_final = flush;
+    end else if (opcode == OP_LEHMER) begin
+      next_a_valid = 1'b1;
+      next_a_slot = lehmer_slot;
+      next_a_limb = lehmer_limb;
+      next_a_kind = (6'(lehmer_limb) < lehmer_length) ? KIND_READ : KIND_ZERO;
+      next_b_valid = 1'b1;
+      next_b_slot = lehmer_slot;
+      next_b_limb = lehmer_limb - 5'd1;
+      next_b_kind = (lehmer_limb != 5'd0 && 6'(lehmer_limb - 5'd1) < lehmer_length)
+        ? KIND_READ : KIND_ZERO;
+    end else if (opcode == OP_FILL || opcode == OP_PUSHM || opcode == OP_POPM) begin
+      next_cofactor = 1'b1;
+    end else begin
+      next_a_valid = reads_a;
+      next_b_valid = reads_b;
+    end
+  end
+
+  // beat register, held while the banks stall the reads
+  logic       beat_a_valid;
+  logic       beat_b_valid;
+  logic       beat_cofactor;
+  logic [4:0] beat_cofactor_limb;
+  logic       beat_cofactor_half;
+  tag_t       beat_tag;
+  logic       issue;
+  logic       can_load;
+  logic       load;
+
+  assign issue = beat_valid && !bank_read_stall;
+  assign can_load = !beat_valid || !bank_read_stall;
+  assign load = can_load && (state == STATE_PREFETCH || state == STATE_ISSUE)
+    && cooldown == 2'd0 && !(issue && gap != 2'd0 && uses_array);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid <= 1'b0;
+    end else if (can_load) begin
+      beat_valid <= load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      beat_a_valid <= next_a_valid;
+      beat_b_valid <= next_b_valid;
+      bank_read_a_kind <= next_a_kind;
+      bank_read_a_slot <= next_a_slot;
+      bank_read_a_limb <= next_a_limb;
+      bank_read_b_kind <= next_b_kind;
+      bank_read_b_slot <= next_b_slot;
+      bank_read_b_limb <= next_b_limb;
+      beat_cofactor <= next_cofactor;
+      beat_cofactor_limb <= next_cofactor_limb;
+      beat_cofactor_half <= next_cofactor_half;
+      beat_tag <= next_tag;
+    end
+  end
+
+  assign bank_read_a_valid = beat_valid && beat_a_valid;
+  assign bank_read_b_valid = beat_valid && beat_b_valid;
+
+  // keep array items apart by the beats each one takes
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cooldown <= 2'd0;
+    end else if (issue && uses_array && gap != 2'd0) begin
+      cooldown <= gap - 2'd1;
+    end else if (cooldown != 2'd0) begin
+      cooldown <= cooldown - 2'd1;
+    end
+  end
+
+  // SETI reads nothing, so its one beat enters at the ALU stage
+  tag_t immediate_tag;
+  always_comb begin
+    immediate_tag = '0;
+    immediate_tag.valid = 1'b1;
+    immediate_tag.first = 1'b1;
+    immediate_tag.last = 1'b1;
+    immediate_tag.produce = 1'b1;
+  end
+
+  // tag pipeline, aligned with the bank read data
+  tag_t tag1;
+  tag_t tag2;
+  tag_t tag3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag1 <= '0;
+      tag2 <= '0;
+      tag3 <= '0;
+    end else begin
+      tag1 <= issue ? beat_tag : '0;
+      tag2 <= tag1;
+      tag3 <= tag2;
+      if (accept && op.opcode == OP_SETI) begin
+        tag3 <= immediate_tag;
+      end
+    end
+  end
+
+  // operation state
+  logic finished_seen;
+  logic lehmer_loaded;
+  logic pop_loaded;
+  logic done_now;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= STATE_IDLE;
+      step <= '0;
+      column <= '0;
+      row_index <= '0;
+      flush <= 1'b0;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (accept) begin
+            step <= '0;
+            column <= '0;
+            row_index <= '0;
+            flush <= 1'b0;
+            if (op.opcode == OP_SETI) begin
+              state <= STATE_WAIT;
+            end else if (decode_prefetch) begin
+              state <= STATE_PREFETCH;
+            end else begin
+              state <= STATE_ISSUE;
+            end
+          end
+        end
+        STATE_PREFETCH: begin
+          if (load) begin
+            state <= STATE_ISSUE;
+          end
+        end
+        STATE_ISSUE: begin
+          if (load) begin
+            step <= step + 12'd1;
+            if (opcode == OP_MUL) begin
+              if (column_end) begin
+                column <= next_column;
+                row_index <= next_low[5:0];
+                if (column == final_column) begin
+                  flush <= 1'b1;
+                end
+              end else begin
+                row_index <= row_index + 6'd1;
+              end
+            end
+            if (next_final) begin
+              state <= (opcode == OP_LEHMER) ? STATE_LEHMER : STATE_WAIT;
+            end
+          end
+        end
+        STATE_LEHMER: begin
+          if (lehmer_done) begin
+            state <= STATE_IDLE;
+          end
+        end
+        default: begin
+          if (done_now) begin
+            state <= STATE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // completion
+  always_comb begin
+    done_now = 1'b0;
+    if (state == STATE_WAIT && !beat_valid) begin
+      if (opcode == OP_PUSHM) begin
+        done_now = 1'b1;
+      end else if (opcode == OP_POPM) begin
+        done_now = pop_loaded;
+      end else begin
+        done_now = finished_seen && !alu_write_valid && bank_write_idle;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || accept) begin
+      finished_seen <= 1'b0;
+    end else if (alu_finished) begin
+      finished_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_done <= 1'b0;
+    end else begin
+      op_done <= done_now || (state == STATE_LEHMER && lehmer_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done_now) begin
+      result.meta0 <= alu_meta0;
+      result.meta1 <= alu_meta1;
+      result.cmp_lt <= alu_result_sign;
+      result.cmp_eq <= alu_result_zero;
+      result.overflow <= alu_overflow;
+    end
+  end
+
+  // clock enables
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alu_clock_enable <= 1'b0;
+      multiply_clock_enable <= 1'b0;
+      lehmer_clock_enable <= 1'b0;
+      alu_clear <= 1'b0;
+      lehmer_start <= 1'b0;
+    end else begin
+      if (accept) begin
+        alu_clock_enable <= decode_alu || decode_array;
+        multiply_clock_enable <= decode_array;
+      end else if (done_now) begin
+        alu_clock_enable <= 1'b0;
+        multiply_clock_enable <= 1'b0;
+      end
+      alu_clear <= accept;
+      lehmer_start <= lehmer_loaded;
+      if (lehmer_loaded) begin
+        lehmer_clock_enable <= 1'b1;
+      end else if (state == STATE_LEHMER && lehmer_done) begin
+        lehmer_clock_enable <= 1'b0;
+      end
+    end
+  end
+
+  // capture the Lehmer operands and the popped matrix
+  assign lehmer_loaded = tag3.valid && tag3.last && opcode == OP_LEHMER;
+  assign pop_loaded = tag3.valid && tag3.last && opcode == OP_POPM;
+
+  always_ff @(posedge clk) begin
+    if (tag3.valid && opcode == OP_LEHMER) begin
+      case (tag3.word)
+        2'd0: begin
+          lehmer_a_hi <= bank_read_a_data;
+          lehmer_a_lo <= bank_read_b_data;
+        end
+        2'd1: begin
+          lehmer_b_hi <= bank_read_a_data;
+          lehmer_b_lo <= bank_read_b_data;
+        end
+        default: begin
+          lehmer_l_hi <= bank_read_a_data;
+          lehmer_l_lo <= bank_read_b_data;
+        end
+      endcase
+    end
+    if (tag3.valid && opcode == OP_POPM) begin
+      if (tag3.word[0]) begin
+        result.u1 <= cofactor_read_data[31:0];
+        result.v1 <= cofactor_read_data[63:32];
+      end else begin
+        result.u0 <= cofactor_read_data[31:0];
+        result.v0 <= cofactor_read_data[63:32];
+      end
+    end
+  end
+
+  // ALU operands
+  assign alu_operand_valid = tag3.valid && uses_alu;
+  assign alu_operand_sign = tag3.sign;
+  assign alu_operand_first = tag3.first;
+  assign alu_operand_produce = tag3.produce;
+  assign alu_operand_last = tag3.last;
+  assign alu_operand_a = from_cofactor ? cofactor_read_data : bank_read_a_data;
+  assign alu_operand_b = bank_read_b_data;
+  assign alu_array_valid = multiply_result_valid;
+  assign alu_array_row = multiply_result_row;
+  assign alu_array_last = multiply_result_last;
+  assign alu_array_data = multiply_result_data;
+
+  // array items
+  assign multiply_item_valid = tag3.valid && uses_array;
+  assign multiply_item_a = bank_read_a_data;
+  assign multiply_item_b = bank_read_b_data;
+  assign multiply_item_first = tag3.first;
+  assign multiply_item_last = tag3.last;
+  assign multiply_item_top = tag3.top;
+  assign multiply_item_b_top = tag3.b_top;
+  assign multiply_item_column_first = tag3.column_first;
+  assign multiply_item_column_last = tag3.column_last;
+
+  // result writes
+  assign bank_write_valid = alu_write_valid && writes_banks;
+  assign bank_write_slot = alu_write_dest ? dst1 : dst0;
+  assign bank_write_limb = alu_write_limb;
+  assign bank_write_data = alu_write_data;
+
+  // cofactor store accesses
+  always_comb begin
+    if (to_cofactor) begin
+      cofactor_valid = alu_write_valid;
+      cofactor_write = 1'b1;
+      cofactor_queue = 1'b0;
+      cofactor_limb = alu_write_limb;
+      cofactor_half = 1'b0;
+      cofactor_advance = 1'b0;
+    end else begin
+      cofactor_valid = beat_valid && beat_cofactor;
+      cofactor_write = (opcode == OP_PUSHM);
+      cofactor_queue = (opcode != OP_FILL);
+      cofactor_limb = beat_cofactor_limb;
+      cofactor_half = beat_cofactor_half;
+      cofactor_advance = beat_cofactor_half;
+    end
+  end
+
+  assign cofactor_region = region;
+  assign cofactor_write_data = to_cofactor ? alu_write_data
+    : (beat_cofactor_half ? {v1_q, u1_q} : {v0_q, u0_q});
+
+endmodule
