@@ -54,6 +54,11 @@ if {$spef ne ""} {
   set parasitics "estimated from the placement"
 }
 
+# Time the design before reading pin properties: with a SPEF read, the first arrival query
+# otherwise crashes the timer in its graph lookup.
+puts [format "clock_report: %s at %s, worst setup slack %.1f ps, parasitics %s" $mode $corner \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] $parasitics]
+
 # Walk each clock's tree from its port through buffers, inverters and clock gates
 set file [open $report w]
 puts $file "mode $mode corner $corner parasitics $parasitics"
