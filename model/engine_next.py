@@ -42,89 +42,6 @@ STREAM_OVERLAP = 3
 BACKGROUND_QUEUE = 2
 
 
-def lehmer_round(mode, a_hi, a_lo, b_hi, b_lo, l_hi, l_lo, low_present, margin=0):
-    # The unit's round, with every acceptance test made stricter by margin units.
-    shift = lehmer.leading_zeros(a_hi)
-    a_wide = ((a_hi << 64) | a_lo) << shift
-    b_wide = ((b_hi << 64) | b_lo) << shift
-    l_wide = ((l_hi << 64) | l_lo) << shift
-    r0 = (a_wide >> 64) & MASK64
-    r1 = (b_wide >> 64) & MASK64
-    bound = (l_wide >> 64) & MASK64
-    exact = not low_present and (a_wide & MASK64) == 0 and (b_wide & MASK64) == 0
-
-    # align the divisor under the dividend
-    z1 = lehmer.leading_zeros(r1) if r1 else 0
-    j = z1
-    d = (r1 << j) & MASK64
-    u0, v0, u1, v1 = 1, 0, 0, 1
-    tu, tv = 0, (1 << j) & lehmer.MASK32
-    count = 0
-    first = True
-    trials = 0
-    shadow = (u0, v0, u1, v1, count)
-    zero = False
-
-    # one trial a cycle from cycle 2
-    cycle = 2
-    while True:
-        overflow = max(u0, v0, u1, v1) >= lehmer.COFACTOR_LIMIT
-        if first:
-            if count & 1:
-                neg1, pos0, pos1 = v1, u0, u1
-            else:
-                neg1, pos0, pos1 = u1, v0, v1
-            jebelean_fail = (not exact and count > 0
-                             and not (r1 >= neg1 + margin and r0 - r1 >= pos0 + pos1 + margin))
-            reject = overflow or jebelean_fail
-            wide = (u1 << j) > lehmer.MASK32 or (v1 << j) > lehmer.MASK32
-            below = mode == lehmer.MODE_BOUND and not r0 > bound + margin + (0 if exact else pos0)
-            stop = (r1 == 0 or wide or below
-                    or (mode == lehmer.MODE_SINGLE and count == 1)
-                    or trials == lehmer.TRIAL_LIMIT)
-            if not reject:
-                shadow = (u0, v0, u1, v1, count)
-                zero = exact and r1 == 0
-        else:
-            reject = overflow or trials == lehmer.TRIAL_LIMIT
-            stop = False
-        if reject or stop:
-            break
-
-        # trial subtraction
-        ok = r0 >= d
-        rem = r0 - d if ok else r0
-        su = u0 + tu if ok else u0
-        sv = v0 + tv if ok else v0
-        if j > 0:
-            r0, u0, v0 = rem, su, sv
-            d >>= 1
-            tu >>= 1
-            tv >>= 1
-            j -= 1
-            first = False
-        else:
-            r0, u0, v0 = r1, u1, v1
-            r1, u1, v1 = rem, su, sv
-            znew = lehmer.leading_zeros(rem) if rem else z1
-            j = znew - z1
-            z1 = znew
-            d = (rem << j) & MASK64
-            tu = (su << j) & lehmer.MASK32
-            tv = (sv << j) & lehmer.MASK32
-            count += 1
-            first = True
-        trials += 1
-        cycle += 1
-
-    su0, sv0, su1, sv1, qcount = shadow
-    out_u0, out_v0 = lehmer.signed_row(su0, sv0, qcount)
-    out_u1, out_v1 = lehmer.signed_row(su1, sv1, qcount + 1)
-    return {"u0": out_u0, "v0": out_v0, "u1": out_u1, "v1": out_v1, "qcount": qcount,
-            "noq": qcount == 0, "certain": mode == lehmer.MODE_SINGLE and qcount == 1,
-            "zero": zero, "cycles": cycle + 1}
-
-
 def euclid_state(a, b, steps):
     # Remainders after the given number of Euclidean steps on a >= b >= 0.
     for _ in range(steps):
@@ -143,6 +60,7 @@ class NextEngine(engine.Engine):
         self.queue_depth = BACKGROUND_QUEUE
         self.array_writes = set()
         self.window_bias = WINDOW_BIAS
+        # The unit's stricter tests on approximate windows. The round check's own test turns them off.
         self.window_margin = 1
         self.chained = None
         self.window_results = collections.Counter()
@@ -227,7 +145,8 @@ class NextEngine(engine.Engine):
             for value in (window0, window1, max(0, bound) >> shift):
                 inputs.append((value >> (LIMB * index)) & MASK64)
                 inputs.append((value >> (LIMB * (index - 1))) & MASK64 if index > 0 else 0)
-            result = lehmer_round(mode, *inputs, approximate or index >= 2, self.window_margin if approximate else 0)
+            strict = approximate and self.window_margin > 0
+            result = lehmer.lehmer_round(mode, *inputs, approximate or index >= 2, approximate=strict)
         self.lehmer_rounds[("window", mode)] += 1
         self.window_results[result["noq"]] += 1
         return result

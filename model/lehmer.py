@@ -21,7 +21,10 @@ def signed_row(u, v, index):
     return u, -v
 
 
-def lehmer_round(mode, a_hi, a_lo, b_hi, b_lo, l_hi, l_lo, low_present):
+def lehmer_round(mode, a_hi, a_lo, b_hi, b_lo, l_hi, l_lo, low_present, approximate=False):
+    # Windows that are only lower bounds of the remainders make every acceptance test one unit stricter.
+    margin = 1 if approximate else 0
+
     # form the windows at the alignment of A
     shift = leading_zeros(a_hi)
     a_wide = ((a_hi << 64) | a_lo) << shift
@@ -54,10 +57,10 @@ def lehmer_round(mode, a_hi, a_lo, b_hi, b_lo, l_hi, l_lo, low_present):
             else:
                 neg1, pos0, pos1 = u1, v0, v1
             jebelean_fail = (not exact and count > 0
-                             and not (r1 >= neg1 and r0 - r1 >= pos0 + pos1))
+                             and not (r1 >= neg1 + margin and r0 - r1 >= pos0 + pos1 + margin))
             reject = overflow or jebelean_fail
             wide = (u1 << j) > MASK32 or (v1 << j) > MASK32
-            below = mode == MODE_BOUND and not r0 > bound + (0 if exact else pos0)
+            below = mode == MODE_BOUND and not r0 > bound + margin + (0 if exact else pos0)
             stop = (r1 == 0 or wide or below
                     or (mode == MODE_SINGLE and count == 1)
                     or trials == TRIAL_LIMIT)
