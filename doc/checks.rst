@@ -160,34 +160,50 @@ check                  broken input                                result
 Current figures
 ---------------
 
-These come from ``make checks`` at the placed stage, on the placed DEF of
-the current flow (57,695 logic cells, synthesis of 54,057 cells).
+The placed-stage figures come from ``make checks`` on the placed DEF of the
+current flow (57,695 logic cells, synthesis of 54,057 cells). The final-stage
+figures come from the same target on the routed layout of the earlier trial
+synthesis (53,203 cells), whose final netlist proves equal to the RTL it was
+built from. No routed layout of the current RTL exists yet.
 
-=====================  ========  ====================================================
-check                  verdict   figure
-=====================  ========  ====================================================
-``equiv``              pass      placed netlist equal to the RTL, 54 s
-``check-scan``         pass      9 of 9 chains, core chains of 1,050 and 1,051 flops
-``check-reset``        fail      control outputs known in 951 of 951 samples; each
-                                 gate passes 51 of 51 edges in reset; every gated flop
-                                 with a reset known; 2,636 of 2,673 gated flops
-                                 without a reset unknown
-``check-slvt``         pass      SLVT 6.7% of cells (LVT 13.8%, RVT 79.5%)
-``check-utilization``  pass      utilization 57.0%, cell density 50.8% against 62%
-``check-clocks``       not run   no final layout yet
-``check-m7``           not run   no final layout yet
-=====================  ========  ====================================================
+=====================  =======================================  =======================================
+check                  placed, current RTL                      routed, trial RTL
+=====================  =======================================  =======================================
+``equiv``              pass, 54 s                               pass against its own RTL, 44 s
+``check-scan``         pass, 9 of 9 chains                      pass, 9 of 9 chains
+``check-reset``        fail, 2,636 of 2,673 gated flops         fail, as at the placed stage, and two
+                       unknown, all without a reset             ALU flops with a reset unknown after the
+                                                                release in the netlist
+``check-slvt``         pass, SLVT 6.7% (LVT 13.8%, RVT 79.5%)   pass, SLVT 11.0% (LVT 16.1%, RVT 72.9%)
+``check-utilization``  pass, 57.0%, cell density 50.8%          pass, 58.4%, cell density 52.6%
+``check-clocks``       does not apply                           pass, see below
+``check-m7``           does not apply                           pass, 0 block shapes on 62 stripes,
+                                                                abstract obstructs 63 of 63 gaps
+=====================  =======================================  =======================================
 
-The reset check fails because the datapath registers behind the clock gates
-have no reset: 1,474 bits in ``u_multiply``, 995 in ``u_lehmer`` and 167 in
-``u_alu``. The specification (section Clocks, resets and modes) states that
-every flop outside the synchronizers has a synchronous reset, while the Lehmer
-unit description leaves the cofactor outputs unreset. Until the two agree, the
+In both runs of ``check-reset`` the control outputs are known in 951 of 951
+samples and each gate passes 51 of 51 core clock edges in reset. The check
+fails because the datapath registers behind the clock gates have no reset:
+1,474 bits in ``u_multiply``, 995 in ``u_lehmer`` and 167 in ``u_alu``. The
+specification (section Clocks, resets and modes) states that every flop
+outside the synchronizers has a synchronous reset, while the Lehmer unit
+description leaves the cofactor outputs unreset. Until the two agree, the
 check stands as a miss.
 
-On the back end's clock tree database, written to DEF and timed with
-placement estimates, ``check-clocks`` gave a ``core_clk`` skew of 64 ps at SS
-and 45 ps at FF, insertion delays of 286 to 350 ps at SS, and a largest tree
-slew of 150 ps. The SDC sets no clock-path slew limit yet, so no pin was
-judged. These figures are estimates and will be replaced by those of the
-routed layout.
+``check-clocks`` on the routed layout, with the extracted parasitics of each
+corner (the SRAM arrivals rest on its typical-only view and are estimates):
+
+======  ======  ==========  =======  ============  ========  ============  ========
+mode    corner  clock       flops    latency ps    skew ps   SRAMs ps      slew ps
+======  ======  ==========  =======  ============  ========  ============  ========
+func    SS      core_clk    8,407    193 to 261    68        206 to 227    90
+func    SS      apb_clk     391      97 to 102     5         none          34
+func    FF      core_clk    8,407    113 to 163    50        119 to 128    66
+func    FF      apb_clk     391      58 to 61      4         none          21
+======  ======  ==========  =======  ============  ========  ============  ========
+
+Shift mode gives the same tree without the 2,673 gated flops. The SDC sets
+no clock-path slew limit yet, so no pin is judged. The hand-off SPEF names
+the synchronizer nets with an escaped hierarchy separator that the DEF reader
+does not match, so about twenty of those nets are timed without parasitics.
+None of them is a clock net.
