@@ -108,24 +108,60 @@ module limb_alu (
     end
   end
 
+  // limb index of each destination
+  // A clear in the cycle of the first limb starts the count from that limb.
+  logic [5:0] count [2];
+  logic [5:0] count_now;
+  logic       beyond_q;
+  logic       result_valid_q;
+  logic       result_last_q;
+
+  assign count_now = clear ? 6'd0 : count[result_dest];
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      count[0] <= 6'd0;
+      count[1] <= 6'd0;
+    end
+    if (result_valid && !count_now[5]) begin
+      count[result_dest] <= count_now + 6'd1;
+    end
+  end
+
+  // register the result for the write and the trackers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_valid_q <= 1'b0;
+    end else begin
+      result_valid_q <= result_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      write_dest <= result_dest;
+      write_limb <= count_now[4:0];
+      write_data <= result_data;
+      beyond_q <= count_now[5];
+      result_last_q <= result_last;
+    end
+  end
+
+  assign write_valid = result_valid_q && !beyond_q;
+  assign finished = result_valid_q && result_last_q;
+
   // length and flags of each destination
-  logic [4:0] index0;
-  logic [4:0] index1;
-  logic       beyond0;
-  logic       beyond1;
-  logic       overflow0;
-  logic       overflow1;
-  logic       unused_sign;
-  logic       unused_zero;
+  logic overflow0;
+  logic overflow1;
+  logic unused_sign;
+  logic unused_zero;
 
   limb_length_tracker u_track0 (
     .clk         (clk),
     .rst         (rst),
     .clear       (clear),
-    .valid       (result_valid && !result_dest),
-    .data        (result_data),
-    .index       (index0),
-    .beyond      (beyond0),
+    .valid       (result_valid_q && !write_dest),
+    .data        (write_data),
     .meta        (meta0),
     .overflow    (overflow0),
     .result_sign (result_sign),
@@ -136,10 +172,8 @@ module limb_alu (
     .clk         (clk),
     .rst         (rst),
     .clear       (clear),
-    .valid       (result_valid && result_dest),
-    .data        (result_data),
-    .index       (index1),
-    .beyond      (beyond1),
+    .valid       (result_valid_q && write_dest),
+    .data        (write_data),
     .meta        (meta1),
     .overflow    (overflow1),
     .result_sign (unused_sign),
@@ -147,24 +181,5 @@ module limb_alu (
   );
 
   assign overflow = overflow0 | overflow1;
-
-  // write the stored limbs
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_valid <= 1'b0;
-      finished <= 1'b0;
-    end else begin
-      write_valid <= result_valid && !(result_dest ? beyond1 : beyond0);
-      finished <= result_valid && result_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (result_valid) begin
-      write_dest <= result_dest;
-      write_limb <= result_dest ? index1 : index0;
-      write_data <= result_data;
-    end
-  end
 
 endmodule

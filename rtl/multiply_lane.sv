@@ -2,7 +2,9 @@
 
 module multiply_lane (
   input  logic [32:0] multiplicand,
-  input  logic [32:0] multiplier,
+  input  logic [16:0] digit_one,
+  input  logic [16:0] digit_two,
+  input  logic [16:0] digit_negative,
   output logic [67:0] sum,
   output logic [67:0] carry
 );
@@ -15,32 +17,22 @@ module multiply_lane (
   localparam int DIGITS = 17;
   localparam int ROWS = DIGITS + 2;
 
-  logic [34:0] recoded;
   logic [33:0] single;
   logic [33:0] double;
   logic [67:0] rows [ROWS];
   logic [67:0] negate_row;
 
-  assign recoded = {multiplier[32], multiplier, 1'b0};
   assign single = {multiplicand[32], multiplicand};
   assign double = {multiplicand, 1'b0};
 
-  // select the partial products
+  // select the partial products from the radix-4 Booth digits
   for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-    logic [2:0]  window;
-    logic        one;
-    logic        two;
-    logic        negative;
     logic [33:0] magnitude;
     logic [33:0] product;
-    assign window = recoded[2 * digit +: 3];
-    assign one = window[1] ^ window[0];
-    assign two = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
-    assign negative = window[2];
-    assign magnitude = ({34{one}} & single) | ({34{two}} & double);
-    assign product = magnitude ^ {34{negative}};
+    assign magnitude = ({34{digit_one[digit]}} & single) | ({34{digit_two[digit]}} & double);
+    assign product = magnitude ^ {34{digit_negative[digit]}};
     assign rows[digit] = 68'({~product[33], product[32:0]}) << (2 * digit);
-    assign negate_row[2 * digit] = negative;
+    assign negate_row[2 * digit] = digit_negative[digit];
     if (digit < DIGITS - 1) begin : g_gap
       assign negate_row[2 * digit + 1] = 1'b0;
     end

@@ -68,22 +68,21 @@ module operand_banks (
   assign access_xfer = xfer_enable && xfer_valid;
 
   // retire buffered writes into banks that no read uses
-  logic [3:0] bank_busy;
+  // The transfer port is granted only while no stream operation runs and the
+  // buffer is empty, so it holds every retire off without a bank compare.
+  logic [3:0] read_busy;
   logic       retire [2];
 
   always_comb begin
-    bank_busy = '0;
+    read_busy = '0;
     if (access_a) begin
-      bank_busy[bank_a] = 1'b1;
+      read_busy[bank_a] = 1'b1;
     end
     if (access_b) begin
-      bank_busy[bank_b] = 1'b1;
+      read_busy[bank_b] = 1'b1;
     end
-    if (access_xfer) begin
-      bank_busy[bank_xfer] = 1'b1;
-    end
-    retire[0] = entry_valid[0] && !bank_busy[entry_bank[0]];
-    retire[1] = entry_valid[1] && !bank_busy[entry_bank[1]]
+    retire[0] = entry_valid[0] && !read_busy[entry_bank[0]] && !xfer_enable;
+    retire[1] = entry_valid[1] && !read_busy[entry_bank[1]] && !xfer_enable
       && !(entry_valid[0] && entry_bank[0] == entry_bank[1]);
   end
 
@@ -122,8 +121,8 @@ module operand_banks (
     end
   end
 
-  // empty after this cycle unless a write comes in
-  assign write_idle = (!entry_valid[0] || retire[0]) && (!entry_valid[1] || retire[1]);
+  // empty after this cycle if no read and no write comes in
+  assign write_idle = !(entry_valid[0] && entry_valid[1] && entry_bank[0] == entry_bank[1]);
 
   // bank access
   logic        bank_enable [4];

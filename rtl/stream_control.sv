@@ -148,7 +148,8 @@ module stream_control
   logic [5:0]         length_a;
   logic [5:0]         length_b;
   logic [5:0]         length_l;
-  logic [11:0]        steps;
+  logic [6:0]         limit_a;
+  logic [6:0]         limit_b;
   logic signed [12:0] offset_a;
   logic signed [12:0] offset_b;
   logic               reads_a;
@@ -171,12 +172,12 @@ module stream_control
   assign accept = op_valid && op_ready;
 
   // decode the operation
-  logic [5:0]         decode_steps_n;
+  // An operation ends at the first beat whose read indexes reach both limits.
   logic [5:0]         shift_limbs;
   logic [5:0]         shift_bits;
   logic [10:0]        digit_limbs;
-  logic [11:0]        row_span;
-  logic [11:0]        decode_steps;
+  logic [6:0]         decode_limit_a;
+  logic [6:0]         decode_limit_b;
   logic signed [12:0] decode_offset_a;
   logic signed [12:0] decode_offset_b;
   logic               decode_prefetch;
@@ -186,15 +187,14 @@ module stream_control
   logic               decode_array;
   logic [11:0]        bits_less_one;
 
-  assign decode_steps_n = ((op.meta_a.len > op.meta_b.len) ? op.meta_a.len : op.meta_b.len) + 6'd1;
   assign shift_limbs = op.shift[11:6];
   assign shift_bits = op.shift[5:0];
   assign digit_limbs = op.shift[11:1];
-  assign row_span = 12'(op.meta_b.len) + 12'(digit_limbs) + 12'(op.shift[0]);
   assign bits_less_one = op.meta_a.bits - 12'd1;
 
   always_comb begin
-    decode_steps = 12'(op.meta_a.len);
+    decode_limit_a = 7'(op.meta_a.len) - 7'd1;
+    decode_limit_b = '0;
     decode_offset_a = '0;
     decode_offset_b = '0;
     decode_prefetch = 1'b0;
@@ -204,31 +204,28 @@ module stream_control
     decode_array = 1'b0;
     case (op.opcode)
       OP_NEG: begin
-        decode_steps = 12'(op.meta_a.len) + 12'd1;
+        decode_limit_a = 7'(op.meta_a.len);
       end
       OP_ABS: begin
-        decode_steps = 12'(op.meta_a.len) + 12'd1;
+        decode_limit_a = 7'(op.meta_a.len);
         decode_prefetch = 1'b1;
       end
       OP_ADD, OP_SUB, OP_CMP: begin
-        decode_steps = 12'(decode_steps_n);
+        decode_limit_a = 7'(op.meta_a.len);
+        decode_limit_b = 7'(op.meta_b.len);
         decode_reads_b = 1'b1;
       end
       OP_SHL: begin
-        decode_steps = 12'(op.meta_a.len) + 12'(shift_limbs) + 12'd1;
+        decode_limit_a = 7'(op.meta_a.len);
         decode_offset_a = -13'(shift_limbs);
       end
       OP_SHR: begin
+        decode_limit_a = 7'(op.meta_a.len);
+        decode_limit_b = 7'd1;
         decode_offset_a = 13'(shift_limbs);
-        if (shift_limbs < op.meta_a.len) begin
-          decode_steps = 12'(op.meta_a.len - shift_limbs) + 12'd1;
-        end else begin
-          decode_steps = 12'd2;
-          decode_prefetch = 1'b1;
-        end
+        decode_prefetch = (shift_limbs >= op.meta_a.len);
       end
       OP_SETI: begin
-        decode_steps = 12'd1;
         decode_reads_a = 1'b0;
       end
       OP_MUL: begin
@@ -237,13 +234,15 @@ module stream_control
         decode_array = 1'b1;
       end
       OP_MAT: begin
-        decode_steps = 12'(decode_steps_n);
+        decode_limit_a = 7'(op.meta_a.len);
+        decode_limit_b = 7'(op.meta_b.len);
         decode_reads_b = 1'b1;
         decode_alu = 1'b0;
         decode_array = 1'b1;
       end
       OP_MATROW: begin
-        decode_steps = ((row_span > 12'(op.meta_a.len)) ? row_span : 12'(op.meta_a.len)) + 12'd1;
+        decode_limit_a = 7'(op.meta_a.len);
+        decode_limit_b = 7'(op.meta_b.len) + 7'(op.shift[0]);
         decode_offset_b = -13'(digit_limbs);
         decode_reads_b = 1'b1;
         decode_alu = 1'b0;
@@ -253,11 +252,11 @@ module stream_control
         decode_reads_a = 1'b0;
       end
       OP_LEHMER: begin
-        decode_steps = 12'd3;
+        decode_limit_a = 7'd2;
         decode_alu = 1'b0;
       end
       OP_PUSHM, OP_POPM: begin
-        decode_steps = 12'd2;
+        decode_limit_a = 7'd1;
         decode_reads_a = 1'b0;
         decode_alu = 1'b0;
       end
@@ -277,7 +276,8 @@ module stream_control
       length_a <= op.meta_a.len;
       length_b <= op.meta_b.len;
       length_l <= op.meta_l.len;
-      steps <= decode_steps;
+      limit_a <= decode_limit_a;
+      limit_b <= decode_limit_b;
       offset_a <= decode_offset_a;
       offset_b <= decode_offset_b;
       reads_a <= decode_reads_a;
@@ -444,7 +444,7 @@ module stream_control
     next_tag = '0;
     next_tag.valid = 1'b1;
     next_tag.first = (step == 12'd0);
-    next_tag.last = (step == steps - 12'd1);
+    next_tag.last = (index_a >= $signed(13'(limit_a))) && (index_b >= $signed(13'(limit_b)));
     next_tag.produce = !(opcode == OP_SHR && step == 12'd0);
     next_tag.top = next_tag.last;
     next_tag.word = step[1:0];
