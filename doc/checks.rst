@@ -45,8 +45,8 @@ variable            default
 ``EQUIV_NETLIST``   ``CHECK_NETLIST``
 ``RESET_NETLIST``   ``CHECK_NETLIST``; empty runs the RTL alone
 ``SCAN_CHAINS``     ``build/flow/scan_chains.json``
-``FINAL_SPEF``      SPEF files in ``build/flow/final/``, if any
-``ABSTRACT_LEF``    ``build/flow/final/squaring_engine.lef``, if it exists
+``FINAL_SPEF``      SPEF files in ``build/flow/views/``, if any
+``ABSTRACT_LEF``    ``build/flow/views/squaring_engine.lef``, if it exists
 ==================  ======================================================
 
 Results go to ``build/checks/``.
@@ -105,8 +105,8 @@ The checks
 
 ``check-clocks``
    Times the final layout in each mode at SS and FF in OpenROAD, one session
-   for each, with extracted parasitics when a SPEF is given and placement
-   estimates otherwise. For each clock it walks the tree from the port
+   for each. A corner takes the SPEF named after it, or the only SPEF there
+   is, and placement estimates when there is none. For each clock it walks the tree from the port
    through buffers, inverters and clock gates, and reports the insertion delay
    (least, mean and greatest late arrival at the flops), the skew between them,
    the SRAMs' arrival and the largest slew on the tree. Where the mode's SDC

@@ -65,6 +65,8 @@ def main():
         for name in sorted(flops):
             master, pins = cells[name]
             plain = name.lstrip("\\")
+
+            # Synthesis names each register after its cell type, $_SDFF* for one with a synchronous reset
             has_reset = 1 if "$_SDFF" in plain else 0
             if arguments.rtl:
                 value = "dut." + ".".join(re.sub(r"\$.*$", "", plain).split("/"))

@@ -127,6 +127,7 @@ check-utilization:
 	@$(PYTHON) scripts/check_utilization.py --def $(CHECK_DEF) --settings flow/settings.tcl --record $(FLOORPLAN_RECORD)
 
 # Clock latency, skew and tree slew of the routed layout, each mode at SS and FF
+# A corner takes the SPEF named after it, or the only SPEF there is, or else placement estimates.
 CLOCK_MODES := func shift
 CLOCK_CORNERS := ss ff
 CLOCK_DIR = $(CHECKS)/clocks
@@ -135,8 +136,8 @@ check-clocks:
 	@rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
 	@echo "check-clocks: timing the trees of $(CHECK_DEF) in $(CLOCK_MODES) at $(CLOCK_CORNERS)"
 	@for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do echo "$$mode $$corner"; done; done | \
-	  xargs -P 3 -L 1 sh -c 'spef=$$(ls $(FINAL_SPEF) 2>/dev/null | grep -i "[._]$$1[._]" | head -1); \
-	    spef=$${spef:-$(firstword $(FINAL_SPEF))}; \
+	  xargs -P 3 -L 1 sh -c 'spef=$(if $(filter 1,$(words $(FINAL_SPEF))),$(FINAL_SPEF)); \
+	    for file in $(FINAL_SPEF); do case $$file in *[._]$$1[._]*) spef=$$file;; esac; done; \
 	    CHECK_DEF=$(CHECK_DEF) CHECK_MODE=$$0 CHECK_CORNER=$$1 CHECK_SPEF=$$spef CHECK_REPORT=$(CLOCK_DIR)/$$0.$$1.txt \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl > $(CLOCK_DIR)/$$0.$$1.log 2>&1 \
 	    || echo "check-clocks: $$0 at $$1 did not finish, see $(CLOCK_DIR)/$$0.$$1.log"'
