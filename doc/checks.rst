@@ -85,8 +85,14 @@ The checks
    ``form_out_error``, ``apb_pready`` and ``apb_pslverr`` are sampled on
    every edge of both clocks and must be known. Every flop behind the three
    clock gates, found by tracing each gate's output in the netlist, must be
-   known at the release and at the end (design review finding DR10). The RTL
-   run takes the register names from the synthesized netlist.
+   known at the release and at the end, and each gate must pass every core
+   clock edge from 20 ns into the reset until its release (design review
+   finding DR10). The RTL run takes the register names from the synthesized
+   netlist.
+
+   The edge count is needed because an unknown enable lets the simulator
+   take the rise to x at a gate's output for a clock edge, so the gated flops
+   can be reset in simulation behind a gate that stays closed in silicon.
 
 ``check-slvt``
    Counts the logic cells of the DEF, or of the netlist before placement, by
@@ -106,14 +112,15 @@ The checks
 ``check-clocks``
    Times the final layout in each mode at SS and FF in OpenROAD, one session
    for each. A corner takes the SPEF named after it, or the only SPEF there
-   is, and placement estimates when there is none. For each clock it walks the tree from the port
-   through buffers, inverters and clock gates, and reports the insertion delay
-   (least, mean and greatest late arrival at the flops), the skew between them,
-   the SRAMs' arrival and the largest slew on the tree. Where the mode's SDC
-   sets ``set_max_transition -clock_path``, every pin of the tree is held to
-   it and any pin over it fails. Note that the timer passes no clock through a
-   gate whose SE pin is held at 1, so in shift mode the gated flops show no
-   arrival, and their slew is judged in the functional mode.
+   is, and placement estimates when there is none. For each clock the check
+   walks the tree from the port through buffers, inverters and clock gates,
+   and reports the insertion delay (least, mean and greatest late arrival at
+   the flops), the skew between them, the SRAMs' arrival and the largest slew
+   on the tree. Where the mode's SDC sets ``set_max_transition -clock_path``,
+   every pin of the tree is held to it and any pin over it fails. Note that
+   the timer passes no clock through a gate whose SE pin is held at 1, so in
+   shift mode the gated flops show no arrival, and their slew is judged in
+   the functional mode.
 
 ``check-m7``
    Derives the reserved stripes from the DEF's M7 tracks and the settings, as
