@@ -3,10 +3,14 @@ include = "signoff/squaring_engine.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+synth = "build/flow/synth"
+final = "build/flow/final"
+
 [files]
-synth = "build/flow/synth/squaring_engine.v"
-def = "build/flow/final/squaring_engine.def"
-gds = "build/flow/final/squaring_engine.gds"
+synth = "$synth/squaring_engine.v"
+def = "$final/squaring_engine.def"
+gds = "$final/squaring_engine.gds"
 
 [[mode]]
 name = "func"
