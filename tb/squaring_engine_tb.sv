@@ -140,6 +140,8 @@ module squaring_engine_tb;
   int config_limbs = RESET_LIMBS;
   int config_iterations = 1;
   int last_good_header = -1;
+  int last_good_config = -1;
+  int current_config = -1;
 
   job_t send_queue[$];
   job_t expect_queue[$];
@@ -671,7 +673,10 @@ module squaring_engine_tb;
       if (status[3]) saw_output_full = 1'b1;
       if (output_forms > 2 || status[3] !== (output_forms == 2))
         fail($sformatf("STATUS 0x%03h: output_full and output_forms disagree", status[11:0]));
-      if (config_limbs == RESET_LIMBS && (input_forms > 2 || status[2] !== (input_forms == 2)))
+      // A form still arriving takes room without being counted, so input_full
+      // may rise with one form waiting
+      if (config_limbs == RESET_LIMBS &&
+          (input_forms > 2 || (input_forms == 2 && status[2] !== 1'b1) || (input_forms == 0 && status[2] !== 1'b0)))
         fail($sformatf("STATUS 0x%03h: input_full and input_forms disagree", status[11:0]));
       if ((input_forms != 0 || output_forms != 0) && status[1] !== 1'b1)
         fail($sformatf("STATUS 0x%03h: forms queued but busy low", status[11:0]));
@@ -740,6 +745,7 @@ module squaring_engine_tb;
     task automatic configure(input int header, input bit load_operands = 1'b1, input bit read_back = 1'b1);
       bit waiting;
       string operands;
+      current_config = header;
       config_limbs = int'(vectors[header][55:48]);
       config_iterations = int'(vectors[header][31:0]);
       operands = load_operands ? "with D and L" : "keeping D and L";
@@ -771,11 +777,13 @@ module squaring_engine_tb;
         if (kind == KIND_CONFIG) begin
           finish_segment();
           configure(index);
-          last_good_header = -1;
           index += 1 + 2 * config_limbs;
         end else begin
           send_form(index, vectors[index][47:40]);
-          if (!vectors[index][32]) last_good_header = index;
+          if (!vectors[index][32]) begin
+            last_good_header = index;
+            last_good_config = current_config;
+          end
           index += 1 + int'(vectors[index][55:48]) + 3 * config_limbs;
         end
       end
@@ -875,7 +883,7 @@ module squaring_engine_tb;
       power_up_reset(POWER_UP_RESET_NS);
       ready_mode = READY_RANDOM;
       input_gap_percent = 30;
-      play_file("small.mem");
+      play_file("backpressure.mem");
 
       // Fill the input queue with full-size forms
       base = load_vectors("single.mem");
@@ -909,10 +917,11 @@ module squaring_engine_tb;
       power_up_reset(POWER_UP_RESET_NS);
       play_file("malformed.mem");
       if (last_good_header < 0) begin
-        fail("malformed.mem ends with no valid form to send after the malformed ones");
+        fail("malformed.mem holds no valid form to send after the malformed ones");
         return;
       end
       note("valid form after the malformed ones");
+      if (last_good_config != current_config) configure(last_good_config);
       send_form(last_good_header, fresh_tag());
       finish_segment();
     endtask

@@ -1,0 +1,202 @@
+Testbench
+=========
+
+The top-level testbench ``squaring_engine_tb`` (``tb/squaring_engine_tb.sv``)
+checks the squaring engine at its ports against the interface description and
+the reference vectors in ``tests/cases/``. It was written from the interface
+description, the specification and the design review, without reference to the
+RTL. The same bench runs on the RTL and on the synthesized and routed netlists.
+It instantiates the design once as ``dut``, overrides no parameter and never
+looks inside it.
+
+Running the bench
+-----------------
+
+The bench is built once with Verilator (``--binary --timing``) or the team's
+simulator, and each run is one call from the repository root with its
+plusargs. For example, with the design's file list from ``design.json`` and
+the SRAM model in ``tb/models/``::
+
+   verilator --binary --timing --top-module squaring_engine_tb -o tb \
+       RTL_FILES tb/models/fakeram_256x64.sv tb/squaring_engine_tb.sv
+   obj_dir/tb +test=stalls +seed=3 +period_ns=1.176
+
+================  ===============  ==========================================
+plusarg           default          meaning
+================  ===============  ==========================================
+``+test=``        ``single``       the run, from the table below
+``+seed=``        1                seed of the bench's own random generator
+``+period_ns=``   1.176            ``core_clk`` period in ns
+``+vectors=``     ``tests/cases``  folder of the vector files
+================  ===============  ==========================================
+
+A run passes when its last line is ``BENCH PASS``. Every mismatch is reported
+with ``$error`` and its time, and a run that finds one ends with
+``BENCH FAIL`` (in Verilator the first ``$error`` ends the run). The bench
+writes no files. The sign-off list of runs is:
+
+.. code-block:: text
+
+   "+test=single", "+test=workload", "+test=backpressure +seed=1",
+   "+test=small", "+test=reduction", "+test=review", "+test=malformed",
+   "+test=apb", "+test=core_reset", "+test=apb_reset +seed=2",
+   "+test=both_resets", "+test=stalls +seed=3"
+
+Structure
+---------
+
+``core_clk`` runs at ``+period_ns`` and ``apb_clk`` at 10 ns with a phase of
+3.718 ns, so the two clocks never share an edge. Every input changes on the
+falling edge of its clock, and the outputs are sampled there, which keeps the
+bench free of races on zero-delay netlists.
+
+The form driver sends queued forms limb by limb. It drives the tag only on the
+first limb and a random tag on the others, because the engine takes the tag
+from the first limb. When asked, it leaves random gaps between limbs (never
+withdrawing a limb that is offered) or stops at a given limb of a form. The
+result monitor drives ``form_out_ready`` always high, stalled, or at random
+with bursts of 20 to 420 stalled cycles. It compares the data, tag, last flag
+and error flag of every result limb with the expected words of the vector
+record, and takes the expected results in the order the forms were sent, so a
+result out of order fails on its tag. Runs that send one form several times
+give each copy its own tag.
+
+The APB master is a single process that runs each access with a setup phase
+and an access phase, and waits for ``apb_pready``. An APB reset ends its
+access at once without a response, as the master's own reset would. An
+access can start in the same cycle that a reset ends.
+
+The following checks are active in every run once the first reset has acted.
+
+======================================  ========================================
+check                                   rule in the interface description
+======================================  ========================================
+result limbs equal the vectors          Forms, Error results
+tag, last and error on every limb       Forms, Error results
+results in arrival order                Ordering
+result held while ``form_out_ready``    Forms
+is low
+``form_in_ready`` low while not         Configuration
+committed
+``form_in_ready`` and                   Core reset alone
+``form_out_valid`` low from the first
+core edge of a core reset until the
+commit
+every access completes within 16        APB registers
+``apb_clk`` cycles
+pslverr as each access expects          APB registers, Configuration
+counters after each group of forms      Counters
+(FORMS_IN, FORMS_OUT, ERRORS,
+SQUARINGS, BUSY_CYCLES)
+STATUS fields agree with each other     APB registers
+======================================  ========================================
+
+Configuration follows the interface description: LIMBS, ITERATIONS, every
+limb of D and of L through LIMB_SELECT, LIMB_DATA_LO and LIMB_DATA_HI, then a
+commit. The bench then reads back LIMBS, ITERATIONS, LIMB_SELECT and STATUS.
+After each group of forms it waits for STATUS.busy to fall and compares the
+counters with what it sent since the commit. For a group with error results,
+SQUARINGS must lie between the squarings of the valid forms and the squarings
+of all forms, because the squarings of a form stop at its first error.
+
+Runs
+----
+
+===============  ============================================  ===================
+run              stimulus and checks                           covers
+===============  ============================================  ===================
+single           One 1,024-bit squaring (``single.mem``).      DR5, Forms
+workload         The four 1,024-bit forms of                   DR1, DR3, DR4,
+                 ``workload.mem``, 16 squarings each, output   Counters
+                 always ready. SQUARINGS must read 64 and
+                 BUSY_CYCLES at least half the measured
+                 cycles. Prints the figure below.
+backpressure     ``backpressure.mem`` with random output       DR4, Ordering
+                 stalls and 30% input gaps, then five copies
+                 of the 1,024-bit form, until STATUS shows
+                 input_full. Results in order.
+small            ``small.mem``: D = -3 with (1, 1, 1),         DR5, DR9
+                 (101, 1, 101) and more, at LIMBS 1 and 2,
+                 reconfigured between groups.
+reduction        ``reduction.mem``: several reduction steps    Function
+                 and G > 1, at 2 to 17 limbs.
+review           ``review.mem``: (3, 1, (1 - D) / 12), a       DR8, DR9, R1
+                 sweep of a, the 1,023-bit case and the
+                 (a, 1, c) form with a quotient near 2^500.
+malformed        ``malformed.mem``: one limb short, one long,  DR5, Error results
+                 a = 0, a negative, results that do not fit;
+                 the ERRORS counter; then a valid form again.
+apb              Reset values, ID, SCRATCH, read-only and      R3, APB registers,
+                 write-only registers, unmapped and            Configuration,
+                 misaligned addresses, range errors,           Counters
+                 configuration refused while a form is in
+                 flight (the form's result proves that D
+                 was not changed), counters read low then
+                 high while they move, the commit clearing
+                 them, a configuration write clearing
+                 ``configured``.
+core_reset       A core reset of 80 ns with one result partly  DR10, DR11, R4,
+                 received, one form in mid-squaring and one    Core reset alone
+                 partly sent. A STATUS read and an
+                 ITERATIONS write during the reset must be
+                 refused. The access right after it reads
+                 the reset values, ``form_in_ready`` stays
+                 low until the commit, and D and L are kept.
+                 A second core reset in mid-squaring is
+                 followed at once by an access and a
+                 checked squaring.
+apb_reset        An APB reset of 80 ns in the access phase of  APB reset alone
+                 a STATUS read, with three forms in flight
+                 under random stalls. The access right after
+                 it is served, the APB registers read their
+                 reset values, the configuration stays and
+                 every result is right.
+both_resets      Both resets from time zero for exactly 80 ns  R2, Resets
+                 with no earlier reset, an access in the
+                 first cycle after them, then a full
+                 configuration and squaring. Then each reset
+                 alone, and both, asserted in every core
+                 cycle of a LIMBS read, each followed by an
+                 access in the first cycle after it and a
+                 checked squaring at LIMBS 1.
+stalls           The output held stalled until STATUS shows    DR4, Ordering
+                 both queues full (STATUS 0x22f); the sixth
+                 form must wait at the input. Then the
+                 queues drain through random stalls, and four
+                 more forms follow with input gaps.
+===============  ============================================  ===================
+
+The workload run prints ``FIGURE cycles_per_squaring N``, where N is the number
+of core cycles from the first accepted input limb to the last accepted result
+limb, divided by the 64 squarings and rounded up. The specification's goal is
+3,000 at four or more lanes.
+
+Watchdogs
+---------
+
+Every wait in the bench is bounded. A stream that makes no progress for
+20,000 core cycles for each squaring of the current form fails the run, and
+so does any run that has not finished after 4 ms of simulated time. Files
+that are missing, end without an end record, or hold a record of an unknown
+kind fail the run before any form is sent.
+
+Reading of the interface
+------------------------
+
+Where the interface description leaves a behaviour open, the bench checks
+only what it states:
+
+- A write to a read-only register and a read of CONTROL or LIMB_DATA_HI must
+  complete and have no effect. Their pslverr and read data are not checked.
+- Reserved register bits are not checked, and LIMB_SELECT is compared under
+  the mask of bits 8 and 4:0.
+- An access that is interrupted by a reset of the core alone may complete
+  normally or with pslverr. A normal read returns the LIMBS value from
+  before or after the reset.
+- STATUS.input_full may be high with one form waiting, because a form that is
+  still arriving takes room in the queue without being counted.
+
+The interface description requires ``form_in_ready`` and ``form_out_valid`` to
+be low from the first core clock edge of a core reset, while the
+specification asserts the internal reset on a clock edge through a
+synchronizer of plain flops. The bench follows the interface description.
