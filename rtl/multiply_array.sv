@@ -418,19 +418,14 @@ module multiply_array #(
 
   assign upper = limb_carry ? upper_carried : upper_plain;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      result_valid <= 1'b0;
-    end else begin
-      result_valid <= retire_valid;
-    end
-  end
+  // The retired limb goes to the ALU's write stage straight from the adder.
+  assign result_valid = retire_valid;
+  assign result_row = retire_row;
+  assign result_last = retire_last;
+  assign result_data = limb;
 
   always_ff @(posedge clk) begin
     if (retire_valid) begin
-      result_data <= limb;
-      result_row <= retire_row;
-      result_last <= retire_last;
       if (retire_row) begin
         high1 <= upper;
       end else begin

@@ -372,6 +372,73 @@ module stream_control
   logic        flush;
   logic [1:0]  cooldown;
 
+  // The first beat is taken in the accept cycle, from the operation as it
+  // arrives, so that the reads start in the next cycle. The choice follows
+  // the idle state, not the accept, to keep op_valid off these paths.
+  state_t             state_now;
+  opcode_t            opcode_now;
+  slot_t              src_a_now;
+  slot_t              src_b_now;
+  slot_t              src_l_now;
+  logic [5:0]         length_a_now;
+  logic [5:0]         length_b_now;
+  logic [5:0]         length_l_now;
+  logic [6:0]         limit_a_now;
+  logic [6:0]         limit_b_now;
+  logic signed [12:0] offset_a_now;
+  logic signed [12:0] offset_b_now;
+  logic               reads_a_now;
+  logic               reads_b_now;
+  logic [4:0]         lehmer_limb_now;
+  logic [11:0]        step_now;
+  logic [6:0]         column_now;
+  logic [5:0]         row_index_now;
+  logic               flush_now;
+
+  always_comb begin
+    if (state == STATE_IDLE) begin
+      state_now = decode_prefetch ? STATE_PREFETCH : STATE_ISSUE;
+      opcode_now = op.opcode;
+      src_a_now = op.src_a;
+      src_b_now = op.src_b;
+      src_l_now = op.src_l;
+      length_a_now = op.meta_a.len;
+      length_b_now = op.meta_b.len;
+      length_l_now = op.meta_l.len;
+      limit_a_now = decode_limit_a;
+      limit_b_now = decode_limit_b;
+      offset_a_now = decode_offset_a;
+      offset_b_now = decode_offset_b;
+      reads_a_now = decode_reads_a;
+      reads_b_now = decode_reads_b;
+      lehmer_limb_now = bits_less_one[10:6];
+      step_now = '0;
+      column_now = '0;
+      row_index_now = '0;
+      flush_now = 1'b0;
+    end else begin
+      state_now = state;
+      opcode_now = opcode;
+      src_a_now = src_a;
+      src_b_now = src_b;
+      src_l_now = src_l;
+      length_a_now = length_a;
+      length_b_now = length_b;
+      length_l_now = length_l;
+      limit_a_now = limit_a;
+      limit_b_now = limit_b;
+      offset_a_now = offset_a;
+      offset_b_now = offset_b;
+      reads_a_now = reads_a;
+      reads_b_now = reads_b;
+      lehmer_limb_now = lehmer_limb;
+      step_now = step;
+      column_now = column;
+      row_index_now = row_index;
+      flush_now = flush;
+    end
+  end
+
   // multiply column bounds
   logic [6:0] column_low;
   logic [6:0] column_high;
@@ -381,13 +448,13 @@ module stream_control
   logic [5:0] column_index_b;
   logic       column_end;
 
-  assign column_low = (column >= 7'(length_b)) ? column - 7'(length_b) + 7'd1 : 7'd0;
-  assign column_high = (column < 7'(length_a)) ? column : 7'(length_a) - 7'd1;
-  assign next_column = column + 7'd1;
-  assign next_low = (next_column >= 7'(length_b)) ? next_column - 7'(length_b) + 7'd1 : 7'd0;
-  assign final_column = 7'(length_a) + 7'(length_b) - 7'd2;
-  assign column_index_b = 6'(column - 7'(row_index));
-  assign column_end = (7'(row_index) == column_high);
+  assign column_low = (column_now >= 7'(length_b_now)) ? column_now - 7'(length_b_now) + 7'd1 : 7'd0;
+  assign column_high = (column_now < 7'(length_a_now)) ? column_now : 7'(length_a_now) - 7'd1;
+  assign next_column = column_now + 7'd1;
+  assign next_low = (next_column >= 7'(length_b_now)) ? next_column - 7'(length_b_now) + 7'd1 : 7'd0;
+  assign final_column = 7'(length_a_now) + 7'(length_b_now) - 7'd2;
+  assign column_index_b = 6'(column_now - 7'(row_index_now));
+  assign column_end = (7'(row_index_now) == column_high);
 
   // next beat
   logic               beat_valid;
@@ -409,83 +476,83 @@ module stream_control
   logic [4:0]         lehmer_slot;
   logic [5:0]         lehmer_length;
 
-  assign index_a = 13'(step) + offset_a;
-  assign index_b = 13'(step) + offset_b;
+  assign index_a = 13'(step_now) + offset_a_now;
+  assign index_b = 13'(step_now) + offset_b_now;
 
   always_comb begin
-    case (step[1:0])
+    case (step_now[1:0])
       2'd0: begin
-        lehmer_slot = src_a;
-        lehmer_length = length_a;
+        lehmer_slot = src_a_now;
+        lehmer_length = length_a_now;
       end
       2'd1: begin
-        lehmer_slot = src_b;
-        lehmer_length = length_b;
+        lehmer_slot = src_b_now;
+        lehmer_length = length_b_now;
       end
       default: begin
-        lehmer_slot = src_l;
-        lehmer_length = length_l;
+        lehmer_slot = src_l_now;
+        lehmer_length = length_l_now;
       end
     endcase
   end
 
   always_comb begin
     next_a_valid = 1'b0;
-    next_a_kind = limb_kind(index_a, length_a, 1'b0);
-    next_a_slot = src_a;
+    next_a_kind = limb_kind(index_a, length_a_now, 1'b0);
+    next_a_slot = src_a_now;
     next_a_limb = index_a[4:0];
     next_b_valid = 1'b0;
-    next_b_kind = limb_kind(index_b, length_b, 1'b0);
-    next_b_slot = src_b;
+    next_b_kind = limb_kind(index_b, length_b_now, 1'b0);
+    next_b_slot = src_b_now;
     next_b_limb = index_b[4:0];
     next_cofactor = 1'b0;
-    next_cofactor_limb = step[4:0];
-    next_cofactor_half = step[0];
+    next_cofactor_limb = step_now[4:0];
+    next_cofactor_half = step_now[0];
     next_tag = '0;
     next_tag.valid = 1'b1;
-    next_tag.first = (step == 12'd0);
-    next_tag.last = (index_a >= $signed(13'(limit_a))) && (index_b >= $signed(13'(limit_b)));
-    next_tag.produce = !(opcode == OP_SHR && step == 12'd0);
+    next_tag.first = (step_now == 12'd0);
+    next_tag.last = (index_a >= $signed(13'(limit_a_now))) && (index_b >= $signed(13'(limit_b_now)));
+    next_tag.produce = !(opcode_now == OP_SHR && step_now == 12'd0);
     next_tag.top = next_tag.last;
-    next_tag.word = step[1:0];
+    next_tag.word = step_now[1:0];
     next_final = next_tag.last;
-    if (state == STATE_PREFETCH) begin
+    if (state_now == STATE_PREFETCH) begin
       next_a_valid = 1'b1;
       next_a_kind = KIND_READ_SIGN;
-      next_a_limb = 5'(length_a - 6'd1);
+      next_a_limb = 5'(length_a_now - 6'd1);
       next_tag.sign = 1'b1;
       next_tag.first = 1'b0;
       next_tag.last = 1'b0;
       next_final = 1'b0;
-    end else if (opcode == OP_MUL) begin
-      next_a_valid = !flush;
-      next_a_kind = flush ? KIND_ZERO : KIND_READ;
-      next_a_limb = row_index[4:0];
-      next_b_valid = !flush;
-      next_b_kind = flush ? KIND_ZERO : KIND_READ;
+    end else if (opcode_now == OP_MUL) begin
+      next_a_valid = !flush_now;
+      next_a_kind = flush_now ? KIND_ZERO : KIND_READ;
+      next_a_limb = row_index_now[4:0];
+      next_b_valid = !flush_now;
+      next_b_kind = flush_now ? KIND_ZERO : KIND_READ;
       next_b_limb = column_index_b[4:0];
-      next_tag.first = (column == 7'd0);
-      next_tag.last = flush;
-      next_tag.top = !flush && (row_index == length_a - 6'd1);
-      next_tag.b_top = !flush && (column_index_b == length_b - 6'd1);
-      next_tag.column_first = flush || (7'(row_index) == column_low);
-      next_tag.column_last = flush || column_end;
-      next_final = flush;
-    end else if (opcode == OP_LEHMER) begin
+      next_tag.first = (column_now == 7'd0);
+      next_tag.last = flush_now;
+      next_tag.top = !flush_now && (row_index_now == length_a_now - 6'd1);
+      next_tag.b_top = !flush_now && (column_index_b == length_b_now - 6'd1);
+      next_tag.column_first = flush_now || (7'(row_index_now) == column_low);
+      next_tag.column_last = flush_now || column_end;
+      next_final = flush_now;
+    end else if (opcode_now == OP_LEHMER) begin
       next_a_valid = 1'b1;
       next_a_slot = lehmer_slot;
-      next_a_limb = lehmer_limb;
-      next_a_kind = (6'(lehmer_limb) < lehmer_length) ? KIND_READ : KIND_ZERO;
+      next_a_limb = lehmer_limb_now;
+      next_a_kind = (6'(lehmer_limb_now) < lehmer_length) ? KIND_READ : KIND_ZERO;
       next_b_valid = 1'b1;
       next_b_slot = lehmer_slot;
-      next_b_limb = lehmer_limb - 5'd1;
-      next_b_kind = (lehmer_limb != 5'd0 && 6'(lehmer_limb - 5'd1) < lehmer_length)
+      next_b_limb = lehmer_limb_now - 5'd1;
+      next_b_kind = (lehmer_limb_now != 5'd0 && 6'(lehmer_limb_now - 5'd1) < lehmer_length)
         ? KIND_READ : KIND_ZERO;
-    end else if (opcode == OP_FILL || opcode == OP_PUSHM || opcode == OP_POPM) begin
+    end else if (opcode_now == OP_FILL || opcode_now == OP_PUSHM || opcode_now == OP_POPM) begin
       next_cofactor = 1'b1;
     end else begin
-      next_a_valid = reads_a;
-      next_b_valid = reads_b;
+      next_a_valid = reads_a_now;
+      next_b_valid = reads_b_now;
     end
   end
 
@@ -502,8 +569,9 @@ module stream_control
 
   assign issue = beat_valid && !bank_read_stall;
   assign can_load = !beat_valid || !bank_read_stall;
-  assign load = can_load && (state == STATE_PREFETCH || state == STATE_ISSUE)
-    && cooldown == 2'd0 && !(issue && gap != 2'd0 && uses_array);
+  assign load = (accept && op.opcode != OP_SETI) || (can_load
+    && (state == STATE_PREFETCH || state == STATE_ISSUE) && cooldown == 2'd0
+    && !(issue && gap != 2'd0 && uses_array));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -587,58 +655,39 @@ module stream_control
       column <= '0;
       row_index <= '0;
       flush <= 1'b0;
-    end else begin
-      case (state)
-        STATE_IDLE: begin
-          if (accept) begin
-            step <= '0;
-            column <= '0;
-            row_index <= '0;
-            flush <= 1'b0;
-            if (op.opcode == OP_SETI) begin
-              state <= STATE_WAIT;
-            end else if (decode_prefetch) begin
-              state <= STATE_PREFETCH;
-            end else begin
-              state <= STATE_ISSUE;
-            end
+    end else if (accept && op.opcode == OP_SETI) begin
+      state <= STATE_WAIT;
+    end else if (load && state_now == STATE_PREFETCH) begin
+      state <= STATE_ISSUE;
+      step <= '0;
+      column <= '0;
+      row_index <= '0;
+      flush <= 1'b0;
+    end else if (load) begin
+      step <= step_now + 12'd1;
+      column <= column_now;
+      row_index <= row_index_now;
+      flush <= flush_now;
+      if (opcode_now == OP_MUL) begin
+        if (column_end) begin
+          column <= next_column;
+          row_index <= next_low[5:0];
+          if (column_now == final_column) begin
+            flush <= 1'b1;
           end
+        end else begin
+          row_index <= row_index_now + 6'd1;
         end
-        STATE_PREFETCH: begin
-          if (load) begin
-            state <= STATE_ISSUE;
-          end
-        end
-        STATE_ISSUE: begin
-          if (load) begin
-            step <= step + 12'd1;
-            if (opcode == OP_MUL) begin
-              if (column_end) begin
-                column <= next_column;
-                row_index <= next_low[5:0];
-                if (column == final_column) begin
-                  flush <= 1'b1;
-                end
-              end else begin
-                row_index <= row_index + 6'd1;
-              end
-            end
-            if (next_final) begin
-              state <= (opcode == OP_LEHMER) ? STATE_LEHMER : STATE_WAIT;
-            end
-          end
-        end
-        STATE_LEHMER: begin
-          if (lehmer_done) begin
-            state <= STATE_IDLE;
-          end
-        end
-        default: begin
-          if (done_now) begin
-            state <= STATE_IDLE;
-          end
-        end
-      endcase
+      end
+      if (next_final) begin
+        state <= (opcode_now == OP_LEHMER) ? STATE_LEHMER : STATE_WAIT;
+      end else begin
+        state <= STATE_ISSUE;
+      end
+    end else if (state == STATE_LEHMER && lehmer_done) begin
+      state <= STATE_IDLE;
+    end else if (state == STATE_WAIT && done_now) begin
+      state <= STATE_IDLE;
     end
   end
 
@@ -689,7 +738,6 @@ module stream_control
       multiply_clock_enable <= 1'b0;
       lehmer_clock_enable <= 1'b0;
       alu_clear <= 1'b0;
-      lehmer_start <= 1'b0;
     end else begin
       if (accept) begin
         alu_clock_enable <= decode_alu || decode_array;
@@ -699,8 +747,7 @@ module stream_control
         multiply_clock_enable <= 1'b0;
       end
       alu_clear <= accept;
-      lehmer_start <= lehmer_loaded;
-      if (lehmer_loaded) begin
+      if (tag2.valid && tag2.last && opcode == OP_LEHMER) begin
         lehmer_clock_enable <= 1'b1;
       end else if (state == STATE_LEHMER && lehmer_done) begin
         lehmer_clock_enable <= 1'b0;
@@ -709,25 +756,23 @@ module stream_control
   end
 
   // capture the Lehmer operands and the popped matrix
+  // The unit takes its operands at start, so the bound limbs go to it
+  // straight from the banks in the cycle they arrive.
   assign lehmer_loaded = tag3.valid && tag3.last && opcode == OP_LEHMER;
+  assign lehmer_start = lehmer_loaded;
+  assign lehmer_l_hi = bank_read_a_data;
+  assign lehmer_l_lo = bank_read_b_data;
   assign pop_loaded = tag3.valid && tag3.last && opcode == OP_POPM;
 
   always_ff @(posedge clk) begin
     if (tag3.valid && opcode == OP_LEHMER) begin
-      case (tag3.word)
-        2'd0: begin
-          lehmer_a_hi <= bank_read_a_data;
-          lehmer_a_lo <= bank_read_b_data;
-        end
-        2'd1: begin
-          lehmer_b_hi <= bank_read_a_data;
-          lehmer_b_lo <= bank_read_b_data;
-        end
-        default: begin
-          lehmer_l_hi <= bank_read_a_data;
-          lehmer_l_lo <= bank_read_b_data;
-        end
-      endcase
+      if (tag3.word[0]) begin
+        lehmer_b_hi <= bank_read_a_data;
+        lehmer_b_lo <= bank_read_b_data;
+      end else begin
+        lehmer_a_hi <= bank_read_a_data;
+        lehmer_a_lo <= bank_read_b_data;
+      end
     end
     if (tag3.valid && opcode == OP_POPM) begin
       if (tag3.word[0]) begin
