@@ -12,6 +12,7 @@ module lehmer_unit (
   input  logic [63:0]        l_hi,
   input  logic [63:0]        l_lo,
   input  logic               low_present,
+  input  logic               approximate = 1'b0,
   output logic               busy,
   output logic               done,
   output logic signed [31:0] u0,
@@ -41,6 +42,7 @@ module lehmer_unit (
   logic [127:0] b_q;
   logic [127:0] l_q;
   logic         low_present_q;
+  logic         approximate_q;
 
   // loop state
   logic [63:0] r0;
@@ -70,6 +72,7 @@ module lehmer_unit (
       b_q <= {b_hi, b_lo};
       l_q <= {l_hi, l_lo};
       low_present_q <= low_present;
+      approximate_q <= approximate;
     end
   end
 
@@ -202,7 +205,10 @@ module lehmer_unit (
   assign neg1 = count[0] ? cv1 : cu1;
   assign pos0 = count[0] ? cu0 : cv0;
   assign pos1 = count[0] ? cu1 : cv1;
-  assign jebelean_fail = ~exact & (count != 7'd0) & ((r1 < 64'(neg1)) | ({2'b00, r0} < {2'b00, r1} + 66'(pos0) + 66'(pos1)));
+  // Approximate windows tighten each test by one unit, taken as a carry-in of its adder.
+  assign jebelean_fail = ~exact & (count != 7'd0)
+                         & (({1'b0, r1} < 65'(neg1) + 65'(approximate_q))
+                            | ({2'b00, r0} < {2'b00, r1} + 66'(pos0) + 66'(pos1) + 66'(approximate_q)));
 
   // A divisor row that does not fit 32 bits once aligned makes the quotient overflow.
   lehmer_lzc #(.WIDTH(64)) u_u1_zeros (
@@ -216,7 +222,8 @@ module lehmer_unit (
   );
 
   assign wide = ((cu1 != 33'd0) & ({1'b0, j} >= u1_zeros)) | ((cv1 != 33'd0) & ({1'b0, j} >= v1_zeros));
-  assign below = (mode_q == MODE_BOUND) & ({1'b0, r0} <= {1'b0, bound} + (exact ? 65'd0 : 65'(pos0)));
+  assign below = (mode_q == MODE_BOUND)
+                 & ({2'b00, r0} <= {2'b00, bound} + (exact ? 66'd0 : 66'(pos0)) + 66'(approximate_q));
   assign limit = (trials == TRIAL_LIMIT);
   assign stop = (r1 == 64'd0) | wide | below | ((mode_q == MODE_SINGLE) & (count == 7'd1)) | limit;
   assign reject = overflow | (first ? jebelean_fail : limit);
