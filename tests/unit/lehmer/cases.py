@@ -149,3 +149,147 @@ def gcd_rounds(a, b, mode=0, bound=0):
         else:
             a, b = (result["u0"] * a + result["v0"] * b, result["u1"] * a + result["v1"] * b)
     return rounds, a, b
+
+
+def window_inputs(mode, a, b, matrix, bound):
+    # Port values of a round on M times the top four limbs of A and B, as the stream control forms them.
+    # Returns None when the stream control refuses the round.
+    import lehmer
+    from engine_next import WINDOW_BIAS, WINDOW_LIMBS, WINDOW_MIN_BITS
+    u0, v0, u1, v1 = matrix
+    top = (max(a.bit_length(), b.bit_length()) - 1) // 64
+    approximate = top >= WINDOW_LIMBS
+    shift = 64 * (top - WINDOW_LIMBS + 1) if approximate else 0
+    bias = WINDOW_BIAS if approximate else 0
+
+    # bias and clamp the windows
+    a_top, b_top = a >> shift, b >> shift
+    window0 = max(0, u0 * a_top + v0 * b_top - bias)
+    window1 = max(0, min(u1 * a_top + v1 * b_top - bias, window0))
+    if (window0 == 0
+            or (approximate and window0.bit_length() < WINDOW_MIN_BITS)
+            or (mode == 1 and window0.bit_length() + shift < bound.bit_length())):
+        return None
+
+    # take limbs t and t - 1 of each window
+    index = (window0.bit_length() - 1) // 64
+    inputs = []
+    for value in (window0, window1, bound >> shift):
+        high, low = lehmer.limbs_of(value, index)
+        inputs.extend((high, low))
+    return tuple(inputs) + (approximate or index >= 2, approximate)
+
+
+def euclid_matrix(a, b, rng):
+    # Cofactors of a random number of Euclidean steps on A >= B, all below 2^31.
+    matrix = (1, 0, 0, 1)
+    for _ in range(rng.randint(0, 60)):
+        if b == 0:
+            break
+        q = a // b
+        u0, v0, u1, v1 = matrix
+        step = (u1, v1, u0 - q * u1, v0 - q * v1)
+        if max(abs(x) for x in step) >= 1 << 31:
+            break
+        matrix = step
+        a, b = b, a - q * b
+    return matrix
+
+
+def window_case(rng):
+    # Random full remainders A >= B >= 0 of 3 to 17 limbs, a bound and a matrix M for the previous round.
+    import lehmer
+    mode = rng.choice((0, 0, 1, 1, 2))
+    bound = 0
+    if mode == 1:
+        bound = nudupl_bound(rng)
+        a = (bound << rng.randint(0, 800)) + rng.getrandbits(rng.randint(1, 900))
+    else:
+        bits = rng.randint(150, 17 * 64)
+        a = rng.getrandbits(bits) | (1 << (bits - 1))
+    a = min(a, (1 << (17 * 64)) - 1)
+    b = rng.randrange(a // 2, a + 1) if rng.random() < 0.6 else rng.randrange(a + 1)
+
+    # M from a whole round, from a few plain steps, or the identity
+    kind = rng.random()
+    if kind < 0.6:
+        result = lehmer.lehmer_round(0, *lehmer.round_inputs(a, b))
+        matrix = (result["u0"], result["v0"], result["u1"], result["v1"])
+    elif kind < 0.9:
+        matrix = euclid_matrix(a, b, rng)
+    else:
+        matrix = (1, 0, 0, 1)
+    return mode, a, b, matrix, bound
+
+
+
+def boundary_window_case(rng, test):
+    # Full remainders whose windows meet one acceptance test (j1, j2 or bound) with equality at
+    # quotient count c, so that only the approximate test refuses it. The bits below the windows
+    # are chosen to push the tested quantity of the full numbers down.
+    from engine_next import WINDOW_BIAS
+    frame = 192
+    while True:
+        count = rng.randint(1, 10)
+        quotients = [rng.choice((1, 1, 2, 3, rng.randint(1, 60))) for _ in range(count)]
+        rows = [(1, 0), (0, 1)]
+        for q in quotients:
+            rows.append((rows[-2][0] - q * rows[-1][0], rows[-2][1] - q * rows[-1][1]))
+        row0, row1 = rows[count], rows[count + 1]
+        column = 1 if count & 1 else 0
+        neg1, pos0, pos1 = abs(row1[column]), abs(row0[1 - column]), abs(row1[1 - column])
+
+        # pick the free remainder so that the first window lands in [2^63, 2^64)
+        other = neg1 + 1 + rng.getrandbits(rng.randint(1, 40))
+        if test == "j1":
+            def pair(x):
+                return x, neg1
+            low = neg1 + 1
+        elif test == "j2":
+            def pair(x):
+                return x + pos0 + pos1, x
+            low = neg1 + 1
+        else:
+            def pair(x):
+                return x, other
+            low = other + pos0 + pos1 + 1
+
+        def windows(x):
+            r0, r1 = pair(x)
+            for q in reversed(quotients):
+                r0, r1 = q * r0 + r1, r0
+            return r0, r1
+
+        base = windows(0)[0]
+        slope = windows(1)[0] - base
+        first = max(low, -(-((1 << 63) - base) // slope))
+        last = ((1 << 64) - 1 - base) // slope
+        if first > last:
+            continue
+        a_hat, b_hat = windows(rng.randint(first, last))
+        bound_hat = 0
+        mode = 0
+        if test == "bound":
+            mode = 1
+            bound_hat = (a_hat - base) // slope - pos0 - 1
+
+        # full values: lower the side that the tested quantity takes with a positive sign
+        if test == "j1":
+            weight = row1
+        elif test == "j2":
+            weight = (row0[0] - row1[0], row0[1] - row1[1])
+        else:
+            weight = row0
+        words = []
+        for hat, sign in ((a_hat, weight[0]), (b_hat, weight[1])):
+            below = (1 << frame) - 1 if sign < 0 else 0
+            window = (hat << frame) | below
+            words.append(window + WINDOW_BIAS)
+        limbs = rng.randint(4, 16)
+        shift = 64 * (limbs - 3)
+        a = (words[0] << shift) | (((1 << shift) - 1) if weight[0] < 0 else 0)
+        b = (words[1] << shift) | (((1 << shift) - 1) if weight[1] < 0 else 0)
+        bound = ((bound_hat + 1) << (frame + shift)) - 1 if mode == 1 else 0
+        if a.bit_length() != 64 * (limbs + 1) or b > a:
+            continue
+        return mode, a, b, (1, 0, 0, 1), bound

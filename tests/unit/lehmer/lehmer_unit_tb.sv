@@ -4,7 +4,7 @@
 
 module lehmer_unit_tb;
 
-  localparam int WORDS = 40000;
+  localparam int WORDS = 60000;
   localparam int RECORD = 10;
   localparam int TIMEOUT = 400;
   localparam logic [7:0] KIND_CASE = 8'h10;
@@ -20,6 +20,7 @@ module lehmer_unit_tb;
   logic [63:0]        l_hi;
   logic [63:0]        l_lo;
   logic               low_present;
+  logic               approximate;
   logic               busy;
   logic               done;
   logic signed [31:0] u0;
@@ -59,6 +60,7 @@ module lehmer_unit_tb;
     .l_hi(l_hi),
     .l_lo(l_lo),
     .low_present(low_present),
+    .approximate(approximate),
     .busy(busy),
     .done(done),
     .u0(u0),
@@ -80,6 +82,7 @@ module lehmer_unit_tb;
   task automatic launch(input int base);
     mode = vectors[base][9:8];
     low_present = vectors[base][0];
+    approximate = vectors[base][1];
     a_hi = vectors[base + 1];
     a_lo = vectors[base + 2];
     b_hi = vectors[base + 3];
@@ -91,6 +94,7 @@ module lehmer_unit_tb;
     start = 1'b0;
     a_hi = 64'hdead_beef_dead_beef;
     b_hi = 64'h0;
+    approximate = ~vectors[base][1];
   endtask
 
   // compare the results with the record and report a mismatch
@@ -123,6 +127,7 @@ module lehmer_unit_tb;
     mode = 2'd0;
     {a_hi, a_lo, b_hi, b_lo, l_hi, l_lo} = '0;
     low_present = 1'b0;
+    approximate = 1'b0;
     passed = 0;
     failed = 0;
     cases = 0;

@@ -19,10 +19,13 @@ MASK32 = (1 << 32) - 1
 
 
 def record(mode, a, b, bound):
-    inputs = lehmer.round_inputs(a, b, bound)
-    result = lehmer.lehmer_round(mode, *inputs)
+    return port_record(mode, lehmer.round_inputs(a, b, bound), False)
+
+
+def port_record(mode, inputs, approximate):
+    result = lehmer.lehmer_round(mode, *inputs, approximate=approximate)
     a_hi, a_lo, b_hi, b_lo, l_hi, l_lo, low_present = inputs
-    header = (KIND_CASE << 56) | (mode << 8) | int(low_present)
+    header = (KIND_CASE << 56) | (mode << 8) | (int(approximate) << 1) | int(low_present)
     row0 = ((result["u0"] & MASK32) << 32) | (result["v0"] & MASK32)
     row1 = ((result["u1"] & MASK32) << 32) | (result["v1"] & MASK32)
     status = ((result["cycles"] << 16) | (int(result["zero"]) << 10) | (int(result["certain"]) << 9)
@@ -35,6 +38,8 @@ def main():
     parser.add_argument("--output", default=os.path.join(ROOT, "tests", "cases", "lehmer_unit.mem"))
     parser.add_argument("--random", type=int, default=2400)
     parser.add_argument("--gcds", type=int, default=16)
+    parser.add_argument("--windows", type=int, default=600)
+    parser.add_argument("--boundary", type=int, default=100)
     parser.add_argument("--seed", type=int, default=2)
     args = parser.parse_args()
     rng = random.Random(args.seed)
@@ -68,6 +73,34 @@ def main():
     for _ in range(args.random):
         lines.extend("%016x" % word for word in record(*cases.random_case(rng)))
         total += 1
+    print("with random rounds: %d records" % total)
+
+    # Approximate windows draw from a generator of their own, so the records above stay as they were.
+    rng = random.Random(args.seed + 1000)
+    lines.append("// windowed")
+    count = 0
+    while count < args.windows:
+        mode, a, b, matrix, bound = cases.window_case(rng)
+        inputs = cases.window_inputs(mode, a, b, matrix, bound)
+        if inputs is not None:
+            lines.extend("%016x" % word for word in port_record(mode, inputs[:7], inputs[7]))
+            count += 1
+    for test in ("j1", "j2", "bound"):
+        lines.append("// approximate %s boundary" % test)
+        for _ in range(args.boundary):
+            mode, a, b, matrix, bound = cases.boundary_window_case(rng, test)
+            inputs = cases.window_inputs(mode, a, b, matrix, bound)
+            lines.extend("%016x" % word for word in port_record(mode, inputs[:7], True))
+            count += 1
+
+    # approximate flag on arbitrary operands, exact windows included
+    lines.append("// random approximate")
+    for _ in range(args.windows):
+        mode, a, b, bound = cases.random_case(rng)
+        lines.extend("%016x" % word for word in port_record(mode, lehmer.round_inputs(a, b, bound), True))
+        count += 1
+    total += count
+    print("with approximate windows: %d records" % total)
     lines.append("%016x" % 0)
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -42,6 +42,23 @@ def is_exact(a, b):
 
 def check(model, mode, a, b, bound):
     result = model.lehmer_round(mode, *model.round_inputs(a, b, bound))
+    return check_result(mode, a, b, bound, result, is_exact(a, b)), result
+
+
+def check_window(model, cases, mode, a, b, matrix, bound):
+    # Run a round on the windows of M times A and B and check it against the new remainders.
+    inputs = cases.window_inputs(mode, a, b, matrix, bound)
+    if inputs is None:
+        return None, None
+    *ports, approximate = inputs
+    result = model.lehmer_round(mode, *ports, approximate=approximate)
+    u0, v0, u1, v1 = matrix
+    first, second = u0 * a + v0 * b, u1 * a + v1 * b
+    exact = not approximate and is_exact(first, second)
+    return check_result(mode, first, second, bound, result, exact), result
+
+
+def check_result(mode, a, b, bound, result, exact):
     errors = []
     matrix = [result["u0"], result["v0"], result["u1"], result["v1"]]
     n = result["qcount"]
@@ -59,13 +76,12 @@ def check(model, mode, a, b, bound):
     # matrix against the full-precision Euclidean state
     state = euclid(a, b, n)
     if state is None:
-        return errors + ["qcount %d runs past a zero divisor" % n], result
+        return errors + ["qcount %d runs past a zero divisor" % n]
     x, y, dividends = state
     if (matrix[0] * a + matrix[1] * b, matrix[2] * a + matrix[3] * b) != (x, y):
         errors.append("M gives the wrong state after %d steps" % n)
 
     # zero flag
-    exact = is_exact(a, b)
     if bool(result["zero"]) != (exact and y == 0):
         errors.append("zero %s, exact %s, B' = %d" % (result["zero"], exact, y))
 
@@ -93,7 +109,7 @@ def check(model, mode, a, b, bound):
         stopped_at_bound = mode == 1 and x <= bound
         if max(next_u, next_v) <= LIMIT and not stopped_at_bound:
             errors.append("exact round stopped early after %d quotients" % n)
-    return errors, result
+    return errors
 
 
 def main():
@@ -101,11 +117,14 @@ def main():
     parser.add_argument("--model", default=os.path.join(ROOT, "model", "lehmer.py"))
     parser.add_argument("--random", type=int, default=20000)
     parser.add_argument("--gcds", type=int, default=60)
+    parser.add_argument("--windows", type=int, default=20000)
+    parser.add_argument("--boundary", type=int, default=1000)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
     model = load_model(args.model)
     sys.path.insert(0, HERE)
+    sys.path.insert(0, os.path.join(ROOT, "model"))
     import cases
 
     rng = random.Random(args.seed)
@@ -156,6 +175,47 @@ def main():
         run("random_%d" % index, mode, a, b, bound)
         if (index + 1) % 5000 == 0:
             print("  %d random, %d passed, %d failed so far" % (index + 1, passed, len(failed)))
+
+    # windowed rounds on M times the top limbs, approximate above four limbs
+    print("%d windowed rounds" % args.windows)
+    refused = approximate = 0
+    for index in range(args.windows):
+        mode, a, b, matrix, bound = cases.window_case(rng)
+        errors, result = check_window(model, cases, mode, a, b, matrix, bound)
+        if errors is None:
+            refused += 1
+            continue
+        approximate += max(a.bit_length(), b.bit_length()) > 256
+        if errors:
+            failed.append("window_%d" % index)
+            if len(failed) <= 20:
+                print("FAIL window_%d mode %d A=%#x B=%#x M=%s L=%#x: %s"
+                      % (index, mode, a, b, matrix, bound, "; ".join(errors)))
+        else:
+            passed += 1
+        if (index + 1) % 5000 == 0:
+            print("  %d windows, %d passed, %d failed so far" % (index + 1, passed, len(failed)))
+    print("  %d approximate, %d refused by the stream control" % (approximate, refused))
+    if approximate < args.windows // 2:
+        failed.append("too few approximate windows")
+        print("FAIL only %d approximate windows" % approximate)
+
+    # windows on which a test holds with equality, with the worst bits below them
+    for test in ("j1", "j2", "bound"):
+        print("%d approximate windows at the %s boundary" % (args.boundary, test))
+        for index in range(args.boundary):
+            mode, a, b, matrix, bound = cases.boundary_window_case(rng, test)
+            errors, result = check_window(model, cases, mode, a, b, matrix, bound)
+            if errors is None:
+                errors = ["refused by the stream control"]
+            if errors:
+                failed.append("%s_%d" % (test, index))
+                if len(failed) <= 20:
+                    print("FAIL %s_%d mode %d A=%#x B=%#x L=%#x: %s"
+                          % (test, index, mode, a, b, bound, "; ".join(errors)))
+            else:
+                passed += 1
+        print("  %d passed, %d failed so far" % (passed, len(failed)))
 
     print("%d passed, %d failed" % (passed, len(failed)))
     return 1 if failed else 0
