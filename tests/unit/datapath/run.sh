@@ -48,6 +48,7 @@ for lanes in 2 4 6; do
   # run the testbench under Verilator
   echo "Verilator testbench, $lanes lanes"
   verilator --binary --timing -j 4 -Wno-fatal -Wno-LATCH -Wno-UNOPTFLAT -GLANES=$lanes \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     -Mdir "$work/verilator_$lanes" --top-module datapath_tb -f "$work/files.f" \
     > "$work/verilator_build_$lanes.log" 2>&1 \
     && "$work/verilator_$lanes/Vdatapath_tb" +rounds=$rounds > "$work/verilator_$lanes.log" 2>&1

@@ -1,0 +1,510 @@
+Datapath
+========
+
+The datapath runs every multi-limb operation of the microcode. It consists of
+the stream control (``u_stream``), the operand banks (``u_banks``), the limb
+ALU (``u_alu``), the multiply array (``u_multiply``) and the cofactor store
+(``u_cofactor``). The stream control is the hub. It accepts one
+``stream_op_t`` from the sequencer, turns it into a sequence of beats, and
+reports completion with a ``stream_result_t``. At the top you connect every
+other datapath unit, and the Lehmer unit, to the stream control only. The
+ALU operands, the array items and the array results pass through its ports.
+
+A beat reads up to two limbs from the banks, or one word of the cofactor
+store. The read data arrives three cycles after the beat is presented, and a
+tag that describes the beat travels down a three-stage pipeline beside it,
+so the tag and its data reach the ALU or the array in the same cycle. Every
+result limb, from the ALU or from the array, passes through the write stage
+of the ALU, which counts the limbs of each destination and tracks the new
+slot state, and then through the write buffer of the banks.
+
+The clocks of the multiply array and the limb ALU are gated. The stream
+control raises ``alu_clock_enable`` for every operation that writes or
+compares data and ``multiply_clock_enable`` for MUL, MAT and MATROW, from the
+cycle after the accept to the cycle of completion. Completion waits until no
+result is in flight, so both units stop with their valid flags clear. The
+Lehmer unit's enable is high from the cycle of its start to the cycle of its
+done. You OR each enable with the core reset before its clock gate.
+
+Operation flow
+--------------
+
+The stream control takes the first beat in the accept cycle, from the
+operation as it arrives, so the first read reaches the banks in the next
+cycle. Further beats follow one a cycle, except where the array paces its
+items (see `Multiply array`_) or the write buffer holds the reads back. A
+beat register holds a beat that the banks stall.
+
+Every operation but MUL and LEHMER walks a step counter. The read index of
+port A is the step plus an offset and that of port B the step plus another
+offset, and the operation ends at the first beat at which both indexes reach
+their limits.
+
+=========  ==========  ==========  ==========  ============================
+operation  offset A    offset B    limit A     limit B
+=========  ==========  ==========  ==========  ============================
+COPY       0           0           la - 1      0
+SPILL      0           0           la - 1      0
+FILL       0           0           len - 1     0
+NEG, ABS   0           0           la          0
+ADD, SUB   0           0           la          lb
+CMP, MAT   0           0           la          lb
+SHL        -floor(k/64)  0         la          0
+SHR        floor(k/64)   0         la          1
+MATROW     0           -floor(k/2)  la         lb + (k mod 2)
+=========  ==========  ==========  ==========  ============================
+
+A read below limb 0 returns zero and a read at or above the length returns
+the sign extension (see `Operand banks`_). ABS reads limb la - 1 first to
+learn the sign, and so does SHR when floor(k/64) ≥ la. SETI reads nothing.
+Its single beat enters the tag pipeline at the ALU stage.
+
+MUL walks the columns of the product. Column c holds the pairs (i, c - i)
+with max(0, c - lb + 1) ≤ i ≤ min(c, la - 1), one item a beat, and a last
+item of zeros retires the top limb. LEHMER takes three beats, each reading
+limbs t and t - 1 of one operand on the two ports, with
+t = floor((bits of a - 1) / 64). PUSHM writes two words of the cofactor
+store and POPM reads two.
+
+The operation completes when its last result has left the ALU write stage
+and the write buffer drains in that cycle. ``op_done`` is high for one cycle
+after that, with ``result``. The overflow flag in the result belongs to this
+operation alone, so the sequencer keeps the sticky flag.
+
+Operand banks
+-------------
+
+Limb i of slot s is held in bank 2·s[4] + i[0] at word 16·s[3:0] + i[4:1].
+The four macros are ``u_bank0`` to ``u_bank3``. Each read port gives its data
+three cycles after the request: the macro is accessed in the first cycle,
+its output is registered at the end of the second before any logic, and the
+crossbar selects the bank and registers the port at the end of the third.
+
+Each read carries a kind, which the crossbar applies.
+
+======  ==========  =====================================================
+kind    name        data
+======  ==========  =====================================================
+0       read        the addressed limb
+1       read sign   the addressed limb, whose top bit becomes the port's
+                    sign
+2       zero        zero, without an access
+3       sign        the port's sign in every bit, without an access
+======  ==========  =====================================================
+
+The stream control marks limb len - 1 of each source as kind 1, so every
+operation has captured the sign of a source before it reads above its
+length. LEHMER reads limbs above the length as zero, because its operands are
+non-negative by rule.
+
+Write buffer
+~~~~~~~~~~~~
+
+Each result limb enters a two-entry buffer. In every cycle an entry is
+written into its bank when no read uses that bank, the older entry first if
+both need one bank. Two entries in different free banks are written in the
+same cycle, which is how MAT writes its two destinations in the cycle
+without reads. When both entries are full and a read would use the bank of
+the older one, the reads of that cycle are held back (``read_stall``) and the
+stream control presents the same beat again, so the buffer never overflows.
+Reads are ahead of writes within an operation, so an operation may write its
+own source where the operand rules allow it.
+
+Transfer port
+~~~~~~~~~~~~~
+
+The transfer port reads or writes one limb a cycle by slot and limb, with
+the slot mapping above. Read data and ``xfer_read_valid`` appear exactly two
+cycles after the request. The sequencer grants the port with
+``xfer_enable`` only while no stream operation runs, and the write buffer is
+empty then.
+
+Limb ALU
+--------
+
+The ALU has one register stage. In each beat it adds the two operands with
+a 64-bit prefix adder and a carry kept from the previous limb, or shifts the
+current and previous limb of port A through a 128-bit funnel. The stream
+control sets the controls for the whole operation.
+
+=========  ===========================================================
+operation  controls
+=========  ===========================================================
+COPY       none, the operand passes through the adder
+NEG        invert_a, carry_init
+ABS        absolute, which inverts and adds one when the sign beat was
+           negative
+ADD        use_b
+SUB, CMP   use_b, invert_b, carry_init
+SHL        shift_select, shift_amount = 64 - (k mod 64)
+SHR        shift_select, shift_amount = k mod 64
+SETI       set_immediate
+=========  ===========================================================
+
+Array results take the place of ALU results in the same stage. The stage
+registers the result with its destination and its limb index, counted for
+each destination, and writes limbs 0 to 31. A length tracker for each
+destination then follows the registered limbs and gives the new slot state.
+A limb counts unless it equals the sign extension of the limb below, so len
+is one more than the index of the last limb that counts, bits is
+64·(len - 1) plus the bit length of that limb XORed with its own sign, and
+sign is its top bit. A limb at index 32 or above that counts sets the
+overflow flag. For CMP the flags come from all limbs of a - b, lt from the
+sign of the top limb and eq from all limbs being zero.
+
+Multiply array
+--------------
+
+Each lane multiplies a 33-bit multiplicand by a 33-bit multiplier, recoded
+as 17 radix-4 Booth digits. The partial-product rows are kept non-negative
+by inverting the sign bit of each row, and a constant row takes back 2^33
+for each row and adds 2^67. The tree of full adders then gives a sum and a
+carry whose total is exactly the product plus 2^67, with no carry lost at
+the top, so the pair can be placed at any weight of the wider accumulator.
+The accumulator adds a constant in every beat that removes the 2^67 of each
+lane at its weight.
+
+The lanes work in groups of two. A group multiplies a 64-bit limb, split
+into a low half (zero-extended) and a high half (sign-extended only for the
+top limb of an operand), by one 33-bit value: a half of a b limb for MUL,
+sign-extended only for the high half of the top limb, or a cofactor. The
+jobs of an item and the beats they take are these.
+
+=========  ================================================  =====  =====
+operation  jobs of an item                                   2      4 or 6
+                                                             lanes  lanes
+=========  ================================================  =====  =====
+MUL        a_i times the low half of b_j, and a_i times the  2      1
+           high half 32 bits up
+MATROW     a_i times u, and b'_i times v                     2      1
+MAT        a_i times u0 and b_i times v0 (row 0), then a_i   4      2
+           times u1 and b_i times v1 (row 1)
+=========  ================================================  =====  =====
+
+For MATROW, b'_i is limb i of b·2^(32k), which for an odd k is the high half
+of the previous b limb below the low half of the current one. The stream
+control spaces the items by their beats.
+
+The array has three stages and a retire step:
+
+1. Operand registers hold each group's multiplicand and the multiplier in
+   Booth digits, one copy of the digits for each lane.
+2. The lanes reduce their partial products to carry-save, registered.
+3. The column accumulator adds the lane pairs at their weights, the bias
+   constant and its own carry-save value, 136 bits wide. On the last beat of
+   a column (a column of MUL, an index of MATROW, an index and row of MAT)
+   the pair moves to the retire register and the accumulator restarts.
+
+The retire step adds the pair and the high part carried from the previous
+retire of the same row with one carry-save level, a 64-bit prefix adder for
+the limb, and two 72-bit prefix adders for the high part, with and without
+the limb's carry. The limb goes straight to the ALU write stage. Each of the
+two MAT rows keeps its own high part.
+
+With 6 lanes the third group is never used, because MATROW already needs
+three bank accesses an index (at most one index a cycle in the pair that
+holds d), and a MUL item needs two new limbs a cycle from two read ports.
+LANES = 6 therefore costs area and gains no cycles.
+
+Cofactor store
+--------------
+
+The cofactor SRAM (``u_ram``) holds the six spill regions in words 32r to
+32r + 31 and the matrix queue in words 192 to 255, entry k in words 192 + 2k
+({v0, u0}) and 193 + 2k ({v1, u1}). Read data appears three cycles after the
+access, like the bank ports. The queue keeps its head, its tail and a count
+of 0 to 32 entries, all cleared by reset. A PUSHM into a full queue and a
+POPM from an empty one leave the queue unchanged, and that POPM returns the
+entry at the head.
+
+Operand rules
+-------------
+
+The rules of the specification hold, and the datapath adds one. SHL may
+write its own source only for k < 64, because the stream writes limb i
+before it reads limb i as the source of a later limb when k ≥ 64. LEHMER
+reads the limbs of b and of the bound above their lengths as zero.
+
+Cycle counts
+------------
+
+The counts run from the accept cycle to the cycle of ``op_done``, so the
+sequencer can accept the next operation in the ``op_done`` cycle. They were
+measured by the datapath testbench. Here n = max(la, lb) + 1 and, for MATROW,
+n' = max(la, lb + ceil(k/2)) + 1.
+
+=========  ============================  ==========================
+operation  measured at 4 and 6 lanes      specification's figure
+=========  ============================  ==========================
+COPY       la + 6                         la + 5
+NEG        la + 7                         la + 6
+ABS        la + 8                         la + 6
+ADD, SUB   n + 6                          n + 5
+CMP        n + 6                          n + 4
+SHL        la + floor(k/64) + 7           la + k/64 + 6
+SHR        la - floor(k/64) + 7, or 9     la + 6
+           when floor(k/64) ≥ la
+SETI       4                              2
+MUL        la·lb + 10                     la·lb + la + lb + 6
+MAT        2n + 9                         2n + 6
+MATROW     n' + 9                         n + k/2 + 6
+LEHMER     7 + the unit's cycles          5 + the unit's cycles
+SPILL      la + 6                         la + 5
+FILL       len + 6                        len + 5
+PUSHM      4                              3
+POPM       6                              4
+=========  ============================  ==========================
+
+The unit's cycles run from its start to its done. At 2 lanes MUL takes
+2·la·lb + 11, MAT 4n + 9 and MATROW 2n' + 9, and the other operations take
+as long as at 4 lanes.
+
+Synthesis
+---------
+
+Synthesis of the stream control with the banks, the cofactor store, the
+array, the ALU and two clock gates, at 4 lanes, on the slow corner with the
+SS Liberty of the LVT, RVT and SLVT cells, a period of 1,176 ps, 35 ps of
+uncertainty and 5% derate, gave these figures. The SRAM Liberty is
+typical-only, so the figures are estimates.
+
+==================  ======  ==========  =======
+module              cells   area (um2)  flops
+==================  ======  ==========  =======
+multiply_array      17,561  2,457       1,755
+stream_control      3,803   534         936
+operand_banks       2,208   3,077       562
+limb_alu            2,082   260         197
+cofactor_store      363     744         144
+total               26,033  7,073       3,594
+==================  ======  ==========  =======
+
+The banks and the cofactor store include their macros (702 um2 each). The
+logic without the macros takes 3,562 um2. At 2 lanes the array takes
+1,529 um2 and at 6 lanes 3,371 um2. The estimate of the layout meets the
+period with no margin to spare. Before repair, with ideal clocks, the worst
+register-to-register path runs from the Booth digits of a lane through its
+adder tree to the lane register and misses by 73 ps, because each digit
+flop drives 23 loads unbuffered.
+
+Ports
+-----
+
+stream_control
+~~~~~~~~~~~~~~
+
+The parameter ``LANES`` (2, 4 or 6) sets the spacing of array items.
+
+==========================  ===  =====  ==================================
+port                        dir  width  function
+==========================  ===  =====  ==================================
+clk, rst                    in   1      core clock, synchronous reset
+op_valid                    in   1      the sequencer offers ``op``
+op_ready                    out  1      the stream control is idle
+op                          in   253    ``stream_op_t``
+op_done                     out  1      one-cycle completion
+result                      out  171    ``stream_result_t``, valid with
+                                        ``op_done``
+multiply_clock_enable       out  1      enable of the array's clock gate
+alu_clock_enable            out  1      enable of the ALU's clock gate
+lehmer_clock_enable         out  1      enable of the Lehmer clock gate
+bank_read_a_valid           out  1      port A read
+bank_read_a_kind            out  2      port A kind
+bank_read_a_slot            out  5      port A slot
+bank_read_a_limb            out  5      port A limb
+bank_read_b_*               out         port B, as port A
+bank_read_stall             in   1      the reads are held back
+bank_read_a_data            in   64     port A data
+bank_read_b_data            in   64     port B data
+bank_write_valid            out  1      result limb write
+bank_write_slot             out  5      slot of the write
+bank_write_limb             out  5      limb of the write
+bank_write_data             out  64     limb to write
+bank_write_idle             in   1      the buffer drains this cycle
+cofactor_valid              out  1      cofactor store access
+cofactor_write              out  1      the access writes
+cofactor_queue              out  1      matrix queue, not a region
+cofactor_region             out  3      spill region
+cofactor_limb               out  5      limb in the region
+cofactor_half               out  1      second word of a queue entry
+cofactor_advance            out  1      move the queue pointer after it
+cofactor_write_data         out  64     word to write
+cofactor_read_data          in   64     word read
+alu_clear                   out  1      start of an operation
+alu_invert_a, alu_invert_b  out  1      ALU controls
+alu_use_b, alu_carry_init   out  1      ALU controls
+alu_absolute                out  1      ALU control
+alu_shift_select            out  1      ALU control
+alu_shift_amount            out  7      funnel shift, 0 to 64
+alu_set_immediate           out  1      ALU control
+alu_immediate               out  16     SETI value
+alu_operand_valid           out  1      an ALU beat
+alu_operand_sign            out  1      the beat carries the sign limb
+alu_operand_first           out  1      first beat, carry and previous
+                                        limb start
+alu_operand_produce         out  1      the beat gives a result
+alu_operand_last            out  1      last beat
+alu_operand_a, _b           out  64     operands
+alu_array_*                 out         the array result, passed on
+alu_write_valid             in   1      a limb below 32 to write
+alu_write_dest              in   1      destination 0 or 1
+alu_write_limb              in   5      its limb index
+alu_write_data              in   64     the limb
+alu_finished                in   1      the last result is in the write
+                                        stage
+alu_meta0, alu_meta1        in   20     state of each destination
+alu_overflow                in   1      a result needs more than 32 limbs
+alu_result_sign             in   1      sign of the full result
+alu_result_zero             in   1      the full result is zero
+multiply_mode               out  2      0 MUL, 1 MAT, 2 MATROW
+multiply_realign            out  1      MATROW with an odd k
+multiply_u0 to _v1          out  32     cofactors, the MATROW row as u0
+                                        and v0
+multiply_item_valid         out  1      an array item
+multiply_item_a, _b         out  64     item limbs
+multiply_item_first         out  1      first item of the operation
+multiply_item_last          out  1      last item
+multiply_item_top           out  1      a is the top limb (MAT and
+                                        MATROW: the top index)
+multiply_item_b_top         out  1      b is the top limb (MUL)
+multiply_item_column_first  out  1      first item of a MUL column
+multiply_item_column_last   out  1      last item of a MUL column
+multiply_result_*           in          retired limb, row and last
+lehmer_start                out  1      one-cycle start
+lehmer_mode                 out  2      mode of the round
+lehmer_a_hi to _l_lo        out  64     limbs t and t - 1, valid at start
+lehmer_low_present          out  1      t ≥ 2
+lehmer_done                 in   1      the unit has finished
+==========================  ===  =====  ==================================
+
+operand_banks
+~~~~~~~~~~~~~
+
+=================  ===  =====  ==========================================
+port               dir  width  function
+=================  ===  =====  ==========================================
+clk, rst           in   1      core clock, synchronous reset
+read_a_valid       in   1      port A read
+read_a_kind        in   2      kind of the read
+read_a_slot        in   5      slot
+read_a_limb        in   5      limb
+read_b_*           in          port B, as port A
+read_stall         out  1      both reads wait a cycle
+read_a_data        out  64     port A data, three cycles after the read
+read_b_data        out  64     port B data
+write_valid        in   1      a limb enters the write buffer
+write_slot         in   5      slot
+write_limb         in   5      limb
+write_data         in   64     limb to write
+write_idle         out  1      the buffer is empty after this cycle if no
+                               read and no write come
+xfer_enable        in   1      the transfer port is granted
+xfer_valid         in   1      transfer request
+xfer_write         in   1      the request writes
+xfer_slot          in   5      slot
+xfer_limb          in   5      limb
+xfer_write_data    in   64     limb to write
+xfer_read_data     out  64     limb read, two cycles after the request
+xfer_read_valid    out  1      ``xfer_read_data`` is valid
+=================  ===  =====  ==========================================
+
+limb_alu
+~~~~~~~~
+
+==================  ===  =====  =========================================
+port                dir  width  function
+==================  ===  =====  =========================================
+clk, rst            in   1      gated clock, synchronous reset
+clear               in   1      start of an operation
+invert_a            in   1      invert operand a
+invert_b            in   1      invert operand b
+use_b               in   1      add operand b
+carry_init          in   1      carry into the first limb
+absolute            in   1      invert and add one if the sign beat was
+                                negative
+shift_select        in   1      result from the funnel shifter
+shift_amount        in   7      funnel shift, 0 to 64
+set_immediate       in   1      operand a is the sign-extended immediate
+immediate           in   16     SETI value
+operand_valid       in   1      an operand beat
+operand_sign        in   1      the beat carries the sign limb only
+operand_first       in   1      first beat of the operation
+operand_produce     in   1      the beat gives a result
+operand_last        in   1      last beat
+operand_a           in   64     operand a
+operand_b           in   64     operand b
+array_valid         in   1      an array result
+array_row           in   1      its destination
+array_last          in   1      last array result
+array_data          in   64     the limb
+write_valid         out  1      a limb below 32 to write
+write_dest          out  1      its destination
+write_limb          out  5      its limb index
+write_data          out  64     the limb
+finished            out  1      the last result is in the write stage
+meta0, meta1        out  20     ``slot_meta_t`` of each destination
+overflow            out  1      a result needs more than 32 limbs
+result_sign         out  1      sign of destination 0 over all limbs
+result_zero         out  1      destination 0 is zero over all limbs
+==================  ===  =====  =========================================
+
+multiply_array
+~~~~~~~~~~~~~~
+
+The parameter ``LANES`` (2, 4 or 6) sets the number of lanes.
+
+==================  ===  =====  =========================================
+port                dir  width  function
+==================  ===  =====  =========================================
+clk, rst            in   1      gated clock, synchronous reset
+mode                in   2      0 MUL, 1 MAT, 2 MATROW
+realign             in   1      realign b by 32 bits
+u0, v0, u1, v1      in   32     cofactors
+item_valid          in   1      an item
+item_a, item_b      in   64     item limbs
+item_first          in   1      first item of the operation
+item_last           in   1      last item
+item_top            in   1      the high half of a (and of b for MAT and
+                                MATROW) is signed
+item_b_top          in   1      the high half of b is signed (MUL)
+item_column_first   in   1      first item of a MUL column
+item_column_last    in   1      last item of a MUL column
+result_valid        out  1      a retired limb
+result_row          out  1      its row (MAT destination)
+result_last         out  1      last limb of the operation
+result_data         out  64     the limb
+==================  ===  =====  =========================================
+
+cofactor_store
+~~~~~~~~~~~~~~
+
+==================  ===  =====  =========================================
+port                dir  width  function
+==================  ===  =====  =========================================
+clk, rst            in   1      core clock, synchronous reset
+access_valid        in   1      an access
+access_write        in   1      the access writes
+access_queue        in   1      matrix queue, not a region
+access_region       in   3      spill region
+access_limb         in   5      limb in the region
+access_half         in   1      second word of a queue entry
+access_advance      in   1      move the queue pointer after this access
+write_data          in   64     word to write
+read_data           out  64     word read, three cycles after the access
+==================  ===  =====  =========================================
+
+Verification
+------------
+
+The testbench in ``tests/unit/datapath/`` connects the five units with
+behavioural clock gates and a Lehmer stand-in of its own. It loads slots
+through the transfer port, with the limbs above each length filled with
+noise, and runs every stream operation on random operands of 1 to 32 limbs,
+including zero, -1, powers of two and the extremes of each length, in place
+where the rules allow it, with odd and even digit offsets, shifts past the
+length and results past 32 limbs. It checks the written limbs, the slot
+state, the overflow and compare flags, the matrix queue past full, the
+Lehmer operands, the transfer port timing and the one-cycle ``op_done``
+against wide arithmetic in the testbench. A one-limb product into the pair
+of b forces the write buffer to hold the reads back. ``run.sh`` runs it at
+2, 4 and 6 lanes in the simulator and under Verilator.
