@@ -1,0 +1,59 @@
+#!/bin/sh
+# Reciprocal unit tests
+
+# SIMULATOR is the project simulator's compile-and-run command, as tools/ gives it.
+# Without it that step cannot run and counts as failed.
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+work=${WORK:-$root/build/reciprocal/unit}
+here=$root/tests/unit/reciprocal
+vectors=$root/tests/cases/reciprocal_unit.mem
+passed=0
+failed=0
+mkdir -p "$work"
+cd "$root" || exit 1
+
+step() {
+  if [ "$1" -eq 0 ]; then
+    echo "PASS $2"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $2"
+    failed=$((failed + 1))
+  fi
+}
+
+# check the model against exact integer division
+echo "model property test"
+python3 "$here/property_test.py"
+step $? "model property test"
+
+# check that the committed vectors match the model
+echo "vector regeneration"
+python3 "$here/make_vectors.py" --output "$work/reciprocal_unit.mem" && cmp "$work/reciprocal_unit.mem" "$vectors"
+step $? "committed vectors are current"
+
+# list the sources
+printf '%s\n' "$here/reciprocal_unit_tb.sv" "$root/rtl/reciprocal_unit.sv" > "$work/files.f"
+
+# run the testbench under Verilator
+echo "Verilator testbench"
+verilator --binary --timing -j 3 -Wno-UNUSEDSIGNAL -Mdir "$work/verilator" \
+  --top-module reciprocal_unit_tb -f "$work/files.f" > "$work/verilator_build.log" 2>&1 \
+  && "$work/verilator/Vreciprocal_unit_tb" +vectors="$vectors" | tee "$work/verilator.log" \
+  && grep -q "^[1-9][0-9]* passed, 0 failed$" "$work/verilator.log"
+step $? "testbench under Verilator"
+
+# run the testbench in the project simulator
+echo "simulator testbench"
+if [ -z "$SIMULATOR" ]; then
+  echo "SIMULATOR is not set"
+  false
+else
+  $SIMULATOR -f "$work/files.f" --top reciprocal_unit_tb +vectors="$vectors" | tee "$work/simulator.log" \
+    && grep -q "^[1-9][0-9]* passed, 0 failed$" "$work/simulator.log"
+fi
+step $? "testbench in the simulator"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
