@@ -221,6 +221,9 @@ Operand rules, which the assembler checks:
 - MAT writes d and c in different pairs. It may work in place only as d = a
   and c = b.
 - MATROW may write d = a, never d = b.
+- SHL by 64 bits or more, or by a register, never writes its own source,
+  because the stream writes limb i of the result before it reads limb i of
+  the source.
 - LEHMER needs a ≥ b ≥ 0 and a > 0. Its operands are limb t = floor((bits of a
   - 1) / 64) and limb t - 1 of a, b and the bound slot d, and low_present is
   1 when t ≥ 2. Mode 0 is a GCD round, mode 1 a GCD round that takes a

@@ -336,6 +336,10 @@ class Assembler:
                 self.fail(line, "MAT works in place only as d = a and c = b")
         if mnemonic == "MATROW" and new.d == new.b:
             self.fail(line, "MATROW must not write its second source")
+
+        # The stream writes limb i of a left shift by a limb or more before it reads limb i.
+        if mnemonic == "SHL" and new.d == new.a and (new.use_reg or new.imm >= 64):
+            self.fail(line, "SHL by a limb or more must not write its source")
         rewrite = mnemonic == "COPY" and new.d == new.a
         if mnemonic in SLOT_WRITERS and new.d in (SLOT_D, SLOT_L) and not rewrite:
             self.fail(line, f"{mnemonic} writes slot {new.d}, which holds D or L")

@@ -159,7 +159,7 @@ def main():
         print("FAIL the assembler broke an operand rule")
         return 1
     program = engine_next.load_program()
-    files = sorted(path for path in pathlib.Path(args.cases).glob("*.mem") if path.name != "lehmer_unit.mem")
+    files = sorted(path for path in pathlib.Path(args.cases).glob("*.mem") if not path.name.endswith("_unit.mem"))
     if not files:
         print(f"no vector files in {args.cases}")
         return 1

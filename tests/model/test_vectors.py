@@ -81,7 +81,7 @@ def main():
 
     program = engine.load_program()
     passed = failed = 0
-    files = sorted(path for path in pathlib.Path(args.cases).glob("*.mem") if path.name != "lehmer_unit.mem")
+    files = sorted(path for path in pathlib.Path(args.cases).glob("*.mem") if not path.name.endswith("_unit.mem"))
     if not files:
         print(f"no vector files in {args.cases}")
         return 1
