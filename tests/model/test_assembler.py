@@ -27,12 +27,15 @@ REJECTED = {
     "slot out of range": "COPY S32, S2",
     "immediate out of range": "MOVI R0, 40000",
     "LEHMER mode 3": "LEHMER 3, S15, S2, S17",
+    "SHL in place by a limb": "SHL S2, S2, 64",
+    "SHL in place by a register": "SHL S2, S2, R1",
 }
 
 ACCEPTED = {
     "MAT in place": "MAT S2, S17, S2, S17",
     "MATROW onto a": "MATROW 1, S2, S2, S17, 3",
     "rewrite of L": "COPY S15, S15",
+    "SHL in place within a limb": "SHL S2, S2, 63",
     "shift by a register": "SHL S2, S17, R3",
 }
 
