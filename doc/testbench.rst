@@ -160,10 +160,11 @@ both_resets      Both resets from time zero for exactly 80 ns  R2, Resets
                  access in the first cycle after it and a
                  checked squaring at LIMBS 1.
 stalls           The output held stalled until STATUS shows    DR4, Ordering
-                 both queues full (STATUS 0x22f); the sixth
-                 form must wait at the input. Then the
-                 queues drain through random stalls, and four
-                 more forms follow with input gaps.
+                 both queues full (STATUS 0x22f). No limb may
+                 be taken while both stay full, and the
+                 sixth form never whole. Then the queues
+                 drain through random stalls, and four more
+                 forms follow with input gaps.
 ===============  ============================================  ===================
 
 The workload run prints ``FIGURE cycles_per_squaring N``, where N is the number
@@ -195,6 +196,9 @@ only what it states:
   before or after the reset.
 - STATUS.input_full may be high with one form waiting, because a form that is
   still arriving takes room in the queue without being counted.
+- The engine may take a few limbs of a form beyond the two that fill its
+  input queue, because ``form_in_ready`` need only fall once both queues are
+  full.
 
 The interface description requires ``form_in_ready`` and ``form_out_valid`` to
 be low from the first core clock edge of a core reset, while the

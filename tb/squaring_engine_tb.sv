@@ -204,6 +204,11 @@ module squaring_engine_tb;
     return int'(random_word() % bound);
   endfunction
 
+  // The longest APB access, in core cycles
+  function automatic longint access_core_cycles();
+    return longint'($ceil((APB_WAIT_LIMIT + 2) * 2.0 * APB_HALF_PERIOD_NS / period_ns));
+  endfunction
+
   function automatic logic [7:0] fresh_tag();
     next_tag = next_tag + 8'd1;
     return next_tag;
@@ -482,6 +487,7 @@ module squaring_engine_tb;
       config_state_t previous_state = config_state;
       bit previous_quiet = expect_quiet;
       bit tracked = write && is_config_register(address);
+      longint start_cycle = core_cycle;
       if (tracked) begin
         config_state = CONFIG_UNKNOWN;
         if (address == ADDR_CONTROL) expect_quiet = 1'b0;
@@ -495,7 +501,7 @@ module squaring_engine_tb;
           expect_quiet = previous_quiet;
         end else if (address == ADDR_CONTROL && data[0]) begin
           config_state = CONFIG_ON;
-          commit_cycle = core_cycle;
+          commit_cycle = start_cycle;
         end else if (address == ADDR_CONTROL) begin
           config_state = CONFIG_UNKNOWN;
         end else begin
@@ -1031,7 +1037,7 @@ module squaring_engine_tb;
         read_counter(ADDR_BUSY_CYCLES_LO, value);
         if (value < previous)
           fail($sformatf("BUSY_CYCLES went back from %0d to %0d", previous, value));
-        if (value - previous > core_cycle - previous_cycle + 2 * APB_WAIT_LIMIT * 10)
+        if (value - previous > core_cycle - previous_cycle + 2 * access_core_cycles())
           fail($sformatf("BUSY_CYCLES rose by %0d in %0d cycles", value - previous, core_cycle - previous_cycle));
         previous = value;
         previous_cycle = core_cycle;
@@ -1296,6 +1302,8 @@ module squaring_engine_tb;
       int base;
       int header;
       int form;
+      int taken;
+      longint started;
       logic [31:0] status;
       longint start;
       power_up_reset(POWER_UP_RESET_NS);
@@ -1311,17 +1319,23 @@ module squaring_engine_tb;
       for (int i = 0; i < 6; i++) send_form(form, fresh_tag());
       start = core_cycle;
       status = '0;
-      while (!(status[2] === 1'b1 && status[3] === 1'b1) && core_cycle - start <= 6 * SQUARING_CYCLE_LIMIT) begin
+      while ((status & STATUS_MASK) !== 32'h22f && core_cycle - start <= 6 * SQUARING_CYCLE_LIMIT) begin
         apb_read(ADDR_STATUS, status);
         check_status_fields(status);
       end
-      note($sformatf("both queues full, STATUS 0x%03h", status[11:0]));
+      note($sformatf("both queues full, STATUS 0x%03h, %0d forms and %0d limbs of the next taken", status[11:0],
+                     forms_started, driver_index));
       if ((status & STATUS_MASK) !== 32'h22f) fail($sformatf("STATUS 0x%03h with both queues full", status[11:0]));
 
-      // The sixth form must wait at the input
+      // Take no limb while both queues stay full
+      started = forms_started;
+      taken = driver_index;
+      if (forms_started > 5 && !driver_busy)
+        fail("the sixth form was taken whole with both queues full");
       wait_core_cycles(1000);
-      if (!driver_busy || driver_index != 0 || forms_started != 5)
-        fail($sformatf("%0d forms taken with both queues full, expected 5", forms_started));
+      if (forms_started != started || driver_index != taken)
+        fail($sformatf("limbs taken while both queues were full: %0d forms and %0d limbs before, %0d and %0d after",
+                       started, taken, forms_started, driver_index));
 
       // Drain through random stalls, then again with input gaps
       ready_mode = READY_RANDOM;
