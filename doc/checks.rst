@@ -63,7 +63,7 @@ The checks
    Where the reference holds an unknown value (the five-entry output buffers
    of ``form_output`` read past their end), the netlist may take any value
    there. The proof runs in the real folder behind the ``build`` link with its
-   inputs one folder below, within a wall-clock budget of one hour. Only a
+   inputs one folder below, within a wall-clock budget of 20 minutes. Only a
    proof passes. A counterexample, an undecided proof or a run out of time
    fails.
 
@@ -88,7 +88,8 @@ The checks
    known at the release and at the end, and each gate must pass every core
    clock edge from 20 ns into the reset until its release (design review
    finding DR10). The RTL run takes the register names from the synthesized
-   netlist.
+   netlist, so it stops at compilation when the RTL has changed since
+   synthesis.
 
    The edge count is needed because an unknown enable lets the simulator
    take the rise to x at a gate's output for a clock edge, so the gated flops
@@ -167,31 +168,36 @@ check                  broken input                                result
 Current figures
 ---------------
 
-The placed-stage figures come from ``make checks`` on the placed DEF of the
-current flow (57,695 logic cells, synthesis of 54,057 cells). The final-stage
-figures come from the same target on the routed layout of the earlier trial
-synthesis (53,203 cells), whose final netlist proves equal to the RTL it was
-built from. No routed layout of the current RTL exists yet.
+The figures come from ``make checks`` at the placed and at the final stage of
+the current flow, one synthesis of 54,057 cells placed to 57,695 logic cells
+and routed to 59,064.
 
 =====================  =======================================  =======================================
-check                  placed, current RTL                      routed, trial RTL
+check                  placed                                   routed
 =====================  =======================================  =======================================
-``equiv``              pass, 54 s                               pass against its own RTL, 44 s
+``equiv``              pass, 54 s                               fail, the RTL has changed since
+                                                                synthesis
 ``check-scan``         pass, 9 of 9 chains                      pass, 9 of 9 chains
-``check-reset``        fail, 2,636 of 2,673 gated flops         fail, as at the placed stage, and two
-                       unknown, all without a reset             ALU flops with a reset unknown after the
-                                                                release in the netlist
-``check-slvt``         pass, SLVT 6.7% (LVT 13.8%, RVT 79.5%)   pass, SLVT 11.0% (LVT 16.1%, RVT 72.9%)
-``check-utilization``  pass, 57.0%, cell density 50.8%          pass, 58.4%, cell density 52.6%
+``check-reset``        fail, 2,636 of 2,673 gated flops         fail, as placed; the RTL run stops
+                       unknown, all without a reset             because the RTL has changed
+``check-slvt``         pass, SLVT 6.7% (LVT 13.8%, RVT 79.5%)   pass, SLVT 10.7% (LVT 12.9%, RVT 76.4%)
+``check-utilization``  pass, 57.0%, cell density 50.8%          pass, 57.8%, cell density 51.8%
 ``check-clocks``       does not apply                           pass, see below
-``check-m7``           does not apply                           pass, 0 block shapes on 62 stripes,
-                                                                abstract obstructs 63 of 63 gaps
+``check-m7``           does not apply                           pass, 0 block shapes on 63 stripes,
+                                                                abstract obstructs 64 of 64 gaps
 =====================  =======================================  =======================================
 
-In both runs of ``check-reset`` the control outputs are known in 951 of 951
-samples and each gate passes 51 of 51 core clock edges in reset. The check
-fails because the datapath registers behind the clock gates have no reset:
-1,474 bits in ``u_multiply``, 995 in ``u_lehmer`` and 167 in ``u_alu``. The
+The placed netlist was proved against the RTL of its synthesis. By the time
+the routed layout was checked, the RTL had moved on, so the final netlist
+and the RTL run of the reset check wait for the flow to be run again. The
+same proof on the routed layout of an earlier trial synthesis (53,203 cells)
+passed against its own RTL in 44 s.
+
+In every run of ``check-reset`` that reaches its checks, the control outputs
+are known in 951 of 951 samples, each gate passes 51 of 51 core clock edges
+in reset, and every gated flop with a reset is known. The check fails
+because the datapath registers behind the clock gates have no reset: 1,474
+bits in ``u_multiply``, 995 in ``u_lehmer`` and 167 in ``u_alu``. The
 specification (section Clocks, resets and modes) states that every flop
 outside the synchronizers has a synchronous reset, while the Lehmer unit
 description leaves the cofactor outputs unreset. Until the two agree, the
@@ -203,14 +209,14 @@ corner (the SRAM arrivals rest on its typical-only view and are estimates):
 ======  ======  ==========  =======  ============  ========  ============  ========
 mode    corner  clock       flops    latency ps    skew ps   SRAMs ps      slew ps
 ======  ======  ==========  =======  ============  ========  ============  ========
-func    SS      core_clk    8,407    193 to 261    68        206 to 227    90
-func    SS      apb_clk     391      97 to 102     5         none          34
-func    FF      core_clk    8,407    113 to 163    50        119 to 128    66
-func    FF      apb_clk     391      58 to 61      4         none          21
+func    SS      core_clk    8,407    210 to 223    13        228 to 235    62
+func    SS      apb_clk     389      95 to 98      4         none          35
+func    FF      core_clk    8,407    125 to 139    14        136 to 145    43
+func    FF      apb_clk     389      56 to 59      3         none          24
 ======  ======  ==========  =======  ============  ========  ============  ========
 
 Shift mode gives the same tree without the 2,673 gated flops. The SDC sets
 no clock-path slew limit yet, so no pin is judged. The hand-off SPEF names
-the synchronizer nets with an escaped hierarchy separator that the DEF reader
-does not match, so about twenty of those nets are timed without parasitics.
-None of them is a clock net.
+the nets inside ``reset_sync`` and ``sync_2ff`` with an escaped hierarchy
+separator that the DEF reader does not match, so 100 of those nets are timed
+without parasitics. None of them is a clock net.

@@ -100,7 +100,8 @@ define reset_run
 	@echo "check-reset: simulating $(1) from an unknown state"
 	@$(SIMULATE) -nospecify +incdir+$(RESET_DIR)/$(1) -f $(RESET_DIR)/$(1)/files.f --top reset_tb \
 	  > $(RESET_DIR)/$(1)/simulation.log 2>&1; echo $$? > $(RESET_DIR)/$(1)/status
-	@grep -E "^reset: .*(unknown:|bits unknown$$|known in|every|passes)|^ERROR" $(RESET_DIR)/$(1)/simulation.log || true
+	@grep -E "^reset: .*(unknown:|bits unknown$$|known in|every|passes)|^ERROR" $(RESET_DIR)/$(1)/simulation.log \
+	  || { tail -5 $(RESET_DIR)/$(1)/simulation.log; echo "check-reset: the $(1) run stopped before its checks"; }
 endef
 
 check-reset: $(CELL_MODELS) $(filter $(CHECKS)/%,$(RESET_NETLIST))
@@ -110,7 +111,7 @@ check-reset: $(CELL_MODELS) $(filter $(CHECKS)/%,$(RESET_NETLIST))
 	@failed=""; for run in rtl $(if $(RESET_NETLIST),netlist); do \
 	  grep -q "^reset: every control output" $(RESET_DIR)/$$run/simulation.log && [ "$$(cat $(RESET_DIR)/$$run/status)" = 0 ] \
 	    || failed="$$failed $$run"; \
-	  echo "check-reset: $$run: $$(grep -E '^reset: after the release, [0-9]+ flops' $(RESET_DIR)/$$run/simulation.log | cut -d, -f2-)"; \
+	  echo "check-reset: $$run:$$(grep -E '^reset: after the release, [0-9]+ flops' $(RESET_DIR)/$$run/simulation.log | cut -d, -f2- || echo ' no result')"; \
 	done; \
 	if [ -z "$$failed" ]; then echo "check-reset: PASS, control outputs and gated flops known after reset"; \
 	else echo "check-reset: FAIL in$$failed; see $(RESET_DIR)/*/simulation.log"; exit 1; fi
