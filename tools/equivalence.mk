@@ -1,7 +1,7 @@
 # Equivalence checker and netlist writer commands for the own checks
 
 EQUIV_THREADS = 3
-EQUIV_WALL_S = 3600
+EQUIV_WALL_S = 1200
 ASAP7_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(ASAP7_LIBERTY)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) $(ASAP7_LIBERTY)/fakeram_256x64.lib
