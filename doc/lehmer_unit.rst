@@ -30,6 +30,8 @@ a_hi, a_lo     in     limbs t and t - 1 of A (a_lo = 0 when t = 0)
 b_hi, b_lo     in     limbs t and t - 1 of B
 l_hi, l_lo     in     limbs t and t - 1 of L, read in mode 1 only
 low_present    in     A has limbs below t - 1 (t ≥ 2)
+approximate    in     the limbs are lower bounds of a windowed round, every
+                      acceptance test one unit stricter (0 when left open)
 busy           out    a round is in progress
 done           out    one-cycle pulse when the results are ready
 u0, v0         out    signed cofactors of A' (row 0 of M)
@@ -41,7 +43,9 @@ zero           out    the windows are exact and B' = 0
 =============  =====  ============================================================
 
 You must give A ≥ B ≥ 0 and A > 0 as full integers, t the index of the top
-nonzero limb of A, and L < 2^(64(t+1)).
+nonzero limb of A, and L < 2^(64(t+1)). In a windowed round A and B are the
+clamped windows W0' and W1' that the stream control forms (see "Approximate
+windows" below).
 
 Handshake
 ---------
@@ -191,6 +195,42 @@ unit compares r0 > L̂ with P0 taken as 0. The test accepts more quotients
 than r0 ≥ L̂ + \|u0\| + \|v0\| + 2 would, because only the negative cofactor
 can lower R_n and the window of L loses less than one unit.
 
+Approximate windows
+~~~~~~~~~~~~~~~~~~~
+
+A windowed round (MATL and LEHMER.W in the instruction set extensions
+description, "Windowed Lehmer rounds") starts before the matrix of the
+previous round has been applied to the full remainders. The stream control
+forms W = u·floor(A / 2^s) + v·floor(B / 2^s) from the top four limbs of
+each row and hands the unit the lower bounds W0' = max(0, W0 - 2^31) and
+W1' = min(max(0, W1 - 2^31), W0'), with ``low_present`` and ``approximate``
+set when s > 0. The true remainders then exceed 2^s·W' by less than
+2^(s+32), so the part below the window can reach 2^e + 2^(s+32) instead of
+2^e. The bounds derived above then need one more unit, and with
+``approximate`` set the unit asks for it in each test:
+
+==================  =========================  ============================
+test                ``approximate`` = 0        ``approximate`` = 1
+==================  =========================  ============================
+Jebelean (J1)       r1 ≥ N1                    r1 ≥ N1 + 1
+Jebelean (J2)       r0 - r1 ≥ P0 + P1          r0 - r1 ≥ P0 + P1 + 1
+bound (B)           r0 ≥ L̂ + P0 + 1            r0 ≥ L̂ + P0 + 2
+==================  =========================  ============================
+
+The stream control refuses a round whose W0' has its leading bit below bit
+160 of the four-limb frame, so the window ends at bit s + 97 or higher. A
+cofactor below 2^31 times the extra 2^(s+32) then stays below 2^e, which is
+less than the unit that the stricter test adds. The refusal rule and the
+clamps belong to the stream control, and the unit applies only the stricter
+tests.
+
+Each extra unit is a carry-in of the comparator's adder, and the flag is
+captured at the start, so the loop path is unchanged. You should set
+``approximate`` only with ``low_present``. On exact windows the Jebelean test
+is skipped whatever the flag, and the bound test in mode 1 becomes
+r0 > L̂ + 1. The input defaults to 0, so an instance that leaves it open runs
+the tests of the plain rounds.
+
 Cofactor width
 ~~~~~~~~~~~~~~
 
@@ -259,7 +299,8 @@ total                                       1,176     1,176
 
 The loop paths meet the 1,176 ps period with 54 ps to spare on LVT and RVT
 cells alone, and repair with a 120 ps margin reached 175 ps. SLVT cells are
-not needed.
+not needed. The ``approximate`` input left the loop at +54 ps, and the paths
+from the loop to the result and control registers at +55 ps or more.
 
 Verification
 ------------
@@ -273,10 +314,20 @@ compile-and-run command, as ``tools/`` gives it, or that step fails.
   GCDs driven by the model, and on 20,000 random rounds of 1 to 17 limbs. It
   checks M, the cofactor range, the flags, the bound, and that a round on exact
   windows ends only on B' = 0, an overflow or the bound.
+- The same test runs 20,000 windowed rounds. Each takes random full
+  remainders of 3 to 17 limbs and a matrix M (a whole round of the model,
+  a few plain Euclidean steps, or the identity), forms the windows as the
+  stream control does, skips the rounds that it refuses, and checks the
+  result against the full new remainders M·(A, B). A further 1,000 rounds for
+  each of J1, J2 and the bound put the windows exactly at the test's equality
+  and give the bits below them the values that lower the tested quantity
+  most. A model without the stricter tests fails about 1,000 of these 3,000.
 - ``make_vectors.py`` writes ``tests/cases/lehmer_unit.mem`` from the model.
   The script checks that the committed file is current.
 - ``lehmer_unit_tb.sv`` runs every vector through the RTL and compares all
-  outputs and the cycle count. It also checks the handshake, a start while
+  outputs and the cycle count. The file holds 4,445 vectors, 1,500 of them
+  with ``approximate`` set: windowed rounds, 100 at each test's equality, and
+  random rounds of any kind. It also checks the handshake, a start while
   busy, that results hold after ``done``, and a reset in the middle of a round.
 
 The directed cases include the DR2 round (363-bit operands, quotient 15
@@ -292,7 +343,8 @@ record of ten words a case and an end record of kind 0.
 ======  ==================================================================
 word    content
 ======  ==================================================================
-0       bits 63:56 kind 0x10, bits 9:8 mode, bit 0 low_present
+0       bits 63:56 kind 0x10, bits 9:8 mode, bit 1 approximate,
+        bit 0 low_present
 1 to 6  a_hi, a_lo, b_hi, b_lo, l_hi, l_lo
 7       u0 in bits 63:32, v0 in bits 31:0
 8       u1 in bits 63:32, v1 in bits 31:0
