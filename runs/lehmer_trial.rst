@@ -83,9 +83,53 @@ The only other register-to-register paths near the worst are those of the
 loading cycle, from the captured operands through the window shift and the
 leading-zero count of B into ``d`` and ``tv`` (+51.7 ps in run 1).
 
+Approximate-window input
+------------------------
+
+The ``approximate`` input of the windowed rounds adds one register and a
+carry-in on each of the Jebelean and bound comparators, which read the
+registered loop state and drive only the round control and the result
+registers. The unit was synthesized and placed again as in run 2 (LVT and
+RVT, scan flops, seed 1). Run 2 was repeated first on the RTL without the
+input and gave the same figures as before, so the two rows below compare the
+RTL alone.
+
+The termination column is the worst path from the loop registers to the
+result and control registers (``u0`` to ``v1``, ``qcount``, ``noq``,
+``certain``, ``zero``, ``running``, ``done``, ``busy``).
+
+====  ========================  ========  ============  ========  ======  =========
+run   RTL                       loop ps   termination   unit ps   cells   area um2
+====  ========================  ========  ============  ========  ======  =========
+2     without ``approximate``   +54.2     +57.7         +54.2     10,295  1,362
+6     with ``approximate``      +54.3     +55.5         +54.3     10,218  1,357
+====  ========================  ========  ============  ========  ======  =========
+
+Total negative slack is 0 in both. The synthesized netlist of run 6 has 9,757
+cells, 1,010 of them flops, and 1,244 um2, and it passed the unit testbench
+from an unknown start state with the library's cell models (4,445 of 4,445
+vectors, the 1,500 approximate ones included).
+
+The loop did not move. The worst termination path of run 6 ends in the
+sign of a cofactor output, not in a comparator:
+
+::
+
+   cv0[2]/QN (SDFHx1_ASAP7_75t_R)            116.6   116.6 ^
+   _17768_/Y (NOR2x1_ASAP7_75t_L)             34.3   850.3 ^   negation carry
+   v0[30]/D (SDFHx1_ASAP7_75t_R)                      1053.3 v
+   library setup time                         -32.2
+   slack (MET)                                         55.5
+
+The comparator paths into ``busy``, ``done`` and ``running`` have +67.2,
++69.0 and +91.9 ps against +57.7, +70.1 and +93.6 ps without the input, which
+is within the spread between placement seeds.
+
 Not checked
 -----------
 
 The trial has no clock tree, no routing and no hold analysis, and it places
-the unit alone rather than beside the east bank column. The block flow will
-rerun these checks with extracted parasitics.
+the unit alone rather than beside the east bank column. Run 6 was not
+repeated with other seeds, and its netlist was not compared with the RTL by
+the equivalence checker. The block flow will rerun these checks with
+extracted parasitics.
