@@ -36,18 +36,22 @@ STAGE_CHECKS_final := $(STAGE_CHECKS_placed) check-clocks check-m7
 # Require an input, so a check that cannot run fails
 need = @for file in $(1); do [ -s "$$file" ] || { echo "$@: FAIL, cannot run: $$file is missing"; exit 1; }; done
 
-# Write a flat netlist of each stage unless it was written from that source since its last change
+# Write a flat netlist of a stage unless it was written from that source since its last change
+# This runs in the recipes, not as a prerequisite, because the stage can change while make runs.
 NETLIST_SOURCE_synth = $(SYNTH_NETLIST)
 NETLIST_SOURCE_placed = $(PLACED_DEF)
 NETLIST_SOURCE_final = $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(FINAL_DEF))
-$(CHECKS)/synth/squaring_engine.v $(CHECKS)/placed/squaring_engine.v $(CHECKS)/final/squaring_engine.v: FORCE
-	@source=$(NETLIST_SOURCE_$(notdir $(@D))); \
-	  [ -s "$$source" ] || { echo "netlist: cannot run: $$source is missing"; exit 1; }; \
-	  if [ ! "$@" -nt "$$source" ] || [ "$$(cat $@.source 2>/dev/null)" != "$$source" ]; then \
-	    mkdir -p $(@D) && echo "netlist: writing $@ from $$source" && \
-	    $(call write_flat_netlist,$$source,$@) || { echo "netlist: FAIL, see $@.log"; rm -f $@; exit 1; }; \
-	    echo "$$source" > $@.source; \
+define flat_netlist
+	@netlist="$(1)"; \
+	  case "$$netlist" in $(CHECKS)/synth/*) source=$(NETLIST_SOURCE_synth);; $(CHECKS)/placed/*) source=$(NETLIST_SOURCE_placed);; \
+	    $(CHECKS)/final/*) source=$(NETLIST_SOURCE_final);; *) exit 0;; esac; \
+	  [ -s "$$source" ] || { echo "$@: FAIL, cannot run: $$source is missing"; exit 1; }; \
+	  if [ ! "$$netlist" -nt "$$source" ] || [ "$$(cat $$netlist.source 2>/dev/null)" != "$$source" ]; then \
+	    mkdir -p $$(dirname $$netlist) && echo "$@: writing $$netlist from $$source" && \
+	    $(call write_flat_netlist,$$source,$$netlist) || { echo "$@: FAIL, see $$netlist.log"; rm -f $$netlist; exit 1; }; \
+	    echo "$$source" > $$netlist.source; \
 	  fi
+endef
 
 # Cell models of every threshold voltage, from the platform's RVT models
 $(CELL_MODELS): scripts/cell_models.py
@@ -55,7 +59,8 @@ $(CELL_MODELS): scripts/cell_models.py
 
 # Equivalence of the stage's netlist with the RTL
 EQUIV_DIR = $(CHECKS)/equiv/$(STAGE)
-equiv: $(filter $(CHECKS)/%,$(EQUIV_NETLIST))
+equiv:
+	$(call flat_netlist,$(EQUIV_NETLIST))
 	$(call need,$(EQUIV_NETLIST) $(DESIGN_JSON))
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@echo "equiv: writing the reference from $(DESIGN_JSON)"
@@ -77,7 +82,8 @@ equiv: $(filter $(CHECKS)/%,$(EQUIV_NETLIST))
 
 # Scan shift through every chain of the stage's netlist
 SCAN_DIR = $(CHECKS)/scan/$(STAGE)
-check-scan: $(filter $(CHECKS)/%,$(CHECK_NETLIST)) $(CELL_MODELS)
+check-scan: $(CELL_MODELS)
+	$(call flat_netlist,$(CHECK_NETLIST))
 	$(call need,$(CHECK_NETLIST) $(SCAN_CHAINS))
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	@printf '%s\n' tests/scan/scan_shift_tb.sv $(CHECK_NETLIST) $(CELL_MODELS) $(SRAM_MODEL) > $(SCAN_DIR)/files.f
@@ -104,7 +110,8 @@ define reset_run
 	  || { tail -5 $(RESET_DIR)/$(1)/simulation.log; echo "check-reset: the $(1) run stopped before its checks"; }
 endef
 
-check-reset: $(CELL_MODELS) $(filter $(CHECKS)/%,$(RESET_NETLIST))
+check-reset: $(CELL_MODELS)
+	$(call flat_netlist,$(RESET_NETLIST))
 	$(call need,$(SYNTH_NETLIST) $(RESET_NETLIST))
 	$(call reset_run,rtl,$(SYNTH_NETLIST),--rtl,$(filter-out +incdir+%,$(RTL_FILES)) $(filter +incdir+%,$(RTL_FILES)))
 	$(if $(RESET_NETLIST),$(call reset_run,netlist,$(RESET_NETLIST),,$(RESET_NETLIST)))
