@@ -6,7 +6,7 @@ FINAL = $(FLOW)/final/$(BLOCK)
 VIEWS = $(FLOW)/views/$(BLOCK)
 ECO = $(FLOW)/eco/$(BLOCK)
 BACKEND_FILES = flow/backend.tcl $(STAGE_FILES)
-SIGNOFF_PARASITICS = $(wildcard build/signoff/$(BLOCK)/parasitics/*.spef)
+SIGNOFF_PARASITICS = $(wildcard build/signoff/$(BLOCK)/report.json build/signoff/$(BLOCK)/parasitics/*.spef)
 
 .PHONY: cts route final gds views eco layout-picture
 

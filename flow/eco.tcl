@@ -13,23 +13,36 @@ set block [ord::get_db_block]
 set eco_dir $flow_dir/eco
 file mkdir $eco_dir
 
-# Read sign-off's parasitics where they exist, else extract
-# Sign-off names each file after its corner, such as ss or slow.
-set parasitics_dir build/signoff/$block_name/parasitics
+# Read sign-off's parasitics where they belong to this database, else extract
+# Sign-off names each file after its corner, such as SS, and records the DEF that it read by its
+# SHA-256. Parasitics of an older layout would time the ECO on wires that no longer exist.
+set signoff_dir build/signoff/$block_name
 set corner_names {ss {(^|[^a-z])(ss|slow)} ff {(^|[^a-z])(ff|fast)}}
+set final_def $flow_dir/final/$block_name.def
+set current [lindex [exec sha256sum $final_def] 0]
+set recorded ""
+if {[file exists $signoff_dir/report.json]} {
+  set channel [open $signoff_dir/report.json]
+  regexp "\"$final_def\": \"(\[0-9a-f\]+)\"" [read $channel] -> recorded
+  close $channel
+}
 set read 0
-foreach corner $corners {
-  foreach file [lsort [glob -nocomplain $parasitics_dir/*.spef]] {
-    if {[regexp [dict get $corner_names $corner] [string tolower [file tail $file]]]} {
-      read_spef -corner $corner $file
-      puts "eco: $corner timed with $file"
-      incr read
-      break
+if {$recorded eq $current} {
+  foreach corner $corners {
+    foreach file [lsort [glob -nocomplain $signoff_dir/parasitics/*.spef]] {
+      if {[regexp [dict get $corner_names $corner] [string tolower [file tail $file]]]} {
+        read_spef -corner $corner $file
+        puts "eco: $corner timed with $file"
+        incr read
+        break
+      }
     }
   }
+} else {
+  puts "eco: the sign-off run in $signoff_dir did not read this final DEF"
 }
 if {$read < [llength $corners]} {
-  puts "eco: no sign-off parasitics for every corner in $parasitics_dir, so the routed wires are extracted"
+  puts "eco: sign-off's parasitics are missing for some corner, so the routed wires are extracted"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $extraction_rules -for_timing
 }
