@@ -26,4 +26,4 @@ foreach net {VDD VSS} {
 # Write a full picture and a small one, without fill
 set hidden [list {Instances/Physical/Fill cell} false]
 save_image -resolution 0.08 -display_option $hidden $image
-save_image -resolution 0.25 -display_option $hidden [file rootname $image]_small.png
+save_image -resolution 0.4 -display_option $hidden [file rootname $image]_small.png
