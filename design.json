@@ -67,7 +67,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=single"
+      "+test=single",
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=small",
+      "+test=reduction",
+      "+test=review",
+      "+test=malformed",
+      "+test=apb",
+      "+test=core_reset",
+      "+test=apb_reset +seed=2",
+      "+test=both_resets",
+      "+test=stalls +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
