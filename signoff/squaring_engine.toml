@@ -39,3 +39,39 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.530]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage"]
+modes = ["func"]
+reason = "the raw core reset enters only its own reset synchronizer, whose plain flops assert and release it on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset.stage"]
+modes = ["func"]
+reason = "the raw APB reset enters only its own reset synchronizer, whose plain flops assert and release it on apb_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage[1]"]
+modes = ["func"]
+reason = "the synchronized core reset is brought into the APB domain through a two-flop synchronizer, so the APB slave can refuse core accesses during it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.acknowledge", "u_bridge.busy", "u_bridge.request"]
+reason = "four-phase request and acknowledge of the domain bridge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_write_data", "u_bridge.hold_write", "u_bridge.hold_select_l", "u_bridge.hold_limb", "u_bridge.hold_address"]
+reason = "request fields held stable in the APB domain while the request is high, taken by the core when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.response_error", "u_bridge.response_data"]
+reason = "response fields held stable in the core domain while the acknowledge is high, taken by the APB side when the synchronized acknowledge rises"
