@@ -317,8 +317,10 @@ apb_clk       apb_clk      10 ns                      apb_slave, the APB half
 The two clocks are asynchronous. ``core_rst_n`` and ``apb_rst_n`` are active
 low. Each passes through a ``reset_sync`` of plain flops in its own domain, so
 that both the assertion and the release of the internal reset are
-synchronous to that domain's clock. Every other flop has a synchronous reset,
-so that every one can become an ASAP7 scan flop. A reset must stay asserted
+synchronous to that domain's clock. Every other flop has a synchronous reset
+or, where it holds only data that a reset valid or state bit qualifies, none.
+No flop has an asynchronous clear, so that every one can become an ASAP7 scan
+flop. A reset must stay asserted
 for at least 80 ns, eight cycles of the slower clock, which covers the
 synchronizer and clears every pipeline and handshake.
 

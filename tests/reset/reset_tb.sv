@@ -168,13 +168,15 @@ module reset_tb;
     #(WATCH);
     watching = 1'b0;
     check_gated_flops("after the release");
-    failures = output_faults + gate_faults + unknown_reset + unknown_unreset;
+    // Data registers without a reset may stay unknown: a reset valid or state bit qualifies them.
+    failures = output_faults + gate_faults + unknown_reset;
     $display("reset: control outputs known in %0d of %0d samples", output_checks - output_faults, output_checks);
+    $display("reset: %0d data flops without a reset are unknown and not judged", unknown_unreset);
     if (failures != 0) begin
-      $error("reset: %0d unknown control output samples, %0d gates closed during reset, %0d unknown gated flops of %0d",
-             output_faults, gate_faults, unknown_reset + unknown_unreset, flops);
+      $error("reset: %0d unknown control output samples, %0d gates closed during reset, %0d unknown gated flops with a reset of %0d",
+             output_faults, gate_faults, unknown_reset, flops);
     end else begin
-      $display("reset: every control output and all %0d gated flops known, every gate open during reset", flops);
+      $display("reset: every control output and every gated flop with a reset known, every gate open during reset");
     end
     $finish;
   end
