@@ -32,8 +32,10 @@ set hold_margin 10
 set hold_buffer_percent 15
 
 # Global route
-# Capacity cuts per layer; M2 and M3 lose most to pin access, M7 has its reserved stripes as obstructions.
-set layer_adjustments {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.20 M7 0.15}
+# From a cut of 0.25 on every layer up, the global routes leave no gcell above what the detailed
+# router can fill, and 0.30 keeps the tightest at 97% of it. Without a cut the gcells at the bank
+# pin edges are packed to 118%.
+set layer_adjustments {M2 0.30 M3 0.30 M4 0.30 M5 0.30 M6 0.30 M7 0.30}
 set clock_layers M4-M6
 set congestion_iterations 80
 
