@@ -162,10 +162,6 @@ module stream_control
   logic [1:0]         gap;
   logic [2:0]         region;
   logic [4:0]         lehmer_limb;
-  logic signed [31:0] u0_q;
-  logic signed [31:0] v0_q;
-  logic signed [31:0] u1_q;
-  logic signed [31:0] v1_q;
 
   logic accept;
   assign op_ready = (state == STATE_IDLE);
@@ -291,10 +287,6 @@ module stream_control
       gap <= (op.opcode == OP_MAT) ? GAP_MAT : GAP_SINGLE;
       region <= op.region;
       lehmer_limb <= bits_less_one[10:6];
-      u0_q <= op.u0;
-      v0_q <= op.v0;
-      u1_q <= op.u1;
-      v1_q <= op.v1;
     end
   end
 
@@ -317,7 +309,7 @@ module stream_control
     end
   end
 
-  // array controls
+  // array controls, which also give PUSHM its matrix
   always_ff @(posedge clk) begin
     if (accept) begin
       if (op.opcode == OP_MAT) begin
@@ -836,6 +828,6 @@ module stream_control
 
   assign cofactor_region = region;
   assign cofactor_write_data = to_cofactor ? alu_write_data
-    : (beat_cofactor_half ? {v1_q, u1_q} : {v0_q, u0_q});
+    : (beat_cofactor_half ? {multiply_v1, multiply_u1} : {multiply_v0, multiply_u0});
 
 endmodule

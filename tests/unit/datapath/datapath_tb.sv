@@ -1152,6 +1152,14 @@ module datapath_tb;
     rst = 1'b0;
     $display("datapath testbench, %0d lanes, %0d rounds", LANES, rounds);
 
+    // no control output may be unknown after reset
+    @(negedge clk);
+    score(!$isunknown({op_ready, op_done, multiply_clock_enable, alu_clock_enable, lehmer_clock_enable,
+      bank_read_a_valid, bank_read_b_valid, bank_read_stall, bank_write_valid, bank_write_idle,
+      cofactor_valid, alu_operand_valid, alu_array_valid, alu_write_valid, alu_finished,
+      multiply_item_valid, multiply_result_valid, lehmer_start, xfer_read_valid}),
+      "control outputs known after reset");
+
     // fill every slot first
     for (int slot = 0; slot < 32; slot++) begin
       load_random(slot, 32);
