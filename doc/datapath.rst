@@ -271,21 +271,23 @@ typical-only, so the figures are estimates.
 ==================  ======  ==========  =======
 module              cells   area (um2)  flops
 ==================  ======  ==========  =======
-multiply_array      17,561  2,457       1,755
-stream_control      3,803   534         936
-operand_banks       2,208   3,077       562
-limb_alu            2,082   260         197
-cofactor_store      363     744         144
-total               26,033  7,073       3,594
+multiply_array      17,440  2,451       1,755
+stream_control      3,422   476         808
+operand_banks       2,207   3,077       562
+limb_alu            2,068   259         197
+cofactor_store      365     744         144
+total               25,520  7,009       3,466
 ==================  ======  ==========  =======
 
 The banks and the cofactor store include their macros (702 um2 each). The
-logic without the macros takes 3,562 um2. At 2 lanes the array takes
-1,529 um2 and at 6 lanes 3,371 um2. The estimate of the layout meets the
-period with no margin to spare. Before repair, with ideal clocks, the worst
+logic without the macros takes 3,497 um2. At 2 lanes the array takes
+1,536 um2 and at 6 lanes 3,373 um2. The estimate of the layout meets the
+period with 1 ps to spare. Before repair, with ideal clocks, the worst
 register-to-register path runs from the Booth digits of a lane through its
-adder tree to the lane register and misses by 73 ps, because each digit
-flop drives 23 loads unbuffered.
+adder tree to the lane register and misses by 71 ps, because each digit flop
+drives over 20 loads unbuffered. If placement cannot close it, the last
+adder level of each lane can move into the accumulator stage, at the cost of
+a third lane register row.
 
 Ports
 -----

@@ -1123,6 +1123,22 @@ module datapath_tb;
 
   int rounds;
 
+  // operations of the random rounds and of the cycle count
+  localparam int MEASURES = 32;
+  opcode_t single_ops [6] = '{OP_COPY, OP_NEG, OP_ABS, OP_SHL, OP_SHR, OP_SETI};
+  opcode_t pair_ops [3] = '{OP_ADD, OP_SUB, OP_CMP};
+  opcode_t measure_ops [MEASURES] = '{
+    OP_COPY, OP_COPY, OP_NEG, OP_ABS, OP_ABS, OP_ADD, OP_ADD, OP_SUB, OP_CMP, OP_SHL, OP_SHL,
+    OP_SHR, OP_SHR, OP_SHR, OP_SETI, OP_MUL, OP_MUL, OP_MUL, OP_MUL, OP_MAT, OP_MAT, OP_MATROW,
+    OP_MATROW, OP_MATROW, OP_MATROW, OP_LEHMER, OP_SPILL, OP_SPILL, OP_FILL, OP_FILL, OP_PUSHM,
+    OP_POPM};
+  int measure_limbs [MEASURES] = '{
+    17, 8, 17, 17, 5, 17, 8, 17, 17, 17, 5, 17, 5, 17, 1, 1, 8, 17, 32, 17, 8, 17, 17, 8, 8, 17, 17,
+    8, 17, 8, 1, 1};
+  int measure_shifts [MEASURES] = '{
+    0, 0, 0, 0, 0, 0, 0, 0, 0, 100, 0, 100, 0, 1300, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 4, 0, 0, 0, 0, 0,
+    0, 0};
+
   initial begin
     passed = 0;
     failed = 0;
@@ -1168,19 +1184,19 @@ module datapath_tb;
     test_write_pressure();
     test_write_pressure();
 
+    // Each task is called from one place only, which keeps the compiled
+    // testbench small.
     for (int round = 0; round < rounds; round++) begin
-      test_single(OP_COPY, 32);
-      test_single(OP_NEG, 32);
-      test_single(OP_ABS, 32);
-      test_single(OP_SHL, 32);
-      test_single(OP_SHR, 32);
-      test_single(OP_SETI, 1);
-      test_pair(OP_ADD, 32);
-      test_pair(OP_SUB, 32);
-      test_pair(OP_CMP, 32);
+      for (int kind = 0; kind < 6; kind++) begin
+        test_single(single_ops[kind], (single_ops[kind] == OP_SETI) ? 1 : 32);
+      end
+      for (int kind = 0; kind < 3; kind++) begin
+        test_pair(pair_ops[kind], 32);
+      end
       test_multiply((round % 4 == 0) ? 32 : 17);
-      test_matrix(1'b1, 32);
-      test_matrix(1'b0, 32);
+      for (int kind = 0; kind < 2; kind++) begin
+        test_matrix(kind == 0, 32);
+      end
       test_spill_fill(32);
       test_lehmer();
       if (round % 5 == 0) begin
@@ -1194,34 +1210,10 @@ module datapath_tb;
     $display("queue: %0d passed, %0d failed", passed, failed);
 
     // cycle counts
-    measure(OP_COPY, 17, 0);
-    measure(OP_NEG, 17, 0);
-    measure(OP_ABS, 17, 0);
-    measure(OP_ADD, 17, 0);
-    measure(OP_SUB, 17, 0);
-    measure(OP_CMP, 17, 0);
-    measure(OP_SHL, 17, 100);
-    measure(OP_SHR, 17, 100);
-    measure(OP_SETI, 1, 0);
-    measure(OP_MUL, 1, 0);
-    measure(OP_MUL, 8, 0);
-    measure(OP_MUL, 17, 0);
-    measure(OP_MUL, 32, 0);
-    measure(OP_COPY, 8, 0);
-    measure(OP_ADD, 8, 0);
-    measure(OP_MAT, 8, 0);
-    measure(OP_MATROW, 8, 0);
-    measure(OP_MATROW, 8, 4);
-    measure(OP_MAT, 17, 0);
-    measure(OP_MATROW, 17, 0);
-    measure(OP_MATROW, 17, 1);
-    measure(OP_LEHMER, 17, 0);
-    measure(OP_SPILL, 17, 0);
-    measure(OP_FILL, 17, 0);
-    measure(OP_PUSHM, 1, 0);
-    measure(OP_POPM, 1, 0);
+    for (int entry = 0; entry < MEASURES; entry++) begin
+      measure(measure_ops[entry], measure_limbs[entry], measure_shifts[entry]);
+    end
 
-    $display("read stalls: %0d cycles", stall_cycles);
     score(protocol_errors == 0, $sformatf("%0d protocol errors", protocol_errors));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
