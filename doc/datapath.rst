@@ -40,19 +40,19 @@ port A is the step plus an offset and that of port B the step plus another
 offset, and the operation ends at the first beat at which both indexes reach
 their limits.
 
-=========  ==========  ==========  ==========  ============================
-operation  offset A    offset B    limit A     limit B
-=========  ==========  ==========  ==========  ============================
-COPY       0           0           la - 1      0
-SPILL      0           0           la - 1      0
-FILL       0           0           len - 1     0
-NEG, ABS   0           0           la          0
-ADD, SUB   0           0           la          lb
-CMP, MAT   0           0           la          lb
-SHL        -floor(k/64)  0         la          0
-SHR        floor(k/64)   0         la          1
-MATROW     0           -floor(k/2)  la         lb + (k mod 2)
-=========  ==========  ==========  ==========  ============================
+=========  ============  ============  ==========  ==============
+operation  offset A      offset B      limit A     limit B
+=========  ============  ============  ==========  ==============
+COPY       0             0             la - 1      0
+SPILL      0             0             la - 1      0
+FILL       0             0             len - 1     0
+NEG, ABS   0             0             la          0
+ADD, SUB   0             0             la          lb
+CMP, MAT   0             0             la          lb
+SHL        -floor(k/64)  0             la          0
+SHR        floor(k/64)   0             la          1
+MATROW     0             -floor(k/2)   la          lb + (k mod 2)
+=========  ============  ============  ==========  ==============
 
 A read below limb 0 returns zero and a read at or above the length returns
 the sign extension (see `Operand banks`_). ABS reads limb la - 1 first to
