@@ -1,2 +1,10 @@
 run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,lanes,commit
 trial_placement,trial-1,place,0.022,0.000,0.015,,,8380.3,57070,4,9f5a409
+backend_trial,trial-2,final,0.070,0.000,0.010,36,0,8653.9,59421,4,ab3aa56
+backend_trial,trial-3,final,0.073,0.000,0.010,,0,8589.7,58580,4,58bd9fe
+layer_adjustments,cut-none,route,0.020,0.000,0.005,0,0,8562.8,58775,4,58bd9fe
+layer_adjustments,cut-by-layer,route,0.022,0.000,0.006,8,0,8562.8,58775,4,58bd9fe
+layer_adjustments,cut-0.30,route,0.022,0.000,0.005,3,0,8562.8,58775,4,58bd9fe
+backend_full,full-1,final,0.062,0.000,0.010,8,0,8596.5,59064,4,58bd9fe
+backend_full,full-1-eco,eco,0.048,0.000,0.015,,0,8634.4,59577,4,1e734a2
+backend_full,full-2,final,0.074,0.000,0.010,3,0,8614.5,59051,4,94360f3
