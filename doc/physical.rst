@@ -200,3 +200,173 @@ places them with their orientations and halos, every pin is on its edge and
 layer, the stripes carry no wire, via, pin or abstract obstruction, signals
 stay on M1 to M7, and the nine chains trace from ``scan_in`` to ``scan_out``
 and are balanced.
+
+Clock tree, routing and hand-off
+--------------------------------
+
+The back half of the flow starts from the repaired placement and ends with
+the final database, the GDS and the hand-off views. Each stage reads the
+checkpoint of the one before it in ``build/flow/`` and writes its own, and
+the settings of these stages are in ``flow/backend.tcl``, grouped by stage.
+
+==================  ==========================  ===============================
+stage               script                      checkpoint and reports
+==================  ==========================  ===============================
+clock tree          ``flow/cts.tcl``            ``8_cts.odb``
+global route        ``flow/global_route.tcl``   ``9_global_route.odb``, the
+                                                congestion map in
+                                                ``9_global_route.congestion.rpt``
+detailed route      ``flow/detail_route.tcl``   ``10_detail_route.odb``
+finish              ``flow/finish.tcl``         ``11_finish.odb`` and
+                                                ``final/squaring_engine.*``
+GDS                 ``flow/gds.py``             ``final/squaring_engine.gds``
+views               ``flow/views.tcl``          ``views/``
+ECO                 ``flow/eco.tcl``            ``eco/squaring_engine.*``
+==================  ==========================  ===============================
+
+Every stage writes its setup, hold, slew and skew reports beside its
+checkpoint, and a ``.summary.txt`` with its worst slacks, cell count and
+area. Setup is repaired and judged at SS and hold at FF, with both corners
+loaded in one session and every threshold voltage available. The SRAM's
+typical view serves both corners.
+
+Clock tree
+~~~~~~~~~~
+
+Each clock gets its own tree, built on the placed design with these
+settings:
+
+==================================  ===================================
+setting                             value
+==================================  ===================================
+clock wire estimate                 M5, about 19 ohm/um (the platform
+                                    default is 51 ohm/um)
+tree buffers                        ``BUFx4f`` to ``BUFx12f``, root
+                                    ``BUFx16f``, all LVT
+skew limit                          30 ps
+slew aim at register clock pins     45 ps at SS
+leaf clusters                       up to 24 sinks within 30 um
+layers for clock trunks             M4 to M6
+==================================  ===================================
+
+The three clock gates sit one level below the root, so their CLK pins are
+clocked about 130 ps before the registers behind them, and the tree balances
+the gated branches against the free ones. The setup skew of about 175 ps that
+the stage's skew report gives for ``core_clk`` is that of the gate enables,
+not of the registers.
+
+The SRAM clock pins are taken off the clock before the tree is built,
+because the tree builder would otherwise put the six macros on a tree of
+their own, clocked ahead of the registers that feed them. After the tree,
+each SRAM gets a ``BUFx6f`` of its own beside its clock pin, driven by the
+net that drives the nearest register leaf buffer. The SRAM then sees the
+latency of the registers around it. Hanging the 25 fF SRAM pin on a register
+leaf instead put 104 register clock pins over the slew limit (see the run
+record "Back end on the trial placement").
+
+Once the tree stands, the functional constraints are read again with
+``::clock_tree_built`` set, so the port budgets count from the register
+nearest the mean clock arrival. Setup is then repaired with a 20 ps margin
+and hold with a 10 ps margin. The hold margin covers the few picoseconds by
+which flat timing at the chip reads hold inside a block worse than the
+block's own run. Detailed placement legalizes the new cells.
+
+The finish stage holds every clock pin of a register, clock gate and SRAM
+to 60 ps at SS on the extracted wires, and fails if one is over. Sign-off
+holds the same pins to 60 ps at TT.
+
+Routing
+~~~~~~~
+
+Signals are routed on M2 to M7. The M7 stripes reserved for the chip are
+obstructions in the block from the floorplan on, so the router never puts a
+wire or via on them. Global routing cuts the capacity of each layer by 0.30.
+The congestion map of the first routes shows the crowded gcells on the
+horizontal layers, over the east bank column, where the macros block M1 to
+M4 and leave M6 alone, and on the west side of the multiply array. From a cut
+of 0.25 up, the global routes
+leave no gcell above what the detailed router can fill, and 0.30 keeps the
+tightest gcell at 97% of it (see the run record "Layer adjustments for global
+routing").
+
+After global routing, slew, capacitance, setup and hold are repaired again
+on parasitics estimated from the routes, and the touched nets are routed
+again incrementally. Detailed routing runs on four threads, so that a rerun
+gives the same wires, for at most 64 iterations. It writes the violations
+left every eight iterations to ``10_detail_route.drc.rpt-N.rpt``. If the count
+stops falling, you can end the route by creating the file
+``build/flow/10_detail_route.stop``. The stage fails on any violation or
+wiring fault that remains, and keeps the routed database as
+``10_detail_route.failed.odb`` for you to inspect.
+
+Finish
+~~~~~~
+
+The finish stage fills every empty site with decap and filler cells of the
+neighbouring threshold voltage, since each flavour has its own implant
+layer, and fails if any row area is left empty. It checks the placement,
+runs the router's rule check and the wiring check again, and then writes the
+final database, the DEF that sign-off reads
+(``build/flow/final/squaring_engine.def``), a netlist without fill and taps,
+and a netlist with supply connections. These are written before the wires
+are extracted, since extraction drops the router's patches. The stage ends
+with timing on the extracted wires and the clock slew check.
+
+The GDS is streamed with KLayout from the final DEF, with the platform's
+layer map. Every standard cell stays an instance of the kit's own cell
+layout, and the SRAMs, which have no layout, stay empty black-box cells.
+The script fails if any other master is left without a layout.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes the LEF abstract, the Liberty models and SPEF files of
+the SS, TT and FF corners, the netlists, the SDC of each mode and the scan
+chain description into ``build/flow/views/``. Each Liberty model is written
+in a session with that corner's libraries alone, from the functional
+constraints without their port drivers. The abstract starts from an abstract
+that blocks every layer in use, and its M7 obstruction is then replaced by
+one rectangle for each gap between the stripes. The stage checks the result
+and fails if an M7 obstruction touches a stripe or a gap is left open.
+``doc/integration.rst`` describes these files for the chip team.
+
+ECO
+~~~
+
+``make eco`` repairs what the final database still misses. It reads sign-off's
+extracted parasitics of each corner from ``build/signoff/squaring_engine/``
+when that sign-off run read the current final DEF, and extracts its own
+otherwise. It repairs slew, capacitance, setup and hold with the same margins
+as the clock tree stage, rips up the wires of every net whose pins changed
+or moved, routes those nets again, fills the rows again, and writes
+``build/flow/eco/squaring_engine.odb``, ``.def``, ``.v`` and ``.gds``. The final
+database is left as it was.
+
+Results
+~~~~~~~
+
+The figures below are from sign-off on the final DEF of the full block (see
+the run record "Back end on the full block").
+Figures that touch the SRAMs rest on their typical-only view and are
+estimates.
+
+==================================  ====================
+figure                              value
+==================================  ====================
+setup slack, func, SS               +0.074 ns
+setup slack, Lehmer loop, SS        +0.083 ns
+hold slack, func and shift, FF      +0.010 ns
+core_clk latency, SS                200 ps
+clock skew                          14 ps
+registers at ports, spread          5 ps
+clock pin slew, TT                  28 ps
+router violations                   0
+signal wire length                  446,052 um
+placed cells, fill and taps aside   59,051
+utilization                         58.3%
+==================================  ====================
+
+``doc/layout.png`` is the small picture of ``make layout-picture``, reduced to
+64 colours:
+
+.. image:: layout.png
