@@ -33,8 +33,8 @@ set hold_buffer_percent 15
 
 # Global route
 # From a cut of 0.25 on every layer up, the global routes leave no gcell above what the detailed
-# router can fill, and 0.30 keeps the tightest at 97% of it. Without a cut the gcells at the bank
-# pin edges are packed to 118%.
+# router can fill, and 0.30 keeps the tightest at 97% of it. Without a cut the gcells over the east
+# bank column, where M6 is the only horizontal layer, are packed to 118%.
 set layer_adjustments {M2 0.30 M3 0.30 M4 0.30 M5 0.30 M6 0.30 M7 0.30}
 set clock_layers M4-M6
 set congestion_iterations 80
