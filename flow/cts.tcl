@@ -13,8 +13,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # Take the SRAM clock pins off the clock
-# The tree builder would put the six macros on a tree of their own, clocked well ahead of the
-# registers that talk to them, and hold repair would then pay for the gap with buffers.
+# The tree builder would put the six macros on a tree of their own, balanced apart from the
+# registers that talk to them. They are hung back on the register tree once it is built.
 set macro_clocks {}
 foreach inst [find_macros] {
   foreach iterm [$inst getITerms] {
@@ -23,6 +23,9 @@ foreach inst [find_macros] {
     lappend macro_clocks [list $iterm [$iterm getNet]]
     $iterm disconnect
   }
+}
+if {[llength $macro_clocks] != [llength [find_macros]]} {
+  error "cts: [llength $macro_clocks] clock pins found on [llength [find_macros]] SRAMs"
 }
 puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree"
 
