@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/squaring_engine.toml
 UNIT_TESTS := lehmer reciprocal sequencer datapath io
 
-.PHONY: test test-units test-model bench mutants ci $(addprefix test-,$(UNIT_TESTS))
+.PHONY: test test-units test-model bench mutants ci signoff $(addprefix test-,$(UNIT_TESTS))
 
 # Run each unit testbench
 $(addprefix test-,$(UNIT_TESTS)): test-%:
@@ -31,3 +31,11 @@ test: test-units test-model bench
 # Continuous integration: tests, the flow through placement and its checks
 ci: test-units test-model bench place check-floorplan equiv early
 	@echo "ci: every step passed"
+
+# Rebuild to GDS and the hand-off views, then the own checks and the whole sign-off
+signoff:
+	$(MAKE) gds views
+	@status=0; \
+	$(MAKE) checks STAGE=final || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 4 || status=1; \
+	exit $$status
