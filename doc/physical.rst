@@ -361,6 +361,7 @@ clock skew                          14 ps
 registers at ports, spread          5 ps
 clock pin slew, TT                  28 ps
 router violations                   0
+DRC and LVS                         pass
 signal wire length                  446,052 um
 placed cells, fill and taps aside   59,051
 utilization                         58.3%
