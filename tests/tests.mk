@@ -29,6 +29,8 @@ mutants:
 test: test-units test-model bench
 
 # Continuous integration: tests, the flow through placement and its checks
+# CI builds the datapath testbench at the shipped lane count only, since each build takes minutes
+ci: export LANES_LIST = 4
 ci: test-units test-model bench place check-floorplan equiv early
 	@echo "ci: every step passed"
 

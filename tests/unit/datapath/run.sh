@@ -30,7 +30,7 @@ printf '%s\n' rtl/engine_pkg.sv tb/models/fakeram_256x64.sv rtl/sram_256x64.sv \
   rtl/cofactor_store.sv rtl/stream_control.sv "$here/lehmer_standin.sv" "$here/datapath_tb.sv" \
   > "$work/files.f"
 
-for lanes in 2 4 6; do
+for lanes in ${LANES_LIST:-2 4 6}; do
   # run the testbench in the project simulator
   echo "simulator testbench, $lanes lanes"
   if [ -z "$SIMULATOR" ]; then
