@@ -189,29 +189,29 @@ completion. In the table, la and lb are the source lengths,
 n = max(la, lb) + 1, and P = LANES. The cycle counts are the figures that the
 model uses.
 
-=========  ======  =======================================  =====================
-mnemonic   code    operation                                cycles
-=========  ======  =======================================  =====================
-COPY       0x20    d = a (d = a rewrites the state)         la + 5
-NEG        0x21    d = -a                                   la + 6
-ABS        0x22    d = \|a\|                                la + 6
-ADD        0x23    d = a + b                                n + 5
-SUB        0x24    d = a - b                                n + 5
-CMP        0x25    flags from a against b, no write          n + 4
-SHL        0x26    d = a · 2^k, k = imm or R[b]             la + k/64 + 6
-SHR        0x27    d = floor(a / 2^k), k = imm or R[b]      la + 6
-SETI       0x28    d = imm                                  2
-MUL        0x29    d = a · b                                la·lb·4/P + la + lb + 6
-MAT        0x2a    d = u0·a + v0·b, c = u1·a + v1·b         2n·4/P + 6
-MATROW     0x2b    d = u·a + v·b·2^(32k), (u, v) = row c[0] n·4/P + k/2 + 6
-LEHMER     0x2c    Lehmer round on a, b, bound d, mode c    5 + the unit's cycles
-SPILL      0x2d    region d = slot a                        la + 5
-FILL       0x2e    slot d = region a                        len + 5
-PUSHM      0x2f    append M to the matrix queue              3
-POPM       0x30    M = the oldest queued matrix              4
-RECV       0x31    wait for the next form in slots 0, 16, 1  wait + 3·LIMBS
-SEND       0x32    send slots 0, 16, 1 as the result         wait + 3·LIMBS
-=========  ======  =======================================  =====================
+=========  ======  =============================================  =====================
+mnemonic   code    operation                                      cycles
+=========  ======  =============================================  =====================
+COPY       0x20    d = a (d = a rewrites the state)               la + 5
+NEG        0x21    d = -a                                         la + 6
+ABS        0x22    d = \|a\|                                      la + 6
+ADD        0x23    d = a + b                                      n + 5
+SUB        0x24    d = a - b                                      n + 5
+CMP        0x25    flags from a against b, no write               n + 4
+SHL        0x26    d = a · 2^k, k = imm or R[b]                   la + k/64 + 6
+SHR        0x27    d = floor(a / 2^k), k = imm or R[b]            la + 6
+SETI       0x28    d = imm                                        2
+MUL        0x29    d = a · b                                      la·lb·4/P + la + lb + 6
+MAT        0x2a    d = u0·a + v0·b, c = u1·a + v1·b               2n·4/P + 6
+MATROW     0x2b    d = u·a + v·b·2^(32k), row c[0] of M           n·4/P + k/2 + 6
+LEHMER     0x2c    Lehmer round on a, b, bound d, mode c          5 + the unit's cycles
+SPILL      0x2d    region d = slot a                              la + 5
+FILL       0x2e    slot d = region a                              len + 5
+PUSHM      0x2f    append M to the matrix queue                   3
+POPM       0x30    M = the oldest queued matrix                   4
+RECV       0x31    wait for the next form in slots 0, 16, 1       wait + 3·LIMBS
+SEND       0x32    send slots 0, 16, 1 as the result              wait + 3·LIMBS
+=========  ======  =============================================  =====================
 
 Operand rules, which the assembler checks:
 
