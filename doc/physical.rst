@@ -35,15 +35,15 @@ outline is fixed at RTL freeze. The figures of the latest synthesis, which
 was a trial on the RTL before freeze (see the run record "Trial synthesis and
 placement"), are:
 
-==========================  ==================  =================
-figure                      plan (40,000 cells)  latest trial
-==========================  ==================  =================
-cell area                   4,900 um2           7,461 um2
-core area                   17,195 um2          22,027 um2
-core (width x height)       165.9 x 103.7 um    187.542 x 117.450 um
-die (width x height)        170.2 x 108.0 um    191.862 x 121.770 um
-channel between banks       19.7 um             33.4 um
-==========================  ==================  =================
+==========================  ===================  =================
+figure                      plan (40,000 cells)   latest trial
+==========================  ===================  =================
+cell area                   4,900 um2            7,461 um2
+core area                   17,195 um2           22,027 um2
+core (width x height)       165.9 x 103.7 um     187.542 x 117.450 um
+die (width x height)        170.2 x 108.0 um     191.862 x 121.770 um
+channel between banks       19.7 um              33.4 um
+==========================  ===================  =================
 
 Macro placement
 ---------------
@@ -178,18 +178,18 @@ You run the flow with make. Each stage reads the checkpoint of the previous
 one and writes its own, and a stage reruns only when the content of one of
 its inputs changes.
 
-==================  =====================================================
-target              result
-==================  =====================================================
-``synth``           ``build/flow/synth/squaring_engine.v``, with cell,
-                    area and threshold voltage counts in ``report.txt``
-``floorplan``       floorplan, pins, power grid and scan flops
-``place``           global placement, scan chains, repair and
-                    ``build/flow/placed.def``
-``check-floorplan`` the floorplan and scan check of the placed design
-``early``           sign-off's early check on the placed DEF
-``picture``         ``build/flow/placement.png``
-==================  =====================================================
+===================  =====================================================
+target               result
+===================  =====================================================
+``synth``            ``build/flow/synth/squaring_engine.v``, with cell,
+                     area and threshold voltage counts in ``report.txt``
+``floorplan``        floorplan, pins, power grid and scan flops
+``place``            global placement, scan chains, repair and
+                     ``build/flow/placed.def``
+``check-floorplan``  the floorplan and scan check of the placed design
+``early``            sign-off's early check on the placed DEF
+``picture``          ``build/flow/placement.png``
+===================  =====================================================
 
 The flow stops with an error on a constraint query that matches nothing, an
 endpoint that no constraint times, a macro that is unplaced, outside the
