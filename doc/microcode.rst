@@ -6,7 +6,7 @@ each form ITERATIONS times by NUDUPL and sends the reduced result. You
 assemble it with ``model/assemble.py``, which checks the operand rules of the
 specification (section "Microcode") and writes ``rtl/sequencer_rom.sv``. The
 engine model ``model/engine.py`` runs the same words against
-``model/nudupl.py`` and counts cycles by phase. The program takes 339 of the
+``model/nudupl.py`` and counts cycles by phase. The program takes 343 of the
 1,024 words.
 
 Program structure
@@ -58,31 +58,33 @@ of y and x when G > 1:
 Slot allocation
 ---------------
 
-=======  ====  =========  ===================================================
-slot     pair  name       use
-=======  ====  =========  ===================================================
-0, 16,   0, 1  A, B, C    the form, overwritten by A, B and C in compose
+=======  ====  ===========  ===================================================
+slot     pair  name         use
+=======  ====  ===========  ===================================================
+0, 16,   0, 1  A, B, C      the form, overwritten by A, B and C in compose
 1
-15, 31   0, 1  L, D       configuration, only read
-2        0     NUM        dividend, then remainder
-22       1     QUO        quotient
-17       1     DEN        divisor, and By from the bx phase on
-4        0     MU         reciprocal of DEN
-5        0     QE         quotient estimate, leading bits of DEN in the seed
-6        0     POW        power of two in a Newton step, reduction scratch
-18-21    1     TOP, PROD, scratch of the division and the composition
+15, 31   0, 1  L, D         configuration, only read
+2        0     NUM          dividend, then remainder
+22       1     QUO          quotient
+17       1     DEN          divisor, and By from the bx phase on
+4        0     MU           reciprocal of DEN
+5        0     QE           quotient estimate, leading bits of DEN in the seed
+6        0     POW          power of two in a Newton step, reduction scratch
+18-21    1     TOP, PROD,   scratch of the division and the composition
                ERR, STEP
-7, 11    0     ZERO, ONE0 constants 0 and 1
-23, 24   1     MONE, ONE  constants -1 and 1
-8        0     TWO61      constant 2^61 for the reciprocal seed
-9, 25    0, 1  REM0, REM1 remainders of the extended GCD, G at the end
-10, 26   0, 1  COF0, COF1 cofactors of \|b\|, y at the end
-28, 12   1, 0  BY, BX     remainders of the partial GCD
-13, 29   0, 1  Y, X       cofactors of Bx
-30, 14   1, 0  DY, DX     carried d values
-=======  ====  =========  ===================================================
+7, 11    0     ZERO, ONE0   constants 0 and 1
+23, 24   1     MONE, ONE    constants -1 and 1
+8        0     TWO61        constant 2^61 for the reciprocal seed
+9, 25    0, 1  REM0, REM1   remainders of the extended GCD, G at the end
+10, 26   0, 1  COF0, COF1   cofactors of \|b\|, y at the end
+28, 12   1, 0  BY, BX       remainders of the partial GCD
+13, 29   0, 1  Y, X         cofactors of Bx
+30, 14   1, 0  DY, DX       carried d values
+3, 27    0, 1  WIDE0, WIDE1 left shifts by a limb or more
+=======  ====  ===========  ===================================================
 
-Slots 3 and 27 are free. Every MAT and MATROW reads its two sources from
+Slots 3 and 27 (WIDE0 and WIDE1) take the results of left shifts by a
+limb or more, which never work in place. Every MAT and MATROW reads its two sources from
 different pairs, and every square copies its operand into the other pair
 first. Registers R0 to R4 are scratch and are changed by every subroutine,
 R5 holds the precision of MU, R6 the bound of the loop in progress and R7
