@@ -80,7 +80,8 @@ slot     pair  name         use
 28, 12   1, 0  BY, BX       remainders of the partial GCD
 13, 29   0, 1  Y, X         cofactors of Bx
 30, 14   1, 0  DY, DX       carried d values
-3, 27    0, 1  WIDE0, WIDE1 left shifts by a limb or more
+3, 27    0, 1  WIDE0,       left shifts by a limb or more
+               WIDE1
 =======  ====  ===========  ===================================================
 
 Slots 3 and 27 (WIDE0 and WIDE1) take the results of left shifts by a
