@@ -5,30 +5,33 @@ module limb_bit_length (
   output logic [6:0]  length
 );
 
-  // found flags and positions, one node a block
-  logic [63:0] found [0:6];
-  logic [5:0]  position [0:6][0:63];
+  // Keep found flags and positions in one signal per level, so no signal
+  // feeds itself through one array and the simulator needs no iteration.
+  for (genvar level = 0; level <= 6; level++) begin : g_level
+    localparam int NODES = 64 >> level;
+    logic [NODES-1:0] found;
+    logic [5:0]       position [NODES];
 
-  for (genvar leaf = 0; leaf < 64; leaf++) begin : g_leaf
-    assign found[0][leaf] = value[leaf];
-    assign position[0][leaf] = 6'd0;
+    // start from the bits
+    if (level == 0) begin : g_leaf
+      assign found = value;
+      for (genvar leaf = 0; leaf < 64; leaf++) begin : g_bit
+        assign position[leaf] = 6'd0;
+      end
+    end else begin : g_merge
+
+      // merge pairs, upper half first
+      for (genvar node = 0; node < NODES; node++) begin : g_node
+        logic upper;
+        assign upper = g_level[level - 1].found[2 * node + 1];
+        assign found[node] = upper | g_level[level - 1].found[2 * node];
+        assign position[node] = upper
+          ? (g_level[level - 1].position[2 * node + 1] | 6'(1 << (level - 1)))
+          : g_level[level - 1].position[2 * node];
+      end
+    end
   end
 
-  // merge pairs, upper half first
-  for (genvar level = 0; level < 6; level++) begin : g_level
-    localparam int NODES = 64 >> (level + 1);
-    for (genvar node = 0; node < NODES; node++) begin : g_node
-      assign found[level + 1][node] = found[level][2 * node + 1] | found[level][2 * node];
-      assign position[level + 1][node] = found[level][2 * node + 1]
-        ? (position[level][2 * node + 1] | 6'(1 << level))
-        : position[level][2 * node];
-    end
-    for (genvar unused = NODES; unused < 64; unused++) begin : g_unused
-      assign found[level + 1][unused] = 1'b0;
-      assign position[level + 1][unused] = 6'd0;
-    end
-  end
-
-  assign length = found[6][0] ? {1'b0, position[6][0]} + 7'd1 : 7'd0;
+  assign length = g_level[6].found[0] ? {1'b0, g_level[6].position[0]} + 7'd1 : 7'd0;
 
 endmodule

@@ -39,37 +39,43 @@ module multiply_csa_tree #(
 
   localparam int LEVELS = level_count(COUNT);
 
-  logic [WIDTH-1:0] stage [0:LEVELS][COUNT];
+  // Give every level its own rows, so no signal feeds itself through one
+  // array and the simulator can order the tree without iterating.
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+    localparam int ROWS = rows_after(COUNT, level);
+    logic [WIDTH-1:0] row [ROWS];
 
-  for (genvar row = 0; row < COUNT; row++) begin : g_input
-    assign stage[0][row] = rows[row];
+    // take the partial products
+    if (level == 0) begin : g_input
+      for (genvar index = 0; index < COUNT; index++) begin : g_row
+        assign row[index] = rows[index];
+      end
+    end else begin : g_compress
+      localparam int INPUTS = rows_after(COUNT, level - 1);
+      localparam int GROUPS = INPUTS / 3;
+
+      // compress three rows to two
+      for (genvar group = 0; group < GROUPS; group++) begin : g_adder
+        logic [WIDTH-1:0] x;
+        logic [WIDTH-1:0] y;
+        logic [WIDTH-1:0] z;
+        logic [WIDTH-1:0] majority;
+        assign x = g_level[level - 1].row[3 * group];
+        assign y = g_level[level - 1].row[3 * group + 1];
+        assign z = g_level[level - 1].row[3 * group + 2];
+        assign row[2 * group] = x ^ y ^ z;
+        assign majority = (x & y) | (x & z) | (y & z);
+        assign row[2 * group + 1] = {majority[WIDTH-2:0], 1'b0};
+      end
+
+      // pass the remaining rows down
+      for (genvar rest = 0; rest < INPUTS % 3; rest++) begin : g_pass
+        assign row[2 * GROUPS + rest] = g_level[level - 1].row[3 * GROUPS + rest];
+      end
+    end
   end
 
-  // compress three rows to two at each level
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    localparam int INPUTS = rows_after(COUNT, level);
-    localparam int GROUPS = INPUTS / 3;
-    for (genvar group = 0; group < GROUPS; group++) begin : g_adder
-      logic [WIDTH-1:0] x;
-      logic [WIDTH-1:0] y;
-      logic [WIDTH-1:0] z;
-      logic [WIDTH-1:0] majority;
-      assign x = stage[level][3 * group];
-      assign y = stage[level][3 * group + 1];
-      assign z = stage[level][3 * group + 2];
-      assign stage[level + 1][2 * group] = x ^ y ^ z;
-      assign majority = (x & y) | (x & z) | (y & z);
-      assign stage[level + 1][2 * group + 1] = {majority[WIDTH-2:0], 1'b0};
-    end
-    for (genvar rest = 0; rest < INPUTS % 3; rest++) begin : g_pass
-      assign stage[level + 1][2 * GROUPS + rest] = stage[level][3 * GROUPS + rest];
-    end
-    for (genvar unused = 2 * GROUPS + INPUTS % 3; unused < COUNT; unused++) begin : g_unused
-      assign stage[level + 1][unused] = '0;
-    end
-  end
-
-  assign sum = stage[LEVELS][0];
-  assign carry = stage[LEVELS][1];
+  assign sum = g_level[LEVELS].row[0];
+  assign carry = g_level[LEVELS].row[1];
 
 endmodule
