@@ -182,6 +182,7 @@ module squaring_engine_tb;
   bit apb_in_progress = 1'b0;
   bit saw_input_full = 1'b0;
   bit saw_output_full = 1'b0;
+  int race_accepted = 0;
 
   // Messages and random numbers
   function automatic void fail(string message);
@@ -944,6 +945,9 @@ module squaring_engine_tb;
       longint previous_cycle;
       longint started;
       logic [31:0] patterns [4] = '{32'hffff_ffff, 32'ha5a5_5a5a, 32'h0123_4567, 32'h0};
+      logic [11:0] read_only [9] = '{ADDR_ID, ADDR_STATUS, ADDR_SQUARINGS_LO, ADDR_SQUARINGS_HI,
+                                     ADDR_BUSY_CYCLES_LO, ADDR_BUSY_CYCLES_HI, ADDR_FORMS_IN,
+                                     ADDR_FORMS_OUT, ADDR_ERRORS};
       logic [11:0] refused [12] = '{12'h040, 12'h044, 12'h100, 12'h7fc, 12'hffc, 12'h001, 12'h002,
                                     12'h003, 12'h00a, 12'h03d, 12'h03e, 12'h03f};
       power_up_reset(POWER_UP_RESET_NS);
@@ -978,16 +982,16 @@ module squaring_engine_tb;
 
       note("read-only and write-only registers");
       apb_write(ADDR_SCRATCH, 32'h5a5a_0f0f);
-      apb_access(1'b1, ADDR_ID, 32'h0, 1'b0, data, error, completed);
+      foreach (read_only[i]) begin
+        apb_write(read_only[i], 32'hffff_ffff, 1'b1);
+        apb_expect(ADDR_SCRATCH, 32'h5a5a_0f0f);
+      end
       apb_expect(ADDR_ID, ID_VALUE);
-      apb_access(1'b1, ADDR_FORMS_IN, 32'h1234, 1'b0, data, error, completed);
       apb_expect(ADDR_FORMS_IN, 32'h0);
-      apb_access(1'b1, ADDR_SQUARINGS_HI, 32'h1234, 1'b0, data, error, completed);
       apb_expect(ADDR_SQUARINGS_HI, 32'h0);
-      apb_access(1'b1, ADDR_STATUS, 32'hffff_ffff, 1'b0, data, error, completed);
       apb_expect(ADDR_STATUS, 32'h0, STATUS_MASK);
-      apb_access(1'b0, ADDR_CONTROL, 32'h0, 1'b0, data, error, completed);
-      apb_access(1'b0, ADDR_LIMB_DATA_HI, 32'h0, 1'b0, data, error, completed);
+      apb_expect_refused_read(ADDR_CONTROL);
+      apb_expect_refused_read(ADDR_LIMB_DATA_HI);
       apb_expect(ADDR_STATUS, 32'h0, STATUS_MASK);
       apb_expect(ADDR_SCRATCH, 32'h5a5a_0f0f);
 
@@ -1093,6 +1097,50 @@ module squaring_engine_tb;
       commit();
       send_form(form, fresh_tag());
       finish_segment();
+
+      note("configuration write against the first limb of a form");
+      base = load_vectors("small.mem");
+      if (base < 0) return;
+      index_records(base);
+      header = first_record(base, KIND_CONFIG);
+      form = first_record(base, KIND_FORM);
+      configure(header);
+      @(negedge apb_clk);
+      started = core_cycle;
+      apb_write(ADDR_ITERATIONS, config_iterations, 1'b0, 1'b1);
+      previous = core_cycle - started + 2;
+      commit();
+      for (int offset = 0; offset < int'(previous); offset++) race_config_write(offset, form);
+      note($sformatf("%0d of %0d racing writes accepted", race_accepted, int'(previous)));
+      finish_segment();
+    endtask
+
+    // Race a configuration write against the first limb of a form. An accepted
+    // write must see no limb taken during it, and it clears configured.
+    task automatic race_config_write(input int offset, input int form);
+      logic [31:0] data;
+      bit error;
+      bit completed;
+      longint started;
+      @(negedge apb_clk);
+      started = forms_started;
+      fork
+        apb_access(1'b1, ADDR_ITERATIONS, config_iterations, 1'b1, data, error, completed);
+        begin
+          repeat (offset) @(negedge core_clk);
+          send_form(form, fresh_tag());
+        end
+      join
+      if (!completed) begin
+        fail($sformatf("ITERATIONS write with a form starting in core cycle %0d did not complete", offset));
+      end else if (!error) begin
+        if (forms_started != started || (driver_busy && driver_index != 0))
+          fail($sformatf("ITERATIONS write accepted while a form started in core cycle %0d of it", offset));
+        race_accepted++;
+        commit();
+      end
+      wait_results();
+      wait_idle();
     endtask
 
     task automatic run_core_reset();
