@@ -79,12 +79,13 @@ is low
 ``form_in_ready`` low while not         Configuration
 committed
 ``form_in_ready`` and                   Core reset alone
-``form_out_valid`` low from the first
+``form_out_valid`` low from the third
 core edge of a core reset until the
 commit
 every access completes within 16        APB registers
 ``apb_clk`` cycles
 pslverr as each access expects          APB registers, Configuration
+refused reads return zero               APB registers
 counters after each group of forms      Counters
 (FORMS_IN, FORMS_OUT, ERRORS,
 SQUARINGS, BUSY_CYCLES)
@@ -129,12 +130,19 @@ malformed        ``malformed.mem``: one limb short, one long,  DR5, Error result
 apb              Reset values, ID, SCRATCH, read-only and      R3, APB registers,
                  write-only registers, unmapped and            Configuration,
                  misaligned addresses, range errors,           Counters
-                 configuration refused while a form is in
-                 flight (the form's result proves that D
-                 was not changed), counters read low then
-                 high while they move, the commit clearing
-                 them, a configuration write clearing
-                 ``configured``.
+                 writes to every read-only register and
+                 reads of CONTROL and LIMB_DATA_HI refused
+                 with zero data, configuration refused
+                 while a form is in flight (the form's
+                 result proves that D was not changed),
+                 counters read low then high while they
+                 move, the commit clearing them, a
+                 configuration write clearing
+                 ``configured``. Last, at LIMBS 1, an
+                 ITERATIONS write is raced against the
+                 first limb of a form in every core cycle
+                 of the access. A write that is accepted
+                 must see no limb of the form taken.
 core_reset       A core reset of 80 ns with one result partly  DR10, DR11, R4,
                  received, one form in mid-squaring and one    Core reset alone
                  partly sent. A STATUS read and an
@@ -172,6 +180,36 @@ of core cycles from the first accepted input limb to the last accepted result
 limb, divided by the 64 squarings and rounded up. The specification's goal is
 3,000 at four or more lanes.
 
+Run times
+---------
+
+The sign-off command builds the bench with Verilator and runs the twelve runs
+one after another. Gate-level simulation and the mutant check repeat them, so
+all runs together must stay under 40 seconds. The times below are Verilator's
+wall time for each run on the RTL, as the sign-off command builds it.
+
+================  =============  ===========
+run               simulated      wall time
+================  =============  ===========
+single            15 us          0.12 s
+workload          438 us         3.6 s
+backpressure      60 us          0.48 s
+small             59 us          0.40 s
+reduction         102 us         0.43 s
+review            72 us          0.49 s
+malformed         34 us          0.21 s
+apb               135 us         0.76 s
+core_reset        32 us          0.28 s
+apb_reset         29 us          0.20 s
+both_resets       400 us         2.0 s
+stalls            79 us          0.56 s
+total                            9.5 s
+================  =============  ===========
+
+The workload and the reset sweep of both_resets take most of the time. The
+workload is the specification's four 1,024-bit forms of 16 squarings and is
+not shortened.
+
 Watchdogs
 ---------
 
@@ -187,8 +225,6 @@ Reading of the interface
 Where the interface description leaves a behaviour open, the bench checks
 only what it states:
 
-- A write to a read-only register and a read of CONTROL or LIMB_DATA_HI must
-  complete and have no effect. Their pslverr and read data are not checked.
 - Reserved register bits are not checked, and LIMB_SELECT is compared under
   the mask of bits 8 and 4:0.
 - An access that is interrupted by a reset of the core alone may complete
@@ -200,7 +236,6 @@ only what it states:
   input queue, because ``form_in_ready`` need only fall once both queues are
   full.
 
-The interface description requires ``form_in_ready`` and ``form_out_valid`` to
-be low from the first core clock edge of a core reset, while the
-specification asserts the internal reset on a clock edge through a
-synchronizer of plain flops. The bench follows the interface description.
+The stream ports are judged from the third rising edge of ``core_clk`` after
+``core_rst_n`` falls, two edges of the reset synchronizer and one of the port
+register, as the interface description states.
