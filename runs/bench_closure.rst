@@ -67,8 +67,8 @@ changes to the sequencer and stream control in progress.
 ====================================  ===========  ===========  ===========
 figure                                first        all runs     final bench
 ====================================  ===========  ===========  ===========
-mutants caught, all modules           21 of 30     26 of 30     26 of 30   
-mutants caught, control logic         18 of 20     19 of 20     19 of 20   
+mutants caught, all modules           21 of 30     26 of 30     26 of 30
+mutants caught, control logic         18 of 20     19 of 20     19 of 20
 lines covered                         87.8%        95.3%        95.7%
 branches covered                      83.7%        94.3%        94.5%
 ====================================  ===========  ===========  ===========
