@@ -24,14 +24,14 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/mutants
 
 test: test-units test-model bench
 
 # Continuous integration: tests, the flow through placement and its checks
 # CI builds the datapath testbench at the shipped lane count only, since each build takes minutes
 ci: export LANES_LIST = 4
-ci: test-units test-model bench place check-floorplan equiv early
+ci: test-units test-model mutants place check-floorplan equiv early
 	@echo "ci: every step passed"
 
 # Rebuild to GDS and the hand-off views, then the own checks and the whole sign-off
