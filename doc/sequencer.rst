@@ -4,7 +4,7 @@ Sequencer
 The sequencer runs the microcode that squares a form. It fetches one 64-bit
 instruction at a time from ``sequencer_rom``, executes scalar and control
 instructions itself, hands every multi-limb operation to the stream control
-and waits for it, and receives and sends forms through ``form_input`` and
+and waits for it unless the operation runs in the background, and receives and sends forms through ``form_input`` and
 ``form_output``. It also serves the core side of the configuration port, so
 it holds LIMBS, ITERATIONS, ``configured``, the status bits and the
 counters. The instruction set and the slot state are defined in the
@@ -67,12 +67,14 @@ BR or LOOP taken, target at or behind the instruction  2
 JMP, CALL, RET (also when the return stack faults)     2
 BR or LOOP taken, target ahead                         3
 BR or LOOP not taken, target at or behind              3
+BRBITS                                                 as BR
 multi-limb operation                                   ``op_valid`` to ``op_done``
+background operation, stream control has room          1
 RECV, SEND                                             request to done
 =====================================================  ======
 
-A branch is predicted taken when its target is at or behind its own
-address, which suits loops. To keep a rarely taken branch cheap, point it
+A branch (BR, LOOP or BRBITS) is predicted taken when its target is at or
+behind its own address, which suits loops. To keep a rarely taken branch cheap, point it
 forward. A loop closed by a LOOP or a backward BR costs 2 cycles an
 iteration and 3 on the way out.
 
@@ -168,6 +170,43 @@ u0, v0, u1, v1   M
 For MATROW with use_reg, the digit offset comes from R[c[5:3]], because
 field b names the second source slot.
 
+Background operations
+---------------------
+
+Bit 32 of the instruction word runs MAT, MATROW, MUL, ADD, SUB, COPY and NEG
+in the background. The sequencer issues the operation as usual, and it
+leaves execute in the cycle ``op_valid`` and ``op_ready`` are both high
+instead of waiting for ``op_done``. On every other opcode the bit is ignored.
+
+The stream control holds two operations, the running one and one waiting,
+and completes them in issue order, so ``op_done`` keeps its order too. The
+sequencer keeps the destinations of every background operation in flight in
+a four-entry queue (slot d, and slot c for MAT). While the queue is not
+empty, each ``op_done`` belongs to its oldest entry, whose slot state is
+then written from ``result``. A foreground operation completes only after
+the queue has drained. A third background issue waits in execute with
+``op_valid`` high until the stream control has room.
+
+A slot is pending while an entry of the queue will write it. Decode holds
+an instruction in the following cases, until the slots it names are no
+longer pending.
+
+==========================================  ==================================
+instruction                                 waits for
+==========================================  ==================================
+GET with selector 0, 1 or 9                 slot a
+BR with a condition from 12 to 15           slot a
+BRBITS                                      slots a and b
+any multi-limb operation                    slots a and b, and slot d for
+                                            LEHMER
+BR on OVF, RECV, SEND                       an empty queue
+==========================================  ==================================
+
+A multi-limb operation waits because it takes the length of its sources at
+issue. The release comes one cycle after the completion of the last entry
+that writes the slot. A program that never sets bit 32 sees none of this
+and runs with the costs above.
+
 Form transfers
 --------------
 
@@ -182,7 +221,7 @@ The transfer port belongs to ``form_input`` while ``recv_request`` is high,
 to ``form_output`` while ``send_request`` is high, and to the
 configuration port while ``config_xfer_valid`` is high. ``xfer_enable`` is
 the OR of the three, and it is never high while a multi-limb operation is
-issued or running.
+issued or running, in the background included.
 
 Configuration port
 ------------------
@@ -225,8 +264,9 @@ there, the write is refused. If not, it takes effect as follows.
   state of slots 31 and 15 is loaded. ``configured`` is then set and done
   follows.
 * A limb write requests the transfer port and stops decode from issuing
-  further instructions. Once no multi-limb operation or SEND is in execute,
-  ``config_xfer_valid`` is high for one cycle with the slot, limb and data.
+  further instructions. Once no multi-limb operation or SEND is in execute
+  and no background operation is in flight, ``config_xfer_valid`` is high
+  for one cycle with the slot, limb and data.
   ``configured`` is cleared and done follows in the next cycle.
 
 ``input_hold`` falls with done. While it is high, ``form_input`` keeps its
@@ -270,7 +310,7 @@ rst                    in   1      synchronized core reset, active high
 rom_address            out  10     microcode address, registered
 rom_word               in   64     microcode word, one cycle after its address
 op_valid               out  1      multi-limb operation issued
-op_ready               in   1      stream control takes the operation
+op_ready               in   1      stream control has room for the operation
 op                     out  253    the operation (``stream_op_t``)
 op_done                in   1      operation complete, one cycle
 result                 in   171    completion state (``stream_result_t``)
@@ -326,7 +366,10 @@ program of its own. ``test_program.py`` assembles the program into a test
 ``sequencer_rom`` and writes the list of events that the program must
 produce, in order. Each event is a multi-limb operation with its expected
 fields, the completion it gets and its latency, or a RECV or SEND with the
-fields to check. Marker operations on the taken and untaken paths show which
+fields to check. A background event is taken at once and completes after
+its latency, one at a time, with room for two, as in the stream control. An
+event can also ask to arrive while a background operation runs or only
+after all have completed. Marker operations on the taken and untaken paths show which
 way every branch went, and the gap from the previous completion to each
 event checks the instruction costs above. Stand-ins for the stream control,
 the Lehmer unit and the form ports answer from the event list, and tasks
@@ -337,7 +380,10 @@ four-state simulator's command, which must take ``-f``, ``--top`` and
 plusargs. The script runs the test in that simulator and in Verilator, and
 once more with one expected value corrupted, which must fail. Each run
 prints its progress and ends with ``N passed, N failed``. The test covers
-every instruction class and branch condition, CALL and RET four deep,
+every instruction class and branch condition, BRBITS both ways and at
+equal bits, background operations two deep with a foreground one behind
+them, the hold of GET, BR, BRBITS and a stream operation on a pending slot
+and of BR on OVF, RECV and SEND behind a background operation, bit 32 on an opcode that ignores it, CALL and RET four deep,
 return stack overflow and underflow, LOOP forward and backward, TICK, GET
 and SETM, slot and region state updates, RECV and SEND, the configuration
 rules and counters, and a reset in the middle of an operation followed by a

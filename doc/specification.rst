@@ -132,7 +132,8 @@ bits       field     use
 39:34      c         second destination slot, condition, selector, mode or row
 33         use_reg   the shift is R[b] (SHL, SHR) or the digit offset is R[c[5:3]]
                      (MATROW), not imm
-32         (zero)
+32         bg        run in the background (MAT, MATROW, MUL, ADD, SUB, COPY,
+                     NEG), ignored on every other opcode
 31:16      imm       immediate, sign-extended where it is a value
 15:10      (zero)
 9:0        target    branch or call target
@@ -168,6 +169,8 @@ CMPR       0x0c    flags from R[a] against R[b], signed
 CMPI       0x0d    flags from R[a] against imm, signed
 GET        0x0e    R[d] = the value that selector c names (below)
 SETM       0x0f    row c[0] of M = (R[a], R[b])
+BRBITS     0x35    jump to target if bits of slot a < bits of slot b (c = 2)
+                   or ≥ (c = 3), never for another c
 =========  ======  ==========================================================
 
 GET selectors: 0 len of slot a, 1 bits of slot a, 2 the last Lehmer round's
@@ -185,7 +188,7 @@ Multi-limb operations
 ~~~~~~~~~~~~~~~~~~~~~
 
 The sequencer hands each of these to the stream control and waits for its
-completion. In the table, la and lb are the source lengths,
+completion, unless bg is set (see `Background operations`_). In the table, la and lb are the source lengths,
 n = max(la, lb) + 1, and P = LANES. The cycle counts are the figures that the
 model uses.
 
@@ -231,6 +234,26 @@ Operand rules, which the assembler checks:
   single quotient. The unit's rules are in the Lehmer unit description
   (``doc/lehmer_unit.rst``). At completion M, the quotient count and the flags
   NOQ, CERT and LZERO are loaded.
+
+Background operations
+~~~~~~~~~~~~~~~~~~~~~
+
+With bg set, the sequencer goes on with the next instruction as soon as the
+stream control takes the operation. Operations still run one at a time in
+issue order, and the slot state of each destination is written at its
+completion. A slot that a background operation in flight will write is
+pending. An instruction waits while a slot that it reads is pending, as
+follows:
+
+- GET of len, bits or sign, BR on a slot condition (12 to 15) and BRBITS
+  wait for their slots a and b.
+- A multi-limb operation waits for its sources a and b, and LEHMER also for
+  its bound slot d.
+- BR on OVF, RECV and SEND wait until no background operation is left,
+  because a background operation can still set the overflow flag.
+
+The program therefore reads the same slot state and bank contents with bg
+set as without it. Only its cycle count changes.
 
 Units
 -----

@@ -57,7 +57,11 @@ package engine_pkg;
     OP_PUSHM  = 6'h2f,
     OP_POPM   = 6'h30,
     OP_RECV   = 6'h31,
-    OP_SEND   = 6'h32
+    OP_SEND   = 6'h32,
+    OP_RCP    = 6'h33,
+    OP_DIVSTEP = 6'h34,
+    OP_BRBITS = 6'h35,
+    OP_MATL   = 6'h36
   } opcode_t;
 
   // branch conditions
@@ -86,6 +90,10 @@ package engine_pkg;
     COND_ERRF   = 6'd21
   } cond_t;
 
+  // BRBITS conditions on bits(a) against bits(b)
+  localparam logic [5:0] BITS_LT = 6'd2;
+  localparam logic [5:0] BITS_GE = 6'd3;
+
   // GET selectors
   typedef enum logic [5:0] {
     GET_LEN        = 6'd0,
@@ -108,7 +116,7 @@ package engine_pkg;
     logic [5:0]  b;
     logic [5:0]  c;
     logic        use_reg;
-    logic        reserved_flag;
+    logic        background;
     logic [15:0] imm;
     logic [5:0]  reserved;
     logic [9:0]  target;

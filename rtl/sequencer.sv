@@ -107,6 +107,8 @@ module sequencer
   logic        decode_stream;
   logic        decode_fill;
   logic [31:0] decode_immediate;
+  logic        decode_background;
+  logic        decode_hazard;
   logic [31:0] shift_register;
   logic [2:0]  shift_index;
   logic        bypass_b;
@@ -117,10 +119,17 @@ module sequencer
   assign decode_fill = code == OP_FILL;
   assign decode_immediate = (code == OP_LOOP) ? 32'd1 : {{16{instruction.imm[15]}}, instruction.imm};
 
+  // Bit 32 runs these in the background and is ignored on every other opcode.
+  assign decode_background = instruction.background & ((code == OP_MAT) | (code == OP_MATROW)
+    | (code == OP_MUL) | (code == OP_ADD) | (code == OP_SUB) | (code == OP_COPY) | (code == OP_NEG));
+
   // Slot state
   logic           stream_done;
   logic           slot_write0;
+  slot_t          slot_write0_slot;
   slot_meta_t     slot_write0_meta;
+  logic           slot_write1;
+  slot_t          slot_write1_slot;
   logic           form_load;
   logic           commit;
   logic [15:0]    iterations;
@@ -156,6 +165,9 @@ module sequencer
   logic               execute_cmp;
   logic               execute_popm;
   logic               execute_lehmer;
+  logic               execute_background;
+  logic               execute_brbits;
+  logic               execute_bits_below;
   logic [2:0]         execute_write_index;
   logic [2:0]         execute_a;
   logic [2:0]         execute_b;
@@ -206,10 +218,10 @@ module sequencer
     .clk                (clk),
     .rst                (rst),
     .write0             (slot_write0),
-    .write0_slot        (op.dst0),
+    .write0_slot        (slot_write0_slot),
     .write0_meta        (slot_write0_meta),
-    .write1             (stream_done & execute_mat),
-    .write1_slot        (op.dst1),
+    .write1             (slot_write1),
+    .write1_slot        (slot_write1_slot),
     .write1_meta        (result.meta1),
     .region_write       (stream_done & execute_spill),
     .region_write_index (op.region),
@@ -230,14 +242,96 @@ module sequencer
     .form_meta2         (form_meta2)
   );
 
+  // Background operations
+  // Completions arrive in issue order, so while any background operation is in flight every op_done
+  // belongs to the oldest one. A foreground operation completes only after all of them.
+  localparam int BACKGROUND_DEPTH = 4;
+
+  typedef struct packed {
+    slot_t dst0;
+    slot_t dst1;
+    logic  both;
+  } background_t;
+
+  background_t background_queue [BACKGROUND_DEPTH];
+  logic [BACKGROUND_DEPTH-1:0] background_valid;
+  logic [1:0]  background_head;
+  logic [1:0]  background_tail;
+  logic [2:0]  background_count;
+  logic        background_issue;
+  logic        background_done;
+  logic [31:0] pending;
+  logic        reads_state_a;
+  logic        reads_state_b;
+  logic        reads_sources;
+
+  assign background_issue = take & decode_background;
+  assign background_done = op_done & (background_count != '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      background_valid <= '0;
+      background_head <= '0;
+      background_tail <= '0;
+      background_count <= '0;
+    end else begin
+      if (background_issue) begin
+        background_valid[background_tail] <= 1'b1;
+        background_tail <= background_tail + 2'd1;
+      end
+      if (background_done) begin
+        background_valid[background_head] <= 1'b0;
+        background_head <= background_head + 2'd1;
+      end
+      background_count <= background_count + 3'(background_issue) - 3'(background_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (background_issue) begin
+      background_queue[background_tail].dst0 <= instruction.d[4:0];
+      background_queue[background_tail].dst1 <= instruction.c[4:0];
+      background_queue[background_tail].both <= code == OP_MAT;
+    end
+  end
+
+  // Mark the slots that background operations will write
+  always_comb begin
+    pending = '0;
+    for (int i = 0; i < BACKGROUND_DEPTH; i++) begin
+      if (background_valid[i]) begin
+        pending[background_queue[i].dst0] = 1'b1;
+        if (background_queue[i].both) begin
+          pending[background_queue[i].dst1] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Hold an instruction that reads the state of a pending slot
+  // Stream operations take their source lengths at issue, so they wait as well. RECV and SEND move
+  // whole forms through the banks, and a background operation can still set the overflow flag, so
+  // these and BR on OVF wait until no background operation is left.
+  assign reads_state_a = ((code == OP_GET) & ((instruction.c == GET_LEN) | (instruction.c == GET_BITS)
+    | (instruction.c == GET_SIGN))) | ((code == OP_BR) & (instruction.c >= COND_SZ)
+    & (instruction.c <= COND_SNNEG)) | (code == OP_BRBITS);
+  assign reads_state_b = code == OP_BRBITS;
+  assign reads_sources = decode_stream & (pending[instruction.a[4:0]] | pending[instruction.b[4:0]]
+    | ((code == OP_LEHMER) & pending[instruction.d[4:0]]));
+  assign decode_hazard = (reads_state_a & pending[instruction.a[4:0]])
+    | (reads_state_b & pending[instruction.b[4:0]]) | reads_sources
+    | (((code == OP_RECV) | (code == OP_SEND) | ((code == OP_BR) & (instruction.c == COND_OVF)))
+    & (background_count != '0));
+
   // Retire the executing instruction
   assign recv_event = recv_request & recv_done;
   assign send_event = send_request & send_done;
-  assign stream_done = execute_valid & execute_stream & op_done;
+  assign stream_done = execute_valid & execute_stream & !execute_background & op_done
+    & (background_count == '0);
   always_comb begin
     execute_done = 1'b1;
     if (execute_stream) begin
-      execute_done = op_done;
+      execute_done = execute_background ? (op_valid & op_ready) : stream_done;
     end
     if (execute_recv) begin
       execute_done = recv_event;
@@ -306,6 +400,9 @@ module sequencer
       COND_ERRF: condition = form_error;
       default: condition = 1'b0;
     endcase
+    if (execute_brbits) begin
+      condition = (execute_c == BITS_LT) ? execute_bits_below : (execute_c == BITS_GE) & !execute_bits_below;
+    end
   end
 
   // LOOP tests the register before its decrement is written, so it branches unless R[a] is 1.
@@ -314,8 +411,9 @@ module sequencer
   assign redirect_address = taken ? execute_target : execute_next_address;
 
   // Advance decode into execute
-  assign take = decode_valid & (!execute_valid | execute_done) & !redirect & !port_request;
-  assign port_free = !(execute_valid & (execute_stream | execute_send));
+  assign take = decode_valid & (!execute_valid | execute_done) & !redirect & !port_request
+    & !decode_hazard;
+  assign port_free = !(execute_valid & (execute_stream | execute_send)) & (background_count == '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -342,6 +440,9 @@ module sequencer
       execute_cmp <= 1'b0;
       execute_popm <= 1'b0;
       execute_lehmer <= 1'b0;
+      execute_background <= 1'b0;
+      execute_brbits <= 1'b0;
+      execute_bits_below <= 1'b0;
       execute_write_index <= '0;
       execute_a <= '0;
       execute_b <= '0;
@@ -355,7 +456,7 @@ module sequencer
       execute_stream <= decode_stream;
       execute_recv <= code == OP_RECV;
       execute_send <= code == OP_SEND;
-      execute_branch <= code == OP_BR;
+      execute_branch <= (code == OP_BR) | (code == OP_BRBITS);
       execute_loop <= code == OP_LOOP;
       execute_tick <= code == OP_TICK;
       execute_seterr <= code == OP_SETERR;
@@ -374,6 +475,9 @@ module sequencer
       execute_cmp <= code == OP_CMP;
       execute_popm <= code == OP_POPM;
       execute_lehmer <= code == OP_LEHMER;
+      execute_background <= decode_background;
+      execute_brbits <= code == OP_BRBITS;
+      execute_bits_below <= slot_meta_a.bits < slot_meta_b.bits;
       execute_write_index <= (code == OP_LOOP) ? instruction.a[2:0] : instruction.d[2:0];
       execute_a <= instruction.a[2:0];
       execute_b <= instruction.b[2:0];
@@ -429,8 +533,12 @@ module sequencer
 
   // Update the slot state on completion
   // FILL restores the state recorded by its SPILL, which the stream control does not see.
-  assign slot_write0 = stream_done & (execute_result0 | execute_fill);
-  assign slot_write0_meta = execute_fill ? op.meta_a : result.meta0;
+  assign slot_write0 = background_done | (stream_done & (execute_result0 | execute_fill));
+  assign slot_write0_slot = background_done ? background_queue[background_head].dst0 : op.dst0;
+  assign slot_write0_meta = (execute_fill & !background_done) ? op.meta_a : result.meta0;
+  assign slot_write1 = background_done ? background_queue[background_head].both
+    : stream_done & execute_mat;
+  assign slot_write1_slot = background_done ? background_queue[background_head].dst1 : op.dst1;
 
   // Write the scalar registers
   always_ff @(posedge clk) begin
@@ -530,7 +638,7 @@ module sequencer
         form_active <= 1'b1;
         tag <= recv_tag;
       end
-      if (stream_done & result.overflow) begin
+      if ((stream_done | background_done) & result.overflow) begin
         overflow <= 1'b1;
       end
       if (execute_valid & execute_seterr) begin

@@ -55,7 +55,7 @@ module sequencer_fetch
   assign is_jump = opcode == OP_JMP;
   assign is_call = opcode == OP_CALL;
   assign is_return = opcode == OP_RET;
-  assign is_conditional = (opcode == OP_BR) | (opcode == OP_LOOP);
+  assign is_conditional = (opcode == OP_BR) | (opcode == OP_LOOP) | (opcode == OP_BRBITS);
 
   // Predict backward conditional branches taken
   assign decode_predicted = is_conditional & (target <= decode_address);

@@ -112,6 +112,10 @@ module engine_trace_tb;
       OP_POPM: return "POPM";
       OP_RECV: return "RECV";
       OP_SEND: return "SEND";
+      OP_RCP: return "RCP";
+      OP_DIVSTEP: return "DIVSTEP";
+      OP_BRBITS: return "BRBITS";
+      OP_MATL: return "MATL";
       default: return $sformatf("OP%02h", code);
     endcase
   endfunction
@@ -198,6 +202,17 @@ module engine_trace_tb;
       $display("%s", line);
     end
 
+    // Record the completion of a background operation
+    if (dut.u_sequencer.background_done) begin
+      line = $sformatf("@%0d background done d%0d=%s v=%s", cycle, dut.u_sequencer.slot_write0_slot,
+                       meta_text(dut.op_result.meta0),
+                       slot_value(dut.u_sequencer.slot_write0_slot, dut.op_result.meta0.len));
+      if (dut.u_sequencer.slot_write1)
+        line = {line, $sformatf(" c%0d=%s v=%s", dut.u_sequencer.slot_write1_slot, meta_text(dut.op_result.meta1),
+                                slot_value(dut.u_sequencer.slot_write1_slot, dut.op_result.meta1.len))};
+      $display("%s", line);
+    end
+
     // Retire the instruction in execute
     if (dut.u_sequencer.execute_valid && dut.u_sequencer.execute_done) begin
       word = execute_word;
@@ -206,7 +221,9 @@ module engine_trace_tb;
       line = $sformatf("@%0d %4d %s", cycle, pc, name);
       a_value = dut.u_sequencer.operand_a;
       b_value = dut.u_sequencer.operand_b;
-      if (dut.u_sequencer.execute_stream) begin
+      if (dut.u_sequencer.execute_stream && dut.u_sequencer.execute_background) begin
+        line = {line, " background"};
+      end else if (dut.u_sequencer.execute_stream) begin
         line = {line, " done"};
         case (issued.opcode)
           OP_COPY, OP_NEG, OP_ABS, OP_ADD, OP_SUB, OP_SHL, OP_SHR, OP_SETI, OP_MUL, OP_MATROW:
@@ -247,7 +264,7 @@ module engine_trace_tb;
           OP_LOOP:
             line = {line, $sformatf(" R%0d=%0d %s", word.a[2:0], $signed(dut.u_sequencer.write_value),
                                     branch_text(dut.u_sequencer.taken))};
-          OP_BR:
+          OP_BR, OP_BRBITS:
             line = {line, " ", branch_text(dut.u_sequencer.taken)};
           OP_CMPR, OP_CMPI:
             line = {line, $sformatf(" %0d %0d", $signed(a_value), $signed(b_value))};

@@ -29,7 +29,9 @@ module sequencer_tb;
   localparam logic [5:0] ERRORS = 6'd14;
 
   typedef struct packed {
-    logic [103:0] pad;
+    logic [100:0] pad;
+    logic         background;
+    logic [1:0]   order;
     logic [7:0]   kind;
     logic [7:0]   phase;
     logic [15:0]  gap;
@@ -199,6 +201,16 @@ module sequencer_tb;
   stream_op_t op_seen;
   logic       op_running;
 
+  // Background operations run one at a time in issue order, with room for two as in the stream
+  // control. The order field of an event asks for its operation to arrive while one of them runs (1)
+  // or after all have completed (2).
+  localparam int BACKGROUND_ROOM = 2;
+  int           background_count;
+  int           background_before;
+  int           background_head;
+  int           background_left [4];
+  logic [191:0] background_result [4];
+
   function automatic logic next_ready(input int position);
     event_t next;
     next = event_at(position);
@@ -211,6 +223,12 @@ module sequencer_tb;
     check(((value ^ current.expect_value) & current.expect_mask) == '0,
           $sformatf("event %0d: operation %h, expected %h under mask %h", index,
                     value, current.expect_value, current.expect_mask));
+    if (current.order == 2'd1) begin
+      check(background_count != 0, $sformatf("event %0d: arrived after the background operations", index));
+    end
+    if (current.order == 2'd2) begin
+      check(background_count == 0, $sformatf("event %0d: arrived while a background operation ran", index));
+    end
   endfunction
 
   always @(posedge clk) begin
@@ -221,19 +239,43 @@ module sequencer_tb;
       op_running <= 1'b0;
       result <= '0;
       reset_trigger <= 1'b0;
+      background_count = 0;
+      background_head = 0;
     end else begin
       op_done <= 1'b0;
       result <= stream_result_t'({6{$urandom}});
       {lehmer_u0, lehmer_v0, lehmer_u1, lehmer_v1} <= {$urandom, $urandom, $urandom, $urandom};
       {lehmer_qcount, lehmer_noq, lehmer_certain, lehmer_zero} <= 10'($urandom);
+
+      // complete the oldest background operation
+      background_before = background_count;
+      if (background_count != 0) begin
+        if (background_left[background_head] <= 1) begin
+          op_done <= 1'b1;
+          result <= stream_result_t'(background_result[background_head][170:0]);
+          background_head = (background_head + 1) % 4;
+          background_count = background_count - 1;
+        end else begin
+          background_left[background_head] = background_left[background_head] - 1;
+        end
+      end
+
       case (op_state)
         OP_IDLE: begin
-          op_ready <= next_ready(index);
-          if (op_valid) begin
+          op_ready <= next_ready(index) && (background_count < BACKGROUND_ROOM);
+          if (op_valid && background_count < BACKGROUND_ROOM && (op_ready || !next_ready(index))) begin
             start_event(KIND_OP, "a stream operation");
             op_seen <= op;
             op_running <= 1'b1;
-            if (op_ready) begin
+            if (op_ready && current.background) begin
+              accept_op();
+              background_left[(background_head + background_count) % 4] = int'(current.latency);
+              background_result[(background_head + background_count) % 4] = current.result;
+              background_count = background_count + 1;
+              op_ready <= 1'b0;
+              op_running <= 1'b0;
+              index <= index + 1;
+            end else if (op_ready) begin
               accept_op();
               op_ready <= 1'b0;
               op_count <= int'(current.latency);
@@ -266,7 +308,7 @@ module sequencer_tb;
         end
         OP_BUSY: begin
           invariant(!op_valid, "second operation issued before completion");
-          if (op_count <= 1) begin
+          if (background_before == 0 && op_count <= 1) begin
             op_done <= 1'b1;
             result <= stream_result_t'(current.result[170:0]);
             {lehmer_u0, lehmer_v0, lehmer_u1, lehmer_v1, lehmer_qcount, lehmer_noq, lehmer_certain,
@@ -454,7 +496,8 @@ module sequencer_tb;
       end
       invariant(xfer_enable == (recv_request | send_request | config_xfer_valid),
                 "xfer_enable does not match the transfer clients");
-      invariant(!(xfer_enable & (op_valid | op_running)), "transfer port enabled during a stream operation");
+      invariant(!(xfer_enable & (op_valid | op_running | (background_count != 0))),
+                "transfer port enabled during a stream operation");
       invariant(!(recv_request & send_request), "RECV and SEND requested together");
       invariant(!config_xfer_valid | input_held, "limb written while the input is not held");
       if (config_xfer_valid) begin

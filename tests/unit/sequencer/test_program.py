@@ -13,8 +13,9 @@ OPCODES = {
     "COPY": 0x20, "NEG": 0x21, "ABS": 0x22, "ADD": 0x23, "SUB": 0x24, "CMP": 0x25,
     "SHL": 0x26, "SHR": 0x27, "SETI": 0x28, "MUL": 0x29, "MAT": 0x2A, "MATROW": 0x2B,
     "LEHMER": 0x2C, "SPILL": 0x2D, "FILL": 0x2E, "PUSHM": 0x2F, "POPM": 0x30,
-    "RECV": 0x31, "SEND": 0x32,
+    "RECV": 0x31, "SEND": 0x32, "BRBITS": 0x35,
 }
+BRBITS_CONDITIONS = {"BLT": 2, "BGE": 3}
 CONDITIONS = ["EQ", "NE", "LT", "GE", "GT", "LE", "NOQ", "QOK", "CERT", "NCERT", "LZERO",
               "NLZERO", "SZ", "SNZ", "SNEG", "SNNEG", "RZ", "RNZ", "RODD", "REVEN", "OVF", "ERRF"]
 COND = {name: code for code, name in enumerate(CONDITIONS)}
@@ -48,7 +49,7 @@ LEHMER_FIELDS = [("u0", 32), ("v0", 32), ("u1", 32), ("v1", 32), ("qcount", 7), 
                  ("certain", 1), ("zero", 1)]
 SEND_FIELDS = [("tag", 8), ("error", 1), ("len0", 6), ("len1", 6), ("len2", 6),
                ("sign0", 1), ("sign1", 1), ("sign2", 1)]
-EVENT_FIELDS = [("pad", 104), ("kind", 8), ("phase", 8), ("gap", 16), ("latency", 16),
+EVENT_FIELDS = [("pad", 101), ("background", 1), ("order", 2), ("kind", 8), ("phase", 8), ("gap", 16), ("latency", 16),
                 ("ready_delay", 8), ("recv_tag", 8), ("recv_error", 1), ("pad2", 7),
                 ("expect_value", 256), ("expect_mask", 256), ("result", 192), ("lehmer", 144)]
 
@@ -99,11 +100,12 @@ class Program:
         self.serial += 1
         return f"{stem}_{self.serial}"
 
-    def emit(self, mnemonic, d=0, a=0, b=0, c=0, use_reg=0, imm=0, target=0):
+    def emit(self, mnemonic, d=0, a=0, b=0, c=0, use_reg=0, imm=0, target=0, background=0):
         if self.address in self.words:
             raise ValueError(f"address {self.address} used twice")
         word = (OPCODES[mnemonic] << 58) | ((d & 63) << 52) | ((a & 63) << 46) | ((b & 63) << 40)
-        word |= ((c & 63) << 34) | ((use_reg & 1) << 33) | ((imm & 0xFFFF) << 16)
+        word |= ((c & 63) << 34) | ((use_reg & 1) << 33) | ((background & 1) << 32)
+        word |= (imm & 0xFFFF) << 16
         if isinstance(target, str):
             self.fixups.append((self.address, target))
         else:
@@ -132,12 +134,18 @@ class Program:
         self.emit("SETM", a=a, b=b, c=row)
 
     # Stream operations, each an expected event
-    def stream(self, mnemonic, d=0, a=0, b=0, c=0, use_reg=0, imm=0, **event):
+    def stream(self, mnemonic, d=0, a=0, b=0, c=0, use_reg=0, imm=0, bit32=0, **event):
         self.expect(mnemonic, d=d, a=a, b=b, c=c, use_reg=use_reg, imm=imm, **event)
-        self.emit(mnemonic, d=d, a=a, b=b, c=c, use_reg=use_reg, imm=imm)
+        self.emit(mnemonic, d=d, a=a, b=b, c=c, use_reg=use_reg, imm=imm, background=bit32)
+
+    def background(self, mnemonic, **fields):
+        self.stream(mnemonic, bit32=1, background=1, **fields)
+
+    def brbits(self, cond, a, b, target):
+        self.emit("BRBITS", a=a, b=b, c=BRBITS_CONDITIONS[cond], target=target)
 
     def expect(self, mnemonic, d=0, a=0, b=0, c=0, use_reg=0, imm=0, expect=None, result=None,
-               lehmer=None, latency=3, ready_delay=0, gap=0, phase=0):
+               lehmer=None, latency=3, ready_delay=0, gap=0, phase=0, background=0, order=0):
         fields = {"opcode": OPCODES[mnemonic], "dst0": d & 31, "dst1": c & 31, "src_a": a & 31,
                   "src_b": b & 31, "src_l": d & 31, "imm": imm & 0xFFFF, "row": c & 1,
                   "region": (a if mnemonic == "FILL" else d) & 7, "lehmer_mode": c & 3}
@@ -145,7 +153,8 @@ class Program:
             fields["shift"] = imm & 0xFFF
         fields.update(expect or {})
         self.events.append({
-            "kind": KIND_OP, "phase": phase, "gap": gap, "latency": latency,
+            "kind": KIND_OP, "background": background, "order": order,
+            "phase": phase, "gap": gap, "latency": latency,
             "ready_delay": ready_delay,
             "expect_value": pack(OP_FIELDS, fields, mnemonic),
             "expect_mask": mask_of(OP_FIELDS, fields),
@@ -154,17 +163,17 @@ class Program:
             "note": f"{mnemonic} {imm:#x} at {self.address}",
         })
 
-    def mark(self, ident, gap=0, expected=True):
+    def mark(self, ident, gap=0, expected=True, order=0):
         # A SETI into the marker slot shows which path ran.
         if expected:
-            self.marked(ident, gap)
+            self.marked(ident, gap, order)
         self.emit("SETI", d=MARK, imm=ident)
 
-    def marked(self, ident, gap=0):
-        self.expect("SETI", d=MARK, imm=ident, gap=gap, latency=2)
+    def marked(self, ident, gap=0, order=0):
+        self.expect("SETI", d=MARK, imm=ident, gap=gap, latency=2, order=order)
 
-    def probe(self, u0, v0, u1, v1, gap=0):
-        self.stream("PUSHM", expect=matrix(u0, v0, u1, v1), gap=gap)
+    def probe(self, u0, v0, u1, v1, gap=0, order=0):
+        self.stream("PUSHM", expect=matrix(u0, v0, u1, v1), gap=gap, order=order)
 
     def recv(self, tag, error=0, latency=6, phase=0, gap=0):
         self.events.append({"kind": KIND_RECV, "phase": phase, "gap": gap, "latency": latency,
@@ -184,16 +193,19 @@ class Program:
         self.emit("RECV")
 
     # Path checks
-    def forward_branch(self, cond, a, taken, ident, start_gap=0):
-        # start marker, BR over a marker, end marker
+    def forward_branch(self, cond, a, taken, ident, start_gap=0, b=None):
+        # start marker, BR (or BRBITS of a and b) over a marker, end marker
         skip = self.new_label("forward")
         self.mark(ident, gap=start_gap)
-        self.br(cond, a, skip)
+        if b is None:
+            self.br(cond, a, skip)
+        else:
+            self.brbits(cond, a, b, skip)
         self.mark(ident + 1, gap=1 + COST_FALL_THROUGH, expected=not taken)
         self.label(skip)
         self.mark(ident + 2, gap=(1 + COST_MISPREDICTED) if taken else 1)
 
-    def backward_branch(self, cond, a, taken, ident):
+    def backward_branch(self, cond, a, taken, ident, b=None):
         start = self.new_label("start")
         back = self.new_label("back")
         finish = self.new_label("finish")
@@ -203,7 +215,10 @@ class Program:
         self.jmp(finish)
         self.label(start)
         self.mark(ident)
-        self.br(cond, a, back)
+        if b is None:
+            self.br(cond, a, back)
+        else:
+            self.brbits(cond, a, b, back)
         if taken:
             self.marked(ident + 1, gap=1 + COST_PREDICTED)
         self.mark(ident + 2, gap=1 + COST_MISPREDICTED, expected=not taken)
@@ -379,6 +394,73 @@ def build():
     p.mark(ident, gap=1 + COST_SCALAR + COST_MISPREDICTED)
     ident += 4
 
+    # BRBITS on the bits fields of two slots, equal bits included
+    p.stream("SETI", d=20, imm=100, result={"meta0": meta(2, 0, 0, 100)})
+    p.stream("SETI", d=21, imm=200, result={"meta0": meta(4, 1, 0, 200)}, gap=1)
+    p.stream("SETI", d=22, imm=100, result={"meta0": meta(2, 1, 0, 100)}, gap=1)
+    for cond, a, b, taken in [("BLT", 20, 21, True), ("BGE", 20, 21, False), ("BLT", 21, 20, False),
+                              ("BGE", 21, 20, True), ("BLT", 20, 22, False), ("BGE", 22, 20, True)]:
+        p.forward_branch(cond, a, taken, ident, b=b)
+        ident += 4
+    for cond, a, b, taken in [("BGE", 21, 20, True), ("BLT", 21, 20, False)]:
+        p.backward_branch(cond, a, taken, ident, b=b)
+        ident += 4
+
+    # Background operations: two in flight, then a foreground one that arrives under them
+    p.background("MAT", d=23, a=20, b=21, c=24, latency=20,
+                 expect={"meta_a": meta(2, 0, 0, 100), "meta_b": meta(4, 1, 0, 200)},
+                 result={"meta0": meta(5, 0, 0, 300), "meta1": meta(6, 1, 0, 350)})
+    p.background("COPY", d=25, a=22, latency=6, order=1, expect={"meta_a": meta(2, 1, 0, 100)},
+                 result={"meta0": meta(2, 1, 0, 70)})
+    p.mark(0x600, order=1)
+    p.get(1, "LEN", a=23)
+    p.get(2, "BITS", a=24)
+    p.setm(0, 1, 2)
+    p.get(3, "BITS", a=25)
+    p.get(4, "SIGN", a=24)
+    p.setm(1, 3, 4)
+    p.probe(5, 350, 70, 1)
+
+    # GET waits for a pending slot
+    p.background("NEG", d=26, a=20, latency=15, expect={"meta_a": meta(2, 0, 0, 100)},
+                 result={"meta0": meta(3, 1, 0, 190)})
+    p.get(1, "SIGN", a=26)
+    p.get(2, "BITS", a=26)
+    p.setm(0, 1, 2)
+    p.probe(1, 190, 70, 1, order=2)
+
+    # A stream operation waits for a pending source, and takes its new length
+    p.background("ADD", d=27, a=20, b=21, latency=15, result={"meta0": meta(4, 0, 0, 250)})
+    p.stream("COPY", d=28, a=27, expect={"meta_a": meta(4, 0, 0, 250)},
+             result={"meta0": meta(4, 0, 0, 250)}, order=2)
+
+    # BR on a slot condition and BRBITS wait for a pending slot
+    p.background("MUL", d=29, a=20, b=21, latency=12, result={"meta0": meta(1, 0, 1, 0)})
+    skip = p.new_label("pending")
+    p.br("SZ", 29, skip)
+    p.mark(0xBAD, expected=False)
+    p.label(skip)
+    p.mark(ident, order=2)
+    ident += 4
+    p.background("SUB", d=30, a=20, b=21, latency=12, result={"meta0": meta(8, 0, 0, 500)})
+    skip = p.new_label("pending")
+    p.brbits("BGE", 30, 21, skip)
+    p.mark(0xBAD, expected=False)
+    p.label(skip)
+    p.mark(ident, order=2)
+    ident += 4
+
+    # A MATROW runs in the background and writes its first destination only
+    p.background("MATROW", d=12, a=20, b=21, c=25, latency=9, result={"meta0": meta(9, 0, 0, 560)})
+    p.get(1, "LEN", a=12)
+    p.get(2, "LEN", a=25)
+    p.setm(0, 1, 2)
+    p.probe(9, 2, 70, 1)
+
+    # Bit 32 on any other stream operation is ignored
+    p.stream("SHL", d=12, a=20, imm=3, bit32=1, result={"meta0": meta(2, 0, 0, 103)})
+    p.mark(0x610, order=2)
+
     # Undefined conditions never branch
     for cond in [22, 63]:
         p.forward_branch(cond, 0, False, ident)
@@ -469,6 +551,15 @@ def build():
     p.recv(0x5A, error=0, phase=1)
     p.forward_branch("ERRF", 0, False, 0x600, start_gap=1)
     p.forward_branch("OVF", 0, False, 0x604)
+
+    # BR on OVF waits for the background operations
+    p.background("ADD", d=12, a=20, b=21, latency=10,
+                 result={"meta0": meta(2, 0, 0, 100), "overflow": 1})
+    skip = p.new_label("overflow")
+    p.br("OVF", 0, skip)
+    p.mark(0xBAD, expected=False)
+    p.label(skip)
+    p.mark(0x608, order=2)
     loaded = meta(9, 0, 0, 9 * 64 - 1)
     p.stream("COPY", d=2, a=0, b=16, expect={"meta_a": loaded, "meta_b": loaded},
              result={"meta0": loaded})
@@ -502,10 +593,14 @@ def build():
     # Second form arrives malformed
     p.recv(0xC3, error=1, phase=3)
     p.forward_branch("ERRF", 0, True, 0x700)
+
+    # SEND and RECV wait for the background operations
+    p.background("COPY", d=12, a=20, latency=25)
     p.send({"tag": 0xC3, "error": 1, "len0": 9, "len1": 9, "len2": 9,
             "sign0": 0, "sign1": 0, "sign2": 0})
 
     # Third form is clean
+    p.background("NEG", d=12, a=20, latency=25)
     p.recv(0x11, error=0)
     p.forward_branch("ERRF", 0, False, 0x710)
     p.send({"tag": 0x11, "error": 0, "len0": 9, "len1": 9, "len2": 9, "sign0": 0})
