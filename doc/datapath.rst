@@ -4,9 +4,10 @@ Datapath
 The datapath runs every multi-limb operation of the microcode. It consists of
 the stream control (``u_stream``), the operand banks (``u_banks``), the limb
 ALU (``u_alu``), the multiply array (``u_multiply``) and the cofactor store
-(``u_cofactor``). The stream control is the hub. It accepts one
+(``u_cofactor``). The stream control is the hub. It accepts a
 ``stream_op_t`` from the sequencer, turns it into a sequence of beats, and
-reports completion with a ``stream_result_t``. At the top you connect every
+reports completion with a ``stream_result_t``. While one operation runs, it
+can hold one more. At the top you connect every
 other datapath unit, and the Lehmer unit, to the stream control only. The
 ALU operands, the array items and the array results pass through its ports.
 
@@ -65,6 +66,15 @@ item of zeros retires the top limb. LEHMER takes three beats, each reading
 limbs t and t - 1 of one operand on the two ports, with
 t = floor((bits of a - 1) / 64). PUSHM writes two words of the cofactor
 store and POPM reads two.
+
+An operation that arrives while another runs is kept in a second
+``stream_op_t`` register, and ``op_ready`` stays high for as long as that
+register is free. The waiting operation is accepted in the first idle cycle,
+which is the cycle of the running operation's ``op_done``, so operations run
+one at a time in issue order and each keeps its own cycle count. An
+operation that arrives at an idle stream control is accepted at once, as
+before. The sequencer uses the second register only for background
+operations, because it waits for the completion of every other one.
 
 The operation completes when its last result has left the ALU write stage
 and the write buffer drains in that cycle. ``op_done`` is high for one cycle
@@ -302,7 +312,7 @@ port                        dir  width  function
 ==========================  ===  =====  ==================================
 clk, rst                    in   1      core clock, synchronous reset
 op_valid                    in   1      the sequencer offers ``op``
-op_ready                    out  1      the stream control is idle
+op_ready                    out  1      the waiting register is free
 op                          in   253    ``stream_op_t``
 op_done                     out  1      one-cycle completion
 result                      out  171    ``stream_result_t``, valid with
@@ -508,5 +518,8 @@ length and results past 32 limbs. It checks the written limbs, the slot
 state, the overflow and compare flags, the matrix queue past full, the
 Lehmer operands, the transfer port timing and the one-cycle ``op_done``
 against wide arithmetic in the testbench. A one-limb product into the pair
-of b forces the write buffer to hold the reads back. ``run.sh`` runs it at
+of b forces the write buffer to hold the reads back. A product, a copy of
+it and a negation are issued back to back, so the copy waits in the second
+register and the negation waits with ``op_ready`` low, and the three results
+and the order of the completions are checked. ``run.sh`` runs it at
 2, 4 and 6 lanes in the simulator and under Verilator.

@@ -163,9 +163,35 @@ module stream_control
   logic [2:0]         region;
   logic [4:0]         lehmer_limb;
 
-  logic accept;
-  assign op_ready = (state == STATE_IDLE);
-  assign accept = op_valid && op_ready;
+  // waiting operation
+  // An operation that arrives while another runs waits here. The array
+  // takes operations in issue order, one at a time.
+  logic       waiting_valid;
+  stream_op_t waiting_op;
+  stream_op_t incoming;
+  logic       incoming_valid;
+  logic       accept;
+
+  assign op_ready = !waiting_valid;
+  assign incoming_valid = waiting_valid || op_valid;
+  assign incoming = waiting_valid ? waiting_op : op;
+  assign accept = incoming_valid && (state == STATE_IDLE);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting_valid <= 1'b0;
+    end else if (waiting_valid) begin
+      waiting_valid <= !accept;
+    end else begin
+      waiting_valid <= op_valid && (state != STATE_IDLE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!waiting_valid && op_valid && state != STATE_IDLE) begin
+      waiting_op <= op;
+    end
+  end
 
   // decode the operation
   // An operation ends at the first beat whose read indexes reach both limits.
@@ -183,13 +209,13 @@ module stream_control
   logic               decode_array;
   logic [11:0]        bits_less_one;
 
-  assign shift_limbs = op.shift[11:6];
-  assign shift_bits = op.shift[5:0];
-  assign digit_limbs = op.shift[11:1];
-  assign bits_less_one = op.meta_a.bits - 12'd1;
+  assign shift_limbs = incoming.shift[11:6];
+  assign shift_bits = incoming.shift[5:0];
+  assign digit_limbs = incoming.shift[11:1];
+  assign bits_less_one = incoming.meta_a.bits - 12'd1;
 
   always_comb begin
-    decode_limit_a = 7'(op.meta_a.len) - 7'd1;
+    decode_limit_a = 7'(incoming.meta_a.len) - 7'd1;
     decode_limit_b = '0;
     decode_offset_a = '0;
     decode_offset_b = '0;
@@ -198,28 +224,28 @@ module stream_control
     decode_reads_b = 1'b0;
     decode_alu = 1'b1;
     decode_array = 1'b0;
-    case (op.opcode)
+    case (incoming.opcode)
       OP_NEG: begin
-        decode_limit_a = 7'(op.meta_a.len);
+        decode_limit_a = 7'(incoming.meta_a.len);
       end
       OP_ABS: begin
-        decode_limit_a = 7'(op.meta_a.len);
+        decode_limit_a = 7'(incoming.meta_a.len);
         decode_prefetch = 1'b1;
       end
       OP_ADD, OP_SUB, OP_CMP: begin
-        decode_limit_a = 7'(op.meta_a.len);
-        decode_limit_b = 7'(op.meta_b.len);
+        decode_limit_a = 7'(incoming.meta_a.len);
+        decode_limit_b = 7'(incoming.meta_b.len);
         decode_reads_b = 1'b1;
       end
       OP_SHL: begin
-        decode_limit_a = 7'(op.meta_a.len);
+        decode_limit_a = 7'(incoming.meta_a.len);
         decode_offset_a = -13'(shift_limbs);
       end
       OP_SHR: begin
-        decode_limit_a = 7'(op.meta_a.len);
+        decode_limit_a = 7'(incoming.meta_a.len);
         decode_limit_b = 7'd1;
         decode_offset_a = 13'(shift_limbs);
-        decode_prefetch = (shift_limbs >= op.meta_a.len);
+        decode_prefetch = (shift_limbs >= incoming.meta_a.len);
       end
       OP_SETI: begin
         decode_reads_a = 1'b0;
@@ -230,15 +256,15 @@ module stream_control
         decode_array = 1'b1;
       end
       OP_MAT: begin
-        decode_limit_a = 7'(op.meta_a.len);
-        decode_limit_b = 7'(op.meta_b.len);
+        decode_limit_a = 7'(incoming.meta_a.len);
+        decode_limit_b = 7'(incoming.meta_b.len);
         decode_reads_b = 1'b1;
         decode_alu = 1'b0;
         decode_array = 1'b1;
       end
       OP_MATROW: begin
-        decode_limit_a = 7'(op.meta_a.len);
-        decode_limit_b = 7'(op.meta_b.len) + 7'(op.shift[0]);
+        decode_limit_a = 7'(incoming.meta_a.len);
+        decode_limit_b = 7'(incoming.meta_b.len) + 7'(incoming.shift[0]);
         decode_offset_b = -13'(digit_limbs);
         decode_reads_b = 1'b1;
         decode_alu = 1'b0;
@@ -263,29 +289,29 @@ module stream_control
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      opcode <= op.opcode;
-      dst0 <= op.dst0;
-      dst1 <= op.dst1;
-      src_a <= op.src_a;
-      src_b <= op.src_b;
-      src_l <= op.src_l;
-      length_a <= op.meta_a.len;
-      length_b <= op.meta_b.len;
-      length_l <= op.meta_l.len;
+      opcode <= incoming.opcode;
+      dst0 <= incoming.dst0;
+      dst1 <= incoming.dst1;
+      src_a <= incoming.src_a;
+      src_b <= incoming.src_b;
+      src_l <= incoming.src_l;
+      length_a <= incoming.meta_a.len;
+      length_b <= incoming.meta_b.len;
+      length_l <= incoming.meta_l.len;
       limit_a <= decode_limit_a;
       limit_b <= decode_limit_b;
       offset_a <= decode_offset_a;
       offset_b <= decode_offset_b;
       reads_a <= decode_reads_a;
       reads_b <= decode_reads_b;
-      from_cofactor <= (op.opcode == OP_FILL);
-      to_cofactor <= (op.opcode == OP_SPILL);
+      from_cofactor <= (incoming.opcode == OP_FILL);
+      to_cofactor <= (incoming.opcode == OP_SPILL);
       uses_alu <= decode_alu;
       uses_array <= decode_array;
-      writes_banks <= decode_alu && op.opcode != OP_CMP && op.opcode != OP_SPILL
+      writes_banks <= decode_alu && incoming.opcode != OP_CMP && incoming.opcode != OP_SPILL
         || decode_array;
-      gap <= (op.opcode == OP_MAT) ? GAP_MAT : GAP_SINGLE;
-      region <= op.region;
+      gap <= (incoming.opcode == OP_MAT) ? GAP_MAT : GAP_SINGLE;
+      region <= incoming.region;
       lehmer_limb <= bits_less_one[10:6];
     end
   end
@@ -293,49 +319,49 @@ module stream_control
   // ALU controls
   always_ff @(posedge clk) begin
     if (accept) begin
-      alu_invert_a <= (op.opcode == OP_NEG);
-      alu_invert_b <= (op.opcode == OP_SUB) || (op.opcode == OP_CMP);
-      alu_use_b <= (op.opcode == OP_ADD) || (op.opcode == OP_SUB) || (op.opcode == OP_CMP);
-      alu_carry_init <= (op.opcode == OP_NEG) || (op.opcode == OP_SUB) || (op.opcode == OP_CMP);
-      alu_absolute <= (op.opcode == OP_ABS);
-      alu_shift_select <= (op.opcode == OP_SHL) || (op.opcode == OP_SHR);
-      if (op.opcode == OP_SHL) begin
+      alu_invert_a <= (incoming.opcode == OP_NEG);
+      alu_invert_b <= (incoming.opcode == OP_SUB) || (incoming.opcode == OP_CMP);
+      alu_use_b <= (incoming.opcode == OP_ADD) || (incoming.opcode == OP_SUB) || (incoming.opcode == OP_CMP);
+      alu_carry_init <= (incoming.opcode == OP_NEG) || (incoming.opcode == OP_SUB) || (incoming.opcode == OP_CMP);
+      alu_absolute <= (incoming.opcode == OP_ABS);
+      alu_shift_select <= (incoming.opcode == OP_SHL) || (incoming.opcode == OP_SHR);
+      if (incoming.opcode == OP_SHL) begin
         alu_shift_amount <= 7'd64 - 7'(shift_bits);
       end else begin
         alu_shift_amount <= 7'(shift_bits);
       end
-      alu_set_immediate <= (op.opcode == OP_SETI);
-      alu_immediate <= op.imm;
+      alu_set_immediate <= (incoming.opcode == OP_SETI);
+      alu_immediate <= incoming.imm;
     end
   end
 
   // array controls, which also give PUSHM its matrix
   always_ff @(posedge clk) begin
     if (accept) begin
-      if (op.opcode == OP_MAT) begin
+      if (incoming.opcode == OP_MAT) begin
         multiply_mode <= MODE_MAT;
-      end else if (op.opcode == OP_MATROW) begin
+      end else if (incoming.opcode == OP_MATROW) begin
         multiply_mode <= MODE_MATROW;
       end else begin
         multiply_mode <= MODE_MUL;
       end
-      multiply_realign <= (op.opcode == OP_MATROW) && op.shift[0];
-      if (op.opcode == OP_MATROW && op.row) begin
-        multiply_u0 <= op.u1;
-        multiply_v0 <= op.v1;
+      multiply_realign <= (incoming.opcode == OP_MATROW) && incoming.shift[0];
+      if (incoming.opcode == OP_MATROW && incoming.row) begin
+        multiply_u0 <= incoming.u1;
+        multiply_v0 <= incoming.v1;
       end else begin
-        multiply_u0 <= op.u0;
-        multiply_v0 <= op.v0;
+        multiply_u0 <= incoming.u0;
+        multiply_v0 <= incoming.v0;
       end
-      multiply_u1 <= op.u1;
-      multiply_v1 <= op.v1;
+      multiply_u1 <= incoming.u1;
+      multiply_v1 <= incoming.v1;
     end
   end
 
   // Lehmer controls
   always_ff @(posedge clk) begin
     if (accept) begin
-      lehmer_mode <= op.lehmer_mode;
+      lehmer_mode <= incoming.lehmer_mode;
       lehmer_low_present <= (bits_less_one[10:6] >= 5'd2);
     end
   end
@@ -390,13 +416,13 @@ module stream_control
   always_comb begin
     if (state == STATE_IDLE) begin
       state_now = decode_prefetch ? STATE_PREFETCH : STATE_ISSUE;
-      opcode_now = op.opcode;
-      src_a_now = op.src_a;
-      src_b_now = op.src_b;
-      src_l_now = op.src_l;
-      length_a_now = op.meta_a.len;
-      length_b_now = op.meta_b.len;
-      length_l_now = op.meta_l.len;
+      opcode_now = incoming.opcode;
+      src_a_now = incoming.src_a;
+      src_b_now = incoming.src_b;
+      src_l_now = incoming.src_l;
+      length_a_now = incoming.meta_a.len;
+      length_b_now = incoming.meta_b.len;
+      length_l_now = incoming.meta_l.len;
       limit_a_now = decode_limit_a;
       limit_b_now = decode_limit_b;
       offset_a_now = decode_offset_a;
@@ -561,7 +587,7 @@ module stream_control
 
   assign issue = beat_valid && !bank_read_stall;
   assign can_load = !beat_valid || !bank_read_stall;
-  assign load = (accept && op.opcode != OP_SETI) || (can_load
+  assign load = (accept && incoming.opcode != OP_SETI) || (can_load
     && (state == STATE_PREFETCH || state == STATE_ISSUE) && cooldown == 2'd0
     && !(issue && gap != 2'd0 && uses_array));
 
@@ -628,7 +654,7 @@ module stream_control
       tag1 <= issue ? beat_tag : '0;
       tag2 <= tag1;
       tag3 <= tag2;
-      if (accept && op.opcode == OP_SETI) begin
+      if (accept && incoming.opcode == OP_SETI) begin
         tag3 <= immediate_tag;
       end
     end
@@ -647,7 +673,7 @@ module stream_control
       column <= '0;
       row_index <= '0;
       flush <= 1'b0;
-    end else if (accept && op.opcode == OP_SETI) begin
+    end else if (accept && incoming.opcode == OP_SETI) begin
       state <= STATE_WAIT;
     end else if (load && state_now == STATE_PREFETCH) begin
       state <= STATE_ISSUE;

@@ -399,6 +399,19 @@ module datapath_tb;
   int op_cycles;
   int protocol_errors;
 
+  // completions in order, for operations issued back to back
+  int             done_count;
+  stream_result_t done_results [8];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      done_count <= 0;
+    end else if (op_done) begin
+      done_results[done_count % 8] <= result;
+      done_count <= done_count + 1;
+    end
+  end
+
   // a value held in its low limbs, sign-extended
   function automatic wide_t from_limbs(input wide_t value, input int limbs);
     wide_t shifted;
@@ -595,9 +608,9 @@ module datapath_tb;
     op = noise_op();
     op_cycles = 1;
     while (!op_done && op_cycles < TIMEOUT) begin
-      if (op_ready && op_cycles > 1) begin
+      if (!op_ready) begin
         protocol_errors++;
-        $display("ERROR op_ready high before op_done");
+        $display("ERROR op_ready low with no operation waiting");
       end
       @(posedge clk);
       #1;
@@ -949,6 +962,109 @@ module datapath_tb;
       destination0, destination1, digits));
   endtask
 
+  // A product, a copy of it and a negation issued back to back: the copy
+  // waits in the second register, the negation until the product is done.
+  task automatic test_background(input int max_limbs);
+    stream_op_t first;
+    stream_op_t second;
+    stream_op_t third;
+    int slot_a;
+    int slot_b;
+    int product;
+    int copy;
+    int negated;
+    int start;
+    int waited;
+    wide_t a;
+    wide_t expected;
+    logic ok_product;
+    logic ok_copy;
+    logic ok_negated;
+    slot_a = int'($urandom % 32);
+    slot_b = other_pair_slot(slot_a);
+    load_random(slot_a, max_limbs);
+    load_random(slot_b, max_limbs);
+    product = int'($urandom % 32);
+    while (product == slot_a || product == slot_b) begin
+      product = int'($urandom % 32);
+    end
+    copy = int'($urandom % 32);
+    while (copy == slot_a || copy == slot_b || copy == product) begin
+      copy = int'($urandom % 32);
+    end
+    negated = ($urandom % 2 == 0) ? slot_a : int'($urandom % 32);
+    while (negated == slot_b || negated == product || negated == copy) begin
+      negated = int'($urandom % 32);
+    end
+    a = slot_value[slot_a];
+    expected = multiply_wide(a, slot_value[slot_b]);
+    first = blank_op(OP_MUL);
+    first.src_a = 5'(slot_a);
+    first.src_b = 5'(slot_b);
+    first.dst0 = 5'(product);
+    first.meta_a = source_meta(slot_a, 1'b0);
+    first.meta_b = source_meta(slot_b, 1'b0);
+    second = blank_op(OP_COPY);
+    second.src_a = 5'(product);
+    second.dst0 = 5'(copy);
+    second.meta_a = meta_of(truncated(expected));
+    third = blank_op(OP_NEG);
+    third.src_a = 5'(slot_a);
+    third.dst0 = 5'(negated);
+    third.meta_a = source_meta(slot_a, 1'b0);
+    start = done_count;
+
+    // issue the three without waiting for a completion
+    @(negedge clk);
+    op = first;
+    op_valid = 1'b1;
+    while (!op_ready) begin
+      @(negedge clk);
+    end
+    @(posedge clk);
+    #1;
+    op = second;
+    if (!op_ready) begin
+      protocol_errors++;
+      $display("ERROR second register not free behind a running operation");
+    end
+    @(posedge clk);
+    #1;
+    op = third;
+    waited = 0;
+    while (!op_ready && waited < TIMEOUT) begin
+      @(posedge clk);
+      #1;
+      waited++;
+    end
+    if (waited == 0 || done_count == start) begin
+      protocol_errors++;
+      $display("ERROR third operation taken before the product completed");
+    end
+    @(posedge clk);
+    #1;
+    op_valid = 1'b0;
+    op = noise_op();
+
+    // wait for the three completions
+    waited = 0;
+    while (done_count < start + 3 && waited < TIMEOUT) begin
+      @(posedge clk);
+      #1;
+      waited++;
+    end
+    if (done_count != start + 3) begin
+      protocol_errors++;
+      $display("ERROR %0d of three operations completed", done_count - start);
+    end
+    check_slot(product, expected, done_results[start % 8].meta0, ok_product);
+    check_slot(copy, expected, done_results[(start + 1) % 8].meta0, ok_copy);
+    check_slot(negated, -a, done_results[(start + 2) % 8].meta0, ok_negated);
+    score(ok_product && ok_copy && ok_negated, $sformatf(
+      "MUL slots %0d and %0d to %0d, COPY to %0d and NEG of %0d to %0d, back to back", slot_a,
+      slot_b, product, copy, slot_a, negated));
+  endtask
+
   // spill and fill through the cofactor store
   task automatic test_spill_fill(input int max_limbs);
     stream_op_t operation;
@@ -1198,6 +1314,7 @@ module datapath_tb;
         test_matrix(kind == 0, 32);
       end
       test_spill_fill(32);
+      test_background(17);
       test_lehmer();
       if (round % 5 == 0) begin
         test_queue(3, 2);
