@@ -7,7 +7,8 @@ its severity, the fix now in the design (or the reason for none), and the test
 or run that covers it. Findings DR1 to DR11 come from the review of the plan,
 and R1 to R4 from a second review of the plan and the requirements. The status
 column says whether the covering test or run has been seen to pass on the
-current design; the runs and their figures are in ``runs/``.
+current design. The bench runs are those of ``doc/testbench.rst``, all twelve
+of which pass, and the runs and their figures are in ``runs/``.
 
 Findings
 --------
@@ -48,7 +49,7 @@ Findings
        ends on the last accepted quotient. The model does the same.
      - Lehmer unit property test and unit testbench (rejected quotient,
        cofactor overflow), and the bench's squaring runs.
-     - open
+     - passes: 44,846 property checks and 4,445 unit vectors, and every bench squaring run
    * - DR3
      - With both remainders in the single-port cofactor SRAM, a matrix
        application needs four accesses a limb index, about 290 extra cycles a
@@ -57,7 +58,7 @@ Findings
      - The live remainders stay in the operand banks, one in each pair. The
        cofactor store keeps queued matrices and spilled values.
      - The assembler's pair check and the workload's cycle count.
-     - open
+     - the pair check passes; the cycle figure is open with DR1
    * - DR4
      - On a dependent chain every limb passes through the single-port queue
        twice in and twice out, at least 170 exposed cycles against 100.
@@ -68,7 +69,7 @@ Findings
        ready.
      - The workload run, and the backpressure and stalls runs, in which the
        queues fill and drain.
-     - open
+     - passes: workload, backpressure and stalls runs
    * - DR5
      - ceil(1,025 / 64) + 1 = 18 limbs, where the plan stated 17, so a model
        and RTL that read it differently reject each other's forms.
@@ -76,7 +77,7 @@ Findings
      - LIMBS = ceil((bits + 1) / 64), 17 limbs a field at 1,024 bits.
      - The single, small and malformed runs (largest and smallest
        discriminants, a form one limb short and one long).
-     - open
+     - passes: single, small and malformed runs
    * - DR6
      - With the reserved M7 tracks written into the LEF as obstructions, the
        chip router can use none of them and the block's wires block the
@@ -85,7 +86,7 @@ Findings
      - Routing blockages cover the reserved stripes in the block's own flow
        only. The LEF obstructs M7 everywhere except the stripes.
      - The floorplan check in CI (``scripts/check_floorplan.py``).
-     - open
+     - passes: floorplan check and ``check-m7`` on the routed layout and its abstract
    * - DR7
      - r0 = 2^63 + 3 and d = 2^63 + 2 give q = 1 and remainder 1, and the
        next quotient needs the divisor shifted by 63 in the same cycle, about
@@ -95,7 +96,7 @@ Findings
        with the sign, and the shifter is in the budget.
      - Placed timing of the Lehmer unit (``runs/lehmer_trial.rst``) and the
        Lehmer unit tests with shifts of 0 and 63.
-     - open
+     - passes: +54 ps on the unit alone, +83 ps on the loop in the block's sign-off (``runs/backend_full.rst``)
    * - DR8
      - Textbook Barrett reduction for Bx needs y·c < 4^k, which fails when a
        is small. For (3, 1, (1 - D)/12) the error is about 2^1014.
@@ -104,7 +105,7 @@ Findings
        ``doc/microcode.rst``), with at most two corrections.
      - Vectors (3, 1, (1 - D)/12) and a sweep of a at 1,024 bits in the
        review run.
-     - open
+     - passes: review run
    * - DR9
      - (101, 1, 101) with D = -40,803 and L = 10 gives Bx = 0, and a loop
        that tests only \|by\| > L divides by zero.
@@ -112,14 +113,14 @@ Findings
      - The partial GCD runs while \|by\| > L and bx ≠ 0.
      - Vectors (101, 1, 101), D = -3 with (1, 1, 1) and a 1,023-bit case
        with a = p near 2^340, in the small and review runs.
-     - open
+     - passes: small and review runs
    * - DR10
      - The clock-gated units reset synchronously, so with their enables off
        an 80 ns reset gives them no clock edge, and their state survives.
      - medium
      - Each clock gate's enable is ORed with the synchronized core reset.
      - The four-state reset simulation and the core_reset run.
-     - open
+     - passes: ``check-reset`` and the core_reset run
    * - DR11
      - A core reset alone returns LIMBS to its reset value while D and L stay
        in the banks, and every later form fails the limb check with nothing
@@ -129,7 +130,7 @@ Findings
        holds ``form_in_ready`` low until software configures again. STATUS
        shows it.
      - The core_reset run.
-     - open
+     - passes: core_reset run
    * - R1
      - A legal form (a, 1, c) with a 500-bit a < c has a first quotient near
        2^500. No Lehmer round accepts it, so the GCD repeats until its bound
@@ -141,7 +142,7 @@ Findings
        Lehmer rounds, in both GCDs.
      - The (a, 1, c) vector in the review run, and the model's random
        tests.
-     - open
+     - passes: review run and the model tests
    * - R2
      - An asynchronous reset assertion reaches some synchronous-reset flops
        before a clock edge and others after it, so a bank write can clear
@@ -150,7 +151,7 @@ Findings
      - ``reset_sync`` is built from plain flops, so the internal reset is
        asserted and released on the domain's clock edge.
      - The clock-domain crossing check and the both_resets run.
-     - open
+     - passes: crossings check and both_resets run
    * - R3
      - Configuration writes while forms are in flight have no defined
        outcome, and a new LIMBS can split a queued form wrongly.
@@ -159,7 +160,7 @@ Findings
        and no effect while a form is in flight, and the first accepted write
        clears ``configured`` until the next commit.
      - The apb run.
-     - open
+     - passes: apb run, with a write raced against a form in each cycle of the access
    * - R4
      - A core reset in mid-form leaves both streams out of frame with their
        running neighbours.
@@ -168,4 +169,4 @@ Findings
        form and restart at the first limb of a form, as the interface
        description states.
      - The core_reset run.
-     - open
+     - passes: core_reset run
