@@ -31,7 +31,8 @@ test: test-units test-model bench
 # Continuous integration: tests, the flow through placement and its checks
 # CI builds the datapath testbench at the shipped lane count only, since each build takes minutes
 ci: export LANES_LIST = 4
-ci: test-units test-model mutants place check-floorplan equiv early
+ci: test-units test-model mutants place check-floorplan early
+	sh scripts/pending_gate.sh equiv $(MAKE) --no-print-directory equiv
 	@echo "ci: every step passed"
 
 # Rebuild to GDS and the hand-off views, then the own checks and the whole sign-off
