@@ -1,7 +1,7 @@
 # Equivalence checker and netlist writer commands for the own checks
 
-EQUIV_THREADS = 3
-EQUIV_WALL_S = 1200
+EQUIV_THREADS = 6
+EQUIV_WALL_S = 2700
 ASAP7_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(ASAP7_LIBERTY)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) $(ASAP7_LIBERTY)/fakeram_256x64.lib
@@ -29,6 +29,8 @@ define write_equivalence_job
   echo "clock: ['core_clk', 'apb_clk']"; \
   echo "control_rule: off"; \
   echo "constants: {scan_en: 0}"; \
+  echo "reset: {core_rst_n: 0, apb_rst_n: 0}"; \
+  echo "reset_cycles: 4"; \
   echo "report_json: 'report.json'"; \
   echo "log_file: 'equivalence.log'"; \
   echo "threads: $(EQUIV_THREADS)"; \
