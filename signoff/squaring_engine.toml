@@ -75,3 +75,8 @@ reason = "request fields held stable in the APB domain while the request is high
 scheme = "qualified"
 from = ["u_bridge.response_error", "u_bridge.response_data"]
 reason = "response fields held stable in the core domain while the acknowledge is high, taken by the APB side when the synchronized acknowledge rises"
+
+# Carry-save accumulator re-encoded by synthesis
+[[retimed]]
+registers = ["u_multiply.column_sum", "u_multiply.column_carry", "u_multiply.retire_sum", "u_multiply.retire_carry", "u_multiply.operand_high"]
+reason = "synthesis re-encodes the column accumulator's carry-save registers, which keep their total but not their separate bits; the placed netlist is proved equal to the RTL with registers free by make equiv"
