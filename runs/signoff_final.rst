@@ -56,5 +56,27 @@ router violations      0           0
 - goals: the cycle count is open until the instruction-set extension is
   built (``runs/extension_rtl.rst``).
 
-The ECO database was then judged whole again; that run is recorded in
-``runs/signoff.csv`` and below.
+The ECO database was then judged whole again (``-D final=build/flow/eco
+-j 12 --record``), and that run is the one in ``runs/signoff.csv``::
+
+   PASS  25 checks, as above
+   FAIL  electrical   slew/func/SS and slew/shift/SS: 37 pins over; worst
+                      u_multiply/operand_x[1][47]$_DFFE_PP_/SE 0.3618 ns (at most 0.32)
+   FAIL  rtl          210 of 8599 registers' next states differ from the RTL:
+                      u_multiply.high_q[0], u_multiply.high_q[1], u_alu.write_data[0] ...
+   OPEN  goals        bench_cycles_per_squaring: 5715 (at most 3000)
+   figures: setup_slack_ns=0.06726 hold_slack_ns=0.013155 power_mw=45.80
+            ir_drop_pct=1.399 placed_cells=60905 utilisation_pct=58.5
+
+The ECO did not reach the scan-enable slew. The functional constraints hold
+``scan_en`` at 0 by case analysis, so the timer gives that net no slew in
+the flow, and the shift mode is not repaired there. The fix, a buffer tree
+on ``scan_en`` built under the shift constraints after stitching, is not
+made yet, and the miss stands in ``signoff/pending``.
+
+With the accumulator's registers listed, the rtl check still read the
+registers that they feed (``high0``, ``high1``, ``high_q`` of the array and
+the ALU's ``write_data``) as unmatched, because retimed registers start
+from no matching state. The ``[[retimed]]`` entry therefore names the whole
+multiply array, as the machine's tool notes advise for registers that the
+equivalence checker proves.
