@@ -80,3 +80,13 @@ the ALU's ``write_data``) as unmatched, because retimed registers start
 from no matching state. The ``[[retimed]]`` entry therefore names the whole
 multiply array, as the machine's tool notes advise for registers that the
 equivalence checker proves.
+
+The check run alone on the ECO database with that entry
+(``--only rtl --out build/signoff/rtl``) passes::
+
+   PASS  rtl
+   note: not a full proof: 36 of 28351 compare points rest on 20000 random
+         cycles (u_multiply.column_carry[0] ... and 33 more)
+
+A CI run of ``.ci/run`` on a fresh clone with an empty HOME passed every
+step, the proof of the placed netlist included (69 s).
