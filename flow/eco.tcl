@@ -68,7 +68,11 @@ set pins_before [net_pins]
 # Repair slew, capacitance, setup and hold
 remove_fillers
 global_route -start_incremental
+# Free scan_en while repairing slew and load. Case analysis hides its tree from the
+# repair, while the shift mode drives it and sign-off judges its slew there.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_connect

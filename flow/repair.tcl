@@ -8,8 +8,12 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
 # Buffer the ports, then repair slew, load and fanout, scan_en's tree among them
+# Free scan_en while repairing slew and load. Case analysis hides its tree from the
+# repair, while the shift mode drives it and sign-off judges its slew there.
+unset_case_analysis [get_ports scan_en]
 buffer_ports
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 # Repair setup at the slow corner, clocks still ideal
