@@ -10,3 +10,4 @@ backend_full,full-1-eco,eco,0.048,0.000,0.015,,0,8634.4,59577,4,1e734a2
 backend_full,full-2,final,0.074,0.000,0.010,3,0,8614.5,59051,4,94360f3
 signoff_final,final-3,final,0.067,0.000,0.009,,0,8873.8,60514,4,2378cd9
 signoff_final,final-3-eco,eco,0.038,0.000,0.013,,0,8905.7,60905,4,2378cd9
+scan_enable_slew,final-4,final,0.028,0.000,0.010,,0,8878.6,60539,4,2378cd9
