@@ -13,6 +13,7 @@ module lehmer_unit (
   input  logic [63:0]        l_lo,
   input  logic               low_present,
   input  logic               approximate = 1'b0,
+  input  logic               refuse = 1'b0,
   output logic               busy,
   output logic               done,
   output logic signed [31:0] u0,
@@ -43,6 +44,7 @@ module lehmer_unit (
   logic [127:0] l_q;
   logic         low_present_q;
   logic         approximate_q;
+  logic         refuse_q;
 
   // loop state
   logic [63:0] r0;
@@ -73,6 +75,7 @@ module lehmer_unit (
       l_q <= {l_hi, l_lo};
       low_present_q <= low_present;
       approximate_q <= approximate;
+      refuse_q <= refuse;
     end
   end
 
@@ -226,7 +229,8 @@ module lehmer_unit (
                  & ({2'b00, r0} <= {2'b00, bound} + (exact ? 66'd0 : 66'(pos0)) + 66'(approximate_q));
   assign limit = (trials == TRIAL_LIMIT);
   assign stop = (r1 == 64'd0) | wide | below | ((mode_q == MODE_SINGLE) & (count == 7'd1)) | limit;
-  assign reject = overflow | (first ? jebelean_fail : limit);
+  // A refused window rejects the first quotient, so the round ends with the identity.
+  assign reject = overflow | refuse_q | (first ? jebelean_fail : limit);
   assign fire = reject | (first & stop);
 
   // loop registers

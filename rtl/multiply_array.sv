@@ -23,7 +23,8 @@ module multiply_array #(
   output logic               result_valid,
   output logic               result_row,
   output logic               result_last,
-  output logic [63:0]        result_data
+  output logic [63:0]        result_data,
+  output logic [1:0]         result_high
 );
 
   localparam logic [1:0] MODE_MUL = 2'd0;
@@ -423,6 +424,9 @@ module multiply_array #(
   assign result_row = retire_row;
   assign result_last = retire_last;
   assign result_data = limb;
+
+  // high part for the MATL window
+  assign result_high = upper[1:0];
 
   always_ff @(posedge clk) begin
     if (retire_valid) begin

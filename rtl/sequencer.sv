@@ -26,6 +26,7 @@ module sequencer
   input  logic               lehmer_noq,
   input  logic               lehmer_certain,
   input  logic               lehmer_zero,
+  input  logic               lehmer_done,
 
   // form input
   output logic               recv_request,
@@ -108,6 +109,7 @@ module sequencer
   logic        decode_fill;
   logic [31:0] decode_immediate;
   logic        decode_background;
+  logic        decode_round;
   logic        decode_hazard;
   logic [31:0] shift_register;
   logic [2:0]  shift_index;
@@ -115,13 +117,17 @@ module sequencer
 
   assign instruction = decode_word;
   assign code = decode_word[63:58];
-  assign decode_stream = (code >= OP_COPY) & (code <= OP_POPM);
+  assign decode_stream = (((code >= OP_COPY) & (code <= OP_POPM)) | (code == OP_MATL)) & !decode_round;
   assign decode_fill = code == OP_FILL;
   assign decode_immediate = (code == OP_LOOP) ? 32'd1 : {{16{instruction.imm[15]}}, instruction.imm};
 
   // Bit 32 runs these in the background and is ignored on every other opcode.
   assign decode_background = instruction.background & ((code == OP_MAT) | (code == OP_MATROW)
-    | (code == OP_MUL) | (code == OP_ADD) | (code == OP_SUB) | (code == OP_COPY) | (code == OP_NEG));
+    | (code == OP_MUL) | (code == OP_ADD) | (code == OP_SUB) | (code == OP_COPY) | (code == OP_NEG)
+    | (code == OP_MATL));
+
+  // LEHMER.W collects the MATL round
+  assign decode_round = (code == OP_LEHMER) & instruction.background;
 
   // Slot state
   logic           stream_done;
@@ -165,6 +171,7 @@ module sequencer
   logic               execute_cmp;
   logic               execute_popm;
   logic               execute_lehmer;
+  logic               execute_round;
   logic               execute_background;
   logic               execute_brbits;
   logic               execute_bits_below;
@@ -231,7 +238,7 @@ module sequencer
     .limbs              (limbs),
     .read_a             (instruction.a[4:0]),
     .read_b             (instruction.b[4:0]),
-    .read_d             (instruction.d[4:0]),
+    .read_d             ((code == OP_MATL) ? SLOT_L : instruction.d[4:0]),
     .region_read        (instruction.a[2:0]),
     .meta_a             (slot_meta_a),
     .meta_b             (slot_meta_b),
@@ -291,7 +298,7 @@ module sequencer
     if (background_issue) begin
       background_queue[background_tail].dst0 <= instruction.d[4:0];
       background_queue[background_tail].dst1 <= instruction.c[4:0];
-      background_queue[background_tail].both <= code == OP_MAT;
+      background_queue[background_tail].both <= (code == OP_MAT) | (code == OP_MATL);
     end
   end
 
@@ -308,6 +315,22 @@ module sequencer
     end
   end
 
+  // Track the round of the last MATL
+  // A MATL or a plain LEHMER waits while that round is uncollected, because the unit takes one
+  // round at a time.
+  logic round_pending;
+  logic round_collect;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      round_pending <= 1'b0;
+    end else if (take & (code == OP_MATL)) begin
+      round_pending <= 1'b1;
+    end else if (lehmer_done) begin
+      round_pending <= 1'b0;
+    end
+  end
+
   // Hold an instruction that reads the state of a pending slot
   // Stream operations take their source lengths at issue, so they wait as well. RECV and SEND move
   // whole forms through the banks, and a background operation can still set the overflow flag, so
@@ -321,7 +344,8 @@ module sequencer
   assign decode_hazard = (reads_state_a & pending[instruction.a[4:0]])
     | (reads_state_b & pending[instruction.b[4:0]]) | reads_sources
     | (((code == OP_RECV) | (code == OP_SEND) | ((code == OP_BR) & (instruction.c == COND_OVF)))
-    & (background_count != '0));
+    & (background_count != '0))
+    | (((code == OP_MATL) | ((code == OP_LEHMER) & !decode_round)) & round_pending);
 
   // Retire the executing instruction
   assign recv_event = recv_request & recv_done;
@@ -339,7 +363,11 @@ module sequencer
     if (execute_send) begin
       execute_done = send_event;
     end
+    if (execute_round) begin
+      execute_done = lehmer_done | !round_pending;
+    end
   end
+  assign round_collect = execute_valid & execute_round & (lehmer_done | !round_pending);
 
   // Read the scalar operands
   assign operand_a = registers[execute_a];
@@ -440,6 +468,7 @@ module sequencer
       execute_cmp <= 1'b0;
       execute_popm <= 1'b0;
       execute_lehmer <= 1'b0;
+      execute_round <= 1'b0;
       execute_background <= 1'b0;
       execute_brbits <= 1'b0;
       execute_bits_below <= 1'b0;
@@ -468,13 +497,14 @@ module sequencer
       execute_use_immediate <= (code == OP_ADDI) | (code == OP_CMPI) | (code == OP_LOOP);
       execute_subtract <= (code == OP_SUBR) | (code == OP_CMPR) | (code == OP_CMPI) | (code == OP_LOOP);
       execute_predicted <= decode_predicted;
-      execute_result0 <= ((code >= OP_COPY) & (code <= OP_MATROW) & (code != OP_CMP));
-      execute_mat <= code == OP_MAT;
+      execute_result0 <= ((code >= OP_COPY) & (code <= OP_MATROW) & (code != OP_CMP)) | (code == OP_MATL);
+      execute_mat <= (code == OP_MAT) | (code == OP_MATL);
       execute_fill <= decode_fill;
       execute_spill <= code == OP_SPILL;
       execute_cmp <= code == OP_CMP;
       execute_popm <= code == OP_POPM;
       execute_lehmer <= code == OP_LEHMER;
+      execute_round <= decode_round;
       execute_background <= decode_background;
       execute_brbits <= code == OP_BRBITS;
       execute_bits_below <= slot_meta_a.bits < slot_meta_b.bits;
@@ -514,7 +544,7 @@ module sequencer
         op.dst1 <= instruction.c[4:0];
         op.src_a <= instruction.a[4:0];
         op.src_b <= instruction.b[4:0];
-        op.src_l <= instruction.d[4:0];
+        op.src_l <= (code == OP_MATL) ? SLOT_L : instruction.d[4:0];
         op.meta_a <= decode_fill ? region_meta : slot_meta_a;
         op.meta_b <= slot_meta_b;
         op.meta_l <= slot_meta_d;
@@ -571,7 +601,7 @@ module sequencer
       m_u1_next = result.u1;
       m_v1_next = result.v1;
     end
-    if (stream_done & execute_lehmer) begin
+    if ((stream_done & execute_lehmer) | round_collect) begin
       m_u0_next = lehmer_u0;
       m_v0_next = lehmer_v0;
       m_u1_next = lehmer_u1;
@@ -614,7 +644,7 @@ module sequencer
         flag_eq <= result.cmp_eq;
         flag_gt <= !result.cmp_lt & !result.cmp_eq;
       end
-      if (stream_done & execute_lehmer) begin
+      if ((stream_done & execute_lehmer) | round_collect) begin
         quotient_count <= lehmer_qcount;
         flag_noq <= lehmer_noq;
         flag_certain <= lehmer_certain;

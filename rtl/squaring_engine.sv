@@ -116,6 +116,8 @@ module squaring_engine
   logic [63:0]        lehmer_l_hi;
   logic [63:0]        lehmer_l_lo;
   logic               lehmer_low_present;
+  logic               lehmer_approximate;
+  logic               lehmer_refuse;
   logic               lehmer_busy;
   logic               lehmer_done;
   logic signed [31:0] lehmer_u0;
@@ -208,6 +210,7 @@ module squaring_engine
     .lehmer_noq        (lehmer_noq),
     .lehmer_certain    (lehmer_certain),
     .lehmer_zero       (lehmer_zero),
+    .lehmer_done       (lehmer_done),
     .recv_request      (recv_request),
     .recv_done         (recv_done),
     .recv_tag          (recv_tag),
@@ -330,6 +333,7 @@ module squaring_engine
   logic               multiply_result_row;
   logic               multiply_result_last;
   logic [63:0]        multiply_result_data;
+  logic [1:0]         multiply_result_high;
 
   stream_control #(
     .LANES (LANES)
@@ -419,6 +423,7 @@ module squaring_engine
     .multiply_result_row        (multiply_result_row),
     .multiply_result_last       (multiply_result_last),
     .multiply_result_data       (multiply_result_data),
+    .multiply_result_high       (multiply_result_high),
     .lehmer_start               (lehmer_start),
     .lehmer_mode                (lehmer_mode),
     .lehmer_a_hi                (lehmer_a_hi),
@@ -428,6 +433,8 @@ module squaring_engine
     .lehmer_l_hi                (lehmer_l_hi),
     .lehmer_l_lo                (lehmer_l_lo),
     .lehmer_low_present         (lehmer_low_present),
+    .lehmer_approximate         (lehmer_approximate),
+    .lehmer_refuse              (lehmer_refuse),
     .lehmer_done                (lehmer_done)
   );
 
@@ -557,7 +564,8 @@ module squaring_engine
     .result_valid      (multiply_result_valid),
     .result_row        (multiply_result_row),
     .result_last       (multiply_result_last),
-    .result_data       (multiply_result_data)
+    .result_data       (multiply_result_data),
+    .result_high       (multiply_result_high)
   );
 
   lehmer_unit u_lehmer (
@@ -572,6 +580,8 @@ module squaring_engine
     .l_hi        (lehmer_l_hi),
     .l_lo        (lehmer_l_lo),
     .low_present (lehmer_low_present),
+    .approximate (lehmer_approximate),
+    .refuse      (lehmer_refuse),
     .busy        (lehmer_busy),
     .done        (lehmer_done),
     .u0          (lehmer_u0),

@@ -90,6 +90,7 @@ module stream_control
   input  logic               multiply_result_row,
   input  logic               multiply_result_last,
   input  logic [63:0]        multiply_result_data,
+  input  logic [1:0]         multiply_result_high,
   output logic               lehmer_start,
   output logic [1:0]         lehmer_mode,
   output logic [63:0]        lehmer_a_hi,
@@ -99,6 +100,8 @@ module stream_control
   output logic [63:0]        lehmer_l_hi,
   output logic [63:0]        lehmer_l_lo,
   output logic               lehmer_low_present,
+  output logic               lehmer_approximate,
+  output logic               lehmer_refuse,
   input  logic               lehmer_done
 );
 
@@ -120,7 +123,8 @@ module stream_control
     STATE_PREFETCH,
     STATE_ISSUE,
     STATE_WAIT,
-    STATE_LEHMER
+    STATE_LEHMER,
+    STATE_WINDOW
   } state_t;
 
   typedef struct packed {
@@ -134,6 +138,7 @@ module stream_control
     logic       column_first;
     logic       column_last;
     logic [1:0] word;
+    logic       bound;
   } tag_t;
 
   state_t state;
@@ -255,7 +260,7 @@ module stream_control
         decode_alu = 1'b0;
         decode_array = 1'b1;
       end
-      OP_MAT: begin
+      OP_MAT, OP_MATL: begin
         decode_limit_a = 7'(incoming.meta_a.len);
         decode_limit_b = 7'(incoming.meta_b.len);
         decode_reads_b = 1'b1;
@@ -310,7 +315,7 @@ module stream_control
       uses_array <= decode_array;
       writes_banks <= decode_alu && incoming.opcode != OP_CMP && incoming.opcode != OP_SPILL
         || decode_array;
-      gap <= (incoming.opcode == OP_MAT) ? GAP_MAT : GAP_SINGLE;
+      gap <= (incoming.opcode == OP_MAT || incoming.opcode == OP_MATL) ? GAP_MAT : GAP_SINGLE;
       region <= incoming.region;
       lehmer_limb <= bits_less_one[10:6];
     end
@@ -338,7 +343,7 @@ module stream_control
   // array controls, which also give PUSHM its matrix
   always_ff @(posedge clk) begin
     if (accept) begin
-      if (incoming.opcode == OP_MAT) begin
+      if (incoming.opcode == OP_MAT || incoming.opcode == OP_MATL) begin
         multiply_mode <= MODE_MAT;
       end else if (incoming.opcode == OP_MATROW) begin
         multiply_mode <= MODE_MATROW;
@@ -359,10 +364,33 @@ module stream_control
   end
 
   // Lehmer controls
+  logic fetch_low_present;
+
   always_ff @(posedge clk) begin
     if (accept) begin
-      lehmer_mode <= incoming.lehmer_mode;
-      lehmer_low_present <= (bits_less_one[10:6] >= 5'd2);
+      lehmer_mode <= (incoming.opcode == OP_MATL) ? incoming.imm[1:0] : incoming.lehmer_mode;
+      fetch_low_present <= (bits_less_one[10:6] >= 5'd2);
+    end
+  end
+
+  // window frame of MATL
+  logic [11:0]        larger_bits;
+  logic [5:0]         top_limb;
+  logic [4:0]         decode_window_offset;
+  logic [4:0]         window_offset;
+  logic               window_approximate;
+  logic signed [13:0] window_position;
+
+  assign larger_bits = (incoming.meta_a.bits > incoming.meta_b.bits) ? incoming.meta_a.bits : incoming.meta_b.bits;
+  assign top_limb = (larger_bits == 12'd0) ? 6'd0 : 6'((larger_bits - 12'd1) >> 6);
+  assign decode_window_offset = (top_limb > 6'd3) ? 5'(top_limb - 6'd3) : 5'd0;
+
+  // The bound test refuses the round when W0' has no bit at or above this position.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      window_offset <= decode_window_offset;
+      window_approximate <= (top_limb > 6'd3);
+      window_position <= 14'(incoming.meta_l.bits) - 14'd1 - 14'({decode_window_offset, 6'd0});
     end
   end
 
@@ -408,6 +436,7 @@ module stream_control
   logic               reads_a_now;
   logic               reads_b_now;
   logic [4:0]         lehmer_limb_now;
+  logic [4:0]         window_offset_now;
   logic [11:0]        step_now;
   logic [6:0]         column_now;
   logic [5:0]         row_index_now;
@@ -415,7 +444,11 @@ module stream_control
 
   always_comb begin
     if (state == STATE_IDLE) begin
-      state_now = decode_prefetch ? STATE_PREFETCH : STATE_ISSUE;
+      if (incoming.opcode == OP_MATL) begin
+        state_now = STATE_WINDOW;
+      end else begin
+        state_now = decode_prefetch ? STATE_PREFETCH : STATE_ISSUE;
+      end
       opcode_now = incoming.opcode;
       src_a_now = incoming.src_a;
       src_b_now = incoming.src_b;
@@ -430,6 +463,7 @@ module stream_control
       reads_a_now = decode_reads_a;
       reads_b_now = decode_reads_b;
       lehmer_limb_now = bits_less_one[10:6];
+      window_offset_now = decode_window_offset;
       step_now = '0;
       column_now = '0;
       row_index_now = '0;
@@ -450,6 +484,7 @@ module stream_control
       reads_a_now = reads_a;
       reads_b_now = reads_b;
       lehmer_limb_now = lehmer_limb;
+      window_offset_now = window_offset;
       step_now = step;
       column_now = column;
       row_index_now = row_index;
@@ -497,6 +532,15 @@ module stream_control
   assign index_a = 13'(step_now) + offset_a_now;
   assign index_b = 13'(step_now) + offset_b_now;
 
+  // The window beats run item 0, bound limbs 0 and 1, item 1, bound limbs 2 and 3, then items 2 and 3.
+  logic       next_bound;
+  logic [5:0] window_item_limb;
+  logic [5:0] window_bound_limb;
+
+  assign next_bound = (state_now == STATE_WINDOW) && (step_now[2:0] == 3'd1 || step_now[2:0] == 3'd3);
+  assign window_item_limb = 6'(window_offset_now) + ((step_now[2:0] == 3'd5) ? 6'd3 : 6'(step_now[2:1]));
+  assign window_bound_limb = 6'(window_offset_now) + (step_now[1] ? 6'd2 : 6'd0);
+
   always_comb begin
     case (step_now[1:0])
       2'd0: begin
@@ -542,6 +586,28 @@ module stream_control
       next_tag.first = 1'b0;
       next_tag.last = 1'b0;
       next_final = 1'b0;
+    end else if (state_now == STATE_WINDOW) begin
+      next_a_valid = 1'b1;
+      next_b_valid = 1'b1;
+      next_tag.first = (step_now[2:0] == 3'd0);
+      next_tag.last = 1'b0;
+      next_tag.top = 1'b0;
+      next_tag.bound = next_bound;
+      next_tag.word = {1'b0, step_now[1]};
+      next_final = 1'b0;
+      if (next_bound) begin
+        next_a_slot = src_l_now;
+        next_a_limb = window_bound_limb[4:0];
+        next_a_kind = (window_bound_limb < length_l_now) ? KIND_READ : KIND_ZERO;
+        next_b_slot = src_l_now;
+        next_b_limb = 5'(window_bound_limb + 6'd1);
+        next_b_kind = (window_bound_limb + 6'd1 < length_l_now) ? KIND_READ : KIND_ZERO;
+      end else begin
+        next_a_limb = window_item_limb[4:0];
+        next_a_kind = (window_item_limb < length_a_now) ? KIND_READ : KIND_ZERO;
+        next_b_limb = window_item_limb[4:0];
+        next_b_kind = (window_item_limb < length_b_now) ? KIND_READ : KIND_ZERO;
+      end
     end else if (opcode_now == OP_MUL) begin
       next_a_valid = !flush_now;
       next_a_kind = flush_now ? KIND_ZERO : KIND_READ;
@@ -587,9 +653,11 @@ module stream_control
 
   assign issue = beat_valid && !bank_read_stall;
   assign can_load = !beat_valid || !bank_read_stall;
+  // A read of the bound limbs is no array item, so it fills the gap after one.
   assign load = (accept && incoming.opcode != OP_SETI) || (can_load
-    && (state == STATE_PREFETCH || state == STATE_ISSUE) && cooldown == 2'd0
-    && !(issue && gap != 2'd0 && uses_array));
+    && (state == STATE_PREFETCH || state == STATE_ISSUE || state == STATE_WINDOW)
+    && (cooldown == 2'd0 || next_bound)
+    && !(issue && gap != 2'd0 && uses_array && !beat_tag.bound && !next_bound));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -623,7 +691,7 @@ module stream_control
   always_ff @(posedge clk) begin
     if (rst) begin
       cooldown <= 2'd0;
-    end else if (issue && uses_array && gap != 2'd0) begin
+    end else if (issue && uses_array && gap != 2'd0 && !beat_tag.bound) begin
       cooldown <= gap - 2'd1;
     end else if (cooldown != 2'd0) begin
       cooldown <= cooldown - 2'd1;
@@ -675,6 +743,12 @@ module stream_control
       flush <= 1'b0;
     end else if (accept && incoming.opcode == OP_SETI) begin
       state <= STATE_WAIT;
+    end else if (load && state_now == STATE_WINDOW) begin
+      step <= (step_now[2:0] == 3'd5) ? 12'd0 : step_now + 12'd1;
+      column <= '0;
+      row_index <= '0;
+      flush <= 1'b0;
+      state <= (step_now[2:0] == 3'd5) ? STATE_ISSUE : STATE_WINDOW;
     end else if (load && state_now == STATE_PREFETCH) begin
       state <= STATE_ISSUE;
       step <= '0;
@@ -749,6 +823,181 @@ module stream_control
     end
   end
 
+  // MATL window
+  // The first eight array results of a MATL are the window limbs, row 0 and row 1 of each
+  // limb index in turn. Each is biased and compared one cycle after it arrives, and the round
+  // starts in the cycle that handles the last one.
+  logic               window_round;
+  logic               window_collect;
+  logic [2:0]         window_seen;
+  logic               window_result;
+  logic [1:0]         window_mode;
+  logic [63:0]        bound_frame [4];
+  logic               raw_valid;
+  logic [2:0]         raw_step;
+  logic [63:0]        raw_limb;
+  logic [1:0]         raw_high;
+  logic [63:0]        saved_limb;
+  logic [63:0]        window0 [4];
+  logic [63:0]        window1 [3];
+  logic               borrow0;
+  logic               borrow1;
+  logic [1:0]         high0;
+  logic               reaches;
+
+  assign window_result = multiply_result_valid && window_collect;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_round <= 1'b0;
+      window_collect <= 1'b0;
+      window_seen <= '0;
+      raw_valid <= 1'b0;
+    end else begin
+      if (accept && incoming.opcode == OP_MATL) begin
+        window_round <= 1'b1;
+        window_collect <= 1'b1;
+        window_seen <= '0;
+      end else begin
+        if (lehmer_done) begin
+          window_round <= 1'b0;
+        end
+        if (window_result) begin
+          window_seen <= window_seen + 3'd1;
+          window_collect <= (window_seen != 3'd7);
+        end
+      end
+      raw_valid <= window_result;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      window_mode <= incoming.imm[1:0];
+    end
+    if (tag3.valid && tag3.bound) begin
+      bound_frame[{tag3.word[0], 1'b0}] <= bank_read_a_data;
+      bound_frame[{tag3.word[0], 1'b1}] <= bank_read_b_data;
+    end
+    if (window_result) begin
+      raw_step <= window_seen;
+      raw_limb <= multiply_result_data;
+      raw_high <= multiply_result_high;
+    end
+  end
+
+  // bias and compare each limb
+  logic               raw_row;
+  logic [1:0]         raw_index;
+  logic [63:0]        subtrahend;
+  logic [64:0]        biased;
+  logic               less;
+  logic               raw_less;
+  logic signed [14:0] mask_shift;
+  logic [63:0]        bound_mask;
+
+  assign raw_row = raw_step[0];
+  assign raw_index = raw_step[2:1];
+  always_comb begin
+    if (raw_index == 2'd0) begin
+      subtrahend = window_approximate ? 64'h8000_0000 : 64'd0;
+    end else begin
+      subtrahend = {63'd0, raw_row ? borrow1 : borrow0};
+    end
+  end
+  assign biased = {1'b0, raw_limb} - {1'b0, subtrahend};
+  assign raw_less = (raw_limb < saved_limb) || (raw_limb == saved_limb && raw_index != 2'd0 && less);
+
+  // limb bits above the bound position
+  assign mask_shift = 15'(window_position) - 15'({raw_index, 6'd0});
+  always_comb begin
+    if (mask_shift <= 0) begin
+      bound_mask = '1;
+    end else if (mask_shift >= 64) begin
+      bound_mask = '0;
+    end else begin
+      bound_mask = {64{1'b1}} << mask_shift[5:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (raw_valid && !raw_row) begin
+      window0[raw_index] <= biased[63:0];
+      borrow0 <= biased[64];
+      saved_limb <= raw_limb;
+      reaches <= (raw_index != 2'd0 && reaches) || (|(biased[63:0] & bound_mask));
+      high0 <= raw_high;
+    end
+    if (raw_valid && raw_row) begin
+      if (raw_index != 2'd3) begin
+        window1[raw_index] <= biased[63:0];
+      end
+      borrow1 <= biased[64];
+      less <= raw_less;
+    end
+  end
+
+  // select the windows at the last limb
+  // W1' = min(max(0, W1 - bias), W0') = max(0, min(W1, W0) - bias), so the clamp selects
+  // between the two biased rows by the comparison of the unbiased ones.
+  logic               window_start;
+  logic [1:0]         index;
+  logic               negative0;
+  logic               negative1;
+  logic               row1_below;
+  logic [63:0]        row1 [4];
+  logic [63:0]        chosen [4];
+  logic               window_small;
+  logic               window_refuse;
+  logic               window_low_present;
+  logic [63:0]        window_a_hi;
+  logic [63:0]        window_a_lo;
+  logic [63:0]        window_b_hi;
+  logic [63:0]        window_b_lo;
+  logic [63:0]        window_l_hi;
+  logic [63:0]        window_l_lo;
+
+  assign window_start = raw_valid && raw_step == 3'd7;
+  assign negative0 = high0[1] || (high0 == 2'd0 && borrow0);
+  assign negative1 = raw_high[1] || (raw_high == 2'd0 && biased[64]);
+  assign row1_below = ($signed(raw_high) < $signed(high0)) || (raw_high == high0 && raw_less);
+  assign row1[0] = window1[0];
+  assign row1[1] = window1[1];
+  assign row1[2] = window1[2];
+  assign row1[3] = biased[63:0];
+
+  always_comb begin
+    if (window0[3] != 64'd0) begin
+      index = 2'd3;
+    end else if (window0[2] != 64'd0) begin
+      index = 2'd2;
+    end else if (window0[1] != 64'd0) begin
+      index = 2'd1;
+    end else begin
+      index = 2'd0;
+    end
+    for (int limb = 0; limb < 4; limb++) begin
+      if (!row1_below) begin
+        chosen[limb] = window0[limb];
+      end else if (negative1) begin
+        chosen[limb] = '0;
+      end else begin
+        chosen[limb] = row1[limb];
+      end
+    end
+  end
+
+  assign window_small = window_approximate && window0[3] == 64'd0 && window0[2][63:32] == 32'd0;
+  assign window_refuse = negative0 || (index == 2'd0 && window0[0] == 64'd0) || window_small
+    || (window_mode == 2'd1 && !reaches);
+  assign window_low_present = window_approximate || index[1];
+  assign window_a_hi = window0[index];
+  assign window_a_lo = (index == 2'd0) ? 64'd0 : window0[index - 2'd1];
+  assign window_b_hi = chosen[index];
+  assign window_b_lo = (index == 2'd0) ? 64'd0 : chosen[index - 2'd1];
+  assign window_l_hi = bound_frame[index];
+  assign window_l_lo = (index == 2'd0) ? 64'd0 : bound_frame[index - 2'd1];
+
   // clock enables
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -765,9 +1014,9 @@ module stream_control
         multiply_clock_enable <= 1'b0;
       end
       alu_clear <= accept;
-      if (tag2.valid && tag2.last && opcode == OP_LEHMER) begin
+      if ((tag2.valid && tag2.last && opcode == OP_LEHMER) || (accept && incoming.opcode == OP_MATL)) begin
         lehmer_clock_enable <= 1'b1;
-      end else if (state == STATE_LEHMER && lehmer_done) begin
+      end else if ((state == STATE_LEHMER || window_round) && lehmer_done) begin
         lehmer_clock_enable <= 1'b0;
       end
     end
@@ -776,20 +1025,32 @@ module stream_control
   // capture the Lehmer operands and the popped matrix
   // The unit takes its operands at start, so the bound limbs go to it
   // straight from the banks in the cycle they arrive.
+  logic [63:0] fetch_a_hi;
+  logic [63:0] fetch_a_lo;
+  logic [63:0] fetch_b_hi;
+  logic [63:0] fetch_b_lo;
+
   assign lehmer_loaded = tag3.valid && tag3.last && opcode == OP_LEHMER;
-  assign lehmer_start = lehmer_loaded;
-  assign lehmer_l_hi = bank_read_a_data;
-  assign lehmer_l_lo = bank_read_b_data;
+  assign lehmer_start = lehmer_loaded || window_start;
+  assign lehmer_a_hi = window_start ? window_a_hi : fetch_a_hi;
+  assign lehmer_a_lo = window_start ? window_a_lo : fetch_a_lo;
+  assign lehmer_b_hi = window_start ? window_b_hi : fetch_b_hi;
+  assign lehmer_b_lo = window_start ? window_b_lo : fetch_b_lo;
+  assign lehmer_l_hi = window_start ? window_l_hi : bank_read_a_data;
+  assign lehmer_l_lo = window_start ? window_l_lo : bank_read_b_data;
+  assign lehmer_low_present = window_start ? window_low_present : fetch_low_present;
+  assign lehmer_approximate = window_start && window_approximate;
+  assign lehmer_refuse = window_start && window_refuse;
   assign pop_loaded = tag3.valid && tag3.last && opcode == OP_POPM;
 
   always_ff @(posedge clk) begin
     if (tag3.valid && opcode == OP_LEHMER) begin
       if (tag3.word[0]) begin
-        lehmer_b_hi <= bank_read_a_data;
-        lehmer_b_lo <= bank_read_b_data;
+        fetch_b_hi <= bank_read_a_data;
+        fetch_b_lo <= bank_read_b_data;
       end else begin
-        lehmer_a_hi <= bank_read_a_data;
-        lehmer_a_lo <= bank_read_b_data;
+        fetch_a_hi <= bank_read_a_data;
+        fetch_a_lo <= bank_read_b_data;
       end
     end
     if (tag3.valid && opcode == OP_POPM) begin
@@ -811,13 +1072,13 @@ module stream_control
   assign alu_operand_last = tag3.last;
   assign alu_operand_a = from_cofactor ? cofactor_read_data : bank_read_a_data;
   assign alu_operand_b = bank_read_b_data;
-  assign alu_array_valid = multiply_result_valid;
+  assign alu_array_valid = multiply_result_valid && !window_collect;
   assign alu_array_row = multiply_result_row;
   assign alu_array_last = multiply_result_last;
   assign alu_array_data = multiply_result_data;
 
   // array items
-  assign multiply_item_valid = tag3.valid && uses_array;
+  assign multiply_item_valid = tag3.valid && uses_array && !tag3.bound;
   assign multiply_item_a = bank_read_a_data;
   assign multiply_item_b = bank_read_b_data;
   assign multiply_item_first = tag3.first;

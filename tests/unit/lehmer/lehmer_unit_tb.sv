@@ -21,6 +21,7 @@ module lehmer_unit_tb;
   logic [63:0]        l_lo;
   logic               low_present;
   logic               approximate;
+  logic               refuse;
   logic               busy;
   logic               done;
   logic signed [31:0] u0;
@@ -61,6 +62,7 @@ module lehmer_unit_tb;
     .l_lo(l_lo),
     .low_present(low_present),
     .approximate(approximate),
+    .refuse(refuse),
     .busy(busy),
     .done(done),
     .u0(u0),
@@ -95,6 +97,30 @@ module lehmer_unit_tb;
     a_hi = 64'hdead_beef_dead_beef;
     b_hi = 64'h0;
     approximate = ~vectors[base][1];
+    refuse = ~refuse;
+  endtask
+
+  // A refused round ends after three cycles with the identity and no flag set.
+  task automatic check_refused(input int base);
+    refuse = 1'b1;
+    launch(base);
+    cycles = 1;
+    while (done !== 1'b1 && cycles < TIMEOUT) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (cycles == 3 && {u0, v0, u1, v1} === {32'sd1, 32'sd0, 32'sd0, 32'sd1} && qcount === 7'd0
+        && noq === 1'b1 && certain === 1'b0 && zero === 1'b0) begin
+      passed++;
+    end else begin
+      failed++;
+      if (failed < 10) begin
+        $display("FAIL refused case %0d: %0d cycles, row0 %h row1 %h, qcount %0d noq %b certain %b zero %b",
+          cases, cycles, {u0, v0}, {u1, v1}, qcount, noq, certain, zero);
+      end
+    end
+    refuse = 1'b0;
+    @(negedge clk);
   endtask
 
   // compare the results with the record and report a mismatch
@@ -128,6 +154,7 @@ module lehmer_unit_tb;
     {a_hi, a_lo, b_hi, b_lo, l_hi, l_lo} = '0;
     low_present = 1'b0;
     approximate = 1'b0;
+    refuse = 1'b0;
     passed = 0;
     failed = 0;
     cases = 0;
@@ -142,6 +169,12 @@ module lehmer_unit_tb;
 
     word = 0;
     while (word + RECORD <= WORDS && vectors[word][63:56] == KIND_CASE) begin
+      // Every eleventh case is first run refused, and the plain round behind it must not see that.
+      if (cases % 11 == 5) begin
+        check_refused(word);
+      end
+
+      refuse = 1'b0;
       launch(word);
       cycles = 1;
 

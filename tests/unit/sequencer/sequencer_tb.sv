@@ -29,7 +29,8 @@ module sequencer_tb;
   localparam logic [5:0] ERRORS = 6'd14;
 
   typedef struct packed {
-    logic [100:0] pad;
+    logic [84:0]  pad;
+    logic [15:0]  round;
     logic         background;
     logic [1:0]   order;
     logic [7:0]   kind;
@@ -86,6 +87,7 @@ module sequencer_tb;
   logic               lehmer_noq;
   logic               lehmer_certain;
   logic               lehmer_zero;
+  logic               lehmer_done;
   logic               recv_request;
   logic               recv_done;
   logic [7:0]         recv_tag;
@@ -205,6 +207,12 @@ module sequencer_tb;
   // control. The order field of an event asks for its operation to arrive while one of them runs (1)
   // or after all have completed (2).
   localparam int BACKGROUND_ROOM = 2;
+
+  // A MATL starts a round of the Lehmer unit that ends after the event's round cycles. Its results
+  // then hold until the next round starts, as the unit's do.
+  int           round_left;
+  logic         round_hold;
+  logic [143:0] round_value;
   int           background_count;
   int           background_before;
   int           background_head;
@@ -220,6 +228,14 @@ module sequencer_tb;
   function automatic void accept_op();
     logic [255:0] value;
     value = 256'(op);
+    if (op.opcode == OP_MATL) begin
+      round_left = int'(current.round);
+      round_value = current.lehmer;
+      round_hold = 1'b0;
+    end
+    if (op.opcode == OP_LEHMER) begin
+      round_hold = 1'b0;
+    end
     check(((value ^ current.expect_value) & current.expect_mask) == '0,
           $sformatf("event %0d: operation %h, expected %h under mask %h", index,
                     value, current.expect_value, current.expect_mask));
@@ -241,11 +257,28 @@ module sequencer_tb;
       reset_trigger <= 1'b0;
       background_count = 0;
       background_head = 0;
+      lehmer_done <= 1'b0;
+      round_left = 0;
+      round_hold = 1'b0;
     end else begin
       op_done <= 1'b0;
       result <= stream_result_t'({6{$urandom}});
-      {lehmer_u0, lehmer_v0, lehmer_u1, lehmer_v1} <= {$urandom, $urandom, $urandom, $urandom};
-      {lehmer_qcount, lehmer_noq, lehmer_certain, lehmer_zero} <= 10'($urandom);
+      lehmer_done <= 1'b0;
+      if (!round_hold) begin
+        {lehmer_u0, lehmer_v0, lehmer_u1, lehmer_v1} <= {$urandom, $urandom, $urandom, $urandom};
+        {lehmer_qcount, lehmer_noq, lehmer_certain, lehmer_zero} <= 10'($urandom);
+      end
+
+      // end the round of the last MATL
+      if (round_left == 1) begin
+        lehmer_done <= 1'b1;
+        round_hold = 1'b1;
+        {lehmer_u0, lehmer_v0, lehmer_u1, lehmer_v1, lehmer_qcount, lehmer_noq, lehmer_certain,
+         lehmer_zero} <= round_value[137:0];
+      end
+      if (round_left > 0) begin
+        round_left = round_left - 1;
+      end
 
       // complete the oldest background operation
       background_before = background_count;
@@ -488,7 +521,7 @@ module sequencer_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst) begin
-      if (op_done | recv_done | send_done) begin
+      if (op_done | recv_done | send_done | lehmer_done) begin
         done_cycle <= cycle;
       end
       if (op_done) begin

@@ -13,7 +13,7 @@ OPCODES = {
     "COPY": 0x20, "NEG": 0x21, "ABS": 0x22, "ADD": 0x23, "SUB": 0x24, "CMP": 0x25,
     "SHL": 0x26, "SHR": 0x27, "SETI": 0x28, "MUL": 0x29, "MAT": 0x2A, "MATROW": 0x2B,
     "LEHMER": 0x2C, "SPILL": 0x2D, "FILL": 0x2E, "PUSHM": 0x2F, "POPM": 0x30,
-    "RECV": 0x31, "SEND": 0x32, "BRBITS": 0x35,
+    "RECV": 0x31, "SEND": 0x32, "BRBITS": 0x35, "MATL": 0x36,
 }
 BRBITS_CONDITIONS = {"BLT": 2, "BGE": 3}
 CONDITIONS = ["EQ", "NE", "LT", "GE", "GT", "LE", "NOQ", "QOK", "CERT", "NCERT", "LZERO",
@@ -49,7 +49,7 @@ LEHMER_FIELDS = [("u0", 32), ("v0", 32), ("u1", 32), ("v1", 32), ("qcount", 7), 
                  ("certain", 1), ("zero", 1)]
 SEND_FIELDS = [("tag", 8), ("error", 1), ("len0", 6), ("len1", 6), ("len2", 6),
                ("sign0", 1), ("sign1", 1), ("sign2", 1)]
-EVENT_FIELDS = [("pad", 101), ("background", 1), ("order", 2), ("kind", 8), ("phase", 8), ("gap", 16), ("latency", 16),
+EVENT_FIELDS = [("pad", 85), ("round", 16), ("background", 1), ("order", 2), ("kind", 8), ("phase", 8), ("gap", 16), ("latency", 16),
                 ("ready_delay", 8), ("recv_tag", 8), ("recv_error", 1), ("pad2", 7),
                 ("expect_value", 256), ("expect_mask", 256), ("result", 192), ("lehmer", 144)]
 
@@ -145,7 +145,7 @@ class Program:
         self.emit("BRBITS", a=a, b=b, c=BRBITS_CONDITIONS[cond], target=target)
 
     def expect(self, mnemonic, d=0, a=0, b=0, c=0, use_reg=0, imm=0, expect=None, result=None,
-               lehmer=None, latency=3, ready_delay=0, gap=0, phase=0, background=0, order=0):
+               lehmer=None, latency=3, ready_delay=0, gap=0, phase=0, background=0, order=0, round=0):
         fields = {"opcode": OPCODES[mnemonic], "dst0": d & 31, "dst1": c & 31, "src_a": a & 31,
                   "src_b": b & 31, "src_l": d & 31, "imm": imm & 0xFFFF, "row": c & 1,
                   "region": (a if mnemonic == "FILL" else d) & 7, "lehmer_mode": c & 3}
@@ -153,7 +153,7 @@ class Program:
             fields["shift"] = imm & 0xFFF
         fields.update(expect or {})
         self.events.append({
-            "kind": KIND_OP, "background": background, "order": order,
+            "kind": KIND_OP, "background": background, "order": order, "round": round,
             "phase": phase, "gap": gap, "latency": latency,
             "ready_delay": ready_delay,
             "expect_value": pack(OP_FIELDS, fields, mnemonic),
@@ -460,6 +460,60 @@ def build():
     # Bit 32 on any other stream operation is ignored
     p.stream("SHL", d=12, a=20, imm=3, bit32=1, result={"meta0": meta(2, 0, 0, 103)})
     p.mark(0x610, order=2)
+
+    # MATL takes L from slot 15 and the matrix as it stands, and LEHMER.W waits for its round
+    p.stream("SETI", d=15, imm=77, result={"meta0": meta(1, 0, 0, 7)})
+    p.stream("SETI", d=4, imm=9, result={"meta0": meta(3, 0, 0, 150)}, gap=1)
+    p.stream("SETI", d=19, imm=9, result={"meta0": meta(2, 0, 0, 120)}, gap=1)
+    p.movi(1, 11)
+    p.movi(2, -12)
+    p.setm(0, 1, 2)
+    p.setm(1, 2, 1)
+    first = {"u0": 5, "v0": -3, "u1": -8, "v1": 13, "qcount": 4, "noq": 0, "certain": 0, "zero": 0}
+    p.background("MATL", d=4, a=4, b=19, c=19, imm=1, latency=20, round=40, lehmer=first,
+                 expect={"src_l": 15, "meta_a": meta(3, 0, 0, 150), "meta_b": meta(2, 0, 0, 120),
+                         "meta_l": meta(1, 0, 0, 7), "u0": 11, "v0": -12, "u1": -12, "v1": 11},
+                 result={"meta0": meta(3, 0, 0, 140), "meta1": meta(2, 0, 0, 100)})
+    p.background("MAT", d=23, a=23, b=24, c=24, latency=15, order=1,
+                 expect={"u0": 11, "v0": -12, "u1": -12, "v1": 11})
+    p.emit("LEHMER", d=15, a=4, b=19, background=1)
+    p.mark(ident, gap=1)
+    ident += 4
+    p.get(1, "QCOUNT")
+    p.get(2, "U0")
+    p.setm(0, 1, 2)
+    p.probe(4, 5, -8, 13)
+    for cond, taken in [("NOQ", False), ("QOK", True), ("CERT", False), ("LZERO", False)]:
+        p.forward_branch(cond, 0, taken, ident)
+        ident += 4
+
+    # A round that ended long before its LEHMER.W, with the flags set
+    second = {"u0": 1, "v0": 0, "u1": 0, "v1": 1, "qcount": 0, "noq": 1, "certain": 0, "zero": 1}
+    p.background("MATL", d=4, a=4, b=19, c=19, imm=0, latency=6, round=4, lehmer=second,
+                 expect={"src_l": 15, "meta_a": meta(3, 0, 0, 140), "meta_b": meta(2, 0, 0, 100)})
+    for _ in range(12):
+        p.emit("NOP")
+    p.emit("LEHMER", d=15, a=4, b=19, background=1)
+    for cond, taken in [("NOQ", True), ("LZERO", True)]:
+        p.forward_branch(cond, 0, taken, ident)
+        ident += 4
+    p.get(1, "QCOUNT")
+    p.get(2, "V1")
+    p.setm(0, 1, 2)
+    p.probe(0, 1, 0, 1)
+
+    # A MATL or a plain LEHMER waits while a round is uncollected, even on other slots
+    third = {"u0": -2, "v0": 3, "u1": 7, "v1": -10, "qcount": 3, "noq": 0, "certain": 0, "zero": 0}
+    fourth = {"u0": 9, "v0": -4, "u1": -20, "v1": 9, "qcount": 5, "noq": 0, "certain": 0, "zero": 0}
+    p.background("MATL", d=4, a=4, b=19, c=19, latency=6, round=30, lehmer=third, expect={"src_l": 15})
+    p.background("MATL", d=5, a=5, b=20, c=20, latency=6, round=9, lehmer=fourth, gap=2, order=2,
+                 expect={"src_l": 15})
+    p.emit("LEHMER", d=15, a=4, b=19, background=1)
+    p.probe(9, -4, -20, 9, gap=1)
+    p.background("MATL", d=4, a=4, b=19, c=19, latency=6, round=25, lehmer=fourth,
+                 expect={"src_l": 15})
+    p.stream("LEHMER", d=15, a=5, b=20, lehmer=third, gap=2, order=2)
+    p.probe(-2, 3, 7, -10, gap=1)
 
     # Undefined conditions never branch
     for cond in [22, 63]:
