@@ -21,11 +21,12 @@ slot state, and then through the write buffer of the banks.
 
 The clocks of the multiply array and the limb ALU are gated. The stream
 control raises ``alu_clock_enable`` for every operation that writes or
-compares data and ``multiply_clock_enable`` for MUL, MAT and MATROW, from the
-cycle after the accept to the cycle of completion. Completion waits until no
-result is in flight, so both units stop with their valid flags clear. The
-Lehmer unit's enable is high from the cycle of its start to the cycle of its
-done. You OR each enable with the core reset before its clock gate.
+compares data and ``multiply_clock_enable`` for MUL, MAT, MATL and MATROW,
+from the cycle after the accept to the cycle of completion. Completion waits
+until no result is in flight, so both units stop with their valid flags
+clear. The Lehmer unit's enable is high from the cycle of its start to the
+cycle of its done, and for a MATL from the cycle after the accept. You OR
+each enable with the core reset before its clock gate.
 
 Operation flow
 --------------
@@ -75,6 +76,47 @@ one at a time in issue order and each keeps its own cycle count. An
 operation that arrives at an idle stream control is accepted at once, as
 before. The sequencer uses the second register only for background
 operations, because it waits for the completion of every other one.
+
+MATL window
+-----------
+
+A MATL runs as a MAT with a window pass in front of it. The pass reads the
+four frame limbs j to j + 3 of a and b as array items, with j = t - 3 for
+t ≥ 4 and j = 0 otherwise (the frame of the specification's windowed
+rounds). Items are unsigned and never written. In the beat slots between
+them, which the array leaves free, two more beats read limbs j to j + 3 of
+slot 15 into a bound register. The beat order is item j, bound limbs j and
+j + 1, item j + 1, bound limbs j + 2 and j + 3, item j + 2, item j + 3, and
+the MAT beats follow. At 4 and 6 lanes the pass therefore adds 8 cycles to
+the MAT, and at 2 lanes 16. Reads at or above a length return zero.
+
+The first eight array results of the MATL are the window limbs, row 0 and
+row 1 of each index in turn. They bypass the ALU write stage, so the MAT
+writes and its slot state are those of a plain MAT. The array also gives the
+two bits of the carried high part above each limb (``result_high``), which
+hold floor(W / 2^256) after the fourth limb of a row, -1, 0 or 1.
+
+Each window limb is registered as it leaves the array and handled in the
+next cycle:
+
+- The bias is subtracted, 2^31 from limb 0 on an approximate round and the
+  borrow from each later limb, and the difference is kept (W - bias modulo
+  2^256) with its borrow.
+- For row 0, the bits at or above bit position bits(L) - 1 - s are ORed
+  into a flag for the bound rule.
+- For row 1, the raw limb is compared with the raw row 0 limb of the same
+  index, building W1 < W0 from the bottom limb up.
+
+The round starts in the cycle that handles the last row 1 limb. W0' is the
+biased row 0 unless its high part less the borrow is negative, which makes
+it 0. Because max(0, x - bias) is monotonic, W1' = max(0, min(W1, W0) -
+bias), so ``lehmer_b_*`` take the biased row 0 when W1 ≥ W0, zero when W1 is
+below both W0 and the bias, and the biased row 1 otherwise. The index k of
+the top nonzero limb of W0' selects limbs k and k - 1 of the three values,
+and ``lehmer_refuse`` carries the refusal. The start comes 15 cycles after
+the accept at 4 and 6 lanes and 23 at 2 lanes, one cycle more than the
+model's ceil(32/P) + 6 at 2 and 4 lanes and three more at 6 lanes, where the
+model lets the window use the third lane group.
 
 The operation completes when its last result has left the ALU write stage
 and the write buffer drains in that cycle. ``op_done`` is high for one cycle
@@ -257,6 +299,7 @@ SHR        la - floor(k/64) + 7, or 9     la + 6
 SETI       4                              2
 MUL        la·lb + 10                     la·lb + la + lb + 6
 MAT        2n + 9                         2n + 6
+MATL       2n + 17, round start at 15     2n + 14, round start at 14
 MATROW     n' + 9                         n + k/2 + 6
 LEHMER     7 + the unit's cycles          5 + the unit's cycles
 SPILL      la + 6                         la + 5
@@ -266,8 +309,8 @@ POPM       6                              4
 =========  ============================  ==========================
 
 The unit's cycles run from its start to its done. At 2 lanes MUL takes
-2·la·lb + 11, MAT 4n + 9 and MATROW 2n' + 9, and the other operations take
-as long as at 4 lanes.
+2·la·lb + 11, MAT 4n + 9, MATL 4n + 25 with the round starting at 23, and
+MATROW 2n' + 9, and the other operations take as long as at 4 lanes.
 
 Synthesis
 ---------
@@ -382,10 +425,14 @@ multiply_item_b_top         out  1      b is the top limb (MUL)
 multiply_item_column_first  out  1      first item of a MUL column
 multiply_item_column_last   out  1      last item of a MUL column
 multiply_result_*           in          retired limb, row and last
+multiply_result_high        in   2      high part above the retired limb
 lehmer_start                out  1      one-cycle start
 lehmer_mode                 out  2      mode of the round
-lehmer_a_hi to _l_lo        out  64     limbs t and t - 1, valid at start
-lehmer_low_present          out  1      t ≥ 2
+lehmer_a_hi to _l_lo        out  64     limbs t and t - 1, or limbs k and
+                                        k - 1 of the windows, valid at start
+lehmer_low_present          out  1      t ≥ 2, or the window's rule
+lehmer_approximate          out  1      the window is approximate, at start
+lehmer_refuse               out  1      the window is refused, at start
 lehmer_done                 in   1      the unit has finished
 ==========================  ===  =====  ==================================
 
@@ -485,6 +532,8 @@ result_valid        out  1      a retired limb
 result_row          out  1      its row (MAT destination)
 result_last         out  1      last limb of the operation
 result_data         out  64     the limb
+result_high         out  2      bits 1 and 0 of the high part carried
+                                above the limb, with ``result_data``
 ==================  ===  =====  =========================================
 
 cofactor_store
@@ -523,3 +572,19 @@ it and a negation are issued back to back, so the copy waits in the second
 register and the negation waits with ``op_ready`` low, and the three results
 and the order of the completions are checked. ``run.sh`` runs it at
 2, 4 and 6 lanes in the simulator and under Verilator.
+
+The testbench in ``tests/unit/window/`` connects the same units with the
+Lehmer unit itself and runs MATL on vectors that ``make_vectors.py`` writes
+from the engine model's ``window_round`` (480 by default, ``CASES`` sets the
+number). They cover matrices from a model round on random remainders of 1 to
+17 limbs, remainders rebuilt backwards from chosen new remainders so that
+W1 comes close to W0 or below the bias, windows placed on the bias at limb
+boundaries and at bit 160, bounds within one bit of the mode 1 rule, and
+rows that leave W0 or W1 negative. Every case checks the round's matrix,
+flags and length against the model, that the round starts at the same cycle
+after the accept in every case, the MAT results and their slot state, and
+that the Lehmer clock stops. A quarter of the cases queue a COPY behind the
+MATL. At the end it measures MAT and MATL on the same 17-limb and 4-limb
+operands and checks that the window adds 8 cycles (16 at 2 lanes).
+``run.sh`` runs it at 2, 4 and 6 lanes in the simulator and under
+Verilator.

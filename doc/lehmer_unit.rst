@@ -32,6 +32,8 @@ l_hi, l_lo     in     limbs t and t - 1 of L, read in mode 1 only
 low_present    in     A has limbs below t - 1 (t ≥ 2)
 approximate    in     the limbs are lower bounds of a windowed round, every
                       acceptance test one unit stricter (0 when left open)
+refuse         in     the stream control refused the window, the round ends
+                      with the identity (0 when left open)
 busy           out    a round is in progress
 done           out    one-cycle pulse when the results are ready
 u0, v0         out    signed cofactors of A' (row 0 of M)
@@ -61,8 +63,9 @@ the next start. They change while a round runs, so read them only at or after
 A round takes ``cycles = 3 + trials`` clocks from the start cycle to the
 ``done`` cycle, where ``trials`` counts every trial subtraction of the round,
 including the trials of a quotient that is then rejected. A round in which no
-trial runs (B's window is 0, or a first quotient that cannot fit) takes 3
-clocks. Inputs that meet the contract above take at most 112 clocks.
+trial runs (B's window is 0, a first quotient that cannot fit, or a refused
+window) takes 3 clocks. Inputs that meet the contract above take at most
+112 clocks.
 
 A reset clears ``busy``, ``done`` and the flags (``qcount`` = 0, ``noq`` = 1)
 and abandons a round in progress. The cofactor outputs are not reset and are
@@ -220,12 +223,16 @@ bound (B)           r0 ≥ L̂ + P0 + 1            r0 ≥ L̂ + P0 + 2
 The stream control refuses a round whose W0' has its leading bit below bit
 160 of the four-limb frame, so the window ends at bit s + 97 or higher. A
 cofactor below 2^31 times the extra 2^(s+32) then stays below 2^e, which is
-less than the unit that the stricter test adds. The refusal rule and the
-clamps belong to the stream control, and the unit applies only the stricter
-tests.
+less than the unit that the stricter test adds. The refusal rules and the
+clamps belong to the stream control, which drives ``refuse`` with the start
+of a refused round. The unit captures it with the operands and treats it as
+a rejecting test in the first cycle of the first quotient, so the round ends
+after 3 clocks with the identity, ``qcount`` = 0, ``noq`` = 1 and ``certain``
+and ``zero`` clear, whatever the operands.
 
 Each extra unit is a carry-in of the comparator's adder, and the flag is
-captured at the start, so the loop path is unchanged. You should set
+captured at the start, so the loop path is unchanged. ``refuse`` adds one
+registered input to the OR of the rejecting tests. You should set
 ``approximate`` only with ``low_present``. On exact windows the Jebelean test
 is skipped whatever the flag, and the bound test in mode 1 becomes
 r0 > L̂ + 1. The input defaults to 0, so an instance that leaves it open runs
@@ -329,6 +336,9 @@ compile-and-run command, as ``tools/`` gives it, or that step fails.
   with ``approximate`` set: windowed rounds, 100 at each test's equality, and
   random rounds of any kind. It also checks the handshake, a start while
   busy, that results hold after ``done``, and a reset in the middle of a round.
+  Every eleventh vector first runs with ``refuse`` set, which must give the
+  identity after 3 clocks, and then runs plainly with ``refuse`` changing
+  after the start, which must not reach the round (404 refused rounds).
 
 The directed cases include the DR2 round (363-bit operands, quotient 15
 rejected with a window quotient of 2 against a true 1), overflow in the middle

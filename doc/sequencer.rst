@@ -70,6 +70,7 @@ BR or LOOP not taken, target at or behind              3
 BRBITS                                                 as BR
 multi-limb operation                                   ``op_valid`` to ``op_done``
 background operation, stream control has room          1
+LEHMER.W                                               1, or until the round's done
 RECV, SEND                                             request to done
 =====================================================  ======
 
@@ -103,9 +104,9 @@ state                     written by
 ========================  ====================================================
 LT, EQ, GT                CMPR and CMPI (signed), and CMP from ``cmp_lt`` and
                           ``cmp_eq`` at completion
-M                         SETM, LEHMER (from the Lehmer unit) and POPM (from
-                          ``result``) at completion
-quotient count, NOQ,      LEHMER at completion
+M                         SETM, LEHMER and LEHMER.W (from the Lehmer unit)
+                          and POPM (from ``result``) at completion
+quotient count, NOQ,      LEHMER and LEHMER.W at completion
 CERT, LZERO
 overflow                  set by ``result.overflow`` at any completion, cleared
                           when RECV completes
@@ -128,11 +129,11 @@ operation                                     state written
 ============================================  ===================================
 COPY, NEG, ABS, ADD, SUB, SHL, SHR, SETI,     slot d from ``result.meta0``
 MUL, MATROW
-MAT                                           slot d from ``meta0`` and slot c
+MAT, MATL                                     slot d from ``meta0`` and slot c
                                               from ``meta1``
 SPILL                                         region d from the state of slot a
 FILL                                          slot d from the state of region a
-CMP, LEHMER, PUSHM, POPM                      none
+CMP, LEHMER, LEHMER.W, PUSHM, POPM            none
 ============================================  ===================================
 
 SPILL and FILL keep the state that the sequencer recorded, because a copy
@@ -145,7 +146,7 @@ slot. After a core reset every slot and region reads as zero.
 Stream operations
 -----------------
 
-Opcodes 0x20 to 0x30 are issued to the stream control as one
+Opcodes 0x20 to 0x30 and MATL (0x36) are issued to the stream control as one
 ``stream_op_t``, held from the cycle ``op_valid`` rises until
 ``op_valid`` and ``op_ready`` are both high.
 
@@ -153,12 +154,14 @@ Opcodes 0x20 to 0x30 are issued to the stream control as one
 field            value
 ===============  ==============================================================
 opcode           the instruction's opcode
-dst0, src_l      field d
+dst0             field d
+src_l            field d, or 15 for MATL
 dst1             field c
 src_a, src_b     fields a and b
 meta_a           the state of slot a, or of region a for FILL
 meta_b           the state of slot b
-meta_l           the state of slot d (the bound slot of LEHMER)
+meta_l           the state of slot d (the bound slot of LEHMER), or of slot 15
+                 for MATL
 shift            imm[11:0], or R[b][11:0] when use_reg is set
 imm              the immediate
 row              c[0]
@@ -173,8 +176,8 @@ field b names the second source slot.
 Background operations
 ---------------------
 
-Bit 32 of the instruction word runs MAT, MATROW, MUL, ADD, SUB, COPY and NEG
-in the background. The sequencer issues the operation as usual, and it
+Bit 32 of the instruction word runs MAT, MATROW, MUL, ADD, SUB, COPY, NEG and
+MATL in the background. The sequencer issues the operation as usual, and it
 leaves execute in the cycle ``op_valid`` and ``op_ready`` are both high
 instead of waiting for ``op_done``. On every other opcode the bit is ignored.
 
@@ -200,12 +203,29 @@ BRBITS                                      slots a and b
 any multi-limb operation                    slots a and b, and slot d for
                                             LEHMER
 BR on OVF, RECV, SEND                       an empty queue
+MATL, LEHMER without bit 32                 the round of the last MATL,
+                                            collected by LEHMER.W
 ==========================================  ==================================
 
 A multi-limb operation waits because it takes the length of its sources at
-issue. The release comes one cycle after the completion of the last entry
+issue. A MATL or a plain LEHMER waits for the windowed round because the
+Lehmer unit runs one round at a time and keeps only the last results. The
+release comes one cycle after the completion of the last entry
 that writes the slot. A program that never sets bit 32 sees none of this
 and runs with the costs above.
+
+Windowed rounds
+---------------
+
+The stream control starts a Lehmer round of its own during every MATL. The
+sequencer sets a round-pending flag when it takes a MATL and clears it in
+the cycle after ``lehmer_done``. LEHMER with bit 32 (LEHMER.W) is not issued
+to the stream control. It waits in execute until the flag is clear or
+``lehmer_done`` is high, and then loads M, the quotient count and the flags
+from the Lehmer unit, as LEHMER does at completion. The instruction behind
+it executes in the cycle after ``lehmer_done`` at the earliest, and every
+GET and branch behind it therefore sees the new round. A LEHMER.W that finds
+no round pending completes at once with the unit's held results.
 
 Form transfers
 --------------
@@ -319,6 +339,7 @@ lehmer_qcount          in   7      quotients of the Lehmer round
 lehmer_noq             in   1      the round accepted no quotient
 lehmer_certain         in   1      the single quotient was proved
 lehmer_zero            in   1      the round ended with B' = 0
+lehmer_done            in   1      the Lehmer unit finished a round
 recv_request           out  1      RECV waits for a form
 recv_done              in   1      form written into slots 0, 16 and 1
 recv_tag               in   8      tag of that form

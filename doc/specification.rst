@@ -133,7 +133,8 @@ bits       field     use
 33         use_reg   the shift is R[b] (SHL, SHR) or the digit offset is R[c[5:3]]
                      (MATROW), not imm
 32         bg        run in the background (MAT, MATROW, MUL, ADD, SUB, COPY,
-                     NEG), ignored on every other opcode
+                     NEG, MATL), or collect the windowed round (LEHMER.W),
+                     ignored on every other opcode
 31:16      imm       immediate, sign-extended where it is a value
 15:10      (zero)
 9:0        target    branch or call target
@@ -208,12 +209,16 @@ MUL        0x29    d = a · b                                      la·lb·4/P +
 MAT        0x2a    d = u0·a + v0·b, c = u1·a + v1·b               2n·4/P + 6
 MATROW     0x2b    d = u·a + v·b·2^(32k), row c[0] of M           n·4/P + k/2 + 6
 LEHMER     0x2c    Lehmer round on a, b, bound d, mode c          5 + the unit's cycles
+LEHMER.W   0x2c    LEHMER with bg, collects the round of the      1 after the round's done
+                   last MATL
 SPILL      0x2d    region d = slot a                              la + 5
 FILL       0x2e    slot d = region a                              len + 5
 PUSHM      0x2f    append M to the matrix queue                   3
 POPM       0x30    M = the oldest queued matrix                   4
 RECV       0x31    wait for the next form in slots 0, 16, 1       wait + 3·LIMBS
 SEND       0x32    send slots 0, 16, 1 as the result              wait + 3·LIMBS
+MATL       0x36    MAT, with a windowed round of mode imm[1:0]    ceil(32/P) + MAT, round
+                   and bound slot 15 started first                starts ceil(32/P) + 6 after
 =========  ======  =============================================  =====================
 
 Operand rules, which the assembler checks:
@@ -234,6 +239,41 @@ Operand rules, which the assembler checks:
   single quotient. The unit's rules are in the Lehmer unit description
   (``doc/lehmer_unit.rst``). At completion M, the quotient count and the flags
   NOQ, CERT and LZERO are loaded.
+- MATL follows the rules of MAT.
+
+Windowed rounds
+~~~~~~~~~~~~~~~
+
+MATL starts the next Lehmer round before its MAT writes the new remainders.
+Let t be the index of the top limb of the larger source, floor((max(bits of
+a, bits of b) - 1) / 64). When t ≥ 4 the round is approximate, with
+s = 64·(t - 3) and a bias of 2^31. When t ≤ 3, s = 0, the bias is 0 and the
+round is exact. For each row of M the array forms
+
+   W = u·floor(a / 2^s) + v·floor(b / 2^s)
+
+and the Lehmer unit gets W0' = max(0, W0 - bias) and
+W1' = min(max(0, W1 - bias), W0'). With k the index of the top nonzero limb
+of W0', its operands are limbs k and k - 1 of W0', of W1' and of
+floor(L / 2^s) (limb k - 1 is 0 for k = 0), with low_present set when the
+round is approximate or k ≥ 2, and with the unit's approximate flag set on
+approximate rounds. The round is refused, and returns the identity with
+NOQ set and LZERO clear, when any of these holds:
+
+- W0' = 0,
+- the round is approximate and W0' < 2^160,
+- the mode is 1 and bits of W0' + s < bits of L.
+
+LEHMER.W then loads M, the quotient count and the flags from that round, as
+LEHMER does at completion. The reference model's ``window_round`` defines
+every result.
+
+M must be the matrix of a round on the sources, with a ≥ b ≥ 0, as the
+previous LEHMER or LEHMER.W of the program leaves it. Both new remainders
+then lie between 0 and max(a, b), which the window's width relies on.
+LEHMER.W ignores its fields and must follow the MATL whose round it
+collects, with no plain LEHMER between them, because the Lehmer unit keeps
+only the results of its last round.
 
 Background operations
 ~~~~~~~~~~~~~~~~~~~~~
@@ -249,6 +289,9 @@ follows:
   wait for their slots a and b.
 - A multi-limb operation waits for its sources a and b, and LEHMER also for
   its bound slot d.
+- LEHMER.W waits in execute until the round of the last MATL is done, so
+  every GET and branch behind it sees that round's results. A MATL or a plain
+  LEHMER waits in decode while such a round has not been collected.
 - BR on OVF, RECV and SEND wait until no background operation is left,
   because a background operation can still set the overflow flag.
 
