@@ -834,9 +834,11 @@ module stream_control
   logic [1:0]         window_mode;
   logic [63:0]        bound_frame [4];
   logic               raw_valid;
+  logic               raw_last;
   logic [2:0]         raw_step;
   logic [63:0]        raw_limb;
   logic [1:0]         raw_high;
+  logic [63:0]        raw_mask;
   logic [63:0]        saved_limb;
   logic [63:0]        window0 [4];
   logic [63:0]        window1 [3];
@@ -844,6 +846,8 @@ module stream_control
   logic               borrow1;
   logic [1:0]         high0;
   logic               reaches;
+  logic signed [14:0] mask_shift;
+  logic [63:0]        bound_mask;
 
   assign window_result = multiply_result_valid && window_collect;
 
@@ -853,6 +857,7 @@ module stream_control
       window_collect <= 1'b0;
       window_seen <= '0;
       raw_valid <= 1'b0;
+      raw_last <= 1'b0;
     end else begin
       if (accept && incoming.opcode == OP_MATL) begin
         window_round <= 1'b1;
@@ -868,6 +873,19 @@ module stream_control
         end
       end
       raw_valid <= window_result;
+      raw_last <= window_result && window_seen == 3'd7;
+    end
+  end
+
+  // limb bits above the bound position, ready with the limb
+  assign mask_shift = 15'(window_position) - 15'({window_seen[2:1], 6'd0});
+  always_comb begin
+    if (mask_shift <= 0) begin
+      bound_mask = '1;
+    end else if (mask_shift >= 64) begin
+      bound_mask = '0;
+    end else begin
+      bound_mask = {64{1'b1}} << mask_shift[5:0];
     end
   end
 
@@ -883,6 +901,7 @@ module stream_control
       raw_step <= window_seen;
       raw_limb <= multiply_result_data;
       raw_high <= multiply_result_high;
+      raw_mask <= bound_mask;
     end
   end
 
@@ -893,8 +912,6 @@ module stream_control
   logic [64:0]        biased;
   logic               less;
   logic               raw_less;
-  logic signed [14:0] mask_shift;
-  logic [63:0]        bound_mask;
 
   assign raw_row = raw_step[0];
   assign raw_index = raw_step[2:1];
@@ -905,27 +922,27 @@ module stream_control
       subtrahend = {63'd0, raw_row ? borrow1 : borrow0};
     end
   end
-  assign biased = {1'b0, raw_limb} - {1'b0, subtrahend};
-  assign raw_less = (raw_limb < saved_limb) || (raw_limb == saved_limb && raw_index != 2'd0 && less);
+  logic               no_borrow;
 
-  // limb bits above the bound position
-  assign mask_shift = 15'(window_position) - 15'({raw_index, 6'd0});
-  always_comb begin
-    if (mask_shift <= 0) begin
-      bound_mask = '1;
-    end else if (mask_shift >= 64) begin
-      bound_mask = '0;
-    end else begin
-      bound_mask = {64{1'b1}} << mask_shift[5:0];
-    end
-  end
+  limb_prefix_adder #(
+    .WIDTH (64)
+  ) u_bias (
+    .a         (raw_limb),
+    .b         (~subtrahend),
+    .carry_in  (1'b1),
+    .sum       (biased[63:0]),
+    .carry_out (no_borrow)
+  );
+
+  assign biased[64] = !no_borrow;
+  assign raw_less = (raw_limb < saved_limb) || (raw_limb == saved_limb && raw_index != 2'd0 && less);
 
   always_ff @(posedge clk) begin
     if (raw_valid && !raw_row) begin
       window0[raw_index] <= biased[63:0];
       borrow0 <= biased[64];
       saved_limb <= raw_limb;
-      reaches <= (raw_index != 2'd0 && reaches) || (|(biased[63:0] & bound_mask));
+      reaches <= (raw_index != 2'd0 && reaches) || (|(biased[63:0] & raw_mask));
       high0 <= raw_high;
     end
     if (raw_valid && raw_row) begin
@@ -946,7 +963,8 @@ module stream_control
   logic               negative1;
   logic               row1_below;
   logic [63:0]        row1 [4];
-  logic [63:0]        chosen [4];
+  logic [63:0]        row1_hi;
+  logic [63:0]        row1_lo;
   logic               window_small;
   logic               window_refuse;
   logic               window_low_present;
@@ -957,7 +975,7 @@ module stream_control
   logic [63:0]        window_l_hi;
   logic [63:0]        window_l_lo;
 
-  assign window_start = raw_valid && raw_step == 3'd7;
+  assign window_start = raw_last;
   assign negative0 = high0[1] || (high0 == 2'd0 && borrow0);
   assign negative1 = raw_high[1] || (raw_high == 2'd0 && biased[64]);
   assign row1_below = ($signed(raw_high) < $signed(high0)) || (raw_high == high0 && raw_less);
@@ -976,16 +994,11 @@ module stream_control
     end else begin
       index = 2'd0;
     end
-    for (int limb = 0; limb < 4; limb++) begin
-      if (!row1_below) begin
-        chosen[limb] = window0[limb];
-      end else if (negative1) begin
-        chosen[limb] = '0;
-      end else begin
-        chosen[limb] = row1[limb];
-      end
-    end
   end
+
+  // The comparison of the rows arrives last, so it selects after the index.
+  assign row1_hi = negative1 ? 64'd0 : row1[index];
+  assign row1_lo = (negative1 || index == 2'd0) ? 64'd0 : row1[index - 2'd1];
 
   assign window_small = window_approximate && window0[3] == 64'd0 && window0[2][63:32] == 32'd0;
   assign window_refuse = negative0 || (index == 2'd0 && window0[0] == 64'd0) || window_small
@@ -993,8 +1006,8 @@ module stream_control
   assign window_low_present = window_approximate || index[1];
   assign window_a_hi = window0[index];
   assign window_a_lo = (index == 2'd0) ? 64'd0 : window0[index - 2'd1];
-  assign window_b_hi = chosen[index];
-  assign window_b_lo = (index == 2'd0) ? 64'd0 : chosen[index - 2'd1];
+  assign window_b_hi = row1_below ? row1_hi : window_a_hi;
+  assign window_b_lo = row1_below ? row1_lo : window_a_lo;
   assign window_l_hi = bound_frame[index];
   assign window_l_lo = (index == 2'd0) ? 64'd0 : bound_frame[index - 2'd1];
 
