@@ -31,12 +31,15 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+# The outline is fixed at RTL freeze. Without it, size the core from this netlist.
+if {![info exists core_width]} {
+  set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+  set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
+  set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, starting utilization %.1f%%" $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
