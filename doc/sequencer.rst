@@ -207,6 +207,15 @@ issue. The release comes one cycle after the completion of the last entry
 that writes the slot. A program that never sets bit 32 sees none of this
 and runs with the costs above.
 
+The pending mask (``pending``, one bit a slot) is a register. In each cycle
+it is loaded from the queue entries that remain after that cycle's
+completion, plus the destinations of the operation issued in it, so it
+always equals the OR of the destinations in the queue. Decode then selects
+the bit of a field straight from a flop, and the completion queue stays
+off the path into ``take``. A second register, ``background_active``,
+tells that the queue is not empty. Neither register changes the cycle in
+which a held instruction is released.
+
 Form transfers
 --------------
 
@@ -383,7 +392,9 @@ prints its progress and ends with ``N passed, N failed``. The test covers
 every instruction class and branch condition, BRBITS both ways and at
 equal bits, background operations two deep with a foreground one behind
 them, the hold of GET, BR, BRBITS and a stream operation on a pending slot
-and of BR on OVF, RECV and SEND behind a background operation, bit 32 on an opcode that ignores it, CALL and RET four deep,
+and of BR on OVF, RECV and SEND behind a background operation, two
+operations in flight that write one slot, a completion one cycle before,
+in or after the next issue, bit 32 on an opcode that ignores it, CALL and RET four deep,
 return stack overflow and underflow, LOOP forward and backward, TICK, GET
 and SETM, slot and region state updates, RECV and SEND, the configuration
 rules and counters, and a reset in the middle of an operation followed by a

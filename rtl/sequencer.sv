@@ -258,15 +258,18 @@ module sequencer
   logic [1:0]  background_head;
   logic [1:0]  background_tail;
   logic [2:0]  background_count;
+  logic        background_active;
   logic        background_issue;
   logic        background_done;
   logic [31:0] pending;
+  logic [31:0] pending_kept;
+  logic [31:0] pending_issued;
   logic        reads_state_a;
   logic        reads_state_b;
   logic        reads_sources;
 
   assign background_issue = take & decode_background;
-  assign background_done = op_done & (background_count != '0);
+  assign background_done = op_done & background_active;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -274,6 +277,7 @@ module sequencer
       background_head <= '0;
       background_tail <= '0;
       background_count <= '0;
+      background_active <= 1'b0;
     end else begin
       if (background_issue) begin
         background_valid[background_tail] <= 1'b1;
@@ -284,6 +288,7 @@ module sequencer
         background_head <= background_head + 2'd1;
       end
       background_count <= background_count + 3'(background_issue) - 3'(background_done);
+      background_active <= (background_count + 3'(background_issue) - 3'(background_done)) != '0;
     end
   end
 
@@ -296,15 +301,33 @@ module sequencer
   end
 
   // Mark the slots that background operations will write
+  // The mask is registered with the queue, so decode selects its bits straight from flops. It is
+  // built from the entries that stay after this cycle's completion and the one issued in it.
   always_comb begin
-    pending = '0;
+    pending_kept = '0;
     for (int i = 0; i < BACKGROUND_DEPTH; i++) begin
-      if (background_valid[i]) begin
-        pending[background_queue[i].dst0] = 1'b1;
+      if (background_valid[i] & !(background_done & (background_head == 2'(i)))) begin
+        pending_kept[background_queue[i].dst0] = 1'b1;
         if (background_queue[i].both) begin
-          pending[background_queue[i].dst1] = 1'b1;
+          pending_kept[background_queue[i].dst1] = 1'b1;
         end
       end
+    end
+  end
+
+  always_comb begin
+    pending_issued = '0;
+    pending_issued[instruction.d[4:0]] = 1'b1;
+    if (code == OP_MAT) begin
+      pending_issued[instruction.c[4:0]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+    end else begin
+      pending <= pending_kept | (background_issue ? pending_issued : '0);
     end
   end
 
@@ -321,13 +344,13 @@ module sequencer
   assign decode_hazard = (reads_state_a & pending[instruction.a[4:0]])
     | (reads_state_b & pending[instruction.b[4:0]]) | reads_sources
     | (((code == OP_RECV) | (code == OP_SEND) | ((code == OP_BR) & (instruction.c == COND_OVF)))
-    & (background_count != '0));
+    & background_active);
 
   // Retire the executing instruction
   assign recv_event = recv_request & recv_done;
   assign send_event = send_request & send_done;
   assign stream_done = execute_valid & execute_stream & !execute_background & op_done
-    & (background_count == '0);
+    & !background_active;
   always_comb begin
     execute_done = 1'b1;
     if (execute_stream) begin
@@ -413,7 +436,7 @@ module sequencer
   // Advance decode into execute
   assign take = decode_valid & (!execute_valid | execute_done) & !redirect & !port_request
     & !decode_hazard;
-  assign port_free = !(execute_valid & (execute_stream | execute_send)) & (background_count == '0);
+  assign port_free = !(execute_valid & (execute_stream | execute_send)) & !background_active;
 
   always_ff @(posedge clk) begin
     if (rst) begin

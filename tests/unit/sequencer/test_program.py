@@ -457,6 +457,23 @@ def build():
     p.setm(0, 1, 2)
     p.probe(9, 2, 70, 1)
 
+    # Two operations in flight that write one slot keep it pending until the later one completes
+    p.background("NEG", d=26, a=20, latency=15, result={"meta0": meta(3, 1, 0, 190)})
+    p.background("COPY", d=26, a=22, latency=6, order=1, result={"meta0": meta(2, 1, 0, 70)})
+    p.get(1, "LEN", a=26)
+    p.get(2, "BITS", a=26)
+    p.setm(0, 1, 2)
+    p.probe(2, 70, 70, 1, gap=5)
+
+    # A completion in the cycle of the next issue, or just before or after it
+    for latency in (1, 2, 3):
+        p.background("NEG", d=26, a=20, latency=latency, result={"meta0": meta(3, 1, 0, 190 + latency)})
+        p.background("COPY", d=27, a=22, latency=3, result={"meta0": meta(2, 1, 0, 70 + latency)})
+        p.get(1, "BITS", a=26)
+        p.get(2, "BITS", a=27)
+        p.setm(0, 1, 2)
+        p.probe(190 + latency, 70 + latency, 70, 1)
+
     # Bit 32 on any other stream operation is ignored
     p.stream("SHL", d=12, a=20, imm=3, bit32=1, result={"meta0": meta(2, 0, 0, 103)})
     p.mark(0x610, order=2)
