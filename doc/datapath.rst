@@ -55,6 +55,10 @@ SHR        floor(k/64)   0             la          1
 MATROW     0             -floor(k/2)   la          lb + (k mod 2)
 =========  ============  ============  ==========  ==============
 
+A truncated SUB (``truncate`` set, with R[c] in ``shift``) also ends at step
+R[c] - 1, so it writes limbs 0 to R[c] - 1 and nothing above them. The
+stream control ignores ``truncate`` on every operation but MUL and SUB.
+
 A read below limb 0 returns zero and a read at or above the length returns
 the sign extension (see `Operand banks`_). ABS reads limb la - 1 first to
 learn the sign, and so does SHR when floor(k/64) ≥ la. SETI reads nothing.
@@ -62,7 +66,11 @@ Its single beat enters the tag pipeline at the ALU stage.
 
 MUL walks the columns of the product. Column c holds the pairs (i, c - i)
 with max(0, c - lb + 1) ≤ i ≤ min(c, la - 1), one item a beat, and a last
-item of zeros retires the top limb. LEHMER takes three beats, each reading
+item of zeros retires the top limb. The array retires each column in the
+cycle in which the next one starts, so the top limb is the only item that
+is not a product. A truncated MUL ends with the last item of column
+R[c] - 1. It forms only the products below limb R[c], and it has no item of
+zeros unless R[c] ≥ la + lb. LEHMER takes three beats, each reading
 limbs t and t - 1 of one operand on the two ports, with
 t = floor((bits of a - 1) / 64). PUSHM writes two words of the cofactor
 store and POPM reads two.
@@ -249,13 +257,15 @@ operation  measured at 4 and 6 lanes      specification's figure
 COPY       la + 6                         la + 5
 NEG        la + 7                         la + 6
 ABS        la + 8                         la + 6
-ADD, SUB   n + 6                          n + 5
+ADD, SUB   n + 6, truncated SUB            n + 5
+           min(n, R[c]) + 6
 CMP        n + 6                          n + 4
 SHL        la + floor(k/64) + 7           la + k/64 + 6
 SHR        la - floor(k/64) + 7, or 9     la + 6
            when floor(k/64) ≥ la
 SETI       4                              2
-MUL        la·lb + 10                     la·lb + la + lb + 6
+MUL        la·lb + 10, truncated p + 9,   la·lb + la + lb + 6
+           or p + 10 if R[c] ≥ la + lb
 MAT        2n + 9                         2n + 6
 MATROW     n' + 9                         n + k/2 + 6
 LEHMER     7 + the unit's cycles          5 + the unit's cycles
@@ -265,9 +275,13 @@ PUSHM      4                              3
 POPM       6                              4
 =========  ============================  ==========================
 
-The unit's cycles run from its start to its done. At 2 lanes MUL takes
-2·la·lb + 11, MAT 4n + 9 and MATROW 2n' + 9, and the other operations take
-as long as at 4 lanes.
+The unit's cycles run from its start to its done. For a truncated MUL, p is
+the number of limb products below limb R[c]. At 2 lanes MUL takes
+2·la·lb + 11 (truncated 2p + 9, or 2p + 11 when R[c] ≥ la + lb), MAT 4n + 9
+and MATROW 2n' + 9, and the other operations take as long as at 4 lanes.
+A MUL with a one-limb source whose product goes to the pair of that source
+can take a cycle more for each cycle that the write buffer holds the reads
+back.
 
 Synthesis
 ---------
@@ -313,7 +327,7 @@ port                        dir  width  function
 clk, rst                    in   1      core clock, synchronous reset
 op_valid                    in   1      the sequencer offers ``op``
 op_ready                    out  1      the waiting register is free
-op                          in   253    ``stream_op_t``
+op                          in   254    ``stream_op_t``
 op_done                     out  1      one-cycle completion
 result                      out  171    ``stream_result_t``, valid with
                                         ``op_done``

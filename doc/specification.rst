@@ -131,7 +131,8 @@ bits       field     use
 45:40      b         second source slot or scalar register
 39:34      c         second destination slot, condition, selector, mode or row
 33         use_reg   the shift is R[b] (SHL, SHR) or the digit offset is R[c[5:3]]
-                     (MATROW), not imm
+                     (MATROW), not imm. MUL and SUB truncate their result to
+                     R[c[2:0]] limbs.
 32         bg        run in the background (MAT, MATROW, MUL, ADD, SUB, COPY,
                      NEG), ignored on every other opcode
 31:16      imm       immediate, sign-extended where it is a value
@@ -199,12 +200,14 @@ COPY       0x20    d = a (d = a rewrites the state)               la + 5
 NEG        0x21    d = -a                                         la + 6
 ABS        0x22    d = \|a\|                                      la + 6
 ADD        0x23    d = a + b                                      n + 5
-SUB        0x24    d = a - b                                      n + 5
+SUB        0x24    d = a - b, truncated to R[c] limbs with        n + 5, or min(n, R[c]) + 5
+                   use_reg                                        with use_reg
 CMP        0x25    flags from a against b, no write               n + 4
 SHL        0x26    d = a · 2^k, k = imm or R[b]                   la + k/64 + 6
 SHR        0x27    d = floor(a / 2^k), k = imm or R[b]            la + 6
 SETI       0x28    d = imm                                        2
-MUL        0x29    d = a · b                                      la·lb·4/P + la + lb + 6
+MUL        0x29    d = a · b, truncated to R[c] limbs with        p·4/P + 7, p limb products
+                   use_reg                                        (below limb R[c] with use_reg)
 MAT        0x2a    d = u0·a + v0·b, c = u1·a + v1·b               2n·4/P + 6
 MATROW     0x2b    d = u·a + v·b·2^(32k), row c[0] of M           n·4/P + k/2 + 6
 LEHMER     0x2c    Lehmer round on a, b, bound d, mode c          5 + the unit's cycles
@@ -221,6 +224,10 @@ Operand rules, which the assembler checks:
 - ADD, SUB, CMP, MUL, MAT and MATROW read a and b from different pairs.
 - MUL writes a slot other than a and b. A square first copies its operand
   into the other pair.
+- A truncated MUL or SUB keeps limbs 0 to R[c] - 1 of the result, and the
+  top one of them holds the sign, so d = (a · b or a - b) mod 2^(64·R[c]) read
+  as a signed number. R[c] is 1 to 32. A truncated MUL forms only the limb
+  products below limb R[c].
 - MAT writes d and c in different pairs. It may work in place only as d = a
   and c = b.
 - MATROW may write d = a, never d = b.

@@ -150,6 +150,7 @@ package engine_pkg;
     logic signed [31:0] v0;
     logic signed [31:0] u1;
     logic signed [31:0] v1;
+    logic               truncate;
   } stream_op_t;
 
   // completion of a stream operation

@@ -108,6 +108,7 @@ module sequencer
   logic        decode_fill;
   logic [31:0] decode_immediate;
   logic        decode_background;
+  logic        decode_truncate;
   logic        decode_hazard;
   logic [31:0] shift_register;
   logic [2:0]  shift_index;
@@ -122,6 +123,9 @@ module sequencer
   // Bit 32 runs these in the background and is ignored on every other opcode.
   assign decode_background = instruction.background & ((code == OP_MAT) | (code == OP_MATROW)
     | (code == OP_MUL) | (code == OP_ADD) | (code == OP_SUB) | (code == OP_COPY) | (code == OP_NEG));
+
+  // Bit 33 truncates MUL and SUB to R[c] limbs
+  assign decode_truncate = instruction.use_reg & ((code == OP_MUL) | (code == OP_SUB));
 
   // Slot state
   logic           stream_done;
@@ -517,8 +521,10 @@ module sequencer
   // Issue the stream operation
   // The decode stage reads R[b] and M as the executing instruction leaves them, so a SETM or MOVI
   // just ahead of the operation needs no stall.
-  // MATROW reads slot b, so its digit offset register sits in c[5:3]
-  assign shift_index = (instruction.opcode == OP_MATROW) ? instruction.c[5:3] : instruction.b[2:0];
+  // MATROW reads slot b, so its digit offset register sits in c[5:3]. A truncated MUL or SUB takes
+  // its limb count from R[c].
+  assign shift_index = (instruction.opcode == OP_MATROW) ? instruction.c[5:3]
+    : (decode_truncate ? instruction.c[2:0] : instruction.b[2:0]);
   assign bypass_b = write_enable & (execute_write_index == shift_index);
   assign shift_register = bypass_b ? write_value : registers[shift_index];
 
@@ -550,6 +556,7 @@ module sequencer
         op.v0 <= m_v0_next;
         op.u1 <= m_u1_next;
         op.v1 <= m_v1_next;
+        op.truncate <= decode_truncate;
       end
     end
   end

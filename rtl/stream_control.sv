@@ -162,6 +162,8 @@ module stream_control
   logic [1:0]         gap;
   logic [2:0]         region;
   logic [4:0]         lehmer_limb;
+  logic               truncate;
+  logic [6:0]         truncate_last;
 
   // waiting operation
   // An operation that arrives while another runs waits here. The array
@@ -208,11 +210,13 @@ module stream_control
   logic               decode_alu;
   logic               decode_array;
   logic [11:0]        bits_less_one;
+  logic               decode_truncate;
 
   assign shift_limbs = incoming.shift[11:6];
   assign shift_bits = incoming.shift[5:0];
   assign digit_limbs = incoming.shift[11:1];
   assign bits_less_one = incoming.meta_a.bits - 12'd1;
+  assign decode_truncate = incoming.truncate && (incoming.opcode == OP_MUL || incoming.opcode == OP_SUB);
 
   always_comb begin
     decode_limit_a = 7'(incoming.meta_a.len) - 7'd1;
@@ -313,6 +317,8 @@ module stream_control
       gap <= (incoming.opcode == OP_MAT) ? GAP_MAT : GAP_SINGLE;
       region <= incoming.region;
       lehmer_limb <= bits_less_one[10:6];
+      truncate <= decode_truncate;
+      truncate_last <= incoming.shift[6:0] - 7'd1;
     end
   end
 
@@ -412,6 +418,8 @@ module stream_control
   logic [6:0]         column_now;
   logic [5:0]         row_index_now;
   logic               flush_now;
+  logic               truncate_now;
+  logic [6:0]         truncate_last_now;
 
   always_comb begin
     if (state == STATE_IDLE) begin
@@ -434,6 +442,8 @@ module stream_control
       column_now = '0;
       row_index_now = '0;
       flush_now = 1'b0;
+      truncate_now = decode_truncate;
+      truncate_last_now = incoming.shift[6:0] - 7'd1;
     end else begin
       state_now = state;
       opcode_now = opcode;
@@ -454,6 +464,8 @@ module stream_control
       column_now = column;
       row_index_now = row_index;
       flush_now = flush;
+      truncate_now = truncate;
+      truncate_last_now = truncate_last;
     end
   end
 
@@ -529,7 +541,8 @@ module stream_control
     next_tag = '0;
     next_tag.valid = 1'b1;
     next_tag.first = (step_now == 12'd0);
-    next_tag.last = (index_a >= $signed(13'(limit_a_now))) && (index_b >= $signed(13'(limit_b_now)));
+    next_tag.last = (index_a >= $signed(13'(limit_a_now))) && (index_b >= $signed(13'(limit_b_now)))
+      || (truncate_now && step_now == 12'(truncate_last_now));
     next_tag.produce = !(opcode_now == OP_SHR && step_now == 12'd0);
     next_tag.top = next_tag.last;
     next_tag.word = step_now[1:0];
@@ -550,12 +563,12 @@ module stream_control
       next_b_kind = flush_now ? KIND_ZERO : KIND_READ;
       next_b_limb = column_index_b[4:0];
       next_tag.first = (column_now == 7'd0);
-      next_tag.last = flush_now;
+      next_tag.last = flush_now || (truncate_now && column_end && column_now == truncate_last_now);
       next_tag.top = !flush_now && (row_index_now == length_a_now - 6'd1);
       next_tag.b_top = !flush_now && (column_index_b == length_b_now - 6'd1);
       next_tag.column_first = flush_now || (7'(row_index_now) == column_low);
       next_tag.column_last = flush_now || column_end;
-      next_final = flush_now;
+      next_final = next_tag.last;
     end else if (opcode_now == OP_LEHMER) begin
       next_a_valid = 1'b1;
       next_a_slot = lehmer_slot;

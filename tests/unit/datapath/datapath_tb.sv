@@ -633,6 +633,9 @@ module datapath_tb;
     stream_op_t operation;
     operation = noise_op();
     operation.opcode = opcode;
+    if (opcode == OP_MUL || opcode == OP_SUB) begin
+      operation.truncate = 1'b0;
+    end
     return operation;
   endfunction
 
@@ -1237,6 +1240,129 @@ module datapath_tb;
     $display("CYCLES %s limbs %0d shift %0d: %0d", opcode.name(), limbs, amount, op_cycles);
   endtask
 
+  // cycles between array items
+  function automatic int item_beats();
+    return (LANES == 2) ? 2 : 1;
+  endfunction
+
+  // limb products below limb R[c]
+  function automatic int products_below(input int length_a, input int length_b, input int limit);
+    int count;
+    count = 0;
+    for (int i = 0; i < length_a; i++) begin
+      count += (limit - i < length_b) ? ((limit - i > 0) ? limit - i : 0) : length_b;
+    end
+    return count;
+  endfunction
+
+  // truncated products, with their cost
+  task automatic test_truncated_multiply(input int max_limbs);
+    stream_op_t operation;
+    stream_result_t answer;
+    int slot_a;
+    int slot_b;
+    int destination;
+    int limit;
+    int expected_cycles;
+    int stalls_before;
+    wide_t expected;
+    logic ok;
+    slot_a = int'($urandom % 32);
+    slot_b = other_pair_slot(slot_a);
+    load_random(slot_a, max_limbs);
+    load_random(slot_b, max_limbs);
+    destination = int'($urandom % 32);
+    while (destination == slot_a || destination == slot_b) begin
+      destination = int'($urandom % 32);
+    end
+    case ($urandom % 4)
+      0: limit = 1 + int'($urandom % 32);
+      1: limit = slot_length[slot_a] + slot_length[slot_b] - int'($urandom % 3);
+      default: limit = 1 + int'($urandom % (slot_length[slot_a] + slot_length[slot_b]));
+    endcase
+    limit = (limit < 1) ? 1 : ((limit > 32) ? 32 : limit);
+    operation = blank_op(OP_MUL);
+    operation.src_a = 5'(slot_a);
+    operation.src_b = 5'(slot_b);
+    operation.dst0 = 5'(destination);
+    operation.meta_a = source_meta(slot_a, 1'b0);
+    operation.meta_b = source_meta(slot_b, 1'b0);
+    operation.truncate = 1'b1;
+    operation.shift = 12'(limit);
+    expected = from_limbs(multiply_wide(slot_value[slot_a], slot_value[slot_b]), limit);
+    // A product that keeps its top limb retires it with a last item of zeros.
+    expected_cycles = item_beats() * products_below(slot_length[slot_a], slot_length[slot_b], limit) + 9;
+    if (limit >= slot_length[slot_a] + slot_length[slot_b]) begin
+      expected_cycles += item_beats();
+    end
+    // A one-limb source read every cycle can hold the writes back, and each stall costs a cycle.
+    stalls_before = stall_cycles;
+    run_op(operation, answer);
+    expected_cycles += stall_cycles - stalls_before;
+    check_slot(destination, expected, answer.meta0, ok);
+    if (op_cycles != expected_cycles) begin
+      $display("  %0d cycles, expected %0d", op_cycles, expected_cycles);
+    end
+    ok = ok && !answer.overflow && (op_cycles == expected_cycles);
+    score(ok, $sformatf("MUL slots %0d (%0d limbs) and %0d (%0d limbs) to %0d, truncated to %0d limbs",
+      slot_a, slot_length[slot_a], slot_b, slot_length[slot_b], destination, limit));
+  endtask
+
+  // truncated differences, in place or not, with their cost
+  task automatic test_truncated_subtract(input int max_limbs);
+    stream_op_t operation;
+    stream_result_t answer;
+    int slot_a;
+    int slot_b;
+    int destination;
+    int limit;
+    int longer;
+    int expected_cycles;
+    wide_t expected;
+    logic ok;
+    slot_a = int'($urandom % 32);
+    slot_b = other_pair_slot(slot_a);
+    load_random(slot_a, max_limbs);
+    load_random(slot_b, max_limbs);
+    case ($urandom % 3)
+      0: destination = slot_a;
+      1: destination = slot_b;
+      default: destination = int'($urandom % 32);
+    endcase
+    longer = (slot_length[slot_a] > slot_length[slot_b]) ? slot_length[slot_a] : slot_length[slot_b];
+    limit = ($urandom % 2 == 0) ? 1 + int'($urandom % 32) : longer + 1 - int'($urandom % 3);
+    limit = (limit < 1) ? 1 : ((limit > 32) ? 32 : limit);
+    operation = blank_op(OP_SUB);
+    operation.src_a = 5'(slot_a);
+    operation.src_b = 5'(slot_b);
+    operation.dst0 = 5'(destination);
+    operation.meta_a = source_meta(slot_a, 1'b0);
+    operation.meta_b = source_meta(slot_b, 1'b0);
+    operation.truncate = 1'b1;
+    operation.shift = 12'(limit);
+    expected = from_limbs(slot_value[slot_a] - slot_value[slot_b], limit);
+    expected_cycles = ((longer + 1 < limit) ? longer + 1 : limit) + 6;
+    run_op(operation, answer);
+    check_slot(destination, expected, answer.meta0, ok);
+    if (op_cycles != expected_cycles) begin
+      $display("  %0d cycles, expected %0d", op_cycles, expected_cycles);
+    end
+    ok = ok && !answer.overflow && (op_cycles == expected_cycles);
+    score(ok, $sformatf("SUB slots %0d (%0d limbs) and %0d (%0d limbs) to %0d, truncated to %0d limbs",
+      slot_a, slot_length[slot_a], slot_b, slot_length[slot_b], destination, limit));
+  endtask
+
+  // the multiply array and the overlap of stream operations
+  task automatic test_array(input int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      test_truncated_multiply((round % 4 == 0) ? 32 : 12);
+      test_truncated_subtract(32);
+      if (round % 10 == 9) begin
+        $display("array round %0d: %0d passed, %0d failed", round, passed, failed);
+      end
+    end
+  endtask
+
   int rounds;
 
   // operations of the random rounds and of the cycle count
@@ -1295,6 +1421,14 @@ module datapath_tb;
     // fill every slot first
     for (int slot = 0; slot < 32; slot++) begin
       load_random(slot, 32);
+    end
+
+    // array tests alone, when asked for
+    if ($test$plusargs("array")) begin
+      test_array(rounds);
+      score(protocol_errors == 0, $sformatf("%0d protocol errors", protocol_errors));
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
     end
 
     test_write_pressure();

@@ -42,7 +42,7 @@ MARK = 9
 OP_FIELDS = [("opcode", 6), ("dst0", 5), ("dst1", 5), ("src_a", 5), ("src_b", 5), ("src_l", 5),
              ("meta_a", 20), ("meta_b", 20), ("meta_l", 20), ("shift", 12), ("imm", 16),
              ("row", 1), ("region", 3), ("lehmer_mode", 2),
-             ("u0", 32), ("v0", 32), ("u1", 32), ("v1", 32)]
+             ("u0", 32), ("v0", 32), ("u1", 32), ("v1", 32), ("truncate", 1)]
 RESULT_FIELDS = [("meta0", 20), ("meta1", 20), ("cmp_lt", 1), ("cmp_eq", 1), ("overflow", 1),
                  ("u0", 32), ("v0", 32), ("u1", 32), ("v1", 32)]
 LEHMER_FIELDS = [("u0", 32), ("v0", 32), ("u1", 32), ("v1", 32), ("qcount", 7), ("noq", 1),
@@ -277,6 +277,17 @@ def build():
     p.movi(3, 5)
     p.stream("MATROW", d=10, a=3, b=19, c=1 | (3 << 3), use_reg=1, expect={"shift": 5},
              result={"meta0": meta(12, 0, 0, 760)}, gap=2)
+
+    # Bit 33 truncates MUL and SUB to R[c] limbs and means nothing to other operations
+    p.movi(4, 9)
+    p.stream("MUL", d=17, a=3, b=19, c=4, use_reg=1, expect={"shift": 9, "truncate": 1},
+             result={"meta0": meta(9, 0, 0, 570)}, gap=2)
+    p.stream("SUB", d=17, a=3, b=19, c=4, use_reg=1, expect={"shift": 9, "truncate": 1},
+             result={"meta0": meta(9, 1, 0, 575)}, gap=1)
+    p.stream("MUL", d=17, a=3, b=19, c=4, expect={"truncate": 0},
+             result={"meta0": meta(9, 0, 0, 570)}, gap=1)
+    p.stream("ADD", d=17, a=3, b=19, c=4, use_reg=1, expect={"truncate": 0},
+             result={"meta0": meta(9, 0, 0, 570)}, gap=1)
 
     # SPILL records the state, FILL restores it
     p.stream("SPILL", d=2, a=3, expect={"meta_a": meta(10, 0, 0, 600)},

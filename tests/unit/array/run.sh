@@ -1,0 +1,62 @@
+#!/bin/sh
+# Multiply array and stream overlap tests
+
+# The datapath testbench runs its array tasks alone with +array. SIMULATOR is the project
+# simulator's compile-and-run command, as tools/ gives it. Without it that step counts as failed.
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+work=${WORK:-$root/build/array/unit}
+datapath=$root/tests/unit/datapath
+rounds=${ROUNDS:-60}
+threads=${THREADS:-3}
+passed=0
+failed=0
+mkdir -p "$work"
+cd "$root" || exit 1
+
+step() {
+  if [ "$1" -eq 0 ]; then
+    echo "PASS $2"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $2"
+    failed=$((failed + 1))
+  fi
+}
+
+# list the sources
+printf '%s\n' rtl/engine_pkg.sv tb/models/fakeram_256x64.sv rtl/sram_256x64.sv \
+  rtl/limb_prefix_adder.sv rtl/limb_bit_length.sv rtl/limb_length_tracker.sv rtl/limb_alu.sv \
+  rtl/multiply_csa_tree.sv rtl/multiply_lane.sv rtl/multiply_array.sv rtl/operand_banks.sv \
+  rtl/cofactor_store.sv rtl/stream_control.sv "$datapath/lehmer_standin.sv" "$datapath/datapath_tb.sv" \
+  > "$work/files.f"
+
+for lanes in ${LANES_LIST:-2 4 6}; do
+  # run the array tasks in the project simulator
+  echo "simulator, $lanes lanes"
+  if [ -z "$SIMULATOR" ]; then
+    echo "SIMULATOR is not set"
+    false
+  else
+    $SIMULATOR -f "$work/files.f" --top datapath_tb -G LANES=$lanes +array +rounds=$rounds \
+      > "$work/simulator_$lanes.log" 2>&1
+    grep -E "^(array round|FAIL|ERROR|OVERLAP)" "$work/simulator_$lanes.log"
+    tail -1 "$work/simulator_$lanes.log"
+    grep -q "^[1-9][0-9]* passed, 0 failed$" "$work/simulator_$lanes.log"
+  fi
+  step $? "array tests in the simulator, $lanes lanes"
+
+  # run them under Verilator
+  echo "Verilator, $lanes lanes"
+  verilator --binary --timing -j "$threads" -Wno-fatal -Wno-LATCH -Wno-UNOPTFLAT -GLANES=$lanes \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    -Mdir "$work/verilator_$lanes" --top-module datapath_tb -f "$work/files.f" \
+    > "$work/verilator_build_$lanes.log" 2>&1 \
+    && "$work/verilator_$lanes/Vdatapath_tb" +array +rounds=$rounds > "$work/verilator_$lanes.log" 2>&1
+  tail -1 "$work/verilator_$lanes.log"
+  grep -q "^[1-9][0-9]* passed, 0 failed$" "$work/verilator_$lanes.log"
+  step $? "array tests under Verilator, $lanes lanes"
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
