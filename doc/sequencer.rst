@@ -213,8 +213,15 @@ completion, plus the destinations of the operation issued in it, so it
 always equals the OR of the destinations in the queue. Decode then selects
 the bit of a field straight from a flop, and the completion queue stays
 off the path into ``take``. A second register, ``background_active``,
-tells that the queue is not empty. Neither register changes the cycle in
-which a held instruction is released.
+tells that the queue is not empty. The hold is decided in two ways. A word
+that arrives from the ROM is checked on the ROM's output register against
+``pending``, ahead of the multiplexer that selects the fetch hold register.
+For a word that stays in decode, the hold of the next cycle is computed one
+cycle ahead and registered (``hazard_held``), because nothing can issue
+while it waits and the mask it will see is the one kept after the current
+completion. ``sequencer_fetch`` tells which case applies with
+``decode_held``. None of these registers changes the cycle in which a held
+instruction is released.
 
 Form transfers
 --------------

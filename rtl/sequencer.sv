@@ -84,6 +84,7 @@ module sequencer
   logic [63:0] decode_word;
   logic [9:0]  decode_address;
   logic        decode_predicted;
+  logic        decode_held;
   logic        stack_fault;
 
   sequencer_fetch u_fetch (
@@ -98,6 +99,7 @@ module sequencer
     .decode_word      (decode_word),
     .decode_address   (decode_address),
     .decode_predicted (decode_predicted),
+    .decode_held      (decode_held),
     .stack_fault      (stack_fault)
   );
 
@@ -268,12 +270,19 @@ module sequencer
   logic [31:0] pending;
   logic [31:0] pending_kept;
   logic [31:0] pending_issued;
-  logic        reads_state_a;
-  logic        reads_state_b;
-  logic        reads_sources;
+  logic        active_kept;
+  logic        hazard_held;
 
   assign background_issue = take & decode_background;
   assign background_done = op_done & background_active;
+
+  // Take selects between results prepared without it, so it stays the last input.
+  logic [2:0]  count_kept;
+  logic [2:0]  count_issued;
+
+  assign count_kept = background_count - 3'(background_done);
+  assign count_issued = background_count + 3'd1 - 3'(background_done);
+  assign active_kept = count_kept != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -291,8 +300,8 @@ module sequencer
         background_valid[background_head] <= 1'b0;
         background_head <= background_head + 2'd1;
       end
-      background_count <= background_count + 3'(background_issue) - 3'(background_done);
-      background_active <= (background_count + 3'(background_issue) - 3'(background_done)) != '0;
+      background_count <= background_issue ? count_issued : count_kept;
+      background_active <= background_issue | active_kept;
     end
   end
 
@@ -331,7 +340,7 @@ module sequencer
     if (rst) begin
       pending <= '0;
     end else begin
-      pending <= pending_kept | (background_issue ? pending_issued : '0);
+      pending <= take ? pending_kept | (decode_background ? pending_issued : '0) : pending_kept;
     end
   end
 
@@ -339,16 +348,38 @@ module sequencer
   // Stream operations take their source lengths at issue, so they wait as well. RECV and SEND move
   // whole forms through the banks, and a background operation can still set the overflow flag, so
   // these and BR on OVF wait until no background operation is left.
-  assign reads_state_a = ((code == OP_GET) & ((instruction.c == GET_LEN) | (instruction.c == GET_BITS)
-    | (instruction.c == GET_SIGN))) | ((code == OP_BR) & (instruction.c >= COND_SZ)
-    & (instruction.c <= COND_SNNEG)) | (code == OP_BRBITS);
-  assign reads_state_b = code == OP_BRBITS;
-  assign reads_sources = decode_stream & (pending[instruction.a[4:0]] | pending[instruction.b[4:0]]
-    | ((code == OP_LEHMER) & pending[instruction.d[4:0]]));
-  assign decode_hazard = (reads_state_a & pending[instruction.a[4:0]])
-    | (reads_state_b & pending[instruction.b[4:0]]) | reads_sources
-    | (((code == OP_RECV) | (code == OP_SEND) | ((code == OP_BR) & (instruction.c == COND_OVF)))
-    & background_active);
+  function automatic logic hold_for(input logic [63:0] word, input logic [31:0] mask, input logic active);
+    uinst_t     fields;
+    logic [5:0] opcode;
+    logic       reads_state_a;
+    logic       reads_state_b;
+    logic       reads_sources;
+    fields = word;
+    opcode = word[63:58];
+    reads_state_a = ((opcode == OP_GET) & ((fields.c == GET_LEN) | (fields.c == GET_BITS)
+      | (fields.c == GET_SIGN))) | ((opcode == OP_BR) & (fields.c >= COND_SZ)
+      & (fields.c <= COND_SNNEG)) | (opcode == OP_BRBITS);
+    reads_state_b = opcode == OP_BRBITS;
+    reads_sources = (opcode >= OP_COPY) & (opcode <= OP_POPM) & (mask[fields.a[4:0]] | mask[fields.b[4:0]]
+      | ((opcode == OP_LEHMER) & mask[fields.d[4:0]]));
+    return (reads_state_a & mask[fields.a[4:0]]) | (reads_state_b & mask[fields.b[4:0]]) | reads_sources
+      | (((opcode == OP_RECV) | (opcode == OP_SEND) | ((opcode == OP_BR) & (fields.c == COND_OVF)))
+      & active);
+  endfunction
+
+  // Decide the hold one cycle ahead for a word that stays in decode. Nothing
+  // issues while it stays, so the mask it will see is the one kept after this
+  // cycle's completion. A word fresh from the ROM is checked on the ROM's own
+  // register, ahead of the fetch hold multiplexer.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hazard_held <= 1'b0;
+    end else begin
+      hazard_held <= hold_for(decode_word, pending_kept, active_kept);
+    end
+  end
+
+  assign decode_hazard = decode_held ? hazard_held : hold_for(rom_word, pending, background_active);
 
   // Retire the executing instruction
   assign recv_event = recv_request & recv_done;

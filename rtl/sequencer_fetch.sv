@@ -14,6 +14,7 @@ module sequencer_fetch
   output logic [63:0] decode_word,
   output logic [9:0]  decode_address,
   output logic        decode_predicted,
+  output logic        decode_held,
   output logic        stack_fault
 );
 
@@ -48,6 +49,7 @@ module sequencer_fetch
   assign decode_valid = hold_valid | word_valid;
   assign decode_word = hold_valid ? hold_word : rom_word;
   assign decode_address = hold_valid ? hold_address : word_address;
+  assign decode_held = hold_valid;
 
   // Decode the control transfers
   assign opcode = decode_word[63:58];
