@@ -79,7 +79,8 @@ An operation that arrives while another runs is kept in a second
 ``stream_op_t`` register, and ``op_ready`` stays high for as long as that
 register is free. The waiting operation is accepted in the first idle cycle,
 which is the cycle of the running operation's ``op_done``, so operations run
-one at a time in issue order and each keeps its own cycle count. An
+in issue order and each keeps its own cycle count, unless it starts under
+the drain of the running one (see `Drain overlap`_). An
 operation that arrives at an idle stream control is accepted at once, as
 before. The sequencer uses the second register only for background
 operations, because it waits for the completion of every other one.
@@ -88,6 +89,41 @@ The operation completes when its last result has left the ALU write stage
 and the write buffer drains in that cycle. ``op_done`` is high for one cycle
 after that, with ``result``. The overflow flag in the result belongs to this
 operation alone, so the sequencer keeps the sticky flag.
+
+Drain overlap
+~~~~~~~~~~~~~
+
+A waiting operation that reads no destination of the running one does not
+wait for the running one to complete. Its reads start three cycles before
+the running operation's ``op_done``, which is four cycles earlier than an
+accept in the idle cycle, so the pair completes four cycles sooner. Both
+operations must be among COPY, NEG, ABS, ADD, SUB, CMP, SHL, SHR, MUL, MAT
+and MATROW. A source counts as read when the operation reads its port, and
+for MAT both destinations of the running operation are compared.
+
+The stream control counts down from the issue of the running operation's
+last beat, by the cycles that the beat takes from the tag stage to its write
+(one for the ALU,
+four for MUL and MATROW and five for MAT at 4 and 6 lanes, five and seven at
+2 lanes). In the cycle before the count allows it, it registers the
+decision (``overlap_go``), and in the next cycle it accepts the waiting
+operation into the beat counters. The operation stays in the waiting
+register for three more cycles, until the handover, which loads the
+destinations, the ALU controls and the array controls from it. The running
+operation has written its last limb by then, and the first beat of the new
+one reaches the tag stage in the following cycle, together with the ALU's
+clear. The running operation completes as usual, with ``op_done`` and its
+own result, before the new one writes anything. ``op_ready`` stays low
+until the handover, which is no later than it would be without the
+overlap. An operation that reaches the waiting register later still starts
+early, as long as the last result of the running one has not reached the
+write stage.
+
+The last writes of the running operation may wait in the write buffer while
+the new reads use their banks. Because the new operation reads none of the
+slots that these writes fill, and an entry leaves the buffer as soon as a
+second one arrives, every write is in its bank before a later operation can
+read it.
 
 Operand banks
 -------------

@@ -158,6 +158,7 @@ module stream_control
   logic               to_cofactor;
   logic               uses_alu;
   logic               uses_array;
+  logic               array_items;
   logic               writes_banks;
   logic [1:0]         gap;
   logic [2:0]         region;
@@ -169,21 +170,37 @@ module stream_control
   // An operation that arrives while another runs waits here. The array
   // takes operations in issue order, one at a time.
   logic       waiting_valid;
+  logic       waiting_started;
   stream_op_t waiting_op;
   stream_op_t incoming;
   logic       incoming_valid;
   logic       accept;
+  logic       overlap_go;
+  logic       overlap_start;
+  logic       front_select;
+  logic       handover;
+  logic       back_load;
 
+  // An operation accepted under the drain of the running one (overlap_go)
+  // starts its reads at once but stays in the waiting register until the
+  // handover, which loads its result-side controls once the running one has
+  // written its last limb.
   assign op_ready = !waiting_valid;
   assign incoming_valid = waiting_valid || op_valid;
   assign incoming = waiting_valid ? waiting_op : op;
-  assign accept = incoming_valid && (state == STATE_IDLE);
+  assign accept = incoming_valid && !waiting_started && front_select;
+  assign back_load = (accept && !overlap_go) || handover;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       waiting_valid <= 1'b0;
+      waiting_started <= 1'b0;
+    end else if (waiting_started) begin
+      waiting_valid <= !handover;
+      waiting_started <= !handover;
     end else if (waiting_valid) begin
-      waiting_valid <= !accept;
+      waiting_valid <= !accept || overlap_go;
+      waiting_started <= accept && overlap_go;
     end else begin
       waiting_valid <= op_valid && (state != STATE_IDLE);
     end
@@ -294,8 +311,6 @@ module stream_control
   always_ff @(posedge clk) begin
     if (accept) begin
       opcode <= incoming.opcode;
-      dst0 <= incoming.dst0;
-      dst1 <= incoming.dst1;
       src_a <= incoming.src_a;
       src_b <= incoming.src_b;
       src_l <= incoming.src_l;
@@ -310,10 +325,7 @@ module stream_control
       reads_b <= decode_reads_b;
       from_cofactor <= (incoming.opcode == OP_FILL);
       to_cofactor <= (incoming.opcode == OP_SPILL);
-      uses_alu <= decode_alu;
       uses_array <= decode_array;
-      writes_banks <= decode_alu && incoming.opcode != OP_CMP && incoming.opcode != OP_SPILL
-        || decode_array;
       gap <= (incoming.opcode == OP_MAT) ? GAP_MAT : GAP_SINGLE;
       region <= incoming.region;
       lehmer_limb <= bits_less_one[10:6];
@@ -322,9 +334,21 @@ module stream_control
     end
   end
 
+  // result side, loaded with the handover of an overlapped operation
+  always_ff @(posedge clk) begin
+    if (back_load) begin
+      dst0 <= incoming.dst0;
+      dst1 <= incoming.dst1;
+      uses_alu <= decode_alu;
+      array_items <= decode_array;
+      writes_banks <= decode_alu && incoming.opcode != OP_CMP && incoming.opcode != OP_SPILL
+        || decode_array;
+    end
+  end
+
   // ALU controls
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (back_load) begin
       alu_invert_a <= (incoming.opcode == OP_NEG);
       alu_invert_b <= (incoming.opcode == OP_SUB) || (incoming.opcode == OP_CMP);
       alu_use_b <= (incoming.opcode == OP_ADD) || (incoming.opcode == OP_SUB) || (incoming.opcode == OP_CMP);
@@ -343,7 +367,7 @@ module stream_control
 
   // array controls, which also give PUSHM its matrix
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (back_load) begin
       if (incoming.opcode == OP_MAT) begin
         multiply_mode <= MODE_MAT;
       end else if (incoming.opcode == OP_MATROW) begin
@@ -398,7 +422,9 @@ module stream_control
 
   // The first beat is taken in the accept cycle, from the operation as it
   // arrives, so that the reads start in the next cycle. The choice follows
-  // the idle state, not the accept, to keep op_valid off these paths.
+  // front_select, a register that is high in the idle state and in the cycle
+  // of an overlap start, not the accept, to keep op_valid and the state
+  // decode off these paths.
   state_t             state_now;
   opcode_t            opcode_now;
   slot_t              src_a_now;
@@ -422,7 +448,7 @@ module stream_control
   logic [6:0]         truncate_last_now;
 
   always_comb begin
-    if (state == STATE_IDLE) begin
+    if (front_select) begin
       state_now = decode_prefetch ? STATE_PREFETCH : STATE_ISSUE;
       opcode_now = incoming.opcode;
       src_a_now = incoming.src_a;
@@ -679,6 +705,95 @@ module stream_control
   logic pop_loaded;
   logic done_now;
 
+  // drain overlap
+  // A waiting operation that reads no destination of the running one is
+  // accepted three cycles before the running one would complete, so its first
+  // beat reaches the tag stage in the cycle after the handover. The count
+  // starts at the last beat and gives the cycles from its tag stage to its
+  // write, less two.
+  logic [2:0] drain_count;
+  logic [2:0] drain_latency;
+  logic [1:0] handover_count;
+  logic       draining;
+  logic       overlap_pair;
+  logic       independent;
+
+  function automatic logic overlap_kind(input opcode_t code);
+    return code == OP_COPY || code == OP_NEG || code == OP_ABS || code == OP_ADD || code == OP_SUB
+      || code == OP_CMP || code == OP_SHL || code == OP_SHR || code == OP_MUL || code == OP_MAT
+      || code == OP_MATROW;
+  endfunction
+
+  always_comb begin
+    case (opcode)
+      OP_MUL, OP_MATROW: drain_latency = (GROUPS == 1) ? 3'd5 : 3'd4;
+      OP_MAT: drain_latency = (GROUPS == 1) ? 3'd7 : 3'd5;
+      default: drain_latency = 3'd1;
+    endcase
+  end
+
+  assign overlap_pair = overlap_kind(opcode) && overlap_kind(incoming.opcode);
+  assign independent = !writes_banks
+    || (!(decode_reads_a && (incoming.src_a == dst0 || (multiply_mode == MODE_MAT && incoming.src_a == dst1)))
+      && !(decode_reads_b && (incoming.src_b == dst0 || (multiply_mode == MODE_MAT && incoming.src_b == dst1))));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_count <= '0;
+      handover_count <= '0;
+      draining <= 1'b0;
+      overlap_go <= 1'b0;
+    end else begin
+      if (accept) begin
+        drain_count <= '0;
+      end else if (issue && beat_tag.last) begin
+        drain_count <= drain_latency;
+      end else if (drain_count > 3'd1) begin
+        drain_count <= drain_count - 3'd1;
+      end
+      overlap_go <= overlap_start;
+      if (accept && overlap_go) begin
+        handover_count <= 2'd3;
+      end else if (handover_count != 2'd0) begin
+        handover_count <= handover_count - 2'd1;
+      end
+      if (accept && overlap_go) begin
+        draining <= 1'b1;
+      end else if (done_now) begin
+        draining <= 1'b0;
+      end
+    end
+  end
+
+  assign overlap_start = waiting_valid && !waiting_started && !overlap_go && state == STATE_WAIT
+    && drain_count == 3'd1 && !alu_finished && !finished_seen && !draining && overlap_pair
+    && independent;
+  assign handover = (handover_count == 2'd1);
+
+  // select the arriving operation in the next cycle
+  logic idle_next;
+
+  always_comb begin
+    idle_next = (state == STATE_IDLE);
+    if (accept && incoming.opcode == OP_SETI) begin
+      idle_next = 1'b0;
+    end else if (load) begin
+      idle_next = 1'b0;
+    end else if (state == STATE_LEHMER && lehmer_done) begin
+      idle_next = 1'b1;
+    end else if (state == STATE_WAIT && done_now && !draining) begin
+      idle_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      front_select <= 1'b1;
+    end else begin
+      front_select <= idle_next || overlap_start;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= STATE_IDLE;
@@ -717,7 +832,7 @@ module stream_control
       end
     end else if (state == STATE_LEHMER && lehmer_done) begin
       state <= STATE_IDLE;
-    end else if (state == STATE_WAIT && done_now) begin
+    end else if (state == STATE_WAIT && done_now && !draining) begin
       state <= STATE_IDLE;
     end
   end
@@ -725,7 +840,9 @@ module stream_control
   // completion
   always_comb begin
     done_now = 1'b0;
-    if (state == STATE_WAIT && !beat_valid) begin
+    if (draining) begin
+      done_now = finished_seen && !alu_write_valid && bank_write_idle;
+    end else if (state == STATE_WAIT && !beat_valid) begin
       if (opcode == OP_PUSHM) begin
         done_now = 1'b1;
       end else if (opcode == OP_POPM) begin
@@ -737,7 +854,7 @@ module stream_control
   end
 
   always_ff @(posedge clk) begin
-    if (rst || accept) begin
+    if (rst || (accept && !overlap_go) || done_now) begin
       finished_seen <= 1'b0;
     end else if (alu_finished) begin
       finished_seen <= 1'b1;
@@ -770,14 +887,16 @@ module stream_control
       lehmer_clock_enable <= 1'b0;
       alu_clear <= 1'b0;
     end else begin
-      if (accept) begin
+      if (back_load) begin
         alu_clock_enable <= decode_alu || decode_array;
         multiply_clock_enable <= decode_array;
-      end else if (done_now) begin
+      end else if (accept) begin
+        multiply_clock_enable <= multiply_clock_enable || decode_array;
+      end else if (done_now && !draining) begin
         alu_clock_enable <= 1'b0;
         multiply_clock_enable <= 1'b0;
       end
-      alu_clear <= accept;
+      alu_clear <= back_load;
       if (tag2.valid && tag2.last && opcode == OP_LEHMER) begin
         lehmer_clock_enable <= 1'b1;
       end else if (state == STATE_LEHMER && lehmer_done) begin
@@ -830,7 +949,7 @@ module stream_control
   assign alu_array_data = multiply_result_data;
 
   // array items
-  assign multiply_item_valid = tag3.valid && uses_array;
+  assign multiply_item_valid = tag3.valid && array_items;
   assign multiply_item_a = bank_read_a_data;
   assign multiply_item_b = bank_read_b_data;
   assign multiply_item_first = tag3.first;

@@ -1352,11 +1352,234 @@ module datapath_tb;
       slot_a, slot_length[slot_a], slot_b, slot_length[slot_b], destination, limit));
   endtask
 
+  // cycle of each completion, for operations issued back to back
+  int clock_cycle;
+  int done_cycles [8];
+
+  always @(posedge clk) begin
+    clock_cycle <= clock_cycle + 1;
+    if (!rst && op_done) begin
+      done_cycles[done_count % 8] <= clock_cycle;
+    end
+  end
+
+  // cycles of an operation alone, from accept to op_done
+  function automatic int cycles_alone(input opcode_t opcode, input int length_a, input int length_b);
+    int wider;
+    wider = ((length_a > length_b) ? length_a : length_b) + 1;
+    case (opcode)
+      OP_COPY: return length_a + 6;
+      OP_MUL: return (LANES == 2) ? 2 * length_a * length_b + 11 : length_a * length_b + 10;
+      OP_MAT: return (LANES == 2) ? 4 * wider + 9 : 2 * wider + 9;
+      default: return wider + 6;
+    endcase
+  endfunction
+
+  // Two operations issued back to back, the second waiting in the second
+  // register. One that reads no destination of the first starts its reads
+  // under the drain of the first and completes four cycles sooner.
+  task automatic test_overlap(input logic dependent);
+    opcode_t first_ops [4] = '{OP_MUL, OP_MAT, OP_ADD, OP_COPY};
+    opcode_t second_ops [4] = '{OP_COPY, OP_ADD, OP_MUL, OP_MAT};
+    stream_op_t first;
+    stream_op_t second;
+    int used [32];
+    int slot_a;
+    int slot_b;
+    int first_d0;
+    int first_d1;
+    int second_a;
+    int second_b;
+    int second_d0;
+    int second_d1;
+    int start;
+    int waited;
+    int stalls_before;
+    int gap;
+    int expected_gap;
+    wide_t first_result0;
+    wide_t first_result1;
+    wide_t second_result0;
+    wide_t second_result1;
+    wide_t value_a;
+    wide_t value_b;
+    logic ok0;
+    logic ok1;
+    logic ok2;
+    logic ok3;
+    first = blank_op(first_ops[$urandom % 4]);
+    second = blank_op(second_ops[$urandom % 4]);
+    for (int slot = 0; slot < 32; slot++) begin
+      used[slot] = 0;
+    end
+
+    // sources of the first in both pairs, destinations apart from every source
+    slot_a = int'($urandom % 16);
+    slot_b = 16 + int'($urandom % 16);
+    used[slot_a] = 1;
+    used[slot_b] = 1;
+    load_random(slot_a, 10);
+    load_random(slot_b, 10);
+    first_d0 = int'($urandom % 32);
+    while (used[first_d0] != 0) begin
+      first_d0 = int'($urandom % 32);
+    end
+    used[first_d0] = 1;
+    first_d1 = other_pair_slot(first_d0);
+    while (used[first_d1] != 0) begin
+      first_d1 = other_pair_slot(first_d0);
+    end
+    used[first_d1] = 1;
+    first.src_a = 5'(slot_a);
+    first.src_b = 5'(slot_b);
+    first.dst0 = 5'(first_d0);
+    first.dst1 = 5'((first.opcode == OP_MAT) ? first_d1 : first_d0);
+    first.meta_a = source_meta(slot_a, 1'b0);
+    first.meta_b = source_meta(slot_b, 1'b0);
+    first.u0 = random_cofactor();
+    first.v0 = random_cofactor();
+    first.u1 = random_cofactor();
+    first.v1 = random_cofactor();
+    case (first.opcode)
+      OP_MUL: first_result0 = multiply_wide(slot_value[slot_a], slot_value[slot_b]);
+      OP_MAT: begin
+        first_result0 = multiply_wide(wide_t'(first.u0), slot_value[slot_a])
+          + multiply_wide(wide_t'(first.v0), slot_value[slot_b]);
+        first_result1 = multiply_wide(wide_t'(first.u1), slot_value[slot_a])
+          + multiply_wide(wide_t'(first.v1), slot_value[slot_b]);
+      end
+      OP_ADD: first_result0 = slot_value[slot_a] + slot_value[slot_b];
+      default: first_result0 = slot_value[slot_a];
+    endcase
+
+    // sources of the second, one of them a destination of the first if dependent
+    second_a = int'($urandom % 32);
+    while (used[second_a] != 0) begin
+      second_a = int'($urandom % 32);
+    end
+    used[second_a] = 1;
+    second_b = other_pair_slot(second_a);
+    while (used[second_b] != 0) begin
+      second_b = other_pair_slot(second_a);
+    end
+    used[second_b] = 1;
+    load_random(second_a, 10);
+    load_random(second_b, 10);
+    if (dependent) begin
+      // the first destination in the pair of the chosen source
+      if ($urandom % 2 == 0 || second.opcode == OP_COPY) begin
+        second_a = (first.opcode == OP_MAT && (first_d1 < 16) == (second_a < 16)) ? first_d1 : first_d0;
+        if ((second_a < 16) == (second_b < 16)) begin
+          second_b = other_pair_slot(second_a);
+          while (used[second_b] != 0) begin
+            second_b = other_pair_slot(second_a);
+          end
+          used[second_b] = 1;
+          load_random(second_b, 10);
+        end
+      end else begin
+        second_b = (first.opcode == OP_MAT && (first_d1 < 16) == (second_b < 16)) ? first_d1 : first_d0;
+        if ((second_a < 16) == (second_b < 16)) begin
+          second_a = other_pair_slot(second_b);
+          while (used[second_a] != 0) begin
+            second_a = other_pair_slot(second_b);
+          end
+          used[second_a] = 1;
+          load_random(second_a, 10);
+        end
+      end
+    end
+    second_d0 = int'($urandom % 32);
+    while (used[second_d0] != 0) begin
+      second_d0 = int'($urandom % 32);
+    end
+    used[second_d0] = 1;
+    second_d1 = other_pair_slot(second_d0);
+    while (used[second_d1] != 0) begin
+      second_d1 = other_pair_slot(second_d0);
+    end
+    value_a = (second_a == first_d0) ? truncated(first_result0)
+      : ((second_a == first_d1 && first.opcode == OP_MAT) ? truncated(first_result1) : slot_value[second_a]);
+    value_b = (second_b == first_d0) ? truncated(first_result0)
+      : ((second_b == first_d1 && first.opcode == OP_MAT) ? truncated(first_result1) : slot_value[second_b]);
+    second.src_a = 5'(second_a);
+    second.src_b = 5'(second_b);
+    second.dst0 = 5'(second_d0);
+    second.dst1 = 5'((second.opcode == OP_MAT) ? second_d1 : second_d0);
+    second.meta_a = meta_of(value_a);
+    second.meta_b = meta_of(value_b);
+    second.u0 = random_cofactor();
+    second.v0 = random_cofactor();
+    second.u1 = random_cofactor();
+    second.v1 = random_cofactor();
+    case (second.opcode)
+      OP_MUL: second_result0 = multiply_wide(value_a, value_b);
+      OP_MAT: begin
+        second_result0 = multiply_wide(wide_t'(second.u0), value_a) + multiply_wide(wide_t'(second.v0), value_b);
+        second_result1 = multiply_wide(wide_t'(second.u1), value_a) + multiply_wide(wide_t'(second.v1), value_b);
+      end
+      OP_ADD: second_result0 = value_a + value_b;
+      default: second_result0 = value_a;
+    endcase
+    start = done_count;
+
+    // issue both without waiting for a completion
+    @(negedge clk);
+    op = first;
+    op_valid = 1'b1;
+    while (!op_ready) begin
+      @(negedge clk);
+    end
+    @(posedge clk);
+    #1;
+    op = second;
+    @(posedge clk);
+    #1;
+    op_valid = 1'b0;
+    op = noise_op();
+    stalls_before = stall_cycles;
+    waited = 0;
+    while (done_count < start + 2 && waited < TIMEOUT) begin
+      @(posedge clk);
+      #1;
+      waited++;
+    end
+    if (done_count != start + 2) begin
+      protocol_errors++;
+      $display("ERROR %0d of two operations completed", done_count - start);
+    end
+
+    // check both results, then the gap between the completions
+    check_slot(first_d0, first_result0, done_results[start % 8].meta0, ok0);
+    ok1 = 1'b1;
+    if (first.opcode == OP_MAT) begin
+      check_slot(first_d1, first_result1, done_results[start % 8].meta1, ok1);
+    end
+    check_slot(second_d0, second_result0, done_results[(start + 1) % 8].meta0, ok2);
+    ok3 = 1'b1;
+    if (second.opcode == OP_MAT) begin
+      check_slot(second_d1, second_result1, done_results[(start + 1) % 8].meta1, ok3);
+    end
+    gap = done_cycles[(start + 1) % 8] - done_cycles[start % 8];
+    expected_gap = cycles_alone(second.opcode, int'(second.meta_a.len), int'(second.meta_b.len))
+      - (dependent ? 0 : 4);
+    if (gap != expected_gap && gap != expected_gap + (stall_cycles - stalls_before)) begin
+      $display("  completions %0d cycles apart, expected %0d, %0d stalls", gap, expected_gap,
+        stall_cycles - stalls_before);
+      ok0 = 1'b0;
+    end
+    score(ok0 && ok1 && ok2 && ok3, $sformatf("%s to %0d then %s of %0d and %0d to %0d, %s",
+      first.opcode.name(), first_d0, second.opcode.name(), second_a, second_b, second_d0,
+      dependent ? "dependent" : "independent"));
+  endtask
+
   // the multiply array and the overlap of stream operations
   task automatic test_array(input int rounds);
     for (int round = 0; round < rounds; round++) begin
       test_truncated_multiply((round % 4 == 0) ? 32 : 12);
       test_truncated_subtract(32);
+      test_overlap(1'b0);
+      test_overlap(1'b1);
       if (round % 10 == 9) begin
         $display("array round %0d: %0d passed, %0d failed", round, passed, failed);
       end
