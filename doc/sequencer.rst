@@ -223,6 +223,12 @@ completion. ``sequencer_fetch`` tells which case applies with
 ``decode_held``. None of these registers changes the cycle in which a held
 instruction is released.
 
+The fields of ``op`` are loaded in every cycle in which the register is
+free, and ``take`` sets only ``op_valid``. The fields hold while
+``op_valid`` waits for ``op_ready`` and while a foreground operation runs,
+because its completion writes the slot state of ``op.dst0`` and
+``op.dst1`` and, for SPILL and FILL, uses ``op.region`` and ``op.meta_a``.
+
 Form transfers
 --------------
 

@@ -559,6 +559,14 @@ module sequencer
   assign bypass_b = write_enable & (execute_write_index == shift_index);
   assign shift_register = bypass_b ? write_value : registers[shift_index];
 
+  // The fields load whenever the register is free, so take drives op_valid alone. They hold while
+  // the stream control has not taken the operation and while a foreground operation runs, whose
+  // completion still reads them.
+  logic op_load;
+
+  assign op_load = !(op_valid & !op_ready)
+    & !(execute_valid & execute_stream & !execute_background & !stream_done);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       op_valid <= 1'b0;
@@ -569,6 +577,8 @@ module sequencer
       end
       if (take & decode_stream) begin
         op_valid <= 1'b1;
+      end
+      if (op_load) begin
         op.opcode <= opcode_t'(code);
         op.dst0 <= instruction.d[4:0];
         op.dst1 <= instruction.c[4:0];
