@@ -125,6 +125,27 @@ slots that these writes fill, and an entry leaves the buffer as soon as a
 second one arrives, every write is in its bank before a later operation can
 read it.
 
+LEHMER under a running operation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A LEHMER that waits behind a running operation from the list above, and
+reads none of its destinations (slots a, b and the bound against d, and c
+for MAT), does not wait for it. In the cycle after it reaches the waiting
+register, the stream control takes the next three beats for its fetch,
+which read limbs t and t - 1 of a, b and the bound as a LEHMER alone does.
+The beats of the running operation wait meanwhile, and its array items keep
+their spacing. The fetch beats carry a flag of their own in the tag, so
+they go to the Lehmer operand registers and never to the ALU or the array,
+and the third one starts the unit.
+
+The running operation takes up to three cycles more: three for MUL and
+MATROW at 4 and 6 lanes, two for MAT, whose items leave a free cycle
+between them, and none when the fetch falls into its drain. The LEHMER
+stays in the waiting register, so ``op_ready`` is low, until its
+completion. It completes when the unit is done and the running operation
+has completed, so ``op_done`` keeps the issue order, one cycle after the
+running operation's at the earliest.
+
 Operand banks
 -------------
 
@@ -573,3 +594,27 @@ it and a negation are issued back to back, so the copy waits in the second
 register and the negation waits with ``op_ready`` low, and the three results
 and the order of the completions are checked. ``run.sh`` runs it at
 2, 4 and 6 lanes in the simulator and under Verilator.
+
+With ``+array`` the same testbench runs the tests of the multiply array and
+of the overlaps alone, and ``tests/unit/array/run.sh`` (``make test-array``)
+runs it that way at 2, 4 and 6 lanes in both simulators. Each round checks
+the results and the slot state of these cases, and the cycles where the
+table above gives them:
+
+- a MUL truncated to 1 to 32 limbs, around la + lb and below it, against
+  p + 9 cycles (p + 10 with the top limb, and the stall cycles of the write
+  buffer added), with no overflow,
+- a SUB truncated to 1 to 32 limbs, in place or not, against
+  min(n, R[c]) + 6 cycles,
+- two operations issued back to back, the second reading no destination
+  of the first, whose completions must be the second's own cycle count
+  less four apart, and the same with the second reading a destination of
+  the first, which must not overlap,
+- a LEHMER behind a MUL or MAT that it does not depend on, which must start
+  the unit before the running operation completes, give it its exact
+  operands and cost it 0 to 3 cycles, and one whose bound is the running
+  operation's destination, which must start after that completion and cost
+  nothing.
+
+The run prints how often the fetch cost the running operation 0, 1, 2 or 3
+cycles.

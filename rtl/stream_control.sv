@@ -134,9 +134,17 @@ module stream_control
     logic       column_first;
     logic       column_last;
     logic [1:0] word;
+    logic       fetch;
   } tag_t;
 
   state_t state;
+
+  // operations that can overlap another one
+  function automatic logic overlap_kind(input opcode_t code);
+    return code == OP_COPY || code == OP_NEG || code == OP_ABS || code == OP_ADD || code == OP_SUB
+      || code == OP_CMP || code == OP_SHL || code == OP_SHR || code == OP_MUL || code == OP_MAT
+      || code == OP_MATROW;
+  endfunction
 
   // operation registers
   opcode_t            opcode;
@@ -180,6 +188,10 @@ module stream_control
   logic       front_select;
   logic       handover;
   logic       back_load;
+  logic       side_begin;
+  logic       side_done_now;
+  logic       waiting_next;
+  logic [3:0] waiting_select;
 
   // An operation accepted under the drain of the running one (overlap_go)
   // starts its reads at once but stays in the waiting register until the
@@ -187,22 +199,45 @@ module stream_control
   // written its last limb.
   assign op_ready = !waiting_valid;
   assign incoming_valid = waiting_valid || op_valid;
-  assign incoming = waiting_valid ? waiting_op : op;
+
+  // Four copies of waiting_valid select the fields of the incoming operation,
+  // which splits the fan-out of the selection ahead of the first beat.
+  always_comb begin
+    incoming = waiting_select[0] ? waiting_op : op;
+    incoming.opcode = waiting_select[1] ? waiting_op.opcode : op.opcode;
+    incoming.truncate = waiting_select[1] ? waiting_op.truncate : op.truncate;
+    incoming.shift = waiting_select[1] ? waiting_op.shift : op.shift;
+    incoming.meta_a = waiting_select[2] ? waiting_op.meta_a : op.meta_a;
+    incoming.meta_b = waiting_select[3] ? waiting_op.meta_b : op.meta_b;
+    incoming.meta_l = waiting_select[3] ? waiting_op.meta_l : op.meta_l;
+  end
+
   assign accept = incoming_valid && !waiting_started && front_select;
   assign back_load = (accept && !overlap_go) || handover;
+
+  always_comb begin
+    if (waiting_started) begin
+      waiting_next = !(handover || side_done_now);
+    end else if (waiting_valid) begin
+      waiting_next = !accept || overlap_go;
+    end else begin
+      waiting_next = op_valid && (state != STATE_IDLE);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       waiting_valid <= 1'b0;
+      waiting_select <= '0;
       waiting_started <= 1'b0;
-    end else if (waiting_started) begin
-      waiting_valid <= !handover;
-      waiting_started <= !handover;
-    end else if (waiting_valid) begin
-      waiting_valid <= !accept || overlap_go;
-      waiting_started <= accept && overlap_go;
     end else begin
-      waiting_valid <= op_valid && (state != STATE_IDLE);
+      waiting_valid <= waiting_next;
+      waiting_select <= {4{waiting_next}};
+      if (waiting_started) begin
+        waiting_started <= !(handover || side_done_now);
+      end else if (waiting_valid) begin
+        waiting_started <= (accept && overlap_go) || side_begin;
+      end
     end
   end
 
@@ -390,7 +425,7 @@ module stream_control
 
   // Lehmer controls
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (accept || side_begin) begin
       lehmer_mode <= incoming.lehmer_mode;
       lehmer_low_present <= (bits_less_one[10:6] >= 5'd2);
     end
@@ -623,23 +658,109 @@ module stream_control
   logic       issue;
   logic       can_load;
   logic       load;
+  logic       side_fetching;
+  logic       side_running;
+  logic       side_finished;
+  logic [1:0] side_step;
+  logic       side_load;
+  logic       side_independent;
+  logic [4:0] side_slot;
+  logic [5:0] side_length;
+  logic [4:0] side_limb;
+  tag_t       side_tag;
 
   assign issue = beat_valid && !bank_read_stall;
   assign can_load = !beat_valid || !bank_read_stall;
-  assign load = (accept && incoming.opcode != OP_SETI) || (can_load
+  assign load = (accept && incoming.opcode != OP_SETI) || (can_load && !side_fetching
     && (state == STATE_PREFETCH || state == STATE_ISSUE) && cooldown == 2'd0
-    && !(issue && gap != 2'd0 && uses_array));
+    && !(issue && gap != 2'd0 && uses_array && !beat_tag.fetch));
+
+  // LEHMER under a running operation
+  // A LEHMER that waits behind an operation whose destinations it does not
+  // read takes the next three beats for its fetch, and the running operation
+  // resumes after them. It completes once the unit is done and the running
+  // operation has completed, so op_done keeps the issue order.
+  assign side_independent = !writes_banks
+    || (incoming.src_a != dst0 && incoming.src_b != dst0 && incoming.src_l != dst0
+      && !(multiply_mode == MODE_MAT
+        && (incoming.src_a == dst1 || incoming.src_b == dst1 || incoming.src_l == dst1)));
+  assign side_begin = waiting_valid && !waiting_started && incoming.opcode == OP_LEHMER
+    && state != STATE_IDLE && overlap_kind(opcode) && !side_fetching && !side_running
+    && !side_finished && side_independent;
+  assign side_load = side_fetching && can_load;
+  assign side_done_now = side_finished && state == STATE_IDLE;
+  assign side_limb = bits_less_one[10:6];
+
+  always_comb begin
+    case (side_step)
+      2'd0: begin
+        side_slot = incoming.src_a;
+        side_length = incoming.meta_a.len;
+      end
+      2'd1: begin
+        side_slot = incoming.src_b;
+        side_length = incoming.meta_b.len;
+      end
+      default: begin
+        side_slot = incoming.src_l;
+        side_length = incoming.meta_l.len;
+      end
+    endcase
+    side_tag = '0;
+    side_tag.valid = 1'b1;
+    side_tag.first = (side_step == 2'd0);
+    side_tag.last = (side_step == 2'd2);
+    side_tag.word = side_step;
+    side_tag.fetch = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      side_fetching <= 1'b0;
+      side_running <= 1'b0;
+      side_finished <= 1'b0;
+      side_step <= '0;
+    end else begin
+      if (side_begin) begin
+        side_fetching <= 1'b1;
+        side_step <= '0;
+      end else if (side_load) begin
+        side_step <= side_step + 2'd1;
+        if (side_step == 2'd2) begin
+          side_fetching <= 1'b0;
+          side_running <= 1'b1;
+        end
+      end
+      if (side_running && lehmer_done) begin
+        side_running <= 1'b0;
+        side_finished <= 1'b1;
+      end else if (side_done_now) begin
+        side_finished <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid <= 1'b0;
     end else if (can_load) begin
-      beat_valid <= load;
+      beat_valid <= load || side_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (side_load) begin
+      beat_a_valid <= 1'b1;
+      beat_b_valid <= 1'b1;
+      bank_read_a_kind <= (6'(side_limb) < side_length) ? KIND_READ : KIND_ZERO;
+      bank_read_a_slot <= side_slot;
+      bank_read_a_limb <= side_limb;
+      bank_read_b_kind <= (side_limb != 5'd0 && 6'(side_limb - 5'd1) < side_length) ? KIND_READ : KIND_ZERO;
+      bank_read_b_slot <= side_slot;
+      bank_read_b_limb <= side_limb - 5'd1;
+      beat_cofactor <= 1'b0;
+      beat_tag <= side_tag;
+    end else if (load) begin
       beat_a_valid <= next_a_valid;
       beat_b_valid <= next_b_valid;
       bank_read_a_kind <= next_a_kind;
@@ -662,7 +783,7 @@ module stream_control
   always_ff @(posedge clk) begin
     if (rst) begin
       cooldown <= 2'd0;
-    end else if (issue && uses_array && gap != 2'd0) begin
+    end else if (issue && uses_array && gap != 2'd0 && !beat_tag.fetch) begin
       cooldown <= gap - 2'd1;
     end else if (cooldown != 2'd0) begin
       cooldown <= cooldown - 2'd1;
@@ -718,12 +839,6 @@ module stream_control
   logic       overlap_pair;
   logic       independent;
 
-  function automatic logic overlap_kind(input opcode_t code);
-    return code == OP_COPY || code == OP_NEG || code == OP_ABS || code == OP_ADD || code == OP_SUB
-      || code == OP_CMP || code == OP_SHL || code == OP_SHR || code == OP_MUL || code == OP_MAT
-      || code == OP_MATROW;
-  endfunction
-
   always_comb begin
     case (opcode)
       OP_MUL, OP_MATROW: drain_latency = (GROUPS == 1) ? 3'd5 : 3'd4;
@@ -746,7 +861,7 @@ module stream_control
     end else begin
       if (accept) begin
         drain_count <= '0;
-      end else if (issue && beat_tag.last) begin
+      end else if (issue && beat_tag.last && !beat_tag.fetch) begin
         drain_count <= drain_latency;
       end else if (drain_count > 3'd1) begin
         drain_count <= drain_count - 3'd1;
@@ -865,7 +980,7 @@ module stream_control
     if (rst) begin
       op_done <= 1'b0;
     end else begin
-      op_done <= done_now || (state == STATE_LEHMER && lehmer_done);
+      op_done <= done_now || (state == STATE_LEHMER && lehmer_done) || side_done_now;
     end
   end
 
@@ -897,9 +1012,9 @@ module stream_control
         multiply_clock_enable <= 1'b0;
       end
       alu_clear <= back_load;
-      if (tag2.valid && tag2.last && opcode == OP_LEHMER) begin
+      if (tag2.valid && tag2.last && (opcode == OP_LEHMER || tag2.fetch)) begin
         lehmer_clock_enable <= 1'b1;
-      end else if (state == STATE_LEHMER && lehmer_done) begin
+      end else if ((state == STATE_LEHMER || side_running) && lehmer_done) begin
         lehmer_clock_enable <= 1'b0;
       end
     end
@@ -908,14 +1023,14 @@ module stream_control
   // capture the Lehmer operands and the popped matrix
   // The unit takes its operands at start, so the bound limbs go to it
   // straight from the banks in the cycle they arrive.
-  assign lehmer_loaded = tag3.valid && tag3.last && opcode == OP_LEHMER;
+  assign lehmer_loaded = tag3.valid && tag3.last && (opcode == OP_LEHMER || tag3.fetch);
   assign lehmer_start = lehmer_loaded;
   assign lehmer_l_hi = bank_read_a_data;
   assign lehmer_l_lo = bank_read_b_data;
   assign pop_loaded = tag3.valid && tag3.last && opcode == OP_POPM;
 
   always_ff @(posedge clk) begin
-    if (tag3.valid && opcode == OP_LEHMER) begin
+    if (tag3.valid && (opcode == OP_LEHMER || tag3.fetch)) begin
       if (tag3.word[0]) begin
         lehmer_b_hi <= bank_read_a_data;
         lehmer_b_lo <= bank_read_b_data;
@@ -936,7 +1051,7 @@ module stream_control
   end
 
   // ALU operands
-  assign alu_operand_valid = tag3.valid && uses_alu;
+  assign alu_operand_valid = tag3.valid && uses_alu && !tag3.fetch;
   assign alu_operand_sign = tag3.sign;
   assign alu_operand_first = tag3.first;
   assign alu_operand_produce = tag3.produce;
@@ -949,7 +1064,7 @@ module stream_control
   assign alu_array_data = multiply_result_data;
 
   // array items
-  assign multiply_item_valid = tag3.valid && array_items;
+  assign multiply_item_valid = tag3.valid && array_items && !tag3.fetch;
   assign multiply_item_a = bank_read_a_data;
   assign multiply_item_b = bank_read_b_data;
   assign multiply_item_first = tag3.first;

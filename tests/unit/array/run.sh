@@ -40,7 +40,7 @@ for lanes in ${LANES_LIST:-2 4 6}; do
   else
     $SIMULATOR -f "$work/files.f" --top datapath_tb -G LANES=$lanes +array +rounds=$rounds \
       > "$work/simulator_$lanes.log" 2>&1
-    grep -E "^(array round|FAIL|ERROR|OVERLAP)" "$work/simulator_$lanes.log"
+    grep -E "^(array round|FAIL|ERROR|FETCH)" "$work/simulator_$lanes.log"
     tail -1 "$work/simulator_$lanes.log"
     grep -q "^[1-9][0-9]* passed, 0 failed$" "$work/simulator_$lanes.log"
   fi

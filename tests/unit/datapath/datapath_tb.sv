@@ -1563,7 +1563,8 @@ module datapath_tb;
     gap = done_cycles[(start + 1) % 8] - done_cycles[start % 8];
     expected_gap = cycles_alone(second.opcode, int'(second.meta_a.len), int'(second.meta_b.len))
       - (dependent ? 0 : 4);
-    if (gap != expected_gap && gap != expected_gap + (stall_cycles - stalls_before)) begin
+    // Stalls of the write buffer delay the second operation by up to a cycle each.
+    if (gap < expected_gap || gap > expected_gap + (stall_cycles - stalls_before)) begin
       $display("  completions %0d cycles apart, expected %0d, %0d stalls", gap, expected_gap,
         stall_cycles - stalls_before);
       ok0 = 1'b0;
@@ -1573,6 +1574,195 @@ module datapath_tb;
       dependent ? "dependent" : "independent"));
   endtask
 
+  // cycle of the last Lehmer start, and how often a fetch cost the running operation 0 to 3 cycles
+  int lehmer_start_cycle;
+  int lehmer_extra [4] = '{0, 0, 0, 0};
+
+  always @(posedge clk) begin
+    if (!rst && lehmer_start) begin
+      lehmer_start_cycle <= clock_cycle;
+    end
+  end
+
+  // a Lehmer operand limb, zero above the length
+  function automatic logic [63:0] lehmer_limb(input wide_t value, input int length, input int index);
+    return (index >= 0 && index < length) ? value[64 * index +: 64] : 64'd0;
+  endfunction
+
+  // A LEHMER behind a running MUL or MAT. One that reads no destination of
+  // it fetches its operands at once, and the running operation takes three
+  // cycles more. One that reads a destination waits for the completion.
+  task automatic test_lehmer_background(input logic dependent);
+    stream_op_t first;
+    stream_op_t second;
+    int slot_a;
+    int slot_b;
+    int first_d0;
+    int first_d1;
+    int lehmer_a;
+    int lehmer_b;
+    int lehmer_l;
+    int lengths [3];
+    int top;
+    int start;
+    int accept_cycle;
+    int starts_before;
+    int waited;
+    int stalls_before;
+    int first_cycles;
+    int expected_cycles;
+    int extra_cycles;
+    wide_t first_result0;
+    wide_t first_result1;
+    wide_t values [3];
+    logic [383:0] expected;
+    logic ok0;
+    logic ok1;
+    logic ok2;
+    first = blank_op(($urandom % 2 == 0) ? OP_MUL : OP_MAT);
+    slot_a = int'($urandom % 16);
+    slot_b = 16 + int'($urandom % 16);
+    load_random(slot_a, 10);
+    load_random(slot_b, 10);
+    first_d0 = int'($urandom % 32);
+    while (first_d0 == slot_a || first_d0 == slot_b) begin
+      first_d0 = int'($urandom % 32);
+    end
+    first_d1 = other_pair_slot(first_d0);
+    while (first_d1 == slot_a || first_d1 == slot_b) begin
+      first_d1 = other_pair_slot(first_d0);
+    end
+    first.src_a = 5'(slot_a);
+    first.src_b = 5'(slot_b);
+    first.dst0 = 5'(first_d0);
+    first.dst1 = 5'((first.opcode == OP_MAT) ? first_d1 : first_d0);
+    first.meta_a = source_meta(slot_a, 1'b0);
+    first.meta_b = source_meta(slot_b, 1'b0);
+    first.u0 = random_cofactor();
+    first.v0 = random_cofactor();
+    first.u1 = random_cofactor();
+    first.v1 = random_cofactor();
+    if (first.opcode == OP_MUL) begin
+      first_result0 = multiply_wide(slot_value[slot_a], slot_value[slot_b]);
+    end else begin
+      first_result0 = multiply_wide(wide_t'(first.u0), slot_value[slot_a])
+        + multiply_wide(wide_t'(first.v0), slot_value[slot_b]);
+      first_result1 = multiply_wide(wide_t'(first.u1), slot_value[slot_a])
+        + multiply_wide(wide_t'(first.v1), slot_value[slot_b]);
+    end
+
+    // Lehmer slots apart from the first's, the bound its destination if dependent
+    lehmer_a = int'($urandom % 32);
+    while (lehmer_a == slot_a || lehmer_a == slot_b || lehmer_a == first_d0 || lehmer_a == first_d1) begin
+      lehmer_a = int'($urandom % 32);
+    end
+    lehmer_b = int'($urandom % 32);
+    while (lehmer_b == slot_a || lehmer_b == slot_b || lehmer_b == first_d0 || lehmer_b == first_d1
+        || lehmer_b == lehmer_a) begin
+      lehmer_b = int'($urandom % 32);
+    end
+    lehmer_l = int'($urandom % 32);
+    while (lehmer_l == slot_a || lehmer_l == slot_b || lehmer_l == first_d0 || lehmer_l == first_d1
+        || lehmer_l == lehmer_a || lehmer_l == lehmer_b) begin
+      lehmer_l = int'($urandom % 32);
+    end
+    for (int k = 0; k < 3; k++) begin
+      values[k] = random_value(20);
+      if (values[k] < 0) begin
+        values[k] = -values[k];
+      end
+      if (truncated(values[k]) != values[k]) begin
+        values[k] = values[k] - 1;
+      end
+    end
+    if (values[0] == 0) begin
+      values[0] = 1;
+    end
+    write_slot(lehmer_a, values[0], shortest_length(values[0]));
+    write_slot(lehmer_b, values[1], shortest_length(values[1]));
+    write_slot(lehmer_l, values[2], shortest_length(values[2]));
+    if (dependent) begin
+      lehmer_l = first_d0;
+      values[2] = truncated(first_result0);
+    end
+    lengths[0] = shortest_length(values[0]);
+    lengths[1] = shortest_length(values[1]);
+    lengths[2] = shortest_length(values[2]);
+    top = (bit_length(values[0]) - 1) / 64;
+    expected = 0;
+    for (int k = 0; k < 3; k++) begin
+      expected[384 - 128 * k - 1 -: 128] = {lehmer_limb(values[k], lengths[k], top),
+        lehmer_limb(values[k], lengths[k], top - 1)};
+    end
+    second = blank_op(OP_LEHMER);
+    second.src_a = 5'(lehmer_a);
+    second.src_b = 5'(lehmer_b);
+    second.src_l = 5'(lehmer_l);
+    second.meta_a = meta_of(values[0]);
+    second.meta_b = meta_of(values[1]);
+    second.meta_l = meta_of(values[2]);
+    second.lehmer_mode = 2'($urandom % 3);
+    start = done_count;
+    starts_before = u_lehmer.starts;
+
+    // issue both without waiting for a completion
+    @(negedge clk);
+    op = first;
+    op_valid = 1'b1;
+    while (!op_ready) begin
+      @(negedge clk);
+    end
+    @(posedge clk);
+    #1;
+    accept_cycle = clock_cycle;
+    op = second;
+    @(posedge clk);
+    #1;
+    op_valid = 1'b0;
+    op = noise_op();
+    stalls_before = stall_cycles;
+    waited = 0;
+    while (done_count < start + 2 && waited < TIMEOUT) begin
+      @(posedge clk);
+      #1;
+      waited++;
+    end
+    if (done_count != start + 2) begin
+      protocol_errors++;
+      $display("ERROR %0d of two operations completed", done_count - start);
+    end
+
+    // results, operands, order and cycles
+    check_slot(first_d0, first_result0, done_results[start % 8].meta0, ok0);
+    ok1 = 1'b1;
+    if (first.opcode == OP_MAT) begin
+      check_slot(first_d1, first_result1, done_results[start % 8].meta1, ok1);
+    end
+    ok2 = (u_lehmer.captured === expected) && (u_lehmer.captured_mode == second.lehmer_mode)
+      && (u_lehmer.captured_low == (top >= 2)) && (u_lehmer.starts == starts_before + 1);
+    if (!ok2) begin
+      $display("  Lehmer operands %h\n  expected        %h", u_lehmer.captured, expected);
+    end
+    // The fetch beats take the slots of the running operation's beats, except
+    // where they fall into the gaps between its items or into its drain.
+    first_cycles = done_cycles[start % 8] - accept_cycle + 1;
+    expected_cycles = cycles_alone(first.opcode, int'(first.meta_a.len), int'(first.meta_b.len));
+    extra_cycles = first_cycles - expected_cycles;
+    if (extra_cycles < 0 || extra_cycles > (dependent ? 0 : 3) + (stall_cycles - stalls_before)) begin
+      $display("  %s took %0d cycles, %0d alone, %0d stalls", first.opcode.name(), first_cycles,
+        expected_cycles, stall_cycles - stalls_before);
+      ok2 = 1'b0;
+    end
+    lehmer_extra[extra_cycles > 3 ? 3 : extra_cycles] += dependent ? 0 : 1;
+    if (dependent == (lehmer_start_cycle < done_cycles[start % 8])) begin
+      $display("  Lehmer start in cycle %0d, completion of %s in %0d", lehmer_start_cycle,
+        first.opcode.name(), done_cycles[start % 8]);
+      ok2 = 1'b0;
+    end
+    score(ok0 && ok1 && ok2, $sformatf("%s to %0d then LEHMER of %0d, %0d and %0d, %s",
+      first.opcode.name(), first_d0, lehmer_a, lehmer_b, lehmer_l, dependent ? "dependent" : "independent"));
+  endtask
+
   // the multiply array and the overlap of stream operations
   task automatic test_array(input int rounds);
     for (int round = 0; round < rounds; round++) begin
@@ -1580,10 +1770,14 @@ module datapath_tb;
       test_truncated_subtract(32);
       test_overlap(1'b0);
       test_overlap(1'b1);
+      test_lehmer_background(1'b0);
+      test_lehmer_background(1'b1);
       if (round % 10 == 9) begin
         $display("array round %0d: %0d passed, %0d failed", round, passed, failed);
       end
     end
+    $display("FETCH under MUL or MAT: %0d, %0d, %0d and %0d times 0, 1, 2 and 3 cycles more", lehmer_extra[0],
+      lehmer_extra[1], lehmer_extra[2], lehmer_extra[3]);
   endtask
 
   int rounds;
