@@ -829,9 +829,9 @@ module stream_control
   // drain overlap
   // A waiting operation that reads no destination of the running one is
   // accepted three cycles before the running one would complete, so its first
-  // beat reaches the tag stage in the cycle after the handover. The count
-  // starts at the last beat and gives the cycles from its tag stage to its
-  // write, less two.
+  // beat reaches the tag stage in the cycle after the handover. The count is
+  // loaded at the issue of the last beat with the cycles from that beat's
+  // tag stage to its write, and it stops at one.
   logic [2:0] drain_count;
   logic [2:0] drain_latency;
   logic [1:0] handover_count;

@@ -1369,6 +1369,7 @@ module datapath_tb;
     wider = ((length_a > length_b) ? length_a : length_b) + 1;
     case (opcode)
       OP_COPY: return length_a + 6;
+      OP_NEG: return length_a + 7;
       OP_MUL: return (LANES == 2) ? 2 * length_a * length_b + 11 : length_a * length_b + 10;
       OP_MAT: return (LANES == 2) ? 4 * wider + 9 : 2 * wider + 9;
       default: return wider + 6;
@@ -1379,8 +1380,8 @@ module datapath_tb;
   // register. One that reads no destination of the first starts its reads
   // under the drain of the first and completes four cycles sooner.
   task automatic test_overlap(input logic dependent);
-    opcode_t first_ops [4] = '{OP_MUL, OP_MAT, OP_ADD, OP_COPY};
-    opcode_t second_ops [4] = '{OP_COPY, OP_ADD, OP_MUL, OP_MAT};
+    opcode_t first_ops [6] = '{OP_MUL, OP_MAT, OP_ADD, OP_COPY, OP_SUB, OP_CMP};
+    opcode_t second_ops [6] = '{OP_COPY, OP_ADD, OP_MUL, OP_MAT, OP_SUB, OP_NEG};
     stream_op_t first;
     stream_op_t second;
     int used [32];
@@ -1407,8 +1408,10 @@ module datapath_tb;
     logic ok1;
     logic ok2;
     logic ok3;
-    first = blank_op(first_ops[$urandom % 4]);
-    second = blank_op(second_ops[$urandom % 4]);
+    logic writes;
+    first = blank_op(first_ops[$urandom % 6]);
+    second = blank_op(second_ops[$urandom % 6]);
+    writes = (first.opcode != OP_CMP);
     for (int slot = 0; slot < 32; slot++) begin
       used[slot] = 0;
     end
@@ -1449,6 +1452,7 @@ module datapath_tb;
           + multiply_wide(wide_t'(first.v1), slot_value[slot_b]);
       end
       OP_ADD: first_result0 = slot_value[slot_a] + slot_value[slot_b];
+      OP_SUB: first_result0 = slot_value[slot_a] - slot_value[slot_b];
       default: first_result0 = slot_value[slot_a];
     endcase
 
@@ -1467,7 +1471,7 @@ module datapath_tb;
     load_random(second_b, 10);
     if (dependent) begin
       // the first destination in the pair of the chosen source
-      if ($urandom % 2 == 0 || second.opcode == OP_COPY) begin
+      if ($urandom % 2 == 0 || second.opcode == OP_COPY || second.opcode == OP_NEG) begin
         second_a = (first.opcode == OP_MAT && (first_d1 < 16) == (second_a < 16)) ? first_d1 : first_d0;
         if ((second_a < 16) == (second_b < 16)) begin
           second_b = other_pair_slot(second_a);
@@ -1498,9 +1502,9 @@ module datapath_tb;
     while (used[second_d1] != 0) begin
       second_d1 = other_pair_slot(second_d0);
     end
-    value_a = (second_a == first_d0) ? truncated(first_result0)
+    value_a = (writes && second_a == first_d0) ? truncated(first_result0)
       : ((second_a == first_d1 && first.opcode == OP_MAT) ? truncated(first_result1) : slot_value[second_a]);
-    value_b = (second_b == first_d0) ? truncated(first_result0)
+    value_b = (writes && second_b == first_d0) ? truncated(first_result0)
       : ((second_b == first_d1 && first.opcode == OP_MAT) ? truncated(first_result1) : slot_value[second_b]);
     second.src_a = 5'(second_a);
     second.src_b = 5'(second_b);
@@ -1519,6 +1523,8 @@ module datapath_tb;
         second_result1 = multiply_wide(wide_t'(second.u1), value_a) + multiply_wide(wide_t'(second.v1), value_b);
       end
       OP_ADD: second_result0 = value_a + value_b;
+      OP_SUB: second_result0 = value_a - value_b;
+      OP_NEG: second_result0 = -value_a;
       default: second_result0 = value_a;
     endcase
     start = done_count;
@@ -1550,7 +1556,12 @@ module datapath_tb;
     end
 
     // check both results, then the gap between the completions
-    check_slot(first_d0, first_result0, done_results[start % 8].meta0, ok0);
+    if (writes) begin
+      check_slot(first_d0, first_result0, done_results[start % 8].meta0, ok0);
+    end else begin
+      ok0 = (done_results[start % 8].cmp_lt == (slot_value[slot_a] < slot_value[slot_b]))
+        && (done_results[start % 8].cmp_eq == (slot_value[slot_a] == slot_value[slot_b]));
+    end
     ok1 = 1'b1;
     if (first.opcode == OP_MAT) begin
       check_slot(first_d1, first_result1, done_results[start % 8].meta1, ok1);
@@ -1562,7 +1573,7 @@ module datapath_tb;
     end
     gap = done_cycles[(start + 1) % 8] - done_cycles[start % 8];
     expected_gap = cycles_alone(second.opcode, int'(second.meta_a.len), int'(second.meta_b.len))
-      - (dependent ? 0 : 4);
+      - ((dependent && writes) ? 0 : 4);
     // Stalls of the write buffer delay the second operation by up to a cycle each.
     if (gap < expected_gap || gap > expected_gap + (stall_cycles - stalls_before)) begin
       $display("  completions %0d cycles apart, expected %0d, %0d stalls", gap, expected_gap,
