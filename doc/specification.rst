@@ -246,11 +246,13 @@ Background operations
 ~~~~~~~~~~~~~~~~~~~~~
 
 With bg set, the sequencer goes on with the next instruction as soon as the
-stream control takes the operation. Operations still run one at a time in
-issue order, and the slot state of each destination is written at its
-completion. A slot that a background operation in flight will write is
-pending. An instruction waits while a slot that it reads is pending, as
-follows:
+stream control takes the operation. Operations complete in issue order,
+and the slot state of each destination is written at its completion. An
+operation that reads none of the destinations of the one before it may
+start its reads under that one's drain, and a LEHMER may fetch its operands
+while such an operation runs (see the datapath description). A slot that
+a background operation in flight will write is pending. An instruction
+waits while a slot that it reads is pending, as follows:
 
 - GET of len, bits or sign, BR on a slot condition (12 to 15) and BRBITS
   wait for their slots a and b.
