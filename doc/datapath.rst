@@ -691,5 +691,12 @@ after the accept in every case, the MAT results and their slot state, and
 that the Lehmer clock stops. A quarter of the cases queue a COPY behind the
 MATL. At the end it measures MAT and MATL on the same 17-limb and 4-limb
 operands and checks that the window adds 8 cycles (16 at 2 lanes).
+Then 24 trials run MATL next to the overlap and the LEHMER fetch, each pair
+once apart and once back to back, and the slots and the round of both runs
+must match. They cover a MUL behind a MATL that reads neither destination
+and must overlap its drain, one that reads the second destination and must
+not, a MATL waiting behind a running MUL, and a LEHMER issued once the MATL's
+round is done, which must fetch under the MATL at least once. Half of these
+MATLs have a refused round, so the round ends while the MAT part runs.
 ``run.sh`` runs it at 2, 4 and 6 lanes in the simulator and under
 Verilator.

@@ -411,6 +411,9 @@ module window_tb;
   int          protocol_errors;
   int          refused;
   int          approximate_rounds;
+  int          done_total;
+  int          side_starts;
+  int          done_cycles [4];
 
   // cycle count and the Lehmer unit's events
   always @(posedge clk) begin
@@ -428,6 +431,13 @@ module window_tb;
       end
       if (lehmer_done) begin
         done_cycle <= cycle;
+      end
+      if (u_stream.side_begin) begin
+        side_starts <= side_starts + 1;
+      end
+      if (op_done) begin
+        done_cycles[done_total % 4] <= cycle;
+        done_total <= done_total + 1;
       end
     end
   end
@@ -679,6 +689,235 @@ module window_tb;
       $sformatf("MATL takes %0d cycles more than MAT", matl_cycles - mat_cycles));
   endtask
 
+  // write a positive value with a chosen top limb and return its state
+  task automatic fill_top(input int slot, input int limbs, input logic [63:0] top, output slot_meta_t meta);
+    int length;
+    @(negedge clk);
+    xfer_enable = 1'b1;
+    for (int limb = 0; limb < SLOT_WORDS; limb++) begin
+      xfer_valid = 1'b1;
+      xfer_write = 1'b1;
+      xfer_slot = 5'(slot);
+      xfer_limb = 5'(limb);
+      xfer_write_data = (limb < limbs - 1) ? {$urandom, $urandom} : (limb == limbs - 1) ? top : 64'd0;
+      @(negedge clk);
+    end
+    xfer_valid = 1'b0;
+    xfer_write = 1'b0;
+    xfer_enable = 1'b0;
+    length = 0;
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      if (top[bit_index]) begin
+        length = bit_index + 1;
+      end
+    end
+    meta = slot_meta_t'({6'(limbs), 2'b00, 12'(64 * (limbs - 1) + length)});
+  endtask
+
+  // read a whole slot through the transfer port
+  task automatic read_back(input int slot, output logic [63:0] data [SLOT_WORDS]);
+    @(negedge clk);
+    xfer_enable = 1'b1;
+    for (int step = 0; step < SLOT_WORDS + 2; step++) begin
+      if (step >= 2) begin
+        data[step - 2] = xfer_read_data;
+      end
+      xfer_valid = (step < SLOT_WORDS);
+      xfer_write = 1'b0;
+      xfer_slot = 5'(slot);
+      xfer_limb = 5'(step);
+      @(negedge clk);
+    end
+    xfer_valid = 1'b0;
+    xfer_enable = 1'b0;
+  endtask
+
+  // wait for the completions since a mark and the end of every round, and give the first and last
+  task automatic await(input int mark, input int count, output int first_done, output int last_done);
+    int waited;
+    waited = 0;
+    while ((done_total < mark + count || u_stream.window_round || lehmer_busy || lehmer_start) && waited < TIMEOUT) begin
+      @(posedge clk);
+      #1;
+      waited++;
+    end
+    first_done = done_cycles[mark % 4];
+    last_done = done_cycles[(mark + count - 1) % 4];
+    score(waited < TIMEOUT && done_total == mark + count, "interplay: operations timed out");
+  endtask
+
+  function automatic logic same(input logic [63:0] left [SLOT_WORDS], input logic [63:0] right [SLOT_WORDS]);
+    for (int limb = 0; limb < SLOT_WORDS; limb++) begin
+      if (left[limb] !== right[limb]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // MATL next to the overlap and the LEHMER fetch of the stream control
+  // Each pair runs once with its operations apart and once back to back, and the slots and the
+  // Lehmer results of both runs must match. The matrix and the slots are fixed, so the rounds repeat.
+  task automatic test_interplay(input int trials);
+    stream_op_t  matl;
+    stream_op_t  mul;
+    stream_op_t  lehmer;
+    slot_meta_t  meta;
+    logic [63:0] alone0 [SLOT_WORDS];
+    logic [63:0] alone1 [SLOT_WORDS];
+    logic [63:0] alone2 [SLOT_WORDS];
+    logic [63:0] paired0 [SLOT_WORDS];
+    logic [63:0] paired1 [SLOT_WORDS];
+    logic [63:0] paired2 [SLOT_WORDS];
+    logic [63:0] round_alone [2];
+    logic [63:0] round_paired [2];
+    int          first_done;
+    int          last_done;
+    int          mul_cycles;
+    int          limbs;
+    int          overlapped;
+    int          fetched_under;
+    int          dependent;
+    int          start_mark;
+    int          mark;
+    overlapped = 0;
+    fetched_under = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      limbs = 6 + trial % 20;
+      dependent = trial % 3 == 2;
+      matl = '0;
+      mul = '0;
+      lehmer = '0;
+      fill_top(5, limbs, {$urandom | 32'h1, $urandom}, matl.meta_a);
+      fill_top(22, limbs, {$urandom % 32'h8000_0000, $urandom}, matl.meta_b);
+      fill_top(15, 2, 64'd1, matl.meta_l);
+      matl.opcode = OP_MATL;
+      matl.dst0 = 5'd6;
+      matl.dst1 = 5'd23;
+      matl.src_a = 5'd5;
+      matl.src_b = 5'd22;
+      matl.src_l = 5'd15;
+      matl.imm = 16'd0;
+      matl.lehmer_mode = 2'd0;
+      matl.u0 = 32'sd1;
+      matl.v0 = 32'sd0;
+      matl.u1 = 32'sd0;
+      matl.v1 = 32'sd1;
+      matl.truncate = 1'b0;
+
+      // MATL, then a MUL that overlaps its drain or reads its second destination
+      fill_top(8, 1 + trial % 4, {$urandom, $urandom}, mul.meta_a);
+      fill_top(9, 1 + trial % 3, {$urandom, $urandom}, mul.meta_b);
+      mul.opcode = OP_MUL;
+      mul.dst0 = 5'd11;
+      mul.src_a = dependent ? 5'd23 : 5'd8;
+      mul.src_b = 5'd9;
+      if (dependent) begin
+        mul.meta_a = matl.meta_b;
+      end
+      fill_top(23, 1, 64'd0, meta);
+      fill_top(6, 1, 64'd0, meta);
+      mark = done_total;
+      issue(matl);
+      await(mark, 1, first_done, last_done);
+      read_back(6, alone0);
+      read_back(23, alone1);
+      round_alone[0] = {lehmer_u0, lehmer_v0};
+      round_alone[1] = {lehmer_u1, lehmer_v1, 18'd0, lehmer_zero, lehmer_certain, lehmer_noq, 1'b0, lehmer_qcount};
+      fill_top(11, 1, 64'd0, meta);
+      mark = done_total;
+      issue(mul);
+      await(mark, 1, first_done, last_done);
+      mul_cycles = last_done - issue_cycle;
+      read_back(11, alone2);
+      fill_top(23, 1, 64'd0, meta);
+      fill_top(6, 1, 64'd0, meta);
+      fill_top(11, 1, 64'd0, meta);
+      mark = done_total;
+      issue(matl);
+      issue(mul);
+      await(mark, 2, first_done, last_done);
+      read_back(6, paired0);
+      read_back(23, paired1);
+      read_back(11, paired2);
+      round_paired[0] = {lehmer_u0, lehmer_v0};
+      round_paired[1] = {lehmer_u1, lehmer_v1, 18'd0, lehmer_zero, lehmer_certain, lehmer_noq, 1'b0, lehmer_qcount};
+      score(same(paired0, alone0) && same(paired1, alone1) && round_paired[0] === round_alone[0] && round_paired[1] === round_alone[1],
+        $sformatf("interplay %0d: MATL with a MUL behind it differs from MATL alone", trial));
+      score(same(paired2, alone2), $sformatf("interplay %0d: MUL behind MATL differs from MUL alone", trial));
+      if (!same(paired2, alone2)) begin
+        for (int limb = 0; limb < 8; limb++) begin
+          $display("  limb %0d alone %h paired %h", limb, alone2[limb], paired2[limb]);
+        end
+      end
+      if (last_done - first_done < mul_cycles - 1) begin
+        overlapped++;
+      end
+      score(!dependent || last_done - first_done >= mul_cycles - 1,
+        $sformatf("interplay %0d: MUL on a MATL destination overlapped it", trial));
+
+      // MATL waiting behind a running MUL
+      mul.src_a = 5'd8;
+      mul.meta_a = slot_meta_t'({6'd4, 2'b00, 12'd256});
+      fill_top(8, 4, 64'h8000_0000_0000_0000, meta);
+      fill_top(23, 1, 64'd0, meta);
+      fill_top(6, 1, 64'd0, meta);
+      mark = done_total;
+      issue(mul);
+      issue(matl);
+      await(mark, 2, first_done, last_done);
+      read_back(6, paired0);
+      read_back(23, paired1);
+      round_paired[0] = {lehmer_u0, lehmer_v0};
+      round_paired[1] = {lehmer_u1, lehmer_v1, 18'd0, lehmer_zero, lehmer_certain, lehmer_noq, 1'b0, lehmer_qcount};
+      score(same(paired0, alone0) && same(paired1, alone1) && round_paired[0] === round_alone[0] && round_paired[1] === round_alone[1],
+        $sformatf("interplay %0d: MATL behind a MUL differs from MATL alone", trial));
+
+      // LEHMER on other slots, alone and then issued once the MATL round is done
+      fill_top(24, 3, {1'b1, 31'($urandom), $urandom}, lehmer.meta_a);
+      fill_top(25, 3, {2'b01, 30'($urandom), $urandom}, lehmer.meta_b);
+      fill_top(26, 2, {$urandom, $urandom}, lehmer.meta_l);
+      lehmer.opcode = OP_LEHMER;
+      lehmer.src_a = 5'd24;
+      lehmer.src_b = 5'd25;
+      lehmer.src_l = 5'd26;
+      lehmer.lehmer_mode = 2'(trial % 3);
+      mark = done_total;
+      issue(lehmer);
+      await(mark, 1, first_done, last_done);
+      round_alone[0] = {lehmer_u0, lehmer_v0};
+      round_alone[1] = {lehmer_u1, lehmer_v1, 18'd0, lehmer_zero, lehmer_certain, lehmer_noq, 1'b0, lehmer_qcount};
+      if (trial % 2 == 0) begin
+        fill_top(15, 30, 64'h1, matl.meta_l);
+        matl.imm = 16'd1;
+      end
+      mark = done_total;
+      issue(matl);
+      while (!lehmer_done) begin
+        @(posedge clk);
+        #1;
+      end
+      start_mark = side_starts;
+      issue(lehmer);
+      await(mark, 2, first_done, last_done);
+      if (side_starts > start_mark) begin
+        fetched_under++;
+      end
+      round_paired[0] = {lehmer_u0, lehmer_v0};
+      round_paired[1] = {lehmer_u1, lehmer_v1, 18'd0, lehmer_zero, lehmer_certain, lehmer_noq, 1'b0, lehmer_qcount};
+      score(round_paired[0] === round_alone[0] && round_paired[1] === round_alone[1],
+        $sformatf("interplay %0d: LEHMER issued under MATL differs from LEHMER alone", trial));
+      read_back(6, paired0);
+      read_back(23, paired1);
+      score(same(paired0, alone0) && same(paired1, alone1),
+        $sformatf("interplay %0d: MATL with a LEHMER under it differs from MATL alone", trial));
+    end
+    $display("interplay: %0d trials, %0d MULs overlapped a MATL, %0d LEHMERs fetched under one", trials,
+      overlapped, fetched_under);
+    score(overlapped > 0, "interplay: no MUL overlapped a MATL");
+    score(fetched_under > 0, "interplay: no LEHMER fetched under a MATL");
+  endtask
+
   initial begin
     passed = 0;
     failed = 0;
@@ -687,6 +926,8 @@ module window_tb;
     starts = 0;
     refused = 0;
     approximate_rounds = 0;
+    done_total = 0;
+    side_starts = 0;
     protocol_errors = 0;
     window_latency = -1;
     if (!$value$plusargs("vectors=%s", path)) begin
@@ -720,6 +961,7 @@ module window_tb;
 
     measure(17);
     measure(4);
+    test_interplay(24);
     score(cases > 0, "no cases read");
     score(protocol_errors == 0, $sformatf("%0d protocol errors", protocol_errors));
     $display("CYCLES window start %0d after MATL, last MATL %0d, last round %0d", window_latency,
