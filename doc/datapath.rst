@@ -56,6 +56,10 @@ SHR        floor(k/64)   0             la          1
 MATROW     0             -floor(k/2)   la          lb + (k mod 2)
 =========  ============  ============  ==========  ==============
 
+A truncated SUB (``truncate`` set, with R[c] in ``shift``) also ends at step
+R[c] - 1, so it writes limbs 0 to R[c] - 1 and nothing above them. The
+stream control ignores ``truncate`` on every operation but MUL and SUB.
+
 A read below limb 0 returns zero and a read at or above the length returns
 the sign extension (see `Operand banks`_). ABS reads limb la - 1 first to
 learn the sign, and so does SHR when floor(k/64) ≥ la. SETI reads nothing.
@@ -63,7 +67,11 @@ Its single beat enters the tag pipeline at the ALU stage.
 
 MUL walks the columns of the product. Column c holds the pairs (i, c - i)
 with max(0, c - lb + 1) ≤ i ≤ min(c, la - 1), one item a beat, and a last
-item of zeros retires the top limb. LEHMER takes three beats, each reading
+item of zeros retires the top limb. The array retires each column in the
+cycle in which the next one starts, so the top limb is the only item that
+is not a product. A truncated MUL ends with the last item of column
+R[c] - 1. It forms only the products below limb R[c], and it has no item of
+zeros unless R[c] ≥ la + lb. LEHMER takes three beats, each reading
 limbs t and t - 1 of one operand on the two ports, with
 t = floor((bits of a - 1) / 64). PUSHM writes two words of the cofactor
 store and POPM reads two.
@@ -72,7 +80,8 @@ An operation that arrives while another runs is kept in a second
 ``stream_op_t`` register, and ``op_ready`` stays high for as long as that
 register is free. The waiting operation is accepted in the first idle cycle,
 which is the cycle of the running operation's ``op_done``, so operations run
-one at a time in issue order and each keeps its own cycle count. An
+in issue order and each keeps its own cycle count, unless it starts under
+the drain of the running one (see `Drain overlap`_). An
 operation that arrives at an idle stream control is accepted at once, as
 before. The sequencer uses the second register only for background
 operations, because it waits for the completion of every other one.
@@ -122,6 +131,71 @@ The operation completes when its last result has left the ALU write stage
 and the write buffer drains in that cycle. ``op_done`` is high for one cycle
 after that, with ``result``. The overflow flag in the result belongs to this
 operation alone, so the sequencer keeps the sticky flag.
+
+Drain overlap
+~~~~~~~~~~~~~
+
+A waiting operation that reads no destination of the running one does not
+wait for the running one to complete. Its reads start three cycles before
+the running operation's ``op_done``, which is four cycles earlier than an
+accept in the idle cycle, so the pair completes four cycles sooner. Both
+operations must be among COPY, NEG, ABS, ADD, SUB, CMP, SHL, SHR, MUL, MAT
+and MATROW. A source counts as read when the operation reads its port, and
+for MAT both destinations of the running operation are compared.
+
+A running MATL counts as MAT here, with both destinations compared, but a
+MATL never starts under another operation. Its window pass takes the first
+array results of the operation, so it waits until the running one has
+completed.
+
+The stream control counts down from the issue of the running operation's
+last beat, by the cycles that the beat takes from the tag stage to its write
+(one for the ALU,
+four for MUL and MATROW and five for MAT at 4 and 6 lanes, five and seven at
+2 lanes). In the cycle before the count allows it, it registers the
+decision (``overlap_go``), and in the next cycle it accepts the waiting
+operation into the beat counters. The operation stays in the waiting
+register for three more cycles, until the handover, which loads the
+destinations, the ALU controls and the array controls from it. The running
+operation has written its last limb by then, and the first beat of the new
+one reaches the tag stage in the following cycle, together with the ALU's
+clear. The running operation completes as usual, with ``op_done`` and its
+own result, before the new one writes anything. ``op_ready`` stays low
+until the handover, which is no later than it would be without the
+overlap. An operation that reaches the waiting register later still starts
+early, as long as the last result of the running one has not reached the
+write stage.
+
+The last writes of the running operation may wait in the write buffer while
+the new reads use their banks. Because the new operation reads none of the
+slots that these writes fill, and an entry leaves the buffer as soon as a
+second one arrives, every write is in its bank before a later operation can
+read it.
+
+LEHMER under a running operation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A LEHMER that waits behind a running operation from the list above, and
+reads none of its destinations (slots a, b and the bound against d, and c
+for MAT), does not wait for it. In the cycle after it reaches the waiting
+register, the stream control takes the next three beats for its fetch,
+which read limbs t and t - 1 of a, b and the bound as a LEHMER alone does.
+The beats of the running operation wait meanwhile, and its array items keep
+their spacing. The fetch beats carry a flag of their own in the tag, so
+they go to the Lehmer operand registers and never to the ALU or the array,
+and the third one starts the unit.
+
+The running operation takes up to three cycles more: three for MUL and
+MATROW at 4 and 6 lanes, two for MAT, whose items leave a free cycle
+between them, and none when the fetch falls into its drain. The LEHMER
+stays in the waiting register, so ``op_ready`` is low, until its
+completion. It completes when the unit is done and the running operation
+has completed, so ``op_done`` keeps the issue order, one cycle after the
+running operation's at the earliest.
+
+A LEHMER may also fetch under a running MATL once that MATL's round is done.
+While the round runs, the unit is busy, and the sequencer holds a plain
+LEHMER anyway until the round has been collected.
 
 Operand banks
 -------------
@@ -291,13 +365,15 @@ operation  measured at 4 and 6 lanes      specification's figure
 COPY       la + 6                         la + 5
 NEG        la + 7                         la + 6
 ABS        la + 8                         la + 6
-ADD, SUB   n + 6                          n + 5
+ADD, SUB   n + 6, truncated SUB            n + 5
+           min(n, R[c]) + 6
 CMP        n + 6                          n + 4
 SHL        la + floor(k/64) + 7           la + k/64 + 6
 SHR        la - floor(k/64) + 7, or 9     la + 6
            when floor(k/64) ≥ la
 SETI       4                              2
-MUL        la·lb + 10                     la·lb + la + lb + 6
+MUL        la·lb + 10, truncated p + 9,   la·lb + la + lb + 6
+           or p + 10 if R[c] ≥ la + lb
 MAT        2n + 9                         2n + 6
 MATL       2n + 17, round start at 15     2n + 14, round start at 14
 MATROW     n' + 9                         n + k/2 + 6
@@ -308,9 +384,14 @@ PUSHM      4                              3
 POPM       6                              4
 =========  ============================  ==========================
 
-The unit's cycles run from its start to its done. At 2 lanes MUL takes
-2·la·lb + 11, MAT 4n + 9, MATL 4n + 25 with the round starting at 23, and
-MATROW 2n' + 9, and the other operations take as long as at 4 lanes.
+The unit's cycles run from its start to its done. For a truncated MUL, p is
+the number of limb products below limb R[c]. At 2 lanes MUL takes
+2·la·lb + 11 (truncated 2p + 9, or 2p + 11 when R[c] ≥ la + lb), MAT 4n + 9,
+MATL 4n + 25 with the round starting at 23, and MATROW 2n' + 9, and the
+other operations take as long as at 4 lanes.
+A MUL with a one-limb source whose product goes to the pair of that source
+can take a cycle more for each cycle that the write buffer holds the reads
+back.
 
 Synthesis
 ---------
@@ -356,7 +437,7 @@ port                        dir  width  function
 clk, rst                    in   1      core clock, synchronous reset
 op_valid                    in   1      the sequencer offers ``op``
 op_ready                    out  1      the waiting register is free
-op                          in   253    ``stream_op_t``
+op                          in   254    ``stream_op_t``
 op_done                     out  1      one-cycle completion
 result                      out  171    ``stream_result_t``, valid with
                                         ``op_done``
@@ -573,6 +654,30 @@ register and the negation waits with ``op_ready`` low, and the three results
 and the order of the completions are checked. ``run.sh`` runs it at
 2, 4 and 6 lanes in the simulator and under Verilator.
 
+With ``+array`` the same testbench runs the tests of the multiply array and
+of the overlaps alone, and ``tests/unit/array/run.sh`` (``make test-array``)
+runs it that way at 2, 4 and 6 lanes in both simulators. Each round checks
+the results and the slot state of these cases, and the cycles where the
+table above gives them:
+
+- a MUL truncated to 1 to 32 limbs, around la + lb and below it, against
+  p + 9 cycles (p + 10 with the top limb, and the stall cycles of the write
+  buffer added), with no overflow,
+- a SUB truncated to 1 to 32 limbs, in place or not, against
+  min(n, R[c]) + 6 cycles,
+- two operations issued back to back, the second reading no destination
+  of the first, whose completions must be the second's own cycle count
+  less four apart, and the same with the second reading a destination of
+  the first, which must not overlap,
+- a LEHMER behind a MUL or MAT that it does not depend on, which must start
+  the unit before the running operation completes, give it its exact
+  operands and cost it 0 to 3 cycles, and one whose bound is the running
+  operation's destination, which must start after that completion and cost
+  nothing.
+
+The run prints how often the fetch cost the running operation 0, 1, 2 or 3
+cycles.
+
 The testbench in ``tests/unit/window/`` connects the same units with the
 Lehmer unit itself and runs MATL on vectors that ``make_vectors.py`` writes
 from the engine model's ``window_round`` (480 by default, ``CASES`` sets the
@@ -586,5 +691,12 @@ after the accept in every case, the MAT results and their slot state, and
 that the Lehmer clock stops. A quarter of the cases queue a COPY behind the
 MATL. At the end it measures MAT and MATL on the same 17-limb and 4-limb
 operands and checks that the window adds 8 cycles (16 at 2 lanes).
+Then 24 trials run MATL next to the overlap and the LEHMER fetch, each pair
+once apart and once back to back, and the slots and the round of both runs
+must match. They cover a MUL behind a MATL that reads neither destination
+and must overlap its drain, one that reads the second destination and must
+not, a MATL waiting behind a running MUL, and a LEHMER issued once the MATL's
+round is done, which must fetch under the MATL at least once. Half of these
+MATLs have a refused round, so the round ends while the MAT part runs.
 ``run.sh`` runs it at 2, 4 and 6 lanes in the simulator and under
 Verilator.

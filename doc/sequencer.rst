@@ -214,6 +214,28 @@ release comes one cycle after the completion of the last entry
 that writes the slot. A program that never sets bit 32 sees none of this
 and runs with the costs above.
 
+The pending mask (``pending``, one bit a slot) is a register. In each cycle
+it is loaded from the queue entries that remain after that cycle's
+completion, plus the destinations of the operation issued in it, so it
+always equals the OR of the destinations in the queue. Decode then selects
+the bit of a field straight from a flop, and the completion queue stays
+off the path into ``take``. A second register, ``background_active``,
+tells that the queue is not empty. The hold is decided in two ways. A word
+that arrives from the ROM is checked on the ROM's output register against
+``pending``, ahead of the multiplexer that selects the fetch hold register.
+For a word that stays in decode, the hold of the next cycle is computed one
+cycle ahead and registered (``hazard_held``), because nothing can issue
+while it waits and the mask it will see is the one kept after the current
+completion. ``sequencer_fetch`` tells which case applies with
+``decode_held``. None of these registers changes the cycle in which a held
+instruction is released.
+
+The fields of ``op`` are loaded in every cycle in which the register is
+free, and ``take`` sets only ``op_valid``. The fields hold while
+``op_valid`` waits for ``op_ready`` and while a foreground operation runs,
+because its completion writes the slot state of ``op.dst0`` and
+``op.dst1`` and, for SPILL and FILL, uses ``op.region`` and ``op.meta_a``.
+
 Windowed rounds
 ---------------
 
@@ -226,6 +248,11 @@ from the Lehmer unit, as LEHMER does at completion. The instruction behind
 it executes in the cycle after ``lehmer_done`` at the earliest, and every
 GET and branch behind it therefore sees the new round. A LEHMER.W that finds
 no round pending completes at once with the unit's held results.
+
+The round-pending flag enters the hold in the same two ways as the pending
+mask. A held word sees the flag as it will be after the current cycle's
+``lehmer_done``. A MATL also waits while slot L is pending, because it
+takes the bit length of L at issue for its bound test.
 
 Form transfers
 --------------
@@ -404,7 +431,9 @@ prints its progress and ends with ``N passed, N failed``. The test covers
 every instruction class and branch condition, BRBITS both ways and at
 equal bits, background operations two deep with a foreground one behind
 them, the hold of GET, BR, BRBITS and a stream operation on a pending slot
-and of BR on OVF, RECV and SEND behind a background operation, bit 32 on an opcode that ignores it, CALL and RET four deep,
+and of BR on OVF, RECV and SEND behind a background operation, two
+operations in flight that write one slot, a completion one cycle before,
+in or after the next issue, bit 32 on an opcode that ignores it, CALL and RET four deep,
 return stack overflow and underflow, LOOP forward and backward, TICK, GET
 and SETM, slot and region state updates, RECV and SEND, the configuration
 rules and counters, and a reset in the middle of an operation followed by a

@@ -85,6 +85,7 @@ module sequencer
   logic [63:0] decode_word;
   logic [9:0]  decode_address;
   logic        decode_predicted;
+  logic        decode_held;
   logic        stack_fault;
 
   sequencer_fetch u_fetch (
@@ -99,6 +100,7 @@ module sequencer
     .decode_word      (decode_word),
     .decode_address   (decode_address),
     .decode_predicted (decode_predicted),
+    .decode_held      (decode_held),
     .stack_fault      (stack_fault)
   );
 
@@ -110,6 +112,7 @@ module sequencer
   logic [31:0] decode_immediate;
   logic        decode_background;
   logic        decode_round;
+  logic        decode_truncate;
   logic        decode_hazard;
   logic [31:0] shift_register;
   logic [2:0]  shift_index;
@@ -128,6 +131,9 @@ module sequencer
 
   // LEHMER.W collects the MATL round
   assign decode_round = (code == OP_LEHMER) & instruction.background;
+
+  // Bit 33 truncates MUL and SUB to R[c] limbs
+  assign decode_truncate = instruction.use_reg & ((code == OP_MUL) | (code == OP_SUB));
 
   // Slot state
   logic           stream_done;
@@ -265,15 +271,25 @@ module sequencer
   logic [1:0]  background_head;
   logic [1:0]  background_tail;
   logic [2:0]  background_count;
+  logic        background_active;
   logic        background_issue;
   logic        background_done;
   logic [31:0] pending;
-  logic        reads_state_a;
-  logic        reads_state_b;
-  logic        reads_sources;
+  logic [31:0] pending_kept;
+  logic [31:0] pending_issued;
+  logic        active_kept;
+  logic        hazard_held;
 
   assign background_issue = take & decode_background;
-  assign background_done = op_done & (background_count != '0);
+  assign background_done = op_done & background_active;
+
+  // Take selects between results prepared without it, so it stays the last input.
+  logic [2:0]  count_kept;
+  logic [2:0]  count_issued;
+
+  assign count_kept = background_count - 3'(background_done);
+  assign count_issued = background_count + 3'd1 - 3'(background_done);
+  assign active_kept = count_kept != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -281,6 +297,7 @@ module sequencer
       background_head <= '0;
       background_tail <= '0;
       background_count <= '0;
+      background_active <= 1'b0;
     end else begin
       if (background_issue) begin
         background_valid[background_tail] <= 1'b1;
@@ -290,7 +307,8 @@ module sequencer
         background_valid[background_head] <= 1'b0;
         background_head <= background_head + 2'd1;
       end
-      background_count <= background_count + 3'(background_issue) - 3'(background_done);
+      background_count <= background_issue ? count_issued : count_kept;
+      background_active <= background_issue | active_kept;
     end
   end
 
@@ -303,13 +321,15 @@ module sequencer
   end
 
   // Mark the slots that background operations will write
+  // The mask is registered with the queue, so decode selects its bits straight from flops. It is
+  // built from the entries that stay after this cycle's completion and the one issued in it.
   always_comb begin
-    pending = '0;
+    pending_kept = '0;
     for (int i = 0; i < BACKGROUND_DEPTH; i++) begin
-      if (background_valid[i]) begin
-        pending[background_queue[i].dst0] = 1'b1;
+      if (background_valid[i] & !(background_done & (background_head == 2'(i)))) begin
+        pending_kept[background_queue[i].dst0] = 1'b1;
         if (background_queue[i].both) begin
-          pending[background_queue[i].dst1] = 1'b1;
+          pending_kept[background_queue[i].dst1] = 1'b1;
         end
       end
     end
@@ -319,6 +339,7 @@ module sequencer
   // A MATL or a plain LEHMER waits while that round is uncollected, because the unit takes one
   // round at a time.
   logic round_pending;
+  logic round_kept;
   logic round_collect;
 
   always_ff @(posedge clk) begin
@@ -331,27 +352,72 @@ module sequencer
     end
   end
 
+  assign round_kept = round_pending & !lehmer_done;
+
+  always_comb begin
+    pending_issued = '0;
+    pending_issued[instruction.d[4:0]] = 1'b1;
+    if ((code == OP_MAT) | (code == OP_MATL)) begin
+      pending_issued[instruction.c[4:0]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+    end else begin
+      pending <= take ? pending_kept | (decode_background ? pending_issued : '0) : pending_kept;
+    end
+  end
+
   // Hold an instruction that reads the state of a pending slot
   // Stream operations take their source lengths at issue, so they wait as well. RECV and SEND move
   // whole forms through the banks, and a background operation can still set the overflow flag, so
   // these and BR on OVF wait until no background operation is left.
-  assign reads_state_a = ((code == OP_GET) & ((instruction.c == GET_LEN) | (instruction.c == GET_BITS)
-    | (instruction.c == GET_SIGN))) | ((code == OP_BR) & (instruction.c >= COND_SZ)
-    & (instruction.c <= COND_SNNEG)) | (code == OP_BRBITS);
-  assign reads_state_b = code == OP_BRBITS;
-  assign reads_sources = decode_stream & (pending[instruction.a[4:0]] | pending[instruction.b[4:0]]
-    | ((code == OP_LEHMER) & pending[instruction.d[4:0]]));
-  assign decode_hazard = (reads_state_a & pending[instruction.a[4:0]])
-    | (reads_state_b & pending[instruction.b[4:0]]) | reads_sources
-    | (((code == OP_RECV) | (code == OP_SEND) | ((code == OP_BR) & (instruction.c == COND_OVF)))
-    & (background_count != '0))
-    | (((code == OP_MATL) | ((code == OP_LEHMER) & !decode_round)) & round_pending);
+  function automatic logic hold_for(input logic [63:0] word, input logic [31:0] mask, input logic active,
+    input logic round);
+    uinst_t     fields;
+    logic [5:0] opcode;
+    logic       collects;
+    logic       reads_state_a;
+    logic       reads_state_b;
+    logic       reads_sources;
+    fields = word;
+    opcode = word[63:58];
+    collects = (opcode == OP_LEHMER) & fields.background;
+    reads_state_a = ((opcode == OP_GET) & ((fields.c == GET_LEN) | (fields.c == GET_BITS)
+      | (fields.c == GET_SIGN))) | ((opcode == OP_BR) & (fields.c >= COND_SZ)
+      & (fields.c <= COND_SNNEG)) | (opcode == OP_BRBITS);
+    reads_state_b = opcode == OP_BRBITS;
+    reads_sources = (((opcode >= OP_COPY) & (opcode <= OP_POPM)) | (opcode == OP_MATL)) & !collects
+      & (mask[fields.a[4:0]] | mask[fields.b[4:0]] | ((opcode == OP_LEHMER) & mask[fields.d[4:0]])
+      | ((opcode == OP_MATL) & mask[SLOT_L]));
+    return (reads_state_a & mask[fields.a[4:0]]) | (reads_state_b & mask[fields.b[4:0]]) | reads_sources
+      | (((opcode == OP_RECV) | (opcode == OP_SEND) | ((opcode == OP_BR) & (fields.c == COND_OVF)))
+      & active)
+      | (((opcode == OP_MATL) | ((opcode == OP_LEHMER) & !collects)) & round);
+  endfunction
+
+  // Decide the hold one cycle ahead for a word that stays in decode. Nothing
+  // issues while it stays, so the mask it will see is the one kept after this
+  // cycle's completion, and the round flag is the one kept after this cycle's
+  // Lehmer done. A word fresh from the ROM is checked on the ROM's own
+  // register, ahead of the fetch hold multiplexer.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hazard_held <= 1'b0;
+    end else begin
+      hazard_held <= hold_for(decode_word, pending_kept, active_kept, round_kept);
+    end
+  end
+
+  assign decode_hazard = decode_held ? hazard_held : hold_for(rom_word, pending, background_active, round_pending);
 
   // Retire the executing instruction
   assign recv_event = recv_request & recv_done;
   assign send_event = send_request & send_done;
   assign stream_done = execute_valid & execute_stream & !execute_background & op_done
-    & (background_count == '0);
+    & !background_active;
   always_comb begin
     execute_done = 1'b1;
     if (execute_stream) begin
@@ -441,7 +507,7 @@ module sequencer
   // Advance decode into execute
   assign take = decode_valid & (!execute_valid | execute_done) & !redirect & !port_request
     & !decode_hazard;
-  assign port_free = !(execute_valid & (execute_stream | execute_send)) & (background_count == '0);
+  assign port_free = !(execute_valid & (execute_stream | execute_send)) & !background_active;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -524,10 +590,20 @@ module sequencer
   // Issue the stream operation
   // The decode stage reads R[b] and M as the executing instruction leaves them, so a SETM or MOVI
   // just ahead of the operation needs no stall.
-  // MATROW reads slot b, so its digit offset register sits in c[5:3]
-  assign shift_index = (instruction.opcode == OP_MATROW) ? instruction.c[5:3] : instruction.b[2:0];
+  // MATROW reads slot b, so its digit offset register sits in c[5:3]. A truncated MUL or SUB takes
+  // its limb count from R[c].
+  assign shift_index = (instruction.opcode == OP_MATROW) ? instruction.c[5:3]
+    : (decode_truncate ? instruction.c[2:0] : instruction.b[2:0]);
   assign bypass_b = write_enable & (execute_write_index == shift_index);
   assign shift_register = bypass_b ? write_value : registers[shift_index];
+
+  // The fields load whenever the register is free, so take drives op_valid alone. They hold while
+  // the stream control has not taken the operation and while a foreground operation runs, whose
+  // completion still reads them.
+  logic op_load;
+
+  assign op_load = !(op_valid & !op_ready)
+    & !(execute_valid & execute_stream & !execute_background & !stream_done);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -539,6 +615,8 @@ module sequencer
       end
       if (take & decode_stream) begin
         op_valid <= 1'b1;
+      end
+      if (op_load) begin
         op.opcode <= opcode_t'(code);
         op.dst0 <= instruction.d[4:0];
         op.dst1 <= instruction.c[4:0];
@@ -557,6 +635,7 @@ module sequencer
         op.v0 <= m_v0_next;
         op.u1 <= m_u1_next;
         op.v1 <= m_v1_next;
+        op.truncate <= decode_truncate;
       end
     end
   end

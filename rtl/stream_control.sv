@@ -139,9 +139,17 @@ module stream_control
     logic       column_last;
     logic [1:0] word;
     logic       bound;
+    logic       fetch;
   } tag_t;
 
   state_t state;
+
+  // operations that can overlap another one
+  function automatic logic overlap_kind(input opcode_t code);
+    return code == OP_COPY || code == OP_NEG || code == OP_ABS || code == OP_ADD || code == OP_SUB
+      || code == OP_CMP || code == OP_SHL || code == OP_SHR || code == OP_MUL || code == OP_MAT
+      || code == OP_MATROW;
+  endfunction
 
   // operation registers
   opcode_t            opcode;
@@ -163,32 +171,78 @@ module stream_control
   logic               to_cofactor;
   logic               uses_alu;
   logic               uses_array;
+  logic               array_items;
   logic               writes_banks;
   logic [1:0]         gap;
   logic [2:0]         region;
   logic [4:0]         lehmer_limb;
+  logic               truncate;
+  logic [6:0]         truncate_last;
 
   // waiting operation
   // An operation that arrives while another runs waits here. The array
   // takes operations in issue order, one at a time.
   logic       waiting_valid;
+  logic       waiting_started;
   stream_op_t waiting_op;
   stream_op_t incoming;
   logic       incoming_valid;
   logic       accept;
+  logic       overlap_go;
+  logic       overlap_start;
+  logic       front_select;
+  logic       handover;
+  logic       back_load;
+  logic       side_begin;
+  logic       side_done_now;
+  logic       waiting_next;
+  logic [3:0] waiting_select;
 
+  // An operation accepted under the drain of the running one (overlap_go)
+  // starts its reads at once but stays in the waiting register until the
+  // handover, which loads its result-side controls once the running one has
+  // written its last limb.
   assign op_ready = !waiting_valid;
   assign incoming_valid = waiting_valid || op_valid;
-  assign incoming = waiting_valid ? waiting_op : op;
-  assign accept = incoming_valid && (state == STATE_IDLE);
+
+  // Four copies of waiting_valid select the fields of the incoming operation,
+  // which splits the fan-out of the selection ahead of the first beat.
+  always_comb begin
+    incoming = waiting_select[0] ? waiting_op : op;
+    incoming.opcode = waiting_select[1] ? waiting_op.opcode : op.opcode;
+    incoming.truncate = waiting_select[1] ? waiting_op.truncate : op.truncate;
+    incoming.shift = waiting_select[1] ? waiting_op.shift : op.shift;
+    incoming.meta_a = waiting_select[2] ? waiting_op.meta_a : op.meta_a;
+    incoming.meta_b = waiting_select[3] ? waiting_op.meta_b : op.meta_b;
+    incoming.meta_l = waiting_select[3] ? waiting_op.meta_l : op.meta_l;
+  end
+
+  assign accept = incoming_valid && !waiting_started && front_select;
+  assign back_load = (accept && !overlap_go) || handover;
+
+  always_comb begin
+    if (waiting_started) begin
+      waiting_next = !(handover || side_done_now);
+    end else if (waiting_valid) begin
+      waiting_next = !accept || overlap_go;
+    end else begin
+      waiting_next = op_valid && (state != STATE_IDLE);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       waiting_valid <= 1'b0;
-    end else if (waiting_valid) begin
-      waiting_valid <= !accept;
+      waiting_select <= '0;
+      waiting_started <= 1'b0;
     end else begin
-      waiting_valid <= op_valid && (state != STATE_IDLE);
+      waiting_valid <= waiting_next;
+      waiting_select <= {4{waiting_next}};
+      if (waiting_started) begin
+        waiting_started <= !(handover || side_done_now);
+      end else if (waiting_valid) begin
+        waiting_started <= (accept && overlap_go) || side_begin;
+      end
     end
   end
 
@@ -213,11 +267,13 @@ module stream_control
   logic               decode_alu;
   logic               decode_array;
   logic [11:0]        bits_less_one;
+  logic               decode_truncate;
 
   assign shift_limbs = incoming.shift[11:6];
   assign shift_bits = incoming.shift[5:0];
   assign digit_limbs = incoming.shift[11:1];
   assign bits_less_one = incoming.meta_a.bits - 12'd1;
+  assign decode_truncate = incoming.truncate && (incoming.opcode == OP_MUL || incoming.opcode == OP_SUB);
 
   always_comb begin
     decode_limit_a = 7'(incoming.meta_a.len) - 7'd1;
@@ -295,8 +351,6 @@ module stream_control
   always_ff @(posedge clk) begin
     if (accept) begin
       opcode <= incoming.opcode;
-      dst0 <= incoming.dst0;
-      dst1 <= incoming.dst1;
       src_a <= incoming.src_a;
       src_b <= incoming.src_b;
       src_l <= incoming.src_l;
@@ -311,19 +365,30 @@ module stream_control
       reads_b <= decode_reads_b;
       from_cofactor <= (incoming.opcode == OP_FILL);
       to_cofactor <= (incoming.opcode == OP_SPILL);
-      uses_alu <= decode_alu;
       uses_array <= decode_array;
-      writes_banks <= decode_alu && incoming.opcode != OP_CMP && incoming.opcode != OP_SPILL
-        || decode_array;
       gap <= (incoming.opcode == OP_MAT || incoming.opcode == OP_MATL) ? GAP_MAT : GAP_SINGLE;
       region <= incoming.region;
       lehmer_limb <= bits_less_one[10:6];
+      truncate <= decode_truncate;
+      truncate_last <= incoming.shift[6:0] - 7'd1;
+    end
+  end
+
+  // result side, loaded with the handover of an overlapped operation
+  always_ff @(posedge clk) begin
+    if (back_load) begin
+      dst0 <= incoming.dst0;
+      dst1 <= incoming.dst1;
+      uses_alu <= decode_alu;
+      array_items <= decode_array;
+      writes_banks <= decode_alu && incoming.opcode != OP_CMP && incoming.opcode != OP_SPILL
+        || decode_array;
     end
   end
 
   // ALU controls
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (back_load) begin
       alu_invert_a <= (incoming.opcode == OP_NEG);
       alu_invert_b <= (incoming.opcode == OP_SUB) || (incoming.opcode == OP_CMP);
       alu_use_b <= (incoming.opcode == OP_ADD) || (incoming.opcode == OP_SUB) || (incoming.opcode == OP_CMP);
@@ -342,7 +407,7 @@ module stream_control
 
   // array controls, which also give PUSHM its matrix
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (back_load) begin
       if (incoming.opcode == OP_MAT || incoming.opcode == OP_MATL) begin
         multiply_mode <= MODE_MAT;
       end else if (incoming.opcode == OP_MATROW) begin
@@ -367,7 +432,7 @@ module stream_control
   logic fetch_low_present;
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (accept || side_begin) begin
       lehmer_mode <= (incoming.opcode == OP_MATL) ? incoming.imm[1:0] : incoming.lehmer_mode;
       fetch_low_present <= (bits_less_one[10:6] >= 5'd2);
     end
@@ -420,7 +485,9 @@ module stream_control
 
   // The first beat is taken in the accept cycle, from the operation as it
   // arrives, so that the reads start in the next cycle. The choice follows
-  // the idle state, not the accept, to keep op_valid off these paths.
+  // front_select, a register that is high in the idle state and in the cycle
+  // of an overlap start, not the accept, to keep op_valid and the state
+  // decode off these paths.
   state_t             state_now;
   opcode_t            opcode_now;
   slot_t              src_a_now;
@@ -441,9 +508,11 @@ module stream_control
   logic [6:0]         column_now;
   logic [5:0]         row_index_now;
   logic               flush_now;
+  logic               truncate_now;
+  logic [6:0]         truncate_last_now;
 
   always_comb begin
-    if (state == STATE_IDLE) begin
+    if (front_select) begin
       if (incoming.opcode == OP_MATL) begin
         state_now = STATE_WINDOW;
       end else begin
@@ -468,6 +537,8 @@ module stream_control
       column_now = '0;
       row_index_now = '0;
       flush_now = 1'b0;
+      truncate_now = decode_truncate;
+      truncate_last_now = incoming.shift[6:0] - 7'd1;
     end else begin
       state_now = state;
       opcode_now = opcode;
@@ -489,6 +560,8 @@ module stream_control
       column_now = column;
       row_index_now = row_index;
       flush_now = flush;
+      truncate_now = truncate;
+      truncate_last_now = truncate_last;
     end
   end
 
@@ -573,7 +646,8 @@ module stream_control
     next_tag = '0;
     next_tag.valid = 1'b1;
     next_tag.first = (step_now == 12'd0);
-    next_tag.last = (index_a >= $signed(13'(limit_a_now))) && (index_b >= $signed(13'(limit_b_now)));
+    next_tag.last = (index_a >= $signed(13'(limit_a_now))) && (index_b >= $signed(13'(limit_b_now)))
+      || (truncate_now && step_now == 12'(truncate_last_now));
     next_tag.produce = !(opcode_now == OP_SHR && step_now == 12'd0);
     next_tag.top = next_tag.last;
     next_tag.word = step_now[1:0];
@@ -616,12 +690,12 @@ module stream_control
       next_b_kind = flush_now ? KIND_ZERO : KIND_READ;
       next_b_limb = column_index_b[4:0];
       next_tag.first = (column_now == 7'd0);
-      next_tag.last = flush_now;
+      next_tag.last = flush_now || (truncate_now && column_end && column_now == truncate_last_now);
       next_tag.top = !flush_now && (row_index_now == length_a_now - 6'd1);
       next_tag.b_top = !flush_now && (column_index_b == length_b_now - 6'd1);
       next_tag.column_first = flush_now || (7'(row_index_now) == column_low);
       next_tag.column_last = flush_now || column_end;
-      next_final = flush_now;
+      next_final = next_tag.last;
     end else if (opcode_now == OP_LEHMER) begin
       next_a_valid = 1'b1;
       next_a_slot = lehmer_slot;
@@ -650,25 +724,112 @@ module stream_control
   logic       issue;
   logic       can_load;
   logic       load;
+  logic       side_fetching;
+  logic       side_running;
+  logic       side_finished;
+  logic [1:0] side_step;
+  logic       side_load;
+  logic       side_independent;
+  logic       window_round;
+  logic [4:0] side_slot;
+  logic [5:0] side_length;
+  logic [4:0] side_limb;
+  tag_t       side_tag;
 
   assign issue = beat_valid && !bank_read_stall;
   assign can_load = !beat_valid || !bank_read_stall;
   // A read of the bound limbs is no array item, so it fills the gap after one.
-  assign load = (accept && incoming.opcode != OP_SETI) || (can_load
+  assign load = (accept && incoming.opcode != OP_SETI) || (can_load && !side_fetching
     && (state == STATE_PREFETCH || state == STATE_ISSUE || state == STATE_WINDOW)
     && (cooldown == 2'd0 || next_bound)
-    && !(issue && gap != 2'd0 && uses_array && !beat_tag.bound && !next_bound));
+    && !(issue && gap != 2'd0 && uses_array && !beat_tag.bound && !beat_tag.fetch && !next_bound));
+
+  // LEHMER under a running operation
+  // A LEHMER that waits behind an operation whose destinations it does not
+  // read takes the next three beats for its fetch, and the running operation
+  // resumes after them. It completes once the unit is done and the running
+  // operation has completed, so op_done keeps the issue order.
+  assign side_independent = !writes_banks
+    || (incoming.src_a != dst0 && incoming.src_b != dst0 && incoming.src_l != dst0
+      && !(multiply_mode == MODE_MAT
+        && (incoming.src_a == dst1 || incoming.src_b == dst1 || incoming.src_l == dst1)));
+  assign side_begin = waiting_valid && !waiting_started && incoming.opcode == OP_LEHMER
+    && state != STATE_IDLE && (overlap_kind(opcode) || opcode == OP_MATL) && !window_round
+    && !side_fetching && !side_running && !side_finished && side_independent;
+  assign side_load = side_fetching && can_load;
+  assign side_done_now = side_finished && state == STATE_IDLE;
+  assign side_limb = bits_less_one[10:6];
+
+  always_comb begin
+    case (side_step)
+      2'd0: begin
+        side_slot = incoming.src_a;
+        side_length = incoming.meta_a.len;
+      end
+      2'd1: begin
+        side_slot = incoming.src_b;
+        side_length = incoming.meta_b.len;
+      end
+      default: begin
+        side_slot = incoming.src_l;
+        side_length = incoming.meta_l.len;
+      end
+    endcase
+    side_tag = '0;
+    side_tag.valid = 1'b1;
+    side_tag.first = (side_step == 2'd0);
+    side_tag.last = (side_step == 2'd2);
+    side_tag.word = side_step;
+    side_tag.fetch = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      side_fetching <= 1'b0;
+      side_running <= 1'b0;
+      side_finished <= 1'b0;
+      side_step <= '0;
+    end else begin
+      if (side_begin) begin
+        side_fetching <= 1'b1;
+        side_step <= '0;
+      end else if (side_load) begin
+        side_step <= side_step + 2'd1;
+        if (side_step == 2'd2) begin
+          side_fetching <= 1'b0;
+          side_running <= 1'b1;
+        end
+      end
+      if (side_running && lehmer_done) begin
+        side_running <= 1'b0;
+        side_finished <= 1'b1;
+      end else if (side_done_now) begin
+        side_finished <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid <= 1'b0;
     end else if (can_load) begin
-      beat_valid <= load;
+      beat_valid <= load || side_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (side_load) begin
+      beat_a_valid <= 1'b1;
+      beat_b_valid <= 1'b1;
+      bank_read_a_kind <= (6'(side_limb) < side_length) ? KIND_READ : KIND_ZERO;
+      bank_read_a_slot <= side_slot;
+      bank_read_a_limb <= side_limb;
+      bank_read_b_kind <= (side_limb != 5'd0 && 6'(side_limb - 5'd1) < side_length) ? KIND_READ : KIND_ZERO;
+      bank_read_b_slot <= side_slot;
+      bank_read_b_limb <= side_limb - 5'd1;
+      beat_cofactor <= 1'b0;
+      beat_tag <= side_tag;
+    end else if (load) begin
       beat_a_valid <= next_a_valid;
       beat_b_valid <= next_b_valid;
       bank_read_a_kind <= next_a_kind;
@@ -691,7 +852,7 @@ module stream_control
   always_ff @(posedge clk) begin
     if (rst) begin
       cooldown <= 2'd0;
-    end else if (issue && uses_array && gap != 2'd0 && !beat_tag.bound) begin
+    end else if (issue && uses_array && gap != 2'd0 && !beat_tag.bound && !beat_tag.fetch) begin
       cooldown <= gap - 2'd1;
     end else if (cooldown != 2'd0) begin
       cooldown <= cooldown - 2'd1;
@@ -733,6 +894,91 @@ module stream_control
   logic lehmer_loaded;
   logic pop_loaded;
   logic done_now;
+
+  // drain overlap
+  // A waiting operation that reads no destination of the running one is
+  // accepted three cycles before the running one would complete, so its first
+  // beat reaches the tag stage in the cycle after the handover. The count is
+  // loaded at the issue of the last beat with the cycles from that beat's
+  // tag stage to its write, and it stops at one.
+  logic [2:0] drain_count;
+  logic [2:0] drain_latency;
+  logic [1:0] handover_count;
+  logic       draining;
+  logic       overlap_pair;
+  logic       independent;
+
+  always_comb begin
+    case (opcode)
+      OP_MUL, OP_MATROW: drain_latency = (GROUPS == 1) ? 3'd5 : 3'd4;
+      OP_MAT, OP_MATL: drain_latency = (GROUPS == 1) ? 3'd7 : 3'd5;
+      default: drain_latency = 3'd1;
+    endcase
+  end
+
+  // A MATL may drain under the next operation but never starts under one, because its window
+  // pass takes the first array results.
+  assign overlap_pair = (overlap_kind(opcode) || opcode == OP_MATL) && overlap_kind(incoming.opcode);
+  assign independent = !writes_banks
+    || (!(decode_reads_a && (incoming.src_a == dst0 || (multiply_mode == MODE_MAT && incoming.src_a == dst1)))
+      && !(decode_reads_b && (incoming.src_b == dst0 || (multiply_mode == MODE_MAT && incoming.src_b == dst1))));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_count <= '0;
+      handover_count <= '0;
+      draining <= 1'b0;
+      overlap_go <= 1'b0;
+    end else begin
+      if (accept) begin
+        drain_count <= '0;
+      end else if (issue && beat_tag.last && !beat_tag.fetch) begin
+        drain_count <= drain_latency;
+      end else if (drain_count > 3'd1) begin
+        drain_count <= drain_count - 3'd1;
+      end
+      overlap_go <= overlap_start;
+      if (accept && overlap_go) begin
+        handover_count <= 2'd3;
+      end else if (handover_count != 2'd0) begin
+        handover_count <= handover_count - 2'd1;
+      end
+      if (accept && overlap_go) begin
+        draining <= 1'b1;
+      end else if (done_now) begin
+        draining <= 1'b0;
+      end
+    end
+  end
+
+  assign overlap_start = waiting_valid && !waiting_started && !overlap_go && state == STATE_WAIT
+    && drain_count == 3'd1 && !alu_finished && !finished_seen && !draining && overlap_pair
+    && independent;
+  assign handover = (handover_count == 2'd1);
+
+  // select the arriving operation in the next cycle
+  logic idle_next;
+
+  always_comb begin
+    idle_next = (state == STATE_IDLE);
+    if (accept && incoming.opcode == OP_SETI) begin
+      idle_next = 1'b0;
+    end else if (load) begin
+      idle_next = 1'b0;
+    end else if (state == STATE_LEHMER && lehmer_done) begin
+      idle_next = 1'b1;
+    end else if (state == STATE_WAIT && done_now && !draining) begin
+      idle_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      front_select <= 1'b1;
+    end else begin
+      front_select <= idle_next || overlap_start;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -778,7 +1024,7 @@ module stream_control
       end
     end else if (state == STATE_LEHMER && lehmer_done) begin
       state <= STATE_IDLE;
-    end else if (state == STATE_WAIT && done_now) begin
+    end else if (state == STATE_WAIT && done_now && !draining) begin
       state <= STATE_IDLE;
     end
   end
@@ -786,7 +1032,9 @@ module stream_control
   // completion
   always_comb begin
     done_now = 1'b0;
-    if (state == STATE_WAIT && !beat_valid) begin
+    if (draining) begin
+      done_now = finished_seen && !alu_write_valid && bank_write_idle;
+    end else if (state == STATE_WAIT && !beat_valid) begin
       if (opcode == OP_PUSHM) begin
         done_now = 1'b1;
       end else if (opcode == OP_POPM) begin
@@ -798,7 +1046,7 @@ module stream_control
   end
 
   always_ff @(posedge clk) begin
-    if (rst || accept) begin
+    if (rst || (accept && !overlap_go) || done_now) begin
       finished_seen <= 1'b0;
     end else if (alu_finished) begin
       finished_seen <= 1'b1;
@@ -809,7 +1057,7 @@ module stream_control
     if (rst) begin
       op_done <= 1'b0;
     end else begin
-      op_done <= done_now || (state == STATE_LEHMER && lehmer_done);
+      op_done <= done_now || (state == STATE_LEHMER && lehmer_done) || side_done_now;
     end
   end
 
@@ -827,7 +1075,6 @@ module stream_control
   // The first eight array results of a MATL are the window limbs, row 0 and row 1 of each
   // limb index in turn. Each is biased and compared one cycle after it arrives, and the round
   // starts in the cycle that handles the last one.
-  logic               window_round;
   logic               window_collect;
   logic [2:0]         window_seen;
   logic               window_result;
@@ -1019,17 +1266,20 @@ module stream_control
       lehmer_clock_enable <= 1'b0;
       alu_clear <= 1'b0;
     end else begin
-      if (accept) begin
+      if (back_load) begin
         alu_clock_enable <= decode_alu || decode_array;
         multiply_clock_enable <= decode_array;
-      end else if (done_now) begin
+      end else if (accept) begin
+        multiply_clock_enable <= multiply_clock_enable || decode_array;
+      end else if (done_now && !draining) begin
         alu_clock_enable <= 1'b0;
         multiply_clock_enable <= 1'b0;
       end
-      alu_clear <= accept;
-      if ((tag2.valid && tag2.last && opcode == OP_LEHMER) || (accept && incoming.opcode == OP_MATL)) begin
+      alu_clear <= back_load;
+      if ((tag2.valid && tag2.last && (opcode == OP_LEHMER || tag2.fetch))
+        || (accept && incoming.opcode == OP_MATL)) begin
         lehmer_clock_enable <= 1'b1;
-      end else if ((state == STATE_LEHMER || window_round) && lehmer_done) begin
+      end else if ((state == STATE_LEHMER || window_round || side_running) && lehmer_done) begin
         lehmer_clock_enable <= 1'b0;
       end
     end
@@ -1043,7 +1293,7 @@ module stream_control
   logic [63:0] fetch_b_hi;
   logic [63:0] fetch_b_lo;
 
-  assign lehmer_loaded = tag3.valid && tag3.last && opcode == OP_LEHMER;
+  assign lehmer_loaded = tag3.valid && tag3.last && (opcode == OP_LEHMER || tag3.fetch);
   assign lehmer_start = lehmer_loaded || window_start;
   assign lehmer_a_hi = window_start ? window_a_hi : fetch_a_hi;
   assign lehmer_a_lo = window_start ? window_a_lo : fetch_a_lo;
@@ -1057,7 +1307,7 @@ module stream_control
   assign pop_loaded = tag3.valid && tag3.last && opcode == OP_POPM;
 
   always_ff @(posedge clk) begin
-    if (tag3.valid && opcode == OP_LEHMER) begin
+    if (tag3.valid && (opcode == OP_LEHMER || tag3.fetch)) begin
       if (tag3.word[0]) begin
         fetch_b_hi <= bank_read_a_data;
         fetch_b_lo <= bank_read_b_data;
@@ -1078,7 +1328,7 @@ module stream_control
   end
 
   // ALU operands
-  assign alu_operand_valid = tag3.valid && uses_alu;
+  assign alu_operand_valid = tag3.valid && uses_alu && !tag3.fetch;
   assign alu_operand_sign = tag3.sign;
   assign alu_operand_first = tag3.first;
   assign alu_operand_produce = tag3.produce;
@@ -1091,7 +1341,7 @@ module stream_control
   assign alu_array_data = multiply_result_data;
 
   // array items
-  assign multiply_item_valid = tag3.valid && uses_array && !tag3.bound;
+  assign multiply_item_valid = tag3.valid && array_items && !tag3.bound && !tag3.fetch;
   assign multiply_item_a = bank_read_a_data;
   assign multiply_item_b = bank_read_b_data;
   assign multiply_item_first = tag3.first;

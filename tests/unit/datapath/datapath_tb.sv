@@ -633,6 +633,9 @@ module datapath_tb;
     stream_op_t operation;
     operation = noise_op();
     operation.opcode = opcode;
+    if (opcode == OP_MUL || opcode == OP_SUB) begin
+      operation.truncate = 1'b0;
+    end
     return operation;
   endfunction
 
@@ -1237,6 +1240,557 @@ module datapath_tb;
     $display("CYCLES %s limbs %0d shift %0d: %0d", opcode.name(), limbs, amount, op_cycles);
   endtask
 
+  // cycles between array items
+  function automatic int item_beats();
+    return (LANES == 2) ? 2 : 1;
+  endfunction
+
+  // limb products below limb R[c]
+  function automatic int products_below(input int length_a, input int length_b, input int limit);
+    int count;
+    count = 0;
+    for (int i = 0; i < length_a; i++) begin
+      count += (limit - i < length_b) ? ((limit - i > 0) ? limit - i : 0) : length_b;
+    end
+    return count;
+  endfunction
+
+  // truncated products, with their cost
+  task automatic test_truncated_multiply(input int max_limbs);
+    stream_op_t operation;
+    stream_result_t answer;
+    int slot_a;
+    int slot_b;
+    int destination;
+    int limit;
+    int expected_cycles;
+    int stalls_before;
+    wide_t expected;
+    logic ok;
+    slot_a = int'($urandom % 32);
+    slot_b = other_pair_slot(slot_a);
+    load_random(slot_a, max_limbs);
+    load_random(slot_b, max_limbs);
+    destination = int'($urandom % 32);
+    while (destination == slot_a || destination == slot_b) begin
+      destination = int'($urandom % 32);
+    end
+    case ($urandom % 4)
+      0: limit = 1 + int'($urandom % 32);
+      1: limit = slot_length[slot_a] + slot_length[slot_b] - int'($urandom % 3);
+      default: limit = 1 + int'($urandom % (slot_length[slot_a] + slot_length[slot_b]));
+    endcase
+    limit = (limit < 1) ? 1 : ((limit > 32) ? 32 : limit);
+    operation = blank_op(OP_MUL);
+    operation.src_a = 5'(slot_a);
+    operation.src_b = 5'(slot_b);
+    operation.dst0 = 5'(destination);
+    operation.meta_a = source_meta(slot_a, 1'b0);
+    operation.meta_b = source_meta(slot_b, 1'b0);
+    operation.truncate = 1'b1;
+    operation.shift = 12'(limit);
+    expected = from_limbs(multiply_wide(slot_value[slot_a], slot_value[slot_b]), limit);
+    // A product that keeps its top limb retires it with a last item of zeros.
+    expected_cycles = item_beats() * products_below(slot_length[slot_a], slot_length[slot_b], limit) + 9;
+    if (limit >= slot_length[slot_a] + slot_length[slot_b]) begin
+      expected_cycles += item_beats();
+    end
+    // A one-limb source read every cycle can hold the writes back, and each stall costs a cycle.
+    stalls_before = stall_cycles;
+    run_op(operation, answer);
+    expected_cycles += stall_cycles - stalls_before;
+    check_slot(destination, expected, answer.meta0, ok);
+    if (op_cycles != expected_cycles) begin
+      $display("  %0d cycles, expected %0d", op_cycles, expected_cycles);
+    end
+    ok = ok && !answer.overflow && (op_cycles == expected_cycles);
+    score(ok, $sformatf("MUL slots %0d (%0d limbs) and %0d (%0d limbs) to %0d, truncated to %0d limbs",
+      slot_a, slot_length[slot_a], slot_b, slot_length[slot_b], destination, limit));
+  endtask
+
+  // truncated differences, in place or not, with their cost
+  task automatic test_truncated_subtract(input int max_limbs);
+    stream_op_t operation;
+    stream_result_t answer;
+    int slot_a;
+    int slot_b;
+    int destination;
+    int limit;
+    int longer;
+    int expected_cycles;
+    wide_t expected;
+    logic ok;
+    slot_a = int'($urandom % 32);
+    slot_b = other_pair_slot(slot_a);
+    load_random(slot_a, max_limbs);
+    load_random(slot_b, max_limbs);
+    case ($urandom % 3)
+      0: destination = slot_a;
+      1: destination = slot_b;
+      default: destination = int'($urandom % 32);
+    endcase
+    longer = (slot_length[slot_a] > slot_length[slot_b]) ? slot_length[slot_a] : slot_length[slot_b];
+    limit = ($urandom % 2 == 0) ? 1 + int'($urandom % 32) : longer + 1 - int'($urandom % 3);
+    limit = (limit < 1) ? 1 : ((limit > 32) ? 32 : limit);
+    operation = blank_op(OP_SUB);
+    operation.src_a = 5'(slot_a);
+    operation.src_b = 5'(slot_b);
+    operation.dst0 = 5'(destination);
+    operation.meta_a = source_meta(slot_a, 1'b0);
+    operation.meta_b = source_meta(slot_b, 1'b0);
+    operation.truncate = 1'b1;
+    operation.shift = 12'(limit);
+    expected = from_limbs(slot_value[slot_a] - slot_value[slot_b], limit);
+    expected_cycles = ((longer + 1 < limit) ? longer + 1 : limit) + 6;
+    run_op(operation, answer);
+    check_slot(destination, expected, answer.meta0, ok);
+    if (op_cycles != expected_cycles) begin
+      $display("  %0d cycles, expected %0d", op_cycles, expected_cycles);
+    end
+    ok = ok && !answer.overflow && (op_cycles == expected_cycles);
+    score(ok, $sformatf("SUB slots %0d (%0d limbs) and %0d (%0d limbs) to %0d, truncated to %0d limbs",
+      slot_a, slot_length[slot_a], slot_b, slot_length[slot_b], destination, limit));
+  endtask
+
+  // cycle of each completion, for operations issued back to back
+  int clock_cycle;
+  int done_cycles [8];
+
+  always @(posedge clk) begin
+    clock_cycle <= clock_cycle + 1;
+    if (!rst && op_done) begin
+      done_cycles[done_count % 8] <= clock_cycle;
+    end
+  end
+
+  // cycles of an operation alone, from accept to op_done
+  function automatic int cycles_alone(input opcode_t opcode, input int length_a, input int length_b);
+    int wider;
+    wider = ((length_a > length_b) ? length_a : length_b) + 1;
+    case (opcode)
+      OP_COPY: return length_a + 6;
+      OP_NEG: return length_a + 7;
+      OP_MUL: return (LANES == 2) ? 2 * length_a * length_b + 11 : length_a * length_b + 10;
+      OP_MAT: return (LANES == 2) ? 4 * wider + 9 : 2 * wider + 9;
+      default: return wider + 6;
+    endcase
+  endfunction
+
+  // Two operations issued back to back, the second waiting in the second
+  // register. One that reads no destination of the first starts its reads
+  // under the drain of the first and completes four cycles sooner.
+  task automatic test_overlap(input logic dependent);
+    opcode_t first_ops [6] = '{OP_MUL, OP_MAT, OP_ADD, OP_COPY, OP_SUB, OP_CMP};
+    opcode_t second_ops [6] = '{OP_COPY, OP_ADD, OP_MUL, OP_MAT, OP_SUB, OP_NEG};
+    stream_op_t first;
+    stream_op_t second;
+    int used [32];
+    int slot_a;
+    int slot_b;
+    int first_d0;
+    int first_d1;
+    int second_a;
+    int second_b;
+    int second_d0;
+    int second_d1;
+    int start;
+    int waited;
+    int stalls_before;
+    int gap;
+    int expected_gap;
+    wide_t first_result0;
+    wide_t first_result1;
+    wide_t second_result0;
+    wide_t second_result1;
+    wide_t value_a;
+    wide_t value_b;
+    logic ok0;
+    logic ok1;
+    logic ok2;
+    logic ok3;
+    logic writes;
+    first = blank_op(first_ops[$urandom % 6]);
+    second = blank_op(second_ops[$urandom % 6]);
+    writes = (first.opcode != OP_CMP);
+    for (int slot = 0; slot < 32; slot++) begin
+      used[slot] = 0;
+    end
+
+    // sources of the first in both pairs, destinations apart from every source
+    slot_a = int'($urandom % 16);
+    slot_b = 16 + int'($urandom % 16);
+    used[slot_a] = 1;
+    used[slot_b] = 1;
+    load_random(slot_a, 10);
+    load_random(slot_b, 10);
+    first_d0 = int'($urandom % 32);
+    while (used[first_d0] != 0) begin
+      first_d0 = int'($urandom % 32);
+    end
+    used[first_d0] = 1;
+    first_d1 = other_pair_slot(first_d0);
+    while (used[first_d1] != 0) begin
+      first_d1 = other_pair_slot(first_d0);
+    end
+    used[first_d1] = 1;
+    first.src_a = 5'(slot_a);
+    first.src_b = 5'(slot_b);
+    first.dst0 = 5'(first_d0);
+    first.dst1 = 5'((first.opcode == OP_MAT) ? first_d1 : first_d0);
+    first.meta_a = source_meta(slot_a, 1'b0);
+    first.meta_b = source_meta(slot_b, 1'b0);
+    first.u0 = random_cofactor();
+    first.v0 = random_cofactor();
+    first.u1 = random_cofactor();
+    first.v1 = random_cofactor();
+    case (first.opcode)
+      OP_MUL: first_result0 = multiply_wide(slot_value[slot_a], slot_value[slot_b]);
+      OP_MAT: begin
+        first_result0 = multiply_wide(wide_t'(first.u0), slot_value[slot_a])
+          + multiply_wide(wide_t'(first.v0), slot_value[slot_b]);
+        first_result1 = multiply_wide(wide_t'(first.u1), slot_value[slot_a])
+          + multiply_wide(wide_t'(first.v1), slot_value[slot_b]);
+      end
+      OP_ADD: first_result0 = slot_value[slot_a] + slot_value[slot_b];
+      OP_SUB: first_result0 = slot_value[slot_a] - slot_value[slot_b];
+      default: first_result0 = slot_value[slot_a];
+    endcase
+
+    // sources of the second, one of them a destination of the first if dependent
+    second_a = int'($urandom % 32);
+    while (used[second_a] != 0) begin
+      second_a = int'($urandom % 32);
+    end
+    used[second_a] = 1;
+    second_b = other_pair_slot(second_a);
+    while (used[second_b] != 0) begin
+      second_b = other_pair_slot(second_a);
+    end
+    used[second_b] = 1;
+    load_random(second_a, 10);
+    load_random(second_b, 10);
+    if (dependent) begin
+      // the first destination in the pair of the chosen source
+      if ($urandom % 2 == 0 || second.opcode == OP_COPY || second.opcode == OP_NEG) begin
+        second_a = (first.opcode == OP_MAT && (first_d1 < 16) == (second_a < 16)) ? first_d1 : first_d0;
+        if ((second_a < 16) == (second_b < 16)) begin
+          second_b = other_pair_slot(second_a);
+          while (used[second_b] != 0) begin
+            second_b = other_pair_slot(second_a);
+          end
+          used[second_b] = 1;
+          load_random(second_b, 10);
+        end
+      end else begin
+        second_b = (first.opcode == OP_MAT && (first_d1 < 16) == (second_b < 16)) ? first_d1 : first_d0;
+        if ((second_a < 16) == (second_b < 16)) begin
+          second_a = other_pair_slot(second_b);
+          while (used[second_a] != 0) begin
+            second_a = other_pair_slot(second_b);
+          end
+          used[second_a] = 1;
+          load_random(second_a, 10);
+        end
+      end
+    end
+    second_d0 = int'($urandom % 32);
+    while (used[second_d0] != 0) begin
+      second_d0 = int'($urandom % 32);
+    end
+    used[second_d0] = 1;
+    second_d1 = other_pair_slot(second_d0);
+    while (used[second_d1] != 0) begin
+      second_d1 = other_pair_slot(second_d0);
+    end
+    value_a = (writes && second_a == first_d0) ? truncated(first_result0)
+      : ((second_a == first_d1 && first.opcode == OP_MAT) ? truncated(first_result1) : slot_value[second_a]);
+    value_b = (writes && second_b == first_d0) ? truncated(first_result0)
+      : ((second_b == first_d1 && first.opcode == OP_MAT) ? truncated(first_result1) : slot_value[second_b]);
+    second.src_a = 5'(second_a);
+    second.src_b = 5'(second_b);
+    second.dst0 = 5'(second_d0);
+    second.dst1 = 5'((second.opcode == OP_MAT) ? second_d1 : second_d0);
+    second.meta_a = meta_of(value_a);
+    second.meta_b = meta_of(value_b);
+    second.u0 = random_cofactor();
+    second.v0 = random_cofactor();
+    second.u1 = random_cofactor();
+    second.v1 = random_cofactor();
+    case (second.opcode)
+      OP_MUL: second_result0 = multiply_wide(value_a, value_b);
+      OP_MAT: begin
+        second_result0 = multiply_wide(wide_t'(second.u0), value_a) + multiply_wide(wide_t'(second.v0), value_b);
+        second_result1 = multiply_wide(wide_t'(second.u1), value_a) + multiply_wide(wide_t'(second.v1), value_b);
+      end
+      OP_ADD: second_result0 = value_a + value_b;
+      OP_SUB: second_result0 = value_a - value_b;
+      OP_NEG: second_result0 = -value_a;
+      default: second_result0 = value_a;
+    endcase
+    start = done_count;
+
+    // issue both without waiting for a completion
+    @(negedge clk);
+    op = first;
+    op_valid = 1'b1;
+    while (!op_ready) begin
+      @(negedge clk);
+    end
+    @(posedge clk);
+    #1;
+    op = second;
+    @(posedge clk);
+    #1;
+    op_valid = 1'b0;
+    op = noise_op();
+    stalls_before = stall_cycles;
+    waited = 0;
+    while (done_count < start + 2 && waited < TIMEOUT) begin
+      @(posedge clk);
+      #1;
+      waited++;
+    end
+    if (done_count != start + 2) begin
+      protocol_errors++;
+      $display("ERROR %0d of two operations completed", done_count - start);
+    end
+
+    // check both results, then the gap between the completions
+    if (writes) begin
+      check_slot(first_d0, first_result0, done_results[start % 8].meta0, ok0);
+    end else begin
+      ok0 = (done_results[start % 8].cmp_lt == (slot_value[slot_a] < slot_value[slot_b]))
+        && (done_results[start % 8].cmp_eq == (slot_value[slot_a] == slot_value[slot_b]));
+    end
+    ok1 = 1'b1;
+    if (first.opcode == OP_MAT) begin
+      check_slot(first_d1, first_result1, done_results[start % 8].meta1, ok1);
+    end
+    check_slot(second_d0, second_result0, done_results[(start + 1) % 8].meta0, ok2);
+    ok3 = 1'b1;
+    if (second.opcode == OP_MAT) begin
+      check_slot(second_d1, second_result1, done_results[(start + 1) % 8].meta1, ok3);
+    end
+    gap = done_cycles[(start + 1) % 8] - done_cycles[start % 8];
+    expected_gap = cycles_alone(second.opcode, int'(second.meta_a.len), int'(second.meta_b.len))
+      - ((dependent && writes) ? 0 : 4);
+    // Stalls of the write buffer delay the second operation by up to a cycle each.
+    if (gap < expected_gap || gap > expected_gap + (stall_cycles - stalls_before)) begin
+      $display("  completions %0d cycles apart, expected %0d, %0d stalls", gap, expected_gap,
+        stall_cycles - stalls_before);
+      ok0 = 1'b0;
+    end
+    score(ok0 && ok1 && ok2 && ok3, $sformatf("%s to %0d then %s of %0d and %0d to %0d, %s",
+      first.opcode.name(), first_d0, second.opcode.name(), second_a, second_b, second_d0,
+      dependent ? "dependent" : "independent"));
+  endtask
+
+  // cycle of the last Lehmer start, and how often a fetch cost the running operation 0 to 3 cycles
+  int lehmer_start_cycle;
+  int lehmer_extra [4] = '{0, 0, 0, 0};
+
+  always @(posedge clk) begin
+    if (!rst && lehmer_start) begin
+      lehmer_start_cycle <= clock_cycle;
+    end
+  end
+
+  // a Lehmer operand limb, zero above the length
+  function automatic logic [63:0] lehmer_limb(input wide_t value, input int length, input int index);
+    return (index >= 0 && index < length) ? value[64 * index +: 64] : 64'd0;
+  endfunction
+
+  // A LEHMER behind a running MUL or MAT. One that reads no destination of
+  // it fetches its operands at once, and the running operation takes three
+  // cycles more. One that reads a destination waits for the completion.
+  task automatic test_lehmer_background(input logic dependent);
+    stream_op_t first;
+    stream_op_t second;
+    int slot_a;
+    int slot_b;
+    int first_d0;
+    int first_d1;
+    int lehmer_a;
+    int lehmer_b;
+    int lehmer_l;
+    int lengths [3];
+    int top;
+    int start;
+    int accept_cycle;
+    int starts_before;
+    int waited;
+    int stalls_before;
+    int first_cycles;
+    int expected_cycles;
+    int extra_cycles;
+    wide_t first_result0;
+    wide_t first_result1;
+    wide_t values [3];
+    logic [383:0] expected;
+    logic ok0;
+    logic ok1;
+    logic ok2;
+    first = blank_op(($urandom % 2 == 0) ? OP_MUL : OP_MAT);
+    slot_a = int'($urandom % 16);
+    slot_b = 16 + int'($urandom % 16);
+    load_random(slot_a, 10);
+    load_random(slot_b, 10);
+    first_d0 = int'($urandom % 32);
+    while (first_d0 == slot_a || first_d0 == slot_b) begin
+      first_d0 = int'($urandom % 32);
+    end
+    first_d1 = other_pair_slot(first_d0);
+    while (first_d1 == slot_a || first_d1 == slot_b) begin
+      first_d1 = other_pair_slot(first_d0);
+    end
+    first.src_a = 5'(slot_a);
+    first.src_b = 5'(slot_b);
+    first.dst0 = 5'(first_d0);
+    first.dst1 = 5'((first.opcode == OP_MAT) ? first_d1 : first_d0);
+    first.meta_a = source_meta(slot_a, 1'b0);
+    first.meta_b = source_meta(slot_b, 1'b0);
+    first.u0 = random_cofactor();
+    first.v0 = random_cofactor();
+    first.u1 = random_cofactor();
+    first.v1 = random_cofactor();
+    if (first.opcode == OP_MUL) begin
+      first_result0 = multiply_wide(slot_value[slot_a], slot_value[slot_b]);
+    end else begin
+      first_result0 = multiply_wide(wide_t'(first.u0), slot_value[slot_a])
+        + multiply_wide(wide_t'(first.v0), slot_value[slot_b]);
+      first_result1 = multiply_wide(wide_t'(first.u1), slot_value[slot_a])
+        + multiply_wide(wide_t'(first.v1), slot_value[slot_b]);
+    end
+
+    // Lehmer slots apart from the first's, the bound its destination if dependent
+    lehmer_a = int'($urandom % 32);
+    while (lehmer_a == slot_a || lehmer_a == slot_b || lehmer_a == first_d0 || lehmer_a == first_d1) begin
+      lehmer_a = int'($urandom % 32);
+    end
+    lehmer_b = int'($urandom % 32);
+    while (lehmer_b == slot_a || lehmer_b == slot_b || lehmer_b == first_d0 || lehmer_b == first_d1
+        || lehmer_b == lehmer_a) begin
+      lehmer_b = int'($urandom % 32);
+    end
+    lehmer_l = int'($urandom % 32);
+    while (lehmer_l == slot_a || lehmer_l == slot_b || lehmer_l == first_d0 || lehmer_l == first_d1
+        || lehmer_l == lehmer_a || lehmer_l == lehmer_b) begin
+      lehmer_l = int'($urandom % 32);
+    end
+    for (int k = 0; k < 3; k++) begin
+      values[k] = random_value(20);
+      if (values[k] < 0) begin
+        values[k] = -values[k];
+      end
+      if (truncated(values[k]) != values[k]) begin
+        values[k] = values[k] - 1;
+      end
+    end
+    if (values[0] == 0) begin
+      values[0] = 1;
+    end
+    write_slot(lehmer_a, values[0], shortest_length(values[0]));
+    write_slot(lehmer_b, values[1], shortest_length(values[1]));
+    write_slot(lehmer_l, values[2], shortest_length(values[2]));
+    if (dependent) begin
+      lehmer_l = first_d0;
+      values[2] = truncated(first_result0);
+    end
+    lengths[0] = shortest_length(values[0]);
+    lengths[1] = shortest_length(values[1]);
+    lengths[2] = shortest_length(values[2]);
+    top = (bit_length(values[0]) - 1) / 64;
+    expected = 0;
+    for (int k = 0; k < 3; k++) begin
+      expected[384 - 128 * k - 1 -: 128] = {lehmer_limb(values[k], lengths[k], top),
+        lehmer_limb(values[k], lengths[k], top - 1)};
+    end
+    second = blank_op(OP_LEHMER);
+    second.src_a = 5'(lehmer_a);
+    second.src_b = 5'(lehmer_b);
+    second.src_l = 5'(lehmer_l);
+    second.meta_a = meta_of(values[0]);
+    second.meta_b = meta_of(values[1]);
+    second.meta_l = meta_of(values[2]);
+    second.lehmer_mode = 2'($urandom % 3);
+    start = done_count;
+    starts_before = u_lehmer.starts;
+
+    // issue both without waiting for a completion
+    @(negedge clk);
+    op = first;
+    op_valid = 1'b1;
+    while (!op_ready) begin
+      @(negedge clk);
+    end
+    @(posedge clk);
+    #1;
+    accept_cycle = clock_cycle;
+    op = second;
+    @(posedge clk);
+    #1;
+    op_valid = 1'b0;
+    op = noise_op();
+    stalls_before = stall_cycles;
+    waited = 0;
+    while (done_count < start + 2 && waited < TIMEOUT) begin
+      @(posedge clk);
+      #1;
+      waited++;
+    end
+    if (done_count != start + 2) begin
+      protocol_errors++;
+      $display("ERROR %0d of two operations completed", done_count - start);
+    end
+
+    // results, operands, order and cycles
+    check_slot(first_d0, first_result0, done_results[start % 8].meta0, ok0);
+    ok1 = 1'b1;
+    if (first.opcode == OP_MAT) begin
+      check_slot(first_d1, first_result1, done_results[start % 8].meta1, ok1);
+    end
+    ok2 = (u_lehmer.captured === expected) && (u_lehmer.captured_mode == second.lehmer_mode)
+      && (u_lehmer.captured_low == (top >= 2)) && (u_lehmer.starts == starts_before + 1);
+    if (!ok2) begin
+      $display("  Lehmer operands %h\n  expected        %h", u_lehmer.captured, expected);
+    end
+    // The fetch beats take the slots of the running operation's beats, except
+    // where they fall into the gaps between its items or into its drain.
+    first_cycles = done_cycles[start % 8] - accept_cycle + 1;
+    expected_cycles = cycles_alone(first.opcode, int'(first.meta_a.len), int'(first.meta_b.len));
+    extra_cycles = first_cycles - expected_cycles;
+    if (extra_cycles < 0 || extra_cycles > (dependent ? 0 : 3) + (stall_cycles - stalls_before)) begin
+      $display("  %s took %0d cycles, %0d alone, %0d stalls", first.opcode.name(), first_cycles,
+        expected_cycles, stall_cycles - stalls_before);
+      ok2 = 1'b0;
+    end
+    lehmer_extra[extra_cycles > 3 ? 3 : extra_cycles] += dependent ? 0 : 1;
+    if (dependent == (lehmer_start_cycle < done_cycles[start % 8])) begin
+      $display("  Lehmer start in cycle %0d, completion of %s in %0d", lehmer_start_cycle,
+        first.opcode.name(), done_cycles[start % 8]);
+      ok2 = 1'b0;
+    end
+    score(ok0 && ok1 && ok2, $sformatf("%s to %0d then LEHMER of %0d, %0d and %0d, %s",
+      first.opcode.name(), first_d0, lehmer_a, lehmer_b, lehmer_l, dependent ? "dependent" : "independent"));
+  endtask
+
+  // the multiply array and the overlap of stream operations
+  task automatic test_array(input int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      test_truncated_multiply((round % 4 == 0) ? 32 : 12);
+      test_truncated_subtract(32);
+      test_overlap(1'b0);
+      test_overlap(1'b1);
+      test_lehmer_background(1'b0);
+      test_lehmer_background(1'b1);
+      if (round % 10 == 9) begin
+        $display("array round %0d: %0d passed, %0d failed", round, passed, failed);
+      end
+    end
+    $display("FETCH under MUL or MAT: %0d, %0d, %0d and %0d times 0, 1, 2 and 3 cycles more", lehmer_extra[0],
+      lehmer_extra[1], lehmer_extra[2], lehmer_extra[3]);
+  endtask
+
   int rounds;
 
   // operations of the random rounds and of the cycle count
@@ -1295,6 +1849,14 @@ module datapath_tb;
     // fill every slot first
     for (int slot = 0; slot < 32; slot++) begin
       load_random(slot, 32);
+    end
+
+    // array tests alone, when asked for
+    if ($test$plusargs("array")) begin
+      test_array(rounds);
+      score(protocol_errors == 0, $sformatf("%0d protocol errors", protocol_errors));
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
     end
 
     test_write_pressure();

@@ -42,7 +42,7 @@ MARK = 9
 OP_FIELDS = [("opcode", 6), ("dst0", 5), ("dst1", 5), ("src_a", 5), ("src_b", 5), ("src_l", 5),
              ("meta_a", 20), ("meta_b", 20), ("meta_l", 20), ("shift", 12), ("imm", 16),
              ("row", 1), ("region", 3), ("lehmer_mode", 2),
-             ("u0", 32), ("v0", 32), ("u1", 32), ("v1", 32)]
+             ("u0", 32), ("v0", 32), ("u1", 32), ("v1", 32), ("truncate", 1)]
 RESULT_FIELDS = [("meta0", 20), ("meta1", 20), ("cmp_lt", 1), ("cmp_eq", 1), ("overflow", 1),
                  ("u0", 32), ("v0", 32), ("u1", 32), ("v1", 32)]
 LEHMER_FIELDS = [("u0", 32), ("v0", 32), ("u1", 32), ("v1", 32), ("qcount", 7), ("noq", 1),
@@ -278,6 +278,17 @@ def build():
     p.stream("MATROW", d=10, a=3, b=19, c=1 | (3 << 3), use_reg=1, expect={"shift": 5},
              result={"meta0": meta(12, 0, 0, 760)}, gap=2)
 
+    # Bit 33 truncates MUL and SUB to R[c] limbs and means nothing to other operations
+    p.movi(4, 9)
+    p.stream("MUL", d=17, a=3, b=19, c=4, use_reg=1, expect={"shift": 9, "truncate": 1},
+             result={"meta0": meta(9, 0, 0, 570)}, gap=2)
+    p.stream("SUB", d=17, a=3, b=19, c=4, use_reg=1, expect={"shift": 9, "truncate": 1},
+             result={"meta0": meta(9, 1, 0, 575)}, gap=1)
+    p.stream("MUL", d=17, a=3, b=19, c=4, expect={"truncate": 0},
+             result={"meta0": meta(9, 0, 0, 570)}, gap=1)
+    p.stream("ADD", d=17, a=3, b=19, c=4, use_reg=1, expect={"truncate": 0},
+             result={"meta0": meta(9, 0, 0, 570)}, gap=1)
+
     # SPILL records the state, FILL restores it
     p.stream("SPILL", d=2, a=3, expect={"meta_a": meta(10, 0, 0, 600)},
              result={"meta0": meta(30, 1, 1, 1)})
@@ -456,6 +467,23 @@ def build():
     p.get(2, "LEN", a=25)
     p.setm(0, 1, 2)
     p.probe(9, 2, 70, 1)
+
+    # Two operations in flight that write one slot keep it pending until the later one completes
+    p.background("NEG", d=26, a=20, latency=15, result={"meta0": meta(3, 1, 0, 190)})
+    p.background("COPY", d=26, a=22, latency=6, order=1, result={"meta0": meta(2, 1, 0, 70)})
+    p.get(1, "LEN", a=26)
+    p.get(2, "BITS", a=26)
+    p.setm(0, 1, 2)
+    p.probe(2, 70, 70, 1, gap=5)
+
+    # A completion in the cycle of the next issue, or just before or after it
+    for latency in (1, 2, 3):
+        p.background("NEG", d=26, a=20, latency=latency, result={"meta0": meta(3, 1, 0, 190 + latency)})
+        p.background("COPY", d=27, a=22, latency=3, result={"meta0": meta(2, 1, 0, 70 + latency)})
+        p.get(1, "BITS", a=26)
+        p.get(2, "BITS", a=27)
+        p.setm(0, 1, 2)
+        p.probe(190 + latency, 70 + latency, 70, 1)
 
     # Bit 32 on any other stream operation is ignored
     p.stream("SHL", d=12, a=20, imm=3, bit32=1, result={"meta0": meta(2, 0, 0, 103)})
