@@ -108,6 +108,28 @@ foreach pair $macro_clocks {
   puts [format "cts: %-32s on %-24s beside %s" [$iterm getName] [$parent getName] [$best getName]]
   incr index
 }
+# Give a clock gate left on a root net a buffer of its own beside it
+# The tree builder hangs a gate whose branch it balances on the root net, whose wire spans the core,
+# and the gate's clock pin then missed the slew limit at SS once the core grew.
+set index 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm CLK]
+  set parent [$pin getNet]
+  if {$parent eq "NULL" || ![string match clknet_0_* [$parent getName]]} continue
+  lassign [$pin getAvgXY] found x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_gate_$index]
+  set net [odb::dbNet_create $block clknet_gate_$index]
+  $net setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %-32s on %-24s buffered" [$pin getName] [$parent getName]]
+  incr index
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement
