@@ -18,6 +18,8 @@
     "rtl/limb_alu.sv",
     "rtl/operand_banks.sv",
     "rtl/cofactor_store.sv",
+    "rtl/reciprocal_unit.sv",
+    "rtl/division_step.sv",
     "rtl/stream_control.sv",
     "rtl/sequencer_rom.sv",
     "rtl/sequencer_fetch.sv",

@@ -115,13 +115,14 @@ module sequencer
 
   assign instruction = decode_word;
   assign code = decode_word[63:58];
-  assign decode_stream = (code >= OP_COPY) & (code <= OP_POPM);
+  assign decode_stream = ((code >= OP_COPY) & (code <= OP_POPM)) | (code == OP_RCP) | (code == OP_DIVSTEP);
   assign decode_fill = code == OP_FILL;
   assign decode_immediate = (code == OP_LOOP) ? 32'd1 : {{16{instruction.imm[15]}}, instruction.imm};
 
   // Bit 32 runs these in the background and is ignored on every other opcode.
   assign decode_background = instruction.background & ((code == OP_MAT) | (code == OP_MATROW)
-    | (code == OP_MUL) | (code == OP_ADD) | (code == OP_SUB) | (code == OP_COPY) | (code == OP_NEG));
+    | (code == OP_MUL) | (code == OP_ADD) | (code == OP_SUB) | (code == OP_COPY) | (code == OP_NEG)
+    | (code == OP_RCP));
 
   // Slot state
   logic           stream_done;
@@ -167,6 +168,7 @@ module sequencer
   logic               execute_lehmer;
   logic               execute_background;
   logic               execute_brbits;
+  logic               execute_divstep;
   logic               execute_bits_below;
   logic [2:0]         execute_write_index;
   logic [2:0]         execute_a;
@@ -231,7 +233,7 @@ module sequencer
     .limbs              (limbs),
     .read_a             (instruction.a[4:0]),
     .read_b             (instruction.b[4:0]),
-    .read_d             (instruction.d[4:0]),
+    .read_d             ((code == OP_DIVSTEP) ? instruction.c[4:0] : instruction.d[4:0]),
     .region_read        (instruction.a[2:0]),
     .meta_a             (slot_meta_a),
     .meta_b             (slot_meta_b),
@@ -251,6 +253,7 @@ module sequencer
     slot_t dst0;
     slot_t dst1;
     logic  both;
+    logic  writes;
   } background_t;
 
   background_t background_queue [BACKGROUND_DEPTH];
@@ -292,6 +295,7 @@ module sequencer
       background_queue[background_tail].dst0 <= instruction.d[4:0];
       background_queue[background_tail].dst1 <= instruction.c[4:0];
       background_queue[background_tail].both <= code == OP_MAT;
+      background_queue[background_tail].writes <= code != OP_RCP;
     end
   end
 
@@ -299,7 +303,7 @@ module sequencer
   always_comb begin
     pending = '0;
     for (int i = 0; i < BACKGROUND_DEPTH; i++) begin
-      if (background_valid[i]) begin
+      if (background_valid[i] & background_queue[i].writes) begin
         pending[background_queue[i].dst0] = 1'b1;
         if (background_queue[i].both) begin
           pending[background_queue[i].dst1] = 1'b1;
@@ -317,7 +321,7 @@ module sequencer
     & (instruction.c <= COND_SNNEG)) | (code == OP_BRBITS);
   assign reads_state_b = code == OP_BRBITS;
   assign reads_sources = decode_stream & (pending[instruction.a[4:0]] | pending[instruction.b[4:0]]
-    | ((code == OP_LEHMER) & pending[instruction.d[4:0]]));
+    | ((code == OP_LEHMER) & pending[instruction.d[4:0]]) | ((code == OP_DIVSTEP) & pending[instruction.c[4:0]]));
   assign decode_hazard = (reads_state_a & pending[instruction.a[4:0]])
     | (reads_state_b & pending[instruction.b[4:0]]) | reads_sources
     | (((code == OP_RECV) | (code == OP_SEND) | ((code == OP_BR) & (instruction.c == COND_OVF)))
@@ -442,6 +446,7 @@ module sequencer
       execute_lehmer <= 1'b0;
       execute_background <= 1'b0;
       execute_brbits <= 1'b0;
+      execute_divstep <= 1'b0;
       execute_bits_below <= 1'b0;
       execute_write_index <= '0;
       execute_a <= '0;
@@ -477,6 +482,7 @@ module sequencer
       execute_lehmer <= code == OP_LEHMER;
       execute_background <= decode_background;
       execute_brbits <= code == OP_BRBITS;
+      execute_divstep <= code == OP_DIVSTEP;
       execute_bits_below <= slot_meta_a.bits < slot_meta_b.bits;
       execute_write_index <= (code == OP_LOOP) ? instruction.a[2:0] : instruction.d[2:0];
       execute_a <= instruction.a[2:0];
@@ -514,7 +520,7 @@ module sequencer
         op.dst1 <= instruction.c[4:0];
         op.src_a <= instruction.a[4:0];
         op.src_b <= instruction.b[4:0];
-        op.src_l <= instruction.d[4:0];
+        op.src_l <= (code == OP_DIVSTEP) ? instruction.c[4:0] : instruction.d[4:0];
         op.meta_a <= decode_fill ? region_meta : slot_meta_a;
         op.meta_b <= slot_meta_b;
         op.meta_l <= slot_meta_d;
@@ -533,11 +539,12 @@ module sequencer
 
   // Update the slot state on completion
   // FILL restores the state recorded by its SPILL, which the stream control does not see.
-  assign slot_write0 = background_done | (stream_done & (execute_result0 | execute_fill));
+  assign slot_write0 = (background_done & background_queue[background_head].writes)
+    | (stream_done & (execute_result0 | execute_fill | execute_divstep));
   assign slot_write0_slot = background_done ? background_queue[background_head].dst0 : op.dst0;
   assign slot_write0_meta = (execute_fill & !background_done) ? op.meta_a : result.meta0;
   assign slot_write1 = background_done ? background_queue[background_head].both
-    : stream_done & execute_mat;
+    : stream_done & (execute_mat | execute_divstep);
   assign slot_write1_slot = background_done ? background_queue[background_head].dst1 : op.dst1;
 
   // Write the scalar registers
@@ -609,7 +616,7 @@ module sequencer
         flag_eq <= operand_a == operand_b;
         flag_gt <= ($signed(operand_a) >= $signed(operand_b)) & (operand_a != operand_b);
       end
-      if (stream_done & execute_cmp) begin
+      if (stream_done & (execute_cmp | execute_divstep)) begin
         flag_lt <= result.cmp_lt;
         flag_eq <= result.cmp_eq;
         flag_gt <= !result.cmp_lt & !result.cmp_eq;

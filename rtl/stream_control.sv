@@ -120,7 +120,8 @@ module stream_control
     STATE_PREFETCH,
     STATE_ISSUE,
     STATE_WAIT,
-    STATE_LEHMER
+    STATE_LEHMER,
+    STATE_DIVISION
   } state_t;
 
   typedef struct packed {
@@ -134,6 +135,7 @@ module stream_control
     logic       column_first;
     logic       column_last;
     logic [1:0] word;
+    logic [2:0] division;
   } tag_t;
 
   state_t state;
@@ -162,6 +164,36 @@ module stream_control
   logic [1:0]         gap;
   logic [2:0]         region;
   logic [4:0]         lehmer_limb;
+  logic               division_op;
+
+  // division step
+  localparam logic [2:0] DIVISION_TOP = 3'd1;
+  logic               division_now;
+  logic               division_beat_request;
+  logic [2:0]         division_beat_kind;
+  logic               division_beat_a_valid;
+  logic [1:0]         division_beat_a_kind;
+  logic [4:0]         division_beat_a_slot;
+  logic [4:0]         division_beat_a_limb;
+  logic               division_beat_b_valid;
+  logic [1:0]         division_beat_b_kind;
+  logic [4:0]         division_beat_b_slot;
+  logic [4:0]         division_beat_b_limb;
+  logic               division_item_valid;
+  logic [63:0]        division_item_a;
+  logic [63:0]        division_item_b;
+  logic               division_item_first;
+  logic               division_item_last;
+  logic               division_write_valid;
+  logic               division_write_dest;
+  logic [4:0]         division_write_limb;
+  logic [63:0]        division_write_data;
+  logic               division_finished;
+  slot_meta_t         division_meta0;
+  slot_meta_t         division_meta1;
+  logic               division_cmp_lt;
+  logic               division_cmp_eq;
+  logic               division_overflow;
 
   // waiting operation
   // An operation that arrives while another runs waits here. The array
@@ -282,6 +314,13 @@ module stream_control
         decode_reads_a = 1'b0;
         decode_alu = 1'b0;
       end
+      OP_RCP: begin
+        decode_alu = 1'b0;
+      end
+      OP_DIVSTEP: begin
+        decode_alu = 1'b0;
+        decode_array = 1'b1;
+      end
       default: begin
       end
     endcase
@@ -313,6 +352,14 @@ module stream_control
       gap <= (incoming.opcode == OP_MAT) ? GAP_MAT : GAP_SINGLE;
       region <= incoming.region;
       lehmer_limb <= bits_less_one[10:6];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      division_op <= 1'b0;
+    end else if (accept) begin
+      division_op <= (incoming.opcode == OP_RCP) || (incoming.opcode == OP_DIVSTEP);
     end
   end
 
@@ -496,6 +543,7 @@ module stream_control
 
   assign index_a = 13'(step_now) + offset_a_now;
   assign index_b = 13'(step_now) + offset_b_now;
+  assign division_now = (opcode_now == OP_RCP) || (opcode_now == OP_DIVSTEP);
 
   always_comb begin
     case (step_now[1:0])
@@ -556,7 +604,19 @@ module stream_control
       next_tag.column_first = flush_now || (7'(row_index_now) == column_low);
       next_tag.column_last = flush_now || column_end;
       next_final = flush_now;
-    end else if (opcode_now == OP_LEHMER) begin
+    end else if (state_now == STATE_DIVISION) begin
+      next_a_valid = division_beat_a_valid;
+      next_a_kind = division_beat_a_kind;
+      next_a_slot = division_beat_a_slot;
+      next_a_limb = division_beat_a_limb;
+      next_b_valid = division_beat_b_valid;
+      next_b_kind = division_beat_b_kind;
+      next_b_slot = division_beat_b_slot;
+      next_b_limb = division_beat_b_limb;
+      next_tag.valid = 1'b0;
+      next_tag.division = division_beat_kind;
+      next_final = 1'b0;
+    end else if (opcode_now == OP_LEHMER || division_now) begin
       next_a_valid = 1'b1;
       next_a_slot = lehmer_slot;
       next_a_limb = lehmer_limb_now;
@@ -566,6 +626,11 @@ module stream_control
       next_b_limb = lehmer_limb_now - 5'd1;
       next_b_kind = (lehmer_limb_now != 5'd0 && 6'(lehmer_limb_now - 5'd1) < lehmer_length)
         ? KIND_READ : KIND_ZERO;
+      // RCP and DIVSTEP fetch the two top limbs of slot a, outside the ALU and the array
+      if (division_now) begin
+        next_tag.valid = 1'b0;
+        next_tag.division = DIVISION_TOP;
+      end
     end else if (opcode_now == OP_FILL || opcode_now == OP_PUSHM || opcode_now == OP_POPM) begin
       next_cofactor = 1'b1;
     end else begin
@@ -588,7 +653,8 @@ module stream_control
   assign issue = beat_valid && !bank_read_stall;
   assign can_load = !beat_valid || !bank_read_stall;
   assign load = (accept && incoming.opcode != OP_SETI) || (can_load
-    && (state == STATE_PREFETCH || state == STATE_ISSUE) && cooldown == 2'd0
+    && (state == STATE_PREFETCH || state == STATE_ISSUE
+    || (state == STATE_DIVISION && division_beat_request)) && cooldown == 2'd0
     && !(issue && gap != 2'd0 && uses_array));
 
   always_ff @(posedge clk) begin
@@ -697,14 +763,16 @@ module stream_control
           row_index <= row_index_now + 6'd1;
         end
       end
-      if (next_final) begin
+      if (division_now || state_now == STATE_DIVISION) begin
+        state <= STATE_DIVISION;
+      end else if (next_final) begin
         state <= (opcode_now == OP_LEHMER) ? STATE_LEHMER : STATE_WAIT;
       end else begin
         state <= STATE_ISSUE;
       end
     end else if (state == STATE_LEHMER && lehmer_done) begin
       state <= STATE_IDLE;
-    end else if (state == STATE_WAIT && done_now) begin
+    end else if ((state == STATE_WAIT || state == STATE_DIVISION) && done_now) begin
       state <= STATE_IDLE;
     end
   end
@@ -720,6 +788,9 @@ module stream_control
       end else begin
         done_now = finished_seen && !alu_write_valid && bank_write_idle;
       end
+    end
+    if (state == STATE_DIVISION && !beat_valid) begin
+      done_now = division_finished && !division_write_valid && bank_write_idle;
     end
   end
 
@@ -740,7 +811,13 @@ module stream_control
   end
 
   always_ff @(posedge clk) begin
-    if (done_now) begin
+    if (done_now && division_op) begin
+      result.meta0 <= division_meta0;
+      result.meta1 <= division_meta1;
+      result.cmp_lt <= division_cmp_lt;
+      result.cmp_eq <= division_cmp_eq;
+      result.overflow <= division_overflow;
+    end else if (done_now) begin
       result.meta0 <= alu_meta0;
       result.meta1 <= alu_meta1;
       result.cmp_lt <= alu_result_sign;
@@ -817,21 +894,21 @@ module stream_control
   assign alu_array_data = multiply_result_data;
 
   // array items
-  assign multiply_item_valid = tag3.valid && uses_array;
-  assign multiply_item_a = bank_read_a_data;
-  assign multiply_item_b = bank_read_b_data;
-  assign multiply_item_first = tag3.first;
-  assign multiply_item_last = tag3.last;
-  assign multiply_item_top = tag3.top;
-  assign multiply_item_b_top = tag3.b_top;
-  assign multiply_item_column_first = tag3.column_first;
-  assign multiply_item_column_last = tag3.column_last;
+  assign multiply_item_valid = tag3.valid && uses_array || division_item_valid;
+  assign multiply_item_a = division_item_valid ? division_item_a : bank_read_a_data;
+  assign multiply_item_b = division_item_valid ? division_item_b : bank_read_b_data;
+  assign multiply_item_first = division_item_valid ? division_item_first : tag3.first;
+  assign multiply_item_last = division_item_valid ? division_item_last : tag3.last;
+  assign multiply_item_top = tag3.top && !division_item_valid;
+  assign multiply_item_b_top = tag3.b_top && !division_item_valid;
+  assign multiply_item_column_first = tag3.column_first || division_item_valid;
+  assign multiply_item_column_last = tag3.column_last || division_item_valid;
 
   // result writes
-  assign bank_write_valid = alu_write_valid && writes_banks;
-  assign bank_write_slot = alu_write_dest ? dst1 : dst0;
-  assign bank_write_limb = alu_write_limb;
-  assign bank_write_data = alu_write_data;
+  assign bank_write_valid = division_op ? division_write_valid : alu_write_valid && writes_banks;
+  assign bank_write_slot = (division_op ? division_write_dest : alu_write_dest) ? dst1 : dst0;
+  assign bank_write_limb = division_op ? division_write_limb : alu_write_limb;
+  assign bank_write_data = division_op ? division_write_data : alu_write_data;
 
   // cofactor store accesses
   always_comb begin
@@ -855,5 +932,49 @@ module stream_control
   assign cofactor_region = region;
   assign cofactor_write_data = to_cofactor ? alu_write_data
     : (beat_cofactor_half ? {multiply_v1, multiply_u1} : {multiply_v0, multiply_u0});
+
+  // RCP and DIVSTEP
+  // The reciprocal unit sits in the division step. Its beats after the first
+  // carry a kind of their own with tag.valid low, so the ALU, the array and
+  // the Lehmer capture never see them.
+  division_step #(
+    .LANES (LANES)
+  ) u_division (
+    .clk            (clk),
+    .rst            (rst),
+    .accept         (accept),
+    .incoming       (incoming),
+    .beat_request   (division_beat_request),
+    .beat_kind      (division_beat_kind),
+    .beat_a_valid   (division_beat_a_valid),
+    .beat_a_kind    (division_beat_a_kind),
+    .beat_a_slot    (division_beat_a_slot),
+    .beat_a_limb    (division_beat_a_limb),
+    .beat_b_valid   (division_beat_b_valid),
+    .beat_b_kind    (division_beat_b_kind),
+    .beat_b_slot    (division_beat_b_slot),
+    .beat_b_limb    (division_beat_b_limb),
+    .beat_load      (load && state == STATE_DIVISION),
+    .data_kind      (tag3.division),
+    .data_a         (bank_read_a_data),
+    .data_b         (bank_read_b_data),
+    .item_valid     (division_item_valid),
+    .item_a         (division_item_a),
+    .item_b         (division_item_b),
+    .item_first     (division_item_first),
+    .item_last      (division_item_last),
+    .product_valid  (multiply_result_valid && division_op),
+    .product_data   (multiply_result_data),
+    .write_valid    (division_write_valid),
+    .write_dest     (division_write_dest),
+    .write_limb     (division_write_limb),
+    .write_data     (division_write_data),
+    .finished       (division_finished),
+    .meta0          (division_meta0),
+    .meta1          (division_meta1),
+    .cmp_lt         (division_cmp_lt),
+    .cmp_eq         (division_cmp_eq),
+    .overflow       (division_overflow)
+  );
 
 endmodule

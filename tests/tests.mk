@@ -5,7 +5,7 @@ include tools/simulation.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/squaring_engine.toml
-UNIT_TESTS := lehmer reciprocal sequencer datapath io
+UNIT_TESTS := lehmer reciprocal sequencer datapath division io
 
 .PHONY: test test-units test-model bench mutants ci signoff $(addprefix test-,$(UNIT_TESTS))
 

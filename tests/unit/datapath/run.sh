@@ -27,7 +27,8 @@ step() {
 printf '%s\n' rtl/engine_pkg.sv tb/models/fakeram_256x64.sv rtl/sram_256x64.sv \
   rtl/limb_prefix_adder.sv rtl/limb_bit_length.sv rtl/limb_length_tracker.sv rtl/limb_alu.sv \
   rtl/multiply_csa_tree.sv rtl/multiply_lane.sv rtl/multiply_array.sv rtl/operand_banks.sv \
-  rtl/cofactor_store.sv rtl/stream_control.sv "$here/lehmer_standin.sv" "$here/datapath_tb.sv" \
+  rtl/cofactor_store.sv rtl/reciprocal_unit.sv rtl/division_step.sv rtl/stream_control.sv \
+  "$here/lehmer_standin.sv" "$here/datapath_tb.sv" \
   > "$work/files.f"
 
 for lanes in ${LANES_LIST:-2 4 6}; do
