@@ -13,7 +13,7 @@ OPCODES = {
     "COPY": 0x20, "NEG": 0x21, "ABS": 0x22, "ADD": 0x23, "SUB": 0x24, "CMP": 0x25,
     "SHL": 0x26, "SHR": 0x27, "SETI": 0x28, "MUL": 0x29, "MAT": 0x2A, "MATROW": 0x2B,
     "LEHMER": 0x2C, "SPILL": 0x2D, "FILL": 0x2E, "PUSHM": 0x2F, "POPM": 0x30,
-    "RECV": 0x31, "SEND": 0x32, "BRBITS": 0x35,
+    "RECV": 0x31, "SEND": 0x32, "RCP": 0x33, "DIVSTEP": 0x34, "BRBITS": 0x35,
 }
 BRBITS_CONDITIONS = {"BLT": 2, "BGE": 3}
 CONDITIONS = ["EQ", "NE", "LT", "GE", "GT", "LE", "NOQ", "QOK", "CERT", "NCERT", "LZERO",
@@ -224,6 +224,55 @@ class Program:
         self.mark(ident + 2, gap=1 + COST_MISPREDICTED, expected=not taken)
         self.label(finish)
         self.mark(ident + 3, gap=(1 + COST_JUMP) if taken else 1)
+
+
+def division_cases(p, ident):
+    # RCP in the background marks no slot and writes none, so a GET of its d field goes ahead
+    p.background("RCP", d=25, a=12, latency=20, expect={"meta_a": meta(2, 0, 0, 103)},
+                 result={"meta0": meta(7, 0, 0, 999)})
+    p.get(1, "LEN", a=25)
+    p.get(2, "BITS", a=25)
+    p.setm(0, 1, 2)
+    p.probe(2, 70, 70, 1, order=1)
+
+    # RCP in the foreground writes no slot either
+    p.stream("RCP", d=25, a=12, latency=6, expect={"meta_a": meta(2, 0, 0, 103)},
+             result={"meta0": meta(7, 0, 0, 999)})
+    p.get(1, "LEN", a=25)
+    p.get(2, "BITS", a=25)
+    p.setm(0, 1, 2)
+    p.probe(2, 70, 70, 1)
+
+    # DIVSTEP takes the quotient state through c, writes a and c, and sets GT
+    p.stream("DIVSTEP", d=27, a=27, b=21, c=26,
+             expect={"src_l": 26, "meta_a": meta(4, 0, 0, 250), "meta_b": meta(4, 1, 0, 200),
+                     "meta_l": meta(3, 1, 0, 190)},
+             result={"meta0": meta(3, 0, 0, 150), "meta1": meta(5, 0, 0, 300)})
+    p.forward_branch("GT", 0, True, ident)
+    ident += 4
+    p.get(1, "BITS", a=27)
+    p.get(2, "BITS", a=26)
+    p.setm(0, 1, 2)
+    p.probe(150, 300, 70, 1)
+
+    # DIVSTEP waits for a pending quotient slot, then sets EQ and LT
+    p.background("COPY", d=26, a=20, latency=15, result={"meta0": meta(6, 0, 0, 330)})
+    p.stream("DIVSTEP", d=27, a=27, b=21, c=26,
+             expect={"src_l": 26, "meta_a": meta(3, 0, 0, 150), "meta_l": meta(6, 0, 0, 330)},
+             result={"meta0": meta(2, 0, 0, 80), "meta1": meta(6, 0, 0, 331), "cmp_eq": 1}, order=2)
+    p.forward_branch("EQ", 0, True, ident)
+    ident += 4
+    p.forward_branch("GT", 0, False, ident)
+    ident += 4
+    p.stream("DIVSTEP", d=27, a=27, b=21, c=26, expect={"src_l": 26, "meta_a": meta(2, 0, 0, 80)},
+             result={"meta0": meta(1, 0, 0, 9), "meta1": meta(6, 0, 0, 332), "cmp_lt": 1})
+    p.forward_branch("LT", 0, True, ident)
+    ident += 4
+    p.get(1, "BITS", a=27)
+    p.get(2, "BITS", a=26)
+    p.setm(0, 1, 2)
+    p.probe(9, 332, 70, 1)
+    return ident
 
 
 def build():
@@ -460,6 +509,8 @@ def build():
     # Bit 32 on any other stream operation is ignored
     p.stream("SHL", d=12, a=20, imm=3, bit32=1, result={"meta0": meta(2, 0, 0, 103)})
     p.mark(0x610, order=2)
+
+    ident = division_cases(p, ident)
 
     # Undefined conditions never branch
     for cond in [22, 63]:
