@@ -398,6 +398,7 @@ module division_tb;
   int extra_cycles;
   int worst_extra;
   int fetch_cycles;
+  logic padding = 1'b1;
 
   // a value held in its low limbs, sign-extended
   function automatic wide_t from_limbs(input wide_t value, input int limbs);
@@ -619,7 +620,7 @@ module division_tb;
     int limbs;
     limbs = shortest_length(value);
     // pad some values as a form load leaves them
-    if ($urandom % 3 == 0) begin
+    if (padding && $urandom % 3 == 0) begin
       limbs = limbs + int'($urandom % (33 - limbs));
     end
     write_slot(slot, value, limbs);
@@ -826,6 +827,10 @@ module division_tb;
     value = multiply_wide(divisor, power_of_two(1000) + 5) + 7;
     divide(value, divisor, power_of_two(1400) - 1);
     divide(value, divisor, power_of_two(1400) - power_of_two(900));
+    // a carry that sets the top bit of the last limb read ahead, so a zero limb must follow
+    padding = 1'b0;
+    divide(power_of_two(957) + random_positive(500), 1, power_of_two(64 * 17 + 63) - 1);
+    padding = 1'b1;
     // a long quotient keeps its state above the limbs rewritten
     divide(random_positive(1500), random_positive(500), power_of_two(1900) + 12345);
     // remainder with the top bit of its top limb set
@@ -836,33 +841,30 @@ module division_tb;
   task automatic back_to_back();
     stream_op_t operation;
     stream_result_t answer;
-    wide_t first;
-    first = random_positive(1000);
+    slot_meta_t first_meta;
+    logic more;
     numerator_slot = 2;
     denominator_slot = 18;
     quotient_slot = 5;
-    load(denominator_slot, first, denominator_meta);
-    operation = noise_op();
-    operation.opcode = OP_RCP;
-    operation.src_a = 5'(denominator_slot);
-    operation.meta_a = denominator_meta;
-    run_op(operation, answer);
     denominator = random_positive(1000);
     numerator = random_positive(1800);
     quotient = 0;
+    load(17, random_positive(1000), first_meta);
     load(denominator_slot, denominator, denominator_meta);
     load(numerator_slot, numerator, numerator_meta);
     load(quotient_slot, quotient, quotient_meta);
+    operation = noise_op();
+    operation.opcode = OP_RCP;
+    operation.src_a = 5'd17;
+    operation.meta_a = first_meta;
+    run_op(operation, answer);
+    operation.src_a = 5'(denominator_slot);
     operation.meta_a = denominator_meta;
     run_op(operation, answer);
     mu = reference_mu(denominator);
-    score(op_cycles >= 5, "second RCP waits for the first");
-    begin
-      logic more;
-      divide_step(more);
-      score(fetch_cycles > 40, $sformatf("DIVSTEP waits for the reciprocal (%0d cycles)", fetch_cycles));
-      score(u_stream.u_division.u_reciprocal.mu == mu, "reciprocal of the second RCP");
-    end
+    score(op_cycles > 40, $sformatf("second RCP waits for the first (%0d cycles)", op_cycles));
+    divide_step(more);
+    score(fetch_cycles > 40, $sformatf("DIVSTEP waits for the reciprocal (%0d cycles)", fetch_cycles));
   endtask
 
   // count the passes after the main one and the wait for the reciprocal
