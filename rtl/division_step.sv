@@ -110,9 +110,8 @@ module division_step
   logic [6:0]   leading_shift;
   logic [127:0] leading_window;
   logic [63:0]  leading_word;
-  logic         top_arrives;
-
   logic [5:0]   leading_position;
+  logic         top_arrives;
 
   assign leading_position = fetch_bits[5:0] - 6'd1;
   assign leading_shift = {1'b0, leading_position} + 7'd1;
@@ -120,24 +119,24 @@ module division_step
   assign leading_word = leading_window[63:0];
   assign top_arrives = (data_kind == BEAT_TOP);
 
-  // RCP holds its fetched word until the unit is free
+  // keep the leading word, which RCP holds until the unit is free and DIVSTEP until mu is ready
   logic        held_valid;
-  logic [63:0] held_word;
+  logic [63:0] top_word;
+
+  always_ff @(posedge clk) begin
+    if (top_arrives) begin
+      top_word <= leading_word;
+    end
+  end
 
   assign reciprocal_start = reciprocal_op && !reciprocal_busy && (held_valid || top_arrives);
-  assign dtop = held_valid ? held_word : leading_word;
+  assign dtop = held_valid ? top_word : leading_word;
 
   always_ff @(posedge clk) begin
     if (rst || reciprocal_start) begin
       held_valid <= 1'b0;
     end else if (reciprocal_op && top_arrives) begin
       held_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (top_arrives) begin
-      held_word <= leading_word;
     end
   end
 
@@ -271,7 +270,6 @@ module division_step
 
   // estimate items: N1 times mu, then a zero item that retires the upper limb
   logic        numerator_word_valid;
-  logic [63:0] numerator_word;
   logic        estimate_now;
   logic        estimate_sent;
   logic        flush_now;
@@ -282,12 +280,6 @@ module division_step
   assign ready = (phase == PHASE_RUN);
   assign estimate_now = ready && !estimate_sent && (numerator_word_valid || top_arrives);
   assign flush_now = estimate_sent && !flush_sent && (flush_wait == 2'd0);
-
-  always_ff @(posedge clk) begin
-    if (top_arrives) begin
-      numerator_word <= {1'b0, leading_word[63:1]};
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst || accept) begin
@@ -334,7 +326,7 @@ module division_step
     item_a = data_a;
     item_b = digit;
     if (estimate_now) begin
-      item_a = numerator_word_valid ? numerator_word : {1'b0, leading_word[63:1]};
+      item_a = numerator_word_valid ? {1'b0, top_word[63:1]} : {1'b0, leading_word[63:1]};
       item_b = mu;
     end else if (flush_now) begin
       item_a = '0;
