@@ -512,75 +512,93 @@ module division_step
     end
   end
 
-  // result limbs and the bit length of each destination
-  // Every value here is non-negative, so its state follows from the bit length alone.
-  logic       result_valid;
-  logic       result_store;
-  logic       result_dest;
-  logic [5:0] result_limb;
-  logic [5:0] subtract_limb;
-  logic [5:0] main_done_count;
-  logic [5:0] quotient_limb_index;
-  logic [5:0] carry_arrival;
-  logic [5:0] rescan_arrival;
+  // result limbs, straight to the write buffer
+  logic        next_valid;
+  logic        next_store;
+  logic        next_dest;
+  logic [5:0]  next_limb;
+  logic [63:0] next_data;
+  logic [5:0]  subtract_limb;
+  logic [5:0]  main_done_count;
+  logic [5:0]  quotient_limb_index;
+  logic [5:0]  carry_arrival;
+  logic [5:0]  rescan_arrival;
 
+  assign subtract_limb = digit_low + main_done_count;
   assign quotient_limb_index = digit_low + 6'(quotient_step);
+  assign next_valid = product_ready || quotient_adding || data_kind == BEAT_CARRY
+    || data_kind == BEAT_RESCAN || fill_now;
+
+  always_comb begin
+    next_store = 1'b1;
+    next_dest = 1'b1;
+    next_limb = fill_index;
+    next_data = '0;
+    if (product_ready) begin
+      next_dest = 1'b0;
+      next_limb = subtract_limb;
+      next_data = difference;
+    end else if (quotient_adding) begin
+      next_limb = quotient_limb_index;
+      next_data = quotient_sum;
+    end else if (data_kind == BEAT_CARRY) begin
+      next_limb = carry_arrival;
+      next_data = quotient_sum;
+    end else if (data_kind == BEAT_RESCAN) begin
+      next_store = 1'b0;
+      next_dest = 1'b0;
+      next_limb = rescan_arrival;
+      next_data = data_a;
+    end
+  end
+
+  assign write_valid = next_valid && next_store && !next_limb[5];
+  assign write_dest = next_dest;
+  assign write_limb = next_limb[4:0];
+  assign write_data = next_data;
+
+  // bit length of each destination, a cycle behind the writes and forwarded from there
+  // Every value here is non-negative, so its state follows from the bit length alone.
+  logic        result_valid;
+  logic        result_dest;
+  logic [5:0]  result_limb;
+  logic [63:0] result_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= product_ready || quotient_adding || data_kind == BEAT_CARRY
-        || data_kind == BEAT_RESCAN || fill_now;
+      result_valid <= next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (product_ready) begin
-      result_store <= 1'b1;
-      result_dest <= 1'b0;
-      result_limb <= subtract_limb;
-      write_data <= difference;
-    end else if (quotient_adding) begin
-      result_store <= 1'b1;
-      result_dest <= 1'b1;
-      result_limb <= quotient_limb_index;
-      write_data <= quotient_sum;
-    end else if (data_kind == BEAT_CARRY) begin
-      result_store <= 1'b1;
-      result_dest <= 1'b1;
-      result_limb <= carry_arrival;
-      write_data <= quotient_sum;
-    end else if (data_kind == BEAT_RESCAN) begin
-      result_store <= 1'b0;
-      result_dest <= 1'b0;
-      result_limb <= rescan_arrival;
-      write_data <= data_a;
-    end else begin
-      result_store <= 1'b1;
-      result_dest <= 1'b1;
-      result_limb <= fill_index;
-      write_data <= '0;
+    if (next_valid) begin
+      result_dest <= next_dest;
+      result_limb <= next_limb;
+      result_data <= next_data;
     end
   end
 
-  assign subtract_limb = digit_low + main_done_count;
-
-
-  assign write_valid = result_valid && result_store && !result_limb[5];
-  assign write_dest = result_dest;
-  assign write_limb = result_limb[4:0];
-
   logic [6:0]  limb_bits;
   logic [11:0] limb_length;
+  logic        numerator_seen;
+  logic        quotient_seen;
 
   limb_bit_length u_bits (
-    .value  (write_data),
+    .value  (result_data),
     .length (limb_bits)
   );
 
   assign limb_length = {result_limb, 6'd0} + 12'(limb_bits);
+  assign numerator_seen = result_valid && !result_dest && result_data != '0;
+  assign quotient_seen = result_valid && result_dest && result_data != '0 && !result_limb[5];
 
+  logic        numerator_found_q;
+  logic [11:0] numerator_bits_q;
+  logic        quotient_found_q;
+  logic [11:0] quotient_bits_q;
+  logic        overflow_q;
   logic        numerator_found;
   logic [11:0] numerator_bits;
   logic        quotient_found;
@@ -588,28 +606,35 @@ module division_step
 
   always_ff @(posedge clk) begin
     if (rst || accept) begin
-      numerator_found <= 1'b0;
-      numerator_bits <= '0;
-    end else if (result_valid && !result_dest && write_data != '0) begin
-      numerator_found <= 1'b1;
-      numerator_bits <= limb_length;
+      numerator_found_q <= 1'b0;
+      numerator_bits_q <= '0;
+    end else if (numerator_seen) begin
+      numerator_found_q <= 1'b1;
+      numerator_bits_q <= limb_length;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || accept) begin
-      quotient_found <= 1'b0;
-      quotient_bits <= '0;
-      overflow <= 1'b0;
-    end else if (result_valid && result_dest && write_data != '0) begin
-      if (result_limb[5]) begin
-        overflow <= 1'b1;
-      end else begin
-        quotient_found <= 1'b1;
-        quotient_bits <= limb_length;
+      quotient_found_q <= 1'b0;
+      quotient_bits_q <= '0;
+      overflow_q <= 1'b0;
+    end else begin
+      if (quotient_seen) begin
+        quotient_found_q <= 1'b1;
+        quotient_bits_q <= limb_length;
+      end
+      if (result_valid && result_dest && result_data != '0 && result_limb[5]) begin
+        overflow_q <= 1'b1;
       end
     end
   end
+
+  assign numerator_found = numerator_found_q || numerator_seen;
+  assign numerator_bits = numerator_seen ? limb_length : numerator_bits_q;
+  assign quotient_found = quotient_found_q || quotient_seen;
+  assign quotient_bits = quotient_seen ? limb_length : quotient_bits_q;
+  assign overflow = overflow_q || (result_valid && result_dest && result_data != '0 && result_limb[5]);
 
   // the old top limb of the quotient lies above the limbs read ahead
   logic quotient_above;
@@ -652,11 +677,11 @@ module division_step
     end
   end
 
-  assign main_finished = (main_done_count == main_beats) && fill_finished && !result_valid;
-  assign quotient_finished = (quotient_step == 3'(PREFETCH)) && !result_valid;
-  assign carry_complete = (carry_arrival > carry_last) && !result_valid;
+  assign main_finished = (main_done_count == main_beats) && fill_finished && !next_valid;
+  assign quotient_finished = (quotient_step == 3'(PREFETCH)) && !next_valid;
+  assign carry_complete = (carry_arrival > carry_last) && !next_valid;
   assign rescan_needed = !numerator_found && digit_low != '0;
-  assign rescan_complete = (rescan_arrival == digit_low) && !result_valid;
+  assign rescan_complete = (rescan_arrival == digit_low) && !next_valid;
 
   // completion, one cycle ahead of the phase
   logic complete;
