@@ -81,6 +81,71 @@ and the write buffer drains in that cycle. ``op_done`` is high for one cycle
 after that, with ``result``. The overflow flag in the result belongs to this
 operation alone, so the sequencer keeps the sticky flag.
 
+Division step
+-------------
+
+RCP and DIVSTEP run in the division step (``u_stream/u_division``, RTL
+``rtl/division_step.sv``), which holds the reciprocal unit
+(``u_reciprocal``, see ``doc/reciprocal_unit.rst``). The stream control
+gives both operations the first beat of LEHMER, which reads limbs t and t - 1
+of slot a with t = floor((bits of a - 1) / 64). From then on the division
+step asks for its beats, and the stream control loads them through the beat
+register, so they are held back like any other when the write buffer is
+full. Their tags carry a kind of their own with ``valid`` low, so the ALU,
+the array's item inputs and the Lehmer capture never see them. The division
+step drives the array items and the bank writes itself while its operation
+runs.
+
+A funnel of 1 to 64 places on the two fetched limbs gives the 64 leading bits
+of slot a. RCP starts the reciprocal unit with them and kd = bits(a) and
+completes in the same cycle. When the unit is still busy with an earlier
+division, the word is held and RCP completes when the unit takes it.
+
+DIVSTEP plans its digit when the reciprocal is ready, in the accept cycle if
+the unit is idle then. From s it takes the limb offset floor(s / 64) and the
+bit offset s mod 64. It then runs these steps.
+
+==========================  ====================================================
+step                        work
+==========================  ====================================================
+digit                       N1·μ goes to the array as one item, and a zero item
+                            after it retires the upper limb, which shifted
+                            right by 62 - (kn - kd), or by 1 when s > 0, is q
+quotient read ahead         four beats read limbs floor(s/64) to
+                            floor(s/64) + 3 of QUO on port A into registers
+zero fill                   limbs of QUO from its old length up to
+                            floor(s/64) are written with zeros in free write
+                            cycles, because they may hold stale data
+quotient add                q·2^(s mod 64) is added to the four limbs, one a
+                            cycle, once q is known
+main pass                   L beats read limb i of DEN on port A and limb
+                            floor(s/64) + i of NUM on port B. DEN_i·q goes to
+                            the array as one column. Each product limb is
+                            registered, shifted up by s mod 64 with the limb
+                            below it and subtracted with borrow from the NUM
+                            limb, which waits in a delay line of four stages
+                            (five at 2 lanes).
+==========================  ====================================================
+
+Every result limb goes to the write buffer in the cycle it is formed. A
+register behind the writes takes the bit length of every nonzero limb, and
+since both results are non-negative, their state follows from the bit length
+of the highest one. The state of QUO is kept when its old top limb lies
+above the four limbs rewritten, and the flags come from bits(NUM) - kd.
+
+Two rare cases need a pass of their own after the main one.
+
+- When the quotient add carries out of the fourth limb, or sets its top
+  bit where that limb holds the old top, a carry pass reads the limbs of
+  QUO from floor(s/64) + 4 up to its old length, one beat each, and writes
+  them with the carry.
+- When the new NUM is zero from limb floor(s/64) up, its length lies below
+  the limbs written. A rescan reads limbs 0 to floor(s/64) - 1 of NUM into
+  the bit length register.
+
+When kn < kd, DIVSTEP completes once the first beat has returned, with the
+state of both slots unchanged.
+
 Operand banks
 -------------
 
@@ -263,11 +328,20 @@ SPILL      la + 6                         la + 5
 FILL       len + 6                        len + 5
 PUSHM      4                              3
 POPM       6                              4
+RCP        5, μ ready 64 cycles after     3, μ ready 67 cycles
+           the fourth                     after the accept
+DIVSTEP    14 + L, or 6 when kn < kd      7 + L + 3 + Q
 =========  ============================  ==========================
 
+A DIVSTEP that meets a busy reciprocal unit waits for it before its count
+above starts. Its zero fill adds a cycle for every zero limb that finds no
+free write cycle, and the carry pass and the rescan take about four cycles
+and one cycle a limb.
+
 The unit's cycles run from its start to its done. At 2 lanes MUL takes
-2·la·lb + 11, MAT 4n + 9 and MATROW 2n' + 9, and the other operations take
-as long as at 4 lanes.
+2·la·lb + 11, MAT 4n + 9, MATROW 2n' + 9 and DIVSTEP 19 + 2L, and the other
+operations take as long as at 4 lanes. At 2 lanes DIVSTEP spaces its four
+quotient reads like array items, which holds its main pass back.
 
 Synthesis
 ---------
@@ -523,3 +597,17 @@ it and a negation are issued back to back, so the copy waits in the second
 register and the negation waits with ``op_ready`` low, and the three results
 and the order of the completions are checked. ``run.sh`` runs it at
 2, 4 and 6 lanes in the simulator and under Verilator.
+
+The testbench in ``tests/unit/division/`` connects the same units and runs
+whole floor divisions as the program does: RCP of the divisor, DIVSTEP while
+the flags give GT, one more step and at most one correction. Every step is
+checked against the digit, the remainder, the quotient, their state and the
+flags that the model's arithmetic gives, and each division against
+quotient·divisor + remainder. The divisors reach 1,400 bits and the
+dividends 2,046, and directed cases cover a dividend below, equal to and
+just above the divisor, divisors at the limb edges, a remainder that is zero
+from floor(s/64) up, quotients that carry through limbs of ones, a long
+quotient whose state is kept, two RCPs back to back and a DIVSTEP that waits
+for the reciprocal. It prints each step's cycles next to the model's figure.
+``make test-division`` runs it at 2, 4 and 6 lanes in the simulator and
+under Verilator.

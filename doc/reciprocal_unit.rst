@@ -104,6 +104,21 @@ A reset clears ``busy``, ``done``, ``mu`` and ``kd_out`` and abandons a
 division in progress. ``kd_out`` is never 0 after a finished division of a
 real divisor, so 0 tells the stream control that no reciprocal is held.
 
+In the engine
+-------------
+
+The unit is instantiated as ``u_stream/u_division/u_reciprocal``, in the
+division step of the stream control (``doc/datapath.rst``, "Division
+step"). An RCP reads limbs t and t - 1 of slot a in its first beat, and a
+funnel forms dtop from them in the cycle they arrive, which is also the
+start cycle when the unit is free. RCP completes in that cycle. When the
+unit is busy, the division step holds dtop and starts the unit in its
+``done`` cycle, and RCP completes then, so at most one RCP waits.
+
+DIVSTEP reads ``mu`` and ``kd_out`` only while ``busy`` is low. A DIVSTEP
+that is accepted during a division waits for its ``done`` cycle before it
+plans its digit, so it always uses the reciprocal of the last RCP.
+
 Timing
 ------
 
@@ -148,3 +163,7 @@ word    content
 2       mu
 3       bits 31:16 cycles, bits 11:0 kd_out
 ======  ==================================================================
+
+In the engine, the division testbench (``tests/unit/division/``) compares
+``mu`` with the reciprocal of the divisor at every DIVSTEP, and two RCPs
+back to back check the held start.

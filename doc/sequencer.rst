@@ -101,8 +101,8 @@ Flags and results
 ========================  ====================================================
 state                     written by
 ========================  ====================================================
-LT, EQ, GT                CMPR and CMPI (signed), and CMP from ``cmp_lt`` and
-                          ``cmp_eq`` at completion
+LT, EQ, GT                CMPR and CMPI (signed), and CMP and DIVSTEP from
+                          ``cmp_lt`` and ``cmp_eq`` at completion
 M                         SETM, LEHMER (from the Lehmer unit) and POPM (from
                           ``result``) at completion
 quotient count, NOQ,      LEHMER at completion
@@ -128,11 +128,11 @@ operation                                     state written
 ============================================  ===================================
 COPY, NEG, ABS, ADD, SUB, SHL, SHR, SETI,     slot d from ``result.meta0``
 MUL, MATROW
-MAT                                           slot d from ``meta0`` and slot c
+MAT, DIVSTEP                                  slot d from ``meta0`` and slot c
                                               from ``meta1``
 SPILL                                         region d from the state of slot a
 FILL                                          slot d from the state of region a
-CMP, LEHMER, PUSHM, POPM                      none
+CMP, LEHMER, PUSHM, POPM, RCP                 none
 ============================================  ===================================
 
 SPILL and FILL keep the state that the sequencer recorded, because a copy
@@ -145,7 +145,8 @@ slot. After a core reset every slot and region reads as zero.
 Stream operations
 -----------------
 
-Opcodes 0x20 to 0x30 are issued to the stream control as one
+Opcodes 0x20 to 0x30, RCP (0x33) and DIVSTEP (0x34) are issued to the
+stream control as one
 ``stream_op_t``, held from the cycle ``op_valid`` rises until
 ``op_valid`` and ``op_ready`` are both high.
 
@@ -153,12 +154,14 @@ Opcodes 0x20 to 0x30 are issued to the stream control as one
 field            value
 ===============  ==============================================================
 opcode           the instruction's opcode
-dst0, src_l      field d
+dst0             field d
+src_l            field d, or field c for DIVSTEP
 dst1             field c
 src_a, src_b     fields a and b
 meta_a           the state of slot a, or of region a for FILL
 meta_b           the state of slot b
-meta_l           the state of slot d (the bound slot of LEHMER)
+meta_l           the state of slot d (the bound slot of LEHMER), or of
+                 slot c for DIVSTEP (the quotient)
 shift            imm[11:0], or R[b][11:0] when use_reg is set
 imm              the immediate
 row              c[0]
@@ -168,22 +171,25 @@ u0, v0, u1, v1   M
 ===============  ==============================================================
 
 For MATROW with use_reg, the digit offset comes from R[c[5:3]], because
-field b names the second source slot.
+field b names the second source slot. DIVSTEP reads and writes its
+quotient slot c, so the third read port of the slot state takes field c
+for it. Field d equals field a in DIVSTEP, as the assembler writes it.
 
 Background operations
 ---------------------
 
-Bit 32 of the instruction word runs MAT, MATROW, MUL, ADD, SUB, COPY and NEG
-in the background. The sequencer issues the operation as usual, and it
+Bit 32 of the instruction word runs MAT, MATROW, MUL, ADD, SUB, COPY, NEG
+and RCP in the background. The sequencer issues the operation as usual, and it
 leaves execute in the cycle ``op_valid`` and ``op_ready`` are both high
 instead of waiting for ``op_done``. On every other opcode the bit is ignored.
 
 The stream control holds two operations, the running one and one waiting,
 and completes them in issue order, so ``op_done`` keeps its order too. The
 sequencer keeps the destinations of every background operation in flight in
-a four-entry queue (slot d, and slot c for MAT). While the queue is not
-empty, each ``op_done`` belongs to its oldest entry, whose slot state is
-then written from ``result``. A foreground operation completes only after
+a four-entry queue (slot d, and slot c for MAT). RCP writes no slot, so
+its entry marks none and writes no state. While the queue is not empty,
+each ``op_done`` belongs to its oldest entry, whose slot state is then
+written from ``result``. A foreground operation completes only after
 the queue has drained. A third background issue waits in execute with
 ``op_valid`` high until the stream control has room.
 
@@ -197,8 +203,8 @@ instruction                                 waits for
 GET with selector 0, 1 or 9                 slot a
 BR with a condition from 12 to 15           slot a
 BRBITS                                      slots a and b
-any multi-limb operation                    slots a and b, and slot d for
-                                            LEHMER
+any multi-limb operation                    slots a and b, slot d for
+                                            LEHMER and slot c for DIVSTEP
 BR on OVF, RECV, SEND                       an empty queue
 ==========================================  ==================================
 

@@ -133,7 +133,7 @@ bits       field     use
 33         use_reg   the shift is R[b] (SHL, SHR) or the digit offset is R[c[5:3]]
                      (MATROW), not imm
 32         bg        run in the background (MAT, MATROW, MUL, ADD, SUB, COPY,
-                     NEG), ignored on every other opcode
+                     NEG, RCP), ignored on every other opcode
 31:16      imm       immediate, sign-extended where it is a value
 15:10      (zero)
 9:0        target    branch or call target
@@ -214,7 +214,14 @@ PUSHM      0x2f    append M to the matrix queue                   3
 POPM       0x30    M = the oldest queued matrix                   4
 RECV       0x31    wait for the next form in slots 0, 16, 1       wait + 3·LIMBS
 SEND       0x32    send slots 0, 16, 1 as the result              wait + 3·LIMBS
+RCP        0x33    reciprocal of slot a (below)                   3, μ ready 64 later
+DIVSTEP    0x34    one quotient digit of a (= d) by b into c      7 + L + 3 + Q
 =========  ======  =============================================  =====================
+
+For DIVSTEP, L counts the limbs of a from limb floor(s / 64) to its top
+limb, times 4/P when P < 4, and Q the limbs of c rewritten, which is two and
+the limbs that the carry reaches. A DIVSTEP issued before the reciprocal is
+ready waits for it.
 
 Operand rules, which the assembler checks:
 
@@ -227,6 +234,9 @@ Operand rules, which the assembler checks:
 - SHL by 64 bits or more, or by a register, never writes its own source,
   because the stream writes limb i of the result before it reads limb i of
   the source.
+- DIVSTEP names a = d, reads a and b from different pairs, and writes c
+  apart from a and b, never slot 31 (D) or 15 (L). It needs a ≥ 0, and the
+  last RCP must have been of the value now in b.
 - LEHMER needs a ≥ b ≥ 0 and a > 0. Its operands are limb t = floor((bits of a
   - 1) / 64) and limb t - 1 of a, b and the bound slot d, and low_present is
   1 when t ≥ 2. Mode 0 is a GCD round, mode 1 a GCD round that takes a
@@ -234,6 +244,32 @@ Operand rules, which the assembler checks:
   single quotient. The unit's rules are in the Lehmer unit description
   (``doc/lehmer_unit.rst``). At completion M, the quotient count and the flags
   NOQ, CERT and LZERO are loaded.
+
+Division step
+~~~~~~~~~~~~~
+
+RCP takes dtop, the 64 leading bits of the positive value in slot a
+(shifted up when it is shorter), and kd = bits(a), and keeps
+
+   μ = floor(2^127 / (dtop + 1))
+
+with kd in the reciprocal register. μ never exceeds 2^(63 + kd) / a.
+
+DIVSTEP with NUM in slot a, DEN in slot b and QUO in slot c retires one
+quotient digit of at most 62 bits. With kn = bits(NUM):
+
+- If kn < kd, NUM and QUO stay as they are.
+- Otherwise s = max(0, kn - kd - 61), N1 holds the 63 leading bits of NUM,
+  q = floor(N1·μ / 2^(126 + kd + s - kn)), NUM = NUM - q·DEN·2^s and
+  QUO = QUO + q·2^s.
+- The flags are set as CMPI of bits(NUM) - kd against 1, so GT asks for
+  another step.
+
+Both truncations round down, so q never exceeds the true digit and NUM stays
+non-negative. q is at most 2 below the true digit, so every step with s > 0
+retires at least 59 bits. A floor division repeats DIVSTEP while the flags
+give GT, runs one more step, and then needs at most one compare and
+subtract. Both results are written with their shortest length.
 
 Background operations
 ~~~~~~~~~~~~~~~~~~~~~
@@ -247,8 +283,8 @@ follows:
 
 - GET of len, bits or sign, BR on a slot condition (12 to 15) and BRBITS
   wait for their slots a and b.
-- A multi-limb operation waits for its sources a and b, and LEHMER also for
-  its bound slot d.
+- A multi-limb operation waits for its sources a and b, LEHMER also for
+  its bound slot d, and DIVSTEP for its quotient slot c.
 - BR on OVF, RECV and SEND wait until no background operation is left,
   because a background operation can still set the overflow flag.
 

@@ -663,6 +663,7 @@ module division_tb;
     operation.src_a = 5'(denominator_slot);
     operation.meta_a = denominator_meta;
     run_op(operation, answer);
+    $display("CYCLES RCP %0d", op_cycles);
     score(op_cycles <= 5, $sformatf("RCP completes in %0d cycles", op_cycles));
     mu = reference_mu(denominator);
   endtask
