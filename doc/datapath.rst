@@ -91,7 +91,8 @@ gives both operations the first beat of LEHMER, which reads limbs t and t - 1
 of slot a with t = floor((bits of a - 1) / 64). From then on the division
 step asks for its beats, and the stream control loads them through the beat
 register, so they are held back like any other when the write buffer is
-full. Their tags carry a kind of their own with ``valid`` low, so the ALU,
+full. At 2 lanes only the beats of the main pass are spaced like array
+items. Their tags carry a kind of their own with ``valid`` low, so the ALU,
 the array's item inputs and the Lehmer capture never see them. The division
 step drives the array items and the bank writes itself while its operation
 runs.
@@ -339,9 +340,8 @@ free write cycle, and the carry pass and the rescan take about four cycles
 and one cycle a limb.
 
 The unit's cycles run from its start to its done. At 2 lanes MUL takes
-2·la·lb + 11, MAT 4n + 9, MATROW 2n' + 9 and DIVSTEP 19 + 2L, and the other
-operations take as long as at 4 lanes. At 2 lanes DIVSTEP spaces its four
-quotient reads like array items, which holds its main pass back.
+2·la·lb + 11, MAT 4n + 9, MATROW 2n' + 9 and DIVSTEP 16 + 2L, and the other
+operations take as long as at 4 lanes.
 
 Synthesis
 ---------

@@ -168,6 +168,7 @@ module stream_control
 
   // division step
   localparam logic [2:0] DIVISION_TOP = 3'd1;
+  localparam logic [2:0] DIVISION_MAIN = 3'd3;
   logic               division_now;
   logic               division_beat_request;
   logic [2:0]         division_beat_kind;
@@ -651,11 +652,16 @@ module stream_control
   logic       load;
 
   assign issue = beat_valid && !bank_read_stall;
+
+  // Only beats that become array items are spaced. The quotient reads of DIVSTEP are not.
+  logic issue_item;
+
+  assign issue_item = uses_array && (beat_tag.division == 3'd0 || beat_tag.division == DIVISION_MAIN);
   assign can_load = !beat_valid || !bank_read_stall;
   assign load = (accept && incoming.opcode != OP_SETI) || (can_load
     && (state == STATE_PREFETCH || state == STATE_ISSUE
     || (state == STATE_DIVISION && division_beat_request)) && cooldown == 2'd0
-    && !(issue && gap != 2'd0 && uses_array));
+    && !(issue && gap != 2'd0 && issue_item));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -689,7 +695,7 @@ module stream_control
   always_ff @(posedge clk) begin
     if (rst) begin
       cooldown <= 2'd0;
-    end else if (issue && uses_array && gap != 2'd0) begin
+    end else if (issue && issue_item && gap != 2'd0) begin
       cooldown <= gap - 2'd1;
     end else if (cooldown != 2'd0) begin
       cooldown <= cooldown - 2'd1;
