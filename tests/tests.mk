@@ -5,7 +5,7 @@ include tools/simulation.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/squaring_engine.toml
-UNIT_TESTS := lehmer reciprocal sequencer datapath io window array
+UNIT_TESTS := lehmer reciprocal sequencer datapath division io window array
 
 .PHONY: test test-units test-model bench mutants ci signoff $(addprefix test-,$(UNIT_TESTS))
 
