@@ -130,7 +130,12 @@ def main():
         print(f"{args.source}: {error}", file=sys.stderr)
         return 1
     if args.rom:
-        assemble.write_rom(program, args.rom, pathlib.Path(args.source).name)
+        rom = pathlib.Path(args.rom)
+        rom.parent.mkdir(parents=True, exist_ok=True)
+        assemble.write_rom(program, rom, pathlib.Path(args.source).name)
+        # name this generator on the first line
+        text = rom.read_text().replace("model/assemble.py", "model/assemble_next.py", 1)
+        rom.write_text(text)
     if args.listing:
         with open(args.listing, "w") as listing:
             for address, instruction in enumerate(program.instructions):

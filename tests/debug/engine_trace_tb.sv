@@ -165,6 +165,7 @@ module engine_trace_tb;
   logic [63:0] execute_word;
   stream_op_t  issued;
   bit          trace_on = 1'b1;
+  opcode_t     background_ops [$];
 
   always @(negedge core_clk) begin
     if (core_rst_n && !dut.core_reset && trace_on) trace_cycle();
@@ -189,24 +190,31 @@ module engine_trace_tb;
         default: line = {line, $sformatf(" a=%0d:%s", issued.src_a, meta_text(issued.meta_a))};
       endcase
       case (issued.opcode)
-        OP_ADD, OP_SUB, OP_CMP, OP_MUL, OP_MAT, OP_MATROW, OP_LEHMER:
+        OP_ADD, OP_SUB, OP_CMP, OP_MUL, OP_MAT, OP_MATROW, OP_LEHMER, OP_MATL, OP_DIVSTEP:
           line = {line, $sformatf(" b=%0d:%s", issued.src_b, meta_text(issued.meta_b))};
         default: ;
       endcase
       if (issued.opcode == OP_LEHMER)
         line = {line, $sformatf(" l=%0d:%s mode=%0d", issued.src_l, meta_text(issued.meta_l), issued.lehmer_mode)};
+      if (issued.opcode == OP_MATL)
+        line = {line, $sformatf(" mode=%0d", issued.imm[1:0])};
       if (issued.opcode == OP_SHL || issued.opcode == OP_SHR || issued.opcode == OP_MATROW)
         line = {line, $sformatf(" shift=%0d", issued.shift)};
-      if (issued.opcode == OP_MAT || issued.opcode == OP_MATROW || issued.opcode == OP_PUSHM)
+      if (issued.opcode == OP_MAT || issued.opcode == OP_MATROW || issued.opcode == OP_PUSHM || issued.opcode == OP_MATL)
         line = {line, $sformatf(" M=%s", matrix_text(issued.u0, issued.v0, issued.u1, issued.v1))};
       $display("%s", line);
+      if (dut.u_sequencer.execute_background) background_ops.push_back(issued.opcode);
     end
 
     // Record the completion of a background operation
+    // The reciprocal writes no slot, so its completion line carries no slot state.
     if (dut.u_sequencer.background_done) begin
-      line = $sformatf("@%0d background done d%0d=%s v=%s", cycle, dut.u_sequencer.slot_write0_slot,
-                       meta_text(dut.op_result.meta0),
-                       slot_value(dut.u_sequencer.slot_write0_slot, dut.op_result.meta0.len));
+      name = "?";
+      if (background_ops.size() > 0) name = opcode_name(background_ops.pop_front());
+      line = $sformatf("@%0d background done", cycle);
+      if (name != "RCP")
+        line = {line, $sformatf(" d%0d=%s v=%s", dut.u_sequencer.slot_write0_slot, meta_text(dut.op_result.meta0),
+                                slot_value(dut.u_sequencer.slot_write0_slot, dut.op_result.meta0.len))};
       if (dut.u_sequencer.slot_write1)
         line = {line, $sformatf(" c%0d=%s v=%s", dut.u_sequencer.slot_write1_slot, meta_text(dut.op_result.meta1),
                                 slot_value(dut.u_sequencer.slot_write1_slot, dut.op_result.meta1.len))};
@@ -229,7 +237,7 @@ module engine_trace_tb;
           OP_COPY, OP_NEG, OP_ABS, OP_ADD, OP_SUB, OP_SHL, OP_SHR, OP_SETI, OP_MUL, OP_MATROW:
             line = {line, $sformatf(" d%0d=%s v=%s", issued.dst0, meta_text(dut.op_result.meta0),
                                     slot_value(issued.dst0, dut.op_result.meta0.len))};
-          OP_MAT:
+          OP_MAT, OP_DIVSTEP:
             line = {line, $sformatf(" d%0d=%s v=%s c%0d=%s v=%s", issued.dst0, meta_text(dut.op_result.meta0),
                                     slot_value(issued.dst0, dut.op_result.meta0.len), issued.dst1,
                                     meta_text(dut.op_result.meta1),

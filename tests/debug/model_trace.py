@@ -8,11 +8,14 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 import assemble
+import assemble_next
 import engine
+import engine_next
 import vector_file
 
-READS_B = {"ADD", "SUB", "CMP", "MUL", "MAT", "MATROW", "LEHMER"}
+READS_B = {"ADD", "SUB", "CMP", "MUL", "MAT", "MATROW", "LEHMER", "MATL", "DIVSTEP"}
 WRITES_D = {"COPY", "NEG", "ABS", "ADD", "SUB", "SHL", "SHR", "SETI", "MUL", "MATROW", "FILL"}
+WRITES_D_C = {"MAT", "MATL", "DIVSTEP"}
 SCALAR_WRITES = {"MOVI", "ADDI", "ADDR", "SUBR", "GET"}
 
 
@@ -28,15 +31,16 @@ class StepHook(dict):
         return super().__contains__(pc)
 
 
-class TracingEngine(engine.Engine):
-    def __init__(self, program, lanes, out):
-        super().__init__(program, lanes)
+class Tracing:
+    mnemonics = assemble.MNEMONICS
+
+    def hook(self, out):
         self.out = out
         self.pending = None
-        self.program.phases = StepHook(program.phases, self.step)
+        self.program.phases = StepHook(self.program.phases, self.step)
 
-    def emit(self, text):
-        self.out.write(f"@{self.cycles} {text}\n")
+    def emit(self, text, stamp=None):
+        self.out.write(f"@{self.cycles if stamp is None else stamp} {text}\n")
 
     def meta(self, slot):
         if not slot.known:
@@ -55,9 +59,13 @@ class TracingEngine(engine.Engine):
     def step(self, pc):
         self.flush()
         word = self.words[pc]
-        name = assemble.MNEMONICS.get(word["opcode"], "?")
+        name = self.mnemonics.get(word["opcode"], "?")
         taken = None
-        if name == "BR":
+        if name == "BRBITS":
+            below = (engine.bit_length(self.slots[word["a"]].value)
+                     < engine.bit_length(self.slots[word["b"]].value))
+            taken = below == (word["c"] == 2)
+        elif name == "BR":
             try:
                 taken = self.condition(word["c"], word["a"])
             except engine.ModelError:
@@ -71,7 +79,7 @@ class TracingEngine(engine.Engine):
             return
         pc, name, word, taken = self.pending
         self.pending = None
-        if name.startswith("?") or name in ("RECV", "SEND") or word["opcode"] >= 0x20:
+        if name.startswith("?") or name in ("RECV", "SEND") or (word["opcode"] >= 0x20 and name != "BRBITS"):
             return
         r = self.registers
         line = f"{pc:4d} {name}"
@@ -79,7 +87,7 @@ class TracingEngine(engine.Engine):
             line += f" R{word['d'] & 7}={r[word['d'] & 7]}"
         elif name == "LOOP":
             line += f" R{word['a'] & 7}={r[word['a'] & 7]} {'taken' if taken else 'not'}"
-        elif name == "BR":
+        elif name in ("BR", "BRBITS"):
             line += " taken" if taken else " not"
         elif name in ("CMPR", "CMPI"):
             y = r[word["b"] & 7] if name == "CMPR" else engine.signed32(word["simm"])
@@ -88,9 +96,7 @@ class TracingEngine(engine.Engine):
             line += f" row={word['c'] & 1} {r[word['a'] & 7]} {r[word['b'] & 7]}"
         self.emit(line)
 
-    def stream(self, name, w):
-        pc = self.pending[0]
-        self.pending = None
+    def issue_text(self, pc, name, w):
         d, a, b, c = w["d"], w["a"], w["b"], w["c"]
         line = f"{pc:4d} {name} issue"
         if name == "FILL":
@@ -101,22 +107,28 @@ class TracingEngine(engine.Engine):
             line += f" b={b}:{self.meta(self.slots[b])}"
         if name == "LEHMER":
             line += f" l={d}:{self.meta(self.slots[d])} mode={c & 3}"
+        if name == "MATL":
+            line += f" mode={w['imm'] & 3}"
         if name in ("SHL", "SHR"):
             shift = self.registers[b] & 0xfff if w["use_reg"] else w["imm"] & 0xfff
             line += f" shift={shift}"
         if name == "MATROW":
             line += f" shift={w['imm'] & 0xfff}"
-        if name in ("MAT", "MATROW", "PUSHM"):
+        if name in ("MAT", "MATROW", "PUSHM", "MATL"):
             line += f" M={self.matrix_text()}"
-        self.emit(line)
-        overflow = self.overflow
-        cycles = super().stream(name, w)
-        line = f"{pc:4d} {name} done"
+        return line
+
+    def written_text(self, name, w):
+        d, c = w["d"], w["c"]
         if name in WRITES_D:
-            line += f" d{d}={self.slot_text(d)}"
-        elif name == "MAT":
-            line += f" d{d}={self.slot_text(d)} c{c}={self.slot_text(c)}"
-        elif name == "CMP":
+            return f" d{d}={self.slot_text(d)}"
+        if name in WRITES_D_C:
+            return f" d{d}={self.slot_text(d)} c{c}={self.slot_text(c)}"
+        return ""
+
+    def done_text(self, pc, name, w):
+        line = f"{pc:4d} {name} done" + self.written_text(name, w)
+        if name == "CMP":
             line += f" lt={int(self.flags['lt'])} eq={int(self.flags['eq'])}"
         elif name == "LEHMER":
             line += (f" M={self.matrix_text()} q={self.qcount} noq={int(bool(self.flags['noq']))}"
@@ -125,16 +137,13 @@ class TracingEngine(engine.Engine):
             line += f" M={self.matrix_text()}"
         if self.overflow:
             line += " ovf"
-        self.cycles += cycles
-        self.emit(line)
-        self.cycles -= cycles
-        return cycles
+        return line
 
     def receive(self, form):
         pc = self.pending[0]
         self.pending = None
         cycles = super().receive(form)
-        self.emit(f"{pc:4d} RECV tag={self.tag} err={int(self.form_error)}")
+        self.emit(f"{pc:4d} RECV tag={self.tag} err={int(self.form_error)}", self.transfer_stamp())
         return cycles
 
     def send(self):
@@ -144,8 +153,55 @@ class TracingEngine(engine.Engine):
         line = f"{pc:4d} SEND tag={self.tag} err={int(self.form_error)}"
         if not self.form_error:
             line += " A={} B={} C={}".format(*(hex(self.slots[s].value) for s in (0, 16, 1)))
-        self.emit(line)
+        self.emit(line, self.transfer_stamp())
         return result
+
+    def transfer_stamp(self):
+        return None
+
+
+class TracingEngine(Tracing, engine.Engine):
+    def __init__(self, program, lanes, out, branch_costs="specification"):
+        super().__init__(program, lanes, branch_costs=branch_costs)
+        self.hook(out)
+
+    def stream(self, name, w):
+        pc = self.pending[0]
+        self.pending = None
+        self.emit(self.issue_text(pc, name, w))
+        cycles = super().stream(name, w)
+        self.cycles += cycles
+        self.emit(self.done_text(pc, name, w))
+        self.cycles -= cycles
+        return cycles
+
+
+class NextTracingEngine(Tracing, engine_next.NextEngine):
+    # Lines carry the model's own cycle of each event, so a background completion can stand
+    # before lines with smaller stamps.
+    mnemonics = assemble_next.MNEMONICS
+
+    def __init__(self, program, lanes, out, branch_costs="specification", costs="model"):
+        super().__init__(program, lanes, branch_costs=branch_costs, costs=costs)
+        self.hook(out)
+        self.issued_pc = None
+
+    def trace_issue(self, name, w, start):
+        self.issued_pc = self.pending[0]
+        self.pending = None
+        self.issue_stamp = start
+        self.emit(self.issue_text(self.issued_pc, name, w), start)
+
+    def trace_done(self, name, w, start, end, background):
+        pc = self.issued_pc
+        if background:
+            self.emit(f"{pc:4d} {name} background", self.issue_stamp)
+            self.emit("background done" + self.written_text(name, w), end)
+        else:
+            self.emit(self.done_text(pc, name, w), end)
+
+    def transfer_stamp(self):
+        return max(self.cycles, self.array_free)
 
 
 def main():
@@ -153,6 +209,10 @@ def main():
     parser.add_argument("vectors", type=pathlib.Path)
     parser.add_argument("--form", type=int, default=-1, help="index of the one form to run, all when negative")
     parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--next", action="store_true", help="run the extended program on its model")
+    parser.add_argument("--branch-costs", choices=["specification", "sequencer"], default="specification")
+    parser.add_argument("--costs", choices=["model", "rtl"], default="model",
+                        help="costs of the extended model, as proposed or as measured on the RTL")
     args = parser.parse_args()
 
     records = vector_file.read(args.vectors)
@@ -174,7 +234,11 @@ def main():
         if not forms:
             continue
         print(f"CONFIG limbs={config['limbs']} iterations={config['iterations']}")
-        model = TracingEngine(engine.load_program(), args.lanes, sys.stdout)
+        if args.next:
+            model = NextTracingEngine(engine_next.load_program(), args.lanes, sys.stdout, args.branch_costs,
+                                      args.costs)
+        else:
+            model = TracingEngine(engine.load_program(), args.lanes, sys.stdout, args.branch_costs)
         model.configure(config["limbs"], config["iterations"], config["discriminant"], config["bound"])
         results = model.run([(record["tag"], record["input"]) for _, record in forms])
         model.flush()

@@ -1,9 +1,16 @@
 #!/bin/sh
 # Integration trace comparison
 # usage: tests/debug/run.sh VECTORS [FORM]
+# PROGRAM=next runs the extended program, assembled into the work folder, on the RTL and on its model.
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=${WORK:-$root/build/debug/harness}
+program=${PROGRAM:-current}
+case $program in
+  current) work=${WORK:-$root/build/debug/harness}; model_options="" ;;
+  next) work=${WORK:-$root/build/debug/next}; model_options="--next" ;;
+  *) echo "FAIL unknown program $program"; exit 1 ;;
+esac
+model_options="$model_options ${MODEL_OPTIONS:-}"
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 vectors=${1:?usage: run.sh VECTORS [FORM]}
 form=${2:--1}
@@ -12,13 +19,23 @@ name=$(basename "$vectors" .mem)
 mkdir -p "$work"
 cd "$root" || exit 1
 
+# Assemble the extended program into a ROM of its own
+rom=""
+if [ "$program" = next ]; then
+  rom=$work/sequencer_rom.sv
+  python3 model/assemble_next.py --rom "$rom.new" > "$work/assemble.log" 2>&1 || { cat "$work/assemble.log"; echo "FAIL assembly"; exit 1; }
+  if cmp -s "$rom.new" "$rom"; then rm "$rom.new"; else mv "$rom.new" "$rom"; fi
+fi
+
 # List the sources in the order of design.json, taking a file of the same
 # name from RTL_OVERRIDE when it is set, to try a fix on a local copy
-python3 - "$root" "${RTL_OVERRIDE:-}" > "$work/files.f" <<'EOF' || exit 1
+python3 - "$root" "${RTL_OVERRIDE:-}" "$rom" > "$work/files.f" <<'EOF' || exit 1
 import json, os, sys
-root, override = sys.argv[1], sys.argv[2]
+root, override, rom = sys.argv[1], sys.argv[2], sys.argv[3]
 for path in json.load(open(os.path.join(root, "design.json")))["files"]:
     local = os.path.join(override, os.path.basename(path)) if override else ""
+    if rom and os.path.basename(path) == "sequencer_rom.sv":
+        local = rom
     print(local if local and os.path.exists(local) else os.path.join(root, path))
 EOF
 printf '%s\n' "$root/tb/models/fakeram_256x64.sv" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
@@ -28,7 +45,7 @@ printf '%s\n' "$root/tb/models/fakeram_256x64.sv" "$cells/asap7sc7p5t_SEQ_RVT_TT
 binary=$work/obj/Vengine_trace_tb
 if [ ! -x "$binary" ] || [ -n "$(find $(cat "$work/files.f") -newer "$binary" 2>/dev/null)" ]; then
   echo "building the harness"
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY \
+  verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY \
     -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -Mdir "$work/obj" \
     --top-module engine_trace_tb -f "$work/files.f" > "$work/build.log" 2>&1
   if [ $? -ne 0 ]; then
@@ -43,31 +60,42 @@ echo "running the RTL on $vectors form $form"
 "$binary" +verilator+seed+1 +verilator+rand+reset+2 +vectors="$vectors" +form="$form" > "$work/$name.rtl.log" 2>&1
 rtl_status=$?
 echo "running the model on $vectors form $form"
-python3 "$root/tests/debug/model_trace.py" "$vectors" --form "$form" > "$work/$name.model.log" 2>&1
+python3 "$root/tests/debug/model_trace.py" "$vectors" --form "$form" $model_options > "$work/$name.model.log" 2>&1
 model_status=$?
 
 # Compare the traces without cycle stamps, results apart
+# Background completions are compared as a sequence of their own, because where they fall among
+# the other lines depends on timing, which the model only estimates.
 strip() {
-  grep -E '^@' "$1" | sed -E 's/^@[0-9]+ //' > "$2"
+  grep -E '^@' "$1" | grep -v ' background done' | sed -E 's/^@[0-9]+ //' > "$2"
+  grep -E '^@[0-9]+ background done' "$1" | sed -E 's/^@[0-9]+ //' > "$3"
 }
-strip "$work/$name.rtl.log" "$work/$name.rtl.trace"
-strip "$work/$name.model.log" "$work/$name.model.trace"
+strip "$work/$name.rtl.log" "$work/$name.rtl.trace" "$work/$name.rtl.background"
+strip "$work/$name.model.log" "$work/$name.model.trace" "$work/$name.model.background"
 grep -E '^(OUT|PASS|FAIL)' "$work/$name.rtl.log" | sed -E 's/: [0-9]+ cycles$//'
-lines=$(wc -l < "$work/$name.model.trace")
-first=$(cmp "$work/$name.rtl.trace" "$work/$name.model.trace" 2>/dev/null | sed -nE 's/.* line ([0-9]+).*/\1/p')
-if cmp -s "$work/$name.rtl.trace" "$work/$name.model.trace"; then
-  echo "traces agree over $lines lines"
-  trace_status=0
-else
-  [ -z "$first" ] && first=$(($(wc -l < "$work/$name.rtl.trace") + 1))
-  echo "traces diverge at line $first of $lines"
+trace_status=0
+for kind in trace background; do
+  rtl_file=$work/$name.rtl.$kind
+  model_file=$work/$name.model.$kind
+  lines=$(wc -l < "$model_file")
+  if cmp -s "$rtl_file" "$model_file"; then
+    echo "$kind: agree over $lines lines"
+    continue
+  fi
+  first=$(cmp "$rtl_file" "$model_file" 2>/dev/null | sed -nE 's/.* line ([0-9]+).*/\1/p')
+  if [ -z "$first" ]; then
+    first=$(wc -l < "$rtl_file")
+    [ "$lines" -lt "$first" ] && first=$lines
+    first=$((first + 1))
+  fi
+  echo "$kind: diverge at line $first of $lines"
   start=$((first > 3 ? first - 3 : 1))
   echo "--- RTL"
-  sed -n "${start},$((first + 1))p" "$work/$name.rtl.trace"
+  sed -n "${start},$((first + 1))p" "$rtl_file"
   echo "--- model"
-  sed -n "${start},$((first + 1))p" "$work/$name.model.trace"
+  sed -n "${start},$((first + 1))p" "$model_file"
   trace_status=1
-fi
+done
 
 # Judge the results of each side against the vectors
 grep -q "^[1-9][0-9]* passed, 0 failed$" "$work/$name.rtl.log"
