@@ -41,6 +41,22 @@ STREAM_OVERLAP = 3
 # operations that the stream control holds, the running one included
 BACKGROUND_QUEUE = 2
 
+# RTL costs, measured with the trace harness on the current program at four lanes
+# The sequencer registers a stream operation when it takes it, so the stream control starts one
+# cycle after decode.
+RTL_ISSUE = 1
+# cycles from issue to completion above the costs of the model, from the pipeline drain
+RTL_EXTRA = {"COPY": 1, "NEG": 1, "ABS": 2, "ADD": 1, "SUB": 1, "CMP": 2, "SHL": 0, "SETI": 2,
+             "MUL": 0, "MAT": 3, "MATROW": 3, "LEHMER": 2, "SPILL": 0, "FILL": 0, "PUSHM": 0,
+             "POPM": 0, "RCP": 0, "DIVSTEP": 3}
+# MUL retires one product a cycle at four lanes, with no flush cycle between columns
+RTL_MUL_FIXED = 10
+# SHR reads only the limbs at and above the shift
+RTL_SHR_FIXED = 7
+# A held instruction is taken in the cycle after the pending bit clears.
+RTL_HOLD_RELEASE = 1
+COND_OVF = 20
+
 
 def euclid_state(a, b, steps):
     # Remainders after the given number of Euclidean steps on a >= b >= 0.
@@ -52,8 +68,13 @@ def euclid_state(a, b, steps):
 
 
 class NextEngine(engine.Engine):
-    def __init__(self, program, lanes=4, trace=False, branch_costs="specification"):
+    def __init__(self, program, lanes=4, trace=False, branch_costs="specification", costs="model"):
+        if costs == "rtl":
+            branch_costs = "sequencer"
         super().__init__(program, lanes, trace, branch_costs)
+        self.costs = costs
+        # LEHMER.W reads the two remainders that its MATL writes, so the RTL's interlock holds it.
+        self.hold_window = costs == "rtl"
         self.words = [assemble_next.decode(word) for word in program.words()]
         self.array_free = 0
         self.queue_ends = []
@@ -161,7 +182,17 @@ class NextEngine(engine.Engine):
             raise ModelError("a windowed round accepted a quotient that the full remainders refute")
 
     def stream(self, name, w):
+        cycles = self.stream_cycles(name, w)
+        if self.costs == "rtl":
+            cycles += RTL_EXTRA.get(name, 0)
+            if name == "SHR":
+                shift = self.registers[w["b"]] & 0xfff if w["use_reg"] else w["imm"] & 0xfff
+                cycles = max(1, self.last_length - shift // LIMB) + RTL_SHR_FIXED
+        return cycles
+
+    def stream_cycles(self, name, w):
         # MUL without per-column flush cycles, and MUL or SUB truncated to R[c] limbs
+        self.last_length = self.slots[w["a"]].length
         if name not in ("MUL", "SUB"):
             return super().stream(name, w)
         a, b = self.slots[w["a"]], self.slots[w["b"]]
@@ -182,7 +213,7 @@ class NextEngine(engine.Engine):
             columns = min(columns, limit)
         self.write(w["d"], product)
         count = sum(max(0, min(b.length, columns - i)) for i in range(a.length))
-        return ceil_div(count * 4, self.lanes) + MUL_FIXED
+        return ceil_div(count * 4, self.lanes) + (RTL_MUL_FIXED if self.costs == "rtl" else MUL_FIXED)
 
     def delay_background(self, now, cycles):
         self.array_free += cycles
@@ -215,6 +246,8 @@ class NextEngine(engine.Engine):
                 raise ModelError(f"unknown opcode at {pc}")
             next_pc = pc + 1
             start = time
+            rtl = self.costs == "rtl"
+            issue = RTL_ISSUE if rtl else 0
 
             if name in ("RECV", "SEND"):
                 start = max(time, self.array_free)
@@ -229,7 +262,10 @@ class NextEngine(engine.Engine):
             elif name in SCALAR:
                 if name in SLOT_STATE_READERS:
                     for slot in self.state_reads(name, w):
-                        start = max(start, self.ready[slot])
+                        start = max(start, self.released(slot))
+                if rtl and name == "BR" and w["c"] == COND_OVF:
+                    # a background operation in flight can still set the sticky flag
+                    start = max([start] + [end + RTL_HOLD_RELEASE for end in self.queue_ends])
                 next_pc = self.scalar(name, w, pc, next_pc)
                 cycles = 1
                 if self.branch_costs == "sequencer" and name in ("JMP", "CALL", "RET", "BR", "LOOP", "BRBITS"):
@@ -237,42 +273,57 @@ class NextEngine(engine.Engine):
                 time = start + cycles
             elif name == "LEHMER" and w["overlap"] and self.chained and self.chained["slots"] == (w["a"], w["b"]):
                 # collect the round that the last MATL started
+                if self.hold_window:
+                    for slot in (w["a"], w["b"], w["d"]):
+                        start = max(start, self.released(slot))
+                    time = start
+                self.trace_issue(name, w, start)
                 result = self.chained["result"]
                 self.matrix = [result["u0"], result["v0"], result["u1"], result["v1"]]
                 self.qcount = result["qcount"]
                 self.flags["noq"] = result["noq"]
                 self.flags["certain"] = result["certain"]
                 self.flags["zero"] = result["zero"]
-                time = max(time + 1, self.chained["done"] + 1)
+                time = max(time + 1 + issue, self.chained["done"] + 1)
                 self.chained = None
                 self.operation_cycles[name] += time - start
+                self.trace_done(name, w, start, time, False)
             elif name == "LEHMER":
                 # the operand fetch takes three cycles from a background operation in flight
                 for slot in (w["a"], w["b"], w["d"]):
-                    start = max(start, self.ready[slot])
+                    start = max(start, self.released(slot))
+                start += issue
                 if self.array_free > start:
                     self.delay_background(start, LEHMER_FETCH)
+                self.trace_issue(name, w, start)
                 cycles = self.stream(name, w)
                 self.operation_cycles[name] += cycles
                 time = start + cycles
+                self.trace_done(name, w, start, time, False)
             else:
+                if rtl:
+                    # the sequencer holds an operation that reads a pending slot until that slot is written
+                    for slot in self.sources(name, w):
+                        time = max(time, self.released(slot))
                 if w["overlap"]:
                     # wait only for room in the issue queue of the stream control
                     while sum(end > time for end in self.queue_ends) >= self.queue_depth:
                         time = min(end for end in self.queue_ends if end > time)
                     self.queue_ends = [end for end in self.queue_ends if end > time]
-                start = max(time, self.array_free)
+                start = max(time + issue, self.array_free)
                 # a queued operation that reads nothing of the one ahead starts during its drain
-                if start == self.array_free > time and not (self.sources(name, w) & self.array_writes):
-                    start = max(time, start - STREAM_OVERLAP)
+                if start == self.array_free > time + issue and not (self.sources(name, w) & self.array_writes):
+                    start = max(time + issue, start - STREAM_OVERLAP)
                 self.array_writes = set(self.written(name, w))
                 if name == "DIVSTEP":
                     start = max(start, self.reciprocal_ready)
+                self.trace_issue(name, w, time + issue if w["overlap"] else start)
                 if name == "MATL":
                     result = self.window_round(w)
                     window = ceil_div(WINDOW_LIMBS * 8, self.lanes)
+                    unit_start = RTL_EXTRA["LEHMER"] if rtl else 0
                     self.chained = {"slots": (w["d"], w["c"]), "result": result,
-                                    "done": start + WINDOW_FIXED + window + result["cycles"]}
+                                    "done": start + WINDOW_FIXED + window + result["cycles"] + unit_start}
                     cycles = window + self.stream("MAT", w)
                     self.check_round(result, self.slots[w["d"]].value, self.slots[w["c"]].value)
                 elif name == "RCP":
@@ -280,7 +331,7 @@ class NextEngine(engine.Engine):
                     cycles = RCP_FETCH
                     self.reciprocal_ready = start + RCP_FETCH + RCP_BITS
                 elif name == "DIVSTEP":
-                    cycles = self.divstep(w)
+                    cycles = self.divstep(w) + (RTL_EXTRA[name] if rtl else 0)
                 else:
                     cycles = self.stream(name, w)
                 self.operation_cycles[name] += cycles
@@ -293,6 +344,7 @@ class NextEngine(engine.Engine):
                     time += 1
                 else:
                     time = start + cycles
+                self.trace_done(name, w, start, start + cycles, bool(w["overlap"]))
 
             self.label_cycles[(self.phase, name)] += time - self.cycles
             if self.trace:
@@ -300,6 +352,20 @@ class NextEngine(engine.Engine):
             self.cost(time - self.cycles)
             pc = next_pc
         return results
+
+    def released(self, slot):
+        # first cycle in which an instruction that waits on the slot can start
+        ready = self.ready[slot]
+        if self.costs == "rtl" and ready > 0:
+            ready += RTL_HOLD_RELEASE
+        return ready
+
+    # trace hooks
+    def trace_issue(self, name, w, start):
+        pass
+
+    def trace_done(self, name, w, start, end, background):
+        pass
 
     def state_reads(self, name, w):
         if name == "BRBITS":
@@ -313,6 +379,8 @@ class NextEngine(engine.Engine):
     def sources(self, name, w):
         if name in ("SETI", "RECV", "SEND", "PUSHM", "POPM", "FILL"):
             return set()
+        if name == "LEHMER":
+            return {w["a"], w["b"], w["d"]}
         if name in ("COPY", "NEG", "ABS", "SHL", "SHR", "RCP", "SPILL"):
             return {w["a"]}
         return {w["a"], w["b"]}
@@ -377,12 +445,13 @@ def load_program(path=None):
     return assemble_next.assemble_file(path or ROOT / "microcode" / "nudupl_next.ucode")
 
 
-def measure(path, lanes, program, branch_costs="specification"):
+def measure(path, lanes, program, branch_costs="specification", costs="model", window_hold=True):
     # Run the whole file as one stream and return cycles a squaring by phase.
     records = vector_file.read(path)
     config = next(record for record in records if record["kind"] == "config")
     forms = [record for record in records if record["kind"] == "form"]
-    machine = NextEngine(program, lanes, branch_costs=branch_costs)
+    machine = NextEngine(program, lanes, branch_costs=branch_costs, costs=costs)
+    machine.hold_window = window_hold and costs == "rtl"
     machine.configure(config["limbs"], config["iterations"], config["discriminant"], config["bound"])
     results = machine.run([(form["tag"], form["input"]) for form in forms])
     mismatches = sum(result["limbs"] != form["expected"] for result, form in zip(results, forms))
@@ -399,13 +468,19 @@ def main():
     parser.add_argument("--operations", action="store_true", help="also list cycles by operation")
     parser.add_argument("--branch-costs", choices=["specification", "sequencer"], default="specification",
                         help="one cycle for every scalar operation, or the fetch costs of the sequencer description")
+    parser.add_argument("--costs", choices=["model", "rtl"], default="model",
+                        help="the costs proposed for the extension, or the ones measured on the RTL, with the "
+                             "sequencer's branch costs and interlocks")
+    parser.add_argument("--no-window-hold", action="store_true",
+                        help="with RTL costs, let LEHMER.W start without waiting for its MATL to complete")
     args = parser.parse_args()
 
     program = load_program(args.program)
     columns = {}
     failed = 0
     for lanes in args.lanes:
-        total, table, mismatches, squarings, machine = measure(args.vectors, lanes, program, args.branch_costs)
+        total, table, mismatches, squarings, machine = measure(args.vectors, lanes, program, args.branch_costs,
+                                                               args.costs, not args.no_window_hold)
         print(f"LANES {lanes}: {squarings} squarings, {total:.0f} cycles a squaring, {mismatches} results differ")
         failed += mismatches
         columns[lanes] = (total, table)
