@@ -42,3 +42,30 @@ signoff:
 	$(MAKE) checks STAGE=final || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j 4 || status=1; \
 	exit $$status
+
+# Extended program: its ROM in the build folder, and the trace harness and the top-level bench on it
+NEXT_ROM := build/next/sequencer_rom.sv
+TRACE_VECTORS ?= tests/cases/single.mem
+
+.PHONY: rom-next check-encoding-next trace-next bench-next trace-costs cycles-next
+
+rom-next:
+	$(PYTHON) model/assemble_next.py --rom $(NEXT_ROM) --listing build/next/listing.txt
+
+check-encoding-next:
+	$(PYTHON) tests/debug/check_encoding.py
+
+trace-next:
+	PROGRAM=next sh tests/debug/run.sh $(TRACE_VECTORS)
+
+bench-next: rom-next
+	VERILATE="$(VERILATE)" WORK=build/debug/bench_next sh tests/debug/bench.sh $(NEXT_ROM)
+
+# Split the cycles by which the RTL exceeds the model on the workload, current program
+trace-costs:
+	sh tests/debug/run.sh tests/cases/workload.mem
+	$(PYTHON) tests/debug/cycle_compare.py build/debug/harness/workload.rtl.log build/debug/harness/workload.model.log
+
+# Predict the bench for the extended program from the RTL's costs
+cycles-next:
+	$(PYTHON) model/engine_next.py --costs rtl
