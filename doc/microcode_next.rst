@@ -157,6 +157,58 @@ carry). A MUL now costs ceil(la·lb·4/P) + 7, because the column accumulator
 retires each column in the cycle in which the next one starts instead of in
 a flush cycle of its own.
 
+Costs measured on the RTL
+-------------------------
+
+The costs above are the model's. The trace harness (``tests/debug/run.sh``)
+stamps every instruction of the current program on the RTL, and on the
+workload at four lanes these stamps exceed the model's by 455 cycles a
+squaring (5,707 against 5,252 between the form transfers). The difference
+is made of fixed costs that the extended program pays as well:
+
+=============================================  =====================  ==========
+cost on the RTL                                where                  cycles a
+                                                                      squaring
+=============================================  =====================  ==========
+one cycle between the sequencer's operation    every foreground       +222
+register and the stream control's first beat   stream operation
+three more cycles of drain in MAT and MATROW   array pipeline         +196
+two more cycles in LEHMER                      unit start and done    +58
+fetch redirects: 3 cycles for a taken          sequencer fetch        +103
+forward BR, 2 for LOOP, JMP, CALL and RET
+one or two more cycles of drain in COPY, NEG,  limb ALU and write     +85
+ADD, SUB, CMP, ABS and SETI                    buffer
+MUL in la·lb + 10 cycles at four lanes,        multiply array         -128
+without flush cycles between columns
+SHR reads only the limbs at and above the      stream control         -82
+shift, la - floor(s/64) + 7 cycles
+=============================================  =====================  ==========
+
+With ``--costs rtl`` the engine model charges these costs, the fetch costs
+of the sequencer description and the interlocks of the RTL: an operation
+that reads a pending slot waits until the slot is written and is taken one
+cycle later, and BR on OVF, RECV and SEND wait for an empty queue. On the
+current program it gives 5,714 cycles a squaring, against 5,715 on the
+bench. The new operations take the costs of the table above with the
+drain of MAT added to DIVSTEP, and the proposed costs otherwise. The
+extended program then needs 3,065 cycles a squaring at four lanes (4,317 at
+two and 2,878 at six), over the requirement of 3,000:
+
+=============================================  ==========
+change to the RTL costs                        LANES 4
+=============================================  ==========
+as measured                                    3,065
+no operation register cycle                    2,994
+MAT and MATROW without the extra drain         3,028
+LEHMER without the two extra cycles            3,016
+MUL with a fixed cost of 7                     3,038
+no extra drain in any operation                2,909
+=============================================  ==========
+
+You get the split of the current program with ``make trace-costs`` and
+the prediction with ``make cycles-next``. The costs were measured at four
+lanes only.
+
 Hardware
 --------
 
