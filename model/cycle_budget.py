@@ -7,18 +7,22 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import engine
+import engine_next
 import vector_file
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 PHASES = ["egcd", "bx", "pgcd", "compose", "reduce", "check", "transfer"]
 
 
-def measure(path, lanes, program, branch_costs="specification"):
+def measure(path, lanes, program, branch_costs="specification", costs="model"):
     # Run the whole file as one stream and return cycles a squaring by phase.
     records = vector_file.read(path)
     config = next(record for record in records if record["kind"] == "config")
     forms = [record for record in records if record["kind"] == "form"]
-    machine = engine.Engine(program, lanes, branch_costs=branch_costs)
+    if costs == "rtl":
+        machine = engine_next.NextEngine(program, lanes, costs="rtl")
+    else:
+        machine = engine.Engine(program, lanes, branch_costs=branch_costs)
     machine.configure(config["limbs"], config["iterations"], config["discriminant"], config["bound"])
     results = machine.run([(form["tag"], form["input"]) for form in forms])
     mismatches = sum(result["limbs"] != form["expected"] for result, form in zip(results, forms))
@@ -34,13 +38,18 @@ def main():
     parser.add_argument("--operations", action="store_true", help="also list cycles by operation")
     parser.add_argument("--branch-costs", choices=["specification", "sequencer"], default="specification",
                         help="one cycle for every scalar operation, or the fetch costs of the sequencer description")
+    parser.add_argument("--costs", choices=["model", "rtl"], default="model",
+                        help="the specification's costs, or the ones measured on the RTL with its branch costs")
     args = parser.parse_args()
 
-    program = engine.load_program()
+    # the extended model runs the current program with the RTL costs
+    current = ROOT / "microcode" / "nudupl.ucode"
+    program = engine.load_program() if args.costs == "model" else engine_next.load_program(current)
     columns = {}
     failed = 0
     for lanes in args.lanes:
-        total, table, mismatches, squarings, machine = measure(args.vectors, lanes, program, args.branch_costs)
+        total, table, mismatches, squarings, machine = measure(args.vectors, lanes, program, args.branch_costs,
+                                                               args.costs)
         print(f"LANES {lanes}: {squarings} squarings, {total:.0f} cycles a squaring, {mismatches} results differ")
         failed += mismatches
         columns[lanes] = (total, table)
