@@ -73,8 +73,8 @@ class NextEngine(engine.Engine):
             branch_costs = "sequencer"
         super().__init__(program, lanes, trace, branch_costs)
         self.costs = costs
-        # LEHMER.W reads the two remainders that its MATL writes, so the RTL's interlock holds it.
-        self.hold_window = costs == "rtl"
+        # LEHMER.W issues no operation, so no interlock on the slots that its MATL writes holds it.
+        self.hold_window = False
         self.words = [assemble_next.decode(word) for word in program.words()]
         self.array_free = 0
         self.queue_ends = []
@@ -277,17 +277,16 @@ class NextEngine(engine.Engine):
                     for slot in (w["a"], w["b"], w["d"]):
                         start = max(start, self.released(slot))
                     time = start
-                self.trace_issue(name, w, start)
                 result = self.chained["result"]
                 self.matrix = [result["u0"], result["v0"], result["u1"], result["v1"]]
                 self.qcount = result["qcount"]
                 self.flags["noq"] = result["noq"]
                 self.flags["certain"] = result["certain"]
                 self.flags["zero"] = result["zero"]
-                time = max(time + 1 + issue, self.chained["done"] + 1)
+                time = max(time + 1, self.chained["done"] + 1)
                 self.chained = None
                 self.operation_cycles[name] += time - start
-                self.trace_done(name, w, start, time, False)
+                self.trace_collect(name, w, time)
             elif name == "LEHMER":
                 # the operand fetch takes three cycles from a background operation in flight
                 for slot in (w["a"], w["b"], w["d"]):
@@ -365,6 +364,9 @@ class NextEngine(engine.Engine):
         pass
 
     def trace_done(self, name, w, start, end, background):
+        pass
+
+    def trace_collect(self, name, w, end):
         pass
 
     def state_reads(self, name, w):
@@ -445,7 +447,7 @@ def load_program(path=None):
     return assemble_next.assemble_file(path or ROOT / "microcode" / "nudupl_next.ucode")
 
 
-def measure(path, lanes, program, branch_costs="specification", costs="model", window_hold=True):
+def measure(path, lanes, program, branch_costs="specification", costs="model", window_hold=False):
     # Run the whole file as one stream and return cycles a squaring by phase.
     records = vector_file.read(path)
     config = next(record for record in records if record["kind"] == "config")
@@ -471,8 +473,8 @@ def main():
     parser.add_argument("--costs", choices=["model", "rtl"], default="model",
                         help="the costs proposed for the extension, or the ones measured on the RTL, with the "
                              "sequencer's branch costs and interlocks")
-    parser.add_argument("--no-window-hold", action="store_true",
-                        help="with RTL costs, let LEHMER.W start without waiting for its MATL to complete")
+    parser.add_argument("--window-hold", action="store_true",
+                        help="with RTL costs, hold LEHMER.W until its MATL has written the remainders")
     args = parser.parse_args()
 
     program = load_program(args.program)
@@ -480,7 +482,7 @@ def main():
     failed = 0
     for lanes in args.lanes:
         total, table, mismatches, squarings, machine = measure(args.vectors, lanes, program, args.branch_costs,
-                                                               args.costs, not args.no_window_hold)
+                                                               args.costs, args.window_hold)
         print(f"LANES {lanes}: {squarings} squarings, {total:.0f} cycles a squaring, {mismatches} results differ")
         failed += mismatches
         columns[lanes] = (total, table)

@@ -91,27 +91,30 @@ def main():
             by_phase[phase] += cycles
             occurrences[(phase, cause)] += cycles != 0
 
-    if squarings == 0:
-        print("FAIL no squaring was counted")
-        return 1
-    print(f"{squarings} squarings, RTL {rtl_total / squarings:.0f} and model {model_total / squarings:.0f} cycles "
-          "a squaring between the form transfers")
+    # A run that ends before its first squaring is split in whole cycles.
+    unit = "a squaring" if squarings else "in all"
+    scale = squarings or 1
+    print(f"{squarings} squarings, RTL {rtl_total / scale:.0f} and model {model_total / scale:.0f} cycles "
+          f"{unit} between the form transfers")
     print()
-    print("phase       extra a squaring")
+    print(f"phase       extra {unit}")
     for name, extra in sorted(by_phase.items(), key=lambda item: -item[1]):
-        print(f"{name:10s} {extra / squarings:10.1f}")
+        print(f"{name:10s} {extra / scale:10.1f}")
     print()
-    print("largest differences a squaring (phase, cause, events, extra cycles)")
+    print(f"largest differences {unit} (phase, cause, events, extra cycles)")
     for (name, cause), extra in sorted(by_cause.items(), key=lambda item: -abs(item[1]))[:args.top]:
-        print(f"  {name:9s} {cause:38s} {occurrences[(name, cause)] / squarings:7.1f} {extra / squarings:8.1f}")
+        print(f"  {name:9s} {cause:38s} {occurrences[(name, cause)] / scale:7.1f} {extra / scale:8.1f}")
     print()
-    print("largest differences a squaring over all phases")
+    print(f"largest differences {unit} over all phases")
     merged = collections.Counter()
     for (name, cause), extra in by_cause.items():
         merged[cause] += extra
     for cause, extra in sorted(merged.items(), key=lambda item: -abs(item[1]))[:args.top]:
         events_count = sum(occurrences[key] for key in occurrences if key[1] == cause)
-        print(f"  {cause:48s} {events_count / squarings:7.1f} {extra / squarings:8.1f}")
+        print(f"  {cause:48s} {events_count / scale:7.1f} {extra / scale:8.1f}")
+    if not squarings:
+        print("FAIL no squaring was counted")
+        return 1
     return 0
 
 

@@ -278,6 +278,10 @@ module engine_trace_tb;
             line = {line, $sformatf(" %0d %0d", $signed(a_value), $signed(b_value))};
           OP_SETM:
             line = {line, $sformatf(" row=%0d %0d %0d", word.c[0], $signed(a_value), $signed(b_value))};
+          OP_LEHMER:
+            line = {line, $sformatf(" done M=%s q=%0d noq=%0d cert=%0d zero=%0d",
+                                    matrix_text(dut.lehmer_u0, dut.lehmer_v0, dut.lehmer_u1, dut.lehmer_v1),
+                                    dut.lehmer_qcount, dut.lehmer_noq, dut.lehmer_certain, dut.lehmer_zero)};
           default: ;
         endcase
       end

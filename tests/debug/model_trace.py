@@ -200,6 +200,14 @@ class NextTracingEngine(Tracing, engine_next.NextEngine):
         else:
             self.emit(self.done_text(pc, name, w), end)
 
+    # LEHMER.W issues nothing and retires when it has collected the round of its MATL
+    def trace_collect(self, name, w, end):
+        pc = self.pending[0]
+        self.pending = None
+        line = (f"{pc:4d} {name} done M={self.matrix_text()} q={self.qcount} noq={int(bool(self.flags['noq']))}"
+                f" cert={int(bool(self.flags['certain']))} zero={int(bool(self.flags['zero']))}")
+        self.emit(line, end)
+
     def transfer_stamp(self):
         return max(self.cycles, self.array_free)
 
