@@ -49,8 +49,10 @@ TRACE_VECTORS ?= tests/cases/single.mem
 
 .PHONY: rom-next check-encoding-next trace-next bench-next trace-costs cycles-next
 
+# Replace the ROM only when its words change, so the bench is not rebuilt for nothing
 rom-next:
-	$(PYTHON) model/assemble_next.py --rom $(NEXT_ROM) --listing build/next/listing.txt
+	$(PYTHON) model/assemble_next.py --rom $(NEXT_ROM).new --listing build/next/listing.txt
+	@if cmp -s $(NEXT_ROM).new $(NEXT_ROM); then rm $(NEXT_ROM).new; else mv $(NEXT_ROM).new $(NEXT_ROM); fi
 
 check-encoding-next:
 	$(PYTHON) tests/debug/check_encoding.py
