@@ -55,6 +55,14 @@ RTL_MUL_FIXED = 10
 RTL_SHR_FIXED = 7
 # A held instruction is taken in the cycle after the pending bit clears.
 RTL_HOLD_RELEASE = 1
+# measured on the RTL with the division, truncation and overlap changes at four lanes
+RTL_DIVSTEP_FIXED = 14
+RTL_DIVSTEP_SHORT = 6
+RTL_RCP = 5
+RTL_RCP_READY = 68
+RTL_MUL_TRUNCATED_FIXED = 9
+RTL_OVERLAP = 4
+RTL_OVERLAP_OPERATIONS = {"COPY", "NEG", "ABS", "ADD", "SUB", "CMP", "SHL", "SHR", "MUL", "MAT", "MATROW"}
 COND_OVF = 20
 
 
@@ -80,6 +88,8 @@ class NextEngine(engine.Engine):
         self.queue_ends = []
         self.queue_depth = BACKGROUND_QUEUE
         self.array_writes = set()
+        self.array_operation = None
+        self.divstep_limbs = None
         self.window_bias = WINDOW_BIAS
         # The unit's stricter tests on approximate windows. The round check's own test turns them off.
         self.window_margin = 1
@@ -115,6 +125,7 @@ class NextEngine(engine.Engine):
             raise ModelError("DIVSTEP on a negative remainder")
         kd = recip["bits"]
         kn = bit_length(numerator)
+        self.divstep_limbs = None
         if kn < kd:
             self.step_flags(kn - kd)
             return DIVSTEP_ESTIMATE
@@ -135,6 +146,7 @@ class NextEngine(engine.Engine):
         # limbs rewritten: the remainder from the digit's lowest limb, the quotient with its carry
         low = shift // LIMB
         num_limbs = ceil_div(kn, LIMB) - low
+        self.divstep_limbs = self.lanes_ratio(num_limbs)
         carry_limbs = 2
         updated = quotient + (digit << shift)
         while (quotient >> (LIMB * (low + carry_limbs))) != (updated >> (LIMB * (low + carry_limbs))):
@@ -213,7 +225,10 @@ class NextEngine(engine.Engine):
             columns = min(columns, limit)
         self.write(w["d"], product)
         count = sum(max(0, min(b.length, columns - i)) for i in range(a.length))
-        return ceil_div(count * 4, self.lanes) + (RTL_MUL_FIXED if self.costs == "rtl" else MUL_FIXED)
+        fixed = MUL_FIXED
+        if self.costs == "rtl":
+            fixed = RTL_MUL_FIXED if limit is None else RTL_MUL_TRUNCATED_FIXED
+        return ceil_div(count * 4, self.lanes) + fixed
 
     def delay_background(self, now, cycles):
         self.array_free += cycles
@@ -311,9 +326,13 @@ class NextEngine(engine.Engine):
                     self.queue_ends = [end for end in self.queue_ends if end > time]
                 start = max(time + issue, self.array_free)
                 # a queued operation that reads nothing of the one ahead starts during its drain
+                overlap = STREAM_OVERLAP
+                if rtl:
+                    overlap = RTL_OVERLAP if {name, self.array_operation} <= RTL_OVERLAP_OPERATIONS else 0
                 if start == self.array_free > time + issue and not (self.sources(name, w) & self.array_writes):
-                    start = max(time + issue, start - STREAM_OVERLAP)
+                    start = max(time + issue, start - overlap)
                 self.array_writes = set(self.written(name, w))
+                self.array_operation = name
                 if name == "DIVSTEP":
                     start = max(start, self.reciprocal_ready)
                 self.trace_issue(name, w, time + issue if w["overlap"] else start)
@@ -329,8 +348,15 @@ class NextEngine(engine.Engine):
                     self.reciprocal = self.reciprocal_of(w["a"])
                     cycles = RCP_FETCH
                     self.reciprocal_ready = start + RCP_FETCH + RCP_BITS
+                    if rtl:
+                        cycles = RTL_RCP
+                        self.reciprocal_ready = start + RTL_RCP_READY
                 elif name == "DIVSTEP":
-                    cycles = self.divstep(w) + (RTL_EXTRA[name] if rtl else 0)
+                    cycles = self.divstep(w)
+                    if rtl:
+                        cycles = RTL_DIVSTEP_SHORT
+                        if self.divstep_limbs is not None:
+                            cycles = RTL_DIVSTEP_FIXED + self.divstep_limbs
                 else:
                     cycles = self.stream(name, w)
                 self.operation_cycles[name] += cycles
