@@ -2,8 +2,8 @@ Instruction set extensions
 ==========================
 
 The extended program ``microcode/nudupl_next.ucode`` squares a form in
-2,759 cycles on the sustained workload at four lanes, against 5,267 for the
-current program. It keeps the algorithm of the microcode description and the
+2,598 cycles on the sustained workload at four lanes, against 5,267 for the
+current program, and in 2,845 cycles with the costs measured on the RTL. It keeps the algorithm of the microcode description and the
 fixed parts of the datapath: one quotient bit a cycle in the Lehmer loop,
 two limb reads and one write a cycle on the operand banks, one 64x64 limb
 product a cycle at four lanes and 64-bit single-cycle arithmetic. The gain
@@ -189,20 +189,39 @@ of the sequencer description and the interlocks of the RTL: an operation
 that reads a pending slot waits until the slot is written and is taken one
 cycle later, and BR on OVF, RECV and SEND wait for an empty queue. On the
 current program it gives 5,714 cycles a squaring, against 5,715 on the
-bench. The new operations take the costs of the table above with the
-drain of MAT added to DIVSTEP, and the proposed costs otherwise. The
-extended program then needs 3,065 cycles a squaring at four lanes (4,317 at
-two and 2,878 at six), over the requirement of 3,000:
+bench. The new operations take the costs measured on their own RTL at four
+lanes:
+
+=============================================  ==============================
+operation                                      cycles on the RTL
+=============================================  ==============================
+DIVSTEP                                        14 + L, or 6 when
+                                               bits(NUM) < kd
+RCP                                            5, μ usable 68 cycles after
+                                               the start
+MUL truncated to R[c] limbs                    p + 9, p products below limb
+                                               R[c]
+SUB truncated to R[c] limbs                    min(n, R[c]) + 6
+MATL                                           MAT + 8, round start 15 cycles
+                                               after the start
+=============================================  ==============================
+
+The drain overlap saves four cycles, and only between two independent
+operations of COPY, NEG, ABS, ADD, SUB, CMP, SHL, SHR, MUL, MAT and MATROW.
+Because a foreground operation is waited for, the overlap only helps an
+operation queued behind a background one. ``make cycles-next`` then gives
+2,845 cycles a squaring at four lanes (4,258 at two and 2,624 at six),
+within the requirement of 3,000 and the microcode goal of 2,850:
 
 =============================================  ==========
 change to the RTL costs                        LANES 4
 =============================================  ==========
-as measured                                    3,065
-no operation register cycle                    2,994
-MAT and MATROW without the extra drain         3,028
-LEHMER without the two extra cycles            3,016
-MUL with a fixed cost of 7                     3,038
-no extra drain in any operation                2,909
+as measured                                    2,845
+no operation register cycle                    2,804
+MAT and MATROW without the extra drain         2,780
+LEHMER without the two extra cycles            2,810
+MUL with a fixed cost of 7                     2,824
+no extra drain in any operation                2,713
 =============================================  ==========
 
 You get the split of the current program with ``make trace-costs`` and
@@ -247,28 +266,41 @@ Program changes
 =========  ==================================================================
 phase      change
 =========  ==================================================================
-egcd       The negated cofactor of a is carried beside the cofactor of
-           \|b\|, both in background MATs. Every round after the first is a
-           MATL and a LEHMER.W. The copies of By and Dy for G = 1 run under
-           the first round, and the zero test of the remainder moves into
-           the NOQ path.
-bx         RCP runs under the product y·c. Bx and q = floor(y·c / By) come
-           from DIVSTEP and one correction. e = -(c·t + q·Dy) uses two MULs
-           truncated to max(len Dy, len c - len By + 1) + 1 limbs, which run
-           in the background under the first partial GCD round.
-pgcd       MATL rounds as in the egcd. By shares the divisor slot. The three
-           negations after an odd step count are dropped, because they only
-           change the sign of B - b, which compose applies.
-compose    B = b ± 2(G·y·dx - bx·by) with the sign of x.
+egcd       The negated cofactor of a is carried beside the cofactor of b,
+           both in background MATs. Every round after the first is a MATL
+           and a LEHMER.W, eight to a pass of the loop. The first round's
+           MATs read the constant slots, with the cofactor of b starting at
+           -1 when b < 0, so no SETI runs on the common path. The copies of
+           By and Dy for G = 1 and the reciprocal of By run under the first
+           round, and the zero test of the remainder moves into the NOQ
+           path. Only an input form is tested for \|b\| > a, because a
+           reduced result never needs the swap.
+bx         Bx and q = floor(y·c / By) come from DIVSTEP, four to a pass of
+           the loop, and one correction. The width of e is worked out under
+           the product y·c. e = -(c·t + q·Dy) uses two MULs truncated to
+           max(len Dy, len c - len By + 1) + 1 limbs, which run in the
+           background under the first partial GCD round.
+pgcd       MATL rounds as in the egcd, with y and x taken from the constant
+           slots in the first one, whose remainder MAT goes ahead of the
+           subtraction that finishes e. By shares the divisor slot. A bits
+           compare against L ends the phase before the array is drained.
+           The three negations after an odd step count are dropped, because
+           they only change the sign of B - b, which compose applies.
+compose    The products are issued in the background, so each one overlaps
+           the drain of the one ahead. B = b ± 2(G·y·dx - bx·by) with the
+           sign of x is one MATROW of row (1, ±2).
 reduce     The normalization takes k from a single-quotient LEHMER and
-           applies it with three MATROWs (h = b - k·a, c' = c - k·h,
-           b' = h - k·a). A bits compare skips the swap test when a is
-           shorter than c, and b ≥ 0 skips the test against -a.
+           applies it with three background MATROWs (h = b - k·a,
+           c' = c - k·h, b' = h - k·a). A bits compare skips the swap test
+           when a is shorter than c, b ≥ 0 skips the test against -a, and
+           that test is the sign of b + a.
 check      Repeated squarings skip the entry checks when D has at most
            1,024 bits, because a reduced result then always passes them.
+           The next first remainder is copied under the length checks, and
+           one backward LOOP closes the squaring.
 =========  ==================================================================
 
-The program takes 289 of the 1,024 words.
+The program takes 408 of the 1,024 words.
 
 Verification
 ------------
@@ -278,3 +310,9 @@ in ``tests/cases/`` and on random chains of 24 to 1,024 bits at two, four and
 six lanes, and compares every result with the reference model. Before that
 it checks that a corrupted expected limb is caught and that windows placed
 above the true remainders, without the margin, trip the round check.
+
+``tests/model/test_next_paths.py`` covers the paths that the vector files
+miss: a first round without a quotient and a swap of a and \|b\|, both
+with b < 0, and repeated squarings of a discriminant above 1,024 bits. Each
+case must reach its path and agree with the reference model at two, four
+and six lanes.
