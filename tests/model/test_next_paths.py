@@ -12,7 +12,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import engine
 import engine_next
 import nudupl
-from primes import SMALL_PRIMES, prime_discriminant, prime_form, seeded
+from primes import SMALL_PRIMES, ambiguous_discriminant, prime_discriminant, prime_form, seeded
 
 
 class CountingEngine(engine_next.NextEngine):
@@ -37,12 +37,15 @@ def make_cases():
     small = prime_discriminant(512, rng)
     wide = prime_discriminant(1026, rng)
     form = next(form for form in (prime_form(wide, prime) for prime in SMALL_PRIMES if prime > 16) if form)
+    shared, divisor = ambiguous_discriminant(512, rng)
     prime, b, _ = next(form for form in (prime_form(small, prime) for prime in SMALL_PRIMES if prime > 16) if form)
     b -= 4 * prime
     return [
         ("first round without a quotient, b < 0", small, ((1 - small) // 4, -1, 1), 3, "eg_first_divide"),
         ("swap of a and |b|, b < 0", small, (prime, b, (b * b - small) // (4 * prime)), 3, "eg_swap"),
         ("repeated squaring above 1,024 bits", wide, form, 4, "rd_next"),
+        ("gcd of a and b above 1, b < 0", shared, (divisor, -divisor, (divisor - shared // divisor) // 4), 1,
+         ("eg_positive", -1)),
     ]
 
 
@@ -56,7 +59,8 @@ def run_case(program, lanes, name, discriminant, form, iterations, label):
         result = machine.run([(0, engine.form_limbs(form, limbs))])[0]
     except engine.ModelError as error:
         return f"engine stopped: {error}"
-    if not machine.fetches[program.labels[label]]:
+    label, offset = label if isinstance(label, tuple) else (label, 0)
+    if not machine.fetches[program.labels[label] + offset]:
         return f"never reached {label}"
     if expected is None:
         return None if result["error"] else "no error where the reference model gives one"
