@@ -3,7 +3,7 @@ Instruction set extensions
 
 The extended program ``microcode/nudupl_next.ucode`` squares a form in
 2,598 cycles on the sustained workload at four lanes, against 5,267 for the
-current program, and in 2,845 cycles with the costs measured on the RTL. It keeps the algorithm of the microcode description and the
+current program, and in 2,843 cycles with the costs measured on the RTL. It keeps the algorithm of the microcode description and the
 fixed parts of the datapath: one quotient bit a cycle in the Lehmer loop,
 two limb reads and one write a cycle on the operand banks, one 64x64 limb
 product a cycle at four lanes and 64-bit single-cycle arithmetic. The gain
@@ -210,18 +210,18 @@ The drain overlap saves four cycles, and only between two independent
 operations of COPY, NEG, ABS, ADD, SUB, CMP, SHL, SHR, MUL, MAT and MATROW.
 Because a foreground operation is waited for, the overlap only helps an
 operation queued behind a background one. ``make cycles-next`` then gives
-2,845 cycles a squaring at four lanes (4,258 at two and 2,624 at six),
+2,843 cycles a squaring at four lanes (4,255 at two and 2,622 at six),
 within the requirement of 3,000 and the microcode goal of 2,850:
 
 =============================================  ==========
 change to the RTL costs                        LANES 4
 =============================================  ==========
-as measured                                    2,845
-no operation register cycle                    2,804
-MAT and MATROW without the extra drain         2,780
-LEHMER without the two extra cycles            2,810
-MUL with a fixed cost of 7                     2,824
-no extra drain in any operation                2,713
+as measured                                    2,843
+no operation register cycle                    2,802
+MAT and MATROW without the extra drain         2,777
+LEHMER without the two extra cycles            2,808
+MUL with a fixed cost of 7                     2,822
+no extra drain in any operation                2,711
 =============================================  ==========
 
 You get the split of the current program with ``make trace-costs`` and
@@ -300,7 +300,10 @@ check      Repeated squarings skip the entry checks when D has at most
            one backward LOOP closes the squaring.
 =========  ==================================================================
 
-The program takes 408 of the 1,024 words.
+The paths that the workload seldom takes (a full division in the GCDs,
+G > 1, the correction of the division and the exact end of the partial
+GCD) are placed after the common code, so that their branches are forward
+and fall through when not taken. The program takes 411 of the 1,024 words.
 
 Verification
 ------------
@@ -312,7 +315,8 @@ it checks that a corrupted expected limb is caught and that windows placed
 above the true remainders, without the margin, trip the round check.
 
 ``tests/model/test_next_paths.py`` covers the paths that the vector files
-miss: a first round without a quotient and a swap of a and \|b\|, both
-with b < 0, and repeated squarings of a discriminant above 1,024 bits. Each
+miss: a first round without a quotient, a swap of a and \|b\| and a gcd of
+a and b above 1, all with b < 0, and repeated squarings of a discriminant
+above 1,024 bits. Each
 case must reach its path and agree with the reference model at two, four
 and six lanes.
