@@ -227,7 +227,7 @@ class NextEngine(engine.Engine):
         count = sum(max(0, min(b.length, columns - i)) for i in range(a.length))
         fixed = MUL_FIXED
         if self.costs == "rtl":
-            fixed = RTL_MUL_FIXED if limit is None else RTL_MUL_TRUNCATED_FIXED
+            fixed = RTL_MUL_TRUNCATED_FIXED if limit is not None and limit < a.length + b.length else RTL_MUL_FIXED
         return ceil_div(count * 4, self.lanes) + fixed
 
     def delay_background(self, now, cycles):
@@ -328,7 +328,9 @@ class NextEngine(engine.Engine):
                 # a queued operation that reads nothing of the one ahead starts during its drain
                 overlap = STREAM_OVERLAP
                 if rtl:
-                    overlap = RTL_OVERLAP if {name, self.array_operation} <= RTL_OVERLAP_OPERATIONS else 0
+                    # a running MATL counts as MAT, but a MATL never starts under another operation
+                    running = "MAT" if self.array_operation == "MATL" else self.array_operation
+                    overlap = RTL_OVERLAP if {name, running} <= RTL_OVERLAP_OPERATIONS else 0
                 if start == self.array_free > time + issue and not (self.sources(name, w) & self.array_writes):
                     start = max(time + issue, start - overlap)
                 self.array_writes = set(self.written(name, w))
