@@ -3,7 +3,7 @@ Instruction set extensions
 
 The extended program ``microcode/nudupl_next.ucode`` squares a form in
 2,598 cycles on the sustained workload at four lanes, against 5,267 for the
-current program, and in 2,843 cycles with the costs measured on the RTL. It keeps the algorithm of the microcode description and the
+current program, and in 2,812 cycles with the costs measured on the RTL. It keeps the algorithm of the microcode description and the
 fixed parts of the datapath: one quotient bit a cycle in the Lehmer loop,
 two limb reads and one write a cycle on the operand banks, one 64x64 limb
 product a cycle at four lanes and 64-bit single-cycle arithmetic. The gain
@@ -208,20 +208,21 @@ MATL                                           MAT + 8, round start 15 cycles
 
 The drain overlap saves four cycles, and only between two independent
 operations of COPY, NEG, ABS, ADD, SUB, CMP, SHL, SHR, MUL, MAT and MATROW.
+A running MATL counts as a MAT, but a MATL never starts early.
 Because a foreground operation is waited for, the overlap only helps an
 operation queued behind a background one. ``make cycles-next`` then gives
-2,843 cycles a squaring at four lanes (4,255 at two and 2,622 at six),
+2,812 cycles a squaring at four lanes (4,147 at two and 2,606 at six),
 within the requirement of 3,000 and the microcode goal of 2,850:
 
 =============================================  ==========
 change to the RTL costs                        LANES 4
 =============================================  ==========
-as measured                                    2,843
-no operation register cycle                    2,802
-MAT and MATROW without the extra drain         2,777
-LEHMER without the two extra cycles            2,808
-MUL with a fixed cost of 7                     2,822
-no extra drain in any operation                2,711
+as measured                                    2,812
+no operation register cycle                    2,767
+MAT and MATROW without the extra drain         2,760
+LEHMER without the two extra cycles            2,768
+MUL with a fixed cost of 7                     2,791
+no extra drain in any operation                2,692
 =============================================  ==========
 
 You get the split of the current program with ``make trace-costs`` and
