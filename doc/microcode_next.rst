@@ -208,10 +208,11 @@ MATL                                           MAT + 8, round start 15 cycles
 
 The drain overlap saves four cycles, and only between two independent
 operations of COPY, NEG, ABS, ADD, SUB, CMP, SHL, SHR, MUL, MAT and MATROW.
-A running MATL counts as a MAT, but a MATL never starts early.
+A running MATL counts as a MAT, but a MATL never starts early. At two lanes
+DIVSTEP takes 16 + 2L and a whole MUL 2·la·lb + 11.
 Because a foreground operation is waited for, the overlap only helps an
 operation queued behind a background one. ``make cycles-next`` then gives
-2,812 cycles a squaring at four lanes (4,147 at two and 2,606 at six),
+2,812 cycles a squaring at four lanes (4,173 at two and 2,606 at six),
 within the requirement of 3,000 and the microcode goal of 2,850:
 
 =============================================  ==========

@@ -57,6 +57,9 @@ RTL_SHR_FIXED = 7
 RTL_HOLD_RELEASE = 1
 # measured on the RTL with the division, truncation and overlap changes at four lanes
 RTL_DIVSTEP_FIXED = 14
+# two more cycles of DIVSTEP and one more of a whole MUL at two lanes
+RTL_TWO_LANE_DIVSTEP = 2
+RTL_TWO_LANE_MUL = 1
 RTL_DIVSTEP_SHORT = 6
 RTL_RCP = 5
 RTL_RCP_READY = 68
@@ -227,7 +230,10 @@ class NextEngine(engine.Engine):
         count = sum(max(0, min(b.length, columns - i)) for i in range(a.length))
         fixed = MUL_FIXED
         if self.costs == "rtl":
-            fixed = RTL_MUL_TRUNCATED_FIXED if limit is not None and limit < a.length + b.length else RTL_MUL_FIXED
+            if limit is not None and limit < a.length + b.length:
+                fixed = RTL_MUL_TRUNCATED_FIXED
+            else:
+                fixed = RTL_MUL_FIXED + (RTL_TWO_LANE_MUL if self.lanes == 2 else 0)
         return ceil_div(count * 4, self.lanes) + fixed
 
     def delay_background(self, now, cycles):
@@ -359,6 +365,8 @@ class NextEngine(engine.Engine):
                         cycles = RTL_DIVSTEP_SHORT
                         if self.divstep_limbs is not None:
                             cycles = RTL_DIVSTEP_FIXED + self.divstep_limbs
+                            if self.lanes == 2:
+                                cycles += RTL_TWO_LANE_DIVSTEP
                 else:
                     cycles = self.stream(name, w)
                 self.operation_cycles[name] += cycles
