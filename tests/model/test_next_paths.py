@@ -38,12 +38,14 @@ def make_cases():
     wide = prime_discriminant(1026, rng)
     form = next(form for form in (prime_form(wide, prime) for prime in SMALL_PRIMES if prime > 16) if form)
     shared, divisor = ambiguous_discriminant(512, rng)
+    odd = -prime_discriminant(500, rng, 3, 4)
     prime, b, _ = next(form for form in (prime_form(small, prime) for prime in SMALL_PRIMES if prime > 16) if form)
     b -= 4 * prime
     return [
         ("first round without a quotient, b < 0", small, ((1 - small) // 4, -1, 1), 3, "eg_first_divide"),
         ("swap of a and |b|, b < 0", small, (prime, b, (b * b - small) // (4 * prime)), 3, "eg_swap"),
         ("repeated squaring above 1,024 bits", wide, form, 4, "rd_next"),
+        ("identity form of an even discriminant", -4 * odd, (1, 0, odd), 3, "eg_first_divide"),
         ("gcd of a and b above 1, b < 0", shared, (divisor, -divisor, (divisor - shared // divisor) // 4), 1,
          ("eg_positive", -1)),
     ]
