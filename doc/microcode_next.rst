@@ -305,7 +305,7 @@ check      Repeated squarings skip the entry checks when D has at most
 The paths that the workload seldom takes (a full division in the GCDs,
 G > 1, the correction of the division and the exact end of the partial
 GCD) are placed after the common code, so that their branches are forward
-and fall through when not taken. The program takes 411 of the 1,024 words.
+and fall through when not taken. The program takes 412 of the 1,024 words.
 
 Verification
 ------------
@@ -318,7 +318,7 @@ above the true remainders, without the margin, trip the round check.
 
 ``tests/model/test_next_paths.py`` covers the paths that the vector files
 miss: a first round without a quotient, a swap of a and \|b\| and a gcd of
-a and b above 1, all with b < 0, and repeated squarings of a discriminant
-above 1,024 bits. Each
+a and b above 1, all with b < 0, the identity form of an even
+discriminant, and repeated squarings of a discriminant above 1,024 bits. Each
 case must reach its path and agree with the reference model at two, four
 and six lanes.
