@@ -2,8 +2,8 @@ Instruction set extensions
 ==========================
 
 The extended program ``microcode/nudupl_next.ucode`` squares a form in
-2,759 cycles on the sustained workload at four lanes, against 5,267 for the
-current program. It keeps the algorithm of the microcode description and the
+2,598 cycles on the sustained workload at four lanes, against 5,267 for the
+current program, and in 2,812 cycles with the costs measured on the RTL. It keeps the algorithm of the microcode description and the
 fixed parts of the datapath: one quotient bit a cycle in the Lehmer loop,
 two limb reads and one write a cycle on the operand banks, one 64x64 limb
 product a cycle at four lanes and 64-bit single-cycle arithmetic. The gain
@@ -157,6 +157,79 @@ carry). A MUL now costs ceil(la·lb·4/P) + 7, because the column accumulator
 retires each column in the cycle in which the next one starts instead of in
 a flush cycle of its own.
 
+Costs measured on the RTL
+-------------------------
+
+The costs above are the model's. The trace harness (``tests/debug/run.sh``)
+stamps every instruction of the current program on the RTL, and on the
+workload at four lanes these stamps exceed the model's by 455 cycles a
+squaring (5,707 against 5,252 between the form transfers). The difference
+is made of fixed costs that the extended program pays as well:
+
+=============================================  =====================  ==========
+cost on the RTL                                where                  cycles a
+                                                                      squaring
+=============================================  =====================  ==========
+one cycle between the sequencer's operation    every foreground       +222
+register and the stream control's first beat   stream operation
+three more cycles of drain in MAT and MATROW   array pipeline         +196
+two more cycles in LEHMER                      unit start and done    +58
+fetch redirects: 3 cycles for a taken          sequencer fetch        +103
+forward BR, 2 for LOOP, JMP, CALL and RET
+one or two more cycles of drain in COPY, NEG,  limb ALU and write     +85
+ADD, SUB, CMP, ABS and SETI                    buffer
+MUL in la·lb + 10 cycles at four lanes,        multiply array         -128
+without flush cycles between columns
+SHR reads only the limbs at and above the      stream control         -82
+shift, la - floor(s/64) + 7 cycles
+=============================================  =====================  ==========
+
+With ``--costs rtl`` the engine model charges these costs, the fetch costs
+of the sequencer description and the interlocks of the RTL: an operation
+that reads a pending slot waits until the slot is written and is taken one
+cycle later, and BR on OVF, RECV and SEND wait for an empty queue. On the
+current program it gives 5,714 cycles a squaring, against 5,715 on the
+bench. The new operations take the costs measured on their own RTL at four
+lanes:
+
+=============================================  ==============================
+operation                                      cycles on the RTL
+=============================================  ==============================
+DIVSTEP                                        14 + L, or 6 when
+                                               bits(NUM) < kd
+RCP                                            5, μ usable 68 cycles after
+                                               the start
+MUL truncated to R[c] limbs                    p + 9, p products below limb
+                                               R[c]
+SUB truncated to R[c] limbs                    min(n, R[c]) + 6
+MATL                                           MAT + 8, round start 15 cycles
+                                               after the start
+=============================================  ==============================
+
+The drain overlap saves four cycles, and only between two independent
+operations of COPY, NEG, ABS, ADD, SUB, CMP, SHL, SHR, MUL, MAT and MATROW.
+A running MATL counts as a MAT, but a MATL never starts early. At two lanes
+DIVSTEP takes 16 + 2L and a whole MUL 2·la·lb + 11.
+Because a foreground operation is waited for, the overlap only helps an
+operation queued behind a background one. ``make cycles-next`` then gives
+2,812 cycles a squaring at four lanes (4,173 at two and 2,606 at six),
+within the requirement of 3,000 and the microcode goal of 2,850:
+
+=============================================  ==========
+change to the RTL costs                        LANES 4
+=============================================  ==========
+as measured                                    2,812
+no operation register cycle                    2,767
+MAT and MATROW without the extra drain         2,760
+LEHMER without the two extra cycles            2,768
+MUL with a fixed cost of 7                     2,791
+no extra drain in any operation                2,692
+=============================================  ==========
+
+You get the split of the current program with ``make trace-costs`` and
+the prediction with ``make cycles-next``. The costs were measured at four
+lanes only.
+
 Hardware
 --------
 
@@ -195,28 +268,44 @@ Program changes
 =========  ==================================================================
 phase      change
 =========  ==================================================================
-egcd       The negated cofactor of a is carried beside the cofactor of
-           \|b\|, both in background MATs. Every round after the first is a
-           MATL and a LEHMER.W. The copies of By and Dy for G = 1 run under
-           the first round, and the zero test of the remainder moves into
-           the NOQ path.
-bx         RCP runs under the product y·c. Bx and q = floor(y·c / By) come
-           from DIVSTEP and one correction. e = -(c·t + q·Dy) uses two MULs
-           truncated to max(len Dy, len c - len By + 1) + 1 limbs, which run
-           in the background under the first partial GCD round.
-pgcd       MATL rounds as in the egcd. By shares the divisor slot. The three
-           negations after an odd step count are dropped, because they only
-           change the sign of B - b, which compose applies.
-compose    B = b ± 2(G·y·dx - bx·by) with the sign of x.
+egcd       The negated cofactor of a is carried beside the cofactor of b,
+           both in background MATs. Every round after the first is a MATL
+           and a LEHMER.W, eight to a pass of the loop. The first round's
+           MATs read the constant slots, with the cofactor of b starting at
+           -1 when b < 0, so no SETI runs on the common path. The copies of
+           By and Dy for G = 1 and the reciprocal of By run under the first
+           round, and the zero test of the remainder moves into the NOQ
+           path. Only an input form is tested for \|b\| > a, because a
+           reduced result never needs the swap.
+bx         Bx and q = floor(y·c / By) come from DIVSTEP, four to a pass of
+           the loop, and one correction. The width of e is worked out under
+           the product y·c. e = -(c·t + q·Dy) uses two MULs truncated to
+           max(len Dy, len c - len By + 1) + 1 limbs, which run in the
+           background under the first partial GCD round.
+pgcd       MATL rounds as in the egcd, with y and x taken from the constant
+           slots in the first one, whose remainder MAT goes ahead of the
+           subtraction that finishes e. By shares the divisor slot. A bits
+           compare against L ends the phase before the array is drained.
+           The three negations after an odd step count are dropped, because
+           they only change the sign of B - b, which compose applies.
+compose    The products are issued in the background, so each one overlaps
+           the drain of the one ahead. B = b ± 2(G·y·dx - bx·by) with the
+           sign of x is one MATROW of row (1, ±2).
 reduce     The normalization takes k from a single-quotient LEHMER and
-           applies it with three MATROWs (h = b - k·a, c' = c - k·h,
-           b' = h - k·a). A bits compare skips the swap test when a is
-           shorter than c, and b ≥ 0 skips the test against -a.
+           applies it with three background MATROWs (h = b - k·a,
+           c' = c - k·h, b' = h - k·a). A bits compare skips the swap test
+           when a is shorter than c, b ≥ 0 skips the test against -a, and
+           that test is the sign of b + a.
 check      Repeated squarings skip the entry checks when D has at most
            1,024 bits, because a reduced result then always passes them.
+           The next first remainder is copied under the length checks, and
+           one backward LOOP closes the squaring.
 =========  ==================================================================
 
-The program takes 289 of the 1,024 words.
+The paths that the workload seldom takes (a full division in the GCDs,
+G > 1, the correction of the division and the exact end of the partial
+GCD) are placed after the common code, so that their branches are forward
+and fall through when not taken. The program takes 412 of the 1,024 words.
 
 Verification
 ------------
@@ -226,3 +315,10 @@ in ``tests/cases/`` and on random chains of 24 to 1,024 bits at two, four and
 six lanes, and compares every result with the reference model. Before that
 it checks that a corrupted expected limb is caught and that windows placed
 above the true remainders, without the margin, trip the round check.
+
+``tests/model/test_next_paths.py`` covers the paths that the vector files
+miss: a first round without a quotient, a swap of a and \|b\| and a gcd of
+a and b above 1, all with b < 0, the identity form of an even
+discriminant, and repeated squarings of a discriminant above 1,024 bits. Each
+case must reach its path and agree with the reference model at two, four
+and six lanes.

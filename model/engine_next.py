@@ -41,6 +41,33 @@ STREAM_OVERLAP = 3
 # operations that the stream control holds, the running one included
 BACKGROUND_QUEUE = 2
 
+# RTL costs, measured with the trace harness on the current program at four lanes
+# The sequencer registers a stream operation when it takes it, so the stream control starts one
+# cycle after decode.
+RTL_ISSUE = 1
+# cycles from issue to completion above the costs of the model, from the pipeline drain
+RTL_EXTRA = {"COPY": 1, "NEG": 1, "ABS": 2, "ADD": 1, "SUB": 1, "CMP": 2, "SHL": 0, "SETI": 2,
+             "MUL": 0, "MAT": 3, "MATROW": 3, "LEHMER": 2, "SPILL": 0, "FILL": 0, "PUSHM": 0,
+             "POPM": 0, "RCP": 0, "DIVSTEP": 3}
+# MUL retires one product a cycle at four lanes, with no flush cycle between columns
+RTL_MUL_FIXED = 10
+# SHR reads only the limbs at and above the shift
+RTL_SHR_FIXED = 7
+# A held instruction is taken in the cycle after the pending bit clears.
+RTL_HOLD_RELEASE = 1
+# measured on the RTL with the division, truncation and overlap changes at four lanes
+RTL_DIVSTEP_FIXED = 14
+# two more cycles of DIVSTEP and one more of a whole MUL at two lanes
+RTL_TWO_LANE_DIVSTEP = 2
+RTL_TWO_LANE_MUL = 1
+RTL_DIVSTEP_SHORT = 6
+RTL_RCP = 5
+RTL_RCP_READY = 68
+RTL_MUL_TRUNCATED_FIXED = 9
+RTL_OVERLAP = 4
+RTL_OVERLAP_OPERATIONS = {"COPY", "NEG", "ABS", "ADD", "SUB", "CMP", "SHL", "SHR", "MUL", "MAT", "MATROW"}
+COND_OVF = 20
+
 
 def euclid_state(a, b, steps):
     # Remainders after the given number of Euclidean steps on a >= b >= 0.
@@ -52,13 +79,20 @@ def euclid_state(a, b, steps):
 
 
 class NextEngine(engine.Engine):
-    def __init__(self, program, lanes=4, trace=False, branch_costs="specification"):
+    def __init__(self, program, lanes=4, trace=False, branch_costs="specification", costs="model"):
+        if costs == "rtl":
+            branch_costs = "sequencer"
         super().__init__(program, lanes, trace, branch_costs)
+        self.costs = costs
+        # LEHMER.W issues no operation, so no interlock on the slots that its MATL writes holds it.
+        self.hold_window = False
         self.words = [assemble_next.decode(word) for word in program.words()]
         self.array_free = 0
         self.queue_ends = []
         self.queue_depth = BACKGROUND_QUEUE
         self.array_writes = set()
+        self.array_operation = None
+        self.divstep_limbs = None
         self.window_bias = WINDOW_BIAS
         # The unit's stricter tests on approximate windows. The round check's own test turns them off.
         self.window_margin = 1
@@ -94,6 +128,7 @@ class NextEngine(engine.Engine):
             raise ModelError("DIVSTEP on a negative remainder")
         kd = recip["bits"]
         kn = bit_length(numerator)
+        self.divstep_limbs = None
         if kn < kd:
             self.step_flags(kn - kd)
             return DIVSTEP_ESTIMATE
@@ -114,6 +149,7 @@ class NextEngine(engine.Engine):
         # limbs rewritten: the remainder from the digit's lowest limb, the quotient with its carry
         low = shift // LIMB
         num_limbs = ceil_div(kn, LIMB) - low
+        self.divstep_limbs = self.lanes_ratio(num_limbs)
         carry_limbs = 2
         updated = quotient + (digit << shift)
         while (quotient >> (LIMB * (low + carry_limbs))) != (updated >> (LIMB * (low + carry_limbs))):
@@ -161,7 +197,17 @@ class NextEngine(engine.Engine):
             raise ModelError("a windowed round accepted a quotient that the full remainders refute")
 
     def stream(self, name, w):
+        cycles = self.stream_cycles(name, w)
+        if self.costs == "rtl":
+            cycles += RTL_EXTRA.get(name, 0)
+            if name == "SHR":
+                shift = self.registers[w["b"]] & 0xfff if w["use_reg"] else w["imm"] & 0xfff
+                cycles = max(1, self.last_length - shift // LIMB) + RTL_SHR_FIXED
+        return cycles
+
+    def stream_cycles(self, name, w):
         # MUL without per-column flush cycles, and MUL or SUB truncated to R[c] limbs
+        self.last_length = self.slots[w["a"]].length
         if name not in ("MUL", "SUB"):
             return super().stream(name, w)
         a, b = self.slots[w["a"]], self.slots[w["b"]]
@@ -182,7 +228,13 @@ class NextEngine(engine.Engine):
             columns = min(columns, limit)
         self.write(w["d"], product)
         count = sum(max(0, min(b.length, columns - i)) for i in range(a.length))
-        return ceil_div(count * 4, self.lanes) + MUL_FIXED
+        fixed = MUL_FIXED
+        if self.costs == "rtl":
+            if limit is not None and limit < a.length + b.length:
+                fixed = RTL_MUL_TRUNCATED_FIXED
+            else:
+                fixed = RTL_MUL_FIXED + (RTL_TWO_LANE_MUL if self.lanes == 2 else 0)
+        return ceil_div(count * 4, self.lanes) + fixed
 
     def delay_background(self, now, cycles):
         self.array_free += cycles
@@ -215,6 +267,8 @@ class NextEngine(engine.Engine):
                 raise ModelError(f"unknown opcode at {pc}")
             next_pc = pc + 1
             start = time
+            rtl = self.costs == "rtl"
+            issue = RTL_ISSUE if rtl else 0
 
             if name in ("RECV", "SEND"):
                 start = max(time, self.array_free)
@@ -229,7 +283,10 @@ class NextEngine(engine.Engine):
             elif name in SCALAR:
                 if name in SLOT_STATE_READERS:
                     for slot in self.state_reads(name, w):
-                        start = max(start, self.ready[slot])
+                        start = max(start, self.released(slot))
+                if rtl and name == "BR" and w["c"] == COND_OVF:
+                    # a background operation in flight can still set the sticky flag
+                    start = max([start] + [end + RTL_HOLD_RELEASE for end in self.queue_ends])
                 next_pc = self.scalar(name, w, pc, next_pc)
                 cycles = 1
                 if self.branch_costs == "sequencer" and name in ("JMP", "CALL", "RET", "BR", "LOOP", "BRBITS"):
@@ -237,6 +294,10 @@ class NextEngine(engine.Engine):
                 time = start + cycles
             elif name == "LEHMER" and w["overlap"] and self.chained and self.chained["slots"] == (w["a"], w["b"]):
                 # collect the round that the last MATL started
+                if self.hold_window:
+                    for slot in (w["a"], w["b"], w["d"]):
+                        start = max(start, self.released(slot))
+                    time = start
                 result = self.chained["result"]
                 self.matrix = [result["u0"], result["v0"], result["u1"], result["v1"]]
                 self.qcount = result["qcount"]
@@ -246,41 +307,66 @@ class NextEngine(engine.Engine):
                 time = max(time + 1, self.chained["done"] + 1)
                 self.chained = None
                 self.operation_cycles[name] += time - start
+                self.trace_collect(name, w, time)
             elif name == "LEHMER":
                 # the operand fetch takes three cycles from a background operation in flight
                 for slot in (w["a"], w["b"], w["d"]):
-                    start = max(start, self.ready[slot])
+                    start = max(start, self.released(slot))
+                start += issue
                 if self.array_free > start:
                     self.delay_background(start, LEHMER_FETCH)
+                self.trace_issue(name, w, start)
                 cycles = self.stream(name, w)
                 self.operation_cycles[name] += cycles
                 time = start + cycles
+                self.trace_done(name, w, start, time, False)
             else:
+                if rtl:
+                    # the sequencer holds an operation that reads a pending slot until that slot is written
+                    for slot in self.sources(name, w):
+                        time = max(time, self.released(slot))
                 if w["overlap"]:
                     # wait only for room in the issue queue of the stream control
                     while sum(end > time for end in self.queue_ends) >= self.queue_depth:
                         time = min(end for end in self.queue_ends if end > time)
                     self.queue_ends = [end for end in self.queue_ends if end > time]
-                start = max(time, self.array_free)
+                start = max(time + issue, self.array_free)
                 # a queued operation that reads nothing of the one ahead starts during its drain
-                if start == self.array_free > time and not (self.sources(name, w) & self.array_writes):
-                    start = max(time, start - STREAM_OVERLAP)
+                overlap = STREAM_OVERLAP
+                if rtl:
+                    # a running MATL counts as MAT, but a MATL never starts under another operation
+                    running = "MAT" if self.array_operation == "MATL" else self.array_operation
+                    overlap = RTL_OVERLAP if {name, running} <= RTL_OVERLAP_OPERATIONS else 0
+                if start == self.array_free > time + issue and not (self.sources(name, w) & self.array_writes):
+                    start = max(time + issue, start - overlap)
                 self.array_writes = set(self.written(name, w))
+                self.array_operation = name
                 if name == "DIVSTEP":
                     start = max(start, self.reciprocal_ready)
+                self.trace_issue(name, w, time + issue if w["overlap"] else start)
                 if name == "MATL":
                     result = self.window_round(w)
                     window = ceil_div(WINDOW_LIMBS * 8, self.lanes)
+                    unit_start = RTL_EXTRA["LEHMER"] if rtl else 0
                     self.chained = {"slots": (w["d"], w["c"]), "result": result,
-                                    "done": start + WINDOW_FIXED + window + result["cycles"]}
+                                    "done": start + WINDOW_FIXED + window + result["cycles"] + unit_start}
                     cycles = window + self.stream("MAT", w)
                     self.check_round(result, self.slots[w["d"]].value, self.slots[w["c"]].value)
                 elif name == "RCP":
                     self.reciprocal = self.reciprocal_of(w["a"])
                     cycles = RCP_FETCH
                     self.reciprocal_ready = start + RCP_FETCH + RCP_BITS
+                    if rtl:
+                        cycles = RTL_RCP
+                        self.reciprocal_ready = start + RTL_RCP_READY
                 elif name == "DIVSTEP":
                     cycles = self.divstep(w)
+                    if rtl:
+                        cycles = RTL_DIVSTEP_SHORT
+                        if self.divstep_limbs is not None:
+                            cycles = RTL_DIVSTEP_FIXED + self.divstep_limbs
+                            if self.lanes == 2:
+                                cycles += RTL_TWO_LANE_DIVSTEP
                 else:
                     cycles = self.stream(name, w)
                 self.operation_cycles[name] += cycles
@@ -293,6 +379,7 @@ class NextEngine(engine.Engine):
                     time += 1
                 else:
                     time = start + cycles
+                self.trace_done(name, w, start, start + cycles, bool(w["overlap"]))
 
             self.label_cycles[(self.phase, name)] += time - self.cycles
             if self.trace:
@@ -300,6 +387,23 @@ class NextEngine(engine.Engine):
             self.cost(time - self.cycles)
             pc = next_pc
         return results
+
+    def released(self, slot):
+        # first cycle in which an instruction that waits on the slot can start
+        ready = self.ready[slot]
+        if self.costs == "rtl" and ready > 0:
+            ready += RTL_HOLD_RELEASE
+        return ready
+
+    # trace hooks
+    def trace_issue(self, name, w, start):
+        pass
+
+    def trace_done(self, name, w, start, end, background):
+        pass
+
+    def trace_collect(self, name, w, end):
+        pass
 
     def state_reads(self, name, w):
         if name == "BRBITS":
@@ -313,6 +417,8 @@ class NextEngine(engine.Engine):
     def sources(self, name, w):
         if name in ("SETI", "RECV", "SEND", "PUSHM", "POPM", "FILL"):
             return set()
+        if name == "LEHMER":
+            return {w["a"], w["b"], w["d"]}
         if name in ("COPY", "NEG", "ABS", "SHL", "SHR", "RCP", "SPILL"):
             return {w["a"]}
         return {w["a"], w["b"]}
@@ -377,12 +483,13 @@ def load_program(path=None):
     return assemble_next.assemble_file(path or ROOT / "microcode" / "nudupl_next.ucode")
 
 
-def measure(path, lanes, program, branch_costs="specification"):
+def measure(path, lanes, program, branch_costs="specification", costs="model", window_hold=False):
     # Run the whole file as one stream and return cycles a squaring by phase.
     records = vector_file.read(path)
     config = next(record for record in records if record["kind"] == "config")
     forms = [record for record in records if record["kind"] == "form"]
-    machine = NextEngine(program, lanes, branch_costs=branch_costs)
+    machine = NextEngine(program, lanes, branch_costs=branch_costs, costs=costs)
+    machine.hold_window = window_hold and costs == "rtl"
     machine.configure(config["limbs"], config["iterations"], config["discriminant"], config["bound"])
     results = machine.run([(form["tag"], form["input"]) for form in forms])
     mismatches = sum(result["limbs"] != form["expected"] for result, form in zip(results, forms))
@@ -399,13 +506,19 @@ def main():
     parser.add_argument("--operations", action="store_true", help="also list cycles by operation")
     parser.add_argument("--branch-costs", choices=["specification", "sequencer"], default="specification",
                         help="one cycle for every scalar operation, or the fetch costs of the sequencer description")
+    parser.add_argument("--costs", choices=["model", "rtl"], default="model",
+                        help="the costs proposed for the extension, or the ones measured on the RTL, with the "
+                             "sequencer's branch costs and interlocks")
+    parser.add_argument("--window-hold", action="store_true",
+                        help="with RTL costs, hold LEHMER.W until its MATL has written the remainders")
     args = parser.parse_args()
 
     program = load_program(args.program)
     columns = {}
     failed = 0
     for lanes in args.lanes:
-        total, table, mismatches, squarings, machine = measure(args.vectors, lanes, program, args.branch_costs)
+        total, table, mismatches, squarings, machine = measure(args.vectors, lanes, program, args.branch_costs,
+                                                               args.costs, args.window_hold)
         print(f"LANES {lanes}: {squarings} squarings, {total:.0f} cycles a squaring, {mismatches} results differ")
         failed += mismatches
         columns[lanes] = (total, table)
