@@ -139,6 +139,14 @@ module engine_trace_tb;
   function automatic logic [63:0] bank_limb(int slot, int limb);
     int bank = 2 * (slot >> 4) + (limb & 1);
     int word = 16 * (slot & 15) + (limb >> 1);
+    // Take a write still held in the write buffer, the newer entry first, because an operation
+    // that completes under the drain overlap may leave its last writes there.
+    for (int entry = 1; entry >= 0; entry--) begin
+      if (dut.u_banks.entry_valid[entry] && dut.u_banks.entry_bank[entry] == 2'(bank)
+          && dut.u_banks.entry_address[entry] == 8'(word)) begin
+        return dut.u_banks.entry_data[entry];
+      end
+    end
     case (bank)
       0: return dut.u_banks.u_bank0.u_macro.memory[word];
       1: return dut.u_banks.u_bank1.u_macro.memory[word];
