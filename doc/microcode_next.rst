@@ -213,7 +213,10 @@ DIVSTEP takes 16 + 2L and a whole MUL 2·la·lb + 11.
 Because a foreground operation is waited for, the overlap only helps an
 operation queued behind a background one. ``make cycles-next`` then gives
 2,812 cycles a squaring at four lanes (4,173 at two and 2,606 at six),
-within the requirement of 3,000 and the microcode goal of 2,850:
+within the requirement of 3,000 and the microcode goal of 2,850. On the RTL
+with every extension, ``make bench-next`` passes its 12 runs and measures
+2,803 cycles a squaring on the workload at four lanes. The table below
+gives the prediction with each fixed cost of the RTL removed:
 
 =============================================  ==========
 change to the RTL costs                        LANES 4
