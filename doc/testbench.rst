@@ -168,13 +168,11 @@ both_resets      Both resets from time zero for exactly 80 ns  R2, Resets
                  access in the first cycle after it and a
                  checked squaring at LIMBS 1.
 stalls           The output held stalled until STATUS shows    DR4, Ordering
-                 both queues full (STATUS 0x22f). A form
-                 still arriving may finish, and once no limb
-                 has been taken for 200 cycles, none may be
-                 taken in the next 1,000, and the sixth form
-                 is never whole. Then the queues drain
-                 through random stalls, and four more forms
-                 follow with input gaps.
+                 both queues full (STATUS 0x22f). No limb may
+                 be taken while both stay full, and the
+                 sixth form never whole. Then the queues
+                 drain through random stalls, and four more
+                 forms follow with input gaps.
 ===============  ============================================  ===================
 
 The workload run prints ``FIGURE cycles_per_squaring N``, where N is the number

@@ -1375,14 +1375,6 @@ module squaring_engine_tb;
                      forms_started, driver_index));
       if ((status & STATUS_MASK) !== 32'h22f) fail($sformatf("STATUS 0x%03h with both queues full", status[11:0]));
 
-      // Let a form that is still arriving finish
-      // STATUS counts a form that is still arriving as room taken in the input queue, so its
-      // remaining limbs and a few of the next may follow the first 0x22f.
-      start = core_cycle;
-      while (core_cycle - last_progress_cycle < 200 && core_cycle - start <= 2000) wait_core_cycles(1);
-      if (core_cycle - last_progress_cycle < 200) fail("limbs still taken 2,000 cycles after STATUS showed both queues full");
-      note($sformatf("input settled, %0d forms and %0d limbs of the next taken", forms_started, driver_index));
-
       // Take no limb while both queues stay full
       started = forms_started;
       taken = driver_index;
