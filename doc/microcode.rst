@@ -1,8 +1,11 @@
 Microcode
 =========
 
-The sequencer runs one program, ``microcode/nudupl.ucode``, which squares
-each form ITERATIONS times by NUDUPL and sends the reduced result. You
+This description covers ``microcode/nudupl.ucode``, the program of the
+instruction set before its extensions, which squares each form ITERATIONS
+times by NUDUPL and sends the reduced result. The ROM now holds the extended
+program of the instruction set extensions description, which keeps the
+algorithm, the phases and the slot map given here. You
 assemble it with ``model/assemble.py``, which checks the operand rules of the
 specification (section "Microcode") and writes ``rtl/sequencer_rom.sv``. The
 engine model ``model/engine.py`` runs the same words against

@@ -14,9 +14,9 @@ fewer fixed cycles around the stream operations.
 You assemble the program with ``model/assemble_next.py`` and run it on
 ``model/engine_next.py``, which prints cycles a squaring by phase. The
 figures and their history are in the run record (``runs/model_cycles_next.rst``).
-Everything below is a proposal for the RTL. The specification, the
-sequencer description and the Lehmer unit description still describe the
-current instruction set.
+The RTL implements every operation below, and the ROM holds this program.
+The top-level bench measures 2,803 cycles a squaring on the workload at four
+lanes (``runs/extension_rtl.rst``).
 
 Background operations
 ---------------------

@@ -114,9 +114,11 @@ Microcode
 ---------
 
 The sequencer runs a program of up to 1,024 microinstructions of 64 bits
-from a ROM. The program is assembled from ``microcode/nudupl.ucode`` by
-``model/assemble.py``, which writes ``rtl/sequencer_rom.sv`` and rejects any
-operation that reads two sources from one pair. The program starts at address
+from a ROM. The program is assembled from ``microcode/nudupl_next.ucode`` by
+``model/assemble_next.py``, which writes ``rtl/sequencer_rom.sv`` and rejects any
+operation that reads two sources from one pair. The program before the
+instruction set extensions, ``microcode/nudupl.ucode``, still assembles with
+``model/assemble.py``, and the trace harness runs it with ``PROGRAM=current``. The program starts at address
 0 after a core reset.
 
 Instruction format

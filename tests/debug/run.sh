@@ -1,10 +1,10 @@
 #!/bin/sh
 # Integration trace comparison
 # usage: tests/debug/run.sh VECTORS [FORM]
-# PROGRAM=next runs the extended program, assembled into the work folder, on the RTL and on its model.
+# The ROM's extended program runs by default; PROGRAM=current runs the former one. Each is assembled into the work folder.
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-program=${PROGRAM:-current}
+program=${PROGRAM:-next}
 case $program in
   current) work=${WORK:-$root/build/debug/harness}; model_options="" ;;
   next) work=${WORK:-$root/build/debug/next}; model_options="--next" ;;
@@ -19,13 +19,15 @@ name=$(basename "$vectors" .mem)
 mkdir -p "$work"
 cd "$root" || exit 1
 
-# Assemble the extended program into a ROM of its own
-rom=""
+# Assemble the chosen program into a ROM of its own
+rom=$work/sequencer_rom.sv
 if [ "$program" = next ]; then
-  rom=$work/sequencer_rom.sv
-  python3 model/assemble_next.py --rom "$rom.new" > "$work/assemble.log" 2>&1 || { cat "$work/assemble.log"; echo "FAIL assembly"; exit 1; }
-  if cmp -s "$rom.new" "$rom"; then rm "$rom.new"; else mv "$rom.new" "$rom"; fi
+  assembler=model/assemble_next.py
+else
+  assembler=model/assemble.py
 fi
+python3 $assembler --rom "$rom.new" > "$work/assemble.log" 2>&1 || { cat "$work/assemble.log"; echo "FAIL assembly"; exit 1; }
+if cmp -s "$rom.new" "$rom"; then rm "$rom.new"; else mv "$rom.new" "$rom"; fi
 
 # List the sources in the order of design.json, taking a file of the same
 # name from RTL_OVERRIDE when it is set, to try a fix on a local copy

@@ -3,6 +3,7 @@
 
 import pathlib
 import sys
+import subprocess
 import tempfile
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
@@ -61,14 +62,15 @@ def main():
         passed += good
         failed += not good
 
-    # the committed ROM must be the assembled program
-    program = assemble.assemble_file(ROOT / "microcode" / "nudupl.ucode")
+    # the committed ROM must be the assembled extended program
     with tempfile.TemporaryDirectory() as folder:
         rom = pathlib.Path(folder) / "sequencer_rom.sv"
-        assemble.write_rom(program, rom, "microcode/nudupl.ucode")
+        subprocess.run([sys.executable, str(ROOT / "model" / "assemble_next.py"), "--rom", str(rom)],
+                       check=True, capture_output=True)
         current = (ROOT / "rtl" / "sequencer_rom.sv").read_text()
         good = rom.read_text() == current
-    print(f"{'ok  ' if good else 'FAIL'} rtl/sequencer_rom.sv matches microcode/nudupl.ucode")
+    print(f"{'ok  ' if good else 'FAIL'} rtl/sequencer_rom.sv matches microcode/nudupl_next.ucode")
+    program = assemble.assemble_file(ROOT / "microcode" / "nudupl.ucode")
     passed += good
     failed += not good
 
