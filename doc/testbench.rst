@@ -235,6 +235,10 @@ only what it states:
 - The engine may take a few limbs of a form beyond the two that fill its
   input queue, because ``form_in_ready`` need only fall once both queues are
   full.
+- The stalls run is stricter than the interface in one check. It takes no
+  limb once STATUS shows both queues full (0x22f), while a form that is still
+  arriving may legally finish after that. The ROM's program passes it, but a
+  change of timing can make it fail without a fault in the engine.
 
 The stream ports are judged from the third rising edge of ``core_clk`` after
 ``core_rst_n`` falls, two edges of the reset synchronizer and one of the port
