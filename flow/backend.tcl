@@ -22,6 +22,8 @@ set clock_max_slew 45
 set clock_sink_cluster 24
 set clock_sink_diameter 30
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set clock_gate_buffer BUFx12f_ASAP7_75t_L
+set clock_gate_distance 30
 # Sign-off holds clock pins to 60 ps at TT; the flow holds them to it at SS.
 set clock_pin_slew_limit 60
 

@@ -7,6 +7,7 @@ read_constraints constraints/func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Estimate clock wires on M5
 set_wire_rc -clock -layer $clock_wire_layer
@@ -108,26 +109,37 @@ foreach pair $macro_clocks {
   puts [format "cts: %-32s on %-24s beside %s" [$iterm getName] [$parent getName] [$best getName]]
   incr index
 }
-# Give a clock gate left on a root net a buffer of its own beside it
-# The tree builder hangs a gate whose branch it balances on the root net, whose wire spans the core,
-# and the gate's clock pin then missed the slew limit at SS once the core grew.
+# Buffer the clock gates that sit far from the driver of their net
+# The tree builder hangs the gates on an upper net of the tree whose wire spans the core, and their
+# clock pins missed the 60 ps slew limit at SS once the core grew to 75,000 cells. A buffer halfway
+# splits the wire in two.
 set index 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set pin [$inst findITerm CLK]
   set parent [$pin getNet]
-  if {$parent eq "NULL" || ![string match clknet_0_* [$parent getName]]} continue
+  if {$parent eq "NULL"} continue
+  set driver ""
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
   lassign [$pin getAvgXY] found x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_gate_$index]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+  if {$distance <= $clock_gate_distance} continue
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_gate_buffer] clkbuf_gate_$index]
   set net [odb::dbNet_create $block clknet_gate_$index]
   $net setSigType CLOCK
   $pin disconnect
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %-32s on %-24s buffered" [$pin getName] [$parent getName]]
+  puts [format "cts: %-32s on %-24s %.1f um from its driver, buffered" [$pin getName] [$parent getName] $distance]
   incr index
 }
 global_connect
