@@ -31,19 +31,20 @@ margin of 2.16 um on every side for the pins. That is a multiple of both the
 row height and the M4 pitch, so the core edges sit on both grids.
 
 The macros are 16.72 x 42.0 um, 702.2 um2 each and 4,213 um2 together. The
-outline is fixed at RTL freeze. The figures of the latest synthesis, which
-was a trial on the RTL before freeze (see the run record "Trial synthesis and
-placement"), are:
+outline was fixed at RTL freeze from the synthesis of the frozen RTL, and
+``flow/settings.tcl`` holds it. The plan, the trial before the instruction set
+extensions (see the run record "Trial synthesis and placement") and the
+frozen RTL give:
 
-==========================  ===================  =================
-figure                      plan (40,000 cells)   latest trial
-==========================  ===================  =================
-cell area                   4,900 um2            7,461 um2
-core area                   17,195 um2           22,027 um2
-core (width x height)       165.9 x 103.7 um     187.542 x 117.450 um
-die (width x height)        170.2 x 108.0 um     191.862 x 121.770 um
-channel between banks       19.7 um              33.4 um
-==========================  ===================  =================
+==========================  ===================  ====================  ====================
+figure                      plan (40,000 cells)  trial                 frozen RTL
+==========================  ===================  ====================  ====================
+cell area                   4,900 um2            7,461 um2             9,669 um2
+core area                   17,195 um2           22,027 um2            26,193 um2
+core (width x height)       165.9 x 103.7 um     187.542 x 117.450 um  204.660 x 127.980 um
+die (width x height)        170.2 x 108.0 um     191.862 x 121.770 um  208.980 x 132.300 um
+channel between banks       19.7 um              33.4 um               44.0 um
+==========================  ===================  ====================  ====================
 
 Macro placement
 ---------------

@@ -464,8 +464,24 @@ Verification
 ------------
 
 The model in ``model/`` is the reference: ``model/nudupl.py`` computes the
-squaring from the algorithm, and ``model/engine.py`` runs the assembled
-microcode on a model of the datapath, counts cycles by phase and must give
+squaring from the algorithm, and ``model/engine_next.py`` runs the assembled
+program of the ROM on a model of the datapath (``model/engine.py`` the
+program before the extensions), counts cycles by phase and must give
 the same results. ``model/make_vectors.py`` writes the test vectors into
 ``tests/cases/``. The testbench in ``tb/`` is written from this description
 and the interface description, and checks every result against the vectors.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 609ae07, the commit that loads the extended
+program into the ROM. From then on an RTL change needs a reason from a
+report, a review finding or a failing test, and its commit message names it.
+
+The block outline is fixed at freeze. The synthesized netlist of the frozen
+RTL holds 9,669.0 um2 of standard cells, and the six SRAMs take 4,213.4 um2
+at their LEF size. At 53% starting utilization that gives a core area of
+26,193 um2, which at 1.6:1 on whole rows and sites is a core of 204.660 x
+127.980 um. With the pin margin of 2.16 um on every side the die is 208.980 x
+132.300 um. ``flow/settings.tcl`` holds these sizes, so the floorplan no
+longer follows the netlist.
