@@ -33,10 +33,10 @@ Findings
        cycles by phase from the microcode before the RTL is judged.
      - Model cycle count by phase (``runs/model_cycles.rst``) and the bench's
        workload run (``FIGURE cycles_per_squaring``).
-     - fails on the current instruction set: 5,267 cycles at four lanes in
-       the model (``runs/model_cycles.rst``). The extension of
-       ``doc/microcode_next.rst`` gives 2,759 in the model
-       (``runs/model_cycles_next.rst``) and is not in the RTL yet.
+     - passes with the extended instruction set: 2,803 cycles a squaring at
+       four lanes on the bench's workload run, 2,812 in the model with the
+       RTL's costs (``runs/extension_rtl.rst``). The former program took
+       5,715 on the bench.
    * - DR2
      - A round on 367-bit operands takes q = 2 from the leading words, and
        Jebelean's test then rejects a quotient whose true value is 1.
@@ -58,7 +58,7 @@ Findings
      - The live remainders stay in the operand banks, one in each pair. The
        cofactor store keeps queued matrices and spilled values.
      - The assembler's pair check and the workload's cycle count.
-     - the pair check passes; the cycle figure is open with DR1
+     - passes: the pair check, and 2,803 cycles a squaring with DR1
    * - DR4
      - On a dependent chain every limb passes through the single-port queue
        twice in and twice out, at least 170 exposed cycles against 100.

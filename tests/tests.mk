@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/squaring_engine.toml
 UNIT_TESTS := lehmer reciprocal sequencer datapath division io window array
 
-.PHONY: test test-units test-model bench mutants ci signoff $(addprefix test-,$(UNIT_TESTS))
+.PHONY: test test-units test-model bench mutants regression ci signoff $(addprefix test-,$(UNIT_TESTS))
 
 # Run each unit testbench
 $(addprefix test-,$(UNIT_TESTS)): test-%:
@@ -26,12 +26,16 @@ bench:
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/mutants
 
+# Bench, coverage and mutants in one run, as CI runs them from RTL freeze on
+regression:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/regression
+
 test: test-units test-model bench
 
 # Continuous integration: tests, the flow through placement and its checks
 # CI builds the datapath testbench at the shipped lane count only, since each build takes minutes
 ci: export LANES_LIST = 4
-ci: test-units test-model mutants place check-floorplan early
+ci: test-units test-model regression place check-floorplan early
 	sh scripts/pending_gate.sh equiv $(MAKE) --no-print-directory equiv
 	@echo "ci: every step passed"
 
