@@ -965,6 +965,53 @@ module datapath_tb;
       destination0, destination1, digits));
   endtask
 
+  // MAT results whose top limb has its leading bit at every position, one
+  // position a case, so each node of both bit-length trees is used.
+  task automatic test_matrix_lengths();
+    stream_op_t operation;
+    stream_result_t answer;
+    wide_t a;
+    wide_t b;
+    wide_t noise;
+    int limb;
+    logic ok0;
+    logic ok1;
+    for (int top = 0; top < 64; top++) begin
+      limb = top % 8;
+
+      // place the leading bits, negate every other case
+      noise = wide_t'({$urandom, $urandom}) & ((wide_t'(1) <<< top) - 1);
+      a = ((wide_t'(1) <<< top) | noise) <<< (64 * limb);
+      noise = wide_t'({$urandom, $urandom}) & ((wide_t'(1) <<< (63 - top)) - 1);
+      b = ((wide_t'(1) <<< (63 - top)) | noise) <<< (64 * (7 - limb));
+      if (top % 2 == 1) begin
+        a = -a;
+        b = -b;
+      end
+      write_slot(3, a, shortest_length(a));
+      write_slot(20, b, shortest_length(b));
+
+      // copy a to the first destination and b to the second
+      operation = blank_op(OP_MAT);
+      operation.src_a = 5'd3;
+      operation.src_b = 5'd20;
+      operation.dst0 = 5'd7;
+      operation.dst1 = 5'd24;
+      operation.meta_a = source_meta(3, 1'b0);
+      operation.meta_b = source_meta(20, 1'b0);
+      operation.u0 = 32'sd1;
+      operation.v0 = 32'sd0;
+      operation.u1 = 32'sd0;
+      operation.v1 = 32'sd1;
+      operation.shift = '0;
+      run_op(operation, answer);
+      check_slot(7, a, answer.meta0, ok0);
+      check_slot(24, b, answer.meta1, ok1);
+      score(ok0 && ok1 && !answer.overflow, $sformatf("MAT lengths, leading bits %0d of limb %0d and %0d of limb %0d",
+        top, limb, 63 - top, 7 - limb));
+    end
+  endtask
+
   // A product, a copy of it and a negation issued back to back: the copy
   // waits in the second register, the negation until the product is done.
   task automatic test_background(input int max_limbs);
@@ -1883,6 +1930,9 @@ module datapath_tb;
       end
       $display("round %0d: %0d passed, %0d failed", round, passed, failed);
     end
+
+    test_matrix_lengths();
+    $display("MAT lengths: %0d passed, %0d failed", passed, failed);
 
     // fill the queue past its 32 entries, then empty it
     test_queue(34, queue_count);
