@@ -256,6 +256,12 @@ the gated branches against the free ones. The setup skew of about 175 ps that
 the stage's skew report gives for ``core_clk`` is that of the gate enables,
 not of the registers.
 
+A clock gate that lies more than 30 um from the driver of its net gets a
+``BUFx12f`` of its own, placed halfway between them. The tree builder hangs
+the gates on a net near the top of the tree whose wire spans the core. On the
+frozen RTL's core the lehmer and multiply gates stood 45 and 84 um from that
+driver, and their CLK pins reached 72 and 67 ps at SS before the buffers.
+
 The SRAM clock pins are taken off the clock before the tree is built,
 because the tree builder would otherwise put the six macros on a tree of
 their own, clocked ahead of the registers that feed them. After the tree,
