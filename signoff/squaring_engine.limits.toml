@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 placed instances; this is the ceiling
+# Ceiling on the synthesized size; the specification estimates about 50,000 placed instances
 cells = 100000
 
 [limits]
@@ -71,3 +71,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_squaring"
 max = 3000
+
+# Outline fixed at RTL freeze: 53% starting utilization at 1.6:1 gives a core of
+# 204.660 x 127.980 um and a die of 208.980 x 132.300 um
+[[goal]]
+figure = "die_area_um2"
+max = 27648.1
