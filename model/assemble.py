@@ -1,12 +1,8 @@
-#!/usr/bin/env python3
 """Microcode assembler"""
 
-import argparse
 import pathlib
 import re
-import sys
 
-ROOT = pathlib.Path(__file__).resolve().parents[1]
 DEPTH = 1024
 SLOT_D = 31
 SLOT_L = 15
@@ -405,37 +401,3 @@ def write_rom(program, path, source_name):
         "endmodule",
     ]
     pathlib.Path(path).write_text("\n".join(lines) + "\n")
-
-
-def main():
-    parser = argparse.ArgumentParser(description="Assemble the sequencer microcode.")
-    parser.add_argument("source", nargs="?", default=str(ROOT / "microcode" / "nudupl.ucode"))
-    parser.add_argument("--rom", default=str(ROOT / "rtl" / "sequencer_rom.sv"))
-    parser.add_argument("--listing", help="write an address listing to this file")
-    args = parser.parse_args()
-    try:
-        program = assemble_file(args.source)
-    except AssemblyError as error:
-        print(f"{args.source}: {error}", file=sys.stderr)
-        return 1
-    source = pathlib.Path(args.source).resolve()
-    try:
-        name = str(source.relative_to(ROOT))
-    except ValueError:
-        name = source.name
-    write_rom(program, args.rom, name)
-    if args.listing:
-        inverse = {}
-        for label, address in program.labels.items():
-            inverse.setdefault(address, []).append(label)
-        with open(args.listing, "w") as listing:
-            for address, instruction in enumerate(program.instructions):
-                for label in inverse.get(address, []):
-                    listing.write(f"{label}:\n")
-                listing.write(f"  {address:4d}  {instruction.encode():016x}  {instruction.name} (line {instruction.line})\n")
-    print(f"assembled {len(program.instructions)} words from {name} into {args.rom}")
-    return 0
-
-
-if __name__ == "__main__":
-    sys.exit(main())

@@ -1,7 +1,5 @@
-#!/usr/bin/env python3
 """Sequencer and datapath model"""
 
-import argparse
 import collections
 import pathlib
 import sys
@@ -10,7 +8,6 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import assemble
 import lehmer
 
-ROOT = pathlib.Path(__file__).resolve().parents[1]
 LIMB = 64
 MASK64 = (1 << 64) - 1
 SLOT_LIMBS = 32
@@ -300,122 +297,9 @@ class Engine:
             fields = tuple(values)
         return {"tag": self.tag, "error": self.form_error, "limbs": limbs, "fields": fields}
 
-    def run(self, forms, step_limit=200_000_000):
-        # Run until the program waits in RECV with no form left.
-        pending = collections.deque(forms)
-        results = []
-        pc = 0
-        steps = 0
-        while True:
-            steps += 1
-            if steps > step_limit:
-                raise ModelError("step limit reached")
-            if pc in self.program.phases:
-                self.phase = self.program.phases[pc]
-            if pc >= len(self.words):
-                raise ModelError(f"program counter {pc} left the program")
-            w = self.words[pc]
-            name = assemble.MNEMONICS.get(w["opcode"])
-            if name is None:
-                raise ModelError(f"unknown opcode at {pc}")
-            next_pc = pc + 1
-            r = self.registers
-            if name == "RECV":
-                if not pending:
-                    break
-                cycles = self.receive(pending.popleft())
-            elif name == "SEND":
-                results.append(self.send())
-                cycles = 3 * self.limbs
-            elif name in ("NOP", "JMP", "BR", "CALL", "RET", "LOOP", "TICK", "SETERR", "MOVI",
-                          "ADDI", "ADDR", "SUBR", "CMPR", "CMPI", "GET", "SETM"):
-                cycles = 1
-                if name == "JMP":
-                    next_pc = w["target"]
-                elif name == "BR":
-                    if self.condition(w["c"], w["a"]):
-                        next_pc = w["target"]
-                elif name == "CALL":
-                    if len(self.stack) >= STACK_DEPTH:
-                        raise ModelError(f"return stack overflow at {pc}")
-                    self.stack.append(pc + 1)
-                    next_pc = w["target"]
-                elif name == "RET":
-                    if not self.stack:
-                        raise ModelError(f"return stack underflow at {pc}")
-                    next_pc = self.stack.pop()
-                elif name == "LOOP":
-                    r[w["a"]] = signed32(r[w["a"]] - 1)
-                    if r[w["a"]] != 0:
-                        next_pc = w["target"]
-                elif name == "TICK":
-                    self.squarings += 1
-                elif name == "SETERR":
-                    self.form_error = True
-                    self.error_code = w["simm"]
-                elif name == "MOVI":
-                    r[w["d"] & 7] = signed32(w["simm"])
-                elif name == "ADDI":
-                    r[w["d"] & 7] = signed32(r[w["a"] & 7] + w["simm"])
-                elif name == "ADDR":
-                    r[w["d"] & 7] = signed32(r[w["a"] & 7] + r[w["b"] & 7])
-                elif name == "SUBR":
-                    r[w["d"] & 7] = signed32(r[w["a"] & 7] - r[w["b"] & 7])
-                elif name in ("CMPR", "CMPI"):
-                    x = r[w["a"] & 7]
-                    y = r[w["b"] & 7] if name == "CMPR" else w["simm"]
-                    self.flags["lt"], self.flags["eq"], self.flags["gt"] = x < y, x == y, x > y
-                elif name == "GET":
-                    r[w["d"] & 7] = signed32(self.get(w["c"], w["a"]))
-                elif name == "SETM":
-                    row = w["c"] & 1
-                    self.matrix[2 * row] = r[w["a"] & 7]
-                    self.matrix[2 * row + 1] = r[w["b"] & 7]
-            else:
-                cycles = self.stream(name, w)
-                self.operation_cycles[name] += cycles
-            if self.branch_costs == "sequencer" and name in ("JMP", "CALL", "RET", "BR", "LOOP"):
-                cycles = self.branch_cycles(name, pc, w["target"], next_pc != pc + 1)
-            self.label_cycles[(self.phase, name)] += cycles
-            if self.trace:
-                print(f"{self.cycles:8d} {pc:4d} {name:7s} +{cycles}")
-            self.cost(cycles)
-            pc = next_pc
-        return results
-
-
-def load_program(path=None):
-    return assemble.assemble_file(path or ROOT / "microcode" / "nudupl.ucode")
-
 
 def form_limbs(fields, limbs):
     words = []
     for value in fields:
         words += split_limbs(value, limbs)
     return words
-
-
-def main():
-    parser = argparse.ArgumentParser(description="Run the microcode on one form.")
-    parser.add_argument("a", type=int)
-    parser.add_argument("b", type=int)
-    parser.add_argument("c", type=int)
-    parser.add_argument("--iterations", type=int, default=1)
-    parser.add_argument("--lanes", type=int, default=4)
-    parser.add_argument("--trace", action="store_true")
-    args = parser.parse_args()
-    import nudupl
-    discriminant = args.b * args.b - 4 * args.a * args.c
-    limbs = nudupl.limbs_for(discriminant)
-    engine = Engine(load_program(), args.lanes, args.trace)
-    engine.configure(limbs, args.iterations, discriminant, nudupl.reduction_bound(discriminant))
-    result = engine.run([(0, form_limbs((args.a, args.b, args.c), limbs))])[0]
-    print(result["fields"] if not result["error"] else "error result")
-    print(f"{engine.cycles} cycles")
-    for phase, cycles in engine.phase_cycles.items():
-        print(f"  {phase:12s} {cycles}")
-    return 0
-
-
-if __name__ == "__main__":
-    sys.exit(main())

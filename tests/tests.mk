@@ -62,12 +62,12 @@ check-encoding-next:
 	$(PYTHON) tests/debug/check_encoding.py
 
 trace-next:
-	PROGRAM=next sh tests/debug/run.sh $(TRACE_VECTORS)
+	sh tests/debug/run.sh $(TRACE_VECTORS)
 
 bench-next: rom-next
 	VERILATE="$(VERILATE)" WORK=build/debug/bench_next sh tests/debug/bench.sh $(NEXT_ROM)
 
-# Split the cycles by which the RTL exceeds the model on the workload, current program
+# Split the cycles by which the RTL exceeds the model on the workload
 trace-costs:
 	sh tests/debug/run.sh tests/cases/workload.mem
 	$(PYTHON) tests/debug/cycle_compare.py build/debug/harness/workload.rtl.log build/debug/harness/workload.model.log

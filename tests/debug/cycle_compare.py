@@ -39,7 +39,7 @@ def main():
     parser = argparse.ArgumentParser(description="Split the cycles by which the RTL trace exceeds the model's.")
     parser.add_argument("rtl")
     parser.add_argument("model")
-    parser.add_argument("--program", default=str(ROOT / "microcode" / "nudupl.ucode"))
+    parser.add_argument("--program", default=str(ROOT / "microcode" / "nudupl_next.ucode"))
     parser.add_argument("--top", type=int, default=10)
     args = parser.parse_args()
 

@@ -160,22 +160,6 @@ class Tracing:
         return None
 
 
-class TracingEngine(Tracing, engine.Engine):
-    def __init__(self, program, lanes, out, branch_costs="specification"):
-        super().__init__(program, lanes, branch_costs=branch_costs)
-        self.hook(out)
-
-    def stream(self, name, w):
-        pc = self.pending[0]
-        self.pending = None
-        self.emit(self.issue_text(pc, name, w))
-        cycles = super().stream(name, w)
-        self.cycles += cycles
-        self.emit(self.done_text(pc, name, w))
-        self.cycles -= cycles
-        return cycles
-
-
 class NextTracingEngine(Tracing, engine_next.NextEngine):
     # Lines carry the model's own cycle of each event, so a background completion can stand
     # before lines with smaller stamps.
@@ -217,7 +201,6 @@ def main():
     parser.add_argument("vectors", type=pathlib.Path)
     parser.add_argument("--form", type=int, default=-1, help="index of the one form to run, all when negative")
     parser.add_argument("--lanes", type=int, default=4)
-    parser.add_argument("--next", action="store_true", help="run the extended program on its model")
     parser.add_argument("--branch-costs", choices=["specification", "sequencer"], default="specification")
     parser.add_argument("--costs", choices=["model", "rtl"], default="model",
                         help="costs of the extended model, as proposed or as measured on the RTL")
@@ -242,11 +225,8 @@ def main():
         if not forms:
             continue
         print(f"CONFIG limbs={config['limbs']} iterations={config['iterations']}")
-        if args.next:
-            model = NextTracingEngine(engine_next.load_program(), args.lanes, sys.stdout, args.branch_costs,
-                                      args.costs)
-        else:
-            model = TracingEngine(engine.load_program(), args.lanes, sys.stdout, args.branch_costs)
+        model = NextTracingEngine(engine_next.load_program(), args.lanes, sys.stdout, args.branch_costs,
+                                  args.costs)
         model.configure(config["limbs"], config["iterations"], config["discriminant"], config["bound"])
         results = model.run([(record["tag"], record["input"]) for _, record in forms])
         model.flush()

@@ -1,16 +1,11 @@
 #!/bin/sh
 # Integration trace comparison
 # usage: tests/debug/run.sh VECTORS [FORM]
-# The ROM's extended program runs by default; PROGRAM=current runs the former one. Each is assembled into the work folder.
+# The program is assembled into the work folder, so a change of its source runs without a new ROM in rtl/.
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-program=${PROGRAM:-next}
-case $program in
-  current) work=${WORK:-$root/build/debug/harness}; model_options="" ;;
-  next) work=${WORK:-$root/build/debug/next}; model_options="--next" ;;
-  *) echo "FAIL unknown program $program"; exit 1 ;;
-esac
-model_options="$model_options ${MODEL_OPTIONS:-}"
+work=${WORK:-$root/build/debug/harness}
+model_options=${MODEL_OPTIONS:-}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 vectors=${1:?usage: run.sh VECTORS [FORM]}
 form=${2:--1}
@@ -19,14 +14,9 @@ name=$(basename "$vectors" .mem)
 mkdir -p "$work"
 cd "$root" || exit 1
 
-# Assemble the chosen program into a ROM of its own
+# Assemble the program into a ROM of its own
 rom=$work/sequencer_rom.sv
-if [ "$program" = next ]; then
-  assembler=model/assemble_next.py
-else
-  assembler=model/assemble.py
-fi
-python3 $assembler --rom "$rom.new" > "$work/assemble.log" 2>&1 || { cat "$work/assemble.log"; echo "FAIL assembly"; exit 1; }
+python3 model/assemble_next.py --rom "$rom.new" > "$work/assemble.log" 2>&1 || { cat "$work/assemble.log"; echo "FAIL assembly"; exit 1; }
 if cmp -s "$rom.new" "$rom"; then rm "$rom.new"; else mv "$rom.new" "$rom"; fi
 
 # List the sources in the order of design.json, taking a file of the same

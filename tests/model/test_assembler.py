@@ -9,6 +9,7 @@ import tempfile
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 import assemble
+import assemble_next
 
 # each of these breaks one operand rule and must be rejected
 REJECTED = {
@@ -70,13 +71,13 @@ def main():
         current = (ROOT / "rtl" / "sequencer_rom.sv").read_text()
         good = rom.read_text() == current
     print(f"{'ok  ' if good else 'FAIL'} rtl/sequencer_rom.sv matches microcode/nudupl_next.ucode")
-    program = assemble.assemble_file(ROOT / "microcode" / "nudupl.ucode")
     passed += good
     failed += not good
 
     # every word must decode to the fields it was assembled from
-    good = all(assemble.decode(word)["opcode"] == instruction.opcode
-               and assemble.decode(word)["target"] == instruction.target
+    program = assemble_next.assemble_file(ROOT / "microcode" / "nudupl_next.ucode")
+    good = all(assemble_next.decode(word)["opcode"] == instruction.opcode
+               and assemble_next.decode(word)["target"] == instruction.target
                for word, instruction in zip(program.words(), program.instructions))
     print(f"{'ok  ' if good else 'FAIL'} {len(program.instructions)} words decode to their fields")
     passed += good
