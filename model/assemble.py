@@ -1,8 +1,12 @@
+#!/usr/bin/env python3
 """Microcode assembler"""
 
+import argparse
 import pathlib
 import re
+import sys
 
+ROOT = pathlib.Path(__file__).resolve().parents[1]
 DEPTH = 1024
 SLOT_D = 31
 SLOT_L = 15
@@ -15,6 +19,7 @@ OPCODES = {
     "SUB": 0x24, "CMP": 0x25, "SHL": 0x26, "SHR": 0x27, "SETI": 0x28,
     "MUL": 0x29, "MAT": 0x2a, "MATROW": 0x2b, "LEHMER": 0x2c, "SPILL": 0x2d,
     "FILL": 0x2e, "PUSHM": 0x2f, "POPM": 0x30, "RECV": 0x31, "SEND": 0x32,
+    "RCP": 0x33, "DIVSTEP": 0x34, "BRBITS": 0x35, "MATL": 0x36,
 }
 MNEMONICS = {code: name for name, code in OPCODES.items()}
 
@@ -32,10 +37,19 @@ SELECTORS = {
     "LIMBS": 7, "ITERATIONS": 8, "SIGN": 9,
 }
 SLOT_SELECTORS = {"LEN", "BITS", "SIGN"}
+BRBITS_CONDITIONS = {"BLT": 2, "BGE": 3}
 
-TWO_SOURCE = {"ADD", "SUB", "CMP", "MUL", "MAT", "MATROW"}
+TWO_SOURCE = {"ADD", "SUB", "CMP", "MUL", "MAT", "MATROW", "MATL", "DIVSTEP"}
 SLOT_WRITERS = {"COPY", "NEG", "ABS", "ADD", "SUB", "SHL", "SHR", "SETI",
-                "MUL", "MAT", "MATROW", "FILL"}
+                "MUL", "MAT", "MATROW", "MATL", "FILL"}
+
+# operations that the sequencer hands to the stream control
+STREAM = {name for name, code in OPCODES.items() if 0x20 <= code <= 0x30} | {"RCP", "DIVSTEP", "MATL"}
+
+# bit 32 of the word: run in the background, or collect the windowed round
+BACKGROUND_BIT = 32
+BACKGROUND = {"MAT", "MATROW", "MUL", "ADD", "SUB", "COPY", "NEG", "RCP"}
+SUFFIXES = {".BG": BACKGROUND, ".W": {"LEHMER"}}
 
 
 class AssemblyError(Exception):
@@ -44,7 +58,7 @@ class AssemblyError(Exception):
 
 class Instruction:
     def __init__(self, opcode, line, d=0, a=0, b=0, c=0, use_reg=0, imm=0,
-                 target=0, label=None):
+                 target=0, label=None, background=0):
         self.opcode = opcode
         self.line = line
         self.d = d
@@ -55,6 +69,7 @@ class Instruction:
         self.imm = imm
         self.target = target
         self.label = label
+        self.background = background
 
     @property
     def name(self):
@@ -63,7 +78,7 @@ class Instruction:
     def encode(self):
         return ((self.opcode << 58) | (self.d << 52) | (self.a << 46)
                 | (self.b << 40) | (self.c << 34) | (self.use_reg << 33)
-                | ((self.imm & 0xffff) << 16) | self.target)
+                | (self.background << BACKGROUND_BIT) | ((self.imm & 0xffff) << 16) | self.target)
 
 
 def decode(word):
@@ -76,6 +91,7 @@ def decode(word):
         "b": (word >> 40) & 0x3f,
         "c": (word >> 34) & 0x3f,
         "use_reg": (word >> 33) & 1,
+        "background": (word >> BACKGROUND_BIT) & 1,
         "imm": imm,
         "simm": imm - 0x10000 if imm & 0x8000 else imm,
         "target": word & 0x3ff,
@@ -172,6 +188,13 @@ class Assembler:
             self.symbols["equ"][name] = self.number(value, line)
 
     def instruction(self, mnemonic, operands, line):
+        background = 0
+        for suffix, allowed in SUFFIXES.items():
+            if mnemonic.endswith(suffix):
+                mnemonic = mnemonic[:-len(suffix)]
+                if mnemonic not in allowed:
+                    self.fail(line, f"{mnemonic} takes no {suffix} suffix")
+                background = 1
         if mnemonic not in OPCODES:
             self.fail(line, f"unknown operation {mnemonic}")
         op = OPCODES[mnemonic]
@@ -182,7 +205,7 @@ class Assembler:
             if count != n:
                 self.fail(line, f"{mnemonic} takes {n} operands, not {count}")
 
-        new = Instruction(op, line)
+        new = Instruction(op, line, background=background)
         if mnemonic in ("NOP", "RET", "PUSHM", "POPM", "RECV", "SEND", "TICK"):
             need(0)
         elif mnemonic in ("JMP", "CALL"):
@@ -260,6 +283,11 @@ class Assembler:
             new.d = self.slot(ops[0], line)
             new.a = self.slot(ops[1], line)
         elif mnemonic in ("ADD", "SUB", "MUL"):
+            # a fourth operand of MUL or SUB names the register that holds the result's limb count
+            if mnemonic != "ADD" and count == 4:
+                new.use_reg = 1
+                new.c = self.register(ops[3], line)
+                count = 3
             need(3)
             new.d = self.slot(ops[0], line)
             new.a = self.slot(ops[1], line)
@@ -316,6 +344,34 @@ class Assembler:
             need(2)
             new.d = self.slot(ops[0], line)
             new.a = self.region(ops[1], line)
+        elif mnemonic == "RCP":
+            need(1)
+            new.a = self.slot(ops[0], line)
+        elif mnemonic == "DIVSTEP":
+            if count != 3:
+                self.fail(line, "DIVSTEP takes the remainder, divisor and quotient slots")
+            new.d = self.slot(ops[0], line)
+            new.a = new.d
+            new.b = self.slot(ops[1], line)
+            new.c = self.slot(ops[2], line)
+        elif mnemonic == "MATL":
+            if count != 5:
+                self.fail(line, "MATL takes a mode and the four slots of MAT")
+            new.imm = self.number(ops[0], line)
+            if new.imm not in (0, 1):
+                self.fail(line, "MATL mode must be 0 or 1")
+            new.d = self.slot(ops[1], line)
+            new.c = self.slot(ops[2], line)
+            new.a = self.slot(ops[3], line)
+            new.b = self.slot(ops[4], line)
+            new.background = 1
+        elif mnemonic == "BRBITS":
+            if count != 4 or ops[0].strip() not in BRBITS_CONDITIONS:
+                self.fail(line, "BRBITS takes BLT or BGE, two slots and a label")
+            new.c = BRBITS_CONDITIONS[ops[0].strip()]
+            new.a = self.slot(ops[1], line)
+            new.b = self.slot(ops[2], line)
+            new.label = ops[3].strip()
         self.rules(new, mnemonic, line)
         self.program.instructions.append(new)
 
@@ -325,13 +381,18 @@ class Assembler:
             self.fail(line, f"{mnemonic} reads slots {new.a} and {new.b} from one pair")
         if mnemonic == "MUL" and new.d in (new.a, new.b):
             self.fail(line, "MUL must write a slot other than its sources")
-        if mnemonic == "MAT":
+        if mnemonic in ("MAT", "MATL"):
             if new.d >> 4 == new.c >> 4:
                 self.fail(line, f"MAT writes slots {new.d} and {new.c} in one pair")
             if {new.d, new.c} & {new.a, new.b} and not (new.d == new.a and new.c == new.b):
                 self.fail(line, "MAT works in place only as d = a and c = b")
         if mnemonic == "MATROW" and new.d == new.b:
             self.fail(line, "MATROW must not write its second source")
+        if mnemonic == "DIVSTEP":
+            if new.c in (new.a, new.b):
+                self.fail(line, "DIVSTEP accumulates the quotient in a third slot")
+            if {new.d, new.c} & {SLOT_D, SLOT_L}:
+                self.fail(line, "DIVSTEP writes a slot that holds D or L")
 
         # The stream writes limb i of a left shift by a limb or more before it reads limb i.
         if mnemonic == "SHL" and new.d == new.a and (new.use_reg or new.imm >= 64):
@@ -339,7 +400,7 @@ class Assembler:
         rewrite = mnemonic == "COPY" and new.d == new.a
         if mnemonic in SLOT_WRITERS and new.d in (SLOT_D, SLOT_L) and not rewrite:
             self.fail(line, f"{mnemonic} writes slot {new.d}, which holds D or L")
-        if mnemonic == "MAT" and new.c in (SLOT_D, SLOT_L):
+        if mnemonic in ("MAT", "MATL") and new.c in (SLOT_D, SLOT_L):
             self.fail(line, f"MAT writes slot {new.c}, which holds D or L")
 
     def assemble(self, text):
@@ -401,3 +462,43 @@ def write_rom(program, path, source_name):
         "endmodule",
     ]
     pathlib.Path(path).write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Assemble the sequencer microcode.")
+    parser.add_argument("source", nargs="?", default=str(ROOT / "microcode" / "nudupl.ucode"))
+    parser.add_argument("--rom", default=str(ROOT / "rtl" / "sequencer_rom.sv"))
+    parser.add_argument("--listing", help="write an address listing to this file")
+    args = parser.parse_args()
+    try:
+        program = assemble_file(args.source)
+    except AssemblyError as error:
+        print(f"{args.source}: {error}", file=sys.stderr)
+        return 1
+    source = pathlib.Path(args.source).resolve()
+    try:
+        name = str(source.relative_to(ROOT))
+    except ValueError:
+        name = source.name
+    rom = pathlib.Path(args.rom)
+    rom.parent.mkdir(parents=True, exist_ok=True)
+    write_rom(program, rom, name)
+
+    # list every word under its labels
+    if args.listing:
+        listing = pathlib.Path(args.listing)
+        listing.parent.mkdir(parents=True, exist_ok=True)
+        labels = {}
+        for label, address in program.labels.items():
+            labels.setdefault(address, []).append(label)
+        with listing.open("w") as out:
+            for address, instruction in enumerate(program.instructions):
+                for label in labels.get(address, []):
+                    out.write(f"{label}:\n")
+                out.write(f"  {address:4d}  {instruction.encode():016x}  {instruction.name} (line {instruction.line})\n")
+    print(f"assembled {len(program.instructions)} words from {name} into {args.rom}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

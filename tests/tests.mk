@@ -47,31 +47,31 @@ signoff:
 	$(SIGNOFF) run $(CONFIG) -j 4 || status=1; \
 	exit $$status
 
-# Extended program: its ROM in the build folder, and the trace harness and the top-level bench on it
-NEXT_ROM := build/next/sequencer_rom.sv
+# Program: its ROM in the build folder, and the trace harness and the top-level bench on it
+PROGRAM_ROM := build/program/sequencer_rom.sv
 TRACE_VECTORS ?= tests/cases/single.mem
 
-.PHONY: rom-next check-encoding-next trace-next bench-next trace-costs cycles-next
+.PHONY: program check-encoding trace bench-program trace-costs cycles
 
 # Replace the ROM only when its words change, so the bench is not rebuilt for nothing
-rom-next:
-	$(PYTHON) model/assemble_next.py --rom $(NEXT_ROM).new --listing build/next/listing.txt
-	@if cmp -s $(NEXT_ROM).new $(NEXT_ROM); then rm $(NEXT_ROM).new; else mv $(NEXT_ROM).new $(NEXT_ROM); fi
+program:
+	$(PYTHON) model/assemble.py --rom $(PROGRAM_ROM).new --listing build/program/listing.txt
+	@if cmp -s $(PROGRAM_ROM).new $(PROGRAM_ROM); then rm $(PROGRAM_ROM).new; else mv $(PROGRAM_ROM).new $(PROGRAM_ROM); fi
 
-check-encoding-next:
+check-encoding:
 	$(PYTHON) tests/debug/check_encoding.py
 
-trace-next:
+trace:
 	sh tests/debug/run.sh $(TRACE_VECTORS)
 
-bench-next: rom-next
-	VERILATE="$(VERILATE)" WORK=build/debug/bench_next sh tests/debug/bench.sh $(NEXT_ROM)
+bench-program: program
+	VERILATE="$(VERILATE)" WORK=build/debug/bench_program sh tests/debug/bench.sh $(PROGRAM_ROM)
 
 # Split the cycles by which the RTL exceeds the model on the workload
 trace-costs:
 	sh tests/debug/run.sh tests/cases/workload.mem
 	$(PYTHON) tests/debug/cycle_compare.py build/debug/harness/workload.rtl.log build/debug/harness/workload.model.log
 
-# Predict the bench for the extended program from the RTL's costs
-cycles-next:
-	$(PYTHON) model/engine_next.py --costs rtl
+# Predict the bench from the RTL's costs
+cycles:
+	$(PYTHON) model/engine.py --costs rtl

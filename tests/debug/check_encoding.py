@@ -9,11 +9,10 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 import assemble
-import assemble_next
 
 # assembler field name for each field of uinst_t
 FIELDS = {"opcode": "opcode", "d": "d", "a": "a", "b": "b", "c": "c", "use_reg": "use_reg",
-          "background": "overlap", "imm": "imm", "target": "target"}
+          "background": "background", "imm": "imm", "target": "target"}
 
 
 def block(text, pattern):
@@ -69,11 +68,11 @@ def assembler_layout():
     # Set one field at a time to all ones and see which bits the encoder moves.
     layout = {}
     for field, name in FIELDS.items():
-        probe = assemble_next.Instruction(0, 0)
+        probe = assemble.Instruction(0, 0)
         setattr(probe, name, (1 << 16) - 1 if name != "opcode" else 0x3f)
         if name in ("d", "a", "b", "c"):
             setattr(probe, name, 0x3f)
-        if name in ("use_reg", "overlap"):
+        if name in ("use_reg", "background"):
             setattr(probe, name, 1)
         if name == "target":
             probe.target = 0x3ff
@@ -84,14 +83,14 @@ def assembler_layout():
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check the extended program's words against the RTL's encoding.")
+    parser = argparse.ArgumentParser(description="Check the program's words against the RTL's encoding.")
     parser.add_argument("--package", default=str(ROOT / "rtl" / "engine_pkg.sv"))
     parser.add_argument("--sequencer", default=str(ROOT / "rtl" / "sequencer.sv"))
-    parser.add_argument("--source", default=str(ROOT / "microcode" / "nudupl_next.ucode"))
+    parser.add_argument("--source", default=str(ROOT / "microcode" / "nudupl.ucode"))
     args = parser.parse_args()
     package = pathlib.Path(args.package).read_text()
     sequencer = pathlib.Path(args.sequencer).read_text()
-    program = assemble_next.assemble_file(args.source)
+    program = assemble.assemble_file(args.source)
     errors = []
     notes = []
 
@@ -110,7 +109,7 @@ def main():
     # Compare the codes
     print("checking opcodes, conditions and selectors")
     opcodes = enum_values(package, "opcode_t")
-    for name, code in assemble_next.OPCODES.items():
+    for name, code in assemble.OPCODES.items():
         rtl = opcodes.get(f"OP_{name}")
         if rtl != code:
             errors.append(f"opcode {name}: RTL {rtl}, assembler {code}")
@@ -122,7 +121,7 @@ def main():
     for name, code in assemble.SELECTORS.items():
         if selectors.get(f"GET_{name}") != code:
             errors.append(f"selector {name}: RTL {selectors.get(f'GET_{name}')}, assembler {code}")
-    for name, code in assemble_next.BRBITS_CONDITIONS.items():
+    for name, code in assemble.BRBITS_CONDITIONS.items():
         match = re.search(r"localparam\s+logic\s*\[\d+:0\]\s*BITS_" + name[1:] + r"\s*=\s*([\w']+)\s*;", package)
         if not match or parse_literal(match.group(1)) != code:
             errors.append(f"BRBITS condition {name}: RTL {match.group(1) if match else 'missing'}, assembler {code}")
@@ -139,7 +138,7 @@ def main():
     for address, instruction in enumerate(program.instructions):
         word = instruction.encode()
         fields = {field: (word >> low) & ((1 << size) - 1) for field, (low, size) in rtl_layout.items()}
-        name = assemble_next.MNEMONICS[fields["opcode"]]
+        name = assemble.MNEMONICS[fields["opcode"]]
         where = f"word {address} ({name}, line {instruction.line})"
         for field, attribute in FIELDS.items():
             value = getattr(instruction, attribute)
@@ -150,7 +149,7 @@ def main():
         if key in seen:
             continue
         seen.add(key)
-        if name in assemble_next.NEW_OPCODES and name != "BRBITS" and f"OP_{name}" not in streamed:
+        if name in assemble.STREAM and f"OP_{name}" not in streamed:
             errors.append(f"{where}: the sequencer does not issue {name} as a stream operation")
         if name == "BRBITS" and "OP_BRBITS" not in sequencer:
             errors.append(f"{where}: the sequencer does not decode BRBITS")

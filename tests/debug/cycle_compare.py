@@ -9,7 +9,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
-import assemble_next
+import assemble
 
 ISSUE_LATENCY = 1
 LINE = re.compile(r"^@(\d+)\s+(\d+) (\S+)(?: (\S+))?")
@@ -39,11 +39,11 @@ def main():
     parser = argparse.ArgumentParser(description="Split the cycles by which the RTL trace exceeds the model's.")
     parser.add_argument("rtl")
     parser.add_argument("model")
-    parser.add_argument("--program", default=str(ROOT / "microcode" / "nudupl_next.ucode"))
+    parser.add_argument("--program", default=str(ROOT / "microcode" / "nudupl.ucode"))
     parser.add_argument("--top", type=int, default=10)
     args = parser.parse_args()
 
-    phases = assemble_next.assemble_file(args.program).phases
+    phases = assemble.assemble_file(args.program).phases
     rtl = events(args.rtl)
     model = events(args.model)
     count = min(len(rtl), len(model))

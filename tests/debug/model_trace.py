@@ -8,9 +8,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 import assemble
-import assemble_next
 import engine
-import engine_next
 import vector_file
 
 READS_B = {"ADD", "SUB", "CMP", "MUL", "MAT", "MATROW", "LEHMER", "MATL", "DIVSTEP"}
@@ -160,10 +158,9 @@ class Tracing:
         return None
 
 
-class NextTracingEngine(Tracing, engine_next.NextEngine):
+class TracingEngine(Tracing, engine.Engine):
     # Lines carry the model's own cycle of each event, so a background completion can stand
     # before lines with smaller stamps.
-    mnemonics = assemble_next.MNEMONICS
 
     def __init__(self, program, lanes, out, branch_costs="specification", costs="model"):
         super().__init__(program, lanes, branch_costs=branch_costs, costs=costs)
@@ -203,7 +200,7 @@ def main():
     parser.add_argument("--lanes", type=int, default=4)
     parser.add_argument("--branch-costs", choices=["specification", "sequencer"], default="specification")
     parser.add_argument("--costs", choices=["model", "rtl"], default="model",
-                        help="costs of the extended model, as proposed or as measured on the RTL")
+                        help="costs of the instruction tables, or as measured on the RTL")
     args = parser.parse_args()
 
     records = vector_file.read(args.vectors)
@@ -225,8 +222,7 @@ def main():
         if not forms:
             continue
         print(f"CONFIG limbs={config['limbs']} iterations={config['iterations']}")
-        model = NextTracingEngine(engine_next.load_program(), args.lanes, sys.stdout, args.branch_costs,
-                                  args.costs)
+        model = TracingEngine(engine.load_program(), args.lanes, sys.stdout, args.branch_costs, args.costs)
         model.configure(config["limbs"], config["iterations"], config["discriminant"], config["bound"])
         results = model.run([(record["tag"], record["input"]) for _, record in forms])
         model.flush()

@@ -16,7 +16,7 @@ cd "$root" || exit 1
 
 # Assemble the program into a ROM of its own
 rom=$work/sequencer_rom.sv
-python3 model/assemble_next.py --rom "$rom.new" > "$work/assemble.log" 2>&1 || { cat "$work/assemble.log"; echo "FAIL assembly"; exit 1; }
+python3 model/assemble.py --rom "$rom.new" > "$work/assemble.log" 2>&1 || { cat "$work/assemble.log"; echo "FAIL assembly"; exit 1; }
 if cmp -s "$rom.new" "$rom"; then rm "$rom.new"; else mv "$rom.new" "$rom"; fi
 
 # List the sources in the order of design.json, taking a file of the same

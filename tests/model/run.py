@@ -7,7 +7,7 @@ import subprocess
 import sys
 
 HERE = pathlib.Path(__file__).resolve().parent
-TESTS = ["test_nudupl.py", "test_assembler.py", "test_next.py"]
+TESTS = ["test_nudupl.py", "test_assembler.py", "test_vectors.py", "test_paths.py"]
 
 
 def main():

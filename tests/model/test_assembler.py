@@ -9,7 +9,6 @@ import tempfile
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 import assemble
-import assemble_next
 
 # each of these breaks one operand rule and must be rejected
 REJECTED = {
@@ -31,6 +30,14 @@ REJECTED = {
     "LEHMER mode 3": "LEHMER 3, S15, S2, S17",
     "SHL in place by a limb": "SHL S2, S2, 64",
     "SHL in place by a register": "SHL S2, S2, R1",
+    "DIVSTEP from one pair": "DIVSTEP S2, S3, S22",
+    "DIVSTEP quotient onto the divisor": "DIVSTEP S2, S17, S17",
+    "MATL mode 2": "MATL 2, S2, S17, S2, S17",
+    "MATL writes one pair": "MATL 0, S2, S3, S2, S17",
+    "background LEHMER": "LEHMER.BG 0, S15, S2, S17",
+    "windowed MAT": "MAT.W S2, S17, S2, S17",
+    "truncation by an immediate": "MUL S2, S17, S3, 4",
+    "BRBITS without a condition": "BRBITS S2, S17, there",
 }
 
 ACCEPTED = {
@@ -39,12 +46,18 @@ ACCEPTED = {
     "rewrite of L": "COPY S15, S15",
     "SHL in place within a limb": "SHL S2, S2, 63",
     "shift by a register": "SHL S2, S17, R3",
+    "division step": "DIVSTEP S2, S17, S22",
+    "windowed round": "MATL 1, S17, S12, S17, S12",
+    "truncated product": "MUL S2, S17, S3, R4",
+    "background copy": "COPY.BG S17, S0",
+    "branch on bit lengths": "BRBITS BLT, S2, S17, there",
 }
 
 
 def assembles(text):
+    # the label gives a branch a target, so that only the operand rules decide
     try:
-        assemble.Assembler().assemble(text + "\n")
+        assemble.Assembler().assemble(text + "\nthere: NOP\n")
         return True
     except assemble.AssemblyError:
         return False
@@ -63,21 +76,22 @@ def main():
         passed += good
         failed += not good
 
-    # the committed ROM must be the assembled extended program
+    # the committed ROM must be the assembled program
     with tempfile.TemporaryDirectory() as folder:
         rom = pathlib.Path(folder) / "sequencer_rom.sv"
-        subprocess.run([sys.executable, str(ROOT / "model" / "assemble_next.py"), "--rom", str(rom)],
+        subprocess.run([sys.executable, str(ROOT / "model" / "assemble.py"), "--rom", str(rom)],
                        check=True, capture_output=True)
         current = (ROOT / "rtl" / "sequencer_rom.sv").read_text()
         good = rom.read_text() == current
-    print(f"{'ok  ' if good else 'FAIL'} rtl/sequencer_rom.sv matches microcode/nudupl_next.ucode")
+    print(f"{'ok  ' if good else 'FAIL'} rtl/sequencer_rom.sv matches microcode/nudupl.ucode")
     passed += good
     failed += not good
 
     # every word must decode to the fields it was assembled from
-    program = assemble_next.assemble_file(ROOT / "microcode" / "nudupl_next.ucode")
-    good = all(assemble_next.decode(word)["opcode"] == instruction.opcode
-               and assemble_next.decode(word)["target"] == instruction.target
+    program = assemble.assemble_file(ROOT / "microcode" / "nudupl.ucode")
+    good = all(assemble.decode(word)["opcode"] == instruction.opcode
+               and assemble.decode(word)["background"] == instruction.background
+               and assemble.decode(word)["target"] == instruction.target
                for word, instruction in zip(program.words(), program.instructions))
     print(f"{'ok  ' if good else 'FAIL'} {len(program.instructions)} words decode to their fields")
     passed += good

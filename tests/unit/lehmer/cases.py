@@ -155,7 +155,7 @@ def window_inputs(mode, a, b, matrix, bound):
     # Port values of a round on M times the top four limbs of A and B, as the stream control forms them.
     # Returns None when the stream control refuses the round.
     import lehmer
-    from engine_next import WINDOW_BIAS, WINDOW_LIMBS, WINDOW_MIN_BITS
+    from engine import WINDOW_BIAS, WINDOW_LIMBS, WINDOW_MIN_BITS
     u0, v0, u1, v1 = matrix
     top = (max(a.bit_length(), b.bit_length()) - 1) // 64
     approximate = top >= WINDOW_LIMBS
@@ -227,7 +227,7 @@ def boundary_window_case(rng, test):
     # Full remainders whose windows meet one acceptance test (j1, j2 or bound) with equality at
     # quotient count c, so that only the approximate test refuses it. The bits below the windows
     # are chosen to push the tested quantity of the full numbers down.
-    from engine_next import WINDOW_BIAS
+    from engine import WINDOW_BIAS
     frame = 192
     while True:
         count = rng.randint(1, 10)

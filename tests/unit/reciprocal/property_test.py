@@ -25,7 +25,7 @@ class Slot:
 
 
 class Engine:
-    # Just enough of the extended engine model to call its RCP definition on one value.
+    # Just enough of the engine model to call its RCP definition on one value.
     def __init__(self, value):
         self.slot = Slot(value)
 
@@ -52,7 +52,7 @@ def check_word(model, dtop, kd):
     return errors
 
 
-def check_value(model, engine_next, value):
+def check_value(model, engine_model, value):
     # The leading word of a full value, and the bounds that the division step relies on.
     dtop, kd = model.leading_word(value)
     errors = []
@@ -65,7 +65,7 @@ def check_value(model, engine_next, value):
     scaled = value if scale >= 0 else value << -scale
     if not low <= scaled < high:
         errors.append("dtop %#x is not the leading word" % dtop)
-    reference = engine_next.NextEngine.reciprocal_of(Engine(value), 0)
+    reference = engine_model.Engine.reciprocal_of(Engine(value), 0)
     mu = model.reciprocal(dtop, kd)["mu"]
     if (reference["mu"], reference["bits"]) != (mu, kd):
         errors.append("the engine model gives mu %#x and kd %d" % (reference["mu"], reference["bits"]))
@@ -92,7 +92,7 @@ def main():
     sys.path.insert(0, os.path.join(ROOT, "model"))
     sys.path.insert(0, HERE)
     import cases
-    import engine_next
+    import engine as engine_model
 
     rng = random.Random(args.seed)
     passed = 0
@@ -119,7 +119,7 @@ def main():
     # every short value, shifted up to a full word
     print("every value of 1 to %d bits" % args.short)
     for value in range(1, 1 << args.short):
-        run("value %#x" % value, check_value(model, engine_next, value))
+        run("value %#x" % value, check_value(model, engine_model, value))
     print("  %d passed, %d failed so far" % (passed, len(failed)))
 
     # ends of the range, single bits, quotient steps and kd edges
@@ -136,7 +136,7 @@ def main():
         run("random %#x" % dtop, check_word(model, dtop, rng.getrandbits(12)))
     for _ in range(args.values):
         value = cases.random_value(rng)
-        run("value %#x" % value, check_value(model, engine_next, value))
+        run("value %#x" % value, check_value(model, engine_model, value))
 
     print("%d passed, %d failed" % (passed, len(failed)))
     return 1 if failed else 0

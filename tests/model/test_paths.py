@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Rare paths of the extended program against the reference model"""
+"""Rare paths of the program against the reference model"""
 
 import argparse
 import collections
@@ -10,12 +10,11 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import engine
-import engine_next
 import nudupl
 from primes import SMALL_PRIMES, ambiguous_discriminant, prime_discriminant, prime_form, seeded
 
 
-class CountingEngine(engine_next.NextEngine):
+class CountingEngine(engine.Engine):
     # Count how often each word of the program is fetched.
     def __init__(self, *args, **kwargs):
         super().__init__(*args, **kwargs)
@@ -73,17 +72,18 @@ def run_case(program, lanes, name, discriminant, form, iterations, label):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--program", default=str(ROOT / "microcode" / "nudupl_next.ucode"))
+    parser.add_argument("--program", default=str(ROOT / "microcode" / "nudupl.ucode"))
     parser.add_argument("--lanes", type=int, nargs="+", default=[2, 4, 6])
     args = parser.parse_args()
-    program = engine_next.load_program(args.program)
-    failed = 0
+    program = engine.load_program(args.program)
+    passed = failed = 0
     for case in make_cases():
         for lanes in args.lanes:
             problem = run_case(program, lanes, *case)
             print(f"{'FAIL' if problem else 'ok  '} {case[0]}, LANES {lanes}" + (f": {problem}" if problem else ""))
+            passed += problem is None
             failed += problem is not None
-    print(f"{failed} failed")
+    print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Extended program against the vector files and the reference model"""
+"""Engine model against the vector files and the reference model"""
 
 import argparse
 import pathlib
@@ -8,9 +8,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-import assemble_next
 import engine
-import engine_next
 import nudupl
 import vector_file
 from primes import generator_form, prime_discriminant, seeded
@@ -28,7 +26,7 @@ def run_file(path, program, lanes, corrupt=False, quiet=False):
         expected = list(record["expected"])
         if corrupt and expected:
             expected[0] ^= 1
-        machine = engine_next.NextEngine(program, lanes)
+        machine = engine.Engine(program, lanes)
         machine.configure(limbs, config["iterations"], config["discriminant"], config["bound"])
         try:
             result = machine.run([(record["tag"], record["input"])])[0]
@@ -71,7 +69,7 @@ def run_random(program, lanes, seed, count):
             forms.append((index, engine.form_limbs(form, limbs)))
             form = nudupl.square(*form, bound, limbs)
             expected.append(form)
-        machine = engine_next.NextEngine(program, lanes)
+        machine = engine.Engine(program, lanes)
         machine.configure(limbs, 1, discriminant, bound)
         try:
             results = machine.run(forms)
@@ -86,47 +84,6 @@ def run_random(program, lanes, seed, count):
     return passed, failed
 
 
-# each of these breaks a rule of the new operations and must be rejected
-REJECTED = {
-    "DIVSTEP from one pair": "DIVSTEP S2, S3, S22",
-    "DIVSTEP quotient onto the divisor": "DIVSTEP S2, S17, S17",
-    "MATL mode 2": "MATL 2, S2, S17, S2, S17",
-    "MATL writes one pair": "MATL 0, S2, S3, S2, S17",
-    "background LEHMER": "LEHMER.BG 0, S15, S2, S17",
-    "windowed MAT": "MAT.W S2, S17, S2, S17",
-    "truncation by an immediate": "MUL S2, S17, S3, 4",
-    "BRBITS without a condition": "BRBITS S2, S17, there",
-}
-ACCEPTED = {
-    "division step": "DIVSTEP S2, S17, S22",
-    "windowed round": "MATL 1, S17, S12, S17, S12",
-    "truncated product": "MUL S2, S17, S3, R4",
-    "background copy": "COPY.BG S17, S0",
-}
-
-
-def check_assembler():
-    failed = 0
-    for name, text in REJECTED.items():
-        try:
-            assemble_next.Assembler().assemble(text + "\nthere: NOP\n")
-            good = False
-        except assemble_next.AssemblyError:
-            good = True
-        print(f"{'ok  ' if good else 'FAIL'} rejects {name}: {text}")
-        failed += not good
-    for name, text in ACCEPTED.items():
-        try:
-            assemble_next.Assembler().assemble(text + "\n")
-            good = True
-        except assemble_next.AssemblyError as error:
-            good = False
-            print(error)
-        print(f"{'ok  ' if good else 'FAIL'} accepts {name}: {text}")
-        failed += not good
-    return failed
-
-
 def run_unsafe_windows(program):
     # Windows above the true remainders, without the margin, must trip the round check.
     rng = seeded(101)
@@ -136,7 +93,7 @@ def run_unsafe_windows(program):
     form = generator_form(discriminant)
     for _ in range(12):
         form = nudupl.square(*form, bound, limbs)
-    machine = engine_next.NextEngine(program, 4)
+    machine = engine.Engine(program, 4)
     machine.window_bias = -(1 << 100)
     machine.window_margin = 0
     machine.configure(limbs, 40, discriminant, bound)
@@ -155,10 +112,7 @@ def main():
     parser.add_argument("--seed", type=int, default=11)
     args = parser.parse_args()
 
-    if check_assembler():
-        print("FAIL the assembler broke an operand rule")
-        return 1
-    program = engine_next.load_program()
+    program = engine.load_program()
     files = sorted(path for path in pathlib.Path(args.cases).glob("*.mem") if not path.name.endswith("_unit.mem"))
     if not files:
         print(f"no vector files in {args.cases}")
