@@ -31,12 +31,12 @@ Findings
      - Each Lehmer round costs its trials, two cycles a limb index at four
        lanes and a fixed overhead, with exact alignment. The model counts
        cycles by phase from the microcode before the RTL is judged.
-     - Model cycle count by phase (``runs/model_cycles.rst``) and the bench's
+     - Model cycle count by phase (``make cycles``) and the bench's
        workload run (``FIGURE cycles_per_squaring``).
-     - passes with the extended instruction set: 2,803 cycles a squaring at
-       four lanes on the bench's workload run, 2,812 in the model with the
-       RTL's costs (``runs/extension_rtl.rst``). The former program took
-       5,715 on the bench.
+     - passes: 2,803 cycles a squaring at four lanes on the bench's workload
+       run, 2,812 in the model with the RTL's costs (``runs/extension_rtl.rst``).
+       The program before background operations, windowed rounds and the
+       division step took 5,715 on the bench.
    * - DR2
      - A round on 367-bit operands takes q = 2 from the leading words, and
        Jebelean's test then rejects a quotient whose true value is 1.
@@ -101,8 +101,9 @@ Findings
      - Textbook Barrett reduction for Bx needs y·c < 4^k, which fails when a
        is small. For (3, 1, (1 - D)/12) the error is about 2^1014.
      - medium
-     - The reduction of y·c modulo By is sized to the quotient (see
-       ``doc/microcode.rst``), with at most two corrections.
+     - Bx and the quotient of y·c by By come from division steps, which
+       retire up to 62 bits each whatever the length of y·c, with at most one
+       correction (specification, "Bx and e").
      - Vectors (3, 1, (1 - D)/12) and a sweep of a at 1,024 bits in the
        review run.
      - passes: review run

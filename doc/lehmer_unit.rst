@@ -201,9 +201,9 @@ can lower R_n and the window of L loses less than one unit.
 Approximate windows
 ~~~~~~~~~~~~~~~~~~~
 
-A windowed round (MATL and LEHMER.W in the instruction set extensions
-description, "Windowed Lehmer rounds") starts before the matrix of the
-previous round has been applied to the full remainders. The stream control
+A windowed round (MATL and LEHMER.W in the specification, "Windowed
+rounds") starts before the matrix of the previous round has been applied to
+the full remainders. The stream control
 forms W = u·floor(A / 2^s) + v·floor(B / 2^s) from the top four limbs of
 each row and hands the unit the lower bounds W0' = max(0, W0 - 2^31) and
 W1' = min(max(0, W1 - 2^31), W0'), with ``low_present`` and ``approximate``

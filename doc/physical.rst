@@ -32,9 +32,9 @@ row height and the M4 pitch, so the core edges sit on both grids.
 
 The macros are 16.72 x 42.0 um, 702.2 um2 each and 4,213 um2 together. The
 outline was fixed at RTL freeze from the synthesis of the frozen RTL, and
-``flow/settings.tcl`` holds it. The plan, the trial before the instruction set
-extensions (see the run record "Trial synthesis and placement") and the
-frozen RTL give:
+``flow/settings.tcl`` holds it. The plan, the trial on the RTL before the
+background operations, windowed rounds and division step (see the run record
+"Trial synthesis and placement") and the frozen RTL give:
 
 ==========================  ===================  ====================  ====================
 figure                      plan (40,000 cells)  trial                 frozen RTL

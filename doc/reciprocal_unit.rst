@@ -9,9 +9,9 @@ division step uses. For an RCP of slot a it takes the 64 leading bits of a
 
 a 64-bit word with its top bit set, held together with kd in a result
 register until the next division ends. DIVSTEP then forms its quotient digits
-from μ and kd, as the instruction set extensions description explains in
-"Division step". The model ``model/reciprocal.py`` defines every output, the
-cycle count included, bit for bit.
+from μ and kd, as the specification explains in "Division step". The model
+``model/reciprocal.py`` defines every output, the cycle count included, bit
+for bit.
 
 Ports
 -----
@@ -31,7 +31,7 @@ kd_out[11:0]   out    kd of the last finished division, 0 after reset
 =============  =====  ============================================================
 
 The stream control forms the operands from the positive value a as
-``model/engine_next.py`` does. With kd = bits(a), dtop is a shifted right by
+``model/engine.py`` does. With kd = bits(a), dtop is a shifted right by
 kd - 64 when kd ≥ 64, and a shifted left by 64 - kd when a is shorter, so
 bit 63 of dtop is always set. For any other dtop the result is undefined, and
 the model refuses it.
@@ -141,7 +141,7 @@ fails.
   words at each end of the range, words with one bit set or cleared, words on
   both sides of a step of the quotient, every kd edge, and 100,000 random
   words. On 20,000 random values of up to 2,048 bits it checks the leading
-  word, the agreement with the RCP of ``model/engine_next.py`` and the two
+  word, the agreement with the RCP of ``model/engine.py`` and the two
   bounds on μ above. It also checks that the model refuses a dtop without its
   top bit.
 - ``make_vectors.py`` writes ``tests/cases/reciprocal_unit.mem`` from the

@@ -114,12 +114,9 @@ Microcode
 ---------
 
 The sequencer runs a program of up to 1,024 microinstructions of 64 bits
-from a ROM. The program is assembled from ``microcode/nudupl_next.ucode`` by
-``model/assemble_next.py``, which writes ``rtl/sequencer_rom.sv`` and rejects any
-operation that reads two sources from one pair. The program before the
-instruction set extensions, ``microcode/nudupl.ucode``, still assembles with
-``model/assemble.py``, and the trace harness runs it with ``PROGRAM=current``. The program starts at address
-0 after a core reset.
+from a ROM. The program starts at address 0 after a core reset. This section
+defines the instruction set, and `Program`_ describes the program that the
+ROM holds.
 
 Instruction format
 ~~~~~~~~~~~~~~~~~~
@@ -345,6 +342,299 @@ waits while a slot that it reads is pending, as follows:
 The program therefore reads the same slot state and bank contents with bg
 set as without it. Only its cycle count changes.
 
+Program
+-------
+
+The ROM holds one program, ``microcode/nudupl.ucode``, which takes 412 of
+the 1,024 words. It squares each form ITERATIONS times by NUDUPL and sends
+the reduced result. The multiply array and the Lehmer unit work at the same
+time. The cofactor MATs of a GCD round run in the background under the
+inner loop of the next round, which starts on windows of the remainders
+(MATL and LEHMER.W). Bx and every long quotient come from division steps.
+
+You assemble the program with ``python3 model/assemble.py``, which checks
+the operand rules above and writes ``rtl/sequencer_rom.sv``. ``make
+program`` writes the same ROM and an address listing into
+``build/program/`` instead, so that you can try a change of the source
+without touching the committed ROM. The engine model ``model/engine.py``
+runs the assembled words against ``model/nudupl.py`` and prints cycles a
+squaring by phase.
+
+Phases
+~~~~~~
+
+The source marks its phases with ``.phase``. A subroutine is counted in the
+phase of its caller.
+
+=========  ==================================================================
+phase      work
+=========  ==================================================================
+transfer   RECV, the rewrite of the state of slots 0, 16, 1, 15 and 31 with
+           ``COPY s, s``, the constants, SEND and the error exits
+check      a > 0, c > 0 and the field envelope on entry, and on exit the
+           overflow flag and the lengths of A, B and C against LIMBS
+egcd       extended GCD of (a, \|b\|) in Lehmer rounds, with the cofactors of
+           b and the negated cofactors of a
+bx         By and Dy (a division by G only when G > 1), Bx = y·c mod By
+           with its quotient q, and e
+pgcd       partial GCD of (By, Bx) down to the bound L, carrying the rows
+           (by, y, dy) and (bx, x, dx)
+compose    A, B and C from the rows
+reduce     normalization and swaps to the canonical form
+=========  ==================================================================
+
+After the last squaring the program sends the result, which SEND turns into
+zeros when the form is marked as an error, and returns to RECV. TICK counts
+every completed squaring. When D has at most 1,024 bits, a repeated squaring
+skips the entry checks and the order test of the extended GCD, because a
+reduced result of such a discriminant always passes them. Above 1,024 bits
+a reduced c can exceed the field envelope, so every squaring is checked.
+
+The paths that the workload seldom takes (a full division in the GCDs,
+G > 1, the correction of Bx and the exact end of the partial GCD) are
+placed after the common code, so that their branches are forward and fall
+through when not taken.
+
+Slot allocation
+~~~~~~~~~~~~~~~
+
+=========  ======  =============  ============================================
+slot       pair    name           use
+=========  ======  =============  ============================================
+0, 16, 1   0, 1    A, B, C        the form, overwritten by A, B and C in
+                                  compose
+15, 31     0, 1    L, D           configuration, only read
+7, 11      0       ZERO, ONE0     constants 0 and 1
+23, 24     1       MONE, ONE      constants -1 and 1
+9, 25      0, 1    REM0, REM1     remainders of the extended GCD, G at the end
+26, 10     1, 0    COF0, COF1     cofactors of b, y at the end
+27, 3      1, 0    NCOF0, NCOF1   negated cofactors of a, -t at the end
+2          0       NUM            dividend, then remainder
+17         1       DEN, BY        divisor, and By from the bx phase on
+22         1       QUO            quotient, q in the bx phase
+12         0       BX             Bx, then the second remainder of the
+                                  partial GCD
+29, 13     1, 0    Y, X           cofactors of Bx
+14, 30     0, 1    DY, DX         carried d values
+5, 6, 8    0       QE, POW, YDX   scratch of the divisions, e and compose
+18 to 21   1       TOP, PROD,     scratch of the divisions and compose
+                   ERR, CROSS
+=========  ======  =============  ============================================
+
+Slots 4 and 28 are free. Every square first copies its operand into the
+other pair. R7 holds the squarings left, R6 the bound of the loop in
+progress, R5 a 1 when D has at most 1,024 bits and R3 the limb count of e.
+R0 to R2 and R4 are scratch and are changed by every subroutine.
+
+Extended GCD
+~~~~~~~~~~~~
+
+The extended GCD starts from REM0 = a and REM1 = \|b\|, with the cofactors
+(0, 1) of b, or (0, -1) when b < 0, and (-1, 0) as the negated cofactors of
+a. For an input form with \|b\| > a the program first swaps both pairs
+with M = [[0, 1], [1, 0]]. A reduced result never needs the swap, so a
+repeated squaring skips the test.
+
+The first round is a plain LEHMER mode 0. Its cofactor MATs read the
+constant slots, so no SETI runs on the common path, and the copies of By and
+Dy for G = 1 and the reciprocal of By run under it. Every later round is a
+MATL on the remainders, which starts the next round from its windows, two
+background MATs on the cofactors, and a LEHMER.W that collects the round.
+Eight rounds make one pass of the loop, so its branch is taken once in eight
+rounds.
+
+When a round accepts no quotient, the phase ends if REM1 is zero. Otherwise
+the program divides REM0 by REM1 in full, subtracts q·COF1 from COF0 and
+q·NCOF1 from NCOF0, and continues with a MATL round on the matrix
+[[0, 1], [1, 0]], which swaps both pairs.
+
+Bx and e
+~~~~~~~~
+
+When G = 1, By = a and Dy = b are the copies made in the first round.
+Otherwise two full divisions give By = a / G and Dy = b / G. The cofactor y
+of b is made nonnegative by adding By, and Dy is added to the negated
+cofactor of a to match.
+
+The product y·c is formed once. DIVSTEP with the reciprocal of By then
+gives Bx = y·c mod By and q = floor(y·c / By), four steps to a pass of the
+loop, followed by one more step and at most one correction. Because
+y·b + t·a = G,
+
+   e = (Bx·Dy - c) / By = -(c·t + q·Dy),
+
+which takes two products instead of an exact division. e fits
+k = max(len Dy, len c - len By + 1) + 1 limbs, which the program computes
+while y·c is formed, so both products are MULs truncated to k limbs. They
+run in the background, and the subtraction that finishes e runs under the
+first round of the partial GCD.
+
+Partial GCD with carried d values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+NUDUPL needs dx = (bx Dy - c x) / By and dy = (dx y + Dy) / x. Both are
+linear in the row that the Euclidean step carries. For any row (r, s) of
+the partial GCD, d = (r Dy - c s) / By is an integer, and the step matrix
+acts on d as it acts on r and s. The program therefore starts from the rows
+(By, 0, Dy) and (Bx, 1, e) and applies every matrix to all three pairs. This
+replaces two exact divisions (one of them by x) by one more MAT a round.
+
+The rounds are LEHMER mode 1 with L as the bound slot, windowed as in the
+extended GCD, with the remainder MAT in the MATL and the cofactor and d
+MATs in the background. The first round takes y and x from the constant
+slots, and its remainder MAT goes ahead of the subtraction that finishes e,
+which only the d MAT reads. When bits(By) < bits(L) on entry, the phase
+ends at once.
+
+When a round accepts nothing, the loop ends if bx is zero (design review
+finding DR9) or bits(by) < bits(L). Otherwise CMP decides by ≤ L exactly.
+If by is still above L, the program takes one quotient with LEHMER mode 2,
+or with a full division when mode 2 is not certain, and continues with the
+rounds.
+
+The program does not negate by, y and dy after an odd number of steps, as
+NUDUPL does, because that changes only the sign of B - b. The sign of x
+gives the parity, and the composition applies it to B.
+
+Composition
+~~~~~~~~~~~
+
+When G > 1, y and x are first multiplied by G. Then
+
+- A = by² - y·dy,
+- C = bx² - x·dx,
+- B = b + 2(y·dx - bx·by) when x ≥ 0, and b - 2(y·dx - bx·by) when x < 0.
+
+The products are issued in the background back to back, so the reads of
+each one overlap the drain of the one ahead. B is one MATROW with row 1 of
+M set to (1, 2) or (1, -2).
+
+Reduction
+~~~~~~~~~
+
+The reduction repeats normalization and a swap. With b > a, LEHMER mode 2
+on (b + a - 1, 2a) gives k = floor((b + a - 1) / 2a). With b ≤ -a, LEHMER
+mode 2 on (a - b, 2a) gives k = -floor((a - b) / 2a). Three background
+MATROWs with row 1 of M set to (1, -k) then compute h = b - k·a,
+c' = c - k·h and b' = h - k·a. A quotient of 2^31 or more takes the full
+division instead. b ≥ 0 skips the test against -a, and that test is the
+sign of b + a.
+
+A swap (a' = c, b' = -b, c' = a) follows when a > c. A bits compare skips
+the test when a is shorter than c. Because slots 0 and 1 share pair 0, the
+compare and the swap go through copies in pair 1. When a = c and b < 0, b
+is negated.
+
+Division
+~~~~~~~~
+
+The subroutine ``divrem`` leaves NUM mod DEN in NUM and NUM div DEN in QUO,
+for NUM ≥ 0 and DEN > 0. When bits(NUM) - bits(DEN) ≤ 28, a CMP returns at
+once if NUM < DEN. Otherwise one LEHMER mode 2 gives the quotient q,
+MATROW row 1 forms NUM - q·DEN, and MATROW row 1 on the constants 0 and -1
+writes q into QUO. For a longer quotient, or when mode 2 is not certain,
+RCP of DEN and DIVSTEP give the quotient in digits of up to 62 bits,
+followed by one more step and at most one correction, as in the bx phase.
+
+Error results
+~~~~~~~~~~~~~
+
+The program marks a form as an error (SETERR) and sends it at once in the
+cases below. The reference model defines the same cases, so that the result
+of every input is exact.
+
+====  ========================================================================
+code  cause
+====  ========================================================================
+2     a ≤ 0 or c ≤ 0 on entry, L < 0, a field of more than 1,022 bits, a
+      composed A or C that is not positive, or c ≤ 0 during the reduction
+3     a loop bound reached: 213 passes of eight rounds in either GCD, 25
+      passes of four division steps or 4,000 reduction swaps
+4     the sticky overflow flag, or A, B or C longer than LIMBS limbs
+====  ========================================================================
+
+The field envelope of 1,022 bits keeps every value of the GCDs, the
+divisions and the composition within one slot, so only the reduction of a
+form that is not positive definite can overflow. The reference model checks
+every value that the reduction writes. Code 3 cannot occur for a form that
+fits the envelope, except through the reduction bound.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The sustained workload (``tests/cases/workload.mem``) is four forms of a
+1,024-bit prime discriminant, each squared 16 times, with the output always
+ready. Cycles a squaring are all cycles from the first RECV to the last
+SEND, divided by 64. ``python3 model/engine.py`` charges the costs of the
+instruction tables above and one cycle for every scalar operation. ``make
+cycles`` charges the costs measured on the RTL instead (below). The table
+gives the output of both at commit 098ae47.
+
+=========  ===========================  ===========================
+phase      instruction tables           RTL costs (``make cycles``)
+           (LANES 2, 4, 6)              (LANES 2, 4, 6)
+=========  ===========================  ===========================
+egcd       1,636  1,219  1,172          1,819  1,291  1,241
+bx         566    368    332            629    411    375
+pgcd       1,074  666    607            1,171  719    648
+compose    327    198    158            359    224    184
+reduce     137    115    108            151    128    121
+check      24     18     16             29     23     21
+transfer   14     14     14             15     15     15
+total      3,778  2,598  2,407          4,173  2,812  2,606
+=========  ===========================  ===========================
+
+The top-level testbench measures 2,803 cycles a squaring at four lanes
+(``runs/extension_rtl.rst``, ``runs/signoff_freeze.rst``), against the
+requirement of 3,000. Four lanes ship. At two lanes the model with the
+RTL's costs gives 4,173, above the 4,000 that the specification allows
+there. ``runs/extension_rtl.rst`` records how the program reached these
+figures.
+
+The costs that the model charges with ``--costs rtl`` were measured with the
+trace harness at four lanes. Scalar operations take the fetch costs of the
+sequencer description.
+
+=============================================  ==============================
+operation                                      cycles on the RTL
+=============================================  ==============================
+any stream operation                           one more cycle from decode to
+                                               the stream control
+COPY, NEG, ADD, SUB                            one more cycle of drain
+ABS, CMP, SETI                                 two more cycles of drain
+MAT, MATROW                                    three more cycles of drain
+LEHMER                                         two more cycles, unit start
+                                               and done
+MUL                                            la·lb·4/P + 10, one more at
+                                               two lanes
+MUL truncated to R[c] limbs                    p·4/P + 9, p products below
+                                               limb R[c]
+SUB truncated to R[c] limbs                    min(n, R[c]) + 6
+SHR                                            la - floor(k/64) + 7
+DIVSTEP                                        14 + L, 16 + L at two lanes,
+                                               or 6 when bits(NUM) < kd
+RCP                                            5, μ usable 68 cycles after
+                                               the start
+MATL                                           ceil(32/P) + MAT, round start
+                                               15 cycles after the start
+=============================================  ==============================
+
+The drain overlap saves four cycles, and only between two independent
+operations of COPY, NEG, ABS, ADD, SUB, CMP, SHL, SHR, MUL, MAT and MATROW.
+A running MATL counts as a MAT, but a MATL never starts early. An operation
+that reads a pending slot waits until the slot is written and is taken one
+cycle later, and BR on OVF, RECV and SEND wait for an empty queue.
+
+The trace harness (``make trace``, ``tests/debug/run.sh``) runs one vector
+file on the RTL and on the model and compares their traces of every
+instruction, with background completions compared as a sequence of their
+own. ``make trace-costs`` runs it on the workload and splits the cycles by
+which the RTL exceeds the model by phase and cause. ``make check-encoding``
+compares the assembler's word layout and codes with ``rtl/engine_pkg.sv``
+and checks that the sequencer decodes every operation the program uses.
+``make bench-program`` runs the top-level testbench on the ROM of ``make
+program``.
+
 Units
 -----
 
@@ -464,17 +754,40 @@ Verification
 ------------
 
 The model in ``model/`` is the reference: ``model/nudupl.py`` computes the
-squaring from the algorithm, and ``model/engine_next.py`` runs the assembled
-program of the ROM on a model of the datapath (``model/engine.py`` the
-program before the extensions), counts cycles by phase and must give
-the same results. ``model/make_vectors.py`` writes the test vectors into
-``tests/cases/``. The testbench in ``tb/`` is written from this description
-and the interface description, and checks every result against the vectors.
+squaring from the algorithm, and ``model/engine.py`` runs the assembled
+program of the ROM on a model of the datapath, counts cycles by phase and
+must give the same results. ``model/make_vectors.py`` writes the test
+vectors into ``tests/cases/``. The testbench in ``tb/`` is written from this
+description and the interface description, and checks every result against
+the vectors.
+
+``make test-model`` runs the model tests in ``tests/model/``:
+
+- ``test_nudupl.py`` checks ``model/nudupl.py`` against classical
+  composition and Gauss reduction on chains of squarings from 16 to 1,024
+  bits.
+- ``test_assembler.py`` checks that the assembler rejects every breach of an
+  operand rule and accepts the legal edge cases, that
+  ``rtl/sequencer_rom.sv`` is the assembled program, and that every word
+  decodes to the fields it was assembled from.
+- ``test_vectors.py`` runs the program on the engine model over every vector
+  file in ``tests/cases/`` and on random chains of 24 to 1,024 bits at two,
+  four and six lanes, and compares every result with the files and the
+  reference model. It first checks that a corrupted expected limb is caught
+  and that windows placed above the true remainders, without the margin,
+  trip the model's check of every windowed round: the matrix applied to
+  the full remainders must equal the Euclidean algorithm after the accepted
+  number of steps.
+- ``test_paths.py`` covers the paths that the vector files miss: a first
+  round without a quotient, a swap of a and \|b\| and a gcd of a and b above
+  1, all with b < 0, the identity form of an even discriminant, and repeated
+  squarings of a discriminant above 1,024 bits. Each case must reach its
+  path and agree with the reference model at two, four and six lanes.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 609ae07, the commit that loads the extended
+The RTL is frozen at commit 609ae07, the commit that loads the present
 program into the ROM. From then on an RTL change needs a reason from a
 report, a review finding or a failing test, and its commit message names it.
 
