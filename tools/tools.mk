@@ -1,6 +1,8 @@
 # Tool commands
 
-THREADS ?= 6
+# One thread count for synthesis, every layout stage, the views and the ECO
+# Placement and routing results depend on it, so a record is repeatable only at this count.
+THREADS = 6
 
 # Synthesis: gatesyn, by its Tcl script
 SYNTHESIS = gatesyn
