@@ -12,9 +12,6 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 35 [get_clocks apb_clk]
 set_clock_uncertainty -hold 8 [get_clocks apb_clk]
 
-# Hold the scan enable high so every flop shifts and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -35,6 +32,9 @@ set core_edge [at_mean_arrival core_clk]
 set apb_edge [at_mean_arrival apb_clk]
 
 # Core domain ports
+# scan_en is timed as a port of this budget, with no case analysis, because the tester changes it
+# between the last shift edge and the capture edge. Its tree to the SE pins of the flops and clock
+# gates then gets setup and hold checks at 10 ns, and so do the functional paths.
 set core_inputs [get_ports {form_in_valid form_in_data[*] form_in_tag[*] form_in_last form_out_ready
   scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core_edge -max 4000 $core_inputs

@@ -278,6 +278,16 @@ and hold with a 10 ps margin. The hold margin covers the few picoseconds by
 which flat timing at the chip reads hold inside a block worse than the
 block's own run. Detailed placement legalizes the new cells.
 
+A session of its own then reads the shift constraints, in which ``scan_en``
+is a port of the 4 ns budget with no case analysis, and repairs hold at FF
+with the same margin. The functional constraints hold ``scan_en`` low, so no
+earlier stage sees its paths to the SE pins. A flop next to the port buffer
+gets ``scan_en`` before its own clock edge, and on the layout of the frozen
+RTL one such path missed hold by 13 ps at FF (run ``freeze-1`` of
+``runs/runs.csv``, timed again in the shift mode). The session writes
+``8_shift.scan_en.txt`` with the worst setup and hold path from
+``scan_en``.
+
 The finish stage holds every clock pin of a register, clock gate and SRAM
 to 60 ps at SS on the extracted wires, and fails if one is over. Sign-off
 holds the same pins to 60 ps at TT.
@@ -298,8 +308,10 @@ routing").
 
 After global routing, slew, capacitance, setup and hold are repaired again
 on parasitics estimated from the routes, and the touched nets are routed
-again incrementally. Detailed routing runs on four threads, so that a rerun
-gives the same wires, for at most 64 iterations. It writes the violations
+again incrementally. Detailed routing runs for at most 64 iterations. Every
+stage, synthesis included, runs on the one thread count set in ``tools/``
+(six), because placement and routing results depend on it and a record must
+rebuild to the same layout. It writes the violations
 left every eight iterations to ``10_detail_route.drc.rpt-N.rpt``. If the count
 stops falling, you can end the route by creating the file
 ``build/flow/10_detail_route.stop``. The stage fails on any violation or

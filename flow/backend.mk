@@ -12,7 +12,8 @@ SIGNOFF_PARASITICS = $(wildcard build/signoff/$(BLOCK)/report.json build/signoff
 
 # Content hashes
 $(FLOW)/hash/cts.sha: $(FLOW)/hash/repair.sha flow/cts.tcl constraints/func.sdc $(BACKEND_FILES)
-$(FLOW)/hash/global_route.sha: $(FLOW)/hash/cts.sha flow/global_route.tcl constraints/func.sdc $(BACKEND_FILES)
+$(FLOW)/hash/shift_hold.sha: $(FLOW)/hash/cts.sha flow/shift_hold.tcl constraints/shift.sdc $(BACKEND_FILES)
+$(FLOW)/hash/global_route.sha: $(FLOW)/hash/shift_hold.sha flow/global_route.tcl constraints/func.sdc $(BACKEND_FILES)
 $(FLOW)/hash/detail_route.sha: $(FLOW)/hash/global_route.sha flow/detail_route.tcl constraints/func.sdc $(BACKEND_FILES)
 $(FLOW)/hash/finish.sha: $(FLOW)/hash/detail_route.sha flow/finish.tcl constraints/func.sdc $(BACKEND_FILES)
 $(FLOW)/hash/gds.sha: $(FLOW)/hash/finish.sha flow/gds.py
@@ -20,17 +21,21 @@ $(FLOW)/hash/views.sha: $(FLOW)/hash/finish.sha flow/views.tcl constraints/func.
 $(FLOW)/hash/eco.sha: $(FLOW)/hash/finish.sha flow/eco.tcl constraints/func.sdc $(BACKEND_FILES) $(SIGNOFF_PARASITICS)
 $(FLOW)/hash/eco_gds.sha: $(FLOW)/hash/eco.sha flow/gds.py
 
-# Clock tree, with timing repair after it
-cts: $(FLOW)/8_cts.odb
+# Clock tree, with timing repair after it, then hold repair in shift mode
+cts: $(FLOW)/8_shift.odb
 
 $(FLOW)/8_cts.odb: $(FLOW)/hash/cts.sha | $(FLOW)/placed.def
 	$(call layout,cts)
 	@cat $(FLOW)/8_cts.summary.txt
 
+$(FLOW)/8_shift.odb: $(FLOW)/hash/shift_hold.sha | $(FLOW)/8_cts.odb
+	$(call layout,shift_hold)
+	@cat $(FLOW)/8_shift.summary.txt
+
 # Global and detailed route
 route: $(FLOW)/10_detail_route.odb
 
-$(FLOW)/9_global_route.odb: $(FLOW)/hash/global_route.sha | $(FLOW)/8_cts.odb
+$(FLOW)/9_global_route.odb: $(FLOW)/hash/global_route.sha | $(FLOW)/8_shift.odb
 	$(call layout,global_route)
 	@cat $(FLOW)/9_global_route.summary.txt
 

@@ -42,8 +42,6 @@ set clock_layers M4-M6
 set congestion_iterations 80
 
 # Detailed route
-# The router runs on a fixed thread count so that a rerun gives the same wires.
-set route_threads 4
 set route_end_iteration 64
 
 # Fill

@@ -8,7 +8,6 @@ read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-set_thread_count $route_threads
 
 # Route
 # Violations are written every eight iterations, so a route that stops falling can be read and stopped.

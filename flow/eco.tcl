@@ -8,7 +8,6 @@ read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-set_thread_count $route_threads
 set block [ord::get_db_block]
 set eco_dir $flow_dir/eco
 file mkdir $eco_dir

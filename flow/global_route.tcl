@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 source flow/backend.tcl
-read_corner_stage 8_cts
+read_corner_stage 8_shift
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
