@@ -485,3 +485,17 @@ at their LEF size. At 53% starting utilization that gives a core area of
 127.980 um. With the pin margin of 2.16 um on every side the die is 208.980 x
 132.300 um. ``flow/settings.tcl`` holds these sizes, so the floorplan no
 longer follows the netlist.
+
+Planned size
+------------
+
+The block's original estimate was about 50,000 placed instances at four
+lanes. The instruction set extensions (windowed Lehmer rounds, the division
+step with its reciprocal unit, truncated products and the overlaps in stream
+control) added about 14,000 cells, so the planned size of the frozen RTL at
+``LANES = 4`` is about 69,000 synthesized cells and 76,000 placed instances,
+clock tree, repair buffers and taps included. The layout of the frozen RTL
+holds 69,117 synthesized cells and 75,792 placed instances (run
+``freeze-1``, ``runs/signoff_freeze.rst``; the extensions are measured in
+``runs/extension_rtl.rst``). The sign-off limits cap the synthesized netlist
+at 100,000 cells.
