@@ -8,7 +8,7 @@ ECO = $(FLOW)/eco/$(BLOCK)
 BACKEND_FILES = flow/backend.tcl $(STAGE_FILES)
 SIGNOFF_PARASITICS = $(wildcard build/signoff/$(BLOCK)/report.json build/signoff/$(BLOCK)/parasitics/*.spef)
 
-.PHONY: cts route final gds views eco layout-picture
+.PHONY: cts route final gds views eco layout-picture unit-picture
 
 # Content hashes
 $(FLOW)/hash/cts.sha: $(FLOW)/hash/repair.sha flow/cts.tcl constraints/func.sdc $(BACKEND_FILES)
@@ -87,3 +87,13 @@ layout-picture: $(FLOW)/layout.png
 $(FLOW)/layout.png: $(FINAL).def flow/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW) PICTURE_DEF=$(FINAL).def PICTURE=$@ \
 	  openroad -no_init -no_splash -exit flow/route_picture.tcl > $(FLOW)/logs/layout_picture.log 2>&1
+
+# Placement picture by RTL unit, with the unit slacks of a sign-off run on the final DEF when there is one
+UNIT_TIMING = build/signoff/$(BLOCK)/timing
+
+unit-picture: $(FLOW)/units.png
+
+$(FLOW)/units.png: $(FINAL).def flow/unit_picture.py
+	$(PYTHON) flow/unit_picture.py --def $(FINAL).def --netlist $(FINAL).v \
+	  --lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  $(if $(wildcard $(UNIT_TIMING)/func/SS/sta.tsv),--timing $(UNIT_TIMING)) --table $(FLOW)/units.txt --image $@
