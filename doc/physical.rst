@@ -465,9 +465,9 @@ them. The multiply array fills the east band, with its centroid 34.0 um east of
 the channel, and the Lehmer unit lies in the north of the channel, 27.1 um west
 of the east bank column.
 
-Neither position costs slack at sign-off. The worst setup path of the block is
-the Lehmer loop itself, +55.5 ps from ``u_lehmer/d[61]`` to ``u_lehmer/z1[2]``,
-with both ends in the unit, and the unit stays compact. The worst path of the
+At sign-off the worst paths of both units lie inside them. The worst setup
+path of the block, +55.5 ps from ``u_lehmer/d[61]`` to ``u_lehmer/z1[2]``, has
+both ends in the Lehmer unit, and the unit stays compact. The worst path of the
 multiply array lies inside a lane, +58.7 ps from
 ``u_multiply/digit_one[0][14]`` to ``u_multiply/lane_sum_q[0][43]``. Its worst
 path to another unit has +98.4 ps (``u_multiply/high0[1]`` to
