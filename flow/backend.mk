@@ -8,7 +8,7 @@ ECO = $(FLOW)/eco/$(BLOCK)
 BACKEND_FILES = flow/backend.tcl $(STAGE_FILES)
 SIGNOFF_PARASITICS = $(wildcard build/signoff/$(BLOCK)/report.json build/signoff/$(BLOCK)/parasitics/*.spef)
 
-.PHONY: cts route final gds views eco layout-picture unit-picture
+.PHONY: cts route final gds views eco layout-picture unit-picture paths
 
 # Content hashes
 $(FLOW)/hash/cts.sha: $(FLOW)/hash/repair.sha flow/cts.tcl constraints/func.sdc $(BACKEND_FILES)
@@ -102,3 +102,17 @@ $(FLOW)/units.png: $(FINAL).def flow/unit_picture.py
 	$(PYTHON) flow/unit_picture.py --def $(FINAL).def --netlist $(FINAL).v \
 	  --lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 	  $(if $(wildcard $(UNIT_TIMING)/func/SS/sta.tsv),--timing $(UNIT_TIMING)) --table $(FLOW)/units.txt --image $@
+
+# Worst path of each class on sign-off's parasitics, setup at SS and hold at FF, one session each
+SIGNOFF_SPEF = build/signoff/$(BLOCK)/parasitics
+path_class = SPEF=$(SIGNOFF_SPEF)/$(3).spef CORNER=$(2) MODE=$(1) FLOW_DIR=$(FLOW) \
+  $(LAYOUT) -log $(FLOW)/logs/paths_$(1)_$(2).log flow/path_classes.tcl > /dev/null
+
+paths: $(FINAL).def
+	@for file in $(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef; do \
+	  [ -s $$file ] || { echo "paths: FAIL, cannot run: $$file is missing; run the sign-off first"; exit 1; }; done
+	$(call path_class,func,ss,SS)
+	$(call path_class,func,ff,FF)
+	$(call path_class,shift,ss,SS)
+	$(call path_class,shift,ff,FF)
+	@cat $(FLOW)/paths/func.ss.txt $(FLOW)/paths/func.ff.txt $(FLOW)/paths/shift.ss.txt $(FLOW)/paths/shift.ff.txt

@@ -1,0 +1,81 @@
+# Worst path of each class
+
+source flow/common.tcl
+source flow/backend.tcl
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set paths_dir [expr {[info exists ::env(PATHS_DIR)] ? $::env(PATHS_DIR) : "$flow_dir/paths"}]
+file mkdir $paths_dir
+
+# Read the final database and sign-off's extracted wires at one corner
+read_corner_stage final/$block_name $corner
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_constraints constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Registers and macros of a unit, by name, less those of an inner unit
+proc registers {pattern {except ""}} {
+  set found {}
+  foreach cell [get_cells -quiet $pattern] {
+    if {$except ne "" && [string match $except [get_full_name $cell]]} continue
+    if {[get_property [get_property $cell liberty_cell] is_sequential] || [string match fakeram* [get_property $cell ref_name]]} {
+      lappend found $cell
+    }
+  }
+  if {![llength $found]} {
+    error "paths: no register matches $pattern"
+  }
+  return $found
+}
+
+# Classes: name, then the options that select their paths
+set classes [dict create]
+if {$mode eq "func"} {
+  set banks [get_cells {u_banks/u_bank*/u_macro}]
+  set macros [concat $banks [get_cells {u_queue/u_ram/u_macro u_cofactor/u_ram/u_macro}]]
+  set lehmer [registers u_lehmer/*]
+  dict set classes lehmer_loop [list -from $lehmer -to $lehmer]
+  dict set classes multiply_array [list -to [registers u_multiply/*]]
+  dict set classes bank_reads [list -from [registers u_banks/bank_q*] -to [concat [registers u_multiply/*] [registers u_alu/*]]]
+  dict set classes sram_output [list -from $macros]
+  dict set classes sram_input [list -to $macros]
+  dict set classes sequencer [list -to [concat [registers u_sequencer/*] [registers u_rom/*]]]
+  dict set classes stream_control [list -to [registers u_stream/* u_stream/u_division/*]]
+  dict set classes division_reciprocal [list -to [registers u_stream/u_division/*]]
+  dict set classes form_inputs [list -from [get_ports {form_in_* form_out_ready}]]
+  dict set classes form_outputs [list -to [get_ports {form_out_* form_in_ready}]]
+  dict set classes apb_inputs [list -from [get_ports apb_p*]]
+  dict set classes apb_outputs [list -to [get_ports {apb_prdata* apb_pready apb_pslverr}]]
+  dict set classes core_to_apb [list -from [get_clocks core_clk] -to [get_clocks apb_clk]]
+  dict set classes apb_to_core [list -from [get_clocks apb_clk] -to [get_clocks core_clk]]
+} else {
+  dict set classes scan_enable [list -from [get_ports scan_en]]
+  dict set classes scan_inputs [list -from [get_ports scan_in*]]
+  dict set classes scan_outputs [list -to [get_ports scan_out*]]
+}
+
+# Report the worst path of each class, setup at SS and hold at FF
+set check [expr {$corner eq "ff" ? "min" : "max"}]
+set table [open $paths_dir/$mode.$corner.txt w]
+set details $paths_dir/$mode.$corner.paths.txt
+close [open $details w]
+puts $table [format "%-20s %-5s %9s  %-60s %s" class check slack_ps startpoint endpoint]
+dict for {name options} $classes {
+  set ends [find_timing_paths -path_delay $check -group_path_count 1 -sort_by_slack {*}$options]
+  if {![llength $ends]} {
+    puts $table [format "%-20s %-5s %9s" $name $check none]
+    continue
+  }
+  set worst [lindex $ends 0]
+  set slack [get_property $worst slack]
+  set start [get_full_name [get_property $worst startpoint]]
+  set end [get_full_name [get_property $worst endpoint]]
+  puts $table [format "%-20s %-5s %9.1f  %-60s %s" $name $check $slack $start $end]
+  set channel [open $details a]
+  puts $channel "### $name"
+  close $channel
+  report_checks -path_delay $check -group_path_count 1 -format full_clock_expanded {*}$options >> $details
+  puts "paths: $mode $corner $name [format %.1f $slack] ps"
+}
+close $table
