@@ -80,3 +80,37 @@ reason = "response fields held stable in the core domain while the acknowledge i
 [[retimed]]
 registers = ["u_multiply.*"]
 reason = "synthesis re-encodes the column accumulator's carry-save registers of the multiply array, which keep their total but not their separate bits, and the registers after them follow; the placed and final netlists are proved equal to the RTL with registers free by make equiv"
+
+# Faults that the own checks must catch
+[[fault]]
+name = "m7_wire_on_stripe"
+build = "python3 tests/faults/m7_wire_on_stripe.py"
+command = "make check-m7 STAGE=final"
+says = "check-m7: FAIL, 1 block shapes on 68 stripes"
+release = true
+needs = ["build/flow/final/squaring_engine.def", "build/flow/views/squaring_engine.lef"]
+
+[[fault]]
+name = "slvt_over_limit"
+build = "python3 tests/faults/slvt_over_limit.py"
+command = "make check-slvt STAGE=final"
+says = "check-slvt: FAIL, SLVT in 29.0% of 75792 cells"
+release = true
+needs = ["build/flow/final/squaring_engine.def"]
+
+[[fault]]
+name = "scan_chain_order"
+build = "python3 tests/faults/scan_chain_order.py"
+command = "make check-scan STAGE=final"
+says = "scan: 2 of 9 chains failed"
+release = true
+needs = ["build/flow/final/squaring_engine.v", "build/flow/scan_chains.json", "build/flow/views/squaring_engine.scan_chains.json"]
+
+# The reset check reads the stage's netlist, so the patched RTL is synthesized again and checked at that stage.
+[[fault]]
+name = "form_out_last_unreset"
+patch = "tests/faults/form_out_last_unreset.patch"
+build = "make synth THREADS=3"
+command = "make check-reset STAGE=synth"
+says = "check-reset: FAIL in rtl netlist"
+needs = ["build/flow/synth/squaring_engine.v"]
