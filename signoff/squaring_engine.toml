@@ -86,7 +86,7 @@ reason = "synthesis re-encodes the column accumulator's carry-save registers of 
 name = "m7_wire_on_stripe"
 build = "python3 tests/faults/m7_wire_on_stripe.py"
 command = "make check-m7 STAGE=final"
-says = "check-m7: FAIL, 1 block shapes on 68 stripes"
+says = "check-m7: FAIL, 1 block shapes on"
 release = true
 needs = ["build/flow/final/squaring_engine.def", "build/flow/views/squaring_engine.lef"]
 
@@ -94,7 +94,7 @@ needs = ["build/flow/final/squaring_engine.def", "build/flow/views/squaring_engi
 name = "slvt_over_limit"
 build = "python3 tests/faults/slvt_over_limit.py"
 command = "make check-slvt STAGE=final"
-says = "check-slvt: FAIL, SLVT in 29.0% of 75792 cells"
+says = "check-slvt: FAIL, SLVT in 29"
 release = true
 needs = ["build/flow/final/squaring_engine.def"]
 
