@@ -70,8 +70,10 @@ def main():
             log(f"layer {info.name or ''} {info.layer}/{info.datatype}: {shapes} shapes in {top.name}")
 
     # Write
+    # Leave the structure dates out, so a rebuild of the same layout gives the same file and checksum
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     layout.write(args.out, save)
     log(f"wrote {args.out}")
 
