@@ -39,12 +39,14 @@ ci: test-units test-model regression place check-floorplan early
 	sh scripts/pending_gate.sh equiv $(MAKE) --no-print-directory equiv
 	@echo "ci: every step passed"
 
-# Rebuild to GDS and the hand-off views, then the own checks and the whole sign-off
+# Rebuild to GDS and the hand-off views, then the own checks, the whole sign-off at the release bars
+# and the worst path of each class on its parasitics
 signoff:
 	$(MAKE) gds views
 	@status=0; \
 	$(MAKE) checks STAGE=final || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j 4 || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 6 --release || status=1; \
+	$(MAKE) paths || status=1; \
 	exit $$status
 
 # Program: its ROM in the build folder, and the trace harness and the top-level bench on it
