@@ -63,9 +63,8 @@ of a result limb while ``form_out_valid`` is high and ``form_out_ready`` is
 low.
 
 ``form_in_ready`` is low while the core is in reset, while the configuration
-is not committed, and while the engine has no room for another limb. The
-engine holds the form being squared in its banks and up to two forms of 51
-limbs in its input queue, and up to two results in its output queue.
+is not committed, and while the engine has no room for another limb, as
+described under Queues below.
 
 Error results
 ~~~~~~~~~~~~~
@@ -81,16 +80,39 @@ of a form stop at its first error.
 The engine does not check that b² - 4ac = D, or that the input is reduced.
 For such a form the result is the one that the reference model gives.
 
-Ordering
-~~~~~~~~
+Queues
+~~~~~~
 
-Forms are squared one at a time in arrival order, and results leave in the
-same order. A result leaves straight from the banks when the output queue is
-empty and ``form_out_ready`` is high as the result becomes ready. Otherwise
-it is copied into the output queue, and the engine goes on with the next
-form. When the input and output queues change in the same cycle, both changes
-take effect. When both queues are full, the engine waits with its result in
-the banks and ``form_in_ready`` is low.
+The engine holds one form in its banks, up to two forms in its input queue
+and up to two results in its output queue. Every input limb passes through an
+input buffer of four limbs. Forms are squared one at a time in arrival order,
+and results leave in the same order.
+
+A form goes straight into the banks when the engine is waiting for a form and
+the input queue is empty. Otherwise it is written into the input queue, and
+its first limbs wait in the input buffer while the queue has no room
+(STATUS.input_full). Once a form has begun to enter the banks or the queue,
+every limb of it is taken. ``form_in_ready`` falls when the input buffer
+cannot take another limb beyond those already on their way, so while the
+input queue is full the engine takes at most four limbs of the next form.
+
+A result leaves straight from the banks when the output queue is empty and
+``form_out_ready`` is high as the result becomes ready. Otherwise it is copied
+into the output queue once the queue has room, and it stays in the banks
+until then. The engine takes its next form, from the input queue or from the
+stream, only after the last result has left the banks. When the input and
+output queues change in the same cycle, both changes take effect.
+
+With ``form_out_ready`` held low from an empty engine, the engine therefore
+takes five forms and four limbs of a sixth (259 limbs at LIMBS 17) and no
+more, and ``form_in_ready`` then stays low until the output queue has room
+again.
+
+Note that STATUS can show both queues full (0x22f) while the engine is still
+copying the head of the input queue into its banks, because that form counts
+until its last limb has been read. The queue then has room again, and the
+form waiting in the input buffer goes on into it, so both queues full does
+not mean that the input has stopped.
 
 APB registers
 -------------
@@ -132,10 +154,14 @@ bit   name            meaning
 ====  ==============  ========================================================
 0     configured      the configuration is committed and forms are accepted
 1     busy            a form is in flight (received, queued, squared or sent)
-2     input_full      the input queue has no room for a form
-3     output_full     the output queue holds two results
-7:4   input_forms     forms waiting in the input queue
-11:8  output_forms    results waiting in the output queue
+2     input_full      two forms in the input queue, or one and a second
+                      being written into it
+3     output_full     two results in the output queue
+7:4   input_forms     forms in the input queue, each until the engine has
+                      read its last limb into the banks
+11:8  output_forms    results in the output queue, each until its last limb
+                      has been read from the queue, by when at most six
+                      of its limbs are still to leave the port
 ====  ==============  ========================================================
 
 A read of STATUS while the core is in reset completes with ``apb_pslverr``

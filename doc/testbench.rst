@@ -73,7 +73,7 @@ check                                   rule in the interface description
 ======================================  ========================================
 result limbs equal the vectors          Forms, Error results
 tag, last and error on every limb       Forms, Error results
-results in arrival order                Ordering
+results in arrival order                Queues
 result held while ``form_out_ready``    Forms
 is low
 ``form_in_ready`` low while not         Configuration
@@ -112,7 +112,7 @@ workload         The four 1,024-bit forms of                   DR1, DR3, DR4,
                  always ready. SQUARINGS must read 64 and
                  BUSY_CYCLES at least half the measured
                  cycles. Prints the figure below.
-backpressure     ``backpressure.mem`` with random output       DR4, Ordering
+backpressure     ``backpressure.mem`` with random output       DR4, Queues
                  stalls and 30% input gaps, then five copies
                  of the 1,024-bit form, until STATUS shows
                  input_full. Results in order.
@@ -167,12 +167,14 @@ both_resets      Both resets from time zero for exactly 80 ns  R2, Resets
                  cycle of a LIMBS read, each followed by an
                  access in the first cycle after it and a
                  checked squaring at LIMBS 1.
-stalls           The output held stalled until STATUS shows    DR4, Ordering
-                 both queues full (STATUS 0x22f). No limb may
-                 be taken while both stay full, and the
-                 sixth form never whole. Then the queues
-                 drain through random stalls, and four more
-                 forms follow with input gaps.
+stalls           The output held stalled until STATUS shows    DR4, Queues
+                 both queues full (STATUS 0x22f). The input
+                 may never pass the room of five forms and
+                 four limbs of the sixth, and 1,000 cycles
+                 later it must fill that room exactly, with
+                 STATUS still 0x22f. Then the queues drain
+                 through random stalls, and four more forms
+                 follow with input gaps.
 ===============  ============================================  ===================
 
 The workload run prints ``FIGURE cycles_per_squaring N``, where N is the number
@@ -230,15 +232,6 @@ only what it states:
 - An access that is interrupted by a reset of the core alone may complete
   normally or with pslverr. A normal read returns the LIMBS value from
   before or after the reset.
-- STATUS.input_full may be high with one form waiting, because a form that is
-  still arriving takes room in the queue without being counted.
-- The engine may take a few limbs of a form beyond the two that fill its
-  input queue, because ``form_in_ready`` need only fall once both queues are
-  full.
-- The stalls run is stricter than the interface in one check. It takes no
-  limb once STATUS shows both queues full (0x22f), while a form that is still
-  arriving may legally finish after that. The ROM's program passes it, but a
-  change of timing can make it fail without a fault in the engine.
 
 The stream ports are judged from the third rising edge of ``core_clk`` after
 ``core_rst_n`` falls, two edges of the reset synchronizer and one of the port

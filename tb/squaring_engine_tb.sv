@@ -39,6 +39,11 @@ module squaring_engine_tb;
   localparam real POWER_UP_RESET_NS = 120.0;
   localparam int APB_WAIT_LIMIT = 16;
 
+  // Room with every result held back: one form in the banks, two in each
+  // queue, and four limbs of the next form in the input buffer
+  localparam int HELD_FORMS = 5;
+  localparam int BUFFER_LIMBS = 4;
+
   // A squaring has a budget of 3,000 cycles on average. Allow far more before a
   // stream is declared hung, because single forms can need extra division steps.
   localparam longint SQUARING_CYCLE_LIMIT = 20_000;
@@ -1346,12 +1351,33 @@ module squaring_engine_tb;
       finish_segment();
     endtask
 
+    // Forms taken whole, and limbs taken of the form after them
+    function automatic longint whole_forms();
+      return forms_started - longint'(driver_busy && driver_index > 0);
+    endfunction
+
+    function automatic int partial_limbs();
+      return driver_busy ? driver_index : 0;
+    endfunction
+
+    // Compare the input with the room the engine has while no result leaves.
+    // Once settled the room must be exactly full.
+    function automatic void check_room(input bit settled);
+      longint whole = whole_forms();
+      int partial = partial_limbs();
+      note($sformatf("%0d forms and %0d limbs of the next taken", whole, partial));
+      if (whole > HELD_FORMS || (whole == HELD_FORMS && partial > BUFFER_LIMBS))
+        fail($sformatf("%0d forms and %0d limbs of the next taken with no result out, room for %0d and %0d",
+                       whole, partial, HELD_FORMS, BUFFER_LIMBS));
+      else if (settled && (whole != HELD_FORMS || partial != BUFFER_LIMBS))
+        fail($sformatf("input stopped at %0d forms and %0d limbs of the next, room for %0d and %0d",
+                       whole, partial, HELD_FORMS, BUFFER_LIMBS));
+    endfunction
+
     task automatic run_stalls();
       int base;
       int header;
       int form;
-      int taken;
-      longint started;
       logic [31:0] status;
       longint start;
       power_up_reset(POWER_UP_RESET_NS);
@@ -1371,19 +1397,17 @@ module squaring_engine_tb;
         apb_read(ADDR_STATUS, status);
         check_status_fields(status);
       end
-      note($sformatf("both queues full, STATUS 0x%03h, %0d forms and %0d limbs of the next taken", status[11:0],
-                     forms_started, driver_index));
+      note($sformatf("both queues full, STATUS 0x%03h", status[11:0]));
       if ((status & STATUS_MASK) !== 32'h22f) fail($sformatf("STATUS 0x%03h with both queues full", status[11:0]));
 
-      // Take no limb while both queues stay full
-      started = forms_started;
-      taken = driver_index;
-      if (forms_started > 5 && !driver_busy)
-        fail("the sixth form was taken whole with both queues full");
+      // Hold the input to the engine's room while no result leaves
+      // STATUS can show both queues full while the engine still copies the head of the input
+      // queue into its banks, and the form behind it then goes on, so the room is checked
+      // instead of the limbs taken after the read.
+      check_room(1'b0);
       wait_core_cycles(1000);
-      if (forms_started != started || driver_index != taken)
-        fail($sformatf("limbs taken while both queues were full: %0d forms and %0d limbs before, %0d and %0d after",
-                       started, taken, forms_started, driver_index));
+      check_room(1'b1);
+      apb_expect(ADDR_STATUS, 32'h22f, STATUS_MASK);
 
       // Drain through random stalls, then again with input gaps
       ready_mode = READY_RANDOM;
