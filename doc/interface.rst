@@ -104,7 +104,7 @@ stream, only after the last result has left the banks. When the input and
 output queues change in the same cycle, both changes take effect.
 
 With ``form_out_ready`` held low from an empty engine, the engine therefore
-takes five forms and four limbs of a sixth (259 limbs at LIMBS 17) and no
+takes five forms and the four limbs after them (259 limbs at LIMBS 17) and no
 more, and ``form_in_ready`` then stays low until the output queue has room
 again.
 
@@ -173,9 +173,10 @@ Configuration
 To configure the engine, write LIMBS and ITERATIONS, write every limb of D and
 of L (LIMB_SELECT, then LIMB_DATA_LO, then LIMB_DATA_HI, which stores the limb
 into slot D or L of the banks), and write 1 to CONTROL. D and L are written as
-LIMBS limbs each, sign-extended. The first accepted configuration write after
-a commit clears ``configured``, which holds ``form_in_ready`` low until the
-next commit.
+LIMBS limbs each, sign-extended. An accepted write to LIMBS, ITERATIONS or
+LIMB_DATA_HI clears ``configured``, which holds ``form_in_ready`` low until
+the next commit. A write of 0 to CONTROL has no effect and leaves
+``configured`` as it is.
 
 A write to CONTROL, LIMBS, ITERATIONS or LIMB_DATA_HI completes with
 ``apb_pslverr`` high and has no effect when:
@@ -185,20 +186,42 @@ A write to CONTROL, LIMBS, ITERATIONS or LIMB_DATA_HI completes with
 - the value is out of range (LIMBS of 0 or over 17, ITERATIONS of 0, a limb
   index over 16).
 
-A commit clears the squaring, cycle, form and error counters. Software loads
-the next challenge only when STATUS.busy is low, so a configuration never
-changes under a form.
+Software loads the next challenge only when STATUS.busy is low, so a
+configuration never changes under a form.
 
 Counters
 ~~~~~~~~
 
 The counters are 64 bits wide for SQUARINGS and BUSY_CYCLES and 32 bits for
-the others, and wrap. A read of a ``_LO`` register takes one sample of the
-whole counter in the core, returns its low half, and latches its high half in
-the APB domain. A later read of the ``_HI`` register returns the latched half,
-so two reads of a moving counter, low first, always give one consistent
-value. A ``_HI`` read without a ``_LO`` read before it returns the last
-latched half, or zero after an APB reset.
+the others, and wrap. A commit clears them all. They count at these points:
+
+============  ==============================================================
+counter       counts
+============  ==============================================================
+SQUARINGS     each squaring of a form
+BUSY_CYCLES   each core cycle in which the engine is not waiting for a form,
+              including the cycles in which it returns to wait after a
+              result has left and the two cycles in which it starts after a
+              core reset
+FORMS_IN      each form, once it has entered the banks from the stream or
+              from the input queue, not when its last limb arrives
+FORMS_OUT     each result, once it has left the banks onto the stream or into
+              the output queue, so it can count a result that has not yet
+              left the port
+ERRORS        each error result, together with FORMS_OUT
+============  ==============================================================
+
+BUSY_CYCLES therefore reads 2 after a core reset until the next commit. It
+stops within three core cycles after STATUS.busy falls, so two reads of it
+after a STATUS read with busy low give the same value until the next form
+arrives or a commit clears it.
+
+A read of a ``_LO`` register takes one sample of the whole counter in the
+core, returns its low half, and latches its high half in the APB domain. A
+later read of the ``_HI`` register returns the latched half, so two reads of a
+moving counter, low first, always give one consistent value. A ``_HI`` read
+without a ``_LO`` read before it returns the last latched half, or zero after
+an APB reset.
 
 Resets
 ------
@@ -215,21 +238,129 @@ form being squared, the results in the output queue, and any result or form
 partly transferred. ``form_out_valid`` and ``form_in_ready`` are low from the
 third rising edge of ``core_clk`` after ``core_rst_n`` falls (two edges of the
 reset synchronizer and one of the port register) until the configuration is
-committed again.
-The sender and the receiver of the form streams discard any partly
-transferred form and restart at the first limb of a form. The core reset
-clears LIMBS to 17, ITERATIONS to 1, ``configured`` and the counters, while D
-and L stay in the banks. An APB access to a core register during the core
-reset completes with ``apb_pslverr`` high and no effect. The first access
-after the reset ends is served normally.
+committed again. The sender and the receiver of the form streams discard any
+partly transferred form and restart at the first limb of a form.
+
+The core reset clears LIMBS to 17, ITERATIONS to 1, ``configured`` and the
+counters, while D and L stay in the banks. An APB access to a core register
+during the core reset completes with ``apb_pslverr`` high and no effect. The
+registers of the APB domain are served as usual and keep their values,
+including the latched counter halves. The first access after the reset ends
+is served normally.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
 An APB reset returns LIMB_SELECT, LIMB_DATA_LO, SCRATCH and the latched
 counter halves to zero, and ends any APB access in progress without a
-response. The core keeps its configuration and goes on squaring. A
-configuration write whose request had reached the core before the APB reset
-takes effect, and one whose request had not does not, so after an APB reset
-software reads STATUS and repeats the configuration if it was changing it.
-The first APB access after the reset ends is served normally.
+response. The core keeps its configuration and goes on squaring, and the form
+streams are not affected. The first APB access after the reset ends is served
+normally.
+
+Requests that meet
+------------------
+
+The APB slave serves one access at a time, and the engine moves one form to
+or from its banks at a time. The requests that can still meet on one
+register, queue or transfer are listed below with their outcome. Where the
+outcome depends on the order of two events, both are given, and a check must
+accept either.
+
+Streams and queues
+~~~~~~~~~~~~~~~~~~
+
+====================================  ============================================
+case                                  outcome
+====================================  ============================================
+A form enters the input queue, the    The queue SRAM serves one of them each
+engine reads a form from it or        cycle, in turn, and each waits at most
+copies a result into the output       three cycles. No limb is lost or reordered.
+queue, and a result leaves the        From the fifth limb of a form to its last,
+output queue, in the same cycles      while ``form_in_valid`` stays high,
+                                      ``form_in_ready`` is low for at most three
+                                      cycles in a row. Once a result has begun to
+                                      leave, while ``form_out_ready`` stays high,
+                                      ``form_out_valid`` is low for at most three
+                                      cycles in a row until its last limb.
+A limb of D or L and a form, on the   They cannot meet, because the limb is
+way to or from the banks              written only while no form is in flight and
+                                      the input is closed (below).
+====================================  ============================================
+
+Configuration and forms
+~~~~~~~~~~~~~~~~~~~~~~~
+
+====================================  ============================================
+case                                  outcome
+====================================  ============================================
+A configuration write while a form    Refused as listed under Configuration. The
+is in flight                          forms go on unchanged.
+A configuration write and the first   The core closes the input when it takes the
+limb of a new form in the same few    write, after any form that has begun, which
+cycles                                is taken whole. If a limb of a new form is
+                                      taken before the input is closed, the write
+                                      is refused. Otherwise no limb is taken until
+                                      the write completes, and after a write to
+                                      LIMBS, ITERATIONS or LIMB_DATA_HI none until
+                                      the next commit.
+A commit and the first limb of a new  As above. An accepted commit clears the
+form                                  counters before the form counts, so FORMS_IN
+                                      reads 1 once the form has entered. A
+                                      refused commit leaves the earlier counts,
+                                      and the form adds to them.
+A read of any register while forms    Served at once. The streams do not stop.
+are in flight
+A write to LIMB_SELECT, LIMB_DATA_LO  Served at any time, also while a form is in
+or SCRATCH                            flight or the core is in reset.
+====================================  ============================================
+
+Registers and the engine's own updates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+====================================  ============================================
+case                                  outcome
+====================================  ============================================
+A read of STATUS or of a counter      The core takes one sample in one core cycle
+while it changes                      of the access. All STATUS fields come from
+                                      that cycle, and so do both halves of a
+                                      64-bit counter read low half first.
+A commit and a counter event          They cannot meet, because a commit is
+                                      performed only while STATUS.busy is low and
+                                      BUSY_CYCLES has stopped, so no count is lost
+                                      to the clear.
+A commit and a core reset, or a       The reset wins and leaves ``configured`` low.
+configuration write and a core reset  The access ends as given below.
+====================================  ============================================
+
+Resets and transfers
+~~~~~~~~~~~~~~~~~~~~
+
+====================================  ============================================
+case                                  outcome
+====================================  ============================================
+A core reset during a form or result  Limbs transferred on the first two rising
+on either stream                      edges after ``core_rst_n`` falls are lost
+                                      with their form or result, as under Core
+                                      reset alone.
+A core reset during an APB access to  The access completes within 16 ``apb_clk``
+a core register                       cycles, normally or with ``apb_pslverr``
+                                      high. A read returns the value from before
+                                      or after the reset. Afterwards LIMBS,
+                                      ITERATIONS, ``configured`` and the counters
+                                      read their reset values whether or not a
+                                      write took effect. A LIMB_DATA_HI write may
+                                      or may not have stored its limb, so you
+                                      write D and L again after such a reset.
+An APB reset during an APB access     The access ends without a response. A
+                                      configuration write takes effect whole or
+                                      not at all. Afterwards the register reads
+                                      the new value with ``configured`` low, or
+                                      the old value with ``configured`` as
+                                      before, so you read the register and STATUS
+                                      and repeat the write if needed. The next
+                                      access waits until the core has finished
+                                      the old one.
+An APB reset during form transfers    No effect on the streams or the squarings.
+Both resets together                  Each has its own effect, whatever the order
+                                      in which they are asserted and released.
+====================================  ============================================
