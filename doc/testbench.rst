@@ -5,7 +5,9 @@ The top-level testbench ``squaring_engine_tb`` (``tb/squaring_engine_tb.sv``)
 checks the squaring engine at its ports against the interface description and
 the reference vectors in ``tests/cases/``. It was written from the interface
 description, the specification and the design review, without reference to the
-RTL. The same bench runs on the RTL and on the synthesized and routed netlists.
+RTL. The rules of the interface description for requests that meet were later
+written from the frozen RTL's behaviour, and the checks of those rules follow
+them. The same bench runs on the RTL and on the synthesized and routed netlists.
 It instantiates the design once as ``dut``, overrides no parameter and never
 looks inside it.
 
@@ -82,13 +84,22 @@ committed
 ``form_out_valid`` low from the third
 core edge of a core reset until the
 commit
+``form_in_ready`` low for at most       Requests that meet
+three cycles in a row from the fifth
+limb of a form to its last, while
+``form_in_valid`` is high
+``form_out_valid`` low for at most      Requests that meet
+three cycles in a row inside a result,
+while ``form_out_ready`` is high
 every access completes within 16        APB registers
 ``apb_clk`` cycles
 pslverr as each access expects          APB registers, Configuration
 refused reads return zero               APB registers
 counters after each group of forms      Counters
 (FORMS_IN, FORMS_OUT, ERRORS,
-SQUARINGS, BUSY_CYCLES)
+SQUARINGS, BUSY_CYCLES), and
+BUSY_CYCLES still once STATUS.busy
+reads low
 STATUS fields agree with each other     APB registers
 ======================================  ========================================
 
@@ -96,7 +107,8 @@ Configuration follows the interface description: LIMBS, ITERATIONS, every
 limb of D and of L through LIMB_SELECT, LIMB_DATA_LO and LIMB_DATA_HI, then a
 commit. The bench then reads back LIMBS, ITERATIONS, LIMB_SELECT and STATUS.
 After each group of forms it waits for STATUS.busy to fall and compares the
-counters with what it sent since the commit. For a group with error results,
+counters with what it sent since the commit. It reads BUSY_CYCLES twice, and
+the two values must agree. For a group with error results,
 SQUARINGS must lie between the squarings of the valid forms and the squarings
 of all forms, because the squarings of a form stop at its first error.
 
@@ -127,22 +139,27 @@ review           ``review.mem``: (3, 1, (1 - D) / 12), a       DR8, DR9, R1
 malformed        ``malformed.mem``: one limb short, one long,  DR5, Error results
                  a = 0, a negative, results that do not fit;
                  the ERRORS counter; then a valid form again.
-apb              Reset values, ID, SCRATCH, read-only and      R3, APB registers,
-                 write-only registers, unmapped and            Configuration,
-                 misaligned addresses, range errors,           Counters
-                 writes to every read-only register and
-                 reads of CONTROL and LIMB_DATA_HI refused
-                 with zero data, configuration refused
-                 while a form is in flight (the form's
-                 result proves that D was not changed),
-                 counters read low then high while they
-                 move, the commit clearing them, a
-                 configuration write clearing
+apb              Reset values (BUSY_CYCLES 2), ID, SCRATCH,    R3, APB registers,
+                 read-only and write-only registers,           Configuration,
+                 unmapped and misaligned addresses, range      Counters, Requests
+                 errors, writes to every read-only register    that meet
+                 and reads of CONTROL and LIMB_DATA_HI
+                 refused with zero data, configuration
+                 refused while a form is in flight (the
+                 form's result proves that D was not
+                 changed), counters read low then high
+                 while they move, a write of 0 to CONTROL
+                 changing nothing, the commit clearing the
+                 counters, a configuration write clearing
                  ``configured``. Last, at LIMBS 1, an
-                 ITERATIONS write is raced against the
-                 first limb of a form in every core cycle
-                 of the access. A write that is accepted
-                 must see no limb of the form taken.
+                 ITERATIONS write, a commit and a limb
+                 write of D (with its own value) are each
+                 raced against the first limb of a form in
+                 every core cycle of the access. An
+                 accepted ITERATIONS or limb write must see
+                 no limb taken, and after a commit FORMS_IN
+                 must read 1 if it was accepted, or one
+                 more than before if it was refused.
 core_reset       A core reset of 80 ns with one result partly  DR10, DR11, R4,
                  received, one form in mid-squaring and one    Core reset alone
                  partly sent. A STATUS read and an
@@ -150,9 +167,12 @@ core_reset       A core reset of 80 ns with one result partly  DR10, DR11, R4,
                  refused. The access right after it reads
                  the reset values, ``form_in_ready`` stays
                  low until the commit, and D and L are kept.
-                 A second core reset in mid-squaring is
-                 followed at once by an access and a
-                 checked squaring.
+                 A second core reset in mid-squaring, with
+                 a SCRATCH read inside it, is followed at
+                 once by an access, SCRATCH, LIMB_SELECT
+                 and LIMB_DATA_LO read as written before
+                 it, and a checked squaring. BUSY_CYCLES
+                 reads 2 after the first reset.
 apb_reset        An APB reset of 80 ns in the access phase of  APB reset alone
                  a STATUS read, with three forms in flight
                  under random stalls. The access right after
@@ -166,15 +186,29 @@ both_resets      Both resets from time zero for exactly 80 ns  R2, Resets
                  alone, and both, asserted in every core
                  cycle of a LIMBS read, each followed by an
                  access in the first cycle after it and a
-                 checked squaring at LIMBS 1.
+                 checked squaring at LIMBS 1. The same
+                 sweep over an ITERATIONS write of a new
+                 value, after which a core reset must leave
+                 ITERATIONS 1 and ``configured`` low, and
+                 an APB reset alone either the new value
+                 with ``configured`` low or the old one
+                 with it high. Last, both resets a third of
+                 their length apart, core first and APB
+                 first, across an ITERATIONS write.
 stalls           The output held stalled until STATUS shows    DR4, Queues
                  both queues full (STATUS 0x22f). The input
                  may never pass the room of five forms and
                  four limbs of the sixth, and 1,000 cycles
                  later it must fill that room exactly, with
-                 STATUS still 0x22f. Then the queues drain
-                 through random stalls, and four more forms
-                 follow with input gaps.
+                 STATUS still 0x22f, FORMS_IN 3 and
+                 FORMS_OUT 2. Then the queues drain through
+                 random stalls, and four more forms follow
+                 with input gaps. Last, with two results
+                 queued and the input queue empty (STATUS
+                 0x20b), four forms are sent at full rate
+                 and the output opens at the tenth limb,
+                 so that both streams share the queue SRAM
+                 for at least 40 cycles.
 ===============  ============================================  ===================
 
 The workload run prints ``FIGURE cycles_per_squaring N``, where N is the number
@@ -186,29 +220,31 @@ Run times
 ---------
 
 The sign-off command builds the bench with Verilator and runs the twelve runs
-one after another. Gate-level simulation and the mutant check repeat them, so
+one after another. It allows no more than twelve runs, so new checks join an
+existing run. Gate-level simulation and the mutant check repeat the runs, so
 all runs together must stay under 40 seconds. The times below are Verilator's
-wall time for each run on the RTL, as the sign-off command builds it.
+wall time for each run on the RTL, as the sign-off command builds it, from the
+``make bench`` run in ``runs/interface_rules.rst``.
 
 ================  =============  ===========
 run               simulated      wall time
 ================  =============  ===========
-single            15 us          0.12 s
-workload          438 us         3.6 s
-backpressure      60 us          0.48 s
-small             59 us          0.40 s
-reduction         102 us         0.43 s
-review            72 us          0.49 s
-malformed         34 us          0.21 s
-apb               135 us         0.76 s
-core_reset        32 us          0.28 s
-apb_reset         29 us          0.20 s
-both_resets       400 us         2.0 s
-stalls            79 us          0.56 s
-total                            9.5 s
+single            11 us          0.31 s
+workload          219 us         4.1 s
+backpressure      35 us          0.51 s
+small             38 us          0.38 s
+reduction         64 us          0.65 s
+review            45 us          0.43 s
+malformed         26 us          0.49 s
+apb               253 us         2.2 s
+core_reset        23 us          0.43 s
+apb_reset         19 us          0.36 s
+both_resets       470 us         2.6 s
+stalls            72 us          1.1 s
+total                            13.5 s
 ================  =============  ===========
 
-The workload and the reset sweep of both_resets take most of the time. The
+The workload and the reset sweeps of both_resets take most of the time. The
 workload is the specification's four 1,024-bit forms of 16 squarings and is
 not shortened.
 
@@ -225,13 +261,32 @@ Reading of the interface
 ------------------------
 
 Where the interface description leaves a behaviour open, the bench checks
-only what it states:
+only what it states. Reserved register bits are not checked, and LIMB_SELECT
+is compared under the mask of bits 8 and 4:0. Where the outcome of two
+requests that meet depends on their order, the bench accepts each outcome
+that the interface description gives.
 
-- Reserved register bits are not checked, and LIMB_SELECT is compared under
-  the mask of bits 8 and 4:0.
-- An access that is interrupted by a reset of the core alone may complete
-  normally or with pslverr. A normal read returns the LIMBS value from
-  before or after the reset.
+The following rules of the interface description are not checked by the
+bench:
+
+==========================================  =====================================
+rule                                        reason
+==========================================  =====================================
+A LIMB_DATA_HI write cut by a core reset    Either outcome is allowed, and D and
+may or may not store its limb               L cannot be read back.
+The latched counter halves keep their       The bench cannot make a high half
+values through a core reset                 other than zero in a run of
+                                            milliseconds. The APB unit test
+                                            checks it with a stand-in core.
+A queue SRAM requester waits at most        Only four requesters at once reach
+three cycles                                the bound, and the engine never reads
+                                            its input queue while it copies a
+                                            result. The bench checks the pace
+                                            that follows at the ports and saw
+                                            waits of one cycle. The unit test of
+                                            the form units checks the grant
+                                            bound itself.
+==========================================  =====================================
 
 The stream ports are judged from the third rising edge of ``core_clk`` after
 ``core_rst_n`` falls, two edges of the reset synchronizer and one of the port

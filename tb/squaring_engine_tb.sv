@@ -26,6 +26,9 @@ module squaring_engine_tb;
   localparam logic [31:0] STATUS_MASK = 32'h0000_0fff;
   localparam int RESET_LIMBS = 17;
 
+  // The engine starts up for two cycles after a core reset before it waits for a form
+  localparam logic [31:0] STARTUP_BUSY_CYCLES = 32'd2;
+
   // Vector records
   localparam logic [7:0] KIND_END = 8'h00;
   localparam logic [7:0] KIND_CONFIG = 8'h01;
@@ -43,6 +46,11 @@ module squaring_engine_tb;
   // queue, and four limbs of the next form in the input buffer
   localparam int HELD_FORMS = 5;
   localparam int BUFFER_LIMBS = 4;
+
+  // The queue SRAM serves its requesters in turn, so a stream through it waits
+  // at most three cycles for a limb
+  localparam int PACE_FROM_LIMB = BUFFER_LIMBS + 1;
+  localparam int PACE_LIMIT = 3;
 
   // A squaring has a budget of 3,000 cycles on average. Allow far more before a
   // stream is declared hung, because single forms can need extra division steps.
@@ -184,6 +192,13 @@ module squaring_engine_tb;
   longint counter_busy_cycles = 0;
   longint counter_read_cycle = 0;
 
+  // Stream pace inside a form or result once it moves
+  int ready_low_run = 0;
+  int valid_low_run = 0;
+  int longest_ready_low = 0;
+  int longest_valid_low = 0;
+  longint crossing_cycles = 0;
+
   bit apb_in_progress = 1'b0;
   bit saw_input_full = 1'b0;
   bit saw_output_full = 1'b0;
@@ -307,6 +322,17 @@ module squaring_engine_tb;
         end
       end
       driver_accept = form_in_valid === 1'b1 && form_in_ready === 1'b1;
+
+      // Check the input pace from the fifth limb of a form, which has begun to enter by then
+      if (checks_on && driver_busy && driver_index >= PACE_FROM_LIMB && form_in_valid === 1'b1 &&
+          form_in_ready !== 1'b1) begin
+        ready_low_run++;
+        if (ready_low_run > longest_ready_low) longest_ready_low = ready_low_run;
+        if (ready_low_run == PACE_LIMIT + 1)
+          fail($sformatf("form_in_ready low for %0d cycles at limb %0d of a form", ready_low_run, driver_index));
+      end else begin
+        ready_low_run = 0;
+      end
     end
   end
 
@@ -329,6 +355,17 @@ module squaring_engine_tb;
         if (form_out_valid !== 1'b1 || form_out_data !== held_data || form_out_tag !== held_tag ||
             form_out_last !== held_last || form_out_error !== held_error)
           fail("result limb changed while form_out_ready was low");
+      end
+
+      // Check the output pace inside a result while ready stays high
+      if (checks_on && monitor_busy && form_out_ready === 1'b1 && form_out_valid !== 1'b1) begin
+        valid_low_run++;
+        if (valid_low_run > longest_valid_low) longest_valid_low = valid_low_run;
+        if (valid_low_run == PACE_LIMIT + 1)
+          fail($sformatf("form_out_valid low for %0d cycles at limb %0d of a result", valid_low_run,
+                         monitor_index));
+      end else begin
+        valid_low_run = 0;
       end
 
       // Choose ready
@@ -404,6 +441,9 @@ module squaring_engine_tb;
                        form_in_ready, form_out_valid));
       if (checks_on && config_state == CONFIG_OFF && form_in_ready !== 1'b0)
         fail("form_in_ready high while the configuration is not committed");
+      if (form_in_valid === 1'b1 && form_in_ready === 1'b1 && form_out_valid === 1'b1 &&
+          form_out_ready === 1'b1)
+        crossing_cycles++;
     end
   end
 
@@ -509,7 +549,8 @@ module squaring_engine_tb;
           config_state = CONFIG_ON;
           commit_cycle = start_cycle;
         end else if (address == ADDR_CONTROL) begin
-          config_state = CONFIG_UNKNOWN;
+          config_state = previous_state;
+          expect_quiet = previous_quiet;
         end else begin
           config_state = CONFIG_OFF;
         end
@@ -711,6 +752,7 @@ module squaring_engine_tb;
     // Compare the counters with what the bench sent since the last commit
     task automatic check_counters();
       logic [31:0] value;
+      longint busy_cycles_again;
       apb_expect(ADDR_FORMS_IN, segment_forms);
       apb_expect(ADDR_FORMS_OUT, segment_forms);
       apb_expect(ADDR_ERRORS, segment_errors);
@@ -723,6 +765,10 @@ module squaring_engine_tb;
       if (counter_busy_cycles > counter_read_cycle - commit_cycle)
         fail($sformatf("BUSY_CYCLES %0d exceeds the %0d cycles since the commit", counter_busy_cycles,
                        counter_read_cycle - commit_cycle));
+      read_counter(ADDR_BUSY_CYCLES_LO, busy_cycles_again);
+      if (busy_cycles_again != counter_busy_cycles)
+        fail($sformatf("BUSY_CYCLES moved from %0d to %0d after STATUS.busy read low", counter_busy_cycles,
+                       busy_cycles_again));
       note($sformatf("counters: %0d forms, %0d errors, %0d squarings, %0d busy cycles", segment_forms,
                      segment_errors, counter_squarings, counter_busy_cycles));
     endtask
@@ -967,6 +1013,7 @@ module squaring_engine_tb;
       apb_expect(ADDR_LIMB_DATA_LO, 32'h0);
       apb_expect(ADDR_SQUARINGS_LO, 32'h0);
       apb_expect(ADDR_SQUARINGS_HI, 32'h0);
+      apb_expect(ADDR_BUSY_CYCLES_LO, STARTUP_BUSY_CYCLES);
       apb_expect(ADDR_BUSY_CYCLES_HI, 32'h0);
       apb_expect(ADDR_FORMS_IN, 32'h0);
       apb_expect(ADDR_FORMS_OUT, 32'h0);
@@ -1057,6 +1104,11 @@ module squaring_engine_tb;
       if (previous == 0) fail("BUSY_CYCLES did not move while a form was squared");
       finish_segment();
 
+      note("a write of 0 to CONTROL has no effect");
+      apb_write(ADDR_CONTROL, 32'h0);
+      apb_expect(ADDR_STATUS, 32'h1, STATUS_MASK);
+      apb_expect(ADDR_FORMS_IN, segment_forms);
+
       note("configuration refused while a form is in flight");
       ready_mode = READY_STALL;
       send_form(form, fresh_tag());
@@ -1115,14 +1167,17 @@ module squaring_engine_tb;
       apb_write(ADDR_ITERATIONS, config_iterations, 1'b0, 1'b1);
       previous = core_cycle - started + 2;
       commit();
-      for (int offset = 0; offset < int'(previous); offset++) race_config_write(offset, form);
+      for (int offset = 0; offset < int'(previous); offset++)
+        race_config_write(ADDR_ITERATIONS, config_iterations, offset, form);
       note($sformatf("%0d of %0d racing writes accepted", race_accepted, int'(previous)));
+      race_commits_and_limb_writes(header, form);
       finish_segment();
     endtask
 
     // Race a configuration write against the first limb of a form. An accepted
     // write must see no limb taken during it, and it clears configured.
-    task automatic race_config_write(input int offset, input int form);
+    task automatic race_config_write(input logic [11:0] address, input logic [31:0] value, input int offset,
+                                     input int form);
       logic [31:0] data;
       bit error;
       bit completed;
@@ -1130,22 +1185,47 @@ module squaring_engine_tb;
       @(negedge apb_clk);
       started = forms_started;
       fork
-        apb_access(1'b1, ADDR_ITERATIONS, config_iterations, 1'b1, data, error, completed);
+        apb_access(1'b1, address, value, 1'b1, data, error, completed);
         begin
           repeat (offset) @(negedge core_clk);
           send_form(form, fresh_tag());
         end
       join
       if (!completed) begin
-        fail($sformatf("ITERATIONS write with a form starting in core cycle %0d did not complete", offset));
+        fail($sformatf("%s write with a form starting in core cycle %0d did not complete", register_name(address),
+                       offset));
       end else if (!error) begin
         if (forms_started != started || (driver_busy && driver_index != 0))
-          fail($sformatf("ITERATIONS write accepted while a form started in core cycle %0d of it", offset));
+          fail($sformatf("%s write accepted while a form started in core cycle %0d of it", register_name(address),
+                         offset));
         race_accepted++;
         commit();
       end
       wait_results();
       wait_idle();
+    endtask
+
+    // Race a commit against the first limb of a form. The form counts after an
+    // accepted commit, or on top of the earlier forms after a refused one.
+    task automatic race_commit(input int offset, input int form);
+      logic [31:0] data;
+      logic [31:0] forms_before;
+      bit error;
+      bit completed;
+      apb_read(ADDR_FORMS_IN, forms_before);
+      @(negedge apb_clk);
+      fork
+        apb_access(1'b1, ADDR_CONTROL, 32'h1, 1'b1, data, error, completed);
+        begin
+          repeat (offset) @(negedge core_clk);
+          send_form(form, fresh_tag());
+        end
+      join
+      if (!completed) fail($sformatf("commit with a form starting in core cycle %0d did not complete", offset));
+      if (!error) race_accepted++;
+      wait_results();
+      wait_idle();
+      apb_expect(ADDR_FORMS_IN, error ? forms_before + 32'd1 : 32'd1);
     endtask
 
     task automatic run_core_reset();
@@ -1204,6 +1284,7 @@ module squaring_engine_tb;
       apb_expect(ADDR_LIMBS, RESET_LIMBS);
       apb_expect(ADDR_STATUS, 32'h0, STATUS_MASK);
       apb_expect(ADDR_SQUARINGS_LO, 32'h0);
+      apb_expect(ADDR_BUSY_CYCLES_LO, STARTUP_BUSY_CYCLES);
       apb_expect(ADDR_FORMS_IN, 32'h0);
 
       // Input stays closed until the commit, then D and L are still there
@@ -1219,13 +1300,26 @@ module squaring_engine_tb;
       for (int cycle = 0; cycle < 2000 && (driver_busy || send_queue.size() != 0); cycle++)
         @(negedge core_clk);
       wait_core_cycles(300);
+      apb_write(ADDR_SCRATCH, 32'h600d_f00d);
+      apb_write(ADDR_LIMB_SELECT, 32'h10a);
+      apb_write(ADDR_LIMB_DATA_LO, 32'h1357_2468);
       @(negedge apb_clk);
       #1;
-      note("core reset in mid-squaring");
+      note("core reset in mid-squaring, with an APB register read during it");
       assert_resets(1'b1, 1'b0);
-      #(RESET_NS);
-      release_resets();
+      fork
+        begin
+          #(RESET_NS);
+          release_resets();
+        end
+      join_none
+      #15;
+      apb_expect(ADDR_SCRATCH, 32'h600d_f00d);
+      if (core_rst_n !== 1'b0) fail("the SCRATCH read outlasted the core reset");
+      wait (core_rst_n === 1'b1);
       apb_expect(ADDR_ITERATIONS, 32'd1, '1, 1'b1);
+      apb_expect(ADDR_LIMB_DATA_LO, 32'h1357_2468);
+      apb_expect(ADDR_LIMB_SELECT, 32'h10a, 32'h11f);
       apb_expect(ADDR_STATUS, 32'h0, STATUS_MASK);
       configure(header, 1'b0);
       send_form(form, fresh_tag());
@@ -1348,6 +1442,7 @@ module squaring_engine_tb;
         for (int offset = 0; offset < length; offset++)
           reset_in_access(variant != 1, variant != 0, offset, header, form);
       end
+      reset_write_sweep(header, form);
       finish_segment();
     endtask
 
@@ -1409,6 +1504,11 @@ module squaring_engine_tb;
       check_room(1'b1);
       apb_expect(ADDR_STATUS, 32'h22f, STATUS_MASK);
 
+      // Count forms as they enter the banks and results as they leave them
+      apb_expect(ADDR_FORMS_IN, 32'd3);
+      apb_expect(ADDR_FORMS_OUT, 32'd2);
+      apb_expect(ADDR_ERRORS, 32'd0);
+
       // Drain through random stalls, then again with input gaps
       ready_mode = READY_RANDOM;
       wait_results(1'b1);
@@ -1416,6 +1516,162 @@ module squaring_engine_tb;
       for (int i = 0; i < 4; i++) send_form(form, fresh_tag());
       finish_segment();
       if (!saw_output_full) fail("STATUS never showed output_full");
+      share_queue(form);
+    endtask
+
+    // Race commits and limb writes against the first limb of a form, in every core cycle of the access
+    task automatic race_commits_and_limb_writes(input int header, input int form);
+      int length;
+      longint start;
+      logic [63:0] limb;
+      @(negedge apb_clk);
+      start = core_cycle;
+      apb_write(ADDR_CONTROL, 32'h1, 1'b0, 1'b1);
+      length = int'(core_cycle - start) + 2;
+      note($sformatf("commit against the first limb of a form, a commit spans %0d core cycles", length - 2));
+      race_accepted = 0;
+      for (int offset = 0; offset < length; offset++) race_commit(offset, form);
+      note($sformatf("%0d of %0d racing commits accepted", race_accepted, length));
+
+      // Write limb 0 of D again with its own value, so that either outcome keeps D
+      note("limb write against the first limb of a form");
+      limb = vectors[header + 1];
+      apb_write(ADDR_LIMB_SELECT, 32'h0);
+      apb_write(ADDR_LIMB_DATA_LO, limb[31:0]);
+      race_accepted = 0;
+      for (int offset = 0; offset < length; offset++)
+        race_config_write(ADDR_LIMB_DATA_HI, limb[63:32], offset, form);
+      note($sformatf("%0d of %0d racing limb writes accepted", race_accepted, length));
+      commit();
+      send_form(form, fresh_tag());
+    endtask
+
+    // One ITERATIONS write with a reset in a given core cycle of it. The write
+    // takes effect whole or not at all, and a core reset returns the reset values.
+    task automatic reset_in_write(input bit core, input bit apb, input int offset, input int header);
+      logic [31:0] value;
+      logic [31:0] data;
+      logic [31:0] status;
+      bit error;
+      bit completed;
+      value = config_iterations + 1;
+      @(negedge apb_clk);
+      config_state = CONFIG_UNKNOWN;
+      fork
+        apb_transfer(1'b1, ADDR_ITERATIONS, value, 1'b1, data, error, completed);
+        begin
+          repeat (offset) @(posedge core_clk);
+          #(period_ns / 4.0);
+          assert_resets(core, apb);
+          #(RESET_NS);
+          release_resets();
+        end
+      join
+      if (!completed && !apb)
+        fail($sformatf("core reset in cycle %0d of an ITERATIONS write: the access did not complete", offset));
+
+      // First access after the reset, then the outcome
+      apb_read(ADDR_ITERATIONS, data, 1'b0, 1'b1);
+      apb_read(ADDR_STATUS, status);
+      if (core) begin
+        if (data != 32'd1 || status[0] !== 1'b0)
+          fail($sformatf("core reset in cycle %0d of an ITERATIONS write: ITERATIONS %0d, configured %b",
+                         offset, data, status[0]));
+      end else if (!((data == value && status[0] === 1'b0) ||
+                     (data == config_iterations && status[0] === 1'b1))) begin
+        fail($sformatf("APB reset in cycle %0d of an ITERATIONS write of %0d: ITERATIONS %0d, configured %b",
+                       offset, value, data, status[0]));
+      end
+      if (status[0] === 1'b1) config_state = CONFIG_ON;
+      else configure(header, 1'b0, 1'b0);
+    endtask
+
+    // Both resets apart by a third of their length, in either order, across an ITERATIONS write
+    task automatic staggered_resets(input bit core_first, input int header);
+      logic [31:0] data;
+      logic [31:0] status;
+      bit error;
+      bit completed;
+      @(negedge apb_clk);
+      config_state = CONFIG_UNKNOWN;
+      fork
+        apb_transfer(1'b1, ADDR_ITERATIONS, config_iterations + 1, 1'b1, data, error, completed);
+        begin
+          wait_core_cycles(20);
+          assert_resets(core_first, !core_first);
+          #(RESET_NS / 3.0);
+          assert_resets(!core_first, core_first);
+          #(RESET_NS);
+          if (core_first) core_rst_n = 1'b1;
+          else apb_rst_n = 1'b1;
+          #(RESET_NS / 3.0);
+          release_resets();
+        end
+      join
+      apb_read(ADDR_ITERATIONS, data, 1'b0, 1'b1);
+      apb_read(ADDR_STATUS, status);
+      if (data != 32'd1 || status[0] !== 1'b0)
+        fail($sformatf("%s reset first: ITERATIONS %0d, configured %b", core_first ? "core" : "APB", data,
+                       status[0]));
+      configure(header, 1'b0, 1'b0);
+    endtask
+
+    // Sweep each reset over every core cycle of an ITERATIONS write, then stagger both
+    task automatic reset_write_sweep(input int header, input int form);
+      int length;
+      longint start;
+      @(negedge apb_clk);
+      start = core_cycle;
+      apb_write(ADDR_ITERATIONS, config_iterations, 1'b0, 1'b1);
+      length = int'(core_cycle - start) + 2;
+      note($sformatf("an ITERATIONS write spans %0d core cycles", length - 2));
+      configure(header, 1'b0, 1'b0);
+      for (int variant = 0; variant < 3; variant++) begin
+        string which;
+        which = variant == 0 ? "core" : variant == 1 ? "APB" : "core and APB";
+        note($sformatf("%s reset in each core cycle of an ITERATIONS write", which));
+        for (int offset = 0; offset < length; offset++)
+          reset_in_write(variant != 1, variant != 0, offset, header);
+      end
+      note("core reset first, then APB reset first, across an ITERATIONS write");
+      staggered_resets(1'b1, header);
+      staggered_resets(1'b0, header);
+      send_form(form, fresh_tag());
+    endtask
+
+    // Let queued results leave while a form enters the input queue, both at full rate
+    task automatic share_queue(input int form);
+      logic [31:0] queue_status;
+      longint wait_start;
+
+      // Queue two results and hold a third in the banks
+      ready_mode = READY_STALL;
+      input_gap_percent = 0;
+      for (int i = 0; i < 3; i++) send_form(form, fresh_tag());
+
+      // Poll with a break instead of a while condition. Verilator 5.046 read queue_status as zero
+      // after a while loop of STATUS reads in this task, which run_stalls calls.
+      wait_start = core_cycle;
+      forever begin
+        apb_read(ADDR_STATUS, queue_status);
+        check_status_fields(queue_status);
+        if ((queue_status & STATUS_MASK) === 32'h20b || core_cycle - wait_start > 4 * SQUARING_CYCLE_LIMIT)
+          break;
+      end
+      note($sformatf("output queue full, input queue empty, STATUS 0x%03h", queue_status[11:0]));
+      if ((queue_status & STATUS_MASK) !== 32'h20b)
+        fail($sformatf("STATUS 0x%03h, expected 0x20b", queue_status[11:0]));
+
+      // Open the output once a form is entering the input queue
+      crossing_cycles = 0;
+      for (int i = 0; i < 4; i++) send_form(form, fresh_tag());
+      wait_start = core_cycle;
+      while (partial_limbs() < 2 * PACE_FROM_LIMB && core_cycle - wait_start <= 1000) wait_core_cycles(1);
+      note($sformatf("output opened at limb %0d of a form", partial_limbs()));
+      ready_mode = READY_ALWAYS;
+      finish_segment();
+      note($sformatf("%0d cycles with a limb in and a limb out", crossing_cycles));
+      if (crossing_cycles < 40) fail($sformatf("only %0d cycles with a limb in and a limb out", crossing_cycles));
     endtask
 
   endclass
@@ -1459,6 +1715,8 @@ module squaring_engine_tb;
 
     note($sformatf("%0d forms sent, %0d results checked, %0d result limbs", forms_started, results_done,
                    limbs_out));
+    note($sformatf("longest wait inside a form %0d cycles, inside a result %0d cycles", longest_ready_low,
+                   longest_valid_low));
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_count);
     $finish;

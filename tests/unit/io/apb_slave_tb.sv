@@ -516,9 +516,14 @@ module apb_slave_tb;
   endtask
 
   task automatic core_reset_alone();
+    logic [31:0] squarings_half;
     $display("phase core reset alone");
     delay_max = 40;
     expect_write(LIMBS, 32'd6, 1'b0);
+    expect_write(LIMB_SELECT, 32'h0000_0105, 1'b0);
+    expect_write(LIMB_DATA_LO, 32'h3c3c_5a5a, 1'b0);
+    check_counter(SQUARINGS_LO, "SQUARINGS");
+    squarings_half = latched_half;
     fork
       apb_access(1'b1, ITERATIONS, 32'd77);
       begin
@@ -543,6 +548,13 @@ module apb_slave_tb;
     expect_read(LIMBS, 32'd17, 1'b1);
     expect_read(ITERATIONS, 32'd1);
     expect_read(STATUS, 32'd0);
+
+    // the APB-domain registers keep their values through a core reset
+    expect_read(SCRATCH, 32'h0000_cafe);
+    expect_read(LIMB_SELECT, 32'h0000_0105);
+    expect_read(LIMB_DATA_LO, 32'h3c3c_5a5a);
+    expect_read(SQUARINGS_HI, squarings_half);
+    check(squarings_half != 32'd0, "a high half was latched before the core reset");
   endtask
 
   task automatic apb_reset_alone(input int earliest, input int latest);
