@@ -97,10 +97,20 @@ mutant, 1.176 ns                         fail on result data  fail on the room
 mutant, 1.170, 1.190 and 1.200 ns        fail                 fail on the room
 =======================================  ===================  ===================
 
+The bench of commit 4f42b9e gave the lines above. The pace check added
+later (``runs/interface_rules.rst``) catches the same mutant earlier in the
+stalls run, because five limbs of one form then wait in the input buffer
+before any of them enters the queue:
+
+.. code-block:: text
+
+   [ 7124.208 ns] form_in_ready low for 4 cycles at limb 5 of a form
+
 Not run
 -------
 
 These runs were built through the simulator's Verilator front end
 (``$(VERILATE)``) with the options of ``tests/debug/bench.sh``. The stalls
 run was not run on the netlists or in four-state simulation, and the other
-periods are not part of the sign-off list.
+periods are not part of the sign-off list. The whole bench through the
+sign-off command is recorded in ``runs/interface_rules.rst``.
