@@ -173,8 +173,8 @@ Runs
 
 The sign-off command gives ``rtl_simulation_s`` 11.6 for the twelve runs.
 The table compares the bench before (0111117) and after, both built as the
-sign-off builds it and run back to back on the shared machine, whose load
-moves the wall times by up to a third between runs.
+sign-off builds it and run back to back. Other jobs on the machine move the
+wall times by up to a third between runs.
 
 =============================  ==========  ==========
 figure                         before      after
