@@ -286,6 +286,13 @@ three cycles                                the bound, and the engine never read
                                             waits of one cycle. The unit test of
                                             the form units checks the grant
                                             bound itself.
+A commit cut by a core reset                The sweeps cut an ITERATIONS write,
+                                            which takes the same hold. The one
+                                            cycle in which a commit clears the
+                                            counters is not swept.
+Both resets released in the reverse order   The staggered resets are released in
+of their assertion                          the order they were asserted, to keep
+                                            both_resets short.
 ==========================================  =====================================
 
 The stream ports are judged from the third rising edge of ``core_clk`` after
