@@ -8,7 +8,7 @@ ECO = $(FLOW)/eco/$(BLOCK)
 BACKEND_FILES = flow/backend.tcl $(STAGE_FILES)
 SIGNOFF_PARASITICS = $(wildcard build/signoff/$(BLOCK)/report.json build/signoff/$(BLOCK)/parasitics/*.spef)
 
-.PHONY: cts route final gds views eco layout-picture
+.PHONY: cts route final gds views handoff-views eco layout-picture
 
 # Content hashes
 $(FLOW)/hash/cts.sha: $(FLOW)/hash/repair.sha flow/cts.tcl constraints/func.sdc $(BACKEND_FILES)
@@ -16,6 +16,7 @@ $(FLOW)/hash/global_route.sha: $(FLOW)/hash/cts.sha flow/global_route.tcl constr
 $(FLOW)/hash/detail_route.sha: $(FLOW)/hash/global_route.sha flow/detail_route.tcl constraints/func.sdc $(BACKEND_FILES)
 $(FLOW)/hash/finish.sha: $(FLOW)/hash/detail_route.sha flow/finish.tcl constraints/func.sdc $(BACKEND_FILES)
 $(FLOW)/hash/gds.sha: $(FLOW)/hash/finish.sha flow/gds.py
+$(FLOW)/hash/views.sha: private HASH_WORDS = $(VIEWS_SOURCE)
 $(FLOW)/hash/views.sha: $(FLOW)/hash/finish.sha flow/views.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_FILES)
 $(FLOW)/hash/eco.sha: $(FLOW)/hash/finish.sha flow/eco.tcl constraints/func.sdc $(BACKEND_FILES) $(SIGNOFF_PARASITICS)
 $(FLOW)/hash/eco_gds.sha: $(FLOW)/hash/eco.sha flow/gds.py
@@ -58,18 +59,49 @@ $(FINAL).gds: $(FLOW)/hash/gds.sha | $(FINAL).def
 	$(PYTHON) flow/gds.py --def $(FINAL).def $(GDS_INPUTS) --out $@
 
 # Hand-off views, one session each
-view = VIEW=$(1) FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/logs/views_$(1).log flow/views.tcl
+# Every committed view names the last commit of the design inputs, so that a rebuild from the same
+# inputs writes the same files; a change to the inputs renews the views.
+VIEW_INPUTS = rtl constraints flow tools design.json
+VIEWS_SOURCE = commit $(or $(shell git log -1 --format=%h -- $(VIEW_INPUTS) 2>/dev/null),unknown)$(if \
+  $(shell git status --porcelain -- $(VIEW_INPUTS) 2>/dev/null), with uncommitted changes)
+view = VIEW=$(1) VIEWS_SOURCE="$(VIEWS_SOURCE)" FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/logs/views_$(1).log flow/views.tcl
 
-views: $(VIEWS).lef $(VIEWS).func.sdc $(VIEWS).shift.sdc $(VIEWS).ss.lib $(VIEWS).tt.lib $(VIEWS).ff.lib $(FINAL).gds
+VIEW_CORNERS = ss tt ff
+COMMITTED_VIEWS = $(VIEWS).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS).$(corner).lib) $(VIEWS).func.sdc $(VIEWS).shift.sdc \
+  $(VIEWS).scan_chains.json $(VIEWS).scan.def $(VIEWS).summary.txt
+LARGE_VIEWS = $(FINAL).gds $(FINAL).def $(VIEWS).v $(VIEWS).supplies.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS).$(corner).spef)
+
+views: $(COMMITTED_VIEWS) $(FINAL).gds
+	@for file in $(COMMITTED_VIEWS) $(LARGE_VIEWS); do \
+	  [ -s $$file ] || { echo "views: FAIL, $$file is missing or empty"; exit 1; }; \
+	done
+	@cd $(FLOW) && sha256sum $(patsubst $(FLOW)/%,%,$(LARGE_VIEWS)) > views/checksums.txt
+	@echo "views: $(words $(COMMITTED_VIEWS) $(LARGE_VIEWS)) views written, SHA-256 of the large ones in $(FLOW)/views/checksums.txt"
 
 $(VIEWS).lef: $(FLOW)/hash/views.sha | $(FINAL).def
 	$(call view,abstract)
+
+$(VIEWS).scan_chains.json $(VIEWS).scan.def: $(VIEWS).lef
 
 $(VIEWS).%.sdc: $(FLOW)/hash/views.sha | $(FINAL).def
 	$(call view,$*)
 
 $(VIEWS).%.lib: $(FLOW)/hash/views.sha | $(FINAL).def
 	$(call view,$*)
+
+# Summary of the figures that the integration notes quote
+$(VIEWS).summary.txt: $(VIEWS).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS).$(corner).lib)
+	cat $(VIEWS).layout.txt $(foreach corner,$(VIEW_CORNERS),$(VIEWS).$(corner).clocks.txt) > $@
+
+# Copy the small views into the repository, refusing views built from uncommitted inputs
+handoff-views: views
+	@mkdir -p views
+	@for file in $(COMMITTED_VIEWS); do \
+	  head -2 $$file | grep -q "Written by flow/views.tcl" || { echo "handoff-views: FAIL, $$file has no header"; exit 1; }; \
+	  ! head -2 $$file | grep -q "uncommitted" || { echo "handoff-views: FAIL, $$file was built from uncommitted inputs"; exit 1; }; \
+	  cp $$file views/; \
+	done
+	@echo "handoff-views: $(words $(COMMITTED_VIEWS)) views copied to views/ ($(VIEWS_SOURCE))"
 
 # Timing ECO on the final database, on sign-off's parasitics when they are there
 eco: $(ECO).gds
