@@ -12,7 +12,8 @@ FINAL_DEF ?= $(FLOW)/final/squaring_engine.def
 FINAL_NETLIST ?= $(FLOW)/final/squaring_engine.v
 FINAL_SPEF ?= $(wildcard $(FLOW)/views/squaring_engine.*.spef)
 ABSTRACT_LEF ?= $(wildcard $(FLOW)/views/squaring_engine.lef)
-SCAN_CHAINS ?= $(FLOW)/scan_chains.json
+SCAN_CHAINS ?= $(if $(filter final,$(STAGE)),$(FLOW)/views/squaring_engine.scan_chains.json,$(FLOW)/scan_chains.json)
+SCAN_DEF ?= $(FLOW)/views/squaring_engine.scan.def
 FLOORPLAN_RECORD ?= $(FLOW)/floorplan.txt
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 SRAM_MODEL := tb/models/fakeram_256x64.sv
@@ -81,21 +82,36 @@ equiv:
 	  fi
 
 # Scan shift through every chain of the stage's netlist
+# From the final stage on, the hand-off describes the chains twice, as JSON and as a DEF. Both must
+# describe the same chains, and the shift runs once from each, watching every described flop.
 SCAN_DIR = $(CHECKS)/scan/$(STAGE)
+SCAN_DESCRIPTIONS = $(SCAN_CHAINS) $(if $(filter final,$(STAGE)),$(SCAN_DEF))
 check-scan: $(CELL_MODELS)
 	$(call flat_netlist,$(CHECK_NETLIST))
-	$(call need,$(CHECK_NETLIST) $(SCAN_CHAINS))
+	$(call need,$(CHECK_NETLIST) $(SCAN_DESCRIPTIONS))
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
-	@printf '%s\n' tests/scan/scan_shift_tb.sv $(CHECK_NETLIST) $(CELL_MODELS) $(SRAM_MODEL) > $(SCAN_DIR)/files.f
-	@plusargs=$$($(PYTHON) scripts/scan_plusargs.py $(SCAN_CHAINS)) || exit 1; \
-	  echo "check-scan: shifting through the chains of $(CHECK_NETLIST)"; \
-	  $(SIMULATE) -nospecify -f $(SCAN_DIR)/files.f --top scan_shift_tb $$plusargs > $(SCAN_DIR)/simulation.log 2>&1; \
-	  status=$$?; grep -E "^scan: chain|^scan: .*(of|ERROR)|^ERROR" $(SCAN_DIR)/simulation.log; \
-	  if [ $$status -eq 0 ] && grep -q "^scan: 9 of 9 chains shift" $(SCAN_DIR)/simulation.log; then \
-	    echo "check-scan: PASS, 9 of 9 chains shift with the described lengths and inversions"; \
-	  else \
-	    tail -3 $(SCAN_DIR)/simulation.log; echo "check-scan: FAIL, see $(SCAN_DIR)/simulation.log"; exit 1; \
-	  fi
+	@failed=""; \
+	if [ -n "$(filter %.def,$(SCAN_DESCRIPTIONS))" ]; then \
+	  $(PYTHON) scripts/compare_scan.py $(SCAN_CHAINS) $(SCAN_DEF) > $(SCAN_DIR)/compare.log 2>&1 || failed="$$failed compare"; \
+	  grep -v "^compare_scan: chain [0-9]*, .*the same in both" $(SCAN_DIR)/compare.log; \
+	fi; \
+	for description in $(SCAN_DESCRIPTIONS); do \
+	  form=$${description##*.}; run=$(SCAN_DIR)/$$form; mkdir -p $$run; \
+	  printf '%s\n' tests/scan/scan_shift_tb.sv $(CHECK_NETLIST) $(CELL_MODELS) $(SRAM_MODEL) > $$run/files.f; \
+	  plusargs=$$($(PYTHON) scripts/scan_plusargs.py $$description --observe $$run/scan_observe.svh) \
+	    || { failed="$$failed $$form"; continue; }; \
+	  echo "check-scan: shifting through the chains of $(CHECK_NETLIST) as $$description describes them"; \
+	  $(SIMULATE) -nospecify +incdir+$$run -f $$run/files.f --top scan_shift_tb $$plusargs > $$run/simulation.log 2>&1; \
+	  status=$$?; grep -E "^scan: chain|^scan: .*(of|ERROR)|^ERROR" $$run/simulation.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^scan: 9 of 9 chains shift" $$run/simulation.log; then \
+	    tail -3 $$run/simulation.log; failed="$$failed $$form"; \
+	  fi; \
+	done; \
+	if [ -z "$$failed" ]; then \
+	  echo "check-scan: PASS, 9 of 9 chains shift through the flops, lengths and inversions the descriptions give ($(patsubst .%,%,$(suffix $(SCAN_DESCRIPTIONS))))"; \
+	else \
+	  echo "check-scan: FAIL in$$failed, see $(SCAN_DIR)"; exit 1; \
+	fi
 
 # Four-state reset of the RTL and of the stage's netlist
 RESET_DIR = $(CHECKS)/reset

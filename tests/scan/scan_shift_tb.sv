@@ -49,6 +49,12 @@ module scan_shift_tb;
   int unsigned state [CHAINS];
   int unsigned longest;
   int unsigned failed_chains;
+  int unsigned first [CHAINS];
+  int unsigned states_checked [CHAINS];
+  int unsigned states_wrong [CHAINS];
+
+  // every described flop's scan output, in chain order
+  `include "scan_observe.svh"
 
   // next bit of a 32-bit Galois LFSR
   function automatic bit step(ref int unsigned value);
@@ -80,14 +86,35 @@ module scan_shift_tb;
       state[chain] = 32'h1234_5678 + 32'h9E37_79B9 * chain;
       checked[chain] = 0;
       mismatches[chain] = 0;
+      states_checked[chain] = 0;
+      states_wrong[chain] = 0;
+      first[chain] = chain == 0 ? 0 : first[chain - 1] + length[chain - 1];
+    end
+    if (first[CHAINS - 1] + length[CHAINS - 1] != DESCRIBED_FLOPS) begin
+      $fatal(1, "scan: the lengths add up to %0d flops, the description lists %0d",
+             first[CHAINS - 1] + length[CHAINS - 1], DESCRIBED_FLOPS);
     end
     $display("scan: shifting %0d cycles through %0d chains", longest + MARGIN, CHAINS);
 
-    // shift: compare each chain's output, then drive its next bit
+    // shift: compare each chain's output and flops, then drive its next bit
+    // Once a chain is full, its flop at position k holds the bit driven k + 1 cycles ago, so a flop
+    // listed out of order shows a wrong bit within a few cycles.
     for (int cycle = 0; cycle < longest + MARGIN; cycle++) begin
       @(negedge core_clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= length[chain]) begin
+          for (int position = 0; position < length[chain]; position++) begin
+            logic expected_state;
+            expected_state = pattern[chain][cycle - 1 - position] ^ OBSERVED_INVERTED[first[chain] + position];
+            states_checked[chain]++;
+            if (observed[first[chain] + position] !== expected_state) begin
+              if (states_wrong[chain] < 4) begin
+                $display("scan: chain %0d cycle %0d: flop %0d of the description shows %b, expected %b", chain,
+                         cycle, position, observed[first[chain] + position], expected_state);
+              end
+              states_wrong[chain]++;
+            end
+          end
           logic expected;
           expected = pattern[chain][cycle - length[chain]] ^ inverted[chain];
           checked[chain]++;
@@ -109,16 +136,17 @@ module scan_shift_tb;
     // report each chain
     failed_chains = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("scan: chain %0d, %0d flops, %s, %0d bits checked, %0d mismatches", chain, length[chain],
-               inverted[chain] ? "inverted" : "not inverted", checked[chain], mismatches[chain]);
-      if (mismatches[chain] != 0 || checked[chain] < MARGIN) begin
+      $display("scan: chain %0d, %0d flops, %s, %0d bits checked, %0d mismatches, %0d flop states checked, %0d wrong",
+               chain, length[chain], inverted[chain] ? "inverted" : "not inverted", checked[chain], mismatches[chain],
+               states_checked[chain], states_wrong[chain]);
+      if (mismatches[chain] != 0 || checked[chain] < MARGIN || states_wrong[chain] != 0 || states_checked[chain] == 0) begin
         failed_chains++;
       end
     end
     if (failed_chains != 0) begin
       $error("scan: %0d of %0d chains failed", failed_chains, CHAINS);
     end else begin
-      $display("scan: %0d of %0d chains shift their pattern", CHAINS, CHAINS);
+      $display("scan: %0d of %0d chains shift their pattern through the described flops", CHAINS, CHAINS);
     end
     $finish;
   end
