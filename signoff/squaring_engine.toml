@@ -80,3 +80,28 @@ reason = "response fields held stable in the core domain while the acknowledge i
 [[retimed]]
 registers = ["u_multiply.*"]
 reason = "synthesis re-encodes the column accumulator's carry-save registers of the multiply array, which keep their total but not their separate bits, and the registers after them follow; the placed and final netlists are proved equal to the RTL with registers free by make equiv"
+
+# Committed hand-off views, each equal to the one that make views writes from the final database
+[[rebuilt]]
+committed = "views/squaring_engine.lef"
+built = "build/flow/views/squaring_engine.lef"
+
+[[rebuilt]]
+committed = "views/squaring_engine.*.lib"
+built = "build/flow/views/squaring_engine.*.lib"
+
+[[rebuilt]]
+committed = "views/squaring_engine.*.sdc"
+built = "build/flow/views/squaring_engine.*.sdc"
+
+[[rebuilt]]
+committed = "views/squaring_engine.scan_chains.json"
+built = "build/flow/views/squaring_engine.scan_chains.json"
+
+[[rebuilt]]
+committed = "views/squaring_engine.scan.def"
+built = "build/flow/views/squaring_engine.scan.def"
+
+[[rebuilt]]
+committed = "views/squaring_engine.summary.txt"
+built = "build/flow/views/squaring_engine.summary.txt"
