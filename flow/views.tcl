@@ -268,6 +268,9 @@ if {$view eq "abstract"} {
     if {$skipping && [string match RECT* $words]} continue
     set skipping 0
     lappend output $line
+    if {$words eq "CLASS BLOCK ;"} {
+      lappend output "  SYMMETRY X ;"
+    }
     if {$words eq "LAYER M7 ;"} {
       set skipping 1
       foreach gap $gaps {
@@ -434,8 +437,42 @@ if {$view eq "abstract"} {
     lappend figures pin_$group "$edge, [pin_span $edge $pins]"
   }
 
-  # Reserved M7 stripes and the M7 tracks they follow
-  set m7 [[ord::get_db_tech] findLayer M7]
+  # Clearance from each edge without pins to the nearest wire, strap or cell
+  set reach [list [$die xMax] [$die yMax] [$die xMin] [$die yMin]]
+  set shapes [lmap inst [$block getInsts] { $inst getBBox }]
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      lappend shapes [[$net getWire] getBBox]
+    }
+    foreach swire [$net getSWires] {
+      lappend shapes {*}[$swire getWires]
+    }
+  }
+  foreach box $shapes {
+    set reach [list [expr {min([lindex $reach 0], [$box xMin])}] [expr {min([lindex $reach 1], [$box yMin])}] \
+      [expr {max([lindex $reach 2], [$box xMax])}] [expr {max([lindex $reach 3], [$box yMax])}]]
+  }
+  lassign $reach left bottom right top
+  foreach edge {west east south north} clearance [list [expr {$left - [$die xMin]}] [expr {[$die xMax] - $right}] \
+      [expr {$bottom - [$die yMin]}] [expr {[$die yMax] - $top}]] {
+    if {![dict exists $edges $edge]} {
+      lappend figures ${edge}_clearance_um [um $clearance]
+    }
+  }
+
+  # Routing tracks of the pin layers and of M7
+  foreach name {M4 M5 M7} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set grid [$block findTrackGrid $layer]
+    set key [string tolower $name]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      lappend figures ${key}_track_pitch_um [um [$layer getPitch]] ${key}_first_track_y_um [um [lindex [$grid getGridY] 0]]
+    } else {
+      lappend figures ${key}_track_pitch_um [um [$layer getPitch]] ${key}_first_track_x_um [um [lindex [$grid getGridX] 0]]
+    }
+  }
+
+  # Reserved M7 stripes
   set stripes [m7_stripes]
   set widths [lsort -integer -unique [lmap stripe $stripes { expr {[lindex $stripe 1] - [lindex $stripe 0]} }]]
   set pitches {}
@@ -448,8 +485,6 @@ if {$view eq "abstract"} {
   }
   set reserved [expr {[llength $stripes] * [lindex $widths 0]}]
   lappend figures \
-    m7_track_pitch_um [um [$m7 getPitch]] \
-    m7_first_track_x_um [um [lindex [[$block findTrackGrid $m7] getGridX] 0]] \
     m7_stripes [llength $stripes] \
     m7_stripe_width_um [um [lindex $widths 0]] \
     m7_stripe_pitch_um [um [lindex $pitches 0]] \
