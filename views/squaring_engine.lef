@@ -1,4 +1,4 @@
-# Written by flow/views.tcl (make views) from the design inputs of commit 536b258
+# Written by flow/views.tcl (make views) from the design inputs of commit 7ff173c
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -9,6 +9,7 @@ END UNITS
 MACRO squaring_engine
   FOREIGN squaring_engine 0 0 ;
   CLASS BLOCK ;
+  SYMMETRY X ;
   SIZE 208.98 BY 132.3 ;
   PIN apb_clk
     DIRECTION INPUT ;
