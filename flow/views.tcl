@@ -358,6 +358,7 @@ if {$view eq "abstract"} {
   # Write the chains as the SCANCHAINS section of a DEF
   # Each chain is ORDERED because it is stitched, and its clock is its PARTITION, so that a tool that
   # reorders them swaps flops only between chains of one clock.
+  set chain_figures {}
   set channel [open $views_dir/$block_name.scan.def w]
   puts $channel "# $written_by"
   puts $channel "VERSION 5.8 ;"
@@ -373,11 +374,15 @@ if {$view eq "abstract"} {
     puts $channel "    + PARTITION $clock"
     puts $channel "    + START PIN scan_in\[$index\]"
     puts $channel "    + ORDERED"
+    set inverting 0
     foreach element $elements {
       lassign $element name in out
       puts $channel "      $name ( IN $in ) ( OUT $out )"
+      incr inverting [expr {$out eq "QN"}]
     }
     puts $channel "    + STOP PIN scan_out\[$index\] ;"
+    lappend chain_figures scan_chain_$index "$clock, [llength $elements] flops, scan_in\[$index\] to scan_out\[$index\],\
+      [expr {$inverting % 2 ? "inverted" : "not inverted"}]"
   }
   puts $channel "END SCANCHAINS"
   puts $channel ""
@@ -496,6 +501,7 @@ if {$view eq "abstract"} {
   foreach layer {M7 M8 M9} {
     lappend figures {*}[strap_figures $layer]
   }
+  lappend figures {*}$chain_figures
   write_summary $views_dir/$block_name.layout.txt $figures
   mark_view $views_dir/$block_name.layout.txt #
   exit
