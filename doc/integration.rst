@@ -2,111 +2,397 @@ Squaring engine integration
 ===========================
 
 The squaring engine is delivered as one flat, hardened ASAP7 block,
-``squaring_engine``, which the evaluator chip places eight times. The block
-has no hierarchy of its own: every cell, the six SRAM macros included, sits
-in one level, and its timing views describe the whole block. A chip-level
-flat timing run therefore needs only the block's final netlist and its SPEF
-(``read_spef -path`` with the instance name of each copy), with no inner
-partition to stitch.
+``squaring_engine``, which the evaluator chip places eight times, once for
+each challenge chain. All cells and the six SRAM macros sit in one level, and
+the timing views describe the whole block. A flat timing run at the chip
+therefore needs only the block's netlist and its SPEF (``read_spef -path``
+with the instance name of each copy).
+
+The figures in these notes come from the layout of run signoff_freeze
+(runs/signoff_freeze.rst), which carries the RTL frozen at commit 609ae07.
+Figures of the layout and of the clock trees are quoted from
+``views/squaring_engine.summary.txt`` with the name of their line, such as
+``die_width_um``, so that you can compare them with the summary of a later
+layout.
 
 What you receive
 ----------------
 
-You build every hand-off file from a clean checkout with ``make views``, which
-runs the flow from synthesis to the final database and then writes the
-views. ``make gds`` stops at the final database, DEF and GDS. The ECO stage
-(``make eco``) writes a second database in ``build/flow/eco/`` with the same
-file names, and it replaces the final one only when you take it.
+You build the hand-off files from a checkout with ``make views``. It brings
+the flow up to date to the final database, where a stage's inputs have
+changed, and then writes each view in a separate session. It fails if any
+view below is missing or empty. ``make handoff-views`` then copies the small
+text views into ``views/`` of the repository. It refuses views built from
+design inputs that are not committed.
 
-The layout files are in ``build/flow/final/`` and the views in
-``build/flow/views/``:
+The small views are committed in ``views/``:
 
 ==========================================  ====================================================
 file                                        contents
 ==========================================  ====================================================
-``final/squaring_engine.gds``               layout: the routed block with every wire and via,
+``squaring_engine.lef``                     LEF abstract for the chip's placement and routing
+``squaring_engine.ss.lib``                  Liberty timing model of each corner: SS 0.63 V
+(``.tt.lib``, ``.ff.lib``)                  100 C, TT 0.70 V 25 C and FF 0.77 V 0 C
+``squaring_engine.func.sdc``                constraints of each mode, with the port budgets
+(``.shift.sdc``)                            resolved against the built clock tree
+``squaring_engine.scan.def``                scan chains as the SCANCHAINS section of a DEF
+``squaring_engine.scan_chains.json``        the same chains as JSON
+``squaring_engine.summary.txt``             the figures that these notes quote
+==========================================  ====================================================
+
+Each of them begins with a comment (in the JSON, a ``written_by`` key) that
+names ``flow/views.tcl`` and the last commit of the design inputs (``rtl``,
+``constraints``, ``flow``, ``tools`` and ``design.json``). Sign-off compares
+each with the view that ``make views`` last built and fails on any
+difference, apart from Liberty figures within 1% or 0.5 ps, so a committed
+view that no longer belongs to the design fails sign-off.
+
+The large views are built only, in ``build/flow/``:
+
+==========================================  ====================================================
+file                                        contents
+==========================================  ====================================================
+``final/squaring_engine.gds``               layout: the routed block with all wires and vias,
                                             standard cells as instances of the kit's cell
                                             layouts, the SRAMs as empty black-box cells
 ``final/squaring_engine.def``               routed DEF, the layout that sign-off reads
-``final/squaring_engine.odb``               routed database of the layout tool
-``views/squaring_engine.lef``               LEF abstract for the chip's placement and routing
 ``views/squaring_engine.v``                 sign-off netlist, without fill and tap cells
-``views/squaring_engine.supplies.v``        the same netlist with ``VDD`` and ``VSS`` on every
-                                            cell and tap, for LVS
-``views/squaring_engine.ss.lib``            Liberty timing model of each corner: SS 0.63 V
-(``.tt.lib``, ``.ff.lib``)                  100 C, TT 0.70 V 25 C and FF 0.77 V 0 C
+``views/squaring_engine.supplies.v``        the same netlist with ``VDD`` and ``VSS`` on all
+                                            cells and taps, for LVS
 ``views/squaring_engine.ss.spef``           parasitics extracted from the routed block, one
 (``.tt.spef``, ``.ff.spef``)                file a corner
-``views/squaring_engine.func.sdc``          constraints of each mode, with the port budgets
-(``.shift.sdc``)                            resolved against the built clock tree
-``views/squaring_engine.scan_chains.json``  scan chain description
+``views/checksums.txt``                     SHA-256 of each file above
 ==========================================  ====================================================
 
-Every figure that rests on the SRAM's timing view is an estimate, because the
-``fakeram_256x64`` view is typical only. The flow times the SRAM at every
-corner with that view and a 10% derate.
+Outline and pins
+----------------
 
-Abstract and the M7 stripes
----------------------------
+The die is 208.980 x 132.300 um (``die_width_um``, ``die_height_um``). The
+core is 204.660 x 127.980 um and lies 2.160 um inside each edge. Signal pins
+are on M4 on the west and east edges and on M5 on the south edge. The north
+edge has none. Coordinates are pin centres, measured from the lower left
+corner of the die in the N orientation. Bit 0 of a bus is at the lower end of
+the span on the west and east edges.
 
-The abstract is the size of the die, 192.618 x 122.040 um. The signal pins are
-on M4 on the west and east edges and on M5 on the south edge, as the
-physical design describes. M1 to M6 are obstructed over the whole block, and
-so are M8 and M9 outside the supply pins.
+==================  =====  =====  ====  ====================
+ports               edge   layer  pins  centres (um)
+==================  =====  =====  ====  ====================
+``form_in_data``    west   M4     64    y 53.340 to 86.796
+``form_in_tag``     west   M4     8     y 49.116 to 52.812
+``form_in_last``    west   M4     1     y 48.588
+``form_in_ready``   west   M4     1     y 48.060
+``form_in_valid``   west   M4     1     y 47.532
+``apb_rst_n``       west   M4     1     y 47.004
+``apb_clk``         west   M4     1     y 46.476
+``core_rst_n``      west   M4     1     y 45.948
+``core_clk``        west   M4     1     y 45.420
+``apb_prdata``      west   M4     32    y 28.428 to 44.892
+``apb_pwdata``      west   M4     32    y 11.436 to 27.900
+``apb_paddr``       west   M4     12    y 5.100 to 10.908
+``apb_pslverr``     west   M4     1     y 4.524
+``apb_pready``      west   M4     1     y 3.996
+``apb_pwrite``      west   M4     1     y 3.468
+``apb_penable``     west   M4     1     y 2.940
+``apb_psel``        west   M4     1     y 2.412
+``form_out_data``   east   M4     64    y 59.196 to 129.564
+``form_out_tag``    east   M4     8     y 50.268 to 58.092
+``form_out_error``  east   M4     1     y 49.164
+``form_out_last``   east   M4     1     y 48.012
+``form_out_valid``  east   M4     1     y 46.908
+``form_out_ready``  east   M4     1     y 45.804
+``scan_in``         south  M5     9     x 7.548 to 190.668
+``scan_out``        south  M5     9     x 18.300 to 201.420
+``scan_en``         south  M5     1     x 29.100
+==================  =====  =====  ====  ====================
+
+These are the ``pin_*`` lines of the summary. On the south edge the order
+from west to east is ``scan_in[8]``, ``scan_out[8]``, ``scan_en``, and then
+``scan_in[i]`` and ``scan_out[i]`` for i = 0 to 7.
+
+The abstract obstructs M1 to M6, M8 and M9 over the whole die, and M7
+everywhere except the reserved stripes. The supply pins lie on M8 and M9
+under that obstruction.
+
+Placing the copies
+------------------
+
+The abstract allows the orientations N and FS (``SYMMETRY X``). Both keep
+the M7 stripes at the same x, so copies that stand in one column at the same
+x have their stripes on the same tracks, and your vertical M7 routes run
+straight over the whole column. FS moves the scan pins to the north edge and
+reverses the order of the west and east pins (y becomes 132.300 - y). FN and
+S are not allowed. They would put the form input on the east edge and the
+results on the west edge, against the pin sides of the specification, and
+the mirrored stripes would start 1.124 um from the left edge (208.980 um less
+the right edge of the last stripe) instead of 1.008 um, off the period of the
+unmirrored copies.
+
+The block's routing tracks, measured from the lower left corner of its die,
+are these:
+
+=====  ===========  ================  ==========  ========================
+layer  direction    first track (um)  pitch (um)  summary line
+=====  ===========  ================  ==========  ========================
+M4     horizontal   y 0.012           0.048       ``m4_first_track_y_um``
+M5     vertical     x 0.012           0.048       ``m5_first_track_x_um``
+M7     vertical     x 0.016           0.064       ``m7_first_track_x_um``
+=====  ===========  ================  ==========  ========================
+
+Place each copy so that these tracks fall on the chip's. The die height is
+2,756.25 M4 pitches, so the M4 tracks of an FS copy lie at y = 0.048k from
+its lower edge. An FS copy must therefore stand 0.012 um, plus a whole number
+of M4 pitches, higher on the chip's M4 grid than an N copy.
+
+No wire, strap or cell of the block comes within 1.801 um of the north edge
+(``north_clearance_um``). An N copy and an FS copy above it can therefore
+share that edge, which makes a pair 264.600 um tall with the scan pins on its
+outer edges. The edges with pins need a channel for your wires to them, whose
+width your routing sets.
+
+Copies side by side keep their stripes on one period across the chip when the
+placement pitch in x is a whole number of stripe pitches. The die is 68.03
+stripe pitches wide, so the smallest such pitches are 211.968 um (69 stripe
+pitches, which leaves a channel of 2.988 um) and 215.040 um (70, a channel of
+6.060 um). The channel between two copies carries the wires of the 76 east
+pins of one and the 160 west pins of the other (``pins_east``,
+``pins_west``). Each copy must also keep the M7 track offset above, which a
+pitch of whole stripe pitches does, because a stripe pitch is 48 M7 tracks.
+
+M7 stripes
+----------
 
 A third of the M7 tracks are kept for your routes over the block. They form
-63 vertical stripes of 16 tracks each, 1.024 um wide, for the full height of
-the die. The first stripe runs from x = 1.008 um to 2.032 um, and the stripes
-repeat every 3.072 um (48 tracks of the 0.064 um M7 pitch). The block never
-routes on a stripe, and the abstract obstructs M7 everywhere except on the
-stripes, so your router can use the stripes and nothing else on M7. The
-block's own M7 wires and its M7 power straps lie in the gaps between the
-stripes.
+68 vertical stripes (``m7_stripes``) of 16 tracks each, 1.024 um wide, for the
+full height of the die. The first stripe runs from x = 1.008 um to 2.032 um
+and the last from 206.832 um to 207.856 um, and they repeat every 3.072 um
+(48 tracks of the 0.064 um M7 pitch). Together they take 33.3% of the die
+width (``m7_reserved_pct``). The block never routes on a stripe, and the
+abstract obstructs M7 everywhere else, so your router can use the stripes and
+nothing else on M7. The block's M7 wires and its M7 power straps lie in the
+gaps between the stripes.
 
-Supply pins
------------
+Supplies
+--------
 
-``VDD`` and ``VSS`` are the block's M8 and M9 straps, 1.6 um wide:
+``VDD`` and ``VSS`` are the block's M8 and M9 straps. The M7 straps below
+them are internal.
 
-=====  ==========  ============================  =======================
-layer  direction   pitch of each net's straps    extent
-=====  ==========  ============================  =======================
-M8     horizontal  21.6 um, six straps a net     the core width
-M9     vertical    21.6 um, nine straps a net    the core height
-=====  ==========  ============================  =======================
+=====  ==========  =====  ======  ======  ================  ================  ===================
+layer  direction   width  pitch   straps  first VDD centre  first VSS centre  VDD span
+=====  ==========  =====  ======  ======  ================  ================  ===================
+M9     vertical    1.600  21.600  10      x 9.360           x 6.160           y 2.151 to 130.149
+M8     horizontal  1.600  21.600  6       y 9.360           y 6.160           x 2.160 to 206.820
+M7     vertical    0.544  12.288  17      x 3.156           x 2.412           y 3.900 to 122.988
+=====  ==========  =====  ======  ======  ================  ================  ===================
 
-You connect the chip's grid to the M9 straps from above. The block's own
-static drop has to fit in the 3% of the supply that the specification gives
-each rail, together with the drop in the chip's grid above it.
+Widths, pitches and positions are in um, and the straps are counted for each
+net. The pitch is that of one net's straps, and the straps of the two nets
+alternate. The ``VSS`` straps span x 2.140 to 206.820 um on M8 and y 3.516 to
+122.604 um on M7. These are the ``m7_*``, ``m8_*`` and ``m9_*`` lines of the
+summary.
 
-Timing views
+Because the abstract obstructs all of M8 and M9, you connect the chip's grid
+from above, with straps on the Pad layer over the block and V9 vias onto the
+M9 straps of both nets.
+
+The specification allows a static drop of 3% on each rail, and the block's
+drop adds to that of your grid. Sign-off measured the drop inside the block
+with ideal supplies on the ten M9 straps of each net and each SRAM at 3 mW. It
+found 1.50% on ``VDD`` (10.5 mV) and 1.29% on ``VSS`` (9.05 mV) (run
+signoff_freeze). Your grid may therefore drop at most 1.50% of the supply on
+``VDD`` (10.5 mV at 0.70 V) and 1.71% on ``VSS`` (12.0 mV) between the bumps
+and the M9 straps of each copy. A copy takes 54.8 mW at TT on the sustained
+workload (run signoff_freeze), about 78 mA at 0.70 V, so the eight copies take
+about 0.63 A.
+
+Clocks
+------
+
+``core_clk`` (850 MHz in func) and ``apb_clk`` (100 MHz) are asynchronous to
+each other, and both are 10 ns in shift mode. Each has a separate tree inside
+the block. The insertion delay from an ideal edge at the clock pin to the
+clock pins of the registers, without derates, is:
+
+=========  ======  =========  ======  ======  ======  =================
+clock      corner  registers  min     mean    max     summary line
+=========  ======  =========  ======  ======  ======  =================
+core_clk   SS      11,153     189.7   207.2   238.6   ``latency_core_clk_ss_ps``
+core_clk   TT      11,153     143.7   156.6   180.5   ``latency_core_clk_tt_ps``
+core_clk   FF      11,153     117.3   128.1   148.1   ``latency_core_clk_ff_ps``
+apb_clk    SS      389        75.1    79.6    83.5    ``latency_apb_clk_ss_ps``
+apb_clk    TT      389        57.1    60.2    63.2    ``latency_apb_clk_tt_ps``
+apb_clk    FF      389        46.9    49.2    51.8    ``latency_apb_clk_ff_ps``
+=========  ======  =========  ======  ======  ======  =================
+
+The delays are in ps. The minimum takes each register's early arrival, the
+maximum its late arrival, and the mean the point midway between them, as the
+port budgets do. The Liberty models give the same minimum and maximum as
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables at zero input
+slew, and these tables also tell you how the delay grows with the slew that
+your tree delivers to the pin. Balance your tree against the mean, because
+the port budgets below count from it.
+
+Port budgets
 ------------
 
-Each Liberty file was written in a session that loaded only that corner's
-libraries, so the clock-to-output of a fast view is the fast corner's own.
-The models were written from the functional constraints without their
-``set_driving_cell`` lines, so no port driver is counted into the arcs. The
-clock latency of the block's registers is inside the models (``core_clk``
-about 220 ps at SS). The model writer leaves out path exceptions given with
-``-through`` or ``-to``, so the crossings between ``core_clk`` and
-``apb_clk`` appear tighter in the model than in the block.
+The budgets of the specification are counted from the clock edge as it
+arrives at the block's registers, not at the clock pin. Each budget is given
+against the register whose arrival is nearest to the mean arrival, which the
+views' SDC names with ``-reference_pin``. An input budget of 470 ps thus
+means that the data may reach the pin up to 470 ps after the block's
+registers see the edge. An output budget of 530 ps is what your path from the
+pin to its capturing register may take, when that register is clocked
+together with the block's registers. At SS, sign-off found the 173 port
+registers of ``core_clk`` within 11.3 ps of the mean arrival (run
+signoff_freeze).
 
-The extraction rules of the ASAP7 platform have one process model, so the
-three SPEF files carry the same parasitics. They are written one a corner so
-that a corner-by-corner flow finds its own file.
+==========================================  ==========  =================  ==========
+ports                                       clock       func (max, min)    shift
+==========================================  ==========  =================  ==========
+``form_in_valid``, ``form_in_data``,        core_clk    input 470, 0 ps    4.0 ns
+``form_in_tag``, ``form_in_last``,
+``form_out_ready``
+``form_in_ready``, ``form_out_valid``,      core_clk    output 530, 0 ps   4.0 ns
+``form_out_data``, ``form_out_tag``,
+``form_out_last``, ``form_out_error``
+``apb_psel``, ``apb_penable``,              apb_clk     input 4.0, 0 ns    4.0 ns
+``apb_pwrite``, ``apb_paddr``,
+``apb_pwdata``
+``apb_prdata``, ``apb_pready``,             apb_clk     output 4.0, 0 ns   4.0 ns
+``apb_pslverr``
+``scan_in[0]`` to ``scan_in[7]``            core_clk    input 470, 0 ps    4.0 ns
+``scan_out[0]`` to ``scan_out[7]``          core_clk    output 530, 0 ps   4.0 ns
+``scan_in[8]``                              apb_clk     input 470, 0 ps    4.0 ns
+``scan_out[8]``                             apb_clk     output 530, 0 ps   4.0 ns
+``scan_en``                                 core_clk    held at 0          4.0 ns
+``core_rst_n``, ``apb_rst_n``               none        1,176 ps to the    4.0 ns
+                                                        synchronizer
+==========================================  ==========  =================  ==========
 
-The SDC files state the two modes. In ``func`` the scan enable is held at 0,
-and in ``shift`` it is held at 1 with both clocks at 10 ns from the tester.
-Each port budget is given against the register nearest to the mean clock
-arrival (``-reference_pin``), as sign-off times it.
+In func mode the scan ports take the stream budgets of their domain, because
+the timer checks the scan input of a flop even while ``scan_en`` holds it
+idle. In shift mode all budgets are 4.0 ns against the port's clock, and
+``scan_en`` counts on ``core_clk``. The reset pins have no clock. Each is
+bounded by a maximum delay to its reset synchronizer, and no hold check
+applies to it. The constraints drive each input with a ``BUFx4_ASAP7_75t_L``
+and load each output with 10 fF. The SDC files keep these lines, and the
+Liberty models leave the drivers out.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` are active low and independent, and may
+change at any time. Each passes through a ``reset_sync`` of plain flops in its
+domain, which asserts and releases the internal reset on that domain's
+clock. Each must be held low for at least 80 ns, eight cycles of
+``apb_clk``, with its clock running. Both may be asserted together, in
+any order.
+
+A core reset alone drops every form in flight: the forms in the input queue,
+the form being squared, the results in the output queue, and any form or
+result partly transferred. ``form_in_ready`` and ``form_out_valid`` are low
+from the third rising edge of ``core_clk`` after ``core_rst_n`` falls until
+software commits the configuration again. The senders and receivers of the
+form streams must discard any partly transferred form and restart at its
+first limb. LIMBS returns to 17, ITERATIONS to 1, and ``configured`` and the
+counters are cleared, while D and L stay in the banks. An APB access to a
+core register during the core reset completes with ``apb_pslverr`` high and
+no effect, and a read of STATUS returns zero. The first access after the
+reset ends is served normally.
+
+An APB reset alone returns LIMB_SELECT, LIMB_DATA_LO, SCRATCH and the latched
+counter halves to zero, and ends any APB access in progress without a
+response. The core keeps its configuration and goes on squaring, so the form
+streams are not disturbed. A configuration write whose request had reached
+the core before the APB reset takes effect, and one whose request had not
+does not. After an APB reset, software must read STATUS and repeat the
+configuration if it was changing it. The first APB access after the reset
+ends is served normally.
+
+Modes
+-----
+
+=======  =========  ==========================================================
+mode     scan_en    clocks
+=======  =========  ==========================================================
+func     0          ``core_clk`` at 1.176 ns and ``apb_clk`` at 10 ns,
+                    asynchronous
+shift    1          both clocks at 10 ns from the tester
+=======  =========  ==========================================================
+
+``scan_en`` must be 0 in normal operation. In shift mode it also opens the
+three clock gates, so all flops of a chain see each shift edge.
 
 Scan chains
 -----------
 
-The block has nine chains: eight on ``core_clk`` (``scan_in[0]`` to
-``scan_in[7]``) and one on ``apb_clk`` (``scan_in[8]``), all shifted while
-``scan_en`` is 1. The description lists, for each chain, its clock, its
-ports, its length and its cells in shift order. Every scan flop passes its
-data inverted (``SDFHx*`` has only QN), so ``scan_out`` sees the shifted
-data inverted where a chain has an odd length, which the description gives
-as ``scan_out_inverted``.
+All flops except the synchronizer stages are scan flops, and the flops of
+each clock domain are stitched by location into chains. The block has nine
+chains (the ``scan_chain_*`` lines of the summary):
+
+=======  ==========  =====  ===============  ================  ============
+chain    clock       flops  input            output            scan_out
+=======  ==========  =====  ===============  ================  ============
+0        core_clk    1,392  ``scan_in[0]``   ``scan_out[0]``   not inverted
+1 to 7   core_clk    1,393  ``scan_in[i]``   ``scan_out[i]``   inverted
+8        apb_clk     381    ``scan_in[8]``   ``scan_out[8]``   inverted
+=======  ==========  =====  ===============  ================  ============
+
+Each scan flop passes its data on inverted, since ``SDFHx*`` has only QN,
+so ``scan_out`` sees the shifted data inverted where a chain has an odd
+length. To shift, hold ``scan_en`` at 1 and both resets inactive, and run
+both clocks.
+
+The chains are described twice. ``squaring_engine.scan.def`` is traced from
+the final database, from each ``scan_in`` through the SI and QN pins of the
+flops to ``scan_out``. Each chain is ORDERED, with its flops in shift order
+as ``inst ( IN SI ) ( OUT QN )``, and its clock is its PARTITION, so a tool
+that reorders chains swaps flops only between chains of one clock.
+``squaring_engine.scan_chains.json`` is written when the chains are stitched,
+and gives each chain's clock, ports, length, flops and inversion. ``make
+check-scan STAGE=final`` fails unless both describe the same chains, in
+count, ports, clock, order, length and inversion. It then shifts a
+pseudo-random pattern through the final netlist from each description, and
+checks ``scan_out`` and the state of each listed flop.
+
+What the timing models leave out
+--------------------------------
+
+Each Liberty model was written in a session that loaded only its corner's
+libraries, from the functional constraints without their
+``set_driving_cell`` lines. The clock-to-output and setup and hold figures
+therefore count from the clock pin, with the insertion delay inside them.
+A model holds only the arcs at the pins, so these parts of the block's
+constraints are missing from it:
+
+- The paths between ``core_clk`` and ``apb_clk``. Each crossing is a
+  request and acknowledge handshake or a status bit behind a ``sync_2ff``, so
+  the block bounds each path by one core period (1,176 ps, or 10 ns in shift)
+  without clock latency and checks no hold between the clocks. A flat run on
+  the netlist must take these exceptions from the views' SDC.
+- The reset pins. The block bounds each by a maximum delay to its synchronizer
+  and checks no hold. The model gives each of ``core_rst_n`` and
+  ``apb_rst_n`` a setup arc to its clock and no hold arc.
+- Shift mode. The models are of func mode, where ``scan_en`` is held at 0, so
+  ``scan_en`` has no arc. For shift timing use the netlist and SPEF with
+  ``squaring_engine.shift.sdc``.
+
+The model writer also leaves out path exceptions given with
+``-through`` or ``-to``, and warns that the model may be too tight for that
+reason.
+
+Known limits
+------------
+
+- The ``fakeram_256x64`` SRAM has a typical timing view only. All corners
+  use it, with a derate of 10% instead of the 5% of the cells, and figures
+  that rest on SRAM timing are estimates.
+- The extraction rules of the ASAP7 platform have one process model, so the
+  three SPEF files carry the same parasitics (92.96 pF of wire capacitance
+  at each corner, run signoff_freeze). They are written one a corner so that
+  a flow that reads a file for each corner finds them.
+- The SRAM has no layout, so its six instances are empty cells in the GDS, and
+  the chip's layout must supply them.
+- The committed views and the figures here belong to the layout of run
+  signoff_freeze. A new final layout needs ``make handoff-views`` and new
+  figures from its summary.
