@@ -114,3 +114,28 @@ build = "make synth THREADS=3"
 command = "make check-reset STAGE=synth"
 says = "check-reset: FAIL in rtl netlist"
 needs = ["build/flow/synth/squaring_engine.v"]
+
+# Committed hand-off views, each equal to the one that make views writes from the final database
+[[rebuilt]]
+committed = "views/squaring_engine.lef"
+built = "build/flow/views/squaring_engine.lef"
+
+[[rebuilt]]
+committed = "views/squaring_engine.*.lib"
+built = "build/flow/views/squaring_engine.*.lib"
+
+[[rebuilt]]
+committed = "views/squaring_engine.*.sdc"
+built = "build/flow/views/squaring_engine.*.sdc"
+
+[[rebuilt]]
+committed = "views/squaring_engine.scan_chains.json"
+built = "build/flow/views/squaring_engine.scan_chains.json"
+
+[[rebuilt]]
+committed = "views/squaring_engine.scan.def"
+built = "build/flow/views/squaring_engine.scan.def"
+
+[[rebuilt]]
+committed = "views/squaring_engine.summary.txt"
+built = "build/flow/views/squaring_engine.summary.txt"
