@@ -44,7 +44,10 @@ variable            default
 ``CHECK_DEF``       the stage's DEF
 ``EQUIV_NETLIST``   ``CHECK_NETLIST``
 ``RESET_NETLIST``   ``CHECK_NETLIST``; empty runs the RTL alone
-``SCAN_CHAINS``     ``build/flow/scan_chains.json``
+``SCAN_CHAINS``     ``build/flow/scan_chains.json``; at the final stage the
+                    copy in ``build/flow/views/``
+``SCAN_DEF``        ``build/flow/views/squaring_engine.scan.def``, read at
+                    the final stage only
 ``FINAL_SPEF``      SPEF files in ``build/flow/views/``, if any
 ``ABSTRACT_LEF``    ``build/flow/views/squaring_engine.lef``, if it exists
 ==================  ======================================================
@@ -72,7 +75,12 @@ The checks
    10 ns and both resets inactive. A pseudo-random pattern enters each of the
    nine ``scan_in`` pins, and each ``scan_out`` must give it back after
    exactly the chain's length in the chain description, inverted when the
-   description says so, for at least 64 cycles. The ASAP7 cells are the
+   description says so, for at least 64 cycles. In every cycle the state of
+   each described flop must also equal the bit that its place in the chain
+   gives, so a flop listed out of order fails. At the final stage both hand-off
+   descriptions are read: ``scripts/compare_scan.py`` first requires the JSON
+   and the DEF's SCANCHAINS section to list the same chains, flops, pins and
+   order, and the shift then runs once from each. The ASAP7 cells are the
    platform's RVT models, copied at run time under the LVT and SLVT names,
    and the SRAM is the project's behavioural model. The clock gates are held
    open by ``scan_en``.
@@ -149,6 +157,9 @@ check                  broken input                                result
                        of chain 3 tied low
 ``check-scan``         chain 0 given one flop short and chain 8    chains 0 and 8 failed
                        given as not inverted
+``check-scan``         the scan DEF with two flops of chain 3      compare names flop 94 of chain 3; the
+                       swapped                                     shift from the DEF finds 62 wrong flop
+                                                                   states, FAIL
 ``check-reset``        RTL with the core reset taken out of the    ``u_multiply_gate`` passes 0 of 51 edges,
                        multiply gate's enable                      FAIL
 ``check-slvt``         the synthesized netlist against a 5% limit  7.8% SLVT, FAIL

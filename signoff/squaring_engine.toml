@@ -61,6 +61,27 @@ from = ["u_core_reset.stage[1]"]
 modes = ["func"]
 reason = "the synchronized core reset is brought into the APB domain through a two-flop synchronizer, so the APB slave can refuse core accesses during it"
 
+# The same resets in scan shift, where scan_en is no longer held and the crossing search sees them too
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage"]
+modes = ["shift"]
+reason = "the synchronizer's flops are plain flops outside the chains, so in shift the raw core reset still enters only them, and the tester holds it inactive while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset.stage"]
+modes = ["shift"]
+reason = "the synchronizer's flops are plain flops outside the chains, so in shift the raw APB reset still enters only them, and the tester holds it inactive while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage[1]"]
+modes = ["shift"]
+reason = "the synchronized core reset reaches the APB domain only through its two-flop synchronizer in shift as in func"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.acknowledge", "u_bridge.busy", "u_bridge.request"]
@@ -102,9 +123,9 @@ needs = ["build/flow/final/squaring_engine.def"]
 name = "scan_chain_order"
 build = "python3 tests/faults/scan_chain_order.py"
 command = "make check-scan STAGE=final"
-says = "scan: 2 of 9 chains failed"
+says = "check-scan: FAIL in json def"
 release = true
-needs = ["build/flow/final/squaring_engine.v", "build/flow/scan_chains.json", "build/flow/views/squaring_engine.scan_chains.json"]
+needs = ["build/flow/final/squaring_engine.v", "build/flow/scan_chains.json", "build/flow/views/squaring_engine.scan_chains.json", "build/flow/views/squaring_engine.scan.def"]
 
 # The reset check reads the stage's netlist, so the patched RTL is synthesized again and checked at that stage.
 [[fault]]
