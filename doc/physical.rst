@@ -346,7 +346,20 @@ in a session with that corner's libraries alone, from the functional
 constraints without their port drivers. The abstract starts from an abstract
 that blocks every layer in use, and its M7 obstruction is then replaced by
 one rectangle for each gap between the stripes. The stage checks the result
-and fails if an M7 obstruction touches a stripe or a gap is left open.
+and fails if an M7 obstruction touches a stripe or a gap is left open. The
+abstract declares ``SYMMETRY X``, so a copy may be placed N or FS, the two
+orientations that keep the stripes at the same x.
+
+The same target writes the scan chains a second time, as the SCANCHAINS
+section of a small DEF traced from the database, a summary of the figures
+that the integration notes quote (``squaring_engine.summary.txt``: outline,
+pins by edge, stripes, straps and clock insertion delay at each corner) and
+the SHA-256 of the large views (``checksums.txt``). It fails if a view is
+missing or empty. Every view carries a header that names the last commit of
+the design's inputs. ``make handoff-views`` copies the small text views (the
+LEF, the three Liberty models, the two SDC files, both scan descriptions and
+the summary) into ``views/``, and refuses views built from uncommitted
+inputs. Sign-off proves the committed copies equal to a rebuild.
 ``doc/integration.rst`` describes these files for the chip team.
 
 ECO
