@@ -99,8 +99,8 @@ reason = "response fields held stable in the core domain while the acknowledge i
 
 # Carry-save accumulator re-encoded by synthesis
 [[retimed]]
-registers = ["u_multiply.*"]
-reason = "synthesis re-encodes the column accumulator's carry-save registers of the multiply array, which keep their total but not their separate bits, and the registers after them follow; the placed and final netlists are proved equal to the RTL with registers free by make equiv"
+registers = ["u_multiply.column_sum*", "u_multiply.column_carry*", "u_multiply.retire_sum*", "u_multiply.retire_carry*", "u_multiply.high0*", "u_multiply.high1*", "u_multiply.operand_high*", "u_multiply.high_q*"]
+reason = "synthesis re-encodes the carry-save pairs of the multiply array's column accumulator and retire stage, which keep their total but not their separate bits; the upper product halves high0 and high1 are loaded from them, and the high-half flags operand_high and high_q read as changed next states. runs/rtl_exception.rst gives the rtl check's list without this entry. make equiv proves the final netlist equal to the RTL with registers free"
 
 # Faults that the own checks must catch
 [[fault]]
