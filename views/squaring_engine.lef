@@ -1,4 +1,4 @@
-# Written by flow/views.tcl (make views) from the design inputs of commit 99181b7
+# Written by flow/views.tcl (make views) from the design inputs of commit 35bd3f2
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -1,4 +1,4 @@
-# Written by flow/views.tcl (make views) from the design inputs of commit 99181b7
+# Written by flow/views.tcl (make views) from the design inputs of commit 35bd3f2
 # libraries: asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz -corner ss, asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz -corner ss, asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz -corner ss, asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib -corner ss, asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz -corner ss, asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz -corner ss, asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz -corner ss, asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz -corner ss, asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib -corner ss, asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz -corner ss, asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz -corner ss, asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz -corner ss, asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz -corner ss, asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib -corner ss, asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz -corner ss, fakeram_256x64.lib -corner ss
 ###############################################################################
 # Created by write_sdc
@@ -793,7 +793,6 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin {Y} -input_transition_rise 0.000 -input_transition_fall 0.000 [get_ports {scan_in[2]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin {Y} -input_transition_rise 0.000 -input_transition_fall 0.000 [get_ports {scan_in[1]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin {Y} -input_transition_rise 0.000 -input_transition_fall 0.000 [get_ports {scan_in[0]}]
-set_case_analysis 1 [get_ports {scan_en}]
 set_timing_derate -early 0.950
 set_timing_derate -late 1.050
 set_timing_derate -cell_delay -early 0.900 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
