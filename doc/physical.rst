@@ -423,13 +423,13 @@ ends in it, and the worst of its paths to its own SRAM or pins. Sign-off lists
 the worst path to every endpoint, so a path that starts in a unit is seen only
 where it is the worst path to its endpoint.
 
-The picture and the figures below are from the final DEF and netlist of the
-sign-off run of the frozen RTL (run record "Sign-off of the frozen RTL",
-``runs/signoff_freeze.rst``), drawn with ``make unit-picture`` as of commit
-901e2b5, and the slacks are from that run's timing reports. Of the 75,792 placed cells, 11,640 keep
-their unit in their name, 61,480 take it from the cells they drive and 1,241
-from their drivers. The other 1,437 are the clock tree (575 cells) and the scan
-enable tree with the scan input buffers (862 cells).
+The picture and the figures below are from the final DEF and netlist of run
+release-1 (run record ``runs/signoff_release.rst``), drawn with ``make
+unit-picture`` as of commit 901e2b5, and the slacks are from that run's timing
+reports. Of the 75,900 placed cells, 11,634 keep their unit in their name,
+61,593 take it from the cells they drive and 1,232 from their drivers. The
+other 1,441 are the clock tree (575 cells) and the scan enable tree with the
+scan input buffers (866 cells).
 
 .. image:: units.png
 
@@ -446,26 +446,27 @@ synchronizers. All figures are lengths in um, areas in um2 and slacks in ps.
 ============  ======  =====  ============  ======  ================  ========  ======  =====
 unit          cells   area   centroid      spread  placed next to    distance  setup   hold
 ============  ======  =====  ============  ======  ================  ========  ======  =====
-u_lehmer      11,766  1,518  118.3, 103.8  23.8    east bank column  27.1      +55.5   +14.7
-u_multiply    18,392  2,670  179.4, 73.1   36.2    centre channel    34.0      +58.7   +13.4
-u_banks       2,732   414    72.7, 64.4    28.3    bank SRAMs        29.5      +80.9   +12.3
-u_stream      9,737   1,466  95.7, 68.7    48.6    centre channel    0.0       +90.5   +11.1
-u_division    6,274   905    88.1, 63.8    20.8    centre channel    0.0       +80.9   +11.1
-u_reciprocal  1,335   208    119.1, 54.7   15.1    centre channel    0.0       +91.3   +13.6
-u_sequencer   13,110  1,929  70.2, 20.3    45.6    none                        +87.5   +11.1
-u_alu         2,213   288    101.2, 49.8   16.1    centre channel    0.0       +106.6  +11.3
-u_input       1,854   334    15.2, 72.9    13.9    form_in pins      15.1      +82.9   +13.4
-u_output      3,506   626    43.1, 92.5    39.7    form_out pins     165.9     +82.9   +14.4
-u_queue       1,030   154    23.1, 90.7    19.2    queue SRAM        4.2       +102.3  +14.4
-u_cofactor    515     84     146.6, 27.6   33.4    cofactor SRAM     43.5      +322.1  +17.5
-u_apb         1,174   186    7.7, 41.9     14.5    apb pins          7.7       +917.7  +11.3
-u_bridge      717     134    19.7, 48.7    20.8    apb pins          21.4      +336.2  +14.0
+u_lehmer      11,795  1,517  118.3, 103.8  23.8    east bank column  27.1      +54.9   +14.7
+u_multiply    18,390  2,669  179.4, 73.1   36.2    centre channel    34.0      +66.7   +12.4
+u_banks       2,757   417    72.8, 64.5    28.3    bank SRAMs        29.5      +79.1   +12.3
+u_stream      9,785   1,469  95.9, 68.7    48.7    centre channel    0.0       +91.3   +11.0
+u_division    6,270   902    88.1, 63.8    20.7    centre channel    0.0       +79.1   +11.1
+u_reciprocal  1,334   208    119.0, 54.7   15.1    centre channel    0.0       +91.6   +13.2
+u_sequencer   13,118  1,930  70.2, 20.3    45.6    none                        +67.0   +11.1
+u_alu         2,217   288    101.2, 49.8   16.2    centre channel    0.0       +112.7  +11.0
+u_input       1,852   334    15.2, 73.0    13.9    form_in pins      15.1      +130.2  +13.3
+u_output      3,505   626    43.1, 92.5    39.8    form_out pins     165.8     +146.8  +14.4
+u_queue       1,029   154    23.1, 90.7    19.1    queue SRAM        4.2       +130.2  +14.4
+u_cofactor    516     84     146.4, 27.6   33.5    cofactor SRAM     43.7      +325.7  +16.5
+u_apb         1,174   186    7.7, 41.9     14.5    apb pins          7.7       +917.2  +11.0
+u_bridge      717     133    19.7, 48.7    20.8    apb pins          21.4      +350.8  +13.5
 ============  ======  =====  ============  ======  ================  ========  ======  =====
 
-The worst hold path of each unit ends at the scan input (SI) of a flop. These
-short scan paths depend on the clock tree and the hold buffers rather than on
-where the unit sits, so the sections below quote the hold paths to the SRAMs
-and pins instead.
+The worst hold path of every unit but the APB slave ends at the scan input
+(SI) of a flop. These short scan paths depend on the clock tree and the hold
+buffers rather than on where the unit sits, so the sections below quote the
+hold paths to the SRAMs and pins instead. The worst hold path of the APB slave
+comes from its own pins (``apb_pwdata[17]`` to ``u_apb/pwdata[17]``).
 
 Units where the plan puts them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -474,9 +475,9 @@ The west band follows the data flow. The form input logic lies 15.1 um from the
 ``form_in`` pins, the APB slave 7.7 um from its pins and the queue logic 4.2 um
 from the queue SRAM. The operand bank logic lies between the west bank column
 and the centre, 29.5 um from the nearest bank SRAM, and its SRAM paths have
-room to spare. The read data of ``u_bank3`` reaches ``u_banks/bank_q[3][17]``
-with +797.4 ps of setup slack, and ``u_banks/entry_data[0][57]`` reaches the
-write data of ``u_bank1`` with +26.1 ps of hold slack. The stream control, the
+room to spare. The read data of ``u_bank3`` reaches ``u_banks/bank_q[3][26]``
+with +797.3 ps of setup slack, and ``u_banks/entry_data[0][12]`` reaches the
+write data of ``u_bank1`` with +21.4 ps of hold slack. The stream control, the
 division step, the reciprocal unit and the limb ALU have their centroids in the
 centre channel. The sequencer has no place in the floorplan and fills the south
 of the west band and of the channel.
@@ -491,19 +492,19 @@ the channel, and the Lehmer unit lies in the north of the channel, 27.1 um west
 of the east bank column.
 
 At sign-off the worst paths of both units lie inside them. The worst setup
-path of the block, +55.5 ps from ``u_lehmer/d[61]`` to ``u_lehmer/z1[2]``, has
+path of the block, +54.9 ps from ``u_lehmer/r0[30]`` to ``u_lehmer/d[48]``, has
 both ends in the Lehmer unit, and the unit stays compact. The worst path of the
-multiply array lies inside a lane, +58.7 ps from
-``u_multiply/digit_one[0][14]`` to ``u_multiply/lane_sum_q[0][43]``. Its worst
-path to another unit has +98.4 ps (``u_multiply/high0[1]`` to
-``u_stream/u_division/digit[10]``). Neither unit has a timing path to a bank
+multiply array lies inside a lane, +66.7 ps from
+``u_multiply/digit_one[2][4]`` to ``u_multiply/lane_sum_q[2][25]``. Its worst
+path to another unit has +94.6 ps (``u_multiply/retire_first`` to
+``u_stream/u_division/digit[21]``). Neither unit has a timing path to a bank
 SRAM, because the bank logic registers the read data (``u_banks/bank_q``) and
 drives the write data from its own write buffer.
 
 If you want the planned order, give ``u_multiply`` a region over the centre
 channel and ``u_lehmer`` one over the east band. The east band has about
 4,630 um2 of rows (42.5 x 128.0 um less the cofactor SRAM and its halo), and
-the Lehmer unit needs 1,518 um2 of it. Because synthesis is flat, a region can
+the Lehmer unit needs 1,517 um2 of it. Because synthesis is flat, a region can
 hold only the registers that keep the unit's name, and the logic between them
 follows them through the wire length that global placement minimizes. No such
 region has been tried.
@@ -512,7 +513,7 @@ Form output
 ~~~~~~~~~~~
 
 The form output logic lies in the west band beside the queue SRAM that it
-reads, with its centroid 165.9 um from the ``form_out`` pins on the east edge.
+reads, with its centroid 165.8 um from the ``form_out`` pins on the east edge.
 Its port registers (``form_out_data``, ``form_out_tag`` and the valid, last and
 error flags) stand there too, about 40 um from the west edge in the final DEF,
 so every result bit and ``form_out_ready`` cross the whole block. The cost shows
@@ -521,36 +522,37 @@ when you compare ports with the same budget:
 ================================================  ======================  ======
 path                                              budget                  slack
 ================================================  ======================  ======
-``u_output/form_out_data[5]`` to its port         530 ps output delay     +185.5
-``u_input/form_in_ready`` to its port             530 ps output delay     +360.7
-``form_out_ready`` to ``u_output/form_out_data``  470 ps input delay      +183.1
-``form_in_data[24]`` to ``u_input/port_data``     470 ps input delay      +446.8
+``u_output/form_out_data[5]`` to its port         530 ps output delay     +198.6
+``u_input/form_in_ready`` to its port             530 ps output delay     +362.4
+``form_out_ready`` to ``u_output/form_out_data``  470 ps input delay      +185.0
+``form_in_data[3]`` to ``u_input/port_data``      470 ps input delay      +454.1
 ================================================  ======================  ======
 
-The slacks are setup at SS. Crossing the block takes about 175 ps of the output
-budget and 265 ps of the input budget. The block still meets both by 183 ps,
-and the worst hold path at the east pins has +31.9 ps at FF (``form_out_ready``
+The slacks are setup at SS. Crossing the block takes about 165 ps of the output
+budget and 270 ps of the input budget. The block still meets both by 185 ps,
+and the worst hold path at the east pins has +31.3 ps at FF (``form_out_ready``
 to ``u_output/ready_seen``).
 
 A region at the east edge that holds only the port registers of ``u_output``
 would shorten both port paths and move the long wires into register paths
 inside the unit, which have the whole cycle. The path from the queue into the
-output stage already has +701.3 ps (``u_queue/out_read_valid`` to
+output stage already has +702.2 ps (``u_queue/out_read_valid`` to
 ``u_output/stream_stage_data[62]``). Moving the whole unit would also stretch
-its paths back to the form input logic, the worst of which has +82.9 ps
-(``u_output/stream_stage[0][12]`` to ``u_input/recv_error``). The pins cannot
-move, because the specification puts the results on the east edge, and moving
-the queue SRAM east would take the form input logic away from its own pins. No
-such region has been tried.
+its paths back to the west band. The worst of them has +146.8 ps, from
+``u_output/stream_stage[0][12]`` to the address of the queue SRAM, and the
+worst to the form input logic has +192.0 ps (to ``u_input/recv_error``). The
+pins cannot move, because the specification puts the results on the east edge,
+and moving the queue SRAM east would take the form input logic away from its
+own pins. No such region has been tried.
 
 Cofactor store
 ~~~~~~~~~~~~~~
 
 The cofactor store logic is split between the south of the east band, beside
 its SRAM, and a small group in the south of the channel, so its centroid lies
-43.5 um from the SRAM. Its SRAM paths have ample slack. The read data reaches
-``u_cofactor/ram_q[2]`` with +824.3 ps of setup slack, and
-``u_cofactor/head[1]`` reaches the SRAM address with +34.7 ps of hold slack.
-Its worst setup path, +322.1 ps from ``u_stream/opcode[3]`` to
+43.7 um from the SRAM. Its SRAM paths have ample slack. The read data reaches
+``u_cofactor/ram_q[2]`` with +823.3 ps of setup slack, and
+``u_cofactor/head[0]`` reaches the SRAM address with +37.9 ps of hold slack.
+Its worst setup path, +325.7 ps from ``u_stream/opcode[3]`` to
 ``u_cofactor/head[4]``, comes from the stream control. There is nothing to
 gain from moving it.
