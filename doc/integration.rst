@@ -8,8 +8,8 @@ the timing views describe the whole block. A flat timing run at the chip
 therefore needs only the block's netlist and its SPEF (``read_spef -path``
 with the instance name of each copy).
 
-The figures in these notes come from the layout of run signoff_freeze
-(runs/signoff_freeze.rst), which carries the RTL frozen at commit 609ae07.
+The figures in these notes come from the layout of run release-1
+(runs/signoff_release.rst), which carries the RTL frozen at commit 609ae07.
 Figures of the layout and of the clock trees are quoted from
 ``views/squaring_engine.summary.txt`` with the name of their line, such as
 ``die_width_um``, so that you can compare them with the summary of a later
@@ -143,7 +143,7 @@ Place each copy so that these tracks fall on the chip's. The die height is
 its lower edge. An FS copy must therefore stand 0.012 um, plus a whole number
 of M4 pitches, higher on the chip's M4 grid than an N copy.
 
-No wire, strap or cell of the block comes within 1.801 um of the north edge
+No wire, strap or cell of the block comes within 1.753 um of the north edge
 (``north_clearance_um``). An N copy and an FS copy above it can therefore
 share that edge, which makes a pair 264.600 um tall with the scan pins on its
 outer edges. The edges with pins need a channel for your wires to them, whose
@@ -198,11 +198,11 @@ M9 straps of both nets.
 The specification allows a static drop of 3% on each rail, and the block's
 drop adds to that of your grid. Sign-off measured the drop inside the block
 with ideal supplies on the ten M9 straps of each net and each SRAM at 3 mW. It
-found 1.50% on ``VDD`` (10.5 mV) and 1.29% on ``VSS`` (9.05 mV) (run
-signoff_freeze). Your grid may therefore drop at most 1.50% of the supply on
-``VDD`` (10.5 mV at 0.70 V) and 1.71% on ``VSS`` (12.0 mV) between the bumps
+found 1.495% on ``VDD`` (10.5 mV) and 1.292% on ``VSS`` (9.05 mV) (run
+release-1). Your grid may therefore drop at most 1.505% of the supply on
+``VDD`` (10.5 mV at 0.70 V) and 1.708% on ``VSS`` (11.95 mV) between the bumps
 and the M9 straps of each copy. A copy takes 54.8 mW at TT on the sustained
-workload (run signoff_freeze), about 78 mA at 0.70 V, so the eight copies take
+workload (run release-1), about 78 mA at 0.70 V, so the eight copies take
 about 0.63 A.
 
 Clocks
@@ -216,12 +216,12 @@ clock pins of the registers, without derates, is:
 =========  ======  =========  ======  ======  ======  =================
 clock      corner  registers  min     mean    max     summary line
 =========  ======  =========  ======  ======  ======  =================
-core_clk   SS      11,153     189.7   207.2   238.6   ``latency_core_clk_ss_ps``
-core_clk   TT      11,153     143.7   156.6   180.5   ``latency_core_clk_tt_ps``
-core_clk   FF      11,153     117.3   128.1   148.1   ``latency_core_clk_ff_ps``
-apb_clk    SS      389        75.1    79.6    83.5    ``latency_apb_clk_ss_ps``
-apb_clk    TT      389        57.1    60.2    63.2    ``latency_apb_clk_tt_ps``
-apb_clk    FF      389        46.9    49.2    51.8    ``latency_apb_clk_ff_ps``
+core_clk   SS      11,153     189.3   206.8   238.5   ``latency_core_clk_ss_ps``
+core_clk   TT      11,153     143.4   156.3   180.6   ``latency_core_clk_tt_ps``
+core_clk   FF      11,153     117.0   127.9   148.2   ``latency_core_clk_ff_ps``
+apb_clk    SS      389        75.1    79.5    83.3    ``latency_apb_clk_ss_ps``
+apb_clk    TT      389        57.1    60.1    63.0    ``latency_apb_clk_tt_ps``
+apb_clk    FF      389        46.9    49.1    51.7    ``latency_apb_clk_ff_ps``
 =========  ======  =========  ======  ======  ======  =================
 
 The delays are in ps. The minimum takes each register's early arrival, the
@@ -243,8 +243,8 @@ means that the data may reach the pin up to 470 ps after the block's
 registers see the edge. An output budget of 530 ps is what your path from the
 pin to its capturing register may take, when that register is clocked
 together with the block's registers. At SS, sign-off found the 173 port
-registers of ``core_clk`` within 11.3 ps of the mean arrival (run
-signoff_freeze).
+registers of ``core_clk`` within 11.0 ps of the mean arrival (run
+release-1).
 
 ==========================================  ==========  =================  ==========
 ports                                       clock       func (max, min)    shift
@@ -388,11 +388,11 @@ Known limits
   use it, with a derate of 10% instead of the 5% of the cells, and figures
   that rest on SRAM timing are estimates.
 - The extraction rules of the ASAP7 platform have one process model, so the
-  three SPEF files carry the same parasitics (92.96 pF of wire capacitance
-  at each corner, run signoff_freeze). They are written one a corner so that
+  three SPEF files carry the same parasitics (92.80 pF of wire capacitance
+  at each corner, run release-1). They are written one a corner so that
   a flow that reads a file for each corner finds them.
 - The SRAM has no layout, so its six instances are empty cells in the GDS, and
   the chip's layout must supply them.
 - The committed views and the figures here belong to the layout of run
-  signoff_freeze. A new final layout needs ``make handoff-views`` and new
+  release-1. A new final layout needs ``make handoff-views`` and new
   figures from its summary.
