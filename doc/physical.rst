@@ -377,26 +377,24 @@ database is left as it was.
 Results
 ~~~~~~~
 
-The figures below are from sign-off on the final DEF of the full block (see
-the run record "Back end on the full block").
-Figures that touch the SRAMs rest on their typical-only view and are
-estimates.
+The figures below are from the whole sign-off of the release layout (run
+``release-1``, ``runs/signoff_release.rst``). Figures that touch the SRAMs
+rest on their typical-only view and are estimates.
 
 ==================================  ====================
 figure                              value
 ==================================  ====================
-setup slack, func, SS               +0.074 ns
-setup slack, Lehmer loop, SS        +0.083 ns
-hold slack, func and shift, FF      +0.010 ns
-core_clk latency, SS                200 ps
-clock skew                          14 ps
-registers at ports, spread          5 ps
-clock pin slew, TT                  28 ps
+setup slack, func, SS               +0.055 ns, in the Lehmer loop
+hold slack, func and shift, FF      +0.011 ns
+core_clk mean latency, SS           214 ps
+clock skew                          36 ps
+registers at ports, spread, SS      11 ps
+clock pin slew, TT                  29 ps
 router violations                   0
 DRC and LVS                         pass
-signal wire length                  446,052 um
-placed cells, fill and taps aside   59,051
-utilization                         58.3%
+signal wire length                  579,621 um
+placed cells, fill and taps aside   75,900
+utilization                         58.7%
 ==================================  ====================
 
 ``doc/layout.png`` is the small picture of ``make layout-picture``, reduced to
