@@ -142,7 +142,15 @@ The checks
 Seen to fail
 ------------
 
-Each check was run once on a broken input and failed as shown.
+Each check was run once on a broken input and failed as shown. Four of these
+faults are also planted by the sign-off command, which lists them under
+``[[fault]]`` in ``signoff/squaring_engine.toml`` and runs each in a copy of
+the project: a block wire moved onto a reserved M7 stripe (``check-m7``), RVT
+cells swapped to SLVT up to 29% (``check-slvt``), two neighbouring flops of
+chain 3 swapped in every scan description (``check-scan``), and
+``form_out_last`` taken out of its reset (``check-reset``, on the netlist
+synthesized again from the patched RTL). The first three need a layout, so
+they run only in a sign-off with ``--release``, as ``make signoff`` runs it.
 
 =====================  ==========================================  ==========================================
 check                  broken input                                result
