@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Each finding below gives its failing case,
 its severity, the fix now in the design (or the reason for none), and the test
 or run that covers it. Findings DR1 to DR11 come from the review of the plan,
-and R1 to R4 from a second review of the plan and the requirements. The status
+R1 to R4 from a second review of the plan and the requirements, and C1 to
+C11 from a reading of the signed-off block's documents, constraints, flow
+scripts, records and pictures, in which no flow was run. The status
 column says whether the covering test or run has been seen to pass on the
 current design. The bench runs are those of ``doc/testbench.rst``, all twelve
 of which pass, and the runs and their figures are in ``runs/``.
@@ -171,3 +173,119 @@ Findings
        description states.
      - The core_reset run.
      - passes: core_reset run
+   * - C1
+     - The sign-off limits held no bound on the outline, so a layout on a
+       larger die than the one fixed at RTL freeze would still pass.
+     - medium
+     - The limits hold the die area fixed at freeze as a goal of
+       27,648.1 um2 (208.980 x 132.300 um).
+     - The goals check of the whole sign-off.
+     - passes: goals in run ``release-1``, die area 27,648.1 um2
+       (``runs/signoff_release.rst``)
+   * - C2
+     - The record of the frozen RTL was built with seven threads, the router
+       ran on four of its own and make's default was six, so ``make
+       signoff`` from a clean checkout built another layout and the record
+       check passed or failed by chance.
+     - high
+     - One thread count (six) is set in ``tools/tools.mk`` for synthesis,
+       every layout stage, the views and the ECO, and the router takes it.
+       The GDS is written without structure dates.
+     - Two flows from empty build folders at six threads, and the release
+       run from a fresh clone.
+     - passes: equal netlist, placed DEF, final DEF and views
+       (``runs/repeatable_flow.rst``), and the release run's final DEF
+       equals them (``runs/signoff_release.rst``)
+   * - C3
+     - Both modes held ``scan_en`` by case analysis, so no mode timed its
+       tree to the SE pins. Timed in shift on the frozen layout, the flop
+       next to its port buffer missed hold by 13 ps at FF.
+     - high
+     - ``shift.sdc`` times ``scan_en`` as a port of the 4 ns budget with no
+       case analysis, and a flow stage after the clock tree repairs hold in
+       that mode. The resets get their crossing entries in shift too.
+     - The slack check of the whole sign-off in the shift mode, and the
+       worst ``scan_en`` paths of ``make paths``.
+     - passes: slack 36 of 36 in both modes in run ``release-1``, with
+       ``scan_en`` at +4,876.7 ps setup at SS and +30.2 ps hold at FF
+       (``runs/signoff_release.rst``)
+   * - C4
+     - The sign-off record gave the worst slacks but named no path, so the
+       acceptance's Lehmer loop criterion could not be read from it.
+     - low
+     - ``make paths`` reports the worst setup path at SS and hold path at FF
+       of each path class on sign-off's parasitics, and ``make signoff``
+       runs it.
+     - The path table of the release record.
+     - passes: the table of run ``release-1`` (``runs/signoff_release.rst``)
+   * - C5
+     - The rtl check's exception took every register of the multiply array
+       out of the comparison, while its reason named only the column
+       accumulator's carry-save registers and those after them.
+     - medium
+     - The exception names the registers that the check finds changed or
+       unmatched, by pattern, and a record gives the check's list without
+       the exception.
+     - The rtl check of the whole sign-off, and its run without the
+       exception.
+     - passes: rtl 7 of 7 in run ``release-1``; the list without the
+       exception is in ``runs/rtl_exception.rst``
+   * - C6
+     - The integration notes gave an older die (192.618 x 122.040 um, 63
+       stripes) than the frozen one (208.980 x 132.300 um, 68 stripes).
+     - medium
+     - ``make views`` writes the figures that the notes quote into a
+       summary, which is committed with the other small views and proved
+       equal to a rebuild, and the notes quote it.
+     - The rebuilt check of the whole sign-off.
+     - passes: rebuilt 9 of 9 in run ``release-1``
+       (``runs/signoff_release.rst``)
+   * - C7
+     - The superseded program, its assembler and engine model and the
+       ``*-next`` targets remained beside the program that ships.
+     - low
+     - One program, assembler and engine model remain, under names without
+       "next", and the program is described in the specification. The ROM's
+       words did not change.
+     - The ROM's case lines against the frozen ROM, the model tests, the
+       sequencer unit test and the bench.
+     - passes: only the ROM's generated header differs; bench at 2,803
+       cycles a squaring
+   * - C8
+     - The stalls run took no limb once STATUS showed both queues full,
+       although a form still arriving may finish. At 1.170, 1.190 and
+       1.200 ns it failed the clean RTL.
+     - medium
+     - The run checks the engine's room as the interface description states
+       it (five forms and four limbs with the output stalled), and the
+       description gives the queue rule exactly.
+     - The stalls run, and the same run on a mutant that takes one limb too
+       many.
+     - passes: clean RTL passes, the mutant fails (``runs/stalls_check.rst``)
+   * - C9
+     - The specification and README still planned about 50,000 placed
+       instances, while the block ships 75,792 at four lanes.
+     - low
+     - The specification plans the frozen RTL at about 76,000 placed
+       instances, keeping the original estimate named as such.
+     - The size check and the placed count of the whole sign-off.
+     - passes: 69,117 synthesized cells and 75,900 placed instances in run
+       ``release-1`` (``runs/signoff_release.rst``)
+   * - C10
+     - The placement picture showed macros and pins but no cells, so no one
+       could see where each unit sits.
+     - low
+     - ``make unit-picture`` draws the cells coloured by RTL unit with a
+       table of centroids, and the physical design description says where
+       each unit sits against the floorplan's data flow.
+     - The picture and table of the final layout.
+     - passes: ``doc/units.png``; the multiply array and the Lehmer unit are
+       swapped against the plan at no slack cost, and the form output
+       registers sit far from their pins (``doc/physical.rst``)
+   * - C11
+     - CI took 4,967 s against the 20 minutes aimed at, mostly in builds of
+       the datapath unit tests.
+     - medium
+     - Shared and parallel builds of the unit tests, with no test dropped.
+     - A timed CI run on a fresh clone.
+     - see ``runs/ci_time.rst``

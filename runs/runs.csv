@@ -15,3 +15,4 @@ extension_rtl,ext-0,detail_route,0.042,0.000,0.010,,0,9840.2,67851,4,bba6a2f
 extension_rtl,ext-1,detail_route,0.040,0.000,0.007,,0,11045.0,75585,4,609ae07
 signoff_freeze,freeze-1,final,0.056,0.000,0.011,,0,11069.3,75792,4,609ae07
 repeatable_flow,final-A,final,0.039,0.000,0.011,,0,11069.8,75900,4,d142a48
+signoff_release,release-1,final,0.055,0.000,0.011,,0,11069.8,75900,4,b738e9e
