@@ -810,5 +810,7 @@ unit, truncated products and the overlaps in stream control added about
 clock tree, repair buffers and taps included. The layout of the frozen RTL
 holds 69,117 synthesized cells and 75,792 placed instances (run
 ``freeze-1``, ``runs/signoff_freeze.rst``, and the added cells in
-``runs/extension_rtl.rst``). The sign-off limits cap the synthesized netlist
-at 100,000 cells.
+``runs/extension_rtl.rst``). The layout of release 1.0 holds the same
+69,117 synthesized cells and 75,900 placed instances (run ``release-1``,
+``runs/signoff_release.rst``). The sign-off limits cap the synthesized
+netlist at 100,000 cells.
