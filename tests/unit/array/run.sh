@@ -8,7 +8,6 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${WORK:-$root/build/array/unit}
 datapath=$root/tests/unit/datapath
 rounds=${ROUNDS:-60}
-threads=${THREADS:-3}
 passed=0
 failed=0
 mkdir -p "$work"
@@ -47,13 +46,11 @@ for lanes in ${LANES_LIST:-2 4 6}; do
   fi
   step $? "array tests in the simulator, $lanes lanes"
 
-  # run them under Verilator
+  # run them under Verilator, on the model shared with the datapath tests
   echo "Verilator, $lanes lanes"
-  verilator --binary --timing -j "$threads" -Wno-fatal -Wno-LATCH -Wno-UNOPTFLAT -GLANES=$lanes \
-    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-    -Mdir "$work/verilator_$lanes" --top-module datapath_tb -f "$work/files.f" \
-    > "$work/verilator_build_$lanes.log" 2>&1 \
-    && "$work/verilator_$lanes/Vdatapath_tb" +array +rounds=$rounds > "$work/verilator_$lanes.log" 2>&1
+  rm -f "$work/verilator_$lanes.log"
+  sh "$datapath/verilate.sh" $lanes \
+    && "$root/build/datapath/verilator_$lanes/Vdatapath_tb" +array +rounds=$rounds > "$work/verilator_$lanes.log" 2>&1
   tail -1 "$work/verilator_$lanes.log"
   grep -q "^[1-9][0-9]* passed, 0 failed$" "$work/verilator_$lanes.log"
   step $? "array tests under Verilator, $lanes lanes"

@@ -46,13 +46,11 @@ for lanes in ${LANES_LIST:-2 4 6}; do
   fi
   step $? "testbench in the simulator, $lanes lanes"
 
-  # run the testbench under Verilator
+  # run the testbench under Verilator, on the model shared with the array tests
   echo "Verilator testbench, $lanes lanes"
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-LATCH -Wno-UNOPTFLAT -GLANES=$lanes \
-    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-    -Mdir "$work/verilator_$lanes" --top-module datapath_tb -f "$work/files.f" \
-    > "$work/verilator_build_$lanes.log" 2>&1 \
-    && "$work/verilator_$lanes/Vdatapath_tb" +rounds=$rounds > "$work/verilator_$lanes.log" 2>&1
+  rm -f "$work/verilator_$lanes.log"
+  sh "$here/verilate.sh" $lanes \
+    && "$root/build/datapath/verilator_$lanes/Vdatapath_tb" +rounds=$rounds > "$work/verilator_$lanes.log" 2>&1
   tail -1 "$work/verilator_$lanes.log"
   grep -q "^[1-9][0-9]* passed, 0 failed$" "$work/verilator_$lanes.log"
   step $? "testbench under Verilator, $lanes lanes"
