@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/squaring_engine.toml
 UNIT_TESTS := lehmer reciprocal sequencer datapath division io window array
 
-.PHONY: test test-units test-model bench mutants regression ci signoff $(addprefix test-,$(UNIT_TESTS))
+.PHONY: test test-units test-model bench mutants regression ci ci-regression ci-flow ci-units ci-equiv signoff $(addprefix test-,$(UNIT_TESTS))
 
 # Run each unit testbench
 $(addprefix test-,$(UNIT_TESTS)): test-%:
@@ -33,11 +33,26 @@ regression:
 test: test-units test-model bench
 
 # Continuous integration: tests, the flow through placement and its checks
-# CI builds the datapath testbench at the shipped lane count only, since each build takes minutes
-ci: export LANES_LIST = 4
-ci: test-units test-model regression place check-floorplan early
-	sh scripts/pending_gate.sh equiv $(MAKE) --no-print-directory equiv
+# Three groups of steps run side by side: the sign-off regression, the flow with its checks, and
+# the unit tests. Each group runs its steps in turn and gives each step's time. CI builds the
+# datapath testbench at the shipped lane count only.
+ci:
+	@echo "ci: the regression, the flow and the unit tests side by side"
+	@LANES_LIST=4 $(MAKE) --no-print-directory -j 3 --output-sync=target ci-regression ci-flow ci-units
 	@echo "ci: every step passed"
+
+ci-regression:
+	@MAKE="$(MAKE)" sh scripts/ci_steps.sh regression
+
+ci-flow:
+	@MAKE="$(MAKE)" sh scripts/ci_steps.sh place check-floorplan early ci-equiv
+
+ci-units:
+	@MAKE="$(MAKE)" sh scripts/ci_steps.sh test-model $(addprefix test-,$(UNIT_TESTS))
+
+# Prove the placed netlist equal to the RTL
+ci-equiv:
+	sh scripts/pending_gate.sh equiv $(MAKE) --no-print-directory equiv
 
 # Rebuild to GDS and the hand-off views, then the own checks and the whole sign-off
 signoff:
