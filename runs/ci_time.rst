@@ -1,0 +1,123 @@
+CI run time
+===========
+
+``.ci/run`` installs what it needs and calls ``make ci``. That runs the unit
+tests at four lanes, the model tests, the sign-off regression (lock, design,
+bench, coverage and mutants), the flow through placement with its floorplan
+check, the early sign-off and the equivalence proof of the placed netlist.
+The steps used to run one after another, and the last CI run before this
+change took 5,328 s, against the specification's aim of 20 minutes. A CI
+run of commit 0e75b02 now takes 834 s on six of the machine's 15 cores.
+
+Cause
+-----
+
+Each step of ``make ci`` was timed alone at commit 0111117, in a fresh
+clone with an empty build folder and an empty HOME. The flow ran with four
+layout threads (``THREADS=4``) and the proof with four (``EQUIV_THREADS=4``).
+Other work held the machine's load average between 10 and 14 for most of
+it.
+
+The datapath test took 1,989 s, of which 1,986 s went to the Verilator build
+of ``datapath_tb``, 1,958 s of them compiling C++. The array test built the same model a second time. Its
+build was not timed alone, since the sources, options and generated code are
+the datapath test's. Verilator reported::
+
+   - Verilator: Built from 1.000 MB sources in 18 modules, into 280.491 MB in 23 C++ files needing 2.694 MB
+   - Verilator: Walltime 1985.765 s (elab=0.350, cvt=20.775, bld=1957.942); cpu 33.336 s on 4 threads; allocated 2889.910 MB
+
+The testbench's tasks work on 2,304-bit values. Verilator inlines each task
+at every call and expands every wide operation into one statement per 32-bit
+word, so the testbench's initial block became a single function of 161 MB of
+C++. The compiler takes half an hour on one core for it, whatever ``-j`` is
+given.
+
+Fix
+---
+
+Word expansion is turned off for the datapath model (``-fno-expand``), so
+wide operations stay calls into Verilator's runtime. The model is now 13.6 MB
+of C++, and its build took 117 s on two cores of the loaded machine. The datapath run
+(``+rounds=40``) and the array run (``+array +rounds=60``) print the same
+lines on the new model as on the old one, Verilator's own report lines
+aside, at 2, 4 and 6 lanes: 732 and 362 checks pass in each.
+
+``tests/unit/datapath/verilate.sh`` builds this model once for each lane
+count, under a lock, and both tests run it. The test that comes second finds
+the model current, so the array test now takes 2 s.
+
+``make ci`` runs three groups of steps side by side, in three job slots: the
+regression, the flow with its checks, and the unit tests. Each group runs its
+steps in turn and prints each step's time (``scripts/ci_steps.sh``). The
+thread counts stay as ``tools/`` and the test scripts pin them, which gives at
+most 14 at once: four for the regression (``-j 4``, which averaged 3.7 cores
+when run alone), six for the layout and the equivalence checker, and four for
+a unit test. A unit test builds its Verilator model with three or four jobs
+and runs the simulator with three threads, one after the other.
+
+==================  ====================  ========================
+step                before, alone (s)     after, in the CI run (s)
+==================  ====================  ========================
+test-model          13                    13
+test-lehmer         23                    31
+test-reciprocal     31                    27
+test-sequencer      24                    73
+test-datapath       1,989                 204
+test-division       269                   419
+test-io             66                    45
+test-window         29                    19
+test-array          not timed alone       2
+regression          597                   585
+place               71                    105
+check-floorplan     9                     6
+early               336                   296
+equiv               94                    74
+whole CI run        5,328                 834
+==================  ====================  ========================
+
+The groups took 585 s (regression), 481 s (flow, checks and proof) and 833 s
+(unit tests), so the unit tests now set the length of a run. The slower unit
+steps in the CI run share its six cores with the regression's builds.
+
+The CI run
+----------
+
+The timed run was a fresh clone of commit 0e75b02, with ``build`` linked to
+an empty folder and the locked limits beside the clone as CI has them, run
+as ``env -i HOME= PATH=... CI=true bash .ci/run`` under ``time``, with
+``FLOW_HOME``, ``PDK_ROOT`` and ``PDK`` passed on, and held to six cores with
+``taskset``::
+
+   ci: regression passed in 585 s
+   ci: test-array passed in 2 s
+   ci: every step passed
+   real	13m54.212s
+   user	61m34.645s
+   sys	1m53.634s
+
+Every step passed, with the same check counts as the steps timed alone. The
+lock check passed, where the clone timed alone had no locked files beside it
+(N/A). The equivalence proof passed (``Verdict: EQUIVALENT``). ``uptime``,
+read every minute, gave a one-minute load average of 5.7 at the start,
+between 7.5 and 10.7 while the regression and the flow ran, and 1.7 at the
+end. Up to six of that was the run's own.
+
+To see that ``make ci`` still fails, the expected closing line of the
+Lehmer test's Verilator run was changed in a clone to ``passed, 9 failed``.
+The Lehmer test failed and the unit group stopped there. The regression
+and flow groups ran to their end, and then ``make ci`` exited 2, as did
+``.ci/run``. The change was never committed.
+
+Not run or not changed
+----------------------
+
+- The whole CI was not rerun before the change. The 5,328 s is the last CI
+  run, and the steps timed alone above add up to 3,551 s without the array
+  test.
+- The run was not timed on the whole machine, only on six cores.
+- The division test keeps its build (234 s of its time alone). Without word
+  expansion its Verilator model draws ``$urandom`` in another order, so it
+  ran other operands and reported 2,980 checks instead of 2,545.
+- At 2 and 6 lanes only the Verilator models were compared, by running them
+  directly. ``make test-units`` with all three lane counts was not run after
+  the change.
