@@ -288,4 +288,5 @@ Findings
      - medium
      - Shared and parallel builds of the unit tests, with no test dropped.
      - A timed CI run on a fresh clone.
-     - see ``runs/ci_time.rst``
+     - passes: 834 s on six cores with every step passing
+       (``runs/ci_time.rst``)
