@@ -13,7 +13,8 @@ signed off from a fresh clone of that commit with an empty build folder by
 PASS under ``--release``, every own check passing, and the figures within
 the record of ``runs/signoff.csv`` (run ``release-1``,
 ``runs/signoff_release.rst``). The commits after b738e9e change only
-documents, records and the CI schedule.
+documents, records, the CI schedule and the build of the datapath unit
+tests.
 
 What you receive
 ----------------
