@@ -108,6 +108,24 @@ The Lehmer test failed and the unit group stopped there. The regression
 and flow groups ran to their end, and then ``make ci`` exited 2, as did
 ``.ci/run``. The change was never committed.
 
+CI on the merged main
+---------------------
+
+``.ci/run`` was run again on a fresh clone of commit 6c2c0fd, the main
+branch with this schedule merged beside the release work (the pinned thread
+count, the shift mode's hold repair and the new bench checks), with an empty
+HOME and an empty build folder, and without a core limit on an otherwise
+idle machine. Every step passed, in 754 s::
+
+   ci: place passed in 67 s
+   ci: test-datapath passed in 163 s
+   ci: early passed in 252 s
+   ci: ci-equiv passed in 67 s
+   ci: regression passed in 510 s
+   ci: test-division passed in 390 s
+   ci: every step passed
+   ci exit 0 after 754 s
+
 Not run or not changed
 ----------------------
 
