@@ -14,7 +14,8 @@ PASS under ``--release``, every own check passing, and the figures within
 the record of ``runs/signoff.csv`` (run ``release-1``,
 ``runs/signoff_release.rst``). The commits after b738e9e change only
 documents, records, the CI schedule and the build of the datapath unit
-tests.
+tests. CI passed on b738e9e in 4,358 s, and on the main branch with the new
+schedule in 754 s.
 
 What you receive
 ----------------

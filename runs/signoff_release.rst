@@ -231,6 +231,18 @@ to its port buffer behind the three hold buffers that the shift mode's
 repair added (``scan_enable_hold_ff.txt``). Before that repair the same path
 missed by 21.9 ps at placement estimates (``runs/repeatable_flow.rst``).
 
+CI on the release commit
+------------------------
+
+``.ci/run`` ran on a fresh clone of b738e9e with an empty HOME and an empty
+build folder on an otherwise idle machine. It still had the CI schedule of
+before ``runs/ci_time.rst``, with every step one after another, and passed
+in 4,358 s::
+
+   equiv: passed
+   ci: every step passed
+   ci exit 0 after 4358 s
+
 Not checked
 -----------
 
