@@ -2,8 +2,13 @@
 
 # Units are those of the ASAP7 libraries: ps and fF.
 
+# Core period of the grade
+# Each grade's sign-off configuration sets CORE_PERIOD_PS (1176 at 850 MHz, 1000 at 1 GHz), and the
+# build takes it from the configuration of the grade that the layout is closed at.
+set core_period $::env(CORE_PERIOD_PS)
+
 # core_clk
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -34,15 +39,16 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set apb_edge [at_mean_arrival apb_clk]
 
-# Form input stream (west)
-set form_inputs [get_ports {form_in_valid form_in_data[*] form_in_tag[*] form_in_last form_out_ready}]
-set_input_delay {*}$core_edge -max 470 $form_inputs
-set_input_delay {*}$core_edge -min 0 $form_inputs
-
-# Result stream (east)
-set form_outputs [get_ports {form_in_ready form_out_valid form_out_data[*] form_out_tag[*] form_out_last form_out_error}]
-set_output_delay {*}$core_edge -max 530 $form_outputs
-set_output_delay {*}$core_edge -min 0 $form_outputs
+# Form streams
+# The budgets go by direction, not by stream. Every stream input has 470 ps and every stream output
+# 530 ps, so each ready takes the budget of its direction at the edge of its own stream: form_in_ready
+# is an output on the west edge and form_out_ready an input on the east edge.
+set stream_inputs [get_ports {form_in_valid form_in_data[*] form_in_tag[*] form_in_last form_out_ready}]
+set_input_delay {*}$core_edge -max 470 $stream_inputs
+set_input_delay {*}$core_edge -min 0 $stream_inputs
+set stream_outputs [get_ports {form_in_ready form_out_valid form_out_data[*] form_out_tag[*] form_out_last form_out_error}]
+set_output_delay {*}$core_edge -max 530 $stream_outputs
+set_output_delay {*}$core_edge -min 0 $stream_outputs
 
 # APB
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
@@ -55,7 +61,7 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 # Resets
 # Both resets are asserted asynchronously and released through a reset_sync in their own domain.
 # Bound the wire from each pin to its synchronizer to one core period.
-set_max_delay -ignore_clock_latency 1176 -from [get_ports {core_rst_n apb_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n apb_rst_n}]
 # The reset pins have no clock, so no hold check applies to them.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
@@ -63,11 +69,11 @@ set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 # Every crossing is a request/acknowledge handshake or a status bit behind a sync_2ff, and the bridge
 # holds its data stable until the acknowledge returns. Bound each path to one core period so the data
 # has settled before the request can be sampled.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # The clocks are unrelated, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # The same bound and reason apply to the APB-to-core direction.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # No hold check between the unrelated clocks.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
