@@ -11,6 +11,14 @@ PYTHON ?= python3
 
 all: place
 
+# Core period of a grade, in ps, from its sign-off configuration
+grade_period = $(shell $(PYTHON) -c 'import tomllib; config = tomllib.load(open("$(1)", "rb")); print(*[mode["vars"]["CORE_PERIOD_PS"] for mode in config["mode"] if mode["name"] == "func"])')
+PERIOD_850MHZ := $(call grade_period,signoff/squaring_engine.toml)
+PERIOD_1GHZ := $(call grade_period,signoff/squaring_engine_1ghz.toml)
+
+# One layout serves both grades, so it is built at the shorter period. constraints/func.sdc reads it.
+export CORE_PERIOD_PS := $(PERIOD_1GHZ)
+
 # Read the RTL file list from the design description
 RTL_FILES = $(shell $(PYTHON) -c 'import json; design = json.load(open("$(DESIGN_JSON)")); print(" ".join(design["files"] + ["+incdir+" + path for path in design["inc"] or []]))')
 
@@ -23,7 +31,7 @@ $(FLOW)/hash/%.sha: FORCE
 	@{ echo $(HASH_WORDS); sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $*"; fi
 
-$(FLOW)/hash/synth.sha: HASH_WORDS = $(RTL_FILES)
+$(FLOW)/hash/synth.sha: HASH_WORDS = $(RTL_FILES) core period $(CORE_PERIOD_PS)
 $(FLOW)/hash/synth.sha: $(DESIGN_JSON) $(filter-out +incdir+%,$(RTL_FILES)) tools/synth.tcl tools/tools.mk constraints/func.sdc flow/settings.tcl
 $(FLOW)/hash/floorplan.sha: $(FLOW)/hash/synth.sha flow/floorplan.tcl constraints/func.sdc $(STAGE_FILES)
 $(FLOW)/hash/pins.sha: $(FLOW)/hash/floorplan.sha flow/pins.tcl $(STAGE_FILES)

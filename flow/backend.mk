@@ -69,10 +69,13 @@ $(FINAL).gds: $(FLOW)/hash/gds.sha | $(FINAL).def
 VIEW_INPUTS = rtl constraints flow tools design.json
 VIEWS_SOURCE = commit $(or $(shell git log -1 --format=%h -- $(VIEW_INPUTS) 2>/dev/null),unknown)$(if \
   $(shell git status --porcelain -- $(VIEW_INPUTS) 2>/dev/null), with uncommitted changes)
-view = VIEW=$(1) VIEWS_SOURCE="$(VIEWS_SOURCE)" FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/logs/views_$(1).log flow/views.tcl
+view_period_func = $(PERIOD_850MHZ)
+view_period_func_1ghz = $(PERIOD_1GHZ)
+view = VIEW=$(1) $(if $(view_period_$(1)),CORE_PERIOD_PS=$(view_period_$(1))) VIEWS_SOURCE="$(VIEWS_SOURCE)" \
+  FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/logs/views_$(1).log flow/views.tcl
 
 VIEW_CORNERS = ss tt ff
-COMMITTED_VIEWS = $(VIEWS).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS).$(corner).lib) $(VIEWS).func.sdc $(VIEWS).shift.sdc \
+COMMITTED_VIEWS = $(VIEWS).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS).$(corner).lib) $(VIEWS).func.sdc $(VIEWS).func_1ghz.sdc $(VIEWS).shift.sdc \
   $(VIEWS).scan_chains.json $(VIEWS).scan.def $(VIEWS).summary.txt
 LARGE_VIEWS = $(FINAL).gds $(FINAL).def $(VIEWS).v $(VIEWS).supplies.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS).$(corner).spef)
 
@@ -126,7 +129,7 @@ $(FLOW)/layout.png: $(FINAL).def flow/route_picture.tcl
 	  openroad -no_init -no_splash -exit flow/route_picture.tcl > $(FLOW)/logs/layout_picture.log 2>&1
 
 # Placement picture by RTL unit, with the unit slacks of a sign-off run on the final DEF when there is one
-UNIT_TIMING = build/signoff/$(BLOCK)/timing
+UNIT_TIMING = $(SIGNOFF_OUT)/timing
 
 unit-picture: $(FLOW)/units.png
 
@@ -136,15 +139,25 @@ $(FLOW)/units.png: $(FINAL).def flow/unit_picture.py
 	  $(if $(wildcard $(UNIT_TIMING)/func/SS/sta.tsv),--timing $(UNIT_TIMING)) --table $(FLOW)/units.txt --image $@
 
 # Worst path of each class on sign-off's parasitics, setup at SS and hold at FF, one session each
-SIGNOFF_SPEF = build/signoff/$(BLOCK)/parasitics
-path_class = SPEF=$(SIGNOFF_SPEF)/$(3).spef CORNER=$(2) MODE=$(1) FLOW_DIR=$(FLOW) \
-  $(LAYOUT) -log $(FLOW)/logs/paths_$(1)_$(2).log flow/path_classes.tcl > /dev/null
+# GRADE names the sign-off run whose parasitics are read and the core period that the paths are timed at.
+GRADE ?= 1ghz
+grade_config_850mhz = $(BLOCK)
+grade_config_1ghz = $(BLOCK)_1ghz
+grade_period_850mhz = $(PERIOD_850MHZ)
+grade_period_1ghz = $(PERIOD_1GHZ)
+SIGNOFF_OUT ?= build/signoff/$(grade_config_$(GRADE))
+SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
+PATHS_DIR = $(FLOW)/paths/$(GRADE)
+path_class = SPEF=$(SIGNOFF_SPEF)/$(3).spef CORNER=$(2) MODE=$(1) FLOW_DIR=$(FLOW) PATHS_DIR=$(PATHS_DIR) \
+  CORE_PERIOD_PS=$(grade_period_$(GRADE)) $(LAYOUT) -log $(FLOW)/logs/paths_$(GRADE)_$(1)_$(2).log flow/path_classes.tcl > /dev/null
 
 paths: $(FINAL).def
+	@[ -n "$(grade_period_$(GRADE))" ] || { echo "paths: FAIL, unknown grade $(GRADE)"; exit 1; }
 	@for file in $(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef; do \
 	  [ -s $$file ] || { echo "paths: FAIL, cannot run: $$file is missing; run the sign-off first"; exit 1; }; done
+	@echo "paths: grade $(GRADE), core period $(grade_period_$(GRADE)) ps, parasitics of $(SIGNOFF_OUT)"
 	$(call path_class,func,ss,SS)
 	$(call path_class,func,ff,FF)
 	$(call path_class,shift,ss,SS)
 	$(call path_class,shift,ff,FF)
-	@cat $(FLOW)/paths/func.ss.txt $(FLOW)/paths/func.ff.txt $(FLOW)/paths/shift.ss.txt $(FLOW)/paths/shift.ff.txt
+	@cat $(PATHS_DIR)/func.ss.txt $(PATHS_DIR)/func.ff.txt $(PATHS_DIR)/shift.ss.txt $(PATHS_DIR)/shift.ff.txt

@@ -55,12 +55,49 @@ if {$mode eq "func"} {
   dict set classes scan_outputs [list -to [get_ports scan_out*]]
 }
 
+# Logic depth, threshold voltage mix and wire share of a path's data part
+# The data part runs from the startpoint's pin to the endpoint, so the launching register or macro
+# counts as one stage but its clock-to-output delay is left out of the shares. A step from an output
+# pin to an input pin is a wire, and a step that ends on an output pin is a cell.
+proc path_shape {path_end} {
+  set points [get_property $path_end points]
+  set start [get_full_name [get_property $path_end startpoint]]
+  set first 0
+  for {set index 0} {$index < [llength $points]} {incr index} {
+    if {[get_full_name [get_property [lindex $points $index] pin]] eq $start} {
+      set first $index
+    }
+  }
+  set depth 0
+  set wire 0.0
+  set total 0.0
+  set flavours [dict create L 0 R 0 SL 0]
+  set previous ""
+  foreach point [lrange $points $first end] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set step [expr {$previous eq "" ? 0.0 : $arrival - [lindex $previous 1]}]
+    set total [expr {$total + $step}]
+    if {$previous ne "" && [get_property [lindex $previous 0] direction] eq "output" && [get_property $pin direction] eq "input"} {
+      set wire [expr {$wire + $step}]
+    } elseif {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      incr depth
+      if {[regexp {_ASAP7_75t_(L|R|SL)$} [get_property [get_cells -of_objects $pin] ref_name] -> flavour]} {
+        dict incr flavours $flavour
+      }
+    }
+    set previous [list $pin $arrival]
+  }
+  set share [expr {$total > 0 ? 100.0 * $wire / $total : 0.0}]
+  return [list $depth "[dict get $flavours L]/[dict get $flavours R]/[dict get $flavours SL]" [format %.0f $share]]
+}
+
 # Report the worst path of each class, setup at SS and hold at FF
 set check [expr {$corner eq "ff" ? "min" : "max"}]
 set table [open $paths_dir/$mode.$corner.txt w]
 set details $paths_dir/$mode.$corner.paths.txt
 close [open $details w]
-puts $table [format "%-20s %-5s %9s  %-60s %s" class check slack_ps startpoint endpoint]
+puts $table [format "%-20s %-5s %9s %5s %-9s %5s  %-60s %s" class check slack_ps depth L/R/SL wire% startpoint endpoint]
 dict for {name options} $classes {
   set ends [find_timing_paths -path_delay $check -group_path_count 1 -sort_by_slack {*}$options]
   if {![llength $ends]} {
@@ -71,7 +108,8 @@ dict for {name options} $classes {
   set slack [get_property $worst slack]
   set start [get_full_name [get_property $worst startpoint]]
   set end [get_full_name [get_property $worst endpoint]]
-  puts $table [format "%-20s %-5s %9.1f  %-60s %s" $name $check $slack $start $end]
+  lassign [path_shape $worst] depth flavours share
+  puts $table [format "%-20s %-5s %9.1f %5d %-9s %5s  %-60s %s" $name $check $slack $depth $flavours $share $start $end]
   set channel [open $details a]
   puts $channel "### $name"
   close $channel

@@ -508,9 +508,10 @@ if {$view eq "abstract"} {
 }
 
 # Constraints of each mode, with the port budgets resolved against the built tree
-if {$view in {func shift}} {
+# The functional mode has a view for each grade (func, func_1ghz), at the period that make sets.
+if {$view in {func func_1ghz shift}} {
   set ::clock_tree_built 1
-  read_constraints constraints/$view.sdc
+  read_constraints constraints/[lindex [split $view _] 0].sdc
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $extraction_rules -for_timing
