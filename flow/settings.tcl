@@ -59,6 +59,24 @@ set scan_flop_pattern {DFFHQNx([123])_ASAP7_75t_(L|R|SL)}
 set place_density 0.62
 set place_seed 1
 
+# Edge strips: name, edge, ports that set its span, registers kept in it
+# Each strip holds the port registers of one interface beside its pins.
+set edge_strips {
+  output_stage east {form_out_*} {
+    u_output/form_out_* u_output/stream_data* u_output/stream_tag* u_output/stream_last_flag*
+    u_output/stream_error* u_output/stream_read_pointer* u_output/stream_write_pointer*
+    u_output/stream_count* u_output/ready_seen*
+  }
+  input_stage west {form_in_*} {
+    u_input/port_* u_input/form_in_ready* u_input/buffer_*
+  }
+  apb_port west {apb_p*} {
+    u_apb/*
+  }
+}
+set edge_strip_width 8.64
+set edge_strip_margin 2.16
+
 # Macro plan: instance, place across the core, row, side that its pins face
 set macro_plan {
   u_banks/u_bank0/u_macro   {west_column north east}
