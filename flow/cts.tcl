@@ -109,11 +109,40 @@ foreach pair $macro_clocks {
   puts [format "cts: %-32s on %-24s beside %s" [$iterm getName] [$parent getName] [$best getName]]
   incr index
 }
+
+# Put a buffer halfway between a clock gate and the driver of its clock net
+proc buffer_gate {inst index} {
+  global clock_gate_buffer
+  set block [ord::get_db_block]
+  set pin [$inst findITerm CLK]
+  set parent [$pin getNet]
+  set driver ""
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "cts: the clock net of [$inst getName] has no driver"
+  }
+  lassign [$pin getAvgXY] found x y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_gate_buffer] clkbuf_gate_$index]
+  set net [odb::dbNet_create $block clknet_gate_$index]
+  $net setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+  $buffer setPlacementStatus PLACED
+}
+
 # Buffer the clock gates that sit far from the driver of their net
 # The tree builder hangs the gates on an upper net of the tree whose wire spans the core, and their
 # clock pins missed the 60 ps slew limit at SS once the core grew to 75,000 cells. A buffer halfway
 # splits the wire in two.
-set index 0
+set gate_buffers 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set pin [$inst findITerm CLK]
@@ -130,17 +159,9 @@ foreach inst [$block getInsts] {
   lassign [$driver getAvgXY] found driver_x driver_y
   set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
   if {$distance <= $clock_gate_distance} continue
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_gate_buffer] clkbuf_gate_$index]
-  set net [odb::dbNet_create $block clknet_gate_$index]
-  $net setSigType CLOCK
-  $pin disconnect
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
-  $buffer setPlacementStatus PLACED
+  buffer_gate $inst $gate_buffers
   puts [format "cts: %-32s on %-24s %.1f um from its driver, buffered" [$pin getName] [$parent getName] $distance]
-  incr index
+  incr gate_buffers
 }
 global_connect
 detailed_placement
@@ -152,6 +173,26 @@ read_constraints constraints/func.sdc
 set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Buffer the clock gates whose clock pin is still slow
+# A gate near its driver can still hang on a net that runs on to other gates across the core, so
+# the distance rule misses it. A gate over the tree's own slew target at SS gets a buffer. The
+# estimated wires read a little slower than routed ones (71.9 against 66.6 ps at one such gate).
+set slow_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set slew [get_property [sta::find_pin [[$inst findITerm CLK] getName]] slew_max]
+  if {$slew <= $clock_max_slew} continue
+  puts [format "cts: %-32s at %.1f ps on %s, buffered" [[$inst findITerm CLK] getName] $slew [[[$inst findITerm CLK] getNet] getName]]
+  buffer_gate $inst $gate_buffers
+  incr gate_buffers
+  incr slow_gates
+}
+if {$slow_gates} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
 write_timing_reports $flow_dir/8_cts.before
 
 # Repair setup at SS, then hold at FF with the SS setup checks still in view
