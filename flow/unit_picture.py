@@ -508,11 +508,13 @@ def main():
     # Compute centroids and distances
     members = defaultdict(list)
     areas = defaultdict(float)
+    slvt = defaultdict(int)
     for name in logic:
         if name in unit:
-            _, left, bottom, right, top_edge = design["components"][name]
+            master, left, bottom, right, top_edge = design["components"][name]
             members[unit[name]].append(((left + right) / 2, (bottom + top_edge) / 2))
             areas[unit[name]] += (right - left) * (top_edge - bottom)
+            slvt[unit[name]] += master.endswith("_ASAP7_75t_SL")
     named_counts = defaultdict(int)
     for name in logic:
         named_counts[part_of(name)] += 1
@@ -536,6 +538,7 @@ def main():
             anchor_columns = ["-", "-"]
         row = [part, str(len(points)), str(named_counts[part]), f"{areas[part]:.0f}"]
         row += [f"{x:.1f}", f"{y:.1f}", f"{spread:.1f}"] + anchor_columns
+        row.append(f"{100.0 * slvt[part] / len(points):.1f}")
         for check in ("setup", "hold", "crossing setup", "anchor setup", "anchor hold"):
             if (part, check) in worst:
                 slack, start, end, where = worst[(part, check)]
@@ -545,7 +548,7 @@ def main():
         rows.append(row)
 
     # Write the table
-    header = ["part", "cells", "named", "area um2", "x um", "y um", "spread um", "anchor", "distance um"]
+    header = ["part", "cells", "named", "area um2", "x um", "y um", "spread um", "anchor", "distance um", "slvt %"]
     if args.timing:
         header += ["worst setup", "worst hold", "worst setup to other units"]
         header += ["worst setup to anchor", "worst hold to anchor"]
@@ -554,8 +557,8 @@ def main():
         for row in rows:
             table.write("\t".join(row) + "\n")
     for row in [header] + rows:
-        print("  " + "  ".join(row[:9]))
-        for extra_column in row[9:]:
+        print("  " + "  ".join(row[:10]))
+        for extra_column in row[10:]:
             print("      " + extra_column)
 
     # Draw the picture and name its generator in a text chunk
