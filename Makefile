@@ -80,7 +80,8 @@ check-floorplan: $(FLOW)/placed.def
 	  --netlist $(FLOW)/synth/squaring_engine.v --chains $(FLOW)/scan_chains.json
 
 early: $(FLOW)/placed.def
-	signoff run signoff/squaring_engine.toml --early $(FLOW)/placed.def
+	signoff run signoff/squaring_engine.toml --early $(FLOW)/placed.def --out build/signoff/early
+	signoff run signoff/squaring_engine_1ghz.toml --early $(FLOW)/placed.def --out build/signoff/early_1ghz
 
 # Placement picture
 picture: $(FLOW)/placement.png

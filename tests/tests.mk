@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/squaring_engine.toml
 UNIT_TESTS := lehmer reciprocal sequencer datapath division io window array
 
-.PHONY: test test-units test-model bench mutants regression ci ci-regression ci-flow ci-units ci-equiv signoff $(addprefix test-,$(UNIT_TESTS))
+.PHONY: test test-units test-model bench bench-1ghz mutants regression ci ci-regression ci-flow ci-units ci-equiv signoff $(addprefix test-,$(UNIT_TESTS))
 
 # Run each unit testbench
 $(addprefix test-,$(UNIT_TESTS)): test-%:
@@ -22,6 +22,10 @@ test-model:
 # Run the top-level testbench through the sign-off command
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# The bench again at the 1 GHz grade's period, from that grade's design description
+bench-1ghz:
+	$(SIGNOFF) run signoff/squaring_engine_1ghz.toml --only lock,design,bench --out build/signoff/bench_1ghz
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/mutants
@@ -42,7 +46,7 @@ ci:
 	@echo "ci: every step passed"
 
 ci-regression:
-	@MAKE="$(MAKE)" sh scripts/ci_steps.sh regression
+	@MAKE="$(MAKE)" sh scripts/ci_steps.sh regression bench-1ghz
 
 ci-flow:
 	@MAKE="$(MAKE)" sh scripts/ci_steps.sh place check-floorplan early ci-equiv
@@ -54,14 +58,24 @@ ci-units:
 ci-equiv:
 	sh scripts/pending_gate.sh equiv $(MAKE) --no-print-directory equiv
 
-# Rebuild to GDS and the hand-off views, then the own checks, the whole sign-off at the release bars
-# and the worst path of each class on its parasitics
+# Rebuild to GDS and the hand-off views, then the own checks, the whole sign-off of each grade and
+# the worst path of each class on each grade's parasitics
+# A grade is judged at the release bars only while signoff/pending lists nothing of its configuration,
+# since those bars admit nothing open. Each verdict keeps its own exit status.
+GRADE_CONFIGS := squaring_engine squaring_engine_1ghz
 signoff:
 	$(MAKE) gds views
 	@status=0; \
 	$(MAKE) checks STAGE=final || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j 6 --release || status=1; \
-	$(MAKE) paths || status=1; \
+	for config in $(GRADE_CONFIGS); do \
+	  if grep -q "^$$config:" signoff/pending; then release=""; else release="--release"; fi; \
+	  start=$$(date +%s); \
+	  $(SIGNOFF) run signoff/$$config.toml -j 6 $$release; verdict=$$?; \
+	  echo "signoff: $$config $${release:-without --release} exited $$verdict after $$(( $$(date +%s) - start )) s"; \
+	  [ $$verdict -eq 0 ] || status=1; \
+	done; \
+	$(MAKE) paths GRADE=850mhz || status=1; \
+	$(MAKE) paths GRADE=1ghz || status=1; \
 	exit $$status
 
 # Program: its ROM in the build folder, and the trace harness and the top-level bench on it
