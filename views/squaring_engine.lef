@@ -1,4 +1,4 @@
-# Written by flow/views.tcl (make views) from the design inputs of commit 35bd3f2
+# Written by flow/views.tcl (make views) from the design inputs of commit 9f02721
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
