@@ -15,9 +15,15 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set width [expr {round($edge_strip_width * $dbu)}]
 set margin [expr {round($edge_strip_margin * $dbu)}]
+
+# Find each strip's span from its pins
+set spans {}
+set strip_registers {}
 foreach {name edge ports registers} $edge_strips {
+  dict set strip_registers $name $registers
   set low 1e30
   set high -1e30
   foreach bterm [$block getBTerms] {
@@ -32,11 +38,34 @@ foreach {name edge ports registers} $edge_strips {
   if {$low > $high} {
     error "place: no port matches $ports for the strip $name"
   }
+  lappend spans [list $name $edge $low $high [expr {$low - $margin}] [expr {$high + $margin}]]
+}
+
+# Split strips of one edge that overlap halfway between their pins
+# The placer gives every site to one region only, so a register in the overlap would stand outside
+# its own region.
+set spans [lsort -integer -index 2 $spans]
+for {set first 0} {$first < [llength $spans]} {incr first} {
+  for {set second [expr {$first + 1}]} {$second < [llength $spans]} {incr second} {
+    lassign [lindex $spans $first] name_a edge_a low_a high_a bottom_a top_a
+    lassign [lindex $spans $second] name_b edge_b low_b high_b bottom_b top_b
+    if {$edge_a ne $edge_b || $top_a <= $bottom_b} continue
+    set split [expr {($high_a + $low_b) / 2}]
+    lset spans $first 5 $split
+    lset spans $second 4 $split
+  }
+}
+
+# Make each strip a region on whole rows, and put its registers in it
+foreach span $spans {
+  lassign $span name edge low high bottom top
+  set registers [dict get $strip_registers $name]
+  set bottom [expr {max([$core yMin], [$core yMin] + round(double($bottom - [$core yMin]) / $row_height) * $row_height)}]
+  set top [expr {min([$core yMax], [$core yMin] + round(double($top - [$core yMin]) / $row_height) * $row_height)}]
   set left [expr {$edge eq "east" ? [$core xMax] - $width : [$core xMin]}]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $left [expr {max([$core yMin], $low - $margin)}] \
-    [expr {$left + $width}] [expr {min([$core yMax], $high + $margin)}]
+  odb::dbBox_create $region $left $bottom [expr {$left + $width}] $top
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
@@ -53,7 +82,7 @@ foreach {name edge ports registers} $edge_strips {
     error "place: no register found for the strip $name"
   }
   puts [format "place: %-13s %4d registers in a strip at the %s edge, y %.2f to %.2f um" \
-    $name $members $edge [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
+    $name $members $edge [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]
 }
 
 # Place
