@@ -10,7 +10,9 @@ set tap_master TAPCELL_ASAP7_75t_L
 # Floorplan
 set core_utilization 0.53
 set core_aspect 1.6
-# Outline fixed at RTL freeze: 53% of 9,669.0 um2 of cells and 4,213.4 um2 of SRAMs at 1.6:1
+# Outline fixed at RTL freeze: 53% of the frozen RTL's cells and SRAMs at 1.6:1
+set frozen_cell_area 9669.0
+set frozen_macro_area 4213.4
 set core_width 204.660
 set core_height 127.980
 set core_margin 2.16
