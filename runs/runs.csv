@@ -16,3 +16,9 @@ extension_rtl,ext-1,detail_route,0.040,0.000,0.007,,0,11045.0,75585,4,609ae07
 signoff_freeze,freeze-1,final,0.056,0.000,0.011,,0,11069.3,75792,4,609ae07
 repeatable_flow,final-A,final,0.039,0.000,0.011,,0,11069.8,75900,4,d142a48
 signoff_release,release-1,final,0.055,0.000,0.011,,0,11069.8,75900,4,b738e9e
+grade_1ghz_start,release-1-at-1ghz,final,-0.121,-45.880,0.011,0,0,11069.8,75900,4,b738e9e
+grade_1ghz_closure,1ghz-0,final,0.047,0.000,0.011,0,0,11255.0,78473,4,ea6b0a3
+grade_1ghz_closure,1ghz-1,final,0.038,0.000,0.010,0,0,11342.0,78793,4,ea6b0a3
+grade_1ghz_closure,1ghz-2,detail_route,0.033,0.000,0.010,0,0,11315.9,79200,4,b3dae9f
+grade_1ghz_closure,1ghz-3,final,0.048,0.000,0.010,0,0,11305.1,79159,4,43b21e3
+grade_1ghz_closure,1ghz-4,final,0.061,0.000,0.009,0,0,11370.1,79257,4,039e3a8
