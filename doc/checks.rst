@@ -115,8 +115,9 @@ The checks
    of the settings on all four sides. It prints the utilization of the core
    and the growth of the cell area over synthesis, and fails when the cell
    density outside the macro halos exceeds the placement density target of
-   the settings. The aspect ratio and the starting utilization are held by
-   the floorplan check.
+   the settings. The aspect ratio, the outline fixed at RTL freeze and the
+   starting utilization of the frozen RTL in that outline are held by the
+   floorplan check.
 
 ``check-clocks``
    Times the final layout in each mode at SS and FF in OpenROAD, one session

@@ -10,6 +10,10 @@ core size is derived from the synthesized area, so the same scripts serve any
 lane count. The settings that these derivations use are in
 ``flow/settings.tcl``, grouped by stage.
 
+One layout serves both speed grades. It is synthesized, placed and routed at
+the 1 GHz grade's period of 1,000 ps, and the same GDS is signed off at
+850 MHz and at 1 GHz (section Speed grades).
+
 .. image:: placement.png
 
 Core outline
@@ -31,8 +35,10 @@ margin of 2.16 um on every side for the pins. That is a multiple of both the
 row height and the M4 pitch, so the core edges sit on both grids.
 
 The macros are 16.72 x 42.0 um, 702.2 um2 each and 4,213 um2 together. The
-outline was fixed at RTL freeze from the synthesis of the frozen RTL, and
-``flow/settings.tcl`` holds it. The plan, the trial on the RTL before the
+outline was fixed at RTL freeze from the synthesis of the frozen RTL at
+850 MHz, and ``flow/settings.tcl`` holds it with that synthesis's areas.
+Synthesized at 1 GHz, the same RTL takes 9,828.8 um2 of cells, 1.7% more,
+which fills the fixed outline to 53.6% at the start. The plan, the trial on the RTL before the
 background operations, windowed rounds and division step (see the run record
 "Trial synthesis and placement") and the frozen RTL give:
 
@@ -111,6 +117,38 @@ south   ``scan_in[8]``, ``scan_out[8]``,              the core width
 ======  ============================================  ======================
 
 The supply pins ``VDD`` and ``VSS`` are the M8 and M9 straps of the power grid.
+
+Port strips
+~~~~~~~~~~~
+
+The port registers of each interface are kept in a strip 8.64 um wide along
+the edge of their pins, spanning the pins' extent plus 2.16 um and rounded to
+whole rows. Each strip is an inclusive region, so other cells may also be
+placed in it. Two strips of one edge that would overlap are split halfway
+between their pin groups, because the placer gives every site to one region
+only and a register in the overlap would stand outside its own. The first
+layout with strips failed sign-off's placement check on 18 APB registers for
+that reason (run ``1ghz-3``).
+
+==============  =====  ===============  =====================================================
+strip           edge   span set by      registers kept in it
+==============  =====  ===============  =====================================================
+output_stage    east   ``form_out_*``   ``u_output`` port registers, the five-entry stream
+                                        buffer with its pointers and count, ``ready_seen``
+input_stage     west   ``form_in_*``    ``u_input`` port registers and its input buffer
+apb_port        west   ``apb_p*``       every register of ``u_apb``
+==============  =====  ===============  =====================================================
+
+The result stream's output stage needs its strip most. Without it, global
+placement puts it beside the queue SRAM in the west band, where the rest of
+``u_output`` reads the queue, and every result bit and ``form_out_ready``
+cross the whole block inside their port budgets. In the strip, only the
+write into the stream buffer crosses, from a register, with the whole cycle.
+The two west strips hold the input and APB logic beside their pins. With the
+east strip alone, global placement moved the whole input and output logic,
+the queue logic and the APB slave to the east band and the multiply array to
+the west, far from the west pins (run ``1ghz-1``,
+``runs/grade_1ghz_closure.rst``).
 
 Clocks
 ------
@@ -196,7 +234,8 @@ The flow stops with an error on a constraint query that matches nothing, an
 endpoint that no constraint times, a macro that is unplaced, outside the
 core, overlapping another or with pins off the M4 tracks, and a supply pin
 that no net reaches. The floorplan check fails unless the core has the set
-aspect and starting utilization, the macros stand where this description
+aspect and the outline fixed at RTL freeze, which the frozen RTL's cells and
+SRAMs fill to the starting utilization, the macros stand where this description
 places them with their orientations and halos, every pin is on its edge and
 layer, the stripes carry no wire, via, pin or abstract obstruction, signals
 stay on M1 to M7, and the nine chains trace from ``scan_in`` to ``scan_out``
@@ -261,6 +300,14 @@ A clock gate that lies more than 30 um from the driver of its net gets a
 the gates on a net near the top of the tree whose wire spans the core. On the
 frozen RTL's core the lehmer and multiply gates stood 45 and 84 um from that
 driver, and their CLK pins reached 72 and 67 ps at SS before the buffers.
+
+A gate near its driver can still hang on a net that runs on to other gates
+across the core. Once the tree stands and the clocks are propagated, every
+gate whose CLK pin is over the tree's 45 ps slew aim at SS on the estimated
+wires gets such a buffer too. The rule was added when the limb ALU's gate
+read 66.6 ps routed without it (run ``1ghz-2``). In the release 1.1 layout no
+gate is over the aim, and the three gates' pins read 17.7 to 31.0 ps routed
+at SS.
 
 The SRAM clock pins are taken off the clock before the tree is built,
 because the tree builder would otherwise put the six macros on a tree of
@@ -374,6 +421,12 @@ or moved, routes those nets again, fills the rows again, and writes
 ``build/flow/eco/squaring_engine.odb``, ``.def``, ``.v`` and ``.gds``. The final
 database is left as it was.
 
+Release 1.1 uses no ECO. Both grades met their limits on the final database,
+so ``make signoff`` does not run ``make eco``, and neither configuration nor
+the views read its output. If a later release closes by ECO, ``make signoff``
+must run that stage, ending with the hold repair of the shift mode, and both
+configurations and the views must read its database.
+
 Results
 ~~~~~~~
 
@@ -402,6 +455,71 @@ utilization                         58.7%
 
 .. image:: layout.png
 
+Speed grades
+------------
+
+The block ships in two grades that differ only in the core clock. Each grade
+has its own sign-off configuration, which includes that grade's locked limits,
+and its own design description, so that the bench, the gate-level runs and the
+power workload run at its period.
+
+=========  ===========  =======================================  ======================
+grade      core period  configuration                            design description
+=========  ===========  =======================================  ======================
+850 MHz    1,176 ps     ``signoff/squaring_engine.toml``         ``design.json``
+1 GHz      1,000 ps     ``signoff/squaring_engine_1ghz.toml``    ``design_1ghz.json``
+=========  ===========  =======================================  ======================
+
+The functional constraints read the core period from ``CORE_PERIOD_PS``,
+which each configuration sets for its functional mode, and use it for the
+clock, the bound on the reset pins and both crossing bounds. The Makefile
+reads the 1 GHz configuration's value and exports it to synthesis and to every
+layout stage, so the layout is closed at 1,000 ps and meets 1,176 ps with the
+difference to spare. The settings common to both grades (files, crossings,
+the scan ports, faults and rebuilt views) are in
+``signoff/squaring_engine.block.toml``. The hand-off carries the functional
+SDC of each grade, ``squaring_engine.func.sdc`` and
+``squaring_engine.func_1ghz.sdc``.
+
+Closing the 1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.0 layout, timed at 1,000 ps, misses by 122.3 ps in the Lehmer
+loop (``runs/grade_1ghz_start.rst``). Its failing register classes all have
+less than 3% of their delay in wires, so they are set by logic that synthesis
+and repair sized for 1,176 ps, mostly in RVT. The two port classes are set by
+the 166 um between the result stream's port registers and their pins. The
+plan per class follows from that, and the last column gives the worst path of
+each class at SS on sign-off's parasitics of the 1.1 layout (run ``1ghz-3``,
+``make paths GRADE=1ghz``).
+
+===================  =========  ====================================================  =========
+class                1.0 at     plan                                                  1.1 at
+                     1 GHz                                                            1 GHz
+===================  =========  ====================================================  =========
+Lehmer loop          -122.3 ps  synthesize and repair at 1,000 ps, with the RTL as    +47.0 ps
+                                it is, so that the select chain gets LVT, SLVT and
+                                larger cells; next, SLVT on the loop's cells; last,
+                                the loop's registers and the cofactor SRAM placed
+                                together
+multiply array       -110.6 ps  synthesize and repair at 1,000 ps                     +51.7 ps
+sequencer            -109.7 ps  synthesize and repair at 1,000 ps                     +53.5 ps
+stream control       -89.4 ps   synthesize and repair at 1,000 ps                     +54.9 ps
+division             -84.6 ps   synthesize and repair at 1,000 ps                     +53.5 ps
+SRAM inputs          -46.4 ps   synthesize and repair at 1,000 ps                     +100.9 ps
+form outputs         -1.3 ps    output stage in a strip at the east pins              +117.6 ps
+form inputs          +8.6 ps    output stage in a strip at the east pins              +55.3 ps
+===================  =========  ====================================================  =========
+
+The first step closed every class. Synthesis at 1,000 ps put 9.9% of the
+cells in SLVT, against 3.9% at 1,176 ps, and the final layout holds 9.6%
+(7,569 of 79,159 cells), well under the 28% cap. The Lehmer loop keeps one
+quotient bit a cycle and all its state in the cycle, with no multicycle
+exception, and its worst path now runs from ``u_lehmer/d[55]`` to
+``u_lehmer/tv[27]`` through 27 cells, 18 of them SLVT. No useful skew is
+used, so the registers at the ports stay within the spread that the clocks
+check allows, and no ECO was needed.
+
 Placement by unit
 -----------------
 
@@ -415,19 +533,21 @@ carry, nearest first, and a cell that drives no named cell takes the unit of
 its drivers. Clock, scan enable and scan input pins take no part in this, so
 the clock tree and the scan enable tree stay grey, as do the fill, decap and tap
 cells. When a sign-off run has left its timing reports in
-``build/signoff/squaring_engine/timing/``, the table also lists, for each
+``build/signoff/squaring_engine_1ghz/timing/`` (or the folder that
+``SIGNOFF_OUT`` names), the table also lists, for each
 unit, the worst setup path at SS and the worst hold path at FF that starts or
 ends in it, and the worst of its paths to its own SRAM or pins. Sign-off lists
 the worst path to every endpoint, so a path that starts in a unit is seen only
 where it is the worst path to its endpoint.
 
 The picture and the figures below are from the final DEF and netlist of run
-release-1 (run record ``runs/signoff_release.rst``), drawn with ``make
-unit-picture`` as of commit 901e2b5, and the slacks are from that run's timing
-reports. Of the 75,900 placed cells, 11,634 keep their unit in their name,
-61,593 take it from the cells they drive and 1,232 from their drivers. The
-other 1,441 are the clock tree (575 cells) and the scan enable tree with the
-scan input buffers (866 cells).
+``1ghz-4``, the release 1.1 layout (``runs/grade_1ghz_closure.rst``), and
+the slacks are from the 1 GHz grade's timing reports of that run. Of the
+79,257 placed cells, 11,638 keep their unit in their name, 64,489 take it
+from the cells they drive and 1,634 from their drivers. The other 1,502 are
+the clock tree (653 cells) and the scan enable tree with the scan input
+buffers (849 cells). The same picture of release 1.0 is kept as
+``runs/grade_1ghz_closure/units_release_1.0.png``.
 
 .. image:: units.png
 
@@ -439,118 +559,101 @@ a group of pins, or the centre channel between the pin edges of the two bank
 columns (x = 63.5 to 145.4 um). The division step (``u_stream/u_division``) and
 its reciprocal unit are counted apart from the rest of the stream control. The
 sequencer row includes the ROM, and the bridge row includes both reset
-synchronizers. All figures are lengths in um, areas in um2 and slacks in ps.
+synchronizers. SLVT is the unit's share of SLVT cells. All figures are lengths
+in um, areas in um2 and slacks in ps.
 
-============  ======  =====  ============  ======  ================  ========  ======  =====
-unit          cells   area   centroid      spread  placed next to    distance  setup   hold
-============  ======  =====  ============  ======  ================  ========  ======  =====
-u_lehmer      11,795  1,517  118.3, 103.8  23.8    east bank column  27.1      +54.9   +14.7
-u_multiply    18,390  2,669  179.4, 73.1   36.2    centre channel    34.0      +66.7   +12.4
-u_banks       2,757   417    72.8, 64.5    28.3    bank SRAMs        29.5      +79.1   +12.3
-u_stream      9,785   1,469  95.9, 68.7    48.7    centre channel    0.0       +91.3   +11.0
-u_division    6,270   902    88.1, 63.8    20.7    centre channel    0.0       +79.1   +11.1
-u_reciprocal  1,334   208    119.0, 54.7   15.1    centre channel    0.0       +91.6   +13.2
-u_sequencer   13,118  1,930  70.2, 20.3    45.6    none                        +67.0   +11.1
-u_alu         2,217   288    101.2, 49.8   16.2    centre channel    0.0       +112.7  +11.0
-u_input       1,852   334    15.2, 73.0    13.9    form_in pins      15.1      +130.2  +13.3
-u_output      3,505   626    43.1, 92.5    39.8    form_out pins     165.8     +146.8  +14.4
-u_queue       1,029   154    23.1, 90.7    19.1    queue SRAM        4.2       +130.2  +14.4
-u_cofactor    516     84     146.4, 27.6   33.5    cofactor SRAM     43.7      +325.7  +16.5
-u_apb         1,174   186    7.7, 41.9     14.5    apb pins          7.7       +917.2  +11.0
-u_bridge      717     133    19.7, 48.7    20.8    apb pins          21.4      +350.8  +13.5
-============  ======  =====  ============  ======  ================  ========  ======  =====
+============  ======  =====  ============  ======  ================  ========  =====  ======  =====
+unit          cells   area   centroid      spread  placed next to    distance  SLVT   setup   hold
+============  ======  =====  ============  ======  ================  ========  =====  ======  =====
+u_lehmer      12,603  1,602  82.7, 21.4    28.1    east bank column  62.7      22.3%  +65.8   +11.7
+u_multiply    18,773  2,701  168.3, 72.3   38.1    centre channel    22.9      8.5%   +60.9   +11.3
+u_banks       2,689   411    79.0, 79.2    26.8    bank SRAMs        24.4      15.4%  +83.3   +14.0
+u_stream      10,106  1,489  87.3, 59.7    56.5    centre channel    0.0       10.2%  +78.1   +11.4
+u_division    6,688   950    71.7, 71.9    29.6    centre channel    0.0       29.2%  +78.1   +9.7
+u_reciprocal  1,360   210    111.2, 66.6   14.3    centre channel    0.0       8.1%   +142.9  +11.8
+u_sequencer   13,790  1,987  98.6, 85.1    57.4    none                        10.5%  +79.5   +11.8
+u_alu         2,272   297    104.2, 60.4   21.3    centre channel    0.0       10.8%  +94.0   +9.7
+u_input       1,898   341    17.3, 81.4    22.4    form_in pins      17.3      2.1%   +174.4  +14.2
+u_output      4,115   671    118.2, 97.7   81.4    form_out pins     90.8      4.7%   +100.7  +11.7
+u_queue       1,026   155    30.7, 114.8   12.4    queue SRAM        11.8      13.5%  +100.7  +11.7
+u_cofactor    525     86     153.1, 36.1   39.8    cofactor SRAM     37.0      1.1%   +154.4  +15.8
+u_apb         1,188   187    10.7, 27.7    11.9    apb pins          10.7      0.8%   +755.4  +8.6
+u_bridge      722     132    23.1, 57.3    35.9    apb pins          33.3      1.9%   +215.9  +11.7
+============  ======  =====  ============  ======  ================  ========  =====  ======  =====
 
-The worst hold path of every unit but the APB slave ends at the scan input
-(SI) of a flop. These short scan paths depend on the clock tree and the hold
-buffers rather than on where the unit sits, so the sections below quote the
-hold paths to the SRAMs and pins instead. The worst hold path of the APB slave
-comes from its own pins (``apb_pwdata[17]`` to ``u_apb/pwdata[17]``).
+The worst hold path of most units ends at the scan input (SI) of a flop.
+These short scan paths depend on the clock tree and the hold buffers rather
+than on where the unit sits. The worst hold path of the APB slave comes from
+its own pins (``apb_pwdata[29]`` to ``u_apb/pwdata[29]``).
 
 Units where the plan puts them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The west band follows the data flow. The form input logic lies 15.1 um from the
-``form_in`` pins, the APB slave 7.7 um from its pins and the queue logic 4.2 um
-from the queue SRAM. The operand bank logic lies between the west bank column
-and the centre, 29.5 um from the nearest bank SRAM, and its SRAM paths have
-room to spare. The read data of ``u_bank3`` reaches ``u_banks/bank_q[3][26]``
-with +797.3 ps of setup slack, and ``u_banks/entry_data[0][12]`` reaches the
-write data of ``u_bank1`` with +21.4 ps of hold slack. The stream control, the
-division step, the reciprocal unit and the limb ALU have their centroids in the
-centre channel. The sequencer has no place in the floorplan and fills the south
-of the west band and of the channel.
+The west band follows the data flow. The form input logic lies 17.3 um from
+the ``form_in`` pins, the APB slave 10.7 um from its pins and the queue logic
+11.8 um from the queue SRAM, with the input and APB port registers in their
+strips at the west edge. The operand bank logic lies 24.4 um from the nearest
+bank SRAM, and its SRAM paths have room to spare. The read data of
+``u_bank3`` reaches ``u_banks/bank_q[3][1]`` with +623.1 ps of setup slack,
+and ``u_banks/entry_data[0][26]`` reaches the write data of ``u_bank1`` with
++23.9 ps of hold slack. The stream control, the division step, the reciprocal
+unit and the limb ALU have their centroids in the centre channel. The
+sequencer has no place in the floorplan and fills the north of the channel.
 
 Multiply array and Lehmer unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The floorplan puts the multiply array in the centre channel and the Lehmer unit
-in the east band beside the east bank column. Global placement has swapped
-them. The multiply array fills the east band, with its centroid 34.0 um east of
-the channel, and the Lehmer unit lies in the north of the channel, 27.1 um west
-of the east bank column.
+The floorplan puts the multiply array in the centre channel and the Lehmer
+unit in the east band beside the east bank column. As in release 1.0, global
+placement puts the multiply array in the east band, with its centroid 22.9 um
+east of the channel, and the Lehmer unit in the south of the channel, 62.7 um
+west of the east bank column.
 
-At sign-off the worst paths of both units lie inside them. The worst setup
-path of the block, +54.9 ps from ``u_lehmer/r0[30]`` to ``u_lehmer/d[48]``, has
-both ends in the Lehmer unit, and the unit stays compact. The worst path of the
-multiply array lies inside a lane, +66.7 ps from
-``u_multiply/digit_one[2][4]`` to ``u_multiply/lane_sum_q[2][25]``. Its worst
-path to another unit has +94.6 ps (``u_multiply/retire_first`` to
-``u_stream/u_division/digit[21]``). Neither unit has a timing path to a bank
-SRAM, because the bank logic registers the read data (``u_banks/bank_q``) and
-drives the write data from its own write buffer.
+The worst paths of both units lie inside them, with less than 3% of their
+delay in wires (``runs/grade_1ghz_closure.rst``). The block's worst setup path
+at 1 GHz, +60.9 ps from ``u_multiply/operand_x[1][58]`` to
+``u_multiply/lane_sum_q[3][30]``, lies inside a lane, and the Lehmer loop's
+worst path has +64.8 ps. Neither unit has a timing path to a bank SRAM,
+because the bank logic registers the read data (``u_banks/bank_q``) and drives
+the write data from its own write buffer, and the bank read paths into the
+array have more than 700 ps to spare. No path justifies a region for either
+unit, so none is used.
 
 If you want the planned order, give ``u_multiply`` a region over the centre
-channel and ``u_lehmer`` one over the east band. The east band has about
-4,630 um2 of rows (42.5 x 128.0 um less the cofactor SRAM and its halo), and
-the Lehmer unit needs 1,517 um2 of it. Because synthesis is flat, a region can
-hold only the registers that keep the unit's name, and the logic between them
-follows them through the wire length that global placement minimizes. No such
-region has been tried.
+channel and ``u_lehmer`` one over the east band. Because synthesis is flat, a
+region can hold only the registers that keep the unit's name, and the logic
+between them follows them through the wire length that global placement
+minimizes.
 
 Form output
 ~~~~~~~~~~~
 
-The form output logic lies in the west band beside the queue SRAM that it
-reads, with its centroid 165.8 um from the ``form_out`` pins on the east edge.
-Its port registers (``form_out_data``, ``form_out_tag`` and the valid, last and
-error flags) stand there too, about 40 um from the west edge in the final DEF,
-so every result bit and ``form_out_ready`` cross the whole block. The cost shows
-when you compare ports with the same budget:
+The form output logic has two parts. The part that reads the banks and
+copies results into the queue lies in the west band beside the queue SRAM,
+which keeps the unit's centroid 90.8 um from the ``form_out`` pins. The
+output stage, the 75 port registers and the five-entry stream buffer ahead
+of them, stands in its strip at the east edge, between x = 198.2 and
+200.9 um, 8 to 11 um from the pins. Only the write into the stream buffer
+crosses the block, from a register, with the whole cycle.
 
-================================================  ======================  ======
-path                                              budget                  slack
-================================================  ======================  ======
-``u_output/form_out_data[5]`` to its port         530 ps output delay     +198.6
-``u_input/form_in_ready`` to its port             530 ps output delay     +362.4
-``form_out_ready`` to ``u_output/form_out_data``  470 ps input delay      +185.0
-``form_in_data[3]`` to ``u_input/port_data``      470 ps input delay      +454.1
-================================================  ======================  ======
+==================================================  ===================  ========  ========
+path                                                budget               1.0       1.1
+==================================================  ===================  ========  ========
+worst form output to its port                       530 ps output delay  -1.3      +150.8
+worst path from ``form_out_ready``                  470 ps input delay   +8.6      +110.9
+==================================================  ===================  ========  ========
 
-The slacks are setup at SS. Crossing the block takes about 165 ps of the output
-budget and 270 ps of the input budget. The block still meets both by 185 ps,
-and the worst hold path at the east pins has +31.3 ps at FF (``form_out_ready``
-to ``u_output/ready_seen``).
-
-A region at the east edge that holds only the port registers of ``u_output``
-would shorten both port paths and move the long wires into register paths
-inside the unit, which have the whole cycle. The path from the queue into the
-output stage already has +702.2 ps (``u_queue/out_read_valid`` to
-``u_output/stream_stage_data[62]``). Moving the whole unit would also stretch
-its paths back to the west band. The worst of them has +146.8 ps, from
-``u_output/stream_stage[0][12]`` to the address of the queue SRAM, and the
-worst to the form input logic has +192.0 ps (to ``u_input/recv_error``). The
-pins cannot move, because the specification puts the results on the east edge,
-and moving the queue SRAM east would take the form input logic away from its
-own pins. No such region has been tried.
+The slacks are setup at SS at 1 GHz, for release 1.0 from
+``runs/grade_1ghz_start.rst`` and for release 1.1 from run ``1ghz-4``. The
+worst hold path at the east pins has +31.0 ps at FF (``form_out_ready`` to
+``u_output/ready_seen``).
 
 Cofactor store
 ~~~~~~~~~~~~~~
 
 The cofactor store logic is split between the south of the east band, beside
 its SRAM, and a small group in the south of the channel, so its centroid lies
-43.7 um from the SRAM. Its SRAM paths have ample slack. The read data reaches
-``u_cofactor/ram_q[2]`` with +823.3 ps of setup slack, and
-``u_cofactor/head[0]`` reaches the SRAM address with +37.9 ps of hold slack.
-Its worst setup path, +325.7 ps from ``u_stream/opcode[3]`` to
-``u_cofactor/head[4]``, comes from the stream control. There is nothing to
-gain from moving it.
+37.0 um from the SRAM. Its SRAM paths have ample slack. The read data reaches
+``u_cofactor/ram_q[15]`` with +657.9 ps of setup slack, and
+``u_cofactor/head[1]`` reaches the SRAM address with +27.1 ps of hold slack.
+There is nothing to gain from moving it.

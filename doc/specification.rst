@@ -5,8 +5,9 @@ The squaring engine squares a binary quadratic form (a, b, c) of negative
 discriminant D, of up to 1,024 bits, and returns the canonical reduced form.
 It is one of eight identical slices of the VDF evaluator chip and is hardened
 as one flat ASAP7 block, ``squaring_engine``, with six ``fakeram_256x64``
-macros. The core runs at 850 MHz (1.176 ns) and the APB slave at 100 MHz on
-its own clock. The ports, registers and stream rules that a user of the block
+macros. The core runs at 850 MHz (1.176 ns) in the first speed grade and at
+1 GHz (1.000 ns) in the second, from one layout, and the APB slave at 100 MHz
+on its own clock. The ports, registers and stream rules that a user of the block
 sees are in the interface description (``doc/interface.rst``). The floorplan,
 pins, power grid and clock tree are in the physical design description
 (``doc/physical.rst``).
@@ -711,8 +712,9 @@ Clocks, resets and modes
 ============  ===========  =========================  =========================
 clock         port         period                     units
 ============  ===========  =========================  =========================
-core_clk      core_clk     1.176 ns (func), 10 ns     every unit but the APB
-                           (shift)                    slave
+core_clk      core_clk     1.176 ns or 1.000 ns by    every unit but the APB
+                           grade (func), 10 ns        slave
+                           (shift)
 apb_clk       apb_clk      10 ns                      apb_slave, the APB half
                                                       of domain_bridge
 ============  ===========  =========================  =========================
@@ -797,7 +799,8 @@ at their LEF size. At 53% starting utilization that gives a core area of
 26,193 um2, which at 1.6:1 on whole rows and sites is a core of 204.660 x
 127.980 um. With the pin margin of 2.16 um on every side the die is 208.980 x
 132.300 um. ``flow/settings.tcl`` holds these sizes, so the floorplan no
-longer follows the netlist.
+longer follows the netlist. The 1 GHz grade's synthesis of the same RTL
+holds 9,828.8 um2 of cells and fills the fixed core to 53.6% at the start.
 
 Planned size
 ------------
@@ -812,5 +815,7 @@ holds 69,117 synthesized cells and 75,792 placed instances (run
 ``freeze-1``, ``runs/signoff_freeze.rst``, and the added cells in
 ``runs/extension_rtl.rst``). The layout of release 1.0 holds the same
 69,117 synthesized cells and 75,900 placed instances (run ``release-1``,
-``runs/signoff_release.rst``). The sign-off limits cap the synthesized
-netlist at 100,000 cells.
+``runs/signoff_release.rst``). The layout of release 1.1, synthesized at
+1 GHz, holds 71,379 synthesized cells and 79,257 placed instances (run
+``1ghz-4``, ``runs/grade_1ghz_closure.rst``). The sign-off limits cap the
+synthesized netlist at 100,000 cells.
