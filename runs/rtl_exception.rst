@@ -7,7 +7,11 @@ Its ``[[retimed]]`` entry used to name every register of the multiply array
 carry-save registers and those after them. The check was run on the layout of
 the frozen RTL (run ``freeze-1``, ``runs/signoff_freeze.rst``) with
 ``signoff run --only rtl``, first without the entry, then with narrower
-ones.
+ones. The layout was later synthesized at the 1 GHz period, and the check
+was redone on that netlist (Layout at the 1 GHz period, below).
+
+Frozen layout
+-------------
 
 Without the entry the check failed::
 
@@ -34,12 +38,15 @@ flags
 =================================  =========  ==========================================
 
 An undecided point does not fail the rtl check, so only the first five rows
-need the entry. The column and retire registers are carry-save pairs whose
-separate bits synthesis re-encodes. ``operand_high`` is the flag that marks
-the high half of a multiplier. At four lanes group 0 always loads 0 into it
-and group 1 loads the MUL mode, and the synthesized D input of
+need the entry. The column and retire registers were taken to be carry-save
+pairs whose separate bits synthesis re-encodes. ``operand_high`` is the flag
+that marks the high half of a multiplier. At four lanes group 0 always loads
+0 into it and group 1 loads the MUL mode, and the synthesized D input of
 ``operand_high[0]`` is its own output ANDed with a term of the beat counter.
-Why the check reads that as a different next state was not traced further.
+Why the check reads that as a different next state was not traced on this
+layout. It was traced on the 1 GHz layout below, where the same five rows
+come from the way the check pairs ``operand_high`` and ``high_q``, and the
+carry-save pairs are kept bit for bit.
 
 With those five patterns the check failed again, on registers that read the
 excluded ones:
@@ -62,11 +69,165 @@ again::
          note: not a full proof: 28 of 35140 compare points rest on 20000 random
                cycles (u_multiply.column_carry[0], ...)
 
-The entry now names these eight patterns, 1,254 of the array's registers.
+The entry then named these eight patterns, 1,254 of the array's registers.
 The rest of ``u_multiply`` (the operand, digit, lane and control registers)
-is compared again. ``make equiv`` still proves the final netlist equal to
-the RTL with registers free, and it runs in ``make signoff``.
+was compared again. ``make equiv`` proved that final netlist equal to the
+RTL with registers free, and it runs in ``make signoff``.
 
-Not checked: the reason the check reads ``operand_high`` and ``high_q`` as
-changed. The runs used the frozen layout, whose netlist is the same as the
-release layout's synthesized netlist (``runs/repeatable_flow.rst``).
+Not checked on this layout: the reason the check reads ``operand_high`` and
+``high_q`` as changed. The runs used the frozen layout, whose netlist is the
+same as the release layout's synthesized netlist
+(``runs/repeatable_flow.rst``).
+
+Layout at the 1 GHz period
+--------------------------
+
+One layout now serves both grades and is synthesized at the 1,000 ps core
+period of the 1 GHz grade (``CORE_PERIOD_PS=1000``), at commit ea6b0a3.
+``make gds`` built it in 2 min 51 s of wall time on six threads. The
+synthesized netlist has 71,379 cells and 11,541 registers, and its SHA-256
+begins with ``527c7758aad0b8df``. Because the netlist differs from the one
+above, the check was run again, alone and without the entry, with
+``signoff run signoff/squaring_engine_1ghz.toml --only rtl -j 4``::
+
+   FAIL  rtl          5 of 6 items passed, 283 s
+         fail registers: 540 of 11555 registers' next states differ from the RTL:
+              u_multiply.column_carry[100], ... and 535 more
+         note: compared only with scan_en = 0
+         note: 1 registers of the RTL have no partner: u_stream.u_division.product_previous[0]
+
+=================================  =========  ==========================================
+registers                          count      state in the check
+=================================  =========  ==========================================
+``u_multiply.column_sum``          135        differs
+``u_multiply.column_carry``        134        differs
+``u_multiply.retire_sum``          135        differs
+``u_multiply.retire_carry``        134        differs
+``u_multiply.operand_high``        2          differs
+``u_lehmer.u0``, ``u1``, ``v0``,   128, 10,   undecided
+``v1``, ``d``, ``qcount`` and six  7, 6
+flags
+``u_alu.write_data``               26         undecided
+``u_multiply.lane_carry_q``        20         undecided
+``u_rom.word``                     3          undecided
+``u_stream.u_division.``           1          only in the RTL
+``product_previous[0]``
+=================================  =========  ==========================================
+
+The rows that differ are the same as on the frozen layout. ``high_q``,
+``high0`` and ``high1`` are not among them. ``product_previous[0]`` is never
+read, because the division step shifts its product window right by at least
+one bit, so synthesis removes it. An RTL register without a partner is only
+a note and does not fail the check.
+
+Cause
+~~~~~
+
+``operand_high`` and ``high_q`` are one-bit unpacked arrays with one entry
+per lane group (``logic operand_high [GROUPS]``). They are written with
+constant indices, so the SystemVerilog reader keeps each as a plain two-bit
+vector and not as a memory, and it places group 0 in bit 1. The RTL was read
+in Yosys with the same reader as the check, and its enable folding shows
+the layout:
+
+::
+
+   Adding EN signal on $driver$operand_high[0] ($dff) from module multiply_array (D = 1'0, Q = \operand_high [1]).
+   Adding EN signal on $driver$high_q[0] ($dff) from module multiply_array (D = \operand_high [1], Q = \high_q [1]).
+
+Synthesis names the flops by group, so ``u_multiply/operand_high[0]`` is
+group 0. The check pairs it with bit 0 of the RTL vector, which is group 1,
+as the proof below confirms.
+Group 0 loads 0 on every beat and group 1 loads the MUL mode, so both
+``operand_high`` pairs differ. ``high_q`` only copies ``operand_high`` one
+beat later, so its swapped pairs still agree. Each lane's rows in the column
+accumulator are shifted by the ``high_q`` of its own group, so every column
+and retire register that depends on ``high_q`` reads as changed.
+
+The synthesized D input of ``operand_high[0]`` is the RTL's function for
+group 0 and needs no relation between registers:
+
+::
+
+   \u_multiply/operand_high[0]$_DFFE_PP_   D = _056974_, QN = _011489_
+   _056974_ = AND2x2 (INVx1 (_011489_), _050197_)
+   _050197_ = AND3x1 (remaining[1].QN, remaining[0].QN, _045370_)
+
+``_045370_`` is low while ``item_valid`` is high, and the same net enables
+the load of ``a_q``. The flop therefore holds until a beat is loaded and
+then takes 0. ``remaining[1]``, which stays 0 from reset at four lanes, is
+still read, so synthesis did not simplify the input with a relation that
+holds only from reset. The synthesis log has no message about these
+registers. Its only line on the multiply array names the end points of the
+latest path.
+
+The pairing was tested with a proof. The final netlist and the RTL were each
+cut at every register in Yosys, so that a register's output is a free input
+and its next state an output, with ``scan_en`` held at 0. The registers that
+the compared next states read were paired by name (``lane_sum_q`` and
+``lane_carry_q`` by lane and bit) and bound to equal values, and each next
+state was proved with Yosys's SAT solver. ``operand_high`` and ``high_q``
+were paired in two ways:
+
+==================================  ========  ==============  ==========
+registers                           compared  paired by bit   paired by
+                                              position        group
+==================================  ========  ==============  ==========
+``operand_high``                    2         2 differ        2 equal
+``high_q``                          2         2 equal         2 equal
+``column_sum``, ``column_carry``,   544       538 differ,     544 equal
+``retire_sum``, ``retire_carry``              6 equal
+==================================  ========  ==============  ==========
+
+Pairing by bit position gives the check's list register for register.
+Pairing by group proves all 548 next states equal to the RTL's, so on this
+netlist synthesis keeps the carry-save pairs bit for bit, and re-encoding is
+not the cause. Every proof was decided, and the bound inputs were checked to
+be satisfiable. The flags took under a second, and the 544 column and retire
+registers took 17 minutes on one thread.
+
+Fix
+~~~
+
+The entry now names only the two flag arrays, four registers:
+
+::
+
+   [[retimed]]
+   registers = ["u_multiply.operand_high*", "u_multiply.high_q*"]
+
+The next states that read them rest on the random runs, and the column and
+retire registers are compared register by register again. The check
+passed::
+
+   PASS  rtl          7 of 7 items passed, 470 s
+         note: compared only with scan_en = 0
+         note: not a full proof: 22 of 35143 compare points rest on 20000 random
+               cycles (u_multiply.high_q[0], u_multiply.lane_carry_q[0][0], ...)
+
+A second run with the committed reason text gave the same lines in 482 s.
+
+==========================  ========  ==========================  ==========
+entry                       patterns  rtl check                   wall time
+==========================  ========  ==========================  ==========
+none                        0         FAIL, 540 registers differ  291 s
+two flag arrays             2         PASS, 22 points on random   478 s
+                                      cycles
+==========================  ========  ==========================  ==========
+
+If you change the lane count or declare these flags as packed vectors, run
+the check without the entry again. A packed declaration would likely make
+the entry unnecessary, but it changes the frozen RTL and was not tried.
+
+Not checked
+~~~~~~~~~~~
+
+The eight-pattern entry was not run on this netlist. ``make equiv`` on the
+final netlist of this layout gave no answer: its search ran out of budget
+after 2,003 s (exit 2), while the rtl check and the proof above shared the
+machine. That is a failure of the equivalence check, so the entry's reason no
+longer cites it. The proof scripts are not kept in the project, and the
+proof covers next states only, with the remaining registers paired by their
+synthesized names. ``high0`` and ``high1`` were left to the check, which
+proved them. The frozen layout's netlist was not proved again. Its list
+matches this one row for row, so the same cause is likely but not shown.

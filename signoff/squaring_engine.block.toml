@@ -86,10 +86,10 @@ scheme = "qualified"
 from = ["u_bridge.response_error", "u_bridge.response_data"]
 reason = "response fields held stable in the core domain while the acknowledge is high, taken by the APB side when the synchronized acknowledge rises"
 
-# Carry-save accumulator re-encoded by synthesis
+# Group flags paired by bit position
 [[retimed]]
-registers = ["u_multiply.column_sum*", "u_multiply.column_carry*", "u_multiply.retire_sum*", "u_multiply.retire_carry*", "u_multiply.high0*", "u_multiply.high1*", "u_multiply.operand_high*", "u_multiply.high_q*"]
-reason = "synthesis re-encodes the carry-save pairs of the multiply array's column accumulator and retire stage, which keep their total but not their separate bits; the upper product halves high0 and high1 are loaded from them, and the high-half flags operand_high and high_q read as changed next states. runs/rtl_exception.rst gives the rtl check's list without this entry. make equiv proves the final netlist equal to the RTL with registers free"
+registers = ["u_multiply.operand_high*", "u_multiply.high_q*"]
+reason = "operand_high and high_q are one-bit arrays with one entry per lane group. The rtl check reads each as a two-bit vector whose bit 0 holds group 1, and pairs that bit with the netlist register of group 0, so both operand_high registers and the column and retire registers fed by high_q read as changed. Paired by group, all 548 of these next states were proved equal to the RTL's on the layout synthesized at the 1 GHz period (runs/rtl_exception.rst)"
 
 # Faults that the own checks must catch
 [[fault]]
