@@ -2,6 +2,10 @@
 
 EQUIV_THREADS = 6
 EQUIV_WALL_S = 2700
+
+# The synthesis stages guide the proof; without them the netlist synthesized at 1 GHz had no answer
+# after 1,200 s, and with them it is proved in under a minute.
+EQUIV_HINTS = $(FLOW)/synth/stages
 ASAP7_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(ASAP7_LIBERTY)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) $(ASAP7_LIBERTY)/fakeram_256x64.lib
@@ -35,6 +39,7 @@ define write_equivalence_job
   echo "log_file: 'equivalence.log'"; \
   echo "threads: $(EQUIV_THREADS)"; \
   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+  if [ -d $(EQUIV_HINTS) ]; then rm -rf $(1)/in/stages && cp -r $(EQUIV_HINTS) $(1)/in/stages && echo "hints: ['in/stages']"; fi; \
 } > $(1)/job.yaml
 endef
 comma := ,

@@ -33,8 +33,8 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ sync_2ff* || ref_name
 }
 read_sdc -read_dir /opt/signoff $sdc
 
-# Synthesize
-synthesize
+# Synthesize, keeping the inner stages for the equivalence checker
+synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
 report_checks -path_count 20 > $out_dir/paths.txt
