@@ -1,4 +1,4 @@
-# Written by flow/views.tcl (make views) from the design inputs of commit 039e3a8
+# Written by flow/views.tcl (make views) from the design inputs of commit fc08c2a
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
