@@ -8,8 +8,12 @@ the timing views describe the whole block. A flat timing run at the chip
 therefore needs only the block's netlist and its SPEF (``read_spef -path``
 with the instance name of each copy).
 
-The figures in these notes come from the layout of run release-1
-(runs/signoff_release.rst), which carries the RTL frozen at commit 609ae07.
+The block ships in two speed grades, with the core clock at 850 MHz or at
+1 GHz. Both are the same layout, which is closed at 1 GHz, and the grades
+differ only in the functional constraints that you time them with. The
+figures in these notes come from the layout of release 1.1 (run ``1ghz-4``,
+``runs/signoff_release_1_1.rst``), which carries the RTL frozen at commit
+609ae07.
 Figures of the layout and of the clock trees are quoted from
 ``views/squaring_engine.summary.txt`` with the name of their line, such as
 ``die_width_um``, so that you can compare them with the summary of a later
@@ -33,8 +37,11 @@ file                                        contents
 ``squaring_engine.lef``                     LEF abstract for the chip's placement and routing
 ``squaring_engine.ss.lib``                  Liberty timing model of each corner: SS 0.63 V
 (``.tt.lib``, ``.ff.lib``)                  100 C, TT 0.70 V 25 C and FF 0.77 V 0 C
-``squaring_engine.func.sdc``                constraints of each mode, with the port budgets
-(``.shift.sdc``)                            resolved against the built clock tree
+``squaring_engine.func.sdc``                functional constraints of the 850 MHz grade, with
+                                            the port budgets resolved against the built
+                                            clock tree
+``squaring_engine.func_1ghz.sdc``           the same for the 1 GHz grade
+``squaring_engine.shift.sdc``               constraints of the scan shift mode
 ``squaring_engine.scan.def``                scan chains as the SCANCHAINS section of a DEF
 ``squaring_engine.scan_chains.json``        the same chains as JSON
 ``squaring_engine.summary.txt``             the figures that these notes quote
@@ -143,7 +150,7 @@ Place each copy so that these tracks fall on the chip's. The die height is
 its lower edge. An FS copy must therefore stand 0.012 um, plus a whole number
 of M4 pitches, higher on the chip's M4 grid than an N copy.
 
-No wire, strap or cell of the block comes within 1.753 um of the north edge
+No wire, strap or cell of the block comes within 0.985 um of the north edge
 (``north_clearance_um``). An N copy and an FS copy above it can therefore
 share that edge, which makes a pair 264.600 um tall with the scan pins on its
 outer edges. The edges with pins need a channel for your wires to them, whose
@@ -197,18 +204,36 @@ M9 straps of both nets.
 
 The specification allows a static drop of 3% on each rail, and the block's
 drop adds to that of your grid. Sign-off measured the drop inside the block
-with ideal supplies on the ten M9 straps of each net and each SRAM at 3 mW. It
-found 1.495% on ``VDD`` (10.5 mV) and 1.292% on ``VSS`` (9.05 mV) (run
-release-1). Your grid may therefore drop at most 1.505% of the supply on
-``VDD`` (10.5 mV at 0.70 V) and 1.708% on ``VSS`` (11.95 mV) between the bumps
-and the M9 straps of each copy. A copy takes 54.8 mW at TT on the sustained
-workload (run release-1), about 78 mA at 0.70 V, so the eight copies take
-about 0.63 A.
+with ideal supplies on the ten M9 straps of each net, at the power of the
+sustained workload at TT with each SRAM at the figure that its grade's
+limits give (3.0 mW at 850 MHz, 3.6 mW at 1 GHz) added to what the SRAM's
+timing view gives for the workload:
+
+=========  ========  =================  =================  ============  ============
+grade      power     drop on VDD        drop on VSS        left on VDD   left on VSS
+=========  ========  =================  =================  ============  ============
+850 MHz    55.5 mW   1.411% (9.88 mV)   1.327% (9.29 mV)   1.589%        1.673%
+1 GHz      65.4 mW   1.672% (11.70 mV)  1.561% (10.93 mV)  1.328%        1.439%
+=========  ========  =================  =================  ============  ============
+
+Size your grid to the 1 GHz grade, whose drop is larger. Between the bumps
+and the M9 straps of each copy your grid may then drop at most 1.328% of the
+supply on ``VDD`` (9.30 mV at 0.70 V) and 1.439% on ``VSS`` (10.07 mV). A
+copy of the 1 GHz grade takes 65.4 mW at TT on the sustained workload, about
+93 mA at 0.70 V, so the eight copies take about 0.75 A (at 850 MHz, 55.5 mW,
+79 mA and 0.63 A). The figures are from the whole sign-off of each grade on
+the release 1.1 layout (``runs/signoff_release_1_1.rst``).
+
+Of the 65.4 mW at 1 GHz, 38.7 mW is the SRAMs: 17.1 mW that their timing
+view gives for the workload's accesses, and 21.6 mW that the limits add at
+3.6 mW a macro. The rest is 13.4 mW in the flops, 8.0 mW in the other logic
+and 5.3 mW in the clock tree, and leakage is 0.9 mW of the total. The power figures
+rest on the SRAM's typical-only view and are estimates.
 
 Clocks
 ------
 
-``core_clk`` (850 MHz in func) and ``apb_clk`` (100 MHz) are asynchronous to
+``core_clk`` (850 MHz or 1 GHz in func, by grade) and ``apb_clk`` (100 MHz) are asynchronous to
 each other, and both are 10 ns in shift mode. Each has a separate tree inside
 the block. The insertion delay from an ideal edge at the clock pin to the
 clock pins of the registers, without derates, is:
@@ -216,12 +241,12 @@ clock pins of the registers, without derates, is:
 =========  ======  =========  ======  ======  ======  =================
 clock      corner  registers  min     mean    max     summary line
 =========  ======  =========  ======  ======  ======  =================
-core_clk   SS      11,153     189.3   206.8   238.5   ``latency_core_clk_ss_ps``
-core_clk   TT      11,153     143.4   156.3   180.6   ``latency_core_clk_tt_ps``
-core_clk   FF      11,153     117.0   127.9   148.2   ``latency_core_clk_ff_ps``
-apb_clk    SS      389        75.1    79.5    83.3    ``latency_apb_clk_ss_ps``
-apb_clk    TT      389        57.1    60.1    63.0    ``latency_apb_clk_tt_ps``
-apb_clk    FF      389        46.9    49.1    51.7    ``latency_apb_clk_ff_ps``
+core_clk   SS      11,152     193.3   213.0   250.7   ``latency_core_clk_ss_ps``
+core_clk   TT      11,152     147.7   161.7   189.8   ``latency_core_clk_tt_ps``
+core_clk   FF      11,152     120.6   133.4   156.3   ``latency_core_clk_ff_ps``
+apb_clk    SS      389        73.8    77.7    82.9    ``latency_apb_clk_ss_ps``
+apb_clk    TT      389        55.6    58.7    63.2    ``latency_apb_clk_tt_ps``
+apb_clk    FF      389        45.3    48.1    52.1    ``latency_apb_clk_ff_ps``
 =========  ======  =========  ======  ======  ======  =================
 
 The delays are in ps. The minimum takes each register's early arrival, the
@@ -242,9 +267,11 @@ views' SDC names with ``-reference_pin``. An input budget of 470 ps thus
 means that the data may reach the pin up to 470 ps after the block's
 registers see the edge. An output budget of 530 ps is what your path from the
 pin to its capturing register may take, when that register is clocked
-together with the block's registers. At SS, sign-off found the 173 port
-registers of ``core_clk`` within 11.0 ps of the mean arrival (run
-release-1).
+together with the block's registers. Both grades have the same budgets in
+ps, since the neighbours' share does not shrink with the block's clock. At
+SS, sign-off found the 173 port registers of ``core_clk`` within 20.5 ps of
+the mean arrival, against 5% of the period (58.8 ps at 850 MHz, 50 ps at
+1 GHz).
 
 ==========================================  ==========  =================  ==========
 ports                                       clock       func (max, min)    shift
@@ -265,7 +292,8 @@ ports                                       clock       func (max, min)    shift
 ``scan_in[8]``                              apb_clk     input 470, 0 ps    4.0 ns
 ``scan_out[8]``                             apb_clk     output 530, 0 ps   4.0 ns
 ``scan_en``                                 core_clk    held at 0          4.0 ns
-``core_rst_n``, ``apb_rst_n``               none        1,176 ps to the    4.0 ns
+``core_rst_n``, ``apb_rst_n``               none        one core period    4.0 ns
+                                                        to the
                                                         synchronizer
 ==========================================  ==========  =================  ==========
 
@@ -315,8 +343,8 @@ Modes
 =======  =========  ==========================================================
 mode     scan_en    clocks
 =======  =========  ==========================================================
-func     0          ``core_clk`` at 1.176 ns and ``apb_clk`` at 10 ns,
-                    asynchronous
+func     0          ``core_clk`` at 1.176 ns (850 MHz grade) or 1.000 ns
+                    (1 GHz grade) and ``apb_clk`` at 10 ns, asynchronous
 shift    1          both clocks at 10 ns from the tester
 =======  =========  ==========================================================
 
@@ -333,8 +361,9 @@ chains (the ``scan_chain_*`` lines of the summary):
 =======  ==========  =====  ===============  ================  ============
 chain    clock       flops  input            output            scan_out
 =======  ==========  =====  ===============  ================  ============
-0        core_clk    1,392  ``scan_in[0]``   ``scan_out[0]``   not inverted
-1 to 7   core_clk    1,393  ``scan_in[i]``   ``scan_out[i]``   inverted
+0 and 4  core_clk    1,392  ``scan_in[i]``   ``scan_out[i]``   not inverted
+1 to 3,  core_clk    1,393  ``scan_in[i]``   ``scan_out[i]``   inverted
+5 to 7
 8        apb_clk     381    ``scan_in[8]``   ``scan_out[8]``   inverted
 =======  ==========  =====  ===============  ================  ============
 
@@ -359,15 +388,17 @@ What the timing models leave out
 --------------------------------
 
 Each Liberty model was written in a session that loaded only its corner's
-libraries, from the functional constraints without their
-``set_driving_cell`` lines. The clock-to-output and setup and hold figures
+libraries, from the 1 GHz grade's functional constraints without their
+``set_driving_cell`` lines. Its arcs do not depend on the period, so the
+models serve both grades. The clock-to-output and setup and hold figures
 therefore count from the clock pin, with the insertion delay inside them.
 A model holds only the arcs at the pins, so these parts of the block's
 constraints are missing from it:
 
 - The paths between ``core_clk`` and ``apb_clk``. Each crossing is a
   request and acknowledge handshake or a status bit behind a ``sync_2ff``, so
-  the block bounds each path by one core period (1,176 ps, or 10 ns in shift)
+  the block bounds each path by one core period (1,176 ps or 1,000 ps by
+  grade, or 10 ns in shift)
   without clock latency and checks no hold between the clocks. A flat run on
   the netlist must take these exceptions from the views' SDC.
 - The reset pins. The block bounds each by a maximum delay to its synchronizer
@@ -388,11 +419,12 @@ Known limits
   use it, with a derate of 10% instead of the 5% of the cells, and figures
   that rest on SRAM timing are estimates.
 - The extraction rules of the ASAP7 platform have one process model, so the
-  three SPEF files carry the same parasitics (92.80 pF of wire capacitance
-  at each corner, run release-1). They are written one a corner so that
+  three SPEF files carry the same parasitics (109.13 pF, the sum of the
+  nets' total capacitance in each file of release 1.1). They are written one
+  a corner so that
   a flow that reads a file for each corner finds them.
 - The SRAM has no layout, so its six instances are empty cells in the GDS, and
   the chip's layout must supply them.
-- The committed views and the figures here belong to the layout of run
-  release-1. A new final layout needs ``make handoff-views`` and new
-  figures from its summary.
+- The committed views and the figures here belong to the layout of release
+  1.1 (run ``1ghz-4``). A new final layout needs ``make handoff-views`` and
+  new figures from its summary.
