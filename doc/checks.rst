@@ -140,6 +140,18 @@ The checks
    between stripes must be obstructed over the full height of the block
    (design review finding DR6). A DEF without routed nets fails.
 
+``prove-retimed``
+   Backs the rtl check's ``[[retimed]]`` entry in
+   ``signoff/squaring_engine.block.toml``. It cuts the final netlist and the
+   RTL at every register in Yosys, drives each RTL register bit from the
+   netlist flop paired with it, holds ``scan_en`` at 0 and proves each next
+   state of ``operand_high``, ``high_q`` and the column and retire registers
+   of the multiply array with Yosys's SAT solver, in four jobs side by side.
+   Registers are paired by name, and an unpacked array by element and bit, as
+   synthesis names them. A next state left undecided after 10 minutes, or a
+   proof that runs past an hour, fails. The script is in ``tests/retimed/``.
+   The check runs alone and is not part of ``make checks``.
+
 Seen to fail
 ------------
 
@@ -183,6 +195,9 @@ check                  broken input                                result
 ``check-m7``           abstract with one gap left unobstructed,    FAIL on the open gap, and on the
                        and the stock abstract of the placed block  whole-block obstruction
 ``check-m7``           the placed DEF                              no routed net, FAIL
+``prove-retimed``      final netlist with each one-bit array       540 of 548 next states differ, FAIL
+                       paired by bit position, as the rtl check
+                       pairs it (``RETIMED_PAIR=bits``)
 =====================  ==========================================  ==========================================
 
 Current figures

@@ -161,13 +161,20 @@ holds only from reset. The synthesis log has no message about these
 registers. Its only line on the multiply array names the end points of the
 latest path.
 
-The pairing was tested with a proof. The final netlist and the RTL were each
-cut at every register in Yosys, so that a register's output is a free input
-and its next state an output, with ``scan_en`` held at 0. The registers that
-the compared next states read were paired by name (``lane_sum_q`` and
-``lane_carry_q`` by lane and bit) and bound to equal values, and each next
-state was proved with Yosys's SAT solver. ``operand_high`` and ``high_q``
-were paired in two ways:
+The pairing is tested by ``make prove-retimed``. Its script,
+``tests/retimed/prove_retimed.py``, cuts the final netlist and the RTL at
+every register in Yosys, so that a register's output is a free input and its
+next state an output. Each RTL register bit is driven by the netlist flop
+that it is paired with, ``scan_en`` is held at 0, and each next state of
+``operand_high``, ``high_q`` and the column and retire registers is proved
+with Yosys's SAT solver, in four jobs side by side. Registers are paired by
+name, and an unpacked array by element and bit, as synthesis names them
+(``lane_sum_q[2][5]`` is bit 5 of lane 2). With ``RETIMED_PAIR=bits`` a
+one-bit array is paired by bit position instead, as the check pairs it. All
+11,535 flops of the netlist have a partner. The 28 RTL register bits without
+one are bits that the netlist does not have, such as ``u_rom.word`` and
+``product_previous[0]``. They stay free, and a free bit can only make a
+proof fail.
 
 ==================================  ========  ==============  ==========
 registers                           compared  paired by bit   paired by
@@ -179,12 +186,28 @@ registers                           compared  paired by bit   paired by
 ``retire_sum``, ``retire_carry``              6 equal
 ==================================  ========  ==============  ==========
 
-Pairing by bit position gives the check's list register for register.
+::
+
+   prove-retimed: PASS, 548 of 548 next states equal when paired by group
+   prove-retimed: FAIL, 540 of 548 next states differ and 0 are undecided when paired by bit position
+
+The 540 registers that differ when paired by bit position are the ones that
+the check lists as differing in its ``points.txt``, register for register.
 Pairing by group proves all 548 next states equal to the RTL's, so on this
 netlist synthesis keeps the carry-save pairs bit for bit, and re-encoding is
-not the cause. Every proof was decided, and the bound inputs were checked to
-be satisfiable. The flags took under a second, and the 544 column and retire
-registers took 17 minutes on one thread.
+not the cause. The pairs are joined by wires and not by assumptions, so no
+proof can pass vacuously. A next state that is not decided within 10
+minutes, a whole proof that runs past an hour, a missing input or a job that
+stops with an error fails the target.
+
+================================================  ======  =========
+run                                               result  wall time
+================================================  ======  =========
+``make prove-retimed``                            PASS    388 s
+``make prove-retimed RETIMED_PAIR=bits``          FAIL    381 s
+================================================  ======  =========
+
+Both runs used four threads while the machine was shared with other work.
 
 Fix
 ~~~
@@ -205,7 +228,9 @@ passed::
          note: not a full proof: 22 of 35143 compare points rest on 20000 random
                cycles (u_multiply.high_q[0], u_multiply.lane_carry_q[0][0], ...)
 
-A second run with the committed reason text gave the same lines in 482 s.
+A second run with the reason text of that time gave the same lines in
+482 s. The reason has since been changed to name ``make prove-retimed``,
+and the check was not run again after that.
 
 ==========================  ========  ==========================  ==========
 entry                       patterns  rtl check                   wall time
@@ -216,18 +241,22 @@ two flag arrays             2         PASS, 22 points on random   478 s
 ==========================  ========  ==========================  ==========
 
 If you change the lane count or declare these flags as packed vectors, run
-the check without the entry again. A packed declaration would likely make
-the entry unnecessary, but it changes the frozen RTL and was not tried.
+the check without the entry and ``make prove-retimed`` again. A packed
+declaration would likely make the entry unnecessary, but it changes the
+frozen RTL and was not tried.
 
 Not checked
 ~~~~~~~~~~~
 
-The eight-pattern entry was not run on this netlist. ``make equiv`` on the
-final netlist of this layout gave no answer: its search ran out of budget
-after 2,003 s (exit 2), while the rtl check and the proof above shared the
-machine. That is a failure of the equivalence check, so the entry's reason no
-longer cites it. The proof scripts are not kept in the project, and the
-proof covers next states only, with the remaining registers paired by their
-synthesized names. ``high0`` and ``high1`` were left to the check, which
-proved them. The frozen layout's netlist was not proved again. Its list
-matches this one row for row, so the same cause is likely but not shown.
+The eight-pattern entry was not run on this netlist. ``make equiv
+STAGE=final`` gave no answer within its budget. Its search ran out after
+2,003 s (exit 2), while the rtl check and other runs shared the machine.
+That is a failure of the equivalence check, so the entry's reason does not
+cite it. ``make equiv STAGE=final`` is run again separately.
+
+``make prove-retimed`` covers next states only. It shows that the netlist
+computes the RTL's next state from the values of paired registers, not that
+paired registers agree in every reachable state. ``high0`` and ``high1``
+were left to the check, which proved them. The frozen layout's netlist was
+not proved again. Its list matches this one row for row, so the same cause
+is likely but not shown.

@@ -89,7 +89,7 @@ reason = "response fields held stable in the core domain while the acknowledge i
 # Group flags paired by bit position
 [[retimed]]
 registers = ["u_multiply.operand_high*", "u_multiply.high_q*"]
-reason = "operand_high and high_q are one-bit arrays with one entry per lane group. The rtl check reads each as a two-bit vector whose bit 0 holds group 1, and pairs that bit with the netlist register of group 0, so both operand_high registers and the column and retire registers fed by high_q read as changed. Paired by group, all 548 of these next states were proved equal to the RTL's on the layout synthesized at the 1 GHz period (runs/rtl_exception.rst)"
+reason = "operand_high and high_q are one-bit arrays with one entry per lane group. The rtl check reads each as a two-bit vector whose bit 0 holds group 1, and pairs that bit with the netlist register of group 0, so both operand_high registers and the column and retire registers fed by high_q read as changed. Paired by group, make prove-retimed proves all 548 of these next states equal to the RTL's on the final netlist"
 
 # Faults that the own checks must catch
 [[fault]]

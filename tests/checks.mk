@@ -32,7 +32,7 @@ STAGE_CHECKS_synth := equiv check-reset check-slvt
 STAGE_CHECKS_placed := equiv check-scan check-reset check-slvt check-utilization
 STAGE_CHECKS_final := $(STAGE_CHECKS_placed) check-clocks check-m7
 
-.PHONY: checks equiv check-scan check-reset check-slvt check-utilization check-clocks check-m7
+.PHONY: checks equiv check-scan check-reset check-slvt check-utilization check-clocks check-m7 prove-retimed
 
 # Require an input, so a check that cannot run fails
 need = @for file in $(1); do [ -s "$$file" ] || { echo "$@: FAIL, cannot run: $$file is missing"; exit 1; }; done
@@ -171,6 +171,16 @@ check-clocks:
 check-m7:
 	$(call need,$(FINAL_DEF))
 	@$(PYTHON) scripts/check_m7.py --def $(FINAL_DEF) --settings flow/settings.tcl $(if $(ABSTRACT_LEF),--abstract $(ABSTRACT_LEF))
+
+# Next states of the retimed registers
+# Registers are paired by group, as synthesis names them. RETIMED_PAIR=bits pairs a one-bit array by bit
+# position instead, as the rtl check does, and must fail.
+RETIMED_NETLIST ?= $(FINAL_NETLIST)
+RETIMED_PAIR ?= group
+prove-retimed:
+	$(call need,$(RETIMED_NETLIST) $(DESIGN_JSON))
+	@$(PYTHON) tests/retimed/prove_retimed.py --netlist $(RETIMED_NETLIST) --design $(DESIGN_JSON) \
+	  --pair $(RETIMED_PAIR) --work $(CHECKS)/retimed --jobs 4
 
 # Every check that applies to the stage reached
 checks:
