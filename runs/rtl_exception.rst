@@ -249,10 +249,16 @@ Not checked
 ~~~~~~~~~~~
 
 The eight-pattern entry was not run on this netlist. ``make equiv
-STAGE=final`` gave no answer within its budget. Its search ran out after
-2,003 s (exit 2), while the rtl check and other runs shared the machine.
-That is a failure of the equivalence check, so the entry's reason does not
-cite it. ``make equiv STAGE=final`` is run again separately.
+STAGE=final`` first gave no answer within its budget. Its search ran out
+after 2,003 s (exit 2) while the rtl check and other runs shared the
+machine, and a second run alone had no answer after 1,200 s and was
+stopped. The equivalence job now takes the synthesis stages as hints, and
+with them the same final netlist was proved equal to the RTL in 24 s::
+
+   equiv: PASS, build/checks/final/squaring_engine.v equals the RTL (24 s)
+
+The entry's reason does not cite it, since the equivalence check leaves
+registers free and proves outputs and register states as a whole.
 
 ``make prove-retimed`` covers next states only. It shows that the netlist
 computes the RTL's next state from the values of paired registers, not that
