@@ -257,8 +257,8 @@ with them the same final netlist was proved equal to the RTL in 24 s::
 
    equiv: PASS, build/checks/final/squaring_engine.v equals the RTL (24 s)
 
-The entry's reason does not cite it, since the equivalence check leaves
-registers free and proves outputs and register states as a whole.
+The entry's reason does not cite it, since the equivalence check proves the
+outputs with registers free, not each register's next state.
 
 ``make prove-retimed`` covers next states only. It shows that the netlist
 computes the RTL's next state from the values of paired registers, not that
