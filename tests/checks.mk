@@ -30,7 +30,7 @@ RESET_NETLIST ?= $(CHECK_NETLIST)
 
 STAGE_CHECKS_synth := equiv check-reset check-slvt
 STAGE_CHECKS_placed := equiv check-scan check-reset check-slvt check-utilization
-STAGE_CHECKS_final := $(STAGE_CHECKS_placed) check-clocks check-m7
+STAGE_CHECKS_final := $(STAGE_CHECKS_placed) check-clocks check-m7 prove-retimed
 
 .PHONY: checks equiv check-scan check-reset check-slvt check-utilization check-clocks check-m7 prove-retimed
 
