@@ -23,8 +23,8 @@ stage      reached when this exists        checks that apply
 synth      the synthesized netlist         ``equiv``, ``check-reset``, ``check-slvt``
 placed     ``build/flow/placed.def``       the above, ``check-scan`` and
                                            ``check-utilization``
-final      ``build/flow/final/``           the above, ``check-clocks`` and
-           ``squaring_engine.def``         ``check-m7``
+final      ``build/flow/final/``           the above, ``check-clocks``,
+           ``squaring_engine.def``         ``check-m7`` and ``prove-retimed``
 =========  ==============================  =========================================
 
 The checks read a flat netlist of the stage, written into
