@@ -126,6 +126,28 @@ idle machine. Every step passed, in 754 s::
    ci: every step passed
    ci exit 0 after 754 s
 
+CI with the 1 GHz grade
+-----------------------
+
+Release 1.1 added two steps, the bench at the 1 GHz grade's period
+(``bench-1ghz``) after the regression and the early sign-off of the 1 GHz
+configuration inside ``early``, and gave the equivalence job the synthesis
+stages as hints. ``.ci/run`` ran on a fresh clone of commit 799a68b with an
+empty HOME and an empty build folder, while the machine was otherwise
+quiet, and every step passed in 716 s::
+
+   ci: place passed in 48 s
+   ci: early passed in 396 s
+   ci: regression passed in 464 s
+   ci: ci-equiv passed in 28 s
+   ci: bench-1ghz passed in 44 s
+   ci: test-division passed in 397 s
+   ci: every step passed
+   exit 0 after 716 s
+
+The early sign-off now takes two runs, 396 s against 252 s, and the unit
+tests still set the length of a run.
+
 Not run or not changed
 ----------------------
 
