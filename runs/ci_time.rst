@@ -133,8 +133,8 @@ Release 1.1 added two steps, the bench at the 1 GHz grade's period
 (``bench-1ghz``) after the regression and the early sign-off of the 1 GHz
 configuration inside ``early``, and gave the equivalence job the synthesis
 stages as hints. ``.ci/run`` ran on a fresh clone of commit 799a68b with an
-empty HOME and an empty build folder, while the machine was otherwise
-quiet, and every step passed in 716 s::
+empty HOME and an empty build folder, beside a proof of four jobs,
+and every step passed in 716 s::
 
    ci: place passed in 48 s
    ci: early passed in 396 s
