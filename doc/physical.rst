@@ -430,25 +430,26 @@ configurations and the views must read its database.
 Results
 ~~~~~~~
 
-The figures below are from the whole sign-off of the release layout (run
-``release-1``, ``runs/signoff_release.rst``). Figures that touch the SRAMs
-rest on their typical-only view and are estimates.
+The figures below are from the whole sign-off of each grade on the release
+1.1 layout (run ``1ghz-4``, ``runs/signoff_release_1_1.rst``). Figures that
+touch the SRAMs rest on their typical-only view and are estimates.
 
-==================================  ====================
+==================================  ========================================
 figure                              value
-==================================  ====================
-setup slack, func, SS               +0.055 ns, in the Lehmer loop
-hold slack, func and shift, FF      +0.011 ns
-core_clk mean latency, SS           214 ps
-clock skew                          36 ps
-registers at ports, spread, SS      11 ps
-clock pin slew, TT                  29 ps
+==================================  ========================================
+setup slack, func, SS               +0.237 ns at 850 MHz, +0.061 ns at 1 GHz,
+                                    in the multiply array
+hold slack, func and shift, FF      +0.0086 ns
+core_clk mean latency, SS           224 ps
+clock skew                          41 ps
+registers at ports, spread, SS      20.5 ps
+clock pin slew, TT                  32 ps
 router violations                   0
 DRC and LVS                         pass
-signal wire length                  579,621 um
-placed cells, fill and taps aside   75,900
-utilization                         58.7%
-==================================  ====================
+signal wire length                  609,960 um
+placed cells, fill and taps aside   79,257
+utilization                         59.5%
+==================================  ========================================
 
 ``doc/layout.png`` is the small picture of ``make layout-picture``, reduced to
 64 colours:
