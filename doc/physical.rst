@@ -491,33 +491,33 @@ less than 3% of their delay in wires, so they are set by logic that synthesis
 and repair sized for 1,176 ps, mostly in RVT. The two port classes are set by
 the 166 um between the result stream's port registers and their pins. The
 plan per class follows from that, and the last column gives the worst path of
-each class at SS on sign-off's parasitics of the 1.1 layout (run ``1ghz-3``,
+each class at SS on sign-off's parasitics of the 1.1 layout (run ``1ghz-4``,
 ``make paths GRADE=1ghz``).
 
 ===================  =========  ====================================================  =========
 class                1.0 at     plan                                                  1.1 at
                      1 GHz                                                            1 GHz
 ===================  =========  ====================================================  =========
-Lehmer loop          -122.3 ps  synthesize and repair at 1,000 ps, with the RTL as    +47.0 ps
+Lehmer loop          -122.3 ps  synthesize and repair at 1,000 ps, with the RTL as    +64.8 ps
                                 it is, so that the select chain gets LVT, SLVT and
                                 larger cells; next, SLVT on the loop's cells; last,
                                 the loop's registers and the cofactor SRAM placed
                                 together
-multiply array       -110.6 ps  synthesize and repair at 1,000 ps                     +51.7 ps
-sequencer            -109.7 ps  synthesize and repair at 1,000 ps                     +53.5 ps
-stream control       -89.4 ps   synthesize and repair at 1,000 ps                     +54.9 ps
-division             -84.6 ps   synthesize and repair at 1,000 ps                     +53.5 ps
-SRAM inputs          -46.4 ps   synthesize and repair at 1,000 ps                     +100.9 ps
-form outputs         -1.3 ps    output stage in a strip at the east pins              +117.6 ps
-form inputs          +8.6 ps    output stage in a strip at the east pins              +55.3 ps
+multiply array       -110.6 ps  synthesize and repair at 1,000 ps                     +60.9 ps
+sequencer            -109.7 ps  synthesize and repair at 1,000 ps                     +83.1 ps
+stream control       -89.4 ps   synthesize and repair at 1,000 ps                     +73.5 ps
+division             -84.6 ps   synthesize and repair at 1,000 ps                     +80.2 ps
+SRAM inputs          -46.4 ps   synthesize and repair at 1,000 ps                     +95.8 ps
+form outputs         -1.3 ps    output stage in a strip at the east pins              +150.8 ps
+form inputs          +8.6 ps    output stage in a strip at the east pins              +110.9 ps
 ===================  =========  ====================================================  =========
 
 The first step closed every class. Synthesis at 1,000 ps put 9.9% of the
-cells in SLVT, against 3.9% at 1,176 ps, and the final layout holds 9.6%
-(7,569 of 79,159 cells), well under the 28% cap. The Lehmer loop keeps one
+cells in SLVT, against 3.9% at 1,176 ps, and the final layout holds 12.6%
+(10,005 of 79,257 cells), well under the 28% cap. The Lehmer loop keeps one
 quotient bit a cycle and all its state in the cycle, with no multicycle
-exception, and its worst path now runs from ``u_lehmer/d[55]`` to
-``u_lehmer/tv[27]`` through 27 cells, 18 of them SLVT. No useful skew is
+exception, and its worst path now runs from ``u_lehmer/d[12]`` to
+``u_lehmer/tv[30]`` through 27 cells, 20 of them SLVT. No useful skew is
 used, so the registers at the ports stay within the spread that the clocks
 check allows, and no ECO was needed.
 
