@@ -32,6 +32,11 @@ plusarg           default          meaning
 ``+vectors=``     ``tests/cases``  folder of the vector files
 ================  ===============  ==========================================
 
+The sign-off command adds ``+period_ns`` from the design description of the
+grade, 1.176 for the 850 MHz grade (``design.json``) and 1.000 for the 1 GHz
+grade (``design_1ghz.json``), so the same runs pass at both periods.
+``make bench`` runs them at 1.176 ns and ``make bench-1ghz`` at 1.000 ns.
+
 A run passes when its last line is ``BENCH PASS``. Every mismatch is reported
 with ``$error`` and its time, and a run that finds one ends with
 ``BENCH FAIL`` (in Verilator the first ``$error`` ends the run). The bench
