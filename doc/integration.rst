@@ -297,6 +297,24 @@ ports                                       clock       func (max, min)    shift
                                                         synchronizer
 ==========================================  ==========  =================  ==========
 
+Inside these budgets the block leaves this much to spare on its worst port
+paths (``make paths`` on sign-off's parasitics of each grade, setup at SS and
+hold at FF, in ps):
+
+=================================  ===========  ===========  ========
+ports                              setup,       setup,       hold
+                                   850 MHz      1 GHz
+=================================  ===========  ===========  ========
+form stream inputs                 +286.9       +110.9       +29.8
+form stream outputs                +326.8       +150.8       +38.9
+APB inputs                         +5,827.5     +5,827.5     +8.7
+APB outputs                        +5,701.4     +5,701.4     +58.3
+=================================  ===========  ===========  ========
+
+The worst setup path from a stream input starts at ``form_out_ready``, and
+the worst to a stream output ends at ``form_out_valid``. Hold does not
+depend on the grade.
+
 In func mode the scan ports take the stream budgets of their domain, because
 the timer checks the scan input of a flop even while ``scan_en`` holds it
 idle. In shift mode all budgets are 4.0 ns against the port's clock, and
