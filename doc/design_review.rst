@@ -7,7 +7,9 @@ its severity, the fix now in the design (or the reason for none), and the test
 or run that covers it. Findings DR1 to DR11 come from the review of the plan,
 R1 to R4 from a second review of the plan and the requirements, and C1 to
 C11 from a reading of the signed-off block's documents, constraints, flow
-scripts, records and pictures, in which no flow was run. The status
+scripts, records and pictures, in which no flow was run. SG1 to SG5 come
+from the review of the plan for the 1 GHz grade, and V1 to V5 from a
+reading of release 1.0 against its records. The status
 column says whether the covering test or run has been seen to pass on the
 current design. The bench runs are those of ``doc/testbench.rst``, all twelve
 of which pass, and the runs and their figures are in ``runs/``.
@@ -290,3 +292,114 @@ Findings
      - A timed CI run on a fresh clone.
      - passes: 834 s on six cores with every step passing
        (``runs/ci_time.rst``)
+   * - SG1
+     - ``design.json`` gives core_clk 1.176 ns, and the bench, the gate-level
+       runs and the power workload take the first clock's period from it.
+       Shared by both grades, the 1 GHz sign-off would never run the bench
+       at 1 GHz and its power would disagree with its 1.000 ns SDC by 15%.
+     - high
+     - A second design description, ``design_1ghz.json``, equal but for
+       core_clk's period and target, named by the 1 GHz configuration. The
+       functional constraints read the core period from ``CORE_PERIOD_PS``,
+       which each configuration sets, for the clock, the reset bound and
+       both crossing bounds.
+     - Both configurations' bench and power checks on one GDS, each at its
+       own period.
+     - passes: bench and power at 1.176 ns and 1.000 ns on one GDS,
+       55.5 and 65.4 mW (``runs/signoff_release_1_1.rst``)
+   * - SG2
+     - ``--release`` admits nothing open, so a 1 GHz grade with listed
+       misses gives SIGNOFF FAIL and stops ``make signoff``.
+     - medium
+     - ``make signoff`` runs each configuration with ``--release`` only
+       while ``signoff/pending`` lists nothing of it, and keeps each
+       verdict's exit status.
+     - The release run's record of each configuration's verdict and exit
+       status.
+     - passes: nothing pending, both grades run under ``--release``, each
+       verdict with its exit status (``runs/signoff_release_1_1.rst``)
+   * - SG3
+     - ``make eco`` writes its own database and GDS, which neither
+       configuration nor the views read, and it repairs hold in the
+       functional mode only.
+     - high
+     - No ECO is used in release 1.1, since both grades meet their limits on
+       the final database, so ``make signoff`` runs none. The physical
+       design description states what a later release closed by ECO must
+       do.
+     - The release run's stage list and both sign-offs on the final GDS,
+       with hold in the shift mode met.
+     - passes: no ECO in the stage list, both grades signed off on the final
+       GDS, shift hold +25.2 ps at FF from ``scan_en``
+       (``runs/signoff_release_1_1.rst``)
+   * - SG4
+     - The integration notes left the chip's grid 1.505% of the 3% from the
+       850 MHz drop. At 1 GHz the block draws more and drops more, so a
+       chip grid built to the published share exceeds 3%.
+     - medium
+     - The integration notes give power and the measured drop at each grade
+       on the 1.1 layout, the current of eight copies, and the chip's share
+       sized to the 1 GHz drop.
+     - Both configurations' IR reports, quoted in the integration notes.
+     - passes: drop 1.41% at 850 MHz and 1.67% at 1 GHz on VDD, chip's
+       share 1.328% on VDD (``doc/integration.rst``, Supplies)
+   * - SG5
+     - A fresh clone of release 1.0 lacks the 1 GHz limits file, so its lock
+       check fails once that file is locked.
+     - low
+     - The README's instructions for release 1.0 say that it was signed off
+       against the lock of its time and that only the lock check fails now.
+     - The README.
+     - passes: the README says so
+   * - V1
+     - The freeze record called 32.7 mW the six SRAMs at 3 mW a macro,
+       which is 18 mW. The power check's 32.7 mW of macro power comes from
+       the macro's timing view on the workload, while the drop analysis
+       takes 3 mW a macro.
+     - low
+     - The integration notes and the release record say which figure is
+       which, and give power by group from the report at both grades.
+     - Both configurations' power reports.
+     - passes: power by group at both grades (``doc/release_notes.rst``,
+       Release 1.1)
+   * - V2
+     - The group comments of the functional constraints put
+       ``form_out_ready`` (an east pin) with the form input stream (west) and
+       ``form_in_ready`` (a west pin) with the result stream (east).
+     - low
+     - The constraints state the rule applied, 470 ps on every stream input
+       and 530 ps on every stream output, with each ready's edge.
+     - The sdc check of both configurations.
+     - passes: sdc 21 of 21 in both configurations
+   * - V3
+     - The rtl check's ``[[retimed]]`` entry named ``operand_high`` and
+       ``high_q`` with a cause that no report traced.
+     - medium
+     - The entry names only ``operand_high`` and ``high_q``. The check reads
+       each of these one-bit arrays as a vector whose bit 0 holds group 1,
+       while synthesis names the registers by group, so it pairs the wrong
+       groups. A proof paired by group (``make prove-retimed``) finds all
+       548 next states equal. The other six patterns are gone, since the
+       carry-save registers are kept bit for bit.
+     - The rtl check of both configurations.
+     - passes: rtl 7 of 7 in both configurations with the narrowed entry
+       (``runs/rtl_exception.rst``)
+   * - V4
+     - The ``form_out_last_unreset`` fault was built with three threads,
+       not the pinned count.
+     - low
+     - It is built with ``make synth`` at the pinned count.
+     - The faults check of both configurations.
+     - passes: the fault fails ``check-reset`` in both configurations
+   * - V5
+     - The 1.0 placement put the multiply array in the east band and
+       ``u_output`` 166 um from its east pins, against the planned
+       floorplan.
+     - medium
+     - The port registers of the result stream, the form input and the APB
+       slave are kept in strips beside their pins, and each unit's centroid
+       distance from its pins or SRAM is recorded. The multiply array stays
+       in the east band, since no path justifies moving it.
+     - The unit picture and table of the 1.1 layout.
+     - passes: output stage 8 to 11 um from its pins, +150.8 ps on the form
+       outputs at 1 GHz (``runs/grade_1ghz_closure.rst``)

@@ -1,6 +1,139 @@
 Squaring engine release notes
 =============================
 
+Release 1.1
+-----------
+
+Release 1.1 of ``squaring_engine`` is commit 7d379d4. It adds a 1 GHz
+grade to the 850 MHz one of release 1.0, with the same RTL, function,
+outline, pins, layers and port budgets. One layout serves both grades: it is
+synthesized, placed and routed at 1,000 ps, and its GDS is signed off at
+both periods. It was built and signed off from a fresh clone of that commit
+with an empty build folder by ``make signoff``, at the six threads that
+``tools/tools.mk`` sets. Both grades gave SIGNOFF PASS under ``--release``,
+every own check passed, and the figures lay within the record of
+``runs/signoff.csv`` (``runs/signoff_release_1_1.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+- The 1 GHz grade has its own sign-off configuration
+  (``signoff/squaring_engine_1ghz.toml``) and design description
+  (``design_1ghz.json``), so its bench, gate-level runs and power workload
+  run at 1,000 ps. The functional constraints read the core period from
+  ``CORE_PERIOD_PS``, which each configuration sets.
+- Synthesis and every layout stage run at 1,000 ps. That alone closed every
+  path class at 1 GHz (``runs/grade_1ghz_closure.rst``).
+- The port registers of the result stream, the form input and the APB slave
+  are kept in strips beside their pins, so the result stream's output stage
+  no longer stands 166 um from its pins.
+- A clock gate whose clock pin is over the tree's slew aim gets a buffer, as
+  one far from its driver already did.
+- The equivalence check takes the synthesis stages as hints.
+- The rtl check's exception names only the two group flags of the multiply
+  array, whose pairing the check misreads, with the cause traced
+  (``runs/rtl_exception.rst``).
+
+What you receive
+~~~~~~~~~~~~~~~~
+
+The small text views are committed in ``views/``, now with the functional
+SDC of each grade (``squaring_engine.func.sdc`` at 850 MHz,
+``squaring_engine.func_1ghz.sdc`` at 1 GHz). Each begins with a line that
+names ``flow/views.tcl`` and commit 73e33f1, the last commit that
+changed the design's inputs, and sign-off proves each equal to the view that
+``make views`` rebuilds. The Liberty models serve both grades. The large
+views are built by ``make views`` and not committed. The release run wrote
+them with these SHA-256 sums (``build/flow/views/checksums.txt``):
+
+======================================  ================================================================
+file                                    SHA-256
+======================================  ================================================================
+``final/squaring_engine.gds``           f55022f307c62a52e52c63c0d2eca7ad86c473f8caf828a70415c59bd8c90456
+``final/squaring_engine.def``           f11bfc6aeaccb4efea14b31803c0ead0cd82a56ff6f82ff748358509f5b38825
+``views/squaring_engine.v``             4aa94b93fc5bc25c97d8fd14529e8e5d2cd2e2fcb1f5eaf71ca51783e88bbd05
+``views/squaring_engine.supplies.v``    e54065cb12ee0557eb3e61c0810539f3cf15d88891aeabcde61bdebe58cea8ae
+``views/squaring_engine.ss.spef``       36ca82ab33f559f5821f1772567e599cc34edcd7c01f11fe3b64e3044d3178f8
+``views/squaring_engine.tt.spef``       e9f4cd710db4f202285506f61773d8d91497306373bfecb038f12a23ebdc684e
+``views/squaring_engine.ff.spef``       e91fa06e29e652292f5aca36742bc2be6bce58cb76d62b3ee5f0a15c7e62ee94
+======================================  ================================================================
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All figures of release 1.1 are from the whole sign-off of each grade in the
+release run, but the path classes (``make paths``) and the SLVT share
+(``make checks``).
+
+==========================================  ==================  ==============  ===============  ===============
+target                                      limit               release 1.0     1.1, 850 MHz     1.1, 1 GHz
+==========================================  ==================  ==============  ===============  ===============
+core clock, setup at SS with 5% OCV         1.176, 1.000 ns     +55 ps          +237 ps          +61 ps
+Lehmer loop at 1 GHz, worst path            full period         -122 ps         n/a              +65 ps
+hold at FF, both modes                      0 ps                +11 ps          +8.6 ps          +8.6 ps
+cycles a squaring, workload, four lanes     3,000               2,803           2,803            2,803
+squaring time on the workload               3,000 ns at 1 GHz   3,296 ns        3,296 ns         2,803 ns
+SLVT share of cells                         28%                 3.8%            12.6%            12.6%
+static IR drop, VDD and VSS                 3%                  1.50%, 1.29%    1.41%, 1.33%     1.67%, 1.56%
+die area, fixed at RTL freeze               27,648.1 um2        27,648.1 um2    27,648.1 um2     27,648.1 um2
+synthesized cells                           100,000             69,117          71,379           71,379
+placed cells                                (no limit)          75,900          79,257           79,257
+power at TT on the workload                 (no limit)          54.8 mW         55.5 mW          65.4 mW
+line and branch coverage                    90%                 97.2%, 96.7%    97.24%, 96.75%   97.24%, 96.75%
+mutants caught, all and control             85%, 70%            90%, 90%        90%, 90%         90%, 90%
+==========================================  ==================  ==============  ===============  ===============
+
+Power by group at TT on the sustained workload, in mW:
+
+=========================================  ========  ========
+group                                      850 MHz   1 GHz
+=========================================  ========  ========
+SRAMs, from their timing view              14.6      17.1
+SRAMs, added by the limits (6 x 3.0, 3.6)  18.0      21.6
+flops                                      11.4      13.4
+other logic                                6.9       8.0
+clock tree                                 4.5       5.3
+total                                      55.5      65.4
+of which leakage                           0.9       0.9
+=========================================  ========  ========
+
+The SRAM rows answer a finding on release 1.0. The power check counts each
+SRAM at what its timing view gives for the workload plus the figure of
+``[power.macro_mw]``, and the drop analysis takes the same per-instance
+power (5.43 mW for ``u_banks/u_bank0/u_macro`` at 850 MHz). The 32.7 mW of
+SRAM power in release 1.0 was therefore 14.7 mW from the view and 18.0 mW
+added, not six SRAMs at 3 mW alone.
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+The sign-off command ran every check at the release bars on the rebuilt
+block, once for each grade, as for release 1.0. ``make checks`` ran the
+project's own checks once on the layout, and ``make paths`` gave the worst
+path of each class at each grade.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- Everything that release 1.0 lists as not checked holds for release 1.1 as
+  well.
+- No ECO was needed, so none was run.
+- The 850 MHz grade was not closed on a layout of its own. It is signed off
+  on the 1 GHz layout, with the difference of the periods to spare.
+
+Known limits
+~~~~~~~~~~~~
+
+- The limits of release 1.0 stand, but for the two that release 1.1
+  removes: the form output registers now stand beside their pins, and the
+  cause of the rtl check's reading of the two group flags is traced.
+- The multiply array and the Lehmer unit still sit in each other's planned
+  places, with no path to justify moving them (``doc/physical.rst``,
+  Placement by unit).
+- The floorplan check holds the outline fixed at RTL freeze, which the
+  netlist synthesized at 1 GHz fills to 53.6% at the start, and the frozen
+  RTL's synthesis at 850 MHz to 53.0%.
+
 Release 1.0
 -----------
 
@@ -18,7 +151,7 @@ tests. CI passed on b738e9e in 4,358 s, and on the main branch with the new
 schedule in 754 s.
 
 What you receive
-----------------
+~~~~~~~~~~~~~~~~
 
 The small text views are committed in ``views/``. Each begins with a line
 that names ``flow/views.tcl`` and commit 35bd3f2, the last commit that
@@ -61,7 +194,7 @@ the pinned thread count gives the same sums (``runs/repeatable_flow.rst``).
 ``doc/integration.rst`` tells the chip team how to place the eight copies.
 
 Figures against the targets
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 All figures are from run ``release-1`` unless the row says otherwise.
 
@@ -83,7 +216,7 @@ mutants caught, all and control             85%, 70%          90%, 90%
 ==========================================  ================  ==============================
 
 What was checked
-----------------
+~~~~~~~~~~~~~~~~
 
 The sign-off command ran every check at the release bars on the rebuilt
 block: the testbench on the RTL and the netlists with coverage and mutants,
@@ -101,7 +234,7 @@ and mode, and the M7 stripes. ``make paths`` gave the worst path of each
 class (``runs/signoff_release.rst``).
 
 What was not checked
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - The DRC deck ran on 59 of the die's 294 windows, as the sign-off command
   draws them, and 26,349 markers in 15 rules that stock blocks also break
@@ -117,7 +250,7 @@ What was not checked
 - The mutants are the sign-off command's draw, not every possible mutant.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The SRAM macro has a typical-only timing view. Paths that touch it carry a
   10% derate and are estimates.

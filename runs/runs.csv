@@ -22,3 +22,4 @@ grade_1ghz_closure,1ghz-1,final,0.038,0.000,0.010,0,0,11342.0,78793,4,ea6b0a3
 grade_1ghz_closure,1ghz-2,detail_route,0.033,0.000,0.010,0,0,11315.9,79200,4,b3dae9f
 grade_1ghz_closure,1ghz-3,final,0.048,0.000,0.010,0,0,11305.1,79159,4,43b21e3
 grade_1ghz_closure,1ghz-4,final,0.061,0.000,0.009,0,0,11370.1,79257,4,039e3a8
+signoff_release_1_1,release-1.1,final,0.061,0.000,0.009,0,0,11370.1,79257,4,7d379d4
