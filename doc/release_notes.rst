@@ -12,7 +12,9 @@ both periods. It was built and signed off from a fresh clone of that commit
 with an empty build folder by ``make signoff``, at the six threads that
 ``tools/tools.mk`` sets. Both grades gave SIGNOFF PASS under ``--release``,
 every own check passed, and the figures lay within the record of
-``runs/signoff.csv`` (``runs/signoff_release_1_1.rst``).
+``runs/signoff.csv`` (``runs/signoff_release_1_1.rst``). The commits after
+7d379d4 change only documents and records. CI passed on 7d379d4 in 709 s
+(``runs/ci_time.rst``).
 
 What changed
 ~~~~~~~~~~~~

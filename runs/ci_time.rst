@@ -146,7 +146,9 @@ and every step passed in 716 s::
    exit 0 after 716 s
 
 The early sign-off now takes two runs, 396 s against 252 s, and the unit
-tests still set the length of a run.
+tests still set the length of a run. The same run on a fresh clone of the
+release 1.1 commit, 7d379d4, with the machine otherwise idle, passed every
+step in 709 s.
 
 Not run or not changed
 ----------------------
