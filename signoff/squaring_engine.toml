@@ -1,5 +1,5 @@
 # Squaring engine sign-off configuration, 850 MHz grade
-include = ["signoff/squaring_engine.limits.toml", "signoff/squaring_engine.block.toml"]
+include = ["signoff/squaring_engine.limits.toml", "signoff/squaring_engine.block.toml", "signoff/squaring_engine.base.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,5 +1,5 @@
 # Squaring engine sign-off configuration, 1 GHz grade
-include = ["signoff/squaring_engine_1ghz.limits.toml", "signoff/squaring_engine.block.toml"]
+include = ["signoff/squaring_engine_1ghz.limits.toml", "signoff/squaring_engine.block.toml", "signoff/squaring_engine.base.toml"]
 design = "design_1ghz.json"
 patience = 3
 
