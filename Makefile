@@ -37,7 +37,7 @@ $(FLOW)/hash/floorplan.sha: $(FLOW)/hash/synth.sha flow/floorplan.tcl constraint
 $(FLOW)/hash/pins.sha: $(FLOW)/hash/floorplan.sha flow/pins.tcl $(STAGE_FILES)
 $(FLOW)/hash/power.sha: $(FLOW)/hash/pins.sha flow/power.tcl $(STAGE_FILES)
 $(FLOW)/hash/scan.sha: $(FLOW)/hash/power.sha flow/scan_swap.tcl $(STAGE_FILES)
-$(FLOW)/hash/place.sha: $(FLOW)/hash/scan.sha flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc $(STAGE_FILES)
+$(FLOW)/hash/place.sha: $(FLOW)/hash/scan.sha flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl constraints/func.sdc $(STAGE_FILES)
 $(FLOW)/hash/repair.sha: $(FLOW)/hash/place.sha flow/repair.tcl constraints/func.sdc $(STAGE_FILES)
 
 # Synthesis

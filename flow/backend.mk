@@ -76,7 +76,7 @@ view = VIEW=$(1) $(if $(view_period_$(1)),CORE_PERIOD_PS=$(view_period_$(1))) VI
 
 VIEW_CORNERS = ss tt ff
 COMMITTED_VIEWS = $(VIEWS).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS).$(corner).lib) $(VIEWS).func.sdc $(VIEWS).func_1ghz.sdc $(VIEWS).shift.sdc \
-  $(VIEWS).scan_chains.json $(VIEWS).scan.def $(VIEWS).summary.txt
+  $(VIEWS).scan_chains.json $(VIEWS).scan.def $(VIEWS).spares.csv $(VIEWS).summary.txt
 LARGE_VIEWS = $(FINAL).gds $(FINAL).def $(VIEWS).v $(VIEWS).supplies.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS).$(corner).spef)
 
 views: $(COMMITTED_VIEWS) $(FINAL).gds
@@ -89,7 +89,7 @@ views: $(COMMITTED_VIEWS) $(FINAL).gds
 $(VIEWS).lef: $(FLOW)/hash/views.sha | $(FINAL).def
 	$(call view,abstract)
 
-$(VIEWS).scan_chains.json $(VIEWS).scan.def: $(VIEWS).lef
+$(VIEWS).scan_chains.json $(VIEWS).scan.def $(VIEWS).spares.csv: $(VIEWS).lef
 
 $(VIEWS).%.sdc: $(FLOW)/hash/views.sha | $(FINAL).def
 	$(call view,$*)

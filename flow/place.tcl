@@ -85,6 +85,9 @@ foreach span $spans {
     $name $members $edge [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]
 }
 
+# Put the spare cells on their grid before the placer fills the rows
+source flow/spares.tcl
+
 # Place
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 global_connect

@@ -61,6 +61,28 @@ set scan_flop_pattern {DFFHQNx([123])_ASAP7_75t_(L|R|SL)}
 set place_density 0.62
 set place_seed 1
 
+# Spare cells: a grid of groups over the whole core, set by the core alone
+# Seven columns by five rows leave no row site more than about 20 um from a group. Each group holds
+# what a late fix needs: flops for a new register, NAND, NOR and AOI/OAI for its logic, an XOR for
+# a compare, inverters and two buffer strengths for polarity and long wires, and ties for its inputs.
+# The LVT flavour gives an ECO, which cannot size or swap Vt, faster cells without counting as SLVT.
+set spare_columns 7
+set spare_rows 5
+set spare_flavour L
+set spare_group {
+  SDFHx1 2
+  TIELOx1 1
+  TIEHIx1 1
+  NAND2x1 3
+  NOR2x1 3
+  AOI21x1 1
+  OAI21x1 1
+  XOR2x1 1
+  INVx1 3
+  BUFx2 2
+  BUFx4 2
+}
+
 # Edge strips: name, edge, ports that set its span, registers kept in it
 # Each strip holds the port registers of one interface beside its pins.
 set edge_strips {

@@ -302,6 +302,25 @@ if {$view eq "abstract"} {
   puts -nonewline $channel $description
   close $channel
 
+  # Write the spare map from the final database, by group
+  set spares {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_(c[0-9]+_r[0-9]+)_} $name -> group]} continue
+    lassign [$inst getLocation] x y
+    lappend spares [list $name [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $group]
+  }
+  if {![llength $spares]} {
+    error "views: the final database has no spare cells"
+  }
+  set channel [open $views_dir/$block_name.spares.csv w]
+  puts $channel "name,cell,x_um,y_um,group"
+  foreach spare [lsort -dictionary -index 0 $spares] {
+    puts $channel [format "%s,%s,%.3f,%.3f,%s" {*}$spare]
+  }
+  close $channel
+  mark_view $views_dir/$block_name.spares.csv #
+
   # Trace each chain from scan_in to scan_out through the database
   # Repair may put buffers or inverter pairs between two flops. An odd count of inverters cannot be
   # shown in a DEF, so it fails here.

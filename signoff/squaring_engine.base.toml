@@ -34,6 +34,14 @@ says = "check-scan: FAIL in json def"
 release = true
 needs = ["build/flow/final/squaring_engine.v", "build/flow/scan_chains.json", "build/flow/views/squaring_engine.scan_chains.json", "build/flow/views/squaring_engine.scan.def"]
 
+[[fault]]
+name = "spare_moved"
+build = "python3 tests/faults/spare_moved.py"
+command = "make check-spares STAGE=final"
+says = "check-spares: FAIL, 2 problems in 700 spare cells"
+release = true
+needs = ["build/flow/final/squaring_engine.def", "views/squaring_engine.spares.csv"]
+
 # The reset check reads the stage's netlist, so the patched RTL is synthesized again and checked at that stage.
 [[fault]]
 name = "form_out_last_unreset"

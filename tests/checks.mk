@@ -30,9 +30,9 @@ RESET_NETLIST ?= $(CHECK_NETLIST)
 
 STAGE_CHECKS_synth := equiv check-reset check-slvt
 STAGE_CHECKS_placed := equiv check-scan check-reset check-slvt check-utilization
-STAGE_CHECKS_final := $(STAGE_CHECKS_placed) check-clocks check-m7 prove-retimed
+STAGE_CHECKS_final := $(STAGE_CHECKS_placed) check-clocks check-m7 prove-retimed check-spares
 
-.PHONY: checks equiv check-scan check-reset check-slvt check-utilization check-clocks check-m7 prove-retimed
+.PHONY: checks equiv check-scan check-reset check-slvt check-utilization check-clocks check-m7 prove-retimed check-spares
 
 # Require an input, so a check that cannot run fails
 need = @for file in $(1); do [ -s "$$file" ] || { echo "$@: FAIL, cannot run: $$file is missing"; exit 1; }; done
@@ -171,6 +171,14 @@ check-clocks:
 check-m7:
 	$(call need,$(FINAL_DEF))
 	@$(PYTHON) scripts/check_m7.py --def $(FINAL_DEF) --settings flow/settings.tcl $(if $(ABSTRACT_LEF),--abstract $(ABSTRACT_LEF))
+
+# Spare cells of the routed layout against the committed spare map
+# Every logic cell must stand within 20 um of a group's middle.
+SPARE_MAP ?= views/squaring_engine.spares.csv
+SPARE_REACH_UM := 20
+check-spares:
+	$(call need,$(FINAL_DEF) $(SPARE_MAP))
+	@$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) --map $(SPARE_MAP) --reach $(SPARE_REACH_UM)
 
 # Next states of the retimed registers
 # Registers are paired by group, as synthesis names them. RETIMED_PAIR=bits pairs a one-bit array by bit
