@@ -1,4 +1,4 @@
-# Written by flow/views.tcl (make views) from the design inputs of commit 73e33f1
+# Written by flow/views.tcl (make views) from the design inputs of commit 1cef32c
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
