@@ -91,6 +91,7 @@ $(FLOW)/placement.png: $(FLOW)/placed.def flow/picture.tcl
 
 # Back end
 include flow/backend.mk
+include eco/layout.mk
 
 # Tests
 -include tests/tests.mk

@@ -1,0 +1,77 @@
+# Counters ECO on the base's routed database: layout, GDS and hand-off views
+
+ECO1 := $(FLOW)/eco1
+ECO1_FINAL := $(ECO1)/final/$(BLOCK)
+ECO1_VIEWS := $(ECO1)/views/$(BLOCK)
+ECO1_SCRIPTS := eco/counters.tcl eco/route.tcl eco/splice.py eco/finish.tcl eco/timing.tcl
+
+.PHONY: eco1 eco1-gds eco1-views eco1-handoff-views
+
+# Content hashes
+$(FLOW)/hash/eco1.sha: $(FLOW)/hash/finish.sha $(ECO1_SCRIPTS) constraints/func.sdc $(BACKEND_FILES)
+$(FLOW)/hash/eco1_gds.sha: $(FLOW)/hash/eco1.sha flow/gds.py
+
+# Take the spares and move the pins, route the changed nets alone, splice them in, then time it
+eco1: $(ECO1_FINAL).def
+
+$(ECO1_FINAL).def: $(FLOW)/hash/eco1.sha | $(FINAL).def
+	@rm -rf $(ECO1) && mkdir -p $(ECO1)/final
+	ECO_DIR=$(ECO1) FLOW_DIR=$(FLOW) $(LAYOUT) -log $(ECO1)/counters.log eco/counters.tcl > /dev/null
+	ECO_DIR=$(ECO1) FLOW_DIR=$(FLOW) $(LAYOUT) -log $(ECO1)/route.log eco/route.tcl > /dev/null
+	$(PYTHON) eco/splice.py --edited $(ECO1)/edited.def --scratch $(ECO1)/scratch.def --nets $(ECO1)/nets.txt --out $(ECO1)/spliced.def
+	ECO_DIR=$(ECO1) FLOW_DIR=$(FLOW) $(LAYOUT) -log $(ECO1)/finish.log eco/finish.tcl > /dev/null
+	cp $(FLOW)/scan_chains.json $(ECO1)/scan_chains.json
+	FLOW_DIR=$(ECO1) $(LAYOUT) -log $(ECO1)/timing.log eco/timing.tcl > /dev/null
+	@grep "^eco" $(ECO1)/counters.log $(ECO1)/route.log | cut -d: -f2-
+	@cat $(ECO1)/finish.summary.txt
+
+eco1-gds: $(ECO1_FINAL).gds
+
+$(ECO1_FINAL).gds: $(FLOW)/hash/eco1_gds.sha | $(ECO1_FINAL).def
+	$(PYTHON) flow/gds.py --def $(ECO1_FINAL).def $(GDS_INPUTS) --out $@
+
+# Hand-off views of the ECO's layout, one session each, named after the last commit of its inputs
+ECO1_VIEW_INPUTS = $(VIEW_INPUTS) eco design_eco1.json design_eco1_1ghz.json
+ECO1_VIEWS_SOURCE = commit $(or $(shell git log -1 --format=%h -- $(ECO1_VIEW_INPUTS) 2>/dev/null),unknown)$(if \
+  $(shell git status --porcelain -- $(ECO1_VIEW_INPUTS) 2>/dev/null), with uncommitted changes)
+eco1_view = VIEW=$(1) $(if $(view_period_$(1)),CORE_PERIOD_PS=$(view_period_$(1))) VIEWS_SOURCE="$(ECO1_VIEWS_SOURCE)" \
+  FLOW_DIR=$(ECO1) $(LAYOUT) -log $(ECO1)/logs/views_$(1).log flow/views.tcl > /dev/null
+ECO1_COMMITTED_VIEWS = $(patsubst $(VIEWS).%,$(ECO1_VIEWS).%,$(COMMITTED_VIEWS))
+ECO1_LARGE_VIEWS = $(patsubst $(FLOW)/%,$(ECO1)/%,$(LARGE_VIEWS))
+
+$(FLOW)/hash/eco1_views.sha: private HASH_WORDS = $(ECO1_VIEWS_SOURCE)
+$(FLOW)/hash/eco1_views.sha: $(FLOW)/hash/eco1.sha flow/views.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_FILES)
+
+eco1-views: $(ECO1_COMMITTED_VIEWS) $(ECO1_FINAL).gds
+	@for file in $(ECO1_COMMITTED_VIEWS) $(ECO1_LARGE_VIEWS); do \
+	  [ -s $$file ] || { echo "eco1-views: FAIL, $$file is missing or empty"; exit 1; }; \
+	done
+	@cd $(ECO1) && sha256sum $(patsubst $(ECO1)/%,%,$(ECO1_LARGE_VIEWS)) > views/checksums.txt
+	@echo "eco1-views: $(words $(ECO1_COMMITTED_VIEWS) $(ECO1_LARGE_VIEWS)) views written, SHA-256 of the large ones in $(ECO1)/views/checksums.txt"
+
+$(ECO1_VIEWS).lef: $(FLOW)/hash/eco1_views.sha | $(ECO1_FINAL).def
+	@mkdir -p $(ECO1)/logs
+	$(call eco1_view,abstract)
+
+$(ECO1_VIEWS).scan_chains.json $(ECO1_VIEWS).scan.def $(ECO1_VIEWS).spares.csv: $(ECO1_VIEWS).lef
+
+$(ECO1_VIEWS).%.sdc: $(FLOW)/hash/eco1_views.sha | $(ECO1_FINAL).def
+	@mkdir -p $(ECO1)/logs
+	$(call eco1_view,$*)
+
+$(ECO1_VIEWS).%.lib: $(FLOW)/hash/eco1_views.sha | $(ECO1_FINAL).def
+	@mkdir -p $(ECO1)/logs
+	$(call eco1_view,$*)
+
+$(ECO1_VIEWS).summary.txt: $(ECO1_VIEWS).lef $(foreach corner,$(VIEW_CORNERS),$(ECO1_VIEWS).$(corner).lib)
+	cat $(ECO1_VIEWS).layout.txt $(foreach corner,$(VIEW_CORNERS),$(ECO1_VIEWS).$(corner).clocks.txt) > $@
+
+# Copy the small views of the ECO into views/eco1, refusing views built from uncommitted inputs
+eco1-handoff-views: eco1-views
+	@mkdir -p views/eco1
+	@for file in $(ECO1_COMMITTED_VIEWS); do \
+	  head -2 $$file | grep -q "Written by flow/views.tcl" || { echo "eco1-handoff-views: FAIL, $$file has no header"; exit 1; }; \
+	  ! head -2 $$file | grep -q "uncommitted" || { echo "eco1-handoff-views: FAIL, $$file was built from uncommitted inputs"; exit 1; }; \
+	  cp $$file views/eco1/; \
+	done
+	@echo "eco1-handoff-views: $(words $(ECO1_COMMITTED_VIEWS)) views copied to views/eco1/ ($(ECO1_VIEWS_SOURCE))"
