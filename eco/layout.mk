@@ -5,7 +5,7 @@ ECO1_FINAL := $(ECO1)/final/$(BLOCK)
 ECO1_VIEWS := $(ECO1)/views/$(BLOCK)
 ECO1_SCRIPTS := eco/counters.tcl eco/route.tcl eco/splice.py eco/finish.tcl eco/timing.tcl
 
-.PHONY: eco1 eco1-gds eco1-views eco1-handoff-views
+.PHONY: eco1 eco1-gds eco1-views eco1-handoff-views eco1-paths
 
 # Content hashes
 $(FLOW)/hash/eco1.sha: $(FLOW)/hash/finish.sha $(ECO1_SCRIPTS) constraints/func.sdc $(BACKEND_FILES)
@@ -75,3 +75,29 @@ eco1-handoff-views: eco1-views
 	  cp $$file views/eco1/; \
 	done
 	@echo "eco1-handoff-views: $(words $(ECO1_COMMITTED_VIEWS)) views copied to views/eco1/ ($(ECO1_VIEWS_SOURCE))"
+
+# Worst path of each class on the ECO's sign-off parasitics, with the flags' own classes
+# ECO1_GRADE names the sign-off run whose parasitics are read and the core period of the paths.
+ECO1_GRADE ?= 1ghz
+eco1_config_850mhz = $(BLOCK)_eco1
+eco1_config_1ghz = $(BLOCK)_eco1_1ghz
+ECO1_SIGNOFF_OUT ?= build/signoff/$(eco1_config_$(ECO1_GRADE))
+ECO1_PATHS_DIR = $(ECO1)/paths/$(ECO1_GRADE)
+ECO1_FLAGS = $(shell grep -o "spare_c[0-9]*_r[0-9]*_sdfhx1_[0-9]" $(ECO1)/changes.txt 2>/dev/null | sort -u)
+eco1_path_class = SPEF=$(ECO1_SIGNOFF_OUT)/parasitics/$(3).spef CORNER=$(2) MODE=$(1) FLOW_DIR=$(ECO1) PATHS_DIR=$(ECO1_PATHS_DIR) \
+  ECO_FLAGS="$(ECO1_FLAGS)" CORE_PERIOD_PS=$(grade_period_$(ECO1_GRADE)) \
+  $(LAYOUT) -log $(ECO1)/logs/paths_$(ECO1_GRADE)_$(1)_$(2).log flow/path_classes.tcl > /dev/null
+
+eco1-paths: $(ECO1_FINAL).def
+	@[ -n "$(grade_period_$(ECO1_GRADE))" ] || { echo "eco1-paths: FAIL, unknown grade $(ECO1_GRADE)"; exit 1; }
+	@[ -n "$(ECO1_FLAGS)" ] || { echo "eco1-paths: FAIL, cannot run: no flag in $(ECO1)/changes.txt"; exit 1; }
+	@for file in $(ECO1_SIGNOFF_OUT)/parasitics/SS.spef $(ECO1_SIGNOFF_OUT)/parasitics/FF.spef; do \
+	  [ -s $$file ] || { echo "eco1-paths: FAIL, cannot run: $$file is missing; run the sign-off first"; exit 1; }; done
+	@mkdir -p $(ECO1)/logs
+	@echo "eco1-paths: grade $(ECO1_GRADE), core period $(grade_period_$(ECO1_GRADE)) ps, flags $(ECO1_FLAGS), parasitics of $(ECO1_SIGNOFF_OUT)"
+	$(call eco1_path_class,func,ss,SS)
+	$(call eco1_path_class,func,ff,FF)
+	$(call eco1_path_class,shift,ss,SS)
+	$(call eco1_path_class,shift,ff,FF)
+	@cat $(ECO1_PATHS_DIR)/func.ss.txt $(ECO1_PATHS_DIR)/func.ff.txt $(ECO1_PATHS_DIR)/shift.ss.txt $(ECO1_PATHS_DIR)/shift.ff.txt
+	@cat $(ECO1_PATHS_DIR)/func.ss.flags.txt $(ECO1_PATHS_DIR)/func.ff.flags.txt

@@ -49,6 +49,13 @@ if {$mode eq "func"} {
   dict set classes apb_outputs [list -to [get_ports {apb_prdata* apb_pready apb_pslverr}]]
   dict set classes core_to_apb [list -from [get_clocks core_clk] -to [get_clocks apb_clk]]
   dict set classes apb_to_core [list -from [get_clocks apb_clk] -to [get_clocks core_clk]]
+  # Counter flags that an ECO adds at the result port, named by ECO_FLAGS
+  if {[info exists ::env(ECO_FLAGS)] && $::env(ECO_FLAGS) ne ""} {
+    set flags [get_cells $::env(ECO_FLAGS)]
+    set events [get_cells {u_sequencer/u_config/sent_event* u_sequencer/u_config/error_event*}]
+    dict set classes ready_to_flags [list -from [get_ports form_out_ready] -to $flags]
+    dict set classes flags_to_counters [list -from $flags -to $events]
+  }
 } else {
   dict set classes scan_enable [list -from [get_ports scan_en]]
   dict set classes scan_inputs [list -from [get_ports scan_in*]]
@@ -117,3 +124,20 @@ dict for {name options} $classes {
   puts "paths: $mode $corner $name [format %.1f $slack] ps"
 }
 close $table
+
+
+# Clock arrival of each flag against the mean of the result port's registers
+if {[info exists flags]} {
+  set arrivals {}
+  foreach cell [get_cells {u_output/form_out_*}] {
+    lappend arrivals [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set channel [open $paths_dir/$mode.$corner.flags.txt w]
+  foreach flag $flags {
+    set arrival [get_property [get_pins -of_objects $flag -filter "lib_pin_name == CLK"] arrival_max_rise]
+    puts $channel [format "flag %s clock arrival %.1f ps, mean of %d result port registers %.1f ps, %+.1f ps" \
+      [get_full_name $flag] $arrival [llength $arrivals] $mean [expr {$arrival - $mean}]]
+  }
+  close $channel
+}
