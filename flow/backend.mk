@@ -8,7 +8,7 @@ ECO = $(FLOW)/eco/$(BLOCK)
 BACKEND_FILES = flow/backend.tcl $(STAGE_FILES)
 SIGNOFF_PARASITICS = $(wildcard build/signoff/$(BLOCK)/report.json build/signoff/$(BLOCK)/parasitics/*.spef)
 
-.PHONY: cts route final gds views handoff-views eco layout-picture unit-picture paths
+.PHONY: cts route final gds views handoff-views eco layout-picture unit-picture bus-lengths paths
 
 # Content hashes
 $(FLOW)/hash/cts.sha: $(FLOW)/hash/repair.sha flow/cts.tcl constraints/func.sdc $(BACKEND_FILES)
@@ -137,6 +137,10 @@ $(FLOW)/units.png: $(FINAL).def flow/unit_picture.py
 	$(PYTHON) flow/unit_picture.py --def $(FINAL).def --netlist $(FINAL).v \
 	  --lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 	  $(if $(wildcard $(UNIT_TIMING)/func/SS/sta.tsv),--timing $(UNIT_TIMING)) --table $(FLOW)/units.txt --image $@
+
+# Routed read buses of the SRAMs
+bus-lengths:
+	$(PYTHON) scripts/bus_lengths.py --def $(FINAL).def
 
 # Worst path of each class on sign-off's parasitics, setup at SS and hold at FF, one session each
 # GRADE names the sign-off run whose parasitics are read and the core period that the paths are timed at.
