@@ -25,6 +25,7 @@ GROUPS = [
     ("queue", "form queue (u_queue)", 0xE6C300),
     ("cofactor", "cofactor store (u_cofactor)", 0x1B2A8F),
     ("apb", "APB and bridge (u_apb, u_bridge, resets)", 0x8BD200),
+    ("spare", "spare cells", 0x000000),
     ("unassigned", "clock and scan enable trees", 0x8C8C8C),
     ("fill", "fill, decap and taps", 0xDCDCDC),
 ]
@@ -58,6 +59,7 @@ PORT_GROUPS = [("form_in_", "form"), ("form_out_", "form"), ("apb_", "apb")]
 CLOCK_PINS = {"CLK", "clk"}
 SCAN_PINS = {"SE", "SI"}
 FILL_MASTERS = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+SPARE_CELLS = re.compile(r"^spare_")
 CLOCK_BUFFERS = re.compile(r"^(BUF|INV|HB)")
 
 
@@ -401,6 +403,8 @@ def draw(design, unit, macros, counts, image):
             key = "fill"
         elif name in unit:
             key = group_of[unit[name]]
+        elif SPARE_CELLS.match(name):
+            key = "spare"
         else:
             key = "unassigned"
         box(key, left, bottom, right, top_edge)
@@ -494,15 +498,24 @@ def main():
     tree = clock_tree(instances, driver, loads, [port for port in ("core_clk", "apb_clk") if port in input_ports])
     unit, named, backward, forward = assign(instances, driver, loads, tree)
     logic = [name for name in instances if name not in macros]
+
+    # Take the spare cells out of the units
+    # A spare flop would otherwise take the unit of the flop ahead of it in its scan chain.
+    spares = [name for name in logic if SPARE_CELLS.match(name)]
+    for name in spares:
+        unit.pop(name, None)
     unassigned = [name for name in logic if name not in unit]
     log(f"{named} named, {backward} by fan-out, {forward} by fan-in, {len(tree)} clock tree, "
-        f"{len(unassigned) - len(tree)} other unassigned, of {len(logic)} cells")
+        f"{len(spares)} spare, {len(unassigned) - len(tree) - len(spares)} other unassigned, of {len(logic)} cells")
 
     # Count the legend groups
     group_of = {part: group for part, group, _, _ in PARTS}
     counts = defaultdict(int)
     for name in logic:
-        counts[group_of[unit[name]] if name in unit else "unassigned"] += 1
+        if name in unit:
+            counts[group_of[unit[name]]] += 1
+        else:
+            counts["spare" if SPARE_CELLS.match(name) else "unassigned"] += 1
     counts["fill"] = sum(1 for component in design["components"].values() if FILL_MASTERS.match(component[0]))
 
     # Compute centroids and distances
@@ -512,7 +525,7 @@ def main():
     for name in logic:
         if name in unit:
             master, left, bottom, right, top_edge = design["components"][name]
-            members[unit[name]].append(((left + right) / 2, (bottom + top_edge) / 2))
+            members[unit[name]].append(((left + right) / 2, (bottom + top_edge) / 2, (right - left) * (top_edge - bottom)))
             areas[unit[name]] += (right - left) * (top_edge - bottom)
             slvt[unit[name]] += master.endswith("_ASAP7_75t_SL")
     named_counts = defaultdict(int)
@@ -531,6 +544,14 @@ def main():
         x = sum(point[0] for point in points) / len(points)
         y = sum(point[1] for point in points) / len(points)
         spread = math.sqrt(sum((point[0] - x) ** 2 + (point[1] - y) ** 2 for point in points) / len(points))
+
+        # Weigh the centroid by cell area, and box the 90% of the cells nearest it
+        area_x = sum(point[0] * point[2] for point in points) / areas[part]
+        area_y = sum(point[1] * point[2] for point in points) / areas[part]
+        nearest = sorted(points, key=lambda point: math.hypot(point[0] - area_x, point[1] - area_y))
+        nearest = nearest[:math.ceil(0.9 * len(nearest))]
+        nearest_box = (min(point[0] for point in nearest), min(point[1] for point in nearest),
+               max(point[0] for point in nearest), max(point[1] for point in nearest))
         if anchor:
             reach = min(distance((x, y), box) for box in anchor_boxes(anchor, design))
             anchor_columns = [anchor[1], f"{reach:.1f}"]
@@ -539,6 +560,7 @@ def main():
         row = [part, str(len(points)), str(named_counts[part]), f"{areas[part]:.0f}"]
         row += [f"{x:.1f}", f"{y:.1f}", f"{spread:.1f}"] + anchor_columns
         row.append(f"{100.0 * slvt[part] / len(points):.1f}")
+        row += [f"{area_x:.1f}", f"{area_y:.1f}", "{:.1f} {:.1f} {:.1f} {:.1f}".format(*nearest_box)]
         for check in ("setup", "hold", "crossing setup", "anchor setup", "anchor hold"):
             if (part, check) in worst:
                 slack, start, end, where = worst[(part, check)]
@@ -549,6 +571,7 @@ def main():
 
     # Write the table
     header = ["part", "cells", "named", "area um2", "x um", "y um", "spread um", "anchor", "distance um", "slvt %"]
+    header += ["area x um", "area y um", "box 90% um"]
     if args.timing:
         header += ["worst setup", "worst hold", "worst setup to other units"]
         header += ["worst setup to anchor", "worst hold to anchor"]
@@ -557,8 +580,8 @@ def main():
         for row in rows:
             table.write("\t".join(row) + "\n")
     for row in [header] + rows:
-        print("  " + "  ".join(row[:10]))
-        for extra_column in row[10:]:
+        print("  " + "  ".join(row[:13]))
+        for extra_column in row[13:]:
             print("      " + extra_column)
 
     # Draw the picture and name its generator in a text chunk
