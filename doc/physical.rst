@@ -2,9 +2,12 @@ Squaring engine physical design
 ===============================
 
 The squaring engine is hardened as one flat ASAP7 block. Data flows from west
-to east: forms and APB accesses enter on the west edge, the operand banks
-stand in two columns around the multiply array in the centre, and results
-leave on the east edge. Scan ports are on the south edge. Every position in
+to east. Forms and APB accesses enter on the west edge, the operand banks
+stand in two columns about the centre of the core, and results leave on the
+east edge. Scan ports are on the south edge. The floorplan plans the multiply
+array for the channel between the bank columns and the Lehmer unit for the
+east band, and the layout has each in the other's place (section Floorplan as
+built). Every position in
 the floorplan is derived by the floorplan script from the core size, and the
 core size is derived from the synthesized area, so the same scripts serve any
 lane count. The settings that these derivations use are in
@@ -56,15 +59,16 @@ Macro placement
 ---------------
 
 The four operand banks stand in two columns placed symmetrically about the
-centre of the core, with 40% of the core width between their pin edges for
-the multiply array, the column accumulator and the limb ALU. Each column has
+centre of the core, with 40% of the core width between their pin edges. This
+centre channel is planned for the multiply array, the column accumulator and
+the limb ALU. Each column has
 one bank flush with the north edge of the core and one flush with the south
 edge. The west column (pair 0) is mirrored so its pins face east, and the
 east column (pair 1) faces west, so the read and write buses run straight
 into the centre on M4 and M6. The queue SRAM is flush with the north-west
 corner, next to ``form_input`` and the west pins, and the cofactor SRAM is
-flush with the south-east corner, beside the Lehmer unit and the east bank
-column.
+flush with the south-east corner, beside the east bank column and the east
+band that is planned for the Lehmer unit.
 
 With c the centre of the core, g = 0.40 x core width and w = 16.72 um:
 
@@ -81,9 +85,9 @@ u_cofactor/u_ram/u_macro  west   R0           right - w            bottom
 
 The edge column names the side that the macro's pins face. Every position is
 rounded down to the 0.048 um M4 pitch, so the macro pins land on M4 tracks and
-a flush macro stands at most 0.048 um inside the core edge. In the latest
-trial the columns start at x = 41.664 um and 133.392 um, and the north macros
-at y = 77.568 um.
+a flush macro stands at most 0.048 um inside the core edge. In the layout the
+columns start at x = 46.800 um and 145.392 um, and the north macros at
+y = 88.128 um, so the centre channel runs from x = 63.52 to 145.392 um.
 
 The channel between the two banks of a column is whatever the core height
 leaves, core height - 84 um. Because the macros block M1 to M4, every M2 and
@@ -149,6 +153,73 @@ east strip alone, global placement moved the whole input and output logic,
 the queue logic and the APB slave to the east band and the multiply array to
 the west, far from the west pins (run ``1ghz-1``,
 ``runs/grade_1ghz_closure.rst``).
+
+Floorplan as built
+------------------
+
+The figures of this section and of sections Spare cells and Read buses as
+routed are from the base layout of release 1.2, built from commit 1cef32c and
+measured with the scripts of commit e9cec57. ``make unit-picture`` assigns
+every standard cell to a unit of the RTL (section Placement by unit) and
+draws the picture below. In its table, the centroid of a unit is weighted by
+cell area, and the box is the smallest that holds the 90% of the unit's cells
+nearest that centroid. Both are measured from the lower left corner of the
+die. The spare cells, the clock tree and the scan enable tree belong to no
+unit.
+
+.. image:: units_1_2.png
+
+The west band runs from the west edge of the core to the west bank column
+(x = 2.16 to 46.8 um), the centre channel lies between the pin edges of the
+two bank columns (x = 63.5 to 145.4 um), and the east band runs from the east
+bank column to the east edge of the core (x = 162.1 to 206.8 um). Lengths are
+in um and areas in um2.
+
+============  ======  =====  ============  ==============  ==============  ================  ========================
+unit          cells   area   centroid      box x           box y           planned beside    as built
+============  ======  =====  ============  ==============  ==============  ================  ========================
+u_lehmer      12,583  1,610  82.7, 22.1    36.7 to 126.2   2.3 to 62.2     east bank column  south of the channel
+u_multiply    18,794  2,716  168.5, 72.5   115.5 to 198.6  16.9 to 128.1   centre channel    east band
+u_banks       2,738   414    78.7, 80.1    33.3 to 123.5   37.7 to 110.0   bank SRAMs        west half of the channel
+u_stream      9,725   1,441  81.0, 56.8    18.1 to 142.9   2.6 to 120.0    centre channel    west half of the channel
+u_division    6,789   959    69.2, 70.1    26.9 to 111.0   42.8 to 102.7   centre channel    west half of the channel
+u_reciprocal  1,344   209    112.4, 62.2   90.7 to 133.4   47.9 to 80.6    centre channel    middle of the channel
+u_sequencer   13,818  1,991  96.4, 83.2    16.3 to 175.5   4.5 to 130.0    none              north of the channel
+u_alu         2,683   349    119.7, 72.9   81.3 to 184.1   51.2 to 129.5   centre channel    east half of the channel
+u_input       1,807   330    16.4, 79.8    2.4 to 43.4     47.4 to 111.9   form_in pins      west band
+u_output      4,074   664    114.2, 97.8   22.4 to 202.2   43.9 to 130.0   form_out pins     west band and east strip
+u_queue       1,035   157    31.0, 113.1   21.3 to 43.7    96.0 to 129.5   queue SRAM        west band
+u_cofactor    519     86     153.3, 29.1   101.8 to 189.4  2.3 to 83.8     cofactor SRAM     both sides of u_bank3
+u_apb         1,199   187    9.6, 27.3     2.4 to 15.6     8.8 to 45.8     apb pins          APB strip
+u_bridge      751     135    20.5, 52.6    7.7 to 88.2     2.6 to 117.9    apb pins          west band
+============  ======  =====  ============  ==============  ==============  ================  ========================
+
+The division step (``u_stream/u_division``) and its reciprocal unit are
+counted apart from the rest of the stream control, as in section Placement
+by unit.
+
+Most units sit where the floorplan plans them. The form input logic, the
+queue logic and the APB slave stay in the west band beside their pins and
+SRAM. The operand bank logic lies in the west half of the channel, just
+below the north banks, and the stream control, the division step, the
+reciprocal unit and the limb ALU have their centroids in the channel. The
+form output logic is split between the queue SRAM and its strip at the east
+pins, as described in section Form output.
+
+The multiply array and the Lehmer unit stand in each other's planned places.
+Global placement puts the multiply array in the east band, with its centroid
+23.1 um east of the channel, and the Lehmer unit in the south half of the
+channel, with its centroid 62.7 um west of the east bank column. No path was
+found that would justify a region to move them. The run record "Closing the
+1 GHz grade" (section Result) finds the worst paths of both units inside
+them, with at most 2% of their delay in wires, and lists a region for either
+unit among the steps that nothing needed. The spare cells have not changed
+this. On the base layout of release 1.2, the timing that the finish stage
+reports at 1 GHz puts the worst core path (+40.8 ps, from ``u_lehmer/d[43]``
+to ``u_lehmer/d[63]``) inside the Lehmer unit. This is the flow's own
+extraction, not sign-off's. If a later change needs the planned order, you
+can give both units regions as section Multiply array and Lehmer unit
+describes.
 
 Clocks
 ------
@@ -533,7 +604,7 @@ instance name. Every other cell takes the unit that most of the cells it drives
 carry, nearest first, and a cell that drives no named cell takes the unit of
 its drivers. Clock, scan enable and scan input pins take no part in this, so
 the clock tree and the scan enable tree stay grey, as do the fill, decap and tap
-cells. When a sign-off run has left its timing reports in
+cells. Spare cells belong to no unit and are drawn in black. When a sign-off run has left its timing reports in
 ``build/signoff/squaring_engine_1ghz/timing/`` (or the folder that
 ``SIGNOFF_OUT`` names), the table also lists, for each
 unit, the worst setup path at SS and the worst hold path at FF that starts or
@@ -541,8 +612,10 @@ ends in it, and the worst of its paths to its own SRAM or pins. Sign-off lists
 the worst path to every endpoint, so a path that starts in a unit is seen only
 where it is the worst path to its endpoint.
 
-The picture and the figures below are from the final DEF and netlist of run
-``1ghz-4``, the release 1.1 layout (``runs/grade_1ghz_closure.rst``), and
+The table also gives the centroid weighted by cell area and the box of 90% of
+the cells that section Floorplan as built quotes for the base layout of
+release 1.2. The picture and the figures below are from the final DEF and
+netlist of run ``1ghz-4``, the release 1.1 layout (``runs/grade_1ghz_closure.rst``), and
 the slacks are from the 1 GHz grade's timing reports of that run. Of the
 79,257 placed cells, 11,638 keep their unit in their name, 64,489 take it
 from the cells they drive and 1,634 from their drivers. The other 1,502 are
@@ -608,7 +681,8 @@ The floorplan puts the multiply array in the centre channel and the Lehmer
 unit in the east band beside the east bank column. As in release 1.0, global
 placement puts the multiply array in the east band, with its centroid 22.9 um
 east of the channel, and the Lehmer unit in the south of the channel, 62.7 um
-west of the east bank column.
+west of the east bank column. The base layout of release 1.2 keeps them there
+(section Floorplan as built).
 
 The worst paths of both units lie inside them, with less than 3% of their
 delay in wires (``runs/grade_1ghz_closure.rst``). The block's worst setup path
