@@ -281,6 +281,89 @@ flop inverts the shifted data. The chain description is written to
 ``build/flow/scan_chains.json``, with each chain's clock, ports, length,
 order of cells and whether ``scan_out`` sees the data inverted.
 
+Spare cells
+-----------
+
+The block carries 700 spare cells for metal-only changes, about 1% of the
+71,379 cells of the synthesized netlist. They stand in 35 groups of 20 on a
+grid of 7 columns by 5 rows over the whole core. The grid is set by the core
+alone, so its pitch is the core width over 7 and the core height over 5,
+29.24 x 25.60 um. Each group is one row of fixed cells, 8.26 um wide, and
+every group holds the same cells:
+
+=====================  =====  ======================================
+cell                   count  use in a change
+=====================  =====  ======================================
+``SDFHx1``             2      a new register
+``NAND2x1``            3      logic
+``NOR2x1``             3      logic
+``AOI21x1``            1      logic
+``OAI21x1``            1      logic
+``XOR2x1``             1      a compare
+``INVx1``              3      polarity
+``BUFx2``              2      long wires
+``BUFx4``              2      long wires
+``TIELOx1``            1      ties for the inputs of the new logic
+``TIEHIx1``            1      ties for the inputs of the new logic
+=====================  =====  ======================================
+
+Every spare is LVT. A metal-only change cannot size a cell or swap its
+threshold voltage, and LVT gives it faster cells than RVT that do not count
+against the specification's SLVT cap. The settings are ``spare_columns``,
+``spare_rows``, ``spare_flavour`` and ``spare_group`` in ``flow/settings.tcl``,
+and ``flow/spares.tcl`` places the groups.
+
+The groups are placed after the port strips and before global placement,
+when only the taps, end caps and macros stand in the core. The grid point of
+column i and row j lies at the core origin (2.16, 2.16) um plus (i + 0.5) and
+(j + 0.5) pitches. Each group goes to the place in a free stretch of row
+that brings its middle nearest its grid point, and global placement then
+fills the rows around the groups. Columns 1 and 5 of the grid fall in the
+outer halos of the bank columns, and columns 0 and 6 cross the queue and
+cofactor SRAMs, so 12 groups stand off their grid points by a macro or its
+halo:
+
+=======  ====================  ==============  ================
+group    grid point            moved by        blocked by
+=======  ====================  ==============  ================
+c1_r0    46.02, 14.96          5.65 um west    u_bank1 halo
+c5_r0    162.96, 14.96         5.60 um east    u_bank3 halo
+c6_r0    192.20, 14.96         8.52 um west    cofactor SRAM
+c1_r1    46.02, 40.55          4.94 um north   u_bank1 halo
+c5_r1    162.96, 40.55         4.94 um north   u_bank3 halo
+c6_r1    192.20, 40.55         4.94 um north   cofactor SRAM
+c0_r3    16.78, 91.75          4.94 um south   queue SRAM
+c1_r3    46.02, 91.75          4.94 um south   u_bank0 halo
+c5_r3    162.96, 91.75         4.94 um south   u_bank2 halo
+c0_r4    16.78, 117.34         8.52 um east    queue SRAM
+c1_r4    46.02, 117.34         5.65 um west    u_bank0 halo
+c5_r4    162.96, 117.34        5.60 um east    u_bank2 halo
+=======  ====================  ==============  ================
+
+Group cN_rM is the group of column N and row M, and its move is measured from
+the middle of its row of cells. The other 23 groups stand within 0.25 um of
+their grid points.
+
+The inputs of every spare gate and buffer are tied to the group's own
+``TIELOx1`` (net ``spare_cN_rM_low``), and the ``TIEHIx1`` output is left
+open. The flops take D from the same net, SE from ``scan_en`` and CLK from
+``core_clk`` ahead of the clock gates, so the clock tree builder hangs them on
+leaves of the ungated tree. Scan stitching takes them like every other core
+flop, and the 70 spare flops lie in seven of the eight core chains. The
+gates, buffers and ties carry ``dont_touch`` so that repair neither removes
+nor resizes them. The flops must not carry it, because a ``dont_touch`` flop
+stops the clock tree builder.
+
+Half the diagonal of a grid cell is 19.4 um, which is about as far as a
+logic cell can stand from the middle of a group. ``make check-spares`` holds
+the final DEF to the committed spare map (``views/squaring_engine.spares.csv``).
+Every spare must be fixed, with the cell and place that the map gives, and no
+logic cell may stand more than 20 um from the middle of a group. On the base
+layout of release 1.2 it passes, and the farthest of 79,308 logic cells, a
+hold buffer on the west edge of the core between groups c0_r1 and c0_r2,
+stands 19.8 um from a group. The 20 um limit therefore holds only while the
+groups stay close to their grid points.
+
 Flow and checks
 ---------------
 
@@ -294,8 +377,8 @@ target               result
 ``synth``            ``build/flow/synth/squaring_engine.v``, with cell,
                      area and threshold voltage counts in ``report.txt``
 ``floorplan``        floorplan, pins, power grid and scan flops
-``place``            global placement, scan chains, repair and
-                     ``build/flow/placed.def``
+``place``            spare cells, global placement, scan chains, repair
+                     and ``build/flow/placed.def``
 ``check-floorplan``  the floorplan and scan check of the placed design
 ``early``            sign-off's early check on the placed DEF
 ``picture``          ``build/flow/placement.png``
