@@ -519,6 +519,40 @@ stops falling, you can end the route by creating the file
 wiring fault that remains, and keeps the routed database as
 ``10_detail_route.failed.odb`` for you to inspect.
 
+Read buses as routed
+~~~~~~~~~~~~~~~~~~~~
+
+The read data of each bank SRAM (``rd_out``, 64 bits) goes to one register a
+bit, ``u_banks/bank_q[k]`` for bank k, and the cofactor SRAM's goes to
+``u_cofactor/ram_q``. The queue SRAM's read data goes straight to the logic
+that reads it. No region holds these registers beside their SRAM, and in the
+base layout of release 1.2 only those of ``u_bank0`` stand beside its pins.
+On average, those of ``u_bank1`` stand 38 um north of it, those of
+``u_bank2`` 58 um west of its pins in the channel, and those of ``u_bank3``
+20 um west of its pins and 15 um north of it. The cofactor registers stand
+19 um west of their SRAM.
+
+``make bus-lengths`` measures each bus in the final DEF. It adds the routed
+wire of each of the 64 nets along its centre line, layer by layer, and leaves
+out vias and patches. It fails if the DEF has no NETS section or a bit of a
+bus is missing or unrouted. Lengths are in um:
+
+========================  =====  =======  ==============  ====  =====  =====  =====  =====  =====
+SRAM                      total  longest  bit             M2    M3     M4     M5     M6     M7
+========================  =====  =======  ==============  ====  =====  =====  =====  =====  =====
+u_banks/u_bank0/u_macro   481    36.1     ``rd_out[3]``   2.7%  22.5%  53.5%  8.7%   12.7%  0.0%
+u_banks/u_bank1/u_macro   5,145  109.6    ``rd_out[6]``   0.6%  13.2%  4.7%   49.4%  6.4%   25.6%
+u_banks/u_bank2/u_macro   3,997  84.0     ``rd_out[53]``  5.8%  2.5%   41.7%  4.8%   44.9%  0.3%
+u_banks/u_bank3/u_macro   4,411  110.2    ``rd_out[20]``  0.5%  7.4%   12.7%  43.9%  16.2%  19.3%
+u_queue/u_ram/u_macro     666    21.7     ``rd_out[62]``  3.9%  15.5%  59.7%  15.5%  5.3%   0.0%
+u_cofactor/u_ram/u_macro  1,440  56.0     ``rd_out[0]``   5.4%  8.5%   54.8%  7.8%   22.5%  1.0%
+========================  =====  =======  ==============  ====  =====  =====  =====  =====  =====
+
+No bus has wire on M1. M5 and M6 together carry 50% to 60% of each of the
+three long bank buses, and the buses of the two south banks take 19% to 26% of their
+wire on the M7 gaps between the reserved stripes. These read paths were not
+timed for this description.
+
 Finish
 ~~~~~~
 
