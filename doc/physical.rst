@@ -7,10 +7,9 @@ stand in two columns about the centre of the core, and results leave on the
 east edge. Scan ports are on the south edge. The floorplan plans the multiply
 array for the channel between the bank columns and the Lehmer unit for the
 east band, and the layout has each in the other's place (section Floorplan as
-built). Every position in
-the floorplan is derived by the floorplan script from the core size, and the
-core size is derived from the synthesized area, so the same scripts serve any
-lane count. The settings that these derivations use are in
+built). Every position in the floorplan is derived by the floorplan script
+from the core size, and the core size is derived from the synthesized area,
+so the same scripts serve any lane count. The settings that these derivations use are in
 ``flow/settings.tcl``, grouped by stage.
 
 One layout serves both speed grades. It is synthesized, placed and routed at
@@ -61,9 +60,8 @@ Macro placement
 The four operand banks stand in two columns placed symmetrically about the
 centre of the core, with 40% of the core width between their pin edges. This
 centre channel is planned for the multiply array, the column accumulator and
-the limb ALU. Each column has
-one bank flush with the north edge of the core and one flush with the south
-edge. The west column (pair 0) is mirrored so its pins face east, and the
+the limb ALU. Each column has one bank flush with the north edge of the core
+and one flush with the south edge. The west column (pair 0) is mirrored so its pins face east, and the
 east column (pair 1) faces west, so the read and write buses run straight
 into the centre on M4 and M6. The queue SRAM is flush with the north-west
 corner, next to ``form_input`` and the west pins, and the cofactor SRAM is
@@ -175,16 +173,16 @@ two bank columns (x = 63.5 to 145.4 um), and the east band runs from the east
 bank column to the east edge of the core (x = 162.1 to 206.8 um). Lengths are
 in um and areas in um2.
 
-============  ======  =====  ============  ==============  ==============  ================  ========================
+============  ======  =====  ============  ==============  ==============  ================  =========================
 unit          cells   area   centroid      box x           box y           planned beside    as built
-============  ======  =====  ============  ==============  ==============  ================  ========================
+============  ======  =====  ============  ==============  ==============  ================  =========================
 u_lehmer      12,583  1,610  82.7, 22.1    36.7 to 126.2   2.3 to 62.2     east bank column  south of the channel
 u_multiply    18,794  2,716  168.5, 72.5   115.5 to 198.6  16.9 to 128.1   centre channel    east band
 u_banks       2,738   414    78.7, 80.1    33.3 to 123.5   37.7 to 110.0   bank SRAMs        west half of the channel
 u_stream      9,725   1,441  81.0, 56.8    18.1 to 142.9   2.6 to 120.0    centre channel    west half of the channel
 u_division    6,789   959    69.2, 70.1    26.9 to 111.0   42.8 to 102.7   centre channel    west half of the channel
 u_reciprocal  1,344   209    112.4, 62.2   90.7 to 133.4   47.9 to 80.6    centre channel    middle of the channel
-u_sequencer   13,818  1,991  96.4, 83.2    16.3 to 175.5   4.5 to 130.0    none              north of the channel
+u_sequencer   13,818  1,991  96.4, 83.2    16.3 to 175.5   4.5 to 130.0    none              north half of the channel
 u_alu         2,683   349    119.7, 72.9   81.3 to 184.1   51.2 to 129.5   centre channel    east half of the channel
 u_input       1,807   330    16.4, 79.8    2.4 to 43.4     47.4 to 111.9   form_in pins      west band
 u_output      4,074   664    114.2, 97.8   22.4 to 202.2   43.9 to 130.0   form_out pins     west band and east strip
@@ -192,7 +190,7 @@ u_queue       1,035   157    31.0, 113.1   21.3 to 43.7    96.0 to 129.5   queue
 u_cofactor    519     86     153.3, 29.1   101.8 to 189.4  2.3 to 83.8     cofactor SRAM     both sides of u_bank3
 u_apb         1,199   187    9.6, 27.3     2.4 to 15.6     8.8 to 45.8     apb pins          APB strip
 u_bridge      751     135    20.5, 52.6    7.7 to 88.2     2.6 to 117.9    apb pins          west band
-============  ======  =====  ============  ==============  ==============  ================  ========================
+============  ======  =====  ============  ==============  ==============  ================  =========================
 
 The division step (``u_stream/u_division``) and its reciprocal unit are
 counted apart from the rest of the stream control, as in section Placement
@@ -213,8 +211,9 @@ channel, with its centroid 62.7 um west of the east bank column. No path was
 found that would justify a region to move them. The run record "Closing the
 1 GHz grade" (section Result) finds the worst paths of both units inside
 them, with at most 2% of their delay in wires, and lists a region for either
-unit among the steps that nothing needed. The spare cells have not changed
-this. On the base layout of release 1.2, the timing that the finish stage
+unit among the steps that nothing needed. Both units stand where they stood
+in release 1.1, with the mean positions of their cells within 0.2 um of those
+in section Placement by unit. On the base layout of release 1.2, the timing that the finish stage
 reports at 1 GHz puts the worst core path (+40.8 ps, from ``u_lehmer/d[43]``
 to ``u_lehmer/d[63]``) inside the Lehmer unit. This is the flow's own
 extraction, not sign-off's. If a later change needs the planned order, you
