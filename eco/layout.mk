@@ -5,7 +5,7 @@ ECO1_FINAL := $(ECO1)/final/$(BLOCK)
 ECO1_VIEWS := $(ECO1)/views/$(BLOCK)
 ECO1_SCRIPTS := eco/counters.tcl eco/route.tcl eco/splice.py eco/finish.tcl eco/timing.tcl
 
-.PHONY: eco1 eco1-gds eco1-views eco1-handoff-views eco1-paths
+.PHONY: eco1 eco1-gds eco1-views eco1-handoff-views eco1-paths eco1-synth eco1-checks
 
 # Content hashes
 $(FLOW)/hash/eco1.sha: $(FLOW)/hash/finish.sha $(ECO1_SCRIPTS) constraints/func.sdc $(BACKEND_FILES)
@@ -101,3 +101,28 @@ eco1-paths: $(ECO1_FINAL).def
 	$(call eco1_path_class,shift,ff,FF)
 	@cat $(ECO1_PATHS_DIR)/func.ss.txt $(ECO1_PATHS_DIR)/func.ff.txt $(ECO1_PATHS_DIR)/shift.ss.txt $(ECO1_PATHS_DIR)/shift.ff.txt
 	@cat $(ECO1_PATHS_DIR)/func.ss.flags.txt $(ECO1_PATHS_DIR)/func.ff.flags.txt
+
+# Synthesis of the patched RTL, the reference netlist of the ECO's equivalence check
+# It runs at the layout's period, as the base's synthesis does.
+ECO1_SYNTH := build/eco1/synth
+ECO1_RTL_FILES = $(shell $(PYTHON) -c 'import json; design = json.load(open("design_eco1.json")); print(" ".join(design["files"] + ["+incdir+" + path for path in design["inc"] or []]))')
+
+$(FLOW)/hash/eco1_synth.sha: HASH_WORDS = $(ECO1_RTL_FILES) core period $(CORE_PERIOD_PS)
+$(FLOW)/hash/eco1_synth.sha: build/eco1/hash/source.sha design_eco1.json tools/synth.tcl tools/tools.mk constraints/func.sdc flow/settings.tcl
+
+eco1-synth: $(ECO1_SYNTH)/squaring_engine.v
+
+$(ECO1_SYNTH)/squaring_engine.v: $(FLOW)/hash/eco1_synth.sha | build/eco1/src/patched
+	@mkdir -p $(@D)
+	$(call synthesize,$(@D),constraints/func.sdc,$(ECO1_RTL_FILES)) > $(@D)/synthesis.log 2>&1 || { tail -20 $(@D)/synthesis.log; exit 1; }
+	@cat $(@D)/report.txt
+
+# Own checks of the ECO's layout, against the patched RTL
+ECO1_CHECK_VARS = STAGE=final CHECKS=build/checks/eco1 DESIGN_JSON=design_eco1.json \
+  SYNTH_NETLIST=$(ECO1_SYNTH)/squaring_engine.v EQUIV_HINTS=$(ECO1_SYNTH)/stages \
+  FINAL_DEF=$(ECO1_FINAL).def FINAL_NETLIST=$(ECO1_FINAL).v ABSTRACT_LEF=$(ECO1_VIEWS).lef \
+  FINAL_SPEF="$(wildcard $(ECO1)/views/$(BLOCK).*.spef)" \
+  SCAN_CHAINS=$(ECO1_VIEWS).scan_chains.json SCAN_DEF=$(ECO1_VIEWS).scan.def
+
+eco1-checks: $(ECO1_FINAL).def
+	$(MAKE) --no-print-directory checks $(ECO1_CHECK_VARS)

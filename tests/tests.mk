@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/squaring_engine.toml
 UNIT_TESTS := lehmer reciprocal sequencer datapath division io window array
 
-.PHONY: test test-units test-model bench bench-1ghz mutants regression ci ci-regression ci-flow ci-units ci-equiv signoff $(addprefix test-,$(UNIT_TESTS))
+.PHONY: test test-units test-model bench bench-1ghz mutants regression ci ci-regression ci-flow ci-units ci-equiv signoff signoff-base $(addprefix test-,$(UNIT_TESTS))
 
 # Run each unit testbench
 $(addprefix test-,$(UNIT_TESTS)): test-%:
@@ -58,12 +58,12 @@ ci-units:
 ci-equiv:
 	sh scripts/pending_gate.sh equiv $(MAKE) --no-print-directory equiv
 
-# Rebuild to GDS and the hand-off views, then the own checks, the whole sign-off of each grade and
-# the worst path of each class on each grade's parasitics
+# The base alone: rebuild to GDS and the hand-off views, then the own checks, the whole sign-off of each
+# grade and the worst path of each class on each grade's parasitics
 # A grade is judged at the release bars only while signoff/pending lists nothing of its configuration,
 # since those bars admit nothing open. Each verdict keeps its own exit status.
 GRADE_CONFIGS := squaring_engine squaring_engine_1ghz
-signoff:
+signoff-base:
 	$(MAKE) gds views
 	@status=0; \
 	$(MAKE) checks STAGE=final || status=1; \
@@ -76,6 +76,28 @@ signoff:
 	done; \
 	$(MAKE) paths GRADE=850mhz || status=1; \
 	$(MAKE) paths GRADE=1ghz || status=1; \
+	exit $$status
+
+# Release run: the base to GDS with its hand-off views, shown equal to its record, then the counters ECO
+# on it with its views and own checks, the whole sign-off of the ECO at each grade, and the worst path of
+# each class on each grade's parasitics
+# Each step prints its wall time. Each verdict keeps its own exit status, and a grade is judged at the
+# release bars only while signoff/pending lists nothing of its configuration.
+BASE_RECORD := runs/release_1_2_base.sha256
+ECO_CONFIGS := squaring_engine_eco1 squaring_engine_eco1_1ghz
+timed = start=$$(date +%s); $(1); result=$$?; echo "signoff: $(2) took $$(( $$(date +%s) - start )) s"; [ $$result -eq 0 ]
+signoff:
+	@$(call timed,$(MAKE) gds views,the base to GDS and its views)
+	@status=0; \
+	if sha256sum -c $(BASE_RECORD); then echo "signoff: the base's DEF and GDS equal its record"; \
+	else echo "signoff: FAIL, the base's DEF or GDS differs from $(BASE_RECORD)"; status=1; fi; \
+	$(call timed,$(MAKE) eco1-synth eco1 eco1-views,the ECO with its synthesis and views) || exit 1; \
+	$(call timed,$(MAKE) eco1-checks,the own checks of the ECO) || status=1; \
+	for config in $(ECO_CONFIGS); do \
+	  if grep -q "^$$config:" signoff/pending; then release=""; else release="--release"; fi; \
+	  $(call timed,$(SIGNOFF) run signoff/$$config.toml -j 6 $$release,sign-off of $$config $${release:-without --release}) || status=1; \
+	done; \
+	$(call timed,$(MAKE) eco1-paths ECO1_GRADE=850mhz && $(MAKE) eco1-paths ECO1_GRADE=1ghz,the paths of both grades) || status=1; \
 	exit $$status
 
 # Program: its ROM in the build folder, and the trace harness and the top-level bench on it
