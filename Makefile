@@ -94,3 +94,4 @@ include flow/backend.mk
 
 # Tests
 -include tests/tests.mk
+-include eco/eco.mk
