@@ -142,8 +142,8 @@ offset   name              access  domain  contents
 0x028    BUSY_CYCLES_LO    R       core    core cycles not waiting for a form, 31:0
 0x02c    BUSY_CYCLES_HI    R       apb     the same, bits 63:32, as latched
 0x030    FORMS_IN          R       core    forms received
-0x034    FORMS_OUT         R       core    results sent
-0x038    ERRORS            R       core    error results sent
+0x034    FORMS_OUT         R       core    results taken at the port
+0x038    ERRORS            R       core    error results taken at the port
 0x03c    SCRATCH           RW      apb     free for software, zero after reset
 =======  ================  ======  ======  ===========================================
 
@@ -205,10 +205,11 @@ BUSY_CYCLES   each core cycle in which the engine is not waiting for a form,
               core reset
 FORMS_IN      each form, once it has entered the banks from the stream or
               from the input queue, not when its last limb arrives
-FORMS_OUT     each result, once it has left the banks onto the stream or into
-              the output queue, so it can count a result that has not yet
-              left the port
-ERRORS        each error result, together with FORMS_OUT
+FORMS_OUT     each result, once its last limb has been taken at the result
+              port (``form_out_valid``, ``form_out_ready`` and
+              ``form_out_last`` high at one rising edge of ``core_clk``)
+ERRORS        each result counted by FORMS_OUT whose last limb is taken
+              with ``form_out_error`` high
 ============  ==============================================================
 
 BUSY_CYCLES therefore reads 2 after a core reset until the next commit. It
@@ -216,12 +217,45 @@ stops within three core cycles after STATUS.busy falls, so two reads of it
 after a STATUS read with busy low give the same value until the next form
 arrives or a commit clears it.
 
+FORMS_IN minus FORMS_OUT counts the forms that have entered the banks and
+whose results have not yet left the port. Forms that wait in the input queue
+are not among them, and STATUS.input_forms shows them.
+
+When the last limb of a result is taken on edge E of ``core_clk``, FORMS_OUT
+(and ERRORS for an error result) includes it from edge E+2 on, and a read
+sampled before edge E+2 returns the count without it. With no other form in
+flight, STATUS.busy falls on edge E+1, one edge before the count grows. A
+counter read that starts after a STATUS read has returned busy low still
+includes every result, because a request takes at least three ``apb_clk``
+cycles to reach the core.
+
 A read of a ``_LO`` register takes one sample of the whole counter in the
 core, returns its low half, and latches its high half in the APB domain. A
 later read of the ``_HI`` register returns the latched half, so two reads of a
 moving counter, low first, always give one consistent value. A ``_HI`` read
 without a ``_LO`` read before it returns the last latched half, or zero after
 an APB reset.
+
+A commit never clears the counters before a count has shown. A commit
+request crosses into the core through a two-flop synchronizer and a request
+register, three core edges after it leaves the APB domain. The core then
+takes the commit only if STATUS.busy reads low on the edge that brings the
+request and on every edge until the input is held, which is at least two
+more, and it clears the counters on the edge after the last check. Since
+STATUS.busy stays high until at least edge E+1 after the last limb of the
+last result is taken, the checks pass on edges E+2 to E+4 at the earliest and
+the clear comes on edge E+5, three edges after that result has counted. A
+commit that arrives earlier is refused and leaves the count in place.
+
+After a core reset every counter reads zero. A result whose last limb is
+taken on one of the first two rising edges after ``core_rst_n`` falls has
+left the port but is not counted, because the reset clears a count on its way
+together with the counters.
+
+Note that releases 1.0 and 1.1 count FORMS_OUT and ERRORS when a result
+leaves the banks, onto the stream or into the output queue, so they include
+results still in the output queue. With both queues full and the output
+stalled, FORMS_OUT reads 2 there and 0 from release 1.2 on.
 
 Resets
 ------
@@ -326,8 +360,12 @@ while it changes                      of the access. All STATUS fields come from
                                       64-bit counter read low half first.
 A commit and a counter event          They cannot meet, because a commit is
                                       performed only while STATUS.busy is low and
-                                      BUSY_CYCLES has stopped, so no count is lost
-                                      to the clear.
+                                      BUSY_CYCLES has stopped, and it clears the
+                                      counters three edges after the count of the
+                                      last result at the earliest (Counters). An
+                                      accepted commit leaves every counter at
+                                      zero, and a refused one leaves the last
+                                      result counted once.
 A commit and a core reset, or a       The reset wins and leaves ``configured`` low.
 configuration write and a core reset  The access ends as given below.
 ====================================  ============================================
