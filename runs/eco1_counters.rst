@@ -116,8 +116,8 @@ ECO 1 at 1 GHz             38.8 s       9.6 s        2.29 s       0.74 s        
 
 The bench check's time includes the Verilator build, and the runs' time is
 the sign-off command's ``rtl_simulation_s``. The machine was shared with other
-jobs (load about 11), so the build time varied by several seconds between
-runs. The apb run simulates 400 us instead of 253 us and sends 356 forms.
+jobs (load about 11), and the times vary between runs. A second
+``make bench-eco1``, from a deleted copy, took 32.5 s with 7.2 s of runs. The apb run simulates 400 us instead of 253 us and sends 356 forms.
 ``bench_cycles_per_squaring`` stays 2,803.
 
 ``make test-units-eco1`` passed on the patched copy: the four I/O benches
