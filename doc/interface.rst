@@ -379,7 +379,8 @@ case                                  outcome
 A core reset during a form or result  Limbs transferred on the first two rising
 on either stream                      edges after ``core_rst_n`` falls are lost
                                       with their form or result, as under Core
-                                      reset alone.
+                                      reset alone. A result whose last limb is
+                                      among them is not counted (Counters).
 A core reset during an APB access to  The access completes within 16 ``apb_clk``
 a core register                       cycles, normally or with ``apb_pslverr``
                                       high. A read returns the value from before
