@@ -95,3 +95,4 @@ include eco/layout.mk
 
 # Tests
 -include tests/tests.mk
+-include eco/eco.mk
