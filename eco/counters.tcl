@@ -271,7 +271,7 @@ foreach name [lsort [dict keys $touched]] {
 
 # Write the changes, the nets to route and the edited database
 set channel [open $eco_dir/changes.txt w]
-puts $channel "# Counters ECO on the base's routed database: spare cells taken and pins moved, with reasons"
+puts $channel "# Written by eco/counters.tcl (make eco1): the spare cells that the counters ECO takes and the pins it moves, each with its reason"
 foreach change $changes {
   lassign $change kind object reason
   puts $channel [format "%-8s %-64s %s" $kind $object $reason]

@@ -73,5 +73,9 @@ committed = "views/squaring_engine.scan.def"
 built = "build/flow/views/squaring_engine.scan.def"
 
 [[rebuilt]]
+committed = "views/squaring_engine.spares.csv"
+built = "build/flow/views/squaring_engine.spares.csv"
+
+[[rebuilt]]
 committed = "views/squaring_engine.summary.txt"
 built = "build/flow/views/squaring_engine.summary.txt"
