@@ -39,3 +39,37 @@ max = 0
 figure = "nets_rerouted"
 min = 22
 max = 22
+
+# Committed hand-off views of the ECO, each equal to the one that make eco1-views writes
+[[rebuilt]]
+committed = "views/eco1/squaring_engine.lef"
+built = "build/flow/eco1/views/squaring_engine.lef"
+
+[[rebuilt]]
+committed = "views/eco1/squaring_engine.*.lib"
+built = "build/flow/eco1/views/squaring_engine.*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/squaring_engine.*.sdc"
+built = "build/flow/eco1/views/squaring_engine.*.sdc"
+
+[[rebuilt]]
+committed = "views/eco1/squaring_engine.scan_chains.json"
+built = "build/flow/eco1/views/squaring_engine.scan_chains.json"
+
+[[rebuilt]]
+committed = "views/eco1/squaring_engine.scan.def"
+built = "build/flow/eco1/views/squaring_engine.scan.def"
+
+[[rebuilt]]
+committed = "views/eco1/squaring_engine.spares.csv"
+built = "build/flow/eco1/views/squaring_engine.spares.csv"
+
+[[rebuilt]]
+committed = "views/eco1/squaring_engine.summary.txt"
+built = "build/flow/eco1/views/squaring_engine.summary.txt"
+
+# The readable list of the ECO's changes, as eco/counters.tcl writes it
+[[rebuilt]]
+committed = "eco/changes.txt"
+built = "build/flow/eco1/changes.txt"
