@@ -37,16 +37,16 @@ regression:
 test: test-units test-model bench
 
 # Continuous integration: tests, the flow through placement and its checks
-# Three groups of steps run side by side: the sign-off regression, the flow with its checks, and
-# the unit tests. Each group runs its steps in turn and gives each step's time. CI builds the
-# datapath testbench at the shipped lane count only.
+# Three groups of steps run side by side: the sign-off regression with the ECO's bench at both
+# grades, the flow with its checks, and the unit tests. Each group runs its steps in turn and gives
+# each step's time. CI builds the datapath testbench at the shipped lane count only.
 ci:
 	@echo "ci: the regression, the flow and the unit tests side by side"
 	@LANES_LIST=4 $(MAKE) --no-print-directory -j 3 --output-sync=target ci-regression ci-flow ci-units
 	@echo "ci: every step passed"
 
 ci-regression:
-	@MAKE="$(MAKE)" sh scripts/ci_steps.sh regression bench-1ghz
+	@MAKE="$(MAKE)" sh scripts/ci_steps.sh regression bench-1ghz bench-eco1 bench-eco1-1ghz
 
 ci-flow:
 	@MAKE="$(MAKE)" sh scripts/ci_steps.sh place check-floorplan early ci-equiv
