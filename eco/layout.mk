@@ -5,7 +5,7 @@ ECO1_FINAL := $(ECO1)/final/$(BLOCK)
 ECO1_VIEWS := $(ECO1)/views/$(BLOCK)
 ECO1_SCRIPTS := eco/counters.tcl eco/route.tcl eco/splice.py eco/finish.tcl eco/timing.tcl
 
-.PHONY: eco1 eco1-gds eco1-views eco1-handoff-views eco1-paths eco1-synth eco1-checks
+.PHONY: eco1 eco1-gds eco1-views eco1-handoff-views eco1-paths eco1-synth eco1-checks eco1-layers
 
 # Content hashes
 $(FLOW)/hash/eco1.sha: $(FLOW)/hash/finish.sha $(ECO1_SCRIPTS) constraints/func.sdc $(BACKEND_FILES)
@@ -31,8 +31,8 @@ $(ECO1_FINAL).gds: $(FLOW)/hash/eco1_gds.sha | $(ECO1_FINAL).def
 	$(PYTHON) flow/gds.py --def $(ECO1_FINAL).def $(GDS_INPUTS) --out $@
 
 # Hand-off views of the ECO's layout, one session each, named after the last commit of its inputs
-# The committed list of changes is written from these inputs, so it is left out of them.
-ECO1_VIEW_INPUTS = $(VIEW_INPUTS) eco design_eco1.json design_eco1_1ghz.json :!eco/changes.txt
+# The ECO's inputs are its layout scripts and patches. Its list of changes is written from them.
+ECO1_VIEW_INPUTS = $(VIEW_INPUTS) $(ECO1_SCRIPTS) $(ECO1_PATCHES) design_eco1.json design_eco1_1ghz.json
 ECO1_VIEWS_SOURCE = commit $(or $(shell git log -1 --format=%h -- $(ECO1_VIEW_INPUTS) 2>/dev/null),unknown)$(if \
   $(shell git status --porcelain -- $(ECO1_VIEW_INPUTS) 2>/dev/null), with uncommitted changes)
 eco1_view = VIEW=$(1) $(if $(view_period_$(1)),CORE_PERIOD_PS=$(view_period_$(1))) VIEWS_SOURCE="$(ECO1_VIEWS_SOURCE)" \
@@ -127,3 +127,11 @@ ECO1_CHECK_VARS = STAGE=final CHECKS=build/checks/eco1 DESIGN_JSON=design_eco1.j
 
 eco1-checks: $(ECO1_FINAL).def
 	$(MAKE) --no-print-directory checks $(ECO1_CHECK_VARS)
+
+# Routed length of each changed net by layer, after the ECO and in the base
+eco1-layers: $(ECO1_FINAL).def
+	@echo "eco1-layers: after the ECO, $(ECO1_FINAL).def"
+	@$(PYTHON) eco/net_layers.py --def $(ECO1_FINAL).def --nets $(ECO1)/nets.txt
+	@echo "eco1-layers: the same nets in the base, $(FINAL).def"
+	@grep -v "^eco_" $(ECO1)/nets.txt > $(ECO1)/base_nets.txt
+	@$(PYTHON) eco/net_layers.py --def $(FINAL).def --nets $(ECO1)/base_nets.txt
