@@ -31,8 +31,8 @@ $(ECO1_FINAL).gds: $(FLOW)/hash/eco1_gds.sha | $(ECO1_FINAL).def
 	$(PYTHON) flow/gds.py --def $(ECO1_FINAL).def $(GDS_INPUTS) --out $@
 
 # Hand-off views of the ECO's layout, one session each, named after the last commit of its inputs
-# The ECO's inputs are its layout scripts and patches. Its list of changes is written from them.
-ECO1_VIEW_INPUTS = $(VIEW_INPUTS) $(ECO1_SCRIPTS) $(ECO1_PATCHES) design_eco1.json design_eco1_1ghz.json
+# The ECO's inputs are its layout scripts and its RTL patch. Its list of changes is written from them.
+ECO1_VIEW_INPUTS = $(VIEW_INPUTS) $(ECO1_SCRIPTS) eco/counters.patch design_eco1.json design_eco1_1ghz.json
 ECO1_VIEWS_SOURCE = commit $(or $(shell git log -1 --format=%h -- $(ECO1_VIEW_INPUTS) 2>/dev/null),unknown)$(if \
   $(shell git status --porcelain -- $(ECO1_VIEW_INPUTS) 2>/dev/null), with uncommitted changes)
 eco1_view = VIEW=$(1) $(if $(view_period_$(1)),CORE_PERIOD_PS=$(view_period_$(1))) VIEWS_SOURCE="$(ECO1_VIEWS_SOURCE)" \
