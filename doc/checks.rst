@@ -24,7 +24,8 @@ synth      the synthesized netlist         ``equiv``, ``check-reset``, ``check-s
 placed     ``build/flow/placed.def``       the above, ``check-scan`` and
                                            ``check-utilization``
 final      ``build/flow/final/``           the above, ``check-clocks``,
-           ``squaring_engine.def``         ``check-m7`` and ``prove-retimed``
+           ``squaring_engine.def``         ``check-m7``, ``prove-retimed`` and
+                                           ``check-spares``
 =========  ==============================  =========================================
 
 The checks read a flat netlist of the stage, written into
@@ -152,17 +153,34 @@ The checks
    proof that runs past an hour, fails. The script is in ``tests/retimed/``.
    The check runs alone and is not part of ``make checks``.
 
+``check-spares``
+   Compares every spare cell of the final DEF with the committed spare map
+   (``views/squaring_engine.spares.csv``): the same cell, the same place and
+   the FIXED status, with no spare missing and none added. It also measures
+   the farthest logic cell from the middle of a group and fails above 20 um.
+   The counters ECO takes spares but moves and resizes none, so the same map
+   holds for its layout.
+
+Checks of the ECO
+-----------------
+
+``make eco1-checks`` runs the same checks of the final stage on the counters
+ECO's layout (``build/flow/eco1/final/``), its hand-off views and the
+synthesis of the patched RTL, with ``design_eco1.json`` as the design
+description. Its ``equiv`` proves the ECO's netlist against the patched RTL.
+
 Seen to fail
 ------------
 
-Each check was run once on a broken input and failed as shown. Four of these
+Each check was run once on a broken input and failed as shown. Five of these
 faults are also planted by the sign-off command, which lists them under
-``[[fault]]`` in ``signoff/squaring_engine.toml`` and runs each in a copy of
-the project: a block wire moved onto a reserved M7 stripe (``check-m7``), RVT
+``[[fault]]`` in ``signoff/squaring_engine.base.toml`` and runs each in a copy of
+the project: a block wire moved onto a reserved M7 stripe (``check-m7``), a
+spare cell moved and another resized (``check-spares``), RVT
 cells swapped to SLVT up to 29% (``check-slvt``), two neighbouring flops of
 chain 3 swapped in every scan description (``check-scan``), and
 ``form_out_last`` taken out of its reset (``check-reset``, on the netlist
-synthesized again from the patched RTL). The first three need a layout, so
+synthesized again from the patched RTL). The first four need a layout, so
 they run only in a sign-off with ``--release``, as ``make signoff`` runs it.
 
 =====================  ==========================================  ==========================================
@@ -195,6 +213,10 @@ check                  broken input                                result
 ``check-m7``           abstract with one gap left unobstructed,    FAIL on the open gap, and on the
                        and the stock abstract of the placed block  whole-block obstruction
 ``check-m7``           the placed DEF                              no routed net, FAIL
+``check-spares``       final DEF with one spare NAND moved one     2 problems in 700 spare cells, FAIL
+                       site east and one spare inverter resized
+                       to INVx2
+``check-spares``       the final DEF against a reach of 15 um      a logic cell 19.8 um from a group, FAIL
 ``prove-retimed``      final netlist with each one-bit array       540 of 548 next states differ, FAIL
                        paired by bit position, as the rtl check
                        pairs it (``RETIMED_PAIR=bits``)
