@@ -8,8 +8,10 @@ or run that covers it. Findings DR1 to DR11 come from the review of the plan,
 R1 to R4 from a second review of the plan and the requirements, and C1 to
 C11 from a reading of the signed-off block's documents, constraints, flow
 scripts, records and pictures, in which no flow was run. SG1 to SG5 come
-from the review of the plan for the 1 GHz grade, and V1 to V5 from a
-reading of release 1.0 against its records. The status
+from the review of the plan for the 1 GHz grade, V1 to V5 from a
+reading of release 1.0 against its records, and EC1 to EC6 from the review
+of the plan for spare cells and the metal-only ECO of the result counters
+(release 1.2). The status
 column says whether the covering test or run has been seen to pass on the
 current design. The bench runs are those of ``doc/testbench.rst``, all twelve
 of which pass, and the runs and their figures are in ``runs/``.
@@ -403,3 +405,79 @@ Findings
      - The unit picture and table of the 1.1 layout.
      - passes: output stage 8 to 11 um from its pins, +150.8 ps on the form
        outputs at 1 GHz (``runs/grade_1ghz_closure.rst``)
+   * - EC1
+     - Counting straight from the port makes a path of about 150 um from
+       ``form_out_ready`` on the east edge to the counters' event registers
+       in ``u_sequencer``, against the 470 ps input budget at 1 GHz, with
+       fixed spare cells that cannot be sized. The event register would also
+       become a port register, and a register added only in the layout fails
+       equivalence.
+     - high
+     - The RTL patch registers the handshake in ``form_output``'s output
+       stage (``result_sent``, ``result_error_sent``), and the counters'
+       event registers take these flags. The ECO builds the flags from the
+       two spare flops of group c6_r2, about 20 um from the result port
+       registers,
+       and drives each across the block from a spare BUFx4. The interface
+       description gives the edge of the count.
+     - ``make eco1-paths`` at both grades on the ECO's sign-off parasitics,
+       the ECO's clocks and slack checks, and the bench's checks of the
+       count's edge and of a commit right after a last limb.
+     - STATUS_EC1
+   * - EC2
+     - On a routed database the detailed router also moves neighbouring nets
+       and clock trunks, and neither FIXED wires nor dont_touch stop it.
+       ``keep`` on the base layers alone would not see such moves.
+     - medium
+     - The ECO's nets are routed in a scratch session from the DEF with every
+       other net held as special wiring, and spliced into the edited layout
+       (``eco/route.tcl``, ``eco/splice.py``). The ECO's ``[frozen]`` table
+       keeps every metal and via layer with ``except`` naming exactly the 22
+       nets of ``eco/changes.txt``.
+     - The frozen check of both ECO configurations, with nets rerouted equal
+       to the list, and hold in both modes and the clocks check against the
+       base.
+     - STATUS_EC2
+   * - EC3
+     - With ``form_out_ready`` held low, the stalls run holds five forms (two
+       results in the output queue, one in the banks, two in the input
+       queue) while FORMS_IN reads 3 and the new FORMS_OUT 0, so a check
+       that FORMS_IN minus FORMS_OUT is the forms inside the engine fails on
+       correct RTL.
+     - medium
+     - The interface description says that the difference counts forms from
+       their entry into the banks until their result leaves the port, and
+       that forms in the input queue show in STATUS.
+     - The stalls run's counter checks with both queues full and after
+       draining (``eco/bench.patch``).
+     - STATUS_EC3
+   * - EC4
+     - A dont_touch spare flop stops the clock tree builder, while spares
+       without protection can be resized by the repair stages.
+     - medium
+     - Spare gates, buffers and ties carry dont_touch, and spare flops are
+       only fixed. ``make check-spares`` compares every spare's cell and
+       place in the final DEF with the committed spare map.
+     - The base build through the clock tree, and ``check-spares`` in the
+       own checks, seen to fail on a moved and a resized spare.
+     - STATUS_EC4
+   * - EC5
+     - A patch applied to a copy would hold the new counter rule, so the
+       committed interface description of release 1.2 would still give the
+       old rule against its own release notes.
+     - medium
+     - ``doc/interface.rst`` is committed with the 1.2 rule and keeps the
+       old rule as a note for releases 1.0 and 1.1. The patches in ``eco/``
+       change only RTL, bench and unit tests.
+     - The ECO's design descriptions name the committed specification, which
+       refers to the interface description, and
+       the bench's new checks follow its Counters table.
+     - STATUS_EC5
+   * - EC6
+     - The top-level bench was locked for the speed grade, so new bench
+       checks would be reverted by the lock's copy and fail the lock check.
+     - low
+     - The bench left the lock for this work. The limits and the cases stay
+       locked.
+     - The lock check on the changed bench.
+     - STATUS_EC6

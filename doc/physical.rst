@@ -414,7 +414,11 @@ finish              ``flow/finish.tcl``         ``11_finish.odb`` and
                                                 ``final/squaring_engine.*``
 GDS                 ``flow/gds.py``             ``final/squaring_engine.gds``
 views               ``flow/views.tcl``          ``views/``
-ECO                 ``flow/eco.tcl``            ``eco/squaring_engine.*``
+timing ECO          ``flow/eco.tcl``            ``eco/squaring_engine.*``
+counters ECO        ``eco/counters.tcl``,       ``eco1/final/squaring_engine.*``
+                    ``eco/route.tcl``,
+                    ``eco/splice.py``,
+                    ``eco/finish.tcl``
 ==================  ==========================  ===============================
 
 Every stage writes its setup, hold, slew and skew reports beside its
@@ -608,11 +612,36 @@ or moved, routes those nets again, fills the rows again, and writes
 ``build/flow/eco/squaring_engine.odb``, ``.def``, ``.v`` and ``.gds``. The final
 database is left as it was.
 
-Release 1.1 uses no ECO. Both grades met their limits on the final database,
-so ``make signoff`` does not run ``make eco``, and neither configuration nor
-the views read its output. If a later release closes by ECO, ``make signoff``
-must run that stage, ending with the hold repair of the shift mode, and both
-configurations and the views must read its database.
+Releases 1.1 and 1.2 use no timing ECO. Both grades met their limits on the
+final database, so ``make signoff`` does not run ``make eco``.
+
+Release 1.2 changes the result counters by a metal-only ECO on the base's
+routed database (``make eco1``). It adds, removes, moves and resizes no cell,
+fill included, and runs no repair that inserts cells. Its steps are:
+
+1. ``eco/counters.tcl`` reads ``final/squaring_engine.odb``, finds the nets
+   by query (the result port registers, the input buffer of
+   ``form_out_ready``, the core reset by its polarity from the reset
+   synchronizer, and the NOR2 that gives ``sent_event`` its next state), and
+   takes spare cells from the group nearest the result port registers and
+   from the group nearest ``error_event``. It moves pins between nets,
+   destroys the wires of every net whose pins changed and writes
+   ``eco/changes.txt``, which gives each spare taken and each pin moved with
+   its reason.
+2. ``eco/route.tcl`` reads that DEF in a scratch session, holds every other
+   net as special wiring with its shapes, and routes only the changed nets.
+   The router moves neighbouring nets and clock trunks on a routed block
+   whatever their wire type, while special wiring is an obstacle that it
+   leaves alone.
+3. ``eco/splice.py`` puts the routed nets into the edited DEF, and
+   ``eco/finish.tcl`` checks the whole block for router violations and opens
+   and writes ``build/flow/eco1/final/``.
+
+The counters ECO takes 12 spare cells and reroutes 22 nets, 772 um of wire
+on M2 to M7, most of it the two flags' wires across the block on M6
+(``make eco1-layers``). Its sign-off configurations
+(``signoff/squaring_engine_eco1.toml`` and ``signoff/squaring_engine_eco1_1ghz.toml``)
+hold every metal and via layer frozen except those 22 nets.
 
 Results
 ~~~~~~~
