@@ -65,7 +65,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/bench"
     ],
     "seconds": 40,
     "plusargs": [
