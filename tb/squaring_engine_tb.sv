@@ -34,6 +34,7 @@ module squaring_engine_tb;
   localparam logic [7:0] KIND_CONFIG = 8'h01;
   localparam logic [7:0] KIND_FORM = 8'h02;
   localparam int VECTOR_WORDS = 1 << 17;
+  localparam string BENCH_CASE_DIR = "tests/bench";
 
   // Timing
   localparam real APB_HALF_PERIOD_NS = 5.0;
@@ -73,6 +74,7 @@ module squaring_engine_tb;
     int limbs;
     logic [7:0] tag;
     bit error;
+    longint started;
   } job_t;
 
   // Ports
@@ -262,6 +264,51 @@ module squaring_engine_tb;
            address == ADDR_LIMB_DATA_HI;
   endfunction
 
+  // Cycles of each result
+  // A result's cycles run from its form's first limb, or from the last limb of the result before it if
+  // that left later, to its own last limb.
+  longint result_cycles[$];
+  logic [7:0] result_tags[$];
+
+  function automatic void note_result_cycles(job_t job);
+    longint start = last_output_cycle > job.started ? last_output_cycle : job.started;
+    result_cycles.push_back(core_cycle - start);
+    result_tags.push_back(job.tag);
+  endfunction
+
+  // Expected cycles of each result, in the order of the results
+  // The figures are those of the frozen RTL of release 1.1, which gives the same at both grades and
+  // from random start states (runs/bench_mutants.rst). Runs with output stalls, input gaps or APB
+  // accesses against the forms move with the clock periods and have no figures.
+  function automatic void expected_cycles(string run, output longint figures[$]);
+    case (run)
+      "single":    figures = '{3083};
+      "workload":  figures = '{44487, 45123, 44863, 44910};
+      "small":     figures = '{520, 633, 493, 572, 560, 569, 539, 572, 2396, 1136, 1252, 1206, 1209, 1370, 1343};
+      "reduction": figures = '{723, 1638, 2383, 2177, 3364, 5844, 5884, 1190, 1488, 3058, 1078};
+      "review":    figures = '{1048, 1067, 1282, 1628, 2116, 2776, 2967, 3076, 1392, 1953, 1533, 1195, 1019};
+      "malformed": figures = '{113, 67, 67, 67, 3073, 271, 951, 3067};
+      default:     figures = {};
+    endcase
+  endfunction
+
+  // Compare the cycles of each result with the expected figures
+  function automatic void check_result_cycles();
+    longint figures[$];
+    expected_cycles(test_name, figures);
+    if (figures.size() == 0) return;
+    foreach (result_cycles[i]) begin
+      note($sformatf("result tag 0x%02h: %0d cycles", result_tags[i], result_cycles[i]));
+      if (i < figures.size() && result_cycles[i] != figures[i])
+        fail($sformatf("result %0d, tag 0x%02h: %0d cycles, expected %0d", i, result_tags[i], result_cycles[i],
+                       figures[i]));
+    end
+    if (result_cycles.size() != figures.size())
+      fail($sformatf("%0d results timed, expected %0d", result_cycles.size(), figures.size()));
+    else
+      note($sformatf("every one of the %0d results took the expected cycles", figures.size()));
+  endfunction
+
   // Count core cycles
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
 
@@ -292,6 +339,7 @@ module squaring_engine_tb;
       if (accepted) begin
         last_progress_cycle = core_cycle;
         if (driver_index == 0) begin
+          driver_job.started = core_cycle;
           expect_queue.push_back(driver_job);
           forms_started++;
           if (first_input_cycle < 0) first_input_cycle = core_cycle;
@@ -420,6 +468,7 @@ module squaring_engine_tb;
           if (expected_last) begin
             monitor_busy = 1'b0;
             results_done++;
+            note_result_cycles(monitor_job);
             last_output_cycle = core_cycle;
           end
         end
@@ -969,6 +1018,10 @@ module squaring_engine_tb;
     task automatic run_review();
       power_up_reset(POWER_UP_RESET_NS);
       play_file("review.mem");
+
+      // Play the bench's own cases, which are kept apart from the reference vectors
+      vector_dir = BENCH_CASE_DIR;
+      play_file("close_operands.mem");
     endtask
 
     task automatic run_malformed();
@@ -1712,6 +1765,7 @@ module squaring_engine_tb;
       "stalls":       bench.run_stalls();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+    check_result_cycles();
 
     note($sformatf("%0d forms sent, %0d results checked, %0d result limbs", forms_started, results_done,
                    limbs_out));
