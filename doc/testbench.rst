@@ -2,8 +2,9 @@ Testbench
 =========
 
 The top-level testbench ``squaring_engine_tb`` (``tb/squaring_engine_tb.sv``)
-checks the squaring engine at its ports against the interface description and
-the reference vectors in ``tests/cases/``. It was written from the interface
+checks the squaring engine at its ports against the interface description, the
+reference vectors in ``tests/cases/`` and the bench's own cases in
+``tests/bench/``. It was written from the interface
 description, the specification and the design review, without reference to the
 RTL. The rules of the interface description for requests that meet were later
 written from the frozen RTL's behaviour, and the checks of those rules follow
@@ -29,8 +30,11 @@ plusarg           default          meaning
 ``+test=``        ``single``       the run, from the table below
 ``+seed=``        1                seed of the bench's own random generator
 ``+period_ns=``   1.176            ``core_clk`` period in ns
-``+vectors=``     ``tests/cases``  folder of the vector files
+``+vectors=``     ``tests/cases``  folder of the reference vector files
 ================  ===============  ==========================================
+
+The bench's own cases are read from ``tests/bench/`` whatever ``+vectors=``
+gives. ``model/make_bench_cases.py`` writes them.
 
 The sign-off command adds ``+period_ns`` from the design description of the
 grade, 1.176 for the 850 MHz grade (``design.json``) and 1.000 for the 1 GHz
@@ -117,6 +121,22 @@ the two values must agree. For a group with error results,
 SQUARINGS must lie between the squarings of the valid forms and the squarings
 of all forms, because the squarings of a form stop at its first error.
 
+Cycle counts
+------------
+
+The single, workload, small, reduction, review and malformed runs also check
+the cycles of every result against a figure in the bench. A result's cycles
+run from the first limb of its form, or from the last limb of the result
+before it if that left later, to its own last limb. The figures are those of
+the frozen RTL, which gives the same counts at both grades, at other periods
+and from random start states (``runs/bench_mutants.rst``). A change that
+costs even one cycle fails these runs, so a change of the RTL or the program
+that moves cycles must renew the figures. The other runs have output stalls,
+input gaps or APB accesses against the forms, whose cycles move with the
+clock periods, so they are not checked.
+
+Each checked run prints the cycles of every result.
+
 Runs
 ----
 
@@ -141,6 +161,9 @@ reduction        ``reduction.mem``: several reduction steps    Function
 review           ``review.mem``: (3, 1, (1 - D) / 12), a       DR8, DR9, R1
                  sweep of a, the 1,023-bit case and the
                  (a, 1, c) form with a quotient near 2^500.
+                 Then ``close_operands.mem``: three forms
+                 whose a and \|b\| are two or three apart
+                 in their top 64 bits.
 malformed        ``malformed.mem``: one limb short, one long,  DR5, Error results
                  a = 0, a negative, results that do not fit;
                  the ERRORS counter; then a valid form again.
@@ -228,25 +251,26 @@ The sign-off command builds the bench with Verilator and runs the twelve runs
 one after another. It allows no more than twelve runs, so new checks join an
 existing run. Gate-level simulation and the mutant check repeat the runs, so
 all runs together must stay under 40 seconds. The times below are Verilator's
-wall time for each run on the RTL, as the sign-off command builds it, from the
-``make bench`` run in ``runs/interface_rules.rst``.
+wall time for each run on the RTL, as the sign-off command builds it, the
+median of three bench runs of the sign-off command in
+``runs/bench_mutants.rst``.
 
 ================  =============  ===========
 run               simulated      wall time
 ================  =============  ===========
-single            11 us          0.31 s
-workload          219 us         4.1 s
-backpressure      35 us          0.51 s
-small             38 us          0.38 s
-reduction         64 us          0.65 s
-review            45 us          0.43 s
-malformed         26 us          0.49 s
-apb               253 us         2.2 s
-core_reset        23 us          0.43 s
-apb_reset         19 us          0.36 s
-both_resets       470 us         2.6 s
-stalls            72 us          1.1 s
-total                            13.5 s
+single            11 us          0.07 s
+workload          219 us         2.1 s
+backpressure      35 us          0.25 s
+small             38 us          0.23 s
+reduction         64 us          0.37 s
+review            59 us          0.36 s
+malformed         26 us          0.16 s
+apb               253 us         1.6 s
+core_reset        23 us          0.16 s
+apb_reset         19 us          0.15 s
+both_resets       470 us         2.7 s
+stalls            72 us          0.66 s
+total                            8.8 s
 ================  =============  ===========
 
 The workload and the reset sweeps of both_resets take most of the time. The
