@@ -1,6 +1,6 @@
 --- a/tb/squaring_engine_tb.sv
 +++ b/tb/squaring_engine_tb.sv
-@@ -1172,6 +1172,7 @@
+@@ -1225,6 +1225,7 @@
        note($sformatf("%0d of %0d racing writes accepted", race_accepted, int'(previous)));
        race_commits_and_limb_writes(header, form);
        finish_segment();
@@ -8,7 +8,7 @@
      endtask
  
      // Race a configuration write against the first limb of a form. An accepted
-@@ -1504,14 +1505,15 @@
+@@ -1557,14 +1558,15 @@
        check_room(1'b1);
        apb_expect(ADDR_STATUS, 32'h22f, STATUS_MASK);
  
@@ -26,7 +26,7 @@
        input_gap_percent = 40;
        for (int i = 0; i < 4; i++) send_form(form, fresh_tag());
        finish_segment();
-@@ -1674,6 +1676,266 @@
+@@ -1727,6 +1729,266 @@
        if (crossing_cycles < 40) fail($sformatf("only %0d cycles with a limb in and a limb out", crossing_cycles));
      endtask
  

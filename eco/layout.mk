@@ -135,3 +135,7 @@ eco1-layers: $(ECO1_FINAL).def
 	@echo "eco1-layers: the same nets in the base, $(FINAL).def"
 	@grep -v "^eco_" $(ECO1)/nets.txt > $(ECO1)/base_nets.txt
 	@$(PYTHON) eco/net_layers.py --def $(FINAL).def --nets $(ECO1)/base_nets.txt
+
+# One own check of the ECO's layout, named by CHECK
+eco1-checks-one:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f tests/checks.mk $(CHECK) $(ECO1_CHECK_VARS)

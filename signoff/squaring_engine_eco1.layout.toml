@@ -73,3 +73,28 @@ built = "build/flow/eco1/views/squaring_engine.summary.txt"
 [[rebuilt]]
 committed = "eco/changes.txt"
 built = "build/flow/eco1/changes.txt"
+
+# Faults that the own checks must catch on the ECO's layout
+[[fault]]
+name = "eco1_m7_wire_on_stripe"
+build = "python3 tests/faults/m7_wire_on_stripe.py build/flow/eco1/final/squaring_engine.def"
+command = "make eco1-checks-one CHECK=check-m7"
+says = "check-m7: FAIL, 1 block shapes on"
+release = true
+needs = ["build/flow/eco1/final/squaring_engine.def", "build/flow/eco1/views/squaring_engine.lef"]
+
+[[fault]]
+name = "eco1_slvt_over_limit"
+build = "python3 tests/faults/slvt_over_limit.py build/flow/eco1/final/squaring_engine.def"
+command = "make eco1-checks-one CHECK=check-slvt"
+says = "check-slvt: FAIL, SLVT in 29"
+release = true
+needs = ["build/flow/eco1/final/squaring_engine.def"]
+
+[[fault]]
+name = "eco1_spare_moved"
+build = "python3 tests/faults/spare_moved.py build/flow/eco1/final/squaring_engine.def"
+command = "make eco1-checks-one CHECK=check-spares"
+says = "check-spares: FAIL, 2 problems in 700 spare cells"
+release = true
+needs = ["build/flow/eco1/final/squaring_engine.def", "views/squaring_engine.spares.csv"]

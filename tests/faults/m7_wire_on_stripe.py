@@ -3,8 +3,9 @@
 
 import os
 import re
+import sys
 
-DEF = "build/flow/final/squaring_engine.def"
+DEF = sys.argv[1] if len(sys.argv) > 1 else "build/flow/final/squaring_engine.def"
 SETTINGS = "flow/settings.tcl"
 SEGMENT = re.compile(r"^(\s+(?:\+ ROUTED|NEW) M7 )\( (\d+) (\d+) \) \( \* (\d+) \)(.*)$")
 

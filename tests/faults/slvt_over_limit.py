@@ -4,8 +4,9 @@
 import math
 import os
 import re
+import sys
 
-DEF = "build/flow/final/squaring_engine.def"
+DEF = sys.argv[1] if len(sys.argv) > 1 else "build/flow/final/squaring_engine.def"
 LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef",
                    "asap7sc7p5t_28_SL_1x_220121a.lef")
 
