@@ -1,4 +1,4 @@
-# Written by flow/views.tcl (make views) from the design inputs of commit 1cef32c
+# Written by flow/views.tcl (make views) from the design inputs of commit 0be8271
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
