@@ -1,4 +1,4 @@
-# Written by flow/views.tcl (make views) from the design inputs of commit 8a8f66d
+# Written by flow/views.tcl (make views) from the design inputs of commit 5d4661f
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
