@@ -667,8 +667,8 @@ placed cells, fill and taps aside   79,257
 utilization                         59.5%
 ==================================  ========================================
 
-``doc/layout.png`` is the small picture of ``make layout-picture``, reduced to
-64 colours:
+``doc/layout.png`` is the small picture of the release 1.2 layout, the ECO's
+(``make eco1-picture``), reduced to 64 colours:
 
 .. image:: layout.png
 

@@ -1,6 +1,120 @@
 Squaring engine release notes
 =============================
 
+Release 1.2
+-----------
+
+Release 1.2 of ``squaring_engine`` is commit RELEASE_COMMIT. It changes one
+function, the result counters, as a metal-only ECO on a base that carries
+spare cells, and keeps both grades, the outline, the pins, the layers and the
+port budgets of release 1.1. It was built and signed off from a fresh clone
+of that commit with an empty build folder by ``make signoff``, at the six
+threads that ``tools/tools.mk`` sets: the base was built and shown equal to
+its record, the ECO was applied, and the ECO gave SIGNOFF PASS under
+``--release`` at both grades (``runs/signoff_release_1_2.rst``).
+
+The base
+~~~~~~~~
+
+The base is release 1.1's RTL with 700 spare cells in the base layers, 35
+groups of 20 on a 7 by 5 grid over the core (``doc/physical.rst``, Spare
+cells). It was signed off at both grades under ``--release`` on its own
+(``runs/release_1_2_base.rst``) and is rebuilt bit for bit by every release
+run:
+
+====================  ================================================================
+file                  SHA-256
+====================  ================================================================
+base DEF              9ce5d334df2d8618c7a093ae80fed220e2f25bfcc5a2af47cecef5707860ee9a
+base GDS              593750ff364f90b1db4b839558356241f277f3bf70730da25daa2a4439d38579
+====================  ================================================================
+
+The spare map (name, cell, place and group of every spare) is in
+``views/squaring_engine.spares.csv`` and ``views/eco1/squaring_engine.spares.csv``.
+``make check-spares`` holds the layout to it.
+
+What changed for software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+FORMS_OUT counts a result when its last limb is taken at the result port,
+and ERRORS counts such a result when ``form_out_error`` is high with it.
+Releases 1.0 and 1.1 counted a result when it left the banks, so they could
+count one still in the output queue. A result whose last limb is taken on
+edge E of ``core_clk`` shows in the counters from edge E+2, and a commit
+cannot clear the counters before that (``doc/interface.rst``, Counters).
+FORMS_IN minus FORMS_OUT now counts the forms from their entry into the banks
+until their result leaves the port. Every other register, counter, stream
+and timing is as in release 1.1.
+
+What changed for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off views of release 1.2 are those of the ECO, committed in
+``views/eco1/``. Against the base's views in ``views/``:
+
+- The LEF has the same pins and obstructions. Its supply pins come first,
+  because the ECO's database is read back from its DEF.
+- The Liberty models of the three corners differ in their timing figures,
+  since 22 nets are routed again and ``form_out_ready`` drives one more
+  buffer. The pins and their directions are unchanged.
+- The functional and shift SDC, the scan DEF and the spare map are
+  unchanged. The scan chain JSON differs only in its header.
+- The summary's clock latencies read 3 to 5 ps more than the base's. The
+  sign-off of both layouts gives the same core clock arrival (222.7 ps at
+  SS), so the difference comes from the views being written from a database
+  read back from the DEF, not from the tree, which the ECO does not touch.
+
+The large views are built by ``make eco1-views`` and not committed. The
+release run wrote them with these SHA-256 sums
+(``build/flow/eco1/views/checksums.txt``):
+
+ECO_CHECKSUM_TABLE
+
+What changed in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO takes 12 spare cells, two flops among them, and reroutes 22 nets,
+which ``eco/changes.txt`` lists with the reason for each. Its new wiring is
+772 um on M2 to M7: 348 um on M6, 251 um on M5, 158 um on M4, 14 um on M2 and
+M3, and 1.5 um on M7 outside the reserved stripes. No cell is added,
+removed, moved or resized, fill included, and the frozen check of the
+sign-off holds every metal and via layer to the base but for those 22 nets.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO_FIGURE_TABLE
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+The sign-off command ran every check at the release bars on the ECO's
+layout, once for each grade, with the patched bench and RTL, and the frozen
+check against the base. ``make eco1-checks`` ran the project's own checks on
+the ECO's layout, and ``make eco1-paths`` gave the worst path of each class
+and the new paths at each grade. The base was signed off on its own at both
+grades before the ECO.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- Everything that releases 1.0 and 1.1 list as not checked holds for
+  release 1.2 as well.
+- ECO_EQUIV_NOTE
+- The patched bench was run on the frozen RTL at 850 MHz only, to see its
+  new checks fail there.
+
+Known limits
+~~~~~~~~~~~~
+
+- The limits of release 1.1 stand, but the bench now catches three of the
+  five mutants that survived it. The other two cannot be reached from the
+  ports and are caught by unit tests (``runs/bench_mutants.rst``).
+- The spare groups hold 700 cells, of which the ECO took 12. A group next to
+  a macro stands up to 8.5 um off its grid point.
+- The base's SLVT share is 17.5%, against 12.6% in release 1.1, within the
+  28% limit.
+
 Release 1.1
 -----------
 

@@ -5,7 +5,7 @@ ECO1_FINAL := $(ECO1)/final/$(BLOCK)
 ECO1_VIEWS := $(ECO1)/views/$(BLOCK)
 ECO1_SCRIPTS := eco/counters.tcl eco/route.tcl eco/splice.py eco/finish.tcl eco/timing.tcl
 
-.PHONY: eco1 eco1-gds eco1-views eco1-handoff-views eco1-paths eco1-synth eco1-checks eco1-layers
+.PHONY: eco1 eco1-gds eco1-views eco1-handoff-views eco1-paths eco1-synth eco1-checks eco1-layers eco1-picture
 
 # Content hashes
 $(FLOW)/hash/eco1.sha: $(FLOW)/hash/finish.sha $(ECO1_SCRIPTS) constraints/func.sdc $(BACKEND_FILES)
@@ -139,3 +139,10 @@ eco1-layers: $(ECO1_FINAL).def
 # One own check of the ECO's layout, named by CHECK
 eco1-checks-one:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f tests/checks.mk $(CHECK) $(ECO1_CHECK_VARS)
+
+# Routed picture of the ECO's layout
+eco1-picture: $(ECO1)/layout.png
+
+$(ECO1)/layout.png: $(ECO1_FINAL).def flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW) PICTURE_DEF=$(ECO1_FINAL).def PICTURE=$@ \
+	  openroad -no_init -no_splash -exit flow/route_picture.tcl > $(ECO1)/layout_picture.log 2>&1
