@@ -125,8 +125,19 @@ ECO1_CHECK_VARS = STAGE=final CHECKS=build/checks/eco1 DESIGN_JSON=design_eco1.j
   FINAL_SPEF="$(wildcard $(ECO1)/views/$(BLOCK).*.spef)" \
   SCAN_CHAINS=$(ECO1_VIEWS).scan_chains.json SCAN_DEF=$(ECO1_VIEWS).scan.def
 
-eco1-checks: $(ECO1_FINAL).def
-	$(MAKE) --no-print-directory checks $(ECO1_CHECK_VARS)
+# The equivalence checker finds no relation for the two flags under their spare names, so it proves
+# a copy of the netlist in which they carry the names of their RTL registers, as eco/changes.txt maps
+# them. Under the spare names it had no answer after 1,983 s.
+ECO1_NAMED_NETLIST := build/checks/eco1/named/squaring_engine.v
+
+$(ECO1_NAMED_NETLIST): $(ECO1_FINAL).def eco/name_flags.py
+	@mkdir -p $(@D)
+	@echo "eco1-checks: writing $(@D)/flat.v from $(ECO1_FINAL).v"
+	@$(call write_flat_netlist,$(ECO1_FINAL).v,$(@D)/flat.v) || { echo "eco1-checks: FAIL, see $(@D)/flat.v.log"; exit 1; }
+	$(PYTHON) eco/name_flags.py --changes $(ECO1)/changes.txt --netlist $(@D)/flat.v --out $@
+
+eco1-checks: $(ECO1_FINAL).def $(ECO1_NAMED_NETLIST)
+	$(MAKE) --no-print-directory checks $(ECO1_CHECK_VARS) EQUIV_NETLIST=$(ECO1_NAMED_NETLIST)
 
 # Routed length of each changed net by layer, after the ECO and in the base
 eco1-layers: $(ECO1_FINAL).def
