@@ -85,7 +85,44 @@ path at 1 GHz                              setup, SS   hold, FF
 the flags to ``sent_event``                +631.5 ps   n/a
 =========================================  ==========  ==========
 
-Sign-off figures are in ``runs/signoff_release_1_2.rst``.
+On sign-off's parasitics
+------------------------
+
+``make eco1-paths`` timed the ECO's layout on the parasitics of its whole
+sign-off at each grade (the runs with ``--record`` in the main checkout).
+The tables are in ``runs/eco1_layout/``.
+
+=========================================  ===========  ===========
+path                                       850 MHz      1 GHz
+=========================================  ===========  ===========
+``form_out_ready`` to the flags, setup     +476.5 ps    +300.5 ps
+``form_out_ready`` to the flags, hold FF   +7.8 ps      +7.8 ps
+the flags to the event registers, setup    +807.4 ps    +631.4 ps
+the flags to the event registers, hold FF  +110.5 ps    +110.5 ps
+flags' clock arrival against the result    +11.3 ps SS  +11.3 ps SS
+port registers' mean (75 registers)        +7.9 ps FF   +7.9 ps FF
+=========================================  ===========  ===========
+
+The input path carries the 470 ps budget of ``form_out_ready`` in its input
+delay, so its slack is what is left inside the block. The flags' hold path
+from ``form_out_ready`` is the block's worst hold at FF, 0.3 ps better than
+the base's worst, which was elsewhere. The sign-off's clocks check counted
+175 port registers at each grade against the base's 173, the two flags
+among them, all within 50 ps of the mean.
+
+==============================  ===========  ===========  ===========  ===========
+figure                          base, 850    ECO, 850     base, 1 GHz  ECO, 1 GHz
+==============================  ===========  ===========  ===========  ===========
+setup slack, SS                 +231.1 ps    +231.1 ps    +55.1 ps     +55.1 ps
+hold slack, FF, both modes      +7.5 ps      +7.8 ps      +7.5 ps      +7.8 ps
+core clock arrival, SS          222.7 ps     222.7 ps     222.7 ps     222.7 ps
+IR drop, VDD and VSS            1.44, 1.68%  1.44, 1.68%  1.69, 1.98%  1.69, 1.98%
+power at TT, workload           55.87 mW     55.87 mW     65.88 mW     65.89 mW
+==============================  ===========  ===========  ===========  ===========
+
+Hold in both modes and the clock arrival are as in the base, so no other net
+had to move. Sign-off figures of the release run are in
+``runs/signoff_release_1_2.rst``.
 
 Checks before the release run
 -----------------------------
