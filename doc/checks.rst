@@ -168,6 +168,12 @@ Checks of the ECO
 ECO's layout (``build/flow/eco1/final/``), its hand-off views and the
 synthesis of the patched RTL, with ``design_eco1.json`` as the design
 description. Its ``equiv`` proves the ECO's netlist against the patched RTL.
+The two spare flops that hold the flags keep their spare names in the
+layout, and under those names the equivalence checker found no relation
+between the registers in 1,983 s. The proof therefore takes a copy of the
+netlist in which ``eco/name_flags.py`` gives the two flops the names of their
+RTL registers, as ``eco/changes.txt`` maps them, and then passes in about
+30 s. The sign-off's equiv and rtl checks read the netlist as it is.
 
 Seen to fail
 ------------

@@ -423,7 +423,10 @@ Findings
      - ``make eco1-paths`` at both grades on the ECO's sign-off parasitics,
        the ECO's clocks and slack checks, and the bench's checks of the
        count's edge and of a commit right after a last limb.
-     - STATUS_EC1
+     - passes: form_out_ready to the flags +300.5 ps setup and +7.8 ps hold at
+       1 GHz, flags to the event registers +631.4 ps, flags' clock arrival
+       +11.3 ps from the port registers' mean (``runs/eco1_layout.rst``), and
+       the ECO's bench at both grades
    * - EC2
      - On a routed database the detailed router also moves neighbouring nets
        and clock trunks, and neither FIXED wires nor dont_touch stop it.
@@ -437,7 +440,9 @@ Findings
      - The frozen check of both ECO configurations, with nets rerouted equal
        to the list, and hold in both modes and the clocks check against the
        base.
-     - STATUS_EC2
+     - passes: frozen 22 of 22 in both ECO configurations, cells added,
+       removed, moved and resized 0, nets rerouted 22; hold +7.8 ps against
+       the base's +7.5 ps and the core clock arrival 222.7 ps in both
    * - EC3
      - With ``form_out_ready`` held low, the stalls run holds five forms (two
        results in the output queue, one in the banks, two in the input
@@ -450,7 +455,8 @@ Findings
        that forms in the input queue show in STATUS.
      - The stalls run's counter checks with both queues full and after
        draining (``eco/bench.patch``).
-     - STATUS_EC3
+     - passes: the ECO's bench at both grades; the same checks fail on the
+       frozen RTL (``runs/eco1_counters.rst``)
    * - EC4
      - A dont_touch spare flop stops the clock tree builder, while spares
        without protection can be resized by the repair stages.
@@ -460,7 +466,9 @@ Findings
        place in the final DEF with the committed spare map.
      - The base build through the clock tree, and ``check-spares`` in the
        own checks, seen to fail on a moved and a resized spare.
-     - STATUS_EC4
+     - passes: the base built through the clock tree with 70 spare flops on
+       its leaves; check-spares 700 of 700, and the spare_moved fault fails it
+       (``runs/release_1_2_base.rst``)
    * - EC5
      - A patch applied to a copy would hold the new counter rule, so the
        committed interface description of release 1.2 would still give the
@@ -472,7 +480,8 @@ Findings
      - The ECO's design descriptions name the committed specification, which
        refers to the interface description, and
        the bench's new checks follow its Counters table.
-     - STATUS_EC5
+     - passes: the ECO's bench at both grades against ``doc/interface.rst``
+       of release 1.2
    * - EC6
      - The top-level bench was locked for the speed grade, so new bench
        checks would be reverted by the lock's copy and fail the lock check.
@@ -480,4 +489,4 @@ Findings
      - The bench left the lock for this work. The limits and the cases stay
        locked.
      - The lock check on the changed bench.
-     - STATUS_EC6
+     - passes: the lock check in every configuration with the changed bench

@@ -13,7 +13,17 @@ The block ships in two speed grades, with the core clock at 850 MHz or at
 differ only in the functional constraints that you time them with. The
 figures in these notes come from the layout of release 1.1 (run ``1ghz-4``,
 ``runs/signoff_release_1_1.rst``), which carries the RTL frozen at commit
-609ae07.
+609ae07, unless a section names release 1.2.
+
+Release 1.2 is the layout of release 1.1 with 700 spare cells in the base
+layers and a metal-only ECO of the result counters on it. You receive the
+ECO's views, which ``make eco1-views`` builds in ``build/flow/eco1/`` and
+``make eco1-handoff-views`` copies into ``views/eco1/``; ``views/`` keeps the
+base's. The two sets have the same files, pins, outline, constraints and
+scan chains. The ECO's Liberty models differ in their timing figures, and
+its LEF lists the supply pins first (``doc/release_notes.rst``, Release
+1.2). The spare map, ``squaring_engine.spares.csv``, gives the name, cell,
+place and group of every spare cell, for a later ECO.
 Figures of the layout and of the clock trees are quoted from
 ``views/squaring_engine.summary.txt`` with the name of their line, such as
 ``die_width_um``, so that you can compare them with the summary of a later
@@ -44,6 +54,7 @@ file                                        contents
 ``squaring_engine.shift.sdc``               constraints of the scan shift mode
 ``squaring_engine.scan.def``                scan chains as the SCANCHAINS section of a DEF
 ``squaring_engine.scan_chains.json``        the same chains as JSON
+``squaring_engine.spares.csv``              every spare cell: name, cell, place and group
 ``squaring_engine.summary.txt``             the figures that these notes quote
 ==========================================  ====================================================
 

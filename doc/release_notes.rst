@@ -100,7 +100,10 @@ What was not checked
 
 - Everything that releases 1.0 and 1.1 list as not checked holds for
   release 1.2 as well.
-- ECO_EQUIV_NOTE
+- The own equivalence proof of the ECO proves a copy of its netlist in
+  which the two flag flops carry their RTL names, since under their spare
+  names the checker found no relation between the registers in 1,983 s. The
+  sign-off's equiv and rtl checks prove the netlist as it is.
 - The patched bench was run on the frozen RTL at 850 MHz only, to see its
   new checks fail there.
 

@@ -327,3 +327,33 @@ of their assertion                          the order they were asserted, to kee
 The stream ports are judged from the third rising edge of ``core_clk`` after
 ``core_rst_n`` falls, two edges of the reset synchronizer and one of the port
 register, as the interface description states.
+
+The ECO's bench
+---------------
+
+Release 1.2 changes the counter rule by an ECO, so its bench is the patched
+copy that ``make eco1-source`` writes into ``build/eco1/src/tb/`` from
+``eco/bench.patch``. It keeps the twelve runs and every check above, except
+that the stalls run expects FORMS_OUT 0 with both queues full, and adds
+these checks of ``doc/interface.rst``, Counters:
+
+=====================================  ===========  ==========================================
+check                                  run          what must hold
+=====================================  ===========  ==========================================
+FORMS_OUT and ERRORS with both         stalls       FORMS_IN 3, FORMS_OUT 0, ERRORS 0
+queues full
+counters after the first drain         stalls       FORMS_IN, FORMS_OUT and ERRORS equal the
+                                                    forms sent
+FORMS_OUT with a last limb held at     apb          the count leaves the held result out
+the port
+the edge of the count                  apb          a last limb taken at each offset of a read
+                                                    counts from the edge the interface gives
+a commit right after a last limb       apb          the count of that result is neither lost
+                                                    nor doubled
+=====================================  ===========  ==========================================
+
+``make bench-eco1`` and ``make bench-eco1-1ghz`` run it through the ECO's
+sign-off configuration of each grade, and CI runs both. ``make
+bench-eco1-base`` runs the patched bench on the frozen RTL, where its apb
+and stalls runs must fail (``runs/eco1_counters.rst``).
+
