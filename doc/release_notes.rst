@@ -4,7 +4,7 @@ Squaring engine release notes
 Release 1.2
 -----------
 
-Release 1.2 of ``squaring_engine`` is commit RELEASE_COMMIT. It changes one
+Release 1.2 of ``squaring_engine`` is commit 3ae6dc3. It changes one
 function, the result counters, as a metal-only ECO on a base that carries
 spare cells, and keeps both grades, the outline, the pins, the layers and the
 port budgets of release 1.1. It was built and signed off from a fresh clone
@@ -68,22 +68,61 @@ The large views are built by ``make eco1-views`` and not committed. The
 release run wrote them with these SHA-256 sums
 (``build/flow/eco1/views/checksums.txt``):
 
-ECO_CHECKSUM_TABLE
+==========================================  ================================================================
+file                                        SHA-256
+==========================================  ================================================================
+``eco1/final/squaring_engine.gds``          e24c3fbab609d67f0194e60ff8924f6b376fb5b7bc0332cfe1ef3414621dbedd
+``eco1/final/squaring_engine.def``          b9793a85eb124ac9b694f4876777c3891798d59c3fae1ba34258a77a969dfdb3
+``eco1/views/squaring_engine.v``            1f72ae98171078dea01ee1890d0afb25edc8398800dc9ae48eb886eab2b4e596
+``eco1/views/squaring_engine.supplies.v``   83e05782a056b854d7272cdf5e0ec8152d66ada880ae87ae0978d746ba6834a0
+``eco1/views/squaring_engine.ss.spef``      f9ac3eb46f14462c0b616b7946cec842b6b33cad68ccd0d644a334af8654e296
+``eco1/views/squaring_engine.tt.spef``      e13146b1eeb33d05a3aaea7bdd960f53f6f5d372fd54744e892e9029a08c2b63
+``eco1/views/squaring_engine.ff.spef``      a971581ff3c3560af70e842c447f7fa132ffcb575cf5468ffa9695b3e42d4fc1
+==========================================  ================================================================
 
 What changed in the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO takes 12 spare cells, two flops among them, and reroutes 22 nets,
-which ``eco/changes.txt`` lists with the reason for each. Its new wiring is
-772 um on M2 to M7: 348 um on M6, 251 um on M5, 158 um on M4, 14 um on M2 and
-M3, and 1.5 um on M7 outside the reserved stripes. No cell is added,
+which ``eco/changes.txt`` lists with the reason for each. The 22 nets hold
+772 um of wire on M2 to M7: 348 um on M6, 251 um on M5, 158 um on M4, 14 um
+on M2 and M3, and 1.5 um on M7 outside the reserved stripes. Of this, the
+10 new nets take 420 um, and the 12 nets of the base that gained or lost a
+pin take 352 um, against 373 um before (``make eco1-layers``). No cell is added,
 removed, moved or resized, fill included, and the frozen check of the
 sign-off holds every metal and via layer to the base but for those 22 nets.
 
 Figures against the targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ECO_FIGURE_TABLE
+All figures of release 1.2 are from the whole sign-off of the ECO at each
+grade in the release run, but the path classes (``make eco1-paths``) and the
+SLVT share (``make eco1-checks``).
+
+==========================================  ==================  ===============  ===============  ===============
+target                                      limit               1.1, 1 GHz       1.2, 850 MHz     1.2, 1 GHz
+==========================================  ==================  ===============  ===============  ===============
+core clock, setup at SS with 5% OCV         1.176, 1.000 ns     +61 ps           +231 ps          +55 ps
+Lehmer loop, worst path                     full period         +65 ps           +225 ps          +49 ps
+hold at FF, both modes                      0 ps                +8.6 ps          +7.8 ps          +7.8 ps
+``form_out_ready`` to the counter flags     470 ps budget       n/a              +477 ps          +301 ps
+cells added, removed, moved, resized        0 (frozen)          n/a              0                0
+nets rerouted                               the 22 listed       n/a              22               22
+cycles a squaring, workload, four lanes     3,000               2,803            2,803            2,803
+squaring time on the workload               3,000 ns at 1 GHz   2,803 ns         3,296 ns         2,803 ns
+SLVT share of cells                         28%                 12.6%            17.5%            17.5%
+static IR drop, VDD and VSS                 3%                  1.67%, 1.56%     1.44%, 1.68%     1.69%, 1.98%
+die area, fixed at RTL freeze               27,648.1 um2        27,648.1 um2     27,648.1 um2     27,648.1 um2
+synthesized cells (patched RTL)             100,000             71,379           70,709           70,709
+placed cells, spares included               (no limit)          79,257           80,008           80,008
+power at TT on the workload                 (no limit)          65.4 mW          55.9 mW          65.9 mW
+line and branch coverage                    90%                 97.2%, 96.7%     97.3%, 96.9%     97.3%, 96.9%
+mutants caught, all and control             85%, 70%            90%, 90%         96.7%, 95%       96.7%, 95%
+==========================================  ==================  ===============  ===============  ===============
+
+The synthesized cells are those of the patched RTL's synthesis, which the
+equivalence check takes as its reference. The layout itself is the base's,
+synthesized from the frozen RTL (71,379 cells).
 
 What was checked
 ~~~~~~~~~~~~~~~~
