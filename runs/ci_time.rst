@@ -150,6 +150,25 @@ tests still set the length of a run. The same run on a fresh clone of the
 release 1.1 commit, 7d379d4, with the machine otherwise idle, passed every
 step in 709 s.
 
+The ECO's bench
+---------------
+
+Release 1.2 adds the ECO's patched bench at both grades to the regression
+group (``bench-eco1``, ``bench-eco1-1ghz``) and installs ``patch``, which
+applies the ECO's patches. A CI run of commit 333986d on a fresh clone with
+an empty HOME passed every step in 791 s, while the release run of 3ae6dc3
+built its ECO and ran its own checks on the same machine::
+
+   ci: regression passed in 430 s
+   ci: bench-1ghz passed in 48 s
+   ci: bench-eco1 passed in 39 s
+   ci: early passed in 466 s
+   ci: bench-eco1-1ghz passed in 39 s
+   ci: ci-equiv passed in 32 s
+   ci: test-division passed in 463 s
+   ci: every step passed
+   ci exit 0 after 791 s
+
 Not run or not changed
 ----------------------
 

@@ -25,3 +25,4 @@ grade_1ghz_closure,1ghz-4,final,0.061,0.000,0.009,0,0,11370.1,79257,4,039e3a8
 signoff_release_1_1,release-1.1,final,0.061,0.000,0.009,0,0,11370.1,79257,4,7d379d4
 release_1_2_base,base-1.2,final,0.041,0.000,0.009,0,0,11477.1,80008,4,bb82b5d
 eco1_layout,eco1-1,final,0.041,0.000,0.009,0,0,11477.1,80008,4,8a8f66d
+signoff_release_1_2,release-1.2,final,0.041,0.000,0.009,0,0,11477.1,80008,4,3ae6dc3
