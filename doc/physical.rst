@@ -647,25 +647,27 @@ Results
 ~~~~~~~
 
 The figures below are from the whole sign-off of each grade on the release
-1.1 layout (run ``1ghz-4``, ``runs/signoff_release_1_1.rst``). Figures that
-touch the SRAMs rest on their typical-only view and are estimates.
+1.1 layout (run ``1ghz-4``, ``runs/signoff_release_1_1.rst``) and on the
+release 1.2 layout, the ECO's, in the release run
+(``runs/signoff_release_1_2.rst``). Figures that touch the SRAMs rest on
+their typical-only view and are estimates.
 
-==================================  ========================================
-figure                              value
-==================================  ========================================
-setup slack, func, SS               +0.237 ns at 850 MHz, +0.061 ns at 1 GHz,
-                                    in the multiply array
-hold slack, func and shift, FF      +0.0086 ns
-core_clk mean latency, SS           224 ps
-clock skew                          41 ps
-registers at ports, spread, SS      20.5 ps
-clock pin slew, TT                  32 ps
-router violations                   0
-DRC and LVS                         pass
-signal wire length                  609,960 um
-placed cells, fill and taps aside   79,257
-utilization                         59.5%
-==================================  ========================================
+==================================  ===========================  ===========================
+figure                              release 1.1                  release 1.2
+==================================  ===========================  ===========================
+setup slack, func, SS               +0.237 ns at 850 MHz,        +0.231 ns at 850 MHz,
+                                    +0.061 ns at 1 GHz           +0.055 ns at 1 GHz
+hold slack, func and shift, FF      +0.0086 ns                   +0.0078 ns
+core_clk mean latency, SS           224 ps                       223 ps
+clock skew                          41 ps                        42 ps
+registers at ports, from the mean   20.5 ps                      25.4 ps (func, SS)
+clock pin slew, TT                  32 ps                        31 ps
+router violations                   0                            0
+DRC and LVS                         pass                         pass
+signal wire length                  609,960 um                   614,899 um
+placed cells, fill and taps aside   79,257                       80,008, 700 of them spare
+utilization                         59.5%                        59.9%
+==================================  ===========================  ===========================
 
 ``doc/layout.png`` is the small picture of the release 1.2 layout, the ECO's
 (``make eco1-picture``), reduced to 64 colours:
