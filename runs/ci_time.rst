@@ -169,6 +169,9 @@ built its ECO and ran its own checks on the same machine::
    ci: every step passed
    ci exit 0 after 791 s
 
+The same run on a fresh clone of b9833c8, the record of the release run,
+with the machine otherwise idle, passed every step in 733 s.
+
 Not run or not changed
 ----------------------
 
