@@ -72,8 +72,8 @@ load_ff = 10
 figure = "bench_cycles_per_squaring"
 max = 3000
 
-# Outline fixed at RTL freeze: 53% starting utilization at 1.6:1 gives a core of
-# 204.660 x 127.980 um and a die of 208.980 x 132.300 um
+# Outline of the smaller derivative: 10% below the 27,648.1 um2 fixed at RTL freeze.
+# A 1.6:1 core of 194.292 x 120.960 um gives a die of 198.612 x 125.280 um
 [[goal]]
 figure = "die_area_um2"
-max = 27648.1
+max = 24883.3
