@@ -91,8 +91,6 @@ $(FLOW)/placement.png: $(FLOW)/placed.def flow/picture.tcl
 
 # Back end
 include flow/backend.mk
-include eco/layout.mk
 
 # Tests
 -include tests/tests.mk
--include eco/eco.mk

@@ -25,6 +25,8 @@ module form_output (
   input  logic        send_sign1,
   input  logic        send_sign2,
   output logic        output_busy,
+  output logic        result_sent,
+  output logic        result_error_sent,
 
   // operand bank transfer port
   output logic        xfer_valid,
@@ -364,6 +366,17 @@ module form_output (
         form_out_last <= stream_last_flag[stream_read_pointer];
         form_out_error <= stream_error[stream_read_pointer];
       end
+    end
+  end
+
+  // Flag each result as the port takes its last limb
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_sent <= 1'b0;
+      result_error_sent <= 1'b0;
+    end else begin
+      result_sent <= form_out_valid & form_out_ready & form_out_last;
+      result_error_sent <= form_out_valid & form_out_ready & form_out_last & form_out_error;
     end
   end
 

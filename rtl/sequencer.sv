@@ -49,6 +49,8 @@ module sequencer
   output logic               send_sign1,
   output logic               send_sign2,
   input  logic               output_busy,
+  input  logic               result_sent,
+  input  logic               result_error_sent,
 
   // transfer port
   output logic               xfer_enable,
@@ -834,8 +836,8 @@ module sequencer
     .tick              (execute_valid & execute_tick),
     .recv_waiting      (recv_request),
     .form_received     (recv_event),
-    .form_sent         (send_event),
-    .error_sent        (send_event & form_error),
+    .form_sent         (result_sent),
+    .error_sent        (result_error_sent),
     .configured        (configured),
     .limbs             (limbs),
     .iterations        (iterations),

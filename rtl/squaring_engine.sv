@@ -148,6 +148,8 @@ module squaring_engine
   logic        send_sign1;
   logic        send_sign2;
   logic        output_busy;
+  logic        result_sent;
+  logic        result_error_sent;
   logic        configured;
   logic [4:0]  limbs;
 
@@ -229,6 +231,8 @@ module squaring_engine
     .send_sign1        (send_sign1),
     .send_sign2        (send_sign2),
     .output_busy       (output_busy),
+    .result_sent       (result_sent),
+    .result_error_sent (result_error_sent),
     .xfer_enable       (xfer_enable),
     .config_xfer_valid (config_xfer_valid),
     .config_xfer_slot  (config_xfer_slot),
@@ -742,6 +746,8 @@ module squaring_engine
     .send_sign1          (send_sign1),
     .send_sign2          (send_sign2),
     .output_busy         (output_busy),
+    .result_sent         (result_sent),
+    .result_error_sent   (result_error_sent),
     .xfer_valid          (output_xfer_valid),
     .xfer_write          (output_xfer_write),
     .xfer_slot           (output_xfer_slot),

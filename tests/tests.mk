@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/squaring_engine.toml
 UNIT_TESTS := lehmer reciprocal sequencer datapath division io window array
 
-.PHONY: test test-units test-model bench bench-1ghz mutants regression ci ci-regression ci-flow ci-units ci-equiv signoff signoff-base $(addprefix test-,$(UNIT_TESTS))
+.PHONY: test test-units test-model bench bench-1ghz mutants regression ci ci-regression ci-flow ci-units ci-equiv signoff $(addprefix test-,$(UNIT_TESTS))
 
 # Run each unit testbench
 $(addprefix test-,$(UNIT_TESTS)): test-%:
@@ -37,8 +37,8 @@ regression:
 test: test-units test-model bench
 
 # Continuous integration: tests, the flow through placement and its checks
-# Three groups of steps run side by side: the sign-off regression with the ECO's bench at both
-# grades, the flow with its checks, and the unit tests. Each group runs its steps in turn and gives
+# Three groups of steps run side by side: the sign-off regression with the bench at the 1 GHz
+# grade, the flow with its checks, and the unit tests. Each group runs its steps in turn and gives
 # each step's time. CI builds the datapath testbench at the shipped lane count only.
 ci:
 	@echo "ci: the regression, the flow and the unit tests side by side"
@@ -46,7 +46,7 @@ ci:
 	@echo "ci: every step passed"
 
 ci-regression:
-	@MAKE="$(MAKE)" sh scripts/ci_steps.sh regression bench-1ghz bench-eco1 bench-eco1-1ghz
+	@MAKE="$(MAKE)" sh scripts/ci_steps.sh regression bench-1ghz
 
 ci-flow:
 	@MAKE="$(MAKE)" sh scripts/ci_steps.sh place check-floorplan early ci-equiv
@@ -58,46 +58,22 @@ ci-units:
 ci-equiv:
 	sh scripts/pending_gate.sh equiv $(MAKE) --no-print-directory equiv
 
-# The base alone: rebuild to GDS and the hand-off views, then the own checks, the whole sign-off of each
+# Release run: the block to GDS and its hand-off views, the own checks, the whole sign-off of each
 # grade and the worst path of each class on each grade's parasitics
-# A grade is judged at the release bars only while signoff/pending lists nothing of its configuration,
-# since those bars admit nothing open. Each verdict keeps its own exit status.
-GRADE_CONFIGS := squaring_engine squaring_engine_1ghz
-signoff-base:
-	$(MAKE) gds views
-	@status=0; \
-	$(MAKE) checks STAGE=final || status=1; \
-	for config in $(GRADE_CONFIGS); do \
-	  if grep -q "^$$config:" signoff/pending; then release=""; else release="--release"; fi; \
-	  start=$$(date +%s); \
-	  $(SIGNOFF) run signoff/$$config.toml -j 6 $$release; verdict=$$?; \
-	  echo "signoff: $$config $${release:-without --release} exited $$verdict after $$(( $$(date +%s) - start )) s"; \
-	  [ $$verdict -eq 0 ] || status=1; \
-	done; \
-	$(MAKE) paths GRADE=850mhz || status=1; \
-	$(MAKE) paths GRADE=1ghz || status=1; \
-	exit $$status
-
-# Release run: the base to GDS with its hand-off views, shown equal to its record, then the counters ECO
-# on it with its views and own checks, the whole sign-off of the ECO at each grade, and the worst path of
-# each class on each grade's parasitics
 # Each step prints its wall time. Each verdict keeps its own exit status, and a grade is judged at the
-# release bars only while signoff/pending lists nothing of its configuration.
-BASE_RECORD := runs/release_1_2_base.sha256
-ECO_CONFIGS := squaring_engine_eco1 squaring_engine_eco1_1ghz
-timed = start=$$(date +%s); $(1); result=$$?; echo "signoff: $(2) took $$(( $$(date +%s) - start )) s"; [ $$result -eq 0 ]
+# release bars only while signoff/pending lists nothing of its configuration, since those bars admit
+# nothing open.
+GRADE_CONFIGS := squaring_engine squaring_engine_1ghz
+timed = start=$$(date +%s); $(1); result=$$?; echo "signoff: $(2) took $$(( $$(date +%s) - start )) s, exit status $$result"; [ $$result -eq 0 ]
 signoff:
-	@$(call timed,$(MAKE) gds views,the base to GDS and its views)
+	@$(call timed,$(MAKE) gds views,the block to GDS and its views)
 	@status=0; \
-	if sha256sum -c $(BASE_RECORD); then echo "signoff: the base's DEF and GDS equal its record"; \
-	else echo "signoff: FAIL, the base's DEF or GDS differs from $(BASE_RECORD)"; status=1; fi; \
-	$(call timed,$(MAKE) eco1-synth eco1 eco1-views,the ECO with its synthesis and views) || exit 1; \
-	$(call timed,$(MAKE) eco1-checks,the own checks of the ECO) || status=1; \
-	for config in $(ECO_CONFIGS); do \
+	$(call timed,$(MAKE) checks STAGE=final,the own checks) || status=1; \
+	for config in $(GRADE_CONFIGS); do \
 	  if grep -q "^$$config:" signoff/pending; then release=""; else release="--release"; fi; \
 	  $(call timed,$(SIGNOFF) run signoff/$$config.toml -j 6 $$release,sign-off of $$config $${release:-without --release}) || status=1; \
 	done; \
-	$(call timed,$(MAKE) eco1-paths ECO1_GRADE=850mhz && $(MAKE) eco1-paths ECO1_GRADE=1ghz,the paths of both grades) || status=1; \
+	$(call timed,$(MAKE) paths GRADE=850mhz && $(MAKE) paths GRADE=1ghz,the paths of both grades) || status=1; \
 	exit $$status
 
 # Program: its ROM in the build folder, and the trace harness and the top-level bench on it

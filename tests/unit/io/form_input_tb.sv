@@ -38,6 +38,8 @@ module form_input_tb;
   logic        input_held;
   logic        input_busy;
   logic        output_busy;
+  logic        result_sent;
+  logic        result_error_sent;
   logic        recv_request = 1'b0;
   logic        recv_done;
   logic [7:0]  recv_tag;
@@ -209,6 +211,8 @@ module form_input_tb;
     .send_sign1          (1'b0),
     .send_sign2          (1'b0),
     .output_busy         (output_busy),
+    .result_sent         (result_sent),
+    .result_error_sent   (result_error_sent),
     .xfer_valid          (output_xfer_valid),
     .xfer_write          (output_xfer_write),
     .xfer_slot           (output_xfer_slot),

@@ -29,6 +29,8 @@ module form_output_tb;
   logic        input_held;
   logic        input_busy;
   logic        output_busy;
+  logic        result_sent;
+  logic        result_error_sent;
   logic        recv_request = 1'b0;
   logic        recv_done;
   logic [7:0]  recv_tag;
@@ -194,6 +196,8 @@ module form_output_tb;
     .send_sign1          (send_sign[1]),
     .send_sign2          (send_sign[2]),
     .output_busy         (output_busy),
+    .result_sent         (result_sent),
+    .result_error_sent   (result_error_sent),
     .xfer_valid          (output_xfer_valid),
     .xfer_write          (output_xfer_write),
     .xfer_slot           (output_xfer_slot),
@@ -509,6 +513,70 @@ module form_output_tb;
     end
   end
 
+  // Check the result flags against the port at the edge before
+  logic        expect_sent = 1'b0;
+  logic        expect_error_sent = 1'b0;
+  bit          flags_checked = 1'b0;
+  int          flags_seen = 0;
+  int          error_flags_seen = 0;
+
+  always @(posedge clk) begin
+    if (flags_checked) begin
+      expect_always((result_sent === expect_sent) & (result_error_sent === expect_error_sent),
+                    $sformatf("result flags %b %b after a last limb taken %b with error %b", result_sent,
+                              result_error_sent, expect_sent, expect_error_sent));
+    end
+    if (result_sent === 1'b1) begin
+      flags_seen++;
+    end
+    if (result_error_sent === 1'b1) begin
+      error_flags_seen++;
+    end
+    expect_sent = !reset & form_out_valid & form_out_ready & form_out_last;
+    expect_error_sent = expect_sent & form_out_error;
+    flags_checked = flags_checked | reset;
+  end
+
+  // Take limbs until a last limb waits at the port, with ready held low by the traffic settings
+  task automatic wait_last_limb();
+    int waited;
+    waited = 0;
+    forever begin
+      @(negedge clk);
+      #0.1;
+      if (form_out_valid & form_out_last) begin
+        break;
+      end
+      form_out_ready = 1'b1;
+      waited++;
+      if (waited > 20000) begin
+        check(1'b0, "a last limb reached the port");
+        break;
+      end
+    end
+  endtask
+
+  // Hold a last limb, then take it, and check the flags in the cycle after
+  task automatic take_last_limb();
+    logic error;
+    wait_last_limb();
+    repeat (10) begin
+      @(posedge clk);
+      #0.1;
+      check(!result_sent & !result_error_sent, "no flag while the last limb waits");
+    end
+    @(negedge clk);
+    #0.1;
+    error = form_out_error;
+    form_out_ready = 1'b1;
+    @(posedge clk);
+    #0.1;
+    check(result_sent & (result_error_sent == error), "flags in the cycle after the last limb is taken");
+    @(posedge clk);
+    #0.1;
+    check(!result_sent & !result_error_sent, "flags last one cycle");
+  endtask
+
   task automatic drain(input int limit);
     int waited;
     waited = 0;
@@ -592,6 +660,34 @@ module form_output_tb;
       check(!form_out_valid & !output_busy, "nothing is left after the reset");
     end
     run_phase("after reset", 10000);
+
+    // flags for held and taken last limbs, and a core reset as a last limb is taken
+    $display("phase result flags");
+    limbs = 5'd2;
+    error_percent = 50;
+    stall_percent = 0;
+    ready_percent = 0;
+    idle_max = 10;
+    run_sequencer = 1'b1;
+    for (int result = 0; result < 12; result++) begin
+      take_last_limb();
+    end
+    wait_last_limb();
+    @(negedge clk);
+    #0.1;
+    form_out_ready = 1'b1;
+    reset = 1'b1;
+    @(posedge clk);
+    #0.1;
+    check(!result_sent & !result_error_sent, "no flag for a last limb taken in reset");
+    run_sequencer = 1'b0;
+    expected.delete();
+    repeat (68) @(negedge clk);
+    reset = 1'b0;
+    ready_percent = 100;
+    run_phase("after the reset on a last limb", 3000);
+    $display("  %0d result flags, %0d error flags", flags_seen, error_flags_seen);
+    check(error_flags_seen > 0 & error_flags_seen < flags_seen, "flags for error and valid results");
 
     $display("%0d results, %0d direct, %0d copied, %0d errors, %0d cycles full, %0d waits for room",
              results_seen, direct_results, copied_results, error_results, full_cycles, waits_for_room);

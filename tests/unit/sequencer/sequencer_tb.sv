@@ -11,6 +11,7 @@ module sequencer_tb;
   localparam int RUN_LIMIT = 200000;
   localparam int RESET_CYCLES = 8;
   localparam int RESET_EVENT = 14;
+  localparam int PORT_DELAY = 40;
 
   localparam logic [7:0] KIND_OP = 8'd1;
   localparam logic [7:0] KIND_RECV = 8'd2;
@@ -106,6 +107,8 @@ module sequencer_tb;
   logic               send_sign1;
   logic               send_sign2;
   logic               output_busy;
+  logic               result_sent;
+  logic               result_error_sent;
   logic               xfer_enable;
   logic               config_xfer_valid;
   logic [4:0]         config_xfer_slot;
@@ -456,7 +459,12 @@ module sequencer_tb;
   logic            force_output_busy;
   send_t           send_seen;
 
-  assign output_busy = force_output_busy | sending;
+  // The result port stand-in takes the last limb of each result PORT_DELAY cycles after its SEND
+  int              port_due [$];
+  logic            port_error [$];
+  int              port_count;
+
+  assign output_busy = force_output_busy | sending | (port_count != 0) | result_sent;
   assign send_seen = {send_tag, send_error, send_length0, send_length1, send_length2,
                       send_sign0, send_sign1, send_sign2};
 
@@ -465,8 +473,22 @@ module sequencer_tb;
       send_state <= TRANSFER_IDLE;
       send_done <= 1'b0;
       sending <= 1'b0;
+      result_sent <= 1'b0;
+      result_error_sent <= 1'b0;
+      port_due.delete();
+      port_error.delete();
+      port_count = 0;
     end else begin
       send_done <= 1'b0;
+      result_sent <= 1'b0;
+      result_error_sent <= 1'b0;
+      if (port_count != 0 && port_due[0] <= cycle) begin
+        result_sent <= 1'b1;
+        result_error_sent <= port_error[0];
+        void'(port_due.pop_front());
+        void'(port_error.pop_front());
+        port_count = port_count - 1;
+      end
       case (send_state)
         TRANSFER_IDLE: begin
           if (send_request) begin
@@ -495,6 +517,9 @@ module sequencer_tb;
           if (send_count <= 1) begin
             send_done <= 1'b1;
             sending <= 1'b0;
+            port_due.push_back(cycle + PORT_DELAY);
+            port_error.push_back(send_error);
+            port_count = port_count + 1;
             index <= index + 1;
             send_state <= TRANSFER_FINISH;
           end
@@ -728,9 +753,26 @@ module sequencer_tb;
   endtask
 
   task automatic phase_second_recv();
+    int waited;
     $display("phase 3: counters between forms");
     read_expect(FORMS_IN, 64'd1, "FORMS_IN");
-    read_expect(FORMS_OUT, 64'd1, "FORMS_OUT");
+
+    // the first result still waits at the port
+    read_expect(FORMS_OUT, 64'd0, "FORMS_OUT before the result leaves the port");
+    read_expect(ERRORS, 64'd0, "ERRORS before the result leaves the port");
+    read_expect(STATUS, 64'h3, "STATUS while the result waits at the port");
+    check(port_count != 0, "the result still waited at the port after the reads");
+
+    // the count shows two cycles after result_sent
+    waited = 0;
+    while (!result_sent && waited < ACCESS_TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(result_sent, "result_sent from the port stand-in");
+    @(negedge clk);
+    read_expect(FORMS_OUT, 64'd0, "FORMS_OUT in the cycle after result_sent");
+    read_expect(FORMS_OUT, 64'd1, "FORMS_OUT two cycles after result_sent");
     read_expect(ERRORS, 64'd1, "ERRORS");
     read_expect(STATUS, 64'h1, "STATUS between forms");
   endtask
@@ -752,7 +794,17 @@ module sequencer_tb;
   task automatic phase_end();
     logic [63:0] first;
     logic [63:0] second;
+    int waited;
     $display("phase 5: counters at the end of the program");
+
+    // wait for the last result to leave the port and count
+    waited = 0;
+    while ((port_count != 0 || result_sent) && waited < ACCESS_TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(waited < ACCESS_TIMEOUT, "the last result left the port");
+    repeat (2) @(negedge clk);
     read_expect(SQUARINGS, 64'd2, "SQUARINGS");
     read_expect(FORMS_IN, 64'd3, "FORMS_IN");
     read_expect(FORMS_OUT, 64'd3, "FORMS_OUT");

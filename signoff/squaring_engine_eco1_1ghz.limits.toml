@@ -1,88 +1,0 @@
-# Squaring engine sign-off limits for ECO 1 at 1 GHz: the grade's limits, unchanged
-# The same block and outline as the 850 MHz grade, with the core clock at 1 GHz.
-# Port budgets keep their absolute values, since the neighbours' share of the
-# period does not shrink with the block's clock.
-kind = "block"
-kit = "asap7"
-
-# Ceiling on the synthesized size, as for the 850 MHz grade
-cells = 100000
-
-[limits]
-ir_drop_pct = 3
-
-[routing]
-top_layer = "M7"
-top_supply_layer = "M9"
-
-# Each SRAM at full rate: 3 mW at 850 MHz, scaled to 1 GHz and rounded up
-[power.macro_mw]
-fakeram_256x64 = 3.6
-
-# Core clock: 1 GHz
-[[timing.clock]]
-name = "core_clk"
-modes = ["func"]
-period_ns = 1.000
-uncertainty_ns = [0.008, 0.035]
-
-# APB clock: 100 MHz, asynchronous to the core clock
-[[timing.clock]]
-name = "apb_clk"
-modes = ["func"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.035]
-
-# Scan shift: every clock at 100 MHz from the tester
-[[timing.clock]]
-name = "*"
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.035]
-
-# Form input and result streams; the neighbours are adjacent
-[[timing.port]]
-name = "form_*"
-modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.530]
-
-# APB
-[[timing.port]]
-name = "apb_p*"
-modes = ["func"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# Clocks, resets and scan ports in functional mode
-[[timing.port]]
-name = "*"
-modes = ["func"]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
-
-# Every port in scan shift
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
-
-# Sustained workload, with four or more lanes
-[[goal]]
-figure = "bench_cycles_per_squaring"
-max = 3000
-
-# Time a squaring takes on the sustained workload at this grade's clock
-[[goal]]
-figure = "squaring_time_ns"
-value = "bench_cycles_per_squaring * period_core_clk_ns"
-max = 3000
-
-# Outline fixed at RTL freeze, as for the 850 MHz grade: 53% starting utilization at 1.6:1
-# gives a core of 204.660 x 127.980 um and a die of 208.980 x 132.300 um
-[[goal]]
-figure = "die_area_um2"
-max = 27648.1
