@@ -25,7 +25,9 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json; design = json.load(open("$(DESIGN
 # Content hashes
 # A stage reruns only when the hash of its inputs changes. Each hash file is rewritten only when its
 # content differs, so make sees a new date exactly when an input's content has changed.
-STAGE_FILES = flow/common.tcl flow/settings.tcl
+# A floorplan trial (flow/trials) changes settings of the layout stages, not of synthesis.
+export FLOORPLAN_TRIAL ?=
+STAGE_FILES = flow/common.tcl flow/settings.tcl $(FLOORPLAN_TRIAL)
 $(FLOW)/hash/%.sha: FORCE
 	@mkdir -p $(@D)
 	@{ echo $(HASH_WORDS); sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
@@ -37,7 +39,7 @@ $(FLOW)/hash/floorplan.sha: $(FLOW)/hash/synth.sha flow/floorplan.tcl constraint
 $(FLOW)/hash/pins.sha: $(FLOW)/hash/floorplan.sha flow/pins.tcl $(STAGE_FILES)
 $(FLOW)/hash/power.sha: $(FLOW)/hash/pins.sha flow/power.tcl $(STAGE_FILES)
 $(FLOW)/hash/scan.sha: $(FLOW)/hash/power.sha flow/scan_swap.tcl $(STAGE_FILES)
-$(FLOW)/hash/place.sha: $(FLOW)/hash/scan.sha flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl constraints/func.sdc $(STAGE_FILES)
+$(FLOW)/hash/place.sha: $(FLOW)/hash/scan.sha flow/place.tcl flow/unit_cells.py flow/unit_picture.py flow/spares.tcl flow/scan_stitch.tcl constraints/func.sdc $(STAGE_FILES)
 $(FLOW)/hash/repair.sha: $(FLOW)/hash/place.sha flow/repair.tcl constraints/func.sdc $(STAGE_FILES)
 
 # Synthesis

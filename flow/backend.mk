@@ -8,7 +8,7 @@ ECO = $(FLOW)/eco/$(BLOCK)
 BACKEND_FILES = flow/backend.tcl $(STAGE_FILES)
 SIGNOFF_PARASITICS = $(wildcard build/signoff/$(BLOCK)/report.json build/signoff/$(BLOCK)/parasitics/*.spef)
 
-.PHONY: cts route final gds views handoff-views eco layout-picture unit-picture bus-lengths paths
+.PHONY: cts route final gds views handoff-views eco layout-picture unit-picture placed-units column-congestion bus-lengths paths
 
 # Content hashes
 $(FLOW)/hash/cts.sha: $(FLOW)/hash/repair.sha flow/cts.tcl constraints/func.sdc $(BACKEND_FILES)
@@ -132,6 +132,17 @@ $(FLOW)/layout.png: $(FINAL).def flow/route_picture.tcl
 UNIT_TIMING = $(SIGNOFF_OUT)/timing
 
 unit-picture: $(FLOW)/units.png
+
+# The same picture of the placed design, with the route's demand over the bank columns
+placed-units: $(FLOW)/placed_units.png
+
+$(FLOW)/placed_units.png: $(FLOW)/placed.def flow/unit_picture.py
+	$(PYTHON) flow/unit_picture.py --def $(FLOW)/placed.def --netlist $(FLOW)/placed.v \
+	  --lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  --table $(FLOW)/placed_units.txt --image $@
+
+column-congestion: $(FLOW)/9_global_route.odb
+	$(PYTHON) scripts/column_congestion.py --def $(FLOW)/9_global_route.def --guide $(FLOW)/9_global_route.guide
 
 $(FLOW)/units.png: $(FINAL).def flow/unit_picture.py
 	$(PYTHON) flow/unit_picture.py --def $(FINAL).def --netlist $(FINAL).v \

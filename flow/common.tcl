@@ -1,6 +1,10 @@
 # Shared layout steps
 
 source flow/settings.tcl
+# A floorplan trial changes some settings, from the file that FLOORPLAN_TRIAL names
+if {[info exists ::env(FLOORPLAN_TRIAL)] && $::env(FLOORPLAN_TRIAL) ne ""} {
+  source $::env(FLOORPLAN_TRIAL)
+}
 set flow_dir $::env(FLOW_DIR)
 set block_name squaring_engine
 

@@ -36,7 +36,9 @@ check_placement
 global_route -end_incremental -congestion_report_file $flow_dir/9_global_route.congestion_incremental.rpt
 estimate_parasitics -global_routing
 
-# Report
+# Report, with the route guides for the congestion over the bank columns (scripts/column_congestion.py)
+write_guides $flow_dir/9_global_route.guide
+write_def $flow_dir/9_global_route.def
 write_timing_reports $flow_dir/9_global_route
 write_summary $flow_dir/9_global_route.summary.txt [timing_figures]
 check_supplies

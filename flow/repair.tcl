@@ -53,3 +53,4 @@ check_macros
 check_supplies
 write_stage 7_repair
 write_def $flow_dir/placed.def
+write_verilog $flow_dir/placed.v

@@ -8,13 +8,15 @@ set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 
 # Floorplan
-set core_utilization 0.53
+# Outline of release 2.0, 10% below the 27,648.1 um2 die fixed at RTL freeze: the largest 1.6:1 core
+# on whole rows (0.270 um) and sites (0.054 um) whose die, with the pin margin, stays within
+# 24,883.3 um2 (doc/physical.rst, Core outline). It starts at about 60% utilization.
+set core_utilization 0.60
 set core_aspect 1.6
-# Outline fixed at RTL freeze: 53% of the frozen RTL's cells and SRAMs at 1.6:1
 set frozen_cell_area 9669.0
 set frozen_macro_area 4213.4
-set core_width 204.660
-set core_height 127.980
+set core_width 194.292
+set core_height 120.960
 set core_margin 2.16
 set bank_gap_share 0.40
 set macro_halo_x 2.16
@@ -47,10 +49,12 @@ set m6_strap_width 0.288
 set m6_strap_pitch 10.8
 set m7_strap_width 0.544
 set m7_strap_period 4
+# M8 and M9 carry no signal, so their straps stand at half of release 1.2's 21.6 um pitch: the lateral
+# path in M8 and M7 to the nearest M9 strap halves for the same power in a core 15% smaller.
 set m8_strap_width 1.6
-set m8_strap_pitch 21.6
+set m8_strap_pitch 10.8
 set m9_strap_width 1.6
-set m9_strap_pitch 21.6
+set m9_strap_pitch 10.8
 
 # Scan
 set core_chains 8
@@ -58,7 +62,11 @@ set apb_chains 1
 set scan_flop_pattern {DFFHQNx([123])_ASAP7_75t_(L|R|SL)}
 
 # Placement
-set place_density 0.62
+# The target density is the final cell density outside the macros and halos (about 64% on this core)
+# with the same room for the tree, repair and hold buffers as release 1.2 left (6 points over its
+# final 55.7%). The utilization check takes it as its bound: a final density above the target means
+# that repair grew the cells past the room that placement left them.
+set place_density 0.70
 set place_seed 1
 
 # Spare cells: a grid of groups over the whole core, set by the core alone
@@ -81,6 +89,15 @@ set spare_group {
   INVx1 3
   BUFx2 2
   BUFx4 2
+}
+
+# Unit regions: name, band (west, centre or east), side of the band it stands against, units
+# The multiply array reads both bank columns through the bank registers and writes its sums back, so
+# it is held between the columns, where no read bus of a west bank crosses the east column. Every
+# other unit goes where global placement puts it: the Lehmer unit then takes the east band beside the
+# cofactor SRAM. Floorplan trial C of runs/floorplan_2_0.rst; flow/trials holds trials A and B.
+set unit_regions {
+  multiply centre centre {u_multiply}
 }
 
 # Edge strips: name, edge, ports that set its span, registers kept in it
