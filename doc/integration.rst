@@ -218,27 +218,31 @@ drop adds to that of your grid. Sign-off measured the drop inside the block
 with ideal supplies on the ten M9 straps of each net, at the power of the
 sustained workload at TT with each SRAM at the figure that its grade's
 limits give (3.0 mW at 850 MHz, 3.6 mW at 1 GHz) added to what the SRAM's
-timing view gives for the workload:
+timing view gives for the workload. The figures below are those of the
+release 1.2 layout, from the whole sign-off of the ECO at each grade
+(``runs/signoff_release_1_2.rst``). The notes first shipped with release 1.2
+gave release 1.1's figures here, which left the chip 1.328% on ``VDD`` and
+1.439% on ``VSS``; ``doc/release_notes.rst`` (Release 1.2, Erratum) corrects
+them:
 
 =========  ========  =================  =================  ============  ============
 grade      power     drop on VDD        drop on VSS        left on VDD   left on VSS
 =========  ========  =================  =================  ============  ============
-850 MHz    55.5 mW   1.411% (9.88 mV)   1.327% (9.29 mV)   1.589%        1.673%
-1 GHz      65.4 mW   1.672% (11.70 mV)  1.561% (10.93 mV)  1.328%        1.439%
+850 MHz    55.9 mW   1.439% (10.1 mV)   1.681% (11.8 mV)   1.561%        1.319%
+1 GHz      65.9 mW   1.694% (11.9 mV)   1.978% (13.8 mV)   1.306%        1.022%
 =========  ========  =================  =================  ============  ============
 
 Size your grid to the 1 GHz grade, whose drop is larger. Between the bumps
-and the M9 straps of each copy your grid may then drop at most 1.328% of the
-supply on ``VDD`` (9.30 mV at 0.70 V) and 1.439% on ``VSS`` (10.07 mV). A
-copy of the 1 GHz grade takes 65.4 mW at TT on the sustained workload, about
-93 mA at 0.70 V, so the eight copies take about 0.75 A (at 850 MHz, 55.5 mW,
-79 mA and 0.63 A). The figures are from the whole sign-off of each grade on
-the release 1.1 layout (``runs/signoff_release_1_1.rst``).
+and the M9 straps of each copy your grid may then drop at most 1.306% of the
+supply on ``VDD`` (9.14 mV at 0.70 V) and 1.022% on ``VSS`` (7.15 mV). A
+copy of the 1 GHz grade takes 65.9 mW at TT on the sustained workload, about
+94 mA at 0.70 V, so the eight copies take about 0.75 A (at 850 MHz, 55.9 mW,
+80 mA and 0.64 A).
 
-Of the 65.4 mW at 1 GHz, 38.7 mW is the SRAMs: 17.1 mW that their timing
+In release 1.1, of the 65.4 mW at 1 GHz, 38.7 mW was the SRAMs: 17.1 mW that their timing
 view gives for the workload's accesses, and 21.6 mW that the limits add at
-3.6 mW a macro. The rest is 13.4 mW in the flops, 8.0 mW in the other logic
-and 5.3 mW in the clock tree, and leakage is 0.9 mW of the total. The power figures
+3.6 mW a macro. The rest was 13.4 mW in the flops, 8.0 mW in the other logic
+and 5.3 mW in the clock tree, and leakage was 0.9 mW of the total. The power figures
 rest on the SRAM's typical-only view and are estimates.
 
 Clocks

@@ -157,6 +157,30 @@ Known limits
 - The base's SLVT share is 17.5%, against 12.6% in release 1.1, within the
   28% limit.
 
+Erratum: the chip's share of the drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The integration notes of release 1.2 (``doc/integration.rst``, Power) kept
+release 1.1's drop figures and told the chip's grid that it could drop
+1.328% on ``VDD`` and 1.439% on ``VSS`` at 1 GHz. The release 1.2 layout
+drops more inside the block, so a grid built to those figures reaches 3.42%
+on ``VSS`` in all, over the 3% that the specification allows. The figures
+of the release 1.2 layout, from the whole sign-off of the ECO at each grade
+(``runs/signoff_release_1_2.rst``), with ideal supplies on the M9 straps,
+are:
+
+=========  ========  =================  =================  ============  ============
+grade      power     drop on VDD        drop on VSS        left on VDD   left on VSS
+=========  ========  =================  =================  ============  ============
+850 MHz    55.9 mW   1.439% (10.1 mV)   1.681% (11.8 mV)   1.561%        1.319%
+1 GHz      65.9 mW   1.694% (11.9 mV)   1.978% (13.8 mV)   1.306%        1.022%
+=========  ========  =================  =================  ============  ============
+
+A chip grid for release 1.2 copies may drop at most 1.306% of the supply on
+``VDD`` (9.14 mV at 0.70 V) and 1.022% on ``VSS`` (7.15 mV) between its
+bumps and the blocks' M9 straps. The worst drop of both rails lies at
+``rebuffer6004``, near (44.4, 102.9) um.
+
 Release 1.1
 -----------
 
