@@ -49,13 +49,11 @@ if {$mode eq "func"} {
   dict set classes apb_outputs [list -to [get_ports {apb_prdata* apb_pready apb_pslverr}]]
   dict set classes core_to_apb [list -from [get_clocks core_clk] -to [get_clocks apb_clk]]
   dict set classes apb_to_core [list -from [get_clocks apb_clk] -to [get_clocks core_clk]]
-  # Counter flags that an ECO adds at the result port, named by ECO_FLAGS
-  if {[info exists ::env(ECO_FLAGS)] && $::env(ECO_FLAGS) ne ""} {
-    set flags [get_cells $::env(ECO_FLAGS)]
-    set events [get_cells {u_sequencer/u_config/sent_event* u_sequencer/u_config/error_event*}]
-    dict set classes ready_to_flags [list -from [get_ports form_out_ready] -to $flags]
-    dict set classes flags_to_counters [list -from $flags -to $events]
-  }
+  # The counter flags at the result port: each takes the handshake of a result's last limb
+  set flags [registers {u_output/result_sent* u_output/result_error_sent*}]
+  set events [get_cells {u_sequencer/u_config/sent_event* u_sequencer/u_config/error_event*}]
+  dict set classes ready_to_flags [list -from [get_ports form_out_ready] -to $flags]
+  dict set classes flags_to_counters [list -from $flags -to $events]
 } else {
   dict set classes scan_enable [list -from [get_ports scan_en]]
   dict set classes scan_inputs [list -from [get_ports scan_in*]]
