@@ -2,6 +2,7 @@
 """SRAM read bus lengths"""
 
 import argparse
+import os
 import re
 import sys
 
@@ -20,7 +21,13 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--sram", nargs="+", default=SRAMS)
 parser.add_argument("--pin", default="rd_out", help="data-out bus of the SRAM")
 parser.add_argument("--width", type=int, default=64)
+parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                "platforms/asap7/lef/fakeram_256x64.lef"),
+                    help="the SRAM's LEF, for the pin places of the shortest way")
 args = parser.parse_args()
+
+# Registers that each bank bus feeds, one a bit
+REGISTERS = {"u_banks/u_bank%d/u_macro" % bank: "u_banks/bank_q[%d][%%d]" % bank for bank in range(4)}
 
 
 def fail(message):
@@ -102,9 +109,49 @@ if problems:
     fail("cannot run: %d of %d buses are incomplete" % (len(problems), len(bits)))
 print("bus-lengths: found %d routed nets on %s of %d SRAMs" % (sum(len(found) for found in bits.values()), args.pin, len(bits)))
 
+# The shortest way of each bank bus: over its bits, the x and y distance from the pin's middle to the
+# origin of the register that the bit feeds
+def shortest_ways():
+    pins = {}
+    for match in re.finditer(r"PIN %s\[(\d+)\].*?RECT ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)" % args.pin,
+                             open(args.lef).read(), re.S):
+        pins[int(match.group(1))] = ((float(match.group(2)) + float(match.group(4))) / 2,
+                                     (float(match.group(3)) + float(match.group(5))) / 2)
+    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", open(args.lef).read())
+    if len(pins) != args.width or not size:
+        fail("cannot run: %s lacks the SIZE or a pin of %s" % (args.lef, args.pin))
+    width, height = float(size.group(1)), float(size.group(2))
+    places = {}
+    text = open(args.def_file).read()
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not components:
+        fail("cannot run: %s has no COMPONENTS section" % args.def_file)
+    for match in re.finditer(r"-\s+(\S+)\s+\S+.*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", components.group(1), re.S):
+        places[match.group(1).replace("\\", "")] = (int(match.group(2)) / scale, int(match.group(3)) / scale, match.group(4))
+    ways = {}
+    for sram, pattern in REGISTERS.items():
+        if sram not in bits or sram not in places:
+            continue
+        x0, y0, orient = places[sram]
+        if orient not in ("N", "FN"):
+            fail("cannot run: %s stands in %s, which the shortest way does not handle" % (sram, orient))
+        total = 0.0
+        for index in range(args.width):
+            register = next((name for name in places if name.startswith(pattern % index + "$")), None)
+            if register is None:
+                fail("cannot run: no register %s in %s" % (pattern % index, args.def_file))
+            px, py = pins[index]
+            pin_x = x0 + (width - px if orient == "FN" else px)
+            total += abs(places[register][0] - pin_x) + abs(places[register][1] - (y0 + py))
+        ways[sram] = total
+    return ways
+
+
+ways = shortest_ways()
+
 # Sum each bus and print the table
 used = [layer for layer in LAYERS if any(lengths[layer] for found in bits.values() for _, lengths in found.values())]
-print("%-26s %9s %9s %-9s" % ("SRAM", "total um", "longest", "bit") + "".join(" %6s" % layer for layer in used))
+print("%-26s %9s %9s %9s %-9s" % ("SRAM", "total um", "shortest", "longest", "bit") + "".join(" %6s" % layer for layer in used))
 for sram, found in bits.items():
     totals = dict.fromkeys(LAYERS, 0.0)
     longest = (0.0, None)
@@ -118,5 +165,6 @@ for sram, found in bits.items():
     if total == 0.0:
         fail("%s has no wire on any layer" % sram)
     shares = "".join(" %5.1f%%" % (100.0 * totals[layer] / total) for layer in used)
-    print("%-26s %9.1f %9.1f %-9s%s" % (sram, total, longest[0], "%s[%d]" % (args.pin, longest[1]), shares))
+    shortest = "%9.1f" % ways[sram] if sram in ways else "%9s" % "-"
+    print("%-26s %9.1f %s %9.1f %-9s%s" % (sram, total, shortest, longest[0], "%s[%d]" % (args.pin, longest[1]), shares))
 print("bus-lengths: done")
