@@ -26,3 +26,6 @@ signoff_release_1_1,release-1.1,final,0.061,0.000,0.009,0,0,11370.1,79257,4,7d37
 release_1_2_base,base-1.2,final,0.041,0.000,0.009,0,0,11477.1,80008,4,bb82b5d
 eco1_layout,eco1-1,final,0.041,0.000,0.009,0,0,11477.1,80008,4,8a8f66d
 signoff_release_1_2,release-1.2,final,0.041,0.000,0.009,0,0,11477.1,80008,4,3ae6dc3
+floorplan_2_0,fp-a,detail_route,0.043,0.000,0.009,0,0,11392.8,78583,4,8c905cb
+floorplan_2_0,fp-b,detail_route,0.040,0.000,0.008,0,0,11396.2,79303,4,8c905cb
+floorplan_2_0,fp-c,detail_route,0.050,0.000,0.010,0,0,11380.0,79083,4,8c905cb
