@@ -11,7 +11,9 @@ scripts, records and pictures, in which no flow was run. SG1 to SG5 come
 from the review of the plan for the 1 GHz grade, V1 to V5 from a
 reading of release 1.0 against its records, and EC1 to EC6 from the review
 of the plan for spare cells and the metal-only ECO of the result counters
-(release 1.2). The status
+(release 1.2), and OA1 to OA5 from the review of the plan for the smaller
+outline (release 2.0). The ECO flow that EC1 to EC6 name is kept at release
+1.2's commit 3ae6dc3, and their status is that of release 1.2. The status
 column says whether the covering test or run has been seen to pass on the
 current design. The bench runs are those of ``doc/testbench.rst``, all twelve
 of which pass, and the runs and their figures are in ``runs/``.
@@ -490,3 +492,76 @@ Findings
        locked.
      - The lock check on the changed bench.
      - passes: the lock check in every configuration with the changed bench
+   * - OA1
+     - The plan described release 1.2 as the multiply array beside the east
+       bank column and the Lehmer unit beside the cofactor SRAM, while the
+       layout had each in the other's place; with 1.2's macro rule on a
+       23,500 um2 core the east band had about 3,620 um2 of rows for the
+       array, the Lehmer unit and the output strip, 129% of it.
+     - high
+     - ``doc/physical.rst`` describes the 1.2 floorplan as built and derives
+       each band of the 2.0 core from the areas of the units it holds at
+       the placement density (section Bands and the multiply array's
+       region). The array is held in the centre band during global
+       placement; the Lehmer unit then takes the east band.
+     - Each floorplan's placement picture and figures at global placement
+       (``runs/floorplan_2_0.rst``) and the table of section Floorplan as
+       built.
+     - passes: three floorplans placed and routed; in the one taken the
+       bands hold their units at 0.70 with 5 to 16% of their width to
+       spare, the array's centroid lies in the channel and the Lehmer unit's
+       in the east band
+   * - OA2
+     - Every M2 and M4 wire between a band and the centre passes between the
+       two banks of a column, over the macros M6 is the only horizontal
+       layer, and a lower channel takes tracks from exactly those crossings;
+       15% off the area left 33.5 um of channel and 69% density.
+     - high
+     - The die is 10% below 1.2 (24,882.1 um2), the channel 36.96 um high,
+       and the multiply array is held between both columns, so the west
+       banks' read buses no longer cross the east column. Each floorplan was
+       judged at global route over the columns' x range before it was taken.
+     - Each floorplan's global route: overflow, guide demand over each
+       column on M2 to M6 (``make column-congestion``) and placed timing at
+       1 GHz; both grades' sign-off.
+     - passes: no gcell edge short of tracks in any trial, tightest gcell
+       97% in the floorplan taken, +16 ps placed and +50 ps routed at
+       1 GHz on the flow's estimates; sign-off at both grades
+       (``runs/signoff_release_2_0.rst``)
+   * - OA3
+     - The flow placed at a density of 0.62 and the utilization check
+       failed above it; on the smaller core the cells end at about 64%
+       outside the halos, so the check fails and global placement may stop.
+     - medium
+     - The placement density is 0.70, release 1.2's room of 6 points over
+       the final density, and the utilization check takes it as its bound,
+       with the reasons in ``flow/settings.tcl`` and ``doc/physical.rst``
+       (section The placement density). The core, not the die, is 1.6:1.
+     - ``make check-utilization`` and the floorplan check on the new core.
+     - passes: utilization 66.4%, cell density 63.5% against 70%; the core
+       194.292 x 120.960 um with 2.16 um margins
+   * - OA4
+     - The integration notes gave the chip's grid release 1.1's share of
+       the drop (1.328% VDD, 1.439% VSS at 1 GHz) while the 1.2 layout drops
+       1.98% on VSS, so a grid built to them reaches 3.42%; a smaller core
+       raises the block's drop further.
+     - medium
+     - The 1.2 figures are corrected in the integration notes and as an
+       erratum in the 1.2 release notes. The M8 and M9 straps stand at
+       10.8 um instead of 21.6 um, which costs no signal track, so that the
+       block drops no more than 2.0% a rail at 1 GHz; the integration notes
+       give each grade's drop and the share left to the chip.
+     - Both grades' IR reports, quoted in ``doc/integration.rst``; the 1.2
+       erratum in ``doc/release_notes.rst``.
+     - passes: 1 GHz drop 1.39% on VDD and 1.19% on VSS (2.00% and 1.95% on
+       a trial with the 1.2 straps), leaving the chip at least 1.61%
+   * - OA5
+     - The lock still gave the 1.x die area and held the ECO's limits, and
+       rsync without delete leaves removed lock files in place, so a
+       25,000 um2 layout would pass and the ECO's limits would linger.
+     - medium
+     - The lock was renewed before the work began; the project took it in
+       its first commit of the work and removed the ECO's limit files in the
+       commit that retired the ECO.
+     - The lock check in CI and in both grades' sign-off.
+     - passes: lock 3 of 3 items at both grades; no ECO limit file is left

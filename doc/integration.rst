@@ -11,19 +11,17 @@ with the instance name of each copy).
 The block ships in two speed grades, with the core clock at 850 MHz or at
 1 GHz. Both are the same layout, which is closed at 1 GHz, and the grades
 differ only in the functional constraints that you time them with. The
-figures in these notes come from the layout of release 1.1 (run ``1ghz-4``,
-``runs/signoff_release_1_1.rst``), which carries the RTL frozen at commit
-609ae07, unless a section names release 1.2.
+figures in these notes come from the layout of release 2.0
+(``runs/signoff_release_2_0.rst``), unless a section names another release.
 
-Release 1.2 is the layout of release 1.1 with 700 spare cells in the base
-layers and a metal-only ECO of the result counters on it. You receive the
-ECO's views, which ``make eco1-views`` builds in ``build/flow/eco1/`` and
-``make eco1-handoff-views`` copies into ``views/eco1/``; ``views/`` keeps the
-base's. The two sets have the same files, pins, outline, constraints and
-scan chains. The ECO's Liberty models differ in their timing figures, and
-its LEF lists the supply pins first (``doc/release_notes.rst``, Release
-1.2). The spare map, ``squaring_engine.spares.csv``, gives the name, cell,
-place and group of every spare cell, for a later ECO.
+Release 2.0 is a new footprint: its die is 198.612 x 125.280 um
+(24,882.1 um2), 10% smaller than the 208.980 x 132.300 um of releases 1.0 to
+1.2, and every pin has a new position. It is not a drop-in replacement for
+a 1.x copy. Its function is release 1.2's: FORMS_OUT and ERRORS count a
+result when its last limb is taken at the result port (``doc/interface.rst``,
+Counters), now in the RTL rather than by a metal-only ECO, so there is one
+set of views, in ``views/``. The spare map, ``squaring_engine.spares.csv``,
+gives the name, cell, place and group of every spare cell, for a later ECO.
 Figures of the layout and of the clock trees are quoted from
 ``views/squaring_engine.summary.txt`` with the name of their line, such as
 ``die_width_um``, so that you can compare them with the summary of a later
@@ -85,42 +83,43 @@ file                                        contents
 Outline and pins
 ----------------
 
-The die is 208.980 x 132.300 um (``die_width_um``, ``die_height_um``). The
-core is 204.660 x 127.980 um and lies 2.160 um inside each edge. Signal pins
+The die is 198.612 x 125.280 um (``die_width_um``, ``die_height_um``). The
+core is 194.292 x 120.960 um and lies 2.160 um inside each edge. Signal pins
 are on M4 on the west and east edges and on M5 on the south edge. The north
 edge has none. Coordinates are pin centres, measured from the lower left
 corner of the die in the N orientation. Bit 0 of a bus is at the lower end of
-the span on the west and east edges.
+the span on the west and east edges. The pins keep their edges and their
+order of release 1.2; their places are new.
 
 ==================  =====  =====  ====  ====================
 ports               edge   layer  pins  centres (um)
 ==================  =====  =====  ====  ====================
-``form_in_data``    west   M4     64    y 53.340 to 86.796
-``form_in_tag``     west   M4     8     y 49.116 to 52.812
-``form_in_last``    west   M4     1     y 48.588
-``form_in_ready``   west   M4     1     y 48.060
-``form_in_valid``   west   M4     1     y 47.532
-``apb_rst_n``       west   M4     1     y 47.004
-``apb_clk``         west   M4     1     y 46.476
-``core_rst_n``      west   M4     1     y 45.948
-``core_clk``        west   M4     1     y 45.420
-``apb_prdata``      west   M4     32    y 28.428 to 44.892
-``apb_pwdata``      west   M4     32    y 11.436 to 27.900
-``apb_paddr``       west   M4     12    y 5.100 to 10.908
-``apb_pslverr``     west   M4     1     y 4.524
-``apb_pready``      west   M4     1     y 3.996
-``apb_pwrite``      west   M4     1     y 3.468
-``apb_penable``     west   M4     1     y 2.940
+``form_in_data``    west   M4     64    y 49.116 to 79.788
+``form_in_tag``     west   M4     8     y 45.228 to 48.636
+``form_in_last``    west   M4     1     y 44.748
+``form_in_ready``   west   M4     1     y 44.268
+``form_in_valid``   west   M4     1     y 43.788
+``apb_rst_n``       west   M4     1     y 43.308
+``apb_clk``         west   M4     1     y 42.828
+``core_rst_n``      west   M4     1     y 42.300
+``core_clk``        west   M4     1     y 41.820
+``apb_prdata``      west   M4     32    y 26.268 to 41.340
+``apb_pwdata``      west   M4     32    y 10.668 to 25.788
+``apb_paddr``       west   M4     12    y 4.860 to 10.188
+``apb_pslverr``     west   M4     1     y 4.332
+``apb_pready``      west   M4     1     y 3.852
+``apb_pwrite``      west   M4     1     y 3.372
+``apb_penable``     west   M4     1     y 2.892
 ``apb_psel``        west   M4     1     y 2.412
-``form_out_data``   east   M4     64    y 59.196 to 129.564
-``form_out_tag``    east   M4     8     y 50.268 to 58.092
-``form_out_error``  east   M4     1     y 49.164
-``form_out_last``   east   M4     1     y 48.012
-``form_out_valid``  east   M4     1     y 46.908
-``form_out_ready``  east   M4     1     y 45.804
-``scan_in``         south  M5     9     x 7.548 to 190.668
-``scan_out``        south  M5     9     x 18.300 to 201.420
-``scan_en``         south  M5     1     x 29.100
+``form_out_data``   east   M4     64    y 58.044 to 122.604
+``form_out_tag``    east   M4     8     y 49.836 to 57.036
+``form_out_error``  east   M4     1     y 48.828
+``form_out_last``   east   M4     1     y 47.820
+``form_out_valid``  east   M4     1     y 46.764
+``form_out_ready``  east   M4     1     y 45.756
+``scan_in``         south  M5     9     x 7.260 to 181.116
+``scan_out``        south  M5     9     x 17.484 to 191.340
+``scan_en``         south  M5     1     x 27.708
 ==================  =====  =====  ====  ====================
 
 These are the ``pin_*`` lines of the summary. On the south edge the order
@@ -138,10 +137,10 @@ The abstract allows the orientations N and FS (``SYMMETRY X``). Both keep
 the M7 stripes at the same x, so copies that stand in one column at the same
 x have their stripes on the same tracks, and your vertical M7 routes run
 straight over the whole column. FS moves the scan pins to the north edge and
-reverses the order of the west and east pins (y becomes 132.300 - y). FN and
+reverses the order of the west and east pins (y becomes 125.280 - y). FN and
 S are not allowed. They would put the form input on the east edge and the
 results on the west edge, against the pin sides of the specification, and
-the mirrored stripes would start 1.124 um from the left edge (208.980 um less
+the mirrored stripes would start 3.044 um from the left edge (198.612 um less
 the right edge of the last stripe) instead of 1.008 um, off the period of the
 unmirrored copies.
 
@@ -157,34 +156,36 @@ M7     vertical     x 0.016           0.064       ``m7_first_track_x_um``
 =====  ===========  ================  ==========  ========================
 
 Place each copy so that these tracks fall on the chip's. The die height is
-2,756.25 M4 pitches, so the M4 tracks of an FS copy lie at y = 0.048k from
-its lower edge. An FS copy must therefore stand 0.012 um, plus a whole number
-of M4 pitches, higher on the chip's M4 grid than an N copy.
+2,610 M4 pitches, and the M4 tracks of an FS copy lie at y = 0.036 + 0.048k
+from its lower edge. An FS copy must therefore stand 0.024 um, plus a whole
+number of M4 pitches, higher on the chip's M4 grid than an N copy.
 
-No wire, strap or cell of the block comes within 0.985 um of the north edge
-(``north_clearance_um``). An N copy and an FS copy above it can therefore
-share that edge, which makes a pair 264.600 um tall with the scan pins on its
-outer edges. The edges with pins need a channel for your wires to them, whose
+No wire, strap or cell of the block comes within 0.436 um of the north edge
+(``north_clearance_um``; 0.985 um in release 1.2, where no wire used the
+north margin). An N copy and an FS copy above it can therefore share that
+edge, which makes a pair 250.560 um tall with the scan pins on its outer
+edges. The edges with pins need a channel for your wires to them, whose
 width your routing sets.
 
 Copies side by side keep their stripes on one period across the chip when the
-placement pitch in x is a whole number of stripe pitches. The die is 68.03
-stripe pitches wide, so the smallest such pitches are 211.968 um (69 stripe
-pitches, which leaves a channel of 2.988 um) and 215.040 um (70, a channel of
-6.060 um). The channel between two copies carries the wires of the 76 east
-pins of one and the 160 west pins of the other (``pins_east``,
-``pins_west``). Each copy must also keep the M7 track offset above, which a
-pitch of whole stripe pitches does, because a stripe pitch is 48 M7 tracks.
+placement pitch in x is a whole number of stripe pitches. The die is 64.65
+stripe pitches wide, so the smallest such pitches are 199.680 um (65 stripe
+pitches, which leaves a channel of 1.068 um), 202.752 um (66, a channel of
+4.140 um) and 205.824 um (67, a channel of 7.212 um). The channel between
+two copies carries the wires of the 76 east pins of one and the 160 west
+pins of the other (``pins_east``, ``pins_west``). Each copy must also keep
+the M7 track offset above, which a pitch of whole stripe pitches does,
+because a stripe pitch is 48 M7 tracks.
 
 M7 stripes
 ----------
 
 A third of the M7 tracks are kept for your routes over the block. They form
-68 vertical stripes (``m7_stripes``) of 16 tracks each, 1.024 um wide, for the
+64 vertical stripes (``m7_stripes``) of 16 tracks each, 1.024 um wide, for the
 full height of the die. The first stripe runs from x = 1.008 um to 2.032 um
-and the last from 206.832 um to 207.856 um, and they repeat every 3.072 um
-(48 tracks of the 0.064 um M7 pitch). Together they take 33.3% of the die
-width (``m7_reserved_pct``). The block never routes on a stripe, and the
+and the last from 194.544 um to 195.568 um, and they repeat every 3.072 um
+(48 tracks of the 0.064 um M7 pitch). Together they take 33.0% of the M7
+tracks (``m7_reserved_pct``). The block never routes on a stripe, and the
 abstract obstructs M7 everywhere else, so your router can use the stripes and
 nothing else on M7. The block's M7 wires and its M7 power straps lie in the
 gaps between the stripes.
@@ -198,16 +199,17 @@ them are internal.
 =====  ==========  =====  ======  ======  ================  ================  ===================
 layer  direction   width  pitch   straps  first VDD centre  first VSS centre  VDD span
 =====  ==========  =====  ======  ======  ================  ================  ===================
-M9     vertical    1.600  21.600  10      x 9.360           x 6.160           y 2.151 to 130.149
-M8     horizontal  1.600  21.600  6       y 9.360           y 6.160           x 2.160 to 206.820
-M7     vertical    0.544  12.288  17      x 3.156           x 2.412           y 3.900 to 122.988
+M9     vertical    1.600  10.800  18      x 9.360           x 6.160           y 2.151 to 123.129
+M8     horizontal  1.600  10.800  11      y 9.360           y 6.160           x 2.160 to 196.452
+M7     vertical    0.544  12.288  16      x 3.156           x 2.412           y 3.900 to 122.988
 =====  ==========  =====  ======  ======  ================  ================  ===================
 
 Widths, pitches and positions are in um, and the straps are counted for each
 net. The pitch is that of one net's straps, and the straps of the two nets
-alternate. The ``VSS`` straps span x 2.140 to 206.820 um on M8 and y 3.516 to
-122.604 um on M7. These are the ``m7_*``, ``m8_*`` and ``m9_*`` lines of the
-summary.
+alternate. The ``VSS`` straps span x 2.140 to 196.452 um on M8 and y 3.516 to
+122.604 um on M7. The M8 and M9 straps stand at half of release 1.2's
+21.6 um pitch, which lowers the block's drop (below). These are the
+``m7_*``, ``m8_*`` and ``m9_*`` lines of the summary.
 
 Because the abstract obstructs all of M8 and M9, you connect the chip's grid
 from above, with straps on the Pad layer over the block and V9 vias onto the
@@ -256,12 +258,12 @@ clock pins of the registers, without derates, is:
 =========  ======  =========  ======  ======  ======  =================
 clock      corner  registers  min     mean    max     summary line
 =========  ======  =========  ======  ======  ======  =================
-core_clk   SS      11,152     193.3   213.0   250.7   ``latency_core_clk_ss_ps``
-core_clk   TT      11,152     147.7   161.7   189.8   ``latency_core_clk_tt_ps``
-core_clk   FF      11,152     120.6   133.4   156.3   ``latency_core_clk_ff_ps``
-apb_clk    SS      389        73.8    77.7    82.9    ``latency_apb_clk_ss_ps``
-apb_clk    TT      389        55.6    58.7    63.2    ``latency_apb_clk_tt_ps``
-apb_clk    FF      389        45.3    48.1    52.1    ``latency_apb_clk_ff_ps``
+core_clk   SS      11,225     191.8   210.1   236.5   ``latency_core_clk_ss_ps``
+core_clk   TT      11,225     145.4   158.0   177.7   ``latency_core_clk_tt_ps``
+core_clk   FF      11,225     119.1   128.9   145.1   ``latency_core_clk_ff_ps``
+apb_clk    SS      389        69.3    73.9    79.1    ``latency_apb_clk_ss_ps``
+apb_clk    TT      389        52.6    56.1    60.5    ``latency_apb_clk_tt_ps``
+apb_clk    FF      389        43.1    46.1    50.2    ``latency_apb_clk_ff_ps``
 =========  ======  =========  ======  ======  ======  =================
 
 The delays are in ps. The minimum takes each register's early arrival, the
@@ -284,7 +286,7 @@ registers see the edge. An output budget of 530 ps is what your path from the
 pin to its capturing register may take, when that register is clocked
 together with the block's registers. Both grades have the same budgets in
 ps, since the neighbours' share does not shrink with the block's clock. At
-SS, sign-off found the 173 port registers of ``core_clk`` within 20.5 ps of
+SS, sign-off found the 175 port registers of ``core_clk`` within 16.5 ps of
 the mean arrival, against 5% of the period (58.8 ps at 850 MHz, 50 ps at
 1 GHz).
 
@@ -394,9 +396,8 @@ chains (the ``scan_chain_*`` lines of the summary):
 =======  ==========  =====  ===============  ================  ============
 chain    clock       flops  input            output            scan_out
 =======  ==========  =====  ===============  ================  ============
-0 and 4  core_clk    1,392  ``scan_in[i]``   ``scan_out[i]``   not inverted
-1 to 3,  core_clk    1,393  ``scan_in[i]``   ``scan_out[i]``   inverted
-5 to 7
+0        core_clk    1,401  ``scan_in[0]``   ``scan_out[0]``   inverted
+1 to 7   core_clk    1,402  ``scan_in[i]``   ``scan_out[i]``   not inverted
 8        apb_clk     381    ``scan_in[8]``   ``scan_out[8]``   inverted
 =======  ==========  =====  ===============  ================  ============
 
@@ -452,12 +453,11 @@ Known limits
   use it, with a derate of 10% instead of the 5% of the cells, and figures
   that rest on SRAM timing are estimates.
 - The extraction rules of the ASAP7 platform have one process model, so the
-  three SPEF files carry the same parasitics (109.13 pF, the sum of the
-  nets' total capacitance in each file of release 1.1). They are written one
-  a corner so that
-  a flow that reads a file for each corner finds them.
+  three SPEF files carry the same parasitics (104.02 pF, the sum of the
+  nets' total capacitance in each file of release 2.0). They are written one
+  a corner so that a flow that reads a file for each corner finds them.
 - The SRAM has no layout, so its six instances are empty cells in the GDS, and
   the chip's layout must supply them.
 - The committed views and the figures here belong to the layout of release
-  1.1 (run ``1ghz-4``). A new final layout needs ``make handoff-views`` and
-  new figures from its summary.
+  2.0. A new final layout needs ``make handoff-views`` and new figures from
+  its summary.

@@ -4,69 +4,95 @@ Squaring engine physical design
 The squaring engine is hardened as one flat ASAP7 block. Data flows from west
 to east. Forms and APB accesses enter on the west edge, the operand banks
 stand in two columns about the centre of the core, and results leave on the
-east edge. Scan ports are on the south edge. The floorplan plans the multiply
-array for the channel between the bank columns and the Lehmer unit for the
-east band, and the layout has each in the other's place (section Floorplan as
-built). Every position in the floorplan is derived by the floorplan script
-from the core size, and the core size is derived from the synthesized area,
-so the same scripts serve any lane count. The settings that these derivations use are in
-``flow/settings.tcl``, grouped by stage.
+east edge. Scan ports are on the south edge. The multiply array is held
+between the bank columns during global placement, and the Lehmer unit lies
+in the east band beside the cofactor SRAM that it writes (section Floorplan
+as built). Every position in the floorplan is derived by the floorplan
+script from the core size, which release 2.0 fixes at the largest 1.6:1
+core whose die meets the specification's area limit. The settings that
+these derivations use are in ``flow/settings.tcl``, grouped by stage.
 
 One layout serves both speed grades. It is synthesized, placed and routed at
 the 1 GHz grade's period of 1,000 ps, and the same GDS is signed off at
 850 MHz and at 1 GHz (section Speed grades).
 
-.. image:: placement.png
+The figures of this description are from the layout of release 2.0 unless a
+section names another release. Releases 1.0 to 1.2 used a core of 204.660 x
+127.980 um with the same macro rule and no region.
 
 Core outline
 ------------
 
-The core is a 1.6:1 rectangle at 53% starting utilization. You get its area
-from the synthesized netlist, standard cells plus the six macros, each cell
-counted at its LEF size:
+Release 2.0's die is at most 24,883.3 um2, 10% below the 27,648.1 um2 that
+releases 1.0 to 1.2 fixed at RTL freeze. The core stays a 1.6:1 rectangle on
+whole rows of 0.27 um and sites of 0.054 um, and the die adds a margin of
+2.16 um on every side for the pins, a multiple of both the row height and
+the M4 pitch. The largest such die is found row by row:
 
-   core area = (cell area + macro area) / 0.53
+   die area (n rows) = (1.6 x 0.27 n + 4.32) x (0.27 n + 4.32) um2
 
-   core height = sqrt(core area / 1.6), rounded to whole rows of 0.27 um
+   n = 448 rows: core height 120.960 um, die height 125.280 um, die area
+   at 1.6:1 24,797 um2; n = 449 gives 24,895 um2, over the limit
 
-   core width = core area / core height, rounded to whole sites of 0.054 um
+   core width = the most whole sites that keep the die within the limit,
+   (24,883.3 / 125.280 - 4.32) / 0.054 = 3,598 sites = 194.292 um
 
-The width follows from the area rather than from the aspect, so the starting
-utilization is exact and the aspect is within 0.5% of 1.6. The die adds a
-margin of 2.16 um on every side for the pins. That is a multiple of both the
-row height and the M4 pitch, so the core edges sit on both grids.
+so the core is 194.292 x 120.960 um (23,501.6 um2, aspect 1.606) and the
+die 198.612 x 125.280 um (24,882.1 um2). ``flow/settings.tcl`` holds the
+core size; the floorplan script adds the margin. On this outline the
+netlist of release 2.0, synthesized at 1 GHz (9,810.3 um2 of cells) with
+the six macros (16.72 x 42.0 um, 702.2 um2 each, 4,213.4 um2 together),
+gives:
 
-The macros are 16.72 x 42.0 um, 702.2 um2 each and 4,213 um2 together. The
-outline was fixed at RTL freeze from the synthesis of the frozen RTL at
-850 MHz, and ``flow/settings.tcl`` holds it with that synthesis's areas.
-Synthesized at 1 GHz, the same RTL takes 9,828.8 um2 of cells, 1.7% more,
-which fills the fixed outline to 53.6% at the start. The plan, the trial on the RTL before the
-background operations, windowed rounds and division step (see the run record
-"Trial synthesis and placement") and the frozen RTL give:
+===================================  ==================  ==================
+figure                               release 1.2         release 2.0
+===================================  ==================  ==================
+core (width x height)                204.660 x 127.980   194.292 x 120.960
+die (width x height)                 208.980 x 132.300   198.612 x 125.280
+die area                             27,648.1 um2        24,882.1 um2
+starting utilization                 53.6%               59.7%
+final utilization (check)            59.9%               66.4%
+final cell density outside halos     55.7%               63.5%
+channel between the banks            44.0 um             36.96 um
+===================================  ==================  ==================
 
-==========================  ===================  ====================  ====================
-figure                      plan (40,000 cells)  trial                 frozen RTL
-==========================  ===================  ====================  ====================
-cell area                   4,900 um2            7,461 um2             9,669 um2
-core area                   17,195 um2           22,027 um2            26,193 um2
-core (width x height)       165.9 x 103.7 um     187.542 x 117.450 um  204.660 x 127.980 um
-die (width x height)        170.2 x 108.0 um     191.862 x 121.770 um  208.980 x 132.300 um
-channel between banks       19.7 um              33.4 um               44.0 um
-==========================  ===================  ====================  ====================
+The final figures are ``make check-utilization``'s on each release's final
+DEF (release 2.0: commit 8c905cb's layout). The channel between the two
+banks of a column is the core height less two macros, so it loses the whole
+7.0 um that the core loses in height.
+
+The placement density
+~~~~~~~~~~~~~~~~~~~~~
+
+Global placement spreads the cells to ``place_density`` = 0.70 of the free
+area. Release 1.2 placed at 0.62 and ended at 55.7% outside the macros and
+halos, 6.3 points below its target; the tree, repair and hold buffers took
+those 6 points. The same cells on the smaller core end at about 64%, so the
+target is 0.70, which leaves them the same room. At 0.62 the target would
+lie below the final density, so global placement could not meet it and
+repair would have no room left where the logic lies.
+
+``make check-utilization`` takes the same figure as its bound: it fails when
+the final cell density outside the halos exceeds ``place_density``, since
+repair would then have grown the cells past the room that placement left
+them. It also holds the core to the floorplan's record and the die margins
+to 2.16 um.
 
 Macro placement
 ---------------
 
 The four operand banks stand in two columns placed symmetrically about the
-centre of the core, with 40% of the core width between their pin edges. This
-centre channel is planned for the multiply array, the column accumulator and
-the limb ALU. Each column has one bank flush with the north edge of the core
-and one flush with the south edge. The west column (pair 0) is mirrored so its pins face east, and the
+centre of the core, with 40% of the core width between their pin edges. The
+centre channel holds the multiply array, which reads both columns' banks
+through the bank registers and writes its sums back, with the operand bank
+logic, the limb ALU and the division step beside it. Each column has one
+bank flush with the north edge of the core and one flush with the south
+edge. The west column (pair 0) is mirrored so its pins face east, and the
 east column (pair 1) faces west, so the read and write buses run straight
 into the centre on M4 and M6. The queue SRAM is flush with the north-west
 corner, next to ``form_input`` and the west pins, and the cofactor SRAM is
-flush with the south-east corner, beside the east bank column and the east
-band that is planned for the Lehmer unit.
+flush with the south-east corner, beside the east band, where the Lehmer
+unit that writes it lies.
 
 With c the centre of the core, g = 0.40 x core width and w = 16.72 um:
 
@@ -83,9 +109,11 @@ u_cofactor/u_ram/u_macro  west   R0           right - w            bottom
 
 The edge column names the side that the macro's pins face. Every position is
 rounded down to the 0.048 um M4 pitch, so the macro pins land on M4 tracks and
-a flush macro stands at most 0.048 um inside the core edge. In the layout the
-columns start at x = 46.800 um and 145.392 um, and the north macros at
-y = 88.128 um, so the centre channel runs from x = 63.52 to 145.392 um.
+a flush macro stands at most 0.048 um inside the core edge. In the 2.0 layout
+the columns start at x = 43.680 um and 138.144 um, and the north macros at
+y = 81.120 um, so the centre channel runs from x = 60.400 to 138.144 um
+(77.74 um), the queue SRAM stands at (2.160, 81.120) and the cofactor SRAM at
+(179.712, 2.160) um.
 
 The channel between the two banks of a column is whatever the core height
 leaves, core height - 84 um. Because the macros block M1 to M4, every M2 and
@@ -97,6 +125,53 @@ Every macro has a halo of 2.16 um east and west and 1.08 um north and south,
 which is kept free of rows. It leaves room for the M4 pin escapes, and hold
 buffers for the macro pins are placed just outside it. Taps are placed every
 25 um in every row, so every cell is within the 30 um that sign-off allows.
+
+Bands and the multiply array's region
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The columns and their halos cut the core into three bands of rows: the west
+band from the core's west edge to the west column's halo (x = 2.16 to
+41.52 um), the centre band between the columns' halos (x = 62.56 to
+135.98 um) and the east band from the east column's halo to the core's east
+edge (x = 157.02 to 196.45 um). A band is wide enough when its units' cells
+fit at the placement density of 0.70, with their SRAM and its halo. The
+units of each band, as the 2.0 layout holds them, by the area that
+``flow/unit_cells.py`` gives their cells in the synthesized netlist and the
+x of each cell in the final DEF:
+
+======  ========  ==========  =====================================================  ==========  ==========
+band    width     free area   units held (um2 of cells)                              at 0.70     fill
+======  ========  ==========  =====================================================  ==========  ==========
+west    39.36 um  3,855 um2   sequencer 1,061, output 276, input 287, APB 173,       3,337 um2   35.1 um
+                              queue 153, bridge 123, others 263; 2,336 in all
+centre  73.42 um  8,881 um2   multiply 2,573, stream 848, division 797,              8,444 um2   69.8 um
+                              sequencer 743, banks 327, ALU 249, reciprocal 181,
+                              others 193; 5,911 in all
+east    39.43 um  3,956 um2   Lehmer 1,380, stream 456, output 271, sequencer 88,    3,211 um2   33.3 um
+                              cofactor 50, others 3; 2,248 in all
+======  ========  ==========  =====================================================  ==========  ==========
+
+The free area leaves out the queue SRAM in the west band and the cofactor
+SRAM in the east band with their halos. "At 0.70" is the cells' area over
+the placement density, and "fill" the width that this area and the band's
+SRAM take over the core height. Every band has 5 to 16% of its width to
+spare for the tree, repair and hold buffers, which the table leaves out
+(878 um2 more cells in the final layout).
+
+Global placement alone puts the multiply array into the east band, as in
+release 1.2, so the west banks' read buses cross the east column. The array
+therefore has a region in the middle of the centre band during global
+placement (``unit_regions`` in ``flow/settings.tcl``). Its width is its cells'
+area at the placement density over the core height, 2,601.5 um2 / 0.70 /
+120.96 um = 30.72 um, from x = 83.89 to 114.62 um. Synthesis is flat, so
+``flow/unit_cells.py`` first gives every cell the unit of the registers it
+drives, as the placement picture by unit does, and the region holds the
+17,548 cells of the array. The placer keeps every other cell out of a
+region, so ``flow/place.tcl`` removes it once global placement has run, and
+legalization, the clock tree and repair use every site. The Lehmer unit
+then goes to the east band beside the cofactor SRAM without a region of its
+own. ``runs/floorplan_2_0.rst`` compares this floorplan with release 1.2's
+rule and with a second region for the Lehmer unit.
 
 Pins
 ----
@@ -155,70 +230,70 @@ the west, far from the west pins (run ``1ghz-1``,
 Floorplan as built
 ------------------
 
-The figures of this section and of sections Spare cells and Read buses as
-routed are from the base layout of release 1.2, built from commit 1cef32c and
-measured with the scripts of commit e9cec57. ``make unit-picture`` assigns
-every standard cell to a unit of the RTL (section Placement by unit) and
-draws the picture below. In its table, the centroid of a unit is weighted by
-cell area, and the box is the smallest that holds the 90% of the unit's cells
-nearest that centroid. Both are measured from the lower left corner of the
-die. The spare cells, the clock tree and the scan enable tree belong to no
-unit.
+The figures of this section are from the 2.0 layout, built from commit
+8c905cb, with the unit slacks of the 1 GHz grade's whole sign-off of that
+layout (``make unit-picture``). The unit picture assigns every standard cell
+to a unit of the RTL (section Placement by unit) and draws the picture
+below. In its table, the centroid of a unit is weighted by cell area, and
+the box is the smallest that holds the 90% of the unit's cells nearest that
+centroid. Both are measured from the lower left corner of the die. The
+spare cells, the clock tree and the scan enable tree belong to no unit.
+Release 1.2's picture stays as ``units_1_2.png``.
 
-.. image:: units_1_2.png
+.. image:: units_2_0.png
 
 The west band runs from the west edge of the core to the west bank column
-(x = 2.16 to 46.8 um), the centre channel lies between the pin edges of the
-two bank columns (x = 63.5 to 145.4 um), and the east band runs from the east
-bank column to the east edge of the core (x = 162.1 to 206.8 um). Lengths are
-in um and areas in um2.
+(x = 2.16 to 43.68 um), the centre channel lies between the pin edges of the
+two bank columns (x = 60.40 to 138.14 um), and the east band runs from the
+east bank column to the east edge of the core (x = 154.86 to 196.45 um).
+Lengths are in um, areas in um2, and SLVT is the unit's share of cells in
+SLVT.
 
-============  ======  =====  ============  ==============  ==============  ================  =========================
-unit          cells   area   centroid      box x           box y           planned beside    as built
-============  ======  =====  ============  ==============  ==============  ================  =========================
-u_lehmer      12,583  1,610  82.7, 22.1    36.7 to 126.2   2.3 to 62.2     east bank column  south of the channel
-u_multiply    18,794  2,716  168.5, 72.5   115.5 to 198.6  16.9 to 128.1   centre channel    east band
-u_banks       2,738   414    78.7, 80.1    33.3 to 123.5   37.7 to 110.0   bank SRAMs        west half of the channel
-u_stream      9,725   1,441  81.0, 56.8    18.1 to 142.9   2.6 to 120.0    centre channel    west half of the channel
-u_division    6,789   959    69.2, 70.1    26.9 to 111.0   42.8 to 102.7   centre channel    west half of the channel
-u_reciprocal  1,344   209    112.4, 62.2   90.7 to 133.4   47.9 to 80.6    centre channel    middle of the channel
-u_sequencer   13,818  1,991  96.4, 83.2    16.3 to 175.5   4.5 to 130.0    none              north half of the channel
-u_alu         2,683   349    119.7, 72.9   81.3 to 184.1   51.2 to 129.5   centre channel    east half of the channel
-u_input       1,807   330    16.4, 79.8    2.4 to 43.4     47.4 to 111.9   form_in pins      west band
-u_output      4,074   664    114.2, 97.8   22.4 to 202.2   43.9 to 130.0   form_out pins     west band and east strip
-u_queue       1,035   157    31.0, 113.1   21.3 to 43.7    96.0 to 129.5   queue SRAM        west band
-u_cofactor    519     86     153.3, 29.1   101.8 to 189.4  2.3 to 83.8     cofactor SRAM     both sides of u_bank3
-u_apb         1,199   187    9.6, 27.3     2.4 to 15.6     8.8 to 45.8     apb pins          APB strip
-u_bridge      751     135    20.5, 52.6    7.7 to 88.2     2.6 to 117.9    apb pins          west band
-============  ======  =====  ============  ==============  ==============  ================  =========================
+============  ======  =====  ============  ==============  ==============  ================  ======  ======
+unit          cells   area   centroid      box x           box y           planned beside    SLVT    1.2
+============  ======  =====  ============  ==============  ==============  ================  ======  ======
+u_lehmer      12,581  1,596  167.6, 64.4   123.9 to 187.9  19.0 to 109.8   cofactor SRAM     21.8%   29.9%
+u_multiply    18,633  2,699  99.2, 62.7    72.4 to 130.4   7.7 to 117.6    centre channel    9.2%    20.3%
+u_banks       2,786   411    86.1, 70.7    36.2 to 134.3   22.8 to 114.6   bank SRAMs        12.7%   16.8%
+u_stream      9,831   1,464  122.4, 72.7   52.8 to 186.1   2.3 to 123.0    centre channel    9.6%    8.4%
+u_division    6,867   967    81.1, 90.4    37.9 to 128.4   45.5 to 123.0   centre channel    35.7%   27.9%
+u_reciprocal  1,287   203    70.5, 96.6    37.6 to 83.7    59.3 to 123.0   centre channel    9.9%    13.0%
+u_sequencer   13,695  1,983  62.5, 28.1    13.7 to 132.2   2.3 to 92.2     none              11.0%   13.3%
+u_alu         2,313   300    114.9, 60.7   77.1 to 136.1   25.2 to 93.6    centre channel    19.1%   27.9%
+u_input       1,811   333    15.2, 72.2    2.4 to 35.8     46.0 to 95.7    form_in pins      1.5%    2.3%
+u_output      3,546   632    110.9, 89.1   23.4 to 191.6   21.2 to 122.7   form_out pins     8.4%    6.1%
+u_queue       1,060   157    28.1, 104.4   21.3 to 39.5    87.9 to 121.1   queue SRAM        15.2%   14.5%
+u_cofactor    500     83     147.7, 25.0   81.2 to 177.4   2.8 to 73.3     cofactor SRAM     0.8%    1.0%
+u_apb         1,208   187    9.9, 24.2     2.4 to 14.7     5.8 to 42.5     apb pins          0.0%    0.0%
+u_bridge      797     135    20.8, 48.7    10.9 to 39.3    14.4 to 83.3    apb pins          1.4%    2.9%
+============  ======  =====  ============  ==============  ==============  ================  ======  ======
 
-The division step (``u_stream/u_division``) and its reciprocal unit are
-counted apart from the rest of the stream control, as in section Placement
-by unit.
+The last column is the unit's SLVT share in the release 1.2 layout (the
+ECO's, measured with the same script on its release build and its 1 GHz
+sign-off). The division step (``u_stream/u_division``) and its reciprocal
+unit are counted apart from the rest of the stream control, as in section
+Placement by unit.
 
-Most units sit where the floorplan plans them. The form input logic, the
-queue logic and the APB slave stay in the west band beside their pins and
-SRAM. The operand bank logic lies in the west half of the channel, just
-below the north banks, and the stream control, the division step, the
-reciprocal unit and the limb ALU have their centroids in the channel. The
-form output logic is split between the queue SRAM and its strip at the east
-pins, as described in section Form output.
+The units follow the data flow. The multiply array fills the middle of the
+centre channel, where its region held it, with the operand bank logic, the
+limb ALU and the stream control beside it, and the division step and its
+reciprocal unit in the north-west of the channel. The Lehmer unit lies in
+the east band between the east bank column and the output strip, with its
+90% box reaching the cofactor SRAM, which no region asked for. The
+sequencer, which drives every unit, fills the south of the west band and
+the south-west of the channel. The form input logic, the queue logic and
+the APB slave stay in the west band beside their pins and SRAM, and the form
+output logic is split between the queue SRAM and its strip at the east pins,
+as described in section Form output.
 
-The multiply array and the Lehmer unit stand in each other's planned places.
-Global placement puts the multiply array in the east band, with its centroid
-23.1 um east of the channel, and the Lehmer unit in the south half of the
-channel, with its centroid 62.7 um west of the east bank column. No path was
-found that would justify a region to move them. The run record "Closing the
-1 GHz grade" (section Result) finds the worst paths of both units inside
-them, with at most 2% of their delay in wires, and lists a region for either
-unit among the steps that nothing needed. Both units stand where they stood
-in release 1.1, with the mean positions of their cells within 0.2 um of those
-in section Placement by unit. On the base layout of release 1.2, the timing that the finish stage
-reports at 1 GHz puts the worst core path (+40.8 ps, from ``u_lehmer/d[43]``
-to ``u_lehmer/d[63]``) inside the Lehmer unit. This is the flow's own
-extraction, not sign-off's. If a later change needs the planned order, you
-can give both units regions as section Multiply array and Lehmer unit
-describes.
+The SLVT share fell from 17.5% in release 1.2 to 13.6%. The Lehmer unit
+(29.9% to 21.8%), the multiply array (20.3% to 9.2%) and the limb ALU
+(27.9% to 19.1%) gave back most of the SLVT cells that they had taken in
+release 1.2; the division step took more (27.9% to 35.7%). The fall comes
+with the array's region: on the same core, from the same netlist and
+settings, trial A without the region ended at 18.4% and trial C with it at
+13.6% (``runs/floorplan_2_0.rst``). Which paths of the array and the Lehmer
+unit needed SLVT without the region was not traced cell by cell.
 
 Clocks
 ------
@@ -239,8 +314,8 @@ M1, M2   horizontal    0.018 um           0.54 um      rails on every row
 M5       vertical      0.12 um            10.8 um      sparse straps
 M6       horizontal    0.288 um           10.8 um      sparse straps
 M7       vertical      0.544 um           12.288 um    in every fourth free gap
-M8       horizontal    1.6 um             21.6 um      straps, block pins
-M9       vertical      1.6 um             21.6 um      straps, block pins
+M8       horizontal    1.6 um             10.8 um      straps, block pins
+M9       vertical      1.6 um             10.8 um      straps, block pins
 =======  ============  =================  ===========  ========================
 
 Each strap is a VDD and VSS pair. The pairs take 2.9% of the M5 tracks and
@@ -249,6 +324,29 @@ V6 and V7 arrays use a cut pitch of 0.078 um and the V8 arrays 0.114 um, as
 the default arrays break the cut spacing rules of those layers. Each macro
 gets its own grid of M5 straps every 2.4 um across its M4 supply bars,
 joined to the M6 straps above.
+
+Release 2.0 puts the same power into a core 15% smaller, and the chip's
+grid must keep at least 1.0% of the 3% drop that the specification allows,
+so the block's drop at 1 GHz is planned at no more than 2.0% on each rail.
+M8 and M9 carry no signal, so their straps went first: they stand at half
+of release 1.2's 21.6 um pitch, 11 pairs on M8 and 18 on M9, which halves
+the lateral path in M8 and M7 to the nearest M9 strap and costs no signal
+track. Sign-off measured the static drop with ideal supplies on every M9
+strap at the power of the sustained workload:
+
+==========================================  =============  =============  ============================
+layout and grid                             VDD            VSS            worst place
+==========================================  =============  =============  ============================
+release 1.2 (ECO), M8 and M9 at 21.6 um     1.694%         1.978%         ``rebuffer6004`` (44.4, 102.9)
+2.0 trial A, M8 and M9 at 21.6 um           1.999%         1.951%         cofactor SRAM (188.1, 23.3)
+2.0, M8 and M9 at 10.8 um                   1.393%         1.19%          cofactor SRAM (188.1, 23.3)
+==========================================  =============  =============  ============================
+
+All three are at 1 GHz. The trial A figure is the sign-off's ir check alone
+on that trial's layout (``runs/floorplan_2_0.rst``), the others come from
+whole sign-offs (section Results). The worst drop of the 2.0 layout lies at
+the cofactor SRAM in the south-east corner, whose macro grid is fed from the
+M6 straps above it.
 
 M7 reservation
 --------------
@@ -284,10 +382,10 @@ Spare cells
 -----------
 
 The block carries 700 spare cells for metal-only changes, about 1% of the
-71,379 cells of the synthesized netlist. They stand in 35 groups of 20 on a
+70,709 cells of the synthesized netlist. They stand in 35 groups of 20 on a
 grid of 7 columns by 5 rows over the whole core. The grid is set by the core
 alone, so its pitch is the core width over 7 and the core height over 5,
-29.24 x 25.60 um. Each group is one row of fixed cells, 8.26 um wide, and
+27.76 x 24.19 um on the 2.0 core (29.24 x 25.60 um on release 1.2's). Each group is one row of fixed cells, 8.26 um wide, and
 every group holds the same cells:
 
 =====================  =====  ======================================
@@ -317,30 +415,30 @@ when only the taps, end caps and macros stand in the core. The grid point of
 column i and row j lies at the core origin (2.16, 2.16) um plus (i + 0.5) and
 (j + 0.5) pitches. Each group goes to the place in a free stretch of row
 that brings its middle nearest its grid point, and global placement then
-fills the rows around the groups. Columns 1 and 5 of the grid fall in the
-outer halos of the bank columns, and columns 0 and 6 cross the queue and
-cofactor SRAMs, so 12 groups stand off their grid points by a macro or its
-halo:
+fills the rows around the groups. Columns 1 and 5 of the grid fall on the
+bank columns and their halos, and columns 0 and 6 cross the queue and
+cofactor SRAMs, so 12 groups of the 2.0 layout stand off their grid points
+by a macro or its halo (from the committed spare map):
 
 =======  ====================  ==============  ================
 group    grid point            moved by        blocked by
 =======  ====================  ==============  ================
-c1_r0    46.02, 14.96          5.65 um west    u_bank1 halo
-c5_r0    162.96, 14.96         5.60 um east    u_bank3 halo
-c6_r0    192.20, 14.96         8.52 um west    cofactor SRAM
-c1_r1    46.02, 40.55          4.94 um north   u_bank1 halo
-c5_r1    162.96, 40.55         4.94 um north   u_bank3 halo
-c6_r1    192.20, 40.55         4.94 um north   cofactor SRAM
-c0_r3    16.78, 91.75          4.94 um south   queue SRAM
-c1_r3    46.02, 91.75          4.94 um south   u_bank0 halo
-c5_r3    162.96, 91.75         4.94 um south   u_bank2 halo
-c0_r4    16.78, 117.34         8.52 um east    queue SRAM
-c1_r4    46.02, 117.34         5.65 um west    u_bank0 halo
-c5_r4    162.96, 117.34        5.60 um east    u_bank2 halo
+c1_r0    43.79, 14.26          6.56 um west    u_bank1
+c5_r0    154.82, 14.26         6.45 um east    u_bank3
+c6_r0    182.57, 14.26         9.26 um west    cofactor SRAM
+c1_r1    43.79, 38.45          6.56 um west    u_bank1
+c5_r1    154.82, 38.45         6.45 um east    u_bank3
+c6_r1    182.57, 38.45         7.05 um north   cofactor SRAM
+c0_r3    16.04, 86.83          7.05 um south   queue SRAM
+c1_r3    43.79, 86.83          6.56 um west    u_bank0
+c5_r3    154.82, 86.83         6.45 um east    u_bank2
+c0_r4    16.04, 111.02         9.26 um east    queue SRAM
+c1_r4    43.79, 111.02         6.56 um west    u_bank0
+c5_r4    154.82, 111.02        6.45 um east    u_bank2
 =======  ====================  ==============  ================
 
 Group cN_rM is the group of column N and row M, and its move is measured from
-the middle of its row of cells. The other 23 groups stand within 0.25 um of
+the middle of its row of cells. The other 23 groups stand within 0.14 um of
 their grid points.
 
 The inputs of every spare gate and buffer are tied to the group's own
@@ -353,15 +451,15 @@ gates, buffers and ties carry ``dont_touch`` so that repair neither removes
 nor resizes them. The flops must not carry it, because a ``dont_touch`` flop
 stops the clock tree builder.
 
-Half the diagonal of a grid cell is 19.4 um, which is about as far as a
-logic cell can stand from the middle of a group. ``make check-spares`` holds
-the final DEF to the committed spare map (``views/squaring_engine.spares.csv``).
-Every spare must be fixed, with the cell and place that the map gives, and no
-logic cell may stand more than 20 um from the middle of a group. On the base
-layout of release 1.2 it passes, and the farthest of 79,308 logic cells, a
-hold buffer on the west edge of the core between groups c0_r1 and c0_r2,
-stands 19.8 um from a group. The 20 um limit therefore holds only while the
-groups stay close to their grid points.
+Half the diagonal of a grid cell is 18.4 um on the 2.0 core (19.4 um on
+release 1.2's), which is about as far as a logic cell can stand from the
+middle of a group. ``make check-spares`` holds the final DEF to the
+committed spare map (``views/squaring_engine.spares.csv``). Every spare must
+be fixed, with the cell and place that the map gives, and no logic cell may
+stand more than 20 um from the middle of a group. On the 2.0 layout of
+commit 8c905cb it passes, and the farthest of 78,383 logic cells stands
+18.7 um from a group (19.8 um on release 1.2's base). The 20 um limit holds
+only while the groups stay close to their grid points.
 
 Flow and checks
 ---------------
@@ -525,36 +623,50 @@ wiring fault that remains, and keeps the routed database as
 Read buses as routed
 ~~~~~~~~~~~~~~~~~~~~
 
-The read data of each bank SRAM (``rd_out``, 64 bits) goes to one register a
-bit, ``u_banks/bank_q[k]`` for bank k, and the cofactor SRAM's goes to
+The read data of each bank SRAM (``rd_out``, 64 bits on M4 pins along the
+lowest 18.2 um of its pin edge) goes to one register a bit,
+``u_banks/bank_q[k]`` for bank k, and the cofactor SRAM's goes to
 ``u_cofactor/ram_q``. The queue SRAM's read data goes straight to the logic
-that reads it. No region holds these registers beside their SRAM, and in the
-base layout of release 1.2 only those of ``u_bank0`` stand beside its pins.
-On average, those of ``u_bank1`` stand 38 um north of it, those of
-``u_bank2`` 58 um west of its pins in the channel, and those of ``u_bank3``
-20 um west of its pins and 15 um north of it. The cofactor registers stand
-19 um west of their SRAM.
+that reads it. The bank registers feed the multiply array and the limb ALU.
+
+The floorplan plans each bank bus to leave its pin edge on M4 and run into
+the centre band towards the array's region, which stands 23.5 um from the
+pin edges of both columns (x = 83.89 and 114.62 um against 60.40 and
+138.14 um), with M5 and M6 for the rest of the way. No region holds the bank
+registers, so that plan gives about 23.5 um a bit, 1,500 um a bus, plus the
+way north or south that placement adds. In the 2.0 layout the registers of
+``u_bank0`` stand on average 33 um east of its pin edge and 13 um below its
+middle, those of ``u_bank1`` 27 um east and 10 um above, those of
+``u_bank2`` 23 um west and 15 um below, and those of ``u_bank3`` 14 um west
+and 21 um above, all in the centre band. No read bus of a west bank crosses
+the east column. The cofactor registers stand 5 um west of their SRAM.
 
 ``make bus-lengths`` measures each bus in the final DEF. It adds the routed
 wire of each of the 64 nets along its centre line, layer by layer, and leaves
 out vias and patches. It fails if the DEF has no NETS section or a bit of a
-bus is missing or unrouted. Lengths are in um:
+bus is missing or unrouted. The shortest column is the sum, over the 64
+bits, of the x and y distances from each bit's pin to its register. Lengths
+are in um:
 
-========================  =====  =======  ==============  ====  =====  =====  =====  =====  =====
-SRAM                      total  longest  bit             M2    M3     M4     M5     M6     M7
-========================  =====  =======  ==============  ====  =====  =====  =====  =====  =====
-u_banks/u_bank0/u_macro   481    36.1     ``rd_out[3]``   2.7%  22.5%  53.5%  8.7%   12.7%  0.0%
-u_banks/u_bank1/u_macro   5,145  109.6    ``rd_out[6]``   0.6%  13.2%  4.7%   49.4%  6.4%   25.6%
-u_banks/u_bank2/u_macro   3,997  84.0     ``rd_out[53]``  5.8%  2.5%   41.7%  4.8%   44.9%  0.3%
-u_banks/u_bank3/u_macro   4,411  110.2    ``rd_out[20]``  0.5%  7.4%   12.7%  43.9%  16.2%  19.3%
-u_queue/u_ram/u_macro     666    21.7     ``rd_out[62]``  3.9%  15.5%  59.7%  15.5%  5.3%   0.0%
-u_cofactor/u_ram/u_macro  1,440  56.0     ``rd_out[0]``   5.4%  8.5%   54.8%  7.8%   22.5%  1.0%
-========================  =====  =======  ==============  ====  =====  =====  =====  =====  =====
+========================  =====  ========  =======  ==============  =====  =====  =====  =====  =====  =====
+SRAM                      total  shortest  longest  bit             M2     M3     M4     M5     M6     M7
+========================  =====  ========  =======  ==============  =====  =====  =====  =====  =====  =====
+u_banks/u_bank0/u_macro   2,993  2,904     65.3     ``rd_out[1]``   5.6%   2.3%   49.9%  3.1%   39.0%  0.1%
+u_banks/u_bank1/u_macro   3,550  3,480     131.9    ``rd_out[48]``  1.9%   9.1%   23.8%  25.5%  33.4%  6.3%
+u_banks/u_bank2/u_macro   1,694  1,702     79.6     ``rd_out[56]``  2.6%   4.2%   36.7%  7.1%   46.1%  3.3%
+u_banks/u_bank3/u_macro   3,489  3,458     101.7    ``rd_out[27]``  1.5%   11.3%  10.6%  32.4%  26.6%  17.6%
+u_queue/u_ram/u_macro     446              18.3     ``rd_out[55]``  6.6%   20.9%  70.0%  2.0%   0.4%   0.0%
+u_cofactor/u_ram/u_macro  379              10.8     ``rd_out[0]``   10.2%  16.8%  71.3%  1.7%   0.0%   0.0%
+========================  =====  ========  =======  ==============  =====  =====  =====  =====  =====  =====
 
-No bus has wire on M1. M5 and M6 together carry 50% to 60% of each of the
-three long bank buses, and the buses of the two south banks take 19% to 26% of their
-wire on the M7 gaps between the reserved stripes. These read paths were not
-timed for this description.
+The four bank buses take 11,726 um against 14,034 um in release 1.2 (the
+ECO's layout: 481, 5,145, 3,997 and 4,411 um), 16% less, and every bus runs
+within 3.1% of its shortest way to its registers: the wires are as short as
+the registers' places allow, and those places, not the routing, make the
+buses longer than planned. M4 and M6 carry most of each bus, as planned, and
+the two south banks' buses take 6% and 18% of their wire on the M7 gaps
+between the reserved stripes. No bus has wire on M1. The read paths have
+more than 600 ps to spare at 1 GHz (``make paths``, class ``sram_output``).
 
 Finish
 ~~~~~~
@@ -760,8 +872,8 @@ the worst path to every endpoint, so a path that starts in a unit is seen only
 where it is the worst path to its endpoint.
 
 The table also gives the centroid weighted by cell area and the box of 90% of
-the cells that section Floorplan as built quotes for the base layout of
-release 1.2. The picture and the figures below are from the final DEF and
+the cells that section Floorplan as built quotes for the 2.0 layout. The
+picture and the figures below are from the final DEF and
 netlist of run ``1ghz-4``, the release 1.1 layout (``runs/grade_1ghz_closure.rst``), and
 the slacks are from the 1 GHz grade's timing reports of that run. Of the
 79,257 placed cells, 11,638 keep their unit in their name, 64,489 take it
@@ -824,28 +936,27 @@ sequencer has no place in the floorplan and fills the north of the channel.
 Multiply array and Lehmer unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The floorplan puts the multiply array in the centre channel and the Lehmer
-unit in the east band beside the east bank column. As in release 1.0, global
-placement puts the multiply array in the east band, with its centroid 22.9 um
-east of the channel, and the Lehmer unit in the south of the channel, 62.7 um
-west of the east bank column. The base layout of release 1.2 keeps them there
-(section Floorplan as built).
+Releases 1.0 to 1.2 planned the multiply array for the centre channel and
+the Lehmer unit for the east band, and global placement put each in the
+other's place: the array in the east band, with its centroid 22.9 um east of
+the channel, and the Lehmer unit in the south of the channel, 62.7 um west
+of the east bank column. The worst paths of both units lay inside them,
+with less than 3% of their delay in wires (``runs/grade_1ghz_closure.rst``),
+and the bank read paths into the array had more than 700 ps to spare, so no
+path asked for a region then. But the west banks' read buses crossed the
+east bank column to reach the array, where the first global route of the
+full block found its tightest gcells (``runs/layer_adjustments.rst``), and
+a smaller core takes tracks from exactly those crossings.
 
-The worst paths of both units lie inside them, with less than 3% of their
-delay in wires (``runs/grade_1ghz_closure.rst``). The block's worst setup path
-at 1 GHz, +60.9 ps from ``u_multiply/operand_x[1][58]`` to
-``u_multiply/lane_sum_q[3][30]``, lies inside a lane, and the Lehmer loop's
-worst path has +64.8 ps. Neither unit has a timing path to a bank SRAM,
-because the bank logic registers the read data (``u_banks/bank_q``) and drives
-the write data from its own write buffer, and the bank read paths into the
-array have more than 700 ps to spare. No path justifies a region for either
-unit, so none is used.
-
-If you want the planned order, give ``u_multiply`` a region over the centre
-channel and ``u_lehmer`` one over the east band. Because synthesis is flat, a
-region can hold only the registers that keep the unit's name, and the logic
-between them follows them through the wire length that global placement
-minimizes.
+Release 2.0 therefore holds the array in the centre channel with a region
+during global placement (section Bands and the multiply array's region). A
+region must hold the whole unit: the placer keeps every other cell out of
+it, so a region of the array's registers alone would leave its logic no
+room there. ``flow/unit_cells.py`` gives every cell its unit, and the region
+takes the 17,548 cells of the array. With the array in the centre, global
+placement puts the Lehmer unit in the east band by itself. A second region
+that also held the Lehmer unit there (trial B of ``runs/floorplan_2_0.rst``)
+cost 4.0% more wire than without it and the least slack of the three trials.
 
 Form output
 ~~~~~~~~~~~

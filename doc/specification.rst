@@ -802,6 +802,16 @@ at their LEF size. At 53% starting utilization that gives a core area of
 longer follows the netlist. The 1 GHz grade's synthesis of the same RTL
 holds 9,828.8 um2 of cells and fills the fixed core to 53.6% at the start.
 
+Release 2.0 changes the RTL once and the outline once. Its RTL holds
+release 1.2's counters change, which release 1.2 made as a metal-only ECO:
+FORMS_OUT and ERRORS count a result when its last limb is taken at the
+result port (``doc/interface.rst``, Counters). Every result keeps the cycle
+count of the frozen RTL. Its die is 10% below the frozen outline: a core of
+194.292 x 120.960 um and a die of 198.612 x 125.280 um (24,882.1 um2),
+derived in ``doc/physical.rst``, section Core outline. Synthesized at 1 GHz,
+the release 2.0 RTL holds 9,810.3 um2 of cells and fills that core to 59.7%
+at the start.
+
 Planned size
 ------------
 
@@ -817,5 +827,7 @@ holds 69,117 synthesized cells and 75,792 placed instances (run
 69,117 synthesized cells and 75,900 placed instances (run ``release-1``,
 ``runs/signoff_release.rst``). The layout of release 1.1, synthesized at
 1 GHz, holds 71,379 synthesized cells and 79,257 placed instances (run
-``1ghz-4``, ``runs/grade_1ghz_closure.rst``). The sign-off limits cap the
+``1ghz-4``, ``runs/grade_1ghz_closure.rst``). The layout of release 2.0
+holds 70,709 synthesized cells and 79,083 placed instances, 700 spare cells
+included (``runs/floorplan_2_0.rst``). The sign-off limits cap the
 synthesized netlist at 100,000 cells.
