@@ -58,16 +58,20 @@ ci-units:
 ci-equiv:
 	sh scripts/pending_gate.sh equiv $(MAKE) --no-print-directory equiv
 
-# Release run: the block to GDS and its hand-off views, the own checks, the whole sign-off of each
-# grade and the worst path of each class on each grade's parasitics
+# Release run: the block to GDS and its hand-off views, shown equal to the layout that was signed off,
+# the own checks, the whole sign-off of each grade and the worst path of each class on each grade's
+# parasitics
 # Each step prints its wall time. Each verdict keeps its own exit status, and a grade is judged at the
 # release bars only while signoff/pending lists nothing of its configuration, since those bars admit
 # nothing open.
 GRADE_CONFIGS := squaring_engine squaring_engine_1ghz
+LAYOUT_RECORD := runs/release_2_0.sha256
 timed = start=$$(date +%s); $(1); result=$$?; echo "signoff: $(2) took $$(( $$(date +%s) - start )) s, exit status $$result"; [ $$result -eq 0 ]
 signoff:
 	@$(call timed,$(MAKE) gds views,the block to GDS and its views)
 	@status=0; \
+	if sha256sum -c $(LAYOUT_RECORD); then echo "signoff: the DEF and GDS equal $(LAYOUT_RECORD)"; \
+	else echo "signoff: FAIL, the DEF or GDS differs from $(LAYOUT_RECORD)"; status=1; fi; \
 	$(call timed,$(MAKE) checks STAGE=final,the own checks) || status=1; \
 	for config in $(GRADE_CONFIGS); do \
 	  if grep -q "^$$config:" signoff/pending; then release=""; else release="--release"; fi; \
