@@ -203,18 +203,16 @@ def main():
                  for c in design["components"].values() if c["master"] in cells)
     check.result("aspect", abs(width / height / settings["core_aspect"] - 1) < 0.01,
                  "core %.3f x %.3f um, aspect %.3f against %.2f" % (width, height, width / height, settings["core_aspect"]))
-    # Hold a fixed outline to the size and utilization it was fixed at
-    # Once the RTL is frozen the outline stays, so a netlist synthesized for another period fills it a little
-    # differently. The starting utilization is then that of the frozen RTL's area.
+    # Hold a fixed outline to its size, and this netlist's starting utilization to the settings' figure
+    # Release 2.0 fixes the core by the specification's die area rather than by a utilization, so the
+    # settings give the utilization at which this netlist starts on it.
     if "core_width" in settings:
         check.result("outline", abs(width - settings["core_width"]) < 0.001 and abs(height - settings["core_height"]) < 0.001,
-                     "core %.3f x %.3f um against the %.3f x %.3f um fixed at RTL freeze"
+                     "core %.3f x %.3f um against the %.3f x %.3f um fixed in the settings"
                      % (width, height, settings["core_width"], settings["core_height"]))
-        frozen = (settings["frozen_cell_area"] + settings["frozen_macro_area"]) / (width * height)
-        check.result("utilization", abs(frozen - settings["core_utilization"]) < 0.005,
-                     "the frozen RTL's cells and macros fill %.1f%% of the core against %.0f%%; this netlist's, %.1f%%;"
-                     " placed, %.1f%%" % (100 * frozen, 100 * settings["core_utilization"], 100 * start,
-                                          100 * placed / (width * height)))
+        check.result("utilization", abs(start - settings["core_utilization"]) < 0.005,
+                     "synthesized cells and macros fill %.1f%% of the fixed core against %.0f%%; placed, %.1f%%"
+                     % (100 * start, 100 * settings["core_utilization"], 100 * placed / (width * height)))
     else:
         check.result("utilization", abs(start - settings["core_utilization"]) < 0.005,
                      "synthesized cells and macros fill %.1f%% of the core against %.0f%%; placed, %.1f%%"
