@@ -158,22 +158,20 @@ The checks
    (``views/squaring_engine.spares.csv``): the same cell, the same place and
    the FIXED status, with no spare missing and none added. It also measures
    the farthest logic cell from the middle of a group and fails above 20 um.
-   The counters ECO takes spares but moves and resizes none, so the same map
-   holds for its layout.
+   Release 1.2's counters ECO took spares but moved and resized none, so the
+   same map held for its layout.
 
-Checks of the ECO
------------------
+Checks of release 1.2's ECO
+---------------------------
 
-``make eco1-checks`` runs the same checks of the final stage on the counters
-ECO's layout (``build/flow/eco1/final/``), its hand-off views and the
-synthesis of the patched RTL, with ``design_eco1.json`` as the design
-description. Its ``equiv`` proves the ECO's netlist against the patched RTL.
-The two spare flops that hold the flags keep their spare names in the
-layout, and under those names the equivalence checker found no relation
-between the registers in 1,983 s. The proof therefore takes a copy of the
-netlist in which ``eco/name_flags.py`` gives the two flops the names of their
-RTL registers, as ``eco/changes.txt`` maps them, and then passes in about
-30 s. The sign-off's equiv and rtl checks read the netlist as it is.
+At release 1.2's commit 3ae6dc3, ``make eco1-checks`` ran the same checks of
+the final stage on the counters ECO's layout, with the synthesis of the
+patched RTL as the design. The two spare flops that held the flags kept
+their spare names in the layout, and under those names the equivalence
+checker found no relation between the registers in 1,983 s; the proof took
+a copy of the netlist with the two flops named after their RTL registers
+and passed in about 30 s. Release 2.0 has the flags in its RTL, and its own
+``equiv`` proves the netlist as it is.
 
 Seen to fail
 ------------

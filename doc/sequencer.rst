@@ -340,8 +340,8 @@ Each event is registered before it is counted, so a count appears one cycle
 after its event. A core reset or a commit clears every counter, and a clear
 wins over an event in the same cycle. The counters wrap.
 
-From release 1.2, ``eco/counters.patch`` feeds FORMS_OUT and ERRORS from two
-flags in ``form_output``'s output stage, ``result_sent`` and
+From release 1.2 (by ECO; from release 2.0 in the RTL), FORMS_OUT and ERRORS
+are fed from two flags in ``form_output``'s output stage, ``result_sent`` and
 ``result_error_sent``, which are set when the result port takes a last limb,
 in place of the SEND completions (``doc/interface.rst``, Counters).
 

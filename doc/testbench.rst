@@ -328,14 +328,13 @@ The stream ports are judged from the third rising edge of ``core_clk`` after
 ``core_rst_n`` falls, two edges of the reset synchronizer and one of the port
 register, as the interface description states.
 
-The ECO's bench
----------------
+The counter checks
+------------------
 
-Release 1.2 changes the counter rule by an ECO, so its bench is the patched
-copy that ``make eco1-source`` writes into ``build/eco1/src/tb/`` from
-``eco/bench.patch``. It keeps the twelve runs and every check above, except
-that the stalls run expects FORMS_OUT 0 with both queues full, and adds
-these checks of ``doc/interface.rst``, Counters:
+Release 1.2 changed the counter rule, and its bench, which the lock holds
+from then on, checks it. It keeps the twelve runs and every check above,
+except that the stalls run expects FORMS_OUT 0 with both queues full, and
+adds these checks of ``doc/interface.rst``, Counters:
 
 =====================================  ===========  ==========================================
 check                                  run          what must hold
@@ -352,8 +351,9 @@ a commit right after a last limb       apb          the count of that result is 
                                                     nor doubled
 =====================================  ===========  ==========================================
 
-``make bench-eco1`` and ``make bench-eco1-1ghz`` run it through the ECO's
-sign-off configuration of each grade, and CI runs both. ``make
-bench-eco1-base`` runs the patched bench on the frozen RTL, where its apb
-and stalls runs must fail (``runs/eco1_counters.rst``).
+Release 1.2 made the change by an ECO and patched its bench into a copy in
+the build folder; at that release's commit the same checks were seen to fail
+on the frozen RTL in the apb and stalls runs (``runs/eco1_counters.rst``).
+From release 2.0 the RTL and the committed bench carry the change, and
+``make bench`` and ``make bench-1ghz`` run them.
 
