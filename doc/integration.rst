@@ -217,35 +217,40 @@ M9 straps of both nets.
 
 The specification allows a static drop of 3% on each rail, and the block's
 drop adds to that of your grid. Sign-off measured the drop inside the block
-with ideal supplies on the ten M9 straps of each net, at the power of the
+with ideal supplies on the 18 M9 straps of each net, at the power of the
 sustained workload at TT with each SRAM at the figure that its grade's
 limits give (3.0 mW at 850 MHz, 3.6 mW at 1 GHz) added to what the SRAM's
-timing view gives for the workload. The figures below are those of the
-release 1.2 layout, from the whole sign-off of the ECO at each grade
-(``runs/signoff_release_1_2.rst``). The notes first shipped with release 1.2
-gave release 1.1's figures here, which left the chip 1.328% on ``VDD`` and
-1.439% on ``VSS``; ``doc/release_notes.rst`` (Release 1.2, Erratum) corrects
-them:
+timing view gives for the workload. The figures are those of the release
+2.0 layout, from the whole sign-off of each grade
+(``runs/signoff_release_2_0.rst``):
 
 =========  ========  =================  =================  ============  ============
 grade      power     drop on VDD        drop on VSS        left on VDD   left on VSS
 =========  ========  =================  =================  ============  ============
-850 MHz    55.9 mW   1.439% (10.1 mV)   1.681% (11.8 mV)   1.561%        1.319%
-1 GHz      65.9 mW   1.694% (11.9 mV)   1.978% (13.8 mV)   1.306%        1.022%
+850 MHz    55.5 mW   1.176% (8.2 mV)    1.017% (7.1 mV)    1.824%        1.983%
+1 GHz      65.5 mW   1.393% (9.8 mV)    1.195% (8.4 mV)    1.607%        1.805%
 =========  ========  =================  =================  ============  ============
 
 Size your grid to the 1 GHz grade, whose drop is larger. Between the bumps
-and the M9 straps of each copy your grid may then drop at most 1.306% of the
-supply on ``VDD`` (9.14 mV at 0.70 V) and 1.022% on ``VSS`` (7.15 mV). A
-copy of the 1 GHz grade takes 65.9 mW at TT on the sustained workload, about
-94 mA at 0.70 V, so the eight copies take about 0.75 A (at 850 MHz, 55.9 mW,
-80 mA and 0.64 A).
+and the M9 straps of each copy your grid may then drop at most 1.607% of
+the supply on ``VDD`` (11.25 mV at 0.70 V) and 1.805% on ``VSS``
+(12.64 mV). The worst drop of ``VDD`` lies at the cofactor SRAM in the
+south-east corner, whose power is an estimate, and that of ``VSS`` at a
+clock buffer beside the east bank column. A copy of the 1 GHz grade takes
+65.5 mW at TT on the sustained workload, about 94 mA at 0.70 V, so
+the eight copies take about 0.75 A (at 850 MHz, 55.5 mW, 79 mA and
+0.63 A).
 
-In release 1.1, of the 65.4 mW at 1 GHz, 38.7 mW was the SRAMs: 17.1 mW that their timing
-view gives for the workload's accesses, and 21.6 mW that the limits add at
-3.6 mW a macro. The rest was 13.4 mW in the flops, 8.0 mW in the other logic
-and 5.3 mW in the clock tree, and leakage was 0.9 mW of the total. The power figures
-rest on the SRAM's typical-only view and are estimates.
+Release 1.2's notes gave release 1.1's figures here, which left the chip
+1.328% on ``VDD`` and 1.439% on ``VSS``; ``doc/release_notes.rst`` (Release
+1.2, Erratum) gives that layout's correct figures, 1.306% and 1.022%.
+
+Of the 65.5 mW at 1 GHz, 38.7 mW is the SRAMs, of which the limits add
+21.6 mW at 3.6 mW a macro and their timing view gives the rest for the
+workload's accesses. The rest is 13.5 mW in the flops, 8.0 mW in the
+other logic and 5.3 mW in the clock tree, and leakage is 0.9 mW of
+the total. The power figures rest on the SRAM's typical-only view and are
+estimates.
 
 Clocks
 ------
@@ -255,16 +260,16 @@ each other, and both are 10 ns in shift mode. Each has a separate tree inside
 the block. The insertion delay from an ideal edge at the clock pin to the
 clock pins of the registers, without derates, is:
 
-=========  ======  =========  ======  ======  ======  =================
+=========  ======  =========  ======  ======  ======  ==========================
 clock      corner  registers  min     mean    max     summary line
-=========  ======  =========  ======  ======  ======  =================
+=========  ======  =========  ======  ======  ======  ==========================
 core_clk   SS      11,225     191.8   210.1   236.5   ``latency_core_clk_ss_ps``
 core_clk   TT      11,225     145.4   158.0   177.7   ``latency_core_clk_tt_ps``
 core_clk   FF      11,225     119.1   128.9   145.1   ``latency_core_clk_ff_ps``
 apb_clk    SS      389        69.3    73.9    79.1    ``latency_apb_clk_ss_ps``
 apb_clk    TT      389        52.6    56.1    60.5    ``latency_apb_clk_tt_ps``
 apb_clk    FF      389        43.1    46.1    50.2    ``latency_apb_clk_ff_ps``
-=========  ======  =========  ======  ======  ======  =================
+=========  ======  =========  ======  ======  ======  ==========================
 
 The delays are in ps. The minimum takes each register's early arrival, the
 maximum its late arrival, and the mean the point midway between them, as the

@@ -334,19 +334,23 @@ the lateral path in M8 and M7 to the nearest M9 strap and costs no signal
 track. Sign-off measured the static drop with ideal supplies on every M9
 strap at the power of the sustained workload:
 
-==========================================  =============  =============  ============================
-layout and grid                             VDD            VSS            worst place
-==========================================  =============  =============  ============================
-release 1.2 (ECO), M8 and M9 at 21.6 um     1.694%         1.978%         ``rebuffer6004`` (44.4, 102.9)
-2.0 trial A, M8 and M9 at 21.6 um           1.999%         1.951%         cofactor SRAM (188.1, 23.3)
-2.0, M8 and M9 at 10.8 um                   1.393%         1.19%          cofactor SRAM (188.1, 23.3)
-==========================================  =============  =============  ============================
+====================================  =======  =======  ==========================================
+layout, grade and grid                VDD      VSS      worst places (VDD; VSS)
+====================================  =======  =======  ==========================================
+release 1.2 (ECO), 1 GHz, 21.6 um     1.694%   1.978%   ``rebuffer6004`` (44.4, 102.9) on both
+2.0 trial A, 1 GHz, 21.6 um           1.999%   1.951%   cofactor SRAM (188.1, 23.3) on both
+2.0, 1 GHz, 10.8 um                   1.393%   1.195%   cofactor SRAM (188.1, 23.3);
+                                                        ``clkbuf_3_4_0_core_clk`` (157.6, 90.2)
+2.0, 850 MHz, 10.8 um                 1.176%   1.017%   the same places
+====================================  =======  =======  ==========================================
 
-All three are at 1 GHz. The trial A figure is the sign-off's ir check alone
-on that trial's layout (``runs/floorplan_2_0.rst``), the others come from
-whole sign-offs (section Results). The worst drop of the 2.0 layout lies at
-the cofactor SRAM in the south-east corner, whose macro grid is fed from the
-M6 straps above it.
+The trial A figure is the sign-off's ir check alone on that trial's layout
+(``runs/floorplan_2_0.rst``), the others come from whole sign-offs (section
+Results, ``runs/signoff_release_2_0.rst``). The worst drop of ``VDD`` in the
+2.0 layout lies at the cofactor SRAM in the south-east corner, whose macro
+grid is fed from the M6 straps above it, and that of ``VSS`` at a clock
+buffer beside the east bank column. The plan of 2.0% a rail at 1 GHz holds
+with 0.6 points to spare.
 
 M7 reservation
 --------------
@@ -759,30 +763,33 @@ Results
 ~~~~~~~
 
 The figures below are from the whole sign-off of each grade on the release
-1.1 layout (run ``1ghz-4``, ``runs/signoff_release_1_1.rst``) and on the
-release 1.2 layout, the ECO's, in the release run
-(``runs/signoff_release_1_2.rst``). Figures that touch the SRAMs rest on
-their typical-only view and are estimates.
+1.2 layout, the ECO's, in its release run (``runs/signoff_release_1_2.rst``)
+and on the release 2.0 layout of commit fd8b0e6
+(``runs/signoff_release_2_0.rst``), with the clock skew from ``make
+checks``. Figures that touch the SRAMs rest on their typical-only view and
+are estimates.
 
 ==================================  ===========================  ===========================
-figure                              release 1.1                  release 1.2
+figure                              release 1.2                  release 2.0
 ==================================  ===========================  ===========================
-setup slack, func, SS               +0.237 ns at 850 MHz,        +0.231 ns at 850 MHz,
-                                    +0.061 ns at 1 GHz           +0.055 ns at 1 GHz
-hold slack, func and shift, FF      +0.0086 ns                   +0.0078 ns
-core_clk mean latency, SS           224 ps                       223 ps
-clock skew                          41 ps                        42 ps
-registers at ports, from the mean   20.5 ps                      25.4 ps (func, SS)
-clock pin slew, TT                  32 ps                        31 ps
+die                                 208.980 x 132.300 um         198.612 x 125.280 um
+setup slack, func, SS               +0.231 ns at 850 MHz,        +0.234 ns at 850 MHz,
+                                    +0.055 ns at 1 GHz           +0.058 ns at 1 GHz
+hold slack, func and shift, FF      +0.0078 ns                   +0.0088 ns
+core_clk mean arrival, SS           223 ps                       219 ps
+clock skew, SS (check-clocks)       49.3 ps                      34.3 ps
+registers at ports, from the mean   25.4 ps (func, SS)           16.5 ps (func, SS)
+clock pin slew, TT                  31 ps                        31 ps
 router violations                   0                            0
 DRC and LVS                         pass                         pass
-signal wire length                  609,960 um                   614,899 um
-placed cells, fill and taps aside   79,257                       80,008, 700 of them spare
-utilization                         59.5%                        59.9%
+signal wire length                  614,899 um                   601,553 um
+placed cells, fill and taps aside   80,008, 700 of them spare    79,083, 700 of them spare
+utilization                         59.9%                        66.4%
+static IR drop at 1 GHz             1.69% VDD, 1.98% VSS         1.39% VDD, 1.19% VSS
 ==================================  ===========================  ===========================
 
-``doc/layout.png`` is the small picture of the release 1.2 layout, the ECO's
-(``make eco1-picture``), reduced to 64 colours:
+``doc/layout.png`` is the small picture of the release 2.0 layout (``make
+layout-picture``), reduced to 64 colours:
 
 .. image:: layout.png
 

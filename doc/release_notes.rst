@@ -1,6 +1,160 @@
 Squaring engine release notes
 =============================
 
+Release 2.0
+-----------
+
+Release 2.0 of ``squaring_engine`` lays release 1.2's function out on a die
+10% smaller, as one layout for both grades, with the counters change of
+release 1.2 in the RTL. Both grades gave SIGNOFF PASS on the layout of commit
+fd8b0e6 in whole sign-offs with ``--record``, and ``make signoff`` on a fresh
+clone of the release commit, at the six threads that ``tools/tools.mk``
+sets, builds it again, shows it equal to ``runs/release_2_0.sha256`` and
+signs off both grades under ``--release`` (``runs/signoff_release_2_0.rst``).
+
+What changed for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is a new footprint and does not replace a 1.x copy in place.
+
+- The die is 198.612 x 125.280 um (24,882.1 um2), against 208.980 x
+  132.300 um (27,648.1 um2). The core is 194.292 x 120.960 um, 2.16 um
+  inside each edge as before.
+- Every pin has a new position. The pins keep their edges, their order and
+  their layers (``doc/integration.rst``, Outline and pins). A pair of an N
+  and an FS copy is 250.560 um tall; copies side by side keep the M7 stripes
+  on one period at pitches of 199.680, 202.752 or 205.824 um.
+- 64 M7 stripes, one third of the M7 tracks, are kept for the chip (68 on
+  the larger die), on the same period and first track.
+- The supply straps on M8 and M9 stand at 10.8 um instead of 21.6 um, 11
+  pairs on M8 and 18 on M9.
+- The block drops less, so the chip's grid keeps more of the 3% (below).
+- There is one set of views, in ``views/``; release 1.2's were the ECO's in
+  ``views/eco1/``. Every view is new, the spare map included.
+
+The block's static drop with ideal supplies on the M9 straps, from the whole
+sign-off of each grade:
+
+=========  ========  =================  =================  ============  ============
+grade      power     drop on VDD        drop on VSS        left on VDD   left on VSS
+=========  ========  =================  =================  ============  ============
+850 MHz    55.5 mW   1.176% (8.2 mV)    1.017% (7.1 mV)    1.824%        1.983%
+1 GHz      65.5 mW   1.393% (9.8 mV)    1.195% (8.4 mV)    1.607%        1.805%
+=========  ========  =================  =================  ============  ============
+
+The large views are built by ``make views`` and not committed. The build of
+commit fd8b0e6 wrote them with these SHA-256 sums
+(``build/flow/views/checksums.txt``):
+
+==========================================  ================================================================
+file                                        SHA-256
+==========================================  ================================================================
+``final/squaring_engine.gds``               d248c875bfcc33214d89c8963ea254963ab5789d99e97d2e4520b42a6243c016
+``final/squaring_engine.def``               36237b16b39354c25bedf60b1d8bea31afbc7f95fffe4cce00f6cacfd666010d
+``views/squaring_engine.v``                 3f5ddbaa5e884dd3b4126bba1c3d49effbbbede1b723c09ff56f128a79952420
+``views/squaring_engine.supplies.v``        487be6af14ed08d30777c575ecc906a78eb7a889229170fc4763cb3d3dba8d1b
+``views/squaring_engine.ss.spef``           8f2b69e1bd6c0092aa0dddaff19d4a192bfb60a246ae51eb8e7233ac602be363
+``views/squaring_engine.tt.spef``           4ffb8268352e9486d162c865b482ef2353d2dca5762cf1f3c1b54caf504e65c6
+``views/squaring_engine.ff.spef``           ed51b54365b0af7093fd7fcd323e70bfeca50755d4fa79f2176ad1b4de3a449b
+==========================================  ================================================================
+
+What changed for software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing since release 1.2. FORMS_OUT and ERRORS count a result when its last
+limb is taken at the result port, as in release 1.2 (``doc/interface.rst``,
+Counters); the change now lies in the RTL instead of a metal-only ECO. Every
+register, stream and timing is as in release 1.2, and every result of the
+bench takes the cycles of the frozen RTL.
+
+What changed in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The core is the largest 1.6:1 core on whole rows and sites whose die
+  meets the area limit. The cells start at 59.7% of it and end at 66.4%,
+  63.5% outside the macros and halos; global placement targets 0.70 and the
+  utilization check takes the same bound (``doc/physical.rst``, Core
+  outline).
+- The macros keep release 1.2's rule. The multiply array is held between the
+  bank columns during global placement, by a region as wide as its cells
+  need at the placement density; the Lehmer unit then takes the east band
+  beside the cofactor SRAM. Three floorplans were built and judged at
+  placement and global route (``runs/floorplan_2_0.rst``).
+- The 700 spare cells keep their groups and mix on a grid of 27.76 x
+  24.19 um over the new core; the farthest logic cell stands 18.7 um from a
+  group.
+- The M8 and M9 straps stand at 10.8 um.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of release 2.0 are from the whole sign-off of each grade on
+commit fd8b0e6 (``runs/signoff.csv``), the path classes from ``make paths`` on its parasitics, the
+SLVT share and utilization from ``make checks``, and the global route from
+the flow's log. Release 1.2's are those of its release run (the ECO's
+layout), with its base's SLVT share, utilization and route.
+
+==========================================  ==================  ===============  ===============  ===============  ===============
+figure                                      limit               1.2, 850 MHz     2.0, 850 MHz     1.2, 1 GHz       2.0, 1 GHz
+==========================================  ==================  ===============  ===============  ===============  ===============
+core clock, setup at SS with 5% OCV         1.176, 1.000 ns     +231 ps          +234 ps          +55 ps           +58 ps
+Lehmer loop, worst path                     full period         +225 ps          +249 ps          +49 ps           +73 ps
+hold at FF, func and shift                  0 ps                +7.8 ps          +8.8 ps          +7.8 ps          +8.8 ps
+cycles a squaring, workload, four lanes     3,000               2,803            2,803            2,803            2,803
+squaring time on the workload               3,000 ns at 1 GHz   3,296 ns         3,296 ns         2,803 ns         2,803 ns
+SLVT share of cells                         28%                 17.5%            13.6%            17.5%            13.6%
+static IR drop, VDD                         3%                  1.44%            1.18%            1.69%            1.39%
+static IR drop, VSS                         3%                  1.68%            1.02%            1.98%            1.19%
+power at TT on the workload                 (no limit)          55.9 mW          55.5 mW          65.9 mW          65.5 mW
+die area                                    24,883.3 um2        27,648.1 um2     24,882.1 um2     27,648.1 um2     24,882.1 um2
+synthesized cells                           100,000             70,709           70,709           70,709           70,709
+placed cells, spares included               (no limit)          80,008           79,083           80,008           79,083
+utilization (own check)                     (no limit)          59.9%            66.4%            59.9%            66.4%
+signal wire length                          (no limit)          614,899 um       601,553 um       614,899 um       601,553 um
+gcell edges short of tracks, global route   none                0                0                0                0
+edges over the 30% cut, after repair        (no limit)          11               55               11               55
+bank read buses, routed                     (no limit)          14,034 um        11,726 um        14,034 um        11,726 um
+line and branch coverage                    90%                 97.3%, 96.9%     97.3%, 96.9%     97.3%, 96.9%     97.3%, 96.9%
+mutants caught, all and control             85%, 70%            96.7%, 95%       96.7%, 95%       96.7%, 95%       96.7%, 95%
+==========================================  ==================  ===============  ===============  ===============  ===============
+
+Release 1.2's synthesized count is that of its patched RTL, which is release
+2.0's RTL; its layout was synthesized from the frozen RTL (71,379 cells).
+The SLVT share fell with the array's region: on the same core and netlist,
+the floorplan without the region ended at 18.4%, and after the placement
+stage's repair the region's floorplan had +16 ps at 1 GHz against +6 ps
+(``doc/physical.rst``, Floorplan as built).
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+The sign-off command ran every check once for each grade on the layout of
+commit fd8b0e6, and ``make checks`` ran the project's own checks on it. The bench, coverage, mutants, equivalence,
+``prove-retimed`` and the scan shift ran again on the changed RTL
+(``runs/rtl_2_0.rst``), and the gate-level simulation of the bench in each
+sign-off.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- Everything that releases 1.0 to 1.2 list as not checked holds for release
+  2.0 as well.
+- No floorplan with other macro places was built, and each floorplan trial
+  was placed at one seed.
+- Release 1.2's integration notes gave the chip's grid the wrong share of
+  the drop; the erratum in release 1.2's notes corrects it. Release 2.0's
+  figures are those above.
+
+Known limits
+~~~~~~~~~~~~
+
+- Two mutants cannot be reached from the ports and are caught by unit tests
+  only (``runs/bench_mutants.rst``).
+- The SRAM has a typical-only view, and one extraction model serves all
+  corners, so figures that rest on them are estimates.
+- The worst drop of ``VDD`` lies at the cofactor SRAM in the south-east
+  corner, whose power is an estimate from its Liberty view and the limits.
+
 Release 1.2
 -----------
 

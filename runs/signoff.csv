@@ -1,33 +1,33 @@
 name,figure,value
 squaring_engine,bench_cycles_per_squaring,2803
-squaring_engine,cell_area_um2,11370.1
-squaring_engine,core_area_um2,26192.4
-squaring_engine,die_area_um2,27648.1
+squaring_engine,cell_area_um2,11380
+squaring_engine,core_area_um2,23501.6
+squaring_engine,die_area_um2,24882.1
 squaring_engine,excepted_endpoints,1482
 squaring_engine,exceptions,13
-squaring_engine,hold_slack_ns,0.008637
+squaring_engine,hold_slack_ns,0.008837
 squaring_engine,max_delays_ns,15.176
 squaring_engine,period_ns,1.176
-squaring_engine,power_mw,55.4576
-squaring_engine,setup_slack_ns,0.236936
-squaring_engine,synth_cells,71379
-squaring_engine,timed_endpoints,58756
-squaring_engine,wire_length_um,609965
+squaring_engine,power_mw,55.5323
+squaring_engine,setup_slack_ns,0.234216
+squaring_engine,synth_cells,70709
+squaring_engine,timed_endpoints,58981
+squaring_engine,wire_length_um,601553
 squaring_engine_1ghz,bench_cycles_per_squaring,2803
-squaring_engine_1ghz,cell_area_um2,11370.1
-squaring_engine_1ghz,core_area_um2,26192.4
-squaring_engine_1ghz,die_area_um2,27648.1
+squaring_engine_1ghz,cell_area_um2,11380
+squaring_engine_1ghz,core_area_um2,23501.6
+squaring_engine_1ghz,die_area_um2,24882.1
 squaring_engine_1ghz,excepted_endpoints,1482
 squaring_engine_1ghz,exceptions,13
-squaring_engine_1ghz,hold_slack_ns,0.008637
+squaring_engine_1ghz,hold_slack_ns,0.008837
 squaring_engine_1ghz,max_delays_ns,15
 squaring_engine_1ghz,period_ns,1
-squaring_engine_1ghz,power_mw,65.4047
-squaring_engine_1ghz,setup_slack_ns,0.060936
+squaring_engine_1ghz,power_mw,65.4903
+squaring_engine_1ghz,setup_slack_ns,0.058216
 squaring_engine_1ghz,squaring_time_ns,2803
-squaring_engine_1ghz,synth_cells,71379
-squaring_engine_1ghz,timed_endpoints,58756
-squaring_engine_1ghz,wire_length_um,609965
+squaring_engine_1ghz,synth_cells,70709
+squaring_engine_1ghz,timed_endpoints,58981
+squaring_engine_1ghz,wire_length_um,601553
 squaring_engine_eco1,bench_cycles_per_squaring,2803
 squaring_engine_eco1,cell_area_um2,11477.1
 squaring_engine_eco1,core_area_um2,26192.4
