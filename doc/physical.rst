@@ -517,10 +517,6 @@ finish              ``flow/finish.tcl``         ``11_finish.odb`` and
 GDS                 ``flow/gds.py``             ``final/squaring_engine.gds``
 views               ``flow/views.tcl``          ``views/``
 timing ECO          ``flow/eco.tcl``            ``eco/squaring_engine.*``
-counters ECO        ``eco/counters.tcl``,       ``eco1/final/squaring_engine.*``
-                    ``eco/route.tcl``,
-                    ``eco/splice.py``,
-                    ``eco/finish.tcl``
 ==================  ==========================  ===============================
 
 Every stage writes its setup, hold, slew and skew reports beside its
@@ -728,12 +724,14 @@ or moved, routes those nets again, fills the rows again, and writes
 ``build/flow/eco/squaring_engine.odb``, ``.def``, ``.v`` and ``.gds``. The final
 database is left as it was.
 
-Releases 1.1 and 1.2 use no timing ECO. Both grades met their limits on the
+Releases 1.1 to 2.0 use no timing ECO. Both grades met their limits on the
 final database, so ``make signoff`` does not run ``make eco``.
 
-Release 1.2 changes the result counters by a metal-only ECO on the base's
-routed database (``make eco1``). It adds, removes, moves and resizes no cell,
-fill included, and runs no repair that inserts cells. Its steps are:
+Release 1.2 changed the result counters by a metal-only ECO on the base's
+routed database (``make eco1`` at its commit 3ae6dc3; release 2.0 has the
+change in its RTL, and main no longer holds the ECO's flow). It added,
+removed, moved and resized no cell, fill included, and ran no repair that
+inserts cells. Its steps were:
 
 1. ``eco/counters.tcl`` reads ``final/squaring_engine.odb``, finds the nets
    by query (the result port registers, the input buffer of
@@ -753,11 +751,10 @@ fill included, and runs no repair that inserts cells. Its steps are:
    ``eco/finish.tcl`` checks the whole block for router violations and opens
    and writes ``build/flow/eco1/final/``.
 
-The counters ECO takes 12 spare cells and reroutes 22 nets, 772 um of wire
+The counters ECO took 12 spare cells and rerouted 22 nets, 772 um of wire
 on M2 to M7, most of it the two flags' wires across the block on M6
-(``make eco1-layers``). Its sign-off configurations
-(``signoff/squaring_engine_eco1.toml`` and ``signoff/squaring_engine_eco1_1ghz.toml``)
-hold every metal and via layer frozen except those 22 nets.
+(``make eco1-layers``). Its sign-off configurations held every metal and
+via layer frozen except those 22 nets.
 
 Results
 ~~~~~~~

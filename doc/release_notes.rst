@@ -184,7 +184,7 @@ base GDS              593750ff364f90b1db4b839558356241f277f3bf70730da25daa2a4439
 ====================  ================================================================
 
 The spare map (name, cell, place and group of every spare) is in
-``views/squaring_engine.spares.csv`` and ``views/eco1/squaring_engine.spares.csv``.
+``views/squaring_engine.spares.csv`` and ``views/eco1/squaring_engine.spares.csv`` of commit 3ae6dc3.
 ``make check-spares`` holds the layout to it.
 
 What changed for software
