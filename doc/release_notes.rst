@@ -4,13 +4,14 @@ Squaring engine release notes
 Release 2.0
 -----------
 
-Release 2.0 of ``squaring_engine`` lays release 1.2's function out on a die
-10% smaller, as one layout for both grades, with the counters change of
-release 1.2 in the RTL. Both grades gave SIGNOFF PASS on the layout of commit
-fd8b0e6 in whole sign-offs with ``--record``, and ``make signoff`` on a fresh
-clone of the release commit, at the six threads that ``tools/tools.mk``
-sets, builds it again, shows it equal to ``runs/release_2_0.sha256`` and
-signs off both grades under ``--release`` (``runs/signoff_release_2_0.rst``).
+Release 2.0 of ``squaring_engine`` is commit 4092b3f. It lays release 1.2's
+function out on a die 10% smaller, as one layout for both grades, with the
+counters change of release 1.2 in the RTL. It was built and signed off from
+a fresh clone of that commit with an empty build folder by ``make signoff``,
+at the six threads that ``tools/tools.mk`` sets: the layout came out equal
+to the one recorded in ``runs/release_2_0.sha256``, every own check passed,
+and both grades gave SIGNOFF PASS under ``--release`` in 5,341 s
+(``runs/signoff_release_2_0.rst``).
 
 What changed for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -42,9 +43,9 @@ grade      power     drop on VDD        drop on VSS        left on VDD   left on
 1 GHz      65.5 mW   1.393% (9.8 mV)    1.195% (8.4 mV)    1.607%        1.805%
 =========  ========  =================  =================  ============  ============
 
-The large views are built by ``make views`` and not committed. The build of
-commit fd8b0e6 wrote them with these SHA-256 sums
-(``build/flow/views/checksums.txt``):
+The large views are built by ``make views`` and not committed. The release
+run wrote them with these SHA-256 sums (``build/flow/views/checksums.txt``),
+the same as the build of commit fd8b0e6 that the record runs read:
 
 ==========================================  ================================================================
 file                                        SHA-256
@@ -88,8 +89,9 @@ What changed in the layout
 Figures against the targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of release 2.0 are from the whole sign-off of each grade on
-commit fd8b0e6 (``runs/signoff.csv``), the path classes from ``make paths`` on its parasitics, the
+The figures of release 2.0 are from the whole sign-off of each grade in the
+release run, equal to the record runs of commit fd8b0e6 (``runs/signoff.csv``),
+the path classes from ``make paths`` on its parasitics, the
 SLVT share and utilization from ``make checks``, and the global route from
 the flow's log. Release 1.2's are those of its release run (the ECO's
 layout), with its base's SLVT share, utilization and route.
@@ -128,8 +130,9 @@ stage's repair the region's floorplan had +16 ps at 1 GHz against +6 ps
 What was checked
 ~~~~~~~~~~~~~~~~
 
-The sign-off command ran every check once for each grade on the layout of
-commit fd8b0e6, and ``make checks`` ran the project's own checks on it. The bench, coverage, mutants, equivalence,
+The sign-off command ran every check at the release bars, once for each
+grade, on the release run's layout, the five planted faults included, and
+``make checks`` ran the project's own checks on it. The bench, coverage, mutants, equivalence,
 ``prove-retimed`` and the scan shift ran again on the changed RTL
 (``runs/rtl_2_0.rst``), and the gate-level simulation of the bench in each
 sign-off.

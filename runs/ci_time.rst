@@ -172,6 +172,30 @@ built its ECO and ran its own checks on the same machine::
 The same run on a fresh clone of b9833c8, the record of the release run,
 with the machine otherwise idle, passed every step in 733 s.
 
+Release 2.0
+-----------
+
+Release 2.0 drops the ECO's benches from CI (``bench-eco1``,
+``bench-eco1-1ghz``): the RTL and the committed bench now carry the
+counters change, and ``regression`` and ``bench-1ghz`` run them. A CI run of
+the release commit 4092b3f on a fresh clone with an empty HOME and an empty
+build folder, with the locked files beside it, passed every step in 775 s
+while the release run of the same commit signed off its first grade on the
+same machine::
+
+   ci: regression passed in 457 s
+   ci: bench-1ghz passed in 49 s
+   ci: place passed in 58 s
+   ci: check-floorplan passed in 8 s
+   ci: early passed in 455 s
+   ci: ci-equiv passed in 30 s
+   ci: test-division passed in 422 s
+   ci: every step passed
+   ci exit 0 after 775 s
+
+An earlier run of commit fdcf6b3, during the 850 MHz record sign-off, passed
+every step in 799 s.
+
 Not run or not changed
 ----------------------
 

@@ -29,3 +29,4 @@ signoff_release_1_2,release-1.2,final,0.041,0.000,0.009,0,0,11477.1,80008,4,3ae6
 floorplan_2_0,fp-a,detail_route,0.043,0.000,0.009,0,0,11392.8,78583,4,8c905cb
 floorplan_2_0,fp-b,detail_route,0.040,0.000,0.008,0,0,11396.2,79303,4,8c905cb
 floorplan_2_0,fp-c,detail_route,0.050,0.000,0.010,0,0,11380.0,79083,4,8c905cb
+signoff_release_2_0,release-2.0,final,0.050,0.000,0.010,0,0,11380.0,79083,4,4092b3f

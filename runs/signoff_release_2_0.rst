@@ -47,4 +47,58 @@ figures and failed only the record check on the core and die area
 Release run
 -----------
 
-(Recorded when the release run of the release commit has ended.)
+Release 2.0 is commit 4092b3f. A fresh clone of it, with ``build/`` linked
+to an empty folder and the locked files beside it, ran ``make signoff`` at
+the six threads that ``tools/tools.mk`` sets, with a time stamp on every
+line of its log. ``signoff/pending`` is empty, so both grades ran with
+``-j 6 --release``. CI ran in a second fresh clone of the same commit during
+the own checks and the first sign-off (775 s, ``runs/ci_time.rst``), so
+those steps took longer than they would alone.
+
+====================================================  ==========
+stage                                                 wall time
+====================================================  ==========
+the block to GDS and its views                        263 s
+the DEF and GDS against ``runs/release_2_0.sha256``   0 s
+own checks (``make checks STAGE=final``)              733 s
+sign-off at 850 MHz, ``--release``                    2,041 s
+sign-off at 1 GHz, ``--release``                      2,276 s
+``make paths``, both grades                           27 s
+whole ``make signoff``                                5,341 s
+====================================================  ==========
+
+::
+
+   signoff: the block to GDS and its views took 263 s, exit status 0
+   build/flow/final/squaring_engine.def: OK
+   build/flow/final/squaring_engine.gds: OK
+   signoff: the DEF and GDS equal runs/release_2_0.sha256
+   equiv: PASS, build/checks/final/squaring_engine.v equals the RTL (29 s)
+   check-scan: PASS, 9 of 9 chains shift through the flops, lengths and inversions the descriptions give (json def)
+   check-reset: PASS, control outputs and gated flops known after reset
+   check-slvt: PASS, SLVT in 13.6% of 79083 cells (limit 28%)
+   check-utilization: PASS, utilization 66.4%, cell density 63.5% (target 70%)
+   check-clocks: PASS, worst skew 34.3 ps, worst tree slew 63.7 ps (limit none)
+   check-m7: PASS, 0 block shapes on 64 stripes, abstract 65 of 65 gaps obstructed
+   prove-retimed: PASS, 548 of 548 next states equal when paired by group
+   check-spares: PASS, every one of 700 spare cells has the cell and place that the map gives
+   9 passed, 0 failed
+   SIGNOFF PASS squaring_engine: 31 passed; not applicable: frozen, antenna, levels
+   signoff: sign-off of squaring_engine --release took 2041 s, exit status 0
+   SIGNOFF PASS squaring_engine_1ghz: 31 passed; not applicable: frozen, antenna, levels
+   signoff: sign-off of squaring_engine_1ghz --release took 2276 s, exit status 0
+   signoff: the paths of both grades took 27 s, exit status 0
+   make signoff exited 0 after 5341 s
+
+Under ``--release`` each grade also ran the five planted faults (SLVT over
+the limit, a spare moved and resized, two scan flops swapped, a block wire on
+an M7 stripe, ``form_out_last`` out of its reset), and each was caught; the
+record check found every figure within the bounds of the record runs (16
+items at 850 MHz, 17 at 1 GHz); the goals held the cycles, the squaring time
+at 1 GHz and the die area; and the lock check passed 3 of 3 items. Every
+figure equals the record runs': setup +234.2 and +58.2 ps, hold +8.8 ps,
+power 55.53 and 65.49 mW, drop 1.176% and 1.393% on VDD, 1.017% and 1.195%
+on VSS. The views' checksums of the release build equal those of the main
+checkout's build, and the Lehmer loop has +249.2 and +73.2 ps at 850 MHz
+and 1 GHz. The path tables of ``make paths`` are in
+``runs/signoff_release_2_0/``.
