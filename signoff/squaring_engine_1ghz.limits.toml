@@ -86,3 +86,8 @@ max = 3000
 [[goal]]
 figure = "die_area_um2"
 max = 24883.3
+
+# Power recovery: 10% below the 65.5 mW of the 2.0 layout at TT on the sustained workload
+[[goal]]
+figure = "power_mw"
+max = 59.0
