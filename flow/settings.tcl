@@ -13,8 +13,6 @@ set tap_master TAPCELL_ASAP7_75t_L
 # 24,883.3 um2 (doc/physical.rst, Core outline). It starts at about 60% utilization.
 set core_utilization 0.60
 set core_aspect 1.6
-set frozen_cell_area 9669.0
-set frozen_macro_area 4213.4
 set core_width 194.292
 set core_height 120.960
 set core_margin 2.16
