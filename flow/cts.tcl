@@ -13,22 +13,33 @@ set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# Take the SRAM clock pins off the clock
-# The tree builder would put the six macros on a tree of their own, balanced apart from the
-# registers that talk to them. They are hung back on the register tree once it is built.
+# Take the SRAM clock gates off the clock
+# Each macro's clock comes through a gate of its own, which stops it in cycles without an access.
+# The tree builder would put the six gates on a tree of their own, balanced apart from the registers
+# that talk to the macros. They are hung back on the register tree once it is built.
 set macro_clocks {}
 foreach inst [find_macros] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
     if {![sta::is_clock [sta::find_pin [$iterm getName]]]} continue
-    lappend macro_clocks [list $iterm [$iterm getNet]]
-    $iterm disconnect
+    set gate ""
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq ""} {
+      error "cts: [$iterm getName] is not driven by a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend macro_clocks [list $gate $iterm [$gate_clock getNet]]
+    $gate_clock disconnect
   }
 }
 if {[llength $macro_clocks] != [llength [find_macros]]} {
-  error "cts: [llength $macro_clocks] clock pins found on [llength [find_macros]] SRAMs"
+  error "cts: [llength $macro_clocks] clock gates found on [llength [find_macros]] SRAMs"
 }
-puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree"
+puts "cts: [llength $macro_clocks] SRAM clock gates taken off the tree"
 
 # Build the trees
 clock_tree_synthesis \
@@ -73,13 +84,13 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-# Hang each SRAM clock pin on the register tree, one level above the leaves
-# Each SRAM gets a leaf buffer of its own beside its clock pin, driven by the net that drives the
-# nearest register leaf, so it sees the latency of the registers around it. A register leaf could
-# not take the 25 fF pin and its wire within the clock slew limit.
+# Hang each SRAM clock gate on the register tree, one level above the leaves
+# Each gate stands beside its macro's clock pin, driven by the net that drives the nearest register
+# leaf, so the macro sees the latency of the registers around it. A buffer after the gate drives
+# the 25 fF pin, which the gate alone took to 146 ps of slew at SS.
 set index 0
-foreach pair $macro_clocks {
-  lassign $pair iterm root
+foreach entry $macro_clocks {
+  lassign $entry gate iterm root
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e30
@@ -98,15 +109,21 @@ foreach pair $macro_clocks {
     error "cts: no leaf of [$root getName] for [$iterm getName]"
   }
   set parent [[$best findITerm A] getNet]
+  [$gate findITerm CLK] connect $parent
+  set gated [$iterm getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  $gated setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %-32s on %-24s beside %s" [$iterm getName] [$parent getName] [$best getName]]
+  foreach inst [list $gate $buffer] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "cts: %-32s on %-24s beside %s" [$gate getName] [$parent getName] [$best getName]]
   incr index
 }
 

@@ -3,6 +3,7 @@
 module apb_slave (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   // APB
   input  logic        apb_psel,

@@ -3,6 +3,7 @@
 module cofactor_store (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        access_valid,
   input  logic        access_write,
   input  logic        access_queue,
@@ -66,12 +67,14 @@ module cofactor_store (
   logic [63:0] ram_q;
 
   sram_256x64 u_ram (
-    .clk        (clk),
-    .enable     (enable),
-    .write      (access_write),
-    .address    (address),
-    .write_data (write_data),
-    .read_data  (ram_read)
+    .clk         (clk),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .enable      (enable),
+    .write       (access_write),
+    .address     (address),
+    .write_data  (write_data),
+    .read_data   (ram_read)
   );
 
   // register the macro output, then the port

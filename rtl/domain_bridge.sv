@@ -5,6 +5,7 @@ module domain_bridge (
   input  logic        apb_reset,
   input  logic        core_clk,
   input  logic        core_reset,
+  input  logic        scan_en,
 
   // APB side, from apb_slave
   input  logic        access_request,

@@ -3,6 +3,7 @@
 module form_input (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   // input stream
   input  logic        form_in_valid,

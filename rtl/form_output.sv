@@ -3,6 +3,7 @@
 module form_output (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   // result stream
   output logic        form_out_valid,
@@ -323,12 +324,22 @@ module form_output (
   assign stream_push_data = stream_stage[2].bank ? xfer_read_data : stream_stage_data;
 
   // Buffer stream limbs ahead of the output register
-  always_ff @(posedge clk) begin
-    if (stream_push) begin
-      stream_data[stream_write_pointer] <= stream_push_data;
-      stream_tag[stream_write_pointer] <= stream_stage[2].tag;
-      stream_last_flag[stream_write_pointer] <= stream_stage[2].last;
-      stream_error[stream_write_pointer] <= stream_stage[2].error;
+  // Each entry has a clock gate of its own, open in the cycle that pushes a limb into it.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_stream_entry
+    logic entry_clk;
+
+    clock_gate u_stream_gate (
+      .clk         (clk),
+      .enable      ((stream_push & (stream_write_pointer == 3'(entry))) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stream_data[entry] <= stream_push_data;
+      stream_tag[entry] <= stream_stage[2].tag;
+      stream_last_flag[entry] <= stream_stage[2].last;
+      stream_error[entry] <= stream_stage[2].error;
     end
   end
 

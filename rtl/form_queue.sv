@@ -3,6 +3,7 @@
 module form_queue (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   // input queue, written by the stream side of form_input
   input  logic        in_write_request,
@@ -151,12 +152,14 @@ module form_queue (
   assign ram_write = grant[IN_WRITE] | grant[OUT_WRITE];
 
   sram_256x64 u_ram (
-    .clk        (clk),
-    .enable     (ram_enable),
-    .write      (ram_write),
-    .address    (ram_address),
-    .write_data (ram_write_data),
-    .read_data  (ram_read_data)
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .enable      (ram_enable),
+    .write       (ram_write),
+    .address     (ram_address),
+    .write_data  (ram_write_data),
+    .read_data   (ram_read_data)
   );
 
   // Register the read data at the macro output

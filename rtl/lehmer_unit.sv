@@ -3,6 +3,7 @@
 module lehmer_unit (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               start,
   input  logic [1:0]         mode,
   input  logic [63:0]        a_hi,

@@ -3,6 +3,7 @@
 module limb_alu (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   clear,
   input  logic                   invert_a,
   input  logic                   invert_b,

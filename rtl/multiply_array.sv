@@ -5,6 +5,7 @@ module multiply_array #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic [1:0]         mode,
   input  logic               realign,
   input  logic signed [31:0] u0,

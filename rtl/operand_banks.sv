@@ -3,6 +3,7 @@
 module operand_banks (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        read_a_valid,
   input  logic [1:0]  read_a_kind,
   input  logic [4:0]  read_a_slot,
@@ -162,39 +163,47 @@ module operand_banks (
   end
 
   sram_256x64 u_bank0 (
-    .clk        (clk),
-    .enable     (bank_enable[0]),
-    .write      (bank_write[0]),
-    .address    (bank_address[0]),
-    .write_data (bank_data[0]),
-    .read_data  (bank_read[0])
+    .clk         (clk),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .enable      (bank_enable[0]),
+    .write       (bank_write[0]),
+    .address     (bank_address[0]),
+    .write_data  (bank_data[0]),
+    .read_data   (bank_read[0])
   );
 
   sram_256x64 u_bank1 (
-    .clk        (clk),
-    .enable     (bank_enable[1]),
-    .write      (bank_write[1]),
-    .address    (bank_address[1]),
-    .write_data (bank_data[1]),
-    .read_data  (bank_read[1])
+    .clk         (clk),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .enable      (bank_enable[1]),
+    .write       (bank_write[1]),
+    .address     (bank_address[1]),
+    .write_data  (bank_data[1]),
+    .read_data   (bank_read[1])
   );
 
   sram_256x64 u_bank2 (
-    .clk        (clk),
-    .enable     (bank_enable[2]),
-    .write      (bank_write[2]),
-    .address    (bank_address[2]),
-    .write_data (bank_data[2]),
-    .read_data  (bank_read[2])
+    .clk         (clk),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .enable      (bank_enable[2]),
+    .write       (bank_write[2]),
+    .address     (bank_address[2]),
+    .write_data  (bank_data[2]),
+    .read_data   (bank_read[2])
   );
 
   sram_256x64 u_bank3 (
-    .clk        (clk),
-    .enable     (bank_enable[3]),
-    .write      (bank_write[3]),
-    .address    (bank_address[3]),
-    .write_data (bank_data[3]),
-    .read_data  (bank_read[3])
+    .clk         (clk),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .enable      (bank_enable[3]),
+    .write       (bank_write[3]),
+    .address     (bank_address[3]),
+    .write_data  (bank_data[3]),
+    .read_data   (bank_read[3])
   );
 
   // register the macro outputs

@@ -5,6 +5,7 @@ module sequencer
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   // microcode ROM
   output logic [9:0]         rom_address,

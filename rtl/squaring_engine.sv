@@ -197,6 +197,7 @@ module squaring_engine
   sequencer u_sequencer (
     .clk               (core_clk),
     .rst               (core_reset),
+    .scan_en           (scan_en),
     .rom_address       (rom_address),
     .rom_word          (rom_word),
     .op_valid          (op_valid),
@@ -344,6 +345,7 @@ module squaring_engine
   ) u_stream (
     .clk                        (core_clk),
     .rst                        (core_reset),
+    .scan_en                    (scan_en),
     .op_valid                   (op_valid),
     .op_ready                   (op_ready),
     .op                         (op),
@@ -469,6 +471,7 @@ module squaring_engine
   operand_banks u_banks (
     .clk             (core_clk),
     .rst             (core_reset),
+    .scan_en         (scan_en),
     .read_a_valid    (bank_read_a_valid),
     .read_a_kind     (bank_read_a_kind),
     .read_a_slot     (bank_read_a_slot),
@@ -498,6 +501,7 @@ module squaring_engine
   cofactor_store u_cofactor (
     .clk            (core_clk),
     .rst            (core_reset),
+    .scan_en        (scan_en),
     .access_valid   (cofactor_valid),
     .access_write   (cofactor_write),
     .access_queue   (cofactor_queue),
@@ -512,6 +516,7 @@ module squaring_engine
   limb_alu u_alu (
     .clk             (alu_clk),
     .rst             (core_reset),
+    .scan_en         (scan_en),
     .clear           (alu_clear),
     .invert_a        (alu_invert_a),
     .invert_b        (alu_invert_b),
@@ -550,6 +555,7 @@ module squaring_engine
   ) u_multiply (
     .clk               (multiply_clk),
     .rst               (core_reset),
+    .scan_en           (scan_en),
     .mode              (multiply_mode),
     .realign           (multiply_realign),
     .u0                (multiply_u0),
@@ -575,6 +581,7 @@ module squaring_engine
   lehmer_unit u_lehmer (
     .clk         (lehmer_clk),
     .rst         (core_reset),
+    .scan_en     (scan_en),
     .start       (lehmer_start),
     .mode        (lehmer_mode),
     .a_hi        (lehmer_a_hi),
@@ -639,6 +646,7 @@ module squaring_engine
   form_queue u_queue (
     .clk               (core_clk),
     .reset             (core_reset),
+    .scan_en           (scan_en),
     .in_write_request  (input_queue_write_request),
     .in_write_index    (input_queue_write_index),
     .in_write_data     (input_queue_write_data),
@@ -684,6 +692,7 @@ module squaring_engine
   form_input u_input (
     .clk                  (core_clk),
     .reset                (core_reset),
+    .scan_en              (scan_en),
     .form_in_valid        (form_in_valid),
     .form_in_ready        (form_in_ready),
     .form_in_data         (form_in_data),
@@ -728,6 +737,7 @@ module squaring_engine
   form_output u_output (
     .clk                 (core_clk),
     .reset               (core_reset),
+    .scan_en             (scan_en),
     .form_out_valid      (form_out_valid),
     .form_out_ready      (form_out_ready),
     .form_out_data       (form_out_data),
@@ -790,6 +800,7 @@ module squaring_engine
   apb_slave u_apb (
     .clk               (apb_clk),
     .reset             (apb_reset),
+    .scan_en           (scan_en),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
     .apb_pwrite        (apb_pwrite),
@@ -814,6 +825,7 @@ module squaring_engine
     .apb_reset         (apb_reset),
     .core_clk          (core_clk),
     .core_reset        (core_reset),
+    .scan_en           (scan_en),
     .access_request    (access_request),
     .access_write      (access_write),
     .access_address    (access_address),

@@ -7,6 +7,7 @@ module stream_control
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               op_valid,
   output logic               op_ready,
   input  stream_op_t         op,
