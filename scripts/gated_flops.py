@@ -1,31 +1,180 @@
 #!/usr/bin/env python3
-"""The clock gates of a gate-level netlist and the flops behind each, as checks for the reset testbench."""
+"""Clock gates of a netlist and what they clock, for the reset testbench."""
 
 import argparse
 import collections
 import re
 import sys
 
-OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "rd_out"}
+CLOCKS = ("core_clk", "apb_clk")
+CHECKED_CLOCK = "core_clk"
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out"}
+CLOCK_PINS = ("CLK", "clk")
+NAME = r"(?:\\\S+|[A-Za-z_][\w$]*)"
+INSTANCE = re.compile(r"(%s)\s*(#\s*\(.*?\)\s*)?(%s)\s*\((.*)\)" % (NAME, NAME), re.S)
+CONNECTION = re.compile(r"\.\s*(\w+)\s*\(((?:\\\S+\s|[^()\\])*)\)")
+NET = re.compile(r"(\\\S+|[A-Za-z_][\w$]*)\s*(\[\s*\d+\s*\])?")
+DECLARATIONS = {"input", "output", "inout", "wire", "reg", "logic", "tri", "supply0", "supply1"}
 
 
-def top_module(text, name):
-    found = re.search(r"^module\s+%s\s*\(.*?^endmodule" % re.escape(name), text, re.M | re.S)
+class Cell:
+    def __init__(self, path, master, pins):
+        self.path = path
+        self.master = master
+        self.pins = pins
+        self.name = "/".join(part.lstrip("\\") for part in path)
+
+    def reference(self, rtl):
+        if rtl:
+            return "dut." + ".".join(re.sub(r"\$.*$", "", self.name).split("/"))
+        return "dut." + ".".join(part + " " if part.startswith("\\") else part for part in self.path)
+
+
+def net_name(text):
+    """The net of a connection, or None for a constant, a concatenation or nothing."""
+    found = NET.fullmatch(text.strip())
     if not found:
-        raise SystemExit("gated_flops: no module %s in the netlist" % name)
-    return found.group(0)
+        return None
+    return found.group(1) + (re.sub(r"\s", "", found.group(2)) if found.group(2) else "")
 
 
-def read_cells(text):
-    """Master and pin connections of every instance."""
+def read_modules(text):
+    """Ports and statements of every module of the netlist."""
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
+    modules = {}
+    for found in re.finditer(r"^\s*module\s+(%s)\s*(?:#\s*\(.*?\)\s*)?\((.*?)\)\s*;(.*?)^\s*endmodule" % NAME,
+                             text, re.M | re.S):
+        name, header, body = found.groups()
+        ports = [re.findall(NAME, item)[-1] for item in header.split(",") if re.findall(NAME, item)]
+        modules[name] = (ports, [statement.strip() for statement in body.split(";") if statement.strip()])
+    return modules
+
+
+def flatten(modules, top):
+    """Every leaf cell under the top, named by its instance path, with its pins on flat net names."""
+    if top not in modules:
+        raise SystemExit("gated_flops: FAIL, no module %s in the netlist" % top)
     cells = {}
-    statement = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
-    connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)")
-    for master, name, body in statement.findall(text):
-        if master in ("module", "input", "output", "inout", "wire", "assign"):
-            continue
-        cells[name] = (master, dict(connection.findall(body)))
+    unparsed = []
+
+    def expand(module, path, port_nets):
+        def flat(net):
+            if net is None:
+                return None
+            if net in port_nets:
+                return port_nets[net]
+            return "/".join(path + [net]) if path else net
+
+        for statement in modules[module][1]:
+            keyword = statement.split(None, 1)[0]
+            if keyword in DECLARATIONS:
+                continue
+
+            # Take a plain assign as a buffer
+            if keyword == "assign":
+                sides = statement[len("assign"):].split("=")
+                target, source = (net_name(side) for side in sides) if len(sides) == 2 else (None, None)
+                if target is None or source is None:
+                    unparsed.append(statement)
+                    continue
+                name = tuple(path + ["assign " + target])
+                cells[name] = Cell(name, "assign", {"A": flat(source), "Y": flat(target)})
+                continue
+
+            found = INSTANCE.fullmatch(statement)
+            if not found:
+                unparsed.append(statement)
+                continue
+            master, _, instance, body = found.groups()
+            pins = {pin: net_name(net) for pin, net in CONNECTION.findall(body)}
+            if CONNECTION.sub("", body).replace(",", "").strip():
+                unparsed.append(statement)
+                continue
+            if master in modules:
+                child_ports = modules[master][0]
+                expand(master, path + [instance], {port: flat(pins.get(port)) for port in child_ports})
+            else:
+                name = tuple(path + [instance])
+                cells[name] = Cell(name, master, {pin: flat(net) for pin, net in pins.items()})
+
+    expand(top, [], {})
+    if unparsed:
+        for statement in unparsed[:5]:
+            print("gated_flops: cannot read: %s" % " ".join(statement.split())[:200], file=sys.stderr)
+        raise SystemExit("gated_flops: FAIL, %d statements of the netlist not read" % len(unparsed))
     return cells
+
+
+def count(number, word):
+    return "%d %s%s" % (number, word, "" if number == 1 else "s")
+
+
+def is_gate(cell):
+    return cell.master.startswith("ICG")
+
+
+def is_buffer(cell):
+    return cell.master == "assign" or re.match(r"(BUF|INV|HB|CKINV)", cell.master)
+
+
+def inverts(cell):
+    return bool(re.match(r"(INV|CKINV)", cell.master))
+
+
+def is_macro(cell):
+    return not re.search(r"_ASAP7_75t_[A-Z]+$", cell.master) and cell.master != "assign"
+
+
+def clock_pin(cell):
+    for pin in CLOCK_PINS:
+        if pin in cell.pins:
+            return pin
+    return None
+
+
+def trace(cells):
+    """Follow both clocks through buffers, inverters and gates to every clock pin."""
+    loads = collections.defaultdict(list)
+    drivers = {}
+    for cell in cells.values():
+        for pin, net in cell.pins.items():
+            if net is None:
+                continue
+            if pin in OUTPUT_PINS:
+                drivers[net] = cell
+            else:
+                loads[net].append((cell, pin))
+
+    # Each reached clock pin keeps its clock, its nearest gate and the inversions on its way
+    reached = {}
+    seen = set()
+    stack = [(clock, clock, None, 0) for clock in CLOCKS]
+    while stack:
+        net, clock, gate, inversions = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for cell, pin in loads[net]:
+            if is_buffer(cell) and pin == "A" and cell.pins.get("Y"):
+                stack.append((cell.pins["Y"], clock, gate, inversions + inverts(cell)))
+            elif pin == clock_pin(cell):
+                reached[cell.path] = (clock, gate, inversions)
+                if is_gate(cell) and cell.pins.get("GCLK"):
+                    stack.append((cell.pins["GCLK"], clock, cell, inversions))
+
+    # Name every clock pin that neither clock reaches
+    untraced = []
+    for cell in cells.values():
+        pin = clock_pin(cell)
+        if pin is None or is_buffer(cell) or cell.path in reached:
+            continue
+        net = cell.pins[pin]
+        driver = drivers.get(net)
+        source = "driven by %s %s" % (driver.master, driver.name) if driver else "with no cell driving it"
+        untraced.append((cell, pin, net or "no net", source))
+    return reached, sorted(untraced, key=lambda entry: entry[0].name)
 
 
 def main():
@@ -36,54 +185,86 @@ def main():
     parser.add_argument("--rtl", action="store_true", help="name the RTL registers instead of the netlist's flops")
     arguments = parser.parse_args()
 
-    cells = read_cells(top_module(open(arguments.netlist).read(), arguments.top))
-    loads = collections.defaultdict(list)
-    for name, (master, pins) in cells.items():
-        for pin, net in pins.items():
-            if pin not in OUTPUT_PINS:
-                loads[net].append(name)
-
-    # Follow each gate's output through buffers and inverters to the flops
-    gates = sorted(name for name, (master, pins) in cells.items() if master.startswith("ICG"))
+    cells = flatten(read_modules(open(arguments.netlist).read()), arguments.top)
+    reached, untraced = trace(cells)
+    gates = sorted((cells[path] for path in reached if is_gate(cells[path])), key=lambda cell: cell.name)
     if not gates:
-        raise SystemExit("gated_flops: no clock gate in %s" % arguments.netlist)
+        raise SystemExit("gated_flops: FAIL, no clock gate on %s in %s" % (" or ".join(CLOCKS), arguments.netlist))
     lines = ["// Generated by scripts/gated_flops.py from %s" % arguments.netlist]
-    total = 0
-    for gate in gates:
-        nets = [cells[gate][1]["GCLK"]]
-        flops = set()
-        while nets:
-            net = nets.pop()
-            for name in loads[net]:
-                master, pins = cells[name]
-                if re.match(r"(BUF|INV|HB|CKINV)", master) and "Y" in pins:
-                    nets.append(pins["Y"])
-                elif re.match(r"(DFF|SDF)", master) and pins.get("CLK") == net:
-                    flops.add(name)
-        if not flops:
-            raise SystemExit("gated_flops: no flop behind %s" % gate)
-        for name in sorted(flops):
-            master, pins = cells[name]
-            plain = name.lstrip("\\")
+    failures = []
 
+    # Report every clock pin that the tracer cannot reach
+    for cell, pin, net, source in untraced:
+        print("gated_flops: %s (%s) is clocked from %s, %s, not from %s" % (cell.name, pin, net, source, " or ".join(CLOCKS)),
+              file=sys.stderr)
+        lines.append('`UNTRACED_CLOCK("%s", "%s on %s, %s")' % (cell.name, pin, net.lstrip("\\"), source))
+        failures.append(cell.name)
+
+    # Group the clock pins by their nearest gate
+    behind = collections.defaultdict(list)
+    direct = collections.Counter()
+    for path, (clock, gate, inversions) in reached.items():
+        cell = cells[path]
+        if gate is not None:
+            behind[gate.path].append(cell)
+        elif not is_gate(cell):
+            direct[clock, is_macro(cell)] += 1
+
+    total_flops = 0
+    total_macros = 0
+    for gate in gates:
+        clock, parent, inversions = reached[gate.path]
+        loads = sorted(behind[gate.path], key=lambda cell: cell.name)
+        flops = [cell for cell in loads if not is_gate(cell) and not is_macro(cell)]
+        macros = [cell for cell in loads if is_macro(cell)]
+        nested = [cell for cell in loads if is_gate(cell)]
+
+        # Fail a gate that the testbench cannot judge, in the include file too
+        faults = []
+        if clock != CHECKED_CLOCK:
+            faults.append("is on %s and passes no %s edge" % (clock, CHECKED_CLOCK))
+        if not loads:
+            faults.append("passes its clock to no flop, macro or gate")
+        for fault in faults:
+            print("gated_flops: %s %s" % (gate.name, fault), file=sys.stderr)
+            lines.append('`GATE_FAULT("%s", "%s")' % (gate.name, fault))
+            failures.append(gate.name)
+
+        for cell in flops:
             # Synthesis names each register after its cell type, $_SDFF* for one with a synchronous reset
-            has_reset = 1 if "$_SDFF" in plain else 0
-            if arguments.rtl:
-                value = "dut." + ".".join(re.sub(r"\$.*$", "", plain).split("/"))
-            else:
-                output = "QN" if "QN" in pins else "Q"
-                value = "dut.%s .%s" % (name, output)
-            register = re.sub(r"(\[\d+\])+$", "", re.sub(r"\$.*$", "", plain))
-            lines.append('`GATED_FLOP("%s", "%s", %d, %s)' % (gate.lstrip("\\"), register, has_reset, value))
-        if arguments.rtl:
-            output = "dut." + ".".join(gate.lstrip("\\").split("/")) + ".GCLK"
-        else:
-            output = "dut.%s .GCLK" % gate
-        lines.append('`GATED_CLOCK("%s", %s)' % (gate.lstrip("\\"), output))
-        print("gated_flops: %d flops behind %s" % (len(flops), gate.lstrip("\\")))
-        total += len(flops)
+            has_reset = 1 if "$_SDFF" in cell.name else 0
+            output = "QN" if "QN" in cell.pins else "Q"
+            value = cell.reference(True) if arguments.rtl else "%s.%s" % (cell.reference(False), output)
+            register = re.sub(r"(\[\d+\])+$", "", re.sub(r"\$.*$", "", cell.name))
+            lines.append('`GATED_FLOP("%s", "%s", %d, %s)' % (gate.name, register, has_reset, value))
+
+        # Expect the clock pin high after a core clock rise unless an odd number of inverters precede it
+        for cell in macros:
+            pin = clock_pin(cell)
+            level = 1 - reached[cell.path][2] % 2
+            lines.append('`GATED_MACRO("%s", "%s", %d, %s.%s)' % (gate.name, cell.name, level, cell.reference(arguments.rtl), pin))
+        level = 1 - inversions % 2
+        output = "%s.GCLK" % gate.reference(arguments.rtl)
+        lines.append('`GATED_CLOCK("%s", "%s", %d, %s)' % (gate.name, parent.name if parent else clock, level, output))
+
+        below = ", below %s" % parent.name if parent else ""
+        print("gated_flops: %s, %s and %s behind %s%s"
+              % (count(len(flops), "flop"), count(len(macros), "macro"), count(len(nested), "gate"), gate.name, below))
+        total_flops += len(flops)
+        total_macros += len(macros)
+
     open(arguments.output, "w").write("\n".join(lines) + "\n")
-    print("gated_flops: %d flops behind %d gates, written to %s" % (total, len(gates), arguments.output))
+    for clock in CLOCKS:
+        print("gated_flops: %s and %s on %s without a gate"
+              % (count(direct[clock, False], "flop"), count(direct[clock, True], "macro"), clock))
+    if failures:
+        named = ", ".join(failures[:5]) + (" and %d more" % (len(failures) - 5) if len(failures) > 5 else "")
+        print("gated_flops: FAIL, %s not covered: %s" % (count(len(failures), "clock pin or gate"), named))
+        return 1
+    nested = sum(1 for gate in gates if reached[gate.path][1] is not None)
+    print("gated_flops: %s and %s behind %s (%d nested), written to %s"
+          % (count(total_flops, "flop"), count(total_macros, "macro"), count(len(gates), "gate"), nested, arguments.output))
+    return 0
 
 
 if __name__ == "__main__":

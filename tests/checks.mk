@@ -139,6 +139,9 @@ check-reset: $(CELL_MODELS)
 	if [ -z "$$failed" ]; then echo "check-reset: PASS, control outputs and gated flops known after reset"; \
 	else echo "check-reset: FAIL in$$failed; see $(RESET_DIR)/*/simulation.log"; exit 1; fi
 
+# The reset check on planted faults
+include tests/reset/reset.mk
+
 # Threshold voltage mix
 SLVT_DESIGN ?= $(if $(filter synth,$(STAGE)),$(SYNTH_NETLIST),$(CHECK_DEF))
 check-slvt:

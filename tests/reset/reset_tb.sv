@@ -48,11 +48,48 @@ module reset_tb;
   int unsigned unknown_unreset;
   bit          watching;
   int unsigned gate_faults;
+  int unsigned clock_faults;
 
   int unsigned register_bits [string];
   int unsigned unknown_bits [string];
   string       register_gate [string];
   bit          register_reset [string];
+
+  // Gates and gated SRAM clock pins, each with the gate or clock that feeds it
+  string       clock_parent [string];
+  int unsigned gate_flops [string];
+  int unsigned gate_macros [string];
+
+  // List the gates and their loads, and report what the tracer could not cover
+  `define GATED_FLOP(GATE, REGISTER, HAS_RESET, VALUE) \
+    gate_flops[GATE] = gate_flops.exists(GATE) ? gate_flops[GATE] + 1 : 1;
+  `define GATED_MACRO(GATE, MACRO, LEVEL, VALUE) \
+    begin \
+      gate_macros[GATE] = gate_macros.exists(GATE) ? gate_macros[GATE] + 1 : 1; \
+      clock_parent[{MACRO, " clock pin"}] = GATE; \
+    end
+  `define GATED_CLOCK(GATE, PARENT, LEVEL, VALUE) \
+    clock_parent[GATE] = PARENT;
+  `define UNTRACED_CLOCK(NAME, WHERE) \
+    begin \
+      clock_faults++; \
+      $display("reset: clock source unknown: %s (%s)", NAME, WHERE); \
+    end
+  `define GATE_FAULT(GATE, FAULT) \
+    begin \
+      clock_faults++; \
+      $display("reset: %s %s", GATE, FAULT); \
+    end
+
+  function automatic void read_gates();
+    `include "gated_flops.svh"
+  endfunction
+
+  `undef GATED_FLOP
+  `undef GATED_MACRO
+  `undef GATED_CLOCK
+  `undef UNTRACED_CLOCK
+  `undef GATE_FAULT
 
   // Count a flop behind a clock gate by its register
   `define GATED_FLOP(GATE, REGISTER, HAS_RESET, VALUE) \
@@ -67,16 +104,18 @@ module reset_tb;
         if (HAS_RESET) unknown_reset++; else unknown_unreset++; \
       end \
     end
+  `define GATED_MACRO(GATE, MACRO, LEVEL, VALUE)
+  `define GATED_CLOCK(GATE, PARENT, LEVEL, VALUE)
+  `define UNTRACED_CLOCK(NAME, WHERE)
+  `define GATE_FAULT(GATE, FAULT)
 
   function automatic void check_gated_flops(string when);
-    `define GATED_CLOCK(GATE, VALUE)
     flops = 0;
     unknown_reset = 0;
     unknown_unreset = 0;
     register_bits.delete();
     unknown_bits.delete();
     `include "gated_flops.svh"
-    `undef GATED_CLOCK
     foreach (unknown_bits[name]) begin
       if (unknown_bits[name] != 0) begin
         $display("reset: %s, %s behind %s: %0d of %0d bits unknown%s", when, name, register_gate[name],
@@ -87,32 +126,65 @@ module reset_tb;
              when, flops, unknown_reset, unknown_unreset);
   endfunction
 
-  // Count the core clock edges that each gate passes while the core is in reset
-  int unsigned gate_edges [string];
-  int unsigned reset_edges;
+  `undef GATED_FLOP
+  `undef GATED_MACRO
+  `undef GATED_CLOCK
+  `undef UNTRACED_CLOCK
+  `undef GATE_FAULT
 
-  `define GATED_CLOCK(GATE, VALUE) \
-    begin \
-      if (!gate_edges.exists(GATE)) gate_edges[GATE] = 0; \
-      if (VALUE === 1'b1) gate_edges[GATE]++; \
+  // Count the core clock cycles that each gate and gated clock pin passes while the core is in reset
+  // A cycle counts only when the pin is low after the fall and high after the rise, so a gated clock
+  // that is stuck, or unknown, never passes.
+  int unsigned clock_cycles [string];
+  bit          clock_low [string];
+  int unsigned reset_cycles;
+  bit          reset_fall_seen;
+
+  `define GATED_FLOP(GATE, REGISTER, HAS_RESET, VALUE)
+  `define GATED_MACRO(GATE, MACRO, LEVEL, VALUE) \
+    sample_clock({MACRO, " clock pin"}, LEVEL, VALUE, rise);
+  `define GATED_CLOCK(GATE, PARENT, LEVEL, VALUE) \
+    sample_clock(GATE, LEVEL, VALUE, rise);
+  `define UNTRACED_CLOCK(NAME, WHERE)
+  `define GATE_FAULT(GATE, FAULT)
+
+  function automatic void sample_clock(string name, bit level, logic value, bit rise);
+    if (!clock_cycles.exists(name)) clock_cycles[name] = 0;
+    if (!rise) begin
+      clock_low[name] = value === !level;
+    end else if (value === level && clock_low.exists(name) && clock_low[name]) begin
+      clock_cycles[name]++;
     end
-
-  function automatic void check_gate_clocks();
-    `define GATED_FLOP(GATE, REGISTER, HAS_RESET, VALUE)
-    `include "gated_flops.svh"
-    `undef GATED_FLOP
   endfunction
 
+  function automatic void check_gate_clocks(bit rise);
+    `include "gated_flops.svh"
+  endfunction
+
+  `undef GATED_FLOP
+  `undef GATED_MACRO
   `undef GATED_CLOCK
+  `undef UNTRACED_CLOCK
+  `undef GATE_FAULT
 
   // The synchronizer asserts the core reset within two edges, so sample from 20 ns on.
-  always @(posedge core_clk) begin
+  always @(core_clk) begin
     if ($time >= 20 && core_rst_n === 1'b0) begin
       #0.1;
-      reset_edges++;
-      check_gate_clocks();
+      if (core_clk === 1'b0) begin
+        reset_fall_seen = 1'b1;
+        check_gate_clocks(1'b0);
+      end else if (reset_fall_seen) begin
+        reset_cycles++;
+        check_gate_clocks(1'b1);
+      end
     end
   end
+
+  // Count with a plural
+  function automatic string count(int unsigned number, string word);
+    return $sformatf("%0d %s%s", number, word, number == 1 ? "" : "s");
+  endfunction
 
   // Check the control outputs on every edge of either clock
   function automatic void check_outputs(string clock);
@@ -145,16 +217,26 @@ module reset_tb;
     output_checks = 0;
     output_faults = 0;
     gate_faults = 0;
-    reset_edges = 0;
+    clock_faults = 0;
+    reset_cycles = 0;
+    reset_fall_seen = 1'b0;
     watching = 1'b0;
+    read_gates();
 
     // hold both resets from an unknown start with the clocks running
     $display("reset: both resets asserted for %0.0f ns", RESET_LENGTH);
     #(RESET_LENGTH);
     watching = 1'b1;
-    foreach (gate_edges[name]) begin
-      $display("reset: %s passes %0d of %0d core clock edges during reset", name, gate_edges[name], reset_edges);
-      if (gate_edges[name] != reset_edges) begin
+    foreach (clock_parent[name]) begin
+      string loads;
+      loads = "";
+      if (gate_flops.exists(name) || gate_macros.exists(name)) begin
+        loads = {", ", count(gate_flops.exists(name) ? gate_flops[name] : 0, "flop"), " and ",
+                 count(gate_macros.exists(name) ? gate_macros[name] : 0, "macro"), " behind it"};
+      end
+      $display("reset: %s on %s passes %0d of %0d core clock cycles during reset%s", name, clock_parent[name],
+               clock_cycles.exists(name) ? clock_cycles[name] : 0, reset_cycles, loads);
+      if (reset_cycles == 0 || !clock_cycles.exists(name) || clock_cycles[name] != reset_cycles) begin
         gate_faults++;
       end
     end
@@ -169,14 +251,14 @@ module reset_tb;
     watching = 1'b0;
     check_gated_flops("after the release");
     // Data registers without a reset may stay unknown: a reset valid or state bit qualifies them.
-    failures = output_faults + gate_faults + unknown_reset;
+    failures = output_faults + gate_faults + unknown_reset + clock_faults;
     $display("reset: control outputs known in %0d of %0d samples", output_checks - output_faults, output_checks);
     $display("reset: %0d data flops without a reset are unknown and not judged", unknown_unreset);
     if (failures != 0) begin
-      $error("reset: %0d unknown control output samples, %0d gates closed during reset, %0d unknown gated flops with a reset of %0d",
-             output_faults, gate_faults, unknown_reset, flops);
+      $error("reset: %0d unknown control output samples, %0d gated clocks closed during reset, %0d unknown gated flops with a reset of %0d, %0d clock pins or gates not covered",
+             output_faults, gate_faults, unknown_reset, flops, clock_faults);
     end else begin
-      $display("reset: every control output and every gated flop with a reset known, every gate open during reset");
+      $display("reset: every control output and every gated flop with a reset known, every gate open during reset, every clock pin traced to a clock");
     end
     $finish;
   end
