@@ -176,3 +176,7 @@ paths: $(FINAL).def
 	$(call path_class,shift,ss,SS)
 	$(call path_class,shift,ff,FF)
 	@cat $(PATHS_DIR)/func.ss.txt $(PATHS_DIR)/func.ff.txt $(PATHS_DIR)/shift.ss.txt $(PATHS_DIR)/shift.ff.txt
+
+# Power of the signed-off layout by unit and register group, with the RTL of REVISION
+power-groups:
+	$(PYTHON) scripts/power_groups.py --revision $(or $(REVISION),HEAD) --signoff build/signoff --work $(or $(WORK),build/power_groups)
