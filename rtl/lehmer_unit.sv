@@ -66,18 +66,25 @@ module lehmer_unit (
   logic [63:0] bound;
 
   // capture the operands at start
+  logic capture_clk;
+
   assign accept = start & ~busy;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      mode_q <= mode;
-      a_q <= {a_hi, a_lo};
-      b_q <= {b_hi, b_lo};
-      l_q <= {l_hi, l_lo};
-      low_present_q <= low_present;
-      approximate_q <= approximate;
-      refuse_q <= refuse;
-    end
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (accept | rst),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    mode_q <= mode;
+    a_q <= {a_hi, a_lo};
+    b_q <= {b_hi, b_lo};
+    l_q <= {l_hi, l_lo};
+    low_present_q <= low_present;
+    approximate_q <= approximate;
+    refuse_q <= refuse;
   end
 
   // sequence the round
@@ -235,42 +242,129 @@ module lehmer_unit (
   assign fire = reject | (first & stop);
 
   // loop registers
-  always_ff @(posedge clk) begin
+  logic r0_clk;
+  logic r1_clk;
+  logic d_clk;
+  logic cu1_clk;
+  logic cv1_clk;
+  logic bound_clk;
+
+  clock_gate u_r0_gate (
+    .clk         (clk),
+    .enable      (loading | running | rst),
+    .test_enable (scan_en),
+    .gated_clk   (r0_clk)
+  );
+
+  always_ff @(posedge r0_clk) begin
     if (loading) begin
       r0 <= a_wide[127:64];
-      r1 <= b_wide[127:64];
+    end else if (running & last) begin
+      r0 <= r1;
+    end else begin
+      r0 <= rest;
+    end
+  end
+
+  clock_gate u_d_gate (
+    .clk         (clk),
+    .enable      (loading | running | rst),
+    .test_enable (scan_en),
+    .gated_clk   (d_clk)
+  );
+
+  always_ff @(posedge d_clk) begin
+    if (loading) begin
       d <= b_norm[127:64] & b_mask;
+    end else if (running & last) begin
+      d <= take ? take_aligned : keep_aligned;
+    end else begin
+      d <= d >> 1;
+    end
+  end
+
+  // Open the divisor row gates only at load and at the last step of each quotient.
+  clock_gate u_r1_gate (
+    .clk         (clk),
+    .enable      (loading | (running & last) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (r1_clk)
+  );
+
+  always_ff @(posedge r1_clk) begin
+    if (loading) begin
+      r1 <= b_wide[127:64];
+    end else begin
+      r1 <= rest;
+    end
+  end
+
+  clock_gate u_cu1_gate (
+    .clk         (clk),
+    .enable      (loading | (running & last) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (cu1_clk)
+  );
+
+  always_ff @(posedge cu1_clk) begin
+    if (loading) begin
+      cu1 <= 33'd0;
+    end else begin
+      cu1 <= rest_u;
+    end
+  end
+
+  clock_gate u_cv1_gate (
+    .clk         (clk),
+    .enable      (loading | (running & last) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (cv1_clk)
+  );
+
+  always_ff @(posedge cv1_clk) begin
+    if (loading) begin
+      cv1 <= 33'd1;
+    end else begin
+      cv1 <= rest_v;
+    end
+  end
+
+  // exactness and bound of the window
+  clock_gate u_bound_gate (
+    .clk         (clk),
+    .enable      (loading | rst),
+    .test_enable (scan_en),
+    .gated_clk   (bound_clk)
+  );
+
+  always_ff @(posedge bound_clk) begin
+    exact <= load_exact;
+    bound <= l_wide[127:64];
+  end
+
+  // remaining loop state, ungated
+  always_ff @(posedge clk) begin
+    if (loading) begin
       z1 <= b_shift[5:0];
       j <= b_shift[5:0];
       cu0 <= 33'd1;
       cv0 <= 33'd0;
-      cu1 <= 33'd0;
-      cv1 <= 33'd1;
       tu <= 32'd0;
       tv <= 32'd1 << b_shift[5:0];
       count <= 7'd0;
       first <= 1'b1;
       trials <= 8'd0;
-      exact <= load_exact;
-      bound <= l_wide[127:64];
     end else if (running & last) begin
-      r0 <= r1;
-      r1 <= rest;
-      d <= take ? take_aligned : keep_aligned;
       z1 <= take ? take_zeros : keep_zeros[5:0];
       j <= take ? take_shift + {5'd0, take_step} : keep_shift;
       cu0 <= cu1;
       cv0 <= cv1;
-      cu1 <= rest_u;
-      cv1 <= rest_v;
       tu <= take ? take_tu : keep_tu;
       tv <= take ? take_tv : keep_tv;
       count <= count + 7'd1;
       first <= 1'b1;
       trials <= trials + 8'd1;
     end else if (running) begin
-      r0 <= rest;
-      d <= d >> 1;
       j <= j - 6'd1;
       cu0 <= rest_u;
       cv0 <= rest_v;
@@ -288,6 +382,10 @@ module lehmer_unit (
   logic [31:0] mag_u1;
   logic [31:0] mag_v1;
   logic        save;
+  logic        u0_clk;
+  logic        v0_clk;
+  logic        u1_clk;
+  logic        v1_clk;
 
   assign odd = count[0];
   assign mag_u0 = cu0[31:0];
@@ -296,16 +394,62 @@ module lehmer_unit (
   assign mag_v1 = cv1[31:0];
   assign save = running & first & ~reject;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_u0_gate (
+    .clk         (clk),
+    .enable      (loading | save | rst),
+    .test_enable (scan_en),
+    .gated_clk   (u0_clk)
+  );
+
+  always_ff @(posedge u0_clk) begin
     if (loading) begin
       u0 <= 32'sd1;
-      v0 <= 32'sd0;
-      u1 <= 32'sd0;
-      v1 <= 32'sd1;
-    end else if (save) begin
+    end else begin
       u0 <= odd ? -mag_u0 : mag_u0;
+    end
+  end
+
+  clock_gate u_v0_gate (
+    .clk         (clk),
+    .enable      (loading | save | rst),
+    .test_enable (scan_en),
+    .gated_clk   (v0_clk)
+  );
+
+  always_ff @(posedge v0_clk) begin
+    if (loading) begin
+      v0 <= 32'sd0;
+    end else begin
       v0 <= odd ? mag_v0 : -mag_v0;
+    end
+  end
+
+  clock_gate u_u1_gate (
+    .clk         (clk),
+    .enable      (loading | save | rst),
+    .test_enable (scan_en),
+    .gated_clk   (u1_clk)
+  );
+
+  always_ff @(posedge u1_clk) begin
+    if (loading) begin
+      u1 <= 32'sd0;
+    end else begin
       u1 <= odd ? mag_u1 : -mag_u1;
+    end
+  end
+
+  clock_gate u_v1_gate (
+    .clk         (clk),
+    .enable      (loading | save | rst),
+    .test_enable (scan_en),
+    .gated_clk   (v1_clk)
+  );
+
+  always_ff @(posedge v1_clk) begin
+    if (loading) begin
+      v1 <= 32'sd1;
+    end else begin
       v1 <= odd ? -mag_v1 : mag_v1;
     end
   end

@@ -83,10 +83,21 @@ module limb_alu (
     if (operand_valid && operand_sign) begin
       negative_q <= operand_a[63];
     end
-    if (operand_valid && !operand_sign) begin
-      carry_q <= carry_out;
-      previous_q <= operand_a;
-    end
+  end
+
+  // carry and previous limb
+  logic chain_clk;
+
+  clock_gate u_chain_gate (
+    .clk         (clk),
+    .enable      ((operand_valid && !operand_sign) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (chain_clk)
+  );
+
+  always_ff @(posedge chain_clk) begin
+    carry_q <= carry_out;
+    previous_q <= operand_a;
   end
 
   // merge with the array results
@@ -138,14 +149,21 @@ module limb_alu (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_valid) begin
-      write_dest <= result_dest;
-      write_limb <= count_now[4:0];
-      write_data <= result_data;
-      beyond_q <= count_now[5];
-      result_last_q <= result_last;
-    end
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (result_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_dest <= result_dest;
+    write_limb <= count_now[4:0];
+    write_data <= result_data;
+    beyond_q <= count_now[5];
+    result_last_q <= result_last;
   end
 
   assign write_valid = result_valid_q && !beyond_q;

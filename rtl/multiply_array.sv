@@ -67,18 +67,25 @@ module multiply_array #(
   // realign b by 32 bits for an odd digit offset
   assign b_aligned = realign ? {item_b[31:0], item_first ? 32'd0 : b_previous} : item_b;
 
-  always_ff @(posedge clk) begin
-    if (item_valid) begin
-      a_q <= item_a;
-      b_q <= b_aligned;
-      b_previous <= item_b[63:32];
-      first_q <= item_first;
-      last_q <= item_last;
-      top_q <= item_top;
-      b_top_q <= item_b_top;
-      column_first_q <= item_column_first;
-      column_last_q <= item_column_last;
-    end
+  logic item_clk;
+
+  clock_gate u_item_gate (
+    .clk         (clk),
+    .enable      (item_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (item_clk)
+  );
+
+  always_ff @(posedge item_clk) begin
+    a_q <= item_a;
+    b_q <= b_aligned;
+    b_previous <= item_b[63:32];
+    first_q <= item_first;
+    last_q <= item_last;
+    top_q <= item_top;
+    b_top_q <= item_b_top;
+    column_first_q <= item_column_first;
+    column_last_q <= item_column_last;
   end
 
   // the beat that loads the lane operands next
@@ -198,35 +205,40 @@ module multiply_array #(
     end
   end
 
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (next_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
   // Each lane keeps its own copy of the digits to halve their fan-out.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
     logic [34:0] recoded;
     assign recoded = {job_multiplier[lane / 2][32], job_multiplier[lane / 2], 1'b0};
-    always_ff @(posedge clk) begin
-      if (next_valid) begin
-        if (lane % 2 == 0) begin
-          operand_x[lane / 2] <= job_multiplicand[lane / 2];
-          operand_high[lane / 2] <= job_high[lane / 2];
-        end
-        for (int digit = 0; digit < 17; digit++) begin
-          digit_one[lane][digit] <= recoded[2 * digit + 1] ^ recoded[2 * digit];
-          digit_two[lane][digit] <= (recoded[2 * digit + 2] & ~recoded[2 * digit + 1] & ~recoded[2 * digit])
-            | (~recoded[2 * digit + 2] & recoded[2 * digit + 1] & recoded[2 * digit]);
-          digit_negative[lane][digit] <= recoded[2 * digit + 2];
-        end
+    always_ff @(posedge operand_clk) begin
+      if (lane % 2 == 0) begin
+        operand_x[lane / 2] <= job_multiplicand[lane / 2];
+        operand_high[lane / 2] <= job_high[lane / 2];
+      end
+      for (int digit = 0; digit < 17; digit++) begin
+        digit_one[lane][digit] <= recoded[2 * digit + 1] ^ recoded[2 * digit];
+        digit_two[lane][digit] <= (recoded[2 * digit + 2] & ~recoded[2 * digit + 1] & ~recoded[2 * digit])
+          | (~recoded[2 * digit + 2] & recoded[2 * digit + 1] & recoded[2 * digit]);
+        digit_negative[lane][digit] <= recoded[2 * digit + 2];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (next_valid) begin
-      operand_signed <= next_top;
-      operand_first <= beat_column_first;
-      operand_last <= beat_column_last;
-      operand_row <= beat_row;
-      operand_op_first <= next_first;
-      operand_op_last <= next_last && next_final;
-    end
+  always_ff @(posedge operand_clk) begin
+    operand_signed <= next_top;
+    operand_first <= beat_column_first;
+    operand_last <= beat_column_last;
+    operand_row <= beat_row;
+    operand_op_first <= next_first;
+    operand_op_last <= next_last && next_final;
   end
 
   // lanes: partial products to carry-save
@@ -269,17 +281,24 @@ module multiply_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (operand_valid) begin
-      lane_sum_q <= lane_sum;
-      lane_carry_q <= lane_carry;
-      high_q <= operand_high;
-      beat_first_q <= operand_first;
-      beat_last_q <= operand_last;
-      beat_row_q <= operand_row;
-      beat_op_first_q <= operand_op_first;
-      beat_op_last_q <= operand_op_last;
-    end
+  logic lane_clk;
+
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (operand_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    lane_sum_q <= lane_sum;
+    lane_carry_q <= lane_carry;
+    high_q <= operand_high;
+    beat_first_q <= operand_first;
+    beat_last_q <= operand_last;
+    beat_row_q <= operand_row;
+    beat_op_first_q <= operand_op_first;
+    beat_op_last_q <= operand_op_last;
   end
 
   // column accumulator
@@ -325,11 +344,19 @@ module multiply_array #(
   logic             retire_first;
   logic             retire_last;
 
-  always_ff @(posedge clk) begin
-    if (beat_valid_q) begin
-      column_sum <= accumulate_sum;
-      column_carry <= accumulate_carry;
-    end
+  logic             column_clk;
+  logic             retire_clk;
+
+  clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (beat_valid_q | rst),
+    .test_enable (scan_en),
+    .gated_clk   (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    column_sum <= accumulate_sum;
+    column_carry <= accumulate_carry;
   end
 
   always_ff @(posedge clk) begin
@@ -340,14 +367,19 @@ module multiply_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid_q && beat_last_q) begin
-      retire_sum <= accumulate_sum;
-      retire_carry <= accumulate_carry;
-      retire_row <= beat_row_q;
-      retire_first <= beat_op_first_q;
-      retire_last <= beat_op_last_q;
-    end
+  clock_gate u_retire_gate (
+    .clk         (clk),
+    .enable      ((beat_valid_q && beat_last_q) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (retire_clk)
+  );
+
+  always_ff @(posedge retire_clk) begin
+    retire_sum <= accumulate_sum;
+    retire_carry <= accumulate_carry;
+    retire_row <= beat_row_q;
+    retire_first <= beat_op_first_q;
+    retire_last <= beat_op_last_q;
   end
 
   // carry-propagate add on the retired limb
@@ -429,14 +461,30 @@ module multiply_array #(
   // high part for the MATL window
   assign result_high = upper[1:0];
 
-  always_ff @(posedge clk) begin
-    if (retire_valid) begin
-      if (retire_row) begin
-        high1 <= upper;
-      end else begin
-        high0 <= upper;
-      end
-    end
+  // hold the high part of each row
+  logic high0_clk;
+  logic high1_clk;
+
+  clock_gate u_high0_gate (
+    .clk         (clk),
+    .enable      ((retire_valid && !retire_row) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (high0_clk)
+  );
+
+  always_ff @(posedge high0_clk) begin
+    high0 <= upper;
+  end
+
+  clock_gate u_high1_gate (
+    .clk         (clk),
+    .enable      ((retire_valid && retire_row) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (high1_clk)
+  );
+
+  always_ff @(posedge high1_clk) begin
+    high1 <= upper;
   end
 
 endmodule

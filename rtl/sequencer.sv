@@ -94,6 +94,7 @@ module sequencer
   sequencer_fetch u_fetch (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .rom_address      (rom_address),
     .rom_word         (rom_word),
     .take             (take),
@@ -318,12 +319,22 @@ module sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (background_issue) begin
-      background_queue[background_tail].dst0 <= instruction.d[4:0];
-      background_queue[background_tail].dst1 <= instruction.c[4:0];
-      background_queue[background_tail].both <= (code == OP_MAT) | (code == OP_MATL);
-      background_queue[background_tail].writes <= code != OP_RCP;
+  // Clock a queue entry in the cycle that issues into it
+  for (genvar entry = 0; entry < BACKGROUND_DEPTH; entry++) begin : g_background_entry
+    logic entry_clk;
+
+    clock_gate u_background_gate (
+      .clk         (clk),
+      .enable      ((background_issue & (background_tail == 2'(entry))) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      background_queue[entry].dst0 <= instruction.d[4:0];
+      background_queue[entry].dst1 <= instruction.c[4:0];
+      background_queue[entry].both <= (code == OP_MAT) | (code == OP_MATL);
+      background_queue[entry].writes <= code != OP_RCP;
     end
   end
 
@@ -552,10 +563,6 @@ module sequencer
       execute_a <= '0;
       execute_b <= '0;
       execute_c <= '0;
-      execute_immediate <= '0;
-      execute_target <= '0;
-      execute_next_address <= '0;
-      execute_meta_a <= '0;
     end else if (take) begin
       execute_valid <= 1'b1;
       execute_stream <= decode_stream;
@@ -589,12 +596,31 @@ module sequencer
       execute_a <= instruction.a[2:0];
       execute_b <= instruction.b[2:0];
       execute_c <= instruction.c;
+    end else if (execute_done) begin
+      execute_valid <= 1'b0;
+    end
+  end
+
+  logic execute_clk;
+
+  clock_gate u_execute_gate (
+    .clk         (clk),
+    .enable      (take | rst),
+    .test_enable (scan_en),
+    .gated_clk   (execute_clk)
+  );
+
+  always_ff @(posedge execute_clk) begin
+    if (rst) begin
+      execute_immediate <= '0;
+      execute_target <= '0;
+      execute_next_address <= '0;
+      execute_meta_a <= '0;
+    end else begin
       execute_immediate <= decode_immediate;
       execute_target <= instruction.target;
       execute_next_address <= decode_address + 10'd1;
       execute_meta_a <= slot_meta_a;
-    end else if (execute_done) begin
-      execute_valid <= 1'b0;
     end
   end
 
@@ -619,7 +645,6 @@ module sequencer
   always_ff @(posedge clk) begin
     if (rst) begin
       op_valid <= 1'b0;
-      op <= '0;
     end else begin
       if (op_valid & op_ready) begin
         op_valid <= 1'b0;
@@ -627,27 +652,41 @@ module sequencer
       if (take & decode_stream) begin
         op_valid <= 1'b1;
       end
-      if (op_load) begin
-        op.opcode <= opcode_t'(code);
-        op.dst0 <= instruction.d[4:0];
-        op.dst1 <= instruction.c[4:0];
-        op.src_a <= instruction.a[4:0];
-        op.src_b <= instruction.b[4:0];
-        op.src_l <= (code == OP_MATL) ? SLOT_L : ((code == OP_DIVSTEP) ? instruction.c[4:0] : instruction.d[4:0]);
-        op.meta_a <= decode_fill ? region_meta : slot_meta_a;
-        op.meta_b <= slot_meta_b;
-        op.meta_l <= slot_meta_d;
-        op.shift <= instruction.use_reg ? shift_register[11:0] : instruction.imm[11:0];
-        op.imm <= instruction.imm;
-        op.row <= instruction.c[0];
-        op.region <= decode_fill ? instruction.a[2:0] : instruction.d[2:0];
-        op.lehmer_mode <= instruction.c[1:0];
-        op.u0 <= m_u0_next;
-        op.v0 <= m_v0_next;
-        op.u1 <= m_u1_next;
-        op.v1 <= m_v1_next;
-        op.truncate <= decode_truncate;
-      end
+    end
+  end
+
+  logic op_clk;
+
+  clock_gate u_op_gate (
+    .clk         (clk),
+    .enable      (op_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (op_clk)
+  );
+
+  always_ff @(posedge op_clk) begin
+    if (rst) begin
+      op <= '0;
+    end else begin
+      op.opcode <= opcode_t'(code);
+      op.dst0 <= instruction.d[4:0];
+      op.dst1 <= instruction.c[4:0];
+      op.src_a <= instruction.a[4:0];
+      op.src_b <= instruction.b[4:0];
+      op.src_l <= (code == OP_MATL) ? SLOT_L : ((code == OP_DIVSTEP) ? instruction.c[4:0] : instruction.d[4:0]);
+      op.meta_a <= decode_fill ? region_meta : slot_meta_a;
+      op.meta_b <= slot_meta_b;
+      op.meta_l <= slot_meta_d;
+      op.shift <= instruction.use_reg ? shift_register[11:0] : instruction.imm[11:0];
+      op.imm <= instruction.imm;
+      op.row <= instruction.c[0];
+      op.region <= decode_fill ? instruction.a[2:0] : instruction.d[2:0];
+      op.lehmer_mode <= instruction.c[1:0];
+      op.u0 <= m_u0_next;
+      op.v0 <= m_v0_next;
+      op.u1 <= m_u1_next;
+      op.v1 <= m_v1_next;
+      op.truncate <= decode_truncate;
     end
   end
 
@@ -662,12 +701,21 @@ module sequencer
   assign slot_write1_slot = background_done ? background_queue[background_head].dst1 : op.dst1;
 
   // Write the scalar registers
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SCALAR_REGS; i++) begin
+  for (genvar index = 0; index < SCALAR_REGS; index++) begin : g_register
+    logic register_clk;
+
+    clock_gate u_register_gate (
+      .clk         (clk),
+      .enable      ((write_enable & (execute_write_index == 3'(index))) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (register_clk)
+    );
+
+    always_ff @(posedge register_clk) begin
       if (rst) begin
-        registers[i] <= '0;
-      end else if (write_enable & (execute_write_index == 3'(i))) begin
-        registers[i] <= write_value;
+        registers[index] <= '0;
+      end else begin
+        registers[index] <= write_value;
       end
     end
   end
@@ -720,7 +768,6 @@ module sequencer
       flag_lt <= 1'b0;
       flag_eq <= 1'b0;
       flag_gt <= 1'b0;
-      quotient_count <= '0;
       flag_noq <= 1'b0;
       flag_certain <= 1'b0;
       flag_zero <= 1'b0;
@@ -736,11 +783,28 @@ module sequencer
         flag_gt <= !result.cmp_lt & !result.cmp_eq;
       end
       if ((stream_done & execute_lehmer) | round_collect) begin
-        quotient_count <= lehmer_qcount;
         flag_noq <= lehmer_noq;
         flag_certain <= lehmer_certain;
         flag_zero <= lehmer_zero;
       end
+    end
+  end
+
+  // Take the quotient count as a Lehmer round is collected
+  logic quotient_clk;
+
+  clock_gate u_quotient_gate (
+    .clk         (clk),
+    .enable      ((stream_done & execute_lehmer) | round_collect | rst),
+    .test_enable (scan_en),
+    .gated_clk   (quotient_clk)
+  );
+
+  always_ff @(posedge quotient_clk) begin
+    if (rst) begin
+      quotient_count <= '0;
+    end else begin
+      quotient_count <= lehmer_qcount;
     end
   end
 
@@ -751,13 +815,11 @@ module sequencer
       form_error <= 1'b0;
       overflow <= 1'b0;
       form_active <= 1'b0;
-      tag <= '0;
     end else begin
       if (recv_event) begin
         form_error <= recv_error;
         overflow <= 1'b0;
         form_active <= 1'b1;
-        tag <= recv_tag;
       end
       if ((stream_done | background_done) & result.overflow) begin
         overflow <= 1'b1;
@@ -774,6 +836,23 @@ module sequencer
     end
   end
   assign form_load = recv_event;
+
+  logic tag_clk;
+
+  clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (recv_event | rst),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    if (rst) begin
+      tag <= '0;
+    end else begin
+      tag <= recv_tag;
+    end
+  end
 
   // Request form transfers
   always_ff @(posedge clk) begin
@@ -810,6 +889,7 @@ module sequencer
   sequencer_config u_config (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .config_request    (config_request),
     .config_write      (config_write),
     .config_address    (config_address),

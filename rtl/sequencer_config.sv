@@ -5,6 +5,7 @@ module sequencer_config
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        config_request,
   input  logic        config_write,
   input  logic [5:0]  config_address,
@@ -153,13 +154,11 @@ module sequencer_config
       state <= IDLE;
       config_done <= 1'b0;
       config_error <= 1'b0;
-      config_read_data <= '0;
       input_hold <= 1'b0;
       port_request <= 1'b0;
       config_xfer_valid <= 1'b0;
       configured <= 1'b0;
       limbs <= LIMBS_RESET;
-      iterations <= 16'd1;
     end else begin
       config_done <= 1'b0;
       case (state)
@@ -167,9 +166,7 @@ module sequencer_config
           if (config_request & !config_write) begin
             config_done <= 1'b1;
             config_error <= !readable;
-            config_read_data <= readable ? read_value : '0;
           end else if (config_request) begin
-            config_read_data <= '0;
             if (!writable | !in_range | busy) begin
               config_done <= 1'b1;
               config_error <= 1'b1;
@@ -202,7 +199,6 @@ module sequencer_config
                 configured <= 1'b0;
               end
               ADDRESS_ITERATIONS: begin
-                iterations <= value[15:0];
                 configured <= 1'b0;
               end
               default: begin
@@ -238,15 +234,67 @@ module sequencer_config
     end
   end
 
+  // Capture the read data as a request is taken
+  logic read_data_clk;
+
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (((state == IDLE) & config_request) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    if (rst) begin
+      config_read_data <= '0;
+    end else if (!config_write) begin
+      config_read_data <= readable ? read_value : '0;
+    end else begin
+      config_read_data <= '0;
+    end
+  end
+
+  logic iterations_clk;
+
+  clock_gate u_iterations_gate (
+    .clk         (clk),
+    .enable      ((perform & (config_address == ADDRESS_ITERATIONS)) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (iterations_clk)
+  );
+
+  always_ff @(posedge iterations_clk) begin
+    if (rst) begin
+      iterations <= 16'd1;
+    end else begin
+      iterations <= value[15:0];
+    end
+  end
+
   // Latch the limb for the transfer port
   always_ff @(posedge clk) begin
     if (rst) begin
       config_xfer_slot <= '0;
       config_xfer_limb <= '0;
-      config_xfer_data <= '0;
     end else if (state == PORT) begin
       config_xfer_slot <= config_select_l ? SLOT_L : SLOT_D;
       config_xfer_limb <= config_limb;
+    end
+  end
+
+  logic xfer_data_clk;
+
+  clock_gate u_xfer_data_gate (
+    .clk         (clk),
+    .enable      ((state == PORT) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (xfer_data_clk)
+  );
+
+  always_ff @(posedge xfer_data_clk) begin
+    if (rst) begin
+      config_xfer_data <= '0;
+    end else begin
       config_xfer_data <= config_write_data;
     end
   end
@@ -270,29 +318,77 @@ module sequencer_config
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate each counter but the busy cycles, which counts in almost every cycle
+  logic squarings_clk;
+  logic forms_in_clk;
+  logic forms_out_clk;
+  logic errors_clk;
+
+  clock_gate u_squarings_gate (
+    .clk         (clk),
+    .enable      (tick_event | commit | rst),
+    .test_enable (scan_en),
+    .gated_clk   (squarings_clk)
+  );
+
+  clock_gate u_forms_in_gate (
+    .clk         (clk),
+    .enable      (received_event | commit | rst),
+    .test_enable (scan_en),
+    .gated_clk   (forms_in_clk)
+  );
+
+  clock_gate u_forms_out_gate (
+    .clk         (clk),
+    .enable      (sent_event | commit | rst),
+    .test_enable (scan_en),
+    .gated_clk   (forms_out_clk)
+  );
+
+  clock_gate u_errors_gate (
+    .clk         (clk),
+    .enable      (error_event | commit | rst),
+    .test_enable (scan_en),
+    .gated_clk   (errors_clk)
+  );
+
+  always_ff @(posedge squarings_clk) begin
     if (rst | commit) begin
       squarings <= '0;
+    end else begin
+      squarings <= squarings + 64'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | commit) begin
       busy_cycles <= '0;
+    end else if (busy_event) begin
+      busy_cycles <= busy_cycles + 64'd1;
+    end
+  end
+
+  always_ff @(posedge forms_in_clk) begin
+    if (rst | commit) begin
       forms_in <= '0;
+    end else begin
+      forms_in <= forms_in + 32'd1;
+    end
+  end
+
+  always_ff @(posedge forms_out_clk) begin
+    if (rst | commit) begin
       forms_out <= '0;
+    end else begin
+      forms_out <= forms_out + 32'd1;
+    end
+  end
+
+  always_ff @(posedge errors_clk) begin
+    if (rst | commit) begin
       errors <= '0;
     end else begin
-      if (tick_event) begin
-        squarings <= squarings + 64'd1;
-      end
-      if (busy_event) begin
-        busy_cycles <= busy_cycles + 64'd1;
-      end
-      if (received_event) begin
-        forms_in <= forms_in + 32'd1;
-      end
-      if (sent_event) begin
-        forms_out <= forms_out + 32'd1;
-      end
-      if (error_event) begin
-        errors <= errors + 32'd1;
-      end
+      errors <= errors + 32'd1;
     end
   end
 

@@ -5,6 +5,7 @@ module sequencer_fetch
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   output logic [9:0]  rom_address,
   input  logic [63:0] rom_word,
   input  logic        take,
@@ -95,53 +96,112 @@ module sequencer_fetch
   always_ff @(posedge clk) begin
     word_address <= fetch_address;
     if (rst) begin
-      fetch_address <= '0;
       word_valid <= 1'b0;
       hold_valid <= 1'b0;
     end else if (redirect) begin
-      fetch_address <= redirect_address;
       word_valid <= 1'b0;
       hold_valid <= 1'b0;
     end else if (early) begin
-      fetch_address <= early_address;
       word_valid <= 1'b0;
       hold_valid <= 1'b0;
     end else begin
       word_valid <= 1'b1;
       hold_valid <= hold_valid_next;
-      if (!hold_valid_next) begin
-        fetch_address <= fetch_address + 10'd1;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold_valid & word_valid & !take) begin
-      hold_word <= rom_word;
-      hold_address <= word_address;
+  // Step the fetch address on a jump and while the hold register stays empty
+  logic fetch_clk;
+
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (redirect | early | !hold_valid_next | rst),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    if (rst) begin
+      fetch_address <= '0;
+    end else if (redirect) begin
+      fetch_address <= redirect_address;
+    end else if (early) begin
+      fetch_address <= early_address;
+    end else begin
+      fetch_address <= fetch_address + 10'd1;
     end
+  end
+
+  // Capture the word that decode does not take
+  logic hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      ((!hold_valid & word_valid & !take) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_word <= rom_word;
+    hold_address <= word_address;
   end
 
   // Push and pop the return stack
   always_ff @(posedge clk) begin
     if (rst) begin
       depth <= '0;
-      for (int i = 0; i < STACK_DEPTH; i++) begin
-        stack[i] <= '0;
-      end
     end else if (stack_fault) begin
       depth <= '0;
     end else if (take & is_call) begin
       depth <= depth + 3'd1;
-      stack[0] <= decode_address + 10'd1;
-      for (int i = 1; i < STACK_DEPTH; i++) begin
-        stack[i] <= stack[i - 1];
-      end
     end else if (take & is_return) begin
       depth <= depth - 3'd1;
+    end
+  end
+
+  // Clock the stack entries that move
+  // Every entry but the bottom one moves on a call and on a return. The bottom entry moves only on
+  // a call, because a return leaves it as it was.
+  logic stack_clk;
+  logic stack_bottom_clk;
+
+  clock_gate u_stack_gate (
+    .clk         (clk),
+    .enable      ((take & (is_call | is_return) & !stack_fault) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (stack_clk)
+  );
+
+  clock_gate u_stack_bottom_gate (
+    .clk         (clk),
+    .enable      ((take & is_call & !stack_fault) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (stack_bottom_clk)
+  );
+
+  always_ff @(posedge stack_clk) begin
+    if (rst) begin
+      for (int i = 0; i < STACK_DEPTH - 1; i++) begin
+        stack[i] <= '0;
+      end
+    end else if (is_call) begin
+      stack[0] <= decode_address + 10'd1;
+      for (int i = 1; i < STACK_DEPTH - 1; i++) begin
+        stack[i] <= stack[i - 1];
+      end
+    end else begin
       for (int i = 0; i < STACK_DEPTH - 1; i++) begin
         stack[i] <= stack[i + 1];
       end
+    end
+  end
+
+  always_ff @(posedge stack_bottom_clk) begin
+    if (rst) begin
+      stack[STACK_DEPTH - 1] <= '0;
+    end else begin
+      stack[STACK_DEPTH - 1] <= stack[STACK_DEPTH - 2];
     end
   end
 
