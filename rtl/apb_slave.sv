@@ -221,18 +221,25 @@ module apb_slave (
   end
 
   // Pass the access to the bridge
-  always_ff @(posedge clk) begin
-    if (start) begin
-      access_write <= pwrite;
-      access_address <= {2'b00, offset};
-      if (offset == LIMB_DATA_HI) begin
-        access_write_data <= {pwdata, limb_data_lo};
-      end else begin
-        access_write_data <= {32'd0, pwdata};
-      end
-      access_limb <= limb_select[4:0];
-      access_select_l <= limb_select[8];
+  logic access_clk;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (start | reset),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write <= pwrite;
+    access_address <= {2'b00, offset};
+    if (offset == LIMB_DATA_HI) begin
+      access_write_data <= {pwdata, limb_data_lo};
+    end else begin
+      access_write_data <= {32'd0, pwdata};
     end
+    access_limb <= limb_select[4:0];
+    access_select_l <= limb_select[8];
   end
 
 endmodule

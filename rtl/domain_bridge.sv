@@ -81,9 +81,23 @@ module domain_bridge (
     .data_out (core_reset_seen)
   );
 
-  // Hold the access while the request is high
-  always_ff @(posedge apb_clk) begin
-    if ((apb_state == APB_IDLE) & access_request) begin
+  // Hold the access while the request is high. The load condition stays at D of
+  // every gated register in this module, because the gates open during reset and a
+  // register read across the domains must not change then.
+  logic hold_load;
+  logic hold_clk;
+
+  assign hold_load = (apb_state == APB_IDLE) & access_request;
+
+  clock_gate u_hold_gate (
+    .clk         (apb_clk),
+    .enable      (hold_load | apb_reset),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (hold_load) begin
       hold_write <= access_write;
       hold_address <= access_address;
       hold_write_data <= access_write_data;
@@ -183,16 +197,44 @@ module domain_bridge (
     end
   end
 
-  // Copy the held access when the request arrives, and keep the answer
-  always_ff @(posedge core_clk) begin
-    if ((core_state == CORE_IDLE) & request_seen) begin
+  // Copy the held access when the request arrives
+  logic config_load;
+  logic config_clk;
+
+  assign config_load = (core_state == CORE_IDLE) & request_seen;
+
+  clock_gate u_config_gate (
+    .clk         (core_clk),
+    .enable      (config_load | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (config_load) begin
       config_write <= hold_write;
       config_address <= hold_address;
       config_write_data <= hold_write_data;
       config_limb <= hold_limb;
       config_select_l <= hold_select_l;
     end
-    if ((core_state == CORE_WAIT) & config_done) begin
+  end
+
+  // Keep the answer
+  logic response_load;
+  logic response_clk;
+
+  assign response_load = (core_state == CORE_WAIT) & config_done;
+
+  clock_gate u_response_gate (
+    .clk         (core_clk),
+    .enable      (response_load | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (response_load) begin
       response_data <= config_read_data;
       response_error <= config_error;
     end

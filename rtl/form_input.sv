@@ -158,11 +158,20 @@ module form_input (
   end
 
   // Buffer accepted limbs
-  always_ff @(posedge clk) begin
-    if (accepted) begin
-      buffer_data[buffer_write_pointer] <= port_data;
-      buffer_tag[buffer_write_pointer] <= port_tag;
-      buffer_last[buffer_write_pointer] <= port_last;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_buffer_entry
+    logic entry_clk;
+
+    clock_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      ((accepted & (buffer_write_pointer == 2'(entry))) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      buffer_data[entry] <= port_data;
+      buffer_tag[entry] <= port_tag;
+      buffer_last[entry] <= port_last;
     end
   end
 
@@ -248,7 +257,6 @@ module form_input (
       if (!form_active) begin
         form_direct <= route_direct;
         queue_open <= !route_direct;
-        form_tag <= head_tag;
       end
       form_active <= !head_last;
       a_nonzero <= a_nonzero_next;
@@ -275,6 +283,20 @@ module form_input (
     end
   end
 
+  // Take the tag from the first limb of each form
+  logic form_tag_clk;
+
+  clock_gate u_form_tag_gate (
+    .clk         (clk),
+    .enable      ((pop & !form_active) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (form_tag_clk)
+  );
+
+  always_ff @(posedge form_tag_clk) begin
+    form_tag <= head_tag;
+  end
+
   // Commit a queued form with its last limb, so that the next form finds the
   // queue pointers and the form count already updated
   assign queue_commit = form_end & !routed_direct;
@@ -293,7 +315,6 @@ module form_input (
     if (reset) begin
       recv_state <= RECV_IDLE;
       recv_done <= 1'b0;
-      recv_tag <= '0;
       recv_error <= 1'b0;
       read_index <= '0;
       read_field <= '0;
@@ -311,21 +332,18 @@ module form_input (
           read_field <= '0;
           read_field_limb <= '0;
           if (queue_head_valid) begin
-            recv_tag <= queue_head_tag;
             recv_error <= queue_head_error;
             recv_state <= RECV_QUEUE;
           end else if (route_direct) begin
             recv_state <= RECV_DIRECT;
           end
           if (route_direct & form_end) begin
-            recv_tag <= current_tag;
             recv_error <= form_error;
             recv_state <= RECV_DRAIN;
           end
         end
         RECV_DIRECT: begin
           if (form_end) begin
-            recv_tag <= current_tag;
             recv_error <= form_error;
             recv_state <= RECV_DRAIN;
           end
@@ -354,6 +372,31 @@ module form_input (
           recv_state <= RECV_IDLE;
         end
       endcase
+    end
+  end
+
+  // Take the tag from the queue head, or from the stream at the end of a direct form.
+  // The two cannot meet, because a direct route needs an empty queue.
+  logic recv_tag_load;
+  logic recv_tag_clk;
+
+  assign recv_tag_load = ((recv_state == RECV_WAIT) & (queue_head_valid | (route_direct & form_end)))
+                       | ((recv_state == RECV_DIRECT) & form_end);
+
+  clock_gate u_recv_tag_gate (
+    .clk         (clk),
+    .enable      (recv_tag_load | reset),
+    .test_enable (scan_en),
+    .gated_clk   (recv_tag_clk)
+  );
+
+  always_ff @(posedge recv_tag_clk) begin
+    if (reset) begin
+      recv_tag <= '0;
+    end else if ((recv_state == RECV_WAIT) & queue_head_valid) begin
+      recv_tag <= queue_head_tag;
+    end else begin
+      recv_tag <= current_tag;
     end
   end
 

@@ -234,17 +234,24 @@ module form_output (
   end
 
   // Hold the request fields for the whole result
-  always_ff @(posedge clk) begin
-    if ((send_state == SEND_IDLE) & send_request) begin
-      result_tag <= send_tag;
-      result_error <= send_error;
-      length[0] <= send_length0;
-      length[1] <= send_length1;
-      length[2] <= send_length2;
-      sign[0] <= send_sign0;
-      sign[1] <= send_sign1;
-      sign[2] <= send_sign2;
-    end
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (((send_state == SEND_IDLE) & send_request) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_tag <= send_tag;
+    result_error <= send_error;
+    length[0] <= send_length0;
+    length[1] <= send_length1;
+    length[2] <= send_length2;
+    sign[0] <= send_sign0;
+    sign[1] <= send_sign1;
+    sign[2] <= send_sign2;
   end
 
   // Read the banks for limbs below the slot length, one request a cycle
@@ -365,18 +372,33 @@ module form_output (
   always_ff @(posedge clk) begin
     if (reset) begin
       form_out_valid <= 1'b0;
+    end else if (!form_out_valid | form_out_ready) begin
+      form_out_valid <= stream_pop;
+    end
+  end
+
+  // Open the payload gate while a limb waits in the buffer and keep the pop at D,
+  // because the path from form_out_ready is too late for the gate's enable.
+  logic form_out_clk;
+
+  clock_gate u_form_out_gate (
+    .clk         (clk),
+    .enable      ((stream_count != 3'd0) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (form_out_clk)
+  );
+
+  always_ff @(posedge form_out_clk) begin
+    if (reset) begin
       form_out_data <= '0;
       form_out_tag <= '0;
       form_out_last <= 1'b0;
       form_out_error <= 1'b0;
-    end else if (!form_out_valid | form_out_ready) begin
-      form_out_valid <= stream_pop;
-      if (stream_pop) begin
-        form_out_data <= stream_data[stream_read_pointer];
-        form_out_tag <= stream_tag[stream_read_pointer];
-        form_out_last <= stream_last_flag[stream_read_pointer];
-        form_out_error <= stream_error[stream_read_pointer];
-      end
+    end else if (stream_pop) begin
+      form_out_data <= stream_data[stream_read_pointer];
+      form_out_tag <= stream_tag[stream_read_pointer];
+      form_out_last <= stream_last_flag[stream_read_pointer];
+      form_out_error <= stream_error[stream_read_pointer];
     end
   end
 
@@ -416,9 +438,18 @@ module form_output (
   assign copy_push = copy_stage_valid[2];
 
   // Buffer copied limbs until the queue port takes them
-  always_ff @(posedge clk) begin
-    if (copy_push) begin
-      copy_data[copy_write_pointer] <= copy_stage_bank[2] ? xfer_read_data : copy_stage_data;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_copy_entry
+    logic entry_clk;
+
+    clock_gate u_copy_gate (
+      .clk         (clk),
+      .enable      ((copy_push & (copy_write_pointer == 3'(entry))) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      copy_data[entry] <= copy_stage_bank[2] ? xfer_read_data : copy_stage_data;
     end
   end
 

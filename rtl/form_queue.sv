@@ -163,10 +163,17 @@ module form_queue (
   );
 
   // Register the read data at the macro output
-  always_ff @(posedge clk) begin
-    if (in_read_pending | out_read_pending) begin
-      read_data <= ram_read_data;
-    end
+  logic read_data_clk;
+
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (in_read_pending | out_read_pending | reset),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    read_data <= ram_read_data;
   end
 
   always_ff @(posedge clk) begin
@@ -188,16 +195,10 @@ module form_queue (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      in_write_base <= '0;
-      in_read_base <= '0;
       in_count <= '0;
       in_head <= 1'b0;
     end else begin
-      if (in_commit) begin
-        in_write_base <= in_write_base + 7'(in_commit_count);
-      end
       if (in_release) begin
-        in_read_base <= in_read_base + 7'(in_limbs[in_head]);
         in_head <= ~in_head;
       end
       if (in_commit & !in_release) begin
@@ -209,11 +210,54 @@ module form_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_commit) begin
-      in_tag[in_tail] <= in_commit_tag;
-      in_limbs[in_tail] <= in_commit_count;
-      in_error[in_tail] <= in_commit_error;
+  logic in_write_base_clk;
+
+  clock_gate u_in_write_base_gate (
+    .clk         (clk),
+    .enable      (in_commit | reset),
+    .test_enable (scan_en),
+    .gated_clk   (in_write_base_clk)
+  );
+
+  always_ff @(posedge in_write_base_clk) begin
+    if (reset) begin
+      in_write_base <= '0;
+    end else begin
+      in_write_base <= in_write_base + 7'(in_commit_count);
+    end
+  end
+
+  logic in_read_base_clk;
+
+  clock_gate u_in_read_base_gate (
+    .clk         (clk),
+    .enable      (in_release | reset),
+    .test_enable (scan_en),
+    .gated_clk   (in_read_base_clk)
+  );
+
+  always_ff @(posedge in_read_base_clk) begin
+    if (reset) begin
+      in_read_base <= '0;
+    end else begin
+      in_read_base <= in_read_base + 7'(in_limbs[in_head]);
+    end
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_in_record
+    logic entry_clk;
+
+    clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      ((in_commit & (in_tail == 1'(entry))) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      in_tag[entry] <= in_commit_tag;
+      in_limbs[entry] <= in_commit_count;
+      in_error[entry] <= in_commit_error;
     end
   end
 
@@ -227,16 +271,10 @@ module form_queue (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_write_base <= '0;
-      out_read_base <= '0;
       out_count <= '0;
       out_head <= 1'b0;
     end else begin
-      if (out_commit) begin
-        out_write_base <= out_write_base + 7'(out_commit_count);
-      end
       if (out_release) begin
-        out_read_base <= out_read_base + 7'(out_limbs[out_head]);
         out_head <= ~out_head;
       end
       if (out_commit & !out_release) begin
@@ -248,11 +286,54 @@ module form_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_commit) begin
-      out_tag[out_tail] <= out_commit_tag;
-      out_limbs[out_tail] <= out_commit_count;
-      out_error[out_tail] <= out_commit_error;
+  logic out_write_base_clk;
+
+  clock_gate u_out_write_base_gate (
+    .clk         (clk),
+    .enable      (out_commit | reset),
+    .test_enable (scan_en),
+    .gated_clk   (out_write_base_clk)
+  );
+
+  always_ff @(posedge out_write_base_clk) begin
+    if (reset) begin
+      out_write_base <= '0;
+    end else begin
+      out_write_base <= out_write_base + 7'(out_commit_count);
+    end
+  end
+
+  logic out_read_base_clk;
+
+  clock_gate u_out_read_base_gate (
+    .clk         (clk),
+    .enable      (out_release | reset),
+    .test_enable (scan_en),
+    .gated_clk   (out_read_base_clk)
+  );
+
+  always_ff @(posedge out_read_base_clk) begin
+    if (reset) begin
+      out_read_base <= '0;
+    end else begin
+      out_read_base <= out_read_base + 7'(out_limbs[out_head]);
+    end
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_out_record
+    logic entry_clk;
+
+    clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      ((out_commit & (out_tail == 1'(entry))) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      out_tag[entry] <= out_commit_tag;
+      out_limbs[entry] <= out_commit_count;
+      out_error[entry] <= out_commit_error;
     end
   end
 

@@ -101,19 +101,34 @@ module operand_banks (
     end
   end
 
+  // Refill the older entry as it retires or while it is empty
+  logic older_entry_clk;
+
+  clock_gate u_older_entry_gate (
+    .clk         (clk),
+    .enable      (retire[0] || !entry_valid[0] || rst),
+    .test_enable (scan_en),
+    .gated_clk   (older_entry_clk)
+  );
+
+  always_ff @(posedge older_entry_clk) begin
+    if (entry_valid[1] && !retire[1]) begin
+      entry_bank[0] <= entry_bank[1];
+      entry_address[0] <= entry_address[1];
+      entry_data[0] <= entry_data[1];
+    end else begin
+      entry_bank[0] <= {write_slot[4], write_limb[0]};
+      entry_address[0] <= {write_slot[3:0], write_limb[4:1]};
+      entry_data[0] <= write_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (retire[0] || !entry_valid[0]) begin
       if (entry_valid[1] && !retire[1]) begin
-        entry_bank[0] <= entry_bank[1];
-        entry_address[0] <= entry_address[1];
-        entry_data[0] <= entry_data[1];
         entry_bank[1] <= {write_slot[4], write_limb[0]};
         entry_address[1] <= {write_slot[3:0], write_limb[4:1]};
         entry_data[1] <= write_data;
-      end else begin
-        entry_bank[0] <= {write_slot[4], write_limb[0]};
-        entry_address[0] <= {write_slot[3:0], write_limb[4:1]};
-        entry_data[0] <= write_data;
       end
     end else if (!entry_valid[1] || retire[1]) begin
       entry_bank[1] <= {write_slot[4], write_limb[0]};
