@@ -120,10 +120,10 @@ proc scan_loads {net parity} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list flop $inst $parity]
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[scan_loads [$output getNet] [expr {$parity ^ [string match INV* $master]}]]
+          lappend found {*}[scan_loads [$output getNet] [expr {$parity ^ [regexp {^(CK)?INV} $master]}]]
         }
       }
     }
@@ -148,7 +148,7 @@ proc clock_port {inst} {
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
       set net [[$driver findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set net [[$driver findITerm A] getNet]
     } else {
       break
