@@ -7,6 +7,7 @@ module division_step
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // operation accepted by the stream control
   input  logic        accept,
@@ -93,15 +94,16 @@ module division_step
   logic [11:0] fetch_bits;
 
   reciprocal_unit u_reciprocal (
-    .clk    (clk),
-    .rst    (rst),
-    .start  (reciprocal_start),
-    .dtop   (dtop),
-    .kd     (fetch_bits),
-    .busy   (reciprocal_busy),
-    .done   (reciprocal_done),
-    .mu     (mu),
-    .kd_out (kd)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .start   (reciprocal_start),
+    .dtop    (dtop),
+    .kd      (fetch_bits),
+    .busy    (reciprocal_busy),
+    .done    (reciprocal_done),
+    .mu      (mu),
+    .kd_out  (kd)
   );
 
   // leading word of the fetched value
@@ -122,11 +124,17 @@ module division_step
   // keep the leading word, which RCP holds until the unit is free and DIVSTEP until mu is ready
   logic        held_valid;
   logic [63:0] top_word;
+  logic        top_word_clk;
 
-  always_ff @(posedge clk) begin
-    if (top_arrives) begin
-      top_word <= leading_word;
-    end
+  clock_gate u_top_word_gate (
+    .clk         (clk),
+    .enable      (top_arrives | rst),
+    .test_enable (scan_en),
+    .gated_clk   (top_word_clk)
+  );
+
+  always_ff @(posedge top_word_clk) begin
+    top_word <= leading_word;
   end
 
   assign reciprocal_start = reciprocal_op && !reciprocal_busy && (held_valid || top_arrives);
@@ -154,20 +162,26 @@ module division_step
   logic [5:0]  numerator_top;
   slot_meta_t  numerator_meta;
   slot_meta_t  quotient_meta;
+  logic        operation_clk;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      fetch_bits <= incoming.meta_a.bits;
-      numerator_slot <= incoming.src_a;
-      denominator_slot <= incoming.src_b;
-      quotient_slot <= incoming.src_l;
-      denominator_length <= incoming.meta_b.len;
-      quotient_length <= incoming.meta_l.len;
-      quotient_old_bits <= incoming.meta_l.bits;
-      numerator_top <= incoming_top[11:6];
-      numerator_meta <= incoming.meta_a;
-      quotient_meta <= incoming.meta_l;
-    end
+  clock_gate u_operation_gate (
+    .clk         (clk),
+    .enable      (accept | rst),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk) begin
+    fetch_bits <= incoming.meta_a.bits;
+    numerator_slot <= incoming.src_a;
+    denominator_slot <= incoming.src_b;
+    quotient_slot <= incoming.src_l;
+    denominator_length <= incoming.meta_b.len;
+    quotient_length <= incoming.meta_l.len;
+    quotient_old_bits <= incoming.meta_l.bits;
+    numerator_top <= incoming_top[11:6];
+    numerator_meta <= incoming.meta_a;
+    quotient_meta <= incoming.meta_l;
   end
 
   // plan the digit once the reciprocal is ready
@@ -189,16 +203,23 @@ module division_step
   assign plan_bits = accept ? incoming.meta_a.bits : fetch_bits;
   assign excess = $signed({1'b0, plan_bits}) - $signed({1'b0, kd});
 
-  always_ff @(posedge clk) begin
-    if (plan_now) begin
-      skip <= excess < 0;
-      if (excess > 13'sd61) begin
-        digit_shift <= 12'(excess - 13'sd61);
-        product_shift <= 6'd1;
-      end else begin
-        digit_shift <= '0;
-        product_shift <= 6'(13'sd62 - excess);
-      end
+  logic plan_clk;
+
+  clock_gate u_plan_gate (
+    .clk         (clk),
+    .enable      (plan_now | rst),
+    .test_enable (scan_en),
+    .gated_clk   (plan_clk)
+  );
+
+  always_ff @(posedge plan_clk) begin
+    skip <= excess < 0;
+    if (excess > 13'sd61) begin
+      digit_shift <= 12'(excess - 13'sd61);
+      product_shift <= 6'd1;
+    end else begin
+      digit_shift <= '0;
+      product_shift <= 6'(13'sd62 - excess);
     end
   end
 
@@ -359,10 +380,17 @@ module division_step
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (product_valid && products_seen == 2'd1) begin
-      digit <= upper_shifted;
-    end
+  logic digit_clk;
+
+  clock_gate u_digit_gate (
+    .clk         (clk),
+    .enable      ((product_valid & (products_seen == 2'd1)) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (digit_clk)
+  );
+
+  always_ff @(posedge digit_clk) begin
+    digit <= upper_shifted;
   end
 
   // quotient limbs read ahead
@@ -377,9 +405,19 @@ module division_step
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_kind == BEAT_QUOTIENT) begin
-      quotient_limb[quotient_count[1:0]] <= data_a;
+  // Give each limb read ahead its own gate, open in the cycle that the limb arrives.
+  for (genvar entry = 0; entry < PREFETCH; entry++) begin : g_quotient_entry
+    logic entry_clk;
+
+    clock_gate u_quotient_gate (
+      .clk         (clk),
+      .enable      (((data_kind == BEAT_QUOTIENT) & (quotient_count[1:0] == 2'(entry))) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      quotient_limb[entry] <= data_a;
     end
   end
 
@@ -414,11 +452,18 @@ module division_step
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (main_product) begin
-      product_current <= product_data;
-      product_previous <= (product_first && !product_ready) ? '0 : product_current;
-    end
+  logic product_clk;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (main_product | rst),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_current <= product_data;
+    product_previous <= (product_first && !product_ready) ? '0 : product_current;
   end
 
   // subtract q·DEN·2^(s mod 64) from the numerator limbs
@@ -572,12 +617,19 @@ module division_step
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (next_valid) begin
-      result_dest <= next_dest;
-      result_limb <= next_limb;
-      result_data <= next_data;
-    end
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (next_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_dest <= next_dest;
+    result_limb <= next_limb;
+    result_data <= next_data;
   end
 
   logic [6:0]  limb_bits;
@@ -607,9 +659,26 @@ module division_step
   always_ff @(posedge clk) begin
     if (rst || accept) begin
       numerator_found_q <= 1'b0;
-      numerator_bits_q <= '0;
     end else if (numerator_seen) begin
       numerator_found_q <= 1'b1;
+    end
+  end
+
+  // Gate the numerator length on the registered result flags alone and keep the zero test of
+  // result_data in the data path, because the full load condition arrives too late for a gate.
+  logic numerator_bits_clk;
+
+  clock_gate u_numerator_bits_gate (
+    .clk         (clk),
+    .enable      ((accept | (result_valid & !result_dest)) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (numerator_bits_clk)
+  );
+
+  always_ff @(posedge numerator_bits_clk) begin
+    if (rst || accept) begin
+      numerator_bits_q <= '0;
+    end else if (numerator_seen) begin
       numerator_bits_q <= limb_length;
     end
   end
@@ -617,16 +686,31 @@ module division_step
   always_ff @(posedge clk) begin
     if (rst || accept) begin
       quotient_found_q <= 1'b0;
-      quotient_bits_q <= '0;
       overflow_q <= 1'b0;
     end else begin
       if (quotient_seen) begin
         quotient_found_q <= 1'b1;
-        quotient_bits_q <= limb_length;
       end
       if (result_valid && result_dest && result_data != '0 && result_limb[5]) begin
         overflow_q <= 1'b1;
       end
+    end
+  end
+
+  logic quotient_bits_clk;
+
+  clock_gate u_quotient_bits_gate (
+    .clk         (clk),
+    .enable      ((accept | quotient_seen) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (quotient_bits_clk)
+  );
+
+  always_ff @(posedge quotient_bits_clk) begin
+    if (rst || accept) begin
+      quotient_bits_q <= '0;
+    end else begin
+      quotient_bits_q <= limb_length;
     end
   end
 

@@ -3,6 +3,7 @@
 module reciprocal_unit (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [63:0] dtop,
   input  logic [11:0] kd,
@@ -48,27 +49,63 @@ module reciprocal_unit (
   assign difference = {1'b0, shifted} + {1'b1, ~divisor};
   assign take = remainder[63] | ~difference[64];
 
+  logic divisor_clk;
+
+  clock_gate u_divisor_gate (
+    .clk         (clk),
+    .enable      (accept | rst),
+    .test_enable (scan_en),
+    .gated_clk   (divisor_clk)
+  );
+
+  always_ff @(posedge divisor_clk) begin
+    divisor <= dtop;
+    kd_q <= kd;
+  end
+
   // The top quotient bit is always 1, so the start loads the remainder after it, 2^64 - 1 - dtop.
-  always_ff @(posedge clk) begin
+  logic remainder_clk;
+
+  clock_gate u_remainder_gate (
+    .clk         (clk),
+    .enable      (accept | busy | rst),
+    .test_enable (scan_en),
+    .gated_clk   (remainder_clk)
+  );
+
+  always_ff @(posedge remainder_clk) begin
     if (accept) begin
-      divisor <= dtop;
-      kd_q <= kd;
       remainder <= ~dtop;
       quotient <= 63'd1;
-      remaining <= 6'd62;
-    end else if (busy) begin
+    end else begin
       remainder <= take ? difference[63:0] : shifted;
       quotient <= {quotient[61:0], take};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      remaining <= 6'd62;
+    end else if (busy) begin
       remaining <= remaining - 6'd1;
     end
   end
 
   // Hold the result until the next division ends, so a new start leaves mu and kd_out in use.
-  always_ff @(posedge clk) begin
+  logic mu_clk;
+
+  clock_gate u_mu_gate (
+    .clk         (clk),
+    .enable      ((busy & last) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (mu_clk)
+  );
+
+  always_ff @(posedge mu_clk) begin
     if (rst) begin
       mu <= 64'd0;
       kd_out <= 12'd0;
-    end else if (busy & last) begin
+    end else begin
       mu <= {quotient, take};
       kd_out <= kd_q;
     end

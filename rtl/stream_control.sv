@@ -280,10 +280,17 @@ module stream_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!waiting_valid && op_valid && state != STATE_IDLE) begin
-      waiting_op <= op;
-    end
+  logic waiting_clk;
+
+  clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      ((!waiting_valid & op_valid & (state != STATE_IDLE)) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk) begin
+    waiting_op <= op;
   end
 
   // decode the operation
@@ -389,42 +396,56 @@ module stream_control
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      opcode <= incoming.opcode;
-      src_a <= incoming.src_a;
-      src_b <= incoming.src_b;
-      src_l <= incoming.src_l;
-      length_a <= incoming.meta_a.len;
-      length_b <= incoming.meta_b.len;
-      length_l <= incoming.meta_l.len;
-      limit_a <= decode_limit_a;
-      limit_b <= decode_limit_b;
-      offset_a <= decode_offset_a;
-      offset_b <= decode_offset_b;
-      reads_a <= decode_reads_a;
-      reads_b <= decode_reads_b;
-      from_cofactor <= (incoming.opcode == OP_FILL);
-      to_cofactor <= (incoming.opcode == OP_SPILL);
-      uses_array <= decode_array;
-      gap <= (incoming.opcode == OP_MAT || incoming.opcode == OP_MATL) ? GAP_MAT : GAP_SINGLE;
-      region <= incoming.region;
-      lehmer_limb <= bits_less_one[10:6];
-      truncate <= decode_truncate;
-      truncate_last <= incoming.shift[6:0] - 7'd1;
-    end
+  logic operation_clk;
+
+  clock_gate u_operation_gate (
+    .clk         (clk),
+    .enable      (accept | rst),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk) begin
+    opcode <= incoming.opcode;
+    src_a <= incoming.src_a;
+    src_b <= incoming.src_b;
+    src_l <= incoming.src_l;
+    length_a <= incoming.meta_a.len;
+    length_b <= incoming.meta_b.len;
+    length_l <= incoming.meta_l.len;
+    limit_a <= decode_limit_a;
+    limit_b <= decode_limit_b;
+    offset_a <= decode_offset_a;
+    offset_b <= decode_offset_b;
+    reads_a <= decode_reads_a;
+    reads_b <= decode_reads_b;
+    from_cofactor <= (incoming.opcode == OP_FILL);
+    to_cofactor <= (incoming.opcode == OP_SPILL);
+    uses_array <= decode_array;
+    gap <= (incoming.opcode == OP_MAT || incoming.opcode == OP_MATL) ? GAP_MAT : GAP_SINGLE;
+    region <= incoming.region;
+    lehmer_limb <= bits_less_one[10:6];
+    truncate <= decode_truncate;
+    truncate_last <= incoming.shift[6:0] - 7'd1;
   end
 
   // result side, loaded with the handover of an overlapped operation
-  always_ff @(posedge clk) begin
-    if (back_load) begin
-      dst0 <= incoming.dst0;
-      dst1 <= incoming.dst1;
-      uses_alu <= decode_alu;
-      array_items <= decode_array;
-      writes_banks <= decode_alu && incoming.opcode != OP_CMP && incoming.opcode != OP_SPILL
-        || decode_array;
-    end
+  logic result_side_clk;
+
+  clock_gate u_result_side_gate (
+    .clk         (clk),
+    .enable      (back_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (result_side_clk)
+  );
+
+  always_ff @(posedge result_side_clk) begin
+    dst0 <= incoming.dst0;
+    dst1 <= incoming.dst1;
+    uses_alu <= decode_alu;
+    array_items <= decode_array;
+    writes_banks <= decode_alu && incoming.opcode != OP_CMP && incoming.opcode != OP_SPILL
+      || decode_array;
   end
 
   always_ff @(posedge clk) begin
@@ -436,45 +457,41 @@ module stream_control
   end
 
   // ALU controls
-  always_ff @(posedge clk) begin
-    if (back_load) begin
-      alu_invert_a <= (incoming.opcode == OP_NEG);
-      alu_invert_b <= (incoming.opcode == OP_SUB) || (incoming.opcode == OP_CMP);
-      alu_use_b <= (incoming.opcode == OP_ADD) || (incoming.opcode == OP_SUB) || (incoming.opcode == OP_CMP);
-      alu_carry_init <= (incoming.opcode == OP_NEG) || (incoming.opcode == OP_SUB) || (incoming.opcode == OP_CMP);
-      alu_absolute <= (incoming.opcode == OP_ABS);
-      alu_shift_select <= (incoming.opcode == OP_SHL) || (incoming.opcode == OP_SHR);
-      if (incoming.opcode == OP_SHL) begin
-        alu_shift_amount <= 7'd64 - 7'(shift_bits);
-      end else begin
-        alu_shift_amount <= 7'(shift_bits);
-      end
-      alu_set_immediate <= (incoming.opcode == OP_SETI);
-      alu_immediate <= incoming.imm;
+  always_ff @(posedge result_side_clk) begin
+    alu_invert_a <= (incoming.opcode == OP_NEG);
+    alu_invert_b <= (incoming.opcode == OP_SUB) || (incoming.opcode == OP_CMP);
+    alu_use_b <= (incoming.opcode == OP_ADD) || (incoming.opcode == OP_SUB) || (incoming.opcode == OP_CMP);
+    alu_carry_init <= (incoming.opcode == OP_NEG) || (incoming.opcode == OP_SUB) || (incoming.opcode == OP_CMP);
+    alu_absolute <= (incoming.opcode == OP_ABS);
+    alu_shift_select <= (incoming.opcode == OP_SHL) || (incoming.opcode == OP_SHR);
+    if (incoming.opcode == OP_SHL) begin
+      alu_shift_amount <= 7'd64 - 7'(shift_bits);
+    end else begin
+      alu_shift_amount <= 7'(shift_bits);
     end
+    alu_set_immediate <= (incoming.opcode == OP_SETI);
+    alu_immediate <= incoming.imm;
   end
 
   // array controls, which also give PUSHM its matrix
-  always_ff @(posedge clk) begin
-    if (back_load) begin
-      if (incoming.opcode == OP_MAT || incoming.opcode == OP_MATL) begin
-        multiply_mode <= MODE_MAT;
-      end else if (incoming.opcode == OP_MATROW) begin
-        multiply_mode <= MODE_MATROW;
-      end else begin
-        multiply_mode <= MODE_MUL;
-      end
-      multiply_realign <= (incoming.opcode == OP_MATROW) && incoming.shift[0];
-      if (incoming.opcode == OP_MATROW && incoming.row) begin
-        multiply_u0 <= incoming.u1;
-        multiply_v0 <= incoming.v1;
-      end else begin
-        multiply_u0 <= incoming.u0;
-        multiply_v0 <= incoming.v0;
-      end
-      multiply_u1 <= incoming.u1;
-      multiply_v1 <= incoming.v1;
+  always_ff @(posedge result_side_clk) begin
+    if (incoming.opcode == OP_MAT || incoming.opcode == OP_MATL) begin
+      multiply_mode <= MODE_MAT;
+    end else if (incoming.opcode == OP_MATROW) begin
+      multiply_mode <= MODE_MATROW;
+    end else begin
+      multiply_mode <= MODE_MUL;
     end
+    multiply_realign <= (incoming.opcode == OP_MATROW) && incoming.shift[0];
+    if (incoming.opcode == OP_MATROW && incoming.row) begin
+      multiply_u0 <= incoming.u1;
+      multiply_v0 <= incoming.v1;
+    end else begin
+      multiply_u0 <= incoming.u0;
+      multiply_v0 <= incoming.v0;
+    end
+    multiply_u1 <= incoming.u1;
+    multiply_v1 <= incoming.v1;
   end
 
   // Lehmer controls
@@ -500,12 +517,10 @@ module stream_control
   assign decode_window_offset = (top_limb > 6'd3) ? 5'(top_limb - 6'd3) : 5'd0;
 
   // The bound test refuses the round when W0' has no bit at or above this position.
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      window_offset <= decode_window_offset;
-      window_approximate <= (top_limb > 6'd3);
-      window_position <= 14'(incoming.meta_l.bits) - 14'd1 - 14'({decode_window_offset, 6'd0});
-    end
+  always_ff @(posedge operation_clk) begin
+    window_offset <= decode_window_offset;
+    window_approximate <= (top_limb > 6'd3);
+    window_position <= 14'(incoming.meta_l.bits) - 14'd1 - 14'({decode_window_offset, 6'd0});
   end
 
   // kind of a limb read
@@ -1052,29 +1067,47 @@ module stream_control
     end
   end
 
+  // Keep the step gate closed at the accept of SETI, because that branch loads only the state.
+  logic step_clk;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      ((load & !(accept & (incoming.opcode == OP_SETI))) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    if (rst) begin
+      step <= '0;
+    end else if (state_now == STATE_WINDOW) begin
+      step <= (step_now[2:0] == 3'd5) ? 12'd0 : step_now + 12'd1;
+    end else if (state_now == STATE_PREFETCH) begin
+      step <= '0;
+    end else begin
+      step <= step_now + 12'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= STATE_IDLE;
-      step <= '0;
       column <= '0;
       row_index <= '0;
       flush <= 1'b0;
     end else if (accept && incoming.opcode == OP_SETI) begin
       state <= STATE_WAIT;
     end else if (load && state_now == STATE_WINDOW) begin
-      step <= (step_now[2:0] == 3'd5) ? 12'd0 : step_now + 12'd1;
       column <= '0;
       row_index <= '0;
       flush <= 1'b0;
       state <= (step_now[2:0] == 3'd5) ? STATE_ISSUE : STATE_WINDOW;
     end else if (load && state_now == STATE_PREFETCH) begin
       state <= STATE_ISSUE;
-      step <= '0;
       column <= '0;
       row_index <= '0;
       flush <= 1'b0;
     end else if (load) begin
-      step <= step_now + 12'd1;
       column <= column_now;
       row_index <= row_index_now;
       flush <= flush_now;
@@ -1138,16 +1171,31 @@ module stream_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (done_now && division_op) begin
+  logic meta_clk;
+
+  clock_gate u_meta_gate (
+    .clk         (clk),
+    .enable      (done_now | rst),
+    .test_enable (scan_en),
+    .gated_clk   (meta_clk)
+  );
+
+  always_ff @(posedge meta_clk) begin
+    if (division_op) begin
       result.meta0 <= division_meta0;
       result.meta1 <= division_meta1;
+    end else begin
+      result.meta0 <= alu_meta0;
+      result.meta1 <= alu_meta1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done_now && division_op) begin
       result.cmp_lt <= division_cmp_lt;
       result.cmp_eq <= division_cmp_eq;
       result.overflow <= division_overflow;
     end else if (done_now) begin
-      result.meta0 <= alu_meta0;
-      result.meta1 <= alu_meta1;
       result.cmp_lt <= alu_result_sign;
       result.cmp_eq <= alu_result_zero;
       result.overflow <= alu_overflow;
@@ -1219,20 +1267,41 @@ module stream_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      window_mode <= incoming.imm[1:0];
+  always_ff @(posedge operation_clk) begin
+    window_mode <= incoming.imm[1:0];
+  end
+
+  // Give each pair of bound limbs its own gate, open in the cycle that its read returns.
+  for (genvar pair = 0; pair < 2; pair++) begin : g_bound_pair
+    logic pair_clk;
+
+    clock_gate u_bound_gate (
+      .clk         (clk),
+      .enable      ((tag3.valid & tag3.bound & (tag3.word[0] == 1'(pair))) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      bound_frame[2 * pair] <= bank_read_a_data;
+      bound_frame[2 * pair + 1] <= bank_read_b_data;
     end
-    if (tag3.valid && tag3.bound) begin
-      bound_frame[{tag3.word[0], 1'b0}] <= bank_read_a_data;
-      bound_frame[{tag3.word[0], 1'b1}] <= bank_read_b_data;
-    end
-    if (window_result) begin
-      raw_step <= window_seen;
-      raw_limb <= multiply_result_data;
-      raw_high <= multiply_result_high;
-      raw_mask <= bound_mask;
-    end
+  end
+
+  logic raw_clk;
+
+  clock_gate u_raw_gate (
+    .clk         (clk),
+    .enable      (window_result | rst),
+    .test_enable (scan_en),
+    .gated_clk   (raw_clk)
+  );
+
+  always_ff @(posedge raw_clk) begin
+    raw_step <= window_seen;
+    raw_limb <= multiply_result_data;
+    raw_high <= multiply_result_high;
+    raw_mask <= bound_mask;
   end
 
   // bias and compare each limb
@@ -1267,20 +1336,58 @@ module stream_control
   assign biased[64] = !no_borrow;
   assign raw_less = (raw_limb < saved_limb) || (raw_limb == saved_limb && raw_index != 2'd0 && less);
 
+  logic row0_clk;
+
+  clock_gate u_row0_gate (
+    .clk         (clk),
+    .enable      ((raw_valid & !raw_row) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (row0_clk)
+  );
+
+  always_ff @(posedge row0_clk) begin
+    borrow0 <= biased[64];
+    saved_limb <= raw_limb;
+    reaches <= (raw_index != 2'd0 && reaches) || (|(biased[63:0] & raw_mask));
+    high0 <= raw_high;
+  end
+
   always_ff @(posedge clk) begin
-    if (raw_valid && !raw_row) begin
-      window0[raw_index] <= biased[63:0];
-      borrow0 <= biased[64];
-      saved_limb <= raw_limb;
-      reaches <= (raw_index != 2'd0 && reaches) || (|(biased[63:0] & raw_mask));
-      high0 <= raw_high;
-    end
     if (raw_valid && raw_row) begin
-      if (raw_index != 2'd3) begin
-        window1[raw_index] <= biased[63:0];
-      end
       borrow1 <= biased[64];
       less <= raw_less;
+    end
+  end
+
+  // Give each window limb its own gate, open in the cycle that its row 0 result arrives.
+  for (genvar entry = 0; entry < 4; entry++) begin : g_window0_entry
+    logic entry_clk;
+
+    clock_gate u_window0_gate (
+      .clk         (clk),
+      .enable      ((raw_valid & !raw_row & (raw_index == 2'(entry))) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      window0[entry] <= biased[63:0];
+    end
+  end
+
+  // Gate row 1 limbs the same way. Its top limb is not stored, since the select takes it from the adder.
+  for (genvar entry = 0; entry < 3; entry++) begin : g_window1_entry
+    logic entry_clk;
+
+    clock_gate u_window1_gate (
+      .clk         (clk),
+      .enable      ((raw_valid & raw_row & (raw_index == 2'(entry))) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      window1[entry] <= biased[63:0];
     end
   end
 
@@ -1368,7 +1475,7 @@ module stream_control
     end
   end
 
-  // capture the Lehmer operands and the popped matrix
+  // capture the Lehmer operands
   // The unit takes its operands at start, so the bound limbs go to it
   // straight from the banks in the cycle they arrive.
   logic [63:0] fetch_a_hi;
@@ -1389,25 +1496,65 @@ module stream_control
   assign lehmer_refuse = window_start && window_refuse;
   assign pop_loaded = tag3.valid && tag3.last && opcode == OP_POPM;
 
-  always_ff @(posedge clk) begin
-    if (tag3.valid && (opcode == OP_LEHMER || tag3.fetch)) begin
-      if (tag3.word[0]) begin
-        fetch_b_hi <= bank_read_a_data;
-        fetch_b_lo <= bank_read_b_data;
-      end else begin
-        fetch_a_hi <= bank_read_a_data;
-        fetch_a_lo <= bank_read_b_data;
-      end
-    end
-    if (tag3.valid && opcode == OP_POPM) begin
-      if (tag3.word[0]) begin
-        result.u1 <= cofactor_read_data[31:0];
-        result.v1 <= cofactor_read_data[63:32];
-      end else begin
-        result.u0 <= cofactor_read_data[31:0];
-        result.v0 <= cofactor_read_data[63:32];
-      end
-    end
+  logic fetch_word;
+  logic fetch_a_clk;
+  logic fetch_b_clk;
+
+  assign fetch_word = tag3.valid && (opcode == OP_LEHMER || tag3.fetch);
+
+  clock_gate u_fetch_a_gate (
+    .clk         (clk),
+    .enable      ((fetch_word & !tag3.word[0]) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_a_clk)
+  );
+
+  always_ff @(posedge fetch_a_clk) begin
+    fetch_a_hi <= bank_read_a_data;
+    fetch_a_lo <= bank_read_b_data;
+  end
+
+  clock_gate u_fetch_b_gate (
+    .clk         (clk),
+    .enable      ((fetch_word & tag3.word[0]) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_b_clk)
+  );
+
+  always_ff @(posedge fetch_b_clk) begin
+    fetch_b_hi <= bank_read_a_data;
+    fetch_b_lo <= bank_read_b_data;
+  end
+
+  // capture the popped matrix
+  logic pop_word;
+  logic pop_row0_clk;
+  logic pop_row1_clk;
+
+  assign pop_word = tag3.valid && opcode == OP_POPM;
+
+  clock_gate u_pop_row0_gate (
+    .clk         (clk),
+    .enable      ((pop_word & !tag3.word[0]) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (pop_row0_clk)
+  );
+
+  always_ff @(posedge pop_row0_clk) begin
+    result.u0 <= cofactor_read_data[31:0];
+    result.v0 <= cofactor_read_data[63:32];
+  end
+
+  clock_gate u_pop_row1_gate (
+    .clk         (clk),
+    .enable      ((pop_word & tag3.word[0]) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (pop_row1_clk)
+  );
+
+  always_ff @(posedge pop_row1_clk) begin
+    result.u1 <= cofactor_read_data[31:0];
+    result.v1 <= cofactor_read_data[63:32];
   end
 
   // ALU operands
@@ -1472,6 +1619,7 @@ module stream_control
   ) u_division (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .accept         (accept),
     .incoming       (incoming),
     .beat_request   (division_beat_request),
