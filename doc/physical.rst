@@ -361,8 +361,14 @@ At the 0.064 um M7 pitch, a stripe is 1.024 um wide and the stripes repeat
 every 3.072 um, which leaves gaps of 2.048 um for the block. The flow puts a
 routing blockage over each stripe for the whole die height, so no block wire
 lands there. The LEF abstract must obstruct M7 everywhere except on these
-stripes. In the latest trial the die is 2,997 M7 tracks wide, and 62 stripes
-reserve 992 of them (33.1%).
+stripes. The 2.0 die is 198.612 um wide, which holds 3,103 M7 tracks. The
+last whole stripe starts at track 3,040, so 64 stripes reserve 1,024 of the
+tracks (33.0%). These are the figures that the ``check-m7`` run on the final
+layout of release 2.0 (the DEF listed in ``runs/release_2_0.sha256``)
+printed::
+
+   64 stripes reserve 1024 of 3103 M7 tracks (33.0%); the DEF holds 64 M7 routing blockages
+   check-m7: PASS, 0 block shapes on 64 stripes, abstract 65 of 65 gaps obstructed
 
 The M7 power straps stand in the middle of every fourth gap. They take
 10.5% of the M7 width, so the block keeps about 56% of M7 for its own
