@@ -153,8 +153,10 @@ $(FLOW)/units.png: $(FINAL).def flow/unit_picture.py
 bus-lengths:
 	$(PYTHON) scripts/bus_lengths.py --def $(FINAL).def
 
-# Worst path of each class on sign-off's parasitics, setup at SS and hold at FF, one session each
-# GRADE names the sign-off run whose parasitics are read and the core period that the paths are timed at.
+# Worst path of each class on sign-off's layout and parasitics, setup at SS and hold at FF, one session each
+# GRADE names the sign-off run whose layout and parasitics are read and the core period that the paths are timed at.
+# The sessions run in OpenROAD, whose timer sign-off uses. The layout tool's timer takes the inputs of a gate that
+# share one net as switching together, which cost such paths up to 11 ps, and it moved the port budgets' reference.
 GRADE ?= 1ghz
 grade_config_850mhz = $(BLOCK)
 grade_config_1ghz = $(BLOCK)_1ghz
@@ -162,19 +164,20 @@ grade_period_850mhz = $(PERIOD_850MHZ)
 grade_period_1ghz = $(PERIOD_1GHZ)
 SIGNOFF_OUT ?= build/signoff/$(grade_config_$(GRADE))
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
+SIGNOFF_LAYOUT = $(SIGNOFF_OUT)/layout/final.odb
 PATHS_DIR = $(FLOW)/paths/$(GRADE)
-path_class = SPEF=$(SIGNOFF_SPEF)/$(3).spef CORNER=$(2) MODE=$(1) FLOW_DIR=$(FLOW) PATHS_DIR=$(PATHS_DIR) \
-  CORE_PERIOD_PS=$(grade_period_$(GRADE)) $(LAYOUT) -log $(FLOW)/logs/paths_$(GRADE)_$(1)_$(2).log flow/path_classes.tcl > /dev/null
 
 paths: $(FINAL).def
 	@[ -n "$(grade_period_$(GRADE))" ] || { echo "paths: FAIL, unknown grade $(GRADE)"; exit 1; }
-	@for file in $(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef; do \
+	@for file in $(SIGNOFF_LAYOUT) $(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef; do \
 	  [ -s $$file ] || { echo "paths: FAIL, cannot run: $$file is missing; run the sign-off first"; exit 1; }; done
-	@echo "paths: grade $(GRADE), core period $(grade_period_$(GRADE)) ps, parasitics of $(SIGNOFF_OUT)"
-	$(call path_class,func,ss,SS)
-	$(call path_class,func,ff,FF)
-	$(call path_class,shift,ss,SS)
-	$(call path_class,shift,ff,FF)
+	@echo "paths: grade $(GRADE), core period $(grade_period_$(GRADE)) ps, layout and parasitics of $(SIGNOFF_OUT)"
+	@mkdir -p $(FLOW)/logs
+	@printf '%s\n' "func ss SS" "func ff FF" "shift ss SS" "shift ff FF" | xargs -P 4 -L 1 sh -c 'echo "paths: $$0 at $$1"; \
+	  SPEF=$(SIGNOFF_SPEF)/$$2.spef SIGNOFF_LAYOUT=$(SIGNOFF_LAYOUT) CORNER=$$1 MODE=$$0 FLOW_DIR=$(FLOW) PATHS_DIR=$(PATHS_DIR) \
+	  CORE_PERIOD_PS=$(grade_period_$(GRADE)) openroad -no_init -no_splash -threads 1 -exit flow/path_classes.tcl \
+	  > $(FLOW)/logs/paths_$(GRADE)_$$0_$$1.log 2>&1 \
+	  || { echo "paths: FAIL, $$0 at $$1: $$(tail -1 $(FLOW)/logs/paths_$(GRADE)_$$0_$$1.log)"; exit 1; }'
 	@cat $(PATHS_DIR)/func.ss.txt $(PATHS_DIR)/func.ff.txt $(PATHS_DIR)/shift.ss.txt $(PATHS_DIR)/shift.ff.txt
 
 # Power of the signed-off layout by unit and register group, with the RTL of REVISION

@@ -7,19 +7,65 @@ set mode $::env(MODE)
 set paths_dir [expr {[info exists ::env(PATHS_DIR)] ? $::env(PATHS_DIR) : "$flow_dir/paths"}]
 file mkdir $paths_dir
 
-# Read the final database and sign-off's extracted wires at one corner
-read_corner_stage final/$block_name $corner
-read_spef $::env(SPEF)
+# Read the corner's libraries and the layout that sign-off exported
+# The SPEF was extracted from this database, so every net name in it is found here.
+define_corners $corner
+set tag [dict get $corner_files $corner]
+foreach flavour $threshold_flavours {
+  dict for {group release} $library_releases {
+    read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_${release}.lib*]
+  }
+}
+read_liberty -corner $corner $platform_dir/lib/NLDM/$macro_master.lib
+read_db $::env(SIGNOFF_LAYOUT)
+
+# Find the SPEF's divider
+set spef $::env(SPEF)
+set channel [open $spef]
+set divider ""
+while {[gets $channel line] >= 0 && ![string match {\*D_NET*} $line]} {
+  if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+}
+close $channel
+if {$divider eq ""} {
+  error "paths: $spef has no DIVIDER line"
+}
+
+# Read the extracted wires under that divider
+# Read under the default one, the names that hold a slash miss their pins, and those nets lose
+# part of their wires with warnings only.
+sta::set_path_divider $divider
+read_spef $spef
+sta::set_path_divider /
+
+# Fail on nets that the SPEF covers only in part
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "paths: cannot read the parasitic annotation report"
+}
+if {$partial} {
+  error "paths: $partial drivers of $spef are partly unannotated"
+}
+puts "paths: every annotated net of $spef reaches all its pins"
+
+# Read the constraints after the wires, since the port budgets count from the clock's mean arrival
 set ::clock_tree_built 1
 read_constraints constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Registers and macros of a unit, by name, less those of an inner unit
+set register_cells [dict create]
+foreach cell [all_registers -cells] {
+  dict set register_cells [get_full_name $cell] 1
+}
 proc registers {pattern {except ""}} {
   set found {}
   foreach cell [get_cells -quiet $pattern] {
-    if {$except ne "" && [string match $except [get_full_name $cell]]} continue
-    if {[get_property [get_property $cell liberty_cell] is_sequential] || [string match fakeram* [get_property $cell ref_name]]} {
+    set name [get_full_name $cell]
+    if {$except ne "" && [string match $except $name]} continue
+    if {[dict exists $::register_cells $name]} {
       lappend found $cell
     }
   }
