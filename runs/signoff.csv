@@ -28,32 +28,3 @@ squaring_engine_1ghz,squaring_time_ns,2803
 squaring_engine_1ghz,synth_cells,70709
 squaring_engine_1ghz,timed_endpoints,58981
 squaring_engine_1ghz,wire_length_um,601553
-squaring_engine_eco1,bench_cycles_per_squaring,2803
-squaring_engine_eco1,cell_area_um2,11477.1
-squaring_engine_eco1,core_area_um2,26192.4
-squaring_engine_eco1,die_area_um2,27648.1
-squaring_engine_eco1,excepted_endpoints,1482
-squaring_engine_eco1,exceptions,13
-squaring_engine_eco1,hold_slack_ns,0.007818
-squaring_engine_eco1,max_delays_ns,15.176
-squaring_engine_eco1,period_ns,1.176
-squaring_engine_eco1,power_mw,55.8748
-squaring_engine_eco1,setup_slack_ns,0.231128
-squaring_engine_eco1,synth_cells,70709
-squaring_engine_eco1,timed_endpoints,58970
-squaring_engine_eco1,wire_length_um,614899
-squaring_engine_eco1_1ghz,bench_cycles_per_squaring,2803
-squaring_engine_eco1_1ghz,cell_area_um2,11477.1
-squaring_engine_eco1_1ghz,core_area_um2,26192.4
-squaring_engine_eco1_1ghz,die_area_um2,27648.1
-squaring_engine_eco1_1ghz,excepted_endpoints,1482
-squaring_engine_eco1_1ghz,exceptions,13
-squaring_engine_eco1_1ghz,hold_slack_ns,0.007818
-squaring_engine_eco1_1ghz,max_delays_ns,15
-squaring_engine_eco1_1ghz,period_ns,1
-squaring_engine_eco1_1ghz,power_mw,65.8853
-squaring_engine_eco1_1ghz,setup_slack_ns,0.055128
-squaring_engine_eco1_1ghz,squaring_time_ns,2803
-squaring_engine_eco1_1ghz,synth_cells,70709
-squaring_engine_eco1_1ghz,timed_endpoints,58970
-squaring_engine_eco1_1ghz,wire_length_um,614899
