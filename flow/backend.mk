@@ -8,7 +8,7 @@ ECO = $(FLOW)/eco/$(BLOCK)
 BACKEND_FILES = flow/backend.tcl $(STAGE_FILES)
 SIGNOFF_PARASITICS = $(wildcard build/signoff/$(BLOCK)/report.json build/signoff/$(BLOCK)/parasitics/*.spef)
 
-.PHONY: cts route final gds views handoff-views eco layout-picture unit-picture placed-units column-congestion bus-lengths paths
+.PHONY: cts route final gds views handoff-views eco layout-picture unit-picture placed-units column-congestion bus-lengths paths power-groups gate-spread
 
 # Content hashes
 $(FLOW)/hash/cts.sha: $(FLOW)/hash/repair.sha flow/cts.tcl constraints/func.sdc $(BACKEND_FILES)
@@ -183,3 +183,7 @@ paths: $(FINAL).def
 # Power of the signed-off layout by unit and register group, with the RTL of REVISION
 power-groups:
 	$(PYTHON) scripts/power_groups.py --revision $(or $(REVISION),HEAD) --signoff build/signoff --work $(or $(WORK),build/power_groups)
+
+# Register-group clock gates of the routed layout, with the span of the registers that each one clocks
+gate-spread: $(FINAL).def
+	$(PYTHON) scripts/gate_spread.py --def $(FINAL).def --netlist $(FINAL).v
