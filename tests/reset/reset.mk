@@ -1,7 +1,7 @@
 # Planted clock faults of the reset check
 
 RESET_FAULT_DIR = $(CHECKS)/reset_fault
-RESET_FAULTS := untraced-clock closed-gate
+RESET_FAULTS := untraced-clock closed-gate closed-apb-gate
 
 .PHONY: check-reset-fault
 
@@ -9,7 +9,8 @@ RESET_FAULTS := untraced-clock closed-gate
 # The target passes only when check-reset fails and names the faulted cell. In the first copy the
 # first flop behind the first gate is clocked through an AND2 of its own clock. The flop still sees
 # every edge, but the tracer does not follow an AND2. In the second copy the enable of the first gate
-# is tied low, so the gate passes no edge during reset.
+# is tied low, so the gate passes no edge during reset. In the third the first ungated APB flop is
+# clocked through a new gate whose enable is tied low, so it passes no apb_clk edge during the APB reset.
 check-reset-fault: $(CELL_MODELS)
 	$(call flat_netlist,$(RESET_NETLIST))
 	$(call need,$(SYNTH_NETLIST) $(RESET_NETLIST))
@@ -24,7 +25,8 @@ check-reset-fault: $(CELL_MODELS)
 	    RESET_NETLIST=$$run/squaring_engine.v RESET_DIR=$$run > $$run/check.log 2>&1; status=$$?; \
 	  case $$fault in \
 	    untraced-clock) marker="^reset: clock source unknown: |^gated_flops: FAIL"; ;; \
-	    closed-gate) marker=" passes 0 of "; ;; \
+	    closed-gate) marker=" passes 0 of [1-9][0-9]* "; ;; \
+	    closed-apb-gate) marker=" on apb_clk passes 0 of [1-9][0-9]* apb_clk cycles"; ;; \
 	  esac; \
 	  grep -F "$$target" $$run/check.log | grep -E "$$marker" | head -5; \
 	  if [ $$status -ne 0 ] && grep -q "^check-reset: FAIL" $$run/check.log \

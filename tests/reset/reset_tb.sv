@@ -55,21 +55,27 @@ module reset_tb;
   string       register_gate [string];
   bit          register_reset [string];
 
-  // Gates and gated SRAM clock pins, each with the gate or clock that feeds it
+  // Gates and gated SRAM clock pins, each with the gate or clock that feeds it and its clock
   string       clock_parent [string];
+  string       clock_domain [string];
   int unsigned gate_flops [string];
   int unsigned gate_macros [string];
 
   // List the gates and their loads, and report what the tracer could not cover
   `define GATED_FLOP(GATE, REGISTER, HAS_RESET, VALUE) \
     gate_flops[GATE] = gate_flops.exists(GATE) ? gate_flops[GATE] + 1 : 1;
-  `define GATED_MACRO(GATE, MACRO, LEVEL, VALUE) \
+  `define GATED_MACRO(GATE, MACRO, CLOCK, LEVEL, VALUE) \
     begin \
       gate_macros[GATE] = gate_macros.exists(GATE) ? gate_macros[GATE] + 1 : 1; \
       clock_parent[{MACRO, " clock pin"}] = GATE; \
+      clock_domain[{MACRO, " clock pin"}] = CLOCK; \
     end
-  `define GATED_CLOCK(GATE, PARENT, LEVEL, VALUE) \
-    clock_parent[GATE] = PARENT;
+  `define GATED_CLOCK(GATE, PARENT, CLOCK, LEVEL, VALUE) \
+    begin \
+      clock_parent[GATE] = PARENT; \
+      clock_domain[GATE] = CLOCK; \
+    end
+  `define DOMAIN_RESET(CLOCK, LEVEL, VALUE)
   `define UNTRACED_CLOCK(NAME, WHERE) \
     begin \
       clock_faults++; \
@@ -88,6 +94,7 @@ module reset_tb;
   `undef GATED_FLOP
   `undef GATED_MACRO
   `undef GATED_CLOCK
+  `undef DOMAIN_RESET
   `undef UNTRACED_CLOCK
   `undef GATE_FAULT
 
@@ -104,8 +111,9 @@ module reset_tb;
         if (HAS_RESET) unknown_reset++; else unknown_unreset++; \
       end \
     end
-  `define GATED_MACRO(GATE, MACRO, LEVEL, VALUE)
-  `define GATED_CLOCK(GATE, PARENT, LEVEL, VALUE)
+  `define GATED_MACRO(GATE, MACRO, CLOCK, LEVEL, VALUE)
+  `define GATED_CLOCK(GATE, PARENT, CLOCK, LEVEL, VALUE)
+  `define DOMAIN_RESET(CLOCK, LEVEL, VALUE)
   `define UNTRACED_CLOCK(NAME, WHERE)
   `define GATE_FAULT(GATE, FAULT)
 
@@ -129,22 +137,47 @@ module reset_tb;
   `undef GATED_FLOP
   `undef GATED_MACRO
   `undef GATED_CLOCK
+  `undef DOMAIN_RESET
   `undef UNTRACED_CLOCK
   `undef GATE_FAULT
 
-  // Count the core clock cycles that each gate and gated clock pin passes while the core is in reset
-  // A cycle counts only when the pin is low after the fall and high after the rise, so a gated clock
-  // that is stuck, or unknown, never passes.
+  // Count the cycles of its own clock that each gate and gated clock pin passes while its domain is in reset
+  // A cycle counts when the synchronized reset is asserted after the fall, because the gate takes its
+  // enable while the clock is low. The pin must be low after the fall and high after the rise, so a
+  // gated clock that is stuck, or unknown, never passes.
   int unsigned clock_cycles [string];
   bit          clock_low [string];
-  int unsigned reset_cycles;
-  bit          reset_fall_seen;
+  int unsigned reset_cycles [string];
+  bit          in_reset [string];
 
   `define GATED_FLOP(GATE, REGISTER, HAS_RESET, VALUE)
-  `define GATED_MACRO(GATE, MACRO, LEVEL, VALUE) \
-    sample_clock({MACRO, " clock pin"}, LEVEL, VALUE, rise);
-  `define GATED_CLOCK(GATE, PARENT, LEVEL, VALUE) \
-    sample_clock(GATE, LEVEL, VALUE, rise);
+  `define GATED_MACRO(GATE, MACRO, CLOCK, LEVEL, VALUE)
+  `define GATED_CLOCK(GATE, PARENT, CLOCK, LEVEL, VALUE)
+  `define DOMAIN_RESET(CLOCK, LEVEL, VALUE) \
+    if (CLOCK == clock && VALUE === LEVEL) asserted = 1'b1;
+  `define UNTRACED_CLOCK(NAME, WHERE)
+  `define GATE_FAULT(GATE, FAULT)
+
+  function automatic bit reset_asserted(string clock);
+    bit asserted;
+    asserted = 1'b0;
+    `include "gated_flops.svh"
+    return asserted;
+  endfunction
+
+  `undef GATED_FLOP
+  `undef GATED_MACRO
+  `undef GATED_CLOCK
+  `undef DOMAIN_RESET
+  `undef UNTRACED_CLOCK
+  `undef GATE_FAULT
+
+  `define GATED_FLOP(GATE, REGISTER, HAS_RESET, VALUE)
+  `define GATED_MACRO(GATE, MACRO, CLOCK, LEVEL, VALUE) \
+    if (CLOCK == clock) sample_clock({MACRO, " clock pin"}, LEVEL, VALUE, rise);
+  `define GATED_CLOCK(GATE, PARENT, CLOCK, LEVEL, VALUE) \
+    if (CLOCK == clock) sample_clock(GATE, LEVEL, VALUE, rise);
+  `define DOMAIN_RESET(CLOCK, LEVEL, VALUE)
   `define UNTRACED_CLOCK(NAME, WHERE)
   `define GATE_FAULT(GATE, FAULT)
 
@@ -157,28 +190,37 @@ module reset_tb;
     end
   endfunction
 
-  function automatic void check_gate_clocks(bit rise);
+  function automatic void check_gate_clocks(string clock, bit rise);
     `include "gated_flops.svh"
   endfunction
 
   `undef GATED_FLOP
   `undef GATED_MACRO
   `undef GATED_CLOCK
+  `undef DOMAIN_RESET
   `undef UNTRACED_CLOCK
   `undef GATE_FAULT
 
-  // The synchronizer asserts the core reset within two edges, so sample from 20 ns on.
-  always @(core_clk) begin
-    if ($time >= 20 && core_rst_n === 1'b0) begin
-      #0.1;
-      if (core_clk === 1'b0) begin
-        reset_fall_seen = 1'b1;
-        check_gate_clocks(1'b0);
-      end else if (reset_fall_seen) begin
-        reset_cycles++;
-        check_gate_clocks(1'b1);
-      end
+  // Sample each domain shortly after every edge of its clock
+  function automatic void sample_domain(string clock, logic level);
+    if (!reset_cycles.exists(clock)) reset_cycles[clock] = 0;
+    if (level === 1'b0) begin
+      in_reset[clock] = reset_asserted(clock);
+      if (in_reset[clock]) check_gate_clocks(clock, 1'b0);
+    end else if (level === 1'b1 && in_reset.exists(clock) && in_reset[clock]) begin
+      reset_cycles[clock]++;
+      check_gate_clocks(clock, 1'b1);
     end
+  endfunction
+
+  always @(core_clk) begin
+    #0.1;
+    sample_domain("core_clk", core_clk);
+  end
+
+  always @(apb_clk) begin
+    #0.1;
+    sample_domain("apb_clk", apb_clk);
   end
 
   // Count with a plural
@@ -218,8 +260,6 @@ module reset_tb;
     output_faults = 0;
     gate_faults = 0;
     clock_faults = 0;
-    reset_cycles = 0;
-    reset_fall_seen = 1'b0;
     watching = 1'b0;
     read_gates();
 
@@ -227,19 +267,6 @@ module reset_tb;
     $display("reset: both resets asserted for %0.0f ns", RESET_LENGTH);
     #(RESET_LENGTH);
     watching = 1'b1;
-    foreach (clock_parent[name]) begin
-      string loads;
-      loads = "";
-      if (gate_flops.exists(name) || gate_macros.exists(name)) begin
-        loads = {", ", count(gate_flops.exists(name) ? gate_flops[name] : 0, "flop"), " and ",
-                 count(gate_macros.exists(name) ? gate_macros[name] : 0, "macro"), " behind it"};
-      end
-      $display("reset: %s on %s passes %0d of %0d core clock cycles during reset%s", name, clock_parent[name],
-               clock_cycles.exists(name) ? clock_cycles[name] : 0, reset_cycles, loads);
-      if (reset_cycles == 0 || !clock_cycles.exists(name) || clock_cycles[name] != reset_cycles) begin
-        gate_faults++;
-      end
-    end
     check_outputs("release");
     check_gated_flops("at release");
     core_rst_n = 1'b1;
@@ -250,6 +277,31 @@ module reset_tb;
     #(WATCH);
     watching = 1'b0;
     check_gated_flops("after the release");
+
+    // judge the gates once both synchronized resets have ended
+    foreach (reset_cycles[clock]) begin
+      $display("reset: %s had %0d cycles with its synchronized reset asserted", clock, reset_cycles[clock]);
+    end
+    foreach (clock_parent[name]) begin
+      string clock;
+      int unsigned cycles;
+      int unsigned passed;
+      string loads;
+      clock = clock_domain[name];
+      cycles = reset_cycles.exists(clock) ? reset_cycles[clock] : 0;
+      passed = clock_cycles.exists(name) ? clock_cycles[name] : 0;
+      loads = "";
+      if (gate_flops.exists(name) || gate_macros.exists(name)) begin
+        loads = {", ", count(gate_flops.exists(name) ? gate_flops[name] : 0, "flop"), " and ",
+                 count(gate_macros.exists(name) ? gate_macros[name] : 0, "macro"), " behind it"};
+      end
+      $display("reset: %s on %s passes %0d of %0d %s cycles during reset%s", name, clock_parent[name], passed, cycles,
+               clock, loads);
+      if (cycles == 0 || passed != cycles) begin
+        gate_faults++;
+      end
+    end
+
     // Data registers without a reset may stay unknown: a reset valid or state bit qualifies them.
     failures = output_faults + gate_faults + unknown_reset + clock_faults;
     $display("reset: control outputs known in %0d of %0d samples", output_checks - output_faults, output_checks);
