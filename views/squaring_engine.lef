@@ -1,4 +1,4 @@
-# Written by flow/views.tcl (make views) from the design inputs of commit d8e7ea5
+# Written by flow/views.tcl (make views) from the design inputs of commit 46d497f
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
