@@ -159,6 +159,7 @@ module datapath_tb;
   ) u_stream (
     .clk                        (clk),
     .rst                        (rst),
+    .scan_en                    (1'b0),
     .op_valid                   (op_valid),
     .op_ready                   (op_ready),
     .op                         (op),
@@ -257,6 +258,7 @@ module datapath_tb;
   operand_banks u_banks (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (1'b0),
     .read_a_valid    (bank_read_a_valid),
     .read_a_kind     (bank_read_a_kind),
     .read_a_slot     (bank_read_a_slot),
@@ -286,6 +288,7 @@ module datapath_tb;
   cofactor_store u_cofactor (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (1'b0),
     .access_valid   (cofactor_valid),
     .access_write   (cofactor_write),
     .access_queue   (cofactor_queue),
@@ -302,6 +305,7 @@ module datapath_tb;
   ) u_multiply (
     .clk               (multiply_clk),
     .rst               (rst),
+    .scan_en           (1'b0),
     .mode              (multiply_mode),
     .realign           (multiply_realign),
     .u0                (multiply_u0),
@@ -326,6 +330,7 @@ module datapath_tb;
   limb_alu u_alu (
     .clk             (alu_clk),
     .rst             (rst),
+    .scan_en         (1'b0),
     .clear           (alu_clear),
     .invert_a        (alu_invert_a),
     .invert_b        (alu_invert_b),

@@ -13,6 +13,7 @@
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 lanes=${1:?usage: verilate.sh LANES}
 model=$root/build/datapath/verilator_$lanes
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$model"
 cd "$root" || exit 1
 
@@ -20,12 +21,12 @@ cd "$root" || exit 1
   flock 9
 
   # list the sources
-  printf '%s\n' rtl/engine_pkg.sv tb/models/fakeram_256x64.sv rtl/sram_256x64.sv \
+  printf '%s\n' rtl/engine_pkg.sv tb/models/fakeram_256x64.sv rtl/clock_gate.sv rtl/sram_256x64.sv \
     rtl/limb_prefix_adder.sv rtl/limb_bit_length.sv rtl/limb_length_tracker.sv rtl/limb_alu.sv \
     rtl/multiply_csa_tree.sv rtl/multiply_lane.sv rtl/multiply_array.sv rtl/operand_banks.sv \
     rtl/cofactor_store.sv rtl/reciprocal_unit.sv rtl/division_step.sv rtl/stream_control.sv \
     tests/unit/datapath/lehmer_standin.sv tests/unit/datapath/datapath_tb.sv \
-    > "$model/files.f.new"
+    "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$model/files.f.new"
   cmp -s "$model/files.f.new" "$model/files.f" || mv "$model/files.f.new" "$model/files.f"
   rm -f "$model/files.f.new"
 

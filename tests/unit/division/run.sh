@@ -7,6 +7,7 @@
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${WORK:-$root/build/division/unit}
 here=$root/tests/unit/division
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 rounds=${ROUNDS:-24}
 passed=0
 failed=0
@@ -24,11 +25,12 @@ step() {
 }
 
 # list the sources
-printf '%s\n' rtl/engine_pkg.sv tb/models/fakeram_256x64.sv rtl/sram_256x64.sv \
+printf '%s\n' rtl/engine_pkg.sv tb/models/fakeram_256x64.sv rtl/clock_gate.sv rtl/sram_256x64.sv \
   rtl/limb_prefix_adder.sv rtl/limb_bit_length.sv rtl/limb_length_tracker.sv rtl/limb_alu.sv \
   rtl/multiply_csa_tree.sv rtl/multiply_lane.sv rtl/multiply_array.sv rtl/operand_banks.sv \
   rtl/cofactor_store.sv rtl/reciprocal_unit.sv rtl/division_step.sv rtl/stream_control.sv \
-  tests/unit/datapath/lehmer_standin.sv "$here/division_tb.sv" > "$work/files.f"
+  tests/unit/datapath/lehmer_standin.sv "$here/division_tb.sv" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+  > "$work/files.f"
 
 for lanes in ${LANES_LIST:-2 4 6}; do
   # run the testbench in the project simulator

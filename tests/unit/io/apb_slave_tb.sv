@@ -85,6 +85,7 @@ module apb_slave_tb;
   apb_slave u_apb (
     .clk               (apb_clk),
     .reset             (apb_reset),
+    .scan_en           (1'b0),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
     .apb_pwrite        (apb_pwrite),
@@ -109,6 +110,7 @@ module apb_slave_tb;
     .apb_reset         (apb_reset),
     .core_clk          (core_clk),
     .core_reset        (core_reset),
+    .scan_en           (1'b0),
     .access_request    (access_request),
     .access_write      (access_write),
     .access_address    (access_address),

@@ -134,6 +134,7 @@ module form_output_tb;
   form_input u_input (
     .clk                 (clk),
     .reset               (reset),
+    .scan_en             (1'b0),
     .form_in_valid       (form_in_valid),
     .form_in_ready       (form_in_ready),
     .form_in_data        (form_in_data),
@@ -178,6 +179,7 @@ module form_output_tb;
   form_output u_output (
     .clk                 (clk),
     .reset               (reset),
+    .scan_en             (1'b0),
     .form_out_valid      (form_out_valid),
     .form_out_ready      (form_out_ready),
     .form_out_data       (form_out_data),
@@ -229,6 +231,7 @@ module form_output_tb;
   form_queue u_queue (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (1'b0),
     .in_write_request  (in_write_request),
     .in_write_index    (in_write_index),
     .in_write_data     (in_write_data),

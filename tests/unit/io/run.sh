@@ -32,11 +32,12 @@ list() {
 }
 
 streams="$here/bank_model.sv $root/rtl/form_input.sv $root/rtl/form_output.sv $root/rtl/form_queue.sv \
-  $root/rtl/sram_256x64.sv $root/tb/models/fakeram_256x64.sv"
+  $root/rtl/sram_256x64.sv $root/tb/models/fakeram_256x64.sv $root/rtl/clock_gate.sv \
+  $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 list form_input_tb $streams
 list form_output_tb $streams
 list apb_slave_tb "$root/rtl/apb_slave.sv" "$root/rtl/domain_bridge.sv" "$root/rtl/sync_2ff.sv" \
-  "$root/rtl/reset_sync.sv"
+  "$root/rtl/reset_sync.sv" "$root/rtl/clock_gate.sv" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 list wrappers_tb "$root/rtl/clock_gate.sv" "$root/rtl/sync_2ff.sv" "$root/rtl/reset_sync.sv" \
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
@@ -49,12 +50,15 @@ for bench in form_input_tb form_output_tb apb_slave_tb wrappers_tb; do
   dir=$work/$bench
 
   # build and run under Verilator, from a random start state
+  # The stream buffers and the queue write each entry behind its own clock gate, which Verilator
+  # reports as several drivers of one array, so MULTIDRIVEN is waived.
   echo "$bench under Verilator"
-  rm -rf "$dir/verilator"
-  verilator --binary --timing -j 3 --x-initial unique -Wno-SPECIFYIGN -Wno-ZERODLY -Mdir "$dir/verilator" \
-    --top-module "$bench" -f "$dir/files.f" > "$dir/verilator_build.log" 2>&1 \
+  rm -rf "$dir/verilator" "$dir/verilator.log"
+  verilator --binary --timing -j 3 --x-initial unique -Wno-SPECIFYIGN -Wno-ZERODLY -Wno-MULTIDRIVEN \
+    -Mdir "$dir/verilator" --top-module "$bench" -f "$dir/files.f" > "$dir/verilator_build.log" 2>&1 \
     && "$dir/verilator/V$bench" +verilator+rand+reset+2 +verilator+seed+7 > "$dir/verilator.log" 2>&1
   status=$?
+  [ -s "$dir/verilator.log" ] || tail -3 "$dir/verilator_build.log"
   grep -E "^phase|passed|FAIL" "$dir/verilator.log"
   [ "$status" -eq 0 ] && counted "$dir/verilator.log"
   step $? "$bench under Verilator"

@@ -52,6 +52,7 @@ module lehmer_unit_tb;
   lehmer_unit dut (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .start(start),
     .mode(mode),
     .a_hi(a_hi),

@@ -8,6 +8,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${WORK:-$root/build/lehmer/unit}
 here=$root/tests/unit/lehmer
 vectors=$root/tests/cases/lehmer_unit.mem
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 passed=0
 failed=0
 mkdir -p "$work"
@@ -35,11 +36,12 @@ step $? "committed vectors are current"
 
 # list the sources
 printf '%s\n' "$here/lehmer_unit_tb.sv" "$root/rtl/lehmer_unit.sv" "$root/rtl/lehmer_lza.sv" \
-  "$root/rtl/lehmer_lzc.sv" > "$work/files.f"
+  "$root/rtl/lehmer_lzc.sv" "$root/rtl/clock_gate.sv" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+  > "$work/files.f"
 
 # run the testbench under Verilator
 echo "Verilator testbench"
-verilator --binary --timing -j 4 -Wno-UNUSEDSIGNAL -Mdir "$work/verilator" \
+verilator --binary --timing -j 4 -Wno-UNUSEDSIGNAL -Wno-SPECIFYIGN -Wno-ZERODLY -Mdir "$work/verilator" \
   --top-module lehmer_unit_tb -f "$work/files.f" > "$work/verilator_build.log" 2>&1 \
   && "$work/verilator/Vlehmer_unit_tb" +vectors="$vectors" | tee "$work/verilator.log" \
   && grep -q "^[1-9][0-9]* passed, 0 failed$" "$work/verilator.log"

@@ -35,6 +35,7 @@ module reciprocal_unit_tb;
   reciprocal_unit dut (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .start(start),
     .dtop(dtop),
     .kd(kd),

@@ -8,6 +8,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${WORK:-$root/build/reciprocal/unit}
 here=$root/tests/unit/reciprocal
 vectors=$root/tests/cases/reciprocal_unit.mem
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 passed=0
 failed=0
 mkdir -p "$work"
@@ -34,11 +35,12 @@ python3 "$here/make_vectors.py" --output "$work/reciprocal_unit.mem" && cmp "$wo
 step $? "committed vectors are current"
 
 # list the sources
-printf '%s\n' "$here/reciprocal_unit_tb.sv" "$root/rtl/reciprocal_unit.sv" > "$work/files.f"
+printf '%s\n' "$here/reciprocal_unit_tb.sv" "$root/rtl/reciprocal_unit.sv" "$root/rtl/clock_gate.sv" \
+  "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$work/files.f"
 
 # run the testbench under Verilator
 echo "Verilator testbench"
-verilator --binary --timing -j 3 -Wno-UNUSEDSIGNAL -Mdir "$work/verilator" \
+verilator --binary --timing -j 3 -Wno-UNUSEDSIGNAL -Wno-SPECIFYIGN -Wno-ZERODLY -Mdir "$work/verilator" \
   --top-module reciprocal_unit_tb -f "$work/files.f" > "$work/verilator_build.log" 2>&1 \
   && "$work/verilator/Vreciprocal_unit_tb" +vectors="$vectors" | tee "$work/verilator.log" \
   && grep -q "^[1-9][0-9]* passed, 0 failed$" "$work/verilator.log"

@@ -6,6 +6,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD:-$root/build/sequencer/test}
 threads=${THREADS:-3}
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 status=0
 
 mkdir -p "$build"
@@ -19,11 +20,12 @@ python3 "$here/test_program.py" "$build/bad" --corrupt 40 || exit 1
 # List the sources
 list() {
   for file in rtl/engine_pkg.sv rtl/sequencer_fetch.sv rtl/sequencer_slots.sv \
-              rtl/sequencer_config.sv rtl/sequencer.sv; do
+              rtl/sequencer_config.sv rtl/sequencer.sv rtl/clock_gate.sv; do
     echo "$root/$file"
   done
   echo "$build/$1/sequencer_rom.sv"
   echo "$here/sequencer_tb.sv"
+  echo "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 }
 list good > "$build/good.f"
 list bad > "$build/bad.f"

@@ -73,6 +73,7 @@ module sequencer_tb;
   // Design under test
   logic               clk;
   logic               rst;
+  logic               scan_en = 1'b0;
   logic [9:0]         rom_address;
   logic [63:0]        rom_word;
   logic               op_valid;

@@ -163,6 +163,7 @@ module window_tb;
   ) u_stream (
     .clk                        (clk),
     .rst                        (rst),
+    .scan_en                    (1'b0),
     .op_valid                   (op_valid),
     .op_ready                   (op_ready),
     .op                         (op),
@@ -264,6 +265,7 @@ module window_tb;
   operand_banks u_banks (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (1'b0),
     .read_a_valid    (bank_read_a_valid),
     .read_a_kind     (bank_read_a_kind),
     .read_a_slot     (bank_read_a_slot),
@@ -293,6 +295,7 @@ module window_tb;
   cofactor_store u_cofactor (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (1'b0),
     .access_valid   (cofactor_valid),
     .access_write   (cofactor_write),
     .access_queue   (cofactor_queue),
@@ -309,6 +312,7 @@ module window_tb;
   ) u_multiply (
     .clk               (multiply_clk),
     .rst               (rst),
+    .scan_en           (1'b0),
     .mode              (multiply_mode),
     .realign           (multiply_realign),
     .u0                (multiply_u0),
@@ -334,6 +338,7 @@ module window_tb;
   limb_alu u_alu (
     .clk             (alu_clk),
     .rst             (rst),
+    .scan_en         (1'b0),
     .clear           (alu_clear),
     .invert_a        (alu_invert_a),
     .invert_b        (alu_invert_b),
@@ -370,6 +375,7 @@ module window_tb;
   lehmer_unit u_lehmer (
     .clk         (lehmer_clk),
     .rst         (rst),
+    .scan_en     (1'b0),
     .start       (lehmer_start),
     .mode        (lehmer_mode),
     .a_hi        (lehmer_a_hi),
