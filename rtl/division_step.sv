@@ -394,7 +394,9 @@ module division_step
   end
 
   // quotient limbs read ahead
-  logic [63:0] quotient_limb [PREFETCH];
+  // Packed arrays: each entry loads on a gated clock of its own, and an unpacked array
+  // reads as a memory with one clock per entry, which Yosys cannot map to flops.
+  logic [0:PREFETCH-1][63:0] quotient_limb;
   logic [2:0]  quotient_count;
 
   always_ff @(posedge clk) begin

@@ -75,9 +75,11 @@ module form_input (
   logic        open_after;
 
   // limb buffer
-  logic [63:0] buffer_data [DEPTH];
-  logic [7:0]  buffer_tag [DEPTH];
-  logic        buffer_last [DEPTH];
+  // Packed arrays: each entry loads on a gated clock of its own, and an unpacked array
+  // reads as a memory with one clock per entry, which Yosys cannot map to flops.
+  logic [0:DEPTH-1][63:0] buffer_data;
+  logic [0:DEPTH-1][7:0]  buffer_tag;
+  logic [0:DEPTH-1]       buffer_last;
   logic [1:0]  buffer_write_pointer;
   logic [1:0]  buffer_read_pointer;
   logic [2:0]  buffer_count;

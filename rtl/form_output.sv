@@ -111,10 +111,12 @@ module form_output (
   logic [63:0] stream_push_data;
 
   // stream buffer
-  logic [63:0] stream_data [DEPTH];
-  logic [7:0]  stream_tag [DEPTH];
-  logic        stream_last_flag [DEPTH];
-  logic        stream_error [DEPTH];
+  // Packed arrays: each entry loads on a gated clock of its own, and an unpacked array
+  // reads as a memory with one clock per entry, which Yosys cannot map to flops.
+  logic [0:DEPTH-1][63:0] stream_data;
+  logic [0:DEPTH-1][7:0]  stream_tag;
+  logic [0:DEPTH-1]       stream_last_flag;
+  logic [0:DEPTH-1]       stream_error;
   logic [2:0]  stream_write_pointer;
   logic [2:0]  stream_read_pointer;
   logic [2:0]  stream_count;
@@ -128,7 +130,9 @@ module form_output (
   logic        copy_stage_fill [2];
   logic [63:0] copy_stage_data;
   logic        copy_push;
-  logic [63:0] copy_data [DEPTH];
+  // Packed arrays: each entry loads on a gated clock of its own, and an unpacked array
+  // reads as a memory with one clock per entry, which Yosys cannot map to flops.
+  logic [0:DEPTH-1][63:0] copy_data;
   logic [2:0]  copy_write_pointer;
   logic [2:0]  copy_read_pointer;
   logic [2:0]  copy_count;

@@ -85,12 +85,14 @@ module form_queue (
   logic [1:0]  out_count;
   logic        in_head;
   logic        out_head;
-  logic [7:0]  in_tag [2];
-  logic [5:0]  in_limbs [2];
-  logic        in_error [2];
-  logic [7:0]  out_tag [2];
-  logic [5:0]  out_limbs [2];
-  logic        out_error [2];
+  // Packed arrays: each entry loads on a gated clock of its own, and an unpacked array
+  // reads as a memory with one clock per entry, which Yosys cannot map to flops.
+  logic [0:1][7:0] in_tag;
+  logic [0:1][5:0] in_limbs;
+  logic [0:1]      in_error;
+  logic [0:1][7:0] out_tag;
+  logic [0:1][5:0] out_limbs;
+  logic [0:1]      out_error;
   logic        in_tail;
   logic        out_tail;
 

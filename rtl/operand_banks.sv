@@ -54,9 +54,11 @@ module operand_banks (
 
   // write buffer, entry 0 the older
   logic        entry_valid [2];
-  logic [1:0]  entry_bank [2];
-  logic [7:0]  entry_address [2];
-  logic [63:0] entry_data [2];
+  // Packed arrays: each entry loads on a gated clock of its own, and an unpacked array
+  // reads as a memory with one clock per entry, which Yosys cannot map to flops.
+  logic [0:1][1:0]  entry_bank;
+  logic [0:1][7:0]  entry_address;
+  logic [0:1][63:0] entry_data;
 
   // Two buffered writes and a read on the bank of the older one would leave
   // no room for the next write, so the reads wait a cycle.

@@ -198,7 +198,9 @@ module sequencer
   logic               execute_done;
 
   // Architectural state
-  logic [31:0]        registers [SCALAR_REGS];
+  // Packed arrays: each entry loads on a gated clock of its own, and an unpacked array
+  // reads as a memory with one clock per entry, which Yosys cannot map to flops.
+  logic [0:SCALAR_REGS-1][31:0] registers;
   logic signed [31:0] m_u0;
   logic signed [31:0] m_v0;
   logic signed [31:0] m_u1;
@@ -273,7 +275,9 @@ module sequencer
     logic  writes;
   } background_t;
 
-  background_t background_queue [BACKGROUND_DEPTH];
+  // Packed arrays: each entry loads on a gated clock of its own, and an unpacked array
+  // reads as a memory with one clock per entry, which Yosys cannot map to flops.
+  background_t [0:BACKGROUND_DEPTH-1] background_queue;
   logic [BACKGROUND_DEPTH-1:0] background_valid;
   logic [1:0]  background_head;
   logic [1:0]  background_tail;

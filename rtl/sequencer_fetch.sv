@@ -29,7 +29,9 @@ module sequencer_fetch
   logic        hold_valid;
   logic [63:0] hold_word;
   logic [9:0]  hold_address;
-  logic [9:0]  stack [STACK_DEPTH];
+  // Packed arrays: each entry loads on a gated clock of its own, and an unpacked array
+  // reads as a memory with one clock per entry, which Yosys cannot map to flops.
+  logic [0:STACK_DEPTH-1][9:0] stack;
   logic [2:0]  depth;
 
   logic [5:0]  opcode;

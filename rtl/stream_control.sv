@@ -1210,7 +1210,9 @@ module stream_control
   logic [2:0]         window_seen;
   logic               window_result;
   logic [1:0]         window_mode;
-  logic [63:0]        bound_frame [4];
+  // Packed arrays: each entry loads on a gated clock of its own, and an unpacked array
+  // reads as a memory with one clock per entry, which Yosys cannot map to flops.
+  logic [0:3][63:0] bound_frame;
   logic               raw_valid;
   logic               raw_last;
   logic [2:0]         raw_step;
@@ -1218,8 +1220,10 @@ module stream_control
   logic [1:0]         raw_high;
   logic [63:0]        raw_mask;
   logic [63:0]        saved_limb;
-  logic [63:0]        window0 [4];
-  logic [63:0]        window1 [3];
+  // Packed arrays: each entry loads on a gated clock of its own, and an unpacked array
+  // reads as a memory with one clock per entry, which Yosys cannot map to flops.
+  logic [0:3][63:0] window0;
+  logic [0:2][63:0] window1;
   logic               borrow0;
   logic               borrow1;
   logic [1:0]         high0;
