@@ -28,9 +28,9 @@ CHECK_NETLIST ?= $(CHECKS)/$(STAGE)/squaring_engine.v
 EQUIV_NETLIST ?= $(CHECK_NETLIST)
 RESET_NETLIST ?= $(CHECK_NETLIST)
 
-STAGE_CHECKS_synth := equiv check-reset check-slvt
-STAGE_CHECKS_placed := equiv check-scan check-reset check-slvt check-utilization
-STAGE_CHECKS_final := $(STAGE_CHECKS_placed) check-clocks check-m7 prove-retimed check-spares
+STAGE_CHECKS_synth := equiv check-reset check-slvt check-gating
+STAGE_CHECKS_placed := equiv check-scan check-reset check-slvt check-utilization check-gating
+STAGE_CHECKS_final := $(STAGE_CHECKS_placed) check-clocks check-m7 prove-retimed check-spares check-reset-fault check-gating-fault
 
 .PHONY: checks equiv check-scan check-reset check-slvt check-utilization check-clocks check-m7 prove-retimed check-spares
 
@@ -141,6 +141,9 @@ check-reset: $(CELL_MODELS)
 
 # The reset check on planted faults
 include tests/reset/reset.mk
+
+# Clock gating against release 2.0's load conditions
+include tests/gating/gating.mk
 
 # Threshold voltage mix
 SLVT_DESIGN ?= $(if $(filter synth,$(STAGE)),$(SYNTH_NETLIST),$(CHECK_DEF))

@@ -38,8 +38,8 @@ test: test-units test-model bench
 
 # Continuous integration: tests, the flow through placement and its checks
 # Three groups of steps run side by side: the sign-off regression with the bench at the 1 GHz
-# grade, the flow with its checks, and the unit tests. Each group runs its steps in turn and gives
-# each step's time. CI builds the datapath testbench at the shipped lane count only.
+# grade, the flow with its checks and the gating check against release 2.0, and the unit tests.
+# Each group runs its steps in turn and gives each step's time. CI builds the datapath testbench at the shipped lane count only.
 ci:
 	@echo "ci: the regression, the flow and the unit tests side by side"
 	@LANES_LIST=4 $(MAKE) --no-print-directory -j 3 --output-sync=target ci-regression ci-flow ci-units
@@ -49,7 +49,7 @@ ci-regression:
 	@MAKE="$(MAKE)" sh scripts/ci_steps.sh regression bench-1ghz
 
 ci-flow:
-	@MAKE="$(MAKE)" sh scripts/ci_steps.sh place check-floorplan early ci-equiv
+	@MAKE="$(MAKE)" sh scripts/ci_steps.sh place check-floorplan early ci-equiv check-gating check-gating-fault
 
 ci-units:
 	@MAKE="$(MAKE)" sh scripts/ci_steps.sh test-model $(addprefix test-,$(UNIT_TESTS))

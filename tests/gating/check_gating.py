@@ -142,6 +142,8 @@ class Design:
 
     def bit_names(self):
         """Public names of every bit, as (wire, index)"""
+        # Index by storage position, not by the declared range: release 2.0's unpacked arrays are
+        # packed with an ascending range in the gated RTL, and their entries then keep their bits.
         names = collections.defaultdict(list)
         for name, net in self.netnames.items():
             if net.get("hide_name") or name.startswith("$"):
@@ -150,7 +152,7 @@ class Design:
             offset = net.get("offset", 0)
             for position, bit in enumerate(net["bits"]):
                 if isinstance(bit, int):
-                    index = offset + (width - 1 - position if net.get("upto") else position)
+                    index = offset + position
                     names[bit].append((name, index if width > 1 or offset else None))
         return names
 
