@@ -1,4 +1,4 @@
-# Written by flow/views.tcl (make views) from the design inputs of commit 46d497f
+# Written by flow/views.tcl (make views) from the design inputs of commit 5d566dd
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
