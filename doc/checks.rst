@@ -4,11 +4,11 @@ Implementation checks
 The sign-off command judges timing, layout, equivalence with the synthesized
 netlist and the bench. The targets that it does not measure are held by the
 project's own checks, each a make target in ``tests/checks.mk`` with its
-scripts in ``scripts/`` and its testbenches in ``tests/scan/`` and
-``tests/reset/``. Every check prints its progress, ends with one line that
-gives its verdict and its main figure, and exits non-zero on a miss. A check
-whose input is missing, whose tool stops or whose report cannot be read fails
-in the same way.
+scripts in ``scripts/`` and its testbenches in ``tests/scan/``,
+``tests/reset/`` and ``tests/gating/``. Every check prints its progress, ends
+with one line that gives its verdict and its main figure, and exits non-zero
+on a miss. A check whose input is missing, whose tool stops or whose report
+cannot be read fails in the same way.
 
 Running the checks
 ------------------
@@ -17,16 +17,22 @@ You run all checks that apply to the furthest stage the flow has reached with
 ``make checks``. It ends with a line such as ``4 passed, 1 failed``. Each
 check also runs alone by its own target.
 
-=========  ==============================  =========================================
-stage      reached when this exists        checks that apply
-=========  ==============================  =========================================
-synth      the synthesized netlist         ``equiv``, ``check-reset``, ``check-slvt``
-placed     ``build/flow/placed.def``       the above, ``check-scan`` and
-                                           ``check-utilization``
-final      ``build/flow/final/``           the above, ``check-clocks``,
-           ``squaring_engine.def``         ``check-m7``, ``prove-retimed`` and
-                                           ``check-spares``
-=========  ==============================  =========================================
+=========  ==================================================  =========================================
+stage      reached when this exists                            checks that apply
+=========  ==================================================  =========================================
+synth      the synthesized netlist                             ``equiv``, ``check-reset``,
+                                                               ``check-slvt``, ``check-gating``
+placed     ``build/flow/placed.def``                           the above, ``check-scan`` and
+                                                               ``check-utilization``
+final      ``build/flow/final/squaring_engine.def``            the above, ``check-clocks``,
+                                                               ``check-m7``, ``prove-retimed``,
+                                                               ``check-spares``, ``check-reset-fault``
+                                                               and ``check-gating-fault``
+=========  ==================================================  =========================================
+
+``check-gating`` reads only the RTL, so it gives the same result at every
+stage. CI runs it and ``check-gating-fault`` after the placed design's
+equivalence check.
 
 The checks read a flat netlist of the stage, written into
 ``build/checks/STAGE/``: at the synth stage from the synthesized netlist, at
@@ -92,17 +98,64 @@ The checks
    are unknown and control inputs are idle. From the release on, and for
    1 us after it, ``form_in_ready``, ``form_out_valid``, ``form_out_last``,
    ``form_out_error``, ``apb_pready`` and ``apb_pslverr`` are sampled on
-   every edge of both clocks and must be known. Every flop behind the three
-   clock gates, found by tracing each gate's output in the netlist, must be
-   known at the release and at the end, and each gate must pass every core
-   clock edge from 20 ns into the reset until its release (design review
-   finding DR10). The RTL run takes the register names from the synthesized
-   netlist, so it stops at compilation when the RTL has changed since
-   synthesis.
+   every edge of both clocks and must be known.
 
-   The edge count is needed because an unknown enable lets the simulator
-   take the rise to x at a gate's output for a clock edge, so the gated flops
-   can be reset in simulation behind a gate that stays closed in silicon.
+   ``scripts/gated_flops.py`` follows ``core_clk`` and ``apb_clk`` in the
+   netlist through buffers, inverters and any chain of clock gates to every
+   flop and SRAM clock pin, and finds the last stage of each reset
+   synchronizer. A clock pin that neither clock reaches fails the check, and
+   so do a gate that clocks nothing and a domain whose synchronizer is not
+   found. Every flop with a reset behind a gate must be known at the release
+   and at the end. Every gate, nested ones and those on ``apb_clk``
+   included, and every gated SRAM clock pin must pass every cycle of its own
+   clock in which that domain's synchronized reset is asserted (design
+   review finding DR10). Flops without a reset are counted but not judged,
+   because a reset valid or state bit qualifies them. The RTL run takes the
+   register names from the synthesized netlist, so it stops at compilation
+   when the RTL has changed since synthesis.
+
+   A cycle counts as passed only when the gate's output is low after the
+   fall of its clock and high after the rise. An unknown enable lets the
+   simulator take the rise to x at a gate's output for a clock edge, so
+   without this rule the gated flops could be reset in simulation behind a
+   gate that stays closed in silicon.
+
+``check-reset-fault``
+   Plants three clock faults, each in its own copy of the stage's netlist,
+   and runs ``check-reset`` on every copy. In the first, the first flop
+   behind the first gate by name is clocked through an AND2 of its own clock,
+   which still passes every edge but is not followed by the trace. In the
+   second, the enable of that gate is tied low. In the third, the first
+   ungated APB flop outside the reset synchronizer is clocked through a new
+   gate whose enable is tied low. The target passes only when
+   ``check-reset`` fails on each copy and names the planted cell.
+
+``check-gating``
+   Holds the gated RTL to the load conditions of release 2.0. Once a load
+   condition lives in the gate, a gated register cannot load with its gate
+   closed, so no check of the new RTL alone finds a gate that misses a load
+   (design review finding PR4). The check reads release 2.0's RTL, kept in
+   ``tests/gating/reference/``, and the RTL that ``design.json`` lists. Both
+   are flattened in Yosys and rewritten in a single-clock form, in which a
+   flop behind gates loads only when every gate on its clock is open and an
+   SRAM's chip enable is ANDed with its gates. Registers are paired by name
+   and bit position. With ``scan_en`` held at 0, the check proves that
+   every paired register takes the same next state, every SRAM sees the same
+   accesses and every output gives the same value. Each comparison is first
+   proved on its own input cones over two cycles, and up to 200 that are
+   left open go to an induction over three cycles. While a reset is
+   asserted, a register that release 2.0 leaves unreset takes 2.0's next
+   state on both sides, because its value is not defined there and every
+   gate is open. An unproven comparison, more than 200 left open after the
+   cones, or a run past 15 minutes fails. The description "Clock gating
+   against release 2.0" beside the check gives the details.
+
+``check-gating-fault``
+   Copies the RTL, drops ``error_event`` from the enable of ``u_errors_gate``
+   in ``sequencer_config`` and runs ``check-gating`` on the copy. The error
+   counter then misses the count of an error result, which only a malformed
+   input form makes. The target passes only when ``check-gating`` fails and
+   names ``u_sequencer.u_config.errors``.
 
 ``check-slvt``
    Counts the logic cells of the DEF, or of the netlist before placement, by
@@ -151,7 +204,6 @@ The checks
    Registers are paired by name, and an unpacked array by element and bit, as
    synthesis names them. A next state left undecided after 10 minutes, or a
    proof that runs past an hour, fails. The script is in ``tests/retimed/``.
-   The check runs alone and is not part of ``make checks``.
 
 ``check-spares``
    Compares every spare cell of the final DEF with the committed spare map
@@ -186,6 +238,9 @@ chain 3 swapped in every scan description (``check-scan``), and
 ``form_out_last`` taken out of its reset (``check-reset``, on the netlist
 synthesized again from the patched RTL). The first four need a layout, so
 they run only in a sign-off with ``--release``, as ``make signoff`` runs it.
+``check-reset-fault`` and ``check-gating-fault`` plant the three clock
+faults of ``check-reset`` and the missed load of ``check-gating`` below
+again whenever ``make checks`` runs at the final stage.
 
 =====================  ==========================================  ==========================================
 check                  broken input                                result
@@ -205,6 +260,18 @@ check                  broken input                                result
                                                                    states, FAIL
 ``check-reset``        RTL with the core reset taken out of the    ``u_multiply_gate`` passes 0 of 51 edges,
                        multiply gate's enable                      FAIL
+``check-reset``        netlist of the first layout with every      ``clock source unknown:
+                       gate, with the first flop behind            u_alu/carry_q$_DFF_P_``, FAIL
+                       ``u_alu/u_chain_gate`` clocked through an
+                       AND2 of its own clock
+``check-reset``        the same netlist with the enable of         the gate passes 0 of 68 ``core_clk``
+                       ``u_alu/u_chain_gate`` tied low             cycles during reset, FAIL
+``check-reset``        the same netlist with the first ungated     the new gate passes 0 of 8 ``apb_clk``
+                       APB flop clocked through a new gate whose   cycles during reset, FAIL
+                       enable is tied low
+``check-gating``       RTL of 1e00a76 with ``error_event``         12,094 of 12,126 comparisons proven after
+                       dropped from the enable of                  the induction, FAIL on the 32 bits of
+                       ``u_errors_gate``                           ``u_sequencer.u_config.errors``
 ``check-slvt``         the synthesized netlist against a 5% limit  7.8% SLVT, FAIL
 ``check-utilization``  settings with a placement density target    50.8% over 45%, FAIL
                        of 45%
@@ -229,55 +296,32 @@ check                  broken input                                result
 Current figures
 ---------------
 
-The figures come from ``make checks`` at the placed and at the final stage of
-the current flow, one synthesis of 54,057 cells placed to 57,695 logic cells
-and routed to 59,064.
+The reset check was run on the first layout with every gate, built from the
+RTL of commit 1e00a76 (trial g4 in the run record "Power recovery trials").
+``make check-reset STAGE=final`` took 32 s and printed::
 
-=====================  =======================================  =======================================
-check                  placed                                   routed
-=====================  =======================================  =======================================
-``equiv``              pass, 54 s                               fail, the RTL has changed since
-                                                                synthesis
-``check-scan``         pass, 9 of 9 chains                      pass, 9 of 9 chains
-``check-reset``        fail, 2,636 of 2,673 gated flops         fail, as placed; the RTL run stops
-                       unknown, all without a reset             because the RTL has changed
-``check-slvt``         pass, SLVT 6.7% (LVT 13.8%, RVT 79.5%)   pass, SLVT 10.7% (LVT 12.9%, RVT 76.4%)
-``check-utilization``  pass, 57.0%, cell density 50.8%          pass, 57.8%, cell density 51.8%
-``check-clocks``       does not apply                           pass, see below
-``check-m7``           does not apply                           pass, 0 block shapes on 63 stripes,
-                                                                abstract obstructs 64 of 64 gaps
-=====================  =======================================  =======================================
+   check-reset: rtl: 8542 flops behind the clock gates, unknown: 0 with a reset, 5321 without
+   check-reset: netlist: 8542 flops behind the clock gates, unknown: 0 with a reset, 5352 without
+   check-reset: PASS, control outputs and gated flops known after reset
 
-The placed netlist was proved against the RTL of its synthesis. By the time
-the routed layout was checked, the RTL had moved on, so the final netlist
-and the RTL run of the reset check wait for the flow to be run again. The
-same proof on the routed layout of an earlier trial synthesis (53,203 cells)
-passed against its own RTL in 44 s.
+The trace found 8,542 flops and the six SRAMs behind 123 gates, of which 20
+are nested below a unit gate, 121 are on ``core_clk`` and 2 on ``apb_clk``.
+In both runs the control outputs were known in 951 of 951 samples, and every
+gate and gated SRAM clock pin passed all 68 ``core_clk`` cycles, or all 8
+``apb_clk`` cycles, in which its domain's synchronized reset was asserted.
+The flops without a reset stayed unknown and were not judged. ``make
+check-reset-fault`` caught each of its three faults by name in 104 s.
 
-In every run of ``check-reset`` that reaches its checks, the control outputs
-are known in 951 of 951 samples, each gate passes 51 of 51 core clock edges
-in reset, and every gated flop with a reset is known. The check fails
-because the datapath registers behind the clock gates have no reset: 1,474
-bits in ``u_multiply``, 995 in ``u_lehmer`` and 167 in ``u_alu``. The
-specification (section Clocks, resets and modes) states that every flop
-outside the synchronizers has a synchronous reset, while the Lehmer unit
-description leaves the cofactor outputs unreset. Until the two agree, the
-check stands as a miss.
+``make check-gating`` on the RTL of commit 5d566dd, which packs the arrays
+whose entries have gates of their own, took 105 s and printed::
 
-``check-clocks`` on the routed layout, with the extracted parasitics of each
-corner (the SRAM arrivals rest on its typical-only view and are estimates):
+   check-gating: release 2.0: 3 gates, 2964 of 11565 register bits behind a gate (0 behind two or more), 0 of 6 macros behind a gate
+   check-gating: gated RTL: 123 gates, 8556 of 11565 register bits behind a gate (2725 behind two or more), 6 of 6 macros behind a gate
+   check-gating: 11565 of 11565 register bits of release 2.0 paired by name with the 11565 of the gated RTL, 8768 of them unreset in 2.0
+   check-gating: proving 11565 register bits, 444 macro input bits and 119 output bits equal, scan_en held at 0
+   check-gating: 12128 of 12128 comparisons proven on their input cones (104 s)
+   check-gating: PASS, 11565 register bits and 444 macro inputs of release 2.0 held to the gated RTL with scan_en low
 
-======  ======  ==========  =======  ============  ========  ============  ========
-mode    corner  clock       flops    latency ps    skew ps   SRAMs ps      slew ps
-======  ======  ==========  =======  ============  ========  ============  ========
-func    SS      core_clk    8,407    210 to 223    13        228 to 235    62
-func    SS      apb_clk     389      95 to 98      4         none          35
-func    FF      core_clk    8,407    125 to 139    14        136 to 145    43
-func    FF      apb_clk     389      56 to 59      3         none          24
-======  ======  ==========  =======  ============  ========  ============  ========
-
-Shift mode gives the same tree without the 2,673 gated flops. The SDC sets
-no clock-path slew limit yet, so no pin is judged. The hand-off SPEF names
-the nets inside ``reset_sync`` and ``sync_2ff`` with an escaped hierarchy
-separator that the DEF reader does not match, so 100 of those nets are timed
-without parasitics. None of them is a clock net.
+The clock figures of that layout are in the physical design description,
+section Clock tree. The figures of the other checks on the release 2.0
+layout are in the run record "Release 2.0 sign-off".

@@ -26,7 +26,9 @@ from the cycle after the accept to the cycle of completion. Completion waits
 until no result is in flight, so both units stop with their valid flags
 clear. The Lehmer unit's enable is high from the cycle of its start to the
 cycle of its done, and for a MATL from the cycle after the accept. You OR
-each enable with the core reset before its clock gate.
+each enable with the core reset before its clock gate. Inside the units,
+most register groups and every SRAM have clock gates of their own (see
+`Clock gates`_).
 
 Operation flow
 --------------
@@ -409,6 +411,83 @@ of 0 to 32 entries, all cleared by reset. A PUSHM into a full queue and a
 POPM from an empty one leave the queue unchanged, and that POPM returns the
 entry at the head.
 
+Clock gates
+-----------
+
+Every register group of the datapath that passes the power threshold of the
+specification (section Clock gating) has its own gate, and so has each of
+the five SRAMs, inside its ``sram_256x64`` wrapper. The gates of the
+multiply array and the limb ALU sit below the unit gates of those units. An
+array that loads entry by entry has one gate for each entry. Every gate also
+opens during the core reset and while ``scan_en`` is high.
+
+===============  ==========================================  =============================  ==================================
+unit             gate                                        registers                      open when, besides the reset
+===============  ==========================================  =============================  ==================================
+stream_control   ``u_waiting_gate``                          ``waiting_op``                 an operation arrives while another
+                                                                                            runs
+stream_control   ``u_operation_gate``                        opcode, offsets, limits and    an operation is accepted
+                                                             lengths of the reads
+stream_control   ``u_result_side_gate``                      destinations, ALU and array    the result side is loaded, at the
+                                                             controls                       accept or at the handover of an
+                                                                                            overlap
+stream_control   ``u_step_gate``                             ``step``                       the beat counters load, except at
+                                                                                            the accept of SETI
+stream_control   ``u_meta_gate``                             ``result.meta0``,              an operation completes
+                                                             ``result.meta1``
+stream_control   ``g_bound_pair[0..1].u_bound_gate``         two limbs of ``bound_frame``   the read of those limbs returns
+                                                             each
+stream_control   ``u_raw_gate``                              the registered window limb     a window limb leaves the array
+                                                             (``raw_*``)
+stream_control   ``u_row0_gate``                             ``saved_limb``, ``borrow0``,   a row 0 window limb is registered
+                                                             ``high0``, ``reaches``
+stream_control   ``g_window0_entry[0..3].u_window0_gate``    one limb of ``window0``        its row 0 limb is registered
+stream_control   ``g_window1_entry[0..2].u_window1_gate``    one limb of ``window1``        its row 1 limb is registered
+stream_control   ``u_fetch_a_gate``,                         the Lehmer operand limbs of a  the fetch beat of that operand
+                 ``u_fetch_b_gate``                          and of b                       returns
+stream_control   ``u_pop_row0_gate``,                        row 0 and row 1 of the POPM    the word of that row returns
+                 ``u_pop_row1_gate``                         matrix
+division_step    ``u_top_word_gate``                         ``top_word``                   the leading limbs arrive
+division_step    ``u_operation_gate``                        slots, lengths and states of   an operation is accepted
+                                                             the operation
+division_step    ``u_plan_gate``                             ``digit_shift``,               the digit is planned
+                                                             ``product_shift``, ``skip``
+division_step    ``u_digit_gate``                            ``digit``                      the digit leaves the array
+division_step    ``g_quotient_entry[0..3].u_quotient_gate``  one limb of QUO read ahead     that limb arrives
+division_step    ``u_product_gate``                          ``product_current``,           a product limb of the main pass
+                                                             ``product_previous``           arrives
+division_step    ``u_result_gate``                           ``result_data``,               a result limb is formed
+                                                             ``result_dest``,
+                                                             ``result_limb``
+division_step    ``u_numerator_bits_gate``                   ``numerator_bits_q``           an accept, or a result limb of NUM
+division_step    ``u_quotient_bits_gate``                    ``quotient_bits_q``            an accept, or a nonzero limb of
+                                                                                            QUO
+reciprocal_unit  ``u_divisor_gate``                          ``divisor``, ``kd_q``          a start is taken
+reciprocal_unit  ``u_remainder_gate``                        ``quotient``, ``remainder``    a start is taken, and while busy
+reciprocal_unit  ``u_mu_gate``                               ``mu``, ``kd_out``             the last step of a division
+operand_banks    ``u_older_entry_gate``                      the older entry of the write   it retires or is empty
+                                                             buffer
+multiply_array   ``u_item_gate``                             the item registers (``a_q``,   an item arrives
+                                                             ``b_q`` and their flags)
+multiply_array   ``u_operand_gate``                          operands and Booth digits      the operand stage is loaded
+multiply_array   ``u_lane_gate``                             ``lane_sum_q``,                the operand stage holds a beat
+                                                             ``lane_carry_q`` and the beat
+                                                             flags
+multiply_array   ``u_column_gate``                           ``column_sum``,                the lane stage holds a beat
+                                                             ``column_carry``
+multiply_array   ``u_retire_gate``                           the retire register            the last beat of a column
+multiply_array   ``u_high0_gate``,                           ``high0``, ``high1``           a limb of that row retires
+                 ``u_high1_gate``
+limb_alu         ``u_chain_gate``                            ``carry_q``, ``previous_q``    an operand beat other than a sign
+                                                                                            beat
+limb_alu         ``u_write_gate``                            the write stage                a result enters the write stage
+===============  ==========================================  =============================  ==================================
+
+The full load condition of ``numerator_bits_q`` includes a zero test of the
+result limb, whose path had only 88.5 ps at 1 GHz, too little for a gate's
+enable. Its gate therefore opens for every result limb of NUM, and the zero
+test stays at the register's D pins.
+
 Operand rules
 -------------
 
@@ -471,7 +550,8 @@ Synthesis
 ---------
 
 Synthesis of the stream control with the banks, the cofactor store, the
-array, the ALU and two clock gates, at 4 lanes, on the slow corner with the
+array, the ALU and the unit gates of the array and the ALU, before the
+register groups had gates of their own, at 4 lanes, on the slow corner with the
 SS Liberty of the LVT, RVT and SLVT cells, a period of 1,176 ps, 35 ps of
 uncertainty and 5% derate, gave these figures. The SRAM Liberty is
 typical-only, so the figures are estimates.
@@ -509,6 +589,7 @@ The parameter ``LANES`` (2, 4 or 6) sets the spacing of array items.
 port                        dir  width  function
 ==========================  ===  =====  ==================================
 clk, rst                    in   1      core clock, synchronous reset
+scan_en                     in   1      test enable of the clock gates
 op_valid                    in   1      the sequencer offers ``op``
 op_ready                    out  1      the waiting register is free
 op                          in   254    ``stream_op_t``
@@ -598,6 +679,7 @@ operand_banks
 port               dir  width  function
 =================  ===  =====  ==========================================
 clk, rst           in   1      core clock, synchronous reset
+scan_en            in   1      test enable of the clock gates
 read_a_valid       in   1      port A read
 read_a_kind        in   2      kind of the read
 read_a_slot        in   5      slot
@@ -629,6 +711,7 @@ limb_alu
 port                dir  width  function
 ==================  ===  =====  =========================================
 clk, rst            in   1      gated clock, synchronous reset
+scan_en             in   1      test enable of the clock gates
 clear               in   1      start of an operation
 invert_a            in   1      invert operand a
 invert_b            in   1      invert operand b
@@ -671,6 +754,7 @@ The parameter ``LANES`` (2, 4 or 6) sets the number of lanes.
 port                dir  width  function
 ==================  ===  =====  =========================================
 clk, rst            in   1      gated clock, synchronous reset
+scan_en             in   1      test enable of the clock gates
 mode                in   2      0 MUL, 1 MAT, 2 MATROW
 realign             in   1      realign b by 32 bits
 u0, v0, u1, v1      in   32     cofactors
@@ -698,6 +782,7 @@ cofactor_store
 port                dir  width  function
 ==================  ===  =====  =========================================
 clk, rst            in   1      core clock, synchronous reset
+scan_en             in   1      test enable of the SRAM's clock gate
 access_valid        in   1      an access
 access_write        in   1      the access writes
 access_queue        in   1      matrix queue, not a region
@@ -713,7 +798,9 @@ Verification
 ------------
 
 The testbench in ``tests/unit/datapath/`` connects the five units with
-behavioural clock gates and a Lehmer stand-in of its own. It loads slots
+behavioural unit clock gates and a Lehmer stand-in of its own. The gates
+inside the units are built from the RTL wrapper and the platform's model of
+the ICG cell, with ``scan_en`` held low, as in every datapath testbench. It loads slots
 through the transfer port, with the limbs above each length filled with
 noise, and runs every stream operation on random operands of 1 to 32 limbs,
 including zero, -1, powers of two and the extremes of each length, in place

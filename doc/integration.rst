@@ -388,8 +388,8 @@ func     0          ``core_clk`` at 1.176 ns (850 MHz grade) or 1.000 ns
 shift    1          both clocks at 10 ns from the tester
 =======  =========  ==========================================================
 
-``scan_en`` must be 0 in normal operation. In shift mode it also opens the
-three clock gates, so all flops of a chain see each shift edge.
+``scan_en`` must be 0 in normal operation. In shift mode it also opens
+every clock gate, so all flops of a chain see each shift edge.
 
 Scan chains
 -----------

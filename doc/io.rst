@@ -13,7 +13,7 @@ cells and synchronizer flops of the design.
 Every stream port is registered. ``form_in_ready``, ``form_out_valid`` and
 the result data, tag, last and error flags come straight from flops, and the
 input data, valid, tag and last go straight into flops. ``form_out_ready``
-also drives the load enable of the result register, which is the only way a
+also decides whether the result register loads, which is the only way a
 registered output can hold its limb while the receiver is not ready.
 
 Form input
@@ -51,6 +51,7 @@ cycle where ``configured`` is low.
 port               dir  width  function
 =================  ===  =====  ==============================================
 clk, reset         in   1      core clock, synchronized core reset
+scan_en            in   1      test enable of the clock gates
 form_in_valid      in   1      stream port
 form_in_ready      out  1      stream port, from a flop
 form_in_data       in   64     stream port
@@ -107,6 +108,7 @@ move in the same cycles.
 port               dir  width  function
 =================  ===  =====  ==============================================
 clk, reset         in   1      core clock, synchronized core reset
+scan_en            in   1      test enable of the clock gates
 form_out_valid     out  1      stream port, from a flop
 form_out_ready     in   1      stream port
 form_out_data      out  64     stream port, from a flop
@@ -161,6 +163,8 @@ cycles after the grant.
 ==================  ===  =====  =============================================
 port                dir  width  function
 ==================  ===  =====  =============================================
+clk, reset          in   1      core clock, synchronized core reset
+scan_en             in   1      test enable of the clock gates
 in_write_request    in   1      write limb in_write_index of the open form
 in_write_index      in   6
 in_write_data       in   64
@@ -210,6 +214,7 @@ SQUARINGS_HI or BUSY_CYCLES_HI.
 port          dir  width  function
 ============  ===  =====  ====================================================
 clk, reset    in   1      APB clock, synchronized APB reset
+scan_en       in   1      test enable of the clock gate
 apb_*                     APB ports of the engine
 access_*                  request to ``domain_bridge`` (below)
 ============  ===  =====  ====================================================
@@ -254,6 +259,7 @@ port                dir  width  function
 apb_clk, apb_reset  in   1      APB clock and synchronized reset
 core_clk,           in   1      core clock and synchronized reset
 core_reset
+scan_en             in   1      test enable of the clock gates
 access_request      in   1      one-cycle pulse from apb_slave
 access_write        in   1      valid with access_request
 access_address      in   6      APB byte offset / 4
@@ -275,16 +281,91 @@ config_read_data    in   64     valid with config_done
 config_error        in   1      valid with config_done
 ==================  ===  =====  =============================================
 
+Clock gates
+-----------
+
+Each register group of these units that passes the power threshold of the
+specification (section Clock gating) has a clock gate of its own. Each entry
+of a buffer and each record of a queue has its own gate, which opens when
+that entry is written. Every gate also opens during the reset of its domain
+and while ``scan_en`` is high.
+
+=============  ======================================  ==============================  =============================
+unit           gates                                   registers                       open when, besides the reset
+=============  ======================================  ==============================  =============================
+form_input     ``g_buffer_entry[0..3].u_buffer_gate``  one entry of the skid buffer    a limb is accepted into the
+                                                       (data, tag and last)            entry
+form_input     ``u_form_tag_gate``                     ``form_tag``                    the first limb of a form
+                                                                                       leaves the buffer
+form_input     ``u_recv_tag_gate``                     ``recv_tag``                    RECV takes the tag of a form
+form_output    ``u_result_gate``                       tag, error flag, lengths and    SEND starts
+                                                       signs of the result
+form_output    ``g_stream_entry[0..4].u_stream_gate``  one entry of the stream buffer  a limb is pushed into the
+                                                                                       entry
+form_output    ``g_copy_entry[0..4].u_copy_gate``      one entry of the copy buffer    a limb is pushed into the
+                                                                                       entry
+form_output    ``u_form_out_gate``                     ``form_out_data``,              a limb waits in the stream
+                                                       ``form_out_tag``,               buffer
+                                                       ``form_out_last``,
+                                                       ``form_out_error``
+form_queue     ``u_read_data_gate``                    ``read_data``                   a read of either queue is
+                                                                                       pending
+form_queue     ``u_in_write_base_gate``                write base of the input queue   a commit
+form_queue     ``u_in_read_base_gate``                 read base of the input queue    a release
+form_queue     ``g_in_record[0..1].u_record_gate``     one record of the input queue   a commit into the record
+form_queue     ``u_out_write_base_gate``,              the same for the output queue   as for the input queue
+               ``u_out_read_base_gate``,
+               ``g_out_record[0..1].u_record_gate``
+apb_slave      ``u_access_gate``                       the ``access_*`` request        an access starts
+                                                       fields
+domain_bridge  ``u_hold_gate``                         the held access (on             the APB half takes a request
+                                                       ``apb_clk``)
+domain_bridge  ``u_config_gate``                       the ``config_*`` request        the core half takes a request
+                                                       fields
+domain_bridge  ``u_response_gate``                     the held answer                 ``config_done`` arrives
+=============  ======================================  ==============================  =============================
+
+The result port registers load only while ``form_out_ready`` lets a limb
+leave, and the path from that port is too late for a gate's enable. Their
+gate therefore opens whenever a limb waits in the stream buffer, which covers
+every load, and ``form_out_ready`` still selects between the new limb and the
+held one at the registers' D pins.
+
+The three gates of ``domain_bridge`` keep the load condition at the D pins of
+their registers as well. A gate is open during the reset of its own domain,
+and without that condition a register that the other domain reads would
+take a new value during that reset.
+
 Wrappers
 --------
 
 ``clock_gate`` (ports clk, enable, test_enable, gated_clk) instantiates the
-integrated clock gate cell ``ICGx2_ASAP7_75t_R``. ``sync_2ff`` (clk, data_in,
+integrated clock gate cell ``ICGx2_ASAP7_75t_R``. Every clock gate of the
+design is an instance of it. ``sync_2ff`` (clk, data_in,
 data_out) is two plain flops. ``reset_sync`` (clk, reset_n_in, reset_out)
 shifts the inverted pin through two plain flops, so ``reset_out`` rises on
 the second rising edge after ``core_rst_n`` or ``apb_rst_n`` falls and falls
 on the second rising edge after it rises. These flops carry no reset and stay
 out of scan. Every other flop of these units has a synchronous reset or none.
+
+``sram_256x64`` holds one ``fakeram_256x64`` macro behind a ``clock_gate``.
+The gate passes the clock edge that takes an access, and every edge while
+the core reset or ``test_enable`` is high. The macro charges its clock pin
+on every edge but does nothing in a cycle without an access, so its read data
+holds whether the clock runs or not.
+
+=============  ===  =====  ===================================================
+port           dir  width  function
+=============  ===  =====  ===================================================
+clk            in   1      core clock
+reset          in   1      synchronized core reset, opens the gate
+test_enable    in   1      ``scan_en``, opens the gate
+enable         in   1      an access in this cycle (the macro's chip enable)
+write          in   1      the access writes
+address        in   8      word
+write_data     in   64     word to write
+read_data      out  64     word read, one cycle after the access
+=============  ===  =====  ===================================================
 
 Because the reset is synchronized, ``form_in_ready`` and ``form_out_valid``
 fall on the third rising edge of ``core_clk`` after ``core_rst_n`` falls,
@@ -294,10 +375,12 @@ Verification
 ------------
 
 ``tests/unit/io/run.sh`` runs four testbenches, each under Verilator from a
-random start state and in the project simulator from an unknown one. Set
-``SIMULATOR`` to the simulator's compile-and-run command as tools/ gives it,
-or those runs count as failed. Each testbench prints its phases and ends with
-the count of passed and failed checks.
+random start state and in the project simulator from an unknown one. Every
+clock gate is built from the RTL wrapper and the platform's model of the ICG
+cell, and the unit testbenches hold ``scan_en`` low. Set ``SIMULATOR`` to the
+simulator's compile-and-run command as tools/ gives it, or those runs count
+as failed. Each testbench prints its phases and ends with the count of passed
+and failed checks.
 
 ===================  ==========================================================
 testbench            what it covers

@@ -22,8 +22,9 @@ Ports
 =============  =====  ============================================================
 port           dir    function
 =============  =====  ============================================================
-clk            in     core clock
+clk            in     Lehmer clock, gated by ``u_lehmer_gate``
 rst            in     synchronous reset, active high
+scan_en        in     test enable of the clock gates
 start          in     one-cycle pulse, operands valid in that cycle
 mode[1:0]      in     0 GCD, 1 GCD with bound, 2 single quotient
 a_hi, a_lo     in     limbs t and t - 1 of A (a_lo = 0 when t = 0)
@@ -68,7 +69,8 @@ window) takes 3 clocks. Inputs that meet the contract above take at most
 112 clocks.
 
 A reset clears ``busy``, ``done`` and the flags (``qcount`` = 0, ``noq`` = 1)
-and abandons a round in progress. The cofactor outputs are not reset and are
+and abandons a round in progress. The cofactor outputs have no reset. Their
+clock gates are open during a reset, so they can change then, and they are
 unknown until the first round ends.
 
 Windows
@@ -278,6 +280,31 @@ mode  name             result
 ``certain`` is 0 in modes 0 and 1. ``zero`` is 1 when the windows are exact and
 the round ends on B' = 0, which includes B = 0 on entry.
 
+Clock gates
+-----------
+
+Inside the unit, eleven clock gates sit below ``u_lehmer_gate``, one for
+each register group that passes the power threshold of the specification
+(section Clock gating). The other loop registers (``z1``, ``j``, ``cu0``,
+``cv0``, ``tu``, ``tv``, ``count``, ``first`` and ``trials``) are clocked by
+the Lehmer clock itself. Every gate also opens during the reset and while
+``scan_en`` is high.
+
+==========================================================  ===============================  ====================================
+gates                                                       registers                        open when, besides the reset
+==========================================================  ===============================  ====================================
+``u_capture_gate``                                          ``mode_q``, ``a_q``, ``b_q``,    a start is taken
+                                                            ``l_q``, ``low_present_q``,
+                                                            ``approximate_q``, ``refuse_q``
+``u_r0_gate``, ``u_d_gate``                                 ``r0``, ``d``                    the load cycle and every cycle of a
+                                                                                             round
+``u_r1_gate``, ``u_cu1_gate``, ``u_cv1_gate``               ``r1``, ``cu1``, ``cv1``         the load cycle and the last trial of
+                                                                                             each quotient
+``u_bound_gate``                                            ``exact``, ``bound``             the load cycle
+``u_u0_gate``, ``u_v0_gate``, ``u_u1_gate``, ``u_v1_gate``  ``u0``, ``v0``, ``u1``, ``v1``   the load cycle, and the first cycle
+                                                                                             of a quotient that no test rejects
+==========================================================  ===============================  ====================================
+
 Timing
 ------
 
@@ -332,7 +359,9 @@ compile-and-run command, as ``tools/`` gives it, or that step fails.
 - ``make_vectors.py`` writes ``tests/cases/lehmer_unit.mem`` from the model.
   The script checks that the committed file is current.
 - ``lehmer_unit_tb.sv`` runs every vector through the RTL and compares all
-  outputs and the cycle count. The file holds 4,445 vectors, 1,500 of them
+  outputs and the cycle count. The unit's clock gates are built from the RTL
+  wrapper and the platform's model of the ICG cell, with ``scan_en`` low.
+  The file holds 4,445 vectors, 1,500 of them
   with ``approximate`` set: windowed rounds, 100 at each test's equality, and
   random rounds of any kind. It also checks the handshake, a start while
   busy, that results hold after ``done``, and a reset in the middle of a round.

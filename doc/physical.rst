@@ -299,8 +299,10 @@ Clocks
 ------
 
 ``core_clk`` and ``apb_clk`` enter in the middle of the west span, between
-the form input and APB groups. The multiply array, the Lehmer unit and the
-limb ALU each have their own ``clock_gate``, whose SE pin is ``scan_en``. The
+the form input and APB groups. Each SRAM, each of the multiply array, the
+Lehmer unit and the limb ALU, and each register group that passes the power
+threshold has its own ``clock_gate``, 123 in all, whose SE pin is
+``scan_en``. The
 synchronizers of ``sync_2ff`` and ``reset_sync`` keep plain flops. The clock
 tree is built after placement; until then both clocks are ideal.
 
@@ -550,15 +552,28 @@ leaf clusters                       up to 24 sinks within 30 um
 layers for clock trunks             M4 to M6
 ==================================  ===================================
 
-The three clock gates sit one level below the root, so their CLK pins are
-clocked about 130 ps before the registers behind them, and the tree balances
-the gated branches against the free ones. The setup skew of about 175 ps that
-the stage's skew report gives for ``core_clk`` is that of the gate enables,
-not of the registers.
+Most registers and every SRAM are clocked through a clock gate. The tree
+of ``core_clk`` carries 121 gates and that of ``apb_clk`` two: the three
+unit gates (``u_multiply_gate``, ``u_alu_gate`` and ``u_lehmer_gate``), 114
+register-group gates, 20 of which hang below a unit gate, and one gate in
+front of each of the six SRAMs. The RTL and the specification (section
+Clock gating) list them.
+
+The tree builder balances the branches behind gates, at any depth, against
+the free ones, and it never clones a gate. Every register of a group is
+therefore reached from its one gate, and where the registers spread out, the
+tree builder puts buffers below the gate. The register-group gates are not
+placed by hand. The placer puts each one with its registers, because the
+gated clock net ties them together.
+
+The setup skew that the stage's skew report gives for ``core_clk`` (in the
+table below) is that of the path into the enable of ``u_lehmer_gate``, whose
+CLK pin is clocked well ahead of the registers behind it. It is not a skew
+between registers.
 
 A clock gate that lies more than 30 um from the driver of its net gets a
-``BUFx12f`` of its own, placed halfway between them. The tree builder hangs
-the gates on a net near the top of the tree whose wire spans the core. On the
+``BUFx12f`` of its own, placed halfway between them. The tree builder can
+hang a gate on a net near the top of the tree whose wire spans the core. On the
 frozen RTL's core the lehmer and multiply gates stood 45 and 84 um from that
 driver, and their CLK pins reached 72 and 67 ps at SS before the buffers.
 
@@ -566,18 +581,42 @@ A gate near its driver can still hang on a net that runs on to other gates
 across the core. Once the tree stands and the clocks are propagated, every
 gate whose CLK pin is over the tree's 45 ps slew aim at SS on the estimated
 wires gets such a buffer too. The rule was added when the limb ALU's gate
-read 66.6 ps routed without it (run ``1ghz-2``). In the release 1.1 layout no
-gate is over the aim, and the three gates' pins read 17.7 to 31.0 ps routed
-at SS.
+read 66.6 ps routed without it (run ``1ghz-2``).
 
-The SRAM clock pins are taken off the clock before the tree is built,
-because the tree builder would otherwise put the six macros on a tree of
-their own, clocked ahead of the registers that feed them. After the tree,
-each SRAM gets a ``BUFx6f`` of its own beside its clock pin, driven by the
-net that drives the nearest register leaf buffer. The SRAM then sees the
-latency of the registers around it. Hanging the 25 fF SRAM pin on a register
-leaf instead put 104 register clock pins over the slew limit (see the run
-record "Back end on the trial placement").
+The SRAM clock gates are taken off the clock before the tree is built,
+because the tree builder would otherwise put the six gates on a tree of
+their own, clocked ahead of the registers that feed the macros. After the
+tree, each gate is hung where the macro's own leaf buffer would stand. It
+is placed beside the macro's clock pin and driven by the net that drives
+the nearest register leaf buffer, so the macro sees the latency of the
+registers around it. A ``BUFx6f`` after the gate drives the 25 fF clock pin,
+because the gate alone gave that pin 146 ps of slew at SS. Hanging the pin on
+a register leaf instead put 104 register clock pins over the slew limit (see
+the run record "Back end on the trial placement").
+
+The chip balances its own tree against the block's mean insertion delay at
+the registers, which must therefore stay within 5 ps of release 2.0's at each
+corner (design review finding PR5). The figures below are those of the
+release 2.1 layout. The estimated ones are those that the tree builder
+reported, and the routed ones come from ``check-clocks``, the timing views
+and ``make gate-spread``.
+
+================================================  ==============================  =========================
+figure                                            release 2.1                     release 2.0
+================================================  ==============================  =========================
+``core_clk`` latency at the registers, estimated  246.4 to 257.1 ps               234.5 to 244.2 ps
+``core_clk`` skew, estimated (limit 30 ps)        10.7 ps                         9.7 ps
+worst routed skew (``check-clocks``)              35.2 ps at SS, 24.0 ps at FF    34.3 ps at SS
+mean insertion delay at the registers             215.0, 161.5 and 131.5 ps at    210.1, 158.0 and 128.9 ps
+                                                  SS, TT and FF
+``core_clk`` setup skew in the skew report        172.9 ps
+group gate from its registers' centre             median 3.0 um, largest 47.5 um
+span of the registers of one gate                 median 39.0 um, largest 193 um
+tree buffers below a gate                         up to 28 (the multiply array's
+                                                  lane gate, 551 flops), none at
+                                                  26 gates
+gates buffered by the 30 um and slew rules        0 and 3
+================================================  ==============================  =========================
 
 Once the tree stands, the functional constraints are read again with
 ``::clock_tree_built`` set, so the port budgets count from the register

@@ -21,6 +21,7 @@ port           dir    function
 =============  =====  ============================================================
 clk            in     core clock
 rst            in     synchronous reset, active high
+scan_en        in     scan enable, opens the unit's three clock gates
 start          in     one-cycle pulse, operands valid in that cycle
 dtop[63:0]     in     leading word of the divisor, bit 63 set
 kd[11:0]       in     bit length of the divisor, passed to ``kd_out``

@@ -345,6 +345,46 @@ are fed from two flags in ``form_output``'s output stage, ``result_sent`` and
 ``result_error_sent``, which are set when the result port takes a last limb,
 in place of the SEND completions (``doc/interface.rst``, Counters).
 
+Clock gates
+-----------
+
+The sequencer and its submodules hold 27 clock gates, one for each register
+group that passes the power threshold of the specification (section Clock
+gating). Each scalar register and each entry of the background queue has its
+own gate. A gate opens in the cycles in which its registers load, and also
+during the core reset and while ``scan_en`` is high.
+
+================  ==============================================  ==============================  ==============================
+module            gate                                            registers                       open when, besides the reset
+================  ==============================================  ==============================  ==============================
+sequencer         ``g_background_entry[0..3].u_background_gate``  one entry of the background     a background operation is
+                                                                  queue                           issued into the entry
+sequencer         ``u_execute_gate``                              the execute registers           decode hands an instruction to
+                                                                  (immediate, target, next        execute
+                                                                  address, state of slot a)
+sequencer         ``u_op_gate``                                   the fields of ``op``            the register is free and loads
+sequencer         ``g_register[0..7].u_register_gate``            one scalar register             the register is written
+sequencer         ``u_quotient_gate``                             the quotient count              a LEHMER completes or a round
+                                                                                                  is collected
+sequencer         ``u_tag_gate``                                  the tag of the form in flight   RECV completes
+sequencer_fetch   ``u_fetch_gate``                                ``fetch_address``               the fetch address moves
+sequencer_fetch   ``u_hold_gate``                                 ``hold_word``,                  a word arrives that decode
+                                                                  ``hold_address``                does not take
+sequencer_fetch   ``u_stack_gate``                                the return stack but its        a CALL or RET without a fault
+                                                                  bottom entry
+sequencer_fetch   ``u_stack_bottom_gate``                         the bottom entry of the return  a CALL without a fault
+                                                                  stack
+sequencer_config  ``u_read_data_gate``                            ``config_read_data``            a request is taken
+sequencer_config  ``u_iterations_gate``                           ITERATIONS                      an ITERATIONS write takes
+                                                                                                  effect
+sequencer_config  ``u_xfer_data_gate``                            ``config_xfer_data``            a limb write reaches the
+                                                                                                  transfer port
+sequencer_config  ``u_squarings_gate``                            SQUARINGS                       a TICK, or a commit
+sequencer_config  ``u_forms_in_gate``                             FORMS_IN                        a counted event, or a commit
+sequencer_config  ``u_forms_out_gate``                            FORMS_OUT                       a counted event, or a commit
+sequencer_config  ``u_errors_gate``                               ERRORS                          a counted event, or a commit
+================  ==============================================  ==============================  ==============================
+
 Reset
 -----
 
@@ -363,6 +403,7 @@ port                   dir  width  function
 =====================  ===  =====  ==================================================
 clk                    in   1      core clock
 rst                    in   1      synchronized core reset, active high
+scan_en                in   1      test enable of the clock gates
 rom_address            out  10     microcode address, registered
 rom_word               in   64     microcode word, one cycle after its address
 op_valid               out  1      multi-limb operation issued
@@ -430,7 +471,9 @@ after all have completed. Marker operations on the taken and untaken paths show 
 way every branch went, and the gap from the previous completion to each
 event checks the instruction costs above. Stand-ins for the stream control,
 the Lehmer unit and the form ports answer from the event list, and tasks
-exercise the configuration port while the program waits.
+exercise the configuration port while the program waits. The sequencer's
+clock gates are built from the RTL wrapper and the platform's model of the
+ICG cell, with ``scan_en`` low.
 
 You run it with ``tests/unit/sequencer/run.sh``. Set ``SIMULATOR`` to the
 four-state simulator's command, which must take ``-f``, ``--top`` and

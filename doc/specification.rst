@@ -665,10 +665,82 @@ domain_bridge (u_bridge)      request and acknowledge handshakes and status
 ============================  ============================================
 
 The wrappers ``sram_256x64``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``
-hold every macro, clock gate and synchronizer. The multiply array, the Lehmer
-unit and the limb ALU each sit behind a ``clock_gate`` that the sequencer
-enables. Each gate's enable is ORed with the synchronized core reset, so the
-flops behind it see the clock edges of a reset (design review finding DR10).
+hold every macro, clock gate and synchronizer.
+
+Clock gating
+~~~~~~~~~~~~
+
+The SRAMs and most registers spend their power on clock edges, whether or
+not they load, so their clocks are gated. The design holds 123
+``clock_gate`` instances:
+
+- One in each ``sram_256x64`` wrapper, in front of the macro. It is enabled
+  by the access (the macro's chip enable). The macro charges 1.345 pJ on each
+  clock edge whether or not it is accessed, so without the gate an idle
+  macro costs as much as a busy one. The queue and cofactor SRAMs are idle in
+  almost every cycle of the workload, and the banks in 68 to 74% of them.
+- Three unit gates, ``u_multiply_gate``, ``u_alu_gate`` and
+  ``u_lehmer_gate``, which the stream control enables while the multiply
+  array, the limb ALU or the Lehmer unit has work.
+- 114 register-group gates. A register group is a register, an array entry
+  or a set of registers that loads under one enable. A group has a gate of
+  its own when the gate saves at least 10 uW at 1 GHz. The threshold lies
+  above the cost of a gate, which is its own clock pin (about 1.4 uW) and a
+  leaf buffer with its net (about 7.3 uW). The run record "Release 2.0 power
+  by register group" derives it.
+
+=================  ===========  ===============================================
+unit               group gates  clock
+=================  ===========  ===============================================
+stream_control     20           ``core_clk``
+division_step      12           ``core_clk``
+reciprocal_unit    3            ``core_clk``
+sequencer          16           ``core_clk``
+sequencer_fetch    4            ``core_clk``
+sequencer_config   7            ``core_clk``
+lehmer_unit        11           below ``u_lehmer_gate``
+multiply_array     7            below ``u_multiply_gate``
+limb_alu           2            below ``u_alu_gate``
+form_output        12           ``core_clk``
+form_input         6            ``core_clk``
+form_queue         9            ``core_clk``
+operand_banks      1            ``core_clk``
+domain_bridge      3            two on ``core_clk``, one on ``apb_clk``
+apb_slave          1            ``apb_clk``
+=================  ===========  ===============================================
+
+Every gate follows the same rules:
+
+- Its enable is the load condition of its group, or the access of its SRAM,
+  ORed with the synchronized reset of its clock domain. Every gate, nested
+  ones included, is therefore open during a reset, and the flops behind it
+  see the clock edges of the reset (design review finding DR10).
+- Its test enable is ``scan_en``, so every gate is open in shift mode. In
+  capture ``scan_en`` is low and each gate follows its enable. Every unit
+  has a ``scan_en`` input for this.
+- The gated register is written without an enable, because its load
+  condition is in the gate. An array that loads entry by entry has one gate
+  for each entry.
+
+A gate needs its enable 61 to 71 ps before the clock edge at SS and is
+clocked ahead of its registers. Where a load condition depends on a port
+input or had less than 110 ps of slack at 1 GHz in release 2.0, the gate
+opens on a term that covers every load, and the late part of the load
+condition stays in the data path of the register:
+
+==============================  ===========================================  ===============================
+registers                       gate opens on                                kept in the data path
+==============================  ===========================================  ===============================
+``form_out_data``,              ``stream_count != 0``                        the pop, which depends on
+``form_out_tag``,                                                            ``form_out_ready`` (+95.8 ps
+``form_out_last`` and                                                        at 1 GHz)
+``form_out_error``
+``u_division``                  ``accept | (result_valid & !result_dest)``   the zero test of the result
+``numerator_bits_q``                                                         limb (88.5 ps at 1 GHz)
+the three groups of             the load condition                           the load condition, so that no
+``domain_bridge``                                                            register read across the
+                                                                             domains moves during a reset
+==============================  ===========================================  ===============================
 
 Stream operations
 ~~~~~~~~~~~~~~~~~
@@ -725,7 +797,9 @@ that both the assertion and the release of the internal reset are
 synchronous to that domain's clock. Every other flop has a synchronous reset
 or, where it holds only data that a reset valid or state bit qualifies, none.
 No flop has an asynchronous clear, so that every one can become an ASAP7 scan
-flop. A reset must stay asserted
+flop. A register without a reset that sits behind a clock gate loads its D
+input in every cycle of a reset, because the gate is open then. Its content
+is not used until it is loaded again. A reset must stay asserted
 for at least 80 ns, eight cycles of the slower clock, which covers the
 synchronizer and clears every pipeline and handshake.
 
@@ -811,6 +885,9 @@ count of the frozen RTL. Its die is 10% below the frozen outline: a core of
 derived in ``doc/physical.rst``, section Core outline. Synthesized at 1 GHz,
 the release 2.0 RTL holds 9,810.3 um2 of cells and fills that core to 59.7%
 at the start.
+
+Release 2.1 adds the clock gates of `Clock gating`_ to the RTL of release
+2.0 and keeps its outline, pins, function and cycle counts.
 
 Planned size
 ------------

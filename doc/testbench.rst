@@ -60,6 +60,8 @@ Structure
 3.718 ns, so the two clocks never share an edge. Every input changes on the
 falling edge of its clock, and the outputs are sampled there, which keeps the
 bench free of races on zero-delay netlists.
+``scan_en`` is held low in every run, so each clock gate follows its
+enable.
 
 The form driver sends queued forms limb by limb. It drives the tag only on the
 first limb and a random tag on the others, because the engine takes the tag
@@ -129,11 +131,13 @@ the cycles of every result against a figure in the bench. A result's cycles
 run from the first limb of its form, or from the last limb of the result
 before it if that left later, to its own last limb. The figures are those of
 the frozen RTL, which gives the same counts at both grades, at other periods
-and from random start states (``runs/bench_mutants.rst``). A change that
-costs even one cycle fails these runs, so a change of the RTL or the program
-that moves cycles must renew the figures. The other runs have output stalls,
-input gaps or APB accesses against the forms, whose cycles move with the
-clock periods, so they are not checked.
+and from random start states (``runs/bench_mutants.rst``). The clock gates of
+release 2.1 move no cycle, because ``check-gating`` holds every register and
+SRAM access to release 2.0, so the figures hold for the gated RTL. A change
+that costs even one cycle fails these runs, so a change of the RTL or the
+program that moves cycles must renew the figures. The other runs have output
+stalls, input gaps or APB accesses against the forms, whose cycles move with
+the clock periods, so they are not checked.
 
 Each checked run prints the cycles of every result.
 

@@ -26,3 +26,15 @@ kind   record    header fields and data words
 
 A form record uses the configuration of the last config record before it. The
 number n is 3·LIMBS except in the malformed cases.
+
+Clock gating
+------------
+
+The clock gates change no result and no cycle count, so the vector files and
+the testbench with its cycle figures are those of release 2.0. Two of the
+implementation checks cover what the gates add. ``check-gating`` proves, with
+``scan_en`` low, that the gated RTL gives every register the next state of
+release 2.0 and every SRAM its accesses, cycle by cycle. ``check-reset`` shows
+that every gate passes the clock edges of its domain's reset. The unit
+testbenches build each gate from the RTL wrapper and the platform's model of
+the ICG cell.
