@@ -2,6 +2,7 @@
 """Clock gates of a netlist, what they clock and the resets of their clocks, for the reset testbench."""
 
 import argparse
+import json
 import collections
 import re
 import sys
@@ -14,6 +15,7 @@ NAME = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 INSTANCE = re.compile(r"(%s)\s*(#\s*\(.*?\)\s*)?(%s)\s*\((.*)\)" % (NAME, NAME), re.S)
 CONNECTION = re.compile(r"\.\s*(\w+)\s*\(((?:\\\S+\s|[^()\\])*)\)")
 NET = re.compile(r"(\\\S+|[A-Za-z_][\w$]*)\s*(\[\s*\d+\s*\])?")
+PACKED = re.compile(r"^\s*(\w+)\s+\[0:[^\]]+\](\[[^\]]+\])?\s+(\w+)\s*;", re.M)
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "logic", "tri", "supply0", "supply1"}
 
 
@@ -24,9 +26,15 @@ class Cell:
         self.pins = pins
         self.name = "/".join(part.lstrip("\\") for part in path)
 
-    def reference(self, rtl):
+    def reference(self, rtl, packed=()):
         if rtl:
-            return "dut." + ".".join(re.sub(r"\$.*$", "", self.name).split("/"))
+            name = re.sub(r"\$.*$", "", self.name)
+            found = re.fullmatch(r"(.*)\[(\d+)\]", name)
+            if found and found.group(1).split("/")[-1] in packed:
+                # Synthesis numbers the bits of a packed array of entries from the lowest up, where the
+                # RTL's index picks an entry, so the bit is taken from the whole vector.
+                return "1'(dut.%s >> %s)" % (".".join(found.group(1).split("/")), found.group(2))
+            return "dut." + ".".join(name.split("/"))
         return "dut." + ".".join(part + " " if part.startswith("\\") else part for part in self.path)
 
 
@@ -227,13 +235,30 @@ def find_synchronizer(cells, reached, clock):
     return chain, None
 
 
+def packed_arrays(design):
+    """Names of the RTL's packed arrays of wide entries, declared with an ascending entry range"""
+    try:
+        files = json.load(open(design))["files"]
+    except (OSError, ValueError, KeyError) as error:
+        raise SystemExit("gated_flops: FAIL, cannot read the RTL files from %s: %s" % (design, error))
+    names = set()
+    for path in files:
+        # Entries of one bit keep the declared index, as in a plain vector
+        for found in PACKED.finditer(open(path).read()):
+            if found.group(2) or found.group(1) not in ("logic", "bit", "reg"):
+                names.add(found.group(3))
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("output", help="the include file to write")
     parser.add_argument("--top", default="squaring_engine")
     parser.add_argument("--rtl", action="store_true", help="name the RTL registers instead of the netlist's flops")
+    parser.add_argument("--design", default="design.json", help="the design description, whose RTL files --rtl reads")
     arguments = parser.parse_args()
+    packed = packed_arrays(arguments.design) if arguments.rtl else set()
 
     cells = flatten(read_modules(open(arguments.netlist).read()), arguments.top)
     reached, untraced = trace(cells)
@@ -305,7 +330,7 @@ def main():
             # Synthesis names each register after its cell type, $_SDFF* for one with a synchronous reset
             has_reset = 1 if "$_SDFF" in cell.name else 0
             output = "QN" if "QN" in cell.pins else "Q"
-            value = cell.reference(True) if arguments.rtl else "%s.%s" % (cell.reference(False), output)
+            value = cell.reference(True, packed) if arguments.rtl else "%s.%s" % (cell.reference(False), output)
             register = re.sub(r"(\[\d+\])+$", "", re.sub(r"\$.*$", "", cell.name))
             lines.append('`GATED_FLOP("%s", "%s", %d, %s)' % (gate.name, register, has_reset, value))
 
