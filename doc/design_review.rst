@@ -11,8 +11,10 @@ scripts, records and pictures, in which no flow was run. SG1 to SG5 come
 from the review of the plan for the 1 GHz grade, V1 to V5 from a
 reading of release 1.0 against its records, and EC1 to EC6 from the review
 of the plan for spare cells and the metal-only ECO of the result counters
-(release 1.2), and OA1 to OA5 from the review of the plan for the smaller
-outline (release 2.0). The ECO flow that EC1 to EC6 name is kept at release
+(release 1.2), OA1 to OA5 from the review of the plan for the smaller
+outline (release 2.0), PR1 to PR6 from the review of the power recovery
+plan (release 2.1), and RV1 to RV4 from a reading of release 2.0 against its
+records. The ECO flow that EC1 to EC6 name is kept at release
 1.2's commit 3ae6dc3, and their status is that of release 1.2. The status
 column says whether the covering test or run has been seen to pass on the
 current design. The bench runs are those of ``doc/testbench.rst``, all twelve
@@ -565,3 +567,133 @@ Findings
        commit that retired the ECO.
      - The lock check in CI and in both grades' sign-off.
      - passes: lock 3 of 3 items at both grades; no ECO limit file is left
+   * - PR1
+     - The SRAM's view charges 1.345 pJ on each edge of its clock with no
+       condition on the chip enable, so 16.1 mW of the six macros' 17.1 mW at
+       1 GHz is clock, and the almost idle queue SRAM costs as much as a
+       bank. Removing unused reads saves about 0.1 mW, and register gating
+       alone can act only on the flops, logic and clock tree.
+     - high
+     - No read is removed. Each SRAM wrapper holds a clock gate that opens
+       on the access, during reset and in scan, and the tree hangs it where
+       the macro's own buffer stood, with a ``BUFx6f`` after it. The
+       measurement of release 2.0 restates the base, and the SRAM saving is
+       given apart from the registers' and marked as an estimate.
+     - ``runs/power_2_0.rst``; trial g1 of ``runs/power_2_1.rst``; both
+       grades' power in ``runs/signoff_release_2_1.rst``.
+     - passes: the SRAM gates alone saved 13.64 mW at 1 GHz against 13.03 mW
+       predicted; the release draws 42.8 mW at 1 GHz and 36.2 mW at
+       850 MHz against the goals of 59.0 and 50.0
+   * - PR2
+     - The result port registers load in 204 of about 179,400 workload
+       cycles, but their load rests on ``form_out_ready``, whose path has
+       +95.8 ps at 1 GHz. An ICG needs 61 to 71 ps of enable setup at SS and
+       is clocked ahead of its flops, so a gate on that enable misses.
+     - high
+     - A group whose enable reaches a port or had less than 110 ps at 1 GHz
+       in release 2.0 is gated only on registered terms that cover its
+       loads, with the late term kept in its data path: the result port
+       registers open on a limb in the buffer, and the numerator bit count
+       (88.5 ps) on a covering term. No group above the threshold is left
+       ungated. The list with each slack is in ``runs/power_2_0.rst``.
+     - The worst clock-gating check at each grade and mode beside the setup
+       slack (``scripts/gating_slack.py`` on both sign-offs).
+     - passes: the worst gate enable has +103.7 ps at SS at 1 GHz against
+       +35.4 ps of setup, and +279.7 ps at 850 MHz against +211.4 ps; in
+       shift mode the gates' enables have over 9 ns
+   * - PR3
+     - Gates that synthesis inferred would take away the feedback
+       multiplexer of the 544-bit column accumulator, so ``prove-retimed``
+       would find 544 next states different, and the RTL run of
+       ``check-reset`` would find no gate of the netlist in the RTL, and
+       followed a gated clock only through buffers and inverters.
+     - medium
+     - Every gate is a ``clock_gate`` in the RTL, and each gated register is
+       written without its enable. ``check-reset`` follows a clock through
+       nested gates, buffers and inverters into flops and SRAM clock pins,
+       fails on any clock pin it cannot trace, and counts each gate against
+       its own domain's reset. ``check-reset-fault`` plants a flop it cannot
+       reach, a closed gate and a closed APB gate.
+     - ``prove-retimed``, ``check-reset`` and ``check-reset-fault`` on the
+       gated netlist, in ``make checks``.
+     - passes: 548 of 548 retimed next states equal; 123 gates, 20 of them
+       nested and two on ``apb_clk``, each passing every reset cycle of its
+       domain; the three planted faults caught by name
+   * - PR4
+     - Once the enable is the gate's, a gated register cannot load with its
+       gate closed, so a gate that misses a load made only by an error or a
+       restart passes the workload, any check inside the new RTL and the
+       equivalence of the netlist with that RTL.
+     - medium
+     - ``check-gating`` proves the gated RTL equal to release 2.0's RTL
+       with ``scan_en`` low and the registers and SRAM inputs paired by
+       name. ``check-gating-fault`` removes the error term from the error
+       counter's gate, a load that only a malformed form makes.
+     - ``check-gating`` and ``check-gating-fault`` in CI's flow group and in
+       ``make checks``.
+     - passes: 11,565 register bits, 444 SRAM input bits and 119 output bits
+       of release 2.0 proven on the gated RTL; with the fault planted the
+       check fails and names ``u_sequencer.u_config.errors``
+   * - PR5
+     - An ICG at a leaf takes 86 to 102 ps at SS where a leaf buffer takes
+       about 53 ps, so either the tree pads the free leaves and the mean
+       insertion delay, which the chip balances against, rises by about
+       40 ps, or the skew grows by that much against +58.2 ps of setup and
+       +8.8 ps of hold.
+     - medium
+     - The placer puts each group gate with its registers, the tree builder
+       balances the branches behind gates at every depth, and each SRAM gate
+       stands where the macro's buffer stood. The skew limit, the slew aim
+       and the 30 um buffer rule stay. ``apb_clk``'s mean delay moved and is
+       given to the chip in the integration and release notes.
+     - The clock figures of both sign-offs and the timing views against
+       release 2.0's (``doc/physical.rst``, Clock tree).
+     - passes: ``core_clk`` mean insertion delay 215.0, 161.5 and 131.5 ps at
+       SS, TT and FF against 210.1, 158.0 and 128.9; port registers within
+       20.0 ps of the mean at SS (16.5 ps in release 2.0, a change for the
+       chip); routed skew 35.2 ps (34.3 in release 2.0);
+       ``apb_clk`` 94.6, 70.5 and 57.1 ps against 73.9, 56.1 and 46.1, a
+       change for the chip
+   * - PR6
+     - The Lehmer unit's operand registers load in about 1% of the cycles,
+       but the Lehmer gate is open in about half of them, so a saving counted
+       from the load share is about twice the real one.
+     - low
+     - Each group's saving counts the share of cycles in which its clock
+       pins toggle in release 2.0's gate-level activity, less the share in
+       which it loads.
+     - ``runs/power_2_0.rst`` and the trials of ``runs/power_2_1.rst``.
+     - passes: the register groups saved 9.30 mW at 1 GHz against 9.2 mW
+       predicted net; the stream buffer alone 0.47 mW against 0.58 mW
+   * - RV1
+     - ``doc/physical.rst`` gave an old trial's M7 figures, 62 stripes and
+       2,997 tracks, where ``check-m7`` finds 64 stripes on the 2.0 die.
+     - low
+     - The section gives the figures of the layout from a run of the check.
+     - ``check-m7`` in ``make checks``.
+     - passes: 64 stripes reserve 1,024 of 3,103 M7 tracks (33.0%)
+   * - RV2
+     - ``make paths`` found a 1 GHz path at +54.3 ps where sign-off gives
+       +58.2 ps as the worst, and the two were 3.9 ps apart at 850 MHz too.
+     - low
+     - The layout tool's timer takes the inputs of a gate that share a net
+       as switching together and read the flow's database, so the classes
+       are now timed in OpenROAD on sign-off's layout and parasitics.
+     - ``make paths`` of both grades in the release run against the
+       sign-off's slack.
+     - passes: every class equals sign-off's slack at its endpoint on
+       release 2.0 (+58.2 and +234.2 ps); on release 2.1 the worst class at 1 GHz, the ready path into the output buffer count at +35.4 ps, equals sign-off's worst setup
+   * - RV3
+     - ``runs/signoff.csv`` still held the rows of the retired ECO.
+     - low
+     - The rows are removed.
+     - The record check of both grades' release sign-off.
+     - passes: only ``squaring_engine`` and ``squaring_engine_1ghz`` rows
+       are left
+   * - RV4
+     - ``flow/settings.tcl`` held ``frozen_cell_area`` and
+       ``frozen_macro_area``, which no script read.
+     - low
+     - Removed in this release's first change to the flow's inputs.
+     - The flow's runs.
+     - passes: no script names them

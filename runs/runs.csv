@@ -30,3 +30,7 @@ floorplan_2_0,fp-a,detail_route,0.043,0.000,0.009,0,0,11392.8,78583,4,8c905cb
 floorplan_2_0,fp-b,detail_route,0.040,0.000,0.008,0,0,11396.2,79303,4,8c905cb
 floorplan_2_0,fp-c,detail_route,0.050,0.000,0.010,0,0,11380.0,79083,4,8c905cb
 signoff_release_2_0,release-2.0,final,0.050,0.000,0.010,0,0,11380.0,79083,4,4092b3f
+power_2_1,g1,final,0.040,0.000,0.009,0,0,11403.3,79379,4,2fedff0
+power_2_1,g2,final,0.029,0.000,0.006,0,0,11396.3,80081,4,2fedff0
+power_2_1,g4,final,0.041,0.000,0.009,0,0,10421.0,69187,4,1e00a76
+signoff_release_2_1,release-2.1,final,0.035,0.000,0.009,0,0,10509.8,70257,4,8bf5ba7
