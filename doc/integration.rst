@@ -11,10 +11,20 @@ with the instance name of each copy).
 The block ships in two speed grades, with the core clock at 850 MHz or at
 1 GHz. Both are the same layout, which is closed at 1 GHz, and the grades
 differ only in the functional constraints that you time them with. The
-figures in these notes come from the layout of release 2.0
-(``runs/signoff_release_2_0.rst``), unless a section names another release.
+figures in these notes come from the layout of release 2.1
+(``runs/signoff_release_2_1.rst``), unless a section names another release.
 
-Release 2.0 is a new footprint: its die is 198.612 x 125.280 um
+Release 2.1 replaces release 2.0 in place. Its LEF equals release 2.0's but
+for its header line, so the footprint, the pins and the supply pins are the
+same, and so are the function and the cycle count of every result. It stops
+the clock of each SRAM and of 114 register groups in the cycles in which
+they do not load, which takes a copy from 65.5 to 42.8 mW at 1 GHz and from
+55.5 to 36.2 mW at 850 MHz. The timing and power views are new. The mean
+insertion delay of ``core_clk`` stays within 5 ps of release 2.0's, while
+that of ``apb_clk`` rose by 11 to 21 ps and the port registers of
+``core_clk`` spread a little wider around the mean (Clocks, Port budgets).
+
+Release 2.0 was a new footprint: its die is 198.612 x 125.280 um
 (24,882.1 um2), 10% smaller than the 208.980 x 132.300 um of releases 1.0 to
 1.2, and every pin has a new position. It is not a drop-in replacement for
 a 1.x copy. Its function is release 1.2's: FORMS_OUT and ERRORS count a
@@ -221,34 +231,41 @@ with ideal supplies on the 18 M9 straps of each net, at the power of the
 sustained workload at TT with each SRAM at the figure that its grade's
 limits give (3.0 mW at 850 MHz, 3.6 mW at 1 GHz) added to what the SRAM's
 timing view gives for the workload. The figures are those of the release
-2.0 layout, from the whole sign-off of each grade
-(``runs/signoff_release_2_0.rst``):
+2.1 layout, from the whole sign-off of each grade
+(``runs/signoff_release_2_1.rst``):
 
 =========  ========  =================  =================  ============  ============
 grade      power     drop on VDD        drop on VSS        left on VDD   left on VSS
 =========  ========  =================  =================  ============  ============
-850 MHz    55.5 mW   1.176% (8.2 mV)    1.017% (7.1 mV)    1.824%        1.983%
-1 GHz      65.5 mW   1.393% (9.8 mV)    1.195% (8.4 mV)    1.607%        1.805%
+850 MHz    36.2 mW   0.818% (5.7 mV)    0.827% (5.8 mV)    2.182%        2.173%
+1 GHz      42.8 mW   0.961% (6.7 mV)    0.971% (6.8 mV)    2.039%        2.029%
 =========  ========  =================  =================  ============  ============
 
 Size your grid to the 1 GHz grade, whose drop is larger. Between the bumps
-and the M9 straps of each copy your grid may then drop at most 1.607% of
-the supply on ``VDD`` (11.25 mV at 0.70 V) and 1.805% on ``VSS``
-(12.64 mV). The worst drop of ``VDD`` lies at the cofactor SRAM in the
-south-east corner, whose power is an estimate, and that of ``VSS`` at a
-clock buffer beside the east bank column. A copy of the 1 GHz grade takes
-65.5 mW at TT on the sustained workload, about 94 mA at 0.70 V, so
-the eight copies take about 0.75 A (at 850 MHz, 55.5 mW, 79 mA and
-0.63 A).
+and the M9 straps of each copy your grid may then drop at most 2.039% of
+the supply on ``VDD`` (14.27 mV at 0.70 V) and 2.029% on ``VSS``
+(14.20 mV). Release 2.0 left 1.607% and 1.805%, so a grid sized to release
+2.0 holds. The worst drop of both rails lies at the cells that drive the
+write data of bank 0, by the north edge at x 62.7 um.
+
+=========  ==========  ==========  ===============  ==================
+grade      one copy    current     eight copies     current, eight
+=========  ==========  ==========  ===============  ==================
+850 MHz    36.2 mW     51.7 mA     290 mW           0.41 A
+1 GHz      42.8 mW     61.1 mA     342 mW           0.49 A
+=========  ==========  ==========  ===============  ==================
+
+The currents are at 0.70 V, TT, on the sustained workload. Release 2.0's
+copies took 55.5 and 65.5 mW, 0.63 and 0.75 A for eight.
 
 Release 1.2's notes gave release 1.1's figures here, which left the chip
 1.328% on ``VDD`` and 1.439% on ``VSS``; ``doc/release_notes.rst`` (Release
 1.2, Erratum) gives that layout's correct figures, 1.306% and 1.022%.
 
-Of the 65.5 mW at 1 GHz, 38.7 mW is the SRAMs, of which the limits add
+Of the 42.8 mW at 1 GHz, 25.6 mW is the SRAMs, of which the limits add
 21.6 mW at 3.6 mW a macro and their timing view gives the rest for the
-workload's accesses. The rest is 13.5 mW in the flops, 8.0 mW in the
-other logic and 5.3 mW in the clock tree, and leakage is 0.9 mW of
+workload's accesses. The rest is 6.5 mW in the flops, 7.0 mW in the other
+logic and 3.6 mW in the clock tree and its gates, and leakage is 0.9 mW of
 the total. The power figures rest on the SRAM's typical-only view and are
 estimates.
 
@@ -263,12 +280,12 @@ clock pins of the registers, without derates, is:
 =========  ======  =========  ======  ======  ======  ==========================
 clock      corner  registers  min     mean    max     summary line
 =========  ======  =========  ======  ======  ======  ==========================
-core_clk   SS      11,225     191.8   210.1   236.5   ``latency_core_clk_ss_ps``
-core_clk   TT      11,225     145.4   158.0   177.7   ``latency_core_clk_tt_ps``
-core_clk   FF      11,225     119.1   128.9   145.1   ``latency_core_clk_ff_ps``
-apb_clk    SS      389        69.3    73.9    79.1    ``latency_apb_clk_ss_ps``
-apb_clk    TT      389        52.6    56.1    60.5    ``latency_apb_clk_tt_ps``
-apb_clk    FF      389        43.1    46.1    50.2    ``latency_apb_clk_ff_ps``
+core_clk   SS      11,225     197.0   215.0   266.7   ``latency_core_clk_ss_ps``
+core_clk   TT      11,225     147.9   161.5   197.9   ``latency_core_clk_tt_ps``
+core_clk   FF      11,225     120.4   131.5   159.3   ``latency_core_clk_ff_ps``
+apb_clk    SS      389        86.3    94.6    103.4   ``latency_apb_clk_ss_ps``
+apb_clk    TT      389        63.8    70.5    77.4    ``latency_apb_clk_tt_ps``
+apb_clk    FF      389        51.2    57.1    63.2    ``latency_apb_clk_ff_ps``
 =========  ======  =========  ======  ======  ======  ==========================
 
 The delays are in ps. The minimum takes each register's early arrival, the
@@ -278,6 +295,12 @@ port budgets do. The Liberty models give the same minimum and maximum as
 slew, and these tables also tell you how the delay grows with the slew that
 your tree delivers to the pin. Balance your tree against the mean, because
 the port budgets below count from it.
+
+Against release 2.0 (210.1, 158.0 and 128.9 ps), the mean of ``core_clk``
+moved by less than 5 ps at each corner. The mean of ``apb_clk`` rose from
+73.9, 56.1 and 46.1 ps by 20.7, 14.4 and 11.0 ps. If you balanced your APB
+tree to release 2.0, add that delay to it, or take the new figures from the
+summary lines.
 
 Port budgets
 ------------
@@ -291,9 +314,9 @@ registers see the edge. An output budget of 530 ps is what your path from the
 pin to its capturing register may take, when that register is clocked
 together with the block's registers. Both grades have the same budgets in
 ps, since the neighbours' share does not shrink with the block's clock. At
-SS, sign-off found the 175 port registers of ``core_clk`` within 16.5 ps of
-the mean arrival, against 5% of the period (58.8 ps at 850 MHz, 50 ps at
-1 GHz).
+SS, sign-off found the 175 port registers of ``core_clk`` within 20.0 ps of
+the mean arrival (16.5 ps in release 2.0), against 5% of the period
+(58.8 ps at 850 MHz, 50 ps at 1 GHz).
 
 ==========================================  ==========  =================  ==========
 ports                                       clock       func (max, min)    shift
@@ -327,10 +350,10 @@ hold at FF, in ps):
 ports                              setup,       setup,       hold
                                    850 MHz      1 GHz
 =================================  ===========  ===========  ========
-form stream inputs                 +286.9       +110.9       +29.8
-form stream outputs                +326.8       +150.8       +38.9
-APB inputs                         +5,827.5     +5,827.5     +8.7
-APB outputs                        +5,701.4     +5,701.4     +58.3
+form stream inputs                 +211.4       +35.4        +13.4
+form stream outputs                +356.5       +180.5       +52.9
+APB inputs                         +5,807.3     +5,807.3     +12.6
+APB outputs                        +5,723.1     +5,723.1     +63.1
 =================================  ===========  ===========  ========
 
 The worst setup path from a stream input starts at ``form_out_ready``, and
@@ -458,11 +481,11 @@ Known limits
   use it, with a derate of 10% instead of the 5% of the cells, and figures
   that rest on SRAM timing are estimates.
 - The extraction rules of the ASAP7 platform have one process model, so the
-  three SPEF files carry the same parasitics (104.02 pF, the sum of the
-  nets' total capacitance in each file of release 2.0). They are written one
+  three SPEF files carry the same parasitics (99.44 pF, the sum of the
+  nets' total capacitance in each file of release 2.1). They are written one
   a corner so that a flow that reads a file for each corner finds them.
 - The SRAM has no layout, so its six instances are empty cells in the GDS, and
   the chip's layout must supply them.
 - The committed views and the figures here belong to the layout of release
-  2.0. A new final layout needs ``make handoff-views`` and new figures from
+  2.1. A new final layout needs ``make handoff-views`` and new figures from
   its summary.
