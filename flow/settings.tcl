@@ -10,8 +10,9 @@ set tap_master TAPCELL_ASAP7_75t_L
 # Floorplan
 # Outline of release 2.0, 10% below the 27,648.1 um2 die fixed at RTL freeze: the largest 1.6:1 core
 # on whole rows (0.270 um) and sites (0.054 um) whose die, with the pin margin, stays within
-# 24,883.3 um2 (doc/physical.rst, Core outline). It starts at about 60% utilization.
-set core_utilization 0.60
+# 24,883.3 um2 (doc/physical.rst, Core outline). The clock-gated netlist of release 2.1, without the
+# registers' feedback multiplexers, starts at 55.3% of it, where release 2.0's started at 59.7%.
+set core_utilization 0.553
 set core_aspect 1.6
 set core_width 194.292
 set core_height 120.960
