@@ -44,20 +44,23 @@ netlist of release 2.0, synthesized at 1 GHz (9,810.3 um2 of cells) with
 the six macros (16.72 x 42.0 um, 702.2 um2 each, 4,213.4 um2 together),
 gives:
 
-===================================  ==================  ==================
-figure                               release 1.2         release 2.0
-===================================  ==================  ==================
-core (width x height)                204.660 x 127.980   194.292 x 120.960
-die (width x height)                 208.980 x 132.300   198.612 x 125.280
-die area                             27,648.1 um2        24,882.1 um2
-starting utilization                 53.6%               59.7%
-final utilization (check)            59.9%               66.4%
-final cell density outside halos     55.7%               63.5%
-channel between the banks            44.0 um             36.96 um
-===================================  ==================  ==================
+===================================  ==================  ==================  ==================
+figure                               release 1.2         release 2.0         release 2.1
+===================================  ==================  ==================  ==================
+core (width x height)                204.660 x 127.980   194.292 x 120.960   194.292 x 120.960
+die (width x height)                 208.980 x 132.300   198.612 x 125.280   198.612 x 125.280
+die area                             27,648.1 um2        24,882.1 um2        24,882.1 um2
+starting utilization                 53.6%               59.7%               55.3%
+final utilization (check)            59.9%               66.4%               62.6%
+final cell density outside halos     55.7%               63.5%               58.6%
+channel between the banks            44.0 um             36.96 um            36.96 um
+===================================  ==================  ==================  ==================
 
 The final figures are ``make check-utilization``'s on each release's final
-DEF (release 2.0: commit 8c905cb's layout). The channel between the two
+DEF (release 2.0: commit 8c905cb's layout; release 2.1: commit 5360f33's).
+Release 2.1 keeps release 2.0's outline, and its clock-gated netlist needs
+no feedback multiplexer in front of a gated register, so it starts 4.4
+points lower. The channel between the two
 banks of a column is the core height less two macros, so it loses the whole
 7.0 um that the core loses in height.
 
@@ -805,32 +808,33 @@ Results
 ~~~~~~~
 
 The figures below are from the whole sign-off of each grade on the release
-1.2 layout, the ECO's, in its release run (``runs/signoff_release_1_2.rst``)
-and on the release 2.0 layout of commit fd8b0e6
-(``runs/signoff_release_2_0.rst``), with the clock skew from ``make
-checks``. Figures that touch the SRAMs rest on their typical-only view and
-are estimates.
+2.0 layout of commit fd8b0e6 (``runs/signoff_release_2_0.rst``) and on the
+release 2.1 layout (``runs/signoff_release_2_1.rst``), with the clock skew
+from ``make checks``. Figures that touch the SRAMs rest on their typical-only
+view and are estimates.
 
 ==================================  ===========================  ===========================
-figure                              release 1.2                  release 2.0
+figure                              release 2.0                  release 2.1
 ==================================  ===========================  ===========================
-die                                 208.980 x 132.300 um         198.612 x 125.280 um
-setup slack, func, SS               +0.231 ns at 850 MHz,        +0.234 ns at 850 MHz,
-                                    +0.055 ns at 1 GHz           +0.058 ns at 1 GHz
-hold slack, func and shift, FF      +0.0078 ns                   +0.0088 ns
-core_clk mean arrival, SS           223 ps                       219 ps
-clock skew, SS (check-clocks)       49.3 ps                      34.3 ps
-registers at ports, from the mean   25.4 ps (func, SS)           16.5 ps (func, SS)
-clock pin slew, TT                  31 ps                        31 ps
+die                                 198.612 x 125.280 um         198.612 x 125.280 um
+setup slack, func, SS               +0.234 ns at 850 MHz,        +0.211 ns at 850 MHz,
+                                    +0.058 ns at 1 GHz           +0.035 ns at 1 GHz
+hold slack, func and shift, FF      +0.0088 ns                   +0.0088 ns
+core_clk mean arrival, SS           219 ps                       234 ps
+clock skew, SS (check-clocks)       34.3 ps                      35.2 ps
+registers at ports, from the mean   16.5 ps (func, SS)           20.0 ps (func, SS)
+clock pin slew, TT                  31 ps                        30 ps
+clock gates                         3                            123
 router violations                   0                            0
 DRC and LVS                         pass                         pass
-signal wire length                  614,899 um                   601,553 um
-placed cells, fill and taps aside   80,008, 700 of them spare    79,083, 700 of them spare
-utilization                         59.9%                        66.4%
-static IR drop at 1 GHz             1.69% VDD, 1.98% VSS         1.39% VDD, 1.19% VSS
+signal wire length                  601,553 um                   574,767 um
+placed cells, fill and taps aside   79,083, 700 of them spare    70,257, 700 of them spare
+utilization                         66.4%                        62.6%
+power at 1 GHz                      65.5 mW                      42.8 mW
+static IR drop at 1 GHz             1.39% VDD, 1.19% VSS         0.96% VDD, 0.97% VSS
 ==================================  ===========================  ===========================
 
-``doc/layout.png`` is the small picture of the release 2.0 layout (``make
+``doc/layout.png`` is the small picture of the release 2.1 layout (``make
 layout-picture``), reduced to 64 colours:
 
 .. image:: layout.png
