@@ -569,6 +569,13 @@ tree builder puts buffers below the gate. The register-group gates are not
 placed by hand. The placer puts each one with its registers, because the
 gated clock net ties them together.
 
+The skew limit, the slew aim and the 30 um buffer rule are those of
+release 2.0. A gate below a group takes the place of a leaf buffer, and the
+tree builder met the 30 ps limit with the gated branches balanced (10.7 ps
+on the estimated wires, below), so no limit was eased. The slew aim holds the
+gates' clock pins as it holds the registers', and the two buffer rules
+buffered three gates on the release layout.
+
 The setup skew that the stage's skew report gives for ``core_clk`` (in the
 table below) is that of the path into the enable of ``u_lehmer_gate``, whose
 CLK pin is clocked well ahead of the registers behind it. It is not a skew
