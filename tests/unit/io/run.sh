@@ -51,10 +51,11 @@ for bench in form_input_tb form_output_tb apb_slave_tb wrappers_tb; do
 
   # build and run under Verilator, from a random start state
   # The stream buffers and the queue write each entry behind its own clock gate, which Verilator
-  # reports as several drivers of one array, so MULTIDRIVEN is waived.
+  # reports as several drivers of one array, so MULTIDRIVEN is waived. Those arrays are packed with
+  # an ascending entry range, which ASCRANGE reports, so it is waived too.
   echo "$bench under Verilator"
   rm -rf "$dir/verilator" "$dir/verilator.log"
-  verilator --binary --timing -j 3 --x-initial unique -Wno-SPECIFYIGN -Wno-ZERODLY -Wno-MULTIDRIVEN \
+  verilator --binary --timing -j 3 --x-initial unique -Wno-SPECIFYIGN -Wno-ZERODLY -Wno-MULTIDRIVEN -Wno-ASCRANGE \
     -Mdir "$dir/verilator" --top-module "$bench" -f "$dir/files.f" > "$dir/verilator_build.log" 2>&1 \
     && "$dir/verilator/V$bench" +verilator+rand+reset+2 +verilator+seed+7 > "$dir/verilator.log" 2>&1
   status=$?
