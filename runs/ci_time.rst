@@ -196,6 +196,34 @@ same machine::
 An earlier run of commit fdcf6b3, during the 850 MHz record sign-off, passed
 every step in 799 s.
 
+Release 2.1
+-----------
+
+Release 2.1 adds the gating check against release 2.0's RTL and its planted
+fault to the flow group (``check-gating``, ``check-gating-fault``), which
+then ends last but one, behind the unit tests. A fresh clone of commit
+4a8a484 with an empty build folder and an empty HOME, with the locked files
+beside it, passed every step in 825 s while the release run of the same
+commit built the layout and ran the own checks on the same machine::
+
+   ci: place passed in 56 s
+   ci: check-floorplan passed in 5 s
+   ci: early passed in 384 s
+   ci: ci-equiv passed in 30 s
+   ci: check-gating passed in 95 s
+   ci: check-gating-fault passed in 213 s
+   ci: regression passed in 479 s
+   ci: bench-1ghz passed in 56 s
+   ci: test-division passed in 450 s
+   ci: every step passed
+   exit 0 after 825 s
+
+A run of commit 99f48db before it failed in two steps: the io unit test's
+Verilator build stopped on the ascending ranges of the packed arrays, which
+4a8a484 waives, and with that the unit group did not reach its last two
+tests. A run of 55a94ac failed the floorplan check on the gated netlist's
+lower starting utilization, which 5360f33 gives the check.
+
 Not run or not changed
 ----------------------
 

@@ -139,9 +139,13 @@ Mutants and coverage
 --------------------
 
 Coverage is 97.6% of lines and 97.1% of branches. Of 30 mutants over all
-modules 28 were caught, one was proved equivalent and one set aside by the
-sign-off's rule (a change of scan mode alone); of 20 in control logic 19
-were caught. The survivors:
+modules 28 were caught, and of 20 in control logic 19. One mutant was
+proved equivalent (``rtl/cofactor_store.sv:26``, the cofactor store's empty
+flag stuck at 0). One was set aside by the sign-off's rule as a change of
+scan mode alone: the test enable of ``u_row0_gate`` stuck at 0, which would
+keep that gate shut in shift. ``check-scan`` shifts every chain through
+every gated flop and should catch it, but that was not run on the mutant.
+The survivors:
 
 - ``rtl/limb_bit_length.sv:28`` and ``rtl/stream_control.sv:247``, the two
   that no bench run reaches, as in release 2.0 (``runs/bench_mutants.rst``).
