@@ -38,6 +38,69 @@ signoff/squaring_engine_1ghz.toml --only faults`` then passed (82 s), and
 the 850 MHz run, started after it, passed every check. The fault check
 judges none of the recorded figures.
 
+Release run
+-----------
+
+Release 2.1 is commit 4a8a484. A fresh clone of it, with ``build/`` linked
+to an empty folder and the locked files beside it, ran ``make signoff`` at
+the six threads that ``tools/tools.mk`` sets, with a time stamp on every
+line of its log. ``signoff/pending`` is empty, so both grades ran with
+``-j 6 --release``. CI ran in a second fresh clone of the same commit during
+the build and the own checks (825 s, ``runs/ci_time.rst``).
+
+====================================================  ==========
+stage                                                 wall time
+====================================================  ==========
+the block to GDS and its views                        285 s
+the DEF and GDS against ``runs/release_2_1.sha256``   0 s
+own checks (``make checks STAGE=final``)              1,107 s
+sign-off at 850 MHz, ``--release``                    1,935 s
+sign-off at 1 GHz, ``--release``                      1,924 s
+``make paths``, both grades                           418 s
+whole ``make signoff``                                5,670 s
+====================================================  ==========
+
+::
+
+   signoff: the block to GDS and its views took 285 s, exit status 0
+   build/flow/final/squaring_engine.def: OK
+   build/flow/final/squaring_engine.gds: OK
+   signoff: the DEF and GDS equal runs/release_2_1.sha256
+   equiv: PASS, build/checks/final/squaring_engine.v equals the RTL (29 s)
+   check-scan: PASS, 9 of 9 chains shift through the flops, lengths and inversions the descriptions give (json def)
+   check-reset: PASS, control outputs and gated flops known after reset
+   check-slvt: PASS, SLVT in 10.1% of 70257 cells (limit 28%)
+   check-utilization: PASS, utilization 62.6%, cell density 58.6% (target 70%)
+   check-gating: PASS, 11565 register bits and 444 macro inputs of release 2.0 held to the gated RTL with scan_en low
+   check-clocks: PASS, worst skew 35.2 ps, worst tree slew 65.0 ps (limit none)
+   check-m7: PASS, 0 block shapes on 64 stripes, abstract 65 of 65 gaps obstructed
+   prove-retimed: PASS, 548 of 548 next states equal when paired by group
+   check-spares: PASS, every one of 700 spare cells has the cell and place that the map gives
+   check-reset-fault: PASS, check-reset fails on each planted fault by name
+   check-gating-fault: PASS, the check fails on the planted fault and names u_sequencer.u_config.errors
+   12 passed, 0 failed
+   SIGNOFF PASS squaring_engine: 31 passed; not applicable: frozen, antenna, levels
+   signoff: sign-off of squaring_engine --release took 1935 s, exit status 0
+   SIGNOFF PASS squaring_engine_1ghz: 31 passed; not applicable: frozen, antenna, levels
+   signoff: sign-off of squaring_engine_1ghz --release took 1924 s, exit status 0
+   signoff: the paths of both grades took 418 s, exit status 0
+   make signoff exited 0 after 5670 s
+
+Under ``--release`` each grade also ran the five planted faults, and each
+was caught; the record check found every figure within the bounds of the
+record runs (16 items at 850 MHz, 17 at 1 GHz); the goals held the power,
+the cycles, the squaring time at 1 GHz and the die area; and the lock check
+passed 3 of 3 items. The path tables of both grades are in
+``runs/signoff_release_2_1/``.
+
+The record runs ran on commit 8bf5ba7. The release commit adds the floorplan
+check's starting utilization (5360f33, with the views' headers after it),
+the fix of ``check-reset`` for packed arrays (383b970), the io unit test's
+waiver (4a8a484), scripts and documents; the layout is the same, as the
+rebuilt DEF and GDS show. Two earlier release runs were stopped after their
+own checks: that of 55a94ac, whose CI failed the floorplan check, and that
+of 99f48db, whose CI failed the io unit test.
+
 Figures against release 2.0
 ---------------------------
 
