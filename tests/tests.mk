@@ -5,7 +5,7 @@ include tools/simulation.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/squaring_engine.toml
-UNIT_TESTS := lehmer reciprocal sequencer datapath division io window array
+UNIT_TESTS := lehmer reciprocal sequencer datapath division io window array sram
 
 .PHONY: test test-units test-model bench bench-1ghz mutants regression ci ci-regression ci-flow ci-units ci-equiv signoff $(addprefix test-,$(UNIT_TESTS))
 
