@@ -84,6 +84,8 @@ if {$mode eq "func"} {
   dict set classes lehmer_loop [list -from $lehmer -to $lehmer]
   dict set classes multiply_array [list -to [registers u_multiply/*]]
   dict set classes bank_reads [list -from [registers u_banks/bank_q*] -to [concat [registers u_multiply/*] [registers u_alu/*]]]
+  dict set classes bank_writes [list -to [registers u_banks/*]]
+  dict set classes alu [list -to [registers u_alu/*]]
   dict set classes sram_output [list -from $macros]
   dict set classes sram_input [list -to $macros]
   dict set classes sequencer [list -to [concat [registers u_sequencer/*] [registers u_rom/*]]]
@@ -148,11 +150,11 @@ set check [expr {$corner eq "ff" ? "min" : "max"}]
 set table [open $paths_dir/$mode.$corner.txt w]
 set details $paths_dir/$mode.$corner.paths.txt
 close [open $details w]
-puts $table [format "%-20s %-5s %9s %5s %-9s %5s  %-60s %s" class check slack_ps depth L/R/SL wire% startpoint endpoint]
+puts $table [format "%-20s %-5s %9s %7s %5s %-9s %5s  %-60s %s" class check slack_ps failing depth L/R/SL wire% startpoint endpoint]
 dict for {name options} $classes {
   set ends [find_timing_paths -path_delay $check -group_path_count 1 -sort_by_slack {*}$options]
   if {![llength $ends]} {
-    puts $table [format "%-20s %-5s %9s" $name $check none]
+    puts $table [format "%-20s %-5s %9s %7d" $name $check none 0]
     continue
   }
   set worst [lindex $ends 0]
@@ -160,7 +162,17 @@ dict for {name options} $classes {
   set start [get_full_name [get_property $worst startpoint]]
   set end [get_full_name [get_property $worst endpoint]]
   lassign [path_shape $worst] depth flavours share
-  puts $table [format "%-20s %-5s %9.1f %5d %-9s %5s  %-60s %s" $name $check $slack $depth $flavours $share $start $end]
+
+  # Count the class's failing endpoints
+  set failing [dict create]
+  if {$slack < 0} {
+    foreach path_end [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 \
+                        -slack_max 0 {*}$options] {
+      dict set failing [get_full_name [get_property $path_end endpoint]] 1
+    }
+  }
+  puts $table [format "%-20s %-5s %9.1f %7d %5d %-9s %5s  %-60s %s" $name $check $slack [dict size $failing] $depth \
+    $flavours $share $start $end]
   set channel [open $details a]
   puts $channel "### $name"
   close $channel
