@@ -15,9 +15,10 @@ all: place
 grade_period = $(shell $(PYTHON) -c 'import tomllib; config = tomllib.load(open("$(1)", "rb")); print(*[mode["vars"]["CORE_PERIOD_PS"] for mode in config["mode"] if mode["name"] == "func"])')
 PERIOD_850MHZ := $(call grade_period,signoff/squaring_engine.toml)
 PERIOD_1GHZ := $(call grade_period,signoff/squaring_engine_1ghz.toml)
+PERIOD_1100MHZ := $(call grade_period,signoff/squaring_engine_1100mhz.toml)
 
-# One layout serves both grades, so it is built at the shorter period. constraints/func.sdc reads it.
-export CORE_PERIOD_PS := $(PERIOD_1GHZ)
+# One layout serves the three grades, so it is built at the shortest period. constraints/func.sdc reads it.
+export CORE_PERIOD_PS := $(PERIOD_1100MHZ)
 
 # Read the RTL file list from the design description
 RTL_FILES = $(shell $(PYTHON) -c 'import json; design = json.load(open("$(DESIGN_JSON)")); print(" ".join(design["files"] + ["+incdir+" + path for path in design["inc"] or []]))')
@@ -84,6 +85,7 @@ check-floorplan: $(FLOW)/placed.def
 early: $(FLOW)/placed.def
 	signoff run signoff/squaring_engine.toml --early $(FLOW)/placed.def --out build/signoff/early
 	signoff run signoff/squaring_engine_1ghz.toml --early $(FLOW)/placed.def --out build/signoff/early_1ghz
+	signoff run signoff/squaring_engine_1100mhz.toml --early $(FLOW)/placed.def --out build/signoff/early_1100mhz
 
 # Placement picture
 picture: $(FLOW)/placement.png

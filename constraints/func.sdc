@@ -3,8 +3,8 @@
 # Units are those of the ASAP7 libraries: ps and fF.
 
 # Core period of the grade
-# Each grade's sign-off configuration sets CORE_PERIOD_PS (1176 at 850 MHz, 1000 at 1 GHz), and the
-# build takes it from the configuration of the grade that the layout is closed at.
+# Each grade's sign-off configuration sets CORE_PERIOD_PS (1176 at 850 MHz, 1000 at 1 GHz, 909 at
+# 1.1 GHz), and the build takes it from the configuration of the grade that the layout is closed at.
 set core_period $::env(CORE_PERIOD_PS)
 
 # core_clk

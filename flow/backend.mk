@@ -71,11 +71,12 @@ VIEWS_SOURCE = commit $(or $(shell git log -1 --format=%h -- $(VIEW_INPUTS) 2>/d
   $(shell git status --porcelain -- $(VIEW_INPUTS) 2>/dev/null), with uncommitted changes)
 view_period_func = $(PERIOD_850MHZ)
 view_period_func_1ghz = $(PERIOD_1GHZ)
+view_period_func_1100mhz = $(PERIOD_1100MHZ)
 view = VIEW=$(1) $(if $(view_period_$(1)),CORE_PERIOD_PS=$(view_period_$(1))) VIEWS_SOURCE="$(VIEWS_SOURCE)" \
   FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/logs/views_$(1).log flow/views.tcl
 
 VIEW_CORNERS = ss tt ff
-COMMITTED_VIEWS = $(VIEWS).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS).$(corner).lib) $(VIEWS).func.sdc $(VIEWS).func_1ghz.sdc $(VIEWS).shift.sdc \
+COMMITTED_VIEWS = $(VIEWS).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS).$(corner).lib) $(VIEWS).func.sdc $(VIEWS).func_1ghz.sdc $(VIEWS).func_1100mhz.sdc $(VIEWS).shift.sdc \
   $(VIEWS).scan_chains.json $(VIEWS).scan.def $(VIEWS).spares.csv $(VIEWS).summary.txt
 LARGE_VIEWS = $(FINAL).gds $(FINAL).def $(VIEWS).v $(VIEWS).supplies.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS).$(corner).spef)
 
@@ -160,8 +161,10 @@ bus-lengths:
 GRADE ?= 1ghz
 grade_config_850mhz = $(BLOCK)
 grade_config_1ghz = $(BLOCK)_1ghz
+grade_config_1100mhz = $(BLOCK)_1100mhz
 grade_period_850mhz = $(PERIOD_850MHZ)
 grade_period_1ghz = $(PERIOD_1GHZ)
+grade_period_1100mhz = $(PERIOD_1100MHZ)
 SIGNOFF_OUT ?= build/signoff/$(grade_config_$(GRADE))
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
 SIGNOFF_LAYOUT = $(SIGNOFF_OUT)/layout/final.odb

@@ -527,8 +527,8 @@ if {$view eq "abstract"} {
 }
 
 # Constraints of each mode, with the port budgets resolved against the built tree
-# The functional mode has a view for each grade (func, func_1ghz), at the period that make sets.
-if {$view in {func func_1ghz shift}} {
+# The functional mode has a view for each grade (func, func_1ghz, func_1100mhz), at the period that make sets.
+if {$view in {func func_1ghz func_1100mhz shift}} {
   set ::clock_tree_built 1
   read_constraints constraints/[lindex [split $view _] 0].sdc
   set_propagated_clock [all_clocks]

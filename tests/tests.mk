@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/squaring_engine.toml
 UNIT_TESTS := lehmer reciprocal sequencer datapath division io window array sram
 
-.PHONY: test test-units test-model bench bench-1ghz mutants regression ci ci-regression ci-flow ci-units ci-equiv signoff $(addprefix test-,$(UNIT_TESTS))
+.PHONY: test test-units test-model bench bench-1ghz bench-1100mhz mutants regression ci ci-regression ci-flow ci-units ci-equiv signoff $(addprefix test-,$(UNIT_TESTS))
 
 # Run each unit testbench
 $(addprefix test-,$(UNIT_TESTS)): test-%:
@@ -27,6 +27,10 @@ bench:
 bench-1ghz:
 	$(SIGNOFF) run signoff/squaring_engine_1ghz.toml --only lock,design,bench --out build/signoff/bench_1ghz
 
+# The same at the 1.1 GHz grade's period
+bench-1100mhz:
+	$(SIGNOFF) run signoff/squaring_engine_1100mhz.toml --only lock,design,bench --out build/signoff/bench_1100mhz
+
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/mutants
 
@@ -37,8 +41,8 @@ regression:
 test: test-units test-model bench
 
 # Continuous integration: tests, the flow through placement and its checks
-# Three groups of steps run side by side: the sign-off regression with the bench at the 1 GHz
-# grade, the flow with its checks and the gating check against release 2.0, and the unit tests.
+# Three groups of steps run side by side: the sign-off regression with the bench at the 1 GHz and
+# 1.1 GHz grades, the flow with its checks and the gating check against release 2.0, and the unit tests.
 # Each group runs its steps in turn and gives each step's time. CI builds the datapath testbench at the shipped lane count only.
 ci:
 	@echo "ci: the regression, the flow and the unit tests side by side"
@@ -46,7 +50,7 @@ ci:
 	@echo "ci: every step passed"
 
 ci-regression:
-	@MAKE="$(MAKE)" sh scripts/ci_steps.sh regression bench-1ghz
+	@MAKE="$(MAKE)" sh scripts/ci_steps.sh regression bench-1ghz bench-1100mhz
 
 ci-flow:
 	@MAKE="$(MAKE)" sh scripts/ci_steps.sh place check-floorplan early ci-equiv check-gating check-gating-fault
@@ -64,8 +68,8 @@ ci-equiv:
 # Each step prints its wall time. Each verdict keeps its own exit status, and a grade is judged at the
 # release bars only while signoff/pending lists nothing of its configuration, since those bars admit
 # nothing open.
-GRADE_CONFIGS := squaring_engine squaring_engine_1ghz
-LAYOUT_RECORD := runs/release_2_1.sha256
+GRADE_CONFIGS := squaring_engine squaring_engine_1ghz squaring_engine_1100mhz
+LAYOUT_RECORD := runs/release_2_2.sha256
 timed = start=$$(date +%s); $(1); result=$$?; echo "signoff: $(2) took $$(( $$(date +%s) - start )) s, exit status $$result"; [ $$result -eq 0 ]
 signoff:
 	@$(call timed,$(MAKE) gds views,the block to GDS and its views)
@@ -77,7 +81,7 @@ signoff:
 	  if grep -q "^$$config:" signoff/pending; then release=""; else release="--release"; fi; \
 	  $(call timed,$(SIGNOFF) run signoff/$$config.toml -j 6 $$release,sign-off of $$config $${release:-without --release}) || status=1; \
 	done; \
-	$(call timed,$(MAKE) paths GRADE=850mhz && $(MAKE) paths GRADE=1ghz,the paths of both grades) || status=1; \
+	$(call timed,$(MAKE) paths GRADE=850mhz && $(MAKE) paths GRADE=1ghz && $(MAKE) paths GRADE=1100mhz,the paths of the three grades) || status=1; \
 	exit $$status
 
 # Program: its ROM in the build folder, and the trace harness and the top-level bench on it
