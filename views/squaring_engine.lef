@@ -1,4 +1,4 @@
-# Written by flow/views.tcl (make views) from the design inputs of commit 5360f33
+# Written by flow/views.tcl (make views) from the design inputs of commit f3fbf91
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
