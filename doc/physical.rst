@@ -849,28 +849,69 @@ layout-picture``), reduced to 64 colours:
 Speed grades
 ------------
 
-The block ships in two grades that differ only in the core clock. Each grade
+The block ships in three grades that differ only in the core clock. Each grade
 has its own sign-off configuration, which includes that grade's locked limits,
 and its own design description, so that the bench, the gate-level runs and the
 power workload run at its period.
 
-=========  ===========  =======================================  ======================
-grade      core period  configuration                            design description
-=========  ===========  =======================================  ======================
-850 MHz    1,176 ps     ``signoff/squaring_engine.toml``         ``design.json``
-1 GHz      1,000 ps     ``signoff/squaring_engine_1ghz.toml``    ``design_1ghz.json``
-=========  ===========  =======================================  ======================
+=======  ===========  ========================================  =======================
+grade    core period  configuration                             design description
+=======  ===========  ========================================  =======================
+850 MHz  1,176 ps     ``signoff/squaring_engine.toml``          ``design.json``
+1 GHz    1,000 ps     ``signoff/squaring_engine_1ghz.toml``     ``design_1ghz.json``
+1.1 GHz  909 ps       ``signoff/squaring_engine_1100mhz.toml``  ``design_1100mhz.json``
+=======  ===========  ========================================  =======================
 
 The functional constraints read the core period from ``CORE_PERIOD_PS``,
 which each configuration sets for its functional mode, and use it for the
 clock, the bound on the reset pins and both crossing bounds. The Makefile
-reads the 1 GHz configuration's value and exports it to synthesis and to every
-layout stage, so the layout is closed at 1,000 ps and meets 1,176 ps with the
-difference to spare. The settings common to both grades (files, crossings,
-the scan ports, faults and rebuilt views) are in
-``signoff/squaring_engine.block.toml``. The hand-off carries the functional
-SDC of each grade, ``squaring_engine.func.sdc`` and
-``squaring_engine.func_1ghz.sdc``.
+reads the 1.1 GHz configuration's value and exports it to synthesis and to
+every layout stage, so the layout is closed at 909 ps and meets 1,000 and
+1,176 ps with the difference to spare. Releases 1.1 to 2.1 were closed at
+1,000 ps. The settings common to every grade (files, crossings, the scan
+ports, faults and rebuilt views) are in ``signoff/squaring_engine.block.toml``.
+The hand-off carries the functional SDC of each grade,
+``squaring_engine.func.sdc``, ``squaring_engine.func_1ghz.sdc`` and
+``squaring_engine.func_1100mhz.sdc``.
+
+Closing the 1.1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's layout, timed at 909 ps, misses by 55.6 ps, with 402 endpoints
+failing in eight classes (``runs/grade_1100mhz_start.rst``). The register
+classes lost the 91 ps of the shorter period in logic that synthesis and
+repair had sized for 1,000 ps, and the port class from ``form_out_ready``
+lost it behind a fixed 470 ps input budget. Building the same RTL, floorplan
+and flow at 909 ps closed every class in the first trial
+(``runs/grade_1100mhz_closure.rst``). The figures are the worst path of each
+class at SS on sign-off's parasitics (``make paths GRADE=1100mhz``):
+
+===================  ==========  ==========
+class                2.1 at      2.2 at
+                     909 ps      909 ps
+===================  ==========  ==========
+Lehmer loop          -38.0 ps    +45.0 ps
+multiply array       -45.9 ps    +42.7 ps
+bank writes          -32.6 ps    +54.6 ps
+stream control       -35.7 ps    +70.7 ps
+division             -15.9 ps    +54.0 ps
+SRAM inputs          -14.8 ps    +51.3 ps
+sequencer            -14.1 ps    +46.3 ps
+ALU                  -6.3 ps     +61.0 ps
+form inputs          -55.6 ps    +63.3 ps
+===================  ==========  ==========
+
+Synthesis at 909 ps put 15.6% of the cells in SLVT and the final layout
+holds 13.7% (9,837 of 71,923 cells), against 10.1% in release 2.1. The
+growth lies in the division (20.8% to 33.9%), the Lehmer unit (18.3% to
+24.1%), the queue's write data (12.3% to 22.5%) and the stream control
+(8.9% to 14.9%), whose paths failed at 909 ps. The multiply array's worst
+path took LVT rather than SLVT. The RTL, the outline, the pins, the macro
+places, the grid, the M7 stripes and the spare grid are those of release
+2.1, so the LEF is unchanged but for its header line. No useful skew is used
+and no ECO was needed. The tree, rebuilt on the new placement, moved the
+mean insertion delay of ``core_clk`` up by 5.6 to 7.1 ps, which the
+integration notes give as a clock-balance change.
 
 Closing the 1 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -5,8 +5,8 @@ The squaring engine squares a binary quadratic form (a, b, c) of negative
 discriminant D, of up to 1,024 bits, and returns the canonical reduced form.
 It is one of eight identical slices of the VDF evaluator chip and is hardened
 as one flat ASAP7 block, ``squaring_engine``, with six ``fakeram_256x64``
-macros. The core runs at 850 MHz (1.176 ns) in the first speed grade and at
-1 GHz (1.000 ns) in the second, from one layout, and the APB slave at 100 MHz
+macros. The core runs at 850 MHz (1.176 ns), 1 GHz (1.000 ns) or 1.1 GHz
+(0.909 ns) by speed grade, all from one layout, and the APB slave at 100 MHz
 on its own clock. The ports, registers and stream rules that a user of the block
 sees are in the interface description (``doc/interface.rst``). The floorplan,
 pins, power grid and clock tree are in the physical design description
@@ -887,7 +887,9 @@ the release 2.0 RTL holds 9,810.3 um2 of cells and fills that core to 59.7%
 at the start.
 
 Release 2.1 adds the clock gates of `Clock gating`_ to the RTL of release
-2.0 and keeps its outline, pins, function and cycle counts.
+2.0 and keeps its outline, pins, function and cycle counts. Release 2.2
+keeps release 2.1's RTL and outline and synthesizes it at 909 ps for the
+1.1 GHz grade: 8,931.6 um2 of cells, 55.9% of the core at the start.
 
 Planned size
 ------------
@@ -906,5 +908,7 @@ holds 69,117 synthesized cells and 75,792 placed instances (run
 1 GHz, holds 71,379 synthesized cells and 79,257 placed instances (run
 ``1ghz-4``, ``runs/grade_1ghz_closure.rst``). The layout of release 2.0
 holds 70,709 synthesized cells and 79,083 placed instances, 700 spare cells
-included (``runs/floorplan_2_0.rst``). The sign-off limits cap the
+included (``runs/floorplan_2_0.rst``). Release 2.1, with its clock gates,
+holds 60,274 and 70,257, and release 2.2, synthesized at 909 ps, 62,234 and
+71,923 (``runs/grade_1100mhz_closure.rst``). The sign-off limits cap the
 synthesized netlist at 100,000 cells.

@@ -37,9 +37,11 @@ The bench's own cases are read from ``tests/bench/`` whatever ``+vectors=``
 gives. ``model/make_bench_cases.py`` writes them.
 
 The sign-off command adds ``+period_ns`` from the design description of the
-grade, 1.176 for the 850 MHz grade (``design.json``) and 1.000 for the 1 GHz
-grade (``design_1ghz.json``), so the same runs pass at both periods.
-``make bench`` runs them at 1.176 ns and ``make bench-1ghz`` at 1.000 ns.
+grade: 1.176 for the 850 MHz grade (``design.json``), 1.000 for the 1 GHz
+grade (``design_1ghz.json``) and 0.909 for the 1.1 GHz grade
+(``design_1100mhz.json``), so the same runs pass at every period. ``make
+bench`` runs them at 1.176 ns, ``make bench-1ghz`` at 1.000 ns and ``make
+bench-1100mhz`` at 0.909 ns.
 
 A run passes when its last line is ``BENCH PASS``. Every mismatch is reported
 with ``$error`` and its time, and a run that finds one ends with
