@@ -136,7 +136,12 @@ What was not checked
   access the SRAM's model gives an unknown output when it is clocked, and a
   stopped macro holds its last output. The bench passed on both, and
   ``check-gating`` compares the macros' inputs, not their outputs.
-- The cause of the 23 ps that the worst port path lost was not traced.
+- The cause of the loss of the worst port path was not traced. The form-input
+  class fell from +95.8 ps in release 2.0 to +35.4 ps at 1 GHz, by 60.4 ps;
+  the 23 ps these notes first gave is the change of the block's worst setup.
+  Release 2.2 traced it (``runs/ready_path_trace.rst``): the count's adder
+  kept its RVT cells and a hold buffer that sign-off does not need stands on
+  the pop net.
 
 Known limits
 ~~~~~~~~~~~~

@@ -3,9 +3,9 @@ Closing the 1.1 GHz grade
 
 Release 2.1 missed 909 ps by 55.6 ps, with 402 endpoints failing in eight
 classes (``runs/grade_1100mhz_start.rst``). Every register class had been
-synthesized and repaired for 1,000 ps, and the port class from
-``form_out_ready`` had lost its margin in the tree and the hold buffers of
-release 2.1 (``runs/ready_path_trace.rst``). The first trial therefore built
+synthesized and repaired for 1,000 ps. The port class from ``form_out_ready``
+had lost its margin behind the pop gate, to a counter adder left in RVT and a
+hold buffer on the pop net (``runs/ready_path_trace.rst``). The first trial therefore built
 the block at 909 ps with nothing else changed, and it closed every class.
 
 Trial t1: the block built at 909 ps

@@ -62,8 +62,8 @@ that synthesis and repair then choose, and is judged by the SLVT share (10.1%
 in 2.1, limit 28%) and the power.
 
 The form-input class is the port path from ``form_out_ready``. Its 74 failing
-endpoints are the buffer's count, its read pointer and the output payload,
-all loaded on the ready handshake. The port's input delay is a fixed 470 ps
+endpoints are the two upper bits of the output buffer's count and 72 payload
+bits (64 data, 8 tag), all loaded on the ready handshake. The port's input delay is a fixed 470 ps
 after the mean clock arrival, so the period's 91 ps fall entirely on the 386
 ps of logic and wire behind the pin. Its trace and endpoint list are in
 ``runs/ready_path_trace.rst``.
