@@ -13,8 +13,10 @@ reading of release 1.0 against its records, and EC1 to EC6 from the review
 of the plan for spare cells and the metal-only ECO of the result counters
 (release 1.2), OA1 to OA5 from the review of the plan for the smaller
 outline (release 2.0), PR1 to PR6 from the review of the power recovery
-plan (release 2.1), and RV1 to RV4 from a reading of release 2.0 against its
-records. The ECO flow that EC1 to EC6 name is kept at release
+plan (release 2.1), RV1 to RV4 from a reading of release 2.0 against its
+records, FG1 to FG4 from the review of the plan for the 1.1 GHz grade
+(release 2.2), and MR1 and MR2 from a reading of release 2.1's mutant
+results. The ECO flow that EC1 to EC6 name is kept at release
 1.2's commit 3ae6dc3, and their status is that of release 1.2. The status
 column says whether the covering test or run has been seen to pass on the
 current design. The bench runs are those of ``doc/testbench.rst``, all twelve
@@ -697,3 +699,76 @@ Findings
      - Removed in this release's first change to the flow's inputs.
      - The flow's runs.
      - passes: no script names them
+   * - FG1
+     - A power goal of 59.0 mW at 1.1 GHz passes a layout that lost every
+       register gate: release 2.1 scaled to 909 ps takes about 46.6 mW with
+       the SRAMs at 3.9 mW, and about 57.2 mW without the 114 group gates.
+     - high
+     - The 1.1 GHz grade's goal is 50.0 mW. The 123 gates of release 2.1
+       stay, and ``check-gating`` holds them to release 2.0's loads. The
+       integration notes give the new grade's current for one and eight
+       copies, its drop and the share left to the chip's grid.
+     - The 1.1 GHz sign-off's power, ir and goals checks, and power by unit
+       against release 2.1's (``runs/signoff_release_2_2.rst``).
+     - passes: 46.63 mW at 1.1 GHz (goal 50.0); drop 1.03% on VDD and
+       0.98% on VSS
+   * - FG2
+     - Useful skew and a rebuilt tree move the insertion delay that a
+       drop-in copy must keep.
+     - medium
+     - No useful skew is used. The tree is rebuilt by the same steps and
+       settings as release 2.1's. Trial c1 buffered fewer clock gates and
+       did not lower the mean (``runs/grade_1100mhz_closure.rst``), so the
+       rise is stated for the chip as a clock-balance change.
+     - The views' insertion figures and sign-off's port-register spread in
+       the record runs, against release 2.1's.
+     - fails the 5 ps bound, stated as a clock-balance change: ``core_clk``
+       mean insertion 222.1, 167.6 and 137.1 ps at SS, TT and FF against
+       215.0, 161.5 and 131.5 ps (+7.1, +6.1, +5.6 ps); port registers
+       within 6.5 ps of the mean at SS (20.0 ps in release 2.1); hold at FF
+       +8.2 ps
+   * - FG3
+     - The ready path lost at least 60 ps in release 2.1, not 23 ps, and its
+       fan-out is shared by the other endpoints of ``form_out_ready``.
+     - medium
+     - The loss is traced and every endpoint of ``form_out_ready`` listed at
+       909 ps before a lever was chosen (``runs/ready_path_trace.rst``).
+       Building at 909 ps closed the class without an RTL change, and the
+       release 2.1 notes now give the class's loss.
+     - ``make paths`` at 909 ps on release 2.1 and on the layout of each
+       trial, with the ready endpoints grouped.
+     - passes: the form-input class at +63.3 ps at 909 ps (-55.6 ps on
+       release 2.1)
+   * - FG4
+     - The fallback kept release 2.1 as the release, against the rule that
+       the release goes on from the best database.
+     - low
+     - Had three attempts missed 1.1 GHz, release 2.2 would have shipped the
+       best routed database with 850 MHz and 1 GHz signed off on it and the
+       1.1 GHz misses in ``signoff/pending``. The first trial closed the
+       grade, so the fallback was not used.
+     - The release run of ``make signoff``, with ``signoff/pending`` empty.
+     - not needed: all three grades signed off on one layout
+   * - MR1
+     - The mutant with the reset term of the SRAM gate's enable inverted
+       (``rtl/sram_256x64.sv:21``) survives every test, and only
+       ``check-reset`` on a synthesized copy fails on it.
+     - low
+     - A unit test of the SRAM wrapper counts the macro's clock edges in
+       every cycle: none without an access, one with an access and one in
+       every cycle of reset (``make test-sram``, in CI's unit group).
+     - ``make test-sram`` on the RTL and on a copy with the mutant
+       (``runs/mutants_2_1.rst``).
+     - passes: the test fails on the mutant (3,321 of 12,364 checks in the
+       simulator); sign-off's mutants check still counts it as a survivor,
+       since it replays only the top-level bench
+   * - MR2
+     - The mutant that sign-off set aside as scan-mode only, the test enable
+       of ``u_row0_gate`` tied to 0, was never shifted through
+       ``check-scan``.
+     - low
+     - The mutant was built to placement and shifted.
+     - ``make check-scan STAGE=placed`` on the mutant and on the unchanged
+       placement (``runs/mutants_2_1.rst``).
+     - passes: the check fails on chain 1, which holds the 68 flops behind
+       the gate
