@@ -8,13 +8,21 @@ the timing views describe the whole block. A flat timing run at the chip
 therefore needs only the block's netlist and its SPEF (``read_spef -path``
 with the instance name of each copy).
 
-The block ships in two speed grades, with the core clock at 850 MHz or at
-1 GHz. Both are the same layout, which is closed at 1 GHz, and the grades
-differ only in the functional constraints that you time them with. The
-figures in these notes come from the layout of release 2.1
-(``runs/signoff_release_2_1.rst``), unless a section names another release.
+The block ships in three speed grades, with the core clock at 850 MHz,
+1 GHz or 1.1 GHz. All three are the same layout, which is closed at 1.1 GHz,
+and the grades differ only in the functional constraints that you time them
+with. The figures in these notes come from the layout of release 2.2
+(``runs/signoff_release_2_2.rst``), unless a section names another release.
 
-Release 2.1 replaces release 2.0 in place. Its LEF equals release 2.0's but
+Release 2.2 replaces release 2.1 in place and adds the 1.1 GHz grade. Its
+LEF equals release 2.1's but for its header line, and its RTL is release
+2.1's, so the function and the cycle count of every result are unchanged.
+The layout is built anew at 909 ps: every timing and power view is new, a
+copy takes 46.6 mW at 1.1 GHz, and the mean insertion delay of ``core_clk``
+rose by 5.6 to 7.1 ps, a clock-balance change that you must take into your
+tree (Clocks). Size your grid to the 1.1 GHz grade (Supplies).
+
+Release 2.1 replaced release 2.0 in place. Its LEF equals release 2.0's but
 for its header line, so the footprint, the pins and the supply pins are the
 same, and so are the function and the cycle count of every result. It stops
 the clock of each SRAM and of 114 register groups in the cycles in which
@@ -59,6 +67,7 @@ file                                        contents
                                             the port budgets resolved against the built
                                             clock tree
 ``squaring_engine.func_1ghz.sdc``           the same for the 1 GHz grade
+``squaring_engine.func_1100mhz.sdc``        the same for the 1.1 GHz grade
 ``squaring_engine.shift.sdc``               constraints of the scan shift mode
 ``squaring_engine.scan.def``                scan chains as the SCANCHAINS section of a DEF
 ``squaring_engine.scan_chains.json``        the same chains as JSON
@@ -229,50 +238,52 @@ The specification allows a static drop of 3% on each rail, and the block's
 drop adds to that of your grid. Sign-off measured the drop inside the block
 with ideal supplies on the 18 M9 straps of each net, at the power of the
 sustained workload at TT with each SRAM at the figure that its grade's
-limits give (3.0 mW at 850 MHz, 3.6 mW at 1 GHz) added to what the SRAM's
-timing view gives for the workload. The figures are those of the release
-2.1 layout, from the whole sign-off of each grade
-(``runs/signoff_release_2_1.rst``):
+limits give (3.0 mW at 850 MHz, 3.6 mW at 1 GHz, 3.9 mW at 1.1 GHz) added to
+what the SRAM's timing view gives for the workload. The figures are those of
+the release 2.2 layout, from the whole sign-off of each grade
+(``runs/signoff_release_2_2.rst``):
 
 =========  ========  =================  =================  ============  ============
 grade      power     drop on VDD        drop on VSS        left on VDD   left on VSS
 =========  ========  =================  =================  ============  ============
-850 MHz    36.2 mW   0.818% (5.7 mV)    0.827% (5.8 mV)    2.182%        2.173%
-1 GHz      42.8 mW   0.961% (6.7 mV)    0.971% (6.8 mV)    2.039%        2.029%
+850 MHz    36.3 mW   0.799% (5.6 mV)    0.755% (5.3 mV)    2.201%        2.245%
+1 GHz      42.9 mW   0.939% (6.6 mV)    0.888% (6.2 mV)    2.061%        2.112%
+1.1 GHz    46.6 mW   1.030% (7.2 mV)    0.975% (6.8 mV)    1.970%        2.025%
 =========  ========  =================  =================  ============  ============
 
-Size your grid to the 1 GHz grade, whose drop is larger. Between the bumps
-and the M9 straps of each copy your grid may then drop at most 2.039% of
-the supply on ``VDD`` (14.27 mV at 0.70 V) and 2.029% on ``VSS``
-(14.20 mV). Release 2.0 left 1.607% and 1.805%, so a grid sized to release
-2.0 holds. The worst drop of both rails lies at the cells that drive the
-write data of bank 0, by the north edge at x 62.7 um.
+Size your grid to the 1.1 GHz grade, whose drop is the largest, even where
+you run a copy at a lower grade, since the copies are the same layout.
+Between the bumps and the M9 straps of each copy your grid may then drop at
+most 1.970% of the supply on ``VDD`` (13.79 mV at 0.70 V) and 2.025% on
+``VSS`` (14.18 mV). Release 2.1 left 2.039% and 2.029% at 1 GHz, so a grid
+sized to release 2.1 holds the 850 MHz and 1 GHz grades of release 2.2 but
+not the 1.1 GHz grade on ``VDD``. The worst drop on ``VDD`` lies at a repair
+buffer by the queue SRAM (x 41.3, y 93.2 um), and on ``VSS`` in the
+sequencer's slot registers (x 158.8, y 109.6 um).
 
 =========  ==========  ==========  ===============  ==================
 grade      one copy    current     eight copies     current, eight
 =========  ==========  ==========  ===============  ==================
-850 MHz    36.2 mW     51.7 mA     290 mW           0.41 A
-1 GHz      42.8 mW     61.1 mA     342 mW           0.49 A
+850 MHz    36.3 mW     51.9 mA     290 mW           0.41 A
+1 GHz      42.9 mW     61.3 mA     343 mW           0.49 A
+1.1 GHz    46.6 mW     66.6 mA     373 mW           0.53 A
 =========  ==========  ==========  ===============  ==================
 
-The currents are at 0.70 V, TT, on the sustained workload. Release 2.0's
-copies took 55.5 and 65.5 mW, 0.63 and 0.75 A for eight.
+The currents are at 0.70 V, TT, on the sustained workload. Release 2.1's
+copies took 36.2 and 42.8 mW at 850 MHz and 1 GHz.
 
-Release 1.2's notes gave release 1.1's figures here, which left the chip
-1.328% on ``VDD`` and 1.439% on ``VSS``; ``doc/release_notes.rst`` (Release
-1.2, Erratum) gives that layout's correct figures, 1.306% and 1.022%.
-
-Of the 42.8 mW at 1 GHz, 25.6 mW is the SRAMs, of which the limits add
-21.6 mW at 3.6 mW a macro and their timing view gives the rest for the
-workload's accesses. The rest is 6.5 mW in the flops, 7.0 mW in the other
-logic and 3.6 mW in the clock tree and its gates, and leakage is 0.9 mW of
+Of the 46.6 mW at 1.1 GHz, 27.7 mW is the SRAMs, of which the limits add
+23.4 mW at 3.9 mW a macro and their timing view gives the rest for the
+workload's accesses. The rest is 7.2 mW in the flops, 7.9 mW in the other
+logic and 3.8 mW in the clock tree and its gates, and leakage is 0.9 mW of
 the total. The power figures rest on the SRAM's typical-only view and are
-estimates.
+estimates. Release 1.2's notes gave release 1.1's drop figures, which
+``doc/release_notes.rst`` (Release 1.2, Erratum) corrects.
 
 Clocks
 ------
 
-``core_clk`` (850 MHz or 1 GHz in func, by grade) and ``apb_clk`` (100 MHz) are asynchronous to
+``core_clk`` (850 MHz, 1 GHz or 1.1 GHz in func, by grade) and ``apb_clk`` (100 MHz) are asynchronous to
 each other, and both are 10 ns in shift mode. Each has a separate tree inside
 the block. The insertion delay from an ideal edge at the clock pin to the
 clock pins of the registers, without derates, is:
@@ -280,12 +291,12 @@ clock pins of the registers, without derates, is:
 =========  ======  =========  ======  ======  ======  ==========================
 clock      corner  registers  min     mean    max     summary line
 =========  ======  =========  ======  ======  ======  ==========================
-core_clk   SS      11,225     197.0   215.0   266.7   ``latency_core_clk_ss_ps``
-core_clk   TT      11,225     147.9   161.5   197.9   ``latency_core_clk_tt_ps``
-core_clk   FF      11,225     120.4   131.5   159.3   ``latency_core_clk_ff_ps``
-apb_clk    SS      389        86.3    94.6    103.4   ``latency_apb_clk_ss_ps``
-apb_clk    TT      389        63.8    70.5    77.4    ``latency_apb_clk_tt_ps``
-apb_clk    FF      389        51.2    57.1    63.2    ``latency_apb_clk_ff_ps``
+core_clk   SS      11,224     197.1   222.1   289.8   ``latency_core_clk_ss_ps``
+core_clk   TT      11,224     151.1   167.6   212.8   ``latency_core_clk_tt_ps``
+core_clk   FF      11,224     124.6   137.1   169.6   ``latency_core_clk_ff_ps``
+apb_clk    SS      389        87.8    95.2    104.8   ``latency_apb_clk_ss_ps``
+apb_clk    TT      389        64.9    70.9    78.3    ``latency_apb_clk_tt_ps``
+apb_clk    FF      389        52.1    57.5    63.9    ``latency_apb_clk_ff_ps``
 =========  ======  =========  ======  ======  ======  ==========================
 
 The delays are in ps. The minimum takes each register's early arrival, the
@@ -296,11 +307,14 @@ slew, and these tables also tell you how the delay grows with the slew that
 your tree delivers to the pin. Balance your tree against the mean, because
 the port budgets below count from it.
 
-Against release 2.0 (210.1, 158.0 and 128.9 ps), the mean of ``core_clk``
-moved by less than 5 ps at each corner. The mean of ``apb_clk`` rose from
-73.9, 56.1 and 46.1 ps by 20.7, 14.4 and 11.0 ps. If you balanced your APB
-tree to release 2.0, add that delay to it, or take the new figures from the
-summary lines.
+Against release 2.1 (215.0, 161.5 and 131.5 ps), the mean of ``core_clk``
+rose by 7.1, 6.1 and 5.6 ps at SS, TT and FF. This is a clock-balance change:
+the tree of release 2.2 was rebuilt on the placement at 909 ps, and it is
+later by more than the 5 ps that a drop-in copy should keep. If you balanced
+your core tree to release 2.1, add that delay to the branch of each copy, or
+take the new figures from the summary lines. The mean of ``apb_clk`` moved by
+less than 1 ps. Against release 2.0 the mean of ``apb_clk`` is 21.3, 14.8 and
+11.4 ps later, as release 2.1 already was to within 1 ps.
 
 Port budgets
 ------------
@@ -314,9 +328,9 @@ registers see the edge. An output budget of 530 ps is what your path from the
 pin to its capturing register may take, when that register is clocked
 together with the block's registers. Both grades have the same budgets in
 ps, since the neighbours' share does not shrink with the block's clock. At
-SS, sign-off found the 175 port registers of ``core_clk`` within 20.0 ps of
-the mean arrival (16.5 ps in release 2.0), against 5% of the period
-(58.8 ps at 850 MHz, 50 ps at 1 GHz).
+SS, sign-off found the 174 port registers of ``core_clk`` within 6.5 ps of
+the mean arrival (20.0 ps in release 2.1), against 5% of the period
+(58.8 ps at 850 MHz, 50 ps at 1 GHz, 45.5 ps at 1.1 GHz).
 
 ==========================================  ==========  =================  ==========
 ports                                       clock       func (max, min)    shift
@@ -346,18 +360,18 @@ Inside these budgets the block leaves this much to spare on its worst port
 paths (``make paths`` on sign-off's parasitics of each grade, setup at SS and
 hold at FF, in ps):
 
-=================================  ===========  ===========  ========
-ports                              setup,       setup,       hold
-                                   850 MHz      1 GHz
-=================================  ===========  ===========  ========
-form stream inputs                 +211.4       +35.4        +13.4
-form stream outputs                +356.5       +180.5       +52.9
-APB inputs                         +5,807.3     +5,807.3     +12.6
-APB outputs                        +5,723.1     +5,723.1     +63.1
-=================================  ===========  ===========  ========
+=================================  ===========  ===========  ===========  ========
+ports                              setup,       setup,       setup,       hold
+                                   850 MHz      1 GHz        1.1 GHz
+=================================  ===========  ===========  ===========  ========
+form stream inputs                 +330.3       +154.3       +63.3        +12.9
+form stream outputs                +430.6       +254.6       +163.6       +54.3
+APB inputs                         +5,821.2     +5,821.2     +5,821.2     +12.1
+APB outputs                        +5,715.5     +5,715.5     +5,715.5     +65.6
+=================================  ===========  ===========  ===========  ========
 
 The worst setup path from a stream input starts at ``form_out_ready``, and
-the worst to a stream output ends at ``form_out_valid``. Hold does not
+the worst to a stream output ends at ``form_out_data[58]``. Hold does not
 depend on the grade.
 
 In func mode the scan ports take the stream budgets of their domain, because
@@ -406,8 +420,9 @@ Modes
 =======  =========  ==========================================================
 mode     scan_en    clocks
 =======  =========  ==========================================================
-func     0          ``core_clk`` at 1.176 ns (850 MHz grade) or 1.000 ns
-                    (1 GHz grade) and ``apb_clk`` at 10 ns, asynchronous
+func     0          ``core_clk`` at 1.176 ns (850 MHz grade), 1.000 ns
+                    (1 GHz grade) or 0.909 ns (1.1 GHz grade) and
+                    ``apb_clk`` at 10 ns, asynchronous
 shift    1          both clocks at 10 ns from the tester
 =======  =========  ==========================================================
 
@@ -450,16 +465,16 @@ What the timing models leave out
 --------------------------------
 
 Each Liberty model was written in a session that loaded only its corner's
-libraries, from the 1 GHz grade's functional constraints without their
+libraries, from the 1.1 GHz grade's functional constraints without their
 ``set_driving_cell`` lines. Its arcs do not depend on the period, so the
-models serve both grades. The clock-to-output and setup and hold figures
+models serve every grade. The clock-to-output and setup and hold figures
 therefore count from the clock pin, with the insertion delay inside them.
 A model holds only the arcs at the pins, so these parts of the block's
 constraints are missing from it:
 
 - The paths between ``core_clk`` and ``apb_clk``. Each crossing is a
   request and acknowledge handshake or a status bit behind a ``sync_2ff``, so
-  the block bounds each path by one core period (1,176 ps or 1,000 ps by
+  the block bounds each path by one core period (1,176, 1,000 or 909 ps by
   grade, or 10 ns in shift)
   without clock latency and checks no hold between the clocks. A flat run on
   the netlist must take these exceptions from the views' SDC.

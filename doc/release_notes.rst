@@ -1,6 +1,120 @@
 Squaring engine release notes
 =============================
 
+Release 2.2
+-----------
+
+Release 2.2 of ``squaring_engine`` adds a third speed grade, with the core
+clock at 1.1 GHz (0.909 ns), on release 2.1's RTL, footprint and pins. The
+three grades are one layout, built at 909 ps. Each grade's whole sign-off
+gave SIGNOFF PASS with the limits as locked (``runs/signoff_release_2_2.rst``).
+
+What changed for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 replaces a 2.1 copy in place. Its LEF equals release 2.1's but
+for the header line, so the footprint, the pins, the supply pins and the M7
+stripes are the same.
+
+- A third grade: ``core_clk`` at 0.909 ns, with the port budgets of the
+  1 GHz grade in ps and its own functional SDC,
+  ``squaring_engine.func_1100mhz.sdc``. A squaring on the sustained workload
+  takes 2,548 ns (2,803 cycles).
+- Power: 46.6 mW a copy at 1.1 GHz, 42.9 mW at 1 GHz and 36.3 mW at
+  850 MHz, 373, 343 and 290 mW for eight copies (release 2.1: 42.8 and
+  36.2 mW a copy). The SRAM figures are estimates on the typical-only view.
+- Drop: 1.03% on ``VDD`` and 0.98% on ``VSS`` at 1.1 GHz, so the chip's grid
+  may drop up to 1.970% and 2.025%. Size the grid to the 1.1 GHz grade. A
+  grid sized to release 2.1 (2.039% on ``VDD``) does not hold that grade.
+- Clock balance: the mean insertion delay of ``core_clk`` is 222.1, 167.6
+  and 137.1 ps at SS, TT and FF, 7.1, 6.1 and 5.6 ps later than release
+  2.1's. Balance the core tree of each copy again (``doc/integration.rst``,
+  Clocks). ``apb_clk`` moved by less than 1 ps, and the port registers of
+  ``core_clk`` lie within 6.5 ps of the mean at SS (20.0 ps in release 2.1).
+- Views: every timing view, the netlist, the SPEF, the SDC of each mode,
+  the scan description, the spare map and the summary are new. The scan
+  chains keep their ports, count and lengths, and the spare cells their
+  cells and places.
+
+What changed for software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing. The RTL is release 2.1's, and every register, stream, result and
+cycle count is the same.
+
+What changed in the design
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Synthesis, placement, the clock tree and routing run at 909 ps in place of
+  1,000 ps, with the outline, the pins, the macro places, the grid, the M7
+  reservation and the spare grid of release 2.1. Synthesis gives 62,234
+  cells against 60,274, and the layout places 71,923 against 70,257.
+- SLVT holds 13.7% of the cells against 10.1%, and LVT 28.3% against 21.5%.
+  The growth lies in the division, the Lehmer unit, the queue's write data
+  and the stream control, whose paths missed 909 ps in release 2.1
+  (``runs/grade_1100mhz_closure.rst``).
+- No RTL change was needed. A restructure of the ready logic, proven equal
+  to release 2.1's RTL, was written and not taken, since the port class
+  closed at +63.3 ps without it.
+- The ready path's loss between releases 2.0 and 2.1 is traced
+  (``runs/ready_path_trace.rst``). A unit test of the SRAM wrapper now fails
+  on the mutant with the gate's reset term inverted, and ``check-scan`` was
+  seen to fail on the set-aside scan mutant (``runs/mutants_2_1.rst``).
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are from the whole sign-off of each grade in the record runs,
+the path classes from ``make paths`` on their layout and parasitics, the
+gating checks from ``scripts/gating_slack.py``, and the SLVT share,
+utilization and skew from ``make checks``. Release 2.1's figures are those
+of ``runs/signoff_release_2_1.rst``.
+
+==========================================  ==================  ===========  ===========  ===========  ===========  ===========
+figure                                      limit               2.1, 850     2.2, 850     2.1, 1 GHz   2.2, 1 GHz   2.2, 1.1 GHz
+==========================================  ==================  ===========  ===========  ===========  ===========  ===========
+power at TT on the workload                 50.0, 59.0, 50.0    36.2 mW      36.3 mW      42.8 mW      42.9 mW      46.6 mW
+core clock, setup at SS with 5% OCV         1.176, 1.000,       +211 ps      +310 ps      +35 ps       +134 ps      +43 ps
+                                            0.909 ns
+Lehmer loop, worst path                     full period         +229 ps      +312 ps      +53 ps       +136 ps      +45 ps
+worst clock-gating setup, SS                0 ps                +280 ps      +333 ps      +104 ps      +157 ps      +66 ps
+hold at FF, func and shift                  0 ps                +8.8 ps      +8.2 ps      +8.8 ps      +8.2 ps      +8.2 ps
+cycles a squaring, workload, four lanes     3,000               2,803        2,803        2,803        2,803        2,803
+squaring time on the workload               3,000, 2,600 ns     3,296 ns     3,296 ns     2,803 ns     2,803 ns     2,548 ns
+SLVT share of cells                         28%                 10.1%        13.7%        10.1%        13.7%        13.7%
+static IR drop, VDD                         3%                  0.82%        0.80%        0.96%        0.94%        1.03%
+static IR drop, VSS                         3%                  0.83%        0.76%        0.97%        0.89%        0.98%
+synthesized cells                           100,000             60,274       62,234       60,274       62,234       62,234
+placed cells, spares included               (no limit)          70,257       71,923       70,257       71,923       71,923
+utilization (own check)                     (no limit)          62.6%        63.2%        62.6%        63.2%        63.2%
+signal wire length                          (no limit)          574,767 um   575,932 um   574,767 um   575,932 um   575,932 um
+skew, SS (own check)                        (no limit)          35.2 ps      44.8 ps      35.2 ps      44.8 ps      44.8 ps
+line and branch coverage                    90%                 97.6, 97.1%  97.6, 97.1%  97.6, 97.1%  97.6, 97.1%  97.6, 97.0%
+mutants caught, all and control             85%, 70%            93.3%, 95%   93.3%, 95%   93.3%, 95%   93.3%, 95%   93.3%, 95%
+==========================================  ==================  ===========  ===========  ===========  ===========  ===========
+
+The power by unit at each grade, against release 2.1's, is in
+``runs/signoff_release_2_2.rst``. The faster cells cost 0.1 mW at 850 MHz
+and 1 GHz, and release 2.1 scaled to 1.1 GHz would take 46.6 mW as well.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- Everything that release 2.1 lists as not checked holds for release 2.2.
+- Why the rebuilt tree's mean insertion delay rose in the timing views by
+  more than it did on sign-off's parasitics (1.3 ps at TT) was not traced.
+- No cell was downsized on slack, and the hold buffer that the ready path
+  does not need (``runs/ready_path_trace.rst``) was not taken out of release
+  2.1; release 2.2's path has none.
+
+Known limits
+~~~~~~~~~~~~
+
+- Three mutants survive the bench, as in release 2.1. The SRAM gate's reset
+  term is now caught by a unit test, which sign-off's mutants check does not
+  count.
+- The clock-balance change above.
+
 Release 2.1
 -----------
 
