@@ -34,3 +34,6 @@ power_2_1,g1,final,0.040,0.000,0.009,0,0,11403.3,79379,4,2fedff0
 power_2_1,g2,final,0.029,0.000,0.006,0,0,11396.3,80081,4,2fedff0
 power_2_1,g4,final,0.041,0.000,0.009,0,0,10421.0,69187,4,1e00a76
 signoff_release_2_1,release-2.1,final,0.035,0.000,0.009,0,0,10509.8,70257,4,8bf5ba7
+grade_1100mhz_closure,t1,final,0.043,0.000,0.008,0,0,10641.3,71923,4,f3fbf91
+grade_1100mhz_closure,c1,final,0.026,0.000,0.009,0,0,10622.6,71800,4,f3fbf91
+signoff_release_2_2,release-2.2,final,0.043,0.000,0.008,0,0,10641.3,71923,4,9fe14f9
