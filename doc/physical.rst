@@ -605,28 +605,32 @@ a register leaf instead put 104 register clock pins over the slew limit (see
 the run record "Back end on the trial placement").
 
 The chip balances its own tree against the block's mean insertion delay at
-the registers, which must therefore stay within 5 ps of release 2.0's at each
-corner (design review finding PR5). The figures below are those of the
-release 2.1 layout. The estimated ones are those that the tree builder
-reported, and the routed ones come from ``check-clocks``, the timing views
-and ``make gate-spread``.
+the registers, which should therefore stay within 5 ps of the release that a
+copy replaces at each corner (design review findings PR5 and FG2). The
+estimated figures are those that the tree builder reported, and the routed
+ones come from ``check-clocks``, the timing views and ``make gate-spread``.
+Release 2.2 runs the same tree steps and settings on the placement at
+909 ps.
 
-================================================  ==============================  =========================
-figure                                            release 2.1                     release 2.0
-================================================  ==============================  =========================
-``core_clk`` latency at the registers, estimated  246.4 to 257.1 ps               234.5 to 244.2 ps
-``core_clk`` skew, estimated (limit 30 ps)        10.7 ps                         9.7 ps
-worst routed skew (``check-clocks``)              35.2 ps at SS, 24.0 ps at FF    34.3 ps at SS
-mean insertion delay at the registers             215.0, 161.5 and 131.5 ps at    210.1, 158.0 and 128.9 ps
-                                                  SS, TT and FF
-``core_clk`` setup skew in the skew report        172.9 ps
-group gate from its registers' centre             median 3.0 um, largest 47.5 um
-span of the registers of one gate                 median 39.0 um, largest 193 um
-tree buffers below a gate                         up to 28 (the multiply array's
-                                                  lane gate, 551 flops), none at
-                                                  26 gates
-gates buffered by the 30 um and slew rules        0 and 3
-================================================  ==============================  =========================
+================================================  ==============================  ==============================
+figure                                            release 2.2                     release 2.1
+================================================  ==============================  ==============================
+``core_clk`` latency at the registers, estimated  241.2 to 257.2 ps               246.4 to 257.1 ps
+``core_clk`` skew, estimated (limit 30 ps)        16.0 ps                         10.7 ps
+worst routed skew (``check-clocks``)              44.8 ps at SS, 26.8 ps at FF    35.2 ps at SS, 24.0 ps at FF
+mean insertion delay at the registers             222.1, 167.6 and 137.1 ps at    215.0, 161.5 and 131.5 ps at
+                                                  SS, TT and FF                   SS, TT and FF
+gates buffered by the 30 um and slew rules        4 and 4                         0 and 3
+================================================  ==============================  ==============================
+
+Release 2.1's tree also showed a ``core_clk`` setup skew of 172.9 ps in the
+skew report, its group gates stood a median 3.0 um (largest 47.5 um) from
+their registers' centre, the registers of one gate spanned a median 39.0 um
+(largest 193 um), and up to 28 tree buffers stood below one gate (the
+multiply array's lane gate, 551 flops), none at 26 gates. Release 2.2's
+mean insertion delay is 5.6 to 7.1 ps above release 2.1's, beyond the 5 ps,
+and is given to the chip as a clock-balance change. Trial c1 of
+``runs/grade_1100mhz_closure.rst`` buffered fewer gates and did not lower it.
 
 Once the tree stands, the functional constraints are read again with
 ``::clock_tree_built`` set, so the port budgets count from the register
@@ -815,33 +819,36 @@ Results
 ~~~~~~~
 
 The figures below are from the whole sign-off of each grade on the release
-2.0 layout of commit fd8b0e6 (``runs/signoff_release_2_0.rst``) and on the
-release 2.1 layout (``runs/signoff_release_2_1.rst``), with the clock skew
-from ``make checks``. Figures that touch the SRAMs rest on their typical-only
-view and are estimates.
+2.1 layout (``runs/signoff_release_2_1.rst``) and on the release 2.2 layout
+(``runs/signoff_release_2_2.rst``), with the clock skew from ``make checks``.
+Release 2.0's are in ``runs/signoff_release_2_0.rst``. Figures that touch the
+SRAMs rest on their typical-only view and are estimates.
 
 ==================================  ===========================  ===========================
-figure                              release 2.0                  release 2.1
+figure                              release 2.1                  release 2.2
 ==================================  ===========================  ===========================
 die                                 198.612 x 125.280 um         198.612 x 125.280 um
-setup slack, func, SS               +0.234 ns at 850 MHz,        +0.211 ns at 850 MHz,
-                                    +0.058 ns at 1 GHz           +0.035 ns at 1 GHz
-hold slack, func and shift, FF      +0.0088 ns                   +0.0088 ns
-core_clk mean arrival, SS           219 ps                       234 ps
-clock skew, SS (check-clocks)       34.3 ps                      35.2 ps
-registers at ports, from the mean   16.5 ps (func, SS)           20.0 ps (func, SS)
-clock pin slew, TT                  31 ps                        30 ps
-clock gates                         3                            123
+setup slack, func, SS               +0.211 ns at 850 MHz,        +0.310 ns at 850 MHz,
+                                    +0.035 ns at 1 GHz           +0.134 ns at 1 GHz,
+                                                                 +0.043 ns at 1.1 GHz
+hold slack, func and shift, FF      +0.0088 ns                   +0.0082 ns
+core_clk mean arrival, SS           234 ps                       232 ps
+clock skew, SS (check-clocks)       35.2 ps                      44.8 ps
+registers at ports, from the mean   20.0 ps (func, SS)           6.5 ps (func, SS)
+clock pin slew, TT                  30 ps                        31 ps
+clock gates                         123                          123
 router violations                   0                            0
 DRC and LVS                         pass                         pass
-signal wire length                  601,553 um                   574,767 um
-placed cells, fill and taps aside   79,083, 700 of them spare    70,257, 700 of them spare
-utilization                         66.4%                        62.6%
-power at 1 GHz                      65.5 mW                      42.8 mW
-static IR drop at 1 GHz             1.39% VDD, 1.19% VSS         0.96% VDD, 0.97% VSS
+signal wire length                  574,767 um                   575,932 um
+placed cells, fill and taps aside   70,257, 700 of them spare    71,923, 700 of them spare
+utilization                         62.6%                        63.2%
+power at 1 GHz                      42.8 mW                      42.9 mW
+power at 1.1 GHz                                                 46.6 mW
+static IR drop at 1 GHz             0.96% VDD, 0.97% VSS         0.94% VDD, 0.89% VSS
+static IR drop at 1.1 GHz                                        1.03% VDD, 0.98% VSS
 ==================================  ===========================  ===========================
 
-``doc/layout.png`` is the small picture of the release 2.1 layout (``make
+``doc/layout.png`` is the small picture of the release 2.2 layout (``make
 layout-picture``), reduced to 64 colours:
 
 .. image:: layout.png
