@@ -29,9 +29,11 @@ global route             +24 ps      +10 ps      71,923     10,641.3
 detailed route, final    +29 ps      +9 ps       71,923     10,641.3
 =======================  ==========  ==========  =========  =================
 
-Global routing ended with 216 tracks on 209 gcell edges above the adjusted
-capacity, all with free tracks (release 2.1: 111 on 108), and detailed
-routing finished with no violation. Synthesis at 909 ps gave 62,234 cells
+At placement the flow's timer found 1 ps of total negative slack, so one
+endpoint at most missed, by 1 ps, and at global route none; the endpoints
+were not counted by class at those stages. Global routing ended with 216
+tracks on 209 gcell edges above the adjusted capacity, all with free tracks
+(release 2.1: 111 on 108), and detailed routing finished with no violation. Synthesis at 909 ps gave 62,234 cells
 against 60,274 at 1,000 ps, with 15.6% of them SLVT against 10.0%.
 
 Sign-off's timing check at 909 ps then passed on the routed layout, and its
