@@ -679,6 +679,9 @@ not they load, so their clocks are gated. The design holds 123
   clock edge whether or not it is accessed, so without the gate an idle
   macro costs as much as a busy one. The queue and cofactor SRAMs are idle in
   almost every cycle of the workload, and the banks in 68 to 74% of them.
+  The gate is also open during reset and in scan. ``make test-sram`` counts
+  the macro's clock edges in every cycle: none in a cycle without an access,
+  reset or ``scan_en``, and one in every other.
 - Three unit gates, ``u_multiply_gate``, ``u_alu_gate`` and
   ``u_lehmer_gate``, which the stream control enables while the multiply
   array, the limb ALU or the Lehmer unit has work.
