@@ -224,6 +224,36 @@ Verilator build stopped on the ascending ranges of the packed arrays, which
 tests. A run of 55a94ac failed the floorplan check on the gated netlist's
 lower starting utilization, which 5360f33 gives the check.
 
+Release 2.2
+-----------
+
+Release 2.2 adds the bench at the 1.1 GHz grade's period to the regression
+group (``bench-1100mhz``), the early sign-off of the third grade to the flow
+group's ``early`` step, and the SRAM wrapper's unit test to the unit group
+(``test-sram``). A fresh clone of commit 5dd4dac with an empty build folder
+and an empty HOME, with the locked files beside it, passed every step in
+1,032 s while the release run of the same commit built the layout and ran
+the own checks on the same machine. A second run, of commit 474beac, which
+adds only documents and records, passed in 993 s while the release run signed
+off the 850 MHz grade::
+
+   ci: place passed in 58 s
+   ci: check-floorplan passed in 6 s
+   ci: early passed in 580 s
+   ci: ci-equiv passed in 34 s
+   ci: check-gating passed in 102 s
+   ci: check-gating-fault passed in 211 s
+   ci: regression passed in 477 s
+   ci: bench-1ghz passed in 56 s
+   ci: bench-1100mhz passed in 59 s
+   ci: test-division passed in 519 s
+   ci: test-sram passed in 9 s
+   ci: every step passed
+   exit 0 after 993 s
+
+The flow group ends last. Its ``early`` step runs three grades' early
+sign-off where release 2.1 ran two, and took 580 s against 384 s.
+
 Not run or not changed
 ----------------------
 
