@@ -4,10 +4,14 @@ Squaring engine release notes
 Release 2.2
 -----------
 
-Release 2.2 of ``squaring_engine`` adds a third speed grade, with the core
-clock at 1.1 GHz (0.909 ns), on release 2.1's RTL, footprint and pins. The
-three grades are one layout, built at 909 ps. Each grade's whole sign-off
-gave SIGNOFF PASS with the limits as locked (``runs/signoff_release_2_2.rst``).
+Release 2.2 of ``squaring_engine`` is commit 5dd4dac. It adds a third speed
+grade, with the core clock at 1.1 GHz (0.909 ns), on release 2.1's RTL,
+footprint and pins. The three grades are one layout, built at 909 ps.
+``make signoff`` on a fresh clone of it with an empty build folder, at the
+six pinned threads, built the layout equal to ``runs/release_2_2.sha256``,
+passed every own check (12 of 12) and gave SIGNOFF PASS under ``--release``
+at all three grades in 8,079 s (``runs/signoff_release_2_2.rst``). CI passed
+on that commit in 1,032 s.
 
 What changed for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -35,6 +39,21 @@ stripes are the same.
   the scan description, the spare map and the summary are new. The scan
   chains keep their ports, count and lengths, and the spare cells their
   cells and places.
+
+The large views are built by ``make views`` and not committed. The release
+run wrote them with these SHA-256 sums (``build/flow/views/checksums.txt``):
+
+==========================================  ================================================================
+file                                        SHA-256
+==========================================  ================================================================
+``final/squaring_engine.gds``               d822250a63a317a32dbe8d4474baa8cac49de91dc876a130c03a3c7bae56832e
+``final/squaring_engine.def``               61136e6d9a13166e582bdc61c044a11a90539bb7425332bcc32b7ca2a0968b04
+``views/squaring_engine.v``                 cb2604a145d66d6a89773870625defa6694d4cbaf614eb246050da97fc3f502d
+``views/squaring_engine.supplies.v``        1860dc79d9ac136fcef19abc5f76ef5410ba51e1f833ddd17fade02430f73692
+``views/squaring_engine.ss.spef``           38dd629c9c3272f21a3e246f7b5b6bd345112dd8c4b8deb18d3e454b51dd50c6
+``views/squaring_engine.tt.spef``           115c62025d14d25df93e90af3e36cc14c80c820192fcedceeac01ed6138db39d
+``views/squaring_engine.ff.spef``           8c3b38da00a3b8847e3bf3f04ee1977f71cec0146fadcd95d5679866ebdd2b24
+==========================================  ================================================================
 
 What changed for software
 ~~~~~~~~~~~~~~~~~~~~~~~~~

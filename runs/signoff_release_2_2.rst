@@ -36,6 +36,58 @@ Each run's mutants check caught 28 of 30 mutants over all modules and 19 of
 20 in control logic, with the same survivors as in release 2.1, and
 coverage was 97.6% of lines and 97.0 to 97.1% of branches.
 
+Release run
+-----------
+
+Release 2.2 is commit 5dd4dac. A fresh clone of it, with ``build/`` linked
+to an empty folder and the locked files beside it, ran ``make signoff`` at
+the six threads that ``tools/tools.mk`` sets, with a time stamp on every
+line of its log. ``signoff/pending`` is empty, so every grade ran with
+``-j 6 --release``. CI ran in a second fresh clone of the same commit during
+the build and the own checks (1,032 s, ``runs/ci_time.rst``).
+
+====================================================  ==========
+stage                                                 wall time
+====================================================  ==========
+the block to GDS and its views                        376 s
+the DEF and GDS against ``runs/release_2_2.sha256``   0 s
+own checks (``make checks STAGE=final``)              1,094 s
+sign-off at 850 MHz, ``--release``                    1,941 s
+sign-off at 1 GHz, ``--release``                      2,011 s
+sign-off at 1.1 GHz, ``--release``                    2,029 s
+``make paths``, three grades                          627 s
+whole ``make signoff``                                8,079 s
+====================================================  ==========
+
+::
+
+   signoff: the block to GDS and its views took 376 s, exit status 0
+   build/flow/final/squaring_engine.def: OK
+   build/flow/final/squaring_engine.gds: OK
+   signoff: the DEF and GDS equal runs/release_2_2.sha256
+   12 passed, 0 failed
+   signoff: the own checks took 1094 s, exit status 0
+   SIGNOFF PASS squaring_engine: 31 passed; not applicable: frozen, antenna, levels
+   signoff: sign-off of squaring_engine --release took 1941 s, exit status 0
+   SIGNOFF PASS squaring_engine_1ghz: 31 passed; not applicable: frozen, antenna, levels
+   signoff: sign-off of squaring_engine_1ghz --release took 2011 s, exit status 0
+   SIGNOFF PASS squaring_engine_1100mhz: 31 passed; not applicable: frozen, antenna, levels
+   signoff: sign-off of squaring_engine_1100mhz --release took 2029 s, exit status 0
+   signoff: the paths of the three grades took 627 s, exit status 0
+   make signoff exited 0 after 8079 s
+
+Under ``--release`` each grade also ran the five planted faults, and each
+was caught; the record check found every figure within the bounds of the
+record runs (16 items at 850 MHz, 17 at 1 GHz and 1.1 GHz); the goals held
+the power, the cycles, the squaring time and the die area; and the lock
+check passed 3 of 3 items. The path tables of the three grades are in
+``runs/signoff_release_2_2/``, and those of 1.1 GHz equal the record run's.
+
+The record runs ran on commits 5a7e4d9 to 3fbecd2. The release commit adds
+the floorplan check's starting utilization (9fe14f9) and the views' headers
+after it, with documents and records; the layout is the same, as the rebuilt
+DEF and GDS show.
+
 Figures against release 2.1
 ---------------------------
 
