@@ -252,7 +252,9 @@ off the 850 MHz grade::
    exit 0 after 993 s
 
 The flow group ends last. Its ``early`` step runs three grades' early
-sign-off where release 2.1 ran two, and took 580 s against 384 s.
+sign-off where release 2.1 ran two, and took 580 s against 384 s. A third
+run, of commit 59875d5, which records the release run, passed every step in
+807 s with no sign-off running beside it.
 
 Not run or not changed
 ----------------------
