@@ -375,7 +375,39 @@ def fallback(rng):
     return vectors
 
 
-SETS = [single, workload, small, reduction, review, malformed, backpressure, fallback]
+def envelope(rng):
+    vectors = VectorFile("envelope.mem", "repeated squarings whose first square leaves the field envelope")
+
+    # principal forms with c = 2^1022 of 1 - 2^1024 and -2^1024, both of 1,024 bits to the engine
+    discriminant = 1 - (1 << 1024)
+    vectors.config(discriminant, iterations=2)
+    vectors.form((3, 3, ((1 << 1024) - 1) // 12 + 1), "D = 1 - 2^1024, square (1, 1, 2^1022)")
+    discriminant = -(1 << 1024)
+    vectors.config(discriminant, iterations=2)
+    vectors.form((2, 0, 1 << 1021), "D = -2^1024, square (1, 0, 2^1022)")
+
+    # forms of another discriminant whose reduced first square has a c of 1,023 or 1,024 bits
+    for bits in (1024, 1023):
+        discriminant = -random_prime(bits, rng, 7, 8)
+        vectors.config(discriminant, iterations=2)
+        limbs = vectors.limbs
+        found = 0
+        while found < 2:
+            a = rng.getrandbits(1020) | (1 << 1019)
+            c = a + rng.getrandbits(1016)
+            b = rng.getrandbits(1018) - (1 << 1017)
+            try:
+                square = nudupl.square(a, b, c, vectors.bound, limbs)
+            except nudupl.SquaringError:
+                continue
+            if max(value.bit_length() for value in square) <= nudupl.FIELD_BITS:
+                continue
+            vectors.form((a, b, c), f"not of D, LIMBS {limbs}, first square with c of {square[2].bit_length()} bits")
+            found += 1
+    return vectors
+
+
+SETS = [single, workload, small, reduction, review, malformed, backpressure, fallback, envelope]
 
 
 def main():

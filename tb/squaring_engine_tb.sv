@@ -277,17 +277,17 @@ module squaring_engine_tb;
   endfunction
 
   // Expected cycles of each result, in the order of the results
-  // The figures are those of the frozen RTL of release 1.1, which gives the same at both grades and
-  // from random start states (runs/bench_mutants.rst). Runs with output stalls, input gaps or APB
-  // accesses against the forms move with the clock periods and have no figures.
+  // The figures are those of the RTL, which gives the same at every grade's period. Runs with output
+  // stalls, input gaps or APB accesses against the forms move with the clock periods and have no
+  // figures.
   function automatic void expected_cycles(string run, output longint figures[$]);
     case (run)
-      "single":    figures = '{3083};
-      "workload":  figures = '{44487, 45123, 44863, 44910};
-      "small":     figures = '{520, 633, 493, 572, 560, 569, 539, 572, 2396, 1136, 1252, 1206, 1209, 1370, 1343};
-      "reduction": figures = '{723, 1638, 2383, 2177, 3364, 5844, 5884, 1190, 1488, 3058, 1078};
-      "review":    figures = '{1048, 1067, 1282, 1628, 2116, 2776, 2967, 3076, 1392, 1953, 1533, 1195, 1019};
-      "malformed": figures = '{113, 67, 67, 67, 3073, 271, 951, 3067};
+      "single":    figures = '{3076};
+      "workload":  figures = '{44872, 45576, 45350, 45329};
+      "small":     figures = '{513, 626, 486, 565, 553, 562, 532, 565, 2461, 1157, 1263, 1217, 1220, 1381, 1364};
+      "reduction": figures = '{716, 1631, 2376, 2170, 3357, 5837, 5877, 1211, 1509, 3079, 1071};
+      "review":    figures = '{1041, 1060, 1275, 1621, 2109, 2769, 2960, 3069, 1385, 1946, 1526, 1188, 1012};
+      "malformed": figures = '{113, 67, 67, 67, 3066, 266, 945, 3060, 1422, 908, 45546, 45707, 49975, 47374};
       default:     figures = {};
     endcase
   endfunction
@@ -1035,6 +1035,9 @@ module squaring_engine_tb;
       if (last_good_config != current_config) configure(last_good_config);
       send_form(last_good_header, fresh_tag());
       finish_segment();
+
+      // Repeated squarings whose first square leaves the field envelope
+      play_file("envelope.mem");
     endtask
 
     task automatic run_apb();

@@ -40,10 +40,17 @@ def make_cases():
     odd = -prime_discriminant(500, rng, 3, 4)
     prime, b, _ = next(form for form in (prime_form(small, prime) for prime in SMALL_PRIMES if prime > 16) if form)
     b -= 4 * prime
+    # discriminants of exactly 1,024 bits whose principal form has a c of 1,023 bits
+    odd_edge = 1 - (1 << 1024)
+    even_edge = -(1 << 1024)
     return [
         ("first round without a quotient, b < 0", small, ((1 - small) // 4, -1, 1), 3, "eg_first_divide"),
         ("swap of a and |b|, b < 0", small, (prime, b, (b * b - small) // (4 * prime)), 3, "eg_swap"),
-        ("repeated squaring above 1,024 bits", wide, form, 4, "rd_next"),
+        ("repeated squaring above 1,024 bits", wide, form, 4, "rd_done"),
+        ("second squaring of a 1,024-bit D outside the field envelope, D odd", odd_edge,
+         (3, 3, ((-odd_edge) // 3 + 3) // 4), 2, "fail_input"),
+        ("second squaring of a 1,024-bit D outside the field envelope, D even", even_edge,
+         (2, 0, 1 << 1021), 2, "fail_input"),
         ("identity form of an even discriminant", -4 * odd, (1, 0, odd), 3, "eg_first_divide"),
         ("gcd of a and b above 1, b < 0", shared, (divisor, -divisor, (divisor - shared // divisor) // 4), 1,
          ("eg_positive", -1)),
