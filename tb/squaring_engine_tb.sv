@@ -1199,6 +1199,22 @@ module squaring_engine_tb;
       read_counter(ADDR_BUSY_CYCLES_LO, value);
       if (value != previous) fail($sformatf("BUSY_CYCLES moved from %0d to %0d while idle", previous, value));
 
+      note("a commit after a refused write completes without pslverr");
+      apb_write(ADDR_LIMBS, 32'd0, 1'b1);
+      commit();
+      apb_expect(ADDR_STATUS, 32'h1, STATUS_MASK);
+      apb_expect(ADDR_FORMS_OUT, 32'h0);
+      send_form(form, fresh_tag());
+      data = '0;
+      for (int poll = 0; poll < 64 && data[1] !== 1'b1; poll++) apb_read(ADDR_STATUS, data);
+      if (data[1] !== 1'b1) fail("STATUS.busy never rose with a form in flight");
+      apb_write(ADDR_LIMB_DATA_HI, 32'h0, 1'b1);
+      wait_results();
+      wait_core_cycles(200);
+      commit();
+      apb_expect(ADDR_STATUS, 32'h1, STATUS_MASK);
+      apb_expect(ADDR_FORMS_OUT, 32'h0);
+
       note("a configuration write clears configured");
       apb_write(ADDR_ITERATIONS, config_iterations);
       apb_expect(ADDR_STATUS, 32'h0, STATUS_MASK);
