@@ -57,10 +57,11 @@ module squaring_engine_tb;
   // stream is declared hung, because single forms can need extra division steps.
   localparam longint SQUARING_CYCLE_LIMIT = 20_000;
 
-  // The interface requires form_in_ready and form_out_valid low from the third
-  // core edge of a core reset. A power-up reset from a random state is judged
-  // only after a few edges, once the reset synchronizer has settled.
-  localparam int QUIET_EDGES = 3;
+  // The logic behind the stream ports is in reset from the third core edge of a
+  // core reset, so form_in_ready and form_out_valid must be low after the second.
+  // A power-up reset from a random state is judged only after a few edges, once
+  // the reset synchronizer has settled.
+  localparam int QUIET_EDGES = 2;
   localparam int POWER_UP_QUIET_EDGES = 8;
 
   typedef enum int {CONFIG_UNKNOWN, CONFIG_OFF, CONFIG_ON} config_state_t;
