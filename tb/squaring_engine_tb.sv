@@ -497,6 +497,21 @@ module squaring_engine_tb;
     end
   end
 
+  // The APB logic is in reset from the third apb_clk edge of an APB reset, so
+  // apb_pready must be low after the second until the pin is released
+  localparam int APB_QUIET_EDGES = 2;
+
+  initial begin : apb_reset_rules
+    forever begin
+      @(negedge apb_rst_n);
+      repeat (APB_QUIET_EDGES) @(posedge apb_clk);
+      while (apb_rst_n !== 1'b1) begin
+        @(negedge apb_clk);
+        if (apb_rst_n !== 1'b1 && apb_pready !== 1'b0) fail("apb_pready high while the APB logic is in reset");
+      end
+    end
+  end
+
   // APB master, the one process that drives the bus
   bit apb_request = 1'b0;
   bit apb_request_write = 1'b0;
@@ -1452,6 +1467,82 @@ module squaring_engine_tb;
       apb_expect(ADDR_ITERATIONS, config_iterations);
       apb_expect(ADDR_STATUS, 32'h1, 32'h1);
       finish_segment();
+
+      // Reset the APB side while a core read waits for its answer
+      note("APB reset in each access cycle of a FORMS_OUT read, then an access of its own");
+      apb_read(ADDR_FORMS_OUT, data);
+      for (int offset = 0; offset < 10; offset++) begin
+        reset_cuts_access(offset, 1'b0, data);
+        reset_cuts_access(offset, 1'b1, data);
+      end
+    endtask
+
+    // An APB reset in a given cycle of the access phase of a FORMS_OUT read, with the master idle
+    // at the first apb_clk edge of the reset and a second access set up at the second. The cut read
+    // gets no answer, and the second access gets its own once the reset ends.
+    task automatic reset_cuts_access(input int offset, input bit write, input logic [31:0] forms_out);
+      logic [11:0] address = write ? ADDR_FORMS_IN : ADDR_ID;
+      string name = write ? "FORMS_IN write" : "ID read";
+      realtime released;
+      bit answered = 1'b0;
+      @(negedge apb_clk);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = ADDR_FORMS_OUT;
+      @(negedge apb_clk);
+      apb_penable = 1'b1;
+      for (int cycle = 0; cycle < offset; cycle++) begin
+        if (apb_pready === 1'b1) answered = 1'b1;
+        @(negedge apb_clk);
+      end
+      if (answered || apb_pready === 1'b1) begin
+        note($sformatf("FORMS_OUT read answered before an APB reset in its access cycle %0d", offset));
+        @(posedge apb_clk);
+        @(negedge apb_clk);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        return;
+      end
+
+      // Reset between two edges; the master's own reset idles the bus
+      #1;
+      assert_resets(1'b0, 1'b1);
+      released = $realtime + RESET_NS;
+      fork
+        begin
+          #(RESET_NS);
+          release_resets();
+        end
+      join_none
+      @(posedge apb_clk);
+      @(negedge apb_clk);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = write;
+      apb_paddr = address;
+      apb_pwdata = 32'h0000_0003;
+      @(posedge apb_clk);
+      @(negedge apb_clk);
+      apb_penable = 1'b1;
+      for (int cycle = 0; cycle < 2 * APB_WAIT_LIMIT && apb_pready !== 1'b1; cycle++) @(negedge apb_clk);
+      if (apb_pready !== 1'b1) begin
+        fail($sformatf("%s after an APB reset in FORMS_OUT read cycle %0d: no apb_pready", name, offset));
+      end else if ($realtime < released) begin
+        fail($sformatf("%s after an APB reset in FORMS_OUT read cycle %0d: answered during the reset",
+                       name, offset));
+      end else if (!write && (apb_pslverr !== 1'b0 || apb_prdata !== ID_VALUE)) begin
+        fail($sformatf("ID read after an APB reset in FORMS_OUT read cycle %0d: 0x%08h, pslverr %b",
+                       offset, apb_prdata, apb_pslverr));
+      end else if (write && apb_pslverr !== 1'b1) begin
+        fail($sformatf("FORMS_IN write after an APB reset in FORMS_OUT read cycle %0d: pslverr %b", offset,
+                       apb_pslverr));
+      end
+      @(posedge apb_clk);
+      @(negedge apb_clk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_expect(ADDR_FORMS_OUT, forms_out);
     endtask
 
     // One access to a core register with a reset in a given core cycle of it
