@@ -52,13 +52,13 @@ module domain_bridge (
   logic        hold_select_l;
   logic        acknowledge_seen;
   logic        busy_seen;
-  logic        core_reset_seen;
 
   // core side
   core_state_t core_state;
   logic        request_seen;
   logic        acknowledge;
   logic        busy;
+  logic        refuse;
   logic [63:0] response_data;
   logic        response_error;
 
@@ -73,12 +73,6 @@ module domain_bridge (
     .clk      (apb_clk),
     .data_in  (busy),
     .data_out (busy_seen)
-  );
-
-  sync_2ff u_core_reset_sync (
-    .clk      (apb_clk),
-    .data_in  (core_reset),
-    .data_out (core_reset_seen)
   );
 
   // Hold the access while the request is high. The load condition stays at D of
@@ -106,10 +100,8 @@ module domain_bridge (
     end
   end
 
-  // Run the APB half of the four-phase handshake. The core's reset state is
-  // first read four cycles after the setup phase, by when the end of a core
-  // reset that came before the access has crossed the synchronizer, so the
-  // first access after a core reset is not refused.
+  // Run the APB half of the four-phase handshake
+  // The core half alone decides a refusal during a core reset, so the answer and the effect agree.
   always_ff @(posedge apb_clk) begin
     if (apb_reset) begin
       apb_state <= APB_IDLE;
@@ -131,12 +123,7 @@ module domain_bridge (
           end
         end
         APB_WAIT: begin
-          if (core_reset_seen) begin
-            request <= 1'b0;
-            access_done <= 1'b1;
-            access_error <= 1'b1;
-            apb_state <= APB_IDLE;
-          end else if (acknowledge_seen) begin
+          if (acknowledge_seen) begin
             request <= 1'b0;
             access_done <= 1'b1;
             access_error <= response_error;
@@ -160,15 +147,24 @@ module domain_bridge (
     .data_out (request_seen)
   );
 
+  // Refuse a request that arrives or waits unanswered during a core reset
+  assign refuse = core_reset & request_seen
+                & ((core_state == CORE_IDLE) | ((core_state == CORE_WAIT) & !config_done));
+
   // Run the core half of the handshake
+  // A core reset returns it to idle once no request is left, and answers a request in its place,
+  // so a request seen during the reset is refused and never performed after it.
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    config_request <= 1'b0;
+    if (core_reset & !request_seen) begin
       core_state <= CORE_IDLE;
-      config_request <= 1'b0;
       acknowledge <= 1'b0;
       busy <= 1'b0;
+    end else if (refuse) begin
+      acknowledge <= 1'b1;
+      busy <= 1'b1;
+      core_state <= CORE_ACK;
     end else begin
-      config_request <= 1'b0;
       case (core_state)
         CORE_IDLE: begin
           if (request_seen) begin
@@ -201,7 +197,7 @@ module domain_bridge (
   logic config_load;
   logic config_clk;
 
-  assign config_load = (core_state == CORE_IDLE) & request_seen;
+  assign config_load = (core_state == CORE_IDLE) & request_seen & !core_reset;
 
   clock_gate u_config_gate (
     .clk         (core_clk),
@@ -224,7 +220,7 @@ module domain_bridge (
   logic response_load;
   logic response_clk;
 
-  assign response_load = (core_state == CORE_WAIT) & config_done;
+  assign response_load = ((core_state == CORE_WAIT) & config_done) | refuse;
 
   clock_gate u_response_gate (
     .clk         (core_clk),
@@ -234,7 +230,10 @@ module domain_bridge (
   );
 
   always_ff @(posedge response_clk) begin
-    if (response_load) begin
+    if (refuse) begin
+      response_data <= '0;
+      response_error <= 1'b1;
+    end else if (response_load) begin
       response_data <= config_read_data;
       response_error <= config_error;
     end

@@ -35,12 +35,6 @@ to = ["u_apb_reset.stage"]
 modes = ["func"]
 reason = "the raw APB reset enters only its own reset synchronizer, whose plain flops assert and release it on apb_clk"
 
-[[crossing]]
-scheme = "reset"
-from = ["u_core_reset.stage[1]"]
-modes = ["func"]
-reason = "the synchronized core reset is brought into the APB domain through a two-flop synchronizer, so the APB slave can refuse core accesses during it"
-
 # The same resets in scan shift, where scan_en is no longer held and the crossing search sees them too
 [[crossing]]
 scheme = "reset"
@@ -55,12 +49,6 @@ from = ["apb_rst_n"]
 to = ["u_apb_reset.stage"]
 modes = ["shift"]
 reason = "the synchronizer's flops are plain flops outside the chains, so in shift the raw APB reset still enters only them, and the tester holds it inactive while it shifts"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core_reset.stage[1]"]
-modes = ["shift"]
-reason = "the synchronized core reset reaches the APB domain only through its two-flop synchronizer in shift as in func"
 
 [[crossing]]
 scheme = "synchroniser"

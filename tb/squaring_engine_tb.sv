@@ -1413,6 +1413,13 @@ module squaring_engine_tb;
       configure(header, 1'b0);
       send_form(form, fresh_tag());
       finish_segment();
+
+      // Configuration writes set up near the end of a core reset
+      note("a LIMBS write and a commit set up 20 to 80 ns before the end of a core reset, in 2 ns steps");
+      for (int step = 0; step <= 30; step++) begin
+        write_at_reset_end(1'b0, 20.0 + 2.0 * step, header);
+        write_at_reset_end(1'b1, 20.0 + 2.0 * step, header);
+      end
     endtask
 
     task automatic run_apb_reset();
@@ -1750,6 +1757,42 @@ module squaring_engine_tb;
       end
       if (status[0] === 1'b1) config_state = CONFIG_ON;
       else configure(header, 1'b0, 1'b0);
+    endtask
+
+    // A LIMBS write of 5 or a commit set up during a core reset, which ends a given time after
+    // the setup phase. The access gets pslverr and has no effect, or completes and takes effect.
+    task automatic write_at_reset_end(input bit is_commit, input real lead_ns, input int header);
+      logic [11:0] address = is_commit ? ADDR_CONTROL : ADDR_LIMBS;
+      logic [31:0] value = is_commit ? 32'h1 : 32'd5;
+      logic [31:0] data;
+      logic [31:0] status;
+      bit error;
+      bit completed;
+      @(negedge apb_clk);
+      assert_resets(1'b1, 1'b0);
+      #(RESET_NS - lead_ns + 20.0);
+      fork
+        apb_access(1'b1, address, value, 1'b1, data, error, completed);
+        begin
+          #(lead_ns);
+          release_resets();
+        end
+      join
+      if (!completed) begin
+        fail($sformatf("%s set up %0.1f ns before the end of a core reset did not complete",
+                       register_name(address), lead_ns));
+        return;
+      end
+      apb_read(ADDR_LIMBS, data, 1'b0, 1'b1);
+      apb_read(ADDR_STATUS, status);
+      wait_core_cycles(4);
+      if (!is_commit && data != (error ? RESET_LIMBS : 32'd5))
+        fail($sformatf("LIMBS write of 5 set up %0.1f ns before the end of a core reset: pslverr %b, LIMBS %0d",
+                       lead_ns, error, data));
+      if (is_commit && (status[0] !== !error || form_in_ready !== !error))
+        fail($sformatf("commit set up %0.1f ns before the end of a core reset: pslverr %b, configured %b, form_in_ready %b",
+                       lead_ns, error, status[0], form_in_ready));
+      configure(header, 1'b0, 1'b0);
     endtask
 
     // Both resets apart by a third of their length, in either order, across an ITERATIONS write
