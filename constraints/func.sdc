@@ -59,7 +59,7 @@ set_output_delay {*}$apb_edge -max 4000 $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # Resets
-# Both resets are asserted asynchronously and released through a reset_sync in their own domain.
+# Each reset pin is sampled by a reset_sync, which asserts and releases the internal reset on its own clock.
 # Bound the wire from each pin to its synchronizer to one core period.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n apb_rst_n}]
 # The reset pins have no clock, so no hold check applies to them.

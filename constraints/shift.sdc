@@ -53,7 +53,7 @@ set_output_delay {*}$apb_edge -max 4000 $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # Resets
-# The tester holds both resets inactive while it shifts, and each is released through a reset_sync.
+# The tester holds both resets inactive while it shifts, and each reset_sync asserts and releases its internal reset on its own clock.
 # Bound the wire from each pin to its synchronizer to 4 ns, the port budget of this mode.
 set_max_delay -ignore_clock_latency 4000 -from [get_ports {core_rst_n apb_rst_n}]
 # The reset pins have no clock, so no hold check applies to them.
