@@ -41,9 +41,11 @@ scan_in            in   9                 scan chain inputs
 scan_out           out  9                 scan chain outputs
 =================  ===  =====  =========  ==========================================
 
-Every output is driven from a flop, except ``apb_prdata``, ``apb_pready`` and
-``apb_pslverr``, which are flops too but change only during an APB access
-phase. ``scan_out`` is low in the RTL and carries the chains after scan
+Every output is driven from a flop, except ``form_in_ready``,
+``form_out_valid`` and ``apb_pready``, each of which is a flop ANDed with the
+inverted internal reset of its domain (Resets). ``apb_prdata``,
+``apb_pready`` and ``apb_pslverr`` change only during an APB access phase.
+``scan_out`` is low in the RTL and carries the chains after scan
 insertion. The scan chain description lists the chains.
 
 Forms
@@ -53,9 +55,10 @@ A form is 3·LIMBS limbs of 64 bits: the LIMBS limbs of a, then those of b,
 then those of c, each field least significant limb first, in two's
 complement, sign-extended to LIMBS limbs. A limb transfers on a rising edge of
 ``core_clk`` where valid and ready are both high. While valid is high and
-ready is low, the sender must hold the data, tag and last. Ready may fall
-between any two limbs. ``form_in_last`` marks the last limb of a form, and
-``form_in_tag`` is taken from the first limb.
+ready is low, the sender must hold the data, tag and last. The sender may
+also lower valid before its limb is taken, and no limb transfers then. Ready
+may fall between any two limbs. ``form_in_last`` marks the last limb of a
+form, and ``form_in_tag`` is taken from the first limb.
 
 A result has the same layout, with (A, B, C) in place of (a, b, c), and the
 tag of its form on every limb. The engine holds the data, tag, last and error
@@ -85,8 +88,9 @@ Queues
 
 The engine holds one form in its banks, up to two forms in its input queue
 and up to two results in its output queue. Every input limb passes through an
-input buffer of four limbs. Forms are squared one at a time in arrival order,
-and results leave in the same order.
+input buffer of four limbs, and every result limb through an output stage of
+six limbs. Forms are squared one at a time in arrival order, and results
+leave in the same order.
 
 A form goes straight into the banks when the engine is waiting for a form and
 the input queue is empty. Otherwise it is written into the input queue, and
@@ -104,9 +108,13 @@ stream, only after the last result has left the banks. When the input and
 output queues change in the same cycle, both changes take effect.
 
 With ``form_out_ready`` held low from an empty engine, the engine therefore
-takes five forms and the four limbs after them (259 limbs at LIMBS 17) and no
-more, and ``form_in_ready`` then stays low until the output queue has room
-again.
+takes 5 + floor(6 / (3·LIMBS)) forms and the four limbs after them, and no
+more, because whole results of up to six limbs pass the output queue into the
+output stage. That is seven forms and four limbs (25 limbs) at LIMBS 1, six
+forms and four limbs (40 limbs) at LIMBS 2, and five forms and four limbs
+from LIMBS 3 on (259 limbs at LIMBS 17). STATUS then reads 0x22f, FORMS_IN
+reads two fewer than the forms taken, and ``form_in_ready`` stays low until
+the output queue has room again.
 
 Note that STATUS can show both queues full (0x22f) while the engine is still
 copying the head of the input queue into its banks, because that form counts
@@ -118,9 +126,10 @@ APB registers
 -------------
 
 The APB slave follows the AMBA APB protocol with wait states and error
-responses. Registers are 32 bits wide at word-aligned byte addresses. An
-access to an address that is not in the table, or that is not word-aligned,
-completes with ``apb_pslverr`` high and no effect, and a read returns zero.
+responses. Registers are 32 bits wide at word-aligned byte addresses. Bits
+that the table does not name read as zero. An access to an address that is
+not in the table, or that is not word-aligned, completes with
+``apb_pslverr`` high and no effect, and a read returns zero.
 A read of a write-only register or a write to a read-only one completes
 with ``apb_pslverr`` high and no effect, and a read returns zero. Registers
 of the core domain are reached through a handshake between the clocks, so an access to them completes within 16 ``apb_clk`` cycles with
@@ -157,15 +166,15 @@ bit   name            meaning
 2     input_full      two forms in the input queue, or one and a second
                       being written into it
 3     output_full     two results in the output queue
-7:4   input_forms     forms in the input queue, each until the engine has
-                      read its last limb into the banks
+7:4   input_forms     forms written whole into the input queue, each until
+                      the engine has read its last limb into the banks
 11:8  output_forms    results in the output queue, each until its last limb
                       has been read from the queue, by when at most six
                       of its limbs are still to leave the port
 ====  ==============  ========================================================
 
-A read of STATUS while the core is in reset completes with ``apb_pslverr``
-high and returns zero.
+A read of STATUS that the core refuses during a core reset (Core reset
+alone) completes with ``apb_pslverr`` high and returns zero.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -182,9 +191,10 @@ A write to CONTROL, LIMBS, ITERATIONS or LIMB_DATA_HI completes with
 ``apb_pslverr`` high and has no effect when:
 
 - a form is in flight (STATUS.busy),
-- the core is in reset,
-- the value is out of range (LIMBS of 0 or over 17, ITERATIONS of 0, a limb
-  index over 16).
+- the core is in reset when the request reaches it, or the request is still
+  unanswered when the core reset rises (Core reset alone),
+- the value is out of range (bits 31:0 of the write: LIMBS of 0 or over 17,
+  ITERATIONS of 0 or over 65,535, a limb index over 16).
 
 Software loads the next challenge only when STATUS.busy is low, so a
 configuration never changes under a form.
@@ -252,11 +262,6 @@ taken on one of the first two rising edges after ``core_rst_n`` falls has
 left the port but is not counted, because the reset clears a count on its way
 together with the counters.
 
-Note that releases 1.0 and 1.1 count FORMS_OUT and ERRORS when a result
-leaves the banks, onto the stream or into the output queue, so they include
-results still in the output queue. With both queues full and the output
-stalled, FORMS_OUT reads 2 there and 0 from release 1.2 on.
-
 Resets
 ------
 
@@ -269,16 +274,27 @@ Core reset alone
 
 A core reset drops every form in flight: the forms in the input queue, the
 form being squared, the results in the output queue, and any result or form
-partly transferred. ``form_out_valid`` and ``form_in_ready`` are low from the
-third rising edge of ``core_clk`` after ``core_rst_n`` falls (two edges of the
-reset synchronizer and one of the port register) until the configuration is
-committed again. The sender and the receiver of the form streams discard any
-partly transferred form and restart at the first limb of a form.
+partly transferred. The reset synchronizer samples ``core_rst_n`` in two
+flops, so the internal core reset is high from the second rising edge of
+``core_clk`` after ``core_rst_n`` falls to the second after it rises, and the
+logic behind the ports is reset from the third edge. ``form_out_valid`` and
+``form_in_ready`` are low from the second edge, in the cycle in which the
+internal reset rises, until the configuration is committed again. The sender
+and the receiver of the form streams discard any partly transferred form and
+restart at the first limb of a form.
 
 The core reset clears LIMBS to 17, ITERATIONS to 1, ``configured`` and the
 counters, while D and L stay in the banks. An APB access to a core register
-during the core reset completes with ``apb_pslverr`` high and no effect. The
-registers of the APB domain are served as usual and keep their values,
+is refused (``apb_pslverr`` high, zero read data, no effect) when its request
+reaches the core while the internal core reset is high, or has reached it and
+is unanswered when the internal reset rises. Such a request is never
+performed after the reset. A request that the core has already answered when
+the reset comes completes as usual. A request reaches the core about three
+``apb_clk`` cycles after the setup phase of its access plus two ``core_clk``
+cycles, so an access set up in the last few ``apb_clk`` cycles of a core
+reset may be refused or served. Either way its answer and its effect agree:
+``apb_pslverr`` high and no effect, or a normal completion and its effect.
+The registers of the APB domain are served as usual and keep their values,
 including the latched counter halves. The first access after the reset ends
 is served normally.
 
@@ -287,9 +303,15 @@ APB reset alone
 
 An APB reset returns LIMB_SELECT, LIMB_DATA_LO, SCRATCH and the latched
 counter halves to zero, and ends any APB access in progress without a
+response. The internal APB reset is high from the second rising edge of
+``apb_clk`` after ``apb_rst_n`` falls to the second after it rises, and
+``apb_pready`` is low from the second edge until the internal reset ends, so
+no access completes on a later edge of the reset. An access to a core
+register that the reset cuts is never answered, and no later access takes its
 response. The core keeps its configuration and goes on squaring, and the form
-streams are not affected. The first APB access after the reset ends is served
-normally.
+streams are not affected. The first APB access after the reset, including one
+already in its access phase when the reset ends, is served normally with its
+own response.
 
 Requests that meet
 ------------------
@@ -378,9 +400,11 @@ case                                  outcome
 ====================================  ============================================
 A core reset during a form or result  Limbs transferred on the first two rising
 on either stream                      edges after ``core_rst_n`` falls are lost
-                                      with their form or result, as under Core
-                                      reset alone. A result whose last limb is
-                                      among them is not counted (Counters).
+                                      with their form or result, and no limb
+                                      transfers on a later edge of the reset
+                                      (Core reset alone). A result whose last
+                                      limb is among them is not counted
+                                      (Counters).
 A core reset during an APB access to  The access completes within 16 ``apb_clk``
 a core register                       cycles, normally or with ``apb_pslverr``
                                       high. A read returns the value from before

@@ -10,22 +10,30 @@ register crosses to the sequencer through ``domain_bridge``. The wrappers
 ``clock_gate``, ``sync_2ff`` and ``reset_sync`` hold the only clock gate
 cells and synchronizer flops of the design.
 
-Every stream port is registered. ``form_in_ready``, ``form_out_valid`` and
-the result data, tag, last and error flags come straight from flops, and the
-input data, valid, tag and last go straight into flops. ``form_out_ready``
-also decides whether the result register loads, which is the only way a
-registered output can hold its limb while the receiver is not ready.
+Every stream port is registered. The result data, tag, last and error flags
+come straight from flops, ``form_in_ready`` and ``form_out_valid`` are each a
+flop ANDed with the inverted synchronized core reset, and the input data,
+valid, tag and last go straight into flops. ``form_out_ready`` also decides
+whether the result register loads, which is the only way a registered output
+can hold its limb while the receiver is not ready.
 
 Form input
 ----------
 
 An accepted limb is registered at the port and enters a four-entry skid
-buffer in the next cycle. ``form_in_ready`` is computed one cycle ahead: it is
-set only when the buffer can take every limb that may still arrive, that is
-when the buffer count, the limb in the port register and the limb that the
-current ready may admit add up to less than four. The stream therefore runs
-at one limb per cycle without bubbles, and ``form_in_ready`` is low whenever
-``configured`` is low.
+buffer in the next cycle. The ready register ``ready_offer`` is computed one
+cycle ahead: it is set only when the buffer can take every limb that may
+still arrive, that is when the buffer count, the limb in the port register
+and the limb that the current ready may admit add up to less than four. The
+stream therefore runs at one limb per cycle without bubbles, and
+``form_in_ready`` is low whenever ``configured`` is low.
+
+``form_in_ready`` is ``ready_offer`` ANDed with the inverted reset, so it
+falls in the cycle in which the synchronized reset rises, the second rising
+edge after ``core_rst_n`` falls, and stays low until the commit after the
+reset. The unit is reset on the third edge. Limbs accepted on the first two
+edges are lost with their form, and no limb is accepted on a later edge of
+the reset.
 
 The first limb of a form decides where the form goes. If RECV is waiting and
 the input queue holds no form, the form is written straight into slots 0
@@ -53,7 +61,7 @@ port               dir  width  function
 clk, reset         in   1      core clock, synchronized core reset
 scan_en            in   1      test enable of the clock gates
 form_in_valid      in   1      stream port
-form_in_ready      out  1      stream port, from a flop
+form_in_ready      out  1      stream port, ``ready_offer`` gated with reset
 form_in_data       in   64     stream port
 form_in_tag        in   8      stream port, taken from the first limb
 form_in_last       in   1      stream port
@@ -104,12 +112,21 @@ request, and ``xfer_read_valid`` is not used. Copies into the queue have
 their own pipeline and five-entry buffer, so a copy and a queued result can
 move in the same cycles.
 
+The stream buffer feeds the result register, whose valid flag
+``valid_offer`` holds while ``form_out_ready`` is low. ``form_out_valid`` is
+``valid_offer`` ANDed with the inverted reset, so it falls in the cycle in
+which the synchronized reset rises, the second rising edge after
+``core_rst_n`` falls, and stays low until the commit after the reset. The
+unit is reset on the third edge. Limbs taken on the first two edges are lost
+with their result, and no limb is taken on a later edge of the reset.
+
 =================  ===  =====  ==============================================
 port               dir  width  function
 =================  ===  =====  ==============================================
 clk, reset         in   1      core clock, synchronized core reset
 scan_en            in   1      test enable of the clock gates
-form_out_valid     out  1      stream port, from a flop
+form_out_valid     out  1      stream port, ``valid_offer`` gated with
+                               reset
 form_out_ready     in   1      stream port
 form_out_data      out  64     stream port, from a flop
 form_out_tag       out  8      stream port, from a flop
@@ -193,12 +210,21 @@ output_full         out  1      two results queued
 APB slave
 ---------
 
-The APB inputs are registered, and ``apb_prdata``, ``apb_pready`` and
-``apb_pslverr`` come from flops. An access starts when the registered inputs
-show a setup phase, or show an access phase that has not been answered yet,
-which is how an access that overlaps the end of an APB reset is picked up. A
-register of the APB domain is answered after one wait state, so the access
-takes three cycles. Any other register is passed to ``domain_bridge``.
+The APB inputs are registered, and ``apb_prdata`` and ``apb_pslverr`` come
+from flops. ``apb_pready`` is the register ``ready_offer`` ANDed with the
+inverted synchronized APB reset, so it falls in the cycle in which that reset
+rises, the second rising edge of ``apb_clk`` after ``apb_rst_n`` falls, and no
+access completes on a later edge until the reset ends. An access starts when
+the registered inputs show a setup phase, or show an access phase that has not
+been answered yet, which is how an access that overlaps the end of an APB
+reset is picked up and served with its own response. A register of the APB
+domain is answered after one wait state, so the access takes three cycles. Any
+other register is passed to ``domain_bridge``.
+
+A core-register access that leaves the bus (``psel`` or ``penable`` low)
+before its answer, as the master's reset makes it do, is noted in
+``access_lost``. Its answer is dropped when it arrives, so an access cut by
+an APB reset is never answered and no later access takes its response.
 
 An address that is not word-aligned or lies outside the table of the
 interface description completes at once with ``apb_pslverr`` high and no
@@ -207,7 +233,7 @@ LIMB_DATA_HI) and a write to a read-only register are refused the same way,
 because the interface description leaves them open. LIMB_SELECT keeps bits
 4:0 and 8. A write to LIMB_DATA_HI is sent to the core as the limb
 {LIMB_DATA_HI, LIMB_DATA_LO}. A read of SQUARINGS_LO or BUSY_CYCLES_LO that
-the core answers without error latches bits 63:32 of its answer into
+is answered on the bus without error latches bits 63:32 of its answer into
 SQUARINGS_HI or BUSY_CYCLES_HI.
 
 ============  ===  =====  ====================================================
@@ -234,14 +260,17 @@ the request low. A third synchronizer carries a core busy flag, and a new
 request is raised only while both ``acknowledge`` and busy are seen low, so
 an answer left over from an interrupted access is never taken for a new one.
 
-The synchronized core reset crosses through a fourth ``sync_2ff``. An access
-that finds the core in reset completes with ``apb_pslverr`` high after about
-seven APB cycles, and an access that is waiting when the core reset is seen
-is completed the same way and its request is dropped. The core half is reset
-with the core, so the handshake is idle when either side leaves reset. The
-reset state is read four cycles after the setup phase, and a core reset that
-ended before the access has crossed the synchronizer by then, so the first
-access after a core reset is served normally.
+The core half alone decides a refusal during a core reset. A request that
+arrives, or waits in CORE_WAIT without ``config_done``, while ``core_reset``
+is high is answered with a refusal (``acknowledge`` with the error flag and
+zero data), which is held until the request falls. The core half returns to
+idle in reset only once no request is left, so such a request never reaches
+the sequencer after the reset. A request that the sequencer has already
+finished when the reset comes is answered as usual. The APB half only waits
+for ``acknowledge`` and does not see the core reset. A request reaches the
+core half about three APB cycles after the setup phase plus two core cycles,
+so an access set up in the last few APB cycles of a core reset may be refused
+or served, and either way its answer and its effect agree.
 
 An APB reset alone clears the APB half. An access whose request had reached
 the core is completed there and takes effect, and one whose request had not
@@ -269,7 +298,8 @@ access_limb         in   5      LIMB_SELECT bits 4:0
 access_select_l     in   1      LIMB_SELECT bit 8
 access_done         out  1      one-cycle pulse
 access_read_data    out  64     the core's answer, stable with access_done
-access_error        out  1      refused by the core, or the core in reset
+access_error        out  1      refused by the sequencer, or by the core
+                                half in a core reset
 config_request      out  1      one-cycle pulse to the sequencer
 config_write,       out         held from config_request to config_done
 config_address,
@@ -322,7 +352,9 @@ domain_bridge  ``u_hold_gate``                         the held access (on      
                                                        ``apb_clk``)
 domain_bridge  ``u_config_gate``                       the ``config_*`` request        the core half takes a request
                                                        fields
-domain_bridge  ``u_response_gate``                     the held answer                 ``config_done`` arrives
+domain_bridge  ``u_response_gate``                     the held answer                 ``config_done`` arrives, or
+                                                                                       the core half refuses a
+                                                                                       request in a core reset
 =============  ======================================  ==============================  =============================
 
 The result port registers load only while ``form_out_ready`` lets a limb
@@ -366,10 +398,6 @@ address        in   8      word
 write_data     in   64     word to write
 read_data      out  64     word read, one cycle after the access
 =============  ===  =====  ===================================================
-
-Because the reset is synchronized, ``form_in_ready`` and ``form_out_valid``
-fall on the third rising edge of ``core_clk`` after ``core_rst_n`` falls,
-which is the first edge at which the synchronized reset is high.
 
 Verification
 ------------

@@ -4,12 +4,12 @@ Sequencer
 The sequencer runs the microcode that squares a form. It fetches one 64-bit
 instruction at a time from ``sequencer_rom``, executes scalar and control
 instructions itself, hands every multi-limb operation to the stream control
-and waits for it unless the operation runs in the background, and receives and sends forms through ``form_input`` and
-``form_output``. It also serves the core side of the configuration port, so
-it holds LIMBS, ITERATIONS, ``configured``, the status bits and the
-counters. The instruction set and the slot state are defined in the
-specification (``doc/specification.rst``, sections "Microcode" and "Slot
-state"). This description covers how the sequencer implements them and what
+and waits for it unless the operation runs in the background, and receives and
+sends forms through ``form_input`` and ``form_output``. It also serves the
+core side of the configuration port, so it holds LIMBS, ITERATIONS,
+``configured``, the status bits and the counters. The instruction set and the
+slot state are defined in the specification (sections Microcode and Slot
+state). This description covers how the sequencer implements them and what
 each instruction costs.
 
 The RTL is ``rtl/sequencer.sv`` with three submodules:
@@ -301,7 +301,8 @@ other                  refused               refused
 =====  ==============  ====================  ======================================
 
 The range checks apply to bits 31:0 of the write data. A refused access
-returns ``config_error`` high, zero data and no effect.
+returns ``config_error`` high, zero data and no effect. Every other answer,
+a commit included, returns ``config_error`` low.
 
 A write is refused at once while a form is in flight (``input_busy``,
 ``output_busy``, or the sequencer between RECV and SEND completion) or when
@@ -332,18 +333,13 @@ counter         bits   counts
 SQUARINGS       64     TICK instructions
 BUSY_CYCLES     64     cycles in which ``recv_request`` is low
 FORMS_IN        32     RECV completions
-FORMS_OUT       32     SEND completions
-ERRORS          32     SEND completions with ``send_error`` high
+FORMS_OUT       32     ``result_sent``, a last limb taken at the port
+ERRORS          32     ``result_error_sent``, the same for an error result
 ==============  =====  =============================================
 
 Each event is registered before it is counted, so a count appears one cycle
 after its event. A core reset or a commit clears every counter, and a clear
 wins over an event in the same cycle. The counters wrap.
-
-From release 1.2 (by ECO; from release 2.0 in the RTL), FORMS_OUT and ERRORS
-are fed from two flags in ``form_output``'s output stage, ``result_sent`` and
-``result_error_sent``, which are set when the result port takes a last limb,
-in place of the SEND completions (``doc/interface.rst``, Counters).
 
 Clock gates
 -----------
@@ -392,7 +388,8 @@ Reset
 program address to 0, empties the pipeline, the return stack and every
 request, and clears the flags, M, R0 to R7, the slot states, the counters
 and ``configured``. LIMBS returns to 17 and ITERATIONS to 1. A configuration
-access pending at the reset is dropped. The first access after the reset is
+access pending at the reset is dropped, and the domain bridge refuses it and
+passes no request on during the reset. The first access after the reset is
 served normally.
 
 Ports
@@ -431,6 +428,8 @@ send_error             out  1      the result is an error result
 send_length0 to 2      out  3x6    len of slots 0, 16 and 1
 send_sign0 to 2        out  3x1    sign of slots 0, 16 and 1
 output_busy            in   1      a result is being sent or is queued
+result_sent            in   1      the result port took a last limb
+result_error_sent      in   1      that limb belongs to an error result
 xfer_enable            out  1      the transfer port belongs to a transfer client
 config_xfer_valid      out  1      write one limb of D or L
 config_xfer_slot       out  5      31 for D, 15 for L
