@@ -4,6 +4,7 @@ PYTHON ?= python3
 DESIGN_JSON ?= design.json
 GATING_RELEASE := 4092b3f
 GATING_REFERENCE := tests/gating/reference
+GATING_MENDS := tests/gating/reference_mends.patch
 GATING_WORK ?= build/checks/gating
 
 # Planted fault: the error counter's gate loses its error term, so the counter misses the count of
@@ -34,7 +35,8 @@ check-gating-fault:
 	  *) echo "check-gating-fault: FAIL, the check did not fail on $(GATING_FAULT_REGISTER) with the fault planted"; exit 1;; \
 	esac
 
-# Write the release's RTL files into the reference folder, with their order in files.txt
+# Write the release's RTL files into the reference folder, with their order in files.txt, and apply the
+# functional mends made since the release
 gating-reference:
 	@mkdir -p $(GATING_REFERENCE) && rm -f $(GATING_REFERENCE)/*.sv
 	@git show $(GATING_RELEASE):design.json | $(PYTHON) -c 'import json, sys; print("\n".join(json.load(sys.stdin)["files"]))' \
@@ -44,3 +46,6 @@ gating-reference:
 	done
 	@sed 's|.*/||' $(GATING_REFERENCE)/files.txt.new > $(GATING_REFERENCE)/files.txt && rm $(GATING_REFERENCE)/files.txt.new
 	@echo "gating-reference: $$(wc -l < $(GATING_REFERENCE)/files.txt) files of $(GATING_RELEASE) in $(GATING_REFERENCE)"
+	@log=$$(patch --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(GATING_REFERENCE) -p1 \
+	  < $(GATING_MENDS) 2>&1) || { echo "$$log"; echo "gating-reference: FAIL, $(GATING_MENDS) does not apply"; exit 1; }; \
+	echo "$$log" | sed 's/^/gating-reference: /'

@@ -60,7 +60,10 @@ module apb_slave (
   logic [31:0] pwdata;
 
   access_state_t state;
+  logic        ready_offer;
+  logic        access_lost;
   logic        answered;
+  logic        on_bus;
   logic        start;
   logic [3:0]  offset;
   logic        mapped;
@@ -93,7 +96,7 @@ module apb_slave (
   always_ff @(posedge clk) begin
     if (reset) begin
       answered <= 1'b0;
-    end else if (apb_pready) begin
+    end else if (ready_offer) begin
       answered <= 1'b1;
     end else if (!psel | !penable) begin
       answered <= 1'b0;
@@ -151,17 +154,36 @@ module apb_slave (
     endcase
   end
 
+  // Note a core access that leaves the bus before its answer, as the master's reset makes it do
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      access_lost <= 1'b0;
+    end else if (state != ACCESS_CORE) begin
+      access_lost <= 1'b0;
+    end else if (!psel | !penable) begin
+      access_lost <= 1'b1;
+    end
+  end
+
+  assign on_bus = !access_lost & psel & penable;
+
+  // Drop pready in the first cycle of a reset
+  // The register clears only on the reset's first edge, so the port is gated with the reset to keep
+  // an access from completing on that edge.
+  assign apb_pready = ready_offer & !reset;
+
   // Answer local registers at once and core registers through the bridge
+  // A core access that has left the bus gets no answer, so that no later access takes it.
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= ACCESS_IDLE;
       access_request <= 1'b0;
-      apb_pready <= 1'b0;
+      ready_offer <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
     end else begin
       access_request <= 1'b0;
-      apb_pready <= 1'b0;
+      ready_offer <= 1'b0;
       apb_pslverr <= 1'b0;
       case (state)
         ACCESS_IDLE: begin
@@ -169,18 +191,20 @@ module apb_slave (
             access_request <= 1'b1;
             state <= ACCESS_CORE;
           end else if (start) begin
-            apb_pready <= 1'b1;
+            ready_offer <= 1'b1;
             apb_pslverr <= !allowed;
             apb_prdata <= (allowed & !pwrite) ? local_data : 32'd0;
             state <= ACCESS_RESPOND;
           end
         end
         ACCESS_CORE: begin
-          if (access_done) begin
-            apb_pready <= 1'b1;
+          if (access_done & on_bus) begin
+            ready_offer <= 1'b1;
             apb_pslverr <= access_error;
             apb_prdata <= (!access_error & !pwrite) ? access_read_data[31:0] : 32'd0;
             state <= ACCESS_RESPOND;
+          end else if (access_done) begin
+            state <= ACCESS_IDLE;
           end
         end
         default: begin
@@ -208,7 +232,7 @@ module apb_slave (
           end
         endcase
       end
-      if ((state == ACCESS_CORE) & access_done & !access_error & !pwrite) begin
+      if ((state == ACCESS_CORE) & access_done & on_bus & !access_error & !pwrite) begin
         if (offset == SQUARINGS_LO) begin
           squarings_hi <= access_read_data[63:32];
         end

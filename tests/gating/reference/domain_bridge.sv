@@ -51,13 +51,13 @@ module domain_bridge (
   logic        hold_select_l;
   logic        acknowledge_seen;
   logic        busy_seen;
-  logic        core_reset_seen;
 
   // core side
   core_state_t core_state;
   logic        request_seen;
   logic        acknowledge;
   logic        busy;
+  logic        refuse;
   logic [63:0] response_data;
   logic        response_error;
 
@@ -74,12 +74,6 @@ module domain_bridge (
     .data_out (busy_seen)
   );
 
-  sync_2ff u_core_reset_sync (
-    .clk      (apb_clk),
-    .data_in  (core_reset),
-    .data_out (core_reset_seen)
-  );
-
   // Hold the access while the request is high
   always_ff @(posedge apb_clk) begin
     if ((apb_state == APB_IDLE) & access_request) begin
@@ -91,10 +85,8 @@ module domain_bridge (
     end
   end
 
-  // Run the APB half of the four-phase handshake. The core's reset state is
-  // first read four cycles after the setup phase, by when the end of a core
-  // reset that came before the access has crossed the synchronizer, so the
-  // first access after a core reset is not refused.
+  // Run the APB half of the four-phase handshake
+  // The core half alone decides a refusal during a core reset, so the answer and the effect agree.
   always_ff @(posedge apb_clk) begin
     if (apb_reset) begin
       apb_state <= APB_IDLE;
@@ -116,12 +108,7 @@ module domain_bridge (
           end
         end
         APB_WAIT: begin
-          if (core_reset_seen) begin
-            request <= 1'b0;
-            access_done <= 1'b1;
-            access_error <= 1'b1;
-            apb_state <= APB_IDLE;
-          end else if (acknowledge_seen) begin
+          if (acknowledge_seen) begin
             request <= 1'b0;
             access_done <= 1'b1;
             access_error <= response_error;
@@ -145,15 +132,24 @@ module domain_bridge (
     .data_out (request_seen)
   );
 
+  // Refuse a request that arrives or waits unanswered during a core reset
+  assign refuse = core_reset & request_seen
+                & ((core_state == CORE_IDLE) | ((core_state == CORE_WAIT) & !config_done));
+
   // Run the core half of the handshake
+  // A core reset returns it to idle once no request is left, and answers a request in its place,
+  // so a request seen during the reset is refused and never performed after it.
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    config_request <= 1'b0;
+    if (core_reset & !request_seen) begin
       core_state <= CORE_IDLE;
-      config_request <= 1'b0;
       acknowledge <= 1'b0;
       busy <= 1'b0;
+    end else if (refuse) begin
+      acknowledge <= 1'b1;
+      busy <= 1'b1;
+      core_state <= CORE_ACK;
     end else begin
-      config_request <= 1'b0;
       case (core_state)
         CORE_IDLE: begin
           if (request_seen) begin
@@ -184,14 +180,17 @@ module domain_bridge (
 
   // Copy the held access when the request arrives, and keep the answer
   always_ff @(posedge core_clk) begin
-    if ((core_state == CORE_IDLE) & request_seen) begin
+    if ((core_state == CORE_IDLE) & request_seen & !core_reset) begin
       config_write <= hold_write;
       config_address <= hold_address;
       config_write_data <= hold_write_data;
       config_limb <= hold_limb;
       config_select_l <= hold_select_l;
     end
-    if ((core_state == CORE_WAIT) & config_done) begin
+    if (refuse) begin
+      response_data <= '0;
+      response_error <= 1'b1;
+    end else if ((core_state == CORE_WAIT) & config_done) begin
       response_data <= config_read_data;
       response_error <= config_error;
     end

@@ -68,6 +68,7 @@ module form_input (
   logic [63:0] port_data;
   logic [7:0]  port_tag;
   logic        port_last;
+  logic        ready_offer;
   logic        ready_seen;
   logic        accepted;
   logic        port_open;
@@ -131,18 +132,23 @@ module form_input (
   assign accepted = port_valid & ready_seen;
   assign open_after = accepted ? !port_last : port_open;
 
+  // Drop ready in the first cycle of a reset
+  // The register clears only on the reset's first edge, when the logic behind it is already being
+  // reset, so the port is gated with the reset to keep a limb from transferring on that edge.
+  assign form_in_ready = ready_offer & !reset;
+
   // Offer ready only while the buffer can take every limb already in flight.
   // A form under way is let in to its last limb even while the hold is high.
   always_ff @(posedge clk) begin
     if (reset) begin
-      form_in_ready <= 1'b0;
+      ready_offer <= 1'b0;
       ready_seen <= 1'b0;
       port_open <= 1'b0;
     end else begin
-      form_in_ready <= configured
-                     & ((buffer_count + 3'(accepted) + 3'(form_in_ready)) < 3'(DEPTH))
-                     & (!input_hold | open_after);
-      ready_seen <= form_in_ready;
+      ready_offer <= configured
+                   & ((buffer_count + 3'(accepted) + 3'(ready_offer)) < 3'(DEPTH))
+                   & (!input_hold | open_after);
+      ready_seen <= ready_offer;
       port_open <= open_after;
     end
   end
@@ -152,7 +158,7 @@ module form_input (
     if (reset) begin
       input_held <= 1'b0;
     end else begin
-      input_held <= input_hold & !form_in_ready & !ready_seen & !port_open;
+      input_held <= input_hold & !ready_offer & !ready_seen & !port_open;
     end
   end
 

@@ -116,6 +116,7 @@ module form_output (
   logic        stream_error [DEPTH];
   logic [2:0]  stream_write_pointer;
   logic [2:0]  stream_read_pointer;
+  logic        valid_offer;
   logic [2:0]  stream_count;
   logic        stream_pop;
 
@@ -332,7 +333,7 @@ module form_output (
     end
   end
 
-  assign stream_pop = (stream_count != 3'd0) & (!form_out_valid | form_out_ready);
+  assign stream_pop = (stream_count != 3'd0) & (!valid_offer | form_out_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -353,13 +354,13 @@ module form_output (
   // Drive the ports from the output register, which holds while ready is low
   always_ff @(posedge clk) begin
     if (reset) begin
-      form_out_valid <= 1'b0;
+      valid_offer <= 1'b0;
       form_out_data <= '0;
       form_out_tag <= '0;
       form_out_last <= 1'b0;
       form_out_error <= 1'b0;
-    end else if (!form_out_valid | form_out_ready) begin
-      form_out_valid <= stream_pop;
+    end else if (!valid_offer | form_out_ready) begin
+      valid_offer <= stream_pop;
       if (stream_pop) begin
         form_out_data <= stream_data[stream_read_pointer];
         form_out_tag <= stream_tag[stream_read_pointer];
@@ -369,14 +370,19 @@ module form_output (
     end
   end
 
+  // Drop valid in the first cycle of a reset
+  // The register clears only on the reset's first edge, when the logic behind it is already being
+  // reset, so the port is gated with the reset to keep a limb from transferring on that edge.
+  assign form_out_valid = valid_offer & !reset;
+
   // Flag each result as the port takes its last limb
   always_ff @(posedge clk) begin
     if (reset) begin
       result_sent <= 1'b0;
       result_error_sent <= 1'b0;
     end else begin
-      result_sent <= form_out_valid & form_out_ready & form_out_last;
-      result_error_sent <= form_out_valid & form_out_ready & form_out_last & form_out_error;
+      result_sent <= valid_offer & form_out_ready & form_out_last;
+      result_error_sent <= valid_offer & form_out_ready & form_out_last & form_out_error;
     end
   end
 
@@ -449,7 +455,7 @@ module form_output (
     end else begin
       output_busy <= (send_state != SEND_IDLE) | queue_head_valid | stream_stage[0].valid
                    | stream_stage[1].valid | stream_stage[2].valid | (stream_count != 3'd0)
-                   | form_out_valid | copy_stage_valid[0] | copy_stage_valid[1]
+                   | valid_offer | copy_stage_valid[0] | copy_stage_valid[1]
                    | copy_stage_valid[2] | (copy_count != 3'd0);
     end
   end

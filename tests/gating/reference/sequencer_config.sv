@@ -214,6 +214,7 @@ module sequencer_config
           state <= IDLE;
           input_hold <= 1'b0;
           config_done <= 1'b1;
+          config_error <= 1'b0;
           configured <= 1'b1;
         end
         PORT: begin
