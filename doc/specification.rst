@@ -386,10 +386,11 @@ reduce     normalization and swaps to the canonical form
 
 After the last squaring the program sends the result, which SEND turns into
 zeros when the form is marked as an error, and returns to RECV. TICK counts
-every completed squaring. When D has at most 1,024 bits, a repeated squaring
-skips the entry checks and the order test of the extended GCD, because a
-reduced result of such a discriminant always passes them. Above 1,024 bits
-a reduced c can exceed the field envelope, so every squaring is checked.
+every completed squaring. Every squaring, a repeated one included, starts
+with the entry checks and the order test of the extended GCD, as the
+reference model's square() does, because a reduced result can leave the
+field envelope. The principal forms of 1 - 2^1024 and -2^1024 have a c of
+1,023 bits, and a form of another discriminant can square to any size.
 
 The paths that the workload seldom takes (a full division in the GCDs,
 G > 1, the correction of Bx and the exact end of the partial GCD) are
@@ -424,8 +425,8 @@ slot       pair    name           use
 
 Slots 4 and 28 are free. Every square first copies its operand into the
 other pair. R7 holds the squarings left, R6 the bound of the loop in
-progress, R5 a 1 when D has at most 1,024 bits and R3 the limb count of e.
-R0 to R2 and R4 are scratch and are changed by every subroutine.
+progress and R3 the limb count of e. R0 to R2 and R4 are scratch and are
+changed by every subroutine, and R5 is free.
 
 Extended GCD
 ~~~~~~~~~~~~
@@ -569,28 +570,27 @@ ready. Cycles a squaring are all cycles from the first RECV to the last
 SEND, divided by 64. ``python3 model/engine.py`` charges the costs of the
 instruction tables above and one cycle for every scalar operation. ``make
 cycles`` charges the costs measured on the RTL instead (below). The table
-gives the output of both at commit 098ae47.
+gives the output of both at commit 663fe39.
 
 =========  ===========================  ===========================
 phase      instruction tables           RTL costs (``make cycles``)
            (LANES 2, 4, 6)              (LANES 2, 4, 6)
 =========  ===========================  ===========================
-egcd       1,636  1,219  1,172          1,819  1,291  1,241
+egcd       1,650  1,234  1,186          1,836  1,308  1,259
 bx         566    368    332            629    411    375
 pgcd       1,074  666    607            1,171  719    648
 compose    327    198    158            359    224    184
 reduce     137    115    108            151    128    121
-check      24     18     16             29     23     21
-transfer   14     14     14             15     15     15
-total      3,778  2,598  2,407          4,173  2,812  2,606
+check      35     29     27             39     33     31
+transfer   13     13     13             15     15     15
+total      3,804  2,623  2,432          4,200  2,839  2,633
 =========  ===========================  ===========================
 
-The top-level testbench measures 2,803 cycles a squaring at four lanes
-(``runs/extension_rtl.rst``, ``runs/signoff_freeze.rst``), against the
-requirement of 3,000. Four lanes ship. At two lanes the model with the
-RTL's costs gives 4,173, above the 4,000 that the specification allows
-there. ``runs/extension_rtl.rst`` records how the program reached these
-figures.
+The top-level testbench measures 2,831 cycles a squaring at four lanes,
+against the requirement of 3,000, and 4,222 at two lanes, above the 4,000
+that the specification allows there, where the model with the RTL's costs
+gives 4,200 (``runs/functional_faults_2_3.rst``). Four lanes ship.
+``runs/extension_rtl.rst`` records how the program reached these figures.
 
 The costs that the model charges with ``--costs rtl`` were measured with the
 trace harness at four lanes. Scalar operations take the fetch costs of the
@@ -882,7 +882,7 @@ holds 9,828.8 um2 of cells and fills the fixed core to 53.6% at the start.
 Release 2.0 changes the RTL once and the outline once. Its RTL holds
 release 1.2's counters change, which release 1.2 made as a metal-only ECO:
 FORMS_OUT and ERRORS count a result when its last limb is taken at the
-result port (``doc/interface.rst``, Counters). Every result keeps the cycle
+result port (``doc/interface.rst``, Counters). Every result kept the cycle
 count of the frozen RTL. Its die is 10% below the frozen outline: a core of
 194.292 x 120.960 um and a die of 198.612 x 125.280 um (24,882.1 um2),
 derived in ``doc/physical.rst``, section Core outline. Synthesized at 1 GHz,
@@ -893,6 +893,16 @@ Release 2.1 adds the clock gates of `Clock gating`_ to the RTL of release
 2.0 and keeps its outline, pins, function and cycle counts. Release 2.2
 keeps release 2.1's RTL and outline and synthesizes it at 909 ps for the
 1.1 GHz grade: 8,931.6 um2 of cells, 55.9% of the core at the start.
+
+Release 2.3 mends five functional faults of the RTL and the program on the
+same outline and pins: every repeated squaring runs the entry checks
+(`Program`_), the stream ports and ``apb_pready`` fall in the first cycle
+of their domain's reset, a core access cut by an APB reset gets no answer,
+a commit clears the error flag, and a refusal during a core reset is
+decided in the core half of ``domain_bridge``. The first mend changes the
+cycle count of every result, and the workload takes 2,831 cycles a squaring.
+Synthesized at 909 ps, the RTL holds 8,783.0 um2 of cells, 55.3% of the core
+at the start.
 
 Planned size
 ------------

@@ -94,9 +94,12 @@ is low
 ``form_in_ready`` low while not         Configuration
 committed
 ``form_in_ready`` and                   Core reset alone
-``form_out_valid`` low from the third
+``form_out_valid`` low from the second
 core edge of a core reset until the
 commit
+``apb_pready`` low from the second      APB reset alone
+``apb_clk`` edge of an APB reset until
+the pin rises
 ``form_in_ready`` low for at most       Requests that meet
 three cycles in a row from the fifth
 limb of a form to its last, while
@@ -132,10 +135,8 @@ The single, workload, small, reduction, review and malformed runs also check
 the cycles of every result against a figure in the bench. A result's cycles
 run from the first limb of its form, or from the last limb of the result
 before it if that left later, to its own last limb. The figures are those of
-the frozen RTL, which gives the same counts at both grades, at other periods
-and from random start states (``runs/bench_mutants.rst``). The clock gates of
-release 2.1 move no cycle, because ``check-gating`` holds every register and
-SRAM access to release 2.0, so the figures hold for the gated RTL. A change
+the RTL of commit 663fe39, which gives the same counts at the 850 MHz and
+1.1 GHz grades' periods (``runs/functional_faults_2_3.rst``). A change
 that costs even one cycle fails these runs, so a change of the RTL or the
 program that moves cycles must renew the figures. The other runs have output
 stalls, input gaps or APB accesses against the forms, whose cycles move with
@@ -173,6 +174,11 @@ review           ``review.mem``: (3, 1, (1 - D) / 12), a       DR8, DR9, R1
 malformed        ``malformed.mem``: one limb short, one long,  DR5, Error results
                  a = 0, a negative, results that do not fit;
                  the ERRORS counter; then a valid form again.
+                 Then ``envelope.mem``: two squarings each of
+                 the principal-form cases of 1 - 2^1024 and
+                 -2^1024 and of four forms of another
+                 discriminant whose first square has a c of
+                 1,023 or 1,024 bits, all error results.
 apb              Reset values (BUSY_CYCLES 2), ID, SCRATCH,    R3, APB registers,
                  read-only and write-only registers,           Configuration,
                  unmapped and misaligned addresses, range      Counters, Requests
@@ -184,7 +190,10 @@ apb              Reset values (BUSY_CYCLES 2), ID, SCRATCH,    R3, APB registers
                  changed), counters read low then high
                  while they move, a write of 0 to CONTROL
                  changing nothing, the commit clearing the
-                 counters, a configuration write clearing
+                 counters, a commit without pslverr right
+                 after a refused LIMBS write and after a
+                 LIMB_DATA_HI write refused during a form,
+                 a configuration write clearing
                  ``configured``. Last, at LIMBS 1, an
                  ITERATIONS write, a commit and a limb
                  write of D (with its own value) are each
@@ -206,13 +215,24 @@ core_reset       A core reset of 80 ns with one result partly  DR10, DR11, R4,
                  once by an access, SCRATCH, LIMB_SELECT
                  and LIMB_DATA_LO read as written before
                  it, and a checked squaring. BUSY_CYCLES
-                 reads 2 after the first reset.
+                 reads 2 after the first reset. Last, a
+                 LIMBS write of 5 and a commit set up 20 to
+                 80 ns before the end of a 100 ns core reset
+                 in 2 ns steps must each get pslverr and
+                 leave LIMBS 17 and ``configured`` low, or
+                 complete and take effect.
 apb_reset        An APB reset of 80 ns in the access phase of  APB reset alone
                  a STATUS read, with three forms in flight
                  under random stalls. The access right after
                  it is served, the APB registers read their
                  reset values, the configuration stays and
-                 every result is right.
+                 every result is right. Then an APB reset in
+                 each of the first ten access cycles of a
+                 FORMS_OUT read, with the bus idle at the
+                 first edge and an ID read or a FORMS_IN
+                 write set up at the second. That access
+                 must get its own answer (ID, or pslverr)
+                 after the reset ends.
 both_resets      Both resets from time zero for exactly 80 ns  R2, Resets
                  with no earlier reset, an access in the
                  first cycle after them, then a full
@@ -264,22 +284,24 @@ median of three bench runs of the sign-off command in
 ================  =============  ===========
 run               simulated      wall time
 ================  =============  ===========
-single            11 us          0.07 s
-workload          219 us         2.1 s
-backpressure      35 us          0.25 s
-small             38 us          0.23 s
-reduction         64 us          0.37 s
-review            59 us          0.36 s
-malformed         26 us          0.16 s
-apb               253 us         1.6 s
-core_reset        23 us          0.16 s
-apb_reset         19 us          0.15 s
-both_resets       470 us         2.7 s
-stalls            72 us          0.66 s
-total                            8.8 s
+single            11 us          0.14 s
+workload          221 us         3.1 s
+backpressure      35 us          0.44 s
+small             38 us          0.37 s
+reduction         64 us          0.62 s
+review            59 us          0.69 s
+malformed         282 us         2.9 s
+apb               408 us         4.2 s
+core_reset        63 us          0.74 s
+apb_reset         23 us          0.29 s
+both_resets       466 us         4.8 s
+stalls            74 us          1.0 s
+total                            19.3 s
 ================  =============  ===========
 
-The workload and the reset sweeps of both_resets take most of the time. The
+The wall times were taken on commit 96f7bdb with an eight-thread sign-off
+run beside the bench. The workload, the envelope forms of the malformed run
+and the sweeps of the apb and both_resets runs take most of the time. The
 workload is the specification's four 1,024-bit forms of 16 squarings and is
 not shortened.
 
@@ -330,9 +352,11 @@ of their assertion                          the order they were asserted, to kee
                                             both_resets short.
 ==========================================  =====================================
 
-The stream ports are judged from the third rising edge of ``core_clk`` after
-``core_rst_n`` falls, two edges of the reset synchronizer and one of the port
-register, as the interface description states.
+The stream ports are judged from the falling edge of ``core_clk`` after the
+second rising edge after ``core_rst_n`` falls, when the synchronized reset
+is high and the logic behind the ports is reset on the next edge, so a limb
+that changes hands on any edge at which that logic is in reset fails the
+run. ``apb_pready`` is judged the same way on ``apb_clk``.
 
 The counter checks
 ------------------
