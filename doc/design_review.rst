@@ -45,8 +45,9 @@ Findings
        cycles by phase from the microcode before the RTL is judged.
      - Model cycle count by phase (``make cycles``) and the bench's
        workload run (``FIGURE cycles_per_squaring``).
-     - passes: 2,803 cycles a squaring at four lanes on the bench's workload
-       run, 2,812 in the model with the RTL's costs (``runs/extension_rtl.rst``).
+     - passes: 2,831 cycles a squaring at four lanes on the bench's workload
+       run, 2,839 in the model with the RTL's costs
+       (``runs/functional_faults_2_3.rst``).
        The program before background operations, windowed rounds and the
        division step took 5,715 on the bench.
    * - DR2
@@ -70,7 +71,7 @@ Findings
      - The live remainders stay in the operand banks, one in each pair. The
        cofactor store keeps queued matrices and spilled values.
      - The assembler's pair check and the workload's cycle count.
-     - passes: the pair check, and 2,803 cycles a squaring with DR1
+     - passes: the pair check, and 2,831 cycles a squaring with DR1
    * - DR4
      - On a dependent chain every limb passes through the single-port queue
        twice in and twice out, at least 170 exposed cycles against 100.
