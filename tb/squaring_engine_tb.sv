@@ -58,11 +58,9 @@ module squaring_engine_tb;
   localparam longint SQUARING_CYCLE_LIMIT = 20_000;
 
   // The logic behind the stream ports is in reset from the third core edge of a
-  // core reset, so form_in_ready and form_out_valid must be low after the second.
-  // A power-up reset from a random state is judged only after a few edges, once
-  // the reset synchronizer has settled.
+  // core reset, a power-up reset from a random state included, so form_in_ready
+  // and form_out_valid must be low after the second.
   localparam int QUIET_EDGES = 2;
-  localparam int POWER_UP_QUIET_EDGES = 8;
 
   typedef enum int {CONFIG_UNKNOWN, CONFIG_OFF, CONFIG_ON} config_state_t;
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STALL} ready_mode_t;
@@ -917,7 +915,7 @@ module squaring_engine_tb;
     task automatic power_up_reset(input real length_ns);
       fork
         begin
-          repeat (POWER_UP_QUIET_EDGES) @(posedge core_clk);
+          repeat (QUIET_EDGES) @(posedge core_clk);
           expect_quiet = 1'b1;
         end
       join_none
