@@ -37,3 +37,4 @@ signoff_release_2_1,release-2.1,final,0.035,0.000,0.009,0,0,10509.8,70257,4,8bf5
 grade_1100mhz_closure,t1,final,0.043,0.000,0.008,0,0,10641.3,71923,4,f3fbf91
 grade_1100mhz_closure,c1,final,0.026,0.000,0.009,0,0,10622.6,71800,4,f3fbf91
 signoff_release_2_2,release-2.2,final,0.043,0.000,0.008,0,0,10641.3,71923,4,9fe14f9
+signoff_release_2_3,release-2.3,final,0.040,0.000,0.004,0,0,10523.9,70791,4,5d4d422

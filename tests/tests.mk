@@ -69,7 +69,7 @@ ci-equiv:
 # release bars only while signoff/pending lists nothing of its configuration, since those bars admit
 # nothing open.
 GRADE_CONFIGS := squaring_engine squaring_engine_1ghz squaring_engine_1100mhz
-LAYOUT_RECORD := runs/release_2_2.sha256
+LAYOUT_RECORD := runs/release_2_3.sha256
 timed = start=$$(date +%s); $(1); result=$$?; echo "signoff: $(2) took $$(( $$(date +%s) - start )) s, exit status $$result"; [ $$result -eq 0 ]
 signoff:
 	@$(call timed,$(MAKE) gds views,the block to GDS and its views)
