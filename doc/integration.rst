@@ -11,10 +11,19 @@ with the instance name of each copy).
 The block ships in three speed grades, with the core clock at 850 MHz,
 1 GHz or 1.1 GHz. All three are the same layout, which is closed at 1.1 GHz,
 and the grades differ only in the functional constraints that you time them
-with. The figures in these notes come from the layout of release 2.2
-(``runs/signoff_release_2_2.rst``), unless a section names another release.
+with. The figures in these notes come from the layout of release 2.3
+(``runs/signoff_release_2_3.rst``), unless a section names another release.
 
-Release 2.2 replaces release 2.1 in place and adds the 1.1 GHz grade. Its
+Release 2.3 replaces release 2.2 in place. Its LEF equals release 2.2's but
+for its header line. It mends five functional faults of the RTL and the
+program (``doc/release_notes.rst``, Release 2.3), and the first of them
+changes the cycle count of every result. The layout is built anew at
+909 ps: every timing and power view is new, a copy takes 46.1 mW at
+1.1 GHz, the block's drop at 1.1 GHz rose to 1.15% on ``VDD`` (Supplies),
+and the mean insertion delays of both clocks moved (Clocks). In a core
+reset the stream ports fall one ``core_clk`` edge earlier (Resets).
+
+Release 2.2 replaced release 2.1 in place and adds the 1.1 GHz grade. Its
 LEF equals release 2.1's but for its header line, and its RTL is release
 2.1's, so the function and the cycle count of every result are unchanged.
 The layout is built anew at 909 ps: every timing and power view is new, a
@@ -240,42 +249,41 @@ with ideal supplies on the 18 M9 straps of each net, at the power of the
 sustained workload at TT with each SRAM at the figure that its grade's
 limits give (3.0 mW at 850 MHz, 3.6 mW at 1 GHz, 3.9 mW at 1.1 GHz) added to
 what the SRAM's timing view gives for the workload. The figures are those of
-the release 2.2 layout, from the whole sign-off of each grade
-(``runs/signoff_release_2_2.rst``):
+the release 2.3 layout, from the whole sign-off of each grade
+(``runs/signoff_release_2_3.rst``):
 
 =========  ========  =================  =================  ============  ============
 grade      power     drop on VDD        drop on VSS        left on VDD   left on VSS
 =========  ========  =================  =================  ============  ============
-850 MHz    36.3 mW   0.799% (5.6 mV)    0.755% (5.3 mV)    2.201%        2.245%
-1 GHz      42.9 mW   0.939% (6.6 mV)    0.888% (6.2 mV)    2.061%        2.112%
-1.1 GHz    46.6 mW   1.030% (7.2 mV)    0.975% (6.8 mV)    1.970%        2.025%
+850 MHz    35.9 mW   0.895% (6.3 mV)    0.869% (6.1 mV)    2.105%        2.131%
+1 GHz      42.4 mW   1.050% (7.4 mV)    1.020% (7.1 mV)    1.950%        1.980%
+1.1 GHz    46.1 mW   1.152% (8.1 mV)    1.118% (7.8 mV)    1.848%        1.882%
 =========  ========  =================  =================  ============  ============
 
 Size your grid to the 1.1 GHz grade, whose drop is the largest, even where
 you run a copy at a lower grade, since the copies are the same layout.
 Between the bumps and the M9 straps of each copy your grid may then drop at
-most 1.970% of the supply on ``VDD`` (13.79 mV at 0.70 V) and 2.025% on
-``VSS`` (14.18 mV). Release 2.1 left 2.039% and 2.029% at 1 GHz, so a grid
-sized to release 2.1 holds the 850 MHz and 1 GHz grades of release 2.2 but
-not the 1.1 GHz grade on ``VDD``. The worst drop on ``VDD`` lies at a repair
-buffer by the queue SRAM (x 41.3, y 93.2 um), and on ``VSS`` in the
-sequencer's slot registers (x 158.8, y 109.6 um).
+most 1.848% of the supply on ``VDD`` (12.94 mV at 0.70 V) and 1.882% on
+``VSS`` (13.17 mV). Release 2.2 left 1.970% and 2.025% at 1.1 GHz, so a grid
+sized to release 2.2 does not hold the 1.1 GHz grade of release 2.3. The
+worst drop on both rails lies at a clock buffer of ``core_clk`` by the
+south bank of the west column (x 63.0, y 30.5 um).
 
 =========  ==========  ==========  ===============  ==================
 grade      one copy    current     eight copies     current, eight
 =========  ==========  ==========  ===============  ==================
-850 MHz    36.3 mW     51.9 mA     290 mW           0.41 A
-1 GHz      42.9 mW     61.3 mA     343 mW           0.49 A
-1.1 GHz    46.6 mW     66.6 mA     373 mW           0.53 A
+850 MHz    35.9 mW     51.3 mA     287 mW           0.41 A
+1 GHz      42.4 mW     60.6 mA     339 mW           0.48 A
+1.1 GHz    46.1 mW     65.9 mA     369 mW           0.53 A
 =========  ==========  ==========  ===============  ==================
 
-The currents are at 0.70 V, TT, on the sustained workload. Release 2.1's
-copies took 36.2 and 42.8 mW at 850 MHz and 1 GHz.
+The currents are at 0.70 V, TT, on the sustained workload. Release 2.2's
+copies took 36.3, 42.9 and 46.6 mW at 850 MHz, 1 GHz and 1.1 GHz.
 
-Of the 46.6 mW at 1.1 GHz, 27.7 mW is the SRAMs, of which the limits add
+Of the 46.1 mW at 1.1 GHz, 27.7 mW is the SRAMs, of which the limits add
 23.4 mW at 3.9 mW a macro and their timing view gives the rest for the
-workload's accesses. The rest is 7.2 mW in the flops, 7.9 mW in the other
-logic and 3.8 mW in the clock tree and its gates, and leakage is 0.9 mW of
+workload's accesses. The rest is 7.2 mW in the flops, 7.6 mW in the other
+logic and 3.7 mW in the clock tree and its gates, and leakage is 0.9 mW of
 the total. The power figures rest on the SRAM's typical-only view and are
 estimates. Release 1.2's notes gave release 1.1's drop figures, which
 ``doc/release_notes.rst`` (Release 1.2, Erratum) corrects.
@@ -291,12 +299,12 @@ clock pins of the registers, without derates, is:
 =========  ======  =========  ======  ======  ======  ==========================
 clock      corner  registers  min     mean    max     summary line
 =========  ======  =========  ======  ======  ======  ==========================
-core_clk   SS      11,224     197.1   222.1   289.8   ``latency_core_clk_ss_ps``
-core_clk   TT      11,224     151.1   167.6   212.8   ``latency_core_clk_tt_ps``
-core_clk   FF      11,224     124.6   137.1   169.6   ``latency_core_clk_ff_ps``
-apb_clk    SS      389        87.8    95.2    104.8   ``latency_apb_clk_ss_ps``
-apb_clk    TT      389        64.9    70.9    78.3    ``latency_apb_clk_tt_ps``
-apb_clk    FF      389        52.1    57.5    63.9    ``latency_apb_clk_ff_ps``
+core_clk   SS      11,224     200.7   228.2   278.3   ``latency_core_clk_ss_ps``
+core_clk   TT      11,224     152.4   171.3   206.8   ``latency_core_clk_tt_ps``
+core_clk   FF      11,224     123.4   139.4   166.7   ``latency_core_clk_ff_ps``
+apb_clk    SS      388        78.8    85.2    97.4    ``latency_apb_clk_ss_ps``
+apb_clk    TT      388        59.8    65.0    75.1    ``latency_apb_clk_tt_ps``
+apb_clk    FF      388        49.1    53.7    62.9    ``latency_apb_clk_ff_ps``
 =========  ======  =========  ======  ======  ======  ==========================
 
 The delays are in ps. The minimum takes each register's early arrival, the
@@ -307,14 +315,12 @@ slew, and these tables also tell you how the delay grows with the slew that
 your tree delivers to the pin. Balance your tree against the mean, because
 the port budgets below count from it.
 
-Against release 2.1 (215.0, 161.5 and 131.5 ps), the mean of ``core_clk``
-rose by 7.1, 6.1 and 5.6 ps at SS, TT and FF. This is a clock-balance change:
-the tree of release 2.2 was rebuilt on the placement at 909 ps, and it is
-later by more than the 5 ps that a drop-in copy should keep. If you balanced
-your core tree to release 2.1, add that delay to the branch of each copy, or
-take the new figures from the summary lines. The mean of ``apb_clk`` moved by
-less than 1 ps. Against release 2.0 the mean of ``apb_clk`` is 21.3, 14.8 and
-11.4 ps later, as release 2.1 already was to within 1 ps.
+Against release 2.2 (222.1, 167.6 and 137.1 ps), the mean of ``core_clk``
+rose by 6.1, 3.7 and 2.3 ps at SS, TT and FF, and the mean of ``apb_clk``
+(95.2, 70.9 and 57.5 ps) fell by 10.0, 5.9 and 3.8 ps. Both trees were
+rebuilt on the new placement. This is a clock-balance change: if you
+balanced your trees to release 2.2, move the branch of each copy by these
+amounts, or take the new figures from the summary lines.
 
 Port budgets
 ------------
@@ -328,9 +334,11 @@ registers see the edge. An output budget of 530 ps is what your path from the
 pin to its capturing register may take, when that register is clocked
 together with the block's registers. Both grades have the same budgets in
 ps, since the neighbours' share does not shrink with the block's clock. At
-SS, sign-off found the 174 port registers of ``core_clk`` within 6.5 ps of
-the mean arrival (20.0 ps in release 2.1), against 5% of the period
-(58.8 ps at 850 MHz, 50 ps at 1 GHz, 45.5 ps at 1.1 GHz).
+SS, sign-off found the 176 port registers of ``core_clk`` within 16.1 ps of
+the mean arrival (6.5 ps in release 2.2), against 5% of the period
+(58.8 ps at 850 MHz, 50 ps at 1 GHz, 45.5 ps at 1.1 GHz). The register of
+``form_in_ready`` and ``form_out_valid`` includes the second stage of the
+core reset synchronizer, which gates both ports.
 
 ==========================================  ==========  =================  ==========
 ports                                       clock       func (max, min)    shift
@@ -364,15 +372,15 @@ hold at FF, in ps):
 ports                              setup,       setup,       setup,       hold
                                    850 MHz      1 GHz        1.1 GHz
 =================================  ===========  ===========  ===========  ========
-form stream inputs                 +330.3       +154.3       +63.3        +12.9
-form stream outputs                +430.6       +254.6       +163.6       +54.3
-APB inputs                         +5,821.2     +5,821.2     +5,821.2     +12.1
-APB outputs                        +5,715.5     +5,715.5     +5,715.5     +65.6
+form stream inputs                 +316.1       +140.1       +49.1        +11.8
+form stream outputs                +356.1       +180.1       +89.1        +56.4
+APB inputs                         +5,833.3     +5,833.3     +5,833.3     +10.9
+APB outputs                        +5,695.2     +5,695.2     +5,695.2     +63.2
 =================================  ===========  ===========  ===========  ========
 
 The worst setup path from a stream input starts at ``form_out_ready``, and
-the worst to a stream output ends at ``form_out_data[58]``. Hold does not
-depend on the grade.
+the worst to a stream output runs from the core reset synchronizer to
+``form_out_valid``. Hold does not depend on the grade.
 
 In func mode the scan ports take the stream budgets of their domain, because
 the timer checks the scan input of a flop even while ``scan_en`` holds it
@@ -395,19 +403,24 @@ any order.
 
 A core reset alone drops every form in flight: the forms in the input queue,
 the form being squared, the results in the output queue, and any form or
-result partly transferred. ``form_in_ready`` and ``form_out_valid`` are low
-from the third rising edge of ``core_clk`` after ``core_rst_n`` falls until
-software commits the configuration again. The senders and receivers of the
-form streams must discard any partly transferred form and restart at its
-first limb. LIMBS returns to 17, ITERATIONS to 1, and ``configured`` and the
+result partly transferred. ``form_in_ready`` and ``form_out_valid`` fall in
+the cycle after the second rising edge of ``core_clk`` after ``core_rst_n``
+falls, and stay low until software commits the configuration again, so limbs
+change hands on those first two edges at most, and are lost with their form
+or result. The senders and receivers of the form streams must discard any
+partly transferred form and restart at its first limb. LIMBS returns to 17, ITERATIONS to 1, and ``configured`` and the
 counters are cleared, while D and L stay in the banks. An APB access to a
-core register during the core reset completes with ``apb_pslverr`` high and
-no effect, and a read of STATUS returns zero. The first access after the
-reset ends is served normally.
+core register whose request reaches the core during the core reset
+completes with ``apb_pslverr`` high and no effect, and a read of STATUS
+returns zero. An access set up in the last few ``apb_clk`` cycles of the
+reset may be refused or served, and its answer and its effect always agree.
+The first access after the reset ends is served normally.
 
 An APB reset alone returns LIMB_SELECT, LIMB_DATA_LO, SCRATCH and the latched
 counter halves to zero, and ends any APB access in progress without a
-response. The core keeps its configuration and goes on squaring, so the form
+response. ``apb_pready`` stays low from the second rising edge of
+``apb_clk`` after ``apb_rst_n`` falls until the reset ends, and an access
+cut by the reset is never answered, so no later access takes its response. The core keeps its configuration and goes on squaring, so the form
 streams are not disturbed. A configuration write whose request had reached
 the core before the APB reset takes effect, and one whose request had not
 does not. After an APB reset, software must read STATUS and repeat the
@@ -436,13 +449,13 @@ All flops except the synchronizer stages are scan flops, and the flops of
 each clock domain are stitched by location into chains. The block has nine
 chains (the ``scan_chain_*`` lines of the summary):
 
-=======  ==========  =====  ===============  ================  ============
-chain    clock       flops  input            output            scan_out
-=======  ==========  =====  ===============  ================  ============
-0        core_clk    1,401  ``scan_in[0]``   ``scan_out[0]``   inverted
-1 to 7   core_clk    1,402  ``scan_in[i]``   ``scan_out[i]``   not inverted
-8        apb_clk     381    ``scan_in[8]``   ``scan_out[8]``   inverted
-=======  ==========  =====  ===============  ================  ============
+=================  ==========  =====  ===============  ================  ============
+chain              clock       flops  input            output            scan_out
+=================  ==========  =====  ===============  ================  ============
+0 and 4            core_clk    1,401  ``scan_in[i]``   ``scan_out[i]``   inverted
+1 to 3 and 5 to 7  core_clk    1,402  ``scan_in[i]``   ``scan_out[i]``   not inverted
+8                  apb_clk     382    ``scan_in[8]``   ``scan_out[8]``   not inverted
+=================  ==========  =====  ===============  ================  ============
 
 Each scan flop passes its data on inverted, since ``SDFHx*`` has only QN,
 so ``scan_out`` sees the shifted data inverted where a chain has an odd
@@ -501,6 +514,3 @@ Known limits
   a corner so that a flow that reads a file for each corner finds them.
 - The SRAM has no layout, so its six instances are empty cells in the GDS, and
   the chip's layout must supply them.
-- The committed views and the figures here belong to the layout of release
-  2.1. A new final layout needs ``make handoff-views`` and new figures from
-  its summary.

@@ -609,18 +609,18 @@ the registers, which should therefore stay within 5 ps of the release that a
 copy replaces at each corner (design review findings PR5 and FG2). The
 estimated figures are those that the tree builder reported, and the routed
 ones come from ``check-clocks``, the timing views and ``make gate-spread``.
-Release 2.2 runs the same tree steps and settings on the placement at
-909 ps.
+Releases 2.2 and 2.3 run the same tree steps and settings on their
+placements at 909 ps.
 
 ================================================  ==============================  ==============================
-figure                                            release 2.2                     release 2.1
+figure                                            release 2.3                     release 2.2
 ================================================  ==============================  ==============================
-``core_clk`` latency at the registers, estimated  241.2 to 257.2 ps               246.4 to 257.1 ps
-``core_clk`` skew, estimated (limit 30 ps)        16.0 ps                         10.7 ps
-worst routed skew (``check-clocks``)              44.8 ps at SS, 26.8 ps at FF    35.2 ps at SS, 24.0 ps at FF
-mean insertion delay at the registers             222.1, 167.6 and 137.1 ps at    215.0, 161.5 and 131.5 ps at
+``core_clk`` latency at the registers, estimated  241.9 to 264.4 ps               241.2 to 257.2 ps
+``core_clk`` skew, estimated (limit 30 ps)        22.6 ps                         16.0 ps
+worst routed skew (``check-clocks``)              50.6 ps at SS, 34.5 ps at FF    44.8 ps at SS, 26.8 ps at FF
+mean insertion delay at the registers             228.2, 171.3 and 139.4 ps at    222.1, 167.6 and 137.1 ps at
                                                   SS, TT and FF                   SS, TT and FF
-gates buffered by the 30 um and slew rules        4 and 4                         0 and 3
+gates buffered by the 30 um and slew rules        7 and 3                         4 and 4
 ================================================  ==============================  ==============================
 
 Release 2.1's tree also showed a ``core_clk`` setup skew of 172.9 ps in the
@@ -629,8 +629,10 @@ their registers' centre, the registers of one gate spanned a median 39.0 um
 (largest 193 um), and up to 28 tree buffers stood below one gate (the
 multiply array's lane gate, 551 flops), none at 26 gates. Release 2.2's
 mean insertion delay is 5.6 to 7.1 ps above release 2.1's, beyond the 5 ps,
-and is given to the chip as a clock-balance change. Trial c1 of
-``runs/grade_1100mhz_closure.rst`` buffered fewer gates and did not lower it.
+and release 2.3's is 2.3 to 6.1 ps above release 2.2's, beyond it at SS.
+Both are given to the chip as clock-balance changes. Trial c1 of
+``runs/grade_1100mhz_closure.rst`` buffered fewer gates and did not lower
+release 2.2's.
 
 Once the tree stands, the functional constraints are read again with
 ``::clock_tree_built`` set, so the port budgets count from the register
@@ -819,36 +821,36 @@ Results
 ~~~~~~~
 
 The figures below are from the whole sign-off of each grade on the release
-2.1 layout (``runs/signoff_release_2_1.rst``) and on the release 2.2 layout
-(``runs/signoff_release_2_2.rst``), with the clock skew from ``make checks``.
-Release 2.0's are in ``runs/signoff_release_2_0.rst``. Figures that touch the
+2.2 layout (``runs/signoff_release_2_2.rst``) and on the release 2.3 layout
+(``runs/signoff_release_2_3.rst``), with the clock skew from ``make checks``.
+Release 2.1's are in ``runs/signoff_release_2_1.rst``. Figures that touch the
 SRAMs rest on their typical-only view and are estimates.
 
 ==================================  ===========================  ===========================
-figure                              release 2.1                  release 2.2
+figure                              release 2.2                  release 2.3
 ==================================  ===========================  ===========================
 die                                 198.612 x 125.280 um         198.612 x 125.280 um
-setup slack, func, SS               +0.211 ns at 850 MHz,        +0.310 ns at 850 MHz,
-                                    +0.035 ns at 1 GHz           +0.134 ns at 1 GHz,
-                                                                 +0.043 ns at 1.1 GHz
-hold slack, func and shift, FF      +0.0088 ns                   +0.0082 ns
-core_clk mean arrival, SS           234 ps                       232 ps
-clock skew, SS (check-clocks)       35.2 ps                      44.8 ps
-registers at ports, from the mean   20.0 ps (func, SS)           6.5 ps (func, SS)
-clock pin slew, TT                  30 ps                        31 ps
+setup slack, func, SS               +0.310 ns at 850 MHz,        +0.307 ns at 850 MHz,
+                                    +0.134 ns at 1 GHz,          +0.131 ns at 1 GHz,
+                                    +0.043 ns at 1.1 GHz         +0.040 ns at 1.1 GHz
+hold slack, func and shift, FF      +0.0082 ns                   +0.0039 ns
+core_clk mean arrival, SS           232 ps                       238 ps
+clock skew, SS (check-clocks)       44.8 ps                      50.6 ps
+registers at ports, from the mean   6.5 ps (func, SS)            16.1 ps (func, SS)
+clock pin slew, TT                  31 ps                        32 ps
 clock gates                         123                          123
 router violations                   0                            0
 DRC and LVS                         pass                         pass
-signal wire length                  574,767 um                   575,932 um
-placed cells, fill and taps aside   70,257, 700 of them spare    71,923, 700 of them spare
-utilization                         62.6%                        63.2%
-power at 1 GHz                      42.8 mW                      42.9 mW
-power at 1.1 GHz                                                 46.6 mW
-static IR drop at 1 GHz             0.96% VDD, 0.97% VSS         0.94% VDD, 0.89% VSS
-static IR drop at 1.1 GHz                                        1.03% VDD, 0.98% VSS
+signal wire length                  575,932 um                   541,211 um
+placed cells, fill and taps aside   71,923, 700 of them spare    70,791, 700 of them spare
+utilization                         63.2%                        62.7%
+power at 1 GHz                      42.9 mW                      42.4 mW
+power at 1.1 GHz                    46.6 mW                      46.1 mW
+static IR drop at 1 GHz             0.94% VDD, 0.89% VSS         1.05% VDD, 1.02% VSS
+static IR drop at 1.1 GHz           1.03% VDD, 0.98% VSS         1.15% VDD, 1.12% VSS
 ==================================  ===========================  ===========================
 
-``doc/layout.png`` is the small picture of the release 2.2 layout (``make
+``doc/layout.png`` is the small picture of the release 2.3 layout (``make
 layout-picture``), reduced to 64 colours:
 
 .. image:: layout.png
@@ -919,6 +921,11 @@ places, the grid, the M7 stripes and the spare grid are those of release
 and no ECO was needed. The tree, rebuilt on the new placement, moved the
 mean insertion delay of ``core_clk`` up by 5.6 to 7.1 ps, which the
 integration notes give as a clock-balance change.
+
+Release 2.3's RTL, built the same way at 909 ps, closes every class at the
+1.1 GHz grade without a change of settings (+39.7 ps at its worst, in the
+bank writes, ``runs/signoff_release_2_3.rst``), and its layout holds 12.6%
+SLVT of 70,791 cells.
 
 Closing the 1 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,161 @@
 Squaring engine release notes
 =============================
 
+Release 2.3
+-----------
+
+Release 2.3 of ``squaring_engine`` mends five functional faults of release 2.2's RTL and program, on the same footprint and
+pins, and lays the block out once more at 909 ps for the three grades.
+Each grade gave SIGNOFF PASS in a whole sign-off of that layout
+(``runs/signoff_release_2_3.rst``).
+
+What changed for software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every repeated squaring runs the entry checks, as the reference model
+  does, so a square that leaves the field envelope of 1,022 bits gives an
+  error result at the next squaring. Release 2.2 skipped them when D had at
+  most 1,024 bits and returned the next square, for example (1, 1, 2^1022)
+  squared again for D = 1 - 2^1024.
+- The cycle count of every result changes. A single squaring takes 7 cycles
+  fewer, each repeated squaring a few more, and the sustained workload
+  2,831 cycles a squaring against 2,803 (2,573 ns at 1.1 GHz, 2,831 ns at
+  1 GHz, 3,329 ns at 850 MHz). At two lanes the bench measures 4,222.
+- A commit right after a refused configuration write completes without
+  ``apb_pslverr``. Release 2.2 answered it with the refused write's error
+  while it took effect.
+- A core-register access set up in the last few ``apb_clk`` cycles of a
+  core reset is either refused with no effect or served with its effect.
+  Release 2.2 could answer it with ``apb_pslverr`` and still perform it.
+- During an APB reset no access completes, and an access cut by the reset
+  is never answered. Release 2.2 could give the cut read's data or error to
+  the next access.
+
+What changed for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 replaces a 2.2 copy in place. Its LEF equals release 2.2's but
+for the header line, so the footprint, the pins, the supply pins and the M7
+stripes are the same.
+
+- Stream ports in a core reset: ``form_in_ready`` and ``form_out_valid``
+  fall in the cycle after the second rising edge of ``core_clk`` after
+  ``core_rst_n`` falls, one edge earlier than in release 2.2, so no limb
+  changes hands while the logic behind the ports is in reset. Each port is
+  now its register ANDed with the synchronized reset, and the worst stream
+  output path starts at the core reset synchronizer (+89.1 ps at 1.1 GHz).
+- ``apb_pready`` is gated the same way with the APB reset.
+- Power: 46.1 mW a copy at 1.1 GHz, 42.4 mW at 1 GHz and 35.9 mW at
+  850 MHz (release 2.2: 46.6, 42.9 and 36.3 mW). The SRAM figures are
+  estimates on the typical-only view.
+- Drop: 1.15% on ``VDD`` and 1.12% on ``VSS`` at 1.1 GHz (release 2.2:
+  1.03% and 0.98%), at a clock buffer by the south bank of the west column.
+  The chip's grid may drop up to 1.848% and 1.882%. A grid sized to release
+  2.2 (1.970% on ``VDD``) does not hold the 1.1 GHz grade of release 2.3.
+- Clock balance: the mean insertion delay of ``core_clk`` is 228.2, 171.3
+  and 139.4 ps at SS, TT and FF, 6.1, 3.7 and 2.3 ps later than release
+  2.2's, and that of ``apb_clk`` 85.2, 65.0 and 53.7 ps, 10.0, 5.9 and
+  3.8 ps earlier. The port registers of ``core_clk`` lie within 16.1 ps of
+  the mean at SS (6.5 ps in release 2.2). Balance the trees of each copy
+  again (``doc/integration.rst``, Clocks).
+- Views: every timing view, the netlist, the SPEF, the SDC of each mode,
+  the scan description, the spare map and the summary are new. The APB
+  chain holds 382 flops and no longer inverts. The spare cells keep their
+  cells and places.
+
+The large views are built by ``make views`` and not committed. The layout
+of the sign-off wrote them with these SHA-256 sums
+(``build/flow/views/checksums.txt``):
+
+==========================================  ================================================================
+file                                        SHA-256
+==========================================  ================================================================
+``final/squaring_engine.gds``               792e0df30a2f7ce4d73174970957e58c7513c2bda3c3dad5a8e62188342b0b1c
+``final/squaring_engine.def``               65fd7380e5cd5079612160d4f709c9de1934951d532843e2158df95633fea35e
+``views/squaring_engine.v``                 14479eca95563ce319b4f85fe50a992337a4a7428e56b547f6e2b7f3d0514127
+``views/squaring_engine.supplies.v``        57501a34dbaca7e1865f3fa3f6f2311249b842bea4d0f21b18e96b83ab87a4a9
+``views/squaring_engine.ss.spef``           c8fb54308487596665c40ad8bf079ea380a401f7bf8f0eed1c0ebd0e5f8f0f58
+``views/squaring_engine.tt.spef``           d859e4ca1cc421448fd206b54e1a0bbe70a33be63a1aa0f4fc46249848e48923
+``views/squaring_engine.ff.spef``           3ae767d976e0a7650fc2797dc4f4c7f3cf3ceacc029c5d899e5bf1ea22609aac
+==========================================  ================================================================
+
+What changed in the design
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``microcode/nudupl.ucode``: the flag that skipped the entry checks (R5)
+  is gone, and every squaring goes back to the check phase.
+- ``sequencer_config``: a commit clears ``config_error``.
+- ``form_input``, ``form_output``: the stream ports are gated with the core
+  reset. ``apb_slave``: ``apb_pready`` is gated with the APB reset, and a
+  core access that leaves the bus before its answer gets none.
+- ``domain_bridge``: the core half refuses a request that arrives or waits
+  unanswered during a core reset, and the APB half has no synchronizer of
+  the core reset.
+- The top-level testbench checks each mend and fails on release 2.2
+  (``runs/functional_faults_2_3.rst``). Its expected cycle counts follow the
+  first mend, and the stream ports are judged from the second edge of every
+  core reset. The gating check holds the gated RTL to release 2.0 with the
+  same mends (``tests/gating/README.rst``).
+- The layout is built anew at 909 ps with release 2.2's settings.
+  Synthesis gives 60,706 cells against 62,234, and the layout places
+  70,791 against 71,923. SLVT holds 12.6% of the cells against 13.7%.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are from the whole sign-off of each grade in the record runs,
+the path classes from ``make paths`` on their layout and parasitics, the
+gating checks from ``scripts/gating_slack.py``, and the SLVT share,
+utilization and skew from ``make checks``. Release 2.2's figures are those
+of ``runs/signoff_release_2_2.rst``.
+
+==========================================  ==================  ===========  ===========  ===========  ===========  ===========  ===========
+figure                                      limit               2.2, 850     2.3, 850     2.2, 1 GHz   2.3, 1 GHz   2.2, 1.1     2.3, 1.1
+==========================================  ==================  ===========  ===========  ===========  ===========  ===========  ===========
+power at TT on the workload                 50.0, 59.0, 50.0    36.3 mW      35.9 mW      42.9 mW      42.4 mW      46.6 mW      46.1 mW
+core clock, setup at SS with 5% OCV         1.176, 1.000,       +310 ps      +307 ps      +134 ps      +131 ps      +43 ps       +40 ps
+                                            0.909 ns
+Lehmer loop, worst path                     full period         +312 ps      +310 ps      +136 ps      +134 ps      +45 ps       +43 ps
+worst clock-gating setup, SS                0 ps                +333 ps      +330 ps      +157 ps      +154 ps      +66 ps       +63 ps
+hold at FF, func and shift                  0 ps                +8.2 ps      +3.9 ps      +8.2 ps      +3.9 ps      +8.2 ps      +3.9 ps
+cycles a squaring, workload, four lanes     3,000               2,803        2,831        2,803        2,831        2,803        2,831
+squaring time on the workload               3,000, 2,600 ns     3,296 ns     3,329 ns     2,803 ns     2,831 ns     2,548 ns     2,573 ns
+SLVT share of cells                         28%                 13.7%        12.6%        13.7%        12.6%        13.7%        12.6%
+static IR drop, VDD                         3%                  0.80%        0.90%        0.94%        1.05%        1.03%        1.15%
+static IR drop, VSS                         3%                  0.76%        0.87%        0.89%        1.02%        0.98%        1.12%
+synthesized cells                           100,000             62,234       60,706       62,234       60,706       62,234       60,706
+placed cells, spares included               (no limit)          71,923       70,791       71,923       70,791       71,923       70,791
+utilization (own check)                     (no limit)          63.2%        62.7%        63.2%        62.7%        63.2%        62.7%
+signal wire length                          (no limit)          575,932 um   541,211 um   575,932 um   541,211 um   575,932 um   541,211 um
+skew, SS (own check)                        (no limit)          44.8 ps      50.6 ps      44.8 ps      50.6 ps      44.8 ps      50.6 ps
+line and branch coverage                    90%                 97.6, 97.1%  97.6, 97.1%  97.6, 97.1%  97.6, 97.1%  97.6, 97.0%  97.6, 97.1%
+mutants caught, all and control             85%, 70%            93.3%, 95%   93.3%, 95%   93.3%, 95%   93.3%, 95%   93.3%, 95%   93.3%, 95%
+==========================================  ==================  ===========  ===========  ===========  ===========  ===========  ===========
+
+The power by unit at each grade, against release 2.2's, is in
+``runs/signoff_release_2_3.rst``.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- Everything that release 2.2 lists as not checked holds for release 2.3.
+- Why the drop rose by about 0.1 point at a clock buffer while the power
+  fell was not traced, and no change of the grid or the placement was tried
+  for it.
+- A LIMB_DATA_HI write that a core reset cuts between the bank write and its
+  answer may store its limb and still be refused, as the interface
+  description allows. The bench does not sweep that cycle.
+
+Known limits
+~~~~~~~~~~~~
+
+- Three mutants survive the bench, as in release 2.2. The SRAM gate's reset
+  term is caught by a unit test, which sign-off's mutants check does not
+  count.
+- At two lanes the bench measures 4,222 cycles a squaring, above the
+  specification's 4,000. Four lanes ship.
+- The clock-balance change and the larger drop above.
+
 Release 2.2
 -----------
 
