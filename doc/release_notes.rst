@@ -156,6 +156,13 @@ Known limits
   specification's 4,000. Four lanes ship.
 - The clock-balance change and the larger drop above.
 
+Erratum
+~~~~~~~
+
+Release 2.2's integration notes gave scan chain 4 as 1,402 flops and not
+inverted. Its summary line, ``scan_chain_4``, was right: 1,401 flops,
+inverted. Release 2.3's chain 4 is the same.
+
 Release 2.2
 -----------
 
