@@ -12,8 +12,9 @@ set tap_master TAPCELL_ASAP7_75t_L
 # on whole rows (0.270 um) and sites (0.054 um) whose die, with the pin margin, stays within
 # 24,883.3 um2 (doc/physical.rst, Core outline). The clock-gated netlist of release 2.1, without the
 # registers' feedback multiplexers, started at 55.3% of it at 1,000 ps, where release 2.0's started at
-# 59.7%. Synthesized at 909 ps it starts at 55.9%. The value only sets the floorplan check's start.
-set core_utilization 0.559
+# 59.7%. Synthesized at 909 ps, release 2.2's RTL started at 55.9% and release 2.3's starts at 55.3%.
+# The value only sets the floorplan check's start.
+set core_utilization 0.553
 set core_aspect 1.6
 set core_width 194.292
 set core_height 120.960
