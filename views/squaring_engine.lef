@@ -1,4 +1,4 @@
-# Written by flow/views.tcl (make views) from the design inputs of commit 5d4d422
+# Written by flow/views.tcl (make views) from the design inputs of commit 390b28c
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -1,4 +1,4 @@
-# Written by flow/views.tcl (make views) from the design inputs of commit 5d4d422
+# Written by flow/views.tcl (make views) from the design inputs of commit 390b28c
 # libraries: asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz -corner ss, asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz -corner ss, asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz -corner ss, asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib -corner ss, asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz -corner ss, asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz -corner ss, asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz -corner ss, asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz -corner ss, asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib -corner ss, asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz -corner ss, asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz -corner ss, asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz -corner ss, asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz -corner ss, asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib -corner ss, asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz -corner ss, fakeram_256x64.lib -corner ss
 ###############################################################################
 # Created by write_sdc
