@@ -9,8 +9,11 @@ at the three grades on that one layout with the limits as locked.
 Layout
 ------
 
-``make gds views`` on commit 5d4d422, whose design inputs are those of the
-release, built the block in 240 s at the pinned thread count. The flow's
+``make gds views`` on commit 5d4d422 built the block in 240 s at the
+pinned thread count. Commit 390b28c later set the floorplan check's
+starting utilization to this netlist's 55.3%, a value that sizes nothing;
+the flow ran again on it and wrote a DEF and GDS equal to
+``runs/release_2_3.sha256``, and the views changed only in their header. The flow's
 own timer gave +26 ps of setup at 909 ps and +4 ps of hold, with no router
 violation. ``signoff run --only slack,electrical`` at 1.1 GHz then passed
 with +39.7 ps of setup and +3.9 ps of hold, so the record runs followed
