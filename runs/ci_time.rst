@@ -256,6 +256,42 @@ sign-off where release 2.1 ran two, and took 580 s against 384 s. A third
 run, of commit 59875d5, which records the release run, passed every step in
 807 s with no sign-off running beside it.
 
+Release 2.3
+-----------
+
+Release 2.3 adds no step. Its bench is longer (the malformed run plays the
+envelope forms, and the apb, core_reset and apb_reset runs sweep the new
+cases), so the regression's mutants replay more. A fresh clone of commit
+7cc6fae with an empty build folder and an empty HOME, with the locked files
+beside it, passed every step in 1,045 s while the release run of the same
+commit ran its own checks on the same machine::
+
+   ci: test-model passed in 8 s
+   ci: test-lehmer passed in 26 s
+   ci: place passed in 52 s
+   ci: test-reciprocal passed in 22 s
+   ci: check-floorplan passed in 5 s
+   ci: test-sequencer passed in 52 s
+   ci: test-datapath passed in 161 s
+   ci: regression passed in 476 s
+   ci: bench-1ghz passed in 59 s
+   ci: bench-1100mhz passed in 62 s
+   ci: early passed in 592 s
+   ci: ci-equiv passed in 37 s
+   ci: check-gating passed in 120 s
+   ci: test-division passed in 554 s
+   ci: test-io passed in 79 s
+   ci: test-window passed in 38 s
+   ci: test-array passed in 5 s
+   ci: test-sram passed in 11 s
+   ci: check-gating-fault passed in 236 s
+   ci: every step passed
+   exit 0 after 1045 s
+
+The flow group ends last, as in release 2.2. A run of commit 64e6ba6 before
+it failed ``check-floorplan``, whose recorded starting utilization (55.9%)
+was release 2.2's netlist's; commit 390b28c set it to 55.3%.
+
 Not run or not changed
 ----------------------
 
