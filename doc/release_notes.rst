@@ -4,10 +4,14 @@ Squaring engine release notes
 Release 2.3
 -----------
 
-Release 2.3 of ``squaring_engine`` mends five functional faults of release 2.2's RTL and program, on the same footprint and
-pins, and lays the block out once more at 909 ps for the three grades.
-Each grade gave SIGNOFF PASS in a whole sign-off of that layout
-(``runs/signoff_release_2_3.rst``).
+Release 2.3 of ``squaring_engine`` is commit 7cc6fae. It mends five
+functional faults of release 2.2's RTL and program, on the same footprint
+and pins, and lays the block out once more at 909 ps for the three grades.
+``make signoff`` on a fresh clone of it with an empty build folder, at the
+six pinned threads, built the layout equal to ``runs/release_2_3.sha256``,
+passed every own check (12 of 12) and gave SIGNOFF PASS under ``--release``
+at all three grades in 8,169 s (``runs/signoff_release_2_3.rst``). CI passed
+on that commit in 1,045 s.
 
 What changed for software
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -63,9 +67,8 @@ stripes are the same.
   chain holds 382 flops and no longer inverts. The spare cells keep their
   cells and places.
 
-The large views are built by ``make views`` and not committed. The layout
-of the sign-off wrote them with these SHA-256 sums
-(``build/flow/views/checksums.txt``):
+The large views are built by ``make views`` and not committed. The release
+run wrote them with these SHA-256 sums (``build/flow/views/checksums.txt``):
 
 ==========================================  ================================================================
 file                                        SHA-256

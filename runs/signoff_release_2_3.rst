@@ -54,6 +54,60 @@ coverage was 97.6% of lines and 97.1% of branches.
 The path tables of the three grades, from ``make paths`` on the record
 runs' parasitics, are in ``runs/signoff_release_2_3/``.
 
+Release run
+-----------
+
+Release 2.3 is commit 7cc6fae. A fresh clone of it, with ``build/`` linked
+to an empty folder and the locked files beside it, ran ``make signoff`` at
+the six threads that ``tools/tools.mk`` sets, with a time stamp on every
+line of its log. ``signoff/pending`` is empty, so every grade ran with
+``-j 6 --release``. CI ran in a second fresh clone of the same commit during
+the own checks (1,045 s, ``runs/ci_time.rst``). An earlier release run, of
+commit 64e6ba6, was stopped after its own checks had started, because CI
+failed on that commit (``runs/ci_time.rst``).
+
+====================================================  ==========
+stage                                                 wall time
+====================================================  ==========
+the block to GDS and its views                        251 s
+the DEF and GDS against ``runs/release_2_3.sha256``   0 s
+own checks (``make checks STAGE=final``)              1,112 s
+sign-off at 850 MHz, ``--release``                    2,188 s
+sign-off at 1 GHz, ``--release``                      2,028 s
+sign-off at 1.1 GHz, ``--release``                    2,023 s
+``make paths``, three grades                          566 s
+whole ``make signoff``                                8,169 s
+====================================================  ==========
+
+::
+
+   signoff: the block to GDS and its views took 251 s, exit status 0
+   build/flow/final/squaring_engine.def: OK
+   build/flow/final/squaring_engine.gds: OK
+   signoff: the DEF and GDS equal runs/release_2_3.sha256
+   12 passed, 0 failed
+   signoff: the own checks took 1112 s, exit status 0
+   SIGNOFF PASS squaring_engine: 31 passed; not applicable: frozen, antenna, levels
+   signoff: sign-off of squaring_engine --release took 2188 s, exit status 0
+   SIGNOFF PASS squaring_engine_1ghz: 31 passed; not applicable: frozen, antenna, levels
+   signoff: sign-off of squaring_engine_1ghz --release took 2028 s, exit status 0
+   SIGNOFF PASS squaring_engine_1100mhz: 31 passed; not applicable: frozen, antenna, levels
+   signoff: sign-off of squaring_engine_1100mhz --release took 2023 s, exit status 0
+   signoff: the paths of the three grades took 566 s, exit status 0
+   make signoff exited 0 after 8169 s
+
+Under ``--release`` each grade also ran the five planted faults, and each
+was caught; the record check found every figure within the bounds of the
+record runs (16 items at 850 MHz, 17 at 1 GHz and 1.1 GHz); the goals held
+the power, the cycles, the squaring time and the die area; and the lock
+check passed 3 of 3 items. The path tables of the three grades equal those
+of the record runs in ``runs/signoff_release_2_3/``.
+
+The record runs ran on commits 14ee48b to fd55638. The release commit adds
+the floorplan check's starting utilization (390b28c) and the views' headers
+after it, with documents and records; the layout is the same, as the rebuilt
+DEF and GDS show.
+
 Figures against release 2.2
 ---------------------------
 
