@@ -291,6 +291,8 @@ commit ran its own checks on the same machine::
 The flow group ends last, as in release 2.2. A run of commit 64e6ba6 before
 it failed ``check-floorplan``, whose recorded starting utilization (55.9%)
 was release 2.2's netlist's; commit 390b28c set it to 55.3%.
+A run of commit e6341e1, which records the release run, passed every step
+in 763 s with no sign-off running beside it.
 
 Not run or not changed
 ----------------------
