@@ -192,7 +192,9 @@ A write to CONTROL, LIMBS, ITERATIONS or LIMB_DATA_HI completes with
 
 - a form is in flight (STATUS.busy),
 - the core is in reset when the request reaches it, or the request is still
-  unanswered when the core reset rises (Core reset alone),
+  unanswered when the core reset rises (Core reset alone; a LIMB_DATA_HI
+  write that the reset cuts may still have stored its limb, Resets and
+  transfers),
 - the value is out of range (bits 31:0 of the write: LIMBS of 0 or over 17,
   ITERATIONS of 0 or over 65,535, a limb index over 16).
 
@@ -284,19 +286,20 @@ and the receiver of the form streams discard any partly transferred form and
 restart at the first limb of a form.
 
 The core reset clears LIMBS to 17, ITERATIONS to 1, ``configured`` and the
-counters, while D and L stay in the banks. An APB access to a core register
-is refused (``apb_pslverr`` high, zero read data, no effect) when its request
-reaches the core while the internal core reset is high, or has reached it and
-is unanswered when the internal reset rises. Such a request is never
-performed after the reset. A request that the core has already answered when
-the reset comes completes as usual. A request reaches the core about three
-``apb_clk`` cycles after the setup phase of its access plus two ``core_clk``
-cycles, so an access set up in the last few ``apb_clk`` cycles of a core
-reset may be refused or served. Either way its answer and its effect agree:
-``apb_pslverr`` high and no effect, or a normal completion and its effect.
-The registers of the APB domain are served as usual and keep their values,
-including the latched counter halves. The first access after the reset ends
-is served normally.
+counters, while D and L stay in the banks. An APB access to a core register is
+refused (``apb_pslverr`` high, zero read data, no effect except that a
+LIMB_DATA_HI write that the reset cuts may still have stored its limb) when
+its request reaches the core while the internal core reset is high, or has
+reached it and is unanswered when the internal reset rises. Such a request is
+never performed after the reset. A request that the core has already answered
+when the reset comes completes as usual. A request reaches the core about
+three ``apb_clk`` cycles after the setup phase of its access plus two
+``core_clk`` cycles, so an access set up in the last few ``apb_clk`` cycles of
+a core reset may be refused or served. Either way its answer and its effect
+agree: ``apb_pslverr`` high and no effect, or a normal completion and its
+effect. The registers of the APB domain are served as usual and keep their
+values, including the latched counter halves. The first access after the reset
+ends is served normally.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
