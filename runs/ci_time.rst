@@ -293,6 +293,8 @@ it failed ``check-floorplan``, whose recorded starting utilization (55.9%)
 was release 2.2's netlist's; commit 390b28c set it to 55.3%.
 A run of commit e6341e1, which records the release run, passed every step
 in 763 s with no sign-off running beside it.
+A run of commit e472ddf, which changes only the interface description,
+passed every step in 886 s with no sign-off running beside it.
 
 Not run or not changed
 ----------------------
